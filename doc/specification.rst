@@ -289,7 +289,11 @@ writes the register file's reset configuration to the macro, and every SPI
 access returns busy until that is done.
 
 When ``rst_n`` rises between two clock edges, the lanes' edge 0 is the
-fourth rising edge of ``core_clk`` after it. A lane's sample s holds the
+fourth rising edge of ``core_clk`` after it. ``status[1]`` comes from a
+``core_clk`` register. When the core soft reset is cleared while the
+configuration write is done, it rises one cycle before the lanes leave
+reset, so the first rising edge of ``core_clk`` at which ``status[1]`` is
+sampled high is the lanes' edge 0. A lane's sample s holds the
 photons that arrived in the macro's cycle [T(s-3), T(s-2)), where T(m) is
 the time of the lane's edge m (negative m before edge 0), with fine time floor((t - T(s-3)) / 937.5 ps).
 
