@@ -1,0 +1,70 @@
+# Macro and lane placement
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+
+# Place an instance at a spot in core coordinates and fix it there
+proc place_fixed {inst place} {
+  lassign $place x y orientation
+  place_macro -macro_name [$inst getName] \
+    -location [list [expr {$::core_x + $x}] [expr {$::core_y + $y}]] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Place the front end
+set frontends [instances_of $frontend_master]
+if {[llength $frontends] != 1} {
+  error "expected one $frontend_master, found [llength $frontends]"
+}
+set frontend [lindex $frontends 0]
+place_fixed $frontend $frontend_place
+puts "front end [$frontend getName] at $frontend_place"
+
+# Place the lanes
+set lane_of [lanes_by_number]
+foreach number [lsort [dict keys $lane_of]] {
+  set lane [dict get $lane_of $number]
+  place_fixed $lane [dict get $lane_places $number]
+  puts "lane $number [$lane getName] at [dict get $lane_places $number]"
+}
+
+# Place the record FIFO
+set fifos [instances_of $fifo_master]
+if {[llength $fifos] != 1} {
+  error "expected one $fifo_master, found [llength $fifos]"
+}
+set fifo [lindex $fifos 0]
+place_fixed $fifo $fifo_place
+puts "record FIFO [$fifo getName] at $fifo_place"
+
+# Fence the capture bank above the keep-out
+# The bank is every register that a hit output of the front end drives.
+set bank {}
+foreach iterm [$frontend getITerms] {
+  if {![string match hit_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach sink [[$iterm getNet] getITerms] {
+    set inst [$sink getInst]
+    if {$inst ne $frontend && [[$inst getMaster] isSequential]} {
+      lappend bank $inst
+    }
+  }
+}
+set frontend_box [$frontend getBBox]
+set keepout_dbu [ord::microns_to_dbu $keepout]
+set fence_top [ord::microns_to_dbu [expr {$core_y + $lane_height}]]
+set region [odb::dbRegion_create $block capture_bank]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [expr {[$frontend_box yMax] + $keepout_dbu}] \
+  [expr {[$frontend_box xMax] + $keepout_dbu}] $fence_top
+set group [odb::dbGroup_create $region capture_bank]
+foreach inst $bank {
+  $group addInst $inst
+}
+puts "capture bank: [llength $bank] registers fenced above the keep-out"
+if {[llength $bank] != 64} {
+  error "expected 64 capture registers, found [llength $bank]"
+}

@@ -1,0 +1,96 @@
+# Chip placement
+
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+source flow/chip/settings.tcl
+source flow/chip/procs.tcl
+set build $::env(CHIP_BUILD)
+
+open_stage $build/4_stitch.odb
+read_timing {slow fast} [list $fifo_master] [chip_libs {slow fast}]
+read_constraints constraints/chip/func.sdc
+load_wire_rc
+set_routing_layers -signal $signal_layers
+
+# Refuse untimed endpoints and ports
+# The detector ports are analog and the forwarded clock's port is its clock's source, so
+# neither has a port delay.
+with_output_to_variable setup_text {
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay
+}
+set untimed {}
+foreach line [split $setup_text \n] {
+  set name [string trim $line]
+  if {[string match "  *" $line] && ![regexp {^det\[\d+\]$|^out_clk_fwd$} $name]} {
+    lappend untimed $name
+  }
+}
+if {[llength $untimed]} {
+  puts $setup_text
+  error "untimed: [lrange $untimed 0 9]"
+}
+puts "constraints cover every endpoint and digital port"
+
+# Propagate the output clocks before the tree is built
+# The forwarded clock reaches its port through the inverter, the delay element and the pad. Kept
+# ideal, it would miss the record bus by that whole delay.
+set_propagated_clock [get_clocks {out_clk out_clk_fwd}]
+
+# Place for timing and room for routes
+# The ports meet the pads outside the core, so they get no buffers.
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Repair slew, load and fanout, then setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+report_stage_timing $build 5_place_repair
+
+# Legalize, and repair setup once more on the legal placement
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+check_macros
+global_connect
+check_supplies {VDD VSS VDDA VSSA}
+
+# Report placement
+estimate_parasitics -placement
+report_stage_timing $build 5_place
+report_design_area
+
+# Report each clock's setup at the slow corner
+set channel [open $build/5_place.clocks.rpt w]
+foreach clock {core_clk out_clk out_clk_fwd spi_sck} {
+  with_output_to_variable text [list report_checks -path_delay max -corner slow -path_group $clock \
+    -group_path_count 100000 -endpoint_path_count 1 -format end -digits 3]
+  set slacks [regexp -all -inline -line {\S+\s+\S+\s+(-?\d+\.\d+)\s+\((?:MET|VIOLATED)\)$} $text]
+  set values [lmap {line slack} $slacks { set slack }]
+  set worst [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "none"}]
+  set total [tcl::mathop::+ 0.0 {*}[lmap value $values { expr {min($value, 0.0)} }]]
+  set line [format "%-12s setup at slow: WNS %s TNS %.3f over %d endpoints" $clock $worst $total [llength $values]]
+  puts $line
+  puts $channel $line
+}
+close $channel
+
+save_stage $build 5_place
+write_verilog $build/5_place.v
+
+# Estimate congestion by a trial global route, which is not saved
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+utl::teeStringBegin
+global_route -allow_congestion -verbose
+set routes [utl::teeStringEnd]
+set channel [open $build/5_place.congestion.rpt w]
+puts -nonewline $channel $routes
+close $channel
+if {[regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $routes -> usage horizontal vertical overflow]} {
+  puts "5_place trial route: $usage% of tracks used, overflow $overflow ($horizontal horizontal, $vertical vertical)"
+} else {
+  error "the trial route gave no congestion report"
+}

@@ -1,0 +1,106 @@
+# Chip settings
+
+set top ppmrx_chip
+set lane_master ppmrx_lane
+set frontend_master photon_fe
+set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Tracks and rows
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set row_height 3.78
+
+# Core
+# Left to right: the macro column, L0 and L2, the vertical channel, L1 and L3, and the strip
+# that carries the record bus to the right pads. Bottom to top: L0 and L1, the horizontal
+# channel, L2 and L3. Every edge is a whole number of sites and rows.
+set lane_width 460.80
+set lane_height 661.50
+set column_width 460.80
+set vertical_channel 120.96
+set right_strip 40.32
+set horizontal_channel 181.44
+set core_width [expr {$column_width + 2 * $lane_width + $vertical_channel + $right_strip}]
+set core_height [expr {2 * $lane_height + $horizontal_channel}]
+
+# Pad ring
+# The seal ring and the bond pads take 140 um outside the pad cells, which are 180 um deep.
+# The gap between the pads and the core holds the analog feeds and the core supply ring.
+set seal_ring_offset 70.0
+set bond_pad_master bondpad_70x70
+set bond_pad_size 70.0
+set pad_depth 180.0
+set pad_width 80.0
+set pad_core_gap 60.0
+set core_origin_x [expr {ceil(($seal_ring_offset + $bond_pad_size + $pad_depth + $pad_core_gap) / $track_pitch_x) * $track_pitch_x}]
+set core_origin_y [expr {ceil(($seal_ring_offset + $bond_pad_size + $pad_depth + $pad_core_gap) / $row_height) * $row_height}]
+set die_width [expr {2 * $core_origin_x + $core_width}]
+set die_height [expr {2 * $core_origin_y + $core_height}]
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set pad_gap_least 10.0
+
+# Pad sides, each from its lower or left end
+# A supply pad is named by its master and the end of its instance name.
+set pad_sides {
+  IO_WEST  {det[0] det[1] det[2] det[3] sg13g2_IOPadAnalog:vdda0 sg13g2_IOPadAnalog:vssa0
+            det[4] det[5] det[6] det[7] core_clk sg13g2_IOPadVdd:vdd0 sg13g2_IOPadVss:vss0
+            rst_n test_mode scan_en scan_in[0]}
+  IO_SOUTH {det[8] det[9] det[10] det[11] sg13g2_IOPadAnalog:vdda1 sg13g2_IOPadAnalog:vssa1
+            det[12] det[13] det[14] det[15] sg13g2_IOPadVdd:vdd1 sg13g2_IOPadVss:vss1
+            scan_in[3] scan_in[2] scan_in[1] sg13g2_IOPadIOVdd:iovdd0 sg13g2_IOPadIOVss:iovss0}
+  IO_EAST  {sg13g2_IOPadVdd:vdd2 sg13g2_IOPadVss:vss2 sg13g2_IOPadIOVdd:iovdd1 sg13g2_IOPadIOVss:iovss1
+            out_data[7] out_data[6] out_data[5] out_data[4] out_data[3] out_data[2] out_data[1]
+            out_data[0] out_valid out_last out_clk_fwd out_ready out_clk}
+  IO_NORTH {sg13g2_IOPadIOVdd:iovdd2 sg13g2_IOPadIOVss:iovss2 spi_sck spi_cs_n spi_mosi spi_miso spi_irq
+            status[1] status[0] sg13g2_IOPadVdd:vdd3 sg13g2_IOPadVss:vss3
+            scan_out[3] scan_out[2] scan_out[1] scan_out[0]}
+}
+
+# Macro and lanes, in core coordinates
+# The front end fills the lower left corner inside its 30 um keep-out. Lane i takes the place
+# and orientation that puts its pin edge on the vertical channel and its clock pin nearest the
+# channel crossing.
+set keepout 30.24
+set frontend_place [list $keepout $keepout R0]
+set lane_places [list \
+  0 [list $column_width 0.0 R0] \
+  1 [list [expr {$column_width + $lane_width + $vertical_channel}] 0.0 MY] \
+  2 [list $column_width [expr {$lane_height + $horizontal_channel}] MX] \
+  3 [list [expr {$column_width + $lane_width + $vertical_channel}] [expr {$lane_height + $horizontal_channel}] R180]]
+
+# Record FIFO at the left end of the horizontal channel, its pins facing down
+set fifo_place [list 0.0 [expr {$lane_height + 10 * $row_height}] R0]
+set macro_halo 3.84
+
+# Keep-out openings for the macro's own nets, as half widths around each pin
+set opening_top 4.0
+set opening_detector 4.0
+
+# Routing
+# Global-route adjustments leave room on the crowded lower layers for detailed routing.
+set signal_layers Metal2-Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Power grid
+set ring_width 15.0
+set ring_spacing 5.0
+set ring_offset 4.0
+set rail_width 0.44
+set strap_width 10.0
+set strap_pitch 100.8
+set strap_offset_x 30.0
+set strap_offset_y 50.0
+set fifo_strap_width 2.00
+set fifo_strap_pitch 20.00
+set fifo_strap_offset 4.00
+set analog_width 10.0
+set analog_spacing 5.0
+
+# Scan
+set chains 4
+set scan_band_height [expr {2 * $row_height}]
+
+# Placement
+set place_density 0.60
+

@@ -1,0 +1,88 @@
+# Lane partition
+
+LANE_BUILD := build/lane
+LANE_TOP := ppmrx_lane
+LANE_DESIGN := designs/lane.json
+LANE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))')
+LANE_FUNC_SDC := constraints/lane/func.sdc
+LANE_SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+LANE_SETTINGS := flow/lane/settings.tcl
+
+export LANE_BUILD
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-stitch lane-place lane-image lane-views \
+        lane-equiv lane-check lane-check-bad lane-early ci-lane
+
+lane-synth: $(LANE_BUILD)/synth.v
+lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
+lane-pdn: $(LANE_BUILD)/3_pdn.odb
+lane-stitch: $(LANE_BUILD)/4_stitch.odb
+lane-place: $(LANE_BUILD)/5_place.odb $(LANE_BUILD)/5_place.png
+lane-image: $(LANE_BUILD)/5_place.png
+lane-views: $(LANE_BUILD)/views/ppmrx_lane.lef
+
+# Synthesize the lane
+$(LANE_BUILD)/synth.v: $(LANE_DESIGN) $(LANE_SOURCES) $(LANE_FUNC_SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(LANE_BUILD)/synth
+	$(call synthesize,$(LANE_TOP),$(LANE_SOURCES),$(LANE_FUNC_SDC),$(LANE_BUILD)/synth,$(LANE_SLOW_LIBS),,rst_n)
+	cp $(LANE_BUILD)/synth/synth.v $@
+
+# Lay out the outline, banks and pins, and swap in scan flops
+$(LANE_BUILD)/2_floorplan.odb $(LANE_BUILD)/2_floorplan.def &: $(LANE_BUILD)/synth.v \
+    flow/lane/floorplan.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
+	$(call layout,flow/lane/floorplan.tcl,$(LANE_BUILD)/2_floorplan.log)
+
+# Build the power grid
+$(LANE_BUILD)/3_pdn.odb $(LANE_BUILD)/3_pdn.def &: $(LANE_BUILD)/2_floorplan.odb \
+    flow/lane/pdn.tcl $(LANE_SETTINGS) $(FLOW_LIB)
+	$(call layout,flow/lane/pdn.tcl,$(LANE_BUILD)/3_pdn.log)
+
+# Place once and stitch the scan chain
+$(LANE_BUILD)/4_stitch.odb $(LANE_BUILD)/4_stitch.def &: $(LANE_BUILD)/3_pdn.odb \
+    flow/lane/stitch.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
+	$(call layout,flow/lane/stitch.tcl,$(LANE_BUILD)/4_stitch.log)
+
+# Place, buffer the ports and repair
+$(LANE_BUILD)/5_place.odb $(LANE_BUILD)/5_place.def $(LANE_BUILD)/5_place.v &: $(LANE_BUILD)/4_stitch.odb \
+    flow/lane/place.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
+	$(call layout,flow/lane/place.tcl,$(LANE_BUILD)/5_place.log)
+
+# Draw the layout
+$(LANE_BUILD)/%.png: $(LANE_BUILD)/%.def flow/lib/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_MACROS=RM_IHPSG13_1P_256x32_c2_bm_bist QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/lib/image.tcl 2>&1 | tail -3
+
+# Write the timing and outline views, one corner a session
+LANE_VIEW_CORNERS := slow typ fast
+$(LANE_BUILD)/views/ppmrx_lane.lef: $(LANE_BUILD)/5_place.odb flow/lane/abstract.tcl $(FLOW_LIB) $(LANE_FUNC_SDC)
+	mkdir -p $(LANE_BUILD)/views
+	for corner in $(LANE_VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(call layout,flow/lane/abstract.tcl,$(LANE_BUILD)/views/$$corner.log) || exit 1; \
+	done
+
+# Prove the placed netlist equal to the RTL
+$(LANE_BUILD)/equiv/passed: $(LANE_BUILD)/5_place.v $(LANE_SOURCES) $(EQUIV_SCRIPT)
+	rm -f $@
+	$(call equivalence,$(LANE_TOP),$(LANE_BUILD)/5_place.v,$(LANE_SOURCES),$(LANE_BUILD)/equiv,$(LANE_SLOW_LIBS),$(LANE_BUILD)/synth/stages,clk)
+	touch $@
+lane-equiv: $(LANE_BUILD)/equiv/passed
+
+# Hold the placed lane to its floorplan and scan targets
+lane-check: $(LANE_BUILD)/5_place.def
+	python3 scripts/check_floorplan.py lane $(LANE_BUILD)/5_place.def
+
+# Show that the check refuses a floorplan that breaks its targets
+lane-check-bad:
+	mkdir -p $(LANE_BUILD)
+	! python3 scripts/check_floorplan.py lane tests/cases/check_floorplan/bad_lane.def > $(LANE_BUILD)/check_bad.log
+	grep FAIL $(LANE_BUILD)/check_bad.log
+	@echo "the floorplan check refuses the bad case, as it should"
+
+# Check the constraints and taps on the placed lane
+lane-early: signoff/lane.toml $(LANE_BUILD)/5_place.def
+	signoff run signoff/lane.toml --early $(LANE_BUILD)/5_place.def --out $(LANE_BUILD)/early
+
+ci-lane: lane-place lane-equiv lane-check lane-check-bad lane-early

@@ -1,0 +1,57 @@
+# Lane placement
+
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+source flow/lane/settings.tcl
+set build $::env(LANE_BUILD)
+
+# Load the stitched lane at both corners
+open_stage $build/4_stitch.odb
+read_timing {slow fast} [list $bank_master]
+read_constraints constraints/lane/func.sdc
+load_wire_rc
+set_routing_layers -signal $signal_layers
+
+# Refuse untimed endpoints
+check_constrained
+
+# Place for timing and room for routes
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Buffer the ports and repair slew, load and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+report_stage_timing $build 5_place_repair
+
+# Legalize
+detailed_placement
+check_placement
+check_macros
+global_connect
+check_supplies {VDD VSS}
+
+# Report placement
+estimate_parasitics -placement
+report_stage_timing $build 5_place
+report_design_area
+
+# Save the placed lane and its netlist
+save_stage $build 5_place
+write_verilog $build/5_place.v
+
+# Estimate congestion by a trial global route, which is not saved
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+utl::teeStringBegin
+global_route -allow_congestion -verbose
+set routes [utl::teeStringEnd]
+set channel [open $build/5_place.congestion.rpt w]
+puts -nonewline $channel $routes
+close $channel
+if {[regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $routes -> usage horizontal vertical overflow]} {
+  puts "5_place trial route: $usage% of tracks used, overflow $overflow ($horizontal horizontal, $vertical vertical)"
+} else {
+  error "the trial route gave no congestion report"
+}
