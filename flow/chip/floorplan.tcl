@@ -43,7 +43,7 @@ puts [format "netlist: %d logic cells, %d registers, %d buffers and inverters, %
   [dict get $counts logic] [dict get $counts register] [dict get $counts buffer] [dict get $counts macro] \
   [dict get $counts pad] $logic_area]
 
-# Die, core and rows
+# Size the die, the core and the rows
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um at %.2f %.2f" \
   $die_width $die_height $core_width $core_height $core_origin_x $core_origin_y]
 initialize_floorplan -site CoreSite \
@@ -51,7 +51,7 @@ initialize_floorplan -site CoreSite \
   -core_area [list $core_origin_x $core_origin_y \
                 [expr {$core_origin_x + $core_width}] [expr {$core_origin_y + $core_height}]]
 
-# Tracks
+# Make the tracks
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_pitch $track_pitch_x -y_pitch $track_pitch_y -x_offset 0 -y_offset 0
 }
@@ -59,7 +59,7 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 set_routing_layers -signal $signal_layers
 
-# Macros, pads and the keep-out
+# Place the macros, the pads and the keep-out
 source flow/chip/macros.tcl
 source flow/chip/pads.tcl
 source flow/chip/keepout.tcl

@@ -6,7 +6,7 @@ set core [$block getCoreArea]
 set macro [$frontend getBBox]
 set margin [ord::microns_to_dbu $keepout]
 
-# The ring around the macro, inside the core
+# Bound the ring around the macro, inside the core
 set ring_x1 [expr {max([$core xMin], [$macro xMin] - $margin)}]
 set ring_y1 [expr {max([$core yMin], [$macro yMin] - $margin)}]
 set ring_x2 [expr {min([$core xMax], [$macro xMax] + $margin)}]

@@ -12,7 +12,7 @@ set tech [ord::get_db_tech]
 
 set frontend [lindex [instances_of $frontend_master] 0]
 
-# Supply nets
+# Connect the supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
@@ -36,13 +36,14 @@ set zone_obstructions [list \
   [odb::dbObstruction_create $block [$tech findLayer TopMetal2] [expr {[$core xMin] - $gap}] [$core yMin] \
      $zone_right $zone_top]]
 
-# Core grid
-# A ring on the top metals joins the four core supply pairs. TopMetal1 straps take the rails,
-# and TopMetal2 straps cross the lanes to join their TopMetal1 pins.
+# Build the core grid
+# A ring on the top metals meets the TopMetal2 supply pins of the pads, which join the pad
+# ring's own buses and so the four core supply pairs. TopMetal1 straps take the rails, and
+# TopMetal2 straps cross the lanes to join their TopMetal1 pins.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
-  -core_offsets $ring_offset -connect_to_pads -power_pads sg13g2_IOPadVdd -ground_pads sg13g2_IOPadVss
+  -core_offsets $ring_offset -connect_to_pads -connect_to_pad_layers TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset_x \
   -extend_to_core_ring
@@ -51,12 +52,12 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pit
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# Lane grids
+# Join the lanes
 # Only vias: the core's TopMetal2 straps cross each lane and drop onto its TopMetal1 pins.
 define_pdn_grid -name lanes -macro -cells $lane_master -grid_over_boundary
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
-# FIFO grid
+# Strap the FIFO
 # Metal5 straps cross the FIFO's upright Metal4 supply pins and reach the TopMetal1 straps.
 define_pdn_grid -name fifo -macro -cells $fifo_master -grid_over_boundary
 add_pdn_stripe -grid fifo -layer Metal5 -width $fifo_strap_width -pitch $fifo_strap_pitch \
@@ -119,7 +120,7 @@ proc strap {swire layer rect} {
   odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] {*}$rect STRIPE
 }
 
-# Analog feeds
+# Draw the analog feeds
 # Each net runs an L in the keep-out, a TopMetal1 column beside the macro's left edge and a
 # TopMetal2 row below its bottom edge, so that both of its pads join it in metal and not only
 # through the macro. The net whose bottom shape lies further left takes the outer column and

@@ -13,15 +13,15 @@ load_wire_rc
 set_routing_layers -signal $signal_layers
 
 # Refuse untimed endpoints and ports
-# The detector ports are analog and the forwarded clock's port is its clock's source, so
-# neither has a port delay.
+# The detector ports are analog, the forwarded clock's port is its clock's source, and the
+# status and interrupt outputs are bounded alone, so none has a port delay.
 with_output_to_variable setup_text {
   check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay
 }
 set untimed {}
 foreach line [split $setup_text \n] {
   set name [string trim $line]
-  if {[string match "  *" $line] && ![regexp {^det\[\d+\]$|^out_clk_fwd$} $name]} {
+  if {[string match "  *" $line] && ![regexp {^det\[\d+\]$|^out_clk_fwd$|^status\[\d\]$|^spi_irq$} $name]} {
     lappend untimed $name
   }
 }
@@ -89,8 +89,10 @@ set routes [utl::teeStringEnd]
 set channel [open $build/5_place.congestion.rpt w]
 puts -nonewline $channel $routes
 close $channel
-if {[regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $routes -> usage horizontal vertical overflow]} {
-  puts "5_place trial route: $usage% of tracks used, overflow $overflow ($horizontal horizontal, $vertical vertical)"
-} else {
+
+# Report the overflow, which counts against the adjusted capacity of each layer
+if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $routes -> usage worst_h worst_v overflow]} {
   error "the trial route gave no congestion report"
 }
+puts "5_place trial route: $usage% of tracks used, $overflow tracks over the adjusted capacity\
+  (at most $worst_h horizontal and $worst_v vertical on one edge)"

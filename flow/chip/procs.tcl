@@ -6,7 +6,7 @@ proc chip_libs {corners} {
   set libs {}
   foreach corner $corners {
     set name [dict get $::corner_names $corner]
-    lappend libs $corner $::platform_dir/lib/sg13g2_io_[dict get $::io_corner_names $corner].lib
+    lappend libs $corner $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_[dict get $::io_corner_names $corner].lib
     lappend libs $corner views/photon_fe/photon_fe_$name.lib
     lappend libs $corner $::env(CHIP_LANE_VIEWS)/$::lane_master\_$name.lib
   }

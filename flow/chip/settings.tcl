@@ -13,13 +13,15 @@ set row_height 3.78
 # Core
 # Left to right: the macro column, L0 and L2, the vertical channel, L1 and L3, and the strip
 # that carries the record bus to the right pads. Bottom to top: L0 and L1, the horizontal
-# channel, L2 and L3. Every edge is a whole number of sites and rows.
+# channel, L2 and L3. Every edge is a whole number of sites and rows. The channels are wider
+# than 120 and 180 um, at which the trial route ran about 6,900 tracks over the adjusted
+# capacity, most of them along the vertical channel between the lanes' pin edges.
 set lane_width 460.80
 set lane_height 661.50
 set column_width 460.80
-set vertical_channel 120.96
+set vertical_channel 161.28
 set right_strip 40.32
-set horizontal_channel 181.44
+set horizontal_channel 200.34
 set core_width [expr {$column_width + 2 * $lane_width + $vertical_channel + $right_strip}]
 set core_height [expr {2 * $lane_height + $horizontal_channel}]
 
@@ -69,7 +71,7 @@ set lane_places [list \
   3 [list [expr {$column_width + $lane_width + $vertical_channel}] [expr {$lane_height + $horizontal_channel}] R180]]
 
 # Record FIFO at the left end of the horizontal channel, its pins facing down
-set fifo_place [list 0.0 [expr {$lane_height + 10 * $row_height}] R0]
+set fifo_place [list 0.0 [expr {$lane_height + 15 * $row_height}] R0]
 set macro_halo 3.84
 
 # Keep-out openings for the macro's own nets, as half widths around each pin
@@ -96,10 +98,6 @@ set fifo_strap_pitch 20.00
 set fifo_strap_offset 4.00
 set analog_width 10.0
 set analog_spacing 5.0
-
-# Scan
-set chains 4
-set scan_band_height [expr {2 * $row_height}]
 
 # Placement
 set place_density 0.60
