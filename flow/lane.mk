@@ -14,6 +14,7 @@ LANE_SETTINGS := flow/lane/settings.tcl
 export LANE_BUILD
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-stitch lane-place lane-image lane-views \
+        lane-cts lane-grt lane-route lane-final lane-equiv-routed \
         lane-equiv lane-check lane-check-bad lane-early ci-lane
 
 lane-synth: $(LANE_BUILD)/synth.v
@@ -22,6 +23,10 @@ lane-pdn: $(LANE_BUILD)/3_pdn.odb
 lane-stitch: $(LANE_BUILD)/4_stitch.odb
 lane-place: $(LANE_BUILD)/5_place.odb $(LANE_BUILD)/5_place.png
 lane-image: $(LANE_BUILD)/5_place.png
+lane-cts: $(LANE_BUILD)/6_1_cts.odb
+lane-grt: $(LANE_BUILD)/6_2_grt.odb
+lane-route: $(LANE_BUILD)/6_3_route.odb
+lane-final: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/6_final.png
 lane-views: $(LANE_BUILD)/views/ppmrx_lane.lef
 
 # Synthesize the lane
@@ -50,6 +55,35 @@ $(LANE_BUILD)/5_place.odb $(LANE_BUILD)/5_place.def $(LANE_BUILD)/5_place.v &: $
     flow/lane/place.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
 	$(call layout,flow/lane/place.tcl,$(LANE_BUILD)/5_place.log)
 
+# Build the clock tree and repair setup and hold
+$(LANE_BUILD)/6_1_cts.odb $(LANE_BUILD)/6_1_cts.def &: $(LANE_BUILD)/5_place.odb \
+    flow/lane/cts.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
+	$(call layout,flow/lane/cts.tcl,$(LANE_BUILD)/6_1_cts.log)
+
+# Route globally, protect the inputs and repair antennas
+$(LANE_BUILD)/6_2_grt.odb $(LANE_BUILD)/6_2_grt.def &: $(LANE_BUILD)/6_1_cts.odb \
+    flow/lane/grt.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
+	$(call layout,flow/lane/grt.tcl,$(LANE_BUILD)/6_2_grt.log)
+
+# Route in detail
+$(LANE_BUILD)/6_3_route.odb $(LANE_BUILD)/6_3_route.def &: $(LANE_BUILD)/6_2_grt.odb \
+    flow/lane/route.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
+	$(call layout,flow/lane/route.tcl,$(LANE_BUILD)/6_3_route.log)
+
+# Fill, write the netlist and extract each corner
+LANE_SPEF := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(LANE_BUILD)/6_final_$(corner).spef)
+$(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LANE_SPEF) &: \
+    $(LANE_BUILD)/6_3_route.odb flow/lane/finish.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
+	$(call layout,flow/lane/finish.tcl,$(LANE_BUILD)/6_final.log)
+
+# Stream the layout with the kit's cell and bank layouts
+LANE_STREAM_LEFS := $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+LANE_STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                   $(SRAM)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.def flow/lib/stream.py
+	klayout -zz -r flow/lib/stream.py -rd input_def=$< -rd output_gds=$@ -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lef_files='$(LANE_STREAM_LEFS)' -rd gds_files='$(LANE_STREAM_GDS)' 2>&1 | tee $(LANE_BUILD)/6_final.stream.log
+
 # Draw the layout
 $(LANE_BUILD)/%.png: $(LANE_BUILD)/%.def flow/lib/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_MACROS=RM_IHPSG13_1P_256x32_c2_bm_bist QT_QPA_PLATFORM=offscreen \
@@ -57,7 +91,8 @@ $(LANE_BUILD)/%.png: $(LANE_BUILD)/%.def flow/lib/image.tcl
 
 # Write the timing and outline views, one corner a session
 LANE_VIEW_CORNERS := slow typ fast
-$(LANE_BUILD)/views/ppmrx_lane.lef: $(LANE_BUILD)/5_place.odb flow/lane/abstract.tcl $(FLOW_LIB) $(LANE_FUNC_SDC)
+$(LANE_BUILD)/views/ppmrx_lane.lef: $(LANE_BUILD)/6_final.odb $(LANE_SPEF) flow/lane/abstract.tcl \
+    $(FLOW_LIB) $(LANE_FUNC_SDC)
 	mkdir -p $(LANE_BUILD)/views
 	for corner in $(LANE_VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(call layout,flow/lane/abstract.tcl,$(LANE_BUILD)/views/$$corner.log) || exit 1; \
@@ -69,6 +104,13 @@ $(LANE_BUILD)/equiv/passed: $(LANE_BUILD)/5_place.v $(LANE_SOURCES) $(EQUIV_SCRI
 	$(call equivalence,$(LANE_TOP),$(LANE_BUILD)/5_place.v,$(LANE_SOURCES),$(LANE_BUILD)/equiv,$(LANE_SLOW_LIBS),$(LANE_BUILD)/synth/stages,clk)
 	touch $@
 lane-equiv: $(LANE_BUILD)/equiv/passed
+
+# Prove the routed netlist equal to the RTL
+$(LANE_BUILD)/equiv_routed/passed: $(LANE_BUILD)/6_final.v $(LANE_SOURCES) $(EQUIV_SCRIPT)
+	rm -f $@
+	$(call equivalence,$(LANE_TOP),$(LANE_BUILD)/6_final.v,$(LANE_SOURCES),$(LANE_BUILD)/equiv_routed,$(LANE_SLOW_LIBS),$(LANE_BUILD)/synth/stages,clk)
+	touch $@
+lane-equiv-routed: $(LANE_BUILD)/equiv_routed/passed
 
 # Hold the placed lane to its floorplan and scan targets
 lane-check: $(LANE_BUILD)/5_place.def

@@ -7,23 +7,20 @@ set build $::env(LANE_BUILD)
 set corner $::env(VIEW_CORNER)
 file mkdir $build/views
 
-# Take the views from the placed lane until the routed one exists
-# Clocks are ideal there, so the views carry no tree latency yet.
-set source $build/5_place.odb
-
-# Load one corner alone
+# Load one corner alone, with its clock tree and parasitics
 # With several corners loaded, every view would take the slow corner's clock to output.
-open_stage $source
+set name [dict get $corner_names $corner]
+open_stage $build/6_final.odb
 read_timing [list $corner] [list $bank_master]
 
 # Constrain without the ports' driving cells
 set lane_views 1
+set ::clock_tree_built 1
 read_constraints constraints/lane/func.sdc
-load_wire_rc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/6_final_$name.spef
 
 # Write the timing view
-set name [dict get $corner_names $corner]
 write_timing_model -library_name ppmrx_lane_$name -cell_name $top $build/views/${top}_$name.lib
 puts "timing view in $build/views/${top}_$name.lib"
 

@@ -44,3 +44,34 @@ set bank_strap_offset 4.00
 
 # Placement
 set place_density 0.65
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree as well, so leaf clusters stay at 8 sinks.
+# Without a skew bound the tree builder spends skew on timing and moves the port registers
+# away from the mean arrival that the port budgets count from.
+set tree_cluster_size 8
+set tree_max_skew 0.15
+
+# Repair after the tree
+# Hold into the banks is about 0.3 ns at the fast corner and lost 0.07 ns from the placement
+# estimate to the global routes, so hold repair keeps 0.1 ns in hand.
+set hold_margin 0.1
+
+# Antennas
+# The chip's wires to the lane's inputs are long, so each input gets a diode of its own beside
+# the pin. The outline view then gives the diode's area at every input pin.
+set diode_master sg13g2_antennanp
+set antenna_margin 30
+
+# Detailed route
+# Signals keep to the global route's layers, and the router may still reach cell pins on Metal1.
+set route_bottom_layer Metal2
+set route_top_layer Metal5
+
+# Fill and parasitics
+# Decap cells are left out of the fill, because they break IHP's rule M1.b.
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# The kit's extraction rules are nominal. The slow and fast parasitics scale capacitance by
+# the spread of the kit's other rule sets, as sign-off does.
+set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}

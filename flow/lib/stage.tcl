@@ -154,3 +154,16 @@ proc report_cell_counts {} {
     puts [format "cells: %6d %-22s %10.0f um2" [dict get $counts $kind] $label [dict get $area $kind]]
   }
 }
+
+# Report the clock's insertion and skew over the registers at each corner
+proc report_clock_tree {} {
+  foreach corner {slow fast} {
+    with_output_to_variable text {
+      report_clock_latency -scenes $corner
+    }
+    if {[regexp {([\d.]+)\s+([\d.]+)\s+latency\n\s+([\d.]+) skew} $text -> earliest latest skew]} {
+      puts [format "clock tree at %s: insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+        $corner $earliest $latest [mean_clock_arrival clk $corner] $skew]
+    }
+  }
+}

@@ -1,0 +1,51 @@
+# Lane clock tree
+
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+source flow/lane/settings.tcl
+set build $::env(LANE_BUILD)
+
+# Load the placed lane at both corners
+open_stage $build/5_place.odb
+read_timing {slow fast} [list $bank_master]
+read_constraints constraints/lane/func.sdc
+load_wire_rc
+set_routing_layers -signal $signal_layers
+
+# Build the tree on clk
+clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+report_cts
+
+# Read the constraints again, so that the port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints constraints/lane/func.sdc
+
+# Hold test_mode at 0 from here on
+# Sign-off holds it constant in each mode. Left free, it reaches the clock gates' test enables,
+# which the tree clocks 0.6 ns ahead of the registers, and setup repair would chase paths that
+# never switch.
+set_case_analysis 0 [get_ports test_mode]
+
+# Report the tree before repair
+estimate_parasitics -placement
+report_stage_timing $build 6_1_cts_tree
+report_clock_tree
+
+# Repair setup, then hold with a margin for the banks
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize and connect the new cells
+detailed_placement
+check_placement
+global_connect
+check_supplies {VDD VSS}
+
+# Report the repaired tree
+estimate_parasitics -placement
+report_stage_timing $build 6_1_cts
+report_clock_tree
+report_design_area
+
+# Save the lane with its tree
+save_stage $build 6_1_cts
