@@ -15,11 +15,27 @@ TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 include tools/tools.mk
 include flow/lane.mk
 -include flow/chip.mk
+include flow/checks.mk
 
 .PHONY: help ci
 help:
 	@echo "lane: make lane-synth lane-floorplan lane-pdn lane-stitch lane-place lane-views"
-	@echo "checks: make ci-lane (synthesis to placement, equivalence, floorplan check)"
+	@echo "chip: make chip-floorplan chip-pdn chip-stitch chip-place"
+	@echo "checks: make ci (benches, mutants, model tests, both levels through placement)"
 
 # Checks on every landing
-ci: ci-lane
+ci: ci-bench ci-model ci-lane ci-chip
+
+# Testbenches and mutants at both levels
+ci-bench:
+	signoff run signoff/lane.toml --only lock,design,bench,mutants --out build/ci/lane -j 8
+	signoff run signoff/chip.toml --only lock,design,bench,mutants --out build/ci/chip -j 8
+
+# Reference model's own tests
+ci-model:
+	python3 -m pytest -q model/tests
+
+# Regenerate the testbench cases from the reference model
+.PHONY: cases ci-bench ci-model
+cases:
+	python3 model/make_cases.py

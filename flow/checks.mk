@@ -1,0 +1,152 @@
+# Project checks beside sign-off
+
+CHECK_BUILD := build/checks
+LANE_BUILD ?= build/lane
+CHIP_BUILD ?= build/chip
+TIMER ?= sta
+PARASITICS ?= openroad
+
+# Check the routed chip once it exists; CHECK_CHIP_STAGE=5_place checks the placed one
+CHECK_CHIP_STAGE ?= 6_final
+CHECK_CHIP_DEF := $(CHIP_BUILD)/$(CHECK_CHIP_STAGE).def
+CHECK_CHIP_NETLIST := $(if $(filter 5_place 6_final,$(CHECK_CHIP_STAGE)),$(CHIP_BUILD)/$(CHECK_CHIP_STAGE).v,\
+                      $(CHECK_BUILD)/timing/chip_$(CHECK_CHIP_STAGE).v)
+CHECK_LANE_DEF := $(LANE_BUILD)/6_final.def
+CHECK_LANE_NETLIST := $(LANE_BUILD)/6_final.v
+CHECK_LANE_LEF := $(LANE_BUILD)/views/ppmrx_lane.lef
+CHECK_SIGNOFF := build/signoff
+
+.PHONY: checks checks-bad check-reset check-reset-bad check-scan check-scan-lane check-scan-chip \
+        check-scan-bad check-utilization check-utilization-bad check-keepout check-keepout-bad \
+        check-flat-timing check-flat-timing-bad check-ir check-ir-case check-ir-bad
+
+checks: check-reset check-scan check-utilization check-keepout check-flat-timing check-ir
+checks-bad: check-reset-bad check-scan-bad check-utilization-bad check-keepout-bad check-flat-timing-bad \
+            check-ir-case check-ir-bad
+
+# Reset from an unknown state, on the RTL and the netlists that exist
+# The chip netlist is the synthesized one; its lanes are the routed lane where it exists, else the RTL.
+check-reset:
+	mkdir -p $(CHECK_BUILD)/reset
+	python3 scripts/reset_sim.py --simulator '$(SIM)' --out $(CHECK_BUILD)/reset --chip-rtl --lane-rtl \
+	  $(if $(wildcard $(CHIP_BUILD)/synth.v),--chip-netlist $(CHIP_BUILD)/synth.v) \
+	  $(if $(wildcard $(CHECK_LANE_NETLIST)),--lane-netlist $(CHECK_LANE_NETLIST)) \
+	  2>&1 | tee $(CHECK_BUILD)/reset.log
+
+# Show that the reset check refuses a lane whose decision flag has no reset
+check-reset-bad:
+	mkdir -p $(CHECK_BUILD)/reset_bad
+	! python3 scripts/reset_sim.py --simulator '$(SIM)' --out $(CHECK_BUILD)/reset_bad \
+	  --lane-netlist tests/cases/reset_sim/bad_lane.v > $(CHECK_BUILD)/reset_bad.log
+	grep FAIL $(CHECK_BUILD)/reset_bad.log
+	@echo "the reset simulation refuses the bad case, as it should"
+
+# Shift through every chain of the routed lane and of the chip
+check-scan: check-scan-lane check-scan-chip
+
+check-scan-lane: $(CHECK_LANE_NETLIST)
+	mkdir -p $(CHECK_BUILD)/scan
+	python3 scripts/scan_shift.py lane $(CHECK_LANE_NETLIST) --simulator '$(SIM)' --out $(CHECK_BUILD)/scan \
+	  2>&1 | tee $(CHECK_BUILD)/scan_lane.log
+
+check-scan-chip: $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST)
+	mkdir -p $(CHECK_BUILD)/scan
+	python3 scripts/scan_shift.py chip $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) --simulator '$(SIM)' \
+	  --out $(CHECK_BUILD)/scan 2>&1 | tee $(CHECK_BUILD)/scan_chip.log
+
+# Show that the scan check refuses a chain with a flop that does not shift
+check-scan-bad:
+	mkdir -p $(CHECK_BUILD)/scan_bad
+	! python3 scripts/scan_shift.py lane tests/cases/scan_shift/bad_lane.v --simulator '$(SIM)' \
+	  --out $(CHECK_BUILD)/scan_bad > $(CHECK_BUILD)/scan_bad.log
+	grep FAIL $(CHECK_BUILD)/scan_bad.log
+	@echo "the scan simulation refuses the bad case, as it should"
+
+# Count both levels' cells and macros over the chip core
+check-utilization: $(CHECK_CHIP_DEF) $(CHECK_LANE_DEF)
+	mkdir -p $(CHECK_BUILD)
+	python3 scripts/check_utilization.py $(CHECK_CHIP_DEF) $(CHECK_LANE_DEF) 2>&1 | tee $(CHECK_BUILD)/utilization.log
+
+# Show that the utilization check refuses an overfull core
+check-utilization-bad:
+	mkdir -p $(CHECK_BUILD)
+	! python3 scripts/check_utilization.py tests/cases/check_utilization/chip.def \
+	  tests/cases/check_utilization/lane.def > $(CHECK_BUILD)/utilization_bad.log
+	grep FAIL $(CHECK_BUILD)/utilization_bad.log
+	@echo "the utilization check refuses the bad case, as it should"
+
+# Keep core cells and core wiring out of the front end's keep-out
+check-keepout: $(CHECK_CHIP_DEF) $(CHECK_LANE_LEF)
+	mkdir -p $(CHECK_BUILD)
+	python3 scripts/check_keepout.py $(CHECK_CHIP_DEF) --lef $(CHECK_LANE_LEF) 2>&1 | tee $(CHECK_BUILD)/keepout.log
+
+# Show that the keep-out check refuses a cell and wires inside the ring
+check-keepout-bad:
+	mkdir -p $(CHECK_BUILD)
+	! python3 scripts/check_keepout.py tests/cases/check_keepout/chip.def > $(CHECK_BUILD)/keepout_bad.log
+	grep FAIL $(CHECK_BUILD)/keepout_bad.log
+	@echo "the keep-out check refuses the bad case, as it should"
+
+# Estimate an unrouted chip's wires, and write the netlist that they name
+CHECK_ESTIMATE_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  views/photon_fe/photon_fe_slow_1p08V_125C.lib $(LANE_BUILD)/views/ppmrx_lane_slow_1p08V_125C.lib
+$(CHECK_BUILD)/timing/chip_%.spef $(CHECK_BUILD)/timing/chip_%.v &: $(CHIP_BUILD)/%.def $(CHECK_LANE_LEF) \
+    scripts/estimate_parasitics.tcl
+	mkdir -p $(CHECK_BUILD)/timing
+	ESTIMATE_DEF=$< ESTIMATE_SPEF=$(CHECK_BUILD)/timing/chip_$*.spef ESTIMATE_NETLIST=$(CHECK_BUILD)/timing/chip_$*.v \
+	  ESTIMATE_LEFS='views/photon_fe/photon_fe.lef $(CHECK_LANE_LEF)' ESTIMATE_LIBERTY='$(CHECK_ESTIMATE_LIBERTY)' \
+	  $(PARASITICS) -no_init -no_splash -exit -threads $(THREADS) scripts/estimate_parasitics.tcl \
+	  2>&1 | tail -3
+
+# The routed chip is timed with its extracted parasitics, and an earlier stage with estimated ones
+ifeq ($(CHECK_CHIP_STAGE),6_final)
+CHECK_TIMING_NETLIST := $(CHIP_BUILD)/6_final.v
+CHECK_CHIP_SPEF := $(CHIP_BUILD)/6_final_{corner}.spef
+CHECK_CHIP_SPEF_FILES := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(CHIP_BUILD)/6_final_$(corner).spef)
+else
+CHECK_TIMING_NETLIST := $(CHECK_BUILD)/timing/chip_$(CHECK_CHIP_STAGE).v
+CHECK_CHIP_SPEF := $(CHECK_BUILD)/timing/chip_$(CHECK_CHIP_STAGE).spef
+CHECK_CHIP_SPEF_FILES := $(CHECK_CHIP_SPEF)
+endif
+
+# Time the chip flat with its lanes, and measure the core clock from its pad to every register
+check-flat-timing: $(CHECK_TIMING_NETLIST) $(CHECK_LANE_NETLIST) $(CHECK_CHIP_SPEF_FILES) $(LANE_SPEF)
+	mkdir -p $(CHECK_BUILD)/timing
+	python3 scripts/flat_timing.py chip $(CHECK_TIMING_NETLIST) $(CHECK_LANE_NETLIST) --top ppmrx_chip \
+	  --sdc 'constraints/chip/{mode}.sdc' --spef '$(CHECK_CHIP_SPEF)' \
+	  --block-spef '$(LANE_BUILD)/6_final_{corner}.spef' --clock core_clk --clock-pin u_fe/clk \
+	  --timer $(TIMER) --jobs 2 --out $(CHECK_BUILD)/timing 2>&1 | tee $(CHECK_BUILD)/flat_timing.log
+
+# Show that the timing check refuses a front-end clock far behind the registers
+check-flat-timing-bad:
+	mkdir -p $(CHECK_BUILD)/timing_bad
+	! python3 scripts/flat_timing.py chip tests/cases/flat_timing/bad_chip.v --top bad_chip \
+	  --sdc 'tests/cases/flat_timing/{mode}.sdc' --modes func --clock core_clk --clock-pin u_fe/clk \
+	  --timer $(TIMER) --out $(CHECK_BUILD)/timing_bad > $(CHECK_BUILD)/flat_timing_bad.log
+	grep FAIL $(CHECK_BUILD)/flat_timing_bad.log
+	@echo "the timing check refuses the bad case, as it should"
+
+# Add the levels' drops and check the straps, from both levels' whole sign-off runs
+check-ir: $(CHECK_CHIP_DEF) $(CHECK_LANE_DEF)
+	mkdir -p $(CHECK_BUILD)
+	python3 scripts/check_ir.py --lane $(CHECK_SIGNOFF)/lane --chip $(CHECK_SIGNOFF)/chip \
+	  --lane-def $(CHECK_LANE_DEF) --chip-def $(CHECK_CHIP_DEF) --lef $(CHECK_LANE_LEF) \
+	  2>&1 | tee $(CHECK_BUILD)/ir.log
+
+# Run the IR check on a small hand-made case that meets every limit
+check-ir-case:
+	mkdir -p $(CHECK_BUILD)
+	python3 scripts/check_ir.py --lane tests/cases/check_ir/good/lane --chip tests/cases/check_ir/good/chip \
+	  --lane-def tests/cases/check_ir/lane.def --chip-def tests/cases/check_ir/chip.def \
+	  2>&1 | tee $(CHECK_BUILD)/ir_case.log
+
+# Show that the IR check refuses drops and a rail current over their limits
+check-ir-bad:
+	mkdir -p $(CHECK_BUILD)
+	! python3 scripts/check_ir.py --lane tests/cases/check_ir/bad/lane --chip tests/cases/check_ir/bad/chip \
+	  --lane-def tests/cases/check_ir/lane.def --chip-def tests/cases/check_ir/chip.def \
+	  > $(CHECK_BUILD)/ir_bad.log
+	grep FAIL $(CHECK_BUILD)/ir_bad.log
+	@echo "the IR check refuses the bad case, as it should"

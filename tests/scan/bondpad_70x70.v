@@ -1,0 +1,5 @@
+// Bond pad, no logic
+
+module bondpad_70x70 (pad);
+  inout pad;
+endmodule
