@@ -35,4 +35,5 @@ define equivalence
 endef
 
 # Simulation
-SIM := poppy sim
+# Run a testbench: $(SIM) FILE_LIST TOP [PLUSARG...]
+SIM := bash tools/simulate.sh
