@@ -70,7 +70,7 @@ def run(simulator, level, kind, netlist, lane_netlist, out, timeout):
         stream.write("\n".join(files) + "\n")
         stream.write("".join(f"-v {path}\n" for path in KIT_MODELS))
     top = BENCHES[level][0]
-    command = shlex.split(simulator) + ["-f", list_path, "--top", top]
+    command = shlex.split(simulator) + [list_path, top]
     log_path = os.path.join(out, f"{name}.log")
     design = ", ".join(path for path in (netlist, lane_netlist) if path) or "RTL"
     print(f"{name}: {design}, {len(files)} sources, bench {top}")

@@ -81,7 +81,7 @@ def main():
         plusargs = [f"+length={lengths[0]}"]
     else:
         plusargs = [f"+length{index}={length}" for index, length in enumerate(lengths)]
-    command = shlex.split(args.simulator) + ["-f", list_path, "--top", level["bench"]] + plusargs
+    command = shlex.split(args.simulator) + [list_path, level["bench"]] + plusargs
     log_path = os.path.join(args.out, f"{args.level}.log")
     print(f"simulating the shift, log {log_path}")
     started = time.time()
