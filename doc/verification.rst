@@ -8,14 +8,58 @@ testbenches read them with ``$readmemh``. ``make cases`` rebuilds them. Every
 generated file begins with a ``//`` comment line that names its generator,
 which ``$readmemh`` skips.
 
-Lane cases
+Case files
 ----------
 
-A lane case lives in ``tests/cases/lane/NAME/``.
+The generator is ``model/make_cases.py``. It reads ``RANK_DEPTH`` and the
+reset values from ``ppmrx_pkg``, uses fixed seeds, and rewrites every case in
+about 25 seconds while it prints what each case contains and how the loop
+did. Run it again whenever the package or the specification changes. The
+model's own tests run with ``python3 -m pytest model/tests`` (pytest from
+PyPI) in a few seconds.
+
+All times assume a ``core_clk`` period of exactly 7.5 ns. The lanes' edge m
+lies at 7500 m ps after edge 0, and a fine bin is 937.5 ps.
+
+Photon streams
+~~~~~~~~~~~~~~
+
+Each lane receives its own stream. Symbol q of a stream has 64 slots of
+P = 3.75 ns times the case's scale, and k pulses in distinct random slots.
+The photons of a pulse arrive at the centre of its slot with Gaussian
+jitter. The hit path delays every photon by three cycles, so the lanes'
+slot 0 of symbol 0 begins 22.5 ns before edge 0. A stream with an offset of
+o slots and a sub-slot phase f starts at -22.5 ns + (o + f) P, and offset 0
+with phase 0 puts the stream's symbols exactly on the lanes' symbols.
+Photons that would arrive before edge 0 are left out, so symbol 0 of an
+aligned stream lacks its first six slots. A stream can hold gaps of whole
+slots before given symbols.
+
+=======  ======================  ==================  ============  ==============================
+Stream   Photons per pulse       Pixel               Jitter (rms)  Background
+=======  ======================  ==================  ============  ==============================
+nominal  Poisson, mean 4         random, of four     200 ps        Poisson, mean 0.25 per symbol,
+                                                                   uniform in time
+clean    exactly 1               slot number mod 4   150 ps        none
+=======  ======================  ==================  ============  ==============================
+
+The ppm cases give their clean streams 200 ps of jitter. In a clean stream
+a pixel never sees two photons in one macro cycle, so every pulse is
+counted. An aligned and locked lane then decides every symbol as it was
+sent. Symbol 0 is the exception when one of its pulses fell before edge 0.
+
+Lane case files
+~~~~~~~~~~~~~~~
+
+A lane case lives in ``tests/cases/lane/NAME/``. A symbol is listed in
+``decisions.hex``, ``loop.hex``, ``window.hex`` and ``freeze.hex`` when its
+s_close lies at least 40 samples before the end of the stimulus. The
+stimulus runs on without hits for at least 104 samples after the last
+photon, so the last listed symbols are empty.
 
 ``meta.hex``
-    One line: the number of samples, then the number of symbols with an
-    expected decision, as two 32-bit hex words on separate lines.
+    Two 32-bit words on separate lines: the number of samples, then the
+    number of listed symbols.
 
 ``stim.hex``
     One 40-bit word a sample, in sample order. The testbench drives the
@@ -34,7 +78,8 @@ A lane case lives in ``tests/cases/lane/NAME/``.
     11:0     ``hit_fine``
     =======  ====================
 
-    Bits 38 and 19:16 are 0.
+    Bits 38 and 19:16 are 0, and so is the fine time of a pixel without a
+    hit.
 
 ``decisions.hex``
     One 64-bit word a symbol, in symbol order: bits 63:48 the symbol
@@ -48,27 +93,179 @@ A lane case lives in ``tests/cases/lane/NAME/``.
 ``window.hex``
     One 64-bit word for each word written to a bank, in write order: bits
     63:48 the symbol number, 47:40 the SRAM address {location, word}, 32
-    the bank, 31:0 the data.
+    the bank, 31:0 the data. Write order is symbol order, and word order
+    within a symbol.
 
 ``freeze.hex``
     One 64-bit word for each symbol end: bits 63:32 s_close, bit 16 the
     frozen flag in effect for the next symbol, 15:0 the freeze symbol
-    reported from then on.
+    reported from edge s_close + 1 on.
 
-Chip cases
-----------
+Lane cases
+~~~~~~~~~~
 
-A chip case lives in ``tests/cases/chip/NAME/``.
+Every lane case runs at the reset gains. The bench adds its own
+backpressure run on the ``nominal`` files.
 
-``meta.hex``
-    The number of photons, then the number of expected records, as 32-bit
-    hex words on separate lines.
+=========  ==================================  =======  ===================================================
+Case       Stream                              Symbols  What it covers
+=========  ==================================  =======  ===================================================
+nominal    nominal, random phase               400      lock from a random start phase at k = 4
+slow       nominal, scale 1.001, random phase  2000     a slow slot clock, with 33-cycle symbols (DR2)
+fast       nominal, scale 0.999, random phase  2000     a fast slot clock, with three-bin slots and three
+                                                        slots closed in one sample (DR2)
+ties       hits placed in chosen halves        72       k from 1 to ``K_MAX``, twelve symbols at each k
+freeze     nominal, phase 0                    240      freeze in effect for symbols 30 to 92 and 130 to
+                                                        200
+kchange    nominal, phase 0                    180      ``cfg_k`` stepped through every value
+slip       clean, offset 37 slots, with gaps   100      slips of 37, 1, 63, 20 and 6 slots that each
+                                                        realign the stream
+=========  ==================================  =======  ===================================================
 
-``photons.hex``
+In ``ties`` the generator places every hit in the half it wants, from the
+lane's own grid. The twelve symbols at each k hold ties at the k-th place,
+ties among the chosen entries, empty symbols, fewer than k lit slots, all 64
+slots lit with equal totals, all halves at their largest, and plain
+decisions. A half can collect at most eight hits from the ports, because
+even at the lowest frequency word it covers three fine bins in at most two
+samples. The saturation at 15 therefore can't be reached, and ``ties``
+reaches eight.
+
+In ``freeze`` the first change of ``cfg_freeze`` falls on the sampling edge
+itself, the second one sample after it, the third in the sample before it
+and the fourth in mid-symbol.
+
+In ``kchange`` ``cfg_k`` takes 0, 1 to ``K_MAX``, ``K_MAX`` + 1 and 7, and
+then a mix of valid and invalid values. Each value is held over one to eight
+sampling edges and changed at a random sample, and a few three-sample
+values in between are never sampled.
+
+In ``slip`` the stream starts 37 slots late and has gaps of 1, 63, 20 and 6
+slots before its symbols 20, 40, 60 and 80. A request of 0 and a request
+made four samples after another are ignored. The request for the gap of 6
+falls in the sample that closes symbol 78, so it applies to symbol 79.
+
+Chip case files
+~~~~~~~~~~~~~~~
+
+A chip case lives in ``tests/cases/chip/NAME/`` and has one or more
+segments, numbered from 0. Segment 0 starts at the lanes' edge 0 after the
+pin reset, which is the fourth rising edge of ``core_clk`` after ``rst_n``
+rises. A later segment starts at the lanes' edge 0 after a reset in
+mid-traffic. After a pin reset that is again the fourth edge. After a core
+soft reset it is the first rising edge of ``core_clk`` at which
+``status[1]`` is sampled high. The photon times of a segment count from its
+own edge 0, and the bench must stop the previous segment's photons at the
+reset. Segment N has five files.
+
+``meta_N.hex``
+    Three 32-bit words on separate lines: the number of photons, the
+    number of expected records, and the segment's k.
+
+``photons_N.hex``
     One 48-bit word a photon, sorted by time: bits 47:44 the pixel (0 to
-    15), 43:0 the arrival time in ps after the lanes' edge 0.
+    15), 43:0 the arrival time in ps after the segment's edge 0. No photon
+    lies exactly on a ``core_clk`` edge.
 
-``records.hex``
+``records_N.hex``
     The expected records, 32 bits each, grouped by lane (lane 0 first) and
     in symbol order within a lane. Records of different lanes are compared
-    lane by lane, since their interleaving is free.
+    lane by lane, since their interleaving is free. Each lane's list runs
+    from symbol 0 to the last symbol that closes within 64 samples after
+    the sample holding the segment's last photon, so it ends with erased
+    records of empty symbols.
+
+``windows_N.hex``
+    One 64-bit word for each nonzero count word of a listed symbol: bits
+    57:56 the lane, 55:40 the symbol, 35:32 the word, 31:0 the data. A word
+    that is not listed is zero. In ``workload``, ``ppm_plus`` and
+    ``ppm_minus`` only the last 32 symbols of each lane are covered.
+
+``sent_N.hex``
+    One 64-bit word a transmitted symbol: bits 57:56 the lane, 55:40 the
+    stream's symbol number, 26:0 the index of the pattern sent, at the
+    segment's k.
+
+Chip cases
+~~~~~~~~~~
+
+Every chip case runs at the reset gains, and its streams are aligned with
+the lanes except in ``slip``. The lengths follow the bench's runs, which cut
+a segment short with their own resets where they need to.
+
+=========  ==========================================  =========  =============================================
+Case       Segments (symbols per lane, k)              Stream     Purpose
+=========  ==========================================  =========  =============================================
+workload   0: 1000, k = 4                              nominal    throughput at the pins and activity for power
+ppm_plus   0: 2500, k = 4                              clean,     slot clock 500 ppm fast (DR1)
+                                                       1/1.0005
+ppm_minus  0: 2500, k = 4                              clean,     slot clock 500 ppm slow (DR1)
+                                                       1/0.9995
+resets     0: 400, 1: 100, 2: 60, all k = 4            clean      output soft reset and SPI frame resets in
+                                                                  segment 0, segment 1 after the core soft
+                                                                  reset, segment 2 after a pin reset
+stalls     0: 800, k = 4                               clean      ``out_ready`` stalls and FIFO overflow
+spi        0: 950, 1: 100, both k = 4                  clean      SPI accesses and frozen window reads in
+                                                                  segment 0, segment 1 after a pin reset
+kchange    0: 260 at k = 4, 1: 100 at ``K_MAX``,       clean      k writes in traffic and under the core soft
+           2: 40 at k = 1                                         reset
+slip       0: 1500, k = 4                              clean      lanes 0 to 3 offset by 20, 5, 63 and 0 slots
+=========  ==========================================  =========  =============================================
+
+The model's records of ``workload`` imply 316.8 Mb/s at 19 bits a record,
+taken from the first byte of the first record to the last byte of the last,
+when four records leave back to back after each symbol.
+
+In ``slip`` the files hold the lanes as they run without any slip. Before
+its slip, lane symbol m holds the tail of stream symbol m - 1 in its first
+o slots and the head of stream symbol m after them, where o is the lane's
+offset. A slip of o slots in lane symbol M then makes every lane symbol
+m > M equal to stream symbol m, so from there on you compare the records
+with ``sent_0.hex``.
+
+Model decisions
+~~~~~~~~~~~~~~~
+
+The model settles these points, where the specification leaves a choice.
+
+- The decision, error and filter update of symbol n use the k, kp and ki
+  sampled for symbol n, at edge s_close(n-1) + 1 (edge 0 for symbol 0).
+- The loop updates after every symbol, erased and empty ones included. The
+  error sums over list entries 0 to k-1 whatever their totals.
+- A slip request at edge r is accepted when ``cfg_slip`` is not 0 and no
+  slip is pending at that edge. A slip is pending from the edge after the
+  one that accepted it through the edge of the sample in which its symbol
+  ends. A request on that last edge is therefore ignored, and one on the
+  next edge is accepted.
+- The freeze symbol reads 0 until the first freeze. A freeze sampled at
+  edge 0 freezes symbol 0 and reports 0xFFFF.
+- A symbol's window words are written in word order, and all words of a
+  symbol before any word of the next.
+- The lane ignores the fine time of a pixel whose hit flag is low.
+
+Loop results
+~~~~~~~~~~~~
+
+The model measures the lane's slot grid against the stream at every
+s_close. The lane's slot centres settle 0.4 to 0.8 ns before the stream's,
+because the fine time truncates and the first photon of a pixel wins. A
+lane counts as locked from the first symbol after which its grid stays
+within one fine bin of that settled position for 100 symbols. The table
+gives the figures after lock at the reset gains (kp 11, ki 6), with the
+worst lane of a chip case.
+
+=========  =============  =========  ==========  =====
+Case       Lock (symbol)  Phase rms  Erased      Wrong
+=========  =============  =========  ==========  =====
+nominal    5              337 ps     13.9%       2.5%
+slow       8              298 ps     14.7%       1.4%
+fast       0              295 ps     16.4%       1.8%
+workload   0              265 ps     18.1%       2.1%
+ppm_plus   13             149 ps     0           0
+ppm_minus  0              153 ps     0           0
+=========  =============  =========  ==========  =====
+
+The nominal stream loses symbols to its photon statistics, not to the loop.
+A pulse is erased when all its photons are missed or share a pixel with an
+earlier photon of the same cycle, and a background photon in another slot
+then turns the erasure into a wrong decision.

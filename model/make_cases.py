@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# Case file generator
+
+import argparse
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from ppmrx_model.cases import CHIP_CASES, LANE_CASES, write_chip_case, write_lane_case
+from ppmrx_model.demapper import bits_per_record, pattern_index
+from ppmrx_model.params import CYCLE_PS, K_MAX, KI_RESET, KP_RESET, LANES, RANK_DEPTH
+from ppmrx_model.tracking import measure
+
+REPOSITORY = Path(__file__).resolve().parents[1]
+RECORD_BYTE_NS = 10.0
+
+
+def describe_tracking(label, tracking):
+    if tracking is None:
+        return
+    after = max(tracking.after_lock, 1)
+    print(f"  {label}lock at symbol {tracking.lock_symbol}, slot offset {tracking.offset_slots:+d}, "
+          f"phase rms {tracking.rms_ps:.0f} ps, peak {tracking.peak_ps:.0f} ps, "
+          f"outside a bin {tracking.outside:.4f}, erased {tracking.erased / after:.3f}, "
+          f"wrong {tracking.wrong / after:.3f} over {tracking.after_lock} symbols")
+
+
+def describe_lane(case):
+    symbols = case.decided
+    erased = sum(symbol.erased for symbol in symbols)
+    ks = Counter(symbol.k for symbol in symbols)
+    peak = max(max(symbol.counts) for symbol in symbols)
+    slips = [symbol.slip for symbol in symbols if symbol.slip]
+    frozen = sum(symbol.settings.frozen for symbol in symbols)
+    print(f"  {case.samples} samples, {len(symbols)} symbols, {erased} erased, "
+          f"k {dict(sorted(ks.items()))}, largest half count {peak}, "
+          f"slips {slips}, frozen symbols {frozen}")
+    for note in case.notes:
+        print(f"  {note}")
+    describe_tracking("", case.tracking())
+
+
+def describe_segment(index, segment):
+    records = segment.records()
+    erased = sum((record >> 29) & 1 for record in records)
+    print(f"  segment {index}: k = {segment.k}, {len(segment.photons)} photons, "
+          f"{len(records)} records ({erased} erased), {segment.samples} samples")
+    for lane in range(LANES):
+        plan = segment.plans[lane]
+        tracking = measure(segment.decided(lane), plan, segment.patterns[lane])
+        describe_tracking(f"lane {lane}: ", tracking)
+        if plan.offset == 0 and not plan.poisson:
+            sent = [pattern_index(slots) for slots in segment.patterns[lane]]
+            symbols = [symbol for symbol in segment.decided(lane) if symbol.number < len(sent)]
+            equal = sum(not symbol.erased and pattern_index(symbol.chosen) == sent[symbol.number]
+                        for symbol in symbols)
+            print(f"  lane {lane}: {equal} of {len(symbols)} records equal the symbols sent")
+
+
+def throughput(segment):
+    # Four records leave back to back after each symbol, so the last byte
+    # follows the last symbol's first byte by 4 * 4 - 1 byte times.
+    closes = [symbol.s_close for lane in range(LANES) for symbol in segment.decided(lane)]
+    span_ns = (max(closes) - min(closes)) * CYCLE_PS / 1000 + (4 * LANES - 1) * RECORD_BYTE_NS
+    bits = len(closes) * bits_per_record(segment.k)
+    return bits / span_ns * 1000, len(closes), span_ns
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the lane and chip case files.")
+    parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
+    parser.add_argument("--only", nargs="*", help="case names, as lane/NAME or chip/NAME")
+    arguments = parser.parse_args()
+
+    print(f"RANK_DEPTH {RANK_DEPTH}, K_MAX {K_MAX}, reset gains kp {KP_RESET} ki {KI_RESET}")
+    wanted = set(arguments.only or [])
+
+    for name, build in LANE_CASES.items():
+        if wanted and f"lane/{name}" not in wanted:
+            continue
+        print(f"lane case {name}", flush=True)
+        case = build()
+        write_lane_case(arguments.out / "lane" / name, case)
+        describe_lane(case)
+
+    for name, build in CHIP_CASES.items():
+        if wanted and f"chip/{name}" not in wanted:
+            continue
+        print(f"chip case {name}", flush=True)
+        segments = build()
+        write_chip_case(arguments.out / "chip" / name, name, segments)
+        for index, segment in enumerate(segments):
+            describe_segment(index, segment)
+        if name == "workload":
+            mbps, records, span_ns = throughput(segments[0])
+            print(f"  records imply throughput_mbps {mbps:.1f} "
+                  f"({records} records over {span_ns:.0f} ns)")
+
+    print("cases written to", arguments.out)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,1 @@
+# PPM receiver reference model

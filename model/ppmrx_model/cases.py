@@ -1,0 +1,430 @@
+# Test case generation
+
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from .demapper import pattern_index, record_word
+from .frontend import lane_hits
+from .lane import DECISION_MARGIN, SYMBOL_MASK, Lane, pack_stim
+from .params import (CYCLE_PS, HALVES, HIT_LATENCY, K_MAX, K_RESET, KI_RESET,
+                     KP_RESET, LANES, PIXELS, SLOTS)
+from .photons import StreamPlan, lane_stream
+from .tracking import measure
+
+GENERATOR = "model/make_cases.py"
+TAIL_SAMPLES = 64
+WINDOW_KEEP = 32
+
+
+def nominal_plan(symbols, rng, **changes):
+    values = dict(symbols=symbols, k=K_RESET, phase=float(rng.uniform(-0.5, 0.5)),
+                  photons_per_pulse=4.0, jitter_ps=200.0, background=0.25)
+    values.update(changes)
+    return StreamPlan(**values)
+
+
+def clean_plan(symbols, **changes):
+    values = dict(symbols=symbols, k=K_RESET, photons_per_pulse=1.0, poisson=False,
+                  pixel_by_slot=True, jitter_ps=150.0, background=0.0)
+    values.update(changes)
+    return StreamPlan(**values)
+
+
+def settings(k=K_RESET, kp=KP_RESET, ki=KI_RESET, freeze=0, slip_req=0, slip=0):
+    return dict(k=k, kp=kp, ki=ki, freeze=freeze, slip_req=slip_req, slip=slip)
+
+
+@dataclass
+class LaneCase:
+    name: str
+    lane: Lane
+    words: list
+    plan: StreamPlan = None
+    patterns: list = None
+    notes: list = field(default_factory=list)
+
+    @property
+    def samples(self):
+        return len(self.words)
+
+    @property
+    def decided(self):
+        return self.lane.decided(self.samples)
+
+    def tracking(self):
+        return measure(self.decided, self.plan, self.patterns) if self.plan else None
+
+
+def run_lane(samples, drive):
+    lane = Lane()
+    words = []
+    for sample in range(samples):
+        word = drive(lane)
+        words.append(word)
+        lane.step(word)
+    return lane, words
+
+
+def stream_samples(hits):
+    return max(hits) + TAIL_SAMPLES + DECISION_MARGIN
+
+
+# Photon-driven lane cases
+def photon_case(name, plan, seed, config=None):
+    rng = np.random.default_rng(seed)
+    photons, patterns = lane_stream(rng, plan)
+    hits = lane_hits(photons, 0)
+    config = config or (lambda lane: settings())
+
+    def drive(lane):
+        flags, fine = hits.get(lane.sample, (0, 0))
+        return pack_stim(flags, fine, **config(lane))
+
+    lane, words = run_lane(stream_samples(hits), drive)
+    return LaneCase(name, lane, words, plan, patterns)
+
+
+def nominal_case(seed):
+    rng = np.random.default_rng(seed)
+    return photon_case("nominal", nominal_plan(400, rng), seed)
+
+
+def drift_case(name, scale, seed):
+    rng = np.random.default_rng(seed)
+    return photon_case(name, nominal_plan(2000, rng, scale=scale), seed)
+
+
+def freeze_case(seed):
+    # Set freeze at a sampling edge, clear it one sample after an edge, set
+    # it in the sample before an edge and clear it mid-symbol.
+    rng = np.random.default_rng(seed)
+    plan = nominal_plan(240, rng, phase=0.0)
+    changes = [("edge", 30, 1), ("after", 92, 0), ("before", 130, 1), ("middle", 200, 0)]
+    state = {"freeze": 0, "next": 0, "after": None}
+
+    def config(lane):
+        if state["next"] < len(changes):
+            moment, symbol, value = changes[state["next"]]
+            current = lane.current.number
+            target = lane.setting_target()
+            due = ((moment == "edge" and target == symbol)
+                   or (moment == "after" and lane.sample == state["after"])
+                   or (moment == "before" and current == symbol - 1 and lane.closes_now())
+                   or (moment == "middle" and current == symbol and lane.half >= HALVES // 2))
+            if due:
+                state["freeze"] = value
+                state["next"] += 1
+            elif moment == "after" and target == symbol:
+                state["after"] = lane.sample + 1
+        return settings(freeze=state["freeze"])
+
+    case = photon_case("freeze", plan, seed, config)
+    case.notes.append("symbols 30 to 92 and 130 to 200 frozen")
+    return case
+
+
+def kchange_case(seed):
+    # Hold each cfg_k value over a few sampling edges and change it at a
+    # random point of a symbol. A short value lasts three samples and is
+    # never sampled.
+    rng = np.random.default_rng(seed)
+    plan = nominal_plan(180, rng, phase=0.0)
+    steps = ([0] + list(range(1, K_MAX + 1)) + [K_MAX + 1, 7]
+             + [4, 0, 2, 7, 5, K_MAX + 1, 3, 1, K_MAX, 4])
+    shorts = {2: 5, 5: 0, 9: 7, 13: 2}
+    values = []
+    for index, value in enumerate(steps):
+        values.append((value, False))
+        if index in shorts:
+            values.append((shorts[index], True))
+    state = {"index": 0, "countdown": None, "edges": 1}
+
+    def config(lane):
+        if lane.setting_target() is not None:
+            state["edges"] -= 1
+            if state["edges"] == 0:
+                state["edges"] = int(rng.integers(1, 9))
+                state["countdown"] = int(rng.integers(1, 23))
+        elif state["countdown"] is not None:
+            state["countdown"] -= 1
+            if state["countdown"] == 0:
+                state["index"] = min(state["index"] + 1, len(values) - 1)
+                short = values[state["index"]][1]
+                state["countdown"] = 3 if short else None
+        return settings(k=values[state["index"]][0])
+
+    case = photon_case("kchange", plan, seed, config)
+    case.notes.append("cfg_k steps " + " ".join(str(value) for value, short in values if not short))
+    return case
+
+
+def lane_slip_case(seed):
+    # Start 37 slots late and insert gaps that the slip requests remove. A
+    # request of 0 and one made while a slip is pending must be ignored, and
+    # the last request falls in the sample that closes symbol 78, so it
+    # applies to symbol 79.
+    gaps = {20: 1, 40: 63, 60: 20, 80: 6}
+    plan = clean_plan(100, offset=37, gaps=gaps)
+    requests = [(0, "middle", 37), (10, "middle", 0), (19, "middle", 1), (39, "middle", 63),
+                (39, "after", 5), (59, "middle", 20), (78, "close", 6)]
+    state = {"next": 0, "last": None}
+
+    def config(lane):
+        if state["next"] < len(requests):
+            symbol, moment, slip = requests[state["next"]]
+            current = lane.current.number
+            due = ((moment == "middle" and current == symbol and lane.half >= HALVES // 2)
+                   or (moment == "close" and current == symbol and lane.closes_now())
+                   or (moment == "after" and lane.sample == state["last"] + 4))
+            if due:
+                state["next"] += 1
+                state["last"] = lane.sample
+                return settings(slip_req=1, slip=slip)
+        return settings()
+
+    case = photon_case("slip", plan, seed, config)
+    case.notes.append("stream offset 37 slots, gaps of 1, 63, 20 and 6 slots "
+                      "before symbols 20, 40, 60 and 80")
+    return case
+
+
+# Crafted lane case
+def spaced_slots(rng, count, spacing=3):
+    free = SLOTS - (spacing - 1) * (count - 1)
+    picks = sorted(int(value) for value in rng.choice(free, count, replace=False))
+    return [pick + (spacing - 1) * index for index, pick in enumerate(picks)]
+
+
+def split_total(rng, total):
+    early = int(rng.integers(max(0, total - 4), min(4, total) + 1))
+    return early, total - early
+
+
+def design_symbol(rng, template, k):
+    halves = [0] * HALVES
+
+    def put(slot, total):
+        halves[2 * slot], halves[2 * slot + 1] = split_total(rng, total)
+
+    if template == "empty":
+        return halves
+    if template == "full":
+        for slot in spaced_slots(rng, k):
+            halves[2 * slot] = halves[2 * slot + 1] = 15
+        return halves
+    if template == "crowd":
+        for slot in range(SLOTS):
+            halves[2 * slot + slot % 2] = 1
+        return halves
+    if template == "dense":
+        for slot in range(SLOTS):
+            put(slot, 2)
+        return halves
+
+    slots = spaced_slots(rng, k + 2)
+    rng.shuffle(slots)
+    if template == "clean":
+        for slot in slots[:k]:
+            put(slot, int(rng.integers(2, 5)))
+    elif template == "tie":
+        level = int(rng.integers(1, 3))
+        for slot in slots[:k - 1]:
+            put(slot, int(rng.integers(level + 1, 5)))
+        put(slots[k - 1], level)
+        put(slots[k], level)
+    elif template == "inside":
+        for slot in slots[:k]:
+            put(slot, 3)
+        put(slots[k], 1)
+    elif template == "fewer":
+        for slot in slots[:k - 1]:
+            put(slot, int(rng.integers(1, 5)))
+    return halves
+
+
+TEMPLATES = ["clean", "tie", "empty", "inside", "fewer", "full", "tie",
+             "crowd", "clean", "dense", "tie", "empty"]
+
+
+def ties_case(seed):
+    rng = np.random.default_rng(seed)
+    k_plan = [k for k in range(1, K_MAX + 1) for template in TEMPLATES]
+    designs = [design_symbol(rng, TEMPLATES[index % len(TEMPLATES)], k)
+               for index, k in enumerate(k_plan)]
+    placed = {}
+
+    def wanted(symbol, half):
+        return designs[symbol][half] if symbol < len(designs) else 0
+
+    def drive(lane):
+        # Aim every pixel at the earliest half that still wants hits.
+        current = lane.current.number
+        targets = lane.bin_targets()
+        flags = fine = 0
+        for pixel in range(PIXELS):
+            for bin_index, (which, half) in enumerate(targets):
+                if which is None:
+                    continue
+                key = (current + which, half)
+                if placed.get(key, 0) < wanted(*key):
+                    placed[key] = placed.get(key, 0) + 1
+                    flags |= 1 << pixel
+                    fine |= bin_index << (3 * pixel)
+                    break
+        ahead = 1 if lane.half >= HALVES // 2 or lane.closed else 0
+        symbol = min(current + ahead, len(k_plan) - 1)
+        return pack_stim(flags, fine, **settings(k=k_plan[symbol]))
+
+    samples = 32 * len(designs) + TAIL_SAMPLES + DECISION_MARGIN
+    lane, words = run_lane(samples, drive)
+    case = LaneCase("ties", lane, words)
+    case.notes.append(f"k from 1 to {K_MAX}, {len(TEMPLATES)} symbols each")
+    return case
+
+
+LANE_CASES = {
+    "nominal": lambda: nominal_case(11),
+    "slow": lambda: drift_case("slow", 1.001, 12),
+    "fast": lambda: drift_case("fast", 0.999, 13),
+    "ties": lambda: ties_case(14),
+    "freeze": lambda: freeze_case(15),
+    "kchange": lambda: kchange_case(16),
+    "slip": lambda: lane_slip_case(17),
+}
+
+
+# Chip segments
+@dataclass
+class Segment:
+    k: int
+    plans: list
+    photons: list
+    patterns: list
+    lanes: list
+    samples: int
+    windows: str = "all"
+
+    def decided(self, lane):
+        return self.lanes[lane].decided(self.samples)
+
+    def records(self):
+        return [record_word(lane, symbol)
+                for lane in range(LANES) for symbol in self.decided(lane)]
+
+
+def build_segment(rng, plans, k=K_RESET, windows="all", configs=None):
+    photons = []
+    patterns = []
+    for lane, plan in enumerate(plans):
+        placed, sent = lane_stream(rng, plan, lane)
+        photons.extend(placed)
+        patterns.append(sent)
+    photons.sort()
+
+    last = max(time_ps for time_ps, pixel in photons) // CYCLE_PS + HIT_LATENCY
+    samples = last + TAIL_SAMPLES + DECISION_MARGIN
+    lanes = []
+    for lane in range(LANES):
+        hits = lane_hits(photons, lane)
+        config = configs[lane] if configs else (lambda model: settings(k=k))
+        model = Lane()
+        for sample in range(samples):
+            flags, fine = hits.get(sample, (0, 0))
+            model.step(pack_stim(flags, fine, **config(model)))
+        lanes.append(model)
+    return Segment(k, plans, photons, patterns, lanes, samples, windows)
+
+
+def workload_case(seed):
+    rng = np.random.default_rng(seed)
+    plans = [nominal_plan(1000, rng, phase=0.0) for lane in range(LANES)]
+    return [build_segment(rng, plans, windows="last")]
+
+
+def ppm_case(ppm, seed):
+    rng = np.random.default_rng(seed)
+    scale = 1.0 / (1.0 + ppm * 1e-6)
+    plans = [clean_plan(2500, scale=scale, jitter_ps=200.0) for lane in range(LANES)]
+    return [build_segment(rng, plans, windows="last")]
+
+
+def clean_segments(seed, lengths, ks=None, offsets=(0, 0, 0, 0)):
+    rng = np.random.default_rng(seed)
+    ks = ks or [K_RESET] * len(lengths)
+    segments = []
+    for length, k in zip(lengths, ks):
+        plans = [clean_plan(length, k=k, offset=offsets[lane]) for lane in range(LANES)]
+        segments.append(build_segment(rng, plans, k))
+    return segments
+
+
+CHIP_CASES = {
+    "workload": lambda: workload_case(21),
+    "ppm_plus": lambda: ppm_case(500, 22),
+    "ppm_minus": lambda: ppm_case(-500, 23),
+    "resets": lambda: clean_segments(24, [400, 100, 60]),
+    "stalls": lambda: clean_segments(25, [800]),
+    "spi": lambda: clean_segments(26, [950, 100]),
+    "kchange": lambda: clean_segments(27, [260, 100, 40], [K_RESET, K_MAX, 1]),
+    "slip": lambda: clean_segments(28, [1500], offsets=(20, 5, 63, 0)),
+}
+
+
+# File writers
+def write_hex(path, title, words, digits):
+    lines = [f"// Generated by {GENERATOR}: {title}"]
+    lines.extend(f"{word:0{digits}X}" for word in words)
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_lane_case(directory, case):
+    directory = Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    symbols = case.decided
+    title = f"lane case {case.name}"
+
+    write_hex(directory / "meta.hex", title, [case.samples, len(symbols)], 8)
+    write_hex(directory / "stim.hex", title, case.words, 10)
+    write_hex(directory / "decisions.hex", title,
+              [((symbol.number & SYMBOL_MASK) << 48) | (symbol.k << 40)
+               | (int(symbol.erased) << 36) | symbol.slot_field for symbol in symbols], 16)
+    write_hex(directory / "loop.hex", title,
+              [(symbol.s_close << 32) | symbol.freq for symbol in symbols], 16)
+    write_hex(directory / "window.hex", title,
+              [((symbol.number & SYMBOL_MASK) << 48) | (((symbol.location << 4) | word) << 40)
+               | ((symbol.number & 1) << 32) | data
+               for symbol in symbols for word, data in enumerate(symbol.words)], 16)
+    write_hex(directory / "freeze.hex", title,
+              [(symbol.s_close << 32) | (int(symbol.frozen_next) << 16) | symbol.freeze_symbol
+               for symbol in symbols], 16)
+
+
+def write_chip_case(directory, name, segments):
+    directory = Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    for index, segment in enumerate(segments):
+        title = f"chip case {name}, segment {index}, k = {segment.k}"
+        records = segment.records()
+        write_hex(directory / f"meta_{index}.hex", title,
+                  [len(segment.photons), len(records), segment.k], 8)
+        write_hex(directory / f"photons_{index}.hex", title,
+                  [(pixel << 44) | time_ps for time_ps, pixel in segment.photons], 12)
+        write_hex(directory / f"records_{index}.hex", title, records, 8)
+
+        windows = []
+        for lane in range(LANES):
+            symbols = segment.decided(lane)
+            if segment.windows == "last":
+                symbols = symbols[-WINDOW_KEEP:]
+            windows.extend(((lane << 56) | ((symbol.number & SYMBOL_MASK) << 40)
+                            | (word << 32) | data)
+                           for symbol in symbols for word, data in enumerate(symbol.words)
+                           if data)
+        write_hex(directory / f"windows_{index}.hex", title, windows, 16)
+
+        write_hex(directory / f"sent_{index}.hex", title,
+                  [(lane << 56) | ((number & SYMBOL_MASK) << 40) | pattern_index(slots)
+                   for lane in range(LANES)
+                   for number, slots in enumerate(segment.patterns[lane])], 16)

@@ -1,0 +1,155 @@
+# Lane model tests
+
+import numpy as np
+import pytest
+
+from ppmrx_model.cases import clean_plan, nominal_plan, photon_case, settings
+from ppmrx_model.frontend import lane_hits, macro_hit
+from ppmrx_model.lane import Lane, pack_stim, rank
+from ppmrx_model.params import (FREQ_NOM, FREQ_SPAN, HALVES, K_MAX, K_RESET,
+                                PACKAGE_FILE, RANK_DEPTH, SLOTS, read_package)
+
+
+def run(samples, drive):
+    lane = Lane()
+    for sample in range(samples):
+        lane.step(drive(lane))
+    return lane
+
+
+def quiet(**changes):
+    return lambda lane: pack_stim(**settings(**changes))
+
+
+def test_package_is_read():
+    assert read_package(PACKAGE_FILE)["RANK_DEPTH"] == RANK_DEPTH
+    assert K_MAX == min(6, RANK_DEPTH - 1)
+
+
+def test_nominal_symbols_last_32_samples():
+    lane = run(32 * 10, quiet(kp=0, ki=0))
+    assert [symbol.s_close for symbol in lane.symbols] == [31 + 32 * n for n in range(10)]
+    assert all(symbol.freq == FREQ_NOM for symbol in lane.symbols)
+
+
+@pytest.mark.parametrize("slip", [1, 2, 37, 63])
+def test_slip_lengthens_one_symbol(slip):
+    def drive(lane):
+        request = lane.sample == 40
+        return pack_stim(**settings(kp=0, ki=0, slip_req=int(request), slip=slip))
+
+    lane = run(32 * 8, drive)
+    slipped = lane.symbols[1]
+    assert [symbol.slip for symbol in lane.symbols[:5]] == [0, slip, 0, 0, 0]
+    assert slipped.s_end - slipped.s_close == (slip + 1) // 2
+    assert lane.slip_done == [slipped.s_end + 1]
+    assert lane.symbols[2].s_close - slipped.s_end == 32
+
+
+def test_slip_ignored_while_pending_or_zero():
+    def drive(lane):
+        request = lane.sample in (5, 10, 70)
+        slip = {5: 0, 10: 3, 70: 9}.get(lane.sample, 0)
+        if lane.sample == 12:
+            request, slip = True, 5
+        return pack_stim(**settings(kp=0, ki=0, slip_req=int(request), slip=slip))
+
+    lane = run(32 * 6, drive)
+    assert [symbol.slip for symbol in lane.symbols if symbol.slip] == [3, 9]
+
+
+def test_ranker_matches_sort():
+    rng = np.random.default_rng(1)
+    for trial in range(200):
+        counts = [int(value) for value in rng.integers(0, 4, HALVES)]
+        totals = [counts[2 * slot] + counts[2 * slot + 1] for slot in range(SLOTS)]
+        ordered = sorted(range(SLOTS), key=lambda slot: (-totals[slot], slot))
+        assert [slot for total, slot in rank(counts)] == ordered[:RANK_DEPTH]
+
+
+def test_out_of_range_k_is_refused():
+    lane = run(32 * 4, quiet(k=0))
+    assert all(symbol.k == K_RESET for symbol in lane.symbols)
+    lane = run(32 * 4, lambda lane: pack_stim(**settings(k=2 if lane.sample < 40 else 7)))
+    assert [symbol.k for symbol in lane.symbols] == [2, 2, 2, 2]
+
+
+def test_settings_taken_at_edge_after_close():
+    # Change cfg_k exactly at s_close and at s_close + 1 of symbol 0.
+    for sample, expected in ((31, 5), (32, 5), (33, 3)):
+        lane = run(32 * 3, lambda lane: pack_stim(**settings(k=3 if lane.sample < sample else 5)))
+        assert lane.symbols[0].k == 3
+        assert lane.symbols[1].k == expected
+
+
+def test_freeze_keeps_thirty_symbols():
+    def drive(lane):
+        return pack_stim(**settings(kp=0, ki=0, freeze=int(lane.sample >= 40 * 32)))
+
+    lane = run(32 * 80, drive)
+    first = next(symbol.number for symbol in lane.symbols if symbol.settings.frozen)
+    assert first == 40
+    kept = {(symbol.number & 1, symbol.location) for symbol in lane.symbols[first - 30:first]}
+    later = {(symbol.number & 1, symbol.location) for symbol in lane.symbols[first:]}
+    assert len(kept) == 30
+    assert not kept & later
+    assert lane.symbols[first - 1].freeze_symbol == first - 1
+
+
+def test_front_end_keeps_first_photon():
+    assert macro_hit(0) == (0, 0)
+    assert macro_hit(7499) == (0, 7)
+    assert macro_hit(-1) == (-1, 7)
+    hits = lane_hits([(100, 1), (3000, 1), (2000, 2), (7600, 1)], 0)
+    assert hits[3] == (0b0110, (2 << 6) | (0 << 3))
+    assert hits[4] == (0b0010, 0)
+
+
+def test_loop_clamps():
+    lane = Lane()
+    lane.current.counts[1] = 15
+    lane.integ = FREQ_SPAN - 10
+    stim = pack_stim(**settings(kp=15, ki=15))
+    for sample in range(40):
+        lane.step(stim)
+    symbol = lane.symbols[0]
+    assert symbol.integ == FREQ_SPAN - 1
+    assert symbol.freq == FREQ_NOM - FREQ_SPAN
+
+
+@pytest.mark.parametrize("scale", [1.0, 1.001, 0.999])
+def test_loop_locks(scale):
+    rng = np.random.default_rng(5)
+    case = photon_case("lock", nominal_plan(300, rng, scale=scale, phase=0.3), 5)
+    tracking = case.tracking()
+    assert tracking.lock_symbol < 100
+    assert tracking.slips == 0
+    assert tracking.rms_ps < 500
+
+
+@pytest.mark.parametrize("offset", [0, 6])
+def test_clean_stream_decodes_exactly(offset):
+    # Slip once by the stream's offset, so every later symbol is aligned.
+    def config(lane):
+        request = offset and lane.sample == 10
+        return settings(slip_req=int(bool(request)), slip=offset)
+
+    case = photon_case("clean", clean_plan(300, offset=offset), 3, config)
+    tracking = case.tracking()
+    assert tracking.offset_slots == offset
+    assert tracking.lock_symbol < 50
+    assert tracking.wrong == 0
+    assert tracking.erased <= 2
+
+
+@pytest.mark.parametrize("second, taken", [(32, False), (33, True)])
+def test_slip_pending_through_its_end_sample(second, taken):
+    # Symbol 0 closes in sample 31 and, slipped by 2, ends in sample 32.
+    def drive(lane):
+        request = lane.sample in (10, second)
+        slip = 2 if lane.sample == 10 else 4
+        return pack_stim(**settings(kp=0, ki=0, slip_req=int(request), slip=slip))
+
+    lane = run(32 * 4, drive)
+    assert lane.symbols[0].s_end == 32
+    assert [symbol.slip for symbol in lane.symbols[:2]] == [2, 4 if taken else 0]
