@@ -7,100 +7,147 @@ partition. The behaviour behind them is in the specification.
 Chip pads
 ---------
 
-===============  =====  ====================  ====================================================
-Pad              Dir    Clock                 Function
-===============  =====  ====================  ====================================================
-``det[15:0]``    in     none                  detector inputs, analog pads straight to the macro
-``core_clk``     in     ``core_clk``          133.3 MHz core clock
-``out_clk``      in     ``out_clk``           100 MHz output clock
-``rst_n``        in     async                 chip reset, active low
-``out_data[7:0]`` out   ``out_clk_fwd``       record byte
-``out_valid``    out    ``out_clk_fwd``       byte valid
-``out_last``     out    ``out_clk_fwd``       last byte of a record
-``out_clk_fwd``  out    generated             forwarded output clock
-``out_ready``    in     async                 receiver ready
-``spi_sck``      in     ``spi_sck``           SPI clock, up to 25 MHz
-``spi_cs_n``     in     ``spi_sck``           SPI chip select, active low
-``spi_mosi``     in     ``spi_sck``           SPI data in
-``spi_miso``     out    ``spi_sck``           SPI data out
-``spi_irq``      out    async                 interrupt, active high
-``status[1:0]``  out    async                 bit 0 front-end lock, bit 1 ready
-``test_mode``    in     static                1 selects mode ``shift``
-``scan_en``      in     ``core_clk``          scan shift enable
-``scan_in[3:0]`` in     ``core_clk``          scan chain inputs
-``scan_out[3:0]`` out   ``core_clk``          scan chain outputs
-===============  =====  ====================  ====================================================
+==================  =====  ====================  ====================================================
+Pad                 Dir    Clock                 Function
+==================  =====  ====================  ====================================================
+``det[15:0]``       in     none                  detector inputs, analog pads straight to the macro
+``core_clk``        in     ``core_clk``          133.3 MHz core clock
+``out_clk``         in     ``out_clk``           100 MHz output clock
+``rst_n``           in     async                 chip reset, active low
+``out_data[7:0]``   out    ``out_clk_fwd``       record byte
+``out_valid``       out    ``out_clk_fwd``       byte valid
+``out_last``        out    ``out_clk_fwd``       last byte of a record
+``out_clk_fwd``     out    generated             forwarded output clock
+``out_ready``       in     async                 receiver ready
+``spi_sck``         in     ``spi_sck``           SPI clock, up to 25 MHz
+``spi_cs_n``        in     ``spi_sck``           SPI chip select, active low
+``spi_mosi``        in     ``spi_sck``           SPI data in
+``spi_miso``        out    ``spi_sck``           SPI data out
+``spi_irq``         out    async                 interrupt, active high
+``status[1:0]``     out    async                 bit 0 front-end lock, bit 1 ready
+``test_mode``       in     static                1 selects mode ``shift``
+``scan_en``         in     ``core_clk``          scan shift enable
+``scan_in[3:0]``    in     ``core_clk``          scan chain inputs
+``scan_out[3:0]``   out    ``core_clk``          scan chain outputs
+==================  =====  ====================  ====================================================
 
 Ready (``status[1]``) is high when the reset configuration has been written
-to the macro and the core soft reset is clear.
+to the macro and the core soft reset is clear. Lock (``status[0]``) is the
+macro's ``lock`` flag after a two-stage synchronizer on ``core_clk``.
 
 Lane ports
 ----------
 
-Every lane input and output is registered inside the lane.
+Every lane input and output is registered inside the lane. Cycle n is the
+clock period that begins at the lane's edge n, as the specification's lane
+timing reference defines it, and a strobe that is high in cycle n is high
+from edge n to edge n + 1. Times below are given relative to s_close, the
+sample in which slot 63 of a symbol closes.
 
-======================  =====  ==================================================
-Port                    Dir    Function
-======================  =====  ==================================================
-``clk``                 in     core clock
-``rst_n``               in     asynchronous reset, active low
-``hit_flag[3:0]``       in     hit of pixel p
-``hit_fine[11:0]``      in     fine time of pixel p in bits 3p+2:3p
-``cfg_k[2:0]``          in     k for the next symbol
-``cfg_kp[3:0]``         in     proportional gain field
-``cfg_ki[3:0]``         in     integral gain field
-``cfg_freeze``          in     freeze the count window
-``cfg_slip_req``        in     one-cycle slip request
-``cfg_slip[5:0]``       in     slots to discard, with ``cfg_slip_req``
-``dec_valid``           out    a decision is waiting
-``dec_slots[35:0]``     out    chosen slot of entry i in bits 6i+5:6i
-``dec_k[2:0]``          out    k of the decision
-``dec_erased``          out    tie flag
-``dec_seq[1:0]``        out    symbol number, low bits
-``dec_ready``           in     one-cycle acknowledge of the decision shown
-``diag_req``            in     one-cycle window read request
-``diag_addr[8:0]``      in     {bank, location[3:0], word[3:0]}
-``diag_ack``            out    one-cycle read acknowledge
-``diag_data[31:0]``     out    read data, held until the next acknowledge
-``stat_window_done``    out    one-cycle strobe, word 15 of a symbol written
-``stat_nco_load``       out    one-cycle strobe, new frequency word applied
-``stat_dec_lost``       out    one-cycle strobe, decision dropped
-``stat_slip_done``      out    one-cycle strobe, slip carried out
-``stat_slip_pending``   out    a slip waits for its symbol end
-``stat_frozen``         out    freeze in effect
-``stat_freeze_symbol[15:0]``  out  last symbol written before the freeze
-``stat_symbol[15:0]``   out    number of the symbol being received
-``stat_freq[23:0]``     out    frequency word
-``test_mode``           in     mode ``shift``
-``scan_en``             in     scan shift enable
-``scan_in``             in     scan chain input
-``scan_out``            out    scan chain output
-======================  =====  ==================================================
+============================  =====  ==================================================
+Port                          Dir    Function
+============================  =====  ==================================================
+``clk``                       in     core clock
+``rst_n``                     in     asynchronous reset, active low
+``hit_flag[3:0]``             in     hit of pixel p
+``hit_fine[11:0]``            in     fine time of pixel p in bits 3p+2:3p
+``cfg_k[2:0]``                in     k for the next symbol
+``cfg_kp[3:0]``               in     proportional gain field
+``cfg_ki[3:0]``               in     integral gain field
+``cfg_freeze``                in     freeze the count window
+``cfg_slip_req``              in     one-cycle slip request
+``cfg_slip[5:0]``             in     slots to discard, with ``cfg_slip_req``
+``dec_valid``                 out    a decision is waiting
+``dec_slots[35:0]``           out    chosen slot of entry i in bits 6i+5:6i
+``dec_k[2:0]``                out    k of the decision
+``dec_erased``                out    tie flag
+``dec_seq[1:0]``              out    symbol number, low bits
+``dec_ready``                 in     one-cycle acknowledge of the decision shown
+``diag_req``                  in     one-cycle window read request
+``diag_addr[8:0]``            in     {bank, location[3:0], word[3:0]}
+``diag_ack``                  out    one-cycle read acknowledge
+``diag_data[31:0]``           out    read data, held until the next acknowledge
+``stat_window_done``          out    one-cycle strobe, word 15 of a symbol written
+``stat_nco_load``             out    one-cycle strobe, new frequency word applied
+``stat_dec_lost``             out    one-cycle strobe, decision dropped
+``stat_slip_done``            out    one-cycle strobe, slip carried out
+``stat_slip_pending``         out    a slip waits for its symbol end
+``stat_frozen``               out    freeze in effect
+``stat_freeze_symbol[15:0]``  out    last symbol written before the freeze
+``stat_symbol[15:0]``         out    number of the symbol being received
+``stat_freq[23:0]``           out    frequency word
+``test_mode``                 in     mode ``shift``
+``scan_en``                   in     scan shift enable
+``scan_in``                   in     scan chain input
+``scan_out``                  out    scan chain output
+============================  =====  ==================================================
 
 Decision handshake
 ~~~~~~~~~~~~~~~~~~
 
 The demapper takes the decision on ``dec_*`` when ``dec_valid`` is high and
-pulses ``dec_ready`` for one cycle in the same cycle. The lane removes that
-entry, and from the third cycle after the pulse ``dec_valid`` and ``dec_*``
-show the next entry, or ``dec_valid`` is low. The demapper does not take
-from the same lane in the two cycles after a pulse. A ``dec_ready`` pulse
-while ``dec_valid`` is low is ignored.
+pulses ``dec_ready`` for one cycle in the same cycle, here cycle c. A pulse
+counts only when ``dec_valid`` is high in that cycle, and a pulse while
+``dec_valid`` is low is ignored. The lane removes the entry at edge c + 3.
+In cycles c + 1 and c + 2 the ports still show the entry just taken, and
+from cycle c + 3 they show the next entry, or ``dec_valid`` is low.
+
+You must not pulse ``dec_ready`` in cycle c + 1 or c + 2. Such a pulse
+counts as well and removes the entry shown from cycle c + 3 before anyone
+has seen it. The chip's demapper waits four cycles after each pulse before
+it serves the same lane again.
+
+A decision is pushed into the two-entry queue at edge s_close + 26, and
+``dec_valid`` rises in cycle s_close + 26 when the queue was empty. The
+decision finds the queue full only when the queue holds two entries and
+none leaves at that same edge. The new decision is then dropped, and
+``stat_dec_lost`` is high in cycle s_close + 26.
 
 Window read
 ~~~~~~~~~~~
 
-A ``diag_req`` pulse starts a read of ``diag_addr``. ``diag_ack`` pulses
-within 24 cycles with the data on ``diag_data``. A request while one is
-outstanding is ignored. When a read and a write meet on one bank, the
-write and the ranker read go first, and the diagnostic read waits. A read
-of a location that is being written returns either the old or the new word,
-so read only frozen symbols.
+A ``diag_req`` pulse in cycle c starts a read of the ``diag_addr`` given in
+the same cycle. ``diag_ack`` pulses for one cycle in a cycle from c + 5 to
+c + 22, and ``diag_data`` holds the word from that cycle until the next
+acknowledge. A ``diag_req`` pulse from cycle c up to and including the
+cycle before ``diag_ack`` is ignored, and a pulse in the cycle of
+``diag_ack`` starts the next read.
+
+When a read and a write meet on one bank, the write and the ranker read go
+first, and the diagnostic read waits. A read of a location that is being
+written returns either the old or the new word, so read only frozen
+symbols.
+
+Status outputs
+~~~~~~~~~~~~~~
+
+=============================  ===============================================================
+Output                         When it changes
+=============================  ===============================================================
+``stat_window_done``           high in cycle s_close + 4
+``stat_nco_load``              high in cycle s_close + 29, the first sample with the new word
+``stat_freq``                  shows the new word from cycle s_close + 30, and 0x800000 after
+                               reset
+``stat_symbol``                increments in cycle e + 2, where e is the sample in which the
+                               symbol ends
+``stat_frozen``,               change at edge s_close + 2 of the symbol whose freeze setting
+``stat_freeze_symbol``         was sampled at edge s_close + 1. ``stat_freeze_symbol`` is 0
+                               after reset.
+``stat_dec_lost``              high in cycle s_close + 26 of the symbol whose decision was
+                               dropped
+``stat_slip_pending``          high from cycle r + 1, where edge r registered the request,
+                               through the sample in which the slipped symbol ends
+``stat_slip_done``             high in the cycle after that sample
+=============================  ===============================================================
+
+A slip request registered in the last sample of a pending slip is ignored,
+and one registered at the next edge is accepted.
 
 Register map
 ------------
 
-Registers are 32 bits wide. Fields not listed read 0.
+Registers are 32 bits wide. Fields not listed read 0. Lane i, from 0 to 3,
+has its registers at 0x0010 + 16i to 0x0014 + 16i.
 
 ===========  ===================  ====  ===========  ==========================================
 Address      Name                 Acc   Reset        Fields
@@ -129,43 +176,116 @@ Address      Name                 Acc   Reset        Fields
 ===========  ===================  ====  ===========  ==========================================
 
 ``spi_irq`` is high while any bit of ``EVENTS`` and ``IRQ_ENABLE`` are both
-set. Writing 1 to a bit of ``EVENTS`` clears it.
+set. Writing 1 to a bit of ``EVENTS`` clears it. ``WINDOW`` spans 0x1000 to
+0x17FF. A write to a read-only register, ``WINDOW`` included, returns done
+and changes nothing. A read of ``LANE_SLIP`` returns done with data 0.
+
+``STATUS[1]`` is high from a write of ``FE_CONFIG`` until the macro has
+taken the word, and from the release of ``rst_n`` until the reset
+configuration has been written. ``STATUS[7:4]`` and ``LANE_STATUS[0]``
+follow each lane's ``stat_frozen``.
+
+``LANE_STATUS[1]`` is high from the cycle after a ``LANE_SLIP`` write is
+accepted, while the request is still on its way to the lane, until the lane
+has carried out the slip. ``LANE_STATUS[13:8]`` holds the number of cycles
+from ``stat_window_done`` to ``stat_nco_load`` of the lane's last symbol,
+which is 25 in normal operation. It saturates at 63, is reset only by
+``rst_n`` and keeps its value through both soft resets.
+
+``FIFO_LEVEL`` counts the records written and not yet taken by the
+serializer, the one read ahead for the serializer included. It follows the
+read side about three core cycles late, because the read pointer passes a
+synchronizer.
 
 Outcome of each access
 ~~~~~~~~~~~~~~~~~~~~~~
 
-=============================================  ===================================
-Access                                         Status
-=============================================  ===================================
-any, while the reset configuration is written  busy, nothing done
-``SYMBOL_K`` write, core soft reset clear      busy, k unchanged
-``SYMBOL_K`` write outside 1 to ``K_MAX``      refused, k unchanged
-``FE_CONFIG`` write                            done; the macro is written in the
-                                               following cycles, and a second write
-                                               meanwhile returns busy
-lane register or ``WINDOW``, core soft reset   busy
-``LANE_SLIP`` write with a slip pending        busy
-``LANE_SLIP`` write of 0                       refused
-unknown address                                refused, reads 0
-any other                                      done
-=============================================  ===================================
+The rows are tried in order, and the first that matches gives the outcome.
+The range checks compare the whole 32-bit word that is written, so a write
+of 0x104 to ``SYMBOL_K`` is refused.
 
-A register write and a hardware update of the same register in one cycle
-(an ``EVENTS`` clear and a new event) leave the bit set.
+====  =============================================  ===================================
+Row   Access                                         Status
+====  =============================================  ===================================
+1     any, while the reset configuration is written  busy, nothing done
+2     ``SYMBOL_K`` write, core soft reset clear      busy, k unchanged
+3     ``SYMBOL_K`` write of 0 or above ``K_MAX``     refused, k unchanged
+4     ``FE_CONFIG`` write while the last word is     busy
+      still being written to the macro
+5     lane register or ``WINDOW``, read or write,    busy
+      core soft reset set
+6     ``LANE_SLIP`` write, slip pending in that      busy
+      lane
+7     ``LANE_SLIP`` write of 0 or above 63           refused
+8     unknown address                                refused, reads 0
+9     any other                                      done
+====  =============================================  ===================================
+
+A ``FE_CONFIG`` write that is done is written to the macro in the following
+three cycles. A register write and a hardware update of the same register
+in one cycle (an ``EVENTS`` clear and a new event) leave the bit set.
+
+SPI access timing
+~~~~~~~~~~~~~~~~~
+
+Edge n below is the rising edge of ``spi_sck`` that samples bit n of the
+frame. A read is passed to the core at edge 15 and a write at edge 47. The
+slave loads the status byte at edge 23 for a read and at edge 55 for a
+write. The status and the read data give the access's outcome only when the
+core's acknowledge has reached the SPI side by then. Otherwise the status is
+busy and the data 0, and an access that reached the core is still carried
+out. At 25 MHz every access, a window read included, is acknowledged in
+time.
+
+The slave passes one access at a time. A frame whose request finds the
+previous request not yet acknowledged is not passed to the core and returns
+busy. Accesses are therefore carried out in the order of their frames.
+
+Only ``spi_cs_n`` resets the frame logic. The request and acknowledge
+registers are reset by ``rst_n`` alone, so a frame whose request edge passes
+while ``rst_n`` is low returns busy. For three core cycles after ``rst_n``
+is released the register file takes the request toggle as its reference,
+and it answers a request seen then as busy without carrying it out.
+
+Resets and records
+~~~~~~~~~~~~~~~~~~
+
+================================  ==============================================================
+Event                             Effect on records
+================================  ==============================================================
+core soft reset set               The lanes and the demapper stop and lose their decisions. The
+                                  FIFO drops every record, the one read ahead for the
+                                  serializer included. A record that the serializer has begun
+                                  to send completes.
+output soft reset set             The serializer stops at once, without waiting for
+                                  ``out_clk``, so a record can end between bytes and the last
+                                  byte can be cut short. The FIFO drops every record.
+either soft reset cleared         Both FIFO sides restart empty. After the core soft reset the
+                                  lanes' edge 0 is the first rising edge of ``core_clk`` at
+                                  which ``status[1]`` is sampled high.
+================================  ==============================================================
+
+After you set the output soft reset, drop any part of a record that you
+hold and take the next byte with ``out_valid`` high as the first byte of a
+record.
 
 Output bus
 ----------
 
-=================  =====================================================
+=================  ==========================================================
 Signal             Timing at the pads
-=================  =====================================================
-``out_data``,      launched on the rising edge of ``out_clk``; valid 4.5 ns
-``out_valid``,     before and 1.0 ns after the rising edge of
+=================  ==========================================================
+``out_data``,      launched on the rising edge of ``out_clk``, and valid from
+``out_valid``,     4.5 ns before to 1.0 ns after the rising edge of
 ``out_last``       ``out_clk_fwd`` into 10 pF
 ``out_clk_fwd``    ``out_clk`` inverted and delayed by about 2 ns
-=================  =====================================================
+=================  ==========================================================
 
 A byte is transferred on each rising edge of ``out_clk_fwd`` with
 ``out_valid`` high. A record's bytes may be separated by cycles with
 ``out_valid`` low when ``out_ready`` is low. After you deassert
 ``out_ready``, accept up to three more bytes.
+
+The record FIFO holds 256 records, counting the one that is read ahead for
+the serializer. A record that finds it full is dropped, and ``EVENTS[4]`` is
+set.

@@ -17,7 +17,10 @@ symbol carries floor(log2 C(64,4)) = 19 bits, and four lanes deliver
 
 The ports and registers are given in the interface specification. This
 document gives the behaviour behind them, exactly enough for the reference
-model in ``model/`` to match the RTL bit for bit.
+model in ``model/`` to match the RTL bit for bit, and then the floorplan,
+clocks and power grid that carry it, with the sizes and margins behind
+them. Measured figures name the run that gave them, and the run records
+keep the reports.
 
 Levels
 ------
@@ -317,3 +320,474 @@ cycle is lost. ``cfg_data`` and ``cfg_we`` are sampled on the rising edge of
 ``clk`` (2.6 ns setup, 0.3 ns hold), and the last word written is kept.
 ``lock`` rises asynchronously once the delay-locked loop has locked, 32
 cycles after ``clk`` starts.
+
+Floorplan
+---------
+
+The die is 2,344.32 x 2,286.90 um and the core 1,584.00 x 1,523.34 um, with
+its lower left corner at (380.16, 381.78) um on the die (chip-place-1).
+The core edges lie on the site and row grid (0.48 um sites, 3.78 um
+rows). Coordinates below are core coordinates unless they are marked as die
+coordinates.
+
+Each side of the die gives 380 um to the pad ring, rounded up to the grid.
+Of this, 70 um is the seal ring, 70 um the bond pads outside the pad cells,
+180 um the pad cells and 60 um the gap between the pads and the core, which
+holds the analog feeds and the core supply ring. The plan assumed about 230 um a side and a die of about
+2,000 x 2,000 um. The deeper ring and the wider channels described below
+make the die larger than planned.
+
+Pad ring
+~~~~~~~~
+
+The 66 pads keep the plan's order. The pad cells are 80 um wide. A filler of
+at least 10 um stands beside each supply pad, and the rest of each side is
+shared out evenly between the pads.
+
+======  =====  ===================================================================
+Side    Pads   Order, from the lower end of a vertical side or the left end of a
+               horizontal one
+======  =====  ===================================================================
+left    17     ``det[0]`` to ``det[3]``, ``VDDA``, ``VSSA``, ``det[4]`` to
+               ``det[7]``, ``core_clk``, ``VDD``, ``VSS``, ``rst_n``,
+               ``test_mode``, ``scan_en``, ``scan_in[0]``
+bottom  17     ``det[8]`` to ``det[11]``, ``VDDA``, ``VSSA``, ``det[12]`` to
+               ``det[15]``, ``VDD``, ``VSS``, ``scan_in[3]``, ``scan_in[2]``,
+               ``scan_in[1]``, ``IOVDD``, ``IOVSS``
+right   17     ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``, ``out_data[7]`` to
+               ``out_data[0]``, ``out_valid``, ``out_last``, ``out_clk_fwd``,
+               ``out_ready``, ``out_clk``
+top     15     ``IOVDD``, ``IOVSS``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``,
+               ``spi_miso``, ``spi_irq``, ``status[1]``, ``status[0]``, ``VDD``,
+               ``VSS``, ``scan_out[3]`` to ``scan_out[0]``
+======  =====  ===================================================================
+
+Four pads are anchored and the others are spread between them. The left
+``VDDA`` pad and the bottom ``VDDA`` and ``VSSA`` pads line up with the
+macro's supply shapes, and the left ``VSSA`` pad takes the next free place.
+The ``core_clk`` pad is aimed at the middle of the horizontal channel. Its
+centre lies at y = 1,197.0 um on the die, inside the channel's span from
+1,043.3 to 1,243.6 um (chip-place-1), and the floorplan step stops with an
+error when the pad leaves that span.
+
+Core
+~~~~
+
+From left to right the core holds a 460.80 um column for the macro and the
+chip's control logic, the lanes 0 and 2, the vertical channel, the lanes 1
+and 3, and a 40.32 um strip that carries the record bus to the right pads.
+From bottom to top it holds the lower lanes, the horizontal channel and the
+upper lanes.
+
+::
+
+   1523 +-----------+-------------+------+-------------+--+
+        | control   | lane 2 (MX) |      | lane 3      |  |
+        | logic     |             |      | (R180)      |  |
+    862 +-----------+-------------+      +-------------+  |
+        | record FIFO SRAM        |    horizontal channel |
+    662 +-----------+-------------+      +-------------+  |
+        | capture   | lane 0 (R0) |      | lane 1 (MY) |  |
+    380 | bank      |             |      |             |  |
+        | photon_fe |             |      |             |  |
+      0 +-----------+-------------+------+-------------+--+
+        0          461           922    1083         1544 1584
+
+The vertical channel lies between x = 921.60 and 1,082.88 um and the right
+strip between x = 1,543.68 and 1,584.00 um.
+
+==============================  ======================  ===========  ====================
+Instance                        Lower left corner (um)  Orientation  Size (um)
+==============================  ======================  ===========  ====================
+``u_fe`` (``photon_fe``)        30.24, 30.24            R0           400.00 x 320.00
+``u_core.u_lane0``              460.80, 0.00            R0           460.80 x 661.50
+``u_core.u_lane1``              1,082.88, 0.00          MY           460.80 x 661.50
+``u_core.u_lane2``              460.80, 861.84          MX           460.80 x 661.50
+``u_core.u_lane3``              1,082.88, 861.84        R180         460.80 x 661.50
+record FIFO SRAM                0.00, 718.20            R0           702.83 x 136.97
+==============================  ======================  ===========  ====================
+
+The four lanes are one layout. Each orientation puts the lane's pin edge on
+the vertical channel (x = 921.60 um for lanes 0 and 2, x = 1,082.88 um for
+lanes 1 and 3) and its clock pin at the end of that edge nearest the
+crossing of the channels. The record FIFO sits at the left end of the
+horizontal channel with its pins facing down, 15 rows above the lower lanes.
+
+The macro fills the lower left corner inside a keep-out of 30.24 um (63
+sites). Over the keep-out there is a placement blockage, the rows are cut
+back to its right edge so that no rail runs inside it, and routing is
+obstructed on Metal1 to Metal5. Seventeen openings let the macro's own nets
+through: one above the group of top-edge pins, 4 um wider than the group at
+each end, and one beside each of the 16 detector pins, 4 um wider than the
+pin on each side.
+
+The 64 registers that the macro's hit outputs drive form the capture bank.
+They are fenced above the keep-out, from the core's left edge to the
+keep-out's right edge and from y = 380.48 um up to the horizontal channel.
+The record bus's last cells are fenced in the right strip beside their pads:
+the ten output registers of ``out_data``, ``out_valid`` and ``out_last``,
+the forwarding inverter and the four stages of the delay element. Their
+wires to the pads are then short, so the data and the forwarded clock differ
+by the delay element alone. The demapper, the FIFO control, the serializer,
+the SPI slave, the register file and the reset and test control are placed
+by the placer without fences.
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+The lane is 460.80 x 661.50 um (960 sites by 175 rows), so that its copies
+in MX, MY and R180 land on the chip's tracks. Its core is 458.88 x
+653.94 um.
+
+The two count-window banks (416.64 x 118.78 um each) lie along the bottom
+and top edges against the left edge. ``g_bank[0]`` is at the bottom in MX
+and ``g_bank[1]`` at the top in R0, so the pins of both face the logic band
+between them. Rows keep a halo of 7.56 um on the banks' pin side and
+3.84 um at their ends. The logic band runs from y = 130.12 to 531.38 um, and
+the strip to the right of the banks joins it near the pins (lane-place-1).
+
+The 190 signal pins are on Metal3 along the right edge, within the logic
+band and four tracks (1.68 um) apart. From the top down they are ordered
+as follows.
+
+======  ============================================================================
+Order   Pins
+======  ============================================================================
+1       ``clk``, nearest the channel crossing
+2       ``scan_out``, which continues towards the chip's scan pads
+3       ``dec_*``, for the demapper at the crossing
+4       ``hit_*``, which have the longest wires outside the lane
+5       ``cfg_*``, ``diag_*``, ``stat_*``
+6       ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``
+======  ============================================================================
+
+Signals route on Metal2 to Metal5 and reach cell pins on Metal1. The
+supply pins are the lane's TopMetal1 straps (see Power).
+
+Clocks and clock tree
+---------------------
+
+==================  ===============================  ===========  ===========  ==================================
+Clock               Source                           Period (ns)  Setup        Reaches
+                                                                  uncertainty
+                                                                  (ns)
+==================  ===============================  ===========  ===========  ==================================
+``core_clk``        pad ``core_clk``                 7.5          0.2          macro ``clk``, capture bank, lanes,
+                                                                               demapper, FIFO write port, register
+                                                                               file, SPI request synchronizer
+``out_clk``         pad ``out_clk``                  10.0         0.3          FIFO read port, serializer
+``out_clk_fwd``     generated on port                10.0         0.3          the receiver
+                    ``out_clk_fwd``, inverted
+``spi_sck``         pad ``spi_sck``                  40.0         1.2          SPI slave
+==================  ===============================  ===========  ===========  ==================================
+
+Hold uncertainty is 0.05 ns for all clocks, and on-chip variation is
+derated by 5% each way (10% on the kit's analog pad, whose tables are the
+same at all corners). The three input clocks are asynchronous. Each
+crossing between them passes a synchronizer or carries data held until a
+synchronized handshake, and is bounded to 7.5 ns without a hold check. In
+mode ``shift`` ``core_clk`` runs at 40 ns with 1.2 ns uncertainty, and two
+clock muxes put the ``out_clk`` and ``spi_sck`` domains on it.
+
+Core clock tree
+~~~~~~~~~~~~~~~
+
+The ``core_clk`` pad faces the horizontal channel. A trunk of
+``sg13g2_buf_16`` buffers, spaced about 300 um apart, runs from the core's left
+edge to the crossing of the channels. It lies midway between the tops of the
+lower lanes and the bottom of the record FIFO, and its last buffer stands
+midway between the four lane clock pins. The tree below it takes clusters
+of at most 8 sinks, which is the fanout limit of the cells' Liberty, and is
+built to a skew target of 0.2 ns. It balances the lanes' clock pins by the
+tree delay that the lane's Liberty gives, and it delays the macro's ``clk``
+pin to the arrival at the registers. The ``out_clk`` and ``spi_sck`` trees
+hang behind their clock muxes.
+
+The lane has a separate tree on ``clk`` with clusters of 8 sinks and a skew
+target of 0.15 ns. It has 183 buffers in five levels over 1,088 sinks
+(1,086 registers and the two banks). Its clock gates are reached about
+0.6 ns before the registers, so the flow holds ``test_mode`` at 0 while it
+repairs timing after the tree, and sign-off holds it constant in each mode.
+The lane's port budgets count from the mean clock arrival at its registers.
+
+================================================  ==============  ==========================
+Lane clock tree, sign-off of the routed lane       Slow corner     Fast corner
+================================================  ==============  ==========================
+insertion, pin to registers                       0.83 ns         0.35 ns
+skew                                              0.087 ns
+spread of the port registers about the mean       0.052 ns
+================================================  ==============  ==========================
+
+These figures come from lane-route-1. The insertion limit is 3.5 ns from
+the ``core_clk`` pad to any register, and the skew limit is 0.6 ns over all
+registers and the macro's ``clk`` pin. The budget below is the plan's, with
+the lane's share measured. The chip's tree has not yet been measured in a
+recorded run.
+
+=================================================  ==========  ====================
+Insertion at the slow corner                       Plan (ns)   Measured (ns)
+=================================================  ==========  ====================
+pad, trunk and chip tree to a lane clock pin       1.7         not yet measured
+lane tree                                          0.8         0.83 (lane-route-1)
+total from the ``core_clk`` pad                    2.5         not yet measured
+=================================================  ==========  ====================
+
+Skew has three parts: the chip tree's spread over its sinks, the difference
+between the insertion that the lane's Liberty gives and the lane's real
+arrival, and the skew inside the lane. The flat timing check
+(``make check-flat-timing``) times the chip with the routed lane netlists
+and measures insertion and skew from the pad to each register and to the
+macro's ``clk`` pin.
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+``out_clk_fwd`` is ``out_clk`` inverted in the forwarding cell
+(``ppmrx_clock_forward``) and then delayed by the delay element
+(``ppmrx_delay``) before its pad. The element has four stages, two
+``sg13g2_dlygate4sd3_1`` and two ``sg13g2_dlygate4sd1_1``, for about 2 ns at
+the slow corner. Four of the slowest stages gave 2.8 ns and left the record
+bus only 0.03 ns of hold at the slow corner. The forwarding inverter is a
+sink of the ``out_clk`` tree, so the forwarded clock starts where the record
+bus is launched. The record bus is timed against ``out_clk_fwd`` one corner
+at a time, because a session with both corners mixes their latencies.
+
+Power
+-----
+
+The core supply is 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the
+fast one). Power uses Metal1, Metal5 and the two top metals, and signals
+keep to Metal1 to Metal5.
+
+Lane grid
+~~~~~~~~~
+
+==========  =========================================================  ===========  =============
+Layer       Use                                                        Width (um)   Pitch (um)
+==========  =========================================================  ===========  =============
+Metal1      rails along the rows                                       0.44         3.78
+Metal5      straps over each bank, crossing its Metal4 supply pins     2.00         20.0
+TopMetal1   vertical straps, which are the lane's supply pins          2.20         50.4 per net
+==========  =========================================================  ===========  =============
+
+``VDD`` and ``VSS`` straps alternate 25.2 um apart on TopMetal1. The bank
+straps' pitch puts straps of both nets over the ``VDD!`` and ``VDDARRAY!``
+stretches of each bank.
+
+Chip grid
+~~~~~~~~~
+
+=====================  ==================================================  ===========  ============
+Layer                  Use                                                 Width (um)   Pitch (um)
+=====================  ==================================================  ===========  ============
+TopMetal1, TopMetal2   core ring, 4 um outside the core, 5 um between      15.0
+                       nets, joined to the pads' TopMetal2 supply pins
+Metal1                 rails along the rows                                0.44         3.78
+TopMetal1              vertical straps                                     10.0         100.8
+TopMetal2              horizontal straps, which cross the lanes and drop   10.0         100.8
+                       onto their TopMetal1 pins
+Metal5                 straps over the record FIFO                         2.00         20.0
+=====================  ==================================================  ===========  ============
+
+The four core supply pairs feed the ring through the supply buses of the pad
+ring. The via stacks from the rails to TopMetal1 are at most four columns
+of cuts wide, because stacks across the whole strap closed Metal2 and
+Metal4 under it and ran the vertical channel over its routing capacity. The core grid
+stays off the macro and its keep-out on TopMetal1 and TopMetal2, and off the
+stretch from there to the pads on TopMetal2, where the analog feeds run.
+
+The macro's ``VDDA`` and ``VSSA`` come from both analog pad pairs, on the
+left and the bottom side, over separate metal. Each net runs an L inside
+the keep-out, a TopMetal1 column beside the macro's left edge and a
+TopMetal2 row below its bottom edge, so both of its pads reach it in metal
+and not only through the macro. The feeds are 8 um wide with 5 um between
+them and 5 um from the macro's TopMetal2 and from the core ring, which the
+kit's rule for wide TopMetal2 asks. The macro draws 8 mA.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+=====================  ===========  ============
+Rail                   Limit        At 1.2 V
+=====================  ===========  ============
+core, inside the lane  1%           12 mV
+core, chip level       2%           24 mV
+core, lane and chip    3%           36 mV
+``VDDA``, ``VSSA``     2%           24 mV
+=====================  ===========  ============
+
+The drops of the two levels add, so the core rail's 3% is shared out as
+1% in the lane and 2% at the chip, and each level's sign-off holds its
+share. ``make check-ir`` adds the lane's drop at each lane to the chip's
+drop under it and checks the straps' current density. No IR drop has been
+measured yet.
+
+Sizes and margins
+-----------------
+
+Lane area
+~~~~~~~~~
+
+=================================================  =============  ================
+Lane item                                          Area (um2)     Run
+=================================================  =============  ================
+standard cells at the first synthesis              97,882         lane-place-1
+two banks                                          98,977
+standard cells after placement and repair          121,030        lane-place-1
+standard cells after routing                       125,212        lane-route-1
+core                                               300,080
+area free for cells (core less banks and halos)    191,876        lane-place-1
+=================================================  =============  ================
+
+The banks set the lane's width, 416.64 um plus a column of about 38 um of
+rows at the pin edge. The height is two banks of 118.78 um with their
+7.56 um halos and the logic band of 401.26 um. At routing the standard cells
+take 65% of the area free for them (125,212 of 191,876 um2), which is the
+placement's density target. Counted with the banks, the lane's utilization
+is 73.3% after placement (lane-place-1) and 74.7% after routing
+(lane-route-1), within the floorplan check's 75%.
+
+Utilization
+~~~~~~~~~~~
+
+The target is 52% over the chip core, counting the
+standard cells and macros of both levels. The utilization check
+(``make check-utilization``) counts it in this way and passes within 3
+points of the target.
+
+=============================================  =============  ============================
+Item                                           Area (um2)     Source
+=============================================  =============  ============================
+standard cells in four lanes                   500,847        4 x 125,212, lane-route-1
+standard cells at the chip level               110,833        chip-place-1
+eight banks                                    395,908
+macro and record FIFO                          224,267
+core                                           2,412,971
+=============================================  =============  ============================
+
+This gives 51.1% flat. The plan estimated 540,000 um2 of cells and
+620,000 um2 of macros, and the macros came to 620,175 um2. At the chip
+level alone, with the lanes counted as blocks, the placer reports 64.5%
+(chip-place-1).
+
+Channels
+~~~~~~~~
+
+The vertical channel is 161.28 um (336 sites) wide and the horizontal
+channel 200.34 um (53 rows) high. The plan had 120 and 180 um, at which the
+trial route after placement ran about 6,900 tracks over the adjusted
+capacity, most of them along the vertical channel between the lanes' pin
+edges.
+
+The vertical channel carries the pins of two lanes lengthwise, up to 380
+wires at the top of the lower lanes' pin band. It routes them on Metal2 and
+Metal4, each with a 0.48 um pitch. With the layer adjustments of
+chip-place-1, which hold back 65% of Metal2 and 15% of Metal4 for pin
+access and detailed routing, 120 um gives about 300 tracks and 161.28 um
+about 400. The horizontal channel holds the record FIFO (136.97 um), the
+15 rows below it that carry the clock trunk and the cells along the
+channel, and 6.67 um above it.
+
+Loop budget
+~~~~~~~~~~~
+
+The limit is 32 cycles from a symbol's last count write to the NCO applying
+its correction, measured at the lane's ports from ``stat_window_done`` to
+``stat_nco_load``. The lane's schedule follows, in cycles after s_close.
+
+=====================================================  =====================
+Step                                                   Cycle
+=====================================================  =====================
+bin stage                                              0
+counts, slot 63 closes                                 1
+word packing                                           2
+word 15 written                                        3
+``stat_window_done`` at the port, read of word 0       4
+read of word w presented to the bank                   4 + w
+DOUT register holds word w                             6 + w
+pre-sort registers hold word w                         7 + w and 8 + w
+merge of word w into the list                          8 + w (23 for word 15)
+error detector                                         24 and 25
+decision pushed into the queue                         edge 26
+PI filter                                              26 and 27
+NCO load                                               28
+``stat_nco_load`` at the port, first sample with the   29
+new word
+=====================================================  =====================
+
+The loop takes 25 cycles, as the plan expected, against the limit of 32,
+so 7 cycles remain for stages that timing closure may add. The filter's clamp allows symbols
+of 25 to 43 cycles, and the pipeline accepts symbol ends over that whole
+range. The demapper takes at most 6 cycles a decision at k = 6, so a round
+of four lanes (24 cycles) fits in the shortest symbol.
+
+SPI turnaround for window reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read leaves the SPI slave as a request toggle at the rising edge of
+``spi_sck`` that samples bit 15, and the status byte is loaded at the edge
+that samples bit 23. The acknowledge passes a two-stage synchronizer on
+``spi_sck``, so it must reach the first stage by the edge that samples
+bit 21. At 25 MHz that leaves six periods less the 1.2 ns setup
+uncertainty, 238.8 ns. The core side takes at most 29 core cycles
+(217.5 ns) from the request toggle to the acknowledge toggle for a window
+read, which includes the lane's longest read of 22 cycles. The margin is
+about 21 ns, less than three core cycles. The register file therefore takes
+the lane's ``diag_ack`` without a register, and any stage added on that
+path must be weighed against this margin. At the bound of 24 cycles that
+the diagnostic read section gives, the core side would take 232.5 ns.
+
+Output skid and FIFO
+~~~~~~~~~~~~~~~~~~~~
+
+``out_ready`` passes a two-stage synchronizer, so the serializer launches at
+most two bytes after it first samples ready low. Because ``out_ready`` is
+asynchronous, the first sample can come one ``out_clk`` edge late, so the
+receiver must accept three bytes after it deasserts ready.
+
+Four lanes give four records a symbol. At the nominal 32 cycles (240 ns) the
+output bus needs 160 ns of every 240 ns, and at the shortest symbol of 25
+cycles (187.5 ns) it still needs only 160 ns. The FIFO's 256 records cover a
+stall of the receiver of 64 nominal symbols, 15.4 us.
+
+Cell count and list depth
+-------------------------
+
+The first synthesis counted the following, with ``RANK_DEPTH`` at 8. Counts
+are instances of each level's netlist.
+
+===================================  ========  =========  ===========  ================
+Level                                Cells     Registers  Area (um2)   Run
+===================================  ========  =========  ===========  ================
+lane, with its two banks             5,872     1,086      196,859      lane-place-1
+chip level, lanes as blocks          5,094     1,051      86,756       chip-place-1
+in all (4 x 5,872 + 5,094)           28,582    5,395
+===================================  ========  =========  ===========  ================
+
+The chip level's 5,094 instances are 5,022 standard cells (2,931 logic
+cells, 1,051 registers and 1,040 buffers and inverters), six macros (four
+lanes, the front-end macro and the record FIFO) and 66 pads. Its area in
+the table is that of the standard cells alone. The plan expected about
+5,500 cells a lane and 8,000 for the chip's own logic. The lane came out 7%
+larger and the chip's own logic smaller.
+
+Trial syntheses of the lane with only ``RANK_DEPTH`` changed gave these
+counts. The totals take the chip level's count at depth 8.
+
+============  =======  ==========  =========  ===========  ==============
+RANK_DEPTH    K_MAX    Lane cells  Registers  Area (um2)   In all
+============  =======  ==========  =========  ===========  ==============
+5             4        5,230       1,054      189,644      26,014
+6             5        5,549       1,070      193,236      27,290
+8             6        5,872       1,086      196,859      28,582
+10            6        5,872       1,086      196,859      28,582
+12            6        5,872       1,086      196,859      28,582
+============  =======  ==========  =========  ===========  ==============
+
+``RANK_DEPTH`` stays at 8. The detector reads entries 0 to k - 1 and the
+tie test reads entry k, so only entries 0 to ``K_MAX`` feed anything, and
+synthesis removes the entries beyond them. Depths 8 to 12 therefore give the
+same lane. Depths 5 and 6 lower ``K_MAX`` and move the count further from
+the planned 30,000. Depth 7 keeps ``K_MAX`` at 6 and was not synthesized.
+The planned depth of 8 gives the full k range and the count nearest the
+plan, and no logic is added to reach a size.
