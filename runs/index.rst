@@ -11,7 +11,7 @@ Run             Level  Commit   Stage reached                WNS (ns)    TNS (ns
 lane-place-1    lane   aaef0bb  placement, trial route       +0.496      0.000     -0.130 (1)   0          not routed  121,030
 lane-route-1    lane   ebf74c2  routing, fill, GDS, views    +0.592 (2)  0.000     +0.070 (2)   0          0           125,212
 chip-place-1    chip   ba12130  placement, trial route       -0.315 (3)  -0.315    -4.601 (1)   2,844      not routed  110,833
-lane-signoff-1  lane  ebf74c2  whole sign-off run, PASS     +0.592      0.000     +0.070       0          0           125,212
+lane-signoff-1  lane   ebf74c2  whole sign-off run, PASS     +0.592      0.000     +0.070       0          0           125,212
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 WNS and TNS are setup at the slow corner and hold is at the fast corner,
