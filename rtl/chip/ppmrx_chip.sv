@@ -1,7 +1,7 @@
 // PPM receiver chip
 
 module ppmrx_chip (
-  input  wire [15:0] det,
+  inout  wire [15:0] det,
   input  wire        core_clk,
   input  wire        out_clk,
   input  wire        rst_n,

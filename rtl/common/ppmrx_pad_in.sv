@@ -1,7 +1,7 @@
 // Input pad
 
 module ppmrx_pad_in (
-  inout  wire  pad,
+  input  wire  pad,
   output logic core
 );
 

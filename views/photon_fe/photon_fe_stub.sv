@@ -10,8 +10,4 @@ module photon_fe (
   input  logic [15:0] det
 );
 
-  assign hit_flag = '0;
-  assign hit_fine = '0;
-  assign lock = 1'b0;
-
 endmodule
