@@ -329,6 +329,16 @@ module ppmrx_lane_tb;
       hit_flag = '0;
       hit_fine = '0;
     end
+
+    // Inputs that no flag qualifies carry random values, which the lane must ignore.
+    if (!cfg_slip_req) begin
+      cfg_slip = 6'($urandom_range(1, 63));
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (!hit_flag[p]) begin
+        hit_fine[3 * p +: 3] = 3'($urandom_range(0, 7));
+      end
+    end
   endtask
 
   // Check reset state and unknown outputs
@@ -473,6 +483,13 @@ module ppmrx_lane_tb;
   task automatic take_decision();
     logic [63:0] expected;
     dec_ready = 1'b0;
+
+    // A pulse while dec_valid is low must be ignored.
+    if (dec_valid === 1'b0 && cycle >= take_allowed && $urandom_range(0, 15) == 0) begin
+      dec_ready = 1'b1;
+      take_allowed = cycle + 3;
+      return;
+    end
     if (dec_valid !== 1'b1 || cycle < take_allowed || withholding || hold_armed >= 0) return;
     if ($urandom_range(0, 2) == 0) return;
     skip_lost();
@@ -633,6 +650,7 @@ module ppmrx_lane_tb;
   task automatic serve_window_read();
     logic [63:0] word;
     diag_req = 1'b0;
+    diag_addr = 9'($urandom_range(0, 511));
 
     // acknowledge
     if (diag_ack === 1'b1) begin

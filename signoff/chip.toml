@@ -1,0 +1,75 @@
+# Chip sign-off
+include = "signoff/chip.limits.toml"
+design = "designs/chip.json"
+patience = 3
+
+[files]
+synth = "build/chip/synth.v"
+def = "build/chip/6_final.def"
+gds = "build/chip/6_final.gds"
+
+# pads: the kit's I/O Liberty beside the cells
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "ppmrx_lane"
+lef = "build/lane/views/ppmrx_lane.lef"
+gds = "build/lane/6_final.gds"
+lib = { slow = "build/lane/views/ppmrx_lane_slow_1p08V_125C.lib", typical = "build/lane/views/ppmrx_lane_typ_1p20V_25C.lib", fast = "build/lane/views/ppmrx_lane_fast_1p32V_m40C.lib" }
+
+[[macro]]
+name = "photon_fe"
+lef = "views/photon_fe/photon_fe.lef"
+lib = { slow = "views/photon_fe/photon_fe_slow_1p08V_125C.lib", typical = "views/photon_fe/photon_fe_typ_1p20V_25C.lib", fast = "views/photon_fe/photon_fe_fast_1p32V_m40C.lib" }
+model = ["views/photon_fe/photon_fe_model.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chip/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chip/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
+
+[[timing.analog_port]]
+name = ["det*"]
+reason = "detector inputs pass analog pads straight to the front-end macro"
+
+# the host samples these at any time; the pads drive a 10 pF board trace
+[[timing.port]]
+name = ["spi_irq", "status*"]
+modes = ["func"]
+load_ff = 10000
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["func"]
+load_ff = 10000
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+load_ff = 10000

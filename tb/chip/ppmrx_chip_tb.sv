@@ -1,0 +1,1498 @@
+// PPM receiver chip testbench
+
+module ppmrx_chip_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LANES = 4;
+  localparam int SEGMENT_DEPTH = 1 << 14;
+  localparam int WINDOW_DEPTH = 1 << 18;
+  localparam int SENT_DEPTH = 1 << 13;
+  localparam int MAX_ERRORS = 10;
+  localparam int BUSY_LIMIT = 40;
+  localparam int FIFO_DEPTH = 256;
+  localparam int LOOP_LATENCY = 25;
+  localparam realtime SPI_HALF = 20ns;
+  localparam realtime SPI_GAP = 60ns;
+
+  // Registers
+  localparam logic [14:0] REG_ID = 15'h0000;
+  localparam logic [14:0] REG_CONTROL = 15'h0001;
+  localparam logic [14:0] REG_SYMBOL_K = 15'h0002;
+  localparam logic [14:0] REG_LOOP_GAIN = 15'h0003;
+  localparam logic [14:0] REG_FREEZE = 15'h0004;
+  localparam logic [14:0] REG_STATUS = 15'h0005;
+  localparam logic [14:0] REG_EVENTS = 15'h0006;
+  localparam logic [14:0] REG_IRQ_ENABLE = 15'h0007;
+  localparam logic [14:0] REG_FE_CONFIG = 15'h0008;
+  localparam logic [14:0] REG_FIFO_LEVEL = 15'h0009;
+  localparam logic [14:0] REG_UNUSED = 15'h0100;
+  localparam int LANE_STATUS = 0;
+  localparam int LANE_SYMBOL = 1;
+  localparam int LANE_FREEZE_SYM = 2;
+  localparam int LANE_FREQ = 3;
+  localparam int LANE_SLIP = 4;
+  localparam logic [31:0] CHIP_ID = 32'h50504D31;
+  localparam logic [15:0] FE_CONFIG_RESET = 16'h00F0;
+
+  // Status byte flags
+  localparam int DONE = 0;
+  localparam int BUSY = 1;
+
+  // Run settings
+  string case_name = "workload";
+  string case_dir = "";
+  real core_period_ns = 7.5;
+  real out_period_ns = 10.0;
+  int errors = 0;
+  string first_error = "";
+  bit finished = 1'b0;
+  realtime deadline = 5ms;
+
+  // Pads
+  logic       core_clk = 1'b0;
+  logic       out_clk = 1'b0;
+  logic       rst_n = 1'b1;
+  logic       out_ready = 1'b1;
+  logic       spi_sck = 1'b0;
+  logic       spi_cs_n = 1'b0;
+  logic       spi_mosi = 1'b0;
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+  logic [3:0] scan_in = '0;
+  wire [15:0] det;
+  wire [7:0]  out_data;
+  wire        out_valid;
+  wire        out_last;
+  wire        out_clk_fwd;
+  wire        spi_miso;
+  wire        spi_irq;
+  wire [1:0]  status;
+  wire [3:0]  scan_out;
+
+  assign det = '0;
+
+  ppmrx_chip dut (
+    .det(det),
+    .core_clk(core_clk),
+    .out_clk(out_clk),
+    .rst_n(rst_n),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_last(out_last),
+    .out_clk_fwd(out_clk_fwd),
+    .out_ready(out_ready),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .spi_irq(spi_irq),
+    .status(status),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Segment data
+  int segment = -1;
+  int segment_k = 4;
+  int record_bits = 19;
+  logic [31:0] meta [8];
+  logic [31:0] record_word [SEGMENT_DEPTH];
+  int lane_first [LANES];
+  int lane_count [LANES];
+  logic [63:0] load_buffer [WINDOW_DEPTH];
+  logic [31:0] window_data [longint];
+  logic [26:0] sent_index [LANES][SENT_DEPTH];
+  int sent_count [LANES];
+  realtime segment_start = 0;
+
+  // Record checking per lane
+  int record_pointer [LANES];
+  int records_seen [LANES];
+  int records_skipped [LANES];
+  logic [1:0] last_seq [LANES];
+  bit seq_valid [LANES];
+  bit gap_allowed [LANES];
+  int aligned_from [LANES];
+  int before_slip [LANES];
+  int sent_offset [LANES];
+  bit sent_offset_known [LANES];
+  int sent_matched [LANES];
+  int records_total = 0;
+  int records_checked = 0;
+  logic [31:0] received [LANES][SEGMENT_DEPTH];
+
+  // Output bus state
+  logic [31:0] assembling = '0;
+  int byte_index = 0;
+  realtime record_start = 0;
+  realtime first_byte_time = -1;
+  realtime last_byte_time = 0;
+  int bytes_after_ready_fall = 0;
+  bit output_held = 1'b0;
+  bit output_checks = 1'b0;
+  bit output_resetting = 1'b0;
+  realtime reset_fall_time = 0;
+  realtime reset_rise_time = 0;
+
+  // Interrupt and SPI state
+  bit irq_allowed = 1'b0;
+  int frames = 0;
+  bit in_shift = 1'b0;
+
+  // Loops over SPI accesses run to these variables so that the compiler does not unroll them.
+  int lane_limit = LANES;
+  int word_limit = 16;
+  int poll_limit = 10;
+  int slot_limit = 64;
+  int busy_limit = BUSY_LIMIT;
+
+  // Record a failure
+  task automatic fail(input string text);
+    errors++;
+    if (errors == 1) begin
+      first_error = text;
+    end
+    if (errors <= MAX_ERRORS) begin
+      $display("ERROR %0.1f ns: %s", $realtime, text);
+    end
+  endtask
+
+  // Stop after a handful of failures
+  always @(errors) begin
+    if (errors >= MAX_ERRORS) begin
+      finish_run();
+    end
+  end
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns * 0.5ns);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Raise spi_cs_n after time 0, so that the frame logic sees its reset edge
+  initial begin
+    #(2ns);
+    spi_cs_n = 1'b1;
+  end
+
+  // Start out_clk off the core clock's grid, as the two are asynchronous.
+  initial begin
+    #(1.37ns);
+    forever begin
+      #(out_period_ns * 0.5ns);
+      out_clk = ~out_clk;
+    end
+  end
+
+  // Case files
+
+  function automatic int bits_per_record(input int k);
+    longint combinations;
+    int bits;
+    combinations = 1;
+    for (int i = 0; i < k; i++) begin
+      combinations = combinations * (64 - i) / (i + 1);
+    end
+    bits = 0;
+    while ((longint'(1) << (bits + 1)) <= combinations) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
+  function automatic longint window_key(input int lane, input int symbol, input int word);
+    return (longint'(lane) << 24) | (longint'(symbol) << 4) | longint'(word);
+  endfunction
+
+  // Load a segment's expected records, windows and sent symbols
+  task automatic load_segment(input int number);
+    int count;
+    int lane;
+    int symbol;
+    for (int i = 0; i < 8; i++) begin
+      meta[i] = '0;
+    end
+    for (int i = 0; i < SEGMENT_DEPTH; i++) begin
+      record_word[i] = 'x;
+    end
+    $readmemh($sformatf("%smeta_%0d.hex", case_dir, number), meta);
+    count = int'(meta[1]);
+    if (meta[0] == 0 || count == 0 || count > SEGMENT_DEPTH) begin
+      fail($sformatf("case %s segment %0d missing or out of range", case_name, number));
+      finish_run();
+    end
+    $readmemh($sformatf("%srecords_%0d.hex", case_dir, number), record_word, 0, count - 1);
+    segment_k = meta[2] != 0 ? int'(meta[2]) : 4;
+    record_bits = bits_per_record(segment_k);
+
+    // split the records by lane
+    for (int l = 0; l < LANES; l++) begin
+      lane_first[l] = 0;
+      lane_count[l] = 0;
+    end
+    for (int i = count - 1; i >= 0; i--) begin
+      lane = int'(record_word[i][31:30]);
+      lane_first[lane] = i;
+      lane_count[lane]++;
+    end
+
+    // windows by lane, symbol and word
+    window_data.delete();
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      load_buffer[i] = '1;
+    end
+    $readmemh($sformatf("%swindows_%0d.hex", case_dir, number), load_buffer);
+    for (int i = 0; i < WINDOW_DEPTH && load_buffer[i] !== '1; i++) begin
+      window_data[window_key(int'(load_buffer[i][57:56]), int'(load_buffer[i][55:40]),
+                             int'(load_buffer[i][35:32]))] = load_buffer[i][31:0];
+    end
+
+    // transmitted patterns by lane and stream symbol
+    for (int i = 0; i < WINDOW_DEPTH && i < LANES * SENT_DEPTH; i++) begin
+      load_buffer[i] = '1;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      sent_count[l] = 0;
+    end
+    $readmemh($sformatf("%ssent_%0d.hex", case_dir, number), load_buffer);
+    for (int i = 0; i < LANES * SENT_DEPTH && load_buffer[i] !== '1; i++) begin
+      lane = int'(load_buffer[i][57:56]);
+      symbol = int'(load_buffer[i][55:40]);
+      if (symbol < SENT_DEPTH) begin
+        sent_index[lane][symbol] = load_buffer[i][26:0];
+        if (symbol + 1 > sent_count[lane]) begin
+          sent_count[lane] = symbol + 1;
+        end
+      end
+    end
+
+    $display("segment %0d: %0d photons, %0d records (%0d %0d %0d %0d by lane), k %0d, %0d window words",
+             number, meta[0], count, lane_count[0], lane_count[1], lane_count[2], lane_count[3],
+             segment_k, window_data.num());
+  endtask
+
+  function automatic int k_of_segment(input int number);
+    logic [31:0] words [8];
+    for (int i = 0; i < 8; i++) begin
+      words[i] = '0;
+    end
+    $readmemh($sformatf("%smeta_%0d.hex", case_dir, number), words);
+    return words[2] != 0 ? int'(words[2]) : 4;
+  endfunction
+
+  // Start a segment at the next core_clk edge, which must be the lanes' edge 0
+  task automatic begin_segment(input int number);
+    int photons;
+    load_segment(number);
+    photons = int'(meta[0]);
+    segment = number;
+    for (int l = 0; l < LANES; l++) begin
+      record_pointer[l] = 0;
+      records_seen[l] = 0;
+      records_skipped[l] = 0;
+      seq_valid[l] = 1'b0;
+      gap_allowed[l] = 1'b0;
+      aligned_from[l] = -1;
+      before_slip[l] = -1;
+      sent_offset_known[l] = 1'b0;
+      sent_matched[l] = 0;
+    end
+    photon_stream_pkg::start_stream($sformatf("%sphotons_%0d.hex", case_dir, number), photons,
+                                    longint'($realtime / 1ps));
+    segment_start = $realtime + core_period_ns * 0.5ns;
+    deadline = segment_start
+             + (photon_stream_pkg::photon[photons - 1][43:0] * 1ps) + 400us;
+    $display("%0.1f ns: segment %0d starts at the next edge", $realtime, number);
+  endtask
+
+  // Resets
+
+  // Release rst_n between edges and start a segment at the fourth edge after it
+  task automatic release_pin_reset(input int number);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    reset_rise_time = $realtime;
+    $display("%0.1f ns: rst_n released", $realtime);
+    fork
+      begin
+        repeat (3) @(posedge core_clk);
+        @(negedge core_clk);
+        begin_segment(number);
+      end
+      check_configuration_write();
+    join_none
+  endtask
+
+  task automatic assert_pin_reset();
+    @(negedge core_clk);
+    #(1.1ns);
+    rst_n = 1'b0;
+    reset_fall_time = $realtime;
+    byte_index = 0;
+    photon_stream_pkg::stop_stream();
+    $display("%0.1f ns: rst_n asserted", $realtime);
+  endtask
+
+  // Check that the reset configuration reaches the macro after every reset
+  task automatic check_configuration_write();
+    int writes_before;
+    writes_before = photon_stream_pkg::fe_config_writes;
+    repeat (200) @(posedge core_clk);
+    if (photon_stream_pkg::fe_config_writes == writes_before) begin
+      fail("no configuration write to the macro after rst_n");
+    end else if (photon_stream_pkg::fe_config !== FE_CONFIG_RESET) begin
+      fail($sformatf("macro holds %h after rst_n, expected %h",
+                     photon_stream_pkg::fe_config, FE_CONFIG_RESET));
+    end
+  endtask
+
+  // Assert the core soft reset and stop the segment's photons with it
+  task automatic assert_core_reset();
+    write_done(REG_CONTROL, 32'h1, "CONTROL core reset");
+    photon_stream_pkg::stop_stream();
+    expect_read(REG_FIFO_LEVEL, 32'h0, 32'h1FF, "FIFO_LEVEL in core reset");
+  endtask
+
+  // Start the next segment at the first edge that samples status[1] high
+  task automatic start_when_ready(input int number);
+    do begin
+      @(negedge core_clk);
+    end while (status[1] !== 1'b1);
+    begin_segment(number);
+  endtask
+
+  // SPI host
+
+  // SPI host requests
+  bit host_pending = 1'b0;
+  bit host_raw = 1'b0;
+  bit host_write = 1'b0;
+  bit host_retry = 1'b0;
+  bit host_check_flags = 1'b0;
+  int host_bits = 64;
+  logic [14:0] host_address = '0;
+  logic [31:0] host_data = '0;
+  logic [2:0] host_flags_expected = '0;
+  logic [31:0] host_expected = '0;
+  logic [31:0] host_mask = '0;
+  string host_name = "";
+  logic [63:0] host_mosi_word = '0;
+  logic [63:0] host_miso_word = '0;
+  logic [7:0] host_flags = '0;
+  logic [31:0] host_read_data = '0;
+
+  // Post a request and wait for the host process to serve it
+  task automatic host_request(input bit write, input logic [14:0] address, input logic [31:0] data,
+                              input bit retry, input bit check_flags, input logic [2:0] flags,
+                              input logic [31:0] expected, input logic [31:0] mask,
+                              input string name);
+    host_raw = 1'b0;
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_retry = retry;
+    host_check_flags = check_flags;
+    host_flags_expected = flags;
+    host_expected = expected;
+    host_mask = mask;
+    host_name = name;
+    host_bits = 64;
+    host_pending = 1'b1;
+    wait (!host_pending);
+  endtask
+
+  // Shift a frame, or its first bits, and check nothing
+  task automatic spi_shift(input logic [63:0] mosi_word, input int bits);
+    host_raw = 1'b1;
+    host_mosi_word = mosi_word;
+    host_bits = bits;
+    host_pending = 1'b1;
+    wait (!host_pending);
+  endtask
+
+  // Shift one frame and return its status and data
+  task automatic spi_access(input bit write, input logic [14:0] address, input logic [31:0] data,
+                            output logic [7:0] flags, output logic [31:0] read_data);
+    host_request(write, address, data, 1'b0, 1'b0, 3'b000, '0, '0, "");
+    flags = host_flags;
+    read_data = host_read_data;
+  endtask
+
+  // Read, repeating while busy
+  task automatic reg_read(input logic [14:0] address, output logic [31:0] data,
+                          output logic [7:0] flags);
+    host_request(1'b0, address, '0, 1'b1, 1'b0, 3'b000, '0, '0, "");
+    flags = host_flags;
+    data = host_read_data;
+  endtask
+
+  // Read and compare the bits under mask
+  task automatic expect_read(input logic [14:0] address, input logic [31:0] expected,
+                             input logic [31:0] mask, input string name);
+    host_request(1'b0, address, '0, 1'b1, 1'b1, 3'b001, expected, mask, name);
+  endtask
+
+  task automatic read_value(input logic [14:0] address, output logic [31:0] data,
+                            input string name);
+    host_request(1'b0, address, '0, 1'b1, 1'b1, 3'b001, '0, '0, name);
+    data = host_read_data;
+  endtask
+
+  // Write, repeating while busy, and expect done
+  task automatic write_done(input logic [14:0] address, input logic [31:0] data,
+                            input string name);
+    host_request(1'b1, address, data, 1'b1, 1'b1, 3'b001, '0, '0, name);
+  endtask
+
+  // Access once and compare the status flags
+  task automatic write_status(input logic [14:0] address, input logic [31:0] data,
+                              input logic [2:0] flags, input string name);
+    host_request(1'b1, address, data, 1'b0, 1'b1, flags, '0, '0, name);
+  endtask
+
+  task automatic read_status(input logic [14:0] address, input logic [2:0] flags,
+                             input string name);
+    host_request(1'b0, address, '0, 1'b0, 1'b1, flags, '0, '0, name);
+  endtask
+
+  // Serve requests one at a time
+  initial begin
+    forever begin
+      wait (host_pending);
+      if (host_raw) begin
+        shift_frame();
+      end else begin
+        serve_access();
+      end
+      host_pending = 1'b0;
+    end
+  end
+
+  // Shift in mode 0, most significant bit first, sampling spi_miso before each rising edge
+  task automatic shift_frame();
+    host_miso_word = '0;
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < host_bits; i++) begin
+      spi_mosi = host_mosi_word[63 - i];
+      #(SPI_HALF);
+      host_miso_word[63 - i] = spi_miso;
+      spi_sck = 1'b1;
+      #(SPI_HALF);
+      spi_sck = 1'b0;
+    end
+    #(SPI_HALF);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(SPI_GAP);
+  endtask
+
+  task automatic serve_access();
+    string kind;
+    kind = host_write ? "write" : "read";
+    host_mosi_word = host_write ? {1'b0, host_address, host_data, 16'h0000}
+                                : {1'b1, host_address, 48'h0};
+    for (int attempt = 0; attempt < busy_limit; attempt++) begin
+      shift_frame();
+      frames++;
+
+      // check that spi_miso is low outside the status and data fields
+      if (host_write) begin
+        host_flags = host_miso_word[7:0];
+        host_read_data = '0;
+        if (host_miso_word[63:8] !== '0) begin
+          fail($sformatf("write of %h: spi_miso not low outside the status byte (%h)",
+                         host_address, host_miso_word));
+        end
+      end else begin
+        host_flags = host_miso_word[39:32];
+        host_read_data = host_miso_word[31:0];
+        if (host_miso_word[63:40] !== '0) begin
+          fail($sformatf("read of %h: spi_miso not low before the status byte (%h)",
+                         host_address, host_miso_word));
+        end
+      end
+      if (host_flags[7:3] !== 5'b10100) begin
+        fail($sformatf("%s of %h: status byte %h", kind, host_address, host_flags));
+      end
+      if (!host_retry || host_flags[BUSY] !== 1'b1) break;
+    end
+    if (host_retry && host_flags[BUSY] === 1'b1) begin
+      fail($sformatf("%s of %h still busy after %0d attempts", kind, host_address, BUSY_LIMIT));
+    end
+
+    // compare the outcome
+    if (host_check_flags && host_flags[2:0] !== host_flags_expected) begin
+      fail($sformatf("%s of %s: flags %b, expected %b", kind, host_name, host_flags[2:0],
+                     host_flags_expected));
+    end else if (host_check_flags && !host_write
+                 && (host_read_data & host_mask) !== (host_expected & host_mask)) begin
+      fail($sformatf("read of %s: %h, expected %h", host_name, host_read_data & host_mask,
+                     host_expected & host_mask));
+    end
+  endtask
+
+  function automatic logic [14:0] lane_register(input int lane, input int offset);
+    return 15'(16 + 16 * lane + offset);
+  endfunction
+
+  function automatic logic [14:0] window_address(input int lane, input int symbol, input int word);
+    return 15'h1000 | 15'(lane << 9) | 15'((symbol & 1) << 8) | 15'(((symbol >> 1) & 15) << 4)
+         | 15'(word);
+  endfunction
+
+  // Output bus receiver
+
+  always @(posedge out_clk_fwd) begin
+    if (rst_n === 1'b1 && !in_shift && output_checks) begin
+      if ($isunknown(out_valid)) begin
+        fail("out_valid unknown");
+      end
+      if (output_held && out_valid === 1'b1) begin
+        fail("out_valid high in the output soft reset");
+      end
+      if (out_valid === 1'b1) begin
+        receive_byte();
+      end
+    end
+  end
+
+  task automatic receive_byte();
+    if ($isunknown({out_data, out_last})) begin
+      fail("out_data or out_last unknown with out_valid high");
+    end
+    if (out_ready === 1'b0) begin
+      bytes_after_ready_fall++;
+      if (bytes_after_ready_fall > 3) begin
+        fail($sformatf("%0d bytes after out_ready fell", bytes_after_ready_fall));
+      end
+    end
+    if (byte_index == 0) begin
+      record_start = $realtime;
+    end
+    assembling = {assembling[23:0], out_data};
+    if (out_last !== (byte_index == 3)) begin
+      fail($sformatf("out_last %b on byte %0d of a record", out_last, byte_index));
+    end
+    if (byte_index == 3) begin
+      byte_index = 0;
+      check_record(assembling);
+    end else begin
+      byte_index++;
+    end
+  endtask
+
+  // Check that the bus launches on the rising edge of out_clk and that out_clk_fwd is its
+  // inverse. An output soft reset may clear the bus at any time.
+  always @(out_valid or out_last or out_data) begin
+    if (rst_n === 1'b1 && output_checks && !in_shift && !output_resetting && out_clk !== 1'b1) begin
+      fail("the output bus changed while out_clk was low");
+    end
+  end
+
+  always @(posedge out_clk_fwd) begin
+    if (rst_n === 1'b1 && output_checks && !in_shift && out_clk !== 1'b0) begin
+      fail("out_clk_fwd rose while out_clk was high");
+    end
+  end
+
+  // Check that status[0] follows the macro's lock through its synchronizer
+  always @(posedge core_clk) begin
+    if (output_checks && !in_shift) begin
+      if (photon_stream_pkg::lock_time_ps < 0 && status[0] !== 1'b0) begin
+        fail("status[0] high before the macro locked");
+      end
+      if (photon_stream_pkg::lock_time_ps >= 0 && rst_n === 1'b1
+          && $realtime > photon_stream_pkg::lock_time_ps * 1ps + 5 * core_period_ns * 1ns
+          && $realtime > reset_rise_time + 5 * core_period_ns * 1ns && status[0] !== 1'b1) begin
+        fail("status[0] low after the macro locked");
+      end
+    end
+  end
+
+  // Check that out_valid stays low while rst_n is low
+  always @(posedge out_clk or negedge out_clk) begin
+    if (rst_n === 1'b0 && $realtime - reset_fall_time > 0.5ns && out_valid !== 1'b0) begin
+      fail("out_valid not low in reset");
+    end
+  end
+
+  // Check that the interrupt stays low unless a run provokes an event
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b1 && !in_shift && !irq_allowed && segment >= 0 && spi_irq !== 1'b0) begin
+      fail("spi_irq raised");
+    end
+  end
+
+  // Drop the receiver's ready and count the bytes that follow
+  task automatic drop_ready(input realtime low_time);
+    out_ready = 1'b0;
+    bytes_after_ready_fall = 0;
+    #(low_time);
+    out_ready = 1'b1;
+  endtask
+
+  // Record checking
+
+  function automatic logic [31:0] expected_record(input int lane, input int index);
+    return record_word[lane_first[lane] + index];
+  endfunction
+
+  task automatic check_record(input logic [31:0] record);
+    int lane;
+    int index;
+    int found;
+    if ($isunknown(record)) begin
+      fail($sformatf("record %h has unknown bits", record));
+      return;
+    end
+    lane = int'(record[31:30]);
+    records_total++;
+    if (records_total == 1) begin
+      first_byte_time = record_start;
+    end
+    if (segment < 0) begin
+      fail($sformatf("record %h before the first segment", record));
+      return;
+    end
+    index = records_seen[lane];
+    records_seen[lane]++;
+    if (index < SEGMENT_DEPTH) begin
+      received[lane][index] = record;
+    end
+
+    // check that seq advances by one unless records may be dropped (DR1)
+    if (seq_valid[lane] && !gap_allowed[lane]) begin
+      assert (record[28:27] == last_seq[lane] + 2'd1)
+      else fail($sformatf("lane %0d: seq %0d after %0d, a decision was overwritten",
+                          lane, record[28:27], last_seq[lane]));
+    end
+    last_seq[lane] = record[28:27];
+    seq_valid[lane] = 1'b1;
+
+    // after a slip, compare with the transmitted patterns
+    if (aligned_from[lane] >= 0 && index >= aligned_from[lane]) begin
+      check_against_sent(lane, index, record);
+      return;
+    end
+    if (before_slip[lane] >= 0 && index >= before_slip[lane]) begin
+      return;
+    end
+
+    if (record_pointer[lane] >= lane_count[lane]) begin
+      return;
+    end
+    if (record === expected_record(lane, record_pointer[lane])) begin
+      record_pointer[lane]++;
+      records_checked++;
+      last_byte_time = $realtime;
+      return;
+    end
+    found = -1;
+    if (gap_allowed[lane]) begin
+      for (int j = record_pointer[lane] + 1;
+           j < lane_count[lane] && j < record_pointer[lane] + 4 * FIFO_DEPTH; j++) begin
+        if (record === expected_record(lane, j)) begin
+          found = j;
+          break;
+        end
+      end
+    end
+    if (found >= 0) begin
+      records_skipped[lane] += found - record_pointer[lane];
+      $display("%0.1f ns: lane %0d skips %0d records", $realtime, lane,
+               found - record_pointer[lane]);
+      record_pointer[lane] = found + 1;
+      records_checked++;
+      last_byte_time = $realtime;
+    end else begin
+      fail($sformatf("lane %0d record %0d of segment %0d: %h, expected %h", lane,
+                     record_pointer[lane], segment, record,
+                     expected_record(lane, record_pointer[lane])));
+      record_pointer[lane]++;
+    end
+  endtask
+
+  // Compare with the pattern sent, up to a constant symbol offset
+  task automatic check_against_sent(input int lane, input int index, input logic [31:0] record);
+    if (index >= sent_count[lane]) return;
+    if (record[29]) begin
+      fail($sformatf("lane %0d record %0d after the slip is erased", lane, index));
+      return;
+    end
+    if (!sent_offset_known[lane]) begin
+      for (int j = index > 16 ? index - 16 : 0; j < sent_count[lane] && j < index + 16; j++) begin
+        if (sent_index[lane][j] == record[26:0]) begin
+          sent_offset[lane] = j - index;
+          sent_offset_known[lane] = 1'b1;
+          $display("%0.1f ns: lane %0d record %0d is stream symbol %0d", $realtime, lane, index, j);
+          break;
+        end
+      end
+      if (!sent_offset_known[lane]) begin
+        fail($sformatf("lane %0d record %0d after the slip matches no symbol sent", lane, index));
+      end else begin
+        sent_matched[lane]++;
+      end
+      return;
+    end
+    if (index + sent_offset[lane] >= sent_count[lane]) return;
+    if (record[26:0] !== sent_index[lane][index + sent_offset[lane]]) begin
+      fail($sformatf("lane %0d record %0d after the slip: index %0d, stream symbol %0d sent %0d",
+                     lane, index, record[26:0], index + sent_offset[lane],
+                     sent_index[lane][index + sent_offset[lane]]));
+    end else begin
+      sent_matched[lane]++;
+    end
+  endtask
+
+  function automatic bit records_complete();
+    for (int l = 0; l < LANES; l++) begin
+      if (record_pointer[l] < lane_count[l]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Wait for every record of the segment
+  task automatic wait_records();
+    while (!records_complete() && $realtime < deadline) begin
+      #(1us);
+    end
+    if (!records_complete()) begin
+      fail($sformatf("segment %0d: records by lane %0d/%0d %0d/%0d %0d/%0d %0d/%0d", segment,
+                     record_pointer[0], lane_count[0], record_pointer[1], lane_count[1],
+                     record_pointer[2], lane_count[2], record_pointer[3], lane_count[3]));
+    end else begin
+      $display("%0.1f ns: segment %0d complete, %0d records", $realtime, segment,
+               lane_count[0] + lane_count[1] + lane_count[2] + lane_count[3]);
+    end
+  endtask
+
+  // Check that a segment cut short by a reset delivered its early records
+  task automatic check_prefix(input realtime cut_time);
+    int minimum;
+    minimum = int'((cut_time - segment_start) / (32 * core_period_ns * 1ns)) - 8;
+    for (int l = 0; l < LANES; l++) begin
+      if (record_pointer[l] < minimum && record_pointer[l] < lane_count[l]) begin
+        fail($sformatf("lane %0d delivered %0d records of segment %0d before the reset, expected %0d",
+                       l, record_pointer[l], segment, minimum));
+      end
+    end
+  endtask
+
+  task automatic allow_gaps(input bit allowed);
+    for (int l = 0; l < LANES; l++) begin
+      gap_allowed[l] = allowed;
+    end
+  endtask
+
+  // Wait a number of symbols of traffic
+  task automatic wait_symbols(input int symbols);
+    #(symbols * 32 * core_period_ns * 1ns);
+  endtask
+
+  // Common checks
+
+  // Check the registers after a pin reset
+  task automatic check_reset_registers();
+    expect_read(REG_ID, CHIP_ID, '1, "ID");
+    expect_read(REG_CONTROL, 32'h0, 32'h3, "CONTROL");
+    expect_read(REG_SYMBOL_K, 32'h4, 32'h7, "SYMBOL_K");
+    expect_read(REG_LOOP_GAIN, 32'h060B, 32'h0F0F, "LOOP_GAIN");
+    expect_read(REG_FREEZE, 32'h0, 32'hF, "FREEZE");
+    expect_read(REG_IRQ_ENABLE, 32'h1F, 32'h1F, "IRQ_ENABLE");
+    expect_read(REG_FE_CONFIG, 32'(FE_CONFIG_RESET), 32'hFFFF, "FE_CONFIG");
+  endtask
+
+  // Check lock, ready and the loop latency
+  task automatic check_running_status();
+    logic [31:0] data;
+    if (status !== 2'b11) begin
+      fail($sformatf("status pins %b, expected lock and ready", status));
+    end
+    expect_read(REG_STATUS, 32'h1, 32'hF, "STATUS");
+    for (int l = 0; l < lane_limit; l++) begin
+      read_value(lane_register(l, LANE_STATUS), data, "LANE_STATUS");
+      if (data[13:8] !== 6'(LOOP_LATENCY)) begin
+        fail($sformatf("lane %0d loop latency %0d cycles, expected %0d", l, data[13:8],
+                       LOOP_LATENCY));
+      end
+      read_value(lane_register(l, LANE_FREQ), data, "LANE_FREQ");
+      if (data[23:0] < 24'h600000 || data[23:0] > 24'h9FFFFF) begin
+        fail($sformatf("lane %0d frequency word %h outside its range", l, data[23:0]));
+      end
+    end
+  endtask
+
+  task automatic check_no_events();
+    expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS");
+  endtask
+
+  // Freeze and window reads
+
+  // Freeze a lane and return the last symbol written before the freeze
+  task automatic freeze_lane(input int lane, input logic [3:0] mask, output int freeze_symbol);
+    logic [31:0] data;
+    write_done(REG_FREEZE, 32'(mask), "FREEZE");
+    for (int attempt = 0; attempt < poll_limit; attempt++) begin
+      read_value(lane_register(lane, LANE_STATUS), data, "LANE_STATUS");
+      if (data[0] === 1'b1) break;
+    end
+    if (data[0] !== 1'b1) begin
+      fail($sformatf("lane %0d not frozen", lane));
+    end
+    expect_read(REG_STATUS, 32'(mask) << 4, 32'hF0, "STATUS frozen lanes");
+    read_value(lane_register(lane, LANE_FREEZE_SYM), data, "LANE_FREEZE_SYM");
+    freeze_symbol = int'(data[15:0]);
+    $display("%0.1f ns: lane %0d frozen after symbol %0d", $realtime, lane, freeze_symbol);
+  endtask
+
+  task automatic unfreeze_lanes();
+    logic [31:0] data;
+    write_done(REG_FREEZE, 32'h0, "FREEZE");
+    for (int attempt = 0; attempt < poll_limit; attempt++) begin
+      read_value(REG_STATUS, data, "STATUS");
+      if (data[7:4] === 4'h0) break;
+    end
+    if (data[7:4] !== 4'h0) begin
+      fail("lanes still frozen after FREEZE cleared");
+    end
+  endtask
+
+  // Read one symbol's 16 words over SPI
+  task automatic read_window(input int lane, input int symbol, output logic [31:0] words [16]);
+    for (int w = 0; w < word_limit; w++) begin
+      read_value(window_address(lane, symbol, w), words[w], "WINDOW");
+    end
+  endtask
+
+  // Compare window words, which the model lists only when nonzero
+  task automatic check_window_words(input int lane, input int symbol,
+                                    input logic [31:0] words [16]);
+    longint key;
+    logic [31:0] expected;
+    for (int w = 0; w < 16; w++) begin
+      key = window_key(lane, symbol, w);
+      expected = window_data.exists(key) ? window_data[key] : 32'h0;
+      if (words[w] !== expected) begin
+        fail($sformatf("lane %0d symbol %0d word %0d: %h, expected %h", lane, symbol, w,
+                       words[w], expected));
+      end
+    end
+  endtask
+
+  // Read a frozen symbol and compare it with the model (DR4)
+  task automatic check_frozen_window(input int lane, input int symbol);
+    logic [31:0] words [16];
+    read_window(lane, symbol, words);
+    check_window_words(lane, symbol, words);
+    $display("%0.1f ns: lane %0d symbol %0d window read and compared", $realtime, lane, symbol);
+  endtask
+
+  // Slip alignment
+
+  function automatic longint choose(input int n, input int r);
+    longint value;
+    if (r > n) return 0;
+    value = 1;
+    for (int i = 0; i < r; i++) begin
+      value = value * (n - i) / (i + 1);
+    end
+    return value;
+  endfunction
+
+  // Unrank a pattern index at k into its slots
+  function automatic logic [63:0] pattern_slots(input logic [26:0] index, input int k);
+    logic [63:0] slots;
+    longint rest;
+    int slot;
+    slots = '0;
+    rest = longint'(index);
+    slot = 63;
+    for (int i = k; i >= 1; i--) begin
+      while (slot >= 0 && choose(slot, i) > rest) begin
+        slot--;
+      end
+      if (slot >= 0) begin
+        slots[slot] = 1'b1;
+        rest -= choose(slot, i);
+        slot--;
+      end
+    end
+    return slots;
+  endfunction
+
+  // Find the slip that puts the lane's symbol boundary on the stream's
+  task automatic find_slip(input int lane, input int symbol, input logic [31:0] words [16],
+                           output int slip);
+    int total [64];
+    int captured;
+    int score;
+    int best_score;
+    int all_counts;
+    logic [63:0] previous_slots;
+    logic [63:0] current_slots;
+    logic [63:0] predicted;
+    all_counts = 0;
+    for (int s = 0; s < slot_limit; s++) begin
+      logic [7:0] counts;
+      counts = words[s / 4][8 * (s % 4) +: 8];
+      total[s] = int'(counts[7:4]) + int'(counts[3:0]);
+      all_counts += total[s];
+    end
+    best_score = -1000000;
+    slip = 0;
+    for (int j = symbol > 8 ? symbol - 8 : 1; j < sent_count[lane] && j < symbol + 8; j++) begin
+      previous_slots = pattern_slots(sent_index[lane][j - 1], segment_k);
+      current_slots = pattern_slots(sent_index[lane][j], segment_k);
+      for (int n = 0; n < slot_limit; n++) begin
+
+        // lane slots below n hold the previous symbol's tail
+        predicted = (previous_slots >> (64 - n)) | (current_slots << n);
+        if (n == 0) begin
+          predicted = current_slots;
+        end
+        captured = 0;
+        score = 0;
+        for (int s = 0; s < slot_limit; s++) begin
+          if (predicted[s]) begin
+            captured += total[s];
+            score += total[s] > 0 ? 0 : -4;
+          end
+        end
+        score += 2 * captured - all_counts;
+        if (score > best_score) begin
+          best_score = score;
+          slip = n;
+        end
+      end
+    end
+    $display("%0.1f ns: lane %0d needs a slip of %0d slots (score %0d of %0d counts)",
+             $realtime, lane, slip, best_score, all_counts);
+  endtask
+
+  // Freeze each lane, find its offset, and slip it into line
+  task automatic align_lanes();
+    logic [31:0] words [16];
+    logic [31:0] data;
+    int freeze_symbol;
+    int slip;
+    for (int l = 0; l < lane_limit; l++) begin
+      freeze_lane(l, 4'(1 << l), freeze_symbol);
+      read_window(l, freeze_symbol - 2, words);
+      check_window_words(l, freeze_symbol - 2, words);
+      unfreeze_lanes();
+      find_slip(l, freeze_symbol - 2, words, slip);
+      read_value(lane_register(l, LANE_SYMBOL), data, "LANE_SYMBOL");
+      before_slip[l] = int'(data[15:0]);
+      if (slip == 0) begin
+        write_status(lane_register(l, LANE_SLIP), 32'h0, 3'b100, "LANE_SLIP of 0");
+        aligned_from[l] = int'(data[15:0]) + 12;
+      end else begin
+        write_done(lane_register(l, LANE_SLIP), 32'(slip), "LANE_SLIP");
+        read_value(lane_register(l, LANE_SYMBOL), data, "LANE_SYMBOL");
+        aligned_from[l] = int'(data[15:0]) + 1;
+      end
+
+      // records that arrived before the read are checked now
+      for (int i = aligned_from[l]; i < records_seen[l] && i < SEGMENT_DEPTH; i++) begin
+        check_against_sent(l, i, received[l][i]);
+      end
+      $display("%0.1f ns: lane %0d compared with the stream from record %0d", $realtime, l,
+               aligned_from[l]);
+    end
+  endtask
+
+  // Runs
+
+  // Start with rst_n high for a few cycles of every clock, so that the internal reset nets
+  // have risen before rst_n falls. A reset net that starts low in a two-state simulator
+  // never falls, and flops behind a closed clock gate would then keep their start value.
+  task automatic hold_reset();
+    repeat (6) @(posedge out_clk);
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    reset_fall_time = $realtime;
+    byte_index = 0;
+    output_checks = 1'b1;
+    repeat (40) @(posedge core_clk);
+  endtask
+
+  task automatic power_up();
+    hold_reset();
+    release_pin_reset(0);
+  endtask
+
+  // Run the full load at k = 4 and measure it at the pins
+  task automatic run_workload();
+    real throughput;
+    power_up();
+    wait_symbols(4);
+    check_reset_registers();
+    check_running_status();
+    wait_records();
+    check_no_events();
+    throughput = real'(records_checked) * record_bits / ((last_byte_time - first_byte_time) / 1us);
+    $display("%0d records in %0.1f ns", records_checked, last_byte_time - first_byte_time);
+    $display("FIGURE throughput_mbps %0.2f", throughput);
+    if (throughput < 316.0) begin
+      fail($sformatf("throughput %0.2f Mb/s", throughput));
+    end
+  endtask
+
+  // Run 2500 symbols with the slot clock 500 ppm off nominal (DR1, DR2)
+  task automatic run_ppm();
+    power_up();
+    wait_symbols(4);
+    check_reset_registers();
+    wait_records();
+    check_running_status();
+    check_no_events();
+  endtask
+
+  // Stall the output, then long enough to overflow the FIFO
+  task automatic run_stalls();
+    realtime stall_end;
+    logic [31:0] data;
+    power_up();
+    wait_symbols(8);
+
+    // drop ready for short times
+    $display("%0.1f ns: short out_ready stalls", $realtime);
+    stall_end = $realtime + 60us;
+    while ($realtime < stall_end) begin
+      #(1ns * $urandom_range(80, 900) + 0.37ns);
+      drop_ready(1ns * $urandom_range(5, 400) + 0.21ns);
+    end
+    expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS after short stalls");
+
+    // fill the FIFO
+    $display("%0.1f ns: long stall to fill the FIFO", $realtime);
+    allow_gaps(1'b1);
+    irq_allowed = 1'b1;
+    fork
+      drop_ready(40us);
+    join_none
+    wait_symbols(FIFO_DEPTH / LANES + 16);
+    expect_read(REG_FIFO_LEVEL, FIFO_DEPTH, 32'h1FF, "FIFO_LEVEL when full");
+    expect_read(REG_EVENTS, 32'h10, 32'h1F, "EVENTS after overflow");
+    if (spi_irq !== 1'b1) begin
+      fail("spi_irq low after a FIFO overflow");
+    end
+    wait (out_ready === 1'b1);
+
+    // The FIFO drains at the bus rate less the write rate, so wait for it to empty.
+    #(40us);
+    allow_gaps(1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      if (records_skipped[l] == 0) begin
+        fail($sformatf("lane %0d lost no record in the overflow", l));
+      end
+    end
+
+    // disable, enable and clear the interrupt
+    write_done(REG_IRQ_ENABLE, 32'h0F, "IRQ_ENABLE");
+    #(100ns);
+    if (spi_irq !== 1'b0) begin
+      fail("spi_irq high with the overflow event disabled");
+    end
+    write_done(REG_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE");
+    #(100ns);
+    if (spi_irq !== 1'b1) begin
+      fail("spi_irq low with the overflow event enabled");
+    end
+    write_done(REG_EVENTS, 32'h10, "EVENTS clear");
+    #(100ns);
+    if (spi_irq !== 1'b0) begin
+      fail("spi_irq high after EVENTS cleared");
+    end
+    irq_allowed = 1'b0;
+    read_value(REG_EVENTS, data, "EVENTS");
+    if (data[4:0] !== 5'h0) begin
+      fail($sformatf("EVENTS %h after clearing", data[4:0]));
+    end
+    wait_records();
+  endtask
+
+  // Reset each domain alone in mid-traffic (DR5, DR6)
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [7:0] flags;
+    realtime cut;
+    int writes_before;
+    power_up();
+    wait_symbols(16);
+    check_reset_registers();
+
+    // reset the output side while the lanes run on
+    $display("%0.1f ns: output soft reset", $realtime);
+    allow_gaps(1'b1);
+    irq_allowed = 1'b1;
+    output_resetting = 1'b1;
+    write_done(REG_CONTROL, 32'h2, "CONTROL output reset");
+    output_held = 1'b1;
+    byte_index = 0;
+    expect_read(REG_STATUS, 32'h8, 32'hC, "STATUS in output reset");
+    expect_read(REG_FIFO_LEVEL, 32'h0, 32'h1FF, "FIFO_LEVEL in output reset");
+    #(1us);
+    output_held = 1'b0;
+    write_done(REG_CONTROL, 32'h0, "CONTROL");
+    #(1us);
+    output_resetting = 1'b0;
+    wait_symbols(40);
+    allow_gaps(1'b0);
+
+    // The overflow flag is not defined for records dropped in the output soft reset.
+    read_value(REG_EVENTS, data, "EVENTS");
+    if (data[3:0] !== 4'h0) begin
+      fail($sformatf("decision lost in the output soft reset (EVENTS %h)", data[4:0]));
+    end
+    if (data[4] === 1'b1) begin
+      $display("%0.1f ns: note: overflow flagged for the output soft reset, cleared", $realtime);
+      write_done(REG_EVENTS, 32'h10, "EVENTS clear");
+    end
+    irq_allowed = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (records_skipped[l] == 0) begin
+        fail($sformatf("lane %0d lost no record in the output soft reset", l));
+      end
+    end
+
+    // cut frames short, which must leave nothing behind
+    $display("%0.1f ns: aborted SPI frames", $realtime);
+    spi_shift({1'b0, REG_SYMBOL_K, 32'h5, 16'h0}, 3);
+    expect_read(REG_ID, CHIP_ID, '1, "ID after a 3-bit frame");
+    spi_shift({1'b0, REG_LOOP_GAIN, 32'h0305, 16'h0}, 40);
+    expect_read(REG_LOOP_GAIN, 32'h060B, 32'h0F0F, "LOOP_GAIN after a cut write");
+
+    // reset the core, which restarts the lanes at their edge 0
+    $display("%0.1f ns: core soft reset", $realtime);
+    cut = $realtime;
+    assert_core_reset();
+    check_prefix(cut);
+    expect_read(REG_STATUS, 32'h4, 32'hC, "STATUS in core reset");
+    if (status[1] !== 1'b0) begin
+      fail("status[1] high in the core soft reset");
+    end
+    read_status(lane_register(1, LANE_SYMBOL), 3'b010, "LANE_SYMBOL in core reset");
+    read_status(window_address(2, 0, 0), 3'b010, "WINDOW in core reset");
+    fork
+      start_when_ready(1);
+    join_none
+    write_done(REG_CONTROL, 32'h0, "CONTROL");
+    expect_read(lane_register(0, LANE_SYMBOL), 32'h0, 32'hFFF0, "LANE_SYMBOL after core reset");
+    wait_symbols(40);
+
+    // Shift mode must neither reset the core nor write the macro (DR6).
+    write_done(REG_FE_CONFIG, 32'h5A3C, "FE_CONFIG");
+    #(200ns);
+    if (photon_stream_pkg::fe_config !== 16'h5A3C) begin
+      fail($sformatf("macro holds %h after the FE_CONFIG write", photon_stream_pkg::fe_config));
+    end
+    check_prefix($realtime);
+    $display("%0.1f ns: scan shift with rst_n high", $realtime);
+    writes_before = photon_stream_pkg::fe_config_writes;
+    photon_stream_pkg::stop_stream();
+    output_checks = 1'b0;
+    in_shift = 1'b1;
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    core_period_ns = 40.0;
+    scan_en = 1'b1;
+    for (int i = 0; i < 200; i++) begin
+      @(negedge core_clk);
+      scan_in = (i % 2 == 0) ? 4'b1010 : 4'b0101;
+      if (i >= 100) begin
+        scan_in = 4'(1 << (i % 4));
+      end
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    if (photon_stream_pkg::fe_config_writes != writes_before) begin
+      fail("cfg_we reached the macro in shift mode");
+    end
+    @(negedge core_clk);
+    assert_pin_reset();
+    test_mode = 1'b0;
+    core_period_ns = 7.5;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    #(200ns);
+    in_shift = 1'b0;
+    output_checks = 1'b1;
+
+    // The first access after the pin reset reads the macro's configuration (DR6) and
+    // starts in the first spi_sck period (DR5).
+    $display("%0.1f ns: pin reset", $realtime);
+    release_pin_reset(2);
+    #(5ns);
+    reg_read(REG_FE_CONFIG, data, flags);
+    if (data[15:0] !== photon_stream_pkg::fe_config || data[15:0] !== FE_CONFIG_RESET) begin
+      fail($sformatf("first FE_CONFIG read %h, macro holds %h, reset value %h", data[15:0],
+                     photon_stream_pkg::fe_config, FE_CONFIG_RESET));
+    end
+    check_reset_registers();
+    wait_records();
+    check_running_status();
+    check_no_events();
+  endtask
+
+  // Check SPI framing, the first access after reset and frozen window reads (DR4, DR5)
+  task automatic run_spi();
+    logic [31:0] data;
+    logic [7:0] flags;
+    int freeze_symbol;
+    hold_reset();
+
+    // A register read starts in the first spi_sck period after rst_n rises (DR5).
+    release_pin_reset(0);
+    #(5ns);
+    spi_access(1'b0, REG_ID, '0, flags, data);
+    $display("%0.1f ns: first read after reset, status %h data %h", $realtime, flags, data);
+    if (flags[DONE] === 1'b1 && data !== CHIP_ID) begin
+      fail($sformatf("first ID read %h", data));
+    end
+    expect_read(REG_ID, CHIP_ID, '1, "ID after the first frame");
+    check_reset_registers();
+
+    // check the outcome of odd accesses
+    read_status(REG_UNUSED, 3'b100, "unknown address");
+    write_status(REG_UNUSED, 32'h1234, 3'b100, "unknown address");
+    write_status(lane_register(3, LANE_SLIP), 32'h0, 3'b100, "LANE_SLIP of 0");
+    reg_read(REG_UNUSED, data, flags);
+    if (data !== 32'h0) begin
+      fail($sformatf("unknown address reads %h", data));
+    end
+    write_done(REG_LOOP_GAIN, 32'h060B, "LOOP_GAIN");
+    expect_read(REG_LOOP_GAIN, 32'h060B, 32'hFFFF, "LOOP_GAIN");
+    write_done(REG_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE");
+
+    // Frames cut after three bits must not shift the next one (DR5).
+    $display("%0.1f ns: frame aborted after three bits", $realtime);
+    spi_shift({1'b1, REG_ID, 48'h0}, 3);
+    expect_read(REG_ID, CHIP_ID, '1, "ID after a 3-bit frame");
+    spi_shift({1'b0, REG_CONTROL, 32'h1, 16'h0}, 3);
+    expect_read(REG_CONTROL, 32'h0, 32'h3, "CONTROL after a 3-bit write");
+
+    // freeze lane 2 and read a frozen symbol while records flow (DR4)
+    $display("%0.1f ns: frozen window read", $realtime);
+    freeze_lane(2, 4'b0100, freeze_symbol);
+    check_frozen_window(2, freeze_symbol - 3);
+    check_frozen_window(2, freeze_symbol - 29);
+    unfreeze_lanes();
+    check_running_status();
+    check_no_events();
+
+    // Releasing rst_n in mid-frame leaves the next frame intact (DR5).
+    $display("%0.1f ns: rst_n released in mid-frame", $realtime);
+    check_prefix($realtime);
+    assert_pin_reset();
+    #(500ns);
+    fork
+      spi_shift({1'b1, REG_ID, 48'h0}, 64);
+      begin
+        #(SPI_HALF * 2 * 9);
+        release_pin_reset(1);
+      end
+    join
+    expect_read(REG_ID, CHIP_ID, '1, "ID after a frame cut by reset");
+    check_reset_registers();
+    wait_records();
+    check_running_status();
+    check_no_events();
+  endtask
+
+  // Write k during traffic, under the core soft reset and out of range (DR7)
+  task automatic run_kchange();
+    power_up();
+    wait_symbols(8);
+    check_reset_registers();
+
+    // write k in traffic, which must leave it unchanged
+    write_status(REG_SYMBOL_K, 32'h5, 3'b010, "SYMBOL_K in traffic");
+    expect_read(REG_SYMBOL_K, 32'h4, 32'h7, "SYMBOL_K after a busy write");
+    write_busy_or_refused(REG_SYMBOL_K, 32'h0, "SYMBOL_K of 0 in traffic");
+    write_busy_or_refused(REG_SYMBOL_K, 32'(ppmrx_pkg::K_MAX + 1), "SYMBOL_K above K_MAX in traffic");
+    expect_read(REG_SYMBOL_K, 32'h4, 32'h7, "SYMBOL_K after refused writes");
+    wait_symbols(20);
+
+    // change k twice under the core soft reset
+    change_k(1, 1'b1);
+    wait_symbols(20);
+    change_k(2, 1'b0);
+    wait_records();
+    expect_read(REG_SYMBOL_K, 32'(segment_k), 32'h7, "SYMBOL_K at the end");
+    check_running_status();
+    check_no_events();
+  endtask
+
+  // Set the k of the next segment under the core soft reset
+  task automatic change_k(input int number, input bit try_invalid);
+    realtime cut;
+    int old_k;
+    int new_k;
+    old_k = segment_k;
+    new_k = k_of_segment(number);
+    $display("%0.1f ns: core soft reset to change k from %0d to %0d", $realtime, old_k, new_k);
+    cut = $realtime;
+    assert_core_reset();
+    check_prefix(cut);
+    if (try_invalid) begin
+      write_status(REG_SYMBOL_K, 32'h0, 3'b100, "SYMBOL_K of 0");
+      write_status(REG_SYMBOL_K, 32'(ppmrx_pkg::K_MAX + 1), 3'b100, "SYMBOL_K above K_MAX");
+      write_status(REG_SYMBOL_K, 32'h7, 3'b100, "SYMBOL_K of 7");
+      expect_read(REG_SYMBOL_K, 32'(old_k), 32'h7, "SYMBOL_K after refused writes");
+      read_status(lane_register(0, LANE_FREQ), 3'b010, "LANE_FREQ in core reset");
+    end
+    write_status(REG_SYMBOL_K, 32'(new_k), 3'b001, "SYMBOL_K under core reset");
+    expect_read(REG_SYMBOL_K, 32'(new_k), 32'h7, "SYMBOL_K");
+    fork
+      start_when_ready(number);
+    join_none
+    write_done(REG_CONTROL, 32'h0, "CONTROL");
+    wait (segment == number);
+    write_status(REG_SYMBOL_K, 32'(old_k), 3'b010, "SYMBOL_K in traffic at the new k");
+  endtask
+
+  task automatic write_busy_or_refused(input logic [14:0] address, input logic [31:0] value,
+                                       input string name);
+    logic [7:0] flags;
+    logic [31:0] unused;
+    spi_access(1'b1, address, value, flags, unused);
+    if (flags[2:0] !== 3'b010 && flags[2:0] !== 3'b100) begin
+      fail($sformatf("write of %s: flags %b, expected busy or refused", name, flags[2:0]));
+    end
+  endtask
+
+  // Align lanes that start at different slot offsets with LANE_SLIP (R2.1)
+  task automatic run_slip();
+    power_up();
+    wait_symbols(8);
+    align_lanes();
+    wait_symbols(80);
+    for (int l = 0; l < LANES; l++) begin
+      if (sent_matched[l] < 40) begin
+        fail($sformatf("lane %0d: %0d records matched the stream after the slip", l,
+                       sent_matched[l]));
+      end
+    end
+    check_running_status();
+    check_no_events();
+  endtask
+
+  // Main
+  bit run_started = 1'b0;
+
+  initial begin
+    void'($value$plusargs("case=%s", case_name));
+    case_dir = {"tests/cases/chip/", case_name, "/"};
+    $display("chip bench: case %s, core_clk %.3f ns, out_clk %.1f ns, spi_sck %.1f ns",
+             case_name, core_period_ns, out_period_ns, 2 * SPI_HALF / 1ns);
+    for (int l = 0; l < LANES; l++) begin
+      lane_first[l] = 0;
+      lane_count[l] = 0;
+      record_pointer[l] = 0;
+      records_seen[l] = 0;
+      records_skipped[l] = 0;
+      gap_allowed[l] = 1'b0;
+      seq_valid[l] = 1'b0;
+      aligned_from[l] = -1;
+      before_slip[l] = -1;
+      sent_count[l] = 0;
+    end
+    case (case_name)
+      "workload", "ppm_plus", "ppm_minus", "stalls", "resets", "spi", "kchange", "slip": begin
+        run_started = 1'b1;
+      end
+      default: begin
+        fail($sformatf("unknown case %s", case_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  // Each run is a process of its own.
+  initial begin
+    wait (run_started);
+    if (case_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (case_name == "ppm_plus" || case_name == "ppm_minus") begin
+      run_ppm();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (case_name == "stalls") begin
+      run_stalls();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (case_name == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (case_name == "spi") begin
+      run_spi();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (case_name == "kchange") begin
+      run_kchange();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (case_name == "slip") begin
+      run_slip();
+      finish_run();
+    end
+  end
+
+  // Stop a hung run
+  always @(posedge core_clk) begin
+    if ($realtime > deadline) begin
+      fail("watchdog: run not complete");
+      finish_run();
+    end
+  end
+
+  // Report and stop
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("%0d SPI frames, %0d records, %0d compared", frames, records_total, records_checked);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s (%0d errors)", first_error, errors);
+    end
+    $finish;
+  endtask
+
+endmodule
