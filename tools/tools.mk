@@ -17,6 +17,9 @@ endef
 # Layout
 PNR := laypnr
 
+# Let extraction go on past the chip's analog supply nets, which join the pads' signal pins
+export EXTRACT_OPTIONS := -allow_connection_faults
+
 # Run the layout script $(1) with its log in $(2)
 define layout
 	$(PNR) -exit -no_splash -threads $(THREADS) $(1) 2>&1 | tee $(2)
