@@ -5,6 +5,7 @@ CHIP_TOP := ppmrx_chip
 CHIP_LANE_VIEWS ?= build/lane/views
 CHIP_FUNC_SDC := constraints/chip/func.sdc
 CHIP_SHIFT_SDC := constraints/chip/shift.sdc
+CHIP_SDC := $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC)
 
 KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -29,8 +30,11 @@ CHIP_FLOW := $(wildcard flow/lib/*.tcl) flow/chip/settings.tcl flow/chip/procs.t
 
 export CHIP_BUILD CHIP_LANE_VIEWS
 
+# The chip's layout steps run on six threads
+$(CHIP_BUILD)/%: THREADS := 6
+
 .PHONY: chip-views chip-views-check chip-synth chip-floorplan chip-pdn chip-stitch chip-place \
-        chip-image ci-chip
+        chip-image chip-cts chip-grt chip-route chip-eco chip-final ci-chip
 
 # Front-end views
 $(CHIP_VIEWS) &: views/photon_fe/make_views.tcl
@@ -75,8 +79,77 @@ $(CHIP_BUILD)/5_place.odb $(CHIP_BUILD)/5_place.def $(CHIP_BUILD)/5_place.v &: $
 	$(call layout,flow/chip/place.tcl,$(CHIP_BUILD)/5_place.log)
 chip-place: $(CHIP_BUILD)/5_place.odb $(CHIP_BUILD)/5_place.png
 
-# Picture
-$(CHIP_BUILD)/5_place.png: $(CHIP_BUILD)/5_place.def flow/chip/image.tcl
+# Clock trees and repair
+$(CHIP_BUILD)/6_1_cts.odb $(CHIP_BUILD)/6_1_cts.def &: $(CHIP_BUILD)/5_place.odb $(CHIP_FLOW) flow/chip/cts.tcl \
+    $(CHIP_SDC)
+	$(call layout,flow/chip/cts.tcl,$(CHIP_BUILD)/6_1_cts.log)
+chip-cts: $(CHIP_BUILD)/6_1_cts.odb $(CHIP_BUILD)/6_1_cts.bus
+
+# Antenna diodes, global route and repair
+$(CHIP_BUILD)/6_2_grt.odb $(CHIP_BUILD)/6_2_grt.def &: $(CHIP_BUILD)/6_1_cts.odb $(CHIP_FLOW) flow/chip/grt.tcl \
+    $(CHIP_SDC)
+	$(call layout,flow/chip/grt.tcl,$(CHIP_BUILD)/6_2_grt.log)
+chip-grt: $(CHIP_BUILD)/6_2_grt.odb $(CHIP_BUILD)/6_2_grt.bus
+
+# Detailed route
+$(CHIP_BUILD)/6_3_route.odb $(CHIP_BUILD)/6_3_route.def &: $(CHIP_BUILD)/6_2_grt.odb $(CHIP_FLOW) flow/chip/route.tcl \
+    $(CHIP_SDC)
+	$(call layout,flow/chip/route.tcl,$(CHIP_BUILD)/6_3_route.log)
+chip-route: $(CHIP_BUILD)/6_3_route.odb
+
+# Mend what the routed layout leaves, on its extracted parasitics
+$(CHIP_BUILD)/6_4_eco.odb $(CHIP_BUILD)/6_4_eco.def &: $(CHIP_BUILD)/6_3_route.odb $(CHIP_FLOW) flow/chip/eco.tcl \
+    $(CHIP_SDC)
+	$(call layout,flow/chip/eco.tcl,$(CHIP_BUILD)/6_4_eco.log)
+chip-eco: $(CHIP_BUILD)/6_4_eco.odb
+
+# Fill the rows, write the netlist and extract each corner
+CHIP_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CHIP_SPEF := $(foreach corner,$(CHIP_CORNERS),$(CHIP_BUILD)/6_final_$(corner).spef)
+$(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v $(CHIP_SPEF) &: \
+    $(CHIP_BUILD)/6_4_eco.odb $(CHIP_FLOW) flow/chip/finish.tcl $(CHIP_SDC)
+	$(call layout,flow/chip/finish.tcl,$(CHIP_BUILD)/6_final.log)
+
+# Stream the layout with the kit's cells, pads and SRAM and the lanes' own layout
+# The front end has no layout of its own here, so its cell stays empty.
+CHIP_LANE_GDS ?= build/lane/6_final.gds
+# KLayout finds LEF files from the DEF's folder, so every path is made absolute.
+CHIP_STREAM_LEFS := $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
+    $(PLATFORM)/lef/bondpad_70x70.lef $(SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+    views/photon_fe/photon_fe.lef $(CHIP_LANE_ABSTRACT)
+CHIP_STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds \
+    $(PLATFORM)/gds/bondpad_70x70.gds $(SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(CHIP_LANE_GDS)
+$(CHIP_BUILD)/6_final.streamed.gds: $(CHIP_BUILD)/6_final.def flow/lib/stream.py $(CHIP_LANE_GDS)
+	klayout -zz -r flow/lib/stream.py -rd input_def=$< -rd output_gds=$@ -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lef_files='$(abspath $(CHIP_STREAM_LEFS))' -rd gds_files='$(abspath $(CHIP_STREAM_GDS))' -rd allow_empty=photon_fe \
+	  2>&1 | tee $(CHIP_BUILD)/6_final.stream.log
+
+# Add the kit's seal ring around the die
+# The seal ring cell takes the die's height as its width and its width as its length.
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+$(CHIP_BUILD)/6_final.sealed.gds: $(CHIP_BUILD)/6_final.streamed.gds
+	read width height < <(python3 -c 'import klayout.db as db; layout = db.Layout(); layout.read("$<"); \
+	  box = layout.top_cell().dbbox(); print(box.width(), box.height())') && \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	  -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ \
+	  2>&1 | grep -v 'already destroyed' | tee $(CHIP_BUILD)/6_final.seal.log
+
+# Fill Activ, GatPoly and the lower metals to the kit's densities
+# The front end is kept clear by 2 um, since its own layout comes in later.
+$(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.sealed.gds flow/lib/fill.py
+	klayout -zz -r flow/lib/fill.py -rd input_gds=$< -rd output_gds=$@ -rd black_boxes=photon_fe \
+	  -rd black_box_margin=2.0 2>&1 | tee $(CHIP_BUILD)/6_final.fill.log
+chip-final: $(CHIP_BUILD)/6_final.gds $(CHIP_BUILD)/6_final.png $(CHIP_BUILD)/6_final.bus
+
+# Record bus against the forwarded clock, one corner a session
+$(CHIP_BUILD)/%.bus: $(CHIP_BUILD)/%.odb flow/chip/bus.tcl $(CHIP_FLOW) $(CHIP_FUNC_SDC)
+	for corner in slow fast; do \
+	  BUS_STAGE=$* BUS_CORNER=$$corner $(call layout,flow/chip/bus.tcl,$(CHIP_BUILD)/$*.bus_$$corner.log) || exit 1; \
+	done
+	grep -h '^record bus at' $(CHIP_BUILD)/$*.bus_slow.rpt $(CHIP_BUILD)/$*.bus_fast.rpt | tee $@
+
+# Pictures
+$(CHIP_BUILD)/%.png: $(CHIP_BUILD)/%.def flow/chip/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/chip/image.tcl 2>&1 | tail -3
 chip-image: $(CHIP_BUILD)/5_place.png

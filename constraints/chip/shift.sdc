@@ -11,6 +11,11 @@ create_clock -name core_clk -period 40.0 [get_ports core_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
+# Define the forwarded clock
+# The output domain runs on core_clk here, so out_clk_fwd is core_clk inverted and delayed. Timed
+# as tester data, it would be launched by the falling edge and miss the quarter-period budget.
+create_generated_clock -name out_clk_fwd -source [get_ports core_clk] -divide_by 1 -invert [get_ports out_clk_fwd]
+
 # Derate for on-chip variation
 # The kit's analog pad has the same tables at every corner, so it takes the derate of a cell
 # with a typical view only.
@@ -28,7 +33,7 @@ set_load 10.0 [all_outputs]
 # data in this mode, but the others are timed alike.
 set tester_share [expr {0.25 * 40.0}]
 set tester_inputs [get_ports {scan_in[*] spi_mosi spi_cs_n out_ready}]
-set tester_outputs [get_ports {scan_out[*] out_data[*] out_valid out_last out_clk_fwd spi_miso spi_irq status[*]}]
+set tester_outputs [get_ports {scan_out[*] out_data[*] out_valid out_last spi_miso spi_irq status[*]}]
 set_input_delay -clock core_clk -max $tester_share $tester_inputs
 set_input_delay -clock core_clk -min 0.0 $tester_inputs
 set_output_delay -clock core_clk -max $tester_share $tester_outputs

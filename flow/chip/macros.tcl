@@ -68,3 +68,21 @@ puts "capture bank: [llength $bank] registers fenced above the keep-out"
 if {[llength $bank] != 64} {
   error "expected 64 capture registers, found [llength $bank]"
 }
+
+# Fence the record bus in the right strip
+# Each output register, and the forwarding inverter with the delay element, is traced back from
+# its pad over cells that drive nothing else. Beside the pads, the data and the forwarded clock
+# reach them over short wires, so that their paths differ only by the delay element.
+set bus_cells {}
+foreach port $record_bus_ports {
+  lappend bus_cells {*}[pad_chain $port]
+}
+set strip_left [tcl::mathfunc::max {*}[lmap lane [instances_of $lane_master] { [$lane getBBox] xMax }]]
+set region [odb::dbRegion_create $block record_bus]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $strip_left [$core yMin] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region record_bus]
+foreach inst $bus_cells {
+  $group addInst $inst
+}
+puts "record bus: [llength $bus_cells] cells fenced in the right strip: [lmap inst $bus_cells { $inst getName }]"

@@ -194,3 +194,25 @@ connect_by_abutment
 set pad_names [lmap {row pad location} $placed_pads { $pad getName }]
 place_bondpad -bond $bond_pad_master -offset [list 5.0 [expr {-$bond_pad_size}]] {*}$pad_names
 remove_io_rows
+
+# Draw the signal ports on the bond pads' Metal5
+# A bond pad joins its whole metal stack, so a signal port drawn on its Metal5 is the same pad,
+# and no signal net then reaches above Metal5. Supply ports stay on TopMetal2.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$port getBPins] {
+    set boxes [lmap box [$pin getBoxes] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create $port]
+    foreach box $boxes {
+      odb::dbBox_create $pin $metal5 {*}$box
+    }
+    $pin setPlacementStatus FIRM
+  }
+  incr moved
+}
+puts "pads: $moved signal ports drawn on Metal5"

@@ -39,7 +39,9 @@ set zone_obstructions [list \
 # Build the core grid
 # A ring on the top metals meets the TopMetal2 supply pins of the pads, which join the pad
 # ring's own buses and so the four core supply pairs. TopMetal1 straps take the rails, and
-# TopMetal2 straps cross the lanes to join their TopMetal1 pins.
+# TopMetal2 straps cross the lanes to join their TopMetal1 pins. The via stacks from the rails
+# to TopMetal1 are kept narrow: across the whole strap they closed Metal2 and Metal4 under it,
+# and the vertical channel ran over its adjusted capacity at the two straps that it holds.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
@@ -49,7 +51,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset_y \
   -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join the lanes
@@ -129,6 +131,7 @@ set width [ord::microns_to_dbu $analog_width]
 set half [expr {$width / 2}]
 set pitch [ord::microns_to_dbu [expr {$analog_width + $analog_spacing}]]
 set step [ord::microns_to_dbu 1.0]
+set gap_below [ord::microns_to_dbu $analog_gap]
 set overlap [ord::microns_to_dbu 20.0]
 set nets [lsort -command {apply {{a b} {
   expr {[lindex [frontend_supply $::frontend $a bottom] 0] - [lindex [frontend_supply $::frontend $b bottom] 0]}
@@ -143,7 +146,7 @@ foreach name $nets {
   set band [expr {($band_y1 + $band_y2) / 2}]
   set finger [expr {($finger_x1 + $finger_x2) / 2}]
   set column [expr {[$core xMin] + $step + $half + $index * $pitch}]
-  set row [expr {[$macro yMin] - $step - $half - $index * $pitch}]
+  set row [expr {[$macro yMin] - $gap_below - $half - $index * $pitch}]
   dict set bands $name $band
   dict set fingers $name $finger
   dict set rows $name $row

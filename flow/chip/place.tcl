@@ -4,6 +4,7 @@ source flow/lib/setup.tcl
 source flow/lib/stage.tcl
 source flow/chip/settings.tcl
 source flow/chip/procs.tcl
+source flow/chip/scan.tcl
 set build $::env(CHIP_BUILD)
 
 open_stage $build/4_stitch.odb
@@ -36,13 +37,29 @@ puts "constraints cover every endpoint and digital port"
 # ideal, it would miss the record bus by that whole delay.
 set_propagated_clock [get_clocks {out_clk out_clk_fwd}]
 
+# Build the scan_en buffer tree on the first placement
+# The enable reaches every scan flop and each lane. Left to load repair it became chains up to
+# 15 buffers deep, and in mode func the hold padding ahead of them left the lanes' scan_en pins
+# 0.37 ns short of setup at global route. A tree of even depth keeps the arrival spread small,
+# so that one delay at the root serves hold everywhere.
+set enable_net [pad_core_net scan_en]
+set enable_loads [lmap iterm [$enable_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+set root [buffer_tree scan_en $enable_loads $enable_buffer $enable_fanout]
+$root connect $enable_net
+puts "scan_en: [llength $enable_loads] loads under one tree"
+
 # Place for timing and room for routes
 # The ports meet the pads outside the core, so they get no buffers.
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Repair slew, load and fanout, then setup
+# Load repair leaves nets alone that case analysis holds constant, and test_mode reaches the lanes
+# and the clock and reset muxes over a long net. Its case is lifted while loads are repaired, so
+# that the net meets the slew limits that sign-off holds it to.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap
 report_stage_timing $build 5_place_repair
 

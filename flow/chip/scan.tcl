@@ -87,9 +87,10 @@ proc nearest_order {flops start} {
 }
 
 # Stitch four chains, each from its scan input through a quarter of the core's flops into its lane
-# Flops go to the chain whose lane pin is nearest, within an even share. Each chain takes its
-# flops by clock: the other clock first, then core_clk, then the third, so that a chain only
-# crosses between core_clk and another clock, whose crossings the constraints bound.
+# Flops go to the chain whose lane pin is nearest, within an even share. After one core_clk flop
+# each chain takes its flops by clock: the other clock first, then core_clk, then the third, so
+# that a chain only crosses between core_clk and another clock, whose crossings the constraints
+# bound.
 proc stitch_chains {lanes} {
   set block [ord::get_db_block]
   set scan_masters [dict values $::scan_twins]
@@ -152,8 +153,19 @@ proc stitch_chains {lanes} {
     }
     set order {}
     set point [dict get $starts $number]
+
+    # Lead with the core_clk flop nearest the scan input
+    # Mode func bounds a path from the scan input to another clock's flop without the latency of
+    # that clock, while mode shift pads it for hold against that latency. At global route one
+    # such path missed its bound by 0.37 ns; into a core_clk flop the latency counts.
+    if {[dict exists $groups $core_net]} {
+      set lead [lindex [nearest_order [dict get $groups $core_net] $point] 0]
+      dict set groups $core_net [lsearch -all -inline -not -exact [dict get $groups $core_net] $lead]
+      lappend order $lead
+      set point [$lead getLocation]
+    }
     foreach net [list [lindex $others 0] $core_net [lindex $others 1]] {
-      if {$net eq "" || ![dict exists $groups $net]} {
+      if {$net eq "" || ![dict exists $groups $net] || ![llength [dict get $groups $net]]} {
         continue
       }
       set part [nearest_order [dict get $groups $net] $point]

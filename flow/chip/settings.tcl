@@ -74,14 +74,23 @@ set lane_places [list \
 set fifo_place [list 0.0 [expr {$lane_height + 15 * $row_height}] R0]
 set macro_halo 3.84
 
+# Record bus ports, whose last cells stand in the right strip beside their pads
+set record_bus_ports {out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5] out_data[6]
+                      out_data[7] out_valid out_last out_clk_fwd}
+
 # Keep-out openings for the macro's own nets, as half widths around each pin
 set opening_top 4.0
 set opening_detector 4.0
 
+# Threads
+set_thread_count 6
+
 # Routing
-# Global-route adjustments leave room on the crowded lower layers for detailed routing.
+# The chip's own cells are few and far apart, so its wires are long and need few ways into pins.
+# Adjustments of 0.65 on Metal2 and 0.5 on Metal3, as in the lane, left about 2,800 tracks over
+# the adjusted capacity in the channels, on edges that all had free tracks.
 set signal_layers Metal2-Metal5
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # Power grid
@@ -93,12 +102,69 @@ set strap_width 10.0
 set strap_pitch 100.8
 set strap_offset_x 30.0
 set strap_offset_y 50.0
+set rail_via_columns 4
 set fifo_strap_width 2.00
 set fifo_strap_pitch 20.00
 set fifo_strap_offset 4.00
-set analog_width 10.0
+# The analog rows below the front end keep 5 um from its TopMetal2 and from the core ring, which
+# the kit's rule for wide TopMetal2 asks. At 10 um wide the two rows and these gaps did not fit
+# in the 30 um keep-out.
+set analog_width 8.0
 set analog_spacing 5.0
+set analog_gap 5.0
 
 # Placement
 set place_density 0.60
+
+# Detailed route
+# Signals keep to the global route's layers, and the router may still reach cell pins on Metal1.
+set route_bottom_layer Metal2
+set route_top_layer Metal5
+
+# Fill and parasitics
+# Decap cells are left out of the fill, because they break IHP's rule M1.b. The kit's extraction
+# rules are nominal, and the slow and fast parasitics scale capacitance by the spread of its
+# other rule sets, as sign-off does.
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# The analog supplies join the pads' signal pins, which one router's extraction takes for a
+# fault that stops it. The tool layer gives the options that let it go on past these two nets.
+set extract_options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : {}}]
+set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}
+
+# ECO on the routed layout
+set eco_hold_margin 0.05
+
+# Scan enable tree
+set enable_buffer sg13g2_buf_8
+set enable_fanout 8
+
+# Global route gate
+# Detailed routing starts only with setup at the slow corner no worse than this, in ns.
+set route_setup_floor -0.05
+
+# Clock trees
+# The core_clk trunk runs from the pad under the record FIFO to the crossing of the channels,
+# with a buffer about every 300 um. Liberty's fanout limit of 8 bounds the leaf clusters.
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 300.0
+set tree_cluster_size 8
+set tree_max_skew 0.2
+
+# Forwarded clock
+# The delay element's four stages as built, from the inverter to the pad. With four of the
+# slowest delay cells the element took 2.8 ns at the slow corner, and the record bus kept
+# 0.03 ns of hold there. Two faster stages bring it to about 2 ns, as specified.
+set forward_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+
+# Antennas
+# The lanes' views carry no gate area inside, so a diode stands beside each lane input and beside
+# each gate that a lane output drives, ahead of global routing. Repair then keeps 30% in hand.
+set diode_master sg13g2_antennanp
+set antenna_margin 30
+
+# Repair after the tree
+# Hold into the FIFO's SRAM is about 0.3 ns at the fast corner, so repair keeps 0.1 ns in hand.
+set hold_margin 0.1
 

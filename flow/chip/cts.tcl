@@ -1,0 +1,142 @@
+# Chip clock trees
+
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+source flow/chip/settings.tcl
+source flow/chip/procs.tcl
+source flow/chip/scan.tcl
+set build $::env(CHIP_BUILD)
+
+# Load the placed chip at both corners
+open_stage $build/5_place.odb
+read_timing {slow fast} [list $fifo_master] [chip_libs {slow fast}]
+read_constraints constraints/chip/func.sdc
+load_wire_rc
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+
+# Keep the record bus out of repair
+# With two corners in one session the forwarded clock's latency mixes them, and hold repair pads
+# the bus by up to 1.6 ns that one corner alone does not ask for. Each register drives its pad
+# straight, and bus.tcl judges the bus one corner at a time.
+set bus_nets {}
+foreach port [lsearch -all -inline -not $record_bus_ports out_clk_fwd] {
+  set chain [pad_chain $port]
+  if {[llength $chain] > 1} {
+    remove_buffers [lmap inst [lrange $chain 0 end-1] { get_cells [$inst getName] }]
+  }
+  lappend bus_nets [get_nets -of_objects [get_pins -of_objects [get_cells [[pad_register $port] getName]] \
+    -filter "direction == output"]]
+}
+set_dont_touch $bus_nets
+puts "record bus: [llength $bus_nets] nets from register to pad kept out of repair"
+
+# Find the crossing of the channels, midway between the lanes' clock pins
+set xs {}
+set ys {}
+foreach lane [instances_of $lane_master] {
+  lassign [pin_centre [$lane findITerm clk]] x y
+  lappend xs $x
+  lappend ys $y
+}
+set cross_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set cross_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+# Run the trunk midway between the lower lanes and the record FIFO
+set fifo [lindex [instances_of $fifo_master] 0]
+set fifo_bottom [[$fifo getBBox] yMin]
+set lower_tops [lmap lane [instances_of $lane_master] {
+  expr {[[$lane getBBox] yMax] <= $fifo_bottom ? [[$lane getBBox] yMax] : [continue]}
+}]
+set trunk_y [expr {([tcl::mathfunc::max {*}$lower_tops] + $fifo_bottom) / 2}]
+
+# Lay the core_clk trunk from the core's left edge to the crossing
+# Each buffer takes over every load of the net before it, so the last one drives the whole tree.
+set start_x [[$block getCoreArea] xMin]
+set trunk_length [ord::dbu_to_microns [expr {$cross_x - $start_x}]]
+set stages [expr {int(ceil($trunk_length / $trunk_spacing))}]
+set net [get_full_name [get_nets [[pad_core_net core_clk] getName]]]
+set trunk_cells {}
+for {set index 0} {$index < $stages} {incr index} {
+  if {$index == $stages - 1} {
+    set spot [list $cross_x $cross_y]
+  } else {
+    set spot [list [expr {$start_x + $index * ($cross_x - $start_x) / ($stages - 1)}] $trunk_y]
+  }
+  set buffer [insert_buffer -buffer_cell $trunk_buffer -net $net \
+    -location [lmap value $spot { ord::dbu_to_microns $value }] \
+    -buffer_name core_clk_trunk_$index -net_name core_clk_trunk_$index]
+  lappend trunk_cells $buffer
+  set net [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+}
+set tap_net $net
+set_dont_touch $trunk_cells
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $trunk_cells -filter "direction == input"]]
+puts [format "core_clk trunk: %d buffers over %.0f um to the crossing at %.1f %.1f, tree on %s" \
+  $stages $trunk_length [ord::dbu_to_microns $cross_x] [ord::dbu_to_microns $cross_y] $tap_net]
+detailed_placement
+
+# Find the output and SPI domains' clock nets behind their clock muxes
+proc domain_net {port} {
+  foreach iterm [[pad_core_net $port] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![[$inst getMaster] isPad]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          return [get_full_name [get_nets [[$pin getNet] getName]]]
+        }
+      }
+    }
+  }
+  error "no clock mux takes $port"
+}
+set out_net [domain_net out_clk]
+set spi_net [domain_net spi_sck]
+
+# Build the trees below the trunk and behind the clock muxes
+# The tree builder balances the lanes' pins by the tree delay that their Liberty gives, and delays
+# the front end's clk pin to the registers' arrival. It takes the forwarding inverter for a sink
+# of the output domain's tree, so that the forwarded clock starts where the record bus is
+# launched and the delay element alone sets the distance between them.
+clock_tree_synthesis -clk_nets [list $tap_net $out_net $spi_net] \
+  -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+report_cts
+
+# Size the delay element's stages, from the inverter to the pad
+set forward_chain [lreverse [lmap inst [pad_chain out_clk_fwd] { expr {[$inst getGroup] ne "NULL" ? $inst : [continue]} }]]
+foreach inst [lrange $forward_chain 1 end] master $forward_delay_cells {
+  replace_cell [get_cells [$inst getName]] $master
+}
+set_dont_touch [lmap inst $forward_chain { get_cells [$inst getName] }]
+puts "delay element: [lmap inst [lrange $forward_chain 1 end] { [$inst getMaster] getName }]"
+
+# Read the constraints of both modes behind the tree
+set ::clock_tree_built 1
+read_chip_modes
+
+# Report the trees before repair
+estimate_parasitics -placement
+report_stage_timing $build 6_1_cts_tree
+report_shift_timing $build 6_1_cts_tree
+report_core_clock core_clk $build/6_1_cts_tree.clock.rpt
+
+# Repair setup, then hold in both modes with a margin for the FIFO
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize and connect the new cells
+detailed_placement
+check_placement
+check_macros
+global_connect
+check_supplies {VDD VSS VDDA VSSA}
+
+# Report the repaired trees
+estimate_parasitics -placement
+report_stage_timing $build 6_1_cts
+report_shift_timing $build 6_1_cts
+report_core_clock core_clk $build/6_1_cts.clock.rpt
+report_design_area
+
+# Save the chip with its trees
+save_stage $build 6_1_cts
