@@ -28,6 +28,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
+name = "bondpad_70x70"
+
+[[macro]]
+name = "sg13g2_io"
+
+[[macro]]
 name = "ppmrx_lane"
 lef = "build/lane/views/ppmrx_lane.lef"
 gds = "build/lane/6_final.gds"
