@@ -154,4 +154,8 @@ $(CHIP_BUILD)/%.png: $(CHIP_BUILD)/%.def flow/chip/image.tcl
 	  openroad -no_init -no_splash -exit flow/chip/image.tcl 2>&1 | tail -3
 chip-image: $(CHIP_BUILD)/5_place.png
 
-ci-chip: chip-views-check chip-place
+# Check the constraints on the placed chip
+chip-early: signoff/chip.toml $(CHIP_BUILD)/5_place.def
+	signoff run signoff/chip.toml --early $(CHIP_BUILD)/5_place.def --out $(CHIP_BUILD)/early
+
+ci-chip: chip-views-check chip-place chip-early

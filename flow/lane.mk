@@ -98,6 +98,10 @@ $(LANE_BUILD)/views/ppmrx_lane.lef: $(LANE_BUILD)/6_final.odb $(LANE_SPEF) flow/
 	  VIEW_CORNER=$$corner $(call layout,flow/lane/abstract.tcl,$(LANE_BUILD)/views/$$corner.log) || exit 1; \
 	done
 
+# Take each corner's Liberty from the same sessions
+$(LANE_BUILD)/views/ppmrx_lane_%.lib: $(LANE_BUILD)/views/ppmrx_lane.lef
+	test -f $@
+
 # Prove the placed netlist equal to the RTL
 $(LANE_BUILD)/equiv/passed: $(LANE_BUILD)/5_place.v $(LANE_SOURCES) $(EQUIV_SCRIPT)
 	rm -f $@

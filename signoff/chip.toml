@@ -79,3 +79,38 @@ name = ["scan_*"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 load_ff = 10000
+
+# crossings, by the schemes of the specification
+[[crossing]]
+scheme = "synchroniser"
+from = ["out_ready"]
+reason = "receiver ready is asynchronous to out_clk and passes a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_record_fifo.read_gray", "u_core.u_record_fifo.write_gray", "u_core.u_regfile.ack_toggle", "u_core.u_spi_slave.request_toggle"]
+reason = "Gray-coded FIFO pointers and the SPI request and acknowledge toggles"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_regfile.output_soft_reset", "u_core.u_reset_control.datapath_q", "u_core.u_reset_control.u_out_reset_sync.rst_sync_n"]
+modes = ["func"]
+reason = "pin and soft resets asserted asynchronously and released through a reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regfile.response_data", "u_core.u_regfile.response_status"]
+to = ["u_core.u_spi_slave.shift_out"]
+reason = "reply held in the core until the synchronized acknowledge toggle is seen on spi_sck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_addr", "u_core.u_spi_slave.request_wdata"]
+to = ["u_core.u_regfile.access_write", "u_core.u_regfile.access_addr", "u_core.u_regfile.access_wdata"]
+reason = "request held on spi_sck and captured in the core after the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_slave.shift_out*", "u_core.u_spi_slave.shift_in*", "u_core.u_spi_slave.request_wdata"]
+to = ["u_core.u_lane*.scan_in"]
+reason = "scan chain into a lane; the lane takes scan_in only with scan_en high in mode shift, where every domain runs on core_clk"
