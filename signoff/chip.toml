@@ -55,7 +55,7 @@ sdc = ["constraints/chip/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_core.u_lane*/scan_in"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
 
@@ -114,3 +114,16 @@ scheme = "other"
 from = ["u_core.u_spi_slave.shift_out*", "u_core.u_spi_slave.shift_in*", "u_core.u_spi_slave.request_wdata"]
 to = ["u_core.u_lane*.scan_in"]
 reason = "scan chain into a lane; the lane takes scan_in only with scan_en high in mode shift, where every domain runs on core_clk"
+
+# board loads beyond the output pads' Liberty limits, which their tables still cover
+[[timing.macro_pin]]
+name = ["g_pad_*/pad"]
+reason = "10 pF board load on every output pad; the pad's own table reaches it, its Liberty limit does not"
+
+# mode shift: the tester's port timing at a quarter of the 40 ns period
+[[timing.port]]
+name = ["out_ready", "spi_cs_n", "spi_mosi", "out_data*", "out_valid", "out_last", "out_clk_fwd", "spi_miso", "spi_irq", "status*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff = 10000
