@@ -12,7 +12,11 @@ lane-place-1    lane   aaef0bb  placement, trial route       +0.496      0.000  
 lane-route-1    lane   ebf74c2  routing, fill, GDS, views    +0.592 (2)  0.000     +0.070 (2)   0          0           125,212
 chip-place-1    chip   ba12130  placement, trial route       -0.315 (3)  -0.315    -4.601 (1)   2,844      not routed  110,833
 lane-signoff-1  lane   ebf74c2  whole sign-off run, PASS     +0.592      0.000     +0.070       0          0           125,212
+chip-signoff-1  chip   ce89a15  whole sign-off run, FAIL     +0.773      0.000     +0.090       0          22          122,760
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
+
+The chip's router DRC column of chip-signoff-1 counts the deck's fill
+markers, since the router's own check passed.
 
 WNS and TNS are setup at the slow corner and hold is at the fast corner,
 each over the whole level. Overflow counts the tracks over the adjusted

@@ -25,9 +25,9 @@ run record says otherwise.
 | Core clock | 7.5 ns | lane setup +0.592 ns, hold +0.070 ns; chip setup and hold met in both modes at every corner (slack check PASS) | lane-signoff-1, chip-signoff-1 |
 | Loop latency, last count write to NCO load | at most 32 cycles | 25 cycles | lane bench, lane-signoff-1 |
 | Throughput at k = 4 | at least 316.0 Mb/s | 316.79 Mb/s at the pins | chip bench `workload`, chip-signoff-1 |
-| Clock insertion from the pad | under 3.5 ns | 2.049 ns, estimate at global route | flat timing check on chip-route-1's global route |
+| Clock insertion from the pad | under 3.5 ns | 2.049 ns, estimate at global route | own flat timing check, chip database at global route |
 | Skew including the macro | under 0.6 ns | 0.559 ns, estimate at global route | same |
-| Record bus against `out_clk_fwd` | 4.5 ns setup, 1.0 ns hold | setup +1.18 ns, hold +0.71 ns at slow; +0.87 and +2.16 ns at fast | chip flow's bus report, chip-route-1 |
+| Record bus against `out_clk_fwd` | 4.5 ns setup, 1.0 ns hold | setup +1.18 ns, hold +0.71 ns at slow; +0.87 and +2.16 ns at fast | chip flow's record bus report on the final database |
 | Utilization, flat | 52% | 51.5% at global route | own utilization check |
 | Static IR drop, core | 3% (2% chip, 1% lane) | lane 0.05%; chip not measured (power check cannot build its netlist) | lane-signoff-1 |
 | Static IR drop, analog | 2% | not measured | open |
