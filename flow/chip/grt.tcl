@@ -87,14 +87,40 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d
   error "global routing gave no congestion report"
 }
 set edges 0
+set free 0
 regexp {GRT-9010\] (\d+) gcell edges} $routes -> edges
-puts "6_2_grt: $usage% of tracks used, $overflow tracks and $edges edges over the adjusted capacity"
-if {$overflow || $edges} {
-  error "global route leaves $edges edges over the adjusted capacity"
+set free [regexp {GRT-9010\] \d+ gcell edges[^\n]*all have free tracks} $routes]
+set short [regexp -all -inline {GRT-9038\] Overflow: \d+ tracks on \d+ gcell edges, (\d+) edges short of tracks} $routes]
+if {![llength $short]} {
+  error "global routing gave no overflow line"
+}
+set short [lindex $short end]
+puts "6_2_grt: $usage% of tracks used, $overflow tracks and $edges edges over the adjusted capacity, $short edges short of tracks"
+# Detailed routing starts only with no edge short of tracks. An edge over the adjusted capacity
+# that still has free tracks is let through while there are at most $grt_spare_edges of them: at
+# lane 2's lower left corner, where nets from the macro column turn into the horizontal channel,
+# one edge came out a track over with Metal3 at 0.2 and again at 0.15, since the router fills
+# that edge to whatever capacity it is given. The detailed router's check decides there.
+if {$short || ($edges && !$free) || $edges > $grt_spare_edges} {
+  write_db $build/6_2_grt.failed.odb
+  error "global route leaves $edges edges over the adjusted capacity and $short edges short of tracks"
+}
+
+# Repair hold once more on the routes that detailed routing starts from
+# Routed anew, a clock net can take another way round a crowded edge than in the incremental
+# route that the first repair saw: term_lane[0] in the demapper lost 0.17 ns of hold that way.
+estimate_parasitics -global_routing
+if {[tcl::mathfunc::min [worst_slack -min -scene fast] [worst_slack -min -scene shift_fast]] < 0} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  check_placement
+  global_connect
+  estimate_parasitics -global_routing
 }
 
 # Report the global route
-estimate_parasitics -global_routing
 report_stage_timing $build 6_2_grt
 report_shift_timing $build 6_2_grt
 report_core_clock core_clk $build/6_2_grt.clock.rpt

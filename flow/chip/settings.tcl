@@ -92,6 +92,8 @@ set_thread_count 6
 set signal_layers Metal2-Metal5
 set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+# Edges over the adjusted capacity, each with free tracks, that the last global route may leave
+set grt_spare_edges 4
 
 # Power grid
 set ring_width 15.0
