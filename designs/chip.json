@@ -58,7 +58,8 @@
       "+case=stalls",
       "+case=spi",
       "+case=kchange",
-      "+case=slip"
+      "+case=slip",
+      "+case=gains"
     ]
   },
   "spec": "doc/specification.rst",

@@ -32,7 +32,10 @@
       "+case=freeze",
       "+case=kchange",
       "+case=slip",
-      "+case=nominal +backpressure"
+      "+case=nominal +backpressure",
+      "+case=gains",
+      "+case=freeze_odd",
+      "+case=boundary"
     ]
   },
   "spec": "doc/specification.rst",

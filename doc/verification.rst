@@ -104,23 +104,29 @@ photon, so the last listed symbols are empty.
 Lane cases
 ~~~~~~~~~~
 
-Every lane case runs at the reset gains. The bench adds its own
-backpressure run on the ``nominal`` files.
+Every lane case except ``gains`` and ``boundary`` runs at the reset gains.
+The bench adds its own backpressure run on the ``nominal`` files.
 
-=========  ==================================  =======  ===================================================
-Case       Stream                              Symbols  What it covers
-=========  ==================================  =======  ===================================================
-nominal    nominal, random phase               400      lock from a random start phase at k = 4
-slow       nominal, scale 1.001, random phase  2000     a slow slot clock, with 33-cycle symbols (DR2)
-fast       nominal, scale 0.999, random phase  2000     a fast slot clock, with three-bin slots and three
-                                                        slots closed in one sample (DR2)
-ties       hits placed in chosen halves        72       k from 1 to ``K_MAX``, twelve symbols at each k
-freeze     nominal, phase 0                    240      freeze in effect for symbols 30 to 92 and 130 to
-                                                        200
-kchange    nominal, phase 0                    180      ``cfg_k`` stepped through every value
-slip       clean, offset 37 slots, with gaps   100      slips of 37, 1, 63, 20 and 6 slots that each
-                                                        realign the stream
-=========  ==================================  =======  ===================================================
+==========  ==================================  =======  ===================================================
+Case        Stream                              Symbols  What it covers
+==========  ==================================  =======  ===================================================
+nominal     nominal, random phase               400      lock from a random start phase at k = 4
+slow        nominal, scale 1.001, random phase  2000     a slow slot clock, with 33-cycle symbols (DR2)
+fast        nominal, scale 0.999, random phase  2000     a fast slot clock, with three-bin slots and three
+                                                         slots closed in one sample (DR2)
+ties        hits placed in chosen halves        72       k from 1 to ``K_MAX``, twelve symbols at each k
+freeze      nominal, phase 0                    240      freeze in effect for symbols 30 to 92 and 130 to
+                                                         200
+kchange     nominal, phase 0                    180      ``cfg_k`` stepped through every value
+slip        clean, offset 37 slots, with gaps   100      slips of 37, 1, 63, 20 and 6 slots that each
+                                                         realign the stream
+gains       nominal, random phase               400      ``cfg_kp`` and ``cfg_ki`` stepped through values
+                                                         that set and clear each of their bits
+freeze_odd  nominal, phase 0                    120      freeze in effect for symbols 31 to 70
+boundary    hits placed in chosen halves        94       the frequency word at both clamps, three slots
+                                                         closed across a symbol end, and k = 6 ties at
+                                                         list entry 6
+==========  ==================================  =======  ===================================================
 
 In ``ties`` the generator places every hit in the half it wants, from the
 lane's own grid. The twelve symbols at each k hold ties at the k-th place,
@@ -139,6 +145,24 @@ In ``kchange`` ``cfg_k`` takes 0, 1 to ``K_MAX``, ``K_MAX`` + 1 and 7, and
 then a mix of valid and invalid values. Each value is held over one to eight
 sampling edges and changed at a random sample, and a few three-sample
 values in between are never sampled.
+
+In ``gains`` the pairs (kp, ki) are (10, 7), (9, 8), (12, 5), (6, 5),
+(13, 6), (10, 0), (0, 6) and (10, 7) again. Each pair is held over 30 to 49
+sampling edges and changed at a random sample, and (1, 1) and (0, 0) last
+three samples each and are never sampled. The lane locks again after
+(13, 6).
+
+``boundary`` places hits as ``ties`` does, with its own gains for each
+symbol. Ten symbols with early halves only, at kp 4 and ki 15, take the
+frequency word to its upper clamp. There the NCO moves five halves in nearly
+every sample, so three slots close in one sample at many symbol ends. The
+next 40 symbols light slot 1 and leave slots 0 and 61 dark, so a count
+written to the wrong byte of word 0 changes the decision. Twelve symbols at
+k = 6 follow. Each holds five totals of 4, a third slot below 60 at total 3
+or 2, and the lowest slot of word 15 at total 3, 2 or 1, so that this slot
+enters the list at entry 6 and ties, or misses a tie, with entry 5. Twenty
+symbols with late halves only, at kp 15 and ki 15, take the word to its
+lower clamp, and the case ends with plain and empty symbols at zero gains.
 
 In ``slip`` the stream starts 37 slots late and has gaps of 1, 63, 20 and 6
 slots before its symbols 20, 40, 60 and 80. A request of 0 and a request
@@ -179,7 +203,8 @@ reset. Segment N has five files.
     One 64-bit word for each nonzero count word of a listed symbol: bits
     57:56 the lane, 55:40 the symbol, 35:32 the word, 31:0 the data. A word
     that is not listed is zero. In ``workload``, ``ppm_plus`` and
-    ``ppm_minus`` only the last 32 symbols of each lane are covered.
+    ``ppm_minus`` only the last 32 symbols of each lane are covered, and in
+    segment 1 of ``gains`` only symbols 0 to 399.
 
 ``sent_N.hex``
     One 64-bit word a transmitted symbol: bits 57:56 the lane, 55:40 the
@@ -189,8 +214,8 @@ reset. Segment N has five files.
 Chip cases
 ~~~~~~~~~~
 
-Every chip case runs at the reset gains, and its streams are aligned with
-the lanes except in ``slip``. The lengths follow the bench's runs, which cut
+Every chip case except ``gains`` runs at the reset gains, and its streams
+are aligned with the lanes except in ``slip`` and in segment 2 of ``gains``. The lengths follow the bench's runs, which cut
 a segment short with their own resets where they need to.
 
 =========  ==========================================  =========  =============================================
@@ -203,13 +228,20 @@ ppm_minus  0: 2500, k = 4                              clean,     slot clock 500
                                                        1/0.9995
 resets     0: 400, 1: 100, 2: 60, all k = 4            clean      output soft reset and SPI frame resets in
                                                                   segment 0, segment 1 after the core soft
-                                                                  reset, segment 2 after a pin reset
+                                                                  reset and ending in mode ``shift``, first
+                                                                  with ``scan_en`` low, segment 2 after a
+                                                                  pin reset
 stalls     0: 800, k = 4                               clean      ``out_ready`` stalls and FIFO overflow
 spi        0: 950, 1: 100, both k = 4                  clean      SPI accesses and frozen window reads in
                                                                   segment 0, segment 1 after a pin reset
 kchange    0: 260 at k = 4, 1: 100 at ``K_MAX``,       clean      k writes in traffic and under the core soft
            2: 40 at k = 1                                         reset
 slip       0: 1500, k = 4                              clean      lanes 0 to 3 offset by 20, 5, 63 and 0 slots
+gains      0: 40, 1: 1600, 2: 1500, all k = 4          clean,     ``LOOP_GAIN`` 0x070A set under the core soft
+                                                       nominal,   reset for segments 1 and 2, a freeze of all
+                                                       clean      lanes from an odd symbol in segment 1, and
+                                                                  lanes 1 and 3 offset by 44 and 22 slots in
+                                                                  segment 2
 =========  ==========================================  =========  =============================================
 
 The model's records of ``workload`` imply 316.8 Mb/s at 19 bits a record,

@@ -8,14 +8,15 @@ import numpy as np
 from .demapper import pattern_index, record_word
 from .frontend import lane_hits
 from .lane import DECISION_MARGIN, SYMBOL_MASK, Lane, pack_stim
-from .params import (CYCLE_PS, HALVES, HIT_LATENCY, K_MAX, K_RESET, KI_RESET,
-                     KP_RESET, LANES, PIXELS, SLOTS)
+from .params import (BINS, CYCLE_PS, HALVES, HIT_LATENCY, K_MAX, K_RESET, KI_RESET,
+                     KP_RESET, LANES, PIXELS, SLOTS, UNIT)
 from .photons import StreamPlan, lane_stream
 from .tracking import measure
 
 GENERATOR = "model/make_cases.py"
 TAIL_SAMPLES = 64
 WINDOW_KEEP = 32
+GAINS_WINDOW_SYMBOLS = 400
 
 
 def nominal_plan(symbols, rng, **changes):
@@ -248,18 +249,18 @@ TEMPLATES = ["clean", "tie", "empty", "inside", "fewer", "full", "tie",
              "crowd", "clean", "dense", "tie", "empty"]
 
 
-def ties_case(seed):
-    rng = np.random.default_rng(seed)
-    k_plan = [k for k in range(1, K_MAX + 1) for template in TEMPLATES]
-    designs = [design_symbol(rng, TEMPLATES[index % len(TEMPLATES)], k)
-               for index, k in enumerate(k_plan)]
+def crafted_lane(designs, k_plan, gain_plan=None, observe=None):
+    # Aim every pixel at the earliest half that still wants hits, and give
+    # each symbol its own k and gains.
+    gain_plan = gain_plan or [(KP_RESET, KI_RESET)] * len(designs)
     placed = {}
 
     def wanted(symbol, half):
         return designs[symbol][half] if symbol < len(designs) else 0
 
     def drive(lane):
-        # Aim every pixel at the earliest half that still wants hits.
+        if observe:
+            observe(lane)
         current = lane.current.number
         targets = lane.bin_targets()
         flags = fine = 0
@@ -275,12 +276,145 @@ def ties_case(seed):
                     break
         ahead = 1 if lane.half >= HALVES // 2 or lane.closed else 0
         symbol = min(current + ahead, len(k_plan) - 1)
-        return pack_stim(flags, fine, **settings(k=k_plan[symbol]))
+        kp, ki = gain_plan[symbol]
+        return pack_stim(flags, fine, **settings(k=k_plan[symbol], kp=kp, ki=ki))
 
     samples = 32 * len(designs) + TAIL_SAMPLES + DECISION_MARGIN
-    lane, words = run_lane(samples, drive)
+    return run_lane(samples, drive)
+
+
+def ties_case(seed):
+    rng = np.random.default_rng(seed)
+    k_plan = [k for k in range(1, K_MAX + 1) for template in TEMPLATES]
+    designs = [design_symbol(rng, TEMPLATES[index % len(TEMPLATES)], k)
+               for index, k in enumerate(k_plan)]
+    lane, words = crafted_lane(designs, k_plan)
     case = LaneCase("ties", lane, words)
     case.notes.append(f"k from 1 to {K_MAX}, {len(TEMPLATES)} symbols each")
+    return case
+
+
+def gains_case(seed):
+    # Step the loop gains through values that set and clear every bit of
+    # cfg_kp and cfg_ki, each held over several sampling edges and changed at
+    # a random sample. Two short values last three samples and are never
+    # sampled.
+    rng = np.random.default_rng(seed)
+    plan = nominal_plan(400, rng)
+    steps = [(10, 7), (9, 8), (12, 5), (6, 5), (13, 6), (10, 0), (0, 6), (10, 7)]
+    shorts = {1: (1, 1), 5: (0, 0)}
+    values = []
+    for index, value in enumerate(steps):
+        values.append((value, False))
+        if index in shorts:
+            values.append((shorts[index], True))
+    state = {"index": 0, "countdown": None, "edges": 1}
+
+    def config(lane):
+        if lane.setting_target() is not None:
+            state["edges"] -= 1
+            if state["edges"] == 0:
+                state["edges"] = int(rng.integers(30, 50))
+                state["countdown"] = int(rng.integers(1, 23))
+        elif state["countdown"] is not None:
+            state["countdown"] -= 1
+            if state["countdown"] == 0:
+                state["index"] = min(state["index"] + 1, len(values) - 1)
+                short = values[state["index"]][1]
+                state["countdown"] = 3 if short else None
+        kp, ki = values[state["index"]][0]
+        return settings(kp=kp, ki=ki)
+
+    case = photon_case("gains", plan, seed, config)
+    case.notes.append("kp, ki steps " + " ".join(f"{kp},{ki}" for (kp, ki), short in values
+                                                  if not short))
+    return case
+
+
+def freeze_odd_case(seed):
+    # Set freeze in the second half of symbol 30 and clear it in that of
+    # symbol 70, so the frozen symbols start at an odd number.
+    rng = np.random.default_rng(seed)
+    plan = nominal_plan(120, rng, phase=0.0)
+    changes = [(30, 1), (70, 0)]
+    state = {"freeze": 0, "next": 0}
+
+    def config(lane):
+        if state["next"] < len(changes):
+            symbol, value = changes[state["next"]]
+            if lane.current.number == symbol and lane.half >= HALVES // 2:
+                state["freeze"] = value
+                state["next"] += 1
+        return settings(freeze=state["freeze"])
+
+    case = photon_case("freeze_odd", plan, seed, config)
+    case.notes.append("symbols 31 to 70 frozen")
+    return case
+
+
+# Boundary case
+def early_slots(halves, slots, totals):
+    for slot, total in zip(slots, totals):
+        halves[2 * slot] = total
+
+
+def boundary_symbol(rng, kind):
+    halves = [0] * HALVES
+    if kind == "push":
+        early_slots(halves, [slot + 2 for slot in spaced_slots(rng, 4)[:4]
+                             if slot + 2 < 60] or [10], [4] * 4)
+    elif kind == "pull":
+        for slot in spaced_slots(rng, 4):
+            halves[2 * slot + 1] = 4
+    elif kind == "edge":
+        # Light slot 1 and leave slots 0 and 61 dark, so a count that lands
+        # in the wrong byte of word 0 changes the decision.
+        others = [slot for slot in spaced_slots(rng, 6) if 4 <= slot < 60][:3]
+        early_slots(halves, [1] + others, [4] + [int(rng.integers(3, 5)) for slot in others])
+    else:
+        # Three slots below 60 and four in word 15. The lowest of word 15
+        # lands at entry 6 behind five totals of 4 and the third low slot.
+        level, lowest = {"tie6": (3, 3), "near6": (3, 1), "tie6_low": (2, 2)}[kind]
+        low = [slot for slot in spaced_slots(rng, 5) if slot < 60][:3]
+        while len(low) < 3:
+            low.append(3 + 20 * len(low))
+        early_slots(halves, low, [4, 4, level])
+        order = [60, 61, 62, 63]
+        rng.shuffle(order)
+        early_slots(halves, order, [4, 4, 4, lowest])
+    return halves
+
+
+def boundary_case(seed):
+    # Drive the frequency word to its upper clamp with early-only counts,
+    # where the NCO advances five halves in nearly every sample and three
+    # slots close in one sample across many symbol ends. Then pull it down
+    # to the lower clamp with late-only counts.
+    rng = np.random.default_rng(seed)
+    phases = ([("push", 4, (4, 15))] * 10 + [("edge", 4, (4, 15))] * 40
+              + [(kind, 6, (4, 15)) for kind in ["tie6", "near6", "tie6_low"] * 4]
+              + [("pull", 4, (15, 15))] * 20 + [("clean", 4, (0, 0))] * 8
+              + [("empty", 4, (0, 0))] * 4)
+    designs = []
+    for kind, k, gains in phases:
+        if kind in ("clean", "empty"):
+            designs.append(design_symbol(rng, kind, k))
+        else:
+            designs.append(boundary_symbol(rng, kind))
+    k_plan = [k for kind, k, gains in phases]
+    gain_plan = [gains for kind, k, gains in phases]
+    crossings = []
+
+    def observe(lane):
+        freq = lane.sample_freq()
+        whole = (lane.half * UNIT + lane.phase + BINS * freq) >> 24
+        closes = whole // 2 - lane.half // 2
+        if closes == 3 and lane.half // 2 + 2 >= SLOTS and not lane.closed:
+            crossings.append(lane.current.number)
+
+    lane, words = crafted_lane(designs, k_plan, gain_plan, observe)
+    case = LaneCase("boundary", lane, words)
+    case.notes.append(f"three slots closed across the end of {len(crossings)} symbols")
     return case
 
 
@@ -292,6 +426,9 @@ LANE_CASES = {
     "freeze": lambda: freeze_case(15),
     "kchange": lambda: kchange_case(16),
     "slip": lambda: lane_slip_case(17),
+    "gains": lambda: gains_case(18),
+    "freeze_odd": lambda: freeze_odd_case(19),
+    "boundary": lambda: boundary_case(20),
 }
 
 
@@ -360,6 +497,20 @@ def clean_segments(seed, lengths, ks=None, offsets=(0, 0, 0, 0)):
     return segments
 
 
+def gains_segments(seed):
+    # A short segment at the reset gains, then a nominal one and an offset
+    # clean one at kp 10 and ki 7, which LOOP_GAIN 0x070A selects.
+    rng = np.random.default_rng(seed)
+    gains = [lambda model: settings(kp=10, ki=7)] * LANES
+    first = build_segment(rng, [clean_plan(40) for lane in range(LANES)])
+    nominal = build_segment(rng, [nominal_plan(1600, rng, phase=0.0) for lane in range(LANES)],
+                            windows=(0, GAINS_WINDOW_SYMBOLS), configs=gains)
+    offsets = (0, 44, 0, 22)
+    offset = build_segment(rng, [clean_plan(1500, offset=offsets[lane]) for lane in range(LANES)],
+                           configs=gains)
+    return [first, nominal, offset]
+
+
 CHIP_CASES = {
     "workload": lambda: workload_case(21),
     "ppm_plus": lambda: ppm_case(500, 22),
@@ -369,6 +520,7 @@ CHIP_CASES = {
     "spi": lambda: clean_segments(26, [950, 100]),
     "kchange": lambda: clean_segments(27, [260, 100, 40], [K_RESET, K_MAX, 1]),
     "slip": lambda: clean_segments(28, [1500], offsets=(20, 5, 63, 0)),
+    "gains": lambda: gains_segments(29),
 }
 
 
@@ -418,6 +570,9 @@ def write_chip_case(directory, name, segments):
             symbols = segment.decided(lane)
             if segment.windows == "last":
                 symbols = symbols[-WINDOW_KEEP:]
+            elif segment.windows != "all":
+                first, last = segment.windows
+                symbols = [symbol for symbol in symbols if first <= symbol.number < last]
             windows.extend(((lane << 56) | ((symbol.number & SYMBOL_MASK) << 40)
                             | (word << 32) | data)
                            for symbol in symbols for word, data in enumerate(symbol.words)

@@ -138,6 +138,10 @@ module ppmrx_chip_tb;
   realtime reset_fall_time = 0;
   realtime reset_rise_time = 0;
 
+  // Bytes seen in mode shift with scan_en low
+  bit capture_counting = 1'b0;
+  int capture_bytes = 0;
+
   // Interrupt and SPI state
   bit irq_allowed = 1'b0;
   int frames = 0;
@@ -614,6 +618,13 @@ module ppmrx_chip_tb;
           && $realtime > reset_rise_time + 5 * core_period_ns * 1ns && status[0] !== 1'b1) begin
         fail("status[0] low after the macro locked");
       end
+    end
+  end
+
+  // Count the bytes that leave on the core clock in mode shift
+  always @(posedge out_clk_fwd) begin
+    if (capture_counting && out_valid === 1'b1) begin
+      capture_bytes++;
     end
   end
 
@@ -1202,8 +1213,19 @@ module ppmrx_chip_tb;
     photon_stream_pkg::stop_stream();
     output_checks = 1'b0;
     in_shift = 1'b1;
+
+    // With scan_en low, mode shift runs the output domain on core_clk and leaves every reset
+    // to rst_n, so the lanes' records must keep leaving on the bus.
     @(negedge core_clk);
     test_mode = 1'b1;
+    capture_bytes = 0;
+    capture_counting = 1'b1;
+    repeat (300) @(negedge core_clk);
+    capture_counting = 1'b0;
+    $display("%0.1f ns: %0d bytes in mode shift with scan_en low", $realtime, capture_bytes);
+    if (capture_bytes < 16) begin
+      fail($sformatf("only %0d bytes left in mode shift with scan_en low", capture_bytes));
+    end
     core_period_ns = 40.0;
     scan_en = 1'b1;
     for (int i = 0; i < 200; i++) begin
@@ -1386,6 +1408,142 @@ module ppmrx_chip_tb;
     check_no_events();
   endtask
 
+  // Restart the lanes under the core soft reset with new loop gains
+  task automatic change_gains(input int number, input logic [31:0] gains);
+    realtime cut;
+    $display("%0.1f ns: core soft reset to set LOOP_GAIN %h", $realtime, gains);
+    cut = $realtime;
+    assert_core_reset();
+    check_prefix(cut);
+    write_done(REG_LOOP_GAIN, gains, "LOOP_GAIN under core reset");
+    expect_read(REG_LOOP_GAIN, gains, 32'h0F0F, "LOOP_GAIN");
+    fork
+      start_when_ready(number);
+    join_none
+    write_done(REG_CONTROL, 32'h0, "CONTROL");
+    wait (segment == number);
+  endtask
+
+  // Freeze every lane from an odd symbol, since a first frozen symbol of either parity must
+  // keep all older symbols of both banks
+  task automatic freeze_all_odd(output int freeze_symbol [LANES]);
+    logic [31:0] data;
+    bit odd;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      write_done(REG_FREEZE, 32'hF, "FREEZE");
+      for (int poll = 0; poll < poll_limit; poll++) begin
+        read_value(REG_STATUS, data, "STATUS");
+        if (data[7:4] === 4'hF) break;
+      end
+      if (data[7:4] !== 4'hF) begin
+        fail($sformatf("lanes frozen %b after FREEZE of all lanes", data[7:4]));
+      end
+      odd = 1'b1;
+      for (int l = 0; l < lane_limit; l++) begin
+        read_value(lane_register(l, LANE_FREEZE_SYM), data, "LANE_FREEZE_SYM");
+        freeze_symbol[l] = int'(data[15:0]);
+        if (freeze_symbol[l] % 2 != 0) begin
+          odd = 1'b0;
+        end
+      end
+      $display("%0.1f ns: lanes frozen after symbols %0d %0d %0d %0d", $realtime,
+               freeze_symbol[0], freeze_symbol[1], freeze_symbol[2], freeze_symbol[3]);
+      if (odd) return;
+
+      // move the next try by half a symbol more each time
+      unfreeze_lanes();
+      #((attempt + 1) * 16 * core_period_ns * 1ns);
+    end
+    fail("no freeze of all lanes started at an odd symbol");
+  endtask
+
+  // Read one nonzero word of each of the 30 symbols that a freeze keeps (DR4)
+  task automatic sweep_frozen_window(input int lane, input int freeze_symbol);
+    logic [31:0] data;
+    longint key;
+    int reads;
+    reads = 0;
+    for (int symbol = freeze_symbol; symbol > freeze_symbol - 30 && symbol >= 0; symbol--) begin
+      for (int w = 0; w < word_limit; w++) begin
+        key = window_key(lane, symbol, w);
+        if (window_data.exists(key)) begin
+          read_value(window_address(lane, symbol, w), data, "WINDOW");
+          if (data !== window_data[key]) begin
+            fail($sformatf("lane %0d frozen symbol %0d word %0d: %h, expected %h", lane,
+                           symbol, w, data, window_data[key]));
+          end
+          reads++;
+          break;
+        end
+      end
+    end
+    $display("%0.1f ns: lane %0d: %0d kept symbols read back", $realtime, lane, reads);
+    if (reads < 20) begin
+      fail($sformatf("lane %0d: only %0d kept symbols had a listed word", lane, reads));
+    end
+  endtask
+
+  // Slip an aligned lane by a whole symbol in three requests and compare it with the stream
+  // again, which must then lead by one symbol more
+  task automatic slip_whole_symbol(input int lane);
+    logic [31:0] data;
+    int matched_before;
+    int slips [3] = '{21, 22, 21};
+    read_value(lane_register(lane, LANE_SYMBOL), data, "LANE_SYMBOL");
+    before_slip[lane] = int'(data[15:0]);
+    aligned_from[lane] = -1;
+    for (int i = 0; i < 3; i++) begin
+      write_done(lane_register(lane, LANE_SLIP), 32'(slips[i]), "LANE_SLIP");
+      $display("%0.1f ns: lane %0d slips %0d slots", $realtime, lane, slips[i]);
+    end
+    read_value(lane_register(lane, LANE_SYMBOL), data, "LANE_SYMBOL");
+    sent_offset_known[lane] = 1'b0;
+    matched_before = sent_matched[lane];
+    aligned_from[lane] = int'(data[15:0]) + 2;
+    wait_symbols(60);
+    if (sent_matched[lane] - matched_before < 40) begin
+      fail($sformatf("lane %0d: %0d records matched the stream after a whole-symbol slip", lane,
+                     sent_matched[lane] - matched_before));
+    end
+  endtask
+
+  // Run at LOOP_GAIN 0x070A, freeze from an odd symbol, then align offset lanes at those gains
+  task automatic run_gains();
+    int freeze_symbol [LANES];
+    power_up();
+    wait_symbols(8);
+    check_reset_registers();
+
+    // nominal streams, whose records follow every step of the loop
+    change_gains(1, 32'h070A);
+    wait_symbols(40);
+    freeze_all_odd(freeze_symbol);
+    wait_symbols(4);
+    for (int l = 0; l < lane_limit; l++) begin
+      sweep_frozen_window(l, freeze_symbol[l]);
+    end
+    unfreeze_lanes();
+    wait_records();
+    check_running_status();
+    check_no_events();
+
+    // clean streams with lanes 1 and 3 offset, as in the slip run
+    change_gains(2, 32'h070A);
+    wait_symbols(8);
+    align_lanes();
+    wait_symbols(80);
+    for (int l = 0; l < LANES; l++) begin
+      if (sent_matched[l] < 40) begin
+        fail($sformatf("lane %0d: %0d records matched the stream after the slip", l,
+                       sent_matched[l]));
+      end
+    end
+    slip_whole_symbol(1);
+    expect_read(REG_LOOP_GAIN, 32'h070A, 32'h0F0F, "LOOP_GAIN at the end");
+    check_running_status();
+    check_no_events();
+  endtask
+
   // Main
   bit run_started = 1'b0;
 
@@ -1407,7 +1565,8 @@ module ppmrx_chip_tb;
       sent_count[l] = 0;
     end
     case (case_name)
-      "workload", "ppm_plus", "ppm_minus", "stalls", "resets", "spi", "kchange", "slip": begin
+      "workload", "ppm_plus", "ppm_minus", "stalls", "resets", "spi", "kchange", "slip",
+      "gains": begin
         run_started = 1'b1;
       end
       default: begin
@@ -1470,6 +1629,14 @@ module ppmrx_chip_tb;
     wait (run_started);
     if (case_name == "slip") begin
       run_slip();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (case_name == "gains") begin
+      run_gains();
       finish_run();
     end
   end
