@@ -26,10 +26,10 @@ help:
 # Checks on every landing
 ci: ci-bench ci-model ci-lane ci-chip
 
-# Testbenches and mutants at both levels
+# Testbenches, coverage and mutants at both levels
 ci-bench:
-	signoff run signoff/lane.toml --only lock,design,bench,mutants --out build/ci/lane -j 8
-	signoff run signoff/chip.toml --only lock,design,bench,mutants --out build/ci/chip -j 8
+	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants --out build/ci/lane -j 8
+	signoff run signoff/chip.toml --only lock,design,bench,coverage,mutants --out build/ci/chip -j 8
 
 # Reference model's own tests
 ci-model:
