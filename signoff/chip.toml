@@ -29,6 +29,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "bondpad_70x70"
+lib = { slow = "views/bondpad/bondpad_70x70_slow_1p08V_125C.lib", typical = "views/bondpad/bondpad_70x70_typ_1p20V_25C.lib", fast = "views/bondpad/bondpad_70x70_fast_1p32V_m40C.lib" }
+model = ["views/bondpad/bondpad_70x70_model.sv"]
 
 [[macro]]
 name = "sg13g2_io"
