@@ -70,7 +70,7 @@ def session(args, level, mode, corner, blocks):
                 return mode, corner, None, f"unreadable figure: {line}", log_path
     if code != 0:
         return mode, corner, None, f"the timer stopped (exit {code})", log_path
-    wanted = {"setup_wns", "hold_wns", "setup_tns", "hold_tns", "clock_sinks", "clock_sinks_unreached"}
+    wanted = {"setup_wns", "hold_wns", "setup_tns", "hold_tns", "clock_sinks", "clock_sinks_unreached", "clock_sinks_other"}
     if not wanted <= figures.keys():
         return mode, corner, None, f"the timer gave no {sorted(wanted - figures.keys())[0]}", log_path
     return mode, corner, figures, "", log_path
@@ -168,7 +168,7 @@ def main():
         earliest = min(arrivals.values())
         skew = latest - earliest
         print(f"{args.clock} at {corner}: {len(arrivals)} sinks, insertion {earliest:.3f} to {latest:.3f} ns, "
-              f"skew {skew:.3f} ns")
+              f"skew {skew:.3f} ns; {int(figures['clock_sinks_other'])} registers on other clocks left out")
         for group in sorted(groups):
             values = groups[group]
             print(f"  {group}: {len(values)} sinks, {min(values):.3f} to {max(values):.3f} ns")

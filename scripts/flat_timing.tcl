@@ -54,7 +54,22 @@ if {[llength $clock] == 0} {
   puts "flat timing: no clock $clock_name in mode $mode"
   exit 1
 }
-set sinks [all_registers -clock_pins -clock $clock]
+# all_registers -clock also returns registers behind a clock mux that case analysis closes to the
+# clock, so a pin is kept only where the clock itself arrives.
+set sinks {}
+set other 0
+foreach pin [all_registers -clock_pins -clock $clock] {
+  set names {}
+  foreach arriving [get_property $pin clocks] {
+    lappend names [get_name $arriving]
+  }
+  if {$clock_name in $names} {
+    lappend sinks $pin
+  } else {
+    incr other
+  }
+}
+puts "FIGURE clock_sinks_other $other"
 foreach name $::env(TIMING_CLOCK_PINS) {
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 0} {
