@@ -56,10 +56,10 @@ name = "shift"
 sdc = ["constraints/chip/shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_core.u_lane*/scan_in"]
+hold = { scan_en = 0, test_mode = 0, "u_core.u_lane*/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched after the floorplan"
+reason = "scan flops are swapped and stitched after the floorplan; each lane's scan_in then comes from the last top-level flop of its chain, which the lane reads only with scan_en high"
 
 [[timing.analog_port]]
 name = ["det*"]
@@ -94,6 +94,13 @@ from = ["u_core.u_record_fifo.read_gray", "u_core.u_record_fifo.write_gray", "u_
 reason = "Gray-coded FIFO pointers and the SPI request and acknowledge toggles"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.request_*", "u_core.u_spi_slave.u_ack_sync.*"]
+modes = ["func"]
+reason = "SPI request registers and acknowledge synchronizer on the raw reset; the host keeps spi_cs_n high around a reset release, which holds the frame counter at zero, so every spi_sck edge near the release loads the reset value again"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_regfile.output_soft_reset", "u_core.u_reset_control.datapath_q", "u_core.u_reset_control.u_out_reset_sync.rst_sync_n"]
 modes = ["func"]
@@ -119,7 +126,7 @@ reason = "scan chain into a lane; the lane takes scan_in only with scan_en high 
 
 # board loads beyond the output pads' Liberty limits, which their tables still cover
 [[timing.macro_pin]]
-name = ["g_pad_*/pad"]
+name = ["g_pad_*/pad", "u_pad_*/pad"]
 reason = "10 pF board load on every output pad; the pad's own table reaches it, its Liberty limit does not"
 
 # mode shift: the tester's port timing at a quarter of the 40 ns period
