@@ -35,6 +35,13 @@ model = ["views/bondpad/bondpad_70x70_model.sv"]
 [[macro]]
 name = "sg13g2_io"
 
+# the kit's Liberty gives the analog pad's pin the function of itself, a loop of one net at a supply pad
+[[macro]]
+name = "sg13g2_IOPadAnalog"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+model = ["views/pads/sg13g2_IOPadAnalog_model.sv"]
+
 [[macro]]
 name = "ppmrx_lane"
 lef = "build/lane/views/ppmrx_lane.lef"
