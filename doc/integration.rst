@@ -187,8 +187,9 @@ File under ``views/photon_fe/``        Contents
                                        ``hit_fine`` bits. ``det[7:0]`` on Metal3 on the left edge
                                        and ``det[15:8]`` on Metal2 on the bottom edge, each 2 um
                                        wide at a 35 um pitch. ``VDDA`` and ``VSSA`` on TopMetal2,
-                                       each as a band along the body and a finger at the bottom
-                                       edge. Obstructions on Metal1 to TopMetal1.
+                                       each as a band along the body and a 24 um finger at the
+                                       bottom edge, narrower than the 30 um at which TopMetal2
+                                       needs slits. Obstructions on Metal1 to TopMetal1.
 ``photon_fe_slow_1p08V_125C.lib``,     hits valid 3.0 ns after ``clk`` and held 0.5 ns,
 ``photon_fe_typ_1p20V_25C.lib``,       ``cfg_data`` and ``cfg_we`` with 2.6 ns setup and 0.3 ns
 ``photon_fe_fast_1p32V_m40C.lib``      hold, ``lock`` with an arc from ``clk`` that only starts

@@ -136,8 +136,8 @@ $(CHIP_BUILD)/6_final.sealed.gds: $(CHIP_BUILD)/6_final.streamed.gds
 
 # Fill Activ, GatPoly and the lower metals to the kit's densities
 # The front end is kept clear by 2 um, since its own layout comes in later.
-$(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.sealed.gds flow/lib/fill.py
-	klayout -zz -r flow/lib/fill.py -rd input_gds=$< -rd output_gds=$@ -rd black_boxes=photon_fe \
+$(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.sealed.gds flow/lib/fill.py views/photon_fe/photon_fe.lef
+	klayout -zz -r flow/lib/fill.py -rd input_gds=$< -rd output_gds=$@ -rd black_box_lefs=views/photon_fe/photon_fe.lef \
 	  -rd black_box_margin=2.0 2>&1 | tee $(CHIP_BUILD)/6_final.fill.log
 chip-final: $(CHIP_BUILD)/6_final.gds $(CHIP_BUILD)/6_final.png $(CHIP_BUILD)/6_final.bus
 
@@ -159,3 +159,14 @@ chip-early: signoff/chip.toml $(CHIP_BUILD)/5_place.def
 	signoff run signoff/chip.toml --early $(CHIP_BUILD)/5_place.def --out $(CHIP_BUILD)/early
 
 ci-chip: chip-views-check chip-place chip-early
+
+# Front-end macro boundary timing for the hand-off, one corner and one mode a session
+$(CHIP_BUILD)/handoff/photon_fe_timing.rpt: $(CHIP_BUILD)/6_final.odb flow/chip/macro_timing.tcl $(CHIP_FLOW) $(CHIP_SDC)
+	mkdir -p $(CHIP_BUILD)/handoff
+	for mode in func shift; do for corner in slow fast; do \
+	  MACRO_MODE=$$mode MACRO_CORNER=$$corner \
+	    $(call layout,flow/chip/macro_timing.tcl,$(CHIP_BUILD)/handoff/photon_fe_timing_$${mode}_$$corner.log) || exit 1; \
+	done; done
+	cat $(CHIP_BUILD)/handoff/photon_fe_timing_{func,shift}_{slow,fast}.rpt > $@
+	grep -h '^worst at' $@
+chip-macro-timing: $(CHIP_BUILD)/handoff/photon_fe_timing.rpt

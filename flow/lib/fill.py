@@ -1,5 +1,6 @@
 # Density fill in the top cell
 
+import re
 import time
 
 import pya
@@ -52,30 +53,43 @@ inside = seal.merged().holes() if not seal.is_empty() else pya.Region(top.bbox()
 inside.merge()
 
 # Keep all fill off the black boxes, whose own layouts come later
-# Instances of cells with edge seal shapes are the seal ring, which outlines nothing.
-names = set(globals().get("black_boxes", "").split())
+# A black box's cell is empty here, so its outline comes from the SIZE in its LEF. Sign-off draws
+# its pins and obstructions when it checks the layout. Instances of cells with edge seal shapes
+# are the seal ring, which outlines nothing.
+sizes = {}
+for path in globals().get("black_box_lefs", "").split():
+    with open(path) as lef:
+        text = lef.read()
+    for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+        sizes[name] = pya.DBox(0, 0, float(width), float(height))
 edge_seal = layout.find_layer(EDGESEAL, 0)
 kept_off = pya.Region()
 outlines = pya.Region()
+seal_cells = []
 for instance in top.each_inst():
     cell = layout.cell(instance.cell_index)
-    name = cell.name
     if edge_seal is not None and not cell.bbox(edge_seal).empty():
-        continue
-    if cell.bbox().empty() and name not in names:
-        continue
-    if name in names:
-        kept_off.insert(instance.bbox())
+        seal_cells.append(instance)
+    elif cell.name in sizes:
+        kept_off.insert((instance.dcplx_trans * sizes[cell.name]).to_itype(layout.dbu))
     elif not instance.bbox().empty():
         outlines.insert(instance.bbox())
 kept_off = kept_off.sized(int(float(globals().get("black_box_margin", "0")) * UM))
 outlines.merge()
+print(f"fill: {len(sizes)} black boxes kept clear")
+
+# Collect the seal ring's own diffusion, poly and contacts, which lie outside every outline
+seal_front = pya.Region()
+for instance in seal_cells:
+    cell = layout.cell(instance.cell_index)
+    for layer in (ACTIV, GATPOLY, CONT):
+        seal_front += region_of(layout, cell, layer, 0).transformed(instance.cplx_trans)
 
 # Fill Activ and GatPoly outside every cell outline
 # A GatPoly strip crosses each Activ square with the end cap that rule GFil.j asks, as in the
 # kit's own fill. The outlines are widened by the largest distance that the fill keeps to drawn
 # diffusion, poly, contacts and wells (GFil.d, GFil.e).
-front = inside - outlines.sized(int(1.1 * UM)) - kept_off
+front = inside - outlines.sized(int(1.1 * UM)) - seal_front.sized(int(1.1 * UM)) - kept_off
 for layer in (ACTIV, GATPOLY):
     front -= region_of(layout, top, layer, NOFILL)
 front -= region_of(layout, top, TRANS, 0).sized(int(1.1 * UM))
@@ -95,7 +109,11 @@ large = {"pitch": int(4.4 * UM), "box": pya.Box(int(0.7 * UM), int(0.7 * UM), in
          "clear": int(0.6 * UM)}
 small = {"pitch": int(1.6 * UM), "box": pya.Box(int(0.3 * UM), int(0.3 * UM), int(1.3 * UM), int(1.3 * UM)),
          "clear": int(0.3 * UM)}
+# Metal2 takes larger squares: the 800 um window round the front end, whose own layout comes
+# later, read 24.8% with 3 um squares.
+wide = {"Metal2": pya.Box(int(0.5 * UM), int(0.5 * UM), int(3.9 * UM), int(3.9 * UM))}
 for name, layer in METALS.items():
+    large["box"] = wide.get(name, pya.Box(int(0.7 * UM), int(0.7 * UM), int(3.7 * UM), int(3.7 * UM)))
     taken = region_of(layout, top, layer, 0) + region_of(layout, top, layer, 2)
     closed = trans + kept_off + region_of(layout, top, layer, NOFILL) + region_of(layout, top, layer, SLIT)
     total = 0.0

@@ -55,9 +55,10 @@ for {set bit 8} {$bit < 16} {incr bit} {
 }
 
 # Lay the analog supply on TopMetal2, a band for the left pads and a finger for the bottom pads
+# The fingers are 24 um wide, because TopMetal2 wider than 30 um needs slits (rule Slt.c.TM2).
 set supplies {
-  VDDA POWER  {{0 270 400 296} {260 0 300 60}}
-  VSSA GROUND {{0 302 400 316} {350 0 390 60}}
+  VDDA POWER  {{0 270 400 296} {268 0 292 60}}
+  VSSA GROUND {{0 302 400 316} {358 0 382 60}}
 }
 
 # Cover the body with rectangles that keep a gap around each hole
