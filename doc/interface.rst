@@ -35,6 +35,9 @@ Ready (``status[1]``) is high when the reset configuration has been written
 to the macro and the core soft reset is clear. Lock (``status[0]``) is the
 macro's ``lock`` flag after a two-stage synchronizer on ``core_clk``.
 
+``scan_out[3:0]`` is defined only in mode ``shift``, and a receiver must not
+sample it in mode ``func`` (``test_mode`` = 0).
+
 Lane ports
 ----------
 
@@ -246,6 +249,10 @@ registers are reset by ``rst_n`` alone, so a frame whose request edge passes
 while ``rst_n`` is low returns busy. For three core cycles after ``rst_n``
 is released the register file takes the request toggle as its reference,
 and it answers a request seen then as busy without carrying it out.
+
+Keep ``spi_cs_n`` high while ``rst_n`` is released. The frame counter then
+stays at zero, so no request edge can meet the release, and the request
+registers reload their reset value at every ``spi_sck`` edge near it.
 
 Resets and records
 ~~~~~~~~~~~~~~~~~~

@@ -18,11 +18,12 @@ CHECK_SIGNOFF := build/signoff
 
 .PHONY: checks checks-bad check-reset check-reset-bad check-scan check-scan-lane check-scan-chip \
         check-scan-bad check-utilization check-utilization-bad check-keepout check-keepout-bad \
-        check-flat-timing check-flat-timing-bad check-ir check-ir-case check-ir-bad
+        check-flat-timing check-flat-timing-bad check-ir check-ir-case check-ir-bad check-exceptions \
+        check-exceptions-bad
 
-checks: check-reset check-scan check-utilization check-keepout check-flat-timing check-ir
+checks: check-reset check-scan check-utilization check-keepout check-flat-timing check-ir check-exceptions
 checks-bad: check-reset-bad check-scan-bad check-utilization-bad check-keepout-bad check-flat-timing-bad \
-            check-ir-case check-ir-bad
+            check-ir-case check-ir-bad check-exceptions-bad
 
 # Reset from an unknown state, on the RTL and the netlists that exist
 # The chip netlist is the synthesized one; its lanes are the routed lane where it exists, else the RTL.
@@ -150,3 +151,29 @@ check-ir-bad:
 	  > $(CHECK_BUILD)/ir_bad.log
 	grep FAIL $(CHECK_BUILD)/ir_bad.log
 	@echo "the IR check refuses the bad case, as it should"
+
+# Prove the false paths inside one clock on the routed chip
+# The netlists are not prerequisites, so that the check never starts a chip run. It fails when they are missing.
+check-exceptions:
+	mkdir -p $(CHECK_BUILD)
+	python3 scripts/check_exceptions.py $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) \
+	  --sdc 'constraints/chip/{mode}.sdc' 2>&1 | tee $(CHECK_BUILD)/exceptions.log
+
+# Show that the proof refuses a lock flag that also reaches a plain register, and an unproved multicycle path
+check-exceptions-bad:
+	mkdir -p $(CHECK_BUILD)/exceptions_bad
+	lock_net=$$(sed -n 's/^ *\.lock(\([^)]*\)).*/\1/p' $(CHECK_CHIP_NETLIST)); \
+	  sed '/u_core\.u_regfile\.ready\$$_DFF/,/;/ s/\.D([^)]*)/.D('"$$lock_net"')/' $(CHECK_CHIP_NETLIST) \
+	  > $(CHECK_BUILD)/exceptions_bad/chip.v
+	! python3 scripts/check_exceptions.py $(CHECK_BUILD)/exceptions_bad/chip.v $(CHECK_LANE_NETLIST) \
+	  > $(CHECK_BUILD)/exceptions_bad.log
+	grep "ready.* not the first stage of a synchronizer" $(CHECK_BUILD)/exceptions_bad.log
+	grep FAIL $(CHECK_BUILD)/exceptions_bad.log
+	cp constraints/chip/shift.sdc $(CHECK_BUILD)/exceptions_bad/shift.sdc
+	{ cat constraints/chip/func.sdc; echo 'set_multicycle_path 2 -setup -to [get_ports {out_data[*]}]'; } \
+	  > $(CHECK_BUILD)/exceptions_bad/func.sdc
+	! python3 scripts/check_exceptions.py $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) \
+	  --sdc '$(CHECK_BUILD)/exceptions_bad/{mode}.sdc' > $(CHECK_BUILD)/exceptions_bad_sdc.log
+	grep "set_multicycle_path .* has no proof" $(CHECK_BUILD)/exceptions_bad_sdc.log
+	grep FAIL $(CHECK_BUILD)/exceptions_bad_sdc.log
+	@echo "the exception proof refuses the bad cases, as it should"
