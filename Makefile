@@ -21,10 +21,16 @@ include flow/checks.mk
 help:
 	@echo "lane: make lane-synth lane-floorplan lane-pdn lane-stitch lane-place lane-views"
 	@echo "chip: make chip-floorplan chip-pdn chip-stitch chip-place"
-	@echo "checks: make ci (benches, mutants, model tests, both levels through placement)"
+	@echo "checks: make ci (benches, coverage, mutants, model tests, both levels through placement, own checks)"
 
 # Checks on every landing
-ci: ci-bench ci-model ci-lane ci-chip
+ci: ci-bench ci-model ci-lane ci-chip ci-checks
+
+# Own checks on the placed chip, and each on its bad case
+ci-checks: ci-chip
+	$(MAKE) CHECK_CHIP_STAGE=5_place check-reset check-scan check-utilization check-keepout check-exceptions \
+	  check-reset-bad check-scan-bad check-utilization-bad check-keepout-bad check-flat-timing-bad \
+	  check-ir-case check-ir-bad check-exceptions-bad
 
 # Testbenches, coverage and mutants at both levels
 ci-bench:
@@ -36,6 +42,6 @@ ci-model:
 	python3 -m pytest -q model/tests
 
 # Regenerate the testbench cases from the reference model
-.PHONY: cases ci-bench ci-model
+.PHONY: cases ci-bench ci-model ci-checks
 cases:
 	python3 model/make_cases.py

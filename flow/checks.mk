@@ -135,6 +135,8 @@ check-ir: $(CHECK_CHIP_DEF) $(CHECK_LANE_DEF)
 	python3 scripts/check_ir.py --lane $(CHECK_SIGNOFF)/lane --chip $(CHECK_SIGNOFF)/chip \
 	  --lane-def $(CHECK_LANE_DEF) --chip-def $(CHECK_CHIP_DEF) --lef $(CHECK_LANE_LEF) \
 	  2>&1 | tee $(CHECK_BUILD)/ir.log
+	mkdir -p $(CHIP_BUILD)/handoff
+	grep -E '^(VDDA|VSSA):' $(CHECK_BUILD)/ir.log > $(CHIP_BUILD)/handoff/photon_fe_ir.rpt
 
 # Run the IR check on a small hand-made case that meets every limit
 check-ir-case:
