@@ -301,3 +301,211 @@ The nominal stream loses symbols to its photon statistics, not to the loop.
 A pulse is erased when all its photons are missed or share a pixel with an
 earlier photon of the same cycle, and a background photon in another slot
 then turns the erasure into a wrong decision.
+
+Mutants
+-------
+
+The sign-off command runs every bench run against each mutant that it draws
+from the RTL, and a mutant is caught when a run fails or hangs. The table
+gives the result of ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants`` on the current benches. The bar is 26
+of 30 mutants and 14 of 20 control mutants.
+
+=====  ===========  ===============  ================================
+Level  All mutants  Control mutants  Survivors
+=====  ===========  ===============  ================================
+lane   30 of 30     18 of 20         two, both equivalent
+chip   27 of 30     18 of 20         five, none visible at the pins
+=====  ===========  ===============  ================================
+
+Normal traffic leaves some logic alone, so the benches add three steps for
+it.
+
+- Every lane run ends with three pulses of ``rst_n``, 2 ns long and placed
+  just after a clock edge, so that no edge falls inside them. The first
+  comes just after the lane has registered a window read request, the
+  second in the cycle of a read's ``diag_ack``, and the third just before a
+  read in the first cycle after reset. During each pulse every output must
+  show its reset value, and only the last read may be acknowledged.
+- The chip's ``spi`` run ends with ``core_clk`` held low. A write of
+  ``IRQ_ENABLE`` then reaches the core and stays unacknowledged, so the read
+  and the ``LOOP_GAIN`` write that follow it must return busy, and after
+  the clock runs again only the first write may have been carried out.
+- The chip's ``slip`` run slips lane 3 six more times after its alignment,
+  by 21 and 22 slots in turn. Each write is timed to reach the lane in
+  sample 16 of a symbol, which is then the slipped symbol. The records from
+  the lane symbol read before the write to eight symbols after the slipped
+  one are compared with the stream, shifted by all slots slipped so far. A
+  lane symbol that lies n slots behind the stream holds the last 64 - n
+  slots of its stream symbol and the first n slots of the next one, and its
+  record is erased unless exactly k of those slots are lit. A slip of 21
+  slots moves the slot grid by half a cycle against the samples, so some of
+  these slips end a symbol in a sample that also closes a slot to be
+  discarded.
+
+The survivors below are listed weaknesses. No bench can show them, for the
+reason given.
+
+=====  =========================================  ==============================================
+Level  Mutant                                     Reason
+=====  =========================================  ==============================================
+lane   ``u_binner.started`` stuck at 1 as the     Equivalent. ``started`` is low only at edge 0,
+       condition of the ``phase`` update          when ``phase`` is 0 and the frequency word
+                                                  holds 0x800000, whose low 21 bits are 0, so
+                                                  the new phase equals the held one.
+lane   ``u_ranker.fetch_valid`` stuck at 1        Equivalent. The list then also takes words
+                                                  between symbols, but the detector reads it
+                                                  only in the cycle after word 15 is merged,
+                                                  and word 0 of the next symbol restarts it.
+chip   ``u_regfile.dec_lost_q`` never reset       No decision is lost in the chip, because the
+                                                  demapper serves a lane within 24 cycles and a
+                                                  lane decides at most once in 25, so the
+                                                  register only ever holds 0.
+chip   ``u_fifo_write_reset_sync.rst_sync_n``     The FIFO write side enters reset at the next
+       never reset                                ``core_clk`` edge instead of at once. It
+                                                  cannot change before that edge, and the same
+                                                  source holds the read side in reset until
+                                                  after it. The only trace is an overflow flag
+                                                  for a record that meets that edge with the
+                                                  FIFO full, which earlier records set anyway,
+                                                  and the specification does not say whether
+                                                  such a record counts.
+chip   ``det[13]`` stuck at 1 at the macro        The behavioural model of ``photon_fe`` takes
+                                                  its photons from the bench's stream package
+                                                  and does not read ``det``. A fault on the
+                                                  detector inputs stays invisible until the
+                                                  model reads them.
+chip   ``diag_request_q`` of lane 3 and           A lane leaves reset at least three
+       ``diag_ack`` of lane 2 never reset         ``core_clk`` edges after the register file,
+                                                  which sends no window read in that time, so
+                                                  an edge clears both registers before the lane
+                                                  runs. In mode ``shift`` a stray read that
+                                                  follows a short reset is acknowledged to a
+                                                  register file that waits for nothing. The
+                                                  lane bench fails on a lane with either reset
+                                                  removed.
+=====  =========================================  ==============================================
+
+Random starts
+-------------
+
+The gate-level simulations start every register, memory and bench variable
+from random values and from all ones, and the chip must then pass each run
+once its reset has acted. Two things in this differ from the silicon.
+
+In a two-state simulator an asynchronous reset acts only on a falling edge
+of its net. The lanes' reset net (``datapath_rst_n``) can start low and stay
+low until its release, and the lane registers behind a closed clock gate
+then keep their start values. With the lanes' RTL, the chip's ``workload``
+run from seed 2 of ``+verilator+rand+reset+2`` fails on lane 0's third
+record for that reason. The chip's gate-level simulation therefore takes
+the routed lane netlist as the lane's model, in which every register takes
+the power-on reset, and passes from every start. The four-state reset
+simulation (``make check-reset``) shows that the RTL itself resets every
+control output.
+
+Every bench starts with ``rst_n`` high for six ``out_clk`` cycles and then
+asserts it, so that the nets that have risen by then fall once.
+
+Timing exceptions inside one clock
+----------------------------------
+
+Most exceptions in the chip's constraints lie between two of its three
+asynchronous clocks. Six false paths lie inside one clock, and
+``make check-exceptions`` proves each of them on the routed chip netlist,
+with the routed lane netlist for what happens inside the lanes. Every one of
+them except the first keeps a ``set_max_delay`` bound of 7.5 ns on the same
+paths, and the check requires that bound.
+
+=====  ======================================  ==================================================
+Mode   False path                              Reason
+=====  ======================================  ==================================================
+func   to ``scan_out[*]``                      No receiver samples the scan outputs in this mode,
+                                               and mode ``shift`` times them. With its 10 pF
+                                               load a pad takes about 5 ns, so the ports cannot
+                                               be timed at 7.5 ns.
+func   hold, from ``rst_n`` and ``out_ready``  Both inputs are asynchronous and pass
+                                               synchronizers.
+func   hold, through ``u_fe/lock``             The macro raises ``lock`` with no relation to its
+                                               clock, and a synchronizer takes it in.
+func   hold, to ``status[*]`` and ``spi_irq``  The host reads these pins as levels at any time.
+shift  hold, from ``rst_n``                    Every reset follows ``rst_n`` directly, and the
+                                               tester holds it high while it shifts.
+shift  hold, through ``u_fe/lock``             As in mode ``func``.
+=====  ======================================  ==================================================
+
+The check reads both modes' constraints and sorts out every
+``set_false_path`` and ``set_multicycle_path``. One that runs from one clock
+to a different clock is a crossing and is left alone. Any other exception
+that is not in the table fails the check with its line, because nothing
+proves it. The netlist is traced with ``test_mode``, and in mode ``shift``
+also ``scan_en``, held at the constraints' case values, so a clock or reset
+mux passes only its selected input. A missing file or a line that the check
+cannot read fails it as well.
+
+``out_ready`` and ``lock``
+    Every register pin that the signal reaches is the data pin of the first
+    stage of a ``ppmrx_sync``, and the path holds only buffers and inverters.
+    The output of that stage reaches only the data pin of its own second
+    stage, apart from the scan data pin of the next register on its chain,
+    which is taken only while ``scan_en`` is high. A hold miss can then only
+    move the capture by one cycle, which the synchronizer already allows for
+    an asynchronous input.
+
+``rst_n`` in mode ``func``
+    ``rst_n`` reaches only asynchronous reset pins, and ``rst_n`` low holds
+    every one of them low. Its input delay is on ``core_clk``, so the
+    exception covers the ``core_clk`` registers that it reaches. These must
+    be the two stages of a ``ppmrx_reset_sync`` whose first stage loads a
+    constant high, so a removal miss can only move the release by one cycle.
+    The registers on other clocks are the ``out_clk`` reset synchronizer and
+    the SPI slave's registers, which ``rst_n`` resets directly. Those paths
+    are crossings, and the check requires the hold exception of their clock
+    pair.
+
+``rst_n`` in mode ``shift``
+    Every internal reset follows ``rst_n`` through its test mux, so ``rst_n``
+    reaches the reset pin of every register of both levels. The check proves
+    that it reaches nothing else and that it holds each of these pins low,
+    so the exception removes only removal checks. These rest on the tester,
+    which must hold ``rst_n`` high while it shifts, as the integration notes
+    require in section Test mode and scan. The check cannot prove that part.
+
+``scan_out[3:0]``
+    Each port comes from the scan output of exactly one lane, a different
+    lane for each port, through its pad and nothing but buffers and
+    inverters. Inside the lane, ``scan_out`` comes from the last register of
+    the chain through buffers. The false path therefore covers only the
+    chains' tails. The check also requires the sentence in the interface
+    specification, section Chip pads, that defines ``scan_out`` only in mode
+    ``shift``.
+
+``status[1:0]`` and ``spi_irq``
+    Each port comes from one ``core_clk`` register through its pad and
+    buffers alone, so it changes once per clock edge and without glitches.
+    A hold miss only moves that change in time, which a host that reads the
+    level at any time cannot tell.
+
+``make check-exceptions-bad`` shows that the check fails on a copy of the
+netlist in which ``lock`` also drives the data pin of the ready register,
+and on constraints with an added multicycle path inside ``core_clk``.
+
+The last run passed on the routed chip built from commit 0d6f8f7.
+
+=============================  ================================================================
+False path                     Last result
+=============================  ================================================================
+to ``scan_out[*]``             lanes 0 to 3 drive ``scan_out[0]`` to ``scan_out[3]`` through
+                               one buffer each (two inverters for lane 1). Inside the lane
+                               the tail is ``u_decision.head[39]``, behind two buffers.
+hold, from ``out_ready``       ``u_serializer.u_ready_sync`` on ``out_clk``, through six
+                               delay buffers
+hold, through ``u_fe/lock``    ``u_regfile.u_lock_sync`` on ``core_clk``, through one buffer,
+                               in both modes
+hold, from ``rst_n``, func     55 reset pins. Two on ``core_clk``, both in
+                               ``u_core_reset_sync``, two on ``out_clk`` and 51 on
+                               ``spi_sck``.
+hold, to ``status[*]`` and     ``u_lock_sync.q``, ``ready`` and ``spi_irq`` of the register
+``spi_irq``                    file, each through one buffer
+hold, from ``rst_n``, shift    1,051 reset pins of the chip and 1,086 in each lane
+=============================  ================================================================

@@ -172,12 +172,16 @@ module ppmrx_chip_tb;
     end
   end
 
-  // Clocks
+  // Clocks. A held core_clk finishes its high phase and then stays low.
+  bit core_clk_held = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     forever begin
       #(core_period_ns * 0.5ns);
-      core_clk = ~core_clk;
+      if (core_clk || !core_clk_held) begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -1328,6 +1332,44 @@ module ppmrx_chip_tb;
     wait_records();
     check_running_status();
     check_no_events();
+    check_one_access_at_a_time();
+  endtask
+
+  // Hold core_clk so that a write stays unacknowledged. The slave must pass neither the read
+  // nor the write that follow it, so only the first write is carried out (DR5).
+  task automatic check_one_access_at_a_time();
+    logic [7:0] flags;
+    logic [31:0] data;
+    logic [31:0] gains;
+    read_value(REG_LOOP_GAIN, gains, "LOOP_GAIN");
+    $display("%0.1f ns: frames while core_clk is held", $realtime);
+    core_clk_held = 1'b1;
+    #(4 * core_period_ns * 1ns);
+
+    // the write that reaches the core
+    spi_access(1'b1, REG_IRQ_ENABLE, 32'h15, flags, data);
+    if (flags[2:0] !== 3'b010) begin
+      fail($sformatf("unacknowledged IRQ_ENABLE write: flags %b, expected busy", flags[2:0]));
+    end
+
+    // frames that find it unacknowledged
+    spi_access(1'b0, REG_ID, '0, flags, data);
+    if (flags[2:0] !== 3'b010 || data !== 32'h0) begin
+      fail($sformatf("ID read behind an unacknowledged access: flags %b data %h, expected busy",
+                     flags[2:0], data));
+    end
+    spi_access(1'b1, REG_LOOP_GAIN, 32'h0305, flags, data);
+    if (flags[2:0] !== 3'b010) begin
+      fail($sformatf("LOOP_GAIN write behind an unacknowledged access: flags %b, expected busy",
+                     flags[2:0]));
+    end
+
+    // release the clock and look at what was carried out
+    core_clk_held = 1'b0;
+    #(20 * core_period_ns * 1ns);
+    expect_read(REG_IRQ_ENABLE, 32'h15, 32'h1F, "IRQ_ENABLE written while core_clk was held");
+    expect_read(REG_LOOP_GAIN, gains, 32'h0F0F, "LOOP_GAIN after a write that was not passed");
+    write_done(REG_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE");
   endtask
 
   // Write k during traffic, under the core soft reset and out of range (DR7)
@@ -1403,6 +1445,13 @@ module ppmrx_chip_tb;
         fail($sformatf("lane %0d: %0d records matched the stream after the slip", l,
                        sent_matched[l]));
       end
+    end
+
+    // Slip the aligned lane by 21 and 22 slots in turn. A slip of 21 moves the slot grid by
+    // half a cycle against the samples, so that about half of them end a symbol in a sample
+    // that also holds a slot to be discarded.
+    for (int i = 0; i < 6; i++) begin
+      check_single_slip(3, 43 * (i / 2) + 21 * (i % 2), 21 + i % 2);
     end
     check_running_status();
     check_no_events();
@@ -1504,6 +1553,85 @@ module ppmrx_chip_tb;
     if (sent_matched[lane] - matched_before < 40) begin
       fail($sformatf("lane %0d: %0d records matched the stream after a whole-symbol slip", lane,
                      sent_matched[lane] - matched_before));
+    end
+  endtask
+
+  // Record that a lane symbol gives when it holds exactly the lit slots, at the segment's k
+  function automatic logic [29:0] record_of_slots(input logic [63:0] slots);
+    logic [26:0] index;
+    int count;
+    index = '0;
+    count = 0;
+    for (int s = 0; s < 64; s++) begin
+      if (slots[s]) begin
+        count++;
+        index += 27'(choose(s, count));
+      end
+    end
+    return count == segment_k ? {1'b0, 2'b00, index} : {1'b1, 2'b00, 27'd0};
+  endfunction
+
+  // Record of a lane symbol whose boundary lies the given slots after the stream's. It holds
+  // the last 64 - n slots of its stream symbol and then the first n slots of the next one.
+  function automatic logic [29:0] shifted_record(input int lane, input int index,
+                                                 input int slots);
+    logic [63:0] current;
+    logic [63:0] following;
+    int stream;
+    int shift;
+    stream = index + sent_offset[lane] + slots / 64;
+    shift = slots % 64;
+    current = pattern_slots(sent_index[lane][stream], segment_k);
+    following = pattern_slots(sent_index[lane][stream + 1], segment_k);
+    if (shift == 0) begin
+      return record_of_slots(current);
+    end
+    return record_of_slots((current >> shift) | (following << (64 - shift)));
+  endfunction
+
+  // Slip a lane once and follow its records through the slip. The write is timed so that its
+  // request reaches the lane in the middle of a symbol, which is then the slipped symbol. Up
+  // to that symbol the records keep the lane's old shift, and after it they take the new one.
+  task automatic check_single_slip(input int lane, input int shift, input int slots);
+    logic [31:0] data;
+    logic [29:0] received_fields;
+    int first;
+    int slipped;
+    int middle;
+    realtime start;
+    read_value(lane_register(lane, LANE_SYMBOL), data, "LANE_SYMBOL");
+    first = int'(data[15:0]);
+    before_slip[lane] = first;
+    aligned_from[lane] = -1;
+
+    // A write request leaves the slave at its bit 47 and reaches the lane about five cycles
+    // later. Aim it at sample 16 of the symbol.
+    slipped = first;
+    do begin
+      slipped++;
+      middle = 32 * slipped + 16 + shift / 2;
+      start = segment_start + middle * core_period_ns * 1ns - 95 * SPI_HALF
+            - 5 * core_period_ns * 1ns;
+    end while (start < $realtime);
+    #(start - $realtime);
+    write_status(lane_register(lane, LANE_SLIP), 32'(slots), 3'b001, "LANE_SLIP");
+    $display("%0.1f ns: lane %0d slips %0d slots after its symbol %0d", $realtime, lane, slots,
+             slipped);
+    wait_symbols(14);
+    if (records_seen[lane] < slipped + 9) begin
+      fail($sformatf("lane %0d: %0d records, expected %0d", lane, records_seen[lane],
+                     slipped + 9));
+      return;
+    end
+
+    // records before and after the slip
+    for (int i = first; i <= slipped + 8; i++) begin
+      received_fields = {received[lane][i][29], 2'b00, received[lane][i][26:0]};
+      if (received_fields !== shifted_record(lane, i, i <= slipped ? shift : shift + slots)) begin
+        fail($sformatf("lane %0d record %0d, %0d slots behind the stream: %h, expected %h", lane,
+                       i, i <= slipped ? shift : shift + slots, received_fields,
+                       shifted_record(lane, i, i <= slipped ? shift : shift + slots)));
+      end
     end
   endtask
 

@@ -280,6 +280,7 @@ module ppmrx_lane_tb;
     while (!(cycle >= sample_count + 64 && run_complete())) begin
       @(negedge clk);
     end
+    reset_in_flight();
     finish_run();
   end
 
@@ -294,8 +295,16 @@ module ppmrx_lane_tb;
     finish_run();
   end
 
-  // Work of one cycle, in a fixed order
+  // Work of one cycle, in a fixed order, until the closing resets take over
+  bit closing = 1'b0;
+
   always @(negedge clk) begin
+    if (!closing) begin
+      run_cycle();
+    end
+  end
+
+  task automatic run_cycle();
     check_idle();
     if (cycle >= 0) begin
       check_loop();
@@ -307,7 +316,7 @@ module ppmrx_lane_tb;
       serve_window_read();
     end
     drive_sample();
-  end
+  endtask
 
   // Drive sample s after edge s-1
   task automatic drive_sample();
@@ -696,6 +705,99 @@ module ppmrx_lane_tb;
       end else begin
         diag_entry = 0;
       end
+    end
+  endtask
+
+  // Check every output against its reset value while rst_n is low
+  task automatic check_reset_values(input string moment);
+    if (dec_valid !== 1'b0 || diag_ack !== 1'b0 || stat_window_done !== 1'b0
+        || stat_nco_load !== 1'b0 || stat_dec_lost !== 1'b0 || stat_slip_done !== 1'b0
+        || stat_slip_pending !== 1'b0 || stat_frozen !== 1'b0 || stat_freeze_symbol !== 16'd0
+        || stat_symbol !== 16'd0 || stat_freq !== FREQ_RESET) begin
+      fail($sformatf("%s: outputs not at their reset values", moment));
+    end
+  endtask
+
+  // Pulse rst_n for 2 ns, starting 1 ns from now, which must lie just after an edge so that
+  // no edge falls inside the pulse
+  task automatic reset_pulse(input string moment);
+    #(1ns);
+    rst_n = 1'b0;
+    #(1ns);
+    check_reset_values(moment);
+    #(1ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Watch diag_ack for a number of cycles and count its pulses
+  task automatic count_acknowledges(input int cycles, output int pulses);
+    pulses = 0;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (diag_ack === 1'b1) begin
+        pulses++;
+      end
+    end
+  endtask
+
+  // Reset the lane in the middle of a window read, once in the cycle after the request and once
+  // in the cycle of its acknowledge, and again before a read in the first cycle after reset
+  task automatic reset_in_flight();
+    int pulses;
+    int waited;
+    closing = 1'b1;
+    hit_flag = '0;
+    cfg_slip_req = 1'b0;
+    dec_ready = 1'b0;
+    $display("cycle %0d: resets during window reads", cycle);
+
+    // reset just after the lane has registered a request
+    @(negedge clk);
+    diag_addr = 9'h0A5;
+    diag_req = 1'b1;
+    @(posedge clk);
+    #(0.5ns);
+    diag_req = 1'b0;
+    reset_pulse("reset after a window read request");
+    count_acknowledges(40, pulses);
+    if (pulses != 0) begin
+      fail($sformatf("%0d window read acknowledges after a reset that followed the request",
+                     pulses));
+    end
+
+    // reset in the cycle of the acknowledge
+    @(negedge clk);
+    diag_addr = 9'h15A;
+    diag_req = 1'b1;
+    @(negedge clk);
+    diag_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(0.5ns);
+      waited++;
+    end while (diag_ack !== 1'b1 && waited < 40);
+    if (diag_ack !== 1'b1) begin
+      fail("window read not acknowledged before the reset");
+    end
+    reset_pulse("reset in the cycle of a window read acknowledge");
+    count_acknowledges(40, pulses);
+    if (pulses != 0) begin
+      fail($sformatf("%0d window read acknowledges after a reset in the acknowledge cycle",
+                     pulses));
+    end
+
+    // read in the first cycle after a reset
+    @(posedge clk);
+    reset_pulse("reset before a read in its first cycle");
+    @(negedge clk);
+    diag_addr = 9'h1F0;
+    diag_req = 1'b1;
+    @(negedge clk);
+    diag_req = 1'b0;
+    count_acknowledges(DIAG_LIMIT, pulses);
+    if (pulses != 1) begin
+      fail($sformatf("%0d acknowledges of a window read in the first cycle after reset", pulses));
     end
   endtask
 
