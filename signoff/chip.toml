@@ -47,6 +47,7 @@ name = "ppmrx_lane"
 lef = "build/lane/views/ppmrx_lane.lef"
 gds = "build/lane/6_final.gds"
 lib = { slow = "build/lane/views/ppmrx_lane_slow_1p08V_125C.lib", typical = "build/lane/views/ppmrx_lane_typ_1p20V_25C.lib", fast = "build/lane/views/ppmrx_lane_fast_1p32V_m40C.lib" }
+model = ["build/lane/6_final.v"]
 
 [[macro]]
 name = "photon_fe"
