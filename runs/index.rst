@@ -13,6 +13,9 @@ lane-route-1    lane   ebf74c2  routing, fill, GDS, views    +0.592 (2)  0.000  
 chip-place-1    chip   ba12130  placement, trial route       -0.315 (3)  -0.315    -4.601 (1)   2,844      not routed  110,833
 lane-signoff-1  lane   ebf74c2  whole sign-off run, PASS     +0.592      0.000     +0.070       0          0           125,212
 chip-signoff-1  chip   ce89a15  whole sign-off run, FAIL     +0.773      0.000     +0.090       0          22          122,760
+lane-signoff-2  lane   fec2af8  whole sign-off run, PASS     +0.592      0.000     +0.070       0          0           125,212
+chip-route-2    chip   0d6f8f7  rebuilt, routing to GDS      +0.514 (5)  0.000     +0.111 (5)   1 (4)      0           123,477
+chip-signoff-2  chip   6b60d93  whole sign-off run, PASS     +0.509      0.000     +0.110       1 (4)      0           123,477
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
@@ -31,3 +34,6 @@ area of the level alone, without its macros and blocks.
 3. On the record bus (``out_clk_fwd``). ``core_clk`` had +0.483 ns. The
    chip's timing rests on the abstract views of the lane and of the
    front-end macro, so all chip figures here are estimates.
+4. One gcell edge a track over its adjusted capacity, with free tracks,
+   which the global-route stage lets through (see chip-route-2).
+5. From the flow's final report, with the flow's extracted parasitics.

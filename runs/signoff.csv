@@ -1,4 +1,18 @@
 name,figure,value
+chip,bench_throughput_mbps,316.79
+chip,cell_area_um2,123477
+chip,core_area_um2,2.41297e+06
+chip,die_area_um2,5.36123e+06
+chip,excepted_endpoints,3614
+chip,exceptions,17
+chip,hold_slack_ns,0.110023
+chip,max_delays_ns,7.5
+chip,period_ns,7.5
+chip,power_mw,122.493
+chip,setup_slack_ns,0.508888
+chip,synth_cells,5026
+chip,timed_endpoints,7920
+chip,wire_length_um,781475
 lane,bench_loop_cycles,25
 lane,cell_area_um2,125212
 lane,core_area_um2,300080
@@ -7,7 +21,7 @@ lane,excepted_endpoints,0
 lane,exceptions,4
 lane,hold_slack_ns,0.070035
 lane,period_ns,7.5
-lane,power_mw,10.142
+lane,power_mw,10.3977
 lane,setup_slack_ns,0.591735
 lane,synth_cells,5870
 lane,timed_endpoints,6968
