@@ -509,3 +509,17 @@ hold, to ``status[*]`` and     ``u_lock_sync.q``, ``ready`` and ``spi_irq`` of t
 ``spi_irq``                    file, each through one buffer
 hold, from ``rst_n``, shift    1,051 reset pins of the chip and 1,086 in each lane
 =============================  ================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e6e7d4c. The whole sign-off runs
+lane-signoff-2 and chip-signoff-2, the project's own checks on the routed
+chip and the mutant runs called for no change to it. The one failure that
+they found in simulation, a lane register that keeps its random start
+value in a two-state simulator (section Random starts), comes from the
+simulator's reset semantics and not from the RTL.
+
+After the freeze, a change to anything under ``rtl/`` needs a reason from a
+report, a review finding or a failing test, and its commit names that
+reason.

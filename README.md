@@ -13,52 +13,76 @@ An SPI slave configures the chip and reads status and count windows.
 
 ## Status
 
-The design is **not signed off**. The lane partition has a whole sign-off
-run with SIGNOFF PASS (run lane-signoff-1). The chip is routed to a sealed,
-filled GDS, and its first whole sign-off run fails on the items listed in
-`signoff/pending` (run chip-signoff-1). Figures below come from the runs
-named, with RTL at commit e6e7d4c and the flow at commit ce89a15 unless the
-run record says otherwise.
+Both levels are **signed off**. The lane partition and the chip each have
+a whole sign-off run with SIGNOFF PASS (runs lane-signoff-2 and
+chip-signoff-2), and `signoff/pending` is empty. The RTL is frozen at
+commit e6e7d4c. Figures below come from the runs named, on the chip
+database of chip-route-2 (flow at commit 0d6f8f7) and the sign-off
+configuration at commit 6b60d93, unless the row says otherwise.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.5 ns | lane setup +0.592 ns, hold +0.070 ns; chip setup and hold met in both modes at every corner (slack check PASS) | lane-signoff-1, chip-signoff-1 |
-| Loop latency, last count write to NCO load | at most 32 cycles | 25 cycles | lane bench, lane-signoff-1 |
-| Throughput at k = 4 | at least 316.0 Mb/s | 316.79 Mb/s at the pins | chip bench `workload`, chip-signoff-1 |
-| Clock insertion from the pad | under 3.5 ns | 2.049 ns, estimate at global route | own flat timing check, chip database at global route |
-| Skew including the macro | under 0.6 ns | 0.559 ns, estimate at global route | same |
-| Record bus against `out_clk_fwd` | 4.5 ns setup, 1.0 ns hold | setup +1.18 ns, hold +0.71 ns at slow; +0.87 and +2.16 ns at fast | chip flow's record bus report on the final database |
-| Utilization, flat | 52% | 51.5% at global route | own utilization check |
-| Static IR drop, core | 3% (2% chip, 1% lane) | lane 0.05%; chip not measured (power check cannot build its netlist) | lane-signoff-1 |
-| Static IR drop, analog | 2% | not measured | open |
-| Macro keep-out | 30 um, no cells or core routing | no cell within 30 um; routing not yet checked on the routed chip | own keep-out check |
-| Scan | four chains | 1,349 / 1,348 / 1,349 / 1,349 flops, shift simulation passes | own scan check |
-| Coverage | 90% lines and branches | lane 98.6% / 96.8%, chip 94.8% / 90.4% | lane-signoff-1, chip-signoff-1 |
-| Mutants | 26 of 30, 14 of 20 | lane 93.3% / 85.0%; chip 23 of 30 (open) | CI |
-| Cells | about 30,000 | 28,582 at synthesis (lane 5,872 four times, chip 5,094), `RANK_DEPTH` 8 | first synthesis |
+| Core clock | 7.5 ns | chip setup +0.509 ns, hold +0.110 ns; lane setup +0.592 ns, hold +0.070 ns; both modes, every corner | chip-signoff-2, lane-signoff-2 |
+| Loop latency, last count write to NCO load | at most 32 cycles | 25 cycles | lane-signoff-2 |
+| Throughput at k = 4 | at least 316.0 Mb/s | 316.79 Mb/s at the pins | chip-signoff-2 |
+| Clock insertion from the pad | under 3.5 ns | 1.855 ns at slow | own flat timing check on the routed chip |
+| Skew including the macro and the lanes | under 0.6 ns | 0.288 ns at slow, 0.152 ns at fast | same |
+| Flat timing across the hierarchy | no miss | setup +0.518 ns, hold +0.072 ns, both modes at slow and fast | same |
+| Record bus against `out_clk_fwd` | 4.5 ns setup, 1.0 ns hold | setup +1.37 ns, hold +0.78 ns at slow; +0.93 and +2.18 ns at fast | chip flow's record bus report, chip-route-2 |
+| Utilization, flat | 52% | 51.6% (cells 624,324 um2, macros 620,175 um2, core 2,412,971 um2) | own utilization check, chip-route-2 |
+| Static IR drop, core, summed over both levels | 3% | 0.702% | own IR check on both sign-off runs |
+| Static IR drop, analog | 2% | `VDDA` 0.221%, `VSSA` 0.256% | same |
+| Strap current density | technology LEF's DC limits | no segment over; worst 28.0% of the limit (`VDD` rail on Metal1) | same |
+| Macro keep-out | 30 um, no cells or core routing | no cell and no Metal1 to Metal5 shape of another net | own keep-out check, chip-route-2 |
+| Scan | four chains, balanced | 1,349 / 1,348 / 1,349 / 1,349 flops; shift simulation passes | own scan check |
+| Power, workload | none | chip 122.5 mW (pads 61.8 mW), lane 10.4 mW | chip-signoff-2, lane-signoff-2 |
+| Coverage | 90% lines and branches | lane 100.0% / 99.4%, chip 94.9% / 90.7% | same, and CI |
+| Mutants | 26 of 30, 14 of 20 | lane 30 / 18, chip 27 / 18 | same, and CI |
+| Cells | about 30,000 | 28,506 at synthesis (lane 5,870 four times, chip 5,026); 36,039 placed | chip-signoff-2, lane-signoff-2 |
+
+The front end's pin slack and supply drop for its designers are written
+by `make chip-macro-timing` and `make check-ir` to `build/chip/handoff/`.
+On chip-route-2 the worst pin has setup +2.480 ns and hold +0.142 ns.
 
 ### Closed
-- Specification, interface, design review table, reference model and cases.
-- RTL of both levels; the lane bench (8 runs) and chip bench (8 runs) pass in the simulator and under sign-off.
+- Specification, interface, design review table (DR1 to DR9 and the slip
+  command), reference model and cases, integration notes.
+- RTL of both levels, frozen. The lane bench has 11 runs and the chip
+  bench 9, and both pass in the simulator and under sign-off.
 - Lane: routed, filled GDS, hand-off views, SIGNOFF PASS.
-- Chip: pad ring, macro with keep-out, lanes in 2 x 2, clock trees, routing with signals on Metal1 to Metal5, fill, seal ring, merged GDS; LVS and routing checks pass.
-- The host slip command (`LANE_SLIP`) that aligns a lane's symbol boundary with the received symbols.
+- Chip: pad ring, macro with keep-out, lanes in 2 x 2, clock trees,
+  routing with signals on Metal2 to Metal5, fill, seal ring, merged GDS,
+  SIGNOFF PASS.
+- Own checks on the routed chip, each seen to fail on its bad input:
+  four-state reset simulation, scan shift through every chain, flat
+  timing, flat utilization, keep-out, summed IR and current density, and
+  the proof of the false paths inside one clock. CI runs them on the
+  placed chip.
 
 ### Open
-- Chip sign-off items in `signoff/pending`: mutants below the bar, the chip netlist older than the RTL's `det` port change, the board load on the output pads, gate simulation and power, which cannot build the netlist around the analog supply pads, the bond pads' views, and the shift-mode port budgets.
-- Own checks still to run on the routed chip: flat timing (a shift-mode hold miss of -0.068 ns was seen at global route), summed IR drop and strap current density, and the keep-out for routing.
-- RTL freeze has not been declared.
-
+- Seven mutants survive (two in the lane, five in the chip), each listed
+  with the reason that no bench can show it in the verification plan,
+  section Mutants. Both levels are above the bar.
+- The front end's `det` inputs are not simulated: its behavioural model
+  takes photons from the bench and ignores them.
+- The die is 2,344 x 2,287 um against the plan's 2,000 um, because the
+  channels between the lanes had to grow to route.
+- In a two-state simulation from a random start, the lanes' RTL can keep
+  random values in registers behind closed clock gates (verification plan,
+  section Random starts). The chip's gate-level runs use the routed lane
+  netlist for this reason.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbenches, mutants, the lane flow through placement, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: testbenches, coverage, mutants, model tests, the lane flow through placement, equivalence, early sign-off, the floorplan check and the own checks on the placed chip |
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make lane-place`, `make chip-place` | runs a level through placement |
 | `make lane-final`, `make chip-final` | runs a level to its GDS |
-| `make checks` | the project's own checks (reset and scan simulations, utilization, keep-out, flat timing, IR) |
+| `make checks` | the project's own checks (reset and scan simulations, utilization, keep-out, flat timing, IR, false-path proof) |
+| `make chip-macro-timing` | the front end's pin slack on the final chip, for the hand-off |
+| `make images` | the layout pictures of this page and of the documents |
 
 The sign-off command `signoff` is a tool that the project needs; only its
 SIGNOFF PASS verdict counts as signed off. The synthesis, layout, simulation
