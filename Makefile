@@ -33,7 +33,8 @@ ci-checks: ci-chip
 	  check-ir-case check-ir-bad check-exceptions-bad
 
 # Testbenches, coverage and mutants at both levels
-ci-bench:
+# The chip's sign-off configuration names the routed lane netlist as the lane's model, so it must exist.
+ci-bench: $(LANE_BUILD)/6_final.v
 	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants --out build/ci/lane -j 8
 	signoff run signoff/chip.toml --only lock,design,bench,coverage,mutants --out build/ci/chip -j 8
 
