@@ -92,3 +92,18 @@ registers included, the flat timing check reads 0.288 ns.
 A stricter copy of the kit's antenna deck, which gives no credit to a
 driver that only a higher metal joins, was run once on the final GDS as a
 probe and reported no violation.
+
+Hand-off reports for the front end
+----------------------------------
+
+``make chip-macro-timing`` and ``make check-ir`` wrote these lines on the
+same database.
+
+.. code-block:: text
+
+   worst at the macro's pins, mode func at slow: setup 2.480 ns, hold 0.688 ns
+   worst at the macro's pins, mode func at fast: setup 3.820 ns, hold 0.142 ns
+   worst at the macro's pins, mode shift at slow: setup 3.653 ns, hold 0.688 ns
+   worst at the macro's pins, mode shift at fast: setup 4.090 ns, hold 0.142 ns
+   VDDA: ok, 0.221% at worst, 0.221% at u_fe (limit 2.0%)
+   VSSA: ok, 0.256% at worst, 0.256% at u_fe (limit 2.0%)
