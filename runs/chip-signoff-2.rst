@@ -6,6 +6,10 @@ chip-route-2 (RTL at commit e6e7d4c, flow at commit 0d6f8f7) with the lane
 of lane-signoff-2 and the configuration at commit 6b60d93, gave SIGNOFF
 PASS and was written with ``--record``.
 
+.. image:: ../doc/images/chip_final.png
+   :alt: Routed chip of chip-route-2
+   :width: 400
+
 .. code-block:: text
 
    signoff 1.6d: chip (block, ihp-sg13g2); logs in /var/cache/ppmrx-build/signoff/chip

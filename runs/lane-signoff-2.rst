@@ -6,6 +6,10 @@ RTL (commit c696254) and flow, and gave the same layout figures as
 lane-route-1. This whole run, with the lane bench's eleven runs at
 commit fec2af8, gave SIGNOFF PASS and was written with ``--record``.
 
+.. image:: ../doc/images/lane_final.png
+   :alt: Routed lane
+   :width: 400
+
 .. code-block:: text
 
    PASS  bench        14 of 14 items passed
