@@ -71,3 +71,9 @@ output_ns = [0.0, 16.0]
 [[goal]]
 figure = "bench_throughput_mbps"
 min = 316.0
+
+# Outline at 52% utilization: 1,244,499 um2 of cells and macros at RTL freeze
+# over a core of 2,393,267 um2, with the 380 um pad ring on each side
+[[goal]]
+figure = "die_area_um2"
+max = 5.335e6
