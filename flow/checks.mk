@@ -74,7 +74,10 @@ check-utilization-bad:
 	! python3 scripts/check_utilization.py tests/cases/check_utilization/chip.def \
 	  tests/cases/check_utilization/lane.def > $(CHECK_BUILD)/utilization_bad.log
 	grep FAIL $(CHECK_BUILD)/utilization_bad.log
-	@echo "the utilization check refuses the bad case, as it should"
+	! python3 scripts/check_utilization.py tests/cases/check_utilization/chip_large_die.def \
+	  tests/cases/check_utilization/lane.def > $(CHECK_BUILD)/utilization_bad_outline.log
+	grep "outline over the specification's" $(CHECK_BUILD)/utilization_bad_outline.log
+	@echo "the utilization check refuses the bad cases, as it should"
 
 # Keep core cells and core wiring out of the front end's keep-out
 check-keepout: $(CHECK_CHIP_DEF) $(CHECK_LANE_LEF)

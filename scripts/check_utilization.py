@@ -11,6 +11,10 @@ import layout_reader
 TARGET_PCT = 52.0
 BAND_PCT = 3.0
 
+# The outline that 52% gives: 1,244,499 um2 of cells and macros at RTL freeze over a core of
+# 2,393,267 um2, with the 380 um pad ring on every side
+MAX_DIE_AREA_UM2 = 5.335e6
+
 FRONTEND_LEF = "views/photon_fe/photon_fe.lef"
 LANE_MASTER = "ppmrx_lane"
 
@@ -79,9 +83,21 @@ def main():
     print(f"cells {lanes * lane_cells + chip_cells:.0f} um2, macros {lanes * lane_macros + chip_macros:.0f} um2, "
           f"{total:.0f} um2 in all")
 
+    # Compare the outline with the specification's
+    if not chip.die or len(chip.die) != 4:
+        print("utilization FAIL: the chip has no die area")
+        return 1
+    die_width = (chip.die[2] - chip.die[0]) / chip.dbu
+    die_height = (chip.die[3] - chip.die[1]) / chip.dbu
+    die_area = die_width * die_height
+    outline_ok = die_area <= MAX_DIE_AREA_UM2
+    print(f"outline {'within' if outline_ok else 'over'} the specification's: die {die_width:.2f} x "
+          f"{die_height:.2f} um = {die_area:.0f} um2 against at most {MAX_DIE_AREA_UM2:.0f} um2")
+
     low, high = TARGET_PCT - BAND_PCT, TARGET_PCT + BAND_PCT
-    verdict = "PASS" if low <= utilization <= high else "FAIL"
-    print(f"utilization {verdict}: {utilization:.1f}% against {TARGET_PCT:.0f}% +- {BAND_PCT:.0f} points")
+    verdict = "PASS" if low <= utilization <= high and outline_ok else "FAIL"
+    print(f"utilization {verdict}: {utilization:.1f}% against {TARGET_PCT:.0f}% +- {BAND_PCT:.0f} points, "
+          f"die {die_area:.0f} um2")
     return 0 if verdict == "PASS" else 1
 
 

@@ -6,7 +6,13 @@ set core [$block getCoreArea]
 set macro [$frontend getBBox]
 set margin [ord::microns_to_dbu $keepout]
 
-# Bound the ring around the macro, inside the core
+# Bound the ring around the macro
+# Cells and rows stop at the core, and the routing obstructions cover the whole ring, which
+# reaches past the core's left edge.
+set route_x1 [expr {[$macro xMin] - $margin}]
+set route_y1 [expr {[$macro yMin] - $margin}]
+set route_x2 [expr {[$macro xMax] + $margin}]
+set route_y2 [expr {[$macro yMax] + $margin}]
 set ring_x1 [expr {max([$core xMin], [$macro xMin] - $margin)}]
 set ring_y1 [expr {max([$core yMin], [$macro yMin] - $margin)}]
 set ring_x2 [expr {min([$core xMax], [$macro xMax] + $margin)}]
@@ -81,19 +87,19 @@ proc pieces {low high openings} {
 
 # Block core routing on the lower layers over the ring
 set bands {}
-foreach piece [pieces $ring_x1 $ring_x2 $bottom_openings] {
+foreach piece [pieces $route_x1 $route_x2 $bottom_openings] {
   lassign $piece low high
-  lappend bands [list $low $ring_y1 $high [$macro yMin]]
+  lappend bands [list $low $route_y1 $high [$macro yMin]]
 }
-foreach piece [pieces $ring_x1 $ring_x2 $top_openings] {
+foreach piece [pieces $route_x1 $route_x2 $top_openings] {
   lassign $piece low high
-  lappend bands [list $low [$macro yMax] $high $ring_y2]
+  lappend bands [list $low [$macro yMax] $high $route_y2]
 }
 foreach piece [pieces [$macro yMin] [$macro yMax] $left_openings] {
   lassign $piece low high
-  lappend bands [list $ring_x1 $low [$macro xMin] $high]
+  lappend bands [list $route_x1 $low [$macro xMin] $high]
 }
-lappend bands [list [$macro xMax] [$macro yMin] $ring_x2 [$macro yMax]]
+lappend bands [list [$macro xMax] [$macro yMin] $route_x2 [$macro yMax]]
 set count 0
 foreach layer $keepout_layers {
   foreach band $bands {

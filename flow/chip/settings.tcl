@@ -18,7 +18,7 @@ set row_height 3.78
 # capacity, most of them along the vertical channel between the lanes' pin edges.
 set lane_width 460.80
 set lane_height 661.50
-set column_width 460.80
+set column_width 449.28
 set vertical_channel 161.28
 set right_strip 40.32
 set horizontal_channel 200.34
@@ -42,13 +42,14 @@ set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Fi
 set pad_gap_least 10.0
 
 # Pad sides, each from its lower or left end
-# A supply pad is named by its master and the end of its instance name.
+# A supply pad is named by its master and the end of its instance name. Three detector pads fit
+# between the bottom row's end and the analog pads, which line up with the front end's fingers.
 set pad_sides {
   IO_WEST  {det[0] det[1] det[2] det[3] sg13g2_IOPadAnalog:vdda0 sg13g2_IOPadAnalog:vssa0
             det[4] det[5] det[6] det[7] core_clk sg13g2_IOPadVdd:vdd0 sg13g2_IOPadVss:vss0
             rst_n test_mode scan_en scan_in[0]}
-  IO_SOUTH {det[8] det[9] det[10] det[11] sg13g2_IOPadAnalog:vdda1 sg13g2_IOPadAnalog:vssa1
-            det[12] det[13] det[14] det[15] sg13g2_IOPadVdd:vdd1 sg13g2_IOPadVss:vss1
+  IO_SOUTH {det[8] det[9] det[10] sg13g2_IOPadAnalog:vdda1 sg13g2_IOPadAnalog:vssa1
+            det[11] det[12] det[13] det[14] det[15] sg13g2_IOPadVdd:vdd1 sg13g2_IOPadVss:vss1
             scan_in[3] scan_in[2] scan_in[1] sg13g2_IOPadIOVdd:iovdd0 sg13g2_IOPadIOVss:iovss0}
   IO_EAST  {sg13g2_IOPadVdd:vdd2 sg13g2_IOPadVss:vss2 sg13g2_IOPadIOVdd:iovdd1 sg13g2_IOPadIOVss:iovss1
             out_data[7] out_data[6] out_data[5] out_data[4] out_data[3] out_data[2] out_data[1]
@@ -59,11 +60,14 @@ set pad_sides {
 }
 
 # Macro and lanes, in core coordinates
-# The front end fills the lower left corner inside its 30 um keep-out. Lane i takes the place
-# and orientation that puts its pin edge on the vertical channel and its clock pin nearest the
-# channel crossing.
+# The front end fills the lower left corner inside its 30 um keep-out, whose left side reaches
+# 11.52 um past the core's edge, where only the top metals of the core ring run. Lane i takes the
+# place and orientation that puts its pin edge on the vertical channel and its clock pin nearest
+# the channel crossing.
 set keepout 30.24
-set frontend_place [list $keepout $keepout R0]
+set frontend_width 400.0
+set frontend_x [expr {floor(($column_width - $keepout - $frontend_width) / $track_pitch_x) * $track_pitch_x}]
+set frontend_place [list $frontend_x $keepout R0]
 set lane_places [list \
   0 [list $column_width 0.0 R0] \
   1 [list [expr {$column_width + $lane_width + $vertical_channel}] 0.0 MY] \
@@ -71,6 +75,8 @@ set lane_places [list \
   3 [list [expr {$column_width + $lane_width + $vertical_channel}] [expr {$lane_height + $horizontal_channel}] R180]]
 
 # Record FIFO at the left end of the horizontal channel, its pins facing down
+# The FIFO needs 15 rows below it for the nets to its pins. With 12 rows that space overflowed on
+# 25 edges beside the pins.
 set fifo_place [list 0.0 [expr {$lane_height + 15 * $row_height}] R0]
 set macro_halo 3.84
 
@@ -92,8 +98,6 @@ set_thread_count 6
 set signal_layers Metal2-Metal5
 set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-# Edges over the adjusted capacity, each with free tracks, that the last global route may leave
-set grt_spare_edges 4
 
 # Power grid
 set ring_width 15.0
@@ -110,9 +114,11 @@ set fifo_strap_pitch 20.00
 set fifo_strap_offset 4.00
 # The analog rows below the front end keep 5 um from its TopMetal2 and from the core ring, which
 # the kit's rule for wide TopMetal2 asks. At 10 um wide the two rows and these gaps did not fit
-# in the 30 um keep-out.
-set analog_width 8.0
-set analog_spacing 5.0
+# in the 30 um keep-out. The columns beside the macro are TopMetal1, which needs only 1.64 um
+# of space, so they are 5 um wide and 3 um apart, to leave 4.7 um to the macro once it stands
+# 18.72 um from the core's edge.
+set analog_width 5.0
+set analog_spacing 3.0
 set analog_gap 5.0
 
 # Placement
