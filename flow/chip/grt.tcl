@@ -87,23 +87,14 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d
   error "global routing gave no congestion report"
 }
 set edges 0
-set free 0
 regexp {GRT-9010\] (\d+) gcell edges} $routes -> edges
-set free [regexp {GRT-9010\] \d+ gcell edges[^\n]*all have free tracks} $routes]
-set short [regexp -all -inline {GRT-9038\] Overflow: \d+ tracks on \d+ gcell edges, (\d+) edges short of tracks} $routes]
-if {![llength $short]} {
-  error "global routing gave no overflow line"
-}
-set short [lindex $short end]
-puts "6_2_grt: $usage% of tracks used, $overflow tracks and $edges edges over the adjusted capacity, $short edges short of tracks"
-# Detailed routing starts only with no edge short of tracks. An edge over the adjusted capacity
-# that still has free tracks is let through while there are at most $grt_spare_edges of them: at
-# lane 2's lower left corner, where nets from the macro column turn into the horizontal channel,
-# one edge came out a track over with Metal3 at 0.2 and again at 0.15, since the router fills
-# that edge to whatever capacity it is given. The detailed router's check decides there.
-if {$short || ($edges && !$free) || $edges > $grt_spare_edges} {
+puts "6_2_grt: $usage% of tracks used, $overflow tracks and $edges edges over the adjusted capacity"
+# Detailed routing starts only from a global route with no edge over its adjusted capacity. The
+# router prints an overflow line ahead of each extra iteration, so the last such line can stand
+# for a state that the last iteration cleared: the final congestion table decides.
+if {$overflow > 0 || $edges > 0} {
   write_db $build/6_2_grt.failed.odb
-  error "global route leaves $edges edges over the adjusted capacity and $short edges short of tracks"
+  error "global route leaves $overflow tracks on $edges edges over the adjusted capacity"
 }
 
 # Repair hold once more on the routes that detailed routing starts from

@@ -39,6 +39,24 @@ set fifo [lindex $fifos 0]
 place_fixed $fifo $fifo_place
 puts "record FIFO [$fifo getName] at $fifo_place"
 
+# Close the strip between the FIFO's top and the lane above it to routing
+# The strip is too low for a row and only a few gcells tall, but it lies on the shortest way
+# from the column above the FIFO into the channel. Global routing crowded it at lane 2's corner,
+# and more so once it was widened, so those nets cross the FIFO on Metal5 instead.
+set fifo_box [$fifo getBBox]
+foreach lane [instances_of $lane_master] {
+  set box [$lane getBBox]
+  set x1 [expr {max([$box xMin], [$fifo_box xMin])}]
+  set x2 [expr {min([$box xMax], [$fifo_box xMax])}]
+  if {$x1 < $x2 && [$box yMin] >= [$fifo_box yMax] && [$box yMin] - [$fifo_box yMax] < [ord::microns_to_dbu 20.0]} {
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 [$fifo_box yMax] $x2 [$box yMin]
+    }
+    puts [format "strip over the FIFO below [$lane getName]: %.2f um long, %.2f um tall, closed to routing" \
+      [ord::dbu_to_microns [expr {$x2 - $x1}]] [ord::dbu_to_microns [expr {[$box yMin] - [$fifo_box yMax]}]]]
+  }
+}
+
 # Fence the capture bank above the keep-out
 # The bank is every register that a hit output of the front end drives.
 set bank {}
