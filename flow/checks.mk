@@ -131,6 +131,13 @@ check-flat-timing-bad:
 	  --timer $(TIMER) --out $(CHECK_BUILD)/timing_bad > $(CHECK_BUILD)/flat_timing_bad.log
 	grep FAIL $(CHECK_BUILD)/flat_timing_bad.log
 	@echo "the timing check refuses the bad case, as it should"
+	mkdir -p $(CHECK_BUILD)/timing_bad_shift
+	! python3 scripts/flat_timing.py chip tests/cases/flat_timing/bad_shift.v --top bad_shift \
+	  --sdc 'tests/cases/flat_timing/bad_shift_{mode}.sdc' --clock core_clk --clock-pin u_fe/clk \
+	  --timer $(TIMER) --out $(CHECK_BUILD)/timing_bad_shift > $(CHECK_BUILD)/flat_timing_bad_shift.log
+	grep "skew .* in shift at slow, over" $(CHECK_BUILD)/flat_timing_bad_shift.log
+	! grep "in func at .*, over" $(CHECK_BUILD)/flat_timing_bad_shift.log
+	@echo "the timing check refuses skew in mode shift alone, as it should"
 
 # Add the levels' drops and check the straps, from both levels' whole sign-off runs
 check-ir: $(CHECK_CHIP_DEF) $(CHECK_LANE_DEF)

@@ -150,36 +150,42 @@ def main():
                 if figures[f"{kind}_wns"] < 0:
                     failures.append(f"{kind} {figures[f'{kind}_wns']:.3f} ns in {mode} at {corner}")
 
-    # Judge the insertion in the functional mode
+    # Judge the insertion and skew in every mode
+    # In mode shift the test muxes put the output and SPI domains on the clock, so their
+    # registers join the sinks there.
     worst_insertion = worst_skew = None
-    for corner in args.corners:
-        if ("func", corner) not in results:
-            continue
-        figures = results[("func", corner)]
-        arrivals, groups = insertion(args, "func", corner, blocks)
-        if figures["clock_sinks_unreached"] or not arrivals:
-            unreached = int(figures["clock_sinks_unreached"])
-            failures.append(f"{unreached} sinks of {args.clock} have no arrival at {corner}")
-            continue
-        missing = [pin for pin in args.clock_pin if pin not in arrivals]
-        if missing:
-            failures.append(f"{missing[0]} has no arrival at {corner}")
-        latest = max(arrivals.values())
-        earliest = min(arrivals.values())
-        skew = latest - earliest
-        print(f"{args.clock} at {corner}: {len(arrivals)} sinks, insertion {earliest:.3f} to {latest:.3f} ns, "
-              f"skew {skew:.3f} ns; {int(figures['clock_sinks_other'])} registers on other clocks left out")
-        for group in sorted(groups):
-            values = groups[group]
-            print(f"  {group}: {len(values)} sinks, {min(values):.3f} to {max(values):.3f} ns")
-        worst_insertion = latest if worst_insertion is None else max(worst_insertion, latest)
-        worst_skew = skew if worst_skew is None else max(worst_skew, skew)
-        if latest > MAX_INSERTION_NS:
-            failures.append(f"insertion {latest:.3f} ns at {corner}, over {MAX_INSERTION_NS} ns")
-        if skew > MAX_SKEW_NS:
-            failures.append(f"skew {skew:.3f} ns at {corner}, over {MAX_SKEW_NS} ns")
-    if worst_insertion is None:
-        failures.append("no insertion was measured in mode func")
+    for mode in args.modes:
+        measured = 0
+        for corner in args.corners:
+            if (mode, corner) not in results:
+                continue
+            figures = results[(mode, corner)]
+            arrivals, groups = insertion(args, mode, corner, blocks)
+            if figures["clock_sinks_unreached"] or not arrivals:
+                unreached = int(figures["clock_sinks_unreached"])
+                failures.append(f"{unreached} sinks of {args.clock} have no arrival in {mode} at {corner}")
+                continue
+            missing = [pin for pin in args.clock_pin if pin not in arrivals]
+            if missing:
+                failures.append(f"{missing[0]} has no arrival in {mode} at {corner}")
+            latest = max(arrivals.values())
+            earliest = min(arrivals.values())
+            skew = latest - earliest
+            measured += 1
+            print(f"{args.clock} in {mode} at {corner}: {len(arrivals)} sinks, insertion {earliest:.3f} to "
+                  f"{latest:.3f} ns, skew {skew:.3f} ns; {int(figures['clock_sinks_other'])} registers on other "
+                  f"clocks left out")
+            for group in sorted(groups):
+                values = groups[group]
+                print(f"  {group}: {len(values)} sinks, {min(values):.3f} to {max(values):.3f} ns")
+            worst_insertion = latest if worst_insertion is None else max(worst_insertion, latest)
+            worst_skew = skew if worst_skew is None else max(worst_skew, skew)
+            if latest > MAX_INSERTION_NS:
+                failures.append(f"insertion {latest:.3f} ns in {mode} at {corner}, over {MAX_INSERTION_NS} ns")
+            if skew > MAX_SKEW_NS:
+                failures.append(f"skew {skew:.3f} ns in {mode} at {corner}, over {MAX_SKEW_NS} ns")
+        if not measured:
+            failures.append(f"no insertion was measured in mode {mode}")
 
     setup = min((figures["setup_wns"] for figures in results.values()), default=float("nan"))
     hold = min((figures["hold_wns"] for figures in results.values()), default=float("nan"))

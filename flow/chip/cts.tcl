@@ -76,19 +76,23 @@ puts [format "core_clk trunk: %d buffers over %.0f um to the crossing at %.1f %.
   $stages $trunk_length [ord::dbu_to_microns $cross_x] [ord::dbu_to_microns $cross_y] $tap_net]
 detailed_placement
 
-# Find the output and SPI domains' clock nets behind their clock muxes
-proc domain_net {port} {
+# Find the output and SPI domains' clock muxes and the nets behind them
+proc domain_mux {port} {
   foreach iterm [[pad_core_net $port] getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && ![[$inst getMaster] isPad]} {
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal]} {
-          return [get_full_name [get_nets [[$pin getNet] getName]]]
-        }
-      }
+      return $inst
     }
   }
   error "no clock mux takes $port"
+}
+proc domain_net {port} {
+  foreach pin [[domain_mux $port] getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [get_full_name [get_nets [[$pin getNet] getName]]]
+    }
+  }
+  error "the clock mux of $port drives nothing"
 }
 set out_net [domain_net out_clk]
 set spi_net [domain_net spi_sck]
@@ -101,6 +105,23 @@ set spi_net [domain_net spi_sck]
 clock_tree_synthesis -clk_nets [list $tap_net $out_net $spi_net] \
   -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
 report_cts
+
+# Feed the test muxes from the trunk's end
+# In mode shift the muxes put the output and SPI domains on core_clk. As sinks of the core tree
+# their own trees came on top of its whole delay, and their registers arrived about 0.7 ns after
+# the core's at slow. From the trunk's end the two trees take the place of the core tree's.
+set root [[[ord::get_db_block] findInst [get_name [lindex $trunk_cells end]]] findITerm X]
+foreach port {out_clk spi_sck} {
+  set mux [domain_mux $port]
+  foreach pin [$mux getITerms] {
+    set net [$pin getNet]
+    if {[$pin isInputSignal] && $net ne "NULL" && $net ne [pad_core_net $port] && [[$pin getMTerm] getName] ne "S"} {
+      $pin disconnect
+      $pin connect [$root getNet]
+      puts "test mux [$mux getName]: [[$pin getMTerm] getName] moved from [$net getName] to [[$root getNet] getName]"
+    }
+  }
+}
 
 # Size the delay element's stages, from the inverter to the pad
 set forward_chain [lreverse [lmap inst [pad_chain out_clk_fwd] { expr {[$inst getGroup] ne "NULL" ? $inst : [continue]} }]]
@@ -119,6 +140,7 @@ estimate_parasitics -placement
 report_stage_timing $build 6_1_cts_tree
 report_shift_timing $build 6_1_cts_tree
 report_core_clock core_clk $build/6_1_cts_tree.clock.rpt
+report_core_clock core_clk $build/6_1_cts_tree.clock_shift.rpt shift
 
 # Repair setup, then hold in both modes with a margin for the FIFO
 repair_timing -setup
@@ -136,6 +158,7 @@ estimate_parasitics -placement
 report_stage_timing $build 6_1_cts
 report_shift_timing $build 6_1_cts
 report_core_clock core_clk $build/6_1_cts.clock.rpt
+report_core_clock core_clk $build/6_1_cts.clock_shift.rpt shift
 report_design_area
 
 # Save the chip with its trees

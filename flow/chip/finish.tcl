@@ -52,6 +52,7 @@ file delete $build/6_final.nominal.spef
 report_stage_timing $build 6_final
 report_shift_timing $build 6_final
 report_core_clock core_clk $build/6_final.clock.rpt
+report_core_clock core_clk $build/6_final.clock_shift.rpt shift
 report_parasitic_annotation
 check_antennas -report_file $build/6_final.antenna.rpt
 report_design_area

@@ -115,6 +115,7 @@ if {[tcl::mathfunc::min [worst_slack -min -scene fast] [worst_slack -min -scene 
 report_stage_timing $build 6_2_grt
 report_shift_timing $build 6_2_grt
 report_core_clock core_clk $build/6_2_grt.clock.rpt
+report_core_clock core_clk $build/6_2_grt.clock_shift.rpt shift
 report_design_area
 
 # Stop before detailed routing unless setup is nearly met and hold is met in both modes

@@ -143,16 +143,18 @@ proc clock_arrival {pin clock {corner ""}} {
 # Each lane's registers span the lane's own tree delays from Liberty. Skew is taken between
 # arrivals midway between early and late, once over the registers of both levels and once
 # with the front end's clk pin too.
-proc report_core_clock {clock file} {
+proc report_core_clock {clock file {mode func}} {
   set channel [open $file w]
+  set_mode $mode
   foreach corner {slow fast} {
+    set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
     set registers {}
     set frontend {}
     set memories {}
     set latest 0.0
     foreach pin [all_registers -clock $clock -clock_pins] {
       set master [get_property [get_cells -of_objects $pin] ref_name]
-      if {[catch {clock_arrival $pin $clock $corner} arrival]} {
+      if {[catch {clock_arrival $pin $clock $scene} arrival]} {
         continue
       }
       lassign $arrival early late
@@ -176,13 +178,14 @@ proc report_core_clock {clock file} {
     set low [tcl::mathfunc::min {*}$registers]
     set high [tcl::mathfunc::max {*}$registers]
     set all [concat $registers $frontend]
-    set line [format "%s at %s: insertion %.3f ns, registers %.3f to %.3f ns (skew %.3f), with the front end %.3f ns, front end %s, memories %s" \
-      $clock $corner $latest $low $high [expr {$high - $low}] \
+    set line [format "%s in %s at %s: insertion %.3f ns, registers %.3f to %.3f ns (skew %.3f), with the front end %.3f ns, front end %s, memories %s" \
+      $clock $mode $corner $latest $low $high [expr {$high - $low}] \
       [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
       [join [lmap value $frontend { format %.3f $value }]] [join [lmap value $memories { format %.3f $value }]]]
     puts $line
     puts $channel $line
   }
+  set_mode func
   close $channel
 }
 
