@@ -16,12 +16,17 @@ include tools/tools.mk
 include flow/lane.mk
 -include flow/chip.mk
 include flow/checks.mk
+include flow/bondout.mk
+include flow/handoff.mk
+include flow/release.mk
 
 .PHONY: help ci
 help:
 	@echo "lane: make lane-synth lane-floorplan lane-pdn lane-stitch lane-place lane-views"
 	@echo "chip: make chip-floorplan chip-pdn chip-stitch chip-place"
 	@echo "checks: make ci (benches, coverage, mutants, model tests, both levels through placement, own checks)"
+	@echo "sign-off: make signoff (both levels from the sources, whole sign-off runs and every own check)"
+	@echo "hand-off: make handoff (views under build/handoff, listed in its MANIFEST), make bondout"
 
 # Checks on every landing
 ci: ci-bench ci-model ci-lane ci-chip ci-checks

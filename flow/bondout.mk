@@ -1,0 +1,21 @@
+# Bond-out table
+
+CHIP_BUILD ?= build/chip
+BONDOUT_BUILD := build/bondout
+BONDOUT_DEF ?= $(CHIP_BUILD)/6_final.def
+
+.PHONY: bondout bondout-bad
+
+# Assign the pads to the QFN pins and write the table into the documents
+# The DEF is an order-only prerequisite, so an existing layout is read as it is and never rebuilt here.
+bondout: | $(BONDOUT_DEF)
+	mkdir -p $(BONDOUT_BUILD)
+	python3 scripts/bondout.py $(BONDOUT_DEF) --out doc/bondout.rst 2>&1 | tee $(BONDOUT_BUILD)/bondout.log
+
+# Show that the bond-out refuses a pad cell without its bond pad
+bondout-bad:
+	mkdir -p $(BONDOUT_BUILD)
+	! python3 scripts/bondout.py tests/cases/bondout/missing_bond_pad.def --pads 8 \
+	  --out $(BONDOUT_BUILD)/missing_bond_pad.rst > $(BONDOUT_BUILD)/bondout_bad.log
+	grep "FAIL.*has no bond pad" $(BONDOUT_BUILD)/bondout_bad.log
+	@echo "the bond-out refuses the bad case, as it should"

@@ -1,0 +1,68 @@
+# Hand-off views
+
+HANDOFF ?= build/handoff
+CHIP_VIEW_DIR ?= $(CHIP_BUILD)/views
+
+.PHONY: handoff chip-abstract
+
+# Write the chip's outline and timing views, one corner a session
+CHIP_ABSTRACT := $(CHIP_VIEW_DIR)/$(CHIP_TOP).lef
+CHIP_LIBERTY := $(foreach corner,$(CHIP_CORNERS),$(CHIP_VIEW_DIR)/$(CHIP_TOP)_$(corner).lib)
+CHIP_LANE_LIBERTY := $(foreach corner,$(CHIP_CORNERS),$(CHIP_LANE_VIEWS)/$(LANE_TOP)_$(corner).lib)
+$(CHIP_ABSTRACT) $(CHIP_LIBERTY) &: $(CHIP_BUILD)/6_final.odb $(CHIP_SPEF) flow/chip/abstract.tcl $(CHIP_FLOW) \
+    $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(CHIP_LANE_LIBERTY)
+	mkdir -p $(CHIP_VIEW_DIR)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(CHIP_VIEW_DIR) \
+	    $(call layout,flow/chip/abstract.tcl,$(CHIP_VIEW_DIR)/abstract_$$corner.log) || exit 1; \
+	done
+chip-abstract: $(CHIP_ABSTRACT) $(CHIP_LIBERTY)
+
+# Refuse a missing or stale IR report
+# It comes from the whole sign-off run, which the hand-off never starts.
+$(CHIP_BUILD)/handoff/photon_fe_ir.rpt: $(CHIP_BUILD)/6_final.def
+	@echo "$@ is missing or older than $<: run the whole sign-off on the final chip, then make check-ir" >&2
+	@exit 1
+
+# Take the files that the constraints source from the project along with them
+# The lane's port budgets source a helper of the sign-off install, which is not copied.
+sourced = $(filter-out /%,$(shell sed -n 's/^ *source  *\([^ ;]*\).*/\1/p' $(1)))
+HANDOFF_CHIP_SDC := $(CHIP_SDC) $(call sourced,$(CHIP_SDC))
+HANDOFF_LANE_SDC := $(LANE_FUNC_SDC) constraints/lane/shift.sdc
+HANDOFF_LANE_SDC += $(call sourced,$(HANDOFF_LANE_SDC))
+
+HANDOFF_CHIP := $(CHIP_BUILD)/6_final.gds $(CHIP_BUILD)/6_final.v $(CHIP_SPEF) $(HANDOFF_CHIP_SDC) \
+    $(CHIP_ABSTRACT) $(CHIP_LIBERTY)
+HANDOFF_LANE := $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/6_final.v $(LANE_SPEF) $(HANDOFF_LANE_SDC) \
+    $(LANE_BUILD)/views/$(LANE_TOP).lef $(foreach corner,$(CHIP_CORNERS),$(LANE_BUILD)/views/$(LANE_TOP)_$(corner).lib)
+HANDOFF_FRONTEND := $(CHIP_VIEWS) views/photon_fe/photon_fe_model.sv
+HANDOFF_REPORTS := $(CHIP_BUILD)/handoff/photon_fe_timing.rpt $(CHIP_BUILD)/handoff/photon_fe_ir.rpt
+
+# Copy a level's layout, netlist and parasitics under its top's name
+# Arguments: build folder, top, target folder
+define copy_layout
+	cp $(1)/6_final.gds $(3)/$(2).gds
+	cp $(1)/6_final.v $(3)/$(2).v
+	for corner in $(CHIP_CORNERS); do cp $(1)/6_final_$$corner.spef $(3)/$(2)_$$corner.spef || exit 1; done
+endef
+
+# Collect every view afresh, and list it with its size and checksum
+# Every copy is made again, so that a collection from another build folder never stands as current.
+handoff: $(HANDOFF_CHIP) $(HANDOFF_LANE) $(HANDOFF_FRONTEND) $(HANDOFF_REPORTS)
+	rm -rf $(addprefix $(HANDOFF)/,chip lane photon_fe reports MANIFEST)
+	mkdir -p $(addprefix $(HANDOFF)/,chip lane photon_fe reports)
+	@echo "handoff: chip from $(CHIP_BUILD)"
+	$(call copy_layout,$(CHIP_BUILD),$(CHIP_TOP),$(HANDOFF)/chip)
+	cp $(HANDOFF_CHIP_SDC) $(CHIP_ABSTRACT) $(CHIP_LIBERTY) $(HANDOFF)/chip/
+	@echo "handoff: lane from $(LANE_BUILD)"
+	$(call copy_layout,$(LANE_BUILD),$(LANE_TOP),$(HANDOFF)/lane)
+	cp $(HANDOFF_LANE_SDC) $(filter $(LANE_BUILD)/views/%,$(HANDOFF_LANE)) $(HANDOFF)/lane/
+	@echo "handoff: front end and its boundary reports"
+	cp $(HANDOFF_FRONTEND) $(HANDOFF)/photon_fe/
+	cp $(HANDOFF_REPORTS) $(HANDOFF)/reports/
+	empty=$$(find $(HANDOFF) -type f -empty); \
+	  if [ -n "$$empty" ]; then echo "handoff: empty files: $$empty" >&2; exit 1; fi
+	cd $(HANDOFF) && find chip lane photon_fe reports -type f | sort | while read -r file; do \
+	  printf '%-44s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	done > MANIFEST
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
