@@ -19,6 +19,7 @@ include flow/checks.mk
 include flow/bondout.mk
 include flow/handoff.mk
 include flow/release.mk
+include flow/records.mk
 
 .PHONY: help ci
 help:
