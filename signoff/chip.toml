@@ -128,9 +128,9 @@ reason = "request held on spi_sck and captured in the core after the synchronize
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_spi_slave.shift_out*", "u_core.u_spi_slave.shift_in*", "u_core.u_spi_slave.request_wdata"]
+from = ["u_core.u_spi_slave.shift_out*", "u_core.u_spi_slave.shift_in*", "u_core.u_spi_slave.request_addr*"]
 to = ["u_core.u_lane*.scan_in"]
-reason = "scan chain into a lane; the lane takes scan_in only with scan_en high in mode shift, where every domain runs on core_clk"
+reason = "scan chain into a lane, whose last chip flop is an SPI register where the stitch by location ends it; the lane takes scan_in only with scan_en high in mode shift, where every domain runs on core_clk"
 
 # board loads beyond the output pads' Liberty limits, which their tables still cover
 [[timing.macro_pin]]
