@@ -16,6 +16,9 @@ chip-signoff-1  chip   ce89a15  whole sign-off run, FAIL     +0.773      0.000  
 lane-signoff-2  lane   fec2af8  whole sign-off run, PASS     +0.592      0.000     +0.070       0          0           125,212
 chip-route-2    chip   0d6f8f7  rebuilt, routing to GDS      +0.514 (5)  0.000     +0.111 (5)   1 (4)      0           123,477
 chip-signoff-2  chip   6b60d93  whole sign-off run, PASS     +0.509      0.000     +0.110       1 (4)      0           123,477
+chip-route-3    chip   9d59911  rebuilt at the outline goal  +0.446 (5)  0.000     +0.075 (5)   0          0           123,323
+lane-signoff-3  lane   d5596fc  whole sign-off run, PASS     +0.592      0.000     +0.070       0          0           125,212
+chip-signoff-3  chip   d5596fc  whole sign-off run, FAIL     +0.490      0.000     +0.078       0          0           123,323
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
