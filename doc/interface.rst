@@ -38,6 +38,42 @@ macro's ``lock`` flag after a two-stage synchronizer on ``core_clk``.
 ``scan_out[3:0]`` is defined only in mode ``shift``, and a receiver must not
 sample it in mode ``func`` (``test_mode`` = 0).
 
+Photon front end
+----------------
+
+The front-end macro (``photon_fe``) takes each detector pad straight to its
+``det`` input and time-tags the pulses against its ``clk``, which is the
+core clock at the macro's pin.
+
+==================  =====  ===============================================================
+Port                Dir    Function
+==================  =====  ===============================================================
+``det[15:0]``       in     detector pulse of pixel i, from pad ``det[i]``
+``clk``             in     core clock
+``hit_flag[15:0]``  out    pixel i had a rising edge on ``det[i]`` in the last cycle
+``hit_fine[47:0]``  out    eighth of the last cycle in which that edge fell, pixel i in
+                           bits 3i+2:3i
+``cfg_data[15:0]``  in     configuration word
+``cfg_we``          in     write ``cfg_data`` at this rising edge of ``clk``
+``lock``            out    the delay-locked loop has locked, asynchronous
+==================  =====  ===============================================================
+
+Cycle n of the macro runs from the rising edge of ``clk`` at T(n) up to the
+next one at T(n + 1). An edge that falls exactly on T(n + 1) belongs to
+cycle n + 1. For a rising edge of ``det[i]`` at time t in cycle n,
+``hit_flag[i]`` is high and ``hit_fine[3i+2:3i]`` holds
+floor(8 (t - T(n)) / (T(n + 1) - T(n))). Only the first rising edge of a
+pixel in a cycle counts, and later ones in the same cycle are lost. The
+macro reacts to rising edges alone, so the width of a pulse does not
+matter, but a pixel must fall before it can rise again. A pixel without an
+edge shows ``hit_flag[i]`` low and a fine time of no meaning.
+
+The outputs of cycle n are valid from 3.0 ns after T(n + 1) and held until
+0.5 ns after T(n + 2), as the macro's Liberty views give. ``cfg_data`` and
+``cfg_we`` need 2.6 ns setup and 0.3 ns hold at the rising edge of ``clk``,
+and the last word written is kept. ``lock`` rises 32 cycles after ``clk``
+starts and then stays high. No reset of the chip reaches the macro.
+
 Lane ports
 ----------
 
@@ -274,7 +310,9 @@ either soft reset cleared         Both FIFO sides restart empty. After the core 
 
 After you set the output soft reset, drop any part of a record that you
 hold and take the next byte with ``out_valid`` high as the first byte of a
-record.
+record. A record that a soft reset drops never sets ``EVENTS[4]``, even when
+it found the FIFO full. The specification, section Resets, gives the edge
+at which each soft reset reaches the FIFO.
 
 Output bus
 ----------

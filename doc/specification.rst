@@ -284,6 +284,25 @@ output soft reset   serializer, FIFO read side, and the FIFO write pointer
 ``spi_cs_n`` high   SPI frame logic
 ==================  ============================================================
 
+Each soft reset leaves the other clock domains running. The output soft
+reset stops the bus while the lanes and the demapper go on deciding, and
+their records are dropped until the FIFO write side leaves reset. The core
+soft reset stops the lanes while the serializer, the register file and the
+SPI slave go on. The macro is never reset. It keeps its lock through every
+reset, and its configuration word through the soft resets.
+
+Both soft resets reach the FIFO write side asynchronously. The output soft
+reset reaches it at the ``core_clk`` edge that sets ``CONTROL[1]``, and the
+core soft reset one edge after the edge that sets ``CONTROL[0]``, together
+with the lanes and the demapper. A record that the demapper writes at that
+edge is dropped with the FIFO's contents, and when it finds the FIFO full
+it does not set the overflow flag. A record refused at an earlier edge sets
+the flag, and ``EVENTS[4]`` takes it at the next edge, even when that is
+the edge of the reset. The write side leaves reset at the second
+``core_clk`` edge after the serializer (output soft reset) or the lanes
+(core soft reset) have left reset, and takes a record from its first
+cycle on.
+
 The register file is reset only by ``rst_n``, so settings and sticky
 flags survive the soft resets. A port whose logic is in reset accepts
 nothing: ``out_valid`` stays low, and SPI accesses to a block in reset
@@ -312,20 +331,20 @@ core's own flops and then through lane i to ``scan_out[i]``.
 Photon front-end macro
 ----------------------
 
-On each rising edge of its ``clk`` the macro presents, 3.0 ns later and held
-0.5 ns past the next edge, each pixel's first photon of the cycle that has
-just ended: a hit flag and the fine time floor((t - T) / (period / 8)), where
-T is the start of that cycle. A later photon of the same pixel in the same
-cycle is lost. ``cfg_data`` and ``cfg_we`` are sampled on the rising edge of
-``clk`` (2.6 ns setup, 0.3 ns hold), and the last word written is kept.
-``lock`` rises asynchronously once the delay-locked loop has locked, 32
-cycles after ``clk`` starts.
+The macro time-tags the rising edges of its 16 ``det`` inputs against its
+``clk``. In each cycle it presents each pixel's first rising edge of the
+cycle before as a hit flag and a fine time in eighths of the cycle, and it
+keeps the last configuration word written. A later edge of the same pixel in
+the same cycle is lost. ``lock`` rises asynchronously once the delay-locked
+loop has locked. The interface specification, section Photon front end,
+gives the ports, the cycle bounds and the timing.
 
 Floorplan
 ---------
 
-The die is 2,344.32 x 2,286.90 um and the core 1,584.00 x 1,523.34 um, with
-its lower left corner at (380.16, 381.78) um on the die (chip-place-1).
+The die is 2,332.80 x 2,286.90 um (5.335e6 um2) and the core 1,572.48 x
+1,523.34 um, with its lower left corner at (380.16, 381.78) um on the die
+(chip-route-3).
 The core edges lie on the site and row grid (0.48 um sites, 3.78 um
 rows). Coordinates below are core coordinates unless they are marked as die
 coordinates.

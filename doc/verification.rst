@@ -48,6 +48,17 @@ a pixel never sees two photons in one macro cycle, so every pulse is
 counted. An aligned and locked lane then decides every symbol as it was
 sent. Symbol 0 is the exception when one of its pulses fell before edge 0.
 
+The chip bench drives every photon onto its pixel's ``det`` pad as a pulse
+of 1 ns, which it cuts to half the gap when the pixel's next photon comes
+sooner, so that every photon gives the macro a rising edge. A photon less
+than 2 ps after the pixel's last one is left out, because both lie in one
+macro cycle. Every chip run therefore passes through the pads and the
+front end's behavioural model, which time-tags the edges as the interface
+specification gives in section Photon front end. No run feeds photons to the
+model any other way. The bench's package keeps the photon list for the
+bench alone, and the model records there only the last configuration word
+and the time of ``lock``, which the bench checks.
+
 Lane case files
 ~~~~~~~~~~~~~~~
 
@@ -226,12 +237,13 @@ ppm_plus   0: 2500, k = 4                              clean,     slot clock 500
                                                        1/1.0005
 ppm_minus  0: 2500, k = 4                              clean,     slot clock 500 ppm slow (DR1)
                                                        1/0.9995
-resets     0: 400, 1: 100, 2: 60, all k = 4            clean      output soft reset and SPI frame resets in
+resets     0: 1300, 1: 100, 2: 60, all k = 4           clean      output soft resets and SPI frame resets in
                                                                   segment 0, segment 1 after the core soft
                                                                   reset and ending in mode ``shift``, first
                                                                   with ``scan_en`` low, segment 2 after a
                                                                   pin reset
-stalls     0: 800, k = 4                               clean      ``out_ready`` stalls and FIFO overflow
+stalls     0: 800, k = 4                               clean      ``out_ready`` stalls and FIFO overflow, then
+                                                                  a full FIFO that meets each soft reset
 spi        0: 950, 1: 100, both k = 4                  clean      SPI accesses and frozen window reads in
                                                                   segment 0, segment 1 after a pin reset
 kchange    0: 260 at k = 4, 1: 100 at ``K_MAX``,       clean      k writes in traffic and under the core soft
@@ -274,6 +286,11 @@ The model settles these points, where the specification leaves a choice.
 - A symbol's window words are written in word order, and all words of a
   symbol before any word of the next.
 - The lane ignores the fine time of a pixel whose hit flag is low.
+- A record that the demapper writes at the edge at which a soft reset
+  reaches the FIFO write side is dropped and sets no overflow, even with the
+  FIFO full (``model/ppmrx_model/fifo.py``, tests in
+  ``model/tests/test_fifo.py``). This is what the RTL does, and the
+  specification states it in section Resets.
 
 Loop results
 ~~~~~~~~~~~~
@@ -302,6 +319,71 @@ A pulse is erased when all its photons are missed or share a pixel with an
 earlier photon of the same cycle, and a background photon in another slot
 then turns the erasure into a wrong decision.
 
+Reset tests
+-----------
+
+Each reset is applied alone in mid-traffic, and each is followed by an
+access in the first cycle in which the logic behind it can take one. The
+first cycle of the lanes is their edge 0, and a detector pulse in it is
+counted in sample 3. An SPI access needs a whole frame after the ``CONTROL``
+write that ends a soft reset, so for the soft resets the first-cycle access
+is a detector pulse or a record write, and the register access follows in
+the next frame.
+
+==================  ==========================  =======================  ========================  ===========================
+Reset               Resets                      Leaves running           Mid-traffic run           First-cycle access
+==================  ==========================  =======================  ========================  ===========================
+``rst_n``           everything but the macro:   the macro, with its      ``spi``: asserted in      ``spi`` and ``resets``: a
+                    register file, SPI request  lock                     segment 0 and released    read frame starts 5 ns
+                    and acknowledge registers,                           in mid-frame              after the release.
+                    lanes, demapper, FIFO,                                                         ``kchange`` and ``gains``:
+                    serializer, configuration                                                      a pulse in the lanes'
+                    writer                                                                         first cycle of segment 0
+core soft reset     lanes, demapper, both FIFO  register file, SPI,      ``resets``, ``kchange``,  ``kchange`` segments 1 and
+                    sides, from one edge after  serializer (a record     ``gains``; ``stalls``     2 and ``gains`` segment 1:
+                    the ``CONTROL`` write       begun completes),        against a full FIFO       a pulse in the lanes'
+                                                macro                                              first cycle
+output soft reset   serializer, both FIFO       lanes, demapper,         ``resets``; ``stalls``    ``resets``: 32 releases one
+                    sides, from the edge of     register file, SPI,      against a full FIFO       ``core_clk`` cycle apart,
+                    the ``CONTROL`` write       macro                                              some of which meet a record
+                                                                                                   write in the write side's
+                                                                                                   first cycle
+``spi_cs_n`` high   SPI frame logic             request and              ``resets`` and ``spi``:   every frame samples bit 0
+                                                acknowledge registers,   frames cut after 3 and    at the first ``spi_sck``
+                                                the core                 40 bits in traffic        edge after ``spi_cs_n``
+                                                                                                   falls, and a read follows
+                                                                                                   each cut frame
+lane ``rst_n``      the whole lane but its      the count-window SRAM    lane bench: three         lane bench: a window read
+                    SRAM contents               contents                 pulses at the end of      in the first cycle after
+                                                                         every run, around window  the third pulse
+                                                                         reads
+==================  ==========================  =======================  ========================  ===========================
+
+In the chip the lanes' ``rst_n`` is the core soft reset, so the chip runs
+of that row apply to the lanes as well.
+
+The ``resets`` run releases its 32 output soft resets with the write's
+request edge at cycles 0 to 31 of a lane symbol, and moves ``out_clk`` by a
+third of a ``core_clk`` period before each one. The write side leaves reset
+two ``core_clk`` edges after an ``out_clk`` edge, so with the two clocks
+fixed against each other one ``core_clk`` edge in four could never be its
+first, and the demapper's writes at k = 4 are four cycles apart. After each
+release every lane must deliver a record within four symbols, lose no more
+than the symbols of the reset and three more, and then go on without a gap.
+
+The ``stalls`` run ends by showing where a full FIFO's overflow meets each
+soft reset. Each attempt restarts the lanes with no photons under the core
+soft reset, holds ``out_ready`` low and clears ``EVENTS``, so the FIFO fills
+and the first record is refused at the same cycle after the lanes' edge 0
+every time. An ``EVENTS`` read that shows the overflow is carried out two
+edges after the refusal. A search over the cycle of the read's request edge
+finds the first read that shows it, at cycle c (2112 on the current RTL). A
+``CONTROL`` write whose request edge falls at the same point is carried out
+at the same edge as that read. The output soft reset written at cycle c - 2
+then meets the refused record, and ``EVENTS[4]`` must stay clear. Written at
+c - 1 it must set. The core soft reset reaches the write side one edge
+later, so it must stay clear at c - 3 and set at c - 2.
+
 Mutants
 -------
 
@@ -315,10 +397,13 @@ of 30 mutants and 14 of 20 control mutants.
 Level  All mutants  Control mutants  Survivors
 =====  ===========  ===============  ================================
 lane   30 of 30     18 of 20         two, both equivalent
-chip   27 of 30     18 of 20         five, none visible at the pins
+chip   29 of 30     18 of 20         three, none visible at the pins
 =====  ===========  ===============  ================================
 
-Normal traffic leaves some logic alone, so the benches add three steps for
+The same command covers 94.9% of the chip RTL's lines and 90.7% of its
+branches, against a bar of 90% for each.
+
+Normal traffic leaves some logic alone, so the benches add these steps for
 it.
 
 - Every lane run ends with three pulses of ``rst_n``, 2 ns long and placed
@@ -342,6 +427,9 @@ it.
   slots moves the slot grid by half a cycle against the samples, so some of
   these slips end a symbol in a sample that also closes a slot to be
   discarded.
+- The chip's ``resets`` run releases 32 output soft resets one cycle apart,
+  and its ``stalls`` run meets a full FIFO with each soft reset, as section
+  Reset tests describes.
 
 The survivors below are listed weaknesses. No bench can show them, for the
 reason given.
@@ -361,20 +449,6 @@ chip   ``u_regfile.dec_lost_q`` never reset       No decision is lost in the chi
                                                   demapper serves a lane within 24 cycles and a
                                                   lane decides at most once in 25, so the
                                                   register only ever holds 0.
-chip   ``u_fifo_write_reset_sync.rst_sync_n``     The FIFO write side enters reset at the next
-       never reset                                ``core_clk`` edge instead of at once. It
-                                                  cannot change before that edge, and the same
-                                                  source holds the read side in reset until
-                                                  after it. The only trace is an overflow flag
-                                                  for a record that meets that edge with the
-                                                  FIFO full, which earlier records set anyway,
-                                                  and the specification does not say whether
-                                                  such a record counts.
-chip   ``det[13]`` stuck at 1 at the macro        The behavioural model of ``photon_fe`` takes
-                                                  its photons from the bench's stream package
-                                                  and does not read ``det``. A fault on the
-                                                  detector inputs stays invisible until the
-                                                  model reads them.
 chip   ``diag_request_q`` of lane 3 and           A lane leaves reset at least three
        ``diag_ack`` of lane 2 never reset         ``core_clk`` edges after the register file,
                                                   which sends no window read in that time, so

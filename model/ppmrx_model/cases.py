@@ -515,7 +515,7 @@ CHIP_CASES = {
     "workload": lambda: workload_case(21),
     "ppm_plus": lambda: ppm_case(500, 22),
     "ppm_minus": lambda: ppm_case(-500, 23),
-    "resets": lambda: clean_segments(24, [400, 100, 60]),
+    "resets": lambda: clean_segments(24, [1300, 100, 60]),
     "stalls": lambda: clean_segments(25, [800]),
     "spi": lambda: clean_segments(26, [950, 100]),
     "kchange": lambda: clean_segments(27, [260, 100, 40], [K_RESET, K_MAX, 1]),

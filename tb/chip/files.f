@@ -6,6 +6,7 @@
 -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+views/pads/sg13g2_IOPadAnalog_model.sv
 rtl/common/ppmrx_pkg.sv
 rtl/common/ppmrx_clock_forward.sv
 rtl/common/ppmrx_clock_gate.sv

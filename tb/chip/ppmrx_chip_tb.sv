@@ -15,6 +15,7 @@ module ppmrx_chip_tb;
   localparam int LOOP_LATENCY = 25;
   localparam realtime SPI_HALF = 20ns;
   localparam realtime SPI_GAP = 60ns;
+  localparam longint PULSE_PS = 1000;
 
   // Registers
   localparam logic [14:0] REG_ID = 15'h0000;
@@ -71,7 +72,12 @@ module ppmrx_chip_tb;
   wire [1:0]  status;
   wire [3:0]  scan_out;
 
-  assign det = '0;
+  // Detector pulses
+  logic [15:0] det_drive = '0;
+  int unsigned stream_generation = 0;
+  longint pixel_times [16][$];
+
+  assign det = det_drive;
 
   ppmrx_chip dut (
     .det(det),
@@ -116,6 +122,7 @@ module ppmrx_chip_tb;
   logic [1:0] last_seq [LANES];
   bit seq_valid [LANES];
   bit gap_allowed [LANES];
+  bit resume_pending [LANES];
   int aligned_from [LANES];
   int before_slip [LANES];
   int sent_offset [LANES];
@@ -191,12 +198,19 @@ module ppmrx_chip_tb;
     spi_cs_n = 1'b1;
   end
 
-  // Start out_clk off the core clock's grid, as the two are asynchronous.
+  // Start out_clk off the core clock's grid, as the two are asynchronous. A run can stretch
+  // one low phase to move out_clk against core_clk, as two free-running clocks drift.
+  realtime out_clk_drift = 0;
+
   initial begin
     #(1.37ns);
     forever begin
       #(out_period_ns * 0.5ns);
       out_clk = ~out_clk;
+      if (!out_clk && out_clk_drift > 0) begin
+        #(out_clk_drift);
+        out_clk_drift = 0;
+      end
     end
   end
 
@@ -308,17 +322,79 @@ module ppmrx_chip_tb;
       records_skipped[l] = 0;
       seq_valid[l] = 1'b0;
       gap_allowed[l] = 1'b0;
+      resume_pending[l] = 1'b0;
       aligned_from[l] = -1;
       before_slip[l] = -1;
       sent_offset_known[l] = 1'b0;
       sent_matched[l] = 0;
     end
-    photon_stream_pkg::start_stream($sformatf("%sphotons_%0d.hex", case_dir, number), photons,
-                                    longint'($realtime / 1ps));
     segment_start = $realtime + core_period_ns * 0.5ns;
+    start_stream($sformatf("%sphotons_%0d.hex", case_dir, number), photons, segment_start);
     deadline = segment_start
              + (photon_stream_pkg::photon[photons - 1][43:0] * 1ps) + 400us;
     $display("%0.1f ns: segment %0d starts at the next edge", $realtime, number);
+  endtask
+
+  // Photon streams
+
+  // Load a segment's photons and pulse each pixel's pad from origin on
+  task automatic start_stream(input string path, input int unsigned count, input realtime origin);
+    int pixel;
+    longint time_ps;
+    stop_stream();
+    $readmemh(path, photon_stream_pkg::photon);
+    photon_stream_pkg::photon_count = count;
+
+    // Two photons of a pixel less than 2 ps apart lie in one macro cycle, since no photon
+    // lies on a core_clk edge, so the later one is left out.
+    for (int p = 0; p < 16; p++) begin
+      pixel_times[p].delete();
+    end
+    for (int i = 0; i < int'(count); i++) begin
+      pixel = int'(photon_stream_pkg::photon[i][47:44]);
+      time_ps = longint'(photon_stream_pkg::photon[i][43:0]);
+      if (pixel_times[pixel].size() == 0 || time_ps - pixel_times[pixel][$] >= 2) begin
+        pixel_times[pixel].push_back(time_ps);
+      end
+    end
+
+    for (int p = 0; p < 16; p++) begin
+      automatic int pixel_number = p;
+      fork
+        drive_pixel(pixel_number, stream_generation, origin);
+      join_none
+    end
+  endtask
+
+  // Each photon is a pulse of PULSE_PS, cut to half the gap when the pixel's next photon
+  // comes sooner, so that every photon gives the front end a rising edge.
+  task automatic drive_pixel(input int pixel, input int unsigned generation,
+                             input realtime origin);
+    longint rise_ps;
+    longint width_ps;
+    for (int i = 0; i < pixel_times[pixel].size(); i++) begin
+      rise_ps = pixel_times[pixel][i];
+      width_ps = PULSE_PS;
+      if (i + 1 < pixel_times[pixel].size()) begin
+        if ((pixel_times[pixel][i + 1] - rise_ps) / 2 < width_ps) begin
+          width_ps = (pixel_times[pixel][i + 1] - rise_ps) / 2;
+        end
+      end
+      if (origin + rise_ps * 1ps > $realtime) begin
+        #(origin + rise_ps * 1ps - $realtime);
+      end
+      if (generation != stream_generation) return;
+      det_drive[pixel] = 1'b1;
+      #(width_ps * 1ps);
+      if (generation != stream_generation) return;
+      det_drive[pixel] = 1'b0;
+    end
+  endtask
+
+  // Stop every pixel's pulses
+  task automatic stop_stream();
+    stream_generation++;
+    det_drive = '0;
   endtask
 
   // Resets
@@ -345,7 +421,7 @@ module ppmrx_chip_tb;
     rst_n = 1'b0;
     reset_fall_time = $realtime;
     byte_index = 0;
-    photon_stream_pkg::stop_stream();
+    stop_stream();
     $display("%0.1f ns: rst_n asserted", $realtime);
   endtask
 
@@ -365,7 +441,7 @@ module ppmrx_chip_tb;
   // Assert the core soft reset and stop the segment's photons with it
   task automatic assert_core_reset();
     write_done(REG_CONTROL, 32'h1, "CONTROL core reset");
-    photon_stream_pkg::stop_stream();
+    stop_stream();
     expect_read(REG_FIFO_LEVEL, 32'h0, 32'h1FF, "FIFO_LEVEL in core reset");
   endtask
 
@@ -708,6 +784,7 @@ module ppmrx_chip_tb;
       record_pointer[lane]++;
       records_checked++;
       last_byte_time = $realtime;
+      end_gap(lane);
       return;
     end
     found = -1;
@@ -727,6 +804,7 @@ module ppmrx_chip_tb;
       record_pointer[lane] = found + 1;
       records_checked++;
       last_byte_time = $realtime;
+      end_gap(lane);
     end else begin
       fail($sformatf("lane %0d record %0d of segment %0d: %h, expected %h", lane,
                      record_pointer[lane], segment, record,
@@ -799,6 +877,14 @@ module ppmrx_chip_tb;
         fail($sformatf("lane %0d delivered %0d records of segment %0d before the reset, expected %0d",
                        l, record_pointer[l], segment, minimum));
       end
+    end
+  endtask
+
+  // Allow one gap after a reset, up to the first record that follows it
+  task automatic end_gap(input int lane);
+    if (resume_pending[lane]) begin
+      resume_pending[lane] = 1'b0;
+      gap_allowed[lane] = 1'b0;
     end
   endtask
 
@@ -1134,6 +1220,181 @@ module ppmrx_chip_tb;
       fail($sformatf("EVENTS %h after clearing", data[4:0]));
     end
     wait_records();
+    check_overflow_at_reset();
+  endtask
+
+  // Lanes' edge 0 after a restart under the core soft reset
+  realtime restart_edge = 0;
+
+  task automatic find_restart_edge();
+    do begin
+      @(negedge core_clk);
+    end while (status[1] !== 1'b1);
+    restart_edge = $realtime + core_period_ns * 0.5ns;
+  endtask
+
+  // Restart the lanes with no photons, an empty FIFO and out_ready low, and start an access
+  // whose request edge lies 2 ns after the lanes' edge 0 plus the given cycles. A read of
+  // EVENTS returns the overflow flag, and a write of CONTROL is followed by that read.
+  task automatic overflow_attempt(input bit write, input logic [31:0] control, input int cycles,
+                                  output bit flagged);
+    logic [7:0] flags;
+    logic [31:0] data;
+    realtime request;
+    write_done(REG_CONTROL, 32'h1, "CONTROL core reset");
+    #(1us);
+    out_ready = 1'b0;
+    bytes_after_ready_fall = 0;
+    write_done(REG_EVENTS, 32'h1F, "EVENTS clear");
+
+    // follow status[1] to the lanes' edge 0 while the release is written
+    restart_edge = 0;
+    fork
+      find_restart_edge();
+    join_none
+    write_done(REG_CONTROL, 32'h0, "CONTROL");
+    wait (restart_edge > 0);
+
+    // A read is passed at spi_sck edge 15 and a write at edge 47.
+    request = restart_edge + cycles * core_period_ns * 1ns + 2ns;
+    #(request - (write ? 95 : 31) * SPI_HALF - $realtime);
+    spi_access(write, write ? REG_CONTROL : REG_EVENTS, control, flags, data);
+    if (flags[2:0] !== 3'b001) begin
+      fail($sformatf("%s at cycle %0d: flags %b", write ? "CONTROL write" : "EVENTS read", cycles,
+                     flags[2:0]));
+    end
+    if (write) begin
+      read_value(REG_EVENTS, data, "EVENTS");
+    end
+    flagged = data[4];
+  endtask
+
+  // A record that meets the FIFO write side's reset with the FIFO full is dropped without
+  // setting EVENTS[4]. Find the cycle of the first read that shows the overflow of the first
+  // refused record. That read is carried out two edges after the refusal, and a CONTROL write
+  // timed alike is carried out at the same edge.
+  task automatic check_overflow_at_reset();
+    int low;
+    int high;
+    int middle;
+    bit flagged;
+    $display("%0.1f ns: a full FIFO meets the reset of its write side", $realtime);
+    stop_stream();
+    allow_gaps(1'b1);
+    irq_allowed = 1'b1;
+    deadline = $realtime + 1ms;
+
+    // search for the first read that shows the overflow
+    low = 2000;
+    high = 2250;
+    overflow_attempt(1'b0, '0, low, flagged);
+    if (flagged) begin
+      fail($sformatf("overflow shown %0d cycles after the restart", low));
+    end
+    overflow_attempt(1'b0, '0, high, flagged);
+    if (!flagged) begin
+      fail($sformatf("no overflow shown %0d cycles after the restart", high));
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      overflow_attempt(1'b0, '0, middle, flagged);
+      if (flagged) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    $display("%0.1f ns: EVENTS read first shows the overflow at cycle %0d", $realtime, high);
+
+    // The output soft reset reaches the write side at the edge that sets CONTROL[1], and
+    // the core soft reset one edge later.
+    overflow_attempt(1'b1, 32'h2, high - 2, flagged);
+    if (flagged) begin
+      fail("overflow counted for a record that met the output soft reset");
+    end
+    overflow_attempt(1'b1, 32'h2, high - 1, flagged);
+    if (!flagged) begin
+      fail("overflow not counted for a record refused before the output soft reset");
+    end
+    overflow_attempt(1'b1, 32'h1, high - 3, flagged);
+    if (flagged) begin
+      fail("overflow counted for a record that met the core soft reset");
+    end
+    overflow_attempt(1'b1, 32'h1, high - 2, flagged);
+    if (!flagged) begin
+      fail("overflow not counted for a record refused before the core soft reset");
+    end
+
+    // resume traffic
+    write_done(REG_CONTROL, 32'h0, "CONTROL");
+    write_done(REG_EVENTS, 32'h1F, "EVENTS clear");
+    irq_allowed = 1'b0;
+    out_ready = 1'b1;
+    #(2us);
+  endtask
+
+  realtime release_time = 0;
+
+  // Set the output soft reset, release it with a request edge 2 ns after the given cycle of
+  // a lane symbol, and check that every lane resumes with no further gap
+  task automatic output_reset_pulse(input int cycle);
+    logic [7:0] flags;
+    logic [31:0] data;
+    realtime start;
+    realtime symbol_time;
+    int symbol;
+    int skipped [LANES];
+    int allowed;
+    start = $realtime;
+    symbol_time = 32 * core_period_ns * 1ns;
+    for (int l = 0; l < LANES; l++) begin
+      skipped[l] = records_skipped[l];
+    end
+    output_resetting = 1'b1;
+    write_done(REG_CONTROL, 32'h2, "CONTROL output reset");
+    output_held = 1'b1;
+    byte_index = 0;
+    for (int l = 0; l < LANES; l++) begin
+      gap_allowed[l] = 1'b1;
+      resume_pending[l] = 1'b1;
+    end
+
+    // Move out_clk by a third of a core_clk period each time. The write side leaves reset
+    // two core_clk edges after an out_clk edge, and with out_clk fixed against core_clk one
+    // edge in four can never be its first.
+    out_clk_drift = core_period_ns / 3 * 1ns;
+
+    // A write is passed at spi_sck edge 47.
+    symbol = int'(($realtime + 95 * SPI_HALF - segment_start) / symbol_time) + 1;
+    release_time = segment_start + symbol * symbol_time + cycle * core_period_ns * 1ns + 2ns;
+    #(release_time - 95 * SPI_HALF - $realtime);
+    fork
+      clear_output_held();
+    join_none
+    spi_access(1'b1, REG_CONTROL, 32'h0, flags, data);
+    if (flags[2:0] !== 3'b001) begin
+      fail($sformatf("CONTROL release at cycle %0d: flags %b", cycle, flags[2:0]));
+    end
+    wait_symbols(4);
+    output_resetting = 1'b0;
+
+    // Every lane loses at most the symbols of the reset and the FIFO's backlog.
+    allowed = int'((release_time - start) / symbol_time) + 3;
+    for (int l = 0; l < LANES; l++) begin
+      if (resume_pending[l]) begin
+        fail($sformatf("lane %0d: no record within four symbols of the release at cycle %0d", l,
+                       cycle));
+      end
+      if (records_skipped[l] - skipped[l] > allowed) begin
+        fail($sformatf("lane %0d lost %0d records in an output soft reset, at most %0d", l,
+                       records_skipped[l] - skipped[l], allowed));
+      end
+    end
+  endtask
+
+  task automatic clear_output_held();
+    #(release_time - $realtime);
+    output_held = 1'b0;
   endtask
 
   // Reset each domain alone in mid-traffic (DR5, DR6)
@@ -1164,14 +1425,10 @@ module ppmrx_chip_tb;
     wait_symbols(40);
     allow_gaps(1'b0);
 
-    // The overflow flag is not defined for records dropped in the output soft reset.
+    // Records dropped in the output soft reset set no event.
     read_value(REG_EVENTS, data, "EVENTS");
-    if (data[3:0] !== 4'h0) begin
-      fail($sformatf("decision lost in the output soft reset (EVENTS %h)", data[4:0]));
-    end
-    if (data[4] === 1'b1) begin
-      $display("%0.1f ns: note: overflow flagged for the output soft reset, cleared", $realtime);
-      write_done(REG_EVENTS, 32'h10, "EVENTS clear");
+    if (data[4:0] !== 5'h0) begin
+      fail($sformatf("EVENTS %h after the output soft reset", data[4:0]));
     end
     irq_allowed = 1'b0;
     for (int l = 0; l < LANES; l++) begin
@@ -1179,6 +1436,14 @@ module ppmrx_chip_tb;
         fail($sformatf("lane %0d lost no record in the output soft reset", l));
       end
     end
+
+    // Release the output soft reset at 32 points of a symbol, one core_clk cycle apart, so
+    // that some releases meet a record write in the first cycle of the FIFO write side.
+    $display("%0.1f ns: 32 output soft resets released one cycle apart", $realtime);
+    for (int cycle = 0; cycle < 32; cycle++) begin
+      output_reset_pulse(cycle);
+    end
+    expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS after the output soft resets");
 
     // cut frames short, which must leave nothing behind
     $display("%0.1f ns: aborted SPI frames", $realtime);
@@ -1214,7 +1479,7 @@ module ppmrx_chip_tb;
     check_prefix($realtime);
     $display("%0.1f ns: scan shift with rst_n high", $realtime);
     writes_before = photon_stream_pkg::fe_config_writes;
-    photon_stream_pkg::stop_stream();
+    stop_stream();
     output_checks = 1'b0;
     in_shift = 1'b1;
 

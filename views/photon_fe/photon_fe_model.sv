@@ -14,12 +14,10 @@ module photon_fe (
   timeprecision 1ps;
 
   localparam int LOCK_CYCLES = 32;
+
+  // clk to hit_flag and hit_fine in every corner's Liberty view
   localparam realtime HIT_DELAY = 3.0ns;
 
-  longint previous_edge_ps = -1;
-  int unsigned next_photon = 0;
-  int unsigned seen_generation = 0;
-  bit streaming = 1'b0;
   int unsigned edges = 0;
 
   initial begin
@@ -48,56 +46,42 @@ module photon_fe (
     end
   end
 
-  // Present each pixel's first photon of the cycle that ends at this edge
-  always @(posedge clk) begin
-    longint now_ps;
-    longint arrival_ps;
-    logic [15:0] flag_next;
-    logic [47:0] fine_next;
-    int pixel;
-    longint bin;
+  for (genvar i = 0; i < 16; i++) begin : g_pixel
+    longint rise_ps [$];
+    longint previous_edge_ps = -1;
 
-    now_ps = longint'($realtime / 1ps);
-    flag_next = '0;
-
-    // A pixel without a hit shows a random fine time.
-    for (int p = 0; p < 16; p++) begin
-      fine_next[3 * p +: 3] = 3'($urandom_range(0, 7));
+    // Time-tag every rising edge of the detector
+    always @(posedge det[i]) begin
+      rise_ps.push_back(longint'($realtime / 1ps));
     end
 
-    // follow a newly loaded stream
-    if (photon_stream_pkg::generation != seen_generation) begin
-      seen_generation = photon_stream_pkg::generation;
-      streaming = 1'b0;
-      next_photon = 0;
-    end
-    if (!streaming && photon_stream_pkg::photon_count != 0
-        && now_ps >= photon_stream_pkg::origin_request_ps) begin
-      photon_stream_pkg::origin_ps = now_ps;
-      streaming = 1'b1;
-    end
+    // Report the first edge in [previous clk edge, this clk edge). An edge that
+    // coincides with this clk edge stays queued, whichever process runs first,
+    // and counts in the next cycle.
+    always @(posedge clk) begin
+      longint now_ps;
+      longint edge_ps;
+      longint bin;
+      logic hit;
+      logic [2:0] fine;
 
-    // collect arrivals in [previous edge, this edge)
-    if (streaming && previous_edge_ps >= 0) begin
-      while (next_photon < photon_stream_pkg::photon_count) begin
-        arrival_ps = photon_stream_pkg::origin_ps
-                   + longint'(photon_stream_pkg::photon[next_photon][43:0]);
-        if (arrival_ps >= now_ps) begin
-          break;
+      // A pixel without a hit shows a random fine time.
+      now_ps = longint'($realtime / 1ps);
+      hit = 1'b0;
+      fine = 3'($urandom_range(0, 7));
+      while (rise_ps.size() > 0 && rise_ps[0] < now_ps) begin
+        edge_ps = rise_ps.pop_front();
+        if (!hit && previous_edge_ps >= 0 && edge_ps >= previous_edge_ps) begin
+          bin = ((edge_ps - previous_edge_ps) * 8) / (now_ps - previous_edge_ps);
+          hit = 1'b1;
+          fine = bin[2:0];
         end
-        pixel = int'(photon_stream_pkg::photon[next_photon][47:44]);
-        if (arrival_ps >= previous_edge_ps && !flag_next[pixel]) begin
-          bin = ((arrival_ps - previous_edge_ps) * 8) / (now_ps - previous_edge_ps);
-          flag_next[pixel] = 1'b1;
-          fine_next[3 * pixel +: 3] = bin[2:0];
-        end
-        next_photon++;
       end
-    end
-    previous_edge_ps = now_ps;
+      previous_edge_ps = now_ps;
 
-    hit_flag <= #(HIT_DELAY) flag_next;
-    hit_fine <= #(HIT_DELAY) fine_next;
+      hit_flag[i] <= #(HIT_DELAY) hit;
+      hit_fine[3 * i +: 3] <= #(HIT_DELAY) fine;
+    end
   end
 
 endmodule

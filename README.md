@@ -60,11 +60,9 @@ On chip-route-2 the worst pin has setup +2.480 ns and hold +0.142 ns.
   placed chip.
 
 ### Open
-- Seven mutants survive (two in the lane, five in the chip), each listed
+- Five mutants survive (two in the lane, three in the chip), each listed
   with the reason that no bench can show it in the verification plan,
   section Mutants. Both levels are above the bar.
-- The front end's `det` inputs are not simulated: its behavioural model
-  takes photons from the bench and ignores them.
 - The die is 2,344 x 2,287 um against the plan's 2,000 um, because the
   channels between the lanes had to grow to route.
 - In a two-state simulation from a random start, the lanes' RTL can keep
