@@ -1,101 +1,84 @@
 Bankswallow-PPMRX integration notes
 ===================================
 
-Bankswallow-PPMRX is a 2,344.32 x 2,286.90 um die in IHP SG13G2 with 66
+Bankswallow-PPMRX is a 2,332.80 x 2,286.90 um die in IHP SG13G2 with 66
 pads for a 72-pin QFN. It holds the photon front-end macro in the lower left
 corner, four copies of the hardened lane and the chip-level logic. These
-notes are for the chip team that puts it together and for the package. The
-floorplan, clocks and power grid are derived in the specification, and the
-ports and registers are given in the interface specification.
+notes are for the teams that receive release 1.0: the package and board
+teams, and the front end's designers. The floorplan, clocks and power grid
+are derived in the specification, and the ports and registers are given in
+the interface specification. Figures name the run that produced them, and
+the runs are recorded in the run records.
+
+Hand-off views
+--------------
+
+``make handoff`` collects every view from the routed databases under
+``build/handoff/`` and lists each file with its size and SHA-256 in
+``build/handoff/MANIFEST``. It fails when an input is missing, and it never
+runs the sign-off command. The drop report comes from the whole chip
+sign-off run, so run ``make signoff`` (or the chip's sign-off run and
+``make check-ir``) first. ``make signoff`` builds both levels from the
+sources, runs both sign-off runs and every check of the project, and
+prints a summary.
+
+==============================================  ==============================================  ==========================
+File under ``build/handoff/``                   Contents                                        Built by
+==============================================  ==============================================  ==========================
+``chip/ppmrx_chip.gds``                         sealed, filled layout, merged with the lane     ``make chip-final``
+                                                and the kit's cell, pad and SRAM layouts; the
+                                                front end is an empty cell
+``chip/ppmrx_chip.v``                           routed netlist, without fill cells              ``make chip-final``
+``chip/ppmrx_chip_{slow,typ,fast}*.spef``       parasitics at the three corners                 ``make chip-final``
+``chip/func.sdc``, ``chip/shift.sdc``           constraints of both modes                       the repository
+``chip/ppmrx_chip.lef``                         outline and pins of the die                     ``make chip-abstract``
+``chip/ppmrx_chip_{slow,typ,fast}*.lib``        timing model of the die's pins in mode          ``make chip-abstract``
+                                                ``func``, one corner a session
+``lane/ppmrx_lane.gds``                         routed, filled lane                             ``make lane-final``
+``lane/ppmrx_lane.v``                           routed netlist                                  ``make lane-final``
+``lane/ppmrx_lane_{slow,typ,fast}*.spef``       parasitics at the three corners                 ``make lane-final``
+``lane/ppmrx_lane.lef``                         outline, pins and obstructions                  ``make lane-views``
+``lane/ppmrx_lane_{slow,typ,fast}*.lib``        timing views, one corner a session              ``make lane-views``
+``lane/func.sdc``, ``lane/shift.sdc``           constraints of both modes                       the repository
+``photon_fe/*``                                 the front end's abstract, timing views, LVS     ``make chip-views``
+                                                stub and behavioural model
+``reports/photon_fe_timing.rpt``                setup and hold slack at each macro pin, both    ``make chip-macro-timing``
+                                                modes, slow and fast
+``reports/photon_fe_ir.rpt``                    static drop at ``VDDA`` and ``VSSA``            ``make check-ir``
+==============================================  ==============================================  ==========================
+
+The lane's constraints source a script of the sign-off command's
+installation for their port budgets. That script is not copied, so a tool
+that reads the lane's SDC needs the installation too. The chip's timing
+model leaves out the exceptions that name internal pins (the ``lock``
+flag, the status outputs and the clock-crossing bounds), so it is
+pessimistic on those paths.
 
 Pads and bond-out
 -----------------
 
 Each pad cell has a 70 x 70 um bond pad (``bondpad_70x70``) outside it. The
-table gives the pads side by side, each side from its lower or left end,
-with the bond pad centres in die coordinates from chip-place-1. The QFN has
-18 pins a side, so six package pins stay unbonded: one on each of the left,
-bottom and right sides and three on the top. Which pins those are is set by
-the package drawing, which is not part of this repository.
+pad order on each side is given in the specification, section Floorplan.
+The assignment of the pads to the pins of the 72-pin QFN is in the Bond-out
+document, which ``make bondout`` writes from the final layout. It follows
+the usual QFN convention, with pin 1 at the top of the left side and the
+pins counted counter-clockwise from the top. The six unconnected pins are
+chosen by the script so that the wires fan out evenly: pin 1, pin 36,
+pin 37 and pins 55, 71 and 72.
 
-======  ==================  =========================  ==================
-Side    Pad                 Pad cell                   Centre (um)
-======  ==================  =========================  ==================
-left    ``det[0]``          ``sg13g2_IOPadAnalog``     105.0, 361.0
-left    ``det[1]``          ``sg13g2_IOPadAnalog``     105.0, 442.0
-left    ``det[2]``          ``sg13g2_IOPadAnalog``     105.0, 523.0
-left    ``det[3]``          ``sg13g2_IOPadAnalog``     105.0, 604.0
-left    ``VDDA``            ``sg13g2_IOPadAnalog``     105.0, 697.0
-left    ``VSSA``            ``sg13g2_IOPadAnalog``     105.0, 787.0
-left    ``det[4]``          ``sg13g2_IOPadAnalog``     105.0, 877.0
-left    ``det[5]``          ``sg13g2_IOPadAnalog``     105.0, 957.0
-left    ``det[6]``          ``sg13g2_IOPadAnalog``     105.0, 1,037.0
-left    ``det[7]``          ``sg13g2_IOPadAnalog``     105.0, 1,117.0
-left    ``core_clk``        ``sg13g2_IOPadIn``         105.0, 1,197.0
-left    ``VDD``             ``sg13g2_IOPadVdd``        105.0, 1,318.0
-left    ``VSS``             ``sg13g2_IOPadVss``        105.0, 1,439.0
-left    ``rst_n``           ``sg13g2_IOPadIn``         105.0, 1,560.0
-left    ``test_mode``       ``sg13g2_IOPadIn``         105.0, 1,671.0
-left    ``scan_en``         ``sg13g2_IOPadIn``         105.0, 1,782.0
-left    ``scan_in[0]``      ``sg13g2_IOPadIn``         105.0, 1,893.0
-bottom  ``det[8]``          ``sg13g2_IOPadAnalog``     360.0, 105.0
-bottom  ``det[9]``          ``sg13g2_IOPadAnalog``     440.0, 105.0
-bottom  ``det[10]``         ``sg13g2_IOPadAnalog``     520.0, 105.0
-bottom  ``det[11]``         ``sg13g2_IOPadAnalog``     600.0, 105.0
-bottom  ``VDDA``            ``sg13g2_IOPadAnalog``     692.0, 105.0
-bottom  ``VSSA``            ``sg13g2_IOPadAnalog``     782.0, 105.0
-bottom  ``det[12]``         ``sg13g2_IOPadAnalog``     893.0, 105.0
-bottom  ``det[13]``         ``sg13g2_IOPadAnalog``     994.0, 105.0
-bottom  ``det[14]``         ``sg13g2_IOPadAnalog``     1,095.0, 105.0
-bottom  ``det[15]``         ``sg13g2_IOPadAnalog``     1,196.0, 105.0
-bottom  ``VDD``             ``sg13g2_IOPadVdd``        1,307.0, 105.0
-bottom  ``VSS``             ``sg13g2_IOPadVss``        1,418.0, 105.0
-bottom  ``scan_in[3]``      ``sg13g2_IOPadIn``         1,529.0, 105.0
-bottom  ``scan_in[2]``      ``sg13g2_IOPadIn``         1,630.0, 105.0
-bottom  ``scan_in[1]``      ``sg13g2_IOPadIn``         1,731.0, 105.0
-bottom  ``IOVDD``           ``sg13g2_IOPadIOVdd``      1,842.0, 105.0
-bottom  ``IOVSS``           ``sg13g2_IOPadIOVss``      1,953.0, 105.0
-right   ``VDD``             ``sg13g2_IOPadVdd``        2,239.0, 383.0
-right   ``VSS``             ``sg13g2_IOPadVss``        2,239.0, 486.0
-right   ``IOVDD``           ``sg13g2_IOPadIOVdd``      2,239.0, 589.0
-right   ``IOVSS``           ``sg13g2_IOPadIOVss``      2,239.0, 692.0
-right   ``out_data[7]``     ``sg13g2_IOPadOut16mA``    2,239.0, 795.0
-right   ``out_data[6]``     ``sg13g2_IOPadOut16mA``    2,239.0, 888.0
-right   ``out_data[5]``     ``sg13g2_IOPadOut16mA``    2,239.0, 981.0
-right   ``out_data[4]``     ``sg13g2_IOPadOut16mA``    2,239.0, 1,074.0
-right   ``out_data[3]``     ``sg13g2_IOPadOut16mA``    2,239.0, 1,167.0
-right   ``out_data[2]``     ``sg13g2_IOPadOut16mA``    2,239.0, 1,260.0
-right   ``out_data[1]``     ``sg13g2_IOPadOut16mA``    2,239.0, 1,353.0
-right   ``out_data[0]``     ``sg13g2_IOPadOut16mA``    2,239.0, 1,446.0
-right   ``out_valid``       ``sg13g2_IOPadOut16mA``    2,239.0, 1,539.0
-right   ``out_last``        ``sg13g2_IOPadOut16mA``    2,239.0, 1,632.0
-right   ``out_clk_fwd``     ``sg13g2_IOPadOut16mA``    2,239.0, 1,725.0
-right   ``out_ready``       ``sg13g2_IOPadIn``         2,239.0, 1,818.0
-right   ``out_clk``         ``sg13g2_IOPadIn``         2,239.0, 1,911.0
-top     ``IOVDD``           ``sg13g2_IOPadIOVdd``      397.0, 2,181.0
-top     ``IOVSS``           ``sg13g2_IOPadIOVss``      514.0, 2,181.0
-top     ``spi_sck``         ``sg13g2_IOPadIn``         631.0, 2,181.0
-top     ``spi_cs_n``        ``sg13g2_IOPadIn``         738.0, 2,181.0
-top     ``spi_mosi``        ``sg13g2_IOPadIn``         845.0, 2,181.0
-top     ``spi_miso``        ``sg13g2_IOPadOut16mA``    952.0, 2,181.0
-top     ``spi_irq``         ``sg13g2_IOPadOut16mA``    1,059.0, 2,181.0
-top     ``status[1]``       ``sg13g2_IOPadOut16mA``    1,166.0, 2,181.0
-top     ``status[0]``       ``sg13g2_IOPadOut16mA``    1,273.0, 2,181.0
-top     ``VDD``             ``sg13g2_IOPadVdd``        1,390.0, 2,181.0
-top     ``VSS``             ``sg13g2_IOPadVss``        1,507.0, 2,181.0
-top     ``scan_out[3]``     ``sg13g2_IOPadOut16mA``    1,624.0, 2,181.0
-top     ``scan_out[2]``     ``sg13g2_IOPadOut16mA``    1,731.0, 2,181.0
-top     ``scan_out[1]``     ``sg13g2_IOPadOut16mA``    1,838.0, 2,181.0
-top     ``scan_out[0]``     ``sg13g2_IOPadOut16mA``    1,945.0, 2,181.0
-======  ==================  =========================  ==================
+For a 10 x 10 mm body at 0.5 mm pitch the wires are 3.5 to 5.0 mm long.
+The longest goes to pin 19 (``det[8]``, 4.97 mm) and the steepest to
+pin 54 (``out_clk``, 44.5 degrees from the side's normal), so check both
+against your assembly rules. A smaller lead frame shortens them, and the
+script takes its dimensions as constants.
 
 The corners hold ``sg13g2_Corner`` cells, and the gaps between pads are
 filled with the kit's I/O fillers, so the pad ring's supply buses run
 unbroken around the die. The output pads drive 16 mA into the 10 pF that
 the constraints assume.
 
-Supplies
---------
+Supplies and power grid
+-----------------------
 
 ======================  ====  ======================  ==================================================
 Net                     Pads  Sides                   Feeds
@@ -103,7 +86,7 @@ Net                     Pads  Sides                   Feeds
 ``VDD``, ``VSS``        4+4   left, bottom, right,    the core supply ring on TopMetal1 and TopMetal2,
                               top                     and through it the core grid and the lanes
 ``IOVDD``, ``IOVSS``    3+3   bottom, right, top      the pad ring's I/O supply
-``VDDA``, ``VSSA``      2+2   left, bottom            the front-end macro alone, over separate feeds   
+``VDDA``, ``VSSA``      2+2   left, bottom            the front-end macro alone, over separate feeds
 ======================  ====  ======================  ==================================================
 
 The core supply is 1.2 V nominal, and the timing corners take it at 1.08 V
@@ -113,42 +96,132 @@ supply is 3.3 V nominal, and the kit's pad Liberty takes it at 3.0, 3.3 and
 take ``VDDA`` at the core voltage of each corner. The chip joins ``VDDA``
 and ``VSSA`` to ``VDD`` and ``VSS`` nowhere, so the board must supply them.
 
-Lane partition views
---------------------
+The core ring is 15 um wide on TopMetal1 and TopMetal2, 4 um outside the
+core, and joins the pads' TopMetal2 supply pins. Inside it, the cells' rails
+on Metal1 reach upright TopMetal1 straps, 10 um wide at a 100.8 um pitch,
+and horizontal TopMetal2 straps at the same pitch join those and the lanes'
+TopMetal1 supply pins. Over the record FIFO, Metal5 straps cross its Metal4
+supply pins. ``VDDA`` and ``VSSA`` each run as an L in the macro's keep-out,
+a TopMetal1 column beside the macro's left edge and a TopMetal2 row below
+it, joined to both of the net's pads.
 
-The lane (``ppmrx_lane``) is hardened once and placed four times. You build
-its views from this repository with ``make lane-final`` and
-``make lane-views``, which write them under ``build/lane/``.
+The static drop at the workload's power, summed over the chip and the lane
+(chip-signoff-3 and lane-signoff-3, combined by ``make check-ir``):
 
-=============================================  ==================================================
-File                                           Contents
-=============================================  ==================================================
-``views/ppmrx_lane.lef``                       outline 460.80 x 661.50 um, 190 signal pins on
-                                               Metal3 along the right edge with antenna data for
-                                               each pin, ``VDD`` and ``VSS`` pins as TopMetal1
-                                               straps 2.2 um wide at a 50.4 um pitch for each
-                                               net, and an
-                                               obstruction over the whole outline on Metal1 to
-                                               TopMetal1
-``views/ppmrx_lane_slow_1p08V_125C.lib``,      timing view of the routed lane at each corner,
-``views/ppmrx_lane_typ_1p20V_25C.lib``,        with its clock tree and extracted parasitics
-``views/ppmrx_lane_fast_1p32V_m40C.lib``
-``6_final_slow_1p08V_125C.spef``,              parasitics of the routed lane, where the slow and
-``6_final_typ_1p20V_25C.spef``,                fast files scale the nominal capacitance by 1.12
-``6_final_fast_1p32V_m40C.spef``               and 0.88
-``6_final.v``                                  routed netlist, with fill
-``6_final.gds``                                layout, streamed with the kit's cell and SRAM
-                                               layouts
-=============================================  ==================================================
+=====================  ===========  ==========
+Rails                  Worst drop   Limit
+=====================  ===========  ==========
+``VDD`` and ``VSS``    0.693%       3%
+``VDDA``               0.531%       2%
+``VSSA``               0.588%       2%
+=====================  ===========  ==========
 
-Each Liberty file is written in a session that loads its corner alone.
-With several corners loaded, all views took the slow corner's clock to
-output. Each lane input has an antenna diode beside its pin, so the LEF's
-antenna data covers the long wires that the chip brings to the lane.
+No strap, rail or via carries more than its DC current limit from the
+technology LEF. The most loaded segment is a ``VSSA`` Metal3 landing beside
+its pad at 35.8% of its limit, and the most loaded core rail a ``VDD``
+Metal1 rail at 23.3%.
 
-The chip joins the lane's supply by vias from its TopMetal2 straps onto the
-lane's TopMetal1 pins. No chip signal may cross a lane, because the lane's
-obstruction covers Metal1 to TopMetal1.
+Clocks
+------
+
+``core_clk`` comes in on the left side and runs on a trunk of four
+buffers from the core's left edge to the crossing of the channels, where the
+tree to the registers, the lanes, the record FIFO and the macro starts.
+``out_clk`` and ``spi_sck`` each have a tree of their own behind a test mux.
+In mode ``shift`` the muxes take ``core_clk`` from the trunk's end, so that
+their trees take the place of the core tree's own delay. The figures below
+count from the ``core_clk`` pad, over every register that ``core_clk``
+reaches in the mode and over the macro's ``clk`` pin.
+
+====================  ======  ================  ==============
+Mode                  Corner  Insertion (ns)    Skew (ns)
+====================  ======  ================  ==============
+``func``              slow    1.702 to 1.980    0.278
+``func``              fast    0.693 to 0.778    0.085
+``shift``             slow    1.658 to 1.980    0.322
+``shift``             fast    0.675 to 0.795    0.121
+====================  ======  ================  ==============
+
+The limits are 3.5 ns of insertion and 0.6 ns of skew. The figures are from
+the flat timing check on the routed chip with its lanes (``make
+check-flat-timing``, chip-route-3), which counts 5,129 sinks in mode
+``func`` and 5,406 in mode ``shift``.
+
+``out_clk_fwd`` is ``out_clk`` inverted and delayed by about 2 ns, launched
+beside the record bus's registers in the right strip. The record bus's
+timing at the pads is given in the interface specification, section Output
+bus.
+
+Resets and power-up
+-------------------
+
+Bring the chip up in this order:
+
+1. Hold ``rst_n`` low while the supplies come up. This repository sets no
+   order among the supplies.
+2. Start ``core_clk`` and ``out_clk`` with ``rst_n`` still low. Both reset
+   synchronizers need their clocks to release.
+3. Release ``rst_n``. The lanes' edge 0 is the fourth rising edge of
+   ``core_clk`` after it. The configuration writer then writes the reset
+   value of ``FE_CONFIG`` (0x00F0) to the macro, and ``status[1]`` rises
+   when that is done.
+4. Start SPI frames only after ``rst_n`` is high. ``spi_cs_n`` must stay
+   high while ``rst_n`` is released, and all accesses return busy until the
+   reset configuration is written.
+5. Wait for ``status[0]``, which rises once the macro's delay-locked loop
+   has locked, 32 cycles after ``clk`` starts.
+
+``rst_n`` is asserted asynchronously and released through one synchronizer
+each for ``core_clk`` and ``out_clk``. ``spi_sck`` has no reset
+synchronizer, because the frame logic is held in reset while ``spi_cs_n``
+is high. The two soft resets in ``CONTROL`` reset the core datapath and the
+output domain alone, and the register file keeps its settings through them.
+What each reset clears and leaves running is given in the specification,
+section Resets, and its effect on records in the interface specification.
+
+Test mode and scan
+------------------
+
+Mode ``shift`` is selected by holding ``test_mode`` at 1. The tester then
+holds ``rst_n`` high and shifts at up to 25 MHz on ``core_clk`` with
+``scan_en`` high. In this mode two clock muxes put the ``out_clk`` and
+``spi_sck`` domains on ``core_clk``, the internal resets follow ``rst_n``
+through muxes, the clock gates are held open, and the macro's ``cfg_we`` is
+held low. ``out_clk`` and ``spi_sck`` are not needed. The tester's inputs and
+outputs are timed at a quarter of the 40 ns period each way.
+
+Each chain runs from its scan input through a quarter of the chip-level
+flops into its lane's chain, and from the lane to its scan output.
+
+=====  ===============  ==========  ===================  ==========  ======  ================
+Chain  Input pad        Chip flops  Lane                 Lane flops  Length  Output pad
+=====  ===============  ==========  ===================  ==========  ======  ================
+0      ``scan_in[0]``   263         ``u_core.u_lane0``   1,086       1,349   ``scan_out[0]``
+1      ``scan_in[1]``   262         ``u_core.u_lane1``   1,086       1,348   ``scan_out[1]``
+2      ``scan_in[2]``   263         ``u_core.u_lane2``   1,086       1,349   ``scan_out[2]``
+3      ``scan_in[3]``   263         ``u_core.u_lane3``   1,086       1,349   ``scan_out[3]``
+=====  ===============  ==========  ===================  ==========  ======  ================
+
+The counts are from the scan check on the routed chip (chip-route-3).
+
+A chain takes its chip flops by clock domain, first those of the other
+domain, then those of ``core_clk`` and then those of the third, so that it
+crosses only between ``core_clk`` and one other clock. No chain ends its
+chip part on the first stage of a synchronizer. ``make check-scan`` shifts
+a pattern through all four chains of the routed netlists.
+
+Lane partition
+--------------
+
+The lane (``ppmrx_lane``) is hardened once and placed four times. Its LEF
+has an outline of 460.80 x 661.50 um, 190 signal pins on Metal3 along the
+right edge with antenna data for each pin, ``VDD`` and ``VSS`` pins as
+TopMetal1 straps 2.2 um wide at a 50.4 um pitch for each net, and an
+obstruction over the whole outline on Metal1 to TopMetal1. No chip signal
+may cross a lane. Each Liberty file is written in a session that loads its
+corner alone, because with several corners loaded every view took the slow
+corner's clock to output. The SPEF's slow and fast files scale the nominal
+capacitance by 1.12 and 0.88.
 
 All lane ports are registered inside the lane, and the chip must deliver
 each signal within the lane's port budget. The budgets count from the mean
@@ -165,12 +238,10 @@ all outputs                                                5.8                1.
 =========================================================  =================  ==============
 
 Inputs must not change earlier than 0.1 ns after the mean arrival, and
-the outputs change no earlier than the mean arrival. Timing of the chip
-through the lane's Liberty is an estimate until the flat timing check has
-timed the chip with the routed lane netlists.
+the outputs change no earlier than the mean arrival.
 
-Front-end macro views
----------------------
+Front-end macro
+---------------
 
 The mixed-signal team's macro (``photon_fe``) is a black box here. Its
 views come from one generator, ``views/photon_fe/make_views.tcl``, which
@@ -196,8 +267,9 @@ File under ``views/photon_fe/``        Contents
                                        its path, and 8 mA from ``VDDA``
 ``photon_fe.cdl``                      LVS stub with 101 pins, the signals and both supplies
 ``photon_fe_stub.sv``                  port stub that synthesis and the netlist checks read
-``photon_fe_model.sv``                 behavioural model for the testbenches, which reads photon
-                                       arrival times from the bench's stream package
+``photon_fe_model.sv``                 behavioural model for the testbenches, which time-tags each
+                                       rising edge on ``det`` against ``clk`` as the interface
+                                       specification describes
 =====================================  ============================================================
 
 The macro needs a 30 um keep-out free of core cells and of core routing on
@@ -206,87 +278,19 @@ macro's own nets, and ``make check-keepout`` checks it on the layout. The
 macro's ``clk`` pin is the core clock, delayed by the clock tree to the
 arrival at the core's registers, and its ``lock`` output is asynchronous.
 
-Resets and power-up
--------------------
+The boundary figures for the macro's designers come from the routed chip
+with its extracted parasitics (chip-route-3), one corner and one mode a
+session:
 
-Bring the chip up in this order:
+=====  ======  ============================  ===========================
+Mode   Corner  Worst setup slack at a pin    Worst hold slack at a pin
+=====  ======  ============================  ===========================
+func   slow    +2.474 ns (``cfg_data[14]``)  +0.695 ns
+func   fast    +3.861 ns                     +0.075 ns (``cfg_we``)
+shift  slow    +3.732 ns                     +0.695 ns
+shift  fast    +4.112 ns                     +0.134 ns
+=====  ======  ============================  ===========================
 
-1. Hold ``rst_n`` low while the supplies come up. This repository sets no
-   order among the supplies.
-2. Start ``core_clk`` and ``out_clk`` with ``rst_n`` still low. Both reset
-   synchronizers need their clocks to release.
-3. Release ``rst_n``. The lanes' edge 0 is the fourth rising edge of
-   ``core_clk`` after it. The configuration writer then writes the reset
-   value of ``FE_CONFIG`` (0x00F0) to the macro, and ``status[1]`` rises
-   when that is done.
-4. Start SPI frames only after ``rst_n`` is high. ``spi_cs_n`` must not fall
-   before ``rst_n`` rises, and all accesses return busy until the reset
-   configuration is written.
-5. Wait for ``status[0]``, which rises once the macro's delay-locked loop
-   has locked, 32 cycles after ``clk`` starts.
-
-``rst_n`` is asserted asynchronously and released through one synchronizer
-each for ``core_clk`` and ``out_clk``. ``spi_sck`` has no reset
-synchronizer, because the frame logic is held in reset while ``spi_cs_n``
-is high. The two soft resets in ``CONTROL`` reset the core datapath and the
-output domain alone, and the register file keeps its settings through them.
-Their effect on records is given in the interface specification.
-
-Test mode and scan
-------------------
-
-Mode ``shift`` is selected by holding ``test_mode`` at 1. The tester then
-holds ``rst_n`` high and shifts at up to 25 MHz on ``core_clk`` with
-``scan_en`` high. In this mode two clock muxes put the ``out_clk`` and
-``spi_sck`` domains on ``core_clk``, the internal resets follow ``rst_n``
-through muxes, the clock gates are held open, and the macro's ``cfg_we`` is
-held low. ``out_clk`` and ``spi_sck`` are not needed. The tester's inputs and
-outputs are timed at a quarter of the 40 ns period each way.
-
-Each chain runs from its scan input through a quarter of the chip-level
-flops into its lane's chain, and from the lane to its scan output. The
-counts come from chip-place-1.
-
-=====  ===============  ==========  ===================  ==========  ======  ================
-Chain  Input pad        Chip flops  Lane                 Lane flops  Length  Output pad
-=====  ===============  ==========  ===================  ==========  ======  ================
-0      ``scan_in[0]``   263         ``u_core.u_lane0``   1,086       1,349   ``scan_out[0]``
-1      ``scan_in[1]``   262         ``u_core.u_lane1``   1,086       1,348   ``scan_out[1]``
-2      ``scan_in[2]``   263         ``u_core.u_lane2``   1,086       1,349   ``scan_out[2]``
-3      ``scan_in[3]``   263         ``u_core.u_lane3``   1,086       1,349   ``scan_out[3]``
-=====  ===============  ==========  ===================  ==========  ======  ================
-
-A chain takes its chip flops by clock domain, first those of the other
-domain, then those of ``core_clk`` and then those of the third, so that it
-crosses only between ``core_clk`` and one other clock. No chain ends its
-chip part on the first stage of a synchronizer. A scan simulation through
-all four chains runs with ``make check-scan``.
-
-Hand-off
---------
-
-=============  ==========================================  ==========================================
-View           Lane                                        Chip
-=============  ==========================================  ==========================================
-GDS            ``build/lane/6_final.gds``, built by        not built
-               ``make lane-final``
-LEF            ``build/lane/views/ppmrx_lane.lef``, built  not built
-               by ``make lane-views``
-Liberty        three corners under ``build/lane/views/``,  not built
-               built by ``make lane-views``
-netlist        ``build/lane/6_final.v``, built by          placed netlist only,
-               ``make lane-final``                         ``build/chip/5_place.v``, built by
-                                                           ``make chip-place``
-SPEF           three corners under ``build/lane/``, built  not built
-               by ``make lane-final``
-SDC            ``constraints/lane/func.sdc`` and           ``constraints/chip/func.sdc`` and
-               ``shift.sdc``                               ``shift.sdc``
-=============  ==========================================  ==========================================
-
-The chip flow reaches placement with ``make chip-place``, and its clock
-tree, global route and detailed route steps follow as ``make chip-cts``,
-``make chip-grt`` and ``make chip-route``. No step yet fills the chip,
-writes its routed netlist and parasitics, merges the GDS with the lane and
-macro layouts or adds the seal ring, so the sealed, filled chip GDS is not
-built. The Makefile has no ``signoff`` target yet, and the timing and IR
-reports at the macro boundary are not built. The design is not signed off.
+Every pin's slack is listed in ``reports/photon_fe_timing.rpt``, and the
+supply drop at the macro in ``reports/photon_fe_ir.rpt``: 0.531% on
+``VDDA`` and 0.588% on ``VSSA``, against 2%.

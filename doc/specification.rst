@@ -352,14 +352,25 @@ coordinates.
 Each side of the die gives 380 um to the pad ring, rounded up to the grid.
 Of this, 70 um is the seal ring, 70 um the bond pads outside the pad cells,
 180 um the pad cells and 60 um the gap between the pads and the core, which
-holds the analog feeds and the core supply ring. The plan assumed about 230 um a side and a die of about
-2,000 x 2,000 um. The deeper ring and the wider channels described below
-make the die larger than planned.
+holds the analog feeds and the core supply ring. The plan assumed about
+230 um a side and a die of about 2,000 x 2,000 um. The deeper ring makes the
+die larger than planned.
+
+The outline follows from the 52% utilization target. At RTL freeze the
+cells and macros of both levels took 1,244,499 um2, which asks for a core of
+2,393,267 um2. With the 380 um ring on every side the die may take at most
+5.335e6 um2, and the utilization check holds it to that. The lanes and the
+channels fix the core's height at 1,523.34 um, so the width is taken from
+the macro column, which is 449.28 um wide (936 sites). The die then takes
+5,334,880 um2, and the core holds its 1,232,763 um2 of cells and macros at
+51.5% (chip-route-3).
 
 Pad ring
 ~~~~~~~~
 
-The 66 pads keep the plan's order. The pad cells are 80 um wide. A filler of
+The 66 pads keep the plan's order, except that ``det[11]`` follows the bottom
+analog pads. Only three pads fit between the end of the bottom row and the
+``VDDA`` pad, which lines up with the macro's supply finger. The pad cells are 80 um wide. A filler of
 at least 10 um stands beside each supply pad, and the rest of each side is
 shared out evenly between the pads.
 
@@ -370,7 +381,7 @@ Side    Pads   Order, from the lower end of a vertical side or the left end of a
 left    17     ``det[0]`` to ``det[3]``, ``VDDA``, ``VSSA``, ``det[4]`` to
                ``det[7]``, ``core_clk``, ``VDD``, ``VSS``, ``rst_n``,
                ``test_mode``, ``scan_en``, ``scan_in[0]``
-bottom  17     ``det[8]`` to ``det[11]``, ``VDDA``, ``VSSA``, ``det[12]`` to
+bottom  17     ``det[8]`` to ``det[10]``, ``VDDA``, ``VSSA``, ``det[11]`` to
                ``det[15]``, ``VDD``, ``VSS``, ``scan_in[3]``, ``scan_in[2]``,
                ``scan_in[1]``, ``IOVDD``, ``IOVSS``
 right   17     ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``, ``out_data[7]`` to
@@ -386,13 +397,13 @@ Four pads are anchored and the others are spread between them. The left
 macro's supply shapes, and the left ``VSSA`` pad takes the next free place.
 The ``core_clk`` pad is aimed at the middle of the horizontal channel. Its
 centre lies at y = 1,197.0 um on the die, inside the channel's span from
-1,043.3 to 1,243.6 um (chip-place-1), and the floorplan step stops with an
+1,043.3 to 1,243.6 um (chip-route-3), and the floorplan step stops with an
 error when the pad leaves that span.
 
 Core
 ~~~~
 
-From left to right the core holds a 460.80 um column for the macro and the
+From left to right the core holds a 449.28 um column for the macro and the
 chip's control logic, the lanes 0 and 2, the vertical channel, the lanes 1
 and 3, and a 40.32 um strip that carries the record bus to the right pads.
 From bottom to top it holds the lower lanes, the horizontal channel and the
@@ -410,30 +421,39 @@ upper lanes.
     380 | bank      |             |      |             |  |
         | photon_fe |             |      |             |  |
       0 +-----------+-------------+------+-------------+--+
-        0          461           922    1083         1544 1584
+        0          449           910    1071         1532 1572
 
-The vertical channel lies between x = 921.60 and 1,082.88 um and the right
-strip between x = 1,543.68 and 1,584.00 um.
+The vertical channel lies between x = 910.08 and 1,071.36 um and the right
+strip between x = 1,532.16 and 1,572.48 um.
 
 ==============================  ======================  ===========  ====================
 Instance                        Lower left corner (um)  Orientation  Size (um)
 ==============================  ======================  ===========  ====================
-``u_fe`` (``photon_fe``)        30.24, 30.24            R0           400.00 x 320.00
-``u_core.u_lane0``              460.80, 0.00            R0           460.80 x 661.50
-``u_core.u_lane1``              1,082.88, 0.00          MY           460.80 x 661.50
-``u_core.u_lane2``              460.80, 861.84          MX           460.80 x 661.50
-``u_core.u_lane3``              1,082.88, 861.84        R180         460.80 x 661.50
+``u_fe`` (``photon_fe``)        18.72, 30.24            R0           400.00 x 320.00
+``u_core.u_lane0``              449.28, 0.00            R0           460.80 x 661.50
+``u_core.u_lane1``              1,071.36, 0.00          MY           460.80 x 661.50
+``u_core.u_lane2``              449.28, 861.84          MX           460.80 x 661.50
+``u_core.u_lane3``              1,071.36, 861.84        R180         460.80 x 661.50
 record FIFO SRAM                0.00, 718.20            R0           702.83 x 136.97
 ==============================  ======================  ===========  ====================
 
 The four lanes are one layout. Each orientation puts the lane's pin edge on
-the vertical channel (x = 921.60 um for lanes 0 and 2, x = 1,082.88 um for
+the vertical channel (x = 910.08 um for lanes 0 and 2, x = 1,071.36 um for
 lanes 1 and 3) and its clock pin at the end of that edge nearest the
 crossing of the channels. The record FIFO sits at the left end of the
-horizontal channel with its pins facing down, 15 rows above the lower lanes.
+horizontal channel with its pins facing down, 15 rows above the lower lanes,
+which the nets to its pins need. The 6.67 um strip between its top and
+lane 2's bottom edge is closed to routing on Metal2 to Metal5. It lies on
+the shortest way from the column above the FIFO into the channel, and global
+routing crowded it: one Metal5 edge stayed a track over its capacity at
+lane 2's corner (chip-route-2), and with the strip widened to 10.5 um,
+106 edges were over (chip-route-3).
 
 The macro fills the lower left corner inside a keep-out of 30.24 um (63
-sites). Over the keep-out there is a placement blockage, the rows are cut
+sites). It stands 18.72 um from the core's left edge, so the keep-out's left
+side reaches 11.52 um past that edge, where only the top metals of the core
+ring run. The routing obstructions cover the whole keep-out, and the
+placement blockage and the cut rows stop at the core's edge. Over the keep-out there is a placement blockage, the rows are cut
 back to its right edge so that no rail runs inside it, and routing is
 obstructed on Metal1 to Metal5. Seventeen openings let the macro's own nets
 through: one above the group of top-edge pins, 4 um wider than the group at
