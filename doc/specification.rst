@@ -362,8 +362,8 @@ cells and macros of both levels took 1,244,499 um2, which asks for a core of
 5.335e6 um2, and the utilization check holds it to that. The lanes and the
 channels fix the core's height at 1,523.34 um, so the width is taken from
 the macro column, which is 449.28 um wide (936 sites). The die then takes
-5,334,880 um2, and the core holds its 1,232,763 um2 of cells and macros at
-51.5% (chip-route-3).
+5,334,880 um2, and the core of 2,395,422 um2 holds 1,244,345 um2 of cells
+and macros at 51.9% (chip-route-3).
 
 Pad ring
 ~~~~~~~~
@@ -697,17 +697,17 @@ points of the target.
 =============================================  =============  ============================
 Item                                           Area (um2)     Source
 =============================================  =============  ============================
-standard cells in four lanes                   500,847        4 x 125,212, lane-route-1
-standard cells at the chip level               110,833        chip-place-1
+standard cells in four lanes                   500,848        4 x 125,212, lane-route-1
+standard cells at the chip level               123,323        chip-route-3
 eight banks                                    395,908
 macro and record FIFO                          224,267
-core                                           2,412,971
+core                                           2,395,422
 =============================================  =============  ============================
 
-This gives 51.1% flat. The plan estimated 540,000 um2 of cells and
-620,000 um2 of macros, and the macros came to 620,175 um2. At the chip
-level alone, with the lanes counted as blocks, the placer reports 64.5%
-(chip-place-1).
+This gives 51.9% flat, and the check also holds the die to the outline of
+5.335e6 um2 that the section Floorplan derives. The plan estimated
+540,000 um2 of cells and 620,000 um2 of macros, and the macros came to
+620,175 um2.
 
 Channels
 ~~~~~~~~
@@ -725,7 +725,7 @@ chip-place-1, which hold back 65% of Metal2 and 15% of Metal4 for pin
 access and detailed routing, 120 um gives about 300 tracks and 161.28 um
 about 400. The horizontal channel holds the record FIFO (136.97 um), the
 15 rows below it that carry the clock trunk and the cells along the
-channel, and 6.67 um above it.
+channel, and 6.67 um above it, which is closed to routing.
 
 Loop budget
 ~~~~~~~~~~~

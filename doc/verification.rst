@@ -588,8 +588,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit e6e7d4c. The whole sign-off runs
-lane-signoff-2 and chip-signoff-2, the project's own checks on the routed
-chip and the mutant runs called for no change to it. The one failure that
+lane-signoff-2, chip-signoff-2, lane-signoff-3 and chip-signoff-3, the
+release run release-1.0, the project's own checks on the routed chip and
+the mutant runs called for no change to it. The reset of one domain alone
+was settled in the specification from what the frozen RTL does. The one failure that
 they found in simulation, a lane register that keeps its random start
 value in a two-state simulator (section Random starts), comes from the
 simulator's reset semantics and not from the RTL.
