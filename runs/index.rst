@@ -19,6 +19,7 @@ chip-signoff-2  chip   6b60d93  whole sign-off run, PASS     +0.509      0.000  
 chip-route-3    chip   9d59911  rebuilt at the outline goal  +0.446 (5)  0.000     +0.075 (5)   0          0           123,323
 lane-signoff-3  lane   d5596fc  whole sign-off run, PASS     +0.592      0.000     +0.070       0          0           125,212
 chip-signoff-3  chip   d5596fc  whole sign-off run, FAIL     +0.490      0.000     +0.078       0          0           123,323
+release-1.0     both   86f1f35  make signoff, clean, PASS    +0.490      0.000     +0.078       0          0           123,323
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill

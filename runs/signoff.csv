@@ -1,18 +1,18 @@
 name,figure,value
 chip,bench_throughput_mbps,316.79
-chip,cell_area_um2,123477
-chip,core_area_um2,2.41297e+06
-chip,die_area_um2,5.36123e+06
-chip,excepted_endpoints,3614
+chip,cell_area_um2,123323
+chip,core_area_um2,2.39542e+06
+chip,die_area_um2,5.33488e+06
+chip,excepted_endpoints,3612
 chip,exceptions,17
-chip,hold_slack_ns,0.110023
+chip,hold_slack_ns,0.078049
 chip,max_delays_ns,7.5
 chip,period_ns,7.5
-chip,power_mw,122.493
-chip,setup_slack_ns,0.508888
+chip,power_mw,169.913
+chip,setup_slack_ns,0.489587
 chip,synth_cells,5026
-chip,timed_endpoints,7920
-chip,wire_length_um,781475
+chip,timed_endpoints,7919
+chip,wire_length_um,784865
 lane,bench_loop_cycles,25
 lane,cell_area_um2,125212
 lane,core_area_um2,300080
