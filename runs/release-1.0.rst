@@ -110,6 +110,8 @@ in it matches. The figures that changed from chip-signoff-3 are the power
 above and the chip mutants, 29 of 30 (27 before), from the new bench
 steps.
 
-Not run here: the stricter antenna deck (last run on chip-route-2's GDS),
-and any run of the lane RTL from a two-state random start, which the
-verification plan lists as a weakness.
+A stricter copy of the kit's antenna deck, which gives no credit to a
+driver that only a higher metal joins, ran once afterwards on this run's
+chip GDS as a probe (7.8 minutes) and reported no marker. Not run here: any
+run of the lane RTL from a two-state random start, which the verification
+plan lists as a weakness.
