@@ -20,6 +20,7 @@ include flow/bondout.mk
 include flow/handoff.mk
 include flow/release.mk
 include flow/records.mk
+-include flow/spares.mk
 
 .PHONY: help ci
 help:

@@ -17,11 +17,11 @@ set corner $::env(VIEW_CORNER)
 # Load one corner alone, with its clock trees and parasitics
 # With several corners loaded, the fast view would take the slow corner's delays and hide hold misses.
 set name [dict get $corner_names $corner]
-open_stage $build/6_final.odb
+open_stage $build/7_final.odb
 read_timing [list $corner] [list $fifo_master] [chip_libs [list $corner]]
 read_constraints constraints/chip/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/6_final_$name.spef
+read_spef $build/7_final_$name.spef
 
 # Write the timing view
 # The chip constraints set no driving cell, which would count into every arc.

@@ -5,9 +5,12 @@ source flow/lib/stage.tcl
 source flow/chip/settings.tcl
 source flow/chip/procs.tcl
 set build $::env(CHIP_BUILD)
+# release 1.0 finishes the mended chip 6_4_eco as 6_final; release 1.1 its ECO 7_eco as 7_final
+set from $::env(FINISH_FROM)
+set stage $::env(FINISH_STAGE)
 
 # Load the mended chip at every corner, in both modes
-open_stage $build/6_4_eco.odb
+open_stage $build/$from.odb
 read_timing {slow typ fast} [list $fifo_master] [chip_libs {slow typ fast}]
 set ::clock_tree_built 1
 read_chip_modes
@@ -20,23 +23,23 @@ check_supplies {VDD VSS VDDA VSSA}
 
 # Save the final chip and its netlist without the fill
 # Both are written ahead of extraction, which drops the router's patches.
-save_stage $build 6_final
-write_verilog -remove_cells $fill_cells $build/6_final.v
-puts "routed netlist in $build/6_final.v"
+save_stage $build $stage
+write_verilog -remove_cells $fill_cells $build/$stage.v
+puts "routed netlist in $build/$stage.v"
 
 # Extract once with the kit's rules
 extract_parasitics -ext_model_file $rcx_rules {*}$extract_options
-write_spef $build/6_final.nominal.spef
+write_spef $build/$stage.nominal.spef
 
 # Write each corner's parasitics with its scaled capacitance
-set channel [open $build/6_final.nominal.spef]
+set channel [open $build/$stage.nominal.spef]
 set nominal [read $channel]
 close $channel
 foreach {corner scale} $capacitance_scale {
   set name [dict get $corner_names $corner]
-  set file $build/6_final_$name.spef
+  set file $build/${stage}_$name.spef
   if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" text]} {
-    error "no capacitance unit line in $build/6_final.nominal.spef"
+    error "no capacitance unit line in $build/$stage.nominal.spef"
   }
   set channel [open $file w]
   puts -nonewline $channel $text
@@ -46,13 +49,13 @@ foreach {corner scale} $capacitance_scale {
   }
   puts "parasitics at $corner in $file"
 }
-file delete $build/6_final.nominal.spef
+file delete $build/$stage.nominal.spef
 
 # Report the extracted chip
-report_stage_timing $build 6_final
-report_shift_timing $build 6_final
-report_core_clock core_clk $build/6_final.clock.rpt
-report_core_clock core_clk $build/6_final.clock_shift.rpt shift
+report_stage_timing $build $stage
+report_shift_timing $build $stage
+report_core_clock core_clk $build/$stage.clock.rpt
+report_core_clock core_clk $build/$stage.clock_shift.rpt shift
 report_parasitic_annotation
-check_antennas -report_file $build/6_final.antenna.rpt
+check_antennas -report_file $build/$stage.antenna.rpt
 report_design_area

@@ -9,12 +9,12 @@ set corner $::env(MACRO_CORNER)
 set mode $::env(MACRO_MODE)
 
 # Load the final chip at one corner in one mode
-open_stage $build/6_final.odb
+open_stage $build/7_final.odb
 read_timing [list $corner] [list $fifo_master] [chip_libs [list $corner]]
 set ::clock_tree_built 1
 read_constraints constraints/chip/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/6_final_[dict get $corner_names $corner].spef
+read_spef $build/7_final_[dict get $corner_names $corner].spef
 
 # List each signal pin's worst setup and hold slack
 set macro [get_cells u_fe]

@@ -5,12 +5,14 @@ source flow/lib/stage.tcl
 source flow/lane/settings.tcl
 set build $::env(LANE_BUILD)
 set corner $::env(VIEW_CORNER)
-file mkdir $build/views
+set stage $::env(VIEW_STAGE)
+set views $::env(VIEW_DIR)
+file mkdir $views
 
 # Load one corner alone, with its clock tree and parasitics
 # With several corners loaded, every view would take the slow corner's clock to output.
 set name [dict get $corner_names $corner]
-open_stage $build/6_final.odb
+open_stage $build/$stage.odb
 read_timing [list $corner] [list $bank_master]
 
 # Constrain without the ports' driving cells
@@ -18,14 +20,14 @@ set lane_views 1
 set ::clock_tree_built 1
 read_constraints constraints/lane/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/6_final_$name.spef
+read_spef $build/${stage}_$name.spef
 
 # Write the timing view
-write_timing_model -library_name ppmrx_lane_$name -cell_name $top $build/views/${top}_$name.lib
-puts "timing view in $build/views/${top}_$name.lib"
+write_timing_model -library_name ppmrx_lane_$name -cell_name $top $views/${top}_$name.lib
+puts "timing view in $views/${top}_$name.lib"
 
 # Write the outline view once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$top.lef
-  puts "outline view in $build/views/$top.lef"
+  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  puts "outline view in $views/$top.lef"
 }
