@@ -204,6 +204,8 @@ Address      Name                 Acc   Reset        Fields
 0x0007       ``IRQ_ENABLE``       RW    0x1F         [4:0] enables of ``EVENTS``
 0x0008       ``FE_CONFIG``        RW    0x00F0       [15:0] macro configuration word
 0x0009       ``FIFO_LEVEL``       RO    0            [8:0] records in the FIFO, write side
+0x000A       ``LANE_ENABLE``      RW    0xF          [3:0] records of lane i enabled
+0x000B       ``REVISION``         RO    0x0101       [15:8] major, [7:0] minor release number
 0x0010+16i   ``LANE_STATUS``      RO    -            [0] frozen, [1] slip pending,
                                                      [13:8] last loop latency in cycles
 0x0011+16i   ``LANE_SYMBOL``      RO    -            [15:0] symbol being received
@@ -230,6 +232,15 @@ has carried out the slip. ``LANE_STATUS[13:8]`` holds the number of cycles
 from ``stat_window_done`` to ``stat_nco_load`` of the lane's last symbol,
 which is 25 in normal operation. It saturates at 63, is reset only by
 ``rst_n`` and keeps its value through both soft resets.
+
+``LANE_ENABLE[i]`` clear stops the records of lane i and its lost-decision
+events, while the lane and the demapper run on and the other lanes' records
+are unchanged. A write takes effect for every record that the demapper
+registers from the edge after the one at which the write is carried out,
+including decisions already waiting; the specification, section Lane
+enable, gives the edges. The register is reset to 0xF by ``rst_n`` only,
+keeps its value through both soft resets, and can be written while either
+is set. ``REVISION`` reads 0x0101 in release 1.1; ``ID`` is unchanged.
 
 ``FIFO_LEVEL`` counts the records written and not yet taken by the
 serializer, the one read ahead for the serializer included. It follows the

@@ -219,6 +219,62 @@ for n < r. The largest index, at k = 6, is below 2^27. The record is
 and an erased record has index 0. Records of one lane leave in symbol order.
 Records of different lanes interleave as the demapper serves them.
 
+Lane enable
+-----------
+
+``LANE_ENABLE[i]`` (interface specification, section Register map) decides
+whether the decisions of lane i become records. A lane whose bit is clear
+runs on unchanged: it bins, ranks, steers its slot clock, writes its count
+windows, carries out slips and freezes, and hands every decision to the
+demapper, which serves it in its round-robin turn and computes its index as
+usual. The demapper then writes no record for it, so the decision makes no
+FIFO entry, cannot set the overflow flag, and a decision that the lane loses
+raises no lost-decision event.
+
+The demapper registers a record, and with it the FIFO's write request, at a
+``core_clk`` edge e. The record of lane i is written if ``LANE_ENABLE[i]``
+held 1 in the cycle before edge e, and dropped otherwise. The register file
+changes ``LANE_ENABLE`` at the edge w at which it carries out the SPI write
+(interface specification, section SPI access timing), so the new value
+governs every record registered at edge w + 1 or later, and the old value
+every record registered at edge w or earlier. A decision still waiting in
+the lane's queue at edge w, and one that the demapper has taken and not yet
+finished, therefore follows the new value.
+
+The demapper registers the record of a decision k + 2 edges after the edge
+at which it raises ``dec_ready`` for it, when its lookup stage is free at
+that edge; otherwise the lookup first finishes the decision before it,
+which takes at most k edges more.
+
+A loss that the lane reports with ``stat_dec_lost`` high in a cycle sets
+``EVENTS[i]`` only if ``LANE_ENABLE[i]`` is 1 in the same cycle: the register
+file registers both at the same edge.
+
+Because the demapper still serves a lane whose bit is clear, the records of
+the other lanes keep their contents and their order; enabling or disabling a
+lane changes no other lane's records. A record's ``seq`` is its symbol's
+number modulo 4 as before, so the first record of a lane enabled again
+carries the ``seq`` of its own symbol, and the step in ``seq`` across the gap
+is the number of symbols left out, modulo 4.
+
+``LANE_ENABLE`` is reset to 0xF by ``rst_n`` alone. The core and output soft
+resets leave it unchanged, and a write to it is carried out while either
+soft reset is set. After the release of ``rst_n`` a write is answered busy,
+like every access, until the reset configuration has been written to the
+macro (row 1 of the outcome table). With every bit clear the chip writes no
+records, ``out_valid`` stays low once the FIFO is empty, and the lanes,
+their count windows and their status registers go on as before.
+
+Revision
+--------
+
+``REVISION`` reads the release: 0x0101 for release 1.1, with the major number
+in bits 15:8 and the minor number in bits 7:0. ``ID`` is unchanged. Each of
+the 16 bits comes from a tie cell of its own (``u_core.u_regfile.u_revision``),
+kept through synthesis and placement, so that a change of the metal layers
+alone can set a later release number: such a change swaps a bit's tie cell
+for a spare tie cell of the other value nearby and reconnects its net.
+
 Record FIFO and output bus
 --------------------------
 

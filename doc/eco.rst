@@ -1,0 +1,80 @@
+Release 1.1 engineering change
+==============================
+
+Release 1.1 adds the ``LANE_ENABLE`` and ``REVISION`` registers and the
+spare cells of both levels. It is made as an engineering change order (ECO)
+on the routed layouts of release 1.0, not by a new place and route, so the
+1.0 cells keep their places and their wires except where the change needs
+new ones. The specification, sections Lane enable and Revision, gives the
+behaviour, and the interface specification gives the register map.
+
+The build first lays out release 1.0 again from its synthesized netlists,
+which are committed under ``netlists/release-1.0`` with the commit that
+wrote them. It runs the 1.0 flow unchanged on them, so the rebuilt layouts
+equal those of the release-1.0 run, and then applies the ECO stages below.
+
+Lane
+----
+
+The lane's logic does not change. Its ECO stage (``7_final``) adds the spare
+groups to the routed 1.0 lane in free sites, where fill cells give way,
+ties their inputs, routes the tie nets and fills the rows again. The lane's
+views are then written again, one corner a session, and the chip takes
+them. The lane's sign-off compares the result with the rebuilt 1.0 lane
+(``[frozen]``).
+
+Chip patch
+----------
+
+The patch is the smallest logic that turns the 1.0 netlist into one equal
+to the 1.1 RTL. It is written as a module of its own, synthesized alone, and
+inserted in front of the D pins of the registers whose next state changes.
+Each patched register keeps its 1.0 cone, whose output becomes an input of
+the patch. In the table, EXECUTE is the register file's access state, A and
+B are accesses to 0x000A and 0x000B, and ``ready`` is the configuration
+writer's ``reset_done``.
+
+======================  =======================================================
+Register                Next state in 1.1
+======================  =======================================================
+``lane_enable[i]``      new, reset to 1; ``access_wdata[i]`` when EXECUTE and a
+                        write to A and ``ready``, else unchanged
+``response_data[b]``    1.0's, ORed with ``lane_enable[b]`` (b < 4) on a read of
+                        A, and with ``revision[b]`` (b < 16) on a read of B,
+                        both in EXECUTE with ``ready``
+``response_status[0]``  1.0's, ORed with an access to A or B in EXECUTE with
+                        ``ready`` (done)
+``response_status[2]``  1.0's, cleared by the same term (refused)
+``record_valid``        1.0's, ANDed with ``lane_enable[term_lane]``
+``dec_lost_q[i]``       1.0's, ANDed with ``lane_enable[i]``
+======================  =======================================================
+
+The OR terms are exact because in 1.0 an access to A or B in EXECUTE takes
+row 1 (busy) or row 8 (refused, data 0) of the outcome table, so 1.0 loads
+0 into ``response_data`` there and refused into ``response_status``, and
+1.1 differs from it only in those cases. ``revision`` comes from 16 tie
+cells, named as in the RTL (``u_core.u_regfile.u_revision``), which the
+patch keeps. The four new flip-flops take the register file's reset net and
+a leaf of the core clock tree next to them. They stay out of the scan
+chains, which keep their 1.0 lengths.
+
+Equivalence, not this argument, decides: the final netlist of each level is
+proved equal to its 1.1 RTL, with scan held off as for 1.0, and sign-off
+compares it with the 1.1 synthesized netlist register by register.
+
+Placement and routing
+---------------------
+
+A new cell is placed at the centre of the pins that it connects and
+legalized into the nearest free sites. Fill cells there are removed, and
+every 1.0 cell stays where it was (``LOCKED`` during legalization). Spare
+groups go to the points that the specification's floorplan section gives.
+The router then runs incrementally: global routing of the changed nets,
+whose old wires are removed, and detailed routing. The rows are filled
+again around the new cells.
+
+The sign-off configurations compare each level with its rebuilt 1.0 layout
+in ``[frozen]``, keeping placement, pins, pin order and outline. The only
+1.0 cells that disappear are the fill cells that gave way, listed under
+``except``. The run record gives the cells added, removed, resized and moved,
+the nets routed again, and the area that changed on each GDS layer.
