@@ -31,19 +31,21 @@ to the 1.1 RTL. It is written as a module of its own, synthesized alone, and
 inserted in front of the D pins of the registers whose next state changes.
 Each patched register keeps its 1.0 cone, whose output becomes an input of
 the patch. In the table, EXECUTE is the register file's access state, A and
-B are accesses to 0x000A and 0x000B, and ``ready`` is the configuration
-writer's ``reset_done``.
+B are accesses to 0x000A and 0x000B, and ``reset_done`` is the configuration
+writer's register of that name (``u_core.u_fe_config_writer.reset_done``),
+not the register file's ``ready``, which also falls with the core soft
+reset.
 
 ======================  =======================================================
 Register                Next state in 1.1
 ======================  =======================================================
 ``lane_enable[i]``      new, reset to 1; ``access_wdata[i]`` when EXECUTE and a
-                        write to A and ``ready``, else unchanged
+                        write to A and ``reset_done``, else unchanged
 ``response_data[b]``    1.0's, ORed with ``lane_enable[b]`` (b < 4) on a read of
                         A, and with ``revision[b]`` (b < 16) on a read of B,
-                        both in EXECUTE with ``ready``
+                        both in EXECUTE with ``reset_done``
 ``response_status[0]``  1.0's, ORed with an access to A or B in EXECUTE with
-                        ``ready`` (done)
+                        ``reset_done`` (done)
 ``response_status[2]``  1.0's, cleared by the same term (refused)
 ``record_valid``        1.0's, ANDed with ``lane_enable[term_lane]``
 ``dec_lost_q[i]``       1.0's, ANDed with ``lane_enable[i]``
@@ -54,9 +56,12 @@ row 1 (busy) or row 8 (refused, data 0) of the outcome table, so 1.0 loads
 0 into ``response_data`` there and refused into ``response_status``, and
 1.1 differs from it only in those cases. ``revision`` comes from 16 tie
 cells, named as in the RTL (``u_core.u_regfile.u_revision``), which the
-patch keeps. The four new flip-flops take the register file's reset net and
-a leaf of the core clock tree next to them. They stay out of the scan
-chains, which keep their 1.0 lengths.
+patch keeps. The four new registers are scan flip-flops like every 1.0
+register. Each takes the nearest leaf of the core clock tree, register file
+reset net and scan enable net that has room under the kit's fanout limit of
+eight, and is stitched into the nearest chip-level chain ahead of a flip-flop
+whose scan input comes from another flip-flop, so each chain it joins grows
+by one.
 
 Equivalence, not this argument, decides: the final netlist of each level is
 proved equal to its 1.1 RTL, with scan held off as for 1.0, and sign-off

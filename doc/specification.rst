@@ -234,12 +234,19 @@ raises no lost-decision event.
 The demapper registers a record, and with it the FIFO's write request, at a
 ``core_clk`` edge e. The record of lane i is written if ``LANE_ENABLE[i]``
 held 1 in the cycle before edge e, and dropped otherwise. The register file
-changes ``LANE_ENABLE`` at the edge w at which it carries out the SPI write
-(interface specification, section SPI access timing), so the new value
-governs every record registered at edge w + 1 or later, and the old value
-every record registered at edge w or earlier. A decision still waiting in
-the lane's queue at edge w, and one that the demapper has taken and not yet
-finished, therefore follows the new value.
+changes ``LANE_ENABLE`` at the edge w at which it carries out the SPI write,
+so the new value governs every record registered at edge w + 1 or later, and
+the old value every record registered at edge w or earlier. A decision still
+waiting in the lane's queue at edge w, and one that the demapper has taken
+and not yet finished, therefore follows the new value.
+
+The write's request toggle changes at ``spi_sck`` edge 47 of its frame
+(interface specification, section SPI access timing) and passes a two-stage
+synchronizer. If c is the first ``core_clk`` edge that samples the new
+toggle, the register file takes the access at edge c + 2 and carries it out
+at edge w = c + 3. Because edge c depends on the phase of the two clocks, a
+host that needs a given record to fall on one side of the change should
+leave several core cycles between w and that record.
 
 The demapper registers the record of a decision k + 2 edges after the edge
 at which it raises ``dec_ready`` for it, when its lookup stage is free at
@@ -248,14 +255,25 @@ which takes at most k edges more.
 
 A loss that the lane reports with ``stat_dec_lost`` high in a cycle sets
 ``EVENTS[i]`` only if ``LANE_ENABLE[i]`` is 1 in the same cycle: the register
-file registers both at the same edge.
+file registers both at the same edge. A loss is reported when the decision is
+made (cycle s_close + 26), while the records of the up to two decisions
+queued ahead of it are registered later, so around a change ``EVENTS[i]``
+and the lane's records can disagree: a loss just before an enable raises no
+event although later records of the lane appear, and a loss just before a
+disable raises one although no record follows it.
 
 Because the demapper still serves a lane whose bit is clear, the records of
-the other lanes keep their contents and their order; enabling or disabling a
-lane changes no other lane's records. A record's ``seq`` is its symbol's
-number modulo 4 as before, so the first record of a lane enabled again
-carries the ``seq`` of its own symbol, and the step in ``seq`` across the gap
-is the number of symbols left out, modulo 4.
+the other lanes keep their contents and their order. The one exception is a
+full FIFO: a disabled lane's decision takes no FIFO place, so a record of
+another lane that would have been dropped for want of room can be written
+instead, and ``EVENTS[4]`` then stays clear.
+
+A record's ``seq`` is its symbol's number modulo 4 as before, so the first
+record of a lane enabled again carries the ``seq`` of its own symbol. With m
+symbols left out, ``seq`` steps by m + 1 modulo 4 across the gap, so a gap of
+3, 7, 11, ... symbols repeats the last ``seq`` and cannot be told from a
+repeated record by ``seq`` alone. The host that needs the symbol count reads
+``LANE_SYMBOL`` around the change.
 
 ``LANE_ENABLE`` is reset to 0xF by ``rst_n`` alone. The core and output soft
 resets leave it unchanged, and a write to it is carried out while either

@@ -7,12 +7,12 @@ TIMER ?= sta
 PARASITICS ?= openroad
 
 # Check the routed chip once it exists; CHECK_CHIP_STAGE=5_place checks the placed one
-CHECK_CHIP_STAGE ?= 6_final
+CHECK_CHIP_STAGE ?= 7_final
 CHECK_CHIP_DEF := $(CHIP_BUILD)/$(CHECK_CHIP_STAGE).def
-CHECK_CHIP_NETLIST := $(if $(filter 5_place 6_final,$(CHECK_CHIP_STAGE)),$(CHIP_BUILD)/$(CHECK_CHIP_STAGE).v,\
+CHECK_CHIP_NETLIST := $(if $(filter 5_place 7_final,$(CHECK_CHIP_STAGE)),$(CHIP_BUILD)/$(CHECK_CHIP_STAGE).v,\
                       $(CHECK_BUILD)/timing/chip_$(CHECK_CHIP_STAGE).v)
-CHECK_LANE_DEF := $(LANE_BUILD)/6_final.def
-CHECK_LANE_NETLIST := $(LANE_BUILD)/6_final.v
+CHECK_LANE_DEF := $(LANE_BUILD)/7_final.def
+CHECK_LANE_NETLIST := $(LANE_BUILD)/7_final.v
 CHECK_LANE_LEF := $(LANE_BUILD)/views/ppmrx_lane.lef
 CHECK_SIGNOFF := build/signoff
 
@@ -105,10 +105,10 @@ $(CHECK_BUILD)/timing/chip_%.spef $(CHECK_BUILD)/timing/chip_%.v &: $(CHIP_BUILD
 	  2>&1 | tail -3
 
 # The routed chip is timed with its extracted parasitics, and an earlier stage with estimated ones
-ifeq ($(CHECK_CHIP_STAGE),6_final)
-CHECK_TIMING_NETLIST := $(CHIP_BUILD)/6_final.v
-CHECK_CHIP_SPEF := $(CHIP_BUILD)/6_final_{corner}.spef
-CHECK_CHIP_SPEF_FILES := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(CHIP_BUILD)/6_final_$(corner).spef)
+ifeq ($(CHECK_CHIP_STAGE),7_final)
+CHECK_TIMING_NETLIST := $(CHIP_BUILD)/7_final.v
+CHECK_CHIP_SPEF := $(CHIP_BUILD)/7_final_{corner}.spef
+CHECK_CHIP_SPEF_FILES := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(CHIP_BUILD)/7_final_$(corner).spef)
 else
 CHECK_TIMING_NETLIST := $(CHECK_BUILD)/timing/chip_$(CHECK_CHIP_STAGE).v
 CHECK_CHIP_SPEF := $(CHECK_BUILD)/timing/chip_$(CHECK_CHIP_STAGE).spef
@@ -116,11 +116,11 @@ CHECK_CHIP_SPEF_FILES := $(CHECK_CHIP_SPEF)
 endif
 
 # Time the chip flat with its lanes, and measure the core clock from its pad to every register
-check-flat-timing: $(CHECK_TIMING_NETLIST) $(CHECK_LANE_NETLIST) $(CHECK_CHIP_SPEF_FILES) $(LANE_SPEF)
+check-flat-timing: $(CHECK_TIMING_NETLIST) $(CHECK_LANE_NETLIST) $(CHECK_CHIP_SPEF_FILES) $(LANE_SPEF_1_1)
 	mkdir -p $(CHECK_BUILD)/timing
 	python3 scripts/flat_timing.py chip $(CHECK_TIMING_NETLIST) $(CHECK_LANE_NETLIST) --top ppmrx_chip \
 	  --sdc 'constraints/chip/{mode}.sdc' --spef '$(CHECK_CHIP_SPEF)' \
-	  --block-spef '$(LANE_BUILD)/6_final_{corner}.spef' --clock core_clk --clock-pin u_fe/clk \
+	  --block-spef '$(LANE_BUILD)/7_final_{corner}.spef' --clock core_clk --clock-pin u_fe/clk \
 	  --timer $(TIMER) --jobs 2 --out $(CHECK_BUILD)/timing 2>&1 | tee $(CHECK_BUILD)/flat_timing.log
 
 # Show that the timing check refuses a front-end clock far behind the registers

@@ -125,9 +125,20 @@ $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v $(CH
 	FINISH_FROM=6_4_eco FINISH_STAGE=6_final $(call layout,flow/chip/finish.tcl,$(CHIP_BUILD)/6_final.log)
 chip-final-1.0: $(CHIP_BUILD)/6_final.gds
 
+# Synthesize the 1.1 patch alone, and list its cells and connections for the ECO stage
+CHIP_PATCH_SOURCES := rtl/common/ppmrx_pkg.sv rtl/common/ppmrx_revision.sv flow/chip/patch/ppmrx_patch_1_1.sv
+$(CHIP_BUILD)/patch/patch.v: $(CHIP_PATCH_SOURCES) constraints/chip/patch.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(CHIP_BUILD)/patch/synth
+	$(call synthesize,ppmrx_patch_1_1,$(CHIP_PATCH_SOURCES),constraints/chip/patch.sdc,$(CHIP_BUILD)/patch/synth,\
+	  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib,,rst_n)
+	cp $(CHIP_BUILD)/patch/synth/synth.v $@
+$(CHIP_BUILD)/patch/patch.tcl: $(CHIP_BUILD)/patch/patch.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py $< $@
+chip-patch: $(CHIP_BUILD)/patch/patch.tcl
+
 # Release 1.1 as an ECO on the routed 1.0 chip: the lane enables and the revision's tie cells,
 # patched in from the synthesized patch netlist, and the spare groups, on 1.1's lane views
-CHIP_PATCH := $(CHIP_BUILD)/patch/patch.v
+CHIP_PATCH := $(CHIP_BUILD)/patch/patch.tcl
 $(CHIP_BUILD)/7_eco.odb $(CHIP_BUILD)/7_eco.def &: $(CHIP_BUILD)/6_final.odb $(CHIP_PATCH) $(CHIP_FLOW) \
     flow/chip/eco_1_1.tcl flow/lib/spares.tcl $(CHIP_SDC) $(CHIP_LANE_ABSTRACT_1_1)
 	$(call layout,flow/chip/eco_1_1.tcl,$(CHIP_BUILD)/7_eco.log)

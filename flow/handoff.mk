@@ -9,7 +9,7 @@ CHIP_VIEW_DIR ?= $(CHIP_BUILD)/views
 CHIP_ABSTRACT := $(CHIP_VIEW_DIR)/$(CHIP_TOP).lef
 CHIP_LIBERTY := $(foreach corner,$(CHIP_CORNERS),$(CHIP_VIEW_DIR)/$(CHIP_TOP)_$(corner).lib)
 CHIP_LANE_LIBERTY := $(foreach corner,$(CHIP_CORNERS),$(CHIP_LANE_VIEWS)/$(LANE_TOP)_$(corner).lib)
-$(CHIP_ABSTRACT) $(CHIP_LIBERTY) &: $(CHIP_BUILD)/6_final.odb $(CHIP_SPEF) flow/chip/abstract.tcl $(CHIP_FLOW) \
+$(CHIP_ABSTRACT) $(CHIP_LIBERTY) &: $(CHIP_BUILD)/7_final.odb $(CHIP_SPEF) flow/chip/abstract.tcl $(CHIP_FLOW) \
     $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(CHIP_LANE_LIBERTY)
 	mkdir -p $(CHIP_VIEW_DIR)
 	for corner in slow typ fast; do \
@@ -20,7 +20,7 @@ chip-abstract: $(CHIP_ABSTRACT) $(CHIP_LIBERTY)
 
 # Refuse a missing or stale IR report
 # It comes from the whole sign-off run, which the hand-off never starts.
-$(CHIP_BUILD)/handoff/photon_fe_ir.rpt: $(CHIP_BUILD)/6_final.def
+$(CHIP_BUILD)/handoff/photon_fe_ir.rpt: $(CHIP_BUILD)/7_final.def
 	@echo "$@ is missing or older than $<: run the whole sign-off on the final chip, then make check-ir" >&2
 	@exit 1
 
@@ -31,9 +31,9 @@ HANDOFF_CHIP_SDC := $(CHIP_SDC) $(call sourced,$(CHIP_SDC))
 HANDOFF_LANE_SDC := $(LANE_FUNC_SDC) constraints/lane/shift.sdc
 HANDOFF_LANE_SDC += $(call sourced,$(HANDOFF_LANE_SDC))
 
-HANDOFF_CHIP := $(CHIP_BUILD)/6_final.gds $(CHIP_BUILD)/6_final.v $(CHIP_SPEF) $(HANDOFF_CHIP_SDC) \
+HANDOFF_CHIP := $(CHIP_BUILD)/7_final.gds $(CHIP_BUILD)/7_final.v $(CHIP_SPEF) $(HANDOFF_CHIP_SDC) \
     $(CHIP_ABSTRACT) $(CHIP_LIBERTY)
-HANDOFF_LANE := $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/6_final.v $(LANE_SPEF) $(HANDOFF_LANE_SDC) \
+HANDOFF_LANE := $(LANE_BUILD)/7_final.gds $(LANE_BUILD)/7_final.v $(LANE_SPEF_1_1) $(HANDOFF_LANE_SDC) \
     $(LANE_BUILD)/views/$(LANE_TOP).lef $(foreach corner,$(CHIP_CORNERS),$(LANE_BUILD)/views/$(LANE_TOP)_$(corner).lib)
 HANDOFF_FRONTEND := $(CHIP_VIEWS) views/photon_fe/photon_fe_model.sv
 HANDOFF_REPORTS := $(CHIP_BUILD)/handoff/photon_fe_timing.rpt $(CHIP_BUILD)/handoff/photon_fe_ir.rpt
@@ -41,9 +41,9 @@ HANDOFF_REPORTS := $(CHIP_BUILD)/handoff/photon_fe_timing.rpt $(CHIP_BUILD)/hand
 # Copy a level's layout, netlist and parasitics under its top's name
 # Arguments: build folder, top, target folder
 define copy_layout
-	cp $(1)/6_final.gds $(3)/$(2).gds
-	cp $(1)/6_final.v $(3)/$(2).v
-	for corner in $(CHIP_CORNERS); do cp $(1)/6_final_$$corner.spef $(3)/$(2)_$$corner.spef || exit 1; done
+	cp $(1)/7_final.gds $(3)/$(2).gds
+	cp $(1)/7_final.v $(3)/$(2).v
+	for corner in $(CHIP_CORNERS); do cp $(1)/7_final_$$corner.spef $(3)/$(2)_$$corner.spef || exit 1; done
 endef
 
 # Collect every view afresh, and list it with its size and checksum

@@ -20,7 +20,7 @@ endef
 # Build both levels to their final layouts and views
 # A build failure stops here, since nothing after it can be judged.
 signoff-build:
-	$(MAKE) lane-final lane-views $(LANE_BUILD)/6_final.v
+	$(MAKE) lane-final-1.0 lane-final lane-views $(LANE_BUILD)/7_final.v
 	$(MAKE) chip-final chip-macro-timing
 
 # Sign off the lane, then the chip, then run every own check on the routed chip

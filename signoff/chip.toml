@@ -8,6 +8,13 @@ synth = "build/chip/synth.v"
 def = "build/chip/7_final.def"
 gds = "build/chip/7_final.gds"
 
+# release 1.1 is an ECO on the rebuilt 1.0 chip
+[frozen]
+start = "build/chip/6_final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_core.u_regfile.lane_enable*"]
+reason = "the four LANE_ENABLE flip-flops of the patch are new sinks on leaves of the 1.0 core clock tree"
+
 # pads: the kit's I/O Liberty beside the cells
 [[corner]]
 name = "slow_1p08V_125C"
