@@ -9,12 +9,49 @@ out=$(readlink -f "$EQUIV_OUT")
 root=$(pwd)
 echo "equivalence: $EQUIV_NETLIST against the sources of $EQUIV_TOP in $out"
 
-# Write the reference without the scan output, which the RTL ties low
 libs=()
 for lib in $EQUIV_LIBERTY; do
   libs+=(--lib "$lib")
 done
-$SYNTH ref --top "$EQUIV_TOP" "${libs[@]}" --remove-port scan_out \
+liberty=$(printf "'%s', " $EQUIV_LIBERTY)
+
+# Model the pad ring as plain cells
+# eqcheck takes the kit's pads for boxes, which no clock or scan_en crosses, so both designs read
+# these models instead. The analog pad is a buffer into the core, since det only feeds the front end.
+if [ -n "${EQUIV_PAD_RING:-}" ]; then
+  echo "equivalence: pads read as plain cells from in/pads.lib"
+  python3 - "$out/in/pads.lib" <<'PY'
+import sys
+buffers = [("sg13g2_IOPadIn", "pad", "p2c"), ("sg13g2_IOPadOut16mA", "c2p", "pad"),
+           ("sg13g2_IOPadAnalog", "pad", "padres")]
+loads = [("bondpad_70x70", "pad")]
+empty = ["sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss", "sg13g2_Corner",
+         "sg13g2_Filler200", "sg13g2_Filler400", "sg13g2_Filler1000", "sg13g2_Filler2000",
+         "sg13g2_Filler4000", "sg13g2_Filler10000"]
+lines = ["library (pad_ring) {", "  delay_model : table_lookup;", '  time_unit : "1ns";',
+         '  voltage_unit : "1V";', '  current_unit : "1uA";', "  capacitive_load_unit (1, pf);"]
+for cell, source, sink in buffers:
+    lines += [f"  cell ({cell}) {{", "    area : 1;", f"    pin ({source}) {{", "      direction : input;",
+              "    }", f"    pin ({sink}) {{", "      direction : output;", f'      function : "{source}";',
+              "    }", "  }"]
+for cell, pin in loads:
+    lines += [f"  cell ({cell}) {{", "    area : 1;", f"    pin ({pin}) {{", "      direction : input;",
+              "    }", "  }"]
+for cell in empty:
+    lines += [f"  cell ({cell}) {{", "    area : 1;", "  }"]
+open(sys.argv[1], "w").write("\n".join(lines + ["}", ""]))
+PY
+  libs+=(--lib "$out/in/pads.lib")
+  liberty="${liberty}'in/pads.lib', "
+fi
+
+# Write the reference without the scan output, which the RTL ties low
+boxes=${EQUIV_BLACKBOXES:-}
+blackboxes=()
+for box in $boxes; do
+  blackboxes+=(--blackbox "$box")
+done
+$SYNTH ref --top "$EQUIV_TOP" "${libs[@]}" "${blackboxes[@]}" --remove-port scan_out \
   -o "$out/in/ref.v" --findings "$out/in/ref.findings" $EQUIV_SOURCES
 
 # Copy the netlist with its scan output made an inner wire
@@ -26,16 +63,94 @@ start = text.index("(", text.index("module "))
 end = text.index(");", start)
 ports = [port.strip() for port in text[start + 1:end].split(",")]
 ports = [port for port in ports if port != "scan_out"]
-body = re.sub(r"\boutput\s+scan_out\s*;", "wire scan_out;", text[end + 2:], count=1)
+body = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text[end + 2:], count=1)
 open(sys.argv[2], "w").write(text[:start] + "(" + ",\n    ".join(ports) + ");" + body)
 PY
 
+# Take the scan inputs off the black boxes
+# The layout stitches the chains through the boxes, so their scan inputs come from other flops
+# than in the RTL. Their scan outputs stay, because the netlist's scan muxes read them.
+cut_scan_inputs() {
+  python3 - "$@" <<'PY'
+import re
+import sys
+path, boxes = sys.argv[1], sys.argv[2:]
+text = open(path).read()
+taken = 0
+
+def skip_name(index):
+    while index < len(text) and not text[index].isspace():
+        index += 1
+    return index
+
+def closing(index):
+    depth = 0
+    while True:
+        if text[index] == "\\":
+            index = skip_name(index)
+            continue
+        depth += {"(": 1, ")": -1}.get(text[index], 0)
+        if depth == 0:
+            return index
+        index += 1
+
+def connections(start, end):
+    parts, depth, index = [], 0, start
+    while index < end:
+        if text[index] == "\\":
+            index = skip_name(index)
+            continue
+        if text[index] in "({":
+            depth += 1
+        elif text[index] in ")}":
+            depth -= 1
+        elif text[index] == "," and depth == 0:
+            parts.append(text[start:index])
+            start = index + 1
+        index += 1
+    return parts + [text[start:end]]
+
+for box in boxes:
+    # the declaration in the boxes file
+    blocks = text.split("endmodule")
+    for number, block in enumerate(blocks):
+        if re.search(r"\bmodule\s+" + box + r"\s*\(", block):
+            block, found = re.subn(r",\s*scan_in\b", "", block, count=1)
+            blocks[number] = re.sub(r"\n\s*input\s+scan_in\s*;", "", block)
+            taken += found
+    text = "endmodule".join(blocks)
+
+    # the instances
+    pieces, position = [], 0
+    for match in re.finditer(r"(?m)^\s*" + box + r"\s+(\\\S+|\w+)\s*\(", text):
+        opening = match.end() - 1
+        end = closing(opening)
+        parts = connections(opening + 1, end)
+        kept = [part for part in parts if not re.match(r"\s*\.scan_in\s*\(", part)]
+        taken += len(parts) - len(kept)
+        pieces.append(text[position:opening + 1] + ",".join(kept))
+        position = end
+    text = "".join(pieces) + text[position:]
+print(f"equivalence: scan inputs of boxes taken off in {path}: {taken}")
+open(path, "w").write(text)
+PY
+}
+
+if [ -n "$boxes" ]; then
+  cut_scan_inputs "$out/in/ref.v.boxes" $boxes
+  cut_scan_inputs "$out/in/ref.v" $boxes
+  cut_scan_inputs "$out/in/net.v" $boxes
+fi
+
 # Copy the synthesis stages that guide the search
 rm -rf "$out/in/stages"
-cp -r "$root/$EQUIV_STAGES" "$out/in/stages"
+if [ -n "$(ls -A "$root/$EQUIV_STAGES" 2>/dev/null)" ]; then
+  cp -r "$root/$EQUIV_STAGES" "$out/in/stages"
+else
+  echo "equivalence: synthesis left no stages in $EQUIV_STAGES, so the search runs without hints"
+fi
 
 # Write the job
-liberty=$(printf "'%s', " $EQUIV_LIBERTY)
 clocks=$(printf "'%s', " $EQUIV_CLOCKS)
 cat > "$out/job.yaml" <<EOF
 input_paths:
@@ -49,7 +164,11 @@ golden_x: free
 coarse_cells: true
 clock: [${clocks%, }]
 constants: {scan_en: 0}
-hints: ['in/stages']
+EOF
+if [ -d "$out/in/stages" ]; then
+  echo "hints: ['in/stages']" >> "$out/job.yaml"
+fi
+cat >> "$out/job.yaml" <<EOF
 threads: $EQUIV_THREADS
 budget_wall_s: 1800
 report_json: 'report.json'

@@ -37,6 +37,14 @@ define equivalence
 	EQUIV='$(EQUIV)' SYNTH='$(SYNTH)' bash $(EQUIV_SCRIPT)
 endef
 
+# Prove a chip the same way, with the black boxes $(8), whose scan inputs are taken off on
+# both sides, and the kit's pad ring read as plain cells
+define equivalence_chip
+	EQUIV_TOP='$(1)' EQUIV_NETLIST='$(2)' EQUIV_SOURCES='$(3)' EQUIV_OUT='$(4)' \
+	EQUIV_LIBERTY='$(5)' EQUIV_STAGES='$(6)' EQUIV_CLOCKS='$(7)' EQUIV_BLACKBOXES='$(8)' \
+	EQUIV_PAD_RING=1 EQUIV_THREADS=$(THREADS) EQUIV='$(EQUIV)' SYNTH='$(SYNTH)' bash $(EQUIV_SCRIPT)
+endef
+
 # Simulation
 # Run a testbench: $(SIM) FILE_LIST TOP [PLUSARG...]
 SIM := bash tools/simulate.sh
