@@ -21,6 +21,7 @@ include flow/handoff.mk
 include flow/release.mk
 include flow/records.mk
 -include flow/spares.mk
+-include flow/equiv.mk
 
 .PHONY: help ci
 help:
