@@ -25,11 +25,19 @@ $(CHIP_BUILD)/handoff/photon_fe_ir.rpt: $(CHIP_BUILD)/7_final.def
 	@exit 1
 
 # Take the files that the constraints source from the project along with them
-# The lane's port budgets source a helper of the sign-off install, which is not copied.
 sourced = $(filter-out /%,$(shell sed -n 's/^ *source  *\([^ ;]*\).*/\1/p' $(1)))
 HANDOFF_CHIP_SDC := $(CHIP_SDC) $(call sourced,$(CHIP_SDC))
-HANDOFF_LANE_SDC := $(LANE_FUNC_SDC) constraints/lane/shift.sdc
-HANDOFF_LANE_SDC += $(call sourced,$(HANDOFF_LANE_SDC))
+
+# Write the lane's constraints of each mode as the timer holds them on the routed lane
+# Its port budgets come from a helper of the sign-off install, so the written files carry them
+# as numbers and source nothing.
+HANDOFF_LANE_SDC := $(foreach mode,func shift,$(LANE_BUILD)/handoff/$(LANE_TOP)_$(mode).sdc)
+$(LANE_BUILD)/handoff/$(LANE_TOP)_%.sdc: $(LANE_BUILD)/7_final.odb $(LANE_SPEF_1_1) constraints/lane/%.sdc \
+    flow/lib/write_sdc.tcl $(FLOW_LIB)
+	mkdir -p $(LANE_BUILD)/handoff
+	SIGNOFF_MODE=$* SDC_MODE=$* SDC_ODB=$< SDC_MACROS=RM_IHPSG13_1P_256x32_c2_bm_bist SDC_LIBS= \
+	  SDC_IN=constraints/lane/$*.sdc SDC_SPEF=$(LANE_BUILD)/7_final_slow_1p08V_125C.spef SDC_OUT=$@ \
+	  $(call layout,flow/lib/write_sdc.tcl,$(LANE_BUILD)/handoff/$(LANE_TOP)_$*.sdc.log)
 
 HANDOFF_CHIP := $(CHIP_BUILD)/7_final.gds $(CHIP_BUILD)/7_final.v $(CHIP_SPEF) $(HANDOFF_CHIP_SDC) \
     $(CHIP_ABSTRACT) $(CHIP_LIBERTY)
@@ -60,6 +68,7 @@ handoff: $(HANDOFF_CHIP) $(HANDOFF_LANE) $(HANDOFF_FRONTEND) $(HANDOFF_REPORTS)
 	@echo "handoff: front end and its boundary reports"
 	cp $(HANDOFF_FRONTEND) $(HANDOFF)/photon_fe/
 	cp $(HANDOFF_REPORTS) $(HANDOFF)/reports/
+	! grep -l '^ *source  */' $(HANDOFF)/chip/*.sdc $(HANDOFF)/lane/*.sdc
 	empty=$$(find $(HANDOFF) -type f -empty); \
 	  if [ -n "$$empty" ]; then echo "handoff: empty files: $$empty" >&2; exit 1; fi
 	cd $(HANDOFF) && find chip lane photon_fe reports -type f | sort | while read -r file; do \
