@@ -15,13 +15,13 @@ TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 include tools/tools.mk
 include flow/lane.mk
 -include flow/chip.mk
+-include eco/eco.mk
 include flow/checks.mk
 include flow/bondout.mk
 include flow/handoff.mk
 include flow/release.mk
 include flow/records.mk
 -include flow/spares.mk
--include flow/equiv.mk
 
 .PHONY: help ci
 help:

@@ -577,6 +577,114 @@ Order   Pins
 Signals route on Metal2 to Metal5 and reach cell pins on Metal1. The
 supply pins are the lane's TopMetal1 straps (see Power).
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells from release 1.1 on, so that a
+later fix can be made in the metal layers alone. Every group holds the same
+ten cells, named ``spare_<group>_<kind>``.
+
+=========  ==================  ===================================================
+Kind       Cell                Use
+=========  ==================  ===================================================
+``nand2``  ``sg13g2_nand2_1``  NAND
+``nor2``   ``sg13g2_nor2_1``   NOR
+``inv0``   ``sg13g2_inv_1``    inverter
+``inv1``   ``sg13g2_inv_1``    inverter
+``mux2``   ``sg13g2_mux2_1``   multiplexer
+``a21o``   ``sg13g2_a21o_1``   AND-OR
+``buf``    ``sg13g2_buf_1``    buffer
+``flop``   ``sg13g2_dfrbp_1``  flip-flop with reset, outside the scan chains
+``tielo``  ``sg13g2_tielo``    drives every input of the group, the flip-flop's
+                               ``D``, ``CLK`` and ``RESET_B`` included, on the net
+                               ``spare_<group>_tie``
+``tiehi``  ``sg13g2_tiehi``    spare tie of the other value, output unloaded
+=========  ==================  ===================================================
+
+Every output but the low tie's is left unloaded. A fix takes a spare cell
+by moving its inputs from the tie net to the nets it needs. The high tie is
+there for the revision number (section Revision): a bit that comes from a
+low tie is changed by moving its wire to a group's high tie, and a bit from
+a high tie by moving it to a group's low tie.
+
+Each level gets about 1.5% of its release-1.0 standard cells as spares. A
+group is placed in the free sites nearest its point, where fill cells give
+way, and the 1.0 cells keep their places. The points are spread over the
+areas that hold registers, so that a spare flip-flop or gate is near any
+register that a fix may touch. Distances are Manhattan distances from the
+centre of a register, to a point here and to the centre of the group's
+bounding box in the check. The counts and distances in the table are those
+of the release-1.0 layouts.
+
+=============================================  ============  ============
+Item                                           Lane          Chip
+=============================================  ============  ============
+standard cells at release 1.0, without fill    7,146         7,491
+registers at release 1.0                       1,086         1,051
+spare groups                                   11            12
+spare cells                                    110 (1.5%)    120 (1.6%)
+spare cell area (um2)                          1,437         1,568
+farthest register from its nearest point (um)  141.8         221.3
+distance bound (um)                            160           250
+=============================================  ============  ============
+
+In the lane, nine groups stand on a grid of three by three over the logic
+band, which puts every point of the band within 76.8 um across and 66.9 um
+up or down of a point, 143.7 um in all. Two more stand in the strip beside
+the banks, below and above the band. Points are in lane coordinates.
+
+=====  ========  ========  ==========================
+Group  x (um)    y (um)    Area
+=====  ========  ========  ==========================
+0         76.80    197.00  logic band, lower third
+1        230.40    197.00  logic band, lower third
+2        384.00    197.00  logic band, lower third
+3         76.80    330.75  logic band, middle third
+4        230.40    330.75  logic band, middle third
+5        384.00    330.75  logic band, middle third
+6         76.80    464.50  logic band, upper third
+7        230.40    464.50  logic band, upper third
+8        384.00    464.50  logic band, upper third
+9        440.00     65.00  strip beside ``g_bank[0]``
+10       440.00    596.50  strip beside ``g_bank[1]``
+=====  ========  ========  ==========================
+
+The chip's registers lie in the control column, in the 15 rows below the
+record FIFO, in the channels and in the right strip. The vertical channel
+gets a group every 250 um, with the middle one at the crossing, and each
+other area gets its own groups. Points are in core coordinates.
+
+=====  ========  ========  ============================================
+Group  x (um)    y (um)    Area
+=====  ========  ========  ============================================
+0        336.96    920.00  control column above the record FIFO
+1        336.96    520.00  control column, capture bank
+2        150.00    689.85  rows below the record FIFO
+3        450.00    689.85  rows below the record FIFO
+4        806.46    761.67  horizontal channel, FIFO to vertical channel
+5        990.72    261.67  vertical channel
+6        990.72    511.67  vertical channel
+7        990.72    761.67  vertical channel, crossing
+8        990.72  1,011.67  vertical channel
+9        990.72  1,261.67  vertical channel
+10     1,301.76    761.67  horizontal channel, between lanes 1 and 3
+11     1,552.32    761.67  right strip
+=====  ========  ========  ============================================
+
+The bounds leave 18 um in the lane and 29 um in the chip above the
+farthest register, for the way that a group spreads round its point when it
+is legalized. In the lane's ECO stage (``7_final``) the groups' centres came
+to lie at most 17.9 um from their points, and the farthest register is
+143.5 um from its group. The spares raise the lane's utilization, banks
+included, from 74.7% to 75.2%. The floorplan check's 75% applies to the
+placed lane, which the ECO leaves as it was.
+
+You check both final layouts with ``make check-spares``. Each spare cell's
+inputs must be on a net that a tie cell alone drives, its outputs must be
+unloaded, and every register must lie within the level's bound of a group.
+``make check-spares-bad`` shows that the check refuses an untied input, a
+loaded output and a register too far away.
+
 Clocks and clock tree
 ---------------------
 

@@ -13,7 +13,7 @@ CHECK_CHIP_NETLIST := $(if $(filter 5_place 7_final,$(CHECK_CHIP_STAGE)),$(CHIP_
                       $(CHECK_BUILD)/timing/chip_$(CHECK_CHIP_STAGE).v)
 CHECK_LANE_DEF := $(LANE_BUILD)/7_final.def
 CHECK_LANE_NETLIST := $(LANE_BUILD)/7_final.v
-CHECK_LANE_LEF := $(LANE_BUILD)/views/ppmrx_lane.lef
+CHECK_LANE_LEF := $(LANE_VIEWS_1_1)/ppmrx_lane.lef
 CHECK_SIGNOFF := build/signoff
 
 .PHONY: checks checks-bad check-reset check-reset-bad check-scan check-scan-lane check-scan-chip \
@@ -27,10 +27,11 @@ checks-bad: check-reset-bad check-scan-bad check-utilization-bad check-keepout-b
 
 # Reset from an unknown state, on the RTL and the netlists that exist
 # The chip netlist is the synthesized one; its lanes are the routed lane where it exists, else the RTL.
-check-reset:
+check-reset: $(ECO_SOURCES)/applied
 	mkdir -p $(CHECK_BUILD)/reset
 	python3 scripts/reset_sim.py --simulator '$(SIM)' --out $(CHECK_BUILD)/reset --chip-rtl --lane-rtl \
-	  $(if $(wildcard $(CHIP_BUILD)/synth.v),--chip-netlist $(CHIP_BUILD)/synth.v) \
+	  --chip-design $(ECO_SOURCES)/designs/chip.json \
+	  $(if $(wildcard $(CHIP_SYNTH_1_1)),--chip-netlist $(CHIP_SYNTH_1_1)) \
 	  $(if $(wildcard $(CHECK_LANE_NETLIST)),--lane-netlist $(CHECK_LANE_NETLIST)) \
 	  2>&1 | tee $(CHECK_BUILD)/reset.log
 
@@ -142,7 +143,7 @@ check-flat-timing-bad:
 # Add the levels' drops and check the straps, from both levels' whole sign-off runs
 check-ir: $(CHECK_CHIP_DEF) $(CHECK_LANE_DEF)
 	mkdir -p $(CHECK_BUILD)
-	python3 scripts/check_ir.py --lane $(CHECK_SIGNOFF)/lane --chip $(CHECK_SIGNOFF)/chip \
+	python3 scripts/check_ir.py --lane $(CHECK_SIGNOFF)/lane_1_1 --chip $(CHECK_SIGNOFF)/chip_1_1 \
 	  --lane-def $(CHECK_LANE_DEF) --chip-def $(CHECK_CHIP_DEF) --lef $(CHECK_LANE_LEF) \
 	  2>&1 | tee $(CHECK_BUILD)/ir.log
 	mkdir -p $(CHIP_BUILD)/handoff
@@ -166,9 +167,9 @@ check-ir-bad:
 
 # Prove the false paths inside one clock on the routed chip
 # The netlists are not prerequisites, so that the check never starts a chip run. It fails when they are missing.
-check-exceptions:
+check-exceptions: $(ECO_SOURCES)/applied
 	mkdir -p $(CHECK_BUILD)
-	python3 scripts/check_exceptions.py $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) \
+	python3 scripts/check_exceptions.py $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) --rtl-root $(ECO_SOURCES) \
 	  --sdc 'constraints/chip/{mode}.sdc' 2>&1 | tee $(CHECK_BUILD)/exceptions.log
 
 # Show that the proof refuses a lock flag that also reaches a plain register, and an unproved multicycle path

@@ -2,10 +2,7 @@
 
 CHIP_BUILD := build/chip
 CHIP_TOP := ppmrx_chip
-# The 1.0 chip is rebuilt on release 1.0's lane views; the ECO stage and sign-off take 1.1's
-CHIP_LANE_VIEWS_1_0 := $(LANE_BUILD)/views_1.0
-CHIP_LANE_VIEWS_1_1 := $(LANE_BUILD)/views
-CHIP_LANE_VIEWS ?= $(CHIP_LANE_VIEWS_1_1)
+CHIP_LANE_VIEWS ?= build/lane/views
 CHIP_FUNC_SDC := constraints/chip/func.sdc
 CHIP_SHIFT_SDC := constraints/chip/shift.sdc
 CHIP_SDC := $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC)
@@ -28,8 +25,7 @@ CHIP_SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 CHIP_VIEWS := views/photon_fe/photon_fe.lef $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
               views/photon_fe/photon_fe_$(corner).lib) views/photon_fe/photon_fe.cdl
-CHIP_LANE_ABSTRACT := $(CHIP_LANE_VIEWS_1_0)/ppmrx_lane.lef
-CHIP_LANE_ABSTRACT_1_1 := $(CHIP_LANE_VIEWS_1_1)/ppmrx_lane.lef
+CHIP_LANE_ABSTRACT := $(CHIP_LANE_VIEWS)/ppmrx_lane.lef
 CHIP_FLOW := $(wildcard flow/lib/*.tcl) flow/chip/settings.tcl flow/chip/procs.tcl flow/chip/scan.tcl
 
 export CHIP_BUILD CHIP_LANE_VIEWS
@@ -37,11 +33,8 @@ export CHIP_BUILD CHIP_LANE_VIEWS
 # The chip's layout steps run on six threads
 $(CHIP_BUILD)/%: THREADS := 6
 
-# The stages of the 1.0 chip read 1.0's lane views
-$(foreach stage,2 3 4 5 6,$(CHIP_BUILD)/$(stage)_%): CHIP_LANE_VIEWS := $(CHIP_LANE_VIEWS_1_0)
-
 .PHONY: chip-views chip-views-check chip-synth chip-floorplan chip-pdn chip-stitch chip-place \
-        chip-image chip-cts chip-grt chip-route chip-eco chip-final chip-final-1.0 chip-eco-1.1 ci-chip chip-patch
+        chip-image chip-cts chip-grt chip-route chip-eco chip-final ci-chip
 
 # Front-end views
 $(CHIP_VIEWS) &: views/photon_fe/make_views.tcl
@@ -57,20 +50,18 @@ $(CHIP_BUILD)/views/passed: $(CHIP_VIEWS) views/photon_fe/photon_fe_stub.sv view
 chip-views-check: $(CHIP_BUILD)/views/passed
 
 # Synthesis
-$(CHIP_BUILD)/synth.v: $(CHIP_SOURCES) $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(CHIP_SLOW_LIBS) $(SYNTH_SCRIPT)
+$(CHIP_BUILD)/synth/synth.v: $(CHIP_SOURCES) $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(CHIP_SLOW_LIBS) $(SYNTH_SCRIPT)
 	mkdir -p $(CHIP_BUILD)/synth
 	$(call synthesize,$(CHIP_TOP),$(CHIP_SOURCES),$(CHIP_FUNC_SDC),$(CHIP_BUILD)/synth,$(CHIP_SLOW_LIBS),$(CHIP_BLACKBOXES),rst_n)
-	cp $(CHIP_BUILD)/synth/synth.v $@
-chip-synth: $(CHIP_BUILD)/synth.v
+chip-synth: $(CHIP_BUILD)/synth/synth.v
 
-# Start the layout from release 1.0's committed netlist, so that the 1.0 layout is rebuilt exactly
-CHIP_START := netlists/release-1.0/ppmrx_chip.v
-$(CHIP_BUILD)/start.v: $(CHIP_START)
+# Lay out release 1.0's committed netlist, so that its layout is rebuilt exactly
+$(CHIP_BUILD)/synth.v: netlists/release-1.0/ppmrx_chip.v
 	mkdir -p $(CHIP_BUILD)
 	cp $< $@
 
 # Floorplan, pad ring, macros, lanes, keep-out and scan swap
-$(CHIP_BUILD)/2_floorplan.odb $(CHIP_BUILD)/2_floorplan.def &: $(CHIP_BUILD)/start.v $(CHIP_FLOW) \
+$(CHIP_BUILD)/2_floorplan.odb $(CHIP_BUILD)/2_floorplan.def &: $(CHIP_BUILD)/synth.v $(CHIP_FLOW) \
     flow/chip/floorplan.tcl flow/chip/macros.tcl flow/chip/pads.tcl flow/chip/keepout.tcl \
     $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(CHIP_LANE_ABSTRACT)
 	$(call layout,flow/chip/floorplan.tcl,$(CHIP_BUILD)/2_floorplan.log)
@@ -118,74 +109,41 @@ chip-eco: $(CHIP_BUILD)/6_4_eco.odb
 
 # Fill the rows, write the netlist and extract each corner
 CHIP_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-CHIP_SPEF_1_0 := $(foreach corner,$(CHIP_CORNERS),$(CHIP_BUILD)/6_final_$(corner).spef)
-CHIP_SPEF := $(foreach corner,$(CHIP_CORNERS),$(CHIP_BUILD)/7_final_$(corner).spef)
-$(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v $(CHIP_SPEF_1_0) &: \
+CHIP_SPEF := $(foreach corner,$(CHIP_CORNERS),$(CHIP_BUILD)/6_final_$(corner).spef)
+$(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v $(CHIP_SPEF) &: \
     $(CHIP_BUILD)/6_4_eco.odb $(CHIP_FLOW) flow/chip/finish.tcl $(CHIP_SDC)
-	FINISH_FROM=6_4_eco FINISH_STAGE=6_final $(call layout,flow/chip/finish.tcl,$(CHIP_BUILD)/6_final.log)
-chip-final-1.0: $(CHIP_BUILD)/6_final.gds
+	$(call layout,flow/chip/finish.tcl,$(CHIP_BUILD)/6_final.log)
 
-# Synthesize the 1.1 patch alone, and list its cells and connections for the ECO stage
-CHIP_PATCH_SOURCES := rtl/common/ppmrx_pkg.sv rtl/common/ppmrx_revision.sv flow/chip/patch/ppmrx_patch_1_1.sv
-$(CHIP_BUILD)/patch/patch.v: $(CHIP_PATCH_SOURCES) constraints/chip/patch.sdc $(SYNTH_SCRIPT)
-	mkdir -p $(CHIP_BUILD)/patch/synth
-	$(call synthesize,ppmrx_patch_1_1,$(CHIP_PATCH_SOURCES),constraints/chip/patch.sdc,$(CHIP_BUILD)/patch/synth,\
-	  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib,,rst_n)
-	cp $(CHIP_BUILD)/patch/synth/synth.v $@
-$(CHIP_BUILD)/patch/patch.tcl: $(CHIP_BUILD)/patch/patch.v scripts/eco_patch.py
-	python3 scripts/eco_patch.py $< $@
-chip-patch: $(CHIP_BUILD)/patch/patch.tcl
-
-# Release 1.1 as an ECO on the routed 1.0 chip: the lane enables and the revision's tie cells,
-# patched in from the synthesized patch netlist, and the spare groups, on 1.1's lane views
-CHIP_PATCH := $(CHIP_BUILD)/patch/patch.tcl
-$(CHIP_BUILD)/7_eco.odb $(CHIP_BUILD)/7_eco.def &: $(CHIP_BUILD)/6_final.odb $(CHIP_PATCH) $(CHIP_FLOW) \
-    flow/chip/eco_1_1.tcl flow/lib/spares.tcl $(CHIP_SDC) $(CHIP_LANE_ABSTRACT_1_1)
-	$(call layout,flow/chip/eco_1_1.tcl,$(CHIP_BUILD)/7_eco.log)
-chip-eco-1.1: $(CHIP_BUILD)/7_eco.odb
-
-$(CHIP_BUILD)/7_final.odb $(CHIP_BUILD)/7_final.def $(CHIP_BUILD)/7_final.v $(CHIP_SPEF) &: \
-    $(CHIP_BUILD)/7_eco.odb $(CHIP_FLOW) flow/chip/finish.tcl $(CHIP_SDC) $(CHIP_LANE_ABSTRACT_1_1)
-	FINISH_FROM=7_eco FINISH_STAGE=7_final $(call layout,flow/chip/finish.tcl,$(CHIP_BUILD)/7_final.log)
-
-# Stream the layout with the kit's cells, pads and SRAM and the lanes' own layout, 1.0's on 1.0's lane
+# Stream the layout with the kit's cells, pads and SRAM and the lanes' own layout
 # The front end has no layout of its own here, so its cell stays empty.
+CHIP_LANE_GDS ?= build/lane/6_final.gds
 # KLayout finds LEF files from the DEF's folder, so every path is made absolute.
 CHIP_STREAM_LEFS := $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
     $(PLATFORM)/lef/bondpad_70x70.lef $(SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-    views/photon_fe/photon_fe.lef
+    views/photon_fe/photon_fe.lef $(CHIP_LANE_ABSTRACT)
 CHIP_STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds \
-    $(PLATFORM)/gds/bondpad_70x70.gds $(SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
-$(CHIP_BUILD)/6_final.streamed.gds: CHIP_LANE_STAGE := 6_final
-$(CHIP_BUILD)/6_final.streamed.gds: CHIP_LANE_LEF := $(CHIP_LANE_ABSTRACT)
-$(CHIP_BUILD)/7_final.streamed.gds: CHIP_LANE_STAGE := 7_final
-$(CHIP_BUILD)/7_final.streamed.gds: CHIP_LANE_LEF := $(CHIP_LANE_ABSTRACT_1_1)
-$(CHIP_BUILD)/6_final.streamed.gds: $(LANE_BUILD)/6_final.gds $(CHIP_LANE_ABSTRACT)
-$(CHIP_BUILD)/7_final.streamed.gds: $(LANE_BUILD)/7_final.gds $(CHIP_LANE_ABSTRACT_1_1)
-$(CHIP_BUILD)/6_final.streamed.gds $(CHIP_BUILD)/7_final.streamed.gds: $(CHIP_BUILD)/%.streamed.gds: \
-    $(CHIP_BUILD)/%.def flow/lib/stream.py
+    $(PLATFORM)/gds/bondpad_70x70.gds $(SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(CHIP_LANE_GDS)
+$(CHIP_BUILD)/6_final.streamed.gds: $(CHIP_BUILD)/6_final.def flow/lib/stream.py $(CHIP_LANE_GDS)
 	klayout -zz -r flow/lib/stream.py -rd input_def=$< -rd output_gds=$@ -rd layer_map=$(PLATFORM)/sg13g2.map \
-	  -rd lef_files='$(abspath $(CHIP_STREAM_LEFS) $(CHIP_LANE_LEF))' \
-	  -rd gds_files='$(abspath $(CHIP_STREAM_GDS) $(LANE_BUILD)/$(CHIP_LANE_STAGE).gds)' -rd allow_empty=photon_fe \
-	  2>&1 | tee $(CHIP_BUILD)/$*.stream.log
+	  -rd lef_files='$(abspath $(CHIP_STREAM_LEFS))' -rd gds_files='$(abspath $(CHIP_STREAM_GDS))' -rd allow_empty=photon_fe \
+	  2>&1 | tee $(CHIP_BUILD)/6_final.stream.log
 
 # Add the kit's seal ring around the die
 # The seal ring cell takes the die's height as its width and its width as its length.
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-$(CHIP_BUILD)/6_final.sealed.gds $(CHIP_BUILD)/7_final.sealed.gds: $(CHIP_BUILD)/%.sealed.gds: $(CHIP_BUILD)/%.streamed.gds
+$(CHIP_BUILD)/6_final.sealed.gds: $(CHIP_BUILD)/6_final.streamed.gds
 	read width height < <(python3 -c 'import klayout.db as db; layout = db.Layout(); layout.read("$<"); \
 	  box = layout.top_cell().dbbox(); print(box.width(), box.height())') && \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
 	  -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ \
-	  2>&1 | grep -v 'already destroyed' | tee $(CHIP_BUILD)/$*.seal.log
+	  2>&1 | grep -v 'already destroyed' | tee $(CHIP_BUILD)/6_final.seal.log
 
 # Fill Activ, GatPoly and the lower metals to the kit's densities
 # The front end is kept clear by 2 um, since its own layout comes in later.
-$(CHIP_BUILD)/6_final.gds $(CHIP_BUILD)/7_final.gds: $(CHIP_BUILD)/%.gds: $(CHIP_BUILD)/%.sealed.gds flow/lib/fill.py \
-    views/photon_fe/photon_fe.lef
+$(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.sealed.gds flow/lib/fill.py views/photon_fe/photon_fe.lef
 	klayout -zz -r flow/lib/fill.py -rd input_gds=$< -rd output_gds=$@ -rd black_box_lefs=views/photon_fe/photon_fe.lef \
-	  -rd black_box_margin=2.0 2>&1 | tee $(CHIP_BUILD)/$*.fill.log
-chip-final: $(CHIP_BUILD)/7_final.gds $(CHIP_BUILD)/7_final.png $(CHIP_BUILD)/7_final.bus
+	  -rd black_box_margin=2.0 2>&1 | tee $(CHIP_BUILD)/6_final.fill.log
+chip-final: $(CHIP_BUILD)/6_final.gds $(CHIP_BUILD)/6_final.png $(CHIP_BUILD)/6_final.bus
 
 # Record bus against the forwarded clock, one corner a session
 $(CHIP_BUILD)/%.bus: $(CHIP_BUILD)/%.odb flow/chip/bus.tcl $(CHIP_FLOW) $(CHIP_FUNC_SDC)
@@ -207,8 +165,7 @@ chip-early: signoff/chip.toml $(CHIP_BUILD)/5_place.def
 ci-chip: chip-views-check chip-place chip-early
 
 # Front-end macro boundary timing for the hand-off, one corner and one mode a session
-$(CHIP_BUILD)/handoff/photon_fe_timing.rpt: $(CHIP_BUILD)/7_final.odb flow/chip/macro_timing.tcl $(CHIP_FLOW) $(CHIP_SDC) \
-    $(CHIP_LANE_ABSTRACT_1_1)
+$(CHIP_BUILD)/handoff/photon_fe_timing.rpt: $(CHIP_BUILD)/6_final.odb flow/chip/macro_timing.tcl $(CHIP_FLOW) $(CHIP_SDC)
 	mkdir -p $(CHIP_BUILD)/handoff
 	for mode in func shift; do for corner in slow fast; do \
 	  MACRO_MODE=$$mode MACRO_CORNER=$$corner \

@@ -8,12 +8,12 @@ CHIP_VIEW_DIR ?= $(CHIP_BUILD)/views
 # Write the chip's outline and timing views, one corner a session
 CHIP_ABSTRACT := $(CHIP_VIEW_DIR)/$(CHIP_TOP).lef
 CHIP_LIBERTY := $(foreach corner,$(CHIP_CORNERS),$(CHIP_VIEW_DIR)/$(CHIP_TOP)_$(corner).lib)
-CHIP_LANE_LIBERTY := $(foreach corner,$(CHIP_CORNERS),$(CHIP_LANE_VIEWS)/$(LANE_TOP)_$(corner).lib)
-$(CHIP_ABSTRACT) $(CHIP_LIBERTY) &: $(CHIP_BUILD)/7_final.odb $(CHIP_SPEF) flow/chip/abstract.tcl $(CHIP_FLOW) \
+CHIP_LANE_LIBERTY := $(foreach corner,$(CHIP_CORNERS),$(LANE_VIEWS_1_1)/$(LANE_TOP)_$(corner).lib)
+$(CHIP_ABSTRACT) $(CHIP_LIBERTY) &: $(CHIP_BUILD)/7_final.odb $(CHIP_SPEF_1_1) flow/chip/abstract.tcl $(CHIP_FLOW) \
     $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(CHIP_LANE_LIBERTY)
 	mkdir -p $(CHIP_VIEW_DIR)
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(CHIP_VIEW_DIR) \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(CHIP_VIEW_DIR) VIEW_STAGE=7_final CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) \
 	    $(call layout,flow/chip/abstract.tcl,$(CHIP_VIEW_DIR)/abstract_$$corner.log) || exit 1; \
 	done
 chip-abstract: $(CHIP_ABSTRACT) $(CHIP_LIBERTY)
@@ -33,18 +33,18 @@ HANDOFF_CHIP_SDC := $(CHIP_SDC) $(call sourced,$(CHIP_SDC))
 # as numbers and source nothing.
 HANDOFF_LANE_SDC := $(foreach mode,func shift,$(LANE_BUILD)/handoff/$(LANE_TOP)_$(mode).sdc)
 $(LANE_BUILD)/handoff/$(LANE_TOP)_%.sdc: $(LANE_BUILD)/7_final.odb $(LANE_SPEF_1_1) constraints/lane/%.sdc \
-    flow/lib/write_sdc.tcl $(FLOW_LIB)
+    flow/write_sdc.tcl $(FLOW_LIB)
 	mkdir -p $(LANE_BUILD)/handoff
 	SIGNOFF_MODE=$* SDC_MODE=$* SDC_ODB=$< SDC_MACROS=RM_IHPSG13_1P_256x32_c2_bm_bist SDC_LIBS= \
 	  SDC_IN=constraints/lane/$*.sdc SDC_SPEF=$(LANE_BUILD)/7_final_slow_1p08V_125C.spef SDC_OUT=$@ \
-	  $(call layout,flow/lib/write_sdc.tcl,$(LANE_BUILD)/handoff/$(LANE_TOP)_$*.sdc.log)
+	  $(call layout,flow/write_sdc.tcl,$(LANE_BUILD)/handoff/$(LANE_TOP)_$*.sdc.log)
 
-HANDOFF_CHIP := $(CHIP_BUILD)/7_final.gds $(CHIP_BUILD)/7_final.v $(CHIP_SPEF) $(HANDOFF_CHIP_SDC) \
+HANDOFF_CHIP := $(CHIP_BUILD)/7_final.gds $(CHIP_BUILD)/7_final.v $(CHIP_SPEF_1_1) $(HANDOFF_CHIP_SDC) \
     $(CHIP_ABSTRACT) $(CHIP_LIBERTY)
 HANDOFF_LANE := $(LANE_BUILD)/7_final.gds $(LANE_BUILD)/7_final.v $(LANE_SPEF_1_1) $(HANDOFF_LANE_SDC) \
-    $(LANE_BUILD)/views/$(LANE_TOP).lef $(foreach corner,$(CHIP_CORNERS),$(LANE_BUILD)/views/$(LANE_TOP)_$(corner).lib)
+    $(LANE_VIEWS_1_1)/$(LANE_TOP).lef $(foreach corner,$(CHIP_CORNERS),$(LANE_VIEWS_1_1)/$(LANE_TOP)_$(corner).lib)
 HANDOFF_FRONTEND := $(CHIP_VIEWS) views/photon_fe/photon_fe_model.sv
-HANDOFF_REPORTS := $(CHIP_BUILD)/handoff/photon_fe_timing.rpt $(CHIP_BUILD)/handoff/photon_fe_ir.rpt
+HANDOFF_REPORTS := $(ECO_BUILD)/chip/handoff/photon_fe_timing.rpt $(CHIP_BUILD)/handoff/photon_fe_ir.rpt
 
 # Copy a level's layout, netlist and parasitics under its top's name
 # Arguments: build folder, top, target folder
@@ -64,7 +64,7 @@ handoff: $(HANDOFF_CHIP) $(HANDOFF_LANE) $(HANDOFF_FRONTEND) $(HANDOFF_REPORTS)
 	cp $(HANDOFF_CHIP_SDC) $(CHIP_ABSTRACT) $(CHIP_LIBERTY) $(HANDOFF)/chip/
 	@echo "handoff: lane from $(LANE_BUILD)"
 	$(call copy_layout,$(LANE_BUILD),$(LANE_TOP),$(HANDOFF)/lane)
-	cp $(HANDOFF_LANE_SDC) $(filter $(LANE_BUILD)/views/%,$(HANDOFF_LANE)) $(HANDOFF)/lane/
+	cp $(HANDOFF_LANE_SDC) $(filter $(LANE_VIEWS_1_1)/%,$(HANDOFF_LANE)) $(HANDOFF)/lane/
 	@echo "handoff: front end and its boundary reports"
 	cp $(HANDOFF_FRONTEND) $(HANDOFF)/photon_fe/
 	cp $(HANDOFF_REPORTS) $(HANDOFF)/reports/

@@ -1,7 +1,6 @@
 # Lane partition
 
 LANE_BUILD := build/lane
-LANE_VIEWS_1_0 = $(LANE_BUILD)/views_1.0
 LANE_TOP := ppmrx_lane
 LANE_DESIGN := designs/lane.json
 LANE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))')
@@ -15,10 +14,10 @@ LANE_SETTINGS := flow/lane/settings.tcl
 export LANE_BUILD
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-stitch lane-place lane-image lane-views \
-        lane-cts lane-grt lane-route lane-final lane-final-1.0 lane-spares lane-equiv-routed \
+        lane-cts lane-grt lane-route lane-final lane-equiv-routed \
         lane-equiv lane-check lane-check-bad lane-early ci-lane
 
-lane-synth: $(LANE_BUILD)/synth.v
+lane-synth: $(LANE_BUILD)/synth/synth.v
 lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
 lane-pdn: $(LANE_BUILD)/3_pdn.odb
 lane-stitch: $(LANE_BUILD)/4_stitch.odb
@@ -27,27 +26,22 @@ lane-image: $(LANE_BUILD)/5_place.png
 lane-cts: $(LANE_BUILD)/6_1_cts.odb
 lane-grt: $(LANE_BUILD)/6_2_grt.odb
 lane-route: $(LANE_BUILD)/6_3_route.odb
-lane-final-1.0: $(LANE_BUILD)/6_final.gds $(LANE_VIEWS_1_0)/ppmrx_lane.lef
-lane-spares: $(LANE_BUILD)/7_final.odb
-lane-final: $(LANE_BUILD)/7_final.gds $(LANE_BUILD)/7_final.png
+lane-final: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/6_final.png
 lane-views: $(LANE_BUILD)/views/ppmrx_lane.lef
 
-# Synthesize the lane from the sources
-# This netlist is the reference of the equivalence proofs and of sign-off's own; the layout
-# starts from release 1.0's netlist below, which the ECO stages then change.
-$(LANE_BUILD)/synth.v: $(LANE_DESIGN) $(LANE_SOURCES) $(LANE_FUNC_SDC) $(SYNTH_SCRIPT)
+# Synthesize the lane
+# Its stages guide the equivalence proofs.
+$(LANE_BUILD)/synth/synth.v: $(LANE_DESIGN) $(LANE_SOURCES) $(LANE_FUNC_SDC) $(SYNTH_SCRIPT)
 	mkdir -p $(LANE_BUILD)/synth
 	$(call synthesize,$(LANE_TOP),$(LANE_SOURCES),$(LANE_FUNC_SDC),$(LANE_BUILD)/synth,$(LANE_SLOW_LIBS),,rst_n)
-	cp $(LANE_BUILD)/synth/synth.v $@
 
-# Start the layout from release 1.0's committed netlist, so that the 1.0 layout is rebuilt exactly
-LANE_START := netlists/release-1.0/ppmrx_lane.v
-$(LANE_BUILD)/start.v: $(LANE_START)
+# Lay out release 1.0's committed netlist, so that its layout is rebuilt exactly
+$(LANE_BUILD)/synth.v: netlists/release-1.0/ppmrx_lane.v
 	mkdir -p $(LANE_BUILD)
 	cp $< $@
 
 # Lay out the outline, banks and pins, and swap in scan flops
-$(LANE_BUILD)/2_floorplan.odb $(LANE_BUILD)/2_floorplan.def &: $(LANE_BUILD)/start.v \
+$(LANE_BUILD)/2_floorplan.odb $(LANE_BUILD)/2_floorplan.def &: $(LANE_BUILD)/synth.v \
     flow/lane/floorplan.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
 	$(call layout,flow/lane/floorplan.tcl,$(LANE_BUILD)/2_floorplan.log)
 
@@ -87,61 +81,43 @@ $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LA
     $(LANE_BUILD)/6_3_route.odb flow/lane/finish.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
 	$(call layout,flow/lane/finish.tcl,$(LANE_BUILD)/6_final.log)
 
-# Release 1.1: the spare groups, placed, tied and routed as an ECO on the routed 1.0 lane
-# It writes the final lane of 1.1 with its netlist and each corner's parasitics.
-LANE_SPEF_1_1 := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(LANE_BUILD)/7_final_$(corner).spef)
-$(LANE_BUILD)/7_final.odb $(LANE_BUILD)/7_final.def $(LANE_BUILD)/7_final.v $(LANE_SPEF_1_1) &: \
-    $(LANE_BUILD)/6_final.odb flow/lane/spares.tcl flow/lib/spares.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
-	$(call layout,flow/lane/spares.tcl,$(LANE_BUILD)/7_final.log)
-
 # Stream the layout with the kit's cell and bank layouts
 LANE_STREAM_LEFS := $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 LANE_STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                    $(SRAM)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
-$(LANE_BUILD)/6_final.gds $(LANE_BUILD)/7_final.gds: $(LANE_BUILD)/%.gds: $(LANE_BUILD)/%.def flow/lib/stream.py
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.def flow/lib/stream.py
 	klayout -zz -r flow/lib/stream.py -rd input_def=$< -rd output_gds=$@ -rd layer_map=$(PLATFORM)/sg13g2.map \
-	  -rd lef_files='$(LANE_STREAM_LEFS)' -rd gds_files='$(LANE_STREAM_GDS)' 2>&1 | tee $(LANE_BUILD)/$*.stream.log
+	  -rd lef_files='$(LANE_STREAM_LEFS)' -rd gds_files='$(LANE_STREAM_GDS)' 2>&1 | tee $(LANE_BUILD)/6_final.stream.log
 
 # Draw the layout
 $(LANE_BUILD)/%.png: $(LANE_BUILD)/%.def flow/lib/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_MACROS=RM_IHPSG13_1P_256x32_c2_bm_bist QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/lib/image.tcl 2>&1 | tail -3
 
-# Write the timing and outline views, one corner a session: release 1.0's for rebuilding the 1.0
-# chip, and release 1.1's, with the spares, for the chip's ECO and sign-off
+# Write the timing and outline views, one corner a session
 LANE_VIEW_CORNERS := slow typ fast
-$(LANE_VIEWS_1_0)/ppmrx_lane.lef: $(LANE_BUILD)/6_final.odb $(LANE_SPEF) flow/lane/abstract.tcl \
-    $(FLOW_LIB) $(LANE_FUNC_SDC)
-	mkdir -p $(LANE_VIEWS_1_0)
-	for corner in $(LANE_VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(LANE_VIEWS_1_0) \
-	    $(call layout,flow/lane/abstract.tcl,$(LANE_VIEWS_1_0)/$$corner.log) || exit 1; \
-	done
-$(LANE_BUILD)/views/ppmrx_lane.lef: $(LANE_BUILD)/7_final.odb $(LANE_SPEF_1_1) flow/lane/abstract.tcl \
+$(LANE_BUILD)/views/ppmrx_lane.lef: $(LANE_BUILD)/6_final.odb $(LANE_SPEF) flow/lane/abstract.tcl \
     $(FLOW_LIB) $(LANE_FUNC_SDC)
 	mkdir -p $(LANE_BUILD)/views
 	for corner in $(LANE_VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_STAGE=7_final VIEW_DIR=$(LANE_BUILD)/views \
-	    $(call layout,flow/lane/abstract.tcl,$(LANE_BUILD)/views/$$corner.log) || exit 1; \
+	  VIEW_CORNER=$$corner $(call layout,flow/lane/abstract.tcl,$(LANE_BUILD)/views/$$corner.log) || exit 1; \
 	done
 
 # Take each corner's Liberty from the same sessions
 $(LANE_BUILD)/views/ppmrx_lane_%.lib: $(LANE_BUILD)/views/ppmrx_lane.lef
 	test -f $@
-$(LANE_VIEWS_1_0)/ppmrx_lane_%.lib: $(LANE_VIEWS_1_0)/ppmrx_lane.lef
-	test -f $@
 
 # Prove the placed netlist equal to the RTL
-$(LANE_BUILD)/equiv/passed: $(LANE_BUILD)/5_place.v $(LANE_SOURCES) $(EQUIV_SCRIPT)
+$(LANE_BUILD)/equiv/passed: $(LANE_BUILD)/5_place.v $(LANE_BUILD)/synth/synth.v $(LANE_SOURCES) $(EQUIV_SCRIPT)
 	rm -f $@
 	$(call equivalence,$(LANE_TOP),$(LANE_BUILD)/5_place.v,$(LANE_SOURCES),$(LANE_BUILD)/equiv,$(LANE_SLOW_LIBS),$(LANE_BUILD)/synth/stages,clk)
 	touch $@
 lane-equiv: $(LANE_BUILD)/equiv/passed
 
 # Prove the routed netlist equal to the RTL
-$(LANE_BUILD)/equiv_routed/passed: $(LANE_BUILD)/7_final.v $(LANE_SOURCES) $(EQUIV_SCRIPT)
+$(LANE_BUILD)/equiv_routed/passed: $(LANE_BUILD)/6_final.v $(LANE_BUILD)/synth/synth.v $(LANE_SOURCES) $(EQUIV_SCRIPT)
 	rm -f $@
-	$(call equivalence,$(LANE_TOP),$(LANE_BUILD)/7_final.v,$(LANE_SOURCES),$(LANE_BUILD)/equiv_routed,$(LANE_SLOW_LIBS),$(LANE_BUILD)/synth/stages,clk)
+	$(call equivalence,$(LANE_TOP),$(LANE_BUILD)/6_final.v,$(LANE_SOURCES),$(LANE_BUILD)/equiv_routed,$(LANE_SLOW_LIBS),$(LANE_BUILD)/synth/stages,clk)
 	touch $@
 lane-equiv-routed: $(LANE_BUILD)/equiv_routed/passed
 

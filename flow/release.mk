@@ -20,15 +20,19 @@ endef
 # Build both levels to their final layouts and views
 # A build failure stops here, since nothing after it can be judged.
 signoff-build:
-	$(MAKE) lane-final-1.0 lane-final lane-views $(LANE_BUILD)/7_final.v
-	$(MAKE) chip-final chip-macro-timing
+	$(MAKE) lane-final lane-views $(LANE_BUILD)/6_final.v
+	$(MAKE) lane-final-1.1 lane-views-1.1
+	$(MAKE) chip-final-1.1 chip-macro-timing-1.1 chip-compare
 
 # Sign off the lane, then the chip, then run every own check on the routed chip
 signoff-steps: signoff-build
 	rm -rf $(SIGNOFF_LOGS) $(SIGNOFF_RESULTS)
 	mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_step,lane-signoff,signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
-	$(call signoff_step,chip-signoff,signoff run signoff/chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,lane-signoff,signoff run signoff/lane_1_1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,chip-signoff,signoff run signoff/chip_1_1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,lane-equivalence,$(MAKE) lane-equiv-1.1)
+	$(call signoff_step,chip-equivalence,$(MAKE) chip-equiv-1.1)
+	$(call signoff_step,spares,$(MAKE) check-spares)
 	$(call signoff_step,reset,$(MAKE) check-reset)
 	$(call signoff_step,scan-shift,$(MAKE) check-scan)
 	$(call signoff_step,flat-timing,$(MAKE) check-flat-timing)

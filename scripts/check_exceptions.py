@@ -802,6 +802,7 @@ def main():
     parser.add_argument("lane_netlist")
     parser.add_argument("--sdc", default="constraints/chip/{mode}.sdc", help="constraint files, with {mode}")
     parser.add_argument("--interface", default=INTERFACE)
+    parser.add_argument("--rtl-root", default=".", help="folder that holds rtl/, for a patched copy")
     args = parser.parse_args()
 
     # Read the constraints
@@ -856,8 +857,9 @@ def main():
         blocks = {LANE_MASTER: lane_modules[LANE_MASTER]}
         chip = Design(chip_modules[TOP], library, blocks)
         lane = Design(lane_modules[LANE_MASTER], library, {})
-        check_wrappers(RTL_DIRS)
-        synchronizers = Synchronizers(read_hierarchy(RTL_DIRS))
+        rtl_dirs = [f"{args.rtl_root}/{folder}" for folder in RTL_DIRS]
+        check_wrappers(rtl_dirs)
+        synchronizers = Synchronizers(read_hierarchy(rtl_dirs))
     except (CheckError, netlist_reader.NetlistError, layout_reader.LayoutError, OSError) as error:
         print(f"exceptions FAIL: cannot read the design: {error}")
         return 1

@@ -27,8 +27,11 @@ BENCHES = {"chip": ("ppmrx_chip_reset_tb", "tests/reset/ppmrx_chip_reset_tb.sv")
            "lane": ("ppmrx_lane_reset_tb", "tests/reset/ppmrx_lane_reset_tb.sv")}
 
 
+DESIGNS = {"chip": "designs/chip.json", "lane": "designs/lane.json"}
+
+
 def design_files(name):
-    with open(f"designs/{name}.json") as stream:
+    with open(DESIGNS[name]) as stream:
         return json.load(stream)["files"]
 
 
@@ -114,7 +117,9 @@ def main():
     parser.add_argument("--chip-netlist", help="a chip netlist, with the lanes from --lane-netlist or RTL")
     parser.add_argument("--lane-rtl", action="store_true", help="the lane RTL alone")
     parser.add_argument("--lane-netlist", help="a lane netlist")
+    parser.add_argument("--chip-design", default=DESIGNS["chip"], help="the chip's design description")
     args = parser.parse_args()
+    DESIGNS["chip"] = args.chip_design
 
     os.makedirs(args.out, exist_ok=True)
     runs = []

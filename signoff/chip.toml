@@ -5,15 +5,8 @@ patience = 3
 
 [files]
 synth = "build/chip/synth.v"
-def = "build/chip/7_final.def"
-gds = "build/chip/7_final.gds"
-
-# release 1.1 is an ECO on the rebuilt 1.0 chip
-[frozen]
-start = "build/chip/6_final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_core.u_regfile.lane_enable*"]
-reason = "the four LANE_ENABLE flip-flops of the patch are new sinks on leaves of the 1.0 core clock tree"
+def = "build/chip/6_final.def"
+gds = "build/chip/6_final.gds"
 
 # pads: the kit's I/O Liberty beside the cells
 [[corner]]
@@ -52,9 +45,9 @@ model = ["views/pads/sg13g2_IOPadAnalog_model.sv"]
 [[macro]]
 name = "ppmrx_lane"
 lef = "build/lane/views/ppmrx_lane.lef"
-gds = "build/lane/7_final.gds"
+gds = "build/lane/6_final.gds"
 lib = { slow = "build/lane/views/ppmrx_lane_slow_1p08V_125C.lib", typical = "build/lane/views/ppmrx_lane_typ_1p20V_25C.lib", fast = "build/lane/views/ppmrx_lane_fast_1p32V_m40C.lib" }
-model = ["build/lane/7_final.v"]
+model = ["build/lane/6_final.v"]
 
 [[macro]]
 name = "photon_fe"

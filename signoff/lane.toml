@@ -4,8 +4,8 @@ design = "designs/lane.json"
 
 [files]
 synth = "build/lane/synth.v"
-def = "build/lane/7_final.def"
-gds = "build/lane/7_final.gds"
+def = "build/lane/6_final.def"
+gds = "build/lane/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -11,17 +11,18 @@ source flow/chip/procs.tcl
 set_thread_count $threads
 
 set build $::env(CHIP_BUILD)
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
 set folder $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
 
 # Load one corner alone, with its clock trees and parasitics
 # With several corners loaded, the fast view would take the slow corner's delays and hide hold misses.
 set name [dict get $corner_names $corner]
-open_stage $build/7_final.odb
+open_stage $build/$stage.odb
 read_timing [list $corner] [list $fifo_master] [chip_libs [list $corner]]
 read_constraints constraints/chip/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/7_final_$name.spef
+read_spef $build/${stage}_$name.spef
 
 # Write the timing view
 # The chip constraints set no driving cell, which would count into every arc.

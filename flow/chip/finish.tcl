@@ -5,9 +5,10 @@ source flow/lib/stage.tcl
 source flow/chip/settings.tcl
 source flow/chip/procs.tcl
 set build $::env(CHIP_BUILD)
-# release 1.0 finishes the mended chip 6_4_eco as 6_final; release 1.1 its ECO 7_eco as 7_final
-set from $::env(FINISH_FROM)
-set stage $::env(FINISH_STAGE)
+
+# An ECO stage names its own start and result
+set from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "6_4_eco"}]
+set stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "6_final"}]
 
 # Load the mended chip at every corner, in both modes
 open_stage $build/$from.odb

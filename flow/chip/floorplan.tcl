@@ -14,7 +14,7 @@ read_physical [list $fifo_master] [list \
   $platform_dir/lef/sg13g2_io.lef $platform_dir/lef/$bond_pad_master.lef \
   views/photon_fe/photon_fe.lef $lane_views/$lane_master.lef]
 read_timing {slow fast} [list $fifo_master] [chip_libs {slow fast}]
-open_netlist $build/start.v $top
+open_netlist $build/synth.v $top
 read_constraints constraints/chip/func.sdc
 load_wire_rc
 

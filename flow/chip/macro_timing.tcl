@@ -5,20 +5,22 @@ source flow/lib/stage.tcl
 source flow/chip/settings.tcl
 source flow/chip/procs.tcl
 set build $::env(CHIP_BUILD)
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
 set corner $::env(MACRO_CORNER)
 set mode $::env(MACRO_MODE)
 
 # Load the final chip at one corner in one mode
-open_stage $build/7_final.odb
+open_stage $build/$stage.odb
 read_timing [list $corner] [list $fifo_master] [chip_libs [list $corner]]
 set ::clock_tree_built 1
 read_constraints constraints/chip/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/7_final_[dict get $corner_names $corner].spef
+read_spef $build/${stage}_[dict get $corner_names $corner].spef
 
 # List each signal pin's worst setup and hold slack
 set macro [get_cells u_fe]
-set file $build/handoff/photon_fe_timing_${mode}_$corner.rpt
+set folder [expr {[info exists ::env(MACRO_DIR)] ? $::env(MACRO_DIR) : "$build/handoff"}]
+set file $folder/photon_fe_timing_${mode}_$corner.rpt
 set channel [open $file w]
 puts $channel "# u_fe ($frontend_master) pin slack, mode $mode, corner [dict get $corner_names $corner], final chip with extracted parasitics"
 puts $channel [format "%-20s %-9s %10s %10s" pin direction setup_ns hold_ns]

@@ -5,8 +5,10 @@ source flow/lib/stage.tcl
 source flow/lane/settings.tcl
 set build $::env(LANE_BUILD)
 set corner $::env(VIEW_CORNER)
-set stage $::env(VIEW_STAGE)
-set views $::env(VIEW_DIR)
+
+# An ECO stage names its own layout and view folder
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build/views"}]
 file mkdir $views
 
 # Load one corner alone, with its clock tree and parasitics

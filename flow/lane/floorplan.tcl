@@ -9,7 +9,7 @@ set build $::env(LANE_BUILD)
 # Read the netlist
 read_physical [list $bank_master]
 read_timing {slow fast} [list $bank_master]
-open_netlist $build/start.v $top
+open_netlist $build/synth.v $top
 read_constraints constraints/lane/func.sdc
 load_wire_rc
 

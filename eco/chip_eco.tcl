@@ -60,7 +60,7 @@ proc connected_net {inst pin} {
 }
 
 # Read the patch
-source $build/patch/patch.tcl
+source $::env(ECO_PATCH)
 set port_nets [dict create]
 set touched [dict create]
 proc touch {net} {
@@ -335,7 +335,7 @@ foreach inst $new_registers {
 
 # Add the spare groups over the standard-cell areas
 if {![info exists ::env(ECO_NO_SPARES)]} {
-  source flow/chip/spares.tcl
+  source eco/chip_spares.tcl
 }
 
 # Route the touched nets again

@@ -1,0 +1,143 @@
+# Release 1.1: ECO stages on the rebuilt 1.0 layouts
+
+ECO_BUILD := build/eco
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_COPIED := $(shell find rtl tb model designs tests/cases/chip tests/reset -type f -not -name '*.pyc' 2>/dev/null)
+LANE_VIEWS_1_1 := $(LANE_BUILD)/views_1.1
+LANE_SPEF_1_1 := $(foreach corner,$(CHIP_CORNERS),$(LANE_BUILD)/7_final_$(corner).spef)
+CHIP_SPEF_1_1 := $(foreach corner,$(CHIP_CORNERS),$(CHIP_BUILD)/7_final_$(corner).spef)
+CHIP_SYNTH_1_1 := $(ECO_BUILD)/chip/synth.v
+
+
+.PHONY: eco-sources eco-synth lane-spares lane-final-1.1 lane-views-1.1 lane-equiv-1.1 chip-patch \
+        chip-eco-1.1 chip-final-1.1 chip-compare chip-equiv-1.1 chip-macro-timing-1.1 eco-model
+
+# Apply the RTL and test patches to a copy of the frozen sources
+$(ECO_SOURCES)/applied: $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_sources.py
+	python3 scripts/eco_sources.py $(ECO_SOURCES) $(ECO_PATCHES)
+	touch $@
+eco-sources: $(ECO_SOURCES)/applied
+
+# Run the patched model's own tests
+eco-model: $(ECO_SOURCES)/applied
+	cd $(ECO_SOURCES) && python3 -m pytest -q model/tests
+
+# Synthesize the patched chip, the reference of sign-off's equivalence check
+CHIP_SOURCES_1_1 = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(filter-out rtl/common/ppmrx_revision.sv,$(CHIP_SOURCES))) \
+                   $(ECO_SOURCES)/rtl/common/ppmrx_revision.sv
+CHIP_SLOW_LIBS_1_1 = $(filter-out $(CHIP_LANE_VIEWS)/%,$(CHIP_SLOW_LIBS)) $(LANE_VIEWS_1_1)/ppmrx_lane_slow_1p08V_125C.lib
+$(CHIP_SYNTH_1_1): $(ECO_SOURCES)/applied $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(LANE_VIEWS_1_1)/ppmrx_lane.lef $(SYNTH_SCRIPT)
+	mkdir -p $(ECO_BUILD)/chip/synth
+	$(call synthesize,$(CHIP_TOP),$(CHIP_SOURCES_1_1),$(CHIP_FUNC_SDC),$(ECO_BUILD)/chip/synth,$(CHIP_SLOW_LIBS_1_1),$(CHIP_BLACKBOXES),rst_n)
+	cp $(ECO_BUILD)/chip/synth/synth.v $@
+eco-synth: $(CHIP_SYNTH_1_1)
+
+# Lane: add the spare groups to the routed 1.0 lane, route their ties and write the 1.1 lane
+$(LANE_BUILD)/7_final.odb $(LANE_BUILD)/7_final.def $(LANE_BUILD)/7_final.v $(LANE_SPEF_1_1) &: \
+    $(LANE_BUILD)/6_final.odb eco/lane_spares.tcl eco/spares.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
+	$(call layout,eco/lane_spares.tcl,$(LANE_BUILD)/7_final.log)
+lane-spares: $(LANE_BUILD)/7_final.odb
+
+$(LANE_BUILD)/7_final.gds: $(LANE_BUILD)/7_final.def flow/lib/stream.py
+	klayout -zz -r flow/lib/stream.py -rd input_def=$< -rd output_gds=$@ -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lef_files='$(LANE_STREAM_LEFS)' -rd gds_files='$(LANE_STREAM_GDS)' 2>&1 | tee $(LANE_BUILD)/7_final.stream.log
+lane-final-1.1: $(LANE_BUILD)/7_final.gds $(LANE_BUILD)/7_final.png
+
+# Write the 1.1 lane's views, one corner a session
+$(LANE_VIEWS_1_1)/ppmrx_lane.lef: $(LANE_BUILD)/7_final.odb $(LANE_SPEF_1_1) flow/lane/abstract.tcl $(FLOW_LIB) \
+    $(LANE_FUNC_SDC)
+	mkdir -p $(LANE_VIEWS_1_1)
+	for corner in $(LANE_VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_STAGE=7_final VIEW_DIR=$(LANE_VIEWS_1_1) \
+	    $(call layout,flow/lane/abstract.tcl,$(LANE_VIEWS_1_1)/$$corner.log) || exit 1; \
+	done
+$(LANE_VIEWS_1_1)/ppmrx_lane_%.lib: $(LANE_VIEWS_1_1)/ppmrx_lane.lef
+	test -f $@
+lane-views-1.1: $(LANE_VIEWS_1_1)/ppmrx_lane.lef
+
+# Prove the 1.1 lane equal to its RTL, which the ECO leaves unchanged
+$(LANE_BUILD)/equiv_1.1/passed: $(LANE_BUILD)/7_final.v $(LANE_BUILD)/synth/synth.v $(LANE_SOURCES) $(EQUIV_SCRIPT)
+	rm -f $@
+	$(call equivalence,$(LANE_TOP),$(LANE_BUILD)/7_final.v,$(LANE_SOURCES),$(LANE_BUILD)/equiv_1.1,$(LANE_SLOW_LIBS),$(LANE_BUILD)/synth/stages,clk)
+	touch $@
+lane-equiv-1.1: $(LANE_BUILD)/equiv_1.1/passed
+
+# Chip: synthesize the patch alone and list its cells and connections
+CHIP_PATCH_SOURCES := $(ECO_SOURCES)/rtl/common/ppmrx_pkg.sv $(ECO_SOURCES)/rtl/common/ppmrx_revision.sv \
+                      eco/patch/ppmrx_patch_1_1.sv
+$(ECO_BUILD)/chip/patch/patch.v: $(ECO_SOURCES)/applied eco/patch/ppmrx_patch_1_1.sv eco/patch/patch.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(ECO_BUILD)/chip/patch/synth
+	$(call synthesize,ppmrx_patch_1_1,$(CHIP_PATCH_SOURCES),eco/patch/patch.sdc,$(ECO_BUILD)/chip/patch/synth,\
+	  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib,,rst_n)
+	cp $(ECO_BUILD)/chip/patch/synth/synth.v $@
+$(ECO_BUILD)/chip/patch/patch.tcl: $(ECO_BUILD)/chip/patch/patch.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py $< $@
+chip-patch: $(ECO_BUILD)/chip/patch/patch.tcl
+
+# Patch the routed 1.0 chip and add its spare groups, on the 1.1 lane's views
+$(CHIP_BUILD)/7_eco.odb $(CHIP_BUILD)/7_eco.def: CHIP_LANE_VIEWS := $(LANE_VIEWS_1_1)
+$(CHIP_BUILD)/7_eco.odb $(CHIP_BUILD)/7_eco.def &: $(CHIP_BUILD)/6_final.odb $(ECO_BUILD)/chip/patch/patch.tcl \
+    $(CHIP_FLOW) eco/chip_eco.tcl eco/chip_spares.tcl eco/spares.tcl $(CHIP_SDC) $(LANE_VIEWS_1_1)/ppmrx_lane.lef
+	ECO_PATCH=$(ECO_BUILD)/chip/patch/patch.tcl $(call layout,eco/chip_eco.tcl,$(CHIP_BUILD)/7_eco.log)
+chip-eco-1.1: $(CHIP_BUILD)/7_eco.odb
+
+# Fill, write the netlist and extract each corner
+$(CHIP_BUILD)/7_final.odb $(CHIP_BUILD)/7_final.def $(CHIP_BUILD)/7_final.v $(CHIP_SPEF_1_1): \
+    CHIP_LANE_VIEWS := $(LANE_VIEWS_1_1)
+$(CHIP_BUILD)/7_final.odb $(CHIP_BUILD)/7_final.def $(CHIP_BUILD)/7_final.v $(CHIP_SPEF_1_1) &: \
+    $(CHIP_BUILD)/7_eco.odb $(CHIP_FLOW) flow/chip/finish.tcl $(CHIP_SDC)
+	FINISH_FROM=7_eco FINISH_STAGE=7_final $(call layout,flow/chip/finish.tcl,$(CHIP_BUILD)/7_final.log)
+
+# Stream, seal and fill the 1.1 chip with the 1.1 lane's layout
+CHIP_STREAM_LEFS_1_1 := $(filter-out $(CHIP_LANE_ABSTRACT),$(CHIP_STREAM_LEFS)) $(LANE_VIEWS_1_1)/ppmrx_lane.lef
+CHIP_STREAM_GDS_1_1 := $(filter-out $(CHIP_LANE_GDS),$(CHIP_STREAM_GDS)) $(LANE_BUILD)/7_final.gds
+$(CHIP_BUILD)/7_final.streamed.gds: $(CHIP_BUILD)/7_final.def flow/lib/stream.py $(LANE_BUILD)/7_final.gds
+	klayout -zz -r flow/lib/stream.py -rd input_def=$< -rd output_gds=$@ -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lef_files='$(abspath $(CHIP_STREAM_LEFS_1_1))' -rd gds_files='$(abspath $(CHIP_STREAM_GDS_1_1))' \
+	  -rd allow_empty=photon_fe 2>&1 | tee $(CHIP_BUILD)/7_final.stream.log
+$(CHIP_BUILD)/7_final.sealed.gds: $(CHIP_BUILD)/7_final.streamed.gds
+	read width height < <(python3 -c 'import klayout.db as db; layout = db.Layout(); layout.read("$<"); \
+	  box = layout.top_cell().dbbox(); print(box.width(), box.height())') && \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	  -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ \
+	  2>&1 | grep -v 'already destroyed' | tee $(CHIP_BUILD)/7_final.seal.log
+$(CHIP_BUILD)/7_final.gds: $(CHIP_BUILD)/7_final.sealed.gds flow/lib/fill.py views/photon_fe/photon_fe.lef
+	klayout -zz -r flow/lib/fill.py -rd input_gds=$< -rd output_gds=$@ -rd black_box_lefs=views/photon_fe/photon_fe.lef \
+	  -rd black_box_margin=2.0 2>&1 | tee $(CHIP_BUILD)/7_final.fill.log
+$(CHIP_BUILD)/7_final.png $(CHIP_BUILD)/7_final.bus: CHIP_LANE_VIEWS := $(LANE_VIEWS_1_1)
+chip-final-1.1: $(CHIP_BUILD)/7_final.gds $(CHIP_BUILD)/7_final.png $(CHIP_BUILD)/7_final.bus
+
+# Front-end macro boundary timing of the 1.1 chip, one corner and one mode a session
+$(ECO_BUILD)/chip/handoff/photon_fe_timing.rpt: CHIP_LANE_VIEWS := $(LANE_VIEWS_1_1)
+$(ECO_BUILD)/chip/handoff/photon_fe_timing.rpt: $(CHIP_BUILD)/7_final.odb $(CHIP_SPEF_1_1) flow/chip/macro_timing.tcl \
+    $(CHIP_FLOW) $(CHIP_SDC)
+	mkdir -p $(ECO_BUILD)/chip/handoff
+	for mode in func shift; do for corner in slow fast; do \
+	  MACRO_MODE=$$mode MACRO_CORNER=$$corner VIEW_STAGE=7_final MACRO_DIR=$(ECO_BUILD)/chip/handoff \
+	    $(call layout,flow/chip/macro_timing.tcl,$(ECO_BUILD)/chip/handoff/photon_fe_timing_$${mode}_$$corner.log) \
+	    || exit 1; \
+	done; done
+	cat $(ECO_BUILD)/chip/handoff/photon_fe_timing_{func,shift}_{slow,fast}.rpt > $@
+	grep -h '^worst at' $@
+chip-macro-timing-1.1: $(ECO_BUILD)/chip/handoff/photon_fe_timing.rpt
+
+# Compare the 1.1 chip's GDS with 1.0's, layer by layer
+$(ECO_BUILD)/chip/compare_1_0.txt: $(CHIP_BUILD)/6_final.gds $(CHIP_BUILD)/7_final.gds scripts/compare_gds.py
+	mkdir -p $(ECO_BUILD)/chip
+	python3 scripts/compare_gds.py $(CHIP_BUILD)/6_final.gds $(CHIP_BUILD)/7_final.gds \
+	  --names $(PLATFORM)/sg13g2.map --out $@ 2>&1 | tee $(ECO_BUILD)/chip/compare_1_0.log
+chip-compare: $(ECO_BUILD)/chip/compare_1_0.txt
+
+# Prove the routed 1.1 chip equal to the patched RTL, with scan held off
+CHIP_EQUIV_1_1 := $(CHIP_BUILD)/equiv_1.1
+CHIP_CLOCKS := core_clk out_clk spi_sck
+CHIP_EQUIV_BOXES = $(filter-out $(CHIP_PADS),$(CHIP_BLACKBOXES))
+CHIP_EQUIV_LIBS = $(filter $(KIT)/%,$(CHIP_SLOW_LIBS))
+$(CHIP_EQUIV_1_1)/passed: THREADS := 4
+$(CHIP_EQUIV_1_1)/passed: $(CHIP_BUILD)/7_final.v $(ECO_SOURCES)/applied $(CHIP_SYNTH_1_1) $(EQUIV_SCRIPT)
+	rm -f $@
+	$(call equivalence_chip,$(CHIP_TOP),$(CHIP_BUILD)/7_final.v,$(filter-out $(KIT)/%,$(CHIP_SOURCES_1_1)),\
+	  $(CHIP_EQUIV_1_1),$(CHIP_EQUIV_LIBS),$(ECO_BUILD)/chip/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES))
+	touch $@
+chip-equiv-1.1: $(CHIP_EQUIV_1_1)/passed
