@@ -334,9 +334,7 @@ foreach inst $new_registers {
 }
 
 # Add the spare groups over the standard-cell areas
-if {![info exists ::env(ECO_NO_SPARES)]} {
-  source eco/chip_spares.tcl
-}
+source eco/chip_spares.tcl
 
 # Route the touched nets again
 foreach inst [$block getInsts] {

@@ -76,18 +76,17 @@ $(ECO_BUILD)/chip/patch/patch.tcl: $(ECO_BUILD)/chip/patch/patch.v scripts/eco_p
 chip-patch: $(ECO_BUILD)/chip/patch/patch.tcl
 
 # Patch the routed 1.0 chip and add its spare groups, on the 1.1 lane's views
-$(CHIP_BUILD)/7_eco.odb $(CHIP_BUILD)/7_eco.def: CHIP_LANE_VIEWS := $(LANE_VIEWS_1_1)
 $(CHIP_BUILD)/7_eco.odb $(CHIP_BUILD)/7_eco.def &: $(CHIP_BUILD)/6_final.odb $(ECO_BUILD)/chip/patch/patch.tcl \
     $(CHIP_FLOW) eco/chip_eco.tcl eco/chip_spares.tcl eco/spares.tcl $(CHIP_SDC) $(LANE_VIEWS_1_1)/ppmrx_lane.lef
-	ECO_PATCH=$(ECO_BUILD)/chip/patch/patch.tcl $(call layout,eco/chip_eco.tcl,$(CHIP_BUILD)/7_eco.log)
+	CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) ECO_PATCH=$(ECO_BUILD)/chip/patch/patch.tcl \
+	  $(call layout,eco/chip_eco.tcl,$(CHIP_BUILD)/7_eco.log)
 chip-eco-1.1: $(CHIP_BUILD)/7_eco.odb
 
 # Fill, write the netlist and extract each corner
-$(CHIP_BUILD)/7_final.odb $(CHIP_BUILD)/7_final.def $(CHIP_BUILD)/7_final.v $(CHIP_SPEF_1_1): \
-    CHIP_LANE_VIEWS := $(LANE_VIEWS_1_1)
 $(CHIP_BUILD)/7_final.odb $(CHIP_BUILD)/7_final.def $(CHIP_BUILD)/7_final.v $(CHIP_SPEF_1_1) &: \
     $(CHIP_BUILD)/7_eco.odb $(CHIP_FLOW) flow/chip/finish.tcl $(CHIP_SDC)
-	FINISH_FROM=7_eco FINISH_STAGE=7_final $(call layout,flow/chip/finish.tcl,$(CHIP_BUILD)/7_final.log)
+	CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) FINISH_FROM=7_eco FINISH_STAGE=7_final \
+	  $(call layout,flow/chip/finish.tcl,$(CHIP_BUILD)/7_final.log)
 
 # Stream, seal and fill the 1.1 chip with the 1.1 lane's layout
 CHIP_STREAM_LEFS_1_1 := $(filter-out $(CHIP_LANE_ABSTRACT),$(CHIP_STREAM_LEFS)) $(LANE_VIEWS_1_1)/ppmrx_lane.lef
@@ -105,16 +104,24 @@ $(CHIP_BUILD)/7_final.sealed.gds: $(CHIP_BUILD)/7_final.streamed.gds
 $(CHIP_BUILD)/7_final.gds: $(CHIP_BUILD)/7_final.sealed.gds flow/lib/fill.py views/photon_fe/photon_fe.lef
 	klayout -zz -r flow/lib/fill.py -rd input_gds=$< -rd output_gds=$@ -rd black_box_lefs=views/photon_fe/photon_fe.lef \
 	  -rd black_box_margin=2.0 2>&1 | tee $(CHIP_BUILD)/7_final.fill.log
-$(CHIP_BUILD)/7_final.png $(CHIP_BUILD)/7_final.bus: CHIP_LANE_VIEWS := $(LANE_VIEWS_1_1)
+$(CHIP_BUILD)/7_final.png: $(CHIP_BUILD)/7_final.def flow/chip/image.tcl
+	CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/chip/image.tcl 2>&1 | tail -3
+$(CHIP_BUILD)/7_final.bus: $(CHIP_BUILD)/7_final.odb flow/chip/bus.tcl $(CHIP_FLOW) $(CHIP_FUNC_SDC)
+	for corner in slow fast; do \
+	  CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) BUS_STAGE=7_final BUS_CORNER=$$corner \
+	    $(call layout,flow/chip/bus.tcl,$(CHIP_BUILD)/7_final.bus_$$corner.log) || exit 1; \
+	done
+	grep -h '^record bus at' $(CHIP_BUILD)/7_final.bus_slow.rpt $(CHIP_BUILD)/7_final.bus_fast.rpt | tee $@
 chip-final-1.1: $(CHIP_BUILD)/7_final.gds $(CHIP_BUILD)/7_final.png $(CHIP_BUILD)/7_final.bus
 
 # Front-end macro boundary timing of the 1.1 chip, one corner and one mode a session
-$(ECO_BUILD)/chip/handoff/photon_fe_timing.rpt: CHIP_LANE_VIEWS := $(LANE_VIEWS_1_1)
 $(ECO_BUILD)/chip/handoff/photon_fe_timing.rpt: $(CHIP_BUILD)/7_final.odb $(CHIP_SPEF_1_1) flow/chip/macro_timing.tcl \
     $(CHIP_FLOW) $(CHIP_SDC)
 	mkdir -p $(ECO_BUILD)/chip/handoff
 	for mode in func shift; do for corner in slow fast; do \
-	  MACRO_MODE=$$mode MACRO_CORNER=$$corner VIEW_STAGE=7_final MACRO_DIR=$(ECO_BUILD)/chip/handoff \
+	  CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) MACRO_MODE=$$mode MACRO_CORNER=$$corner VIEW_STAGE=7_final \
+	  MACRO_DIR=$(ECO_BUILD)/chip/handoff \
 	    $(call layout,flow/chip/macro_timing.tcl,$(ECO_BUILD)/chip/handoff/photon_fe_timing_$${mode}_$$corner.log) \
 	    || exit 1; \
 	done; done
@@ -130,14 +137,12 @@ $(ECO_BUILD)/chip/compare_1_0.txt: $(CHIP_BUILD)/6_final.gds $(CHIP_BUILD)/7_fin
 chip-compare: $(ECO_BUILD)/chip/compare_1_0.txt
 
 # Prove the routed 1.1 chip equal to the patched RTL, with scan held off
-CHIP_EQUIV_1_1 := $(CHIP_BUILD)/equiv_1.1
 CHIP_CLOCKS := core_clk out_clk spi_sck
 CHIP_EQUIV_BOXES = $(filter-out $(CHIP_PADS),$(CHIP_BLACKBOXES))
 CHIP_EQUIV_LIBS = $(filter $(KIT)/%,$(CHIP_SLOW_LIBS))
-$(CHIP_EQUIV_1_1)/passed: THREADS := 4
-$(CHIP_EQUIV_1_1)/passed: $(CHIP_BUILD)/7_final.v $(ECO_SOURCES)/applied $(CHIP_SYNTH_1_1) $(EQUIV_SCRIPT)
+$(ECO_BUILD)/chip/equiv/passed: $(CHIP_BUILD)/7_final.v $(ECO_SOURCES)/applied $(CHIP_SYNTH_1_1) $(EQUIV_SCRIPT)
 	rm -f $@
 	$(call equivalence_chip,$(CHIP_TOP),$(CHIP_BUILD)/7_final.v,$(filter-out $(KIT)/%,$(CHIP_SOURCES_1_1)),\
-	  $(CHIP_EQUIV_1_1),$(CHIP_EQUIV_LIBS),$(ECO_BUILD)/chip/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES))
+	  $(ECO_BUILD)/chip/equiv,$(CHIP_EQUIV_LIBS),$(ECO_BUILD)/chip/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES))
 	touch $@
-chip-equiv-1.1: $(CHIP_EQUIV_1_1)/passed
+chip-equiv-1.1: $(ECO_BUILD)/chip/equiv/passed
