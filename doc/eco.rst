@@ -5,33 +5,56 @@ Release 1.1 adds the ``LANE_ENABLE`` and ``REVISION`` registers and the
 spare cells of both levels. It is made as an engineering change order (ECO)
 on the routed layouts of release 1.0, not by a new place and route, so the
 1.0 cells keep their places and their wires except where the change needs
-new ones. The specification, sections Lane enable and Revision, gives the
-behaviour, and the interface specification gives the register map.
+new ones. The specification, sections Lane enable, Revision and Spare
+cells, gives the behaviour and the floorplan, and the interface
+specification gives the register map.
 
-The build first lays out release 1.0 again from its synthesized netlists,
-which are committed under ``netlists/release-1.0`` with the commit that
-wrote them. It runs the 1.0 flow unchanged on them, so the rebuilt layouts
-equal those of the release-1.0 run, and then applies the ECO stages below.
+Sources
+-------
+
+The RTL, the testbench and the reference model stay as release 1.0 froze
+them, so that make rebuilds the 1.0 layouts from them. Release 1.1's
+changes to them are two patches:
+
+=====================  ==================================================================
+Patch                  Contents
+=====================  ==================================================================
+``eco/rtl.patch``      ``LANE_ENABLE`` in the register file and the demapper, the
+                       ``REVISION`` decode and its 16 tie cells (``ppmrx_revision``), and
+                       the design description's file list
+``eco/bench.patch``    the three chip runs ``enable``, ``enable_resets`` and
+                       ``enable_full``, the ``stalls`` run's FIFO-reset step, the reference
+                       model's lane enable with its tests, and the mutant script of the
+                       new logic
+=====================  ==================================================================
+
+``make eco-sources`` copies the frozen sources to ``build/eco/src``,
+applies both patches, has the patched model write every case file, and
+points the copy's design description at the copy. Every 1.1 check reads
+that copy. The 1.0 layouts are built from the synthesized netlists
+committed under ``netlists/release-1.0``, so synthesis of a later version
+cannot change them, and a rebuild gives DEFs and netlists identical to
+those of the release-1.0 run.
 
 Lane
 ----
 
-The lane's logic does not change. Its ECO stage (``7_final``) adds the spare
-groups to the routed 1.0 lane in free sites, where fill cells give way,
-ties their inputs, routes the tie nets and fills the rows again. The lane's
-views are then written again, one corner a session, and the chip takes
-them. The lane's sign-off compares the result with the rebuilt 1.0 lane
-(``[frozen]``).
+The lane's logic does not change. Its ECO stage (``7_final``) adds the
+spare groups to the routed 1.0 lane in free sites, where fill cells give
+way, ties their inputs, routes the tie nets and fills the rows again. The
+lane's views are then written again, one corner a session, into
+``build/lane/views_1.1``, and the chip's ECO and sign-off take them.
 
 Chip patch
 ----------
 
 The patch is the smallest logic that turns the 1.0 netlist into one equal
-to the 1.1 RTL. It is written as a module of its own, synthesized alone, and
-inserted in front of the D pins of the registers whose next state changes.
-Each patched register keeps its 1.0 cone, whose output becomes an input of
-the patch. In the table, EXECUTE is the register file's access state, A and
-B are accesses to 0x000A and 0x000B, and ``reset_done`` is the configuration
+to the 1.1 RTL. It is written as a module of its own
+(``eco/patch/ppmrx_patch_1_1.sv``), synthesized alone, and inserted in
+front of the D pins of the registers whose next state changes. Each
+patched register keeps its 1.0 cone, whose output becomes an input of the
+patch. In the table, EXECUTE is the register file's access state, A and B
+are accesses to 0x000A and 0x000B, and ``reset_done`` is the configuration
 writer's register of that name (``u_core.u_fe_config_writer.reset_done``),
 not the register file's ``ready``, which also falls with the core soft
 reset.
@@ -59,9 +82,9 @@ cells, named as in the RTL (``u_core.u_regfile.u_revision``), which the
 patch keeps. The four new registers are scan flip-flops like every 1.0
 register. Each takes the nearest leaf of the core clock tree, register file
 reset net and scan enable net that has room under the kit's fanout limit of
-eight, and is stitched into the nearest chip-level chain ahead of a flip-flop
-whose scan input comes from another flip-flop, so each chain it joins grows
-by one.
+eight, and is stitched into the nearest chip-level chain ahead of a
+flip-flop whose scan input comes from another flip-flop, so each chain it
+joins grows by one.
 
 Equivalence, not this argument, decides: the final netlist of each level is
 proved equal to its 1.1 RTL, with scan held off as for 1.0, and sign-off
@@ -70,16 +93,25 @@ compares it with the 1.1 synthesized netlist register by register.
 Placement and routing
 ---------------------
 
-A new cell is placed at the centre of the pins that it connects and
-legalized into the nearest free sites. Fill cells there are removed, and
-every 1.0 cell stays where it was (``LOCKED`` during legalization). Spare
-groups go to the points that the specification's floorplan section gives.
-The router then runs incrementally: global routing of the changed nets,
-whose old wires are removed, and detailed routing. The rows are filled
-again around the new cells.
+A new cell is placed at the centre of the cells that it connects and
+legalized into the nearest free sites, with every 1.0 cell locked. The fill
+cells are taken out first and put back around the new cells at the end,
+under the names that their sites give, so the fill of unchanged rows comes
+back as it was. Spare groups go to the points that the specification's
+section Spare cells gives. The router then runs incrementally: global
+routing of the changed nets, whose old wires are removed, and detailed
+routing. The stage refuses a result in which a 1.0 cell moved, or the router
+left a violation or an antenna.
 
-The sign-off configurations compare each level with its rebuilt 1.0 layout
-in ``[frozen]``, keeping placement, pins, pin order and outline. The only
-1.0 cells that disappear are the fill cells that gave way, listed under
-``except``. The run record gives the cells added, removed, resized and moved,
-the nets routed again, and the area that changed on each GDS layer.
+Sign-off
+--------
+
+``signoff/lane_1_1.toml`` and ``signoff/chip_1_1.toml`` sign off release
+1.1 against the same limits as release 1.0. Each compares its level with
+the rebuilt 1.0 layout in ``[frozen]``, keeping placement, pins, pin order
+and outline, and the ECO's own goals allow no 1.0 cell to be moved,
+removed or resized. The lane also keeps its logic and its top metal layers,
+except for the spare flip-flops, and the chip its ports and clock tree,
+except for the four new registers on it. The run record gives the cells
+added, removed, resized and moved, the nets routed again, and the area that
+changed on each GDS layer (``make chip-compare``).

@@ -287,6 +287,13 @@ busy and the data 0, and an access that reached the core is still carried
 out. At 25 MHz every access, a window read included, is acknowledged in
 time.
 
+The request toggle passes a two-stage synchronizer into the core. If r is
+the first ``core_clk`` edge that samples the changed toggle, the register
+file takes the access at edge r + 2 and carries it out at edge r + 3: a
+write changes its register there, and a read registers its data there. A
+window read asks the lane at edge r + 3 and answers when the lane has
+served it (specification, section Diagnostic read).
+
 The slave passes one access at a time. A frame whose request finds the
 previous request not yet acknowledged is not passed to the core and returns
 busy. Accesses are therefore carried out in the order of their frames.

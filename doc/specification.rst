@@ -232,21 +232,21 @@ FIFO entry, cannot set the overflow flag, and a decision that the lane loses
 raises no lost-decision event.
 
 The demapper registers a record, and with it the FIFO's write request, at a
-``core_clk`` edge e. The record of lane i is written if ``LANE_ENABLE[i]``
-held 1 in the cycle before edge e, and dropped otherwise. The register file
+``core_clk`` edge e, and the FIFO writes it, or refuses it when full, at
+edge e + 1 (the edge at which, in the section Resets, the demapper writes a
+record). The record of lane i is passed on if ``LANE_ENABLE[i]`` held 1 in
+the cycle before edge e, and dropped otherwise. The register file
 changes ``LANE_ENABLE`` at the edge w at which it carries out the SPI write,
 so the new value governs every record registered at edge w + 1 or later, and
 the old value every record registered at edge w or earlier. A decision still
 waiting in the lane's queue at edge w, and one that the demapper has taken
 and not yet finished, therefore follows the new value.
 
-The write's request toggle changes at ``spi_sck`` edge 47 of its frame
-(interface specification, section SPI access timing) and passes a two-stage
-synchronizer. If c is the first ``core_clk`` edge that samples the new
-toggle, the register file takes the access at edge c + 2 and carries it out
-at edge w = c + 3. Because edge c depends on the phase of the two clocks, a
-host that needs a given record to fall on one side of the change should
-leave several core cycles between w and that record.
+The edge w of a write follows from its SPI frame as the interface
+specification, section SPI access timing, gives for every access. Because
+it depends on the phase of the two clocks, a host that needs a given record
+to fall on one side of the change should leave several core cycles between
+w and that record.
 
 The demapper registers the record of a decision k + 2 edges after the edge
 at which it raises ``dec_ready`` for it, when its lookup stage is free at
@@ -382,7 +382,9 @@ flags survive the soft resets. A port whose logic is in reset accepts
 nothing: ``out_valid`` stays low, and SPI accesses to a block in reset
 return busy. After every release of ``rst_n`` the configuration writer
 writes the register file's reset configuration to the macro, and every SPI
-access returns busy until that is done.
+access returns busy until that is done. The write ends at the third
+``core_clk`` edge after the register file leaves reset, long before the
+first access of a frame that starts after the release reaches the core.
 
 When ``rst_n`` rises between two clock edges, the lanes' edge 0 is the
 fourth rising edge of ``core_clk`` after it. ``status[1]`` comes from a

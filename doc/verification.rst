@@ -222,6 +222,15 @@ reset. Segment N has five files.
     stream's symbol number, 26:0 the index of the pattern sent, at the
     segment's k.
 
+``enables_N.hex``
+    Only in the ``enable`` cases. One 64-bit word for each value of
+    ``LANE_ENABLE`` in the segment, in order, the first being the value at
+    edge 0: bits 15:0 the first symbol whose records the value governs,
+    19:16 the value, 39:20 the smallest s_close of that symbol and 59:40 the
+    largest s_close of the symbol before, both over the lanes whose bit
+    changes, and bit 60 set for a write that the bench places in traffic.
+    ``records_N.hex`` leaves out the records of disabled lanes.
+
 Chip cases
 ~~~~~~~~~~
 
@@ -229,32 +238,41 @@ Every chip case except ``gains`` runs at the reset gains, and its streams
 are aligned with the lanes except in ``slip`` and in segment 2 of ``gains``. The lengths follow the bench's runs, which cut
 a segment short with their own resets where they need to.
 
-=========  ==========================================  =========  =============================================
-Case       Segments (symbols per lane, k)              Stream     Purpose
-=========  ==========================================  =========  =============================================
-workload   0: 1000, k = 4                              nominal    throughput at the pins and activity for power
-ppm_plus   0: 2500, k = 4                              clean,     slot clock 500 ppm fast (DR1)
-                                                       1/1.0005
-ppm_minus  0: 2500, k = 4                              clean,     slot clock 500 ppm slow (DR1)
-                                                       1/0.9995
-resets     0: 1300, 1: 100, 2: 60, all k = 4           clean      output soft resets and SPI frame resets in
-                                                                  segment 0, segment 1 after the core soft
-                                                                  reset and ending in mode ``shift``, first
-                                                                  with ``scan_en`` low, segment 2 after a
-                                                                  pin reset
-stalls     0: 800, k = 4                               clean      ``out_ready`` stalls and FIFO overflow, then
-                                                                  a full FIFO that meets each soft reset
-spi        0: 950, 1: 100, both k = 4                  clean      SPI accesses and frozen window reads in
-                                                                  segment 0, segment 1 after a pin reset
-kchange    0: 260 at k = 4, 1: 100 at ``K_MAX``,       clean      k writes in traffic and under the core soft
-           2: 40 at k = 1                                         reset
-slip       0: 1500, k = 4                              clean      lanes 0 to 3 offset by 20, 5, 63 and 0 slots
-gains      0: 40, 1: 1600, 2: 1500, all k = 4          clean,     ``LOOP_GAIN`` 0x070A set under the core soft
-                                                       nominal,   reset for segments 1 and 2, a freeze of all
-                                                       clean      lanes from an odd symbol in segment 1, and
-                                                                  lanes 1 and 3 offset by 44 and 22 slots in
-                                                                  segment 2
-=========  ==========================================  =========  =============================================
+===============  ==========================================  =========  =============================================
+Case             Segments (symbols per lane, k)              Stream     Purpose
+===============  ==========================================  =========  =============================================
+workload         0: 1000, k = 4                              nominal    throughput at the pins and activity for power
+ppm_plus         0: 2500, k = 4                              clean,     slot clock 500 ppm fast (DR1)
+                                                             1/1.0005
+ppm_minus        0: 2500, k = 4                              clean,     slot clock 500 ppm slow (DR1)
+                                                             1/0.9995
+resets           0: 1300, 1: 100, 2: 60, all k = 4           clean      output soft resets and SPI frame resets in
+                                                                        segment 0, segment 1 after the core soft
+                                                                        reset and ending in mode ``shift``, first
+                                                                        with ``scan_en`` low, segment 2 after a
+                                                                        pin reset
+stalls           0: 800, k = 4                               clean      ``out_ready`` stalls and FIFO overflow, then
+                                                                        a full FIFO that meets a disable of every
+                                                                        lane and each soft reset
+spi              0: 950, 1: 100, both k = 4                  clean      SPI accesses and frozen window reads in
+                                                                        segment 0, segment 1 after a pin reset
+kchange          0: 260 at k = 4, 1: 100 at ``K_MAX``,       clean      k writes in traffic and under the core soft
+                 2: 40 at k = 1                                         reset
+slip             0: 1500, k = 4                              clean      lanes 0 to 3 offset by 20, 5, 63 and 0 slots
+gains            0: 40, 1: 1600, 2: 1500, all k = 4          clean,     ``LOOP_GAIN`` 0x070A set under the core soft
+                                                             nominal,   reset for segments 1 and 2, a freeze of all
+                                                             clean      lanes from an odd symbol in segment 1, and
+                                                                        lanes 1 and 3 offset by 44 and 22 slots in
+                                                                        segment 2
+enable           0: 200, k = 4                               clean      eight single-lane ``LANE_ENABLE`` writes in
+                                                                        traffic, down to every lane disabled, then
+                                                                        ``REVISION``
+enable_resets    0: 60 at k = 4, 1: 220 at ``K_MAX``,        clean      ``LANE_ENABLE`` written in traffic, under
+                 2: 40 at k = 4                                         each soft reset and in the first frame after
+                                                                        each reset
+enable_full      0: 400, k = 4                               clean      a full FIFO with every lane disabled, then
+                                                                        with one lane enabled
+===============  ==========================================  =========  =============================================
 
 The model's records of ``workload`` imply 316.8 Mb/s at 19 bits a record,
 taken from the first byte of the first record to the last byte of the last,
@@ -266,6 +284,72 @@ o slots and the head of stream symbol m after them, where o is the lane's
 offset. A slip of o slots in lane symbol M then makes every lane symbol
 m > M equal to stream symbol m, so from there on you compare the records
 with ``sent_0.hex``.
+
+Lane enable runs
+~~~~~~~~~~~~~~~~
+
+The ``enable`` runs compare every record with the model, lane by lane and
+with no gap allowed, except around the output soft reset of
+``enable_resets`` and the full FIFO of ``enable_full``. A lane whose last
+value in the list is disabled must deliver no record beyond its list, and
+while every lane is disabled no byte may leave at all.
+
+Each write in traffic is placed so that the specification's edge rule puts
+the records on a known side of it, from the bounds below, in ``core_clk``
+edges. The bench puts ``spi_sck`` edge 47 of the write 2 ns after edge E.
+
+=================================================  ==================================
+Event                                              Edge
+=================================================  ==================================
+write carried out, w                               E + 4 or E + 5, by the phase
+first record of a symbol closed at s               s + 28 + k or later
+last record of a symbol closed at s                s + 52 + 2k or earlier
+=================================================  ==================================
+
+The record bounds take the decision shown from cycle s + 26, a wait of at
+most a round of four lanes (24 cycles) for ``dec_ready``, and k + 2 edges,
+or up to 2k + 2 behind another decision, to the record. For a write that
+governs symbol n on, every E from the last record edge of symbol n - 1 less
+4 up to the first record edge of symbol n less 6 separates the two, and the
+bench takes the middle of that range. At k = 4 the range is three edges
+wide when the symbols are 32 cycles apart. At ``K_MAX`` it is one edge wide,
+and empty when symbol n - 1 lasts 31 cycles, so the generator refuses such
+a write and you must move it to another symbol.
+
+The first write after a reset starts its frame in the first ``spi_sck``
+period after the release of ``rst_n``, or right after the frame that clears
+a soft reset. The host holds ``spi_sck`` low before edge 47 until the next
+placed edge, at most 44 cycles, which is the longest symbol.
+``enable_resets`` needs 247.5, 240.0 and 223.2 ns for its three.
+
+=========================  ========================================================
+Run                        Steps
+=========================  ========================================================
+``enable``                 lanes 1 and 0 disabled, enabled again in the same order,
+                           then lanes 2, 1, 0 and 3 disabled; with every lane
+                           disabled, ``LANE_SYMBOL`` of each lane advances by the
+                           symbols elapsed, ``EVENTS`` and ``FIFO_LEVEL`` read 0,
+                           ``REVISION`` reads 0x0101, a write to it returns done
+                           and changes nothing, and the loop latency is 25
+``enable_resets``          lane 2 disabled in segment 0; the core soft reset keeps
+                           0xB, a write of 0x5 under it governs segment 1 from
+                           symbol 0 at ``K_MAX``; lane 1 enabled in the first frame
+                           after the release, lane 0 disabled and enabled, lane 1
+                           disabled; the output soft reset keeps 0x5 and a write of
+                           0xF under it is done; lane 0 disabled in the first frame
+                           after its release; the pin reset sets 0xF, so lane 0
+                           delivers its records from symbol 0 of segment 2, and
+                           lane 1 is disabled in the first frame after the release
+``enable_full``            ``out_ready`` held low until the FIFO overflows, every
+                           lane disabled and ``EVENTS`` cleared, which must stay
+                           clear for 16 symbols with the FIFO full; lane 2 enabled
+                           alone, which must set ``EVENTS[4]`` and ``spi_irq``;
+                           the FIFO drains and every lane delivers its records again
+=========================  ========================================================
+
+Every read of ``LANE_ENABLE`` after a write must return the value written.
+``EVENTS[3:0]`` stays clear in every run, since no lane loses a decision in
+the chip (section Mutants).
 
 Model decisions
 ~~~~~~~~~~~~~~~
@@ -291,6 +375,11 @@ The model settles these points, where the specification leaves a choice.
   FIFO full (``model/ppmrx_model/fifo.py``, tests in
   ``model/tests/test_fifo.py``). This is what the RTL does, and the
   specification states it in section Resets.
+- ``LANE_ENABLE`` is given by symbol: each value governs the records of
+  every lane from a given symbol on (``model/ppmrx_model/enable.py``, tests
+  in ``model/tests/test_enable.py``). The lanes themselves run as before.
+  The bench's placement of each write makes this equal to the
+  specification's edge rule.
 
 Loop results
 ~~~~~~~~~~~~
@@ -335,19 +424,28 @@ Reset               Resets                      Leaves running           Mid-tra
 ==================  ==========================  =======================  ========================  ===========================
 ``rst_n``           everything but the macro:   the macro, with its      ``spi``: asserted in      ``spi`` and ``resets``: a
                     register file, SPI request  lock                     segment 0 and released    read frame starts 5 ns
-                    and acknowledge registers,                           in mid-frame              after the release.
-                    lanes, demapper, FIFO,                                                         ``kchange`` and ``gains``:
-                    serializer, configuration                                                      a pulse in the lanes'
-                    writer                                                                         first cycle of segment 0
+                    and acknowledge registers,                           in mid-frame;             after the release.
+                    lanes, demapper, FIFO,                               ``enable_resets``         ``enable_resets``: a
+                    serializer, configuration                                                      ``LANE_ENABLE`` write frame
+                    writer                                                                         starts 5 ns after it.
+                                                                                                   ``kchange`` and ``gains``:
+                                                                                                   a pulse in the lanes'
+                                                                                                   first cycle of segment 0
 core soft reset     lanes, demapper, both FIFO  register file, SPI,      ``resets``, ``kchange``,  ``kchange`` segments 1 and
-                    sides, from one edge after  serializer (a record     ``gains``; ``stalls``     2 and ``gains`` segment 1:
-                    the ``CONTROL`` write       begun completes),        against a full FIFO       a pulse in the lanes'
-                                                macro                                              first cycle
-output soft reset   serializer, both FIFO       lanes, demapper,         ``resets``; ``stalls``    ``resets``: 32 releases one
-                    sides, from the edge of     register file, SPI,      against a full FIFO       ``core_clk`` cycle apart,
-                    the ``CONTROL`` write       macro                                              some of which meet a record
-                                                                                                   write in the write side's
-                                                                                                   first cycle
+                    sides, from one edge after  serializer (a record     ``gains``,                2 and ``gains`` segment 1:
+                    the ``CONTROL`` write       begun completes),        ``enable_resets``;        a pulse in the lanes'
+                                                macro                    ``stalls`` against a      first cycle.
+                                                                         full FIFO                 ``enable_resets``: a
+                                                                                                   ``LANE_ENABLE`` write in
+                                                                                                   the frame after the release
+output soft reset   serializer, both FIFO       lanes, demapper,         ``resets``,               ``resets``: 32 releases one
+                    sides, from the edge of     register file, SPI,      ``enable_resets``;        ``core_clk`` cycle apart,
+                    the ``CONTROL`` write       macro                    ``stalls`` against a      some of which meet a record
+                                                                         full FIFO                 write in the write side's
+                                                                                                   first cycle.
+                                                                                                   ``enable_resets``: a
+                                                                                                   ``LANE_ENABLE`` write in
+                                                                                                   the frame after the release
 ``spi_cs_n`` high   SPI frame logic             request and              ``resets`` and ``spi``:   every frame samples bit 0
                                                 acknowledge registers,   frames cut after 3 and    at the first ``spi_sck``
                                                 the core                 40 bits in traffic        edge after ``spi_cs_n``
@@ -374,24 +472,30 @@ than the symbols of the reset and three more, and then go on without a gap.
 The ``stalls`` run ends by showing where a full FIFO's overflow meets each
 soft reset. Each attempt restarts the lanes with no photons under the core
 soft reset, holds ``out_ready`` low and clears ``EVENTS``, so the FIFO fills
-and the first record is refused at the same cycle after the lanes' edge 0
-every time. An ``EVENTS`` read that shows the overflow is carried out two
-edges after the refusal. A search over the cycle of the read's request edge
-finds the first read that shows it, at cycle c (2112 on the current RTL). A
-``CONTROL`` write whose request edge falls at the same point is carried out
-at the same edge as that read. The output soft reset written at cycle c - 2
-then meets the refused record, and ``EVENTS[4]`` must stay clear. Written at
-c - 1 it must set. The core soft reset reaches the write side one edge
-later, so it must stay clear at c - 3 and set at c - 2.
+and the demapper registers the first refused record at the same edge e after
+the lanes' edge 0 every time. The FIFO refuses it at edge e + 1. A write is
+carried out three edges after the first ``core_clk`` edge that samples its
+request toggle, so writes whose request edges fall at the same point are
+carried out at the same edge w, whatever register they write. A search over
+the cycle of the request edge finds the first write of 0 to ``LANE_ENABLE``
+that still lets the overflow count, at cycle c (2109 on the current RTL),
+since the refused record follows the old value exactly when e <= w. The
+output soft reset, which reaches the write side at w, counts it exactly when
+e + 1 < w, so written at c + 1 it must leave ``EVENTS[4]`` clear and at
+c + 2 set it. The core soft reset reaches the write side one edge later,
+so it must stay clear at c and set at c + 1. The step uses writes alone,
+because the specification states no timing for a read.
 
 Mutants
 -------
 
 The sign-off command runs every bench run against each mutant that it draws
-from the RTL, and a mutant is caught when a run fails or hangs. The table
-gives the result of ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants`` on the current benches. The bar is 26
-of 30 mutants and 14 of 20 control mutants.
+from the RTL, and a mutant is caught when a run fails or hangs. The chip row
+gives the result of ``signoff run signoff/chip.toml --only
+coverage,mutants`` on the release 1.1 RTL and bench, after ``--only
+design,bench`` had passed all twelve runs in 9.7 s of simulation. The lane
+row is from the release 1.0 benches, which release 1.1 leaves unchanged. The
+bar is 26 of 30 mutants and 14 of 20 control mutants.
 
 =====  ===========  ===============  ================================
 Level  All mutants  Control mutants  Survivors
@@ -400,8 +504,9 @@ lane   30 of 30     18 of 20         two, both equivalent
 chip   29 of 30     18 of 20         three, none visible at the pins
 =====  ===========  ===============  ================================
 
-The same command covers 94.9% of the chip RTL's lines and 90.7% of its
-branches, against a bar of 90% for each.
+The same run covers 96.6% of the chip RTL's lines and 93.8% of its
+branches, against a bar of 90% for each. Every line and branch of the
+lane enable and ``REVISION`` logic is covered.
 
 Normal traffic leaves some logic alone, so the benches add these steps for
 it.
@@ -428,8 +533,57 @@ it.
   these slips end a symbol in a sample that also closes a slot to be
   discarded.
 - The chip's ``resets`` run releases 32 output soft resets one cycle apart,
-  and its ``stalls`` run meets a full FIFO with each soft reset, as section
-  Reset tests describes.
+  and its ``stalls`` run meets a full FIFO with a disable of every lane and
+  with each soft reset, as section Reset tests describes. The disable
+  places the soft resets' edges against the refused record. The same step
+  checks the lane enable's edge rule to the edge, which the placed writes
+  of the ``enable`` runs can't, and it catches the mutant that leaves the
+  FIFO write side's reset synchronizer without its reset
+  (``u_fifo_write_reset_sync.rst_sync_n``).
+
+Lane enable mutants
+~~~~~~~~~~~~~~~~~~~
+
+Of the chip's drawn mutants only one touches the release 1.1 logic, the
+lost reset of ``dec_lost_q``, whose line now holds the enable mask. None
+falls on the demapper's gate, the ``LANE_ENABLE`` register or the decode of
+the two new registers. ``tests/enable_mutants.py`` therefore applies mutants
+of that logic by hand. It changes a copy of ``ppmrx_demapper.sv`` or
+``ppmrx_regfile.sv`` in its output folder, points a copy of
+``tb/chip/files.f`` at it and runs ``enable``, ``enable_resets``,
+``enable_full`` and ``stalls`` in the simulator of ``tools/tools.mk`` until
+one fails. It first runs them on the design as written and stops if any
+fails, and it stops when a change does not apply exactly once.
+
+.. code-block:: sh
+
+   python3 tests/enable_mutants.py --out build/bench11/mutants
+
+It caught 17 of 19 (build/bench11/mutants/results.csv).
+
+=======================  ==========================================  =================  ========
+Mutant                   Change                                      First failing run  Verdict
+=======================  ==========================================  =================  ========
+gate_removed             record written whatever the lane's bit      ``enable``         caught
+gate_inverted            record written only with the bit clear      ``enable``         caught
+gate_by_lookup_lane      bit of the lane in the lookup stage         ``enable``         caught
+gate_by_other_lane       bit of lane 3 - i                           ``enable``         caught
+gate_one_edge_late       mask registered once more before the gate   ``stalls``         caught
+enable_reset_7           ``rst_n`` resets the register to 0x7        ``enable``         caught
+enable_write_ignored     write leaves the register unchanged         ``enable``         caught
+enable_write_bits        write takes data bits 4:1                   ``enable``         caught
+enable_core_reset        core soft reset sets 0xF                    ``enable_resets``  caught
+enable_output_reset      output soft reset sets 0xF                  ``enable_resets``  caught
+lost_unmasked            lost-decision event without the mask        none               survived
+lost_mask_inverted       event only for disabled lanes               none               survived
+enable_reads_freeze      ``LANE_ENABLE`` reads ``FREEZE``            ``enable``         caught
+enable_reads_3_bits      ``LANE_ENABLE`` reads bits 2:0 only         ``enable``         caught
+revision_not_decoded     ``REVISION`` reads 0                        ``enable``         caught
+revision_bit_0           ``REVISION`` reads 0x0100                   ``enable``         caught
+revision_refused         ``REVISION`` refused as unknown             ``enable``         caught
+new_registers_refused    both new registers refused                  ``enable``         caught
+revision_write_refused   write to ``REVISION`` refused               ``enable``         caught
+=======================  ==========================================  =================  ========
 
 The survivors below are listed weaknesses. No bench can show them, for the
 reason given.
@@ -445,10 +599,11 @@ lane   ``u_ranker.fetch_valid`` stuck at 1        Equivalent. The list then also
                                                   between symbols, but the detector reads it
                                                   only in the cycle after word 15 is merged,
                                                   and word 0 of the next symbol restarts it.
-chip   ``u_regfile.dec_lost_q`` never reset       No decision is lost in the chip, because the
-                                                  demapper serves a lane within 24 cycles and a
-                                                  lane decides at most once in 25, so the
-                                                  register only ever holds 0.
+chip   ``u_regfile.dec_lost_q`` never reset, and  No decision is lost in the chip, because the
+       by hand ``lost_unmasked`` and              demapper serves a lane within 24 cycles and a
+       ``lost_mask_inverted``                     lane decides at most once in 25, so the
+                                                  register only ever holds 0, and the mask on
+                                                  its input never acts.
 chip   ``diag_request_q`` of lane 3 and           A lane leaves reset at least three
        ``diag_ack`` of lane 2 never reset         ``core_clk`` edges after the register file,
                                                   which sends no window read in that time, so

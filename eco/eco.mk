@@ -146,3 +146,17 @@ $(ECO_BUILD)/chip/equiv/passed: $(CHIP_BUILD)/7_final.v $(ECO_SOURCES)/applied $
 	  $(ECO_BUILD)/chip/equiv,$(CHIP_EQUIV_LIBS),$(ECO_BUILD)/chip/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES))
 	touch $@
 chip-equiv-1.1: $(ECO_BUILD)/chip/equiv/passed
+
+# Pictures of the 1.1 chip with the patch's cells in red and the spare groups in yellow
+ECO_IMAGE_AREA := 840 1020 1440 1360
+$(CHIP_BUILD)/7_final.eco.png $(CHIP_BUILD)/7_final.eco_zoom.png &: $(CHIP_BUILD)/7_final.def eco/image.tcl \
+    scripts/mark_cells.py
+	CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) IMAGE_DEF=$< IMAGE_PNG=$(CHIP_BUILD)/7_final.plain.png \
+	  IMAGE_ZOOM_PNG=$(CHIP_BUILD)/7_final.plain_zoom.png IMAGE_AREA='$(ECO_IMAGE_AREA)' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit eco/image.tcl 2>&1 | tail -1
+	python3 scripts/mark_cells.py $< $(CHIP_BUILD)/7_final.plain.png $(CHIP_BUILD)/7_final.eco.png \
+	  --area "0 0 $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $<)" --resolution 1.0 --least 14 \
+	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+	python3 scripts/mark_cells.py $< $(CHIP_BUILD)/7_final.plain_zoom.png $(CHIP_BUILD)/7_final.eco_zoom.png \
+	  --area '$(ECO_IMAGE_AREA)' --resolution 0.25 --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+chip-eco-images: $(CHIP_BUILD)/7_final.eco.png $(CHIP_BUILD)/7_final.eco_zoom.png
