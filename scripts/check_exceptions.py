@@ -356,6 +356,9 @@ def propagate(design, fixed):
     for name, (master, connections) in design.instances.items():
         if family(master) in ("tiehi", "tielo"):
             output, function = CELLS[family(master)]
+            # A spare tie cell drives nothing
+            if output not in connections:
+                continue
             values[connections[output][0]] = function({})
             pending.append(connections[output][0])
     while pending:
