@@ -154,6 +154,42 @@ foreach cell $patch_cells {
 }
 puts "7_eco: [llength $new_cells] patch cells added"
 
+# Buffer the patch's share of a register output that the patch takes over the fanout limit
+# The kit's Liberty allows eight loads a pin, and the address decode adds up to six.
+proc input_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+set buffered 0
+foreach port $patch_ports {
+  lassign $port name direction
+  if {$direction ne "input" || ![dict exists $port_nets $name] || [string match *_next* $name]} {
+    continue
+  }
+  set net [dict get $port_nets $name]
+  if {[input_loads $net] <= 8} {
+    continue
+  }
+  set branch [odb::dbNet_create $block "eco_1_1_fanout_[regsub -all {[^A-Za-z0-9]} $name _]"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "eco_1_1_fanout_[incr buffered]"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  lappend new_cells $buffer
+  touch $branch
+  puts "7_eco: [$net getName] buffered for the patch, [input_loads $net] loads left on it"
+}
+
 # Place each new cell at the centre of the placed cells that it connects
 proc centre {inst} {
   set xs {}

@@ -140,10 +140,10 @@ chip-compare: $(ECO_BUILD)/chip/compare_1_0.txt
 CHIP_CLOCKS := core_clk out_clk spi_sck
 CHIP_EQUIV_BOXES = $(filter-out $(CHIP_PADS),$(CHIP_BLACKBOXES))
 CHIP_EQUIV_LIBS = $(filter $(KIT)/%,$(CHIP_SLOW_LIBS))
+CHIP_EQUIV_SOURCES_1_1 = $(filter-out $(KIT)/%,$(CHIP_SOURCES_1_1))
 $(ECO_BUILD)/chip/equiv/passed: $(CHIP_BUILD)/7_final.v $(ECO_SOURCES)/applied $(CHIP_SYNTH_1_1) $(EQUIV_SCRIPT)
 	rm -f $@
-	$(call equivalence_chip,$(CHIP_TOP),$(CHIP_BUILD)/7_final.v,$(filter-out $(KIT)/%,$(CHIP_SOURCES_1_1)),\
-	  $(ECO_BUILD)/chip/equiv,$(CHIP_EQUIV_LIBS),$(ECO_BUILD)/chip/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES))
+	$(call equivalence_chip,$(CHIP_TOP),$(CHIP_BUILD)/7_final.v,$(CHIP_EQUIV_SOURCES_1_1),$(ECO_BUILD)/chip/equiv,$(CHIP_EQUIV_LIBS),$(ECO_BUILD)/chip/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES))
 	touch $@
 chip-equiv-1.1: $(ECO_BUILD)/chip/equiv/passed
 

@@ -22,7 +22,7 @@ endef
 signoff-build:
 	$(MAKE) lane-final lane-views $(LANE_BUILD)/6_final.v
 	$(MAKE) lane-final-1.1 lane-views-1.1
-	$(MAKE) chip-final-1.1 chip-macro-timing-1.1 chip-compare
+	$(MAKE) chip-final-1.1 chip-macro-timing-1.1 chip-compare chip-eco-images eco-synth
 
 # Sign off the lane, then the chip, then run every own check on the routed chip
 signoff-steps: signoff-build

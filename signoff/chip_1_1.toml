@@ -12,8 +12,8 @@ gds = "build/chip/7_final.gds"
 [frozen]
 start = "build/chip/6_final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_core.u_regfile.lane_enable*"]
-reason = "the four LANE_ENABLE flip-flops of the patch are new sinks on leaves of the 1.0 core clock tree"
+except = ["u_core.u_regfile.lane_enable*", "spare_*_flop"]
+reason = "the four LANE_ENABLE flip-flops of the patch are new sinks on leaves of the 1.0 core clock tree, and each spare group's flip-flop is a new register whose clock pin is on the group's low tie"
 
 # the ECO's own targets: no 1.0 cell moved, removed or resized
 [[goal]]
