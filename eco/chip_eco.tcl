@@ -187,7 +187,27 @@ foreach port $patch_ports {
   [$buffer findITerm X] connect $branch
   lappend new_cells $buffer
   touch $branch
-  puts "7_eco: [$net getName] buffered for the patch, [input_loads $net] loads left on it"
+
+  # Move the 1.0 loads farthest from the driver onto the buffer too, while the net is still over
+  set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  lassign [[$driver getInst] getLocation] dx dy
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+      lassign [[$iterm getInst] getLocation] lx ly
+      lappend loads [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $iterm]
+    }
+  }
+  foreach entry [lsort -integer -decreasing -index 0 $loads] {
+    if {[input_loads $net] <= 8} {
+      break
+    }
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  puts "7_eco: [$net getName] buffered for the patch, [input_loads $net] loads left on it and\
+    [input_loads $branch] on the buffer"
 }
 
 # Place each new cell at the centre of the placed cells that it connects
