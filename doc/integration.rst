@@ -4,11 +4,39 @@ Bankswallow-PPMRX integration notes
 Bankswallow-PPMRX is a 2,332.80 x 2,286.90 um die in IHP SG13G2 with 66
 pads for a 72-pin QFN. It holds the photon front-end macro in the lower left
 corner, four copies of the hardened lane and the chip-level logic. These
-notes are for the teams that receive release 1.0: the package and board
-teams, and the front end's designers. The floorplan, clocks and power grid
+notes are for the teams that receive release 1.1: the package and board
+teams, the software team and the front end's designers. The floorplan, clocks and power grid
 are derived in the specification, and the ports and registers are given in
 the interface specification. Figures name the run that produced them, and
 the runs are recorded in the run records.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 changed by an ECO on its routed layouts. The
+pads, pins, bond-out, outline, power grid and every 1.0 cell's place are
+unchanged, so a board or package designed for 1.0 takes 1.1 as it is.
+
+=================  ================================================================
+Change             What you see
+=================  ================================================================
+``LANE_ENABLE``    register 0x000A, reset 0xF: a lane whose bit is clear runs on but
+                   writes no records and raises no lost-decision event
+``REVISION``       register 0x000B reads 0x0101; ``ID`` is unchanged, so software
+                   tells the releases apart by this register
+spare cells        11 groups in each lane and 12 at the chip level, each of ten
+                   cells with tied inputs, for a later change in the metal layers
+=================  ================================================================
+
+A 1.0 chip answers an access to 0x000A or 0x000B as an unknown address
+(refused, data 0), which software can use to recognize it. The interface
+specification, section Register map, and the specification, section Lane
+enable, give the edges at which a ``LANE_ENABLE`` write takes effect.
+
+To build release 1.0 again, check out its commit from the document
+Releases and run ``make signoff`` there, or run ``make lane-final
+chip-final`` at the head of the repository, which builds the 1.0 layouts
+from their committed netlists as the first step of every 1.1 build.
 
 Hand-off views
 --------------

@@ -11,7 +11,7 @@ CHIP_SYNTH_1_1 := $(ECO_BUILD)/chip/synth.v
 
 
 .PHONY: eco-sources eco-synth lane-spares lane-final-1.1 lane-views-1.1 lane-equiv-1.1 chip-patch \
-        chip-eco-1.1 chip-final-1.1 chip-compare chip-equiv-1.1 chip-macro-timing-1.1 eco-model
+        chip-eco-1.1 chip-final-1.1 chip-compare chip-equiv-1.1 chip-macro-timing-1.1 eco-model eco-mutants
 
 # Apply the RTL and test patches to a copy of the frozen sources
 $(ECO_SOURCES)/applied: $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_sources.py
@@ -160,3 +160,8 @@ $(CHIP_BUILD)/7_final.eco.png $(CHIP_BUILD)/7_final.eco_zoom.png &: $(CHIP_BUILD
 	python3 scripts/mark_cells.py $< $(CHIP_BUILD)/7_final.plain_zoom.png $(CHIP_BUILD)/7_final.eco_zoom.png \
 	  --area '$(ECO_IMAGE_AREA)' --resolution 0.25 --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 chip-eco-images: $(CHIP_BUILD)/7_final.eco.png $(CHIP_BUILD)/7_final.eco_zoom.png
+
+# Run the 1.1 chip runs on hand-made mutants of the new logic
+eco-mutants: $(ECO_SOURCES)/applied
+	python3 $(ECO_SOURCES)/tests/enable_mutants.py --sources $(ECO_SOURCES) --out $(ECO_BUILD)/mutants \
+	  2>&1 | tee $(ECO_BUILD)/mutants.log
