@@ -53,31 +53,33 @@ prints a summary.
 ==============================================  ==============================================  ==========================
 File under ``build/handoff/``                   Contents                                        Built by
 ==============================================  ==============================================  ==========================
-``chip/ppmrx_chip.gds``                         sealed, filled layout, merged with the lane     ``make chip-final``
+``chip/ppmrx_chip.gds``                         sealed, filled layout, merged with the lane     ``make chip-final-1.1``
                                                 and the kit's cell, pad and SRAM layouts; the
                                                 front end is an empty cell
-``chip/ppmrx_chip.v``                           routed netlist, without fill cells              ``make chip-final``
-``chip/ppmrx_chip_{slow,typ,fast}*.spef``       parasitics at the three corners                 ``make chip-final``
+``chip/ppmrx_chip.v``                           routed netlist, without fill cells              ``make chip-final-1.1``
+``chip/ppmrx_chip_{slow,typ,fast}*.spef``       parasitics at the three corners                 ``make chip-final-1.1``
 ``chip/func.sdc``, ``chip/shift.sdc``           constraints of both modes                       the repository
 ``chip/ppmrx_chip.lef``                         outline and pins of the die                     ``make chip-abstract``
 ``chip/ppmrx_chip_{slow,typ,fast}*.lib``        timing model of the die's pins in mode          ``make chip-abstract``
                                                 ``func``, one corner a session
-``lane/ppmrx_lane.gds``                         routed, filled lane                             ``make lane-final``
-``lane/ppmrx_lane.v``                           routed netlist                                  ``make lane-final``
-``lane/ppmrx_lane_{slow,typ,fast}*.spef``       parasitics at the three corners                 ``make lane-final``
-``lane/ppmrx_lane.lef``                         outline, pins and obstructions                  ``make lane-views``
-``lane/ppmrx_lane_{slow,typ,fast}*.lib``        timing views, one corner a session              ``make lane-views``
-``lane/func.sdc``, ``lane/shift.sdc``           constraints of both modes                       the repository
+``lane/ppmrx_lane.gds``                         routed, filled lane with its spare groups       ``make lane-final-1.1``
+``lane/ppmrx_lane.v``                           routed netlist                                  ``make lane-spares``
+``lane/ppmrx_lane_{slow,typ,fast}*.spef``       parasitics at the three corners                 ``make lane-spares``
+``lane/ppmrx_lane.lef``                         outline, pins and obstructions                  ``make lane-views-1.1``
+``lane/ppmrx_lane_{slow,typ,fast}*.lib``        timing views, one corner a session              ``make lane-views-1.1``
+``lane/ppmrx_lane_func.sdc``,                   constraints of both modes, written from the     ``make handoff``
+``lane/ppmrx_lane_shift.sdc``                   routed lane with every budget as a number
 ``photon_fe/*``                                 the front end's abstract, timing views, LVS     ``make chip-views``
                                                 stub and behavioural model
-``reports/photon_fe_timing.rpt``                setup and hold slack at each macro pin, both    ``make chip-macro-timing``
+``reports/photon_fe_timing.rpt``                setup and hold slack at each macro pin, both    ``make chip-macro-timing-1.1``
                                                 modes, slow and fast
 ``reports/photon_fe_ir.rpt``                    static drop at ``VDDA`` and ``VSSA``            ``make check-ir``
 ==============================================  ==============================================  ==========================
 
-The lane's constraints source a script of the sign-off command's
-installation for their port budgets. That script is not copied, so a tool
-that reads the lane's SDC needs the installation too. The chip's timing
+The lane's own constraints take their port budgets from a script of the
+sign-off command's installation. The hand-off's lane SDCs are therefore
+written by the timer from the routed lane, with the clock arrivals and
+budgets as numbers, and source nothing. The chip's timing
 model leaves out the exceptions that name internal pins (the ``lock``
 flag, the status outputs and the clock-crossing bounds), so it is
 pessimistic on those paths.
@@ -134,12 +136,12 @@ a TopMetal1 column beside the macro's left edge and a TopMetal2 row below
 it, joined to both of the net's pads.
 
 The static drop at the workload's power, summed over the chip and the lane
-(chip-signoff-3 and lane-signoff-3, combined by ``make check-ir``):
+(release-1.1, combined by ``make check-ir``):
 
 =====================  ===========  ==========
 Rails                  Worst drop   Limit
 =====================  ===========  ==========
-``VDD`` and ``VSS``    0.693%       3%
+``VDD`` and ``VSS``    0.694%       3%
 ``VDDA``               0.531%       2%
 ``VSSA``               0.588%       2%
 =====================  ===========  ==========
@@ -147,7 +149,7 @@ Rails                  Worst drop   Limit
 No strap, rail or via carries more than its DC current limit from the
 technology LEF. The most loaded segment is a ``VSSA`` Metal3 landing beside
 its pad at 35.8% of its limit, and the most loaded core rail a ``VDD``
-Metal1 rail at 23.3%.
+Metal1 rail at 23.1%.
 
 Clocks
 ------
@@ -164,16 +166,16 @@ reaches in the mode and over the macro's ``clk`` pin.
 ====================  ======  ================  ==============
 Mode                  Corner  Insertion (ns)    Skew (ns)
 ====================  ======  ================  ==============
-``func``              slow    1.702 to 1.980    0.278
+``func``              slow    1.703 to 1.982    0.279
 ``func``              fast    0.693 to 0.778    0.085
-``shift``             slow    1.658 to 1.980    0.322
-``shift``             fast    0.675 to 0.795    0.121
+``shift``             slow    1.659 to 1.982    0.322
+``shift``             fast    0.675 to 0.796    0.121
 ====================  ======  ================  ==============
 
 The limits are 3.5 ns of insertion and 0.6 ns of skew. The figures are from
 the flat timing check on the routed chip with its lanes (``make
-check-flat-timing``, chip-route-3), which counts 5,129 sinks in mode
-``func`` and 5,406 in mode ``shift``.
+check-flat-timing``, release-1.1), which counts 5,133 sinks in mode
+``func`` and 5,410 in mode ``shift``.
 
 ``out_clk_fwd`` is ``out_clk`` inverted and delayed by about 2 ns, launched
 beside the record bus's registers in the right strip. The record bus's
@@ -226,11 +228,13 @@ Chain  Input pad        Chip flops  Lane                 Lane flops  Length  Out
 =====  ===============  ==========  ===================  ==========  ======  ================
 0      ``scan_in[0]``   263         ``u_core.u_lane0``   1,086       1,349   ``scan_out[0]``
 1      ``scan_in[1]``   262         ``u_core.u_lane1``   1,086       1,348   ``scan_out[1]``
-2      ``scan_in[2]``   263         ``u_core.u_lane2``   1,086       1,349   ``scan_out[2]``
-3      ``scan_in[3]``   263         ``u_core.u_lane3``   1,086       1,349   ``scan_out[3]``
+2      ``scan_in[2]``   265         ``u_core.u_lane2``   1,086       1,351   ``scan_out[2]``
+3      ``scan_in[3]``   265         ``u_core.u_lane3``   1,086       1,351   ``scan_out[3]``
 =====  ===============  ==========  ===================  ==========  ======  ================
 
-The counts are from the scan check on the routed chip (chip-route-3).
+The counts are from the scan check on the routed chip (release-1.1). The
+ECO put the four ``LANE_ENABLE`` registers into chains 2 and 3, two each.
+The spare flip-flops are on no chain, with every input tied low.
 
 A chain takes its chip flops by clock domain, first those of the other
 domain, then those of ``core_clk`` and then those of the third, so that it
@@ -307,16 +311,16 @@ macro's ``clk`` pin is the core clock, delayed by the clock tree to the
 arrival at the core's registers, and its ``lock`` output is asynchronous.
 
 The boundary figures for the macro's designers come from the routed chip
-with its extracted parasitics (chip-route-3), one corner and one mode a
+with its extracted parasitics (release-1.1), one corner and one mode a
 session:
 
 =====  ======  ============================  ===========================
 Mode   Corner  Worst setup slack at a pin    Worst hold slack at a pin
 =====  ======  ============================  ===========================
-func   slow    +2.474 ns (``cfg_data[14]``)  +0.695 ns
-func   fast    +3.861 ns                     +0.075 ns (``cfg_we``)
+func   slow    +2.477 ns (``cfg_data[14]``)  +0.695 ns
+func   fast    +3.861 ns                     +0.078 ns (``cfg_we``)
 shift  slow    +3.732 ns                     +0.695 ns
-shift  fast    +4.112 ns                     +0.134 ns
+shift  fast    +4.112 ns                     +0.133 ns
 =====  ======  ============================  ===========================
 
 Every pin's slack is listed in ``reports/photon_fe_timing.rpt``, and the

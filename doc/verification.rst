@@ -547,19 +547,21 @@ Lane enable mutants
 Of the chip's drawn mutants only one touches the release 1.1 logic, the
 lost reset of ``dec_lost_q``, whose line now holds the enable mask. None
 falls on the demapper's gate, the ``LANE_ENABLE`` register or the decode of
-the two new registers. ``tests/enable_mutants.py`` therefore applies mutants
-of that logic by hand. It changes a copy of ``ppmrx_demapper.sv`` or
-``ppmrx_regfile.sv`` in its output folder, points a copy of
-``tb/chip/files.f`` at it and runs ``enable``, ``enable_resets``,
-``enable_full`` and ``stalls`` in the simulator of ``tools/tools.mk`` until
-one fails. It first runs them on the design as written and stops if any
-fails, and it stops when a change does not apply exactly once.
+the two new registers. ``tests/enable_mutants.py``, which the test patch
+adds, therefore applies mutants of that logic by hand. It changes a copy of
+``ppmrx_demapper.sv`` or ``ppmrx_regfile.sv`` of the patched sources in its
+output folder, points a copy of ``tb/chip/files.f`` at it and runs
+``enable``, ``enable_resets``, ``enable_full`` and ``stalls`` in the
+simulator of ``tools/tools.mk`` until one fails. It first runs them on the
+design as written and stops if any fails, and it stops when a change does
+not apply exactly once.
 
 .. code-block:: sh
 
-   python3 tests/enable_mutants.py --out build/bench11/mutants
+   make eco-mutants
 
-It caught 17 of 19 (build/bench11/mutants/results.csv).
+On the patched sources of commit 7c4394f it caught 17 of 19
+(``build/eco/mutants/results.csv``).
 
 =======================  ==========================================  =================  ========
 Mutant                   Change                                      First failing run  Verdict
@@ -754,3 +756,32 @@ simulator's reset semantics and not from the RTL.
 After the freeze, a change to anything under ``rtl/`` needs a reason from a
 report, a review finding or a failing test, and its commit names that
 reason.
+
+Release 1.1 leaves ``rtl/``, ``tb/`` and ``model/`` as release 1.0 froze
+them. Its change to them is the pair of patches in ``eco/``, which make
+applies to a copy under ``build/eco/src``, so the 1.0 runs above keep
+running on the frozen sources and the 1.1 runs on the copy.
+
+Release 1.1 checks
+------------------
+
+=====================================  =============================================================
+Check                                  Result in release-1.1
+=====================================  =============================================================
+whole sign-off of the 1.1 lane and     SIGNOFF PASS for both, each with ``[frozen]`` against the
+chip (``signoff/lane_1_1.toml``,       rebuilt 1.0 layout and the ECO's goals of no cell moved,
+``signoff/chip_1_1.toml``)             removed or resized
+equivalence of the routed 1.1 lane     proved, exit 0 (``make lane-equiv-1.1``)
+and its RTL
+equivalence of the routed 1.1 chip     proved, exit 0, scan held off, pads modelled, lanes and front
+and the patched RTL                    end compared at their pins (``make chip-equiv-1.1``)
+spare cells                            ties, unloaded outputs and reach on both levels
+                                       (``make check-spares``), and five bad cases in CI
+1.1 chip bench, coverage and mutants   12 runs pass; lines 96.6%, branches 93.8%; drawn mutants 29 of
+                                       30 and 18 of 20; in CI on every landing
+own checks on the routed 1.1 chip      reset, scan shift (chains of 1,349, 1,348, 1,351 and 1,351),
+                                       flat timing, utilization, keep-out, IR, false paths
+=====================================  =============================================================
+
+Not run for 1.1: the gate-level runs of the hand-made mutants, the strict
+antenna probe, and the lane RTL from a two-state random start.

@@ -20,6 +20,8 @@ chip-route-3    chip   9d59911  rebuilt at the outline goal  +0.446 (5)  0.000  
 lane-signoff-3  lane   d5596fc  whole sign-off run, PASS     +0.592      0.000     +0.070       0          0           125,212
 chip-signoff-3  chip   d5596fc  whole sign-off run, FAIL     +0.490      0.000     +0.078       0          0           123,323
 release-1.0     both   86f1f35  make signoff, clean, PASS    +0.490      0.000     +0.078       0          0           123,323
+eco-1           both   c3a459c  1.1 ECO, make signoff, FAIL  +0.490      0.000     +0.081       0          0           125,830
+release-1.1     both   7c4394f  1.1 ECO, clean, PASS         +0.490      0.000     +0.081       0          0           125,849
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
