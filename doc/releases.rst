@@ -10,6 +10,7 @@ was signed off.
 Release  Commit                                    Release run   Layout
 =======  ========================================  ============  ============
 1.0      86f1f35c2557001837a904add02ec5c54359fc1c  release-1.0   full place and route
+1.1      7c4394f468af919014a1762ea6fd2141b733f57c  release-1.1   ECO on the 1.0 layouts
 =======  ========================================  ============  ============
 
 From release 1.1 on, a later release is also built from the head of the
