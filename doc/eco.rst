@@ -94,10 +94,12 @@ Placement and routing
 ---------------------
 
 A new cell is placed at the centre of the cells that it connects and
-legalized into the nearest free sites, with every 1.0 cell locked. The fill
-cells are taken out first and put back around the new cells at the end,
-under the names that their sites give, so the fill of unchanged rows comes
-back as it was. Spare groups go to the points that the specification's
+legalized into the nearest free sites, with every 1.0 cell locked. In the
+chip the fill cells are taken out first and put back around the new cells
+at the end, under the names that their sites give, so the fill of unchanged
+rows comes back as it was. In the lane only the fill cells within 40 um of
+a group's point are taken out, and those that no new cell covers go back
+under their old names. Spare groups go to the points that the specification's
 section Spare cells gives. The router then runs incrementally: global
 routing of the changed nets, whose old wires are removed, and detailed
 routing. The stage refuses a result in which a 1.0 cell moved, or the router
