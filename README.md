@@ -93,6 +93,10 @@ engineering change is described in [doc/eco.rst](doc/eco.rst).
   in the verification plan, section Mutants.
 - The exchange of a dropped record between two enabled lanes when a third
   is disabled at a full FIFO (R11.3) is specified and not tested.
+- The specification bounds the demapper's service of a waiting decision
+  only through the round of four lanes (24 cycles), so the enable runs place
+  their writes by bounds that the verification plan derives, and the case
+  generator refuses a write for which they leave no safe edge.
 - The chip's timing model leaves out the exceptions on internal pins, so it
   is pessimistic on those paths.
 - In a two-state simulation from a random start, the lanes' RTL can keep
