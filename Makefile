@@ -12,6 +12,11 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 
+# The release that make signs off: the chip's last layout stage and each level's sign-off configuration
+CHIP_FINAL := 7_final
+CHIP_SIGNOFF := chip_1_1
+LANE_SIGNOFF := lane_1_1
+
 include tools/tools.mk
 include flow/lane.mk
 -include flow/chip.mk
@@ -26,7 +31,7 @@ include flow/records.mk
 .PHONY: help ci
 help:
 	@echo "lane: make lane-synth lane-floorplan lane-pdn lane-stitch lane-place lane-views"
-	@echo "release 1.1: make eco-sources lane-spares lane-views-1.1 chip-eco-1.1 chip-final-1.1 chip-compare"
+	@echo "ECO stages: make lane-spares lane-views-1.1 chip-eco-1.1 chip-final-1.1 chip-compare"
 	@echo "chip: make chip-floorplan chip-pdn chip-stitch chip-place"
 	@echo "checks: make ci (benches, coverage, mutants, model tests, both levels through placement, own checks)"
 	@echo "sign-off: make signoff (both levels from the sources, whole sign-off runs and every own check)"
@@ -43,19 +48,17 @@ ci-checks: ci-chip
 
 # Testbenches, coverage and mutants at both levels
 # The chip's sign-off configuration names the routed lane netlist as the lane's model, so it must exist.
-ci-bench: $(LANE_BUILD)/6_final.v
-	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants --out build/ci/lane -j 8
-	signoff run signoff/chip.toml --only lock,design,bench,coverage,mutants --out build/ci/chip -j 8
+ci-bench: $(LANE_BUILD)/7_final.v
+	signoff run signoff/$(LANE_SIGNOFF).toml --only lock,design,bench,coverage,mutants --out build/ci/lane -j 8
+	signoff run signoff/$(CHIP_SIGNOFF).toml --only lock,design,bench,coverage,mutants --out build/ci/chip -j 8
 
 # Reference model's own tests
 ci-model:
 	python3 -m pytest -q model/tests
 
-# Release 1.1's patched sources: their model tests, testbench, coverage and mutants, on the lane with its
-# spare groups, and the spare check's bad cases
-ci-eco: $(LANE_BUILD)/7_final.v $(ECO_SOURCES)/applied
-	$(MAKE) eco-model check-spares-bad
-	signoff run signoff/chip_1_1.toml --only lock,design,bench,coverage,mutants --out build/ci/chip_1_1 -j 8
+# The spare check's bad cases
+ci-eco:
+	$(MAKE) check-spares-bad
 
 # Shrink the final layout pictures for the documents
 .PHONY: images

@@ -13,6 +13,7 @@
     "rtl/common/ppmrx_sram_1p.sv",
     "rtl/common/ppmrx_sram_2p.sv",
     "rtl/common/ppmrx_sync.sv",
+    "rtl/common/ppmrx_revision.sv",
     "rtl/lane/ppmrx_lane_settings.sv",
     "rtl/lane/ppmrx_lane_binner.sv",
     "rtl/lane/ppmrx_lane_writer.sv",
@@ -59,7 +60,10 @@
       "+case=spi",
       "+case=kchange",
       "+case=slip",
-      "+case=gains"
+      "+case=gains",
+      "+case=enable",
+      "+case=enable_resets",
+      "+case=enable_full"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,37 +1,28 @@
-# Release 1.1: ECO stages on the rebuilt 1.0 layouts
+# Releases 1.1 and 1.2: ECO stages on the rebuilt layouts of the release before
+# The RTL, the bench and the model are those of the newest release. The layout chain starts from the
+# committed release-1.0 netlists, inserts the committed release-1.1 patch netlist, and ends in the
+# metal-only stage of release 1.2.
 
 ECO_BUILD := build/eco
-ECO_SOURCES := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_COPIED := $(shell find rtl tb model designs tests/cases/chip tests/reset -type f -not -name '*.pyc' 2>/dev/null)
 LANE_VIEWS_1_1 := $(LANE_BUILD)/views_1.1
 LANE_SPEF_1_1 := $(foreach corner,$(CHIP_CORNERS),$(LANE_BUILD)/7_final_$(corner).spef)
 CHIP_SPEF_1_1 := $(foreach corner,$(CHIP_CORNERS),$(CHIP_BUILD)/7_final_$(corner).spef)
-CHIP_SYNTH_1_1 := $(ECO_BUILD)/chip/synth.v
+CHIP_SYNTH_ECO := $(ECO_BUILD)/chip/synth.v
+PATCH_NETLIST_1_1 := netlists/release-1.1/ppmrx_patch_1_1.v
+CHIP_SPEF_FINAL := $(foreach corner,$(CHIP_CORNERS),$(CHIP_BUILD)/$(CHIP_FINAL)_$(corner).spef)
+CHIP_RELEASE_TARGETS := chip-final-1.1 chip-macro-timing-1.1 chip-compare chip-eco-images eco-synth
 
 
-.PHONY: eco-sources eco-synth lane-spares lane-final-1.1 lane-views-1.1 lane-equiv-1.1 chip-patch \
-        chip-eco-1.1 chip-final-1.1 chip-compare chip-equiv-1.1 chip-macro-timing-1.1 eco-model eco-mutants
+.PHONY: eco-synth lane-spares lane-final-1.1 lane-views-1.1 lane-equiv-1.1 chip-patch \
+        chip-eco-1.1 chip-final-1.1 chip-compare chip-equiv chip-macro-timing-1.1 eco-mutants
 
-# Apply the RTL and test patches to a copy of the frozen sources
-$(ECO_SOURCES)/applied: $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_sources.py
-	python3 scripts/eco_sources.py $(ECO_SOURCES) $(ECO_PATCHES)
-	touch $@
-eco-sources: $(ECO_SOURCES)/applied
-
-# Run the patched model's own tests
-eco-model: $(ECO_SOURCES)/applied
-	cd $(ECO_SOURCES) && python3 -m pytest -q model/tests
-
-# Synthesize the patched chip, the reference of sign-off's equivalence check
-CHIP_SOURCES_1_1 = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(filter-out rtl/common/ppmrx_revision.sv,$(CHIP_SOURCES))) \
-                   $(ECO_SOURCES)/rtl/common/ppmrx_revision.sv
-CHIP_SLOW_LIBS_1_1 = $(filter-out $(CHIP_LANE_VIEWS)/%,$(CHIP_SLOW_LIBS)) $(LANE_VIEWS_1_1)/ppmrx_lane_slow_1p08V_125C.lib
-$(CHIP_SYNTH_1_1): $(ECO_SOURCES)/applied $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(LANE_VIEWS_1_1)/ppmrx_lane.lef $(SYNTH_SCRIPT)
+# Synthesize the chip's RTL on the 1.1 lane's views, the reference of sign-off's equivalence check
+CHIP_SLOW_LIBS_ECO = $(filter-out $(CHIP_LANE_VIEWS)/%,$(CHIP_SLOW_LIBS)) $(LANE_VIEWS_1_1)/ppmrx_lane_slow_1p08V_125C.lib
+$(CHIP_SYNTH_ECO): $(CHIP_SOURCES) $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(LANE_VIEWS_1_1)/ppmrx_lane.lef $(SYNTH_SCRIPT)
 	mkdir -p $(ECO_BUILD)/chip/synth
-	$(call synthesize,$(CHIP_TOP),$(CHIP_SOURCES_1_1),$(CHIP_FUNC_SDC),$(ECO_BUILD)/chip/synth,$(CHIP_SLOW_LIBS_1_1),$(CHIP_BLACKBOXES),rst_n)
+	$(call synthesize,$(CHIP_TOP),$(CHIP_SOURCES),$(CHIP_FUNC_SDC),$(ECO_BUILD)/chip/synth,$(CHIP_SLOW_LIBS_ECO),$(CHIP_BLACKBOXES),rst_n)
 	cp $(ECO_BUILD)/chip/synth/synth.v $@
-eco-synth: $(CHIP_SYNTH_1_1)
+eco-synth: $(CHIP_SYNTH_ECO)
 
 # Lane: add the spare groups to the routed 1.0 lane, route their ties and write the 1.1 lane
 $(LANE_BUILD)/7_final.odb $(LANE_BUILD)/7_final.def $(LANE_BUILD)/7_final.v $(LANE_SPEF_1_1) &: \
@@ -63,15 +54,10 @@ $(LANE_BUILD)/equiv_1.1/passed: $(LANE_BUILD)/7_final.v $(LANE_BUILD)/synth/synt
 	touch $@
 lane-equiv-1.1: $(LANE_BUILD)/equiv_1.1/passed
 
-# Chip: synthesize the patch alone and list its cells and connections
-CHIP_PATCH_SOURCES := $(ECO_SOURCES)/rtl/common/ppmrx_pkg.sv $(ECO_SOURCES)/rtl/common/ppmrx_revision.sv \
-                      eco/patch/ppmrx_patch_1_1.sv
-$(ECO_BUILD)/chip/patch/patch.v: $(ECO_SOURCES)/applied eco/patch/ppmrx_patch_1_1.sv eco/patch/patch.sdc $(SYNTH_SCRIPT)
-	mkdir -p $(ECO_BUILD)/chip/patch/synth
-	$(call synthesize,ppmrx_patch_1_1,$(CHIP_PATCH_SOURCES),eco/patch/patch.sdc,$(ECO_BUILD)/chip/patch/synth,\
-	  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib,,rst_n)
-	cp $(ECO_BUILD)/chip/patch/synth/synth.v $@
-$(ECO_BUILD)/chip/patch/patch.tcl: $(ECO_BUILD)/chip/patch/patch.v scripts/eco_patch.py
+# Chip: list the cells and connections of the 1.1 patch, from its committed netlist
+# The netlist was synthesized from eco/patch/ppmrx_patch_1_1.sv with the 1.1 sources, whose revision
+# number it carries; make chip-patch at release 1.1's commit writes it again.
+$(ECO_BUILD)/chip/patch/patch.tcl: $(PATCH_NETLIST_1_1) scripts/eco_patch.py
 	python3 scripts/eco_patch.py $< $@
 chip-patch: $(ECO_BUILD)/chip/patch/patch.tcl
 
@@ -136,16 +122,16 @@ $(ECO_BUILD)/chip/compare_1_0.txt: $(CHIP_BUILD)/6_final.gds $(CHIP_BUILD)/7_fin
 	  --names $(PLATFORM)/sg13g2.map --out $@ 2>&1 | tee $(ECO_BUILD)/chip/compare_1_0.log
 chip-compare: $(ECO_BUILD)/chip/compare_1_0.txt
 
-# Prove the routed 1.1 chip equal to the patched RTL, with scan held off
+# Prove the released chip equal to the RTL, with scan held off
 CHIP_CLOCKS := core_clk out_clk spi_sck
 CHIP_EQUIV_BOXES = $(filter-out $(CHIP_PADS),$(CHIP_BLACKBOXES))
 CHIP_EQUIV_LIBS = $(filter $(KIT)/%,$(CHIP_SLOW_LIBS))
-CHIP_EQUIV_SOURCES_1_1 = $(filter-out $(KIT)/%,$(CHIP_SOURCES_1_1))
-$(ECO_BUILD)/chip/equiv/passed: $(CHIP_BUILD)/7_final.v $(ECO_SOURCES)/applied $(CHIP_SYNTH_1_1) $(EQUIV_SCRIPT)
+CHIP_EQUIV_SOURCES = $(filter-out $(KIT)/%,$(CHIP_SOURCES))
+$(ECO_BUILD)/chip/equiv/passed: $(CHIP_BUILD)/$(CHIP_FINAL).v $(CHIP_SOURCES) $(CHIP_SYNTH_ECO) $(EQUIV_SCRIPT)
 	rm -f $@
-	$(call equivalence_chip,$(CHIP_TOP),$(CHIP_BUILD)/7_final.v,$(CHIP_EQUIV_SOURCES_1_1),$(ECO_BUILD)/chip/equiv,$(CHIP_EQUIV_LIBS),$(ECO_BUILD)/chip/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES))
+	$(call equivalence_chip,$(CHIP_TOP),$(CHIP_BUILD)/$(CHIP_FINAL).v,$(CHIP_EQUIV_SOURCES),$(ECO_BUILD)/chip/equiv,$(CHIP_EQUIV_LIBS),$(ECO_BUILD)/chip/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES))
 	touch $@
-chip-equiv-1.1: $(ECO_BUILD)/chip/equiv/passed
+chip-equiv: $(ECO_BUILD)/chip/equiv/passed
 
 # Pictures of the 1.1 chip with the patch's cells in red and the spare groups in yellow
 ECO_IMAGE_AREA := 840 1020 1440 1360
@@ -161,7 +147,7 @@ $(CHIP_BUILD)/7_final.eco.png $(CHIP_BUILD)/7_final.eco_zoom.png &: $(CHIP_BUILD
 	  --area '$(ECO_IMAGE_AREA)' --resolution 0.25 --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 chip-eco-images: $(CHIP_BUILD)/7_final.eco.png $(CHIP_BUILD)/7_final.eco_zoom.png
 
-# Run the 1.1 chip runs on hand-made mutants of the new logic
-eco-mutants: $(ECO_SOURCES)/applied
-	python3 $(ECO_SOURCES)/tests/enable_mutants.py --sources $(ECO_SOURCES) --out $(ECO_BUILD)/mutants \
-	  2>&1 | tee $(ECO_BUILD)/mutants.log
+# Run the chip runs of the ECOs' logic on hand-made mutants of it
+eco-mutants:
+	mkdir -p $(ECO_BUILD)
+	python3 tests/enable_mutants.py --out $(ECO_BUILD)/mutants 2>&1 | tee $(ECO_BUILD)/mutants.log

@@ -2,7 +2,7 @@
 
 CHIP_BUILD ?= build/chip
 BONDOUT_BUILD := build/bondout
-BONDOUT_DEF ?= $(CHIP_BUILD)/7_final.def
+BONDOUT_DEF ?= $(CHIP_BUILD)/$(CHIP_FINAL).def
 
 .PHONY: bondout bondout-bad
 

@@ -6,10 +6,10 @@ CHIP_BUILD ?= build/chip
 TIMER ?= sta
 PARASITICS ?= openroad
 
-# Check the routed chip once it exists; CHECK_CHIP_STAGE=5_place checks the placed one
-CHECK_CHIP_STAGE ?= 7_final
+# Check the released chip once it exists; CHECK_CHIP_STAGE=5_place checks the placed one
+CHECK_CHIP_STAGE ?= $(CHIP_FINAL)
 CHECK_CHIP_DEF := $(CHIP_BUILD)/$(CHECK_CHIP_STAGE).def
-CHECK_CHIP_NETLIST := $(if $(filter 5_place 7_final,$(CHECK_CHIP_STAGE)),$(CHIP_BUILD)/$(CHECK_CHIP_STAGE).v,\
+CHECK_CHIP_NETLIST := $(if $(filter 5_place $(CHIP_FINAL),$(CHECK_CHIP_STAGE)),$(CHIP_BUILD)/$(CHECK_CHIP_STAGE).v,\
                       $(CHECK_BUILD)/timing/chip_$(CHECK_CHIP_STAGE).v)
 CHECK_LANE_DEF := $(LANE_BUILD)/7_final.def
 CHECK_LANE_NETLIST := $(LANE_BUILD)/7_final.v
@@ -27,11 +27,11 @@ checks-bad: check-reset-bad check-scan-bad check-utilization-bad check-keepout-b
 
 # Reset from an unknown state, on the RTL and the netlists that exist
 # The chip netlist is the synthesized one; its lanes are the routed lane where it exists, else the RTL.
-check-reset: $(ECO_SOURCES)/applied
+check-reset:
 	mkdir -p $(CHECK_BUILD)/reset
 	python3 scripts/reset_sim.py --simulator '$(SIM)' --out $(CHECK_BUILD)/reset --chip-rtl --lane-rtl \
-	  --chip-design $(ECO_SOURCES)/designs/chip.json \
-	  $(if $(wildcard $(CHIP_SYNTH_1_1)),--chip-netlist $(CHIP_SYNTH_1_1)) \
+	  --chip-design designs/chip.json \
+	  $(if $(wildcard $(CHIP_SYNTH_ECO)),--chip-netlist $(CHIP_SYNTH_ECO)) \
 	  $(if $(wildcard $(CHECK_LANE_NETLIST)),--lane-netlist $(CHECK_LANE_NETLIST)) \
 	  2>&1 | tee $(CHECK_BUILD)/reset.log
 
@@ -106,10 +106,10 @@ $(CHECK_BUILD)/timing/chip_%.spef $(CHECK_BUILD)/timing/chip_%.v &: $(CHIP_BUILD
 	  2>&1 | tail -3
 
 # The routed chip is timed with its extracted parasitics, and an earlier stage with estimated ones
-ifeq ($(CHECK_CHIP_STAGE),7_final)
-CHECK_TIMING_NETLIST := $(CHIP_BUILD)/7_final.v
-CHECK_CHIP_SPEF := $(CHIP_BUILD)/7_final_{corner}.spef
-CHECK_CHIP_SPEF_FILES := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(CHIP_BUILD)/7_final_$(corner).spef)
+ifeq ($(CHECK_CHIP_STAGE),$(CHIP_FINAL))
+CHECK_TIMING_NETLIST := $(CHIP_BUILD)/$(CHIP_FINAL).v
+CHECK_CHIP_SPEF := $(CHIP_BUILD)/$(CHIP_FINAL)_{corner}.spef
+CHECK_CHIP_SPEF_FILES := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(CHIP_BUILD)/$(CHIP_FINAL)_$(corner).spef)
 else
 CHECK_TIMING_NETLIST := $(CHECK_BUILD)/timing/chip_$(CHECK_CHIP_STAGE).v
 CHECK_CHIP_SPEF := $(CHECK_BUILD)/timing/chip_$(CHECK_CHIP_STAGE).spef
@@ -143,7 +143,7 @@ check-flat-timing-bad:
 # Add the levels' drops and check the straps, from both levels' whole sign-off runs
 check-ir: $(CHECK_CHIP_DEF) $(CHECK_LANE_DEF)
 	mkdir -p $(CHECK_BUILD)
-	python3 scripts/check_ir.py --lane $(CHECK_SIGNOFF)/lane_1_1 --chip $(CHECK_SIGNOFF)/chip_1_1 \
+	python3 scripts/check_ir.py --lane $(CHECK_SIGNOFF)/$(LANE_SIGNOFF) --chip $(CHECK_SIGNOFF)/$(CHIP_SIGNOFF) \
 	  --lane-def $(CHECK_LANE_DEF) --chip-def $(CHECK_CHIP_DEF) --lef $(CHECK_LANE_LEF) \
 	  2>&1 | tee $(CHECK_BUILD)/ir.log
 	mkdir -p $(CHIP_BUILD)/handoff
@@ -167,9 +167,9 @@ check-ir-bad:
 
 # Prove the false paths inside one clock on the routed chip
 # The netlists are not prerequisites, so that the check never starts a chip run. It fails when they are missing.
-check-exceptions: $(ECO_SOURCES)/applied
+check-exceptions:
 	mkdir -p $(CHECK_BUILD)
-	python3 scripts/check_exceptions.py $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) --rtl-root $(ECO_SOURCES) \
+	python3 scripts/check_exceptions.py $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) --rtl-root . \
 	  --sdc 'constraints/chip/{mode}.sdc' 2>&1 | tee $(CHECK_BUILD)/exceptions.log
 
 # Show that the proof refuses a lock flag that also reaches a plain register, and an unproved multicycle path

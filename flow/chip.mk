@@ -159,8 +159,8 @@ $(CHIP_BUILD)/%.png: $(CHIP_BUILD)/%.def flow/chip/image.tcl
 chip-image: $(CHIP_BUILD)/5_place.png
 
 # Check the constraints on the placed chip
-chip-early: signoff/chip.toml $(CHIP_BUILD)/5_place.def
-	signoff run signoff/chip.toml --early $(CHIP_BUILD)/5_place.def --out $(CHIP_BUILD)/early
+chip-early: signoff/$(CHIP_SIGNOFF).toml $(CHIP_BUILD)/5_place.def
+	signoff run signoff/$(CHIP_SIGNOFF).toml --early $(CHIP_BUILD)/5_place.def --out $(CHIP_BUILD)/early
 
 ci-chip: chip-views-check chip-place chip-early
 

@@ -9,18 +9,18 @@ CHIP_VIEW_DIR ?= $(CHIP_BUILD)/views
 CHIP_ABSTRACT := $(CHIP_VIEW_DIR)/$(CHIP_TOP).lef
 CHIP_LIBERTY := $(foreach corner,$(CHIP_CORNERS),$(CHIP_VIEW_DIR)/$(CHIP_TOP)_$(corner).lib)
 CHIP_LANE_LIBERTY := $(foreach corner,$(CHIP_CORNERS),$(LANE_VIEWS_1_1)/$(LANE_TOP)_$(corner).lib)
-$(CHIP_ABSTRACT) $(CHIP_LIBERTY) &: $(CHIP_BUILD)/7_final.odb $(CHIP_SPEF_1_1) flow/chip/abstract.tcl $(CHIP_FLOW) \
+$(CHIP_ABSTRACT) $(CHIP_LIBERTY) &: $(CHIP_BUILD)/$(CHIP_FINAL).odb $(CHIP_SPEF_FINAL) flow/chip/abstract.tcl $(CHIP_FLOW) \
     $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(CHIP_LANE_LIBERTY)
 	mkdir -p $(CHIP_VIEW_DIR)
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(CHIP_VIEW_DIR) VIEW_STAGE=7_final CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(CHIP_VIEW_DIR) VIEW_STAGE=$(CHIP_FINAL) CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) \
 	    $(call layout,flow/chip/abstract.tcl,$(CHIP_VIEW_DIR)/abstract_$$corner.log) || exit 1; \
 	done
 chip-abstract: $(CHIP_ABSTRACT) $(CHIP_LIBERTY)
 
 # Refuse a missing or stale IR report
 # It comes from the whole sign-off run, which the hand-off never starts.
-$(CHIP_BUILD)/handoff/photon_fe_ir.rpt: $(CHIP_BUILD)/7_final.def
+$(CHIP_BUILD)/handoff/photon_fe_ir.rpt: $(CHIP_BUILD)/$(CHIP_FINAL).def
 	@echo "$@ is missing or older than $<: run the whole sign-off on the final chip, then make check-ir" >&2
 	@exit 1
 
@@ -39,7 +39,7 @@ $(LANE_BUILD)/handoff/$(LANE_TOP)_%.sdc: $(LANE_BUILD)/7_final.odb $(LANE_SPEF_1
 	  SDC_IN=constraints/lane/$*.sdc SDC_SPEF=$(LANE_BUILD)/7_final_slow_1p08V_125C.spef SDC_OUT=$@ \
 	  $(call layout,flow/write_sdc.tcl,$(LANE_BUILD)/handoff/$(LANE_TOP)_$*.sdc.log)
 
-HANDOFF_CHIP := $(CHIP_BUILD)/7_final.gds $(CHIP_BUILD)/7_final.v $(CHIP_SPEF_1_1) $(HANDOFF_CHIP_SDC) \
+HANDOFF_CHIP := $(CHIP_BUILD)/$(CHIP_FINAL).gds $(CHIP_BUILD)/$(CHIP_FINAL).v $(CHIP_SPEF_FINAL) $(HANDOFF_CHIP_SDC) \
     $(CHIP_ABSTRACT) $(CHIP_LIBERTY)
 HANDOFF_LANE := $(LANE_BUILD)/7_final.gds $(LANE_BUILD)/7_final.v $(LANE_SPEF_1_1) $(HANDOFF_LANE_SDC) \
     $(LANE_VIEWS_1_1)/$(LANE_TOP).lef $(foreach corner,$(CHIP_CORNERS),$(LANE_VIEWS_1_1)/$(LANE_TOP)_$(corner).lib)
@@ -47,11 +47,11 @@ HANDOFF_FRONTEND := $(CHIP_VIEWS) views/photon_fe/photon_fe_model.sv
 HANDOFF_REPORTS := $(ECO_BUILD)/chip/handoff/photon_fe_timing.rpt $(CHIP_BUILD)/handoff/photon_fe_ir.rpt
 
 # Copy a level's layout, netlist and parasitics under its top's name
-# Arguments: build folder, top, target folder
+# Arguments: build folder, top, target folder, final stage
 define copy_layout
-	cp $(1)/7_final.gds $(3)/$(2).gds
-	cp $(1)/7_final.v $(3)/$(2).v
-	for corner in $(CHIP_CORNERS); do cp $(1)/7_final_$$corner.spef $(3)/$(2)_$$corner.spef || exit 1; done
+	cp $(1)/$(4).gds $(3)/$(2).gds
+	cp $(1)/$(4).v $(3)/$(2).v
+	for corner in $(CHIP_CORNERS); do cp $(1)/$(4)_$$corner.spef $(3)/$(2)_$$corner.spef || exit 1; done
 endef
 
 # Collect every view afresh, and list it with its size and checksum
@@ -60,10 +60,10 @@ handoff: $(HANDOFF_CHIP) $(HANDOFF_LANE) $(HANDOFF_FRONTEND) $(HANDOFF_REPORTS)
 	rm -rf $(addprefix $(HANDOFF)/,chip lane photon_fe reports MANIFEST)
 	mkdir -p $(addprefix $(HANDOFF)/,chip lane photon_fe reports)
 	@echo "handoff: chip from $(CHIP_BUILD)"
-	$(call copy_layout,$(CHIP_BUILD),$(CHIP_TOP),$(HANDOFF)/chip)
+	$(call copy_layout,$(CHIP_BUILD),$(CHIP_TOP),$(HANDOFF)/chip,$(CHIP_FINAL))
 	cp $(HANDOFF_CHIP_SDC) $(CHIP_ABSTRACT) $(CHIP_LIBERTY) $(HANDOFF)/chip/
 	@echo "handoff: lane from $(LANE_BUILD)"
-	$(call copy_layout,$(LANE_BUILD),$(LANE_TOP),$(HANDOFF)/lane)
+	$(call copy_layout,$(LANE_BUILD),$(LANE_TOP),$(HANDOFF)/lane,7_final)
 	cp $(HANDOFF_LANE_SDC) $(filter $(LANE_VIEWS_1_1)/%,$(HANDOFF_LANE)) $(HANDOFF)/lane/
 	@echo "handoff: front end and its boundary reports"
 	cp $(HANDOFF_FRONTEND) $(HANDOFF)/photon_fe/

@@ -133,7 +133,7 @@ lane-check-bad:
 	@echo "the floorplan check refuses the bad case, as it should"
 
 # Check the constraints and taps on the placed lane
-lane-early: signoff/lane.toml $(LANE_BUILD)/5_place.def
-	signoff run signoff/lane.toml --early $(LANE_BUILD)/5_place.def --out $(LANE_BUILD)/early
+lane-early: signoff/$(LANE_SIGNOFF).toml $(LANE_BUILD)/5_place.def
+	signoff run signoff/$(LANE_SIGNOFF).toml --early $(LANE_BUILD)/5_place.def --out $(LANE_BUILD)/early
 
 ci-lane: lane-place lane-equiv lane-check lane-check-bad lane-early

@@ -22,16 +22,16 @@ endef
 signoff-build:
 	$(MAKE) lane-final lane-views $(LANE_BUILD)/6_final.v
 	$(MAKE) lane-final-1.1 lane-views-1.1
-	$(MAKE) chip-final-1.1 chip-macro-timing-1.1 chip-compare chip-eco-images eco-synth
+	$(MAKE) $(CHIP_RELEASE_TARGETS)
 
 # Sign off the lane, then the chip, then run every own check on the routed chip
 signoff-steps: signoff-build
 	rm -rf $(SIGNOFF_LOGS) $(SIGNOFF_RESULTS)
 	mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_step,lane-signoff,signoff run signoff/lane_1_1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
-	$(call signoff_step,chip-signoff,signoff run signoff/chip_1_1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,lane-signoff,signoff run signoff/$(LANE_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,chip-signoff,signoff run signoff/$(CHIP_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,lane-equivalence,$(MAKE) lane-equiv-1.1)
-	$(call signoff_step,chip-equivalence,$(MAKE) chip-equiv-1.1)
+	$(call signoff_step,chip-equivalence,$(MAKE) chip-equiv)
 	$(call signoff_step,spares,$(MAKE) check-spares)
 	$(call signoff_step,reset,$(MAKE) check-reset)
 	$(call signoff_step,scan-shift,$(MAKE) check-scan)

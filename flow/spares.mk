@@ -16,7 +16,7 @@ check-spares-lane: $(LANE_BUILD)/7_final.def
 	mkdir -p $(SPARE_CHECK_BUILD)
 	python3 scripts/check_spares.py $< --bound $(SPARE_BOUND_LANE) 2>&1 | tee $(SPARE_CHECK_BUILD)/lane.log
 
-check-spares-chip: $(CHIP_BUILD)/7_final.def
+check-spares-chip: $(CHIP_BUILD)/$(CHIP_FINAL).def
 	mkdir -p $(SPARE_CHECK_BUILD)
 	python3 scripts/check_spares.py $< --bound $(SPARE_BOUND_CHIP) 2>&1 | tee $(SPARE_CHECK_BUILD)/chip.log
 

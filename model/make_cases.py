@@ -47,6 +47,10 @@ def describe_segment(index, segment):
     erased = sum((record >> 29) & 1 for record in records)
     print(f"  segment {index}: k = {segment.k}, {len(segment.photons)} photons, "
           f"{len(records)} records ({erased} erased), {segment.samples} samples")
+    if segment.enable_writes:
+        writes = ", ".join(f"{mask:X} from {symbol}" + ("" if exact or symbol == 0 else " in a reset")
+                           for symbol, mask, exact in segment.enable_writes)
+        print(f"  LANE_ENABLE {writes}")
     for lane in range(LANES):
         plan = segment.plans[lane]
         tracking = measure(segment.decided(lane), plan, segment.patterns[lane])

@@ -1,6 +1,6 @@
 # Chip sign-off, release 1.1 (ECO on the rebuilt 1.0 chip)
 include = "signoff/chip.limits.toml"
-design = "build/eco/src/designs/chip.json"
+design = "designs/chip.json"
 patience = 3
 
 [files]

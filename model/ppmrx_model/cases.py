@@ -6,6 +6,7 @@ from pathlib import Path
 import numpy as np
 
 from .demapper import pattern_index, record_word
+from .enable import LANE_ENABLE_RESET, LaneEnable, enable_window
 from .frontend import lane_hits
 from .lane import DECISION_MARGIN, SYMBOL_MASK, Lane, pack_stim
 from .params import (BINS, CYCLE_PS, HALVES, HIT_LATENCY, K_MAX, K_RESET, KI_RESET,
@@ -442,16 +443,21 @@ class Segment:
     lanes: list
     samples: int
     windows: str = "all"
+    enables: LaneEnable = field(default_factory=LaneEnable)
+    enable_writes: list = field(default_factory=list)
 
     def decided(self, lane):
         return self.lanes[lane].decided(self.samples)
 
+    def kept(self, lane):
+        return [symbol for symbol in self.decided(lane)
+                if self.enables.enabled(lane, symbol.number)]
+
     def records(self):
-        return [record_word(lane, symbol)
-                for lane in range(LANES) for symbol in self.decided(lane)]
+        return [record_word(lane, symbol) for lane in range(LANES) for symbol in self.kept(lane)]
 
 
-def build_segment(rng, plans, k=K_RESET, windows="all", configs=None):
+def build_segment(rng, plans, k=K_RESET, windows="all", configs=None, enables=None):
     photons = []
     patterns = []
     for lane, plan in enumerate(plans):
@@ -471,7 +477,8 @@ def build_segment(rng, plans, k=K_RESET, windows="all", configs=None):
             flags, fine = hits.get(sample, (0, 0))
             model.step(pack_stim(flags, fine, **config(model)))
         lanes.append(model)
-    return Segment(k, plans, photons, patterns, lanes, samples, windows)
+    return Segment(k, plans, photons, patterns, lanes, samples, windows,
+                   enables or LaneEnable())
 
 
 def workload_case(seed):
@@ -511,6 +518,71 @@ def gains_segments(seed):
     return [first, nominal, offset]
 
 
+# Lane enable segments
+ENABLE_SPACING = 24
+
+
+def enable_segment(rng, symbols, k, writes, initial=LANE_ENABLE_RESET):
+    # The writes are (symbol, mask, exact) with the first symbol that each
+    # new mask governs. An exact write is one that the bench places between
+    # the records of two symbols in traffic.
+    plans = [clean_plan(symbols, k=k) for lane in range(LANES)]
+    enables = LaneEnable([(symbol, mask) for symbol, mask, exact in writes], reset=initial)
+    segment = build_segment(rng, plans, k, enables=enables)
+    segment.enable_writes = [(0, initial, False)] + list(writes)
+    return segment
+
+
+def enable_entries(segment):
+    # Return one word for each write: bit 60 set for a write in traffic,
+    # 59:40 the largest s_close of symbol - 1 and 39:20 the smallest s_close
+    # of the symbol itself over the lanes that the write changes, 19:16 the
+    # mask and 15:0 the first symbol that it governs.
+    entries = []
+    mask = LANE_ENABLE_RESET
+    for symbol, new, exact in segment.enable_writes:
+        changed = [lane for lane in range(LANES) if ((mask ^ new) >> lane) & 1]
+        closes = [segment.lanes[lane].symbols for lane in changed]
+        old_close = max((symbols[symbol - 1].s_close for symbols in closes if symbol > 0),
+                        default=0)
+        new_close = min((symbols[symbol].s_close for symbols in closes), default=0)
+        if exact:
+            low, high = enable_window(old_close, new_close, segment.k)
+            if low > high:
+                raise ValueError(f"symbol {symbol}: no edge for the write between "
+                                 f"s_close {old_close} and {new_close} at k = {segment.k}")
+        entries.append((int(exact) << 60) | (old_close << 40) | (new_close << 20)
+                       | (new << 16) | symbol)
+        mask = new
+    return entries
+
+
+def enable_case(seed):
+    # Disable and enable single lanes at k = 4 until all four are disabled
+    rng = np.random.default_rng(seed)
+    masks = [0xD, 0xC, 0xE, 0xF, 0xB, 0x9, 0x8, 0x0]
+    writes = [(12 + ENABLE_SPACING * index, mask, True) for index, mask in enumerate(masks)]
+    return [enable_segment(rng, 200, K_RESET, writes)]
+
+
+def enable_resets_case(seed):
+    # Segment 0 runs into the core soft reset with lane 2 disabled, segment 1
+    # at K_MAX starts under a mask written in that reset and meets the output
+    # soft reset, and segment 2 follows the pin reset.
+    rng = np.random.default_rng(seed)
+    first = enable_segment(rng, 60, K_RESET, [(12, 0xB, True)])
+    writes = [(10, 0x7, True), (35, 0x6, True), (59, 0x7, True), (83, 0x5, True),
+              (131, 0xF, False), (165, 0xE, True)]
+    second = enable_segment(rng, 220, K_MAX, writes, initial=0x5)
+    third = enable_segment(rng, 40, K_RESET, [(7, 0xD, True)])
+    return [first, second, third]
+
+
+def enable_full_case(seed):
+    rng = np.random.default_rng(seed)
+    return [enable_segment(rng, 400, K_RESET, [])]
+
+
 CHIP_CASES = {
     "workload": lambda: workload_case(21),
     "ppm_plus": lambda: ppm_case(500, 22),
@@ -521,6 +593,9 @@ CHIP_CASES = {
     "kchange": lambda: clean_segments(27, [260, 100, 40], [K_RESET, K_MAX, 1]),
     "slip": lambda: clean_segments(28, [1500], offsets=(20, 5, 63, 0)),
     "gains": lambda: gains_segments(29),
+    "enable": lambda: enable_case(31),
+    "enable_resets": lambda: enable_resets_case(32),
+    "enable_full": lambda: enable_full_case(33),
 }
 
 
@@ -578,6 +653,9 @@ def write_chip_case(directory, name, segments):
                            for symbol in symbols for word, data in enumerate(symbol.words)
                            if data)
         write_hex(directory / f"windows_{index}.hex", title, windows, 16)
+
+        if segment.enable_writes:
+            write_hex(directory / f"enables_{index}.hex", title, enable_entries(segment), 16)
 
         write_hex(directory / f"sent_{index}.hex", title,
                   [(lane << 56) | ((number & SYMBOL_MASK) << 40) | pattern_index(slots)

@@ -1,6 +1,6 @@
 // Generated file: the synthesized netlist of ppmrx_chip in release 1.0, commit 86f1f35.
 // Written by 'make chip-synth' at that commit, without its first line, which names the synthesis tool
-// (see tools/README.rst). Regenerate with 'make netlists-1.0'. The release-1.0 layouts are built from it.
+// (see tools/README.rst). Regenerate with 'make chip-synth' at that commit. The release-1.0 layouts are built from it.
 module ppmrx_chip(det, core_clk, out_clk, rst_n, out_data, out_valid, out_last, out_clk_fwd,
     out_ready, spi_sck, spi_cs_n, spi_mosi, spi_miso, spi_irq, status, test_mode,
     scan_en, scan_in, scan_out);

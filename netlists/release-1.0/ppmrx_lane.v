@@ -1,6 +1,6 @@
 // Generated file: the synthesized netlist of ppmrx_lane in release 1.0, commit 86f1f35.
 // Written by 'make lane-synth' at that commit, without its first line, which names the synthesis tool
-// (see tools/README.rst). Regenerate with 'make netlists-1.0'. The release-1.0 layouts are built from it.
+// (see tools/README.rst). Regenerate with 'make lane-synth' at that commit. The release-1.0 layouts are built from it.
 module ppmrx_lane(clk, rst_n, hit_flag, hit_fine, cfg_k, cfg_kp, cfg_ki, cfg_freeze,
     cfg_slip_req, cfg_slip, dec_valid, dec_slots, dec_k, dec_erased, dec_seq, dec_ready,
     diag_req, diag_addr, diag_ack, diag_data, stat_window_done, stat_nco_load, stat_dec_lost, stat_slip_done,

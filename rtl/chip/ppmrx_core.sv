@@ -46,6 +46,7 @@ module ppmrx_core (
   logic [3:0]  cfg_kp;
   logic [3:0]  cfg_ki;
   logic [3:0]  cfg_freeze;
+  logic [3:0]  lane_enable;
   logic [3:0]  cfg_slip_req;
   logic [5:0]  cfg_slip;
   logic [3:0]  diag_req;
@@ -284,6 +285,7 @@ module ppmrx_core (
     .dec_k(dec_k),
     .dec_erased(dec_erased),
     .dec_seq(dec_seq),
+    .lane_enable(lane_enable),
     .dec_ready(dec_ready),
     .record_valid(record_valid),
     .record(record)
@@ -349,6 +351,7 @@ module ppmrx_core (
     .cfg_kp(cfg_kp),
     .cfg_ki(cfg_ki),
     .cfg_freeze(cfg_freeze),
+    .lane_enable(lane_enable),
     .cfg_slip_req(cfg_slip_req),
     .cfg_slip(cfg_slip),
     .diag_req(diag_req),

@@ -8,6 +8,7 @@ module ppmrx_demapper (
   input  logic [3:0][2:0]  dec_k,
   input  logic [3:0]       dec_erased,
   input  logic [3:0][1:0]  dec_seq,
+  input  logic [3:0]       lane_enable,
   output logic [3:0]       dec_ready,
   output logic             record_valid,
   output logic [31:0]      record
@@ -235,7 +236,8 @@ module ppmrx_demapper (
       if (term_valid) begin
         sum <= sum_next;
       end
-      record_valid <= term_valid && term_last;
+      // a lane whose enable is clear gets no record for its decision
+      record_valid <= term_valid && term_last && lane_enable[term_lane];
       if (term_valid && term_last) begin
         record <= {term_lane, term_erased, term_seq, sum_next};
       end

@@ -18,6 +18,7 @@ module ppmrx_regfile
   output logic [3:0]       cfg_kp,
   output logic [3:0]       cfg_ki,
   output logic [3:0]       cfg_freeze,
+  output logic [3:0]       lane_enable,
   output logic [3:0]       cfg_slip_req,
   output logic [5:0]       cfg_slip,
   output logic [3:0]       diag_req,
@@ -54,6 +55,8 @@ module ppmrx_regfile
   localparam logic [14:0] ADDR_IRQ_ENABLE = 15'h0007;
   localparam logic [14:0] ADDR_FE_CONFIG = 15'h0008;
   localparam logic [14:0] ADDR_FIFO_LEVEL = 15'h0009;
+  localparam logic [14:0] ADDR_LANE_ENABLE = 15'h000A;
+  localparam logic [14:0] ADDR_REVISION = 15'h000B;
 
   localparam logic [3:0] LANE_STATUS = 4'h0;
   localparam logic [3:0] LANE_SYMBOL = 4'h1;
@@ -112,6 +115,13 @@ module ppmrx_regfile
   logic [2:0]  outcome;
   logic        accepted_write;
   logic [31:0] read_value;
+  logic [15:0] revision;
+
+  // The release number comes from one tie cell a bit, so that a change of
+  // the metal layers alone can alter it.
+  ppmrx_revision #(.VALUE(REVISION)) u_revision (
+    .value(revision)
+  );
 
   // synchronize the request toggle
   ppmrx_sync u_request_sync (
@@ -147,7 +157,8 @@ module ppmrx_regfile
     end else begin
       window_done_q <= stat_window_done;
       nco_load_q <= stat_nco_load;
-      dec_lost_q <= stat_dec_lost;
+      // a lane whose enable is clear raises no lost-decision event
+      dec_lost_q <= stat_dec_lost & lane_enable;
       slip_done_q <= stat_slip_done;
       slip_pending_q <= stat_slip_pending;
       frozen_q <= stat_frozen;
@@ -157,7 +168,7 @@ module ppmrx_regfile
   // decode the access
   assign config_busy = fe_config_busy || fe_config_start;
   assign slip_pending = slip_pending_q | slip_sent;
-  assign is_chip_register = access_addr <= ADDR_FIFO_LEVEL;
+  assign is_chip_register = access_addr <= ADDR_REVISION;
   assign lane_block = access_addr[6:4];
   assign lane_offset = access_addr[3:0];
   assign lane = lane_block[1:0] - 2'd1;
@@ -213,6 +224,8 @@ module ppmrx_regfile
         ADDR_IRQ_ENABLE: read_value = {27'd0, irq_enable};
         ADDR_FE_CONFIG: read_value = {16'd0, fe_config};
         ADDR_FIFO_LEVEL: read_value = {23'd0, fifo_level};
+        ADDR_LANE_ENABLE: read_value = {28'd0, lane_enable};
+        ADDR_REVISION: read_value = {16'd0, revision};
         default: read_value = '0;
       endcase
     end
@@ -289,6 +302,7 @@ module ppmrx_regfile
       cfg_kp <= 4'(KP_RESET);
       cfg_ki <= 4'(KI_RESET);
       cfg_freeze <= '0;
+      lane_enable <= LANE_ENABLE_RESET;
       irq_enable <= 5'h1F;
       fe_config <= FE_CONFIG_RESET;
       fe_config_start <= 1'b0;
@@ -309,6 +323,7 @@ module ppmrx_regfile
             cfg_ki <= access_wdata[11:8];
           end
           ADDR_FREEZE: cfg_freeze <= access_wdata[3:0];
+          ADDR_LANE_ENABLE: lane_enable <= access_wdata[3:0];
           ADDR_IRQ_ENABLE: irq_enable <= access_wdata[4:0];
           ADDR_FE_CONFIG: begin
             fe_config <= access_wdata[15:0];

@@ -19,6 +19,7 @@ rtl/common/ppmrx_reset_sync.sv
 rtl/common/ppmrx_sram_1p.sv
 rtl/common/ppmrx_sram_2p.sv
 rtl/common/ppmrx_sync.sv
+rtl/common/ppmrx_revision.sv
 rtl/lane/ppmrx_lane_settings.sv
 rtl/lane/ppmrx_lane_binner.sv
 rtl/lane/ppmrx_lane_writer.sv

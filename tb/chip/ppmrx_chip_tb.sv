@@ -28,6 +28,8 @@ module ppmrx_chip_tb;
   localparam logic [14:0] REG_IRQ_ENABLE = 15'h0007;
   localparam logic [14:0] REG_FE_CONFIG = 15'h0008;
   localparam logic [14:0] REG_FIFO_LEVEL = 15'h0009;
+  localparam logic [14:0] REG_LANE_ENABLE = 15'h000A;
+  localparam logic [14:0] REG_REVISION = 15'h000B;
   localparam logic [14:0] REG_UNUSED = 15'h0100;
   localparam int LANE_STATUS = 0;
   localparam int LANE_SYMBOL = 1;
@@ -36,6 +38,8 @@ module ppmrx_chip_tb;
   localparam int LANE_SLIP = 4;
   localparam logic [31:0] CHIP_ID = 32'h50504D31;
   localparam logic [15:0] FE_CONFIG_RESET = 16'h00F0;
+  localparam logic [31:0] RELEASE = 32'h0000_0101;
+  localparam logic [3:0] LANE_ENABLE_RESET = 4'hF;
 
   // Status byte flags
   localparam int DONE = 0;
@@ -44,6 +48,7 @@ module ppmrx_chip_tb;
   // Run settings
   string case_name = "workload";
   string case_dir = "";
+  string case_root = "tests/cases/chip/";
   real core_period_ns = 7.5;
   real out_period_ns = 10.0;
   int errors = 0;
@@ -114,6 +119,14 @@ module ppmrx_chip_tb;
   logic [26:0] sent_index [LANES][SENT_DEPTH];
   int sent_count [LANES];
   realtime segment_start = 0;
+
+  // LANE_ENABLE writes of the enable cases
+  localparam int ENABLE_DEPTH = 16;
+  bit enable_case = 1'b0;
+  logic [63:0] enable_entry [ENABLE_DEPTH];
+  int enable_count = 0;
+  bit lane_closed [LANES];
+  bit records_forbidden = 1'b0;
 
   // Record checking per lane
   int record_pointer [LANES];
@@ -299,6 +312,32 @@ module ppmrx_chip_tb;
     $display("segment %0d: %0d photons, %0d records (%0d %0d %0d %0d by lane), k %0d, %0d window words",
              number, meta[0], count, lane_count[0], lane_count[1], lane_count[2], lane_count[3],
              segment_k, window_data.num());
+    if (enable_case) begin
+      load_enables(number);
+    end
+  endtask
+
+  // Load the LANE_ENABLE writes of a segment, the first of which holds the mask at edge 0
+  task automatic load_enables(input int number);
+    logic [3:0] last_mask;
+    for (int i = 0; i < ENABLE_DEPTH; i++) begin
+      enable_entry[i] = '1;
+    end
+    $readmemh($sformatf("%senables_%0d.hex", case_dir, number), enable_entry);
+    enable_count = 0;
+    while (enable_count < ENABLE_DEPTH && enable_entry[enable_count] !== '1) begin
+      enable_count++;
+    end
+    if (enable_count == 0) begin
+      fail($sformatf("case %s segment %0d has no LANE_ENABLE list", case_name, number));
+      finish_run();
+    end
+    last_mask = enable_entry[enable_count - 1][19:16];
+    for (int l = 0; l < LANES; l++) begin
+      lane_closed[l] = !last_mask[l];
+    end
+    $display("segment %0d: %0d LANE_ENABLE writes, mask %h at edge 0 and %h at the end", number,
+             enable_count - 1, enable_entry[0][19:16], last_mask);
   endtask
 
   function automatic int k_of_segment(input int number);
@@ -473,6 +512,12 @@ module ppmrx_chip_tb;
   logic [7:0] host_flags = '0;
   logic [31:0] host_read_data = '0;
 
+  // A write may aim its request edge (spi_sck edge 47) at a given time, which the host
+  // reaches by stretching the low phase of spi_sck before that edge.
+  realtime host_request_time = 0;
+  realtime host_stretch = 0;
+  bit host_late = 1'b0;
+
   // Post a request and wait for the host process to serve it
   task automatic host_request(input bit write, input logic [14:0] address, input logic [31:0] data,
                               input bit retry, input bit check_flags, input logic [2:0] flags,
@@ -568,6 +613,14 @@ module ppmrx_chip_tb;
       spi_mosi = host_mosi_word[63 - i];
       #(SPI_HALF);
       host_miso_word[63 - i] = spi_miso;
+      if (i == 47 && host_request_time > 0) begin
+        if (host_request_time >= $realtime) begin
+          host_stretch = host_request_time - $realtime;
+          #(host_stretch);
+        end else begin
+          host_late = 1'b1;
+        end
+      end
       spi_sck = 1'b1;
       #(SPI_HALF);
       spi_sck = 1'b0;
@@ -651,6 +704,9 @@ module ppmrx_chip_tb;
   task automatic receive_byte();
     if ($isunknown({out_data, out_last})) begin
       fail("out_data or out_last unknown with out_valid high");
+    end
+    if (records_forbidden) begin
+      fail("out_valid high with every lane disabled and the FIFO empty");
     end
     if (out_ready === 1'b0) begin
       bytes_after_ready_fall++;
@@ -759,8 +815,10 @@ module ppmrx_chip_tb;
       received[lane][index] = record;
     end
 
-    // check that seq advances by one unless records may be dropped (DR1)
-    if (seq_valid[lane] && !gap_allowed[lane]) begin
+    // check that seq advances by one unless records may be dropped (DR1). A lane that is
+    // disabled for a while steps by the symbols left out plus one, which the expected
+    // records of the enable cases carry.
+    if (seq_valid[lane] && !gap_allowed[lane] && !enable_case) begin
       assert (record[28:27] == last_seq[lane] + 2'd1)
       else fail($sformatf("lane %0d: seq %0d after %0d, a decision was overwritten",
                           lane, record[28:27], last_seq[lane]));
@@ -778,6 +836,10 @@ module ppmrx_chip_tb;
     end
 
     if (record_pointer[lane] >= lane_count[lane]) begin
+      if (enable_case && lane_closed[lane]) begin
+        fail($sformatf("lane %0d record %h of segment %0d after the lane was disabled", lane,
+                       record, segment));
+      end
       return;
     end
     if (record === expected_record(lane, record_pointer[lane])) begin
@@ -1233,11 +1295,10 @@ module ppmrx_chip_tb;
     restart_edge = $realtime + core_period_ns * 0.5ns;
   endtask
 
-  // Restart the lanes with no photons, an empty FIFO and out_ready low, and start an access
-  // whose request edge lies 2 ns after the lanes' edge 0 plus the given cycles. A read of
-  // EVENTS returns the overflow flag, and a write of CONTROL is followed by that read.
-  task automatic overflow_attempt(input bit write, input logic [31:0] control, input int cycles,
-                                  output bit flagged);
+  // Restart the lanes with no photons, an empty FIFO and out_ready low, write a register with
+  // the request edge 2 ns after the lanes' edge 0 plus the given cycles, and read EVENTS[4].
+  task automatic overflow_attempt(input logic [14:0] address, input logic [31:0] value,
+                                  input int cycles, output bit flagged);
     logic [7:0] flags;
     logic [31:0] data;
     realtime request;
@@ -1255,24 +1316,27 @@ module ppmrx_chip_tb;
     write_done(REG_CONTROL, 32'h0, "CONTROL");
     wait (restart_edge > 0);
 
-    // A read is passed at spi_sck edge 15 and a write at edge 47.
+    // A write is passed at spi_sck edge 47.
     request = restart_edge + cycles * core_period_ns * 1ns + 2ns;
-    #(request - (write ? 95 : 31) * SPI_HALF - $realtime);
-    spi_access(write, write ? REG_CONTROL : REG_EVENTS, control, flags, data);
+    #(request - 95 * SPI_HALF - $realtime);
+    spi_access(1'b1, address, value, flags, data);
     if (flags[2:0] !== 3'b001) begin
-      fail($sformatf("%s at cycle %0d: flags %b", write ? "CONTROL write" : "EVENTS read", cycles,
-                     flags[2:0]));
+      fail($sformatf("write of %h at cycle %0d: flags %b", address, cycles, flags[2:0]));
     end
-    if (write) begin
-      read_value(REG_EVENTS, data, "EVENTS");
-    end
+    read_value(REG_EVENTS, data, "EVENTS");
     flagged = data[4];
   endtask
 
   // A record that meets the FIFO write side's reset with the FIFO full is dropped without
-  // setting EVENTS[4]. Find the cycle of the first read that shows the overflow of the first
-  // refused record. That read is carried out two edges after the refusal, and a CONTROL write
-  // timed alike is carried out at the same edge.
+  // setting EVENTS[4]. Every attempt fills the FIFO alike, so the demapper registers the first
+  // refused record at the same edge e each time, and the FIFO refuses it at edge e + 1. A
+  // write is carried out at the third edge after the first core_clk edge that samples its
+  // request toggle, so writes timed alike are carried out at the same edge w. A disable of
+  // every lane counts the overflow exactly when e <= w, since the record then follows the old
+  // mask. The output soft reset, which reaches the write side at w, counts it exactly when
+  // e + 1 < w, and the core soft reset, which reaches it at w + 1, when e + 1 < w + 1. So the
+  // first disable that counts it, at cycle c, places the output soft reset's boundary between
+  // c + 1 and c + 2 and the core soft reset's between c and c + 1.
   task automatic check_overflow_at_reset();
     int low;
     int high;
@@ -1284,43 +1348,42 @@ module ppmrx_chip_tb;
     irq_allowed = 1'b1;
     deadline = $realtime + 1ms;
 
-    // search for the first read that shows the overflow
+    // search for the first disable that comes after the refusal
     low = 2000;
     high = 2250;
-    overflow_attempt(1'b0, '0, low, flagged);
+    disable_attempt(low, flagged);
     if (flagged) begin
-      fail($sformatf("overflow shown %0d cycles after the restart", low));
+      fail($sformatf("overflow counted for a disable %0d cycles after the restart", low));
     end
-    overflow_attempt(1'b0, '0, high, flagged);
+    disable_attempt(high, flagged);
     if (!flagged) begin
-      fail($sformatf("no overflow shown %0d cycles after the restart", high));
+      fail($sformatf("no overflow counted for a disable %0d cycles after the restart", high));
     end
     while (high - low > 1) begin
       middle = (low + high) / 2;
-      overflow_attempt(1'b0, '0, middle, flagged);
+      disable_attempt(middle, flagged);
       if (flagged) begin
         high = middle;
       end else begin
         low = middle;
       end
     end
-    $display("%0.1f ns: EVENTS read first shows the overflow at cycle %0d", $realtime, high);
+    $display("%0.1f ns: a disable of every lane first counts the overflow at cycle %0d", $realtime,
+             high);
 
-    // The output soft reset reaches the write side at the edge that sets CONTROL[1], and
-    // the core soft reset one edge later.
-    overflow_attempt(1'b1, 32'h2, high - 2, flagged);
+    overflow_attempt(REG_CONTROL, 32'h2, high + 1, flagged);
     if (flagged) begin
       fail("overflow counted for a record that met the output soft reset");
     end
-    overflow_attempt(1'b1, 32'h2, high - 1, flagged);
+    overflow_attempt(REG_CONTROL, 32'h2, high + 2, flagged);
     if (!flagged) begin
       fail("overflow not counted for a record refused before the output soft reset");
     end
-    overflow_attempt(1'b1, 32'h1, high - 3, flagged);
+    overflow_attempt(REG_CONTROL, 32'h1, high, flagged);
     if (flagged) begin
       fail("overflow counted for a record that met the core soft reset");
     end
-    overflow_attempt(1'b1, 32'h1, high - 2, flagged);
+    overflow_attempt(REG_CONTROL, 32'h1, high + 1, flagged);
     if (!flagged) begin
       fail("overflow not counted for a record refused before the core soft reset");
     end
@@ -1331,6 +1394,11 @@ module ppmrx_chip_tb;
     irq_allowed = 1'b0;
     out_ready = 1'b1;
     #(2us);
+  endtask
+
+  task automatic disable_attempt(input int cycles, output bit flagged);
+    overflow_attempt(REG_LANE_ENABLE, 32'h0, cycles, flagged);
+    write_done(REG_LANE_ENABLE, 32'hF, "LANE_ENABLE");
   endtask
 
   realtime release_time = 0;
@@ -1937,12 +2005,307 @@ module ppmrx_chip_tb;
     check_no_events();
   endtask
 
+  // Lane enable
+
+  // A record of a symbol that closed at sample s is registered between edges s + 28 + k and
+  // s + 52 + 2k. The lane shows the decision from cycle s + 26, the demapper serves a waiting
+  // lane within a round of four lanes (24 cycles) and registers the record k + 2 edges after
+  // its dec_ready, or up to k edges later behind the decision before it. A write's request
+  // toggle changes at spi_sck edge 47, which the bench puts 2 ns after core_clk edge E, so
+  // the first or the second edge after E samples it and the write is carried out at E + 4 or
+  // E + 5. With E from the old symbol's last record edge less 4 up to the new symbol's first
+  // record edge less 6, every record of the old symbol follows the old mask and every record
+  // of the new one the new mask, whatever the phase. Return the middle of that range.
+  function automatic int enable_request_edge(input int entry, output bit placed);
+    int old_close;
+    int new_close;
+    int low;
+    int high;
+    old_close = int'(enable_entry[entry][59:40]);
+    new_close = int'(enable_entry[entry][39:20]);
+    low = old_close + 26 + 24 + 2 * segment_k + 2 - 4;
+    high = new_close + 26 + segment_k + 2 - 1 - 5;
+    placed = low <= high;
+    return (low + high + 1) / 2;
+  endfunction
+
+  task automatic enable_request_time(input int entry, output realtime request);
+    bit placed;
+    int edge_number;
+    edge_number = enable_request_edge(entry, placed);
+    if (!placed && enable_entry[entry][60]) begin
+      fail($sformatf("segment %0d: LANE_ENABLE write for symbol %0d has no safe edge", segment,
+                     enable_entry[entry][15:0]));
+    end
+    request = segment_start + edge_number * core_period_ns * 1ns + 2ns;
+  endtask
+
+  // Check the outcome of a LANE_ENABLE write and read the register back
+  task automatic finish_enable_write(input int entry, input bit first_after,
+                                     input logic [7:0] flags);
+    logic [3:0] mask;
+    mask = enable_entry[entry][19:16];
+    host_request_time = 0;
+    if (flags[2:0] !== 3'b001) begin
+      fail($sformatf("LANE_ENABLE write of %h: flags %b", mask, flags[2:0]));
+    end
+    if (host_late) begin
+      fail($sformatf("LANE_ENABLE write of %h missed its request edge", mask));
+    end
+    if (first_after && host_stretch > 44 * core_period_ns * 1ns) begin
+      fail($sformatf("first LANE_ENABLE write after the reset held back %0.1f ns", host_stretch));
+    end
+    $display("%0.1f ns: LANE_ENABLE %h from symbol %0d, request edge held back %0.1f ns",
+             $realtime, mask, enable_entry[entry][15:0], host_stretch);
+    expect_read(REG_LANE_ENABLE, 32'(mask), '1, "LANE_ENABLE");
+  endtask
+
+  // Write a mask of the list with its request edge where enable_request_edge puts it. A
+  // first write after a reset starts its frame at once and reaches the edge by stretching
+  // spi_sck.
+  task automatic write_lane_enable(input int entry, input bit first_after);
+    logic [7:0] flags;
+    logic [31:0] data;
+    realtime request;
+    enable_request_time(entry, request);
+    if (!first_after) begin
+      if (request - 95 * SPI_HALF < $realtime) begin
+        fail($sformatf("LANE_ENABLE write for symbol %0d comes too late", enable_entry[entry][15:0]));
+        return;
+      end
+      #(request - 95 * SPI_HALF - $realtime);
+    end
+    host_stretch = 0;
+    host_late = 1'b0;
+    host_request_time = request;
+    spi_access(1'b1, REG_LANE_ENABLE, 32'(enable_entry[entry][19:16]), flags, data);
+    finish_enable_write(entry, first_after, flags);
+  endtask
+
+  // Write the first mask of a segment that starts after the pin reset. The frame begins 5 ns
+  // after the release, before the segment is loaded, and takes its request edge once it is.
+  task automatic write_lane_enable_after_pin_reset(input int number);
+    logic [7:0] flags;
+    logic [31:0] data;
+    realtime request;
+    host_stretch = 0;
+    host_late = 1'b0;
+    host_request_time = 0;
+    fork
+      spi_access(1'b1, REG_LANE_ENABLE, enable_mask_of(number, 1), flags, data);
+      begin
+        wait (segment == number);
+        enable_request_time(1, request);
+        host_request_time = request;
+      end
+    join
+    finish_enable_write(1, 1'b1, flags);
+  endtask
+
+  // Read the mask of a segment's entry before the segment is loaded
+  function automatic logic [31:0] enable_mask_of(input int number, input int entry);
+    logic [63:0] words [ENABLE_DEPTH];
+    for (int i = 0; i < ENABLE_DEPTH; i++) begin
+      words[i] = '1;
+    end
+    $readmemh($sformatf("%senables_%0d.hex", case_dir, number), words);
+    return 32'(words[entry][19:16]);
+  endfunction
+
+  // Check the registers that release 1.1 adds
+  task automatic check_revision();
+    expect_read(REG_REVISION, RELEASE, '1, "REVISION");
+    write_status(REG_REVISION, 32'h0000_0202, 3'b001, "REVISION");
+    expect_read(REG_REVISION, RELEASE, '1, "REVISION after a write");
+    expect_read(REG_ID, CHIP_ID, '1, "ID");
+  endtask
+
+  // Check that the lanes run with every lane disabled: no byte leaves, the symbol counts
+  // advance and no event is raised
+  task automatic check_all_disabled();
+    logic [31:0] first [LANES];
+    realtime first_time [LANES];
+    logic [31:0] data;
+    int records_before;
+    int advanced;
+    int elapsed;
+    records_before = records_total;
+    records_forbidden = 1'b1;
+    $display("%0.1f ns: every lane disabled", $realtime);
+    expect_read(REG_LANE_ENABLE, 32'h0, '1, "LANE_ENABLE");
+    expect_read(REG_FIFO_LEVEL, 32'h0, 32'h1FF, "FIFO_LEVEL with every lane disabled");
+    for (int l = 0; l < lane_limit; l++) begin
+      read_value(lane_register(l, LANE_SYMBOL), first[l], "LANE_SYMBOL");
+      first_time[l] = $realtime;
+    end
+    wait_symbols(40);
+    for (int l = 0; l < lane_limit; l++) begin
+      read_value(lane_register(l, LANE_SYMBOL), data, "LANE_SYMBOL");
+      advanced = int'(data[15:0] - first[l][15:0]);
+      elapsed = int'(($realtime - first_time[l]) / (32 * core_period_ns * 1ns));
+      if (advanced < elapsed - 3 || advanced > elapsed + 3) begin
+        fail($sformatf("lane %0d LANE_SYMBOL advanced by %0d in %0d symbol times with every lane disabled",
+                       l, advanced, elapsed));
+      end
+    end
+    check_revision();
+    check_running_status();
+    expect_read(REG_EVENTS, 32'h0, '1, "EVENTS with every lane disabled");
+    expect_read(REG_FIFO_LEVEL, 32'h0, 32'h1FF, "FIFO_LEVEL with every lane disabled");
+    if (records_total != records_before) begin
+      fail($sformatf("%0d records with every lane disabled", records_total - records_before));
+    end
+    records_forbidden = 1'b0;
+  endtask
+
+  // Disable and enable single lanes in traffic at k = 4 until every lane is disabled
+  task automatic run_enable();
+    power_up();
+    wait (segment == 0);
+    for (int i = 1; i < enable_count; i++) begin
+      write_lane_enable(i, 1'b0);
+    end
+    wait_records();
+    check_all_disabled();
+    check_no_events();
+  endtask
+
+  // Write LANE_ENABLE around each reset: in traffic before the core soft reset, under it, in
+  // the first frame after its release and in traffic at K_MAX, under the output soft reset
+  // and in the first frame after it, and in the first frame after the pin reset
+  task automatic run_enable_resets();
+    realtime cut;
+    logic [3:0] mask;
+    power_up();
+    wait (segment == 0);
+    write_lane_enable(1, 1'b0);
+    mask = enable_entry[1][19:16];
+    wait_symbols(8);
+
+    // The core soft reset keeps the mask, which a write under it changes (segment 1).
+    $display("%0.1f ns: core soft reset", $realtime);
+    cut = $realtime;
+    assert_core_reset();
+    check_prefix(cut);
+    expect_read(REG_LANE_ENABLE, 32'(mask), '1, "LANE_ENABLE in the core soft reset");
+    write_status(REG_LANE_ENABLE, enable_mask_of(1, 0), 3'b001, "LANE_ENABLE in the core soft reset");
+    expect_read(REG_LANE_ENABLE, enable_mask_of(1, 0), '1, "LANE_ENABLE in the core soft reset");
+    write_status(REG_SYMBOL_K, 32'(k_of_segment(1)), 3'b001, "SYMBOL_K under core reset");
+    fork
+      start_when_ready(1);
+    join_none
+    write_done(REG_CONTROL, 32'h0, "CONTROL");
+    wait (segment == 1);
+    write_lane_enable(1, 1'b1);
+    for (int i = 2; i < enable_count && enable_entry[i][60]; i++) begin
+      write_lane_enable(i, 1'b0);
+    end
+
+    // The output soft reset keeps the mask, and the write under it and the first after it
+    // are carried out.
+    $display("%0.1f ns: output soft reset", $realtime);
+    mask = enable_entry[enable_count - 3][19:16];
+    output_resetting = 1'b1;
+    write_done(REG_CONTROL, 32'h2, "CONTROL output reset");
+    output_held = 1'b1;
+    byte_index = 0;
+    for (int l = 0; l < LANES; l++) begin
+      gap_allowed[l] = 1'b1;
+      resume_pending[l] = 1'b1;
+    end
+    expect_read(REG_LANE_ENABLE, 32'(mask), '1, "LANE_ENABLE in the output soft reset");
+    write_lane_enable(enable_count - 2, 1'b0);
+    output_held = 1'b0;
+    write_done(REG_CONTROL, 32'h0, "CONTROL");
+    write_lane_enable(enable_count - 1, 1'b1);
+    output_resetting = 1'b0;
+    wait_records();
+    for (int l = 0; l < LANES; l++) begin
+      if (resume_pending[l] && !lane_closed[l]) begin
+        fail($sformatf("lane %0d: no record after the output soft reset", l));
+      end
+    end
+    expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS after the output soft reset");
+
+    // The pin reset sets the mask back to 0xF, so segment 2 starts with every lane.
+    $display("%0.1f ns: pin reset", $realtime);
+    check_prefix($realtime);
+    assert_pin_reset();
+    #(500ns);
+    release_pin_reset(2);
+    #(5ns);
+    write_lane_enable_after_pin_reset(2);
+    check_reset_registers();
+    check_revision();
+    wait_records();
+    check_running_status();
+    check_no_events();
+  endtask
+
+  // Meet a full FIFO with every lane disabled, which must raise no overflow, and then with
+  // one lane enabled, which must
+  task automatic run_enable_full();
+    logic [31:0] data;
+    power_up();
+    wait_symbols(8);
+    expect_read(REG_LANE_ENABLE, 32'(LANE_ENABLE_RESET), '1, "LANE_ENABLE after reset");
+
+    $display("%0.1f ns: fill the FIFO", $realtime);
+    allow_gaps(1'b1);
+    irq_allowed = 1'b1;
+    out_ready = 1'b0;
+    bytes_after_ready_fall = 0;
+    wait_symbols(FIFO_DEPTH / LANES + 16);
+    expect_read(REG_FIFO_LEVEL, FIFO_DEPTH, 32'h1FF, "FIFO_LEVEL when full");
+    expect_read(REG_EVENTS, 32'h10, 32'h1F, "EVENTS after overflow");
+
+    // disable every lane while the FIFO is full and clear the overflow
+    write_done(REG_LANE_ENABLE, 32'h0, "LANE_ENABLE");
+    write_done(REG_EVENTS, 32'h1F, "EVENTS clear");
+    expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS with a full FIFO and every lane disabled");
+    wait_symbols(16);
+    expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS with a full FIFO and every lane disabled");
+    expect_read(REG_FIFO_LEVEL, FIFO_DEPTH, 32'h1FF, "FIFO_LEVEL with every lane disabled");
+    if (spi_irq !== 1'b0) begin
+      fail("spi_irq high with a full FIFO and every lane disabled");
+    end
+
+    // one enabled lane overflows the FIFO again
+    write_done(REG_LANE_ENABLE, 32'h4, "LANE_ENABLE");
+    wait_symbols(2);
+    expect_read(REG_EVENTS, 32'h10, 32'h1F, "EVENTS with lane 2 enabled");
+    if (spi_irq !== 1'b1) begin
+      fail("spi_irq low after lane 2 overflowed the FIFO");
+    end
+
+    // drain the FIFO with every lane enabled
+    write_done(REG_LANE_ENABLE, 32'hF, "LANE_ENABLE");
+    out_ready = 1'b1;
+    #(40us);
+    allow_gaps(1'b0);
+    write_done(REG_EVENTS, 32'h1F, "EVENTS clear");
+    read_value(REG_EVENTS, data, "EVENTS");
+    if (data[4:0] !== 5'h0) begin
+      fail($sformatf("EVENTS %h after the FIFO drained", data[4:0]));
+    end
+    irq_allowed = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (records_skipped[l] == 0) begin
+        fail($sformatf("lane %0d lost no record while the FIFO was full", l));
+      end
+    end
+    wait_records();
+    check_running_status();
+    check_no_events();
+  endtask
+
   // Main
   bit run_started = 1'b0;
 
   initial begin
     void'($value$plusargs("case=%s", case_name));
-    case_dir = {"tests/cases/chip/", case_name, "/"};
+    void'($value$plusargs("case_root=%s", case_root));
+    case_dir = {case_root, case_name, "/"};
     $display("chip bench: case %s, core_clk %.3f ns, out_clk %.1f ns, spi_sck %.1f ns",
              case_name, core_period_ns, out_period_ns, 2 * SPI_HALF / 1ns);
     for (int l = 0; l < LANES; l++) begin
@@ -1960,6 +2323,10 @@ module ppmrx_chip_tb;
     case (case_name)
       "workload", "ppm_plus", "ppm_minus", "stalls", "resets", "spi", "kchange", "slip",
       "gains": begin
+        run_started = 1'b1;
+      end
+      "enable", "enable_resets", "enable_full": begin
+        enable_case = 1'b1;
         run_started = 1'b1;
       end
       default: begin
@@ -2030,6 +2397,30 @@ module ppmrx_chip_tb;
     wait (run_started);
     if (case_name == "gains") begin
       run_gains();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (case_name == "enable") begin
+      run_enable();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (case_name == "enable_resets") begin
+      run_enable_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (case_name == "enable_full") begin
+      run_enable_full();
       finish_run();
     end
   end

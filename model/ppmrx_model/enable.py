@@ -1,0 +1,81 @@
+# Lane enable
+
+from .params import LANES
+
+LANE_ENABLE_RESET = 0xF
+REVISION = 0x0101
+ALL_LANES = (1 << LANES) - 1
+
+# Demapper timing, in core_clk edges after s_close: the decision is shown
+# from cycle s_close + 26, a waiting decision is served within a round of
+# four lanes, and its record follows dec_ready by k + 2 edges, or by up to
+# 2k + 2 behind the decision before it.
+DECISION_SHOWN = 26
+ROUND_EDGES = 24
+
+# Edges from the core_clk edge before the write's request toggle to the
+# edge w that carries the write out: the toggle is first sampled at one of
+# the next two edges (c), and w = c + 3.
+WRITE_EDGES = (4, 5)
+
+
+class LaneEnable:
+    # LANE_ENABLE in the model's terms: each change names the first symbol
+    # whose records the new mask governs, in every lane at once.
+
+    def __init__(self, changes=(), reset=LANE_ENABLE_RESET):
+        listed = [(0, reset)] + [(symbol, mask & ALL_LANES) for symbol, mask in changes]
+        self.changes = sorted(listed, key=lambda change: change[0])
+
+    def mask(self, symbol):
+        value = self.changes[0][1]
+        for first, mask in self.changes:
+            if first > symbol:
+                break
+            value = mask
+        return value
+
+    def enabled(self, lane, symbol):
+        return bool((self.mask(symbol) >> lane) & 1)
+
+
+def record_kept(lane, record_edge, writes, reset=LANE_ENABLE_RESET):
+    # A record registered at edge e follows the mask held in the cycle
+    # before e, so a write carried out at edge w governs edges w + 1 on.
+    mask = reset
+    for write_edge, value in sorted(writes):
+        if write_edge < record_edge:
+            mask = value
+    return bool((mask >> lane) & 1)
+
+
+def first_governed(record_edges, write_edge):
+    # Return the index of the first record, in order of their edges, that a
+    # write at write_edge governs.
+    for index, edge in enumerate(record_edges):
+        if edge > write_edge:
+            return index
+    return len(record_edges)
+
+
+def record_edges(s_close, k):
+    # Earliest and latest edge that can register the record of a symbol
+    earliest = s_close + DECISION_SHOWN + k + 2
+    latest = s_close + DECISION_SHOWN + ROUND_EDGES + 2 * k + 2
+    return earliest, latest
+
+
+def enable_window(old_close, new_close, k):
+    # Return the range of core_clk edges E after which a write's request
+    # toggle may change so that every record of the symbol closed at
+    # old_close follows the old mask and every record of the one closed at
+    # new_close the new mask. The range is empty when the two can't be told
+    # apart from the bounds alone.
+    low = record_edges(old_close, k)[1] - WRITE_EDGES[0]
+    high = record_edges(new_close, k)[0] - 1 - WRITE_EDGES[1]
+    return low, high
+
+
+def lost_events(lost, mask):
+    # EVENTS[3:0] takes a lane's loss only with its enable set in that cycle
+    return lost & mask & ALL_LANES
