@@ -72,7 +72,11 @@ The outputs of cycle n are valid from 3.0 ns after T(n + 1) and held until
 0.5 ns after T(n + 2), as the macro's Liberty views give. ``cfg_data`` and
 ``cfg_we`` need 2.6 ns setup and 0.3 ns hold at the rising edge of ``clk``,
 and the last word written is kept. ``lock`` rises 32 cycles after ``clk``
-starts and then stays high. No reset of the chip reaches the macro.
+starts. It falls, asynchronously, whenever the delay-locked loop loses its
+lock, for any length of time from a fraction of a cycle up, and rises again
+once the loop has locked again. No reset of the chip reaches the macro, so
+no reset makes ``lock`` fall. The macro's behavioural model drops ``lock``
+only when a testbench asks it to.
 
 Lane ports
 ----------
@@ -200,12 +204,12 @@ Address      Name                 Acc   Reset        Fields
                                                      busy, [2] core soft reset, [3] output soft
                                                      reset, [7:4] lane i frozen
 0x0006       ``EVENTS``           W1C   0            [3:0] decision lost in lane i, [4] FIFO
-                                                     overflow
-0x0007       ``IRQ_ENABLE``       RW    0x1F         [4:0] enables of ``EVENTS``
+                                                     overflow, [5] front-end lock lost
+0x0007       ``IRQ_ENABLE``       RW    0x1F         [5:0] enables of ``EVENTS``
 0x0008       ``FE_CONFIG``        RW    0x00F0       [15:0] macro configuration word
 0x0009       ``FIFO_LEVEL``       RO    0            [8:0] records in the FIFO, write side
 0x000A       ``LANE_ENABLE``      RW    0xF          [3:0] records of lane i enabled
-0x000B       ``REVISION``         RO    0x0101       [15:8] major, [7:0] minor release number
+0x000B       ``REVISION``         RO    0x0102       [15:8] major, [7:0] minor release number
 0x0010+16i   ``LANE_STATUS``      RO    -            [0] frozen, [1] slip pending,
                                                      [13:8] last loop latency in cycles
 0x0011+16i   ``LANE_SYMBOL``      RO    -            [15:0] symbol being received
@@ -240,7 +244,17 @@ registers from the edge after the one at which the write is carried out,
 including decisions already waiting; the specification, section Lane
 enable, gives the edges. The register is reset to 0xF by ``rst_n`` only,
 keeps its value through both soft resets, and can be written while either
-is set. ``REVISION`` reads 0x0101 in release 1.1; ``ID`` is unchanged.
+is set. ``REVISION`` reads 0x0101 in release 1.1 and 0x0102 in release
+1.2; ``ID`` is unchanged.
+
+``EVENTS[5]`` is set two ``core_clk`` edges after the synchronizer's first
+stage first takes the macro's ``lock`` low, one edge after ``status[0]``
+falls, and stays set until you write 1 to it; rising lock sets nothing.
+``IRQ_ENABLE[5]`` is reset to 0, so the new event raises no interrupt until
+you enable it. Both are reset by ``rst_n`` alone and keep their values
+through both soft resets; a lock loss during a soft reset is recorded, one
+during ``rst_n`` is not. The specification, section Front-end lock loss,
+gives the edges and the resets. Release 1.1 reads both bits as 0.
 
 ``FIFO_LEVEL`` counts the records written and not yet taken by the
 serializer, the one read ahead for the serializer included. It follows the

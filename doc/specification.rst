@@ -283,15 +283,71 @@ macro (row 1 of the outcome table). With every bit clear the chip writes no
 records, ``out_valid`` stays low once the FIFO is empty, and the lanes,
 their count windows and their status registers go on as before.
 
+Front-end lock loss
+-------------------
+
+From release 1.2 on, ``EVENTS[5]`` records that the front end lost its
+lock, so that a host whose polling interval is longer than a drop of
+``lock`` still learns of it. ``STATUS[0]`` and the ``status[0]`` pad go on
+showing the present level.
+
+The macro's ``lock`` passes the two-stage synchronizer of the register file
+(``u_core.u_regfile.u_lock_sync``) as before. A register of its own,
+``lock_prev``, takes the synchronizer's output at every ``core_clk`` edge,
+so that the synchronizer's first stage gains no load, and a lock loss is a
+cycle in which ``lock_prev`` is 1 and the synchronizer's output is 0. Let f
+be the first ``core_clk`` edge at which the synchronizer's first stage
+takes ``lock`` low. Then:
+
+=========  ===============================================================
+Edge       Effect
+=========  ===============================================================
+f          first stage low
+f + 1      synchronizer output low: ``STATUS[0]`` and ``status[0]`` fall,
+           and the lock loss is high in cycle f + 1
+f + 2      ``EVENTS[5]`` set
+f + 3      ``spi_irq`` high, when ``IRQ_ENABLE[5]`` is set
+=========  ===============================================================
+
+A drop of ``lock`` that a rising edge of ``core_clk`` samples low is seen,
+however short, and one that lasts a full core cycle (7.5 ns) or longer
+always covers such an edge. A shorter drop that falls between two edges,
+or that violates the first stage's setup or hold, may be missed, and
+moves f by one edge at most. Lock rising again raises no event, and further
+losses leave the bit set.
+
+``EVENTS[5]`` is write-1-to-clear like the other bits of ``EVENTS``. A
+clearing write carried out at the edge at which a loss sets the bit (the
+loss high in the cycle before) leaves it set, as the interface
+specification, section Outcome of each access, gives for every event.
+``IRQ_ENABLE[5]`` is reset to 0, so software written for release 1.1 sees
+no new interrupt; ``spi_irq`` is high in the cycle after any bit of
+``EVENTS`` and ``IRQ_ENABLE`` are both set, bit 5 included.
+
+Both bits belong to the register file, which only ``rst_n`` resets. While
+``rst_n`` is low the synchronizer, ``lock_prev`` and ``EVENTS[5]`` are held
+at 0, so a drop during the chip reset is not recorded. After the release a
+loss is recorded only once the synchronizer has shown ``lock`` high for a
+cycle: with ``lock`` low at the release, no event is raised, and the first
+fall after ``lock`` has been seen high sets the bit. The core and output
+soft resets leave both bits, the synchronizer and ``lock_prev`` running: a
+loss during either soft reset sets ``EVENTS[5]``, and a write to
+``EVENTS`` or ``IRQ_ENABLE`` is carried out while either is set. After the
+release of ``rst_n`` an access is answered busy, like every access, until
+the reset configuration has been written (row 1 of the outcome table).
+
 Revision
 --------
 
-``REVISION`` reads the release: 0x0101 for release 1.1, with the major number
-in bits 15:8 and the minor number in bits 7:0. ``ID`` is unchanged. Each of
-the 16 bits comes from a tie cell of its own (``u_core.u_regfile.u_revision``),
-kept through synthesis and placement, so that a change of the metal layers
-alone can set a later release number: such a change swaps a bit's tie cell
-for a spare tie cell of the other value nearby and reconnects its net.
+``REVISION`` reads the release, with the major number in bits 15:8 and the
+minor number in bits 7:0: 0x0101 in release 1.1 and 0x0102 in release 1.2.
+``ID`` is unchanged. Each of the 16 bits comes from a tie cell of its own
+(``u_core.u_regfile.u_revision``), kept through synthesis and placement, so
+that a change of the metal layers alone can set a later release number: such
+a change moves a bit's wire from its tie cell to a spare tie cell of the
+other value nearby, and the old tie cell stays in place with its output
+unloaded. Release 1.2 moves bit 0 to a spare low tie and bit 1 to a spare
+high tie (section Spare cells).
 
 Record FIFO and output bus
 --------------------------
@@ -362,8 +418,8 @@ Each soft reset leaves the other clock domains running. The output soft
 reset stops the bus while the lanes and the demapper go on deciding, and
 their records are dropped until the FIFO write side leaves reset. The core
 soft reset stops the lanes while the serializer, the register file and the
-SPI slave go on. The macro is never reset. It keeps its lock through every
-reset, and its configuration word through the soft resets.
+SPI slave go on. The macro is never reset, so no reset of the chip makes its
+lock fall, and its configuration word through the soft resets.
 
 Both soft resets reach the FIFO write side asynchronously. The output soft
 reset reaches it at the ``core_clk`` edge that sets ``CONTROL[1]``, and the
@@ -412,7 +468,8 @@ The macro time-tags the rising edges of its 16 ``det`` inputs against its
 cycle before as a hit flag and a fine time in eighths of the cycle, and it
 keeps the last configuration word written. A later edge of the same pixel in
 the same cycle is lost. ``lock`` rises asynchronously once the delay-locked
-loop has locked. The interface specification, section Photon front end,
+loop has locked, and falls, at any time and for any length, when the loop
+loses its lock, until it has locked again. The interface specification, section Photon front end,
 gives the ports, the cycle bounds and the timing.
 
 Floorplan

@@ -3,7 +3,7 @@
 from .params import LANES
 
 LANE_ENABLE_RESET = 0xF
-REVISION = 0x0101
+from .lock import REVISION  # noqa: F401, release 1.2
 ALL_LANES = (1 << LANES) - 1
 
 # Demapper timing, in core_clk edges after s_close: the decision is shown

@@ -26,7 +26,7 @@ def by_lane(records):
 
 def test_reset_values():
     assert LANE_ENABLE_RESET == 0xF
-    assert REVISION == 0x0101
+    assert REVISION == 0x0102
     assert LaneEnable().mask(0) == 0xF
 
 

@@ -85,10 +85,12 @@ module ppmrx_regfile
   logic [31:0] access_wdata;
   logic [1:0]  window_lane;
 
-  logic [4:0]  events;
-  logic [4:0]  irq_enable;
-  logic [4:0]  events_clear;
+  logic [5:0]  events;
+  logic [5:0]  irq_enable;
+  logic [5:0]  events_clear;
   logic        lock_sync;
+  logic        lock_prev;
+  logic        lock_lost;
   logic        ready;
   logic        config_busy;
   logic [3:0]  slip_sent;
@@ -138,6 +140,18 @@ module ppmrx_regfile
     .d(fe_lock),
     .q(lock_sync)
   );
+
+  // remember the synchronized lock flag for its falling edge, in a register
+  // of its own so that the synchronizer's first stage gains no load
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_prev <= 1'b0;
+    end else begin
+      lock_prev <= lock_sync;
+    end
+  end
+
+  assign lock_lost = lock_prev && !lock_sync;
 
   // The first three cycles after reset only follow the request toggle, so a
   // toggle that crossed while the core was in reset is answered busy and
@@ -220,8 +234,8 @@ module ppmrx_regfile
         ADDR_LOOP_GAIN: read_value = {20'd0, cfg_ki, 4'd0, cfg_kp};
         ADDR_FREEZE: read_value = {28'd0, cfg_freeze};
         ADDR_STATUS: read_value = {24'd0, frozen_q, output_soft_reset, core_soft_reset, config_busy, lock_sync};
-        ADDR_EVENTS: read_value = {27'd0, events};
-        ADDR_IRQ_ENABLE: read_value = {27'd0, irq_enable};
+        ADDR_EVENTS: read_value = {26'd0, events};
+        ADDR_IRQ_ENABLE: read_value = {26'd0, irq_enable};
         ADDR_FE_CONFIG: read_value = {16'd0, fe_config};
         ADDR_FIFO_LEVEL: read_value = {23'd0, fifo_level};
         ADDR_LANE_ENABLE: read_value = {28'd0, lane_enable};
@@ -303,7 +317,7 @@ module ppmrx_regfile
       cfg_ki <= 4'(KI_RESET);
       cfg_freeze <= '0;
       lane_enable <= LANE_ENABLE_RESET;
-      irq_enable <= 5'h1F;
+      irq_enable <= 6'h1F;
       fe_config <= FE_CONFIG_RESET;
       fe_config_start <= 1'b0;
       cfg_slip <= '0;
@@ -324,7 +338,7 @@ module ppmrx_regfile
           end
           ADDR_FREEZE: cfg_freeze <= access_wdata[3:0];
           ADDR_LANE_ENABLE: lane_enable <= access_wdata[3:0];
-          ADDR_IRQ_ENABLE: irq_enable <= access_wdata[4:0];
+          ADDR_IRQ_ENABLE: irq_enable <= access_wdata[5:0];
           ADDR_FE_CONFIG: begin
             fe_config <= access_wdata[15:0];
             fe_config_start <= 1'b1;
@@ -357,14 +371,14 @@ module ppmrx_regfile
   end
 
   // collect sticky events, a new event beats its clear
-  assign events_clear = (accepted_write && (access_addr == ADDR_EVENTS)) ? access_wdata[4:0] : 5'd0;
+  assign events_clear = (accepted_write && (access_addr == ADDR_EVENTS)) ? access_wdata[5:0] : 6'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       events <= '0;
       spi_irq <= 1'b0;
     end else begin
-      events <= (events & ~events_clear) | {fifo_overflow, dec_lost_q};
+      events <= (events & ~events_clear) | {lock_lost, fifo_overflow, dec_lost_q};
       spi_irq <= |(events & irq_enable);
     end
   end

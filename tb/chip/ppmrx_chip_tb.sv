@@ -38,7 +38,7 @@ module ppmrx_chip_tb;
   localparam int LANE_SLIP = 4;
   localparam logic [31:0] CHIP_ID = 32'h50504D31;
   localparam logic [15:0] FE_CONFIG_RESET = 16'h00F0;
-  localparam logic [31:0] RELEASE = 32'h0000_0101;
+  localparam logic [31:0] RELEASE = 32'h0000_0102;
   localparam logic [3:0] LANE_ENABLE_RESET = 4'hF;
 
   // Status byte flags
