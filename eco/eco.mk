@@ -10,7 +10,7 @@ CHIP_SPEF_1_1 := $(foreach corner,$(CHIP_CORNERS),$(CHIP_BUILD)/7_final_$(corner
 CHIP_SYNTH_ECO := $(ECO_BUILD)/chip/synth.v
 PATCH_NETLIST_1_1 := netlists/release-1.1/ppmrx_patch_1_1.v
 CHIP_SPEF_FINAL := $(foreach corner,$(CHIP_CORNERS),$(CHIP_BUILD)/$(CHIP_FINAL)_$(corner).spef)
-CHIP_RELEASE_TARGETS := chip-final-1.1 chip-macro-timing-1.1 chip-compare chip-eco-images eco-synth
+CHIP_RELEASE_TARGETS := chip-final-1.2 chip-macro-timing-1.2 chip-compare-1.2 chip-eco-images-1.2 eco-synth
 
 
 .PHONY: eco-synth lane-spares lane-final-1.1 lane-views-1.1 lane-equiv-1.1 chip-patch \
@@ -151,3 +151,82 @@ chip-eco-images: $(CHIP_BUILD)/7_final.eco.png $(CHIP_BUILD)/7_final.eco_zoom.pn
 eco-mutants:
 	mkdir -p $(ECO_BUILD)
 	python3 tests/enable_mutants.py --out $(ECO_BUILD)/mutants 2>&1 | tee $(ECO_BUILD)/mutants.log
+	python3 tests/lock_mutants.py --out $(ECO_BUILD)/lock_mutants 2>&1 | tee $(ECO_BUILD)/lock_mutants.log
+
+# Release 1.2: rewire spare cells of the routed 1.1 chip in the metal layers alone
+CHIP_SPEF_1_2 := $(foreach corner,$(CHIP_CORNERS),$(CHIP_BUILD)/8_final_$(corner).spef)
+.PHONY: chip-eco-1.2 chip-final-1.2 chip-compare-1.2 chip-macro-timing-1.2 chip-eco-images-1.2
+$(CHIP_BUILD)/8_eco.odb $(CHIP_BUILD)/8_eco.def &: $(CHIP_BUILD)/7_final.odb eco/chip_eco_1_2.tcl \
+    eco/spares_used_1_2.txt $(CHIP_FLOW) $(CHIP_SDC) $(LANE_VIEWS_1_1)/ppmrx_lane.lef
+	CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) $(call layout,eco/chip_eco_1_2.tcl,$(CHIP_BUILD)/8_eco.log)
+chip-eco-1.2: $(CHIP_BUILD)/8_eco.odb
+
+# Write the netlist and extract each corner; the rows are full already
+$(CHIP_BUILD)/8_final.odb $(CHIP_BUILD)/8_final.def $(CHIP_BUILD)/8_final.v $(CHIP_SPEF_1_2) &: \
+    $(CHIP_BUILD)/8_eco.odb $(CHIP_FLOW) flow/chip/finish.tcl $(CHIP_SDC)
+	CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) FINISH_FROM=8_eco FINISH_STAGE=8_final \
+	  $(call layout,flow/chip/finish.tcl,$(CHIP_BUILD)/8_final.log)
+
+# Stream and seal the 1.2 chip, and fill its metal; the base-layer fill is 1.1's
+$(CHIP_BUILD)/8_final.streamed.gds: $(CHIP_BUILD)/8_final.def flow/lib/stream.py $(LANE_BUILD)/7_final.gds
+	klayout -zz -r flow/lib/stream.py -rd input_def=$< -rd output_gds=$@ -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lef_files='$(abspath $(CHIP_STREAM_LEFS_1_1))' -rd gds_files='$(abspath $(CHIP_STREAM_GDS_1_1))' \
+	  -rd allow_empty=photon_fe 2>&1 | tee $(CHIP_BUILD)/8_final.stream.log
+$(CHIP_BUILD)/8_final.sealed.gds: $(CHIP_BUILD)/8_final.streamed.gds
+	read width height < <(python3 -c 'import klayout.db as db; layout = db.Layout(); layout.read("$<"); \
+	  box = layout.top_cell().dbbox(); print(box.width(), box.height())') && \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	  -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ \
+	  2>&1 | grep -v 'already destroyed' | tee $(CHIP_BUILD)/8_final.seal.log
+$(CHIP_BUILD)/8_final.gds: $(CHIP_BUILD)/8_final.sealed.gds $(CHIP_BUILD)/7_final.gds flow/lib/fill.py \
+    views/photon_fe/photon_fe.lef
+	klayout -zz -r flow/lib/fill.py -rd input_gds=$< -rd output_gds=$@ -rd black_box_lefs=views/photon_fe/photon_fe.lef \
+	  -rd black_box_margin=2.0 -rd base_fill=$(CHIP_BUILD)/7_final.gds 2>&1 | tee $(CHIP_BUILD)/8_final.fill.log
+$(CHIP_BUILD)/8_final.png: $(CHIP_BUILD)/8_final.def flow/chip/image.tcl
+	CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/chip/image.tcl 2>&1 | tail -3
+$(CHIP_BUILD)/8_final.bus: $(CHIP_BUILD)/8_final.odb flow/chip/bus.tcl $(CHIP_FLOW) $(CHIP_FUNC_SDC)
+	for corner in slow fast; do \
+	  CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) BUS_STAGE=8_final BUS_CORNER=$$corner \
+	    $(call layout,flow/chip/bus.tcl,$(CHIP_BUILD)/8_final.bus_$$corner.log) || exit 1; \
+	done
+	grep -h '^record bus at' $(CHIP_BUILD)/8_final.bus_slow.rpt $(CHIP_BUILD)/8_final.bus_fast.rpt | tee $@
+chip-final-1.2: $(CHIP_BUILD)/8_final.gds $(CHIP_BUILD)/8_final.png $(CHIP_BUILD)/8_final.bus
+
+# Front-end macro boundary timing of the 1.2 chip, one corner and one mode a session
+$(ECO_BUILD)/chip_1_2/handoff/photon_fe_timing.rpt: $(CHIP_BUILD)/8_final.odb $(CHIP_SPEF_1_2) \
+    flow/chip/macro_timing.tcl $(CHIP_FLOW) $(CHIP_SDC)
+	mkdir -p $(ECO_BUILD)/chip_1_2/handoff
+	for mode in func shift; do for corner in slow fast; do \
+	  CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) MACRO_MODE=$$mode MACRO_CORNER=$$corner VIEW_STAGE=8_final \
+	  MACRO_DIR=$(ECO_BUILD)/chip_1_2/handoff \
+	    $(call layout,flow/chip/macro_timing.tcl,$(ECO_BUILD)/chip_1_2/handoff/photon_fe_timing_$${mode}_$$corner.log) \
+	    || exit 1; \
+	done; done
+	cat $(ECO_BUILD)/chip_1_2/handoff/photon_fe_timing_{func,shift}_{slow,fast}.rpt > $@
+	grep -h '^worst at' $@
+chip-macro-timing-1.2: $(ECO_BUILD)/chip_1_2/handoff/photon_fe_timing.rpt
+
+# Compare the 1.2 chip's GDS with 1.1's, layer by layer; a base-layer or top-metal change fails
+$(ECO_BUILD)/chip_1_2/compare_1_1.txt: $(CHIP_BUILD)/7_final.gds $(CHIP_BUILD)/8_final.gds scripts/compare_gds.py
+	mkdir -p $(ECO_BUILD)/chip_1_2
+	python3 scripts/compare_gds.py $(CHIP_BUILD)/7_final.gds $(CHIP_BUILD)/8_final.gds \
+	  --names $(PLATFORM)/sg13g2.map --metal-only --out $@ 2>&1 | tee $(ECO_BUILD)/chip_1_2/compare_1_1.log
+chip-compare-1.2: $(ECO_BUILD)/chip_1_2/compare_1_1.txt
+
+# Pictures of the 1.2 chip with the spare cells it took in red, the 1.1 patch in cyan and the
+# other spares in yellow
+ECO_IMAGE_AREA_1_2 := 760 860 1440 1680
+$(CHIP_BUILD)/8_final.eco.png $(CHIP_BUILD)/8_final.eco_zoom.png &: $(CHIP_BUILD)/8_final.def eco/image.tcl \
+    scripts/mark_cells.py eco/spares_used_1_2.txt
+	CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) IMAGE_DEF=$< IMAGE_PNG=$(CHIP_BUILD)/8_final.plain.png \
+	  IMAGE_ZOOM_PNG=$(CHIP_BUILD)/8_final.plain_zoom.png IMAGE_AREA='$(ECO_IMAGE_AREA_1_2)' \
+	  IMAGE_ZOOM_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit eco/image.tcl 2>&1 | tail -1
+	python3 scripts/mark_cells.py $< $(CHIP_BUILD)/8_final.plain.png $(CHIP_BUILD)/8_final.eco.png \
+	  --area "0 0 $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $<)" --resolution 1.0 --least 14 \
+	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --used eco/spares_used_1_2.txt
+	python3 scripts/mark_cells.py $< $(CHIP_BUILD)/8_final.plain_zoom.png $(CHIP_BUILD)/8_final.eco_zoom.png \
+	  --area '$(ECO_IMAGE_AREA_1_2)' --resolution 0.5 --least 8 --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --used eco/spares_used_1_2.txt
+chip-eco-images-1.2: $(CHIP_BUILD)/8_final.eco.png $(CHIP_BUILD)/8_final.eco_zoom.png

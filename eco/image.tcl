@@ -1,4 +1,4 @@
-# Release 1.1 pictures: the whole chip and the ECO's cells near the register file
+# ECO pictures: the whole chip and the cells near the register file
 
 source flow/lib/setup.tcl
 source flow/chip/settings.tcl
@@ -19,5 +19,6 @@ set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set whole [list 0 0 [expr {[$die xMax] / $units}] [expr {[$die yMax] / $units}]]
 save_image -area $whole -resolution 1.0 {*}$options $::env(IMAGE_PNG)
-save_image -area $::env(IMAGE_AREA) -resolution 0.25 {*}$options $::env(IMAGE_ZOOM_PNG)
+set zoom [expr {[info exists ::env(IMAGE_ZOOM_RESOLUTION)] ? $::env(IMAGE_ZOOM_RESOLUTION) : 0.25}]
+save_image -area $::env(IMAGE_AREA) -resolution $zoom {*}$options $::env(IMAGE_ZOOM_PNG)
 puts "pictures in $::env(IMAGE_PNG) and $::env(IMAGE_ZOOM_PNG)"

@@ -63,6 +63,13 @@ check-scan-bad:
 	  --out $(CHECK_BUILD)/scan_bad > $(CHECK_BUILD)/scan_bad.log
 	grep FAIL $(CHECK_BUILD)/scan_bad.log
 	@echo "the scan simulation refuses the bad case, as it should"
+	! python3 scripts/scan_shift.py lane tests/cases/scan_shift/bad_spare_unchained.v --simulator '$(SIM)' \
+	  --out $(CHECK_BUILD)/scan_bad > $(CHECK_BUILD)/scan_bad_spare.log
+	grep "FAIL: 1 scan flops lie on no chain" $(CHECK_BUILD)/scan_bad_spare.log
+	! python3 scripts/scan_shift.py lane tests/cases/scan_shift/bad_spare_select.v --simulator '$(SIM)' \
+	  --out $(CHECK_BUILD)/scan_bad > $(CHECK_BUILD)/scan_bad_select.log
+	grep "selects the scan input by another signal than scan_en" $(CHECK_BUILD)/scan_bad_select.log
+	@echo "the scan check refuses a clocked spare flop off the chains and one whose multiplexer misses scan_en, as it should"
 
 # Count both levels' cells and macros over the chip core
 check-utilization: $(CHECK_CHIP_DEF) $(CHECK_LANE_DEF)

@@ -16,9 +16,11 @@ check-spares-lane: $(LANE_BUILD)/7_final.def
 	mkdir -p $(SPARE_CHECK_BUILD)
 	python3 scripts/check_spares.py $< --bound $(SPARE_BOUND_LANE) 2>&1 | tee $(SPARE_CHECK_BUILD)/lane.log
 
-check-spares-chip: $(CHIP_BUILD)/$(CHIP_FINAL).def
+# The chip's list names the spare cells that the metal change of release 1.2 took.
+check-spares-chip: $(CHIP_BUILD)/$(CHIP_FINAL).def eco/spares_used_1_2.txt
 	mkdir -p $(SPARE_CHECK_BUILD)
-	python3 scripts/check_spares.py $< --bound $(SPARE_BOUND_CHIP) 2>&1 | tee $(SPARE_CHECK_BUILD)/chip.log
+	python3 scripts/check_spares.py $< --bound $(SPARE_BOUND_CHIP) --used eco/spares_used_1_2.txt \
+	  2>&1 | tee $(SPARE_CHECK_BUILD)/chip.log
 
 # Show that the check refuses each bad case for its own fault, and passes the good one
 SPARE_BAD_CASES := untied_input:'FAIL spare_0_nand2: input B on d' \
@@ -37,3 +39,7 @@ check-spares-bad:
 	  grep -F "$${entry#*:}" $(SPARE_CHECK_BUILD)/$$name.log || exit 1; \
 	  echo "the spare check refuses $$name, as it should"; \
 	done
+	! python3 scripts/check_spares.py $(SPARE_CASES)/good.def --bound $(SPARE_BOUND_LANE) \
+	  --used $(SPARE_CASES)/used_tied.txt > $(SPARE_CHECK_BUILD)/used_tied.log
+	grep -F 'FAIL spare_0_nand2: input A still on the tie net' $(SPARE_CHECK_BUILD)/used_tied.log
+	@echo "the spare check refuses a used spare left on its tie, as it should"

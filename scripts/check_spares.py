@@ -177,6 +177,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--bound", type=float, required=True, help="largest distance from a register to a group, um")
     parser.add_argument("--liberty", default=LIBERTY)
+    parser.add_argument("--used", help="file naming the spare cells that a metal change has taken, one a line")
     args = parser.parse_args()
 
     print(f"check_spares: {args.def_file}, registers within {args.bound:g} um of a group")
@@ -191,6 +192,15 @@ def main():
         print(f"FAIL liberty: no flip-flop cell in {args.liberty}")
         return 1
     print(f"read {len(components)} components and {len(nets)} nets")
+    used = set()
+    if args.used:
+        try:
+            with open(args.used) as stream:
+                used = {line.split("#")[0].strip() for line in stream} - {""}
+        except OSError as error:
+            print(f"FAIL used: {error}")
+            return 1
+        print(f"{len(used)} spare cells listed as used in {args.used}")
 
     # Index the nets by pin
     net_of = {}
@@ -239,6 +249,34 @@ def main():
     def terminal(inst, pin):
         return f"port {pin}" if inst == "PIN" else f"{inst}/{pin}"
 
+    def is_tie(net):
+        sources = drivers(net)
+        return len(sources) == 1 and sources[0][0] != "PIN" and \
+            TIE_MASTERS.get(components.get(sources[0][0], ("", None))[0]) == sources[0][1]
+
+    def check_used(name, master):
+        """A used cell has no input left on a tie and drives at least one load."""
+        problems = []
+        loaded = False
+        for pin, entry in sorted(master["pins"].items()):
+            if entry["use"] in ("POWER", "GROUND"):
+                continue
+            net = net_of.get((name, pin))
+            if entry["direction"] == "INPUT":
+                if net is None:
+                    problems.append(f"input {pin} unconnected")
+                elif is_tie(net):
+                    problems.append(f"input {pin} still on the tie net {net}")
+            elif entry["direction"] == "OUTPUT" and net is not None:
+                loaded |= any((inst, other) != (name, pin) for inst, other in nets[net])
+        if not loaded:
+            problems.append("no output drives a load")
+        report(not problems, f"{name}: " + ("; ".join(problems) if problems else "used, every input off the ties, "
+                                             "output loaded"))
+
+    for name in sorted(used - set(components)):
+        report(False, f"{name}: listed as used but not in the layout")
+
     # Check each cell's inputs and outputs
     for group in sorted(groups, key=lambda name: (len(name), name)):
         cells = groups[group]
@@ -249,6 +287,9 @@ def main():
             master = library.macros.get(master_name)
             if master is None:
                 report(False, f"{name}: master {master_name} not in the cell library")
+                continue
+            if name in used:
+                check_used(name, master)
                 continue
             problems = []
             inputs = []

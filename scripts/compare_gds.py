@@ -23,6 +23,8 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--names", help="layer map of the kit: name layer datatype ... lines")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail when a layer other than Metal1 to Metal5 and Via1 to Via4 changed")
     args = parser.parse_args()
 
     names = {}
@@ -66,6 +68,18 @@ def main():
     changed_layers = sum(1 for row in rows if row[5] > 0)
     print(f"compare_gds: {changed_layers} of {len(rows)} layers changed, table in {args.out}")
 
+    # Judge a metal-only change: any datatype of Metal1 to Metal5 and Via1 to Via4 may differ
+    if args.metal_only:
+        wiring = {8, 19, 10, 29, 30, 49, 50, 66, 67}
+        others = [row for row in rows if row[5] > 0 and row[0] not in wiring]
+        for layer, datatype, name, _, _, changed in others:
+            print(f"compare_gds: FAIL {layer}/{datatype} {name or 'unnamed'} changed by {changed:.3f} um2")
+        if others:
+            print(f"compare_gds: FAIL {len(others)} layers outside Metal1 to Metal5 and their vias changed")
+            return 1
+        print("compare_gds: PASS only Metal1 to Metal5 and their vias changed")
+    return 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

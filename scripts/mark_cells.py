@@ -34,21 +34,29 @@ def main():
     parser.add_argument("--resolution", type=float, required=True, help="um a pixel")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--least", type=float, default=3.0, help="smallest mark, pixels")
+    parser.add_argument("--used", help="file naming spare cells that a later metal change took, marked in red "
+                                       "with the earlier patch in cyan")
     args = parser.parse_args()
+
+    groups = GROUPS
+    if args.used:
+        used = {line.split("#")[0].strip() for line in open(args.used)} - {""}
+        groups = [("used spare", re.compile("^(" + "|".join(re.escape(name) for name in sorted(used)) + ")$"), "red"),
+                  ("patch", GROUPS[0][1], "cyan"), GROUPS[1]]
 
     x0, y0, x1, y1 = (float(value) for value in args.area.split())
     sizes = cell_sizes(args.lef)
     text = open(args.def_file).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     block = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    found = {name: 0 for name, pattern, colour in GROUPS}
+    found = {name: 0 for name, pattern, colour in groups}
     draws = []
     for entry in block.split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry, re.S)
         if not match:
             continue
         name = match.group(1).replace("\\", "")
-        for group, pattern, colour in GROUPS:
+        for group, pattern, colour in groups:
             if not pattern.match(name):
                 continue
             if match.group(2) not in sizes:

@@ -6,6 +6,9 @@ import layout_reader
 import netlist_reader
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+PLAIN_FLOP = re.compile(r"^sg13g2_dfrbp")
+TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
+SCAN_ENABLE = "scan_en"
 PASSING = re.compile(r"^sg13g2_(buf|inv|dlygate)|^sg13g2_IOPad(In|Out)")
 
 
@@ -94,6 +97,18 @@ class Tracer:
                 flops.insert(0, f"{path}{kind}")
                 net = connections["SCD"][0]
                 continue
+            if PLAIN_FLOP.match(master):
+                # A spare flop made a scan register in the metal: a multiplexer on D whose
+                # select is the scan enable, with the scan input on A1
+                mux = drivers.get(connections["D"][0])
+                mux_master, mux_connections = module.instances.get(mux[0], ("", {})) if mux else ("", {})
+                if not mux_master.startswith("sg13g2_mux2") or mux[1] != "X":
+                    raise ChainError(f"{path}{kind} ({master}) lies on the chain without a scan multiplexer")
+                if not self.from_port(module_name, mux_connections["S"][0], SCAN_ENABLE):
+                    raise ChainError(f"{path}{mux[0]} selects the scan input by another signal than {SCAN_ENABLE}")
+                flops.insert(0, f"{path}{kind}")
+                net = mux_connections["A1"][0]
+                continue
             if PASSING.match(master):
                 inputs = [name for name in ("A", "c2p", "pad") if name in connections and name != pin]
                 if master.startswith("sg13g2_IOPadIn"):
@@ -108,13 +123,42 @@ class Tracer:
         return flops, inversions
 
 
+    def from_port(self, module_name, net, port):
+        """Whether a net equals an input port through buffers and pairs of inverters alone."""
+        drivers = self.drivers[module_name]
+        module = self.modules[module_name]
+        inversions = 0
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                return False
+            kind, pin = driver
+            if kind == "PORT":
+                return pin == port and inversions % 2 == 0
+            if kind == "ASSIGN":
+                net = pin
+                continue
+            master, connections = module.instances[kind]
+            source = "pad" if master.startswith("sg13g2_IOPadIn") else "A"
+            if not PASSING.match(master) or source not in connections:
+                return False
+            inversions += master.startswith("sg13g2_inv")
+            net = connections[source][0]
+        return False
+
+
 def count_scan_flops(modules, top):
-    """All scan flops of a design, sub-modules counted once for each instance."""
+    """All scan flops of a design, sub-modules counted once for each instance. A plain flop whose clock
+    is not on a tie cell counts too, so that a spare flop taken into use must join a chain."""
     total = 0
-    for name, (master, _) in modules[top].instances.items():
+    tie_nets = {bits[0] for master, connections in modules[top].instances.values() if TIE.match(master)
+                for bits in connections.values()}
+    for name, (master, connections) in modules[top].instances.items():
         if master in modules:
             total += count_scan_flops(modules, master)
         elif SCAN_FLOP.match(master):
+            total += 1
+        elif PLAIN_FLOP.match(master) and connections.get("CLK", [None])[0] not in tie_nets:
             total += 1
     return total
 

@@ -89,14 +89,29 @@ for instance in seal_cells:
 # A GatPoly strip crosses each Activ square with the end cap that rule GFil.j asks, as in the
 # kit's own fill. The outlines are widened by the largest distance that the fill keeps to drawn
 # diffusion, poly, contacts and wells (GFil.d, GFil.e).
-front = inside - outlines.sized(int(1.1 * UM)) - seal_front.sized(int(1.1 * UM)) - kept_off
-for layer in (ACTIV, GATPOLY):
-    front -= region_of(layout, top, layer, NOFILL)
-front -= region_of(layout, top, TRANS, 0).sized(int(1.1 * UM))
-front.merge()
-tile = {ACTIV: pya.Box(int(0.6 * UM), int(0.6 * UM), int(4.4 * UM), int(4.4 * UM)),
-        GATPOLY: pya.Box(int(0.42 * UM), int(1.5 * UM), int(4.58 * UM), int(3.5 * UM))}
-drawn = fill(front, int(5.0 * UM), tile, top, layout)
+# A metal-only change keeps the base layers of the release before, so its base-layer fill is
+# copied from that release's GDS (base_fill) instead of being drawn around the new wiring.
+base_fill = globals().get("base_fill", "")
+if base_fill:
+    base = pya.Layout()
+    base.read(base_fill)
+    drawn = {}
+    for layer in (ACTIV, GATPOLY):
+        shapes = region_of(base, base.top_cell(), layer, FILLER)
+        if shapes.is_empty():
+            raise RuntimeError(f"fill: {base_fill} holds no fill on layer {layer}")
+        top.shapes(layout.layer(layer, FILLER)).insert(shapes)
+        drawn[layer] = shapes.area() / UM / UM
+    print(f"fill: base-layer fill copied from {base_fill}")
+else:
+    front = inside - outlines.sized(int(1.1 * UM)) - seal_front.sized(int(1.1 * UM)) - kept_off
+    for layer in (ACTIV, GATPOLY):
+        front -= region_of(layout, top, layer, NOFILL)
+    front -= region_of(layout, top, TRANS, 0).sized(int(1.1 * UM))
+    front.merge()
+    tile = {ACTIV: pya.Box(int(0.6 * UM), int(0.6 * UM), int(4.4 * UM), int(4.4 * UM)),
+            GATPOLY: pya.Box(int(0.42 * UM), int(1.5 * UM), int(4.58 * UM), int(3.5 * UM))}
+    drawn = fill(front, int(5.0 * UM), tile, top, layout)
 print(f"fill: Activ {drawn[ACTIV]:.0f} um2, GatPoly {drawn[GATPOLY]:.0f} um2 outside the cells ({time.time() - started:.0f} s)")
 
 # Fill each lower metal where it leaves room, over cells too

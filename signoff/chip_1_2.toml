@@ -1,21 +1,26 @@
-# Chip sign-off, release 1.1 (ECO on the rebuilt 1.0 chip)
+# Chip sign-off, release 1.2 (metal-only ECO on the rebuilt 1.1 chip)
 include = "signoff/chip.limits.toml"
 design = "designs/chip.json"
 patience = 3
 
 [files]
 synth = "build/eco/chip/synth.v"
-def = "build/chip/7_final.def"
-gds = "build/chip/7_final.gds"
+def = "build/chip/8_final.def"
+gds = "build/chip/8_final.gds"
 
-# the rebuilt 1.0 chip is the start
+# the rebuilt 1.1 chip is the start, and only Metal1 to Metal5 and their vias may change
 [frozen]
-start = "build/chip/6_final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_core.u_regfile.lane_enable*", "spare_*_flop"]
-reason = "the four LANE_ENABLE flip-flops of the patch are new sinks on leaves of the 1.0 core clock tree, and each spare group's flip-flop is a new register whose clock pin is on the group's low tie"
+start = "build/chip/7_final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
+except = ["spare_4_flop", "spare_7_flop", "spare_8_flop"]
+reason = "the three spare flip-flops that release 1.2 takes (lock_prev, EVENTS[5], IRQ_ENABLE[5]) move their clock pins from the group's low tie to leaves of the core clock tree"
 
-# the ECO's own targets: no 1.0 cell moved, removed or resized
+# the ECO's own targets: no 1.1 cell added, moved, removed or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
