@@ -63,7 +63,7 @@
       "+case=gains",
       "+case=enable",
       "+case=enable_resets",
-      "+case=enable_full"
+      "+case=enable_exchange"
     ]
   },
   "spec": "doc/specification.rst",

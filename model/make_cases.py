@@ -8,8 +8,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from ppmrx_model.cases import CHIP_CASES, LANE_CASES, write_chip_case, write_lane_case
+from ppmrx_model.cases import (CHIP_CASES, LANE_CASES, enable_entries, write_chip_case,
+                               write_lane_case)
 from ppmrx_model.demapper import bits_per_record, pattern_index
+from ppmrx_model.enable import enable_window
 from ppmrx_model.params import CYCLE_PS, K_MAX, KI_RESET, KP_RESET, LANES, RANK_DEPTH
 from ppmrx_model.tracking import measure
 
@@ -51,6 +53,11 @@ def describe_segment(index, segment):
         writes = ", ".join(f"{mask:X} from {symbol}" + ("" if exact or symbol == 0 else " in a reset")
                            for symbol, mask, exact in segment.enable_writes)
         print(f"  LANE_ENABLE {writes}")
+        widths = [high - low + 1 for high, low in placed_windows(segment)]
+        if widths:
+            print(f"  {len(widths)} writes placed, windows of {min(widths)} to {max(widths)} edges")
+    for note in segment.notes:
+        print(f"  {note}")
     for lane in range(LANES):
         plan = segment.plans[lane]
         tracking = measure(segment.decided(lane), plan, segment.patterns[lane])
@@ -61,6 +68,18 @@ def describe_segment(index, segment):
             equal = sum(not symbol.erased and pattern_index(symbol.chosen) == sent[symbol.number]
                         for symbol in symbols)
             print(f"  lane {lane}: {equal} of {len(symbols)} records equal the symbols sent")
+
+
+def placed_windows(segment):
+    # Return the request edge range of each write placed in traffic
+    windows = []
+    for word in enable_entries(segment):
+        if word >> 60:
+            old_close = (word >> 40) & 0xFFFFF
+            new_close = (word >> 20) & 0xFFFFF
+            low, high = enable_window(old_close, new_close, segment.k)
+            windows.append((high, low))
+    return windows
 
 
 def throughput(segment):

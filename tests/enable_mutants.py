@@ -14,7 +14,7 @@ SOURCES = Path(".")
 FILE_LIST = "tb/chip/files.f"
 TOP = "ppmrx_chip_tb"
 # The stalls run holds the exact edge check of a disable against a full FIFO.
-RUNS = ["enable", "enable_resets", "enable_full", "stalls"]
+RUNS = ["enable", "enable_resets", "enable_exchange", "stalls"]
 DEMAPPER = "rtl/chip/ppmrx_demapper.sv"
 REGFILE = "rtl/chip/ppmrx_regfile.sv"
 

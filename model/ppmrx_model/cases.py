@@ -6,12 +6,14 @@ from pathlib import Path
 import numpy as np
 
 from .demapper import pattern_index, record_word
-from .enable import LANE_ENABLE_RESET, LaneEnable, enable_window
+from .enable import DECISION_SHOWN, LANE_ENABLE_RESET, LaneEnable, enable_window, record_edges
+from .fifo import FIFO_DEPTH, RecordFifo
 from .frontend import lane_hits
 from .lane import DECISION_MARGIN, SYMBOL_MASK, Lane, pack_stim
 from .params import (BINS, CYCLE_PS, HALVES, HIT_LATENCY, K_MAX, K_RESET, KI_RESET,
                      KP_RESET, LANES, PIXELS, SLOTS, UNIT)
 from .photons import StreamPlan, lane_stream
+from .service import Decision, serve
 from .tracking import measure
 
 GENERATOR = "model/make_cases.py"
@@ -445,6 +447,8 @@ class Segment:
     windows: str = "all"
     enables: LaneEnable = field(default_factory=LaneEnable)
     enable_writes: list = field(default_factory=list)
+    exchange: list = field(default_factory=list)
+    notes: list = field(default_factory=list)
 
     def decided(self, lane):
         return self.lanes[lane].decided(self.samples)
@@ -527,10 +531,14 @@ def enable_segment(rng, symbols, k, writes, initial=LANE_ENABLE_RESET):
     # new mask governs. An exact write is one that the bench places between
     # the records of two symbols in traffic.
     plans = [clean_plan(symbols, k=k) for lane in range(LANES)]
-    enables = LaneEnable([(symbol, mask) for symbol, mask, exact in writes], reset=initial)
-    segment = build_segment(rng, plans, k, enables=enables)
-    segment.enable_writes = [(0, initial, False)] + list(writes)
+    segment = build_segment(rng, plans, k)
+    set_enable_writes(segment, writes, initial)
     return segment
+
+
+def set_enable_writes(segment, writes, initial=LANE_ENABLE_RESET):
+    segment.enables = LaneEnable([(symbol, mask) for symbol, mask, exact in writes], reset=initial)
+    segment.enable_writes = [(0, initial, False)] + list(writes)
 
 
 def enable_entries(segment):
@@ -578,9 +586,102 @@ def enable_resets_case(seed):
     return [first, second, third]
 
 
-def enable_full_case(seed):
+# Exchange of a dropped record at a full FIFO (R11.3)
+EXCHANGE_PLACES = 2
+EXCHANGE_SYMBOLS = {"full": 130, "first": 240, "closed": 264, "second": 336, "restored": 405}
+
+# Core edges from the bench raising out_ready to the write side seeing the
+# place that the first read frees, with margin
+READ_EDGES = 10
+
+
+def record_schedule(segment):
+    # Return the demapper's service of every decision of the segment, by
+    # lane and symbol
+    schedule = {}
+    for lane in range(LANES):
+        for symbol in segment.decided(lane):
+            schedule[(lane, symbol.number)] = Decision(lane, symbol.k,
+                                                       symbol.s_close + DECISION_SHOWN)
+    serve(list(schedule.values()))
+    return schedule
+
+
+def fifo_outcomes(segment, schedule, symbols, places, enables=None):
+    # Run the FIFO write side, places short of full and with nothing read,
+    # over the kept records of the given symbols in the order in which the
+    # demapper registers them. Return (lane, symbol, written) for each, and
+    # EVENTS[4] after the last.
+    enables = enables or segment.enables
+    records = sorted((schedule[(lane, number)].record, lane, number)
+                     for lane in range(LANES) for number in symbols
+                     if enables.enabled(lane, number))
+    fifo = RecordFifo()
+    fifo.level = FIFO_DEPTH - places
+    outcomes = []
+    for edge, lane, number in records:
+        outcomes.append((lane, number, fifo.edge(record=True) == "written"))
+    fifo.edge()
+    return outcomes, fifo.events
+
+
+def enable_exchange_case(seed):
+    # Lanes X, Y and Z are the first three that the demapper serves in the
+    # second window and W the fourth. With two places left in a full FIFO,
+    # the records of X, Y and Z in the first window leave Z's dropped and
+    # set EVENTS[4]. In the second, X is disabled, so Z's record takes the
+    # place that X's would have taken and EVENTS[4] stays clear.
     rng = np.random.default_rng(seed)
-    return [enable_segment(rng, 400, K_RESET, [])]
+    symbols = EXCHANGE_SYMBOLS
+    segment = enable_segment(rng, 460, K_RESET, [])
+    schedule = record_schedule(segment)
+    order = sorted(range(LANES), key=lambda lane: schedule[(lane, symbols["second"])].record)
+    x, y, z, w = order
+    both = (1 << y) | (1 << z)
+    set_enable_writes(segment, [(symbols["full"], 0x0, True),
+                                (symbols["first"], both | (1 << x), True),
+                                (symbols["closed"], 0x0, True),
+                                (symbols["second"], both, True),
+                                (symbols["restored"], LANE_ENABLE_RESET, True)])
+
+    first, first_events = fifo_outcomes(segment, schedule,
+                                        range(symbols["first"], symbols["closed"]),
+                                        EXCHANGE_PLACES)
+    dropped = [(lane, number) for lane, number, written in first if not written]
+    if dropped[0] != (z, symbols["first"]) or not first_events:
+        raise ValueError(f"first window drops {dropped[0]}, not lane {z}")
+    second, second_events = fifo_outcomes(segment, schedule, [symbols["second"]],
+                                          EXCHANGE_PLACES)
+    if not all(written for lane, number, written in second) or second_events:
+        raise ValueError("second window drops a record")
+    counter = LaneEnable([(0, both | (1 << x))])
+    unchanged = fifo_outcomes(segment, schedule, [symbols["second"]], EXCHANGE_PLACES,
+                              counter)[0]
+    if [(lane, written) for lane, number, written in unchanged] != [(x, True), (y, True),
+                                                                     (z, False)]:
+        raise ValueError("lane X enabled in the second window does not drop Z")
+
+    # Raise out_ready after the last record of the second window, so that the
+    # first place it frees is seen before the first record of the next symbol.
+    closes = [segment.lanes[lane].symbols for lane in (y, z)]
+    ready_edge = max(record_edges(lane[symbols["second"]].s_close, K_RESET)[1]
+                     for lane in closes) + 1
+    next_edge = min(record_edges(lane[symbols["second"] + 1].s_close, K_RESET)[0]
+                    for lane in closes)
+    if ready_edge + READ_EDGES > next_edge:
+        raise ValueError(f"out_ready at edge {ready_edge} is too late for edge {next_edge}")
+
+    words = {(lane, symbol.number): record_word(lane, symbol)
+             for lane in range(LANES) for symbol in segment.decided(lane)}
+    segment.exchange = ([(1, written, words[(lane, number)])
+                         for lane, number, written in first if number == symbols["first"]]
+                        + [(2, written, words[(lane, number)]) for lane, number, written in second]
+                        + [(3, False, ready_edge)])
+    segment.notes = [f"X, Y, Z, W = lanes {x}, {y}, {z}, {w}",
+                     f"first window, symbol {symbols['first']}: lane {z} dropped, EVENTS[4] set",
+                     f"second window, symbol {symbols['second']}: lanes {y} and {z} written, "
+                     f"out_ready raised at edge {ready_edge}, next record at edge {next_edge}"]
+    return [segment]
 
 
 CHIP_CASES = {
@@ -595,7 +696,7 @@ CHIP_CASES = {
     "gains": lambda: gains_segments(29),
     "enable": lambda: enable_case(31),
     "enable_resets": lambda: enable_resets_case(32),
-    "enable_full": lambda: enable_full_case(33),
+    "enable_exchange": lambda: enable_exchange_case(33),
 }
 
 
@@ -656,6 +757,10 @@ def write_chip_case(directory, name, segments):
 
         if segment.enable_writes:
             write_hex(directory / f"enables_{index}.hex", title, enable_entries(segment), 16)
+        if segment.exchange:
+            write_hex(directory / f"exchange_{index}.hex", title,
+                      [(kind << 60) | (int(written) << 59) | value
+                       for kind, written, value in segment.exchange], 16)
 
         write_hex(directory / f"sent_{index}.hex", title,
                   [(lane << 56) | ((number & SYMBOL_MASK) << 40) | pattern_index(slots)

@@ -6,12 +6,12 @@ LANE_ENABLE_RESET = 0xF
 from .lock import REVISION  # noqa: F401, release 1.2
 ALL_LANES = (1 << LANES) - 1
 
-# Demapper timing, in core_clk edges after s_close: the decision is shown
-# from cycle s_close + 26, a waiting decision is served within a round of
-# four lanes, and its record follows dec_ready by k + 2 edges, or by up to
-# 2k + 2 behind the decision before it.
+# Demapper timing, in core_clk edges. A decision is pushed and shown at edge
+# s_close + 26, and up to three decisions of other lanes can be served ahead
+# of it. dec_ready follows 2 to 2a + 3 edges after it is shown and the record
+# k + 2 to a + k + 1 edges after dec_ready, where a is the k of the decisions
+# ahead: k itself while SYMBOL_K stays unchanged, at most K_MAX.
 DECISION_SHOWN = 26
-ROUND_EDGES = 24
 
 # Edges from the core_clk edge before the write's request toggle to the
 # edge w that carries the write out: the toggle is first sampled at one of
@@ -58,11 +58,22 @@ def first_governed(record_edges, write_edge):
     return len(record_edges)
 
 
-def record_edges(s_close, k):
+def ready_delay(k, ahead=None):
+    # Edges from the decision shown to dec_ready
+    ahead = k if ahead is None else ahead
+    return 2, 2 * ahead + 3
+
+
+def record_delay(k, ahead=None):
+    # Edges from the decision shown to its record
+    ahead = k if ahead is None else ahead
+    return k + 4, 3 * ahead + k + 4
+
+
+def record_edges(s_close, k, ahead=None):
     # Earliest and latest edge that can register the record of a symbol
-    earliest = s_close + DECISION_SHOWN + k + 2
-    latest = s_close + DECISION_SHOWN + ROUND_EDGES + 2 * k + 2
-    return earliest, latest
+    earliest, latest = record_delay(k, ahead)
+    return s_close + DECISION_SHOWN + earliest, s_close + DECISION_SHOWN + latest
 
 
 def enable_window(old_close, new_close, k):

@@ -3,12 +3,15 @@
 import numpy as np
 import pytest
 
-from ppmrx_model.cases import build_segment, clean_plan, enable_entries, enable_segment
+from ppmrx_model.cases import (CHIP_CASES, EXCHANGE_SYMBOLS, build_segment, clean_plan,
+                               enable_entries, enable_segment, record_schedule)
 from ppmrx_model.demapper import record_word
-from ppmrx_model.enable import (LANE_ENABLE_RESET, REVISION, LaneEnable, enable_window,
-                                first_governed, lost_events, record_edges, record_kept)
+from ppmrx_model.enable import (DECISION_SHOWN, LANE_ENABLE_RESET, REVISION, LaneEnable,
+                                enable_window, first_governed, lost_events, ready_delay,
+                                record_delay, record_edges, record_kept)
 from ppmrx_model.fifo import FIFO_DEPTH, RecordFifo
 from ppmrx_model.params import K_MAX, K_RESET, LANES
+from ppmrx_model.service import Decision, serve
 
 
 def segment(enables=None, symbols=40, seed=40):
@@ -113,8 +116,119 @@ def test_window_separates_the_records(k):
         for write in (request + 4, request + 5):
             assert write >= record_edges(old_close, k)[1]
             assert write + 1 <= record_edges(new_close, k)[0]
-    narrow = enable_window(old_close, old_close + 31, K_MAX)
+
+
+@pytest.mark.parametrize("k", range(1, K_MAX + 1))
+def test_window_open_for_the_shortest_symbol(k):
+    # No write is refused between two symbol ends of one lane, which lie at
+    # least 25 cycles apart. The window closes only for ends 2 + 3k apart.
+    low, high = enable_window(400, 425, k)
+    assert high - low == 25 - 2 - 3 * k
+    narrow = enable_window(400, 400 + 1 + 3 * k, k)
     assert narrow[0] > narrow[1]
+
+
+def test_bound_values():
+    # Record edges after s_close: 34 to 46 at k = 4 and 36 to 54 at k = 6,
+    # and up to 48 + k when decisions at K_MAX are ahead.
+    assert record_edges(0, 4) == (34, 46)
+    assert record_edges(0, 6) == (36, 54)
+    assert ready_delay(6) == (2, 15)
+    assert ready_delay(1, K_MAX) == (2, 15)
+    assert record_edges(0, 4, K_MAX) == (34, 52)
+    for k in range(1, K_MAX + 1):
+        assert record_delay(k) == (k + 4, 4 * k + 4)
+
+
+def worst_schedule(k, ahead=None, start=60):
+    # Lane 3 was served last (the reset value). Its decision and lane 0's are
+    # shown at one edge, lane 1's one edge later and lane 2's just before the
+    # round robin reaches lane 3 again, so all three go first.
+    ahead = k if ahead is None else ahead
+    decisions = [Decision(0, ahead, start), Decision(3, k, start), Decision(1, ahead, start + 1),
+                 Decision(2, ahead, start + ahead + 1)]
+    return serve(decisions)
+
+
+@pytest.mark.parametrize("k", range(1, K_MAX + 1))
+def test_worst_case_reaches_the_bound(k):
+    decision = worst_schedule(k)[1]
+    assert decision.shown == decision.push
+    assert decision.ready - decision.shown == ready_delay(k)[1]
+    assert decision.record - decision.shown == record_delay(k)[1]
+    assert decision.record - decision.ready == 2 * k + 1
+
+
+@pytest.mark.parametrize("k", range(1, K_MAX))
+def test_decisions_at_k_max_ahead(k):
+    decision = worst_schedule(k, K_MAX)[1]
+    assert decision.ready - decision.shown == ready_delay(k, K_MAX)[1]
+    assert decision.record - decision.shown == record_delay(k, K_MAX)[1]
+
+
+@pytest.mark.parametrize("k", [1, K_RESET, K_MAX])
+def test_lone_decision_is_served_earliest(k):
+    decision = serve([Decision(2, k, 40)])[0]
+    assert decision.ready - decision.shown == ready_delay(k)[0]
+    assert decision.record - decision.shown == record_delay(k)[0]
+
+
+@pytest.mark.parametrize("mixed", [False, True])
+def test_random_traffic_stays_within_the_bound(mixed):
+    # Symbol ends of a lane lie 25 to 43 cycles apart, at any phase between
+    # the lanes. Every decision is shown when it is pushed, none is lost, and
+    # each is served within the bound for the k of the decisions ahead.
+    rng = np.random.default_rng(5 if mixed else 4)
+    for trial in range(40):
+        k = int(rng.integers(1, K_MAX + 1))
+        decisions = []
+        for lane in range(LANES):
+            edge = int(rng.integers(0, 40))
+            while edge < 2000:
+                decision_k = int(rng.choice([k, K_MAX])) if mixed else k
+                decisions.append(Decision(lane, decision_k, edge))
+                edge += int(rng.choice([25, 25, 26, 32, int(rng.integers(25, 44))]))
+        serve(decisions)
+        for decision in decisions:
+            ahead = K_MAX if mixed else decision.k
+            assert not decision.lost and decision.shown == decision.push
+            assert ready_delay(decision.k, ahead)[0] <= decision.ready - decision.shown
+            assert decision.ready - decision.shown <= ready_delay(decision.k, ahead)[1]
+            assert record_delay(decision.k, ahead)[0] <= decision.record - decision.shown
+            assert decision.record - decision.shown <= record_delay(decision.k, ahead)[1]
+
+
+def test_queue_overrun_loses_a_decision():
+    # Three decisions pushed two edges apart find the queue full.
+    decisions = serve([Decision(0, K_MAX, 10), Decision(0, K_MAX, 12), Decision(0, K_MAX, 14)])
+    assert [decision.lost for decision in decisions] == [False, False, True]
+    assert decisions[1].shown == decisions[0].ready + 3
+
+
+def test_aligned_lanes_reach_the_bound():
+    # Four lanes that close together give the last one served the latest
+    # record edge in every round.
+    aligned = segment()
+    schedule = record_schedule(aligned)
+    for number in (10, 20):
+        closes = {aligned.lanes[lane].symbols[number].s_close for lane in range(LANES)}
+        assert len(closes) == 1
+        latest = max(schedule[(lane, number)].record for lane in range(LANES))
+        assert latest == record_edges(closes.pop(), K_RESET)[1]
+
+
+def test_exchange_case():
+    # The first window drops Z's record with X enabled, and the second
+    # writes it with X disabled, as cases.enable_exchange_case checks.
+    segment = CHIP_CASES["enable_exchange"]()[0]
+    kinds = [kind for kind, written, value in segment.exchange]
+    assert kinds == [1, 1, 1, 2, 2, 3]
+    first = [(value >> 30, written) for kind, written, value in segment.exchange if kind == 1]
+    second = [(value >> 30, written) for kind, written, value in segment.exchange if kind == 2]
+    x, y, z = [lane for lane, written in first]
+    assert first == [(x, True), (y, True), (z, False)]
+    assert second == [(y, True), (z, True)]
+    assert segment.enables.mask(EXCHANGE_SYMBOLS["second"]) == (1 << y) | (1 << z)
 
 
 def test_full_fifo_takes_no_overflow_from_a_disabled_lane():
@@ -163,5 +277,5 @@ def test_enable_case_words():
     assert (word >> 40) & 0xFFFFF == gated.lanes[2].symbols[11].s_close
     with pytest.raises(ValueError):
         gated.enable_writes = [(0, 0xF, False), (1, 0xB, True)]
-        gated.lanes[2].symbols[0].s_close = gated.lanes[2].symbols[1].s_close - 20
+        gated.lanes[2].symbols[0].s_close = gated.lanes[2].symbols[1].s_close - 10
         enable_entries(gated)

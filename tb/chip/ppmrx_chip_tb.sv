@@ -142,6 +142,7 @@ module ppmrx_chip_tb;
   bit sent_offset_known [LANES];
   int sent_matched [LANES];
   int records_total = 0;
+  int records_started = 0;
   int records_checked = 0;
   logic [31:0] received [LANES][SEGMENT_DEPTH];
 
@@ -716,6 +717,7 @@ module ppmrx_chip_tb;
     end
     if (byte_index == 0) begin
       record_start = $realtime;
+      records_started++;
     end
     assembling = {assembling[23:0], out_data};
     if (out_last !== (byte_index == 3)) begin
@@ -743,13 +745,14 @@ module ppmrx_chip_tb;
     end
   end
 
-  // Check that status[0] follows the macro's lock through its synchronizer
+  // Check that status[0] follows the macro's lock through its synchronizer. The model
+  // moves lock_time_ps to the end of each drop that a run asks for.
   always @(posedge core_clk) begin
     if (output_checks && !in_shift) begin
       if (photon_stream_pkg::lock_time_ps < 0 && status[0] !== 1'b0) begin
         fail("status[0] high before the macro locked");
       end
-      if (photon_stream_pkg::lock_time_ps >= 0 && rst_n === 1'b1
+      if (photon_stream_pkg::lock_time_ps >= 0 && rst_n === 1'b1 && photon_fe_lock_pkg::dropped == 0
           && $realtime > photon_stream_pkg::lock_time_ps * 1ps + 5 * core_period_ns * 1ns
           && $realtime > reset_rise_time + 5 * core_period_ns * 1ns && status[0] !== 1'b1) begin
         fail("status[0] low after the macro locked");
@@ -2007,15 +2010,13 @@ module ppmrx_chip_tb;
 
   // Lane enable
 
-  // A record of a symbol that closed at sample s is registered between edges s + 28 + k and
-  // s + 52 + 2k. The lane shows the decision from cycle s + 26, the demapper serves a waiting
-  // lane within a round of four lanes (24 cycles) and registers the record k + 2 edges after
-  // its dec_ready, or up to k edges later behind the decision before it. A write's request
-  // toggle changes at spi_sck edge 47, which the bench puts 2 ns after core_clk edge E, so
-  // the first or the second edge after E samples it and the write is carried out at E + 4 or
-  // E + 5. With E from the old symbol's last record edge less 4 up to the new symbol's first
-  // record edge less 6, every record of the old symbol follows the old mask and every record
-  // of the new one the new mask, whatever the phase. Return the middle of that range.
+  // The specification registers the record of a symbol that closed at sample s between edges
+  // s + 30 + k and s + 30 + 4k, with every lane at one k. A write's request toggle changes at
+  // spi_sck edge 47, which the bench puts 2 ns after core_clk edge E, so the first or the
+  // second edge after E samples it and the write is carried out at E + 4 or E + 5. With E
+  // from the old symbol's last record edge less 4 up to the new symbol's first record edge
+  // less 6, every record of the old symbol follows the old mask and every record of the new
+  // one the new mask, whatever the phase. Return the middle of that range.
   function automatic int enable_request_edge(input int entry, output bit placed);
     int old_close;
     int new_close;
@@ -2023,8 +2024,8 @@ module ppmrx_chip_tb;
     int high;
     old_close = int'(enable_entry[entry][59:40]);
     new_close = int'(enable_entry[entry][39:20]);
-    low = old_close + 26 + 24 + 2 * segment_k + 2 - 4;
-    high = new_close + 26 + segment_k + 2 - 1 - 5;
+    low = old_close + 30 + 4 * segment_k - 4;
+    high = new_close + 30 + segment_k - 1 - 5;
     placed = low <= high;
     return (low + high + 1) / 2;
   endfunction
@@ -2242,11 +2243,83 @@ module ppmrx_chip_tb;
     check_no_events();
   endtask
 
-  // Meet a full FIFO with every lane disabled, which must raise no overflow, and then with
-  // one lane enabled, which must
-  task automatic run_enable_full();
-    logic [31:0] data;
+  // Exchange of a dropped record at a full FIFO (R11.3)
+
+  localparam int EXCHANGE_DEPTH = 8;
+  localparam int EXCHANGE_PLACES = 2;
+  logic [63:0] exchange_entry [EXCHANGE_DEPTH];
+
+  // Let a number of records leave the full FIFO. Ready falls at the first byte of the last
+  // one, so the serializer sends at most two more bytes of it and starts no other record.
+  task automatic free_places(input int places);
+    int started;
+    started = records_started;
+    out_ready = 1'b1;
+    wait (records_started == started + places);
+    out_ready = 1'b0;
+    bytes_after_ready_fall = 0;
+    expect_read(REG_FIFO_LEVEL, FIFO_DEPTH - places, 32'h1FF, "FIFO_LEVEL with places freed");
+  endtask
+
+  // Raise out_ready for good just after the given edge of the segment
+  task automatic raise_ready_after(input int edge_number);
+    #(segment_start + edge_number * core_period_ns * 1ns + 1ns - $realtime);
+    out_ready = 1'b1;
+    $display("%0.1f ns: out_ready raised after edge %0d", $realtime, edge_number);
+  endtask
+
+  function automatic bit record_received(input logic [31:0] record);
+    int lane;
+    lane = int'(record[31:30]);
+    for (int i = 0; i < records_seen[lane] && i < SEGMENT_DEPTH; i++) begin
+      if (received[lane][i] === record) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Check that the model's written records of a window left the FIFO and its dropped one
+  // never did
+  task automatic check_exchange(input int window);
+    logic [31:0] record;
+    bit written;
+    for (int i = 0; i < EXCHANGE_DEPTH && exchange_entry[i] !== '1; i++) begin
+      if (exchange_entry[i][63:60] == 4'(window)) begin
+        record = exchange_entry[i][31:0];
+        written = exchange_entry[i][59];
+        if (record_received(record) !== written) begin
+          fail($sformatf("window %0d: lane %0d record %h %s, expected %s", window, record[31:30],
+                         record, written ? "dropped" : "written", written ? "written" : "dropped"));
+        end else begin
+          $display("window %0d: lane %0d record %h %s", window, record[31:30], record,
+                   written ? "written" : "dropped");
+        end
+      end
+    end
+  endtask
+
+  // With every lane disabled a full FIFO must raise no overflow. Free two places in it and
+  // meet them with lanes X, Y and Z. The first window enables all three and drops Z's record,
+  // which sets EVENTS[4]. The second enables Y and Z alone, so Z's record takes the place
+  // that X's took before and EVENTS[4] stays clear. Ready rises for good after the second
+  // window's last record.
+  task automatic run_enable_exchange();
+    int ready_edge;
+    for (int i = 0; i < EXCHANGE_DEPTH; i++) begin
+      exchange_entry[i] = '1;
+    end
+    $readmemh({case_dir, "exchange_0.hex"}, exchange_entry);
+    ready_edge = -1;
+    for (int i = 0; i < EXCHANGE_DEPTH && exchange_entry[i] !== '1; i++) begin
+      if (exchange_entry[i][63:60] == 4'd3) begin
+        ready_edge = int'(exchange_entry[i][31:0]);
+      end
+    end
+    if (ready_edge < 0) begin
+      fail("exchange list has no out_ready edge");
+      finish_run();
+    end
     power_up();
+    wait (segment == 0);
     wait_symbols(8);
     expect_read(REG_LANE_ENABLE, 32'(LANE_ENABLE_RESET), '1, "LANE_ENABLE after reset");
 
@@ -2255,48 +2328,387 @@ module ppmrx_chip_tb;
     irq_allowed = 1'b1;
     out_ready = 1'b0;
     bytes_after_ready_fall = 0;
-    wait_symbols(FIFO_DEPTH / LANES + 16);
+    wait_symbols(FIFO_DEPTH / LANES + 8);
     expect_read(REG_FIFO_LEVEL, FIFO_DEPTH, 32'h1FF, "FIFO_LEVEL when full");
     expect_read(REG_EVENTS, 32'h10, 32'h1F, "EVENTS after overflow");
 
-    // disable every lane while the FIFO is full and clear the overflow
-    write_done(REG_LANE_ENABLE, 32'h0, "LANE_ENABLE");
+    // every lane disabled, which must raise no overflow with the FIFO full
+    write_lane_enable(1, 1'b0);
     write_done(REG_EVENTS, 32'h1F, "EVENTS clear");
+    irq_allowed = 1'b0;
     expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS with a full FIFO and every lane disabled");
     wait_symbols(16);
     expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS with a full FIFO and every lane disabled");
     expect_read(REG_FIFO_LEVEL, FIFO_DEPTH, 32'h1FF, "FIFO_LEVEL with every lane disabled");
-    if (spi_irq !== 1'b0) begin
-      fail("spi_irq high with a full FIFO and every lane disabled");
-    end
+    free_places(EXCHANGE_PLACES);
 
-    // one enabled lane overflows the FIFO again
-    write_done(REG_LANE_ENABLE, 32'h4, "LANE_ENABLE");
-    wait_symbols(2);
-    expect_read(REG_EVENTS, 32'h10, 32'h1F, "EVENTS with lane 2 enabled");
+    // first window: X, Y and Z enabled
+    irq_allowed = 1'b1;
+    write_lane_enable(2, 1'b0);
+    write_lane_enable(3, 1'b0);
+    expect_read(REG_FIFO_LEVEL, FIFO_DEPTH, 32'h1FF, "FIFO_LEVEL after the first window");
+    expect_read(REG_EVENTS, 32'h10, 32'h1F, "EVENTS after the first window");
     if (spi_irq !== 1'b1) begin
-      fail("spi_irq low after lane 2 overflowed the FIFO");
+      fail("spi_irq low after the first window overflowed the FIFO");
     end
-
-    // drain the FIFO with every lane enabled
-    write_done(REG_LANE_ENABLE, 32'hF, "LANE_ENABLE");
-    out_ready = 1'b1;
-    #(40us);
-    allow_gaps(1'b0);
     write_done(REG_EVENTS, 32'h1F, "EVENTS clear");
-    read_value(REG_EVENTS, data, "EVENTS");
-    if (data[4:0] !== 5'h0) begin
-      fail($sformatf("EVENTS %h after the FIFO drained", data[4:0]));
-    end
     irq_allowed = 1'b0;
+    free_places(EXCHANGE_PLACES);
+
+    // second window: Y and Z enabled, and the FIFO drains from its last record on
+    fork
+      raise_ready_after(ready_edge);
+    join_none
+    fork
+      end_gaps_after_window();
+    join_none
+    write_lane_enable(4, 1'b0);
+    expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS after the second window");
+
+    // every lane enabled again
+    write_lane_enable(5, 1'b0);
+    wait_records();
+    check_exchange(1);
+    check_exchange(2);
     for (int l = 0; l < LANES; l++) begin
       if (records_skipped[l] == 0) begin
         fail($sformatf("lane %0d lost no record while the FIFO was full", l));
       end
     end
-    wait_records();
     check_running_status();
     check_no_events();
+  endtask
+
+  // Once the second window's last record has left the FIFO, the records that follow it
+  // must come without a gap
+  task automatic end_gaps_after_window();
+    logic [31:0] last;
+    for (int i = 0; i < EXCHANGE_DEPTH && exchange_entry[i] !== '1; i++) begin
+      if (exchange_entry[i][63:60] == 4'd2) begin
+        last = exchange_entry[i][31:0];
+      end
+    end
+    while (!record_received(last)) begin
+      #(1us);
+    end
+    $display("%0.1f ns: the second window has left the FIFO", $realtime);
+    for (int l = 0; l < LANES; l++) begin
+      resume_pending[l] = 1'b1;
+    end
+  endtask
+
+  // Front-end lock loss
+
+  // Edges are counted from an origin edge that a step takes when it starts.
+  realtime edge_origin = 0;
+
+  localparam int LOSS_EDGE = 300;
+
+  function automatic realtime edge_time(input int n);
+    return edge_origin + n * core_period_ns * 1ns;
+  endfunction
+
+  task automatic take_edge_origin();
+    @(posedge core_clk);
+    edge_origin = $realtime;
+  endtask
+
+  // Drop the macro's lock at the given time
+  task automatic drop_lock_at(input realtime start, input realtime length);
+    #(start - $realtime);
+    photon_fe_lock_pkg::drop(length);
+  endtask
+
+  // Check status[0] and spi_irq half a cycle after each edge around a loss whose first low
+  // sample is edge f and whose last is edge f + low_edges - 1. status[0] is low from edge
+  // f + 1 through edge f + low_edges, and spi_irq takes its new value at edge f + 3.
+  task automatic watch_loss(input int f, input int low_edges, input bit irq_before,
+                            input bit irq_after);
+    bit expected;
+    for (int k = f - 1; k <= f + low_edges + 1 || k <= f + 3; k++) begin
+      #(edge_time(k) + core_period_ns * 0.5ns - $realtime);
+      expected = !(k >= f + 1 && k <= f + low_edges);
+      if (status[0] !== expected) begin
+        fail($sformatf("status[0] %b after edge f + %0d of a lock loss, expected %b", status[0],
+                       k - f, expected));
+      end
+      if (k == f + 2 && spi_irq !== irq_before) begin
+        fail($sformatf("spi_irq %b after edge f + 2 of a lock loss, expected %b", spi_irq,
+                       irq_before));
+      end
+      if (k == f + 3 && spi_irq !== irq_after) begin
+        fail($sformatf("spi_irq %b after edge f + 3 of a lock loss, expected %b", spi_irq,
+                       irq_after));
+      end
+    end
+  endtask
+
+  // Drop lock from the given time before edge f of a new origin, for the given time, and
+  // carry out an access at edge f + offset. A toggle that changes 2 ns after edge n - 4 is
+  // first sampled at edge n - 3, so the register file carries the access out at edge n.
+  task automatic lock_loss(input realtime ahead, input realtime length, input int low_edges,
+                           input bit irq_before, input bit irq_after, input bit write,
+                           input logic [14:0] address, input logic [31:0] wdata,
+                           input int offset, output logic [2:0] flags,
+                           output logic [31:0] data);
+    realtime request;
+    logic [7:0] status_byte;
+    string kind;
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
+    take_edge_origin();
+    fork
+      watch_loss(LOSS_EDGE, low_edges, irq_before, irq_after);
+      drop_lock_at(edge_time(LOSS_EDGE) - ahead, length);
+    join_none
+
+    // A read is passed at spi_sck edge 15 and a write at edge 47.
+    request = edge_time(LOSS_EDGE + offset - 4) + 2ns;
+    #(request - (write ? 95 : 31) * SPI_HALF - $realtime);
+    spi_access(write, address, wdata, status_byte, data);
+    flags = status_byte[2:0];
+    $display("%0.1f ns: lock low for %0.1f ns from %0.1f ns before edge f, %s of %h at edge f + %0d",
+             $realtime, length, ahead, kind, address, offset);
+    if (flags !== 3'b001) begin
+      fail($sformatf("access of %h at edge f + %0d of a lock loss: flags %b", address, offset,
+                     flags));
+    end
+  endtask
+
+  // Lose lock for three cycles and read EVENTS at edge f + offset
+  task automatic loss_read(input int offset, input bit irq_before, input bit irq_after,
+                           input logic [5:0] expected, input string name);
+    logic [2:0] flags;
+    logic [31:0] data;
+    lock_loss(core_period_ns * 1ns - 2ns, 3 * core_period_ns * 1ns, 3, irq_before, irq_after,
+              1'b0, REG_EVENTS, '0, offset, flags, data);
+    if (data[5:0] !== expected) begin
+      fail($sformatf("EVENTS %h at edge f + %0d %s, expected %h", data[5:0], offset, name,
+                     expected));
+    end
+  endtask
+
+  // Clear EVENTS[5] and check that spi_irq falls
+  task automatic clear_lock_event();
+    write_done(REG_EVENTS, 32'h20, "EVENTS clear");
+    expect_read(REG_EVENTS, 32'h0, 32'h3F, "EVENTS after the clear");
+    if (spi_irq !== 1'b0) begin
+      fail("spi_irq high after EVENTS[5] was cleared");
+    end
+  endtask
+
+  // Read once in the first frame after a reset and compare if done
+  task automatic first_read(input logic [14:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input bit busy_allowed, input string name);
+    logic [7:0] flags;
+    logic [31:0] data;
+    spi_access(1'b0, address, '0, flags, data);
+    $display("%0.1f ns: first read of %s, flags %b data %h", $realtime, name, flags[2:0], data);
+    if (flags[2:0] === 3'b001) begin
+      if ((data & mask) !== (expected & mask)) begin
+        fail($sformatf("first read of %s: %h, expected %h", name, data & mask, expected & mask));
+      end
+    end else if (!(busy_allowed && flags[2:0] === 3'b010)) begin
+      fail($sformatf("first read of %s: flags %b", name, flags[2:0]));
+    end
+    expect_read(address, expected, mask, name);
+  endtask
+
+  // Write IRQ_ENABLE under a soft reset, which must be carried out at once
+  task automatic write_irq_enable_in_reset(input string name);
+    write_status(REG_IRQ_ENABLE, 32'h20, 3'b001, {"IRQ_ENABLE in the ", name, " soft reset"});
+    expect_read(REG_IRQ_ENABLE, 32'h20, 32'h3F, {"IRQ_ENABLE in the ", name, " soft reset"});
+    write_status(REG_IRQ_ENABLE, 32'h3F, 3'b001, {"IRQ_ENABLE in the ", name, " soft reset"});
+  endtask
+
+  // Release a soft reset with a write carried out at edge w of a new origin, while a loss
+  // sets EVENTS[5] at edge w + 1, and read EVENTS in the next frame
+  task automatic release_with_loss(input string name);
+    logic [2:0] flags;
+    logic [31:0] data;
+    lock_loss(core_period_ns * 1ns - 2ns, 3 * core_period_ns * 1ns, 3, 1'b0, 1'b1, 1'b1,
+              REG_CONTROL, 32'h0, 1, flags, data);
+    first_read(REG_EVENTS, 32'h20, 32'h3F, 1'b0, {"EVENTS after the ", name});
+    expect_read(REG_CONTROL, 32'h0, 32'h3, "CONTROL");
+    clear_lock_event();
+  endtask
+
+  // Drop lock around a reset of each domain, in traffic, and check EVENTS[5] and
+  // IRQ_ENABLE[5] against every edge of a loss
+  task automatic run_lock();
+    logic [2:0] flags;
+    logic [31:0] data;
+    realtime cut;
+
+    // A drop while rst_n is low is not recorded.
+    hold_reset();
+    wait (photon_stream_pkg::lock_time_ps >= 0);
+    repeat (4) @(posedge core_clk);
+    #(2ns);
+    $display("%0.1f ns: lock dropped under rst_n", $realtime);
+    photon_fe_lock_pkg::drop(3 * core_period_ns * 1ns);
+    repeat (4) @(posedge core_clk);
+    release_pin_reset(0);
+    #(5ns);
+    first_read(REG_EVENTS, 32'h0, 32'h3F, 1'b1, "EVENTS after rst_n");
+    expect_read(REG_IRQ_ENABLE, 32'h1F, 32'h3F, "IRQ_ENABLE after rst_n");
+    check_revision();
+    wait_symbols(8);
+
+    // In traffic the event is set at edge f + 2 and spi_irq rises at edge f + 3.
+    $display("%0.1f ns: lock losses in traffic", $realtime);
+    write_done(REG_IRQ_ENABLE, 32'h3F, "IRQ_ENABLE");
+    expect_read(REG_IRQ_ENABLE, 32'h3F, 32'h3F, "IRQ_ENABLE");
+    irq_allowed = 1'b1;
+    loss_read(2, 1'b0, 1'b1, 6'h00, "before the set");
+    expect_read(REG_EVENTS, 32'h20, 32'h3F, "EVENTS after a lock loss");
+    expect_read(REG_STATUS, 32'h1, 32'h1, "STATUS after lock returned");
+    if (spi_irq !== 1'b1) begin
+      fail("spi_irq low after a lock loss with IRQ_ENABLE[5] set");
+    end
+
+    // A further loss leaves the bit set, and only a 1 in bit 5 clears it.
+    loss_read(3, 1'b1, 1'b1, 6'h20, "after a second loss");
+    write_done(REG_EVENTS, 32'h1F, "EVENTS clear of bits 4:0");
+    expect_read(REG_EVENTS, 32'h20, 32'h3F, "EVENTS after a clear of bits 4:0");
+    if (spi_irq !== 1'b1) begin
+      fail("spi_irq low after a clear of EVENTS[4:0]");
+    end
+    clear_lock_event();
+
+    // With IRQ_ENABLE[5] clear the event is set and spi_irq stays low.
+    irq_allowed = 1'b0;
+    write_done(REG_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE");
+    expect_read(REG_IRQ_ENABLE, 32'h1F, 32'h3F, "IRQ_ENABLE");
+    loss_read(3, 1'b0, 1'b0, 6'h20, "after the set");
+    #(100ns);
+    irq_allowed = 1'b1;
+    write_done(REG_IRQ_ENABLE, 32'h20, "IRQ_ENABLE of bit 5 alone");
+    expect_read(REG_IRQ_ENABLE, 32'h20, 32'h3F, "IRQ_ENABLE");
+    if (spi_irq !== 1'b1) begin
+      fail("spi_irq low after IRQ_ENABLE[5] was set with EVENTS[5] set");
+    end
+    write_done(REG_IRQ_ENABLE, 32'h3F, "IRQ_ENABLE");
+    clear_lock_event();
+
+    // A drop of one cycle, and shorter drops across an edge, are seen.
+    $display("%0.1f ns: short lock drops", $realtime);
+    lock_loss(core_period_ns * 1ns - 2ns, core_period_ns * 1ns, 1, 1'b0, 1'b1, 1'b0, REG_EVENTS,
+              '0, 3, flags, data);
+    if (data[5:0] !== 6'h20) begin
+      fail($sformatf("EVENTS %h after a drop of one cycle", data[5:0]));
+    end
+    clear_lock_event();
+    lock_loss(1ns, 2ns, 1, 1'b0, 1'b1, 1'b0, REG_EVENTS, '0, 3, flags, data);
+    if (data[5:0] !== 6'h20) begin
+      fail($sformatf("EVENTS %h after a drop of 2 ns across an edge", data[5:0]));
+    end
+    clear_lock_event();
+    lock_loss(0.2ns, 0.4ns, 1, 1'b0, 1'b1, 1'b0, REG_EVENTS, '0, 3, flags, data);
+    if (data[5:0] !== 6'h20) begin
+      fail($sformatf("EVENTS %h after a drop of 0.4 ns across an edge", data[5:0]));
+    end
+    clear_lock_event();
+
+    // Clear the event while lock is still low, and let lock rise, which sets nothing.
+    $display("%0.1f ns: lock rises after a clear", $realtime);
+    lock_loss(core_period_ns * 1ns - 2ns, 600 * core_period_ns * 1ns, 600, 1'b0, 1'b1, 1'b1,
+              REG_EVENTS, 32'h20, 10, flags, data);
+    if (photon_fe_lock_pkg::dropped == 0) begin
+      fail("lock rose before STATUS was read");
+    end
+    expect_read(REG_STATUS, 32'h0, 32'h1, "STATUS while lock is low");
+    wait (photon_fe_lock_pkg::dropped == 0);
+    repeat (4) @(posedge core_clk);
+    expect_read(REG_EVENTS, 32'h0, 32'h3F, "EVENTS after lock rose");
+    expect_read(REG_STATUS, 32'h1, 32'h1, "STATUS after lock rose");
+
+    // A clear carried out at edge w meets losses whose first low sample is edge w - 3,
+    // w - 2 and w - 1. Only the loss high in the cycle before w beats the clear.
+    $display("%0.1f ns: clears against new losses", $realtime);
+    for (int offset = 3; offset >= 1; offset--) begin
+      lock_loss(core_period_ns * 1ns - 2ns, 3 * core_period_ns * 1ns, 3, 1'b0, 1'b1, 1'b1,
+                REG_EVENTS, 32'h20, offset, flags, data);
+      read_value(REG_EVENTS, data, "EVENTS");
+      if (data[5:0] !== (offset == 3 ? 6'h00 : 6'h20)) begin
+        fail($sformatf("EVENTS %h after a clear at edge f + %0d of a lock loss", data[5:0],
+                       offset));
+      end
+      if (data[5]) begin
+        clear_lock_event();
+      end
+    end
+
+    // The output soft reset leaves the event running, and a write under it is carried out.
+    $display("%0.1f ns: lock losses around the output soft reset", $realtime);
+    output_resetting = 1'b1;
+    write_done(REG_CONTROL, 32'h2, "CONTROL output reset");
+    output_held = 1'b1;
+    byte_index = 0;
+    for (int l = 0; l < LANES; l++) begin
+      gap_allowed[l] = 1'b1;
+      resume_pending[l] = 1'b1;
+    end
+    loss_read(3, 1'b0, 1'b1, 6'h20, "in the output soft reset");
+    clear_lock_event();
+    write_irq_enable_in_reset("output");
+    output_held = 1'b0;
+    release_with_loss("output soft reset");
+    output_resetting = 1'b0;
+    wait_symbols(8);
+    for (int l = 0; l < LANES; l++) begin
+      if (resume_pending[l]) begin
+        fail($sformatf("lane %0d: no record after the output soft reset", l));
+      end
+    end
+
+    // The same with the core soft reset, which restarts the lanes with segment 1
+    $display("%0.1f ns: lock losses around the core soft reset", $realtime);
+    cut = $realtime;
+    assert_core_reset();
+    check_prefix(cut);
+    loss_read(3, 1'b0, 1'b1, 6'h20, "in the core soft reset");
+    clear_lock_event();
+    write_irq_enable_in_reset("core");
+    fork
+      start_when_ready(1);
+    join_none
+    release_with_loss("core soft reset");
+    wait (segment == 1);
+    wait_symbols(8);
+
+    // rst_n clears the event and IRQ_ENABLE[5], and no drop under it or across its release
+    // is recorded.
+    $display("%0.1f ns: lock losses around rst_n", $realtime);
+    loss_read(3, 1'b0, 1'b1, 6'h20, "before rst_n");
+    check_prefix($realtime);
+    assert_pin_reset();
+    irq_allowed = 1'b0;
+    repeat (8) @(posedge core_clk);
+    #(2ns);
+    photon_fe_lock_pkg::drop(3 * core_period_ns * 1ns);
+    repeat (8) @(posedge core_clk);
+    fork
+      photon_fe_lock_pkg::drop(24 * core_period_ns * 1ns);
+    join_none
+    repeat (4) @(posedge core_clk);
+    release_pin_reset(2);
+    #(5ns);
+    first_read(REG_EVENTS, 32'h0, 32'h3F, 1'b1, "EVENTS after rst_n");
+    expect_read(REG_IRQ_ENABLE, 32'h1F, 32'h3F, "IRQ_ENABLE after rst_n");
+    expect_read(REG_STATUS, 32'h1, 32'h1, "STATUS after rst_n");
+
+    // The first fall after lock was seen high is recorded.
+    write_done(REG_IRQ_ENABLE, 32'h3F, "IRQ_ENABLE");
+    irq_allowed = 1'b1;
+    loss_read(3, 1'b0, 1'b1, 6'h20, "after rst_n");
+    clear_lock_event();
+    irq_allowed = 1'b0;
+    wait_records();
+    check_running_status();
+    expect_read(REG_EVENTS, 32'h0, 32'h3F, "EVENTS at the end");
   endtask
 
   // Main
@@ -2325,8 +2737,13 @@ module ppmrx_chip_tb;
       "gains": begin
         run_started = 1'b1;
       end
-      "enable", "enable_resets", "enable_full": begin
+      "enable", "enable_resets", "enable_exchange": begin
         enable_case = 1'b1;
+        run_started = 1'b1;
+      end
+      // The lock run takes the segments of the reset run.
+      "lock": begin
+        case_dir = {case_root, "resets/"};
         run_started = 1'b1;
       end
       default: begin
@@ -2365,6 +2782,9 @@ module ppmrx_chip_tb;
     wait (run_started);
     if (case_name == "resets") begin
       run_resets();
+      // The lock-loss checks follow on the same segments, so the bench keeps its twelve runs.
+      $display("%0.1f ns: lock-loss checks", $realtime);
+      run_lock();
       finish_run();
     end
   end
@@ -2419,8 +2839,16 @@ module ppmrx_chip_tb;
 
   initial begin
     wait (run_started);
-    if (case_name == "enable_full") begin
-      run_enable_full();
+    if (case_name == "enable_exchange") begin
+      run_enable_exchange();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (case_name == "lock") begin
+      run_lock();
       finish_run();
     end
   end

@@ -1,5 +1,24 @@
 // Photon front-end behavioural model
 
+// Lock drops that a testbench asks for
+package photon_fe_lock_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // drops in progress
+  int unsigned dropped = 0;
+
+  // Hold lock low from now for the given time, however short. Drops may overlap, and lock
+  // rises again once the last has ended and the loop has locked.
+  task automatic drop(input realtime length);
+    dropped++;
+    #(length);
+    dropped--;
+  endtask
+
+endpackage
+
 module photon_fe (
   input  logic        clk,
   output logic [15:0] hit_flag,
@@ -19,20 +38,22 @@ module photon_fe (
   localparam realtime HIT_DELAY = 3.0ns;
 
   int unsigned edges = 0;
+  logic locked = 1'b0;
 
   initial begin
     hit_flag = '0;
     hit_fine = '0;
-    lock = 1'b0;
   end
 
   // Raise lock once the delay line has settled
   always @(posedge clk) begin
     edges++;
     if (edges == LOCK_CYCLES) begin
-      lock <= #(1.0ns) 1'b1;
+      locked <= #(1.0ns) 1'b1;
     end
   end
+
+  assign lock = locked && (photon_fe_lock_pkg::dropped == 0);
 
   always @(posedge lock) begin
     photon_stream_pkg::lock_time_ps = longint'($realtime / 1ps);
