@@ -49,10 +49,10 @@ R11.2  medium   The edge w of a ``LANE_ENABLE`` write was not   The interface's 
                 tied to the SPI frame, so no bench could tell   every access, the edges r + 2 and r + 3 after        place each write by these edges; run
                 which record is the first to change.            the first core edge r that samples the request       ``stalls`` finds the exact edge of a disable
                                                                 toggle.                                              against a full FIFO.
-R11.3  low      With the FIFO full, disabling a lane changes    The specification states this exception to the       Chip run ``enable_full`` (``EVENTS[4]`` with
-                which record of another lane is dropped.        rule that other lanes' records are unchanged.        every lane disabled, then lane 2 enabled); the
-                                                                                                                     exchange between two enabled lanes is not
-                                                                                                                     tested.
+R11.3  low      With the FIFO full, disabling a lane changes    The specification states this exception to the       Chip run ``enable_exchange``: with lane 2
+                which record of another lane is dropped.        rule that other lanes' records are unchanged.        disabled, a record of lane 0 that would have
+                                                                                                                     been dropped is written and ``EVENTS[4]`` stays
+                                                                                                                     clear.
 R11.4  low      Losses are masked at the loss and records at    The specification states both edges and the          Not testable at the pins, since no decision is
                 their registration, so around a change the      disagreement.                                        lost (DR1); two hand-made mutants of the mask
                 events and the records can disagree.                                                                 survive for this reason.
@@ -66,7 +66,7 @@ R11.7  high     The change edited the frozen RTL in place,      RTL and bench st
                 design as it is.                                has its own sign-off configurations with
                                                                 ``[frozen]``.
 R11.8  high     The reference model and the bench did not yet   The model's lane enable (18 tests) and three         Chip runs ``enable``, ``enable_resets`` and
-                know the new registers.                         chip runs.                                           ``enable_full``.
+                know the new registers.                         chip runs.                                           ``enable_exchange``.
 R11.9  low      The spare groups, and the spare tie cells that  Floorplan, section Spare cells: 11 groups in         Own spare check on both final levels, with
                 the revision relies on, were not in the         the lane and 12 in the chip, each with a spare       five bad cases.
                 floorplan.                                      tie cell of either value.
@@ -76,9 +76,58 @@ R11.10 low      Which edge writes a record was ambiguous        Lane enable stat
 R11.11 low      The duration of the reset configuration         The specification gives its end, the third           Run ``enable_resets`` (a write in the first
                 write was not stated, yet the first access      core edge after the register file leaves reset.      frame after each reset).
                 after ``rst_n`` depends on it.
+R12.1  high     Sign-off counts the spare high tie as an added  The tie stays, as the section Revision plans. The    ECO stage ``8_eco`` (0 cells changed, fill
+                cell (``cells_added`` 1), because it had no net item is open as a sign-off tool limitation, and the  included); ``make chip-compare-1.2``;
+                in 1.1; placement and base layers show no       ECO stage's own comparison of every cell stands in.  ``[frozen]`` placement and base layers.
+                change.
+R12.2  medium   The macro's views time ``lock`` against         The false path on ``lock`` is proved by the          ``make check-exceptions`` and its bad case;
+                ``clk``, so sign-off's crossing check never     project's exception check, which refuses a lock net  equivalence of the routed chip.
+                sees the lock synchronizer or its first stage.  that reaches more than a synchronizer's first stage.
+R12.3  medium   A drop of one core cycle can miss every edge's  The specification guarantees drops of 8.5 ns and     Run ``resets``: drops of one cycle, 2 ns
+                setup and hold window, so "a cycle or longer is longer, and says a shorter one may be missed.        and 0.4 ns across an edge.
+                always seen" was wrong.
+R12.4  medium   1.1 software that writes ones to unlisted bits  The specification and the interface tell software to Run ``resets``: ``IRQ_ENABLE`` reset 0x1F,
+                enables the new interrupt, and a poller of a    mask both registers to the bits it handles.          writes of 0x1F and 0x3F.
+                nonzero ``EVENTS`` sees bit 5.
+R12.5  medium   The first placement spread the new logic over   ``lock_prev`` moved to group 8 behind the            Sign-off slack and electrical on the routed
+                700 um: the loss net's slew came near its limit synchronizer's 1.1 buffer, and the read of bit 5     1.2 chip.
+                and the func slack fell.                        ends beside its register.
+R12.6  low      ``IRQ_ENABLE[5]`` fell back to another leaf     Each flip-flop's neighbour is chosen as the nearest  ECO stage ``8_eco``; flat timing check
+                than its chain neighbour's, against the stated  core-clock register whose leaf has room, and the     (insertion and skew in both modes).
+                reason.                                         stage refuses any other leaf.
+R12.7  low      After 1.2, groups 4, 7 and 8 have no free flip- The specification gives the spares left. The reach   Open; own spare check with the list of used
+                flop, so a later fix may find one farther than  of free cells of each kind is not checked.           cells.
+                250 um; the spare check measures to group
+                centres.
+R12.8  low      Documents gave 1.1's chain lengths, the wrong   Integration notes, README, ECO plan and              Scan shift simulation; ``make chip-equiv``.
+                group count, 47 rerouted nets against sign-     specification corrected.
+                off's 55, and no equivalence proof of the
+                routed chip.
+R12.9  low      Register-file reset lasts two edges past the    The specification states the reset span, the read-   Run ``resets`` (drop under and across the
+                rise of ``rst_n``; a loss between a read and    then-clear hazard and that the chip assumes neither  release of ``rst_n``).
+                the clearing write vanishes; the lock contract  time.
+                named no minimum low or relock time.
+R12.10 low      The bench had 13 runs against the limit of 12.  The lock-loss checks run in run ``resets`` on its    Sign-off ``design`` and ``bench``.
+                                                                segments.
+R12.11 low      The 1.2 edit of the shared package left the     The release run signs the lane off again.            Sign-off ``levels``.
+                lane's sign-off stale, though the lane is
+                unchanged.
+R12.12 medium   The demapper's service of a waiting decision    The specification, section Lane enable, gives the    Model tests of the bound; runs ``enable``
+                was bounded only by a round of four lanes, so   exact bound, 2k + 3 edges to ``dec_ready`` and 4k +  and ``enable_resets`` placed from it.
+                the enable runs rested on bounds derived in the 4 to the record, and how it is reached.
+                verification plan.
 ====== ======== =============================================== ==================================================== ===========================================
 
 Rows R11.1 to R11.9 come from the review of release 1.1's change, made by a
 reader who had no part in it, with the requirements, the specification's new
 text and the ECO plan. Rows R11.10 and R11.11 are gaps that writing the
-bench from the specification showed.
+bench from the specification showed. Rows R12.1 to R12.11 come from the
+review of release 1.2's metal-only change by a reader who had no part in
+it, with the requirements, the specification, the interface and the ECO
+plan, and R12.12 from the reading of release 1.1.
+
+Row R11.7's fix held for release 1.1. For release 1.2 the main line was
+asked to hold the newest release's RTL, bench and model instead of a
+second patch on the first: the 1.0 and 1.1 layouts are rebuilt from their
+committed synthesized netlists, and the 1.0 and 1.1 sources are those of
+their commits in the list of releases.

@@ -76,7 +76,10 @@ starts. It falls, asynchronously, whenever the delay-locked loop loses its
 lock, for any length of time from a fraction of a cycle up, and rises again
 once the loop has locked again. No reset of the chip reaches the macro, so
 no reset makes ``lock`` fall. The macro's behavioural model drops ``lock``
-only when a testbench asks it to.
+only when a testbench asks it to, by calling ``photon_fe_lock_pkg::drop``
+with the time for which ``lock`` is to stay low, which can be a fraction of
+a cycle, and ``lock`` then falls at once and rises again when that time has
+passed.
 
 Lane ports
 ----------
@@ -248,8 +251,12 @@ is set. ``REVISION`` reads 0x0101 in release 1.1 and 0x0102 in release
 1.2; ``ID`` is unchanged.
 
 ``EVENTS[5]`` is set two ``core_clk`` edges after the synchronizer's first
-stage first takes the macro's ``lock`` low, one edge after ``status[0]``
-falls, and stays set until you write 1 to it; rising lock sets nothing.
+stage first takes the macro's ``lock`` low, once the synchronizer has shown
+it high, one edge after ``status[0]`` falls, and stays set until you write
+1 to it; rising lock sets nothing. A drop of 8.5 ns or longer is always
+seen. Mask ``EVENTS`` and ``IRQ_ENABLE`` to the bits you handle: a driver
+written for 1.1 that writes 0xFFFFFFFF to ``IRQ_ENABLE`` enables the new
+event.
 ``IRQ_ENABLE[5]`` is reset to 0, so the new event raises no interrupt until
 you enable it. Both are reset by ``rst_n`` alone and keep their values
 through both soft resets; a lock loss during a soft reset is recorded, one

@@ -243,15 +243,64 @@ waiting in the lane's queue at edge w, and one that the demapper has taken
 and not yet finished, therefore follows the new value.
 
 The edge w of a write follows from its SPI frame as the interface
-specification, section SPI access timing, gives for every access. Because
-it depends on the phase of the two clocks, a host that needs a given record
-to fall on one side of the change should leave several core cycles between
-w and that record.
+specification, section SPI access timing, gives for every access. It
+depends on the phase of the two clocks, so a host that needs a given record
+to fall on one side of the change must place w by the bounds below with
+that uncertainty included.
 
-The demapper registers the record of a decision k + 2 edges after the edge
-at which it raises ``dec_ready`` for it, when its lookup stage is free at
-that edge; otherwise the lookup first finishes the decision before it,
-which takes at most k edges more.
+A lane pushes each decision into its queue at edge s_close + 26 and shows
+it on ``dec_valid`` from that edge. The demapper raises ``dec_ready`` for it
+2 to 2k + 3 edges later, and registers its record k + 2 to 2k + 1 edges
+after ``dec_ready``. The record of a symbol that closed in sample s_close is
+therefore registered at an edge from s_close + 30 + k to s_close + 30 + 4k.
+
+===  =============================  =============================
+k    ``dec_ready``, edge            Record, edge
+===  =============================  =============================
+1    s_close + 28 to s_close + 31   s_close + 31 to s_close + 34
+4    s_close + 28 to s_close + 37   s_close + 34 to s_close + 46
+6    s_close + 28 to s_close + 41   s_close + 36 to s_close + 54
+===  =============================  =============================
+
+These bounds hold while every decision in the demapper has the same k. After
+a write of ``SYMBOL_K`` the lanes take the new k at their own symbol ends,
+so for a while decisions of both values meet in the demapper. A decision of
+k behind three decisions at ``K_MAX`` gets ``dec_ready`` up to 2 ``K_MAX`` + 3
+= 15 edges after it is shown, and its record up to 22 + k edges after it is
+shown (s_close + 48 + k).
+
+The latest edges are reached when three other lanes are served first. The
+round-robin order puts a lane last when it was the last one served, the
+first two of the other decisions pass into the idle job and lookup stages
+at once, and each one after them waits k edges for the lookup of the one
+before it. For example, with every lane at k = 6 and lane 3 served last,
+lanes 0 and 3 showing a decision at edge P, lane 1 at P + 1 and lane 2 at
+P + 7 give lane 3 ``dec_ready`` at P + 15 and its record at P + 28. In
+normal traffic, when all four lanes close a symbol in the same sample, the
+lane served last in each round has its record at s_close + 30 + 4k.
+
+The bounds cannot be exceeded because of the symbol length. Even with the
+frequency word at its upper clamp a sample advances by less than five half
+slots, so a lane closes its symbols at least 25 cycles apart. Consider a run
+of decisions that the lookup takes back to back. The first is taken by an
+idle demapper two edges after it is shown, and every other decision of the
+run was shown no earlier than the first one. The m-th decision of the run
+has its record m lookups after the run starts, and no lane shows two
+decisions within 25 edges, so the m-th was shown at least 25 edges later
+for each full group of four decisions ahead of it. Four lookups take at
+most 4 ``K_MAX`` = 24 edges, which is less than 25, so the fourth decision
+of a run waits longest. The same argument shows that each decision has
+left the lane's queue before the lane's next decision arrives, so the queue
+never holds two decisions, every decision is shown at s_close + 26, and no
+decision is lost.
+
+To make a write govern the records of symbol n and not those of symbol
+n - 1, carry it out at an edge w from the latest record edge of symbol
+n - 1 up to one edge before the earliest record edge of symbol n, taking
+each over the lanes whose bit changes. For lanes at one k that close their
+symbols in the same sample, the range holds s_close(n) - s_close(n-1) - 3k
+edges. That is 20 edges at k = 4 with 32-cycle symbols, and never fewer
+than 7, since symbols last at least 25 cycles.
 
 A loss that the lane reports with ``stat_dec_lost`` high in a cycle sets
 ``EVENTS[i]`` only if ``LANE_ENABLE[i]`` is 1 in the same cycle: the register
@@ -309,24 +358,36 @@ f + 2      ``EVENTS[5]`` set
 f + 3      ``spi_irq`` high, when ``IRQ_ENABLE[5]`` is set
 =========  ===============================================================
 
-A drop of ``lock`` that a rising edge of ``core_clk`` samples low is seen,
-however short, and one that lasts a full core cycle (7.5 ns) or longer
-always covers such an edge. A shorter drop that falls between two edges,
-or that violates the first stage's setup or hold, may be missed, and
-moves f by one edge at most. Lock rising again raises no event, and further
-losses leave the bit set.
+A drop of ``lock`` is seen when the first stage samples it low at a rising
+edge of ``core_clk``. A drop that lasts at least 8.5 ns (the core cycle of
+7.5 ns plus the first stage's setup and hold window, the clock uncertainty
+and margin) always covers such an edge with its timing met. A shorter drop
+may be missed, and an end of a drop that meets an edge within that window
+can move f by one edge. Lock rising again raises no event, and further
+losses leave the bit set. A loss that follows the host's read of
+``EVENTS`` and comes before its clearing write is cleared with the earlier
+one, as for every write-1-to-clear bit, so a host that must count losses
+clears the bit first and reads ``STATUS[0]`` after.
 
 ``EVENTS[5]`` is write-1-to-clear like the other bits of ``EVENTS``. A
 clearing write carried out at the edge at which a loss sets the bit (the
 loss high in the cycle before) leaves it set, as the interface
 specification, section Outcome of each access, gives for every event.
-``IRQ_ENABLE[5]`` is reset to 0, so software written for release 1.1 sees
-no new interrupt; ``spi_irq`` is high in the cycle after any bit of
-``EVENTS`` and ``IRQ_ENABLE`` are both set, bit 5 included.
+``IRQ_ENABLE[5]`` is reset to 0, so software written for release 1.1 that
+writes 0 to the bits that the 1.1 register map does not list sees no new
+interrupt. Software that writes ones there, such as 0xFFFFFFFF to
+``IRQ_ENABLE``, enables the new event, and software that polls for a
+nonzero ``EVENTS`` sees bit 5 too; both must mask the register to the bits
+they handle. ``spi_irq`` is high in the cycle after any bit of ``EVENTS``
+and ``IRQ_ENABLE`` are both set, bit 5 included. A read of ``EVENTS``
+carried out at the edge at which bit 5 is set returns the value from before
+that edge.
 
 Both bits belong to the register file, which only ``rst_n`` resets. While
-``rst_n`` is low the synchronizer, ``lock_prev`` and ``EVENTS[5]`` are held
-at 0, so a drop during the chip reset is not recorded. After the release a
+the register file is in reset, from the fall of ``rst_n`` to the second
+``core_clk`` edge after its rise (section Resets), the synchronizer,
+``lock_prev`` and ``EVENTS[5]`` are held at 0, so a drop during the chip
+reset is not recorded. After the release a
 loss is recorded only once the synchronizer has shown ``lock`` high for a
 cycle: with ``lock`` low at the release, no event is raised, and the first
 fall after ``lock`` has been seen high sets the bit. The core and output
@@ -469,7 +530,8 @@ cycle before as a hit flag and a fine time in eighths of the cycle, and it
 keeps the last configuration word written. A later edge of the same pixel in
 the same cycle is lost. ``lock`` rises asynchronously once the delay-locked
 loop has locked, and falls, at any time and for any length, when the loop
-loses its lock, until it has locked again. The interface specification, section Photon front end,
+loses its lock, until it has locked again. The chip assumes no minimum low
+time and no relock time. The interface specification, section Photon front end,
 gives the ports, the cycle bounds and the timing.
 
 Floorplan
@@ -738,11 +800,51 @@ to lie at most 17.9 um from their points, and the farthest register is
 included, from 74.7% to 75.2%. The floorplan check's 75% applies to the
 placed lane, which the ECO leaves as it was.
 
+
 You check both final layouts with ``make check-spares``. Each spare cell's
 inputs must be on a net that a tie cell alone drives, its outputs must be
 unloaded, and every register must lie within the level's bound of a group.
-``make check-spares-bad`` shows that the check refuses an untied input, a
-loaded output and a register too far away.
+A spare cell that a later metal change takes is named in that change's
+list, and the check then asks the opposite of it: no input left on a tie and
+an output that drives a load. ``make check-spares-bad`` shows that the check
+refuses an untied input, a loaded output, a register too far away, and a
+listed cell still on its tie.
+
+Spares used by release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 takes 18 chip spare cells from groups 4, 6, 7, 8 and 9 for the
+lock-loss event and the revision (section Front-end lock loss), and leaves
+the lane's spares untouched. Each flip-flop that it takes becomes a scan
+register in the metal: the group's multiplexer drives its ``D``, with the
+functional next state on ``A0``, the scan input on ``A1`` and a scan
+enable net on ``S``, and the flip-flop is stitched between two neighbours of
+a chip-level chain.
+
+===================  =====  =====  ==========================  =====================
+Register             Group  Chain  Clock leaf                  Reset
+===================  =====  =====  ==========================  =====================
+``lock_prev``        8      1      ``clknet_leaf_5__00722_``   register-file reset
+``EVENTS[5]``        7      1      ``clknet_leaf_43__00722_``  register-file reset
+``IRQ_ENABLE[5]``    4      0      ``clknet_leaf_76__00722_``  register-file reset
+===================  =====  =====  ==========================  =====================
+
+A used flip-flop's ``CLK`` moves from the group's tie to the core clock leaf
+that clocks the register after it on the chain, because then the shift from
+its neighbour and into the next register sees almost no skew, and its
+insertion delay is that of a register nearby. The neighbour is therefore
+chosen as the nearest core-clock register whose leaf has fewer than the
+kit's limit of eight sinks, on a chain that keeps the chains balanced.
+``RESET_B`` takes the nearest register-file reset net with room, because
+the three registers belong to the register file, which only ``rst_n``
+resets, whatever the domain of their scan neighbours. The chains grow from
+1,349, 1,348, 1,351 and 1,351 flip-flops to 1,350, 1,350, 1,351 and 1,351.
+
+After release 1.2, 102 chip spare cells are left, among them nine free
+flip-flops, nine multiplexers and seven free AND-OR gates. Groups 4, 7 and 8
+have no flip-flop left, so the nearest free spare flip-flop can be farther
+from a register-file register than the 250 um bound, which the check
+measures to a group's centre, whatever is left in it.
 
 Clocks and clock tree
 ---------------------

@@ -231,6 +231,13 @@ reset. Segment N has five files.
     changes, and bit 60 set for a write that the bench places in traffic.
     ``records_N.hex`` leaves out the records of disabled lanes.
 
+``exchange_N.hex``
+    Only in ``enable_exchange``. One 64-bit word for each record of the two
+    windows, in the order in which the demapper registers them: bits 63:60
+    the window (1 or 2), bit 59 set when the record is written, 31:0 the
+    record. A last word with 3 in bits 63:60 holds in bits 31:0 the edge
+    after which the bench raises ``out_ready``.
+
 Chip cases
 ~~~~~~~~~~
 
@@ -270,8 +277,9 @@ enable           0: 200, k = 4                               clean      eight si
 enable_resets    0: 60 at k = 4, 1: 220 at ``K_MAX``,        clean      ``LANE_ENABLE`` written in traffic, under
                  2: 40 at k = 4                                         each soft reset and in the first frame after
                                                                         each reset
-enable_full      0: 400, k = 4                               clean      a full FIFO with every lane disabled, then
-                                                                        with one lane enabled
+enable_exchange  0: 460, k = 4                               clean      a full FIFO with every lane disabled, then
+                                                                        with two places left, met by three lanes,
+                                                                        and by two with the third disabled (R11.3)
 ===============  ==========================================  =========  =============================================
 
 The model's records of ``workload`` imply 316.8 Mb/s at 19 bits a record,
@@ -290,37 +298,32 @@ Lane enable runs
 
 The ``enable`` runs compare every record with the model, lane by lane and
 with no gap allowed, except around the output soft reset of
-``enable_resets`` and the full FIFO of ``enable_full``. A lane whose last
-value in the list is disabled must deliver no record beyond its list, and
-while every lane is disabled no byte may leave at all.
+``enable_resets`` and the full FIFO of ``enable_exchange``. A lane whose
+last value in the list is disabled must deliver no record beyond its list,
+and while every lane is disabled no byte may leave at all.
 
 Each write in traffic is placed so that the specification's edge rule puts
-the records on a known side of it, from the bounds below, in ``core_clk``
-edges. The bench puts ``spi_sck`` edge 47 of the write 2 ns after edge E.
-
-=================================================  ==================================
-Event                                              Edge
-=================================================  ==================================
-write carried out, w                               E + 4 or E + 5, by the phase
-first record of a symbol closed at s               s + 28 + k or later
-last record of a symbol closed at s                s + 52 + 2k or earlier
-=================================================  ==================================
-
-The record bounds take the decision shown from cycle s + 26, a wait of at
-most a round of four lanes (24 cycles) for ``dec_ready``, and k + 2 edges,
-or up to 2k + 2 behind another decision, to the record. For a write that
+the records on a known side of it. The bench puts ``spi_sck`` edge 47 of the
+write 2 ns after ``core_clk`` edge E, so the write is carried out at E + 4
+or E + 5, by the phase. The specification's section Lane enable registers
+the records of a symbol closed at s from edge s + 30 + k to s + 30 + 4k when
+every lane runs at one k, as in every ``enable`` segment. For a write that
 governs symbol n on, every E from the last record edge of symbol n - 1 less
-4 up to the first record edge of symbol n less 6 separates the two, and the
-bench takes the middle of that range. At k = 4 the range is three edges
-wide when the symbols are 32 cycles apart. At ``K_MAX`` it is one edge wide,
-and empty when symbol n - 1 lasts 31 cycles, so the generator refuses such
-a write and you must move it to another symbol.
+4 up to the first record edge of symbol n less 6 separates the two, over the
+lanes whose bit changes, and the bench takes the middle of that range. With
+the lanes closing together and 32-cycle symbols the range is 19 edges wide
+at k = 4 and 13 at ``K_MAX``, and it stays open down to the shortest symbol
+of 25 cycles. The generator still refuses a write whose range is empty,
+which only lanes whose symbol ends lie far apart can give. Release 1.1
+placed the writes by a looser bound of its own, under which the range was
+three edges wide at k = 4 and one at ``K_MAX``, and 13 of the 222 symbols of
+``enable_resets`` segment 1 could take no single-lane write.
 
 The first write after a reset starts its frame in the first ``spi_sck``
 period after the release of ``rst_n``, or right after the frame that clears
 a soft reset. The host holds ``spi_sck`` low before edge 47 until the next
 placed edge, at most 44 cycles, which is the longest symbol.
-``enable_resets`` needs 247.5, 240.0 and 223.2 ns for its three.
+``enable_resets`` needs 217.5, 240.0 and 178.2 ns for its three.
 
 =========================  ========================================================
 Run                        Steps
@@ -340,12 +343,36 @@ Run                        Steps
                            after its release; the pin reset sets 0xF, so lane 0
                            delivers its records from symbol 0 of segment 2, and
                            lane 1 is disabled in the first frame after the release
-``enable_full``            ``out_ready`` held low until the FIFO overflows, every
+``enable_exchange``        ``out_ready`` held low until the FIFO overflows, every
                            lane disabled and ``EVENTS`` cleared, which must stay
-                           clear for 16 symbols with the FIFO full; lane 2 enabled
-                           alone, which must set ``EVENTS[4]`` and ``spi_irq``;
-                           the FIFO drains and every lane delivers its records again
+                           clear for 16 symbols with the FIFO full; two records
+                           let out; lanes X, Y and Z enabled for the first window,
+                           which drops Z's record and sets ``EVENTS[4]`` and
+                           ``spi_irq``; every lane disabled, ``EVENTS`` cleared,
+                           two records let out; Y and Z alone enabled for the
+                           second window, whose records of both lanes must be
+                           written while ``EVENTS`` and ``spi_irq`` stay clear; the
+                           FIFO drains and every lane delivers its records again
 =========================  ========================================================
+
+``enable_exchange`` covers the exception of the full FIFO (review row
+R11.3). X, Y, Z and W are the lanes in the order in which the demapper
+registers their records of the second window, lanes 2, 3, 0 and 1 in the
+case, and W stays disabled in both windows. The bench lets exactly two records
+out by dropping ``out_ready`` at the first byte of the second, so the
+serializer sends two more bytes of it and starts no other, and
+``FIFO_LEVEL`` must then read 254. In the first window X's and Y's records
+take the two places. In the second, with X disabled, Z's record takes the
+place that X's took. The model runs the demapper edge by edge to find this
+order, and it checks that with X enabled the second window too would drop
+Z's record. ``out_ready`` rises for good one edge after the second window's
+last record edge by the specification's bound, which leaves 18 edges before
+the first record of the next symbol can meet the FIFO. Each record of the
+two windows must have left the FIFO exactly when the model says it was
+written. ``spi_irq`` must stay low while every lane is disabled and from
+the clear before the second window to the end of the run. The run replaces
+release 1.1's ``enable_full``, whose steps it contains, because the bench
+may have twelve runs at most.
 
 Every read of ``LANE_ENABLE`` after a write must return the value written.
 ``EVENTS[3:0]`` stays clear in every run, since no lane loses a decision in
@@ -380,6 +407,12 @@ The model settles these points, where the specification leaves a choice.
   in ``model/tests/test_enable.py``). The lanes themselves run as before.
   The bench's placement of each write makes this equal to the
   specification's edge rule.
+- The demapper's service is modelled edge by edge, with the lanes' queues,
+  the round-robin choice, the four-cycle wait after ``dec_ready``, and the
+  job and lookup stages (``model/ppmrx_model/service.py``). It gives the
+  edge of each ``dec_ready`` and record, which the tests hold to the
+  specification's bounds for every k and the case ``enable_exchange`` uses
+  to order its records.
 
 Loop results
 ~~~~~~~~~~~~
@@ -547,12 +580,12 @@ Lane enable mutants
 Of the chip's drawn mutants only one touches the release 1.1 logic, the
 lost reset of ``dec_lost_q``, whose line now holds the enable mask. None
 falls on the demapper's gate, the ``LANE_ENABLE`` register or the decode of
-the two new registers. ``tests/enable_mutants.py``, which the test patch
-adds, therefore applies mutants of that logic by hand. It changes a copy of
-``ppmrx_demapper.sv`` or ``ppmrx_regfile.sv`` of the patched sources in its
-output folder, points a copy of ``tb/chip/files.f`` at it and runs
-``enable``, ``enable_resets``, ``enable_full`` and ``stalls`` in the
-simulator of ``tools/tools.mk`` until one fails. It first runs them on the
+the two new registers. ``tests/enable_mutants.py`` therefore applies
+mutants of that logic by hand. It changes a copy of ``ppmrx_demapper.sv``
+or ``ppmrx_regfile.sv`` in its output folder, points a copy of
+``tb/chip/files.f`` at it and runs ``enable``, ``enable_resets``,
+``enable_exchange`` and ``stalls`` in the simulator of ``tools/tools.mk``
+until one fails. It first runs them on the
 design as written and stops if any fails, and it stops when a change does
 not apply exactly once.
 
@@ -560,8 +593,16 @@ not apply exactly once.
 
    make eco-mutants
 
-On the patched sources of commit 7c4394f it caught 17 of 19
-(``build/eco/mutants/results.csv``).
+On the patched sources of commit 7c4394f it caught 17 of 19, and on the
+1.2 sources it catches the same 17 (``build/eco/mutants/results.csv``).
+
+The same target runs ``tests/lock_mutants.py`` on 26 hand-made mutants of
+the release 1.2 logic: ``lock_prev`` taken from the first stage or not at
+all, the loss on either edge, a clear that beats a new loss, the reset and
+write of ``IRQ_ENABLE[5]``, the read of bit 5, ``spi_irq`` without bit 5
+or a cycle early, and the old revision. It runs the lock-loss checks
+(case ``lock``, which run ``resets`` also ends with) and catches all 26
+(``build/eco/lock_mutants/results.csv``).
 
 =======================  ==========================================  =================  ========
 Mutant                   Change                                      First failing run  Verdict
@@ -757,10 +798,13 @@ After the freeze, a change to anything under ``rtl/`` needs a reason from a
 report, a review finding or a failing test, and its commit names that
 reason.
 
-Release 1.1 leaves ``rtl/``, ``tb/`` and ``model/`` as release 1.0 froze
-them. Its change to them is the pair of patches in ``eco/``, which make
-applies to a copy under ``build/eco/src``, so the 1.0 runs above keep
-running on the frozen sources and the 1.1 runs on the copy.
+Release 1.1 left ``rtl/``, ``tb/`` and ``model/`` as release 1.0 froze
+them and carried its change as two patches in ``eco/``. From release 1.2
+on, these folders hold the newest release, and the layouts of 1.0 and 1.1
+are rebuilt from their committed synthesized netlists. The runs above are
+those of the 1.0 sources at their commits. Release 1.2's change to
+``rtl/`` is the lock-loss event and the revision (specification, section
+Front-end lock loss), each line written by hand in the register file.
 
 Release 1.1 checks
 ------------------
