@@ -44,7 +44,7 @@ HANDOFF_CHIP := $(CHIP_BUILD)/$(CHIP_FINAL).gds $(CHIP_BUILD)/$(CHIP_FINAL).v $(
 HANDOFF_LANE := $(LANE_BUILD)/7_final.gds $(LANE_BUILD)/7_final.v $(LANE_SPEF_1_1) $(HANDOFF_LANE_SDC) \
     $(LANE_VIEWS_1_1)/$(LANE_TOP).lef $(foreach corner,$(CHIP_CORNERS),$(LANE_VIEWS_1_1)/$(LANE_TOP)_$(corner).lib)
 HANDOFF_FRONTEND := $(CHIP_VIEWS) views/photon_fe/photon_fe_model.sv
-HANDOFF_REPORTS := $(ECO_BUILD)/chip/handoff/photon_fe_timing.rpt $(CHIP_BUILD)/handoff/photon_fe_ir.rpt
+HANDOFF_REPORTS := $(ECO_BUILD)/chip_1_2/handoff/photon_fe_timing.rpt $(CHIP_BUILD)/handoff/photon_fe_ir.rpt
 
 # Copy a level's layout, netlist and parasitics under its top's name
 # Arguments: build folder, top, target folder, final stage

@@ -22,6 +22,7 @@ chip-signoff-3  chip   d5596fc  whole sign-off run, FAIL     +0.490      0.000  
 release-1.0     both   86f1f35  make signoff, clean, PASS    +0.490      0.000     +0.078       0          0           123,323
 eco-1           both   c3a459c  1.1 ECO, make signoff, FAIL  +0.490      0.000     +0.081       0          0           125,830
 release-1.1     both   7c4394f  1.1 ECO, clean, PASS         +0.490      0.000     +0.081       0          0           125,849
+eco-2           chip   482263f  1.2 metal ECO, sign-off FAIL +0.373      0.000     +0.083       0          0           125,849
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
