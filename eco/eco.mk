@@ -58,6 +58,7 @@ lane-equiv-1.1: $(LANE_BUILD)/equiv_1.1/passed
 # The netlist was synthesized from eco/patch/ppmrx_patch_1_1.sv with the 1.1 sources, whose revision
 # number it carries; make chip-patch at release 1.1's commit writes it again.
 $(ECO_BUILD)/chip/patch/patch.tcl: $(PATCH_NETLIST_1_1) scripts/eco_patch.py
+	mkdir -p $(dir $@)
 	python3 scripts/eco_patch.py $< $@
 chip-patch: $(ECO_BUILD)/chip/patch/patch.tcl
 
