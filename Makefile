@@ -27,6 +27,7 @@ include flow/handoff.mk
 include flow/release.mk
 include flow/records.mk
 -include flow/spares.mk
+include flow/formal.mk
 
 .PHONY: help ci
 help:
@@ -38,7 +39,7 @@ help:
 	@echo "hand-off: make handoff (views under build/handoff, listed in its MANIFEST), make bondout"
 
 # Checks on every landing
-ci: ci-bench ci-model ci-lane ci-chip ci-checks ci-eco
+ci: ci-bench ci-model ci-lane ci-chip ci-checks ci-eco formal-lost
 
 # Own checks on the placed chip, and each on its bad case
 ci-checks: ci-chip

@@ -53,9 +53,9 @@ R11.3  low      With the FIFO full, disabling a lane changes    The specificatio
                 which record of another lane is dropped.        rule that other lanes' records are unchanged.        disabled, a record of lane 0 that would have
                                                                                                                      been dropped is written and ``EVENTS[4]`` stays
                                                                                                                      clear.
-R11.4  low      Losses are masked at the loss and records at    The specification states both edges and the          Not testable at the pins, since no decision is
-                their registration, so around a change the      disagreement.                                        lost (DR1); two hand-made mutants of the mask
-                events and the records can disagree.                                                                 survive for this reason.
+R11.4  low      Losses are masked at the loss and records at    The specification states both edges and the          No decision is lost (DR1), so no pin shows it.
+                their registration, so around a change the      disagreement.                                        ``make formal-lost`` proves on the RTL that the
+                events and the records can disagree.                                                                 mask never acts and its mutants are equivalent.
 R11.5  low      The ECO plan's ``ready`` could be read as the   The plan and the patch name the configuration        Equivalence of the routed 1.1 chip with the
                 register file's ``ready``, which also falls     writer's ``reset_done``.                             1.1 RTL; run ``enable_resets`` writes under
                 with the core soft reset.                                                                            each soft reset.

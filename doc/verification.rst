@@ -642,11 +642,12 @@ lane   ``u_ranker.fetch_valid`` stuck at 1        Equivalent. The list then also
                                                   between symbols, but the detector reads it
                                                   only in the cycle after word 15 is merged,
                                                   and word 0 of the next symbol restarts it.
-chip   ``u_regfile.dec_lost_q`` never reset, and  No decision is lost in the chip, because the
-       by hand ``lost_unmasked`` and              demapper serves a lane within 24 cycles and a
-       ``lost_mask_inverted``                     lane decides at most once in 25, so the
-                                                  register only ever holds 0, and the mask on
-                                                  its input never acts.
+chip   ``u_regfile.dec_lost_q`` never reset, and  Equivalent, proved. No decision is lost in the
+       by hand ``lost_unmasked`` and              chip, so the register only ever holds 0 and the
+       ``lost_mask_inverted``                     mask on its input never acts. ``make
+                                                  formal-lost`` proves it on the RTL by
+                                                  k-induction, and each mutant equivalent
+                                                  (section Property proofs).
 chip   ``diag_request_q`` of lane 3 and           A lane leaves reset at least three
        ``diag_ack`` of lane 2 never reset         ``core_clk`` edges after the register file,
                                                   which sends no window read in that time, so
@@ -657,6 +658,42 @@ chip   ``diag_request_q`` of lane 3 and           A lane leaves reset at least t
                                                   lane bench fails on a lane with either reset
                                                   removed.
 =====  =========================================  ==============================================
+
+Property proofs
+---------------
+
+``make formal-lost`` proves on the RTL, in mode ``func`` from reset, that no
+lane ever reports a lost decision, so ``dec_lost_q`` and ``EVENTS[3:0]``
+stay 0 and no mutant of the lost-decision mask can change an output. The
+proof files are in ``tests/formal``, and each proof is also run on a bad
+input that must fail. It ran in about two minutes, with 20 of 20 runs
+as expected (``build/formal/lost/results.csv``).
+
+==========================  ========================================================  =========
+Run                         What it proves                                            Result
+==========================  ========================================================  =========
+``demapper_bound``          against the lane's handshake contract alone, every        proved
+                            decision shown gets ``dec_ready`` within 21 edges; 20
+                            fails with a trace (``demapper_bound_short``)
+``loop_clamp``              the frequency word stays within 0x600000 to 0x9FFFFF      proved
+``lane_push_spacing``       a lane pushes a decision at most once in 25 cycles, and   proved
+                            26 fails
+``lane_queue``              with such pushes and that service, the queue never        proved
+                            loses a decision and its second entry is never used
+``fabric``                  four real queues with the real demapper: no loss, and     proved
+                            no decision waits more than 19 edges
+``core``                    four full lanes, the demapper and ``dec_lost_q``, with    proved
+                            settings and resets left free: ``stat_dec_lost`` is 0
+``regfile_lost_*``          ``lost_unmasked``, ``lost_mask_inverted`` and the drawn   proved
+                            mutant without reset leave every output unchanged
+==========================  ========================================================  =========
+
+The bound of 19 edges with real lanes is a proved upper bound and not
+shown to be reached. The specification's exact bound, 2k + 3 edges from
+the decision shown to ``dec_ready`` (15 at k = 6), comes from an exhaustive
+search of a register-level model of the four queues and the demapper,
+which matches the RTL edge for edge on random schedules. The proofs are of
+the RTL, not of the netlists.
 
 Random starts
 -------------
