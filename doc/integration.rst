@@ -4,7 +4,7 @@ Bankswallow-PPMRX integration notes
 Bankswallow-PPMRX is a 2,332.80 x 2,286.90 um die in IHP SG13G2 with 66
 pads for a 72-pin QFN. It holds the photon front-end macro in the lower left
 corner, four copies of the hardened lane and the chip-level logic. These
-notes are for the teams that receive release 1.1: the package and board
+notes are for the teams that receive release 1.2: the package and board
 teams, the software team and the front end's designers. The floorplan, clocks and power grid
 are derived in the specification, and the ports and registers are given in
 the interface specification. Figures name the run that produced them, and
@@ -33,10 +33,38 @@ A 1.0 chip answers an access to 0x000A or 0x000B as an unknown address
 specification, section Register map, and the specification, section Lane
 enable, give the edges at which a ``LANE_ENABLE`` write takes effect.
 
-To build release 1.0 again, check out its commit from the document
-Releases and run ``make signoff`` there, or run ``make lane-final
-chip-final`` at the head of the repository, which builds the 1.0 layouts
-from their committed netlists as the first step of every 1.1 build.
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 changed in Metal1 to Metal5 and their vias
+alone: every cell of 1.1 keeps its place, master and orientation, fill
+included, and the base layers and the two top metals are those of 1.1. The
+lane is unchanged. A mask set of 1.1 therefore takes 1.2 by new masks for
+Metal1 to Metal5 and Via1 to Via4 only, and a board or package designed for
+1.0 or 1.1 takes 1.2 as it is.
+
+=================  ================================================================
+Change             What you see
+=================  ================================================================
+``EVENTS[5]``      set when the front end's lock falls, held until you write 1 to
+                   it; a drop of 8.5 ns or longer is always seen
+``IRQ_ENABLE[5]``  reset 0; with it set, ``spi_irq`` also follows ``EVENTS[5]``
+``REVISION``       reads 0x0102
+scan               the three new registers are scan registers; chains 0 and 1
+                   grow by one and two flip-flops (section Test mode and scan)
+=================  ================================================================
+
+Software written for 1.1 must mask ``EVENTS`` and ``IRQ_ENABLE`` to the
+bits it handles: a 1.1 driver that writes 0xFFFFFFFF to ``IRQ_ENABLE``
+enables the new interrupt, and one that polls for a nonzero ``EVENTS`` sees
+bit 5 after any loss of lock. A 1.1 chip reads both bits as 0 and
+``REVISION`` as 0x0101. The specification, section Front-end lock loss,
+gives the edges, the resets and the guaranteed drop length.
+
+To build release 1.0 or 1.1 again, check out its commit from the document
+Releases and run ``make signoff`` there. At the head of the repository,
+``make chip-final-1.2`` builds the 1.1 layouts from the committed netlists
+as the first steps of every 1.2 build.
 
 Hand-off views
 --------------
@@ -53,11 +81,11 @@ prints a summary.
 ==============================================  ==============================================  ==========================
 File under ``build/handoff/``                   Contents                                        Built by
 ==============================================  ==============================================  ==========================
-``chip/ppmrx_chip.gds``                         sealed, filled layout, merged with the lane     ``make chip-final-1.1``
+``chip/ppmrx_chip.gds``                         sealed, filled layout, merged with the lane     ``make chip-final-1.2``
                                                 and the kit's cell, pad and SRAM layouts; the
                                                 front end is an empty cell
-``chip/ppmrx_chip.v``                           routed netlist, without fill cells              ``make chip-final-1.1``
-``chip/ppmrx_chip_{slow,typ,fast}*.spef``       parasitics at the three corners                 ``make chip-final-1.1``
+``chip/ppmrx_chip.v``                           routed netlist, without fill cells              ``make chip-final-1.2``
+``chip/ppmrx_chip_{slow,typ,fast}*.spef``       parasitics at the three corners                 ``make chip-final-1.2``
 ``chip/func.sdc``, ``chip/shift.sdc``           constraints of both modes                       the repository
 ``chip/ppmrx_chip.lef``                         outline and pins of the die                     ``make chip-abstract``
 ``chip/ppmrx_chip_{slow,typ,fast}*.lib``        timing model of the die's pins in mode          ``make chip-abstract``
@@ -71,7 +99,7 @@ File under ``build/handoff/``                   Contents                        
 ``lane/ppmrx_lane_shift.sdc``                   routed lane with every budget as a number
 ``photon_fe/*``                                 the front end's abstract, timing views, LVS     ``make chip-views``
                                                 stub and behavioural model
-``reports/photon_fe_timing.rpt``                setup and hold slack at each macro pin, both    ``make chip-macro-timing-1.1``
+``reports/photon_fe_timing.rpt``                setup and hold slack at each macro pin, both    ``make chip-macro-timing-1.2``
                                                 modes, slow and fast
 ``reports/photon_fe_ir.rpt``                    static drop at ``VDDA`` and ``VSSA``            ``make check-ir``
 ==============================================  ==============================================  ==========================
@@ -136,7 +164,7 @@ a TopMetal1 column beside the macro's left edge and a TopMetal2 row below
 it, joined to both of the net's pads.
 
 The static drop at the workload's power, summed over the chip and the lane
-(release-1.1, combined by ``make check-ir``):
+(release-1.2, combined by ``make check-ir``):
 
 =====================  ===========  ==========
 Rails                  Worst drop   Limit
@@ -168,14 +196,14 @@ Mode                  Corner  Insertion (ns)    Skew (ns)
 ====================  ======  ================  ==============
 ``func``              slow    1.703 to 1.982    0.279
 ``func``              fast    0.693 to 0.778    0.085
-``shift``             slow    1.659 to 1.982    0.322
+``shift``             slow    1.660 to 1.982    0.322
 ``shift``             fast    0.675 to 0.796    0.121
 ====================  ======  ================  ==============
 
 The limits are 3.5 ns of insertion and 0.6 ns of skew. The figures are from
 the flat timing check on the routed chip with its lanes (``make
-check-flat-timing``, release-1.1), which counts 5,133 sinks in mode
-``func`` and 5,410 in mode ``shift``.
+check-flat-timing``, release-1.2), which counts 5,136 sinks in mode
+``func`` and 5,413 in mode ``shift``.
 
 ``out_clk_fwd`` is ``out_clk`` inverted and delayed by about 2 ns, launched
 beside the record bus's registers in the right strip. The record bus's
@@ -199,7 +227,8 @@ Bring the chip up in this order:
    high while ``rst_n`` is released, and all accesses return busy until the
    reset configuration is written.
 5. Wait for ``status[0]``, which rises once the macro's delay-locked loop
-   has locked, 32 cycles after ``clk`` starts.
+   has locked, 32 cycles after ``clk`` starts. If the loop loses its lock
+   later, ``status[0]`` falls and ``EVENTS[5]`` records it.
 
 ``rst_n`` is asserted asynchronously and released through one synchronizer
 each for ``core_clk`` and ``out_clk``. ``spi_sck`` has no reset
@@ -226,15 +255,19 @@ flops into its lane's chain, and from the lane to its scan output.
 =====  ===============  ==========  ===================  ==========  ======  ================
 Chain  Input pad        Chip flops  Lane                 Lane flops  Length  Output pad
 =====  ===============  ==========  ===================  ==========  ======  ================
-0      ``scan_in[0]``   263         ``u_core.u_lane0``   1,086       1,349   ``scan_out[0]``
-1      ``scan_in[1]``   262         ``u_core.u_lane1``   1,086       1,348   ``scan_out[1]``
+0      ``scan_in[0]``   264         ``u_core.u_lane0``   1,086       1,350   ``scan_out[0]``
+1      ``scan_in[1]``   264         ``u_core.u_lane1``   1,086       1,350   ``scan_out[1]``
 2      ``scan_in[2]``   265         ``u_core.u_lane2``   1,086       1,351   ``scan_out[2]``
 3      ``scan_in[3]``   265         ``u_core.u_lane3``   1,086       1,351   ``scan_out[3]``
 =====  ===============  ==========  ===================  ==========  ======  ================
 
-The counts are from the scan check on the routed chip (release-1.1). The
-ECO put the four ``LANE_ENABLE`` registers into chains 2 and 3, two each.
-The spare flip-flops are on no chain, with every input tied low.
+The counts are from the scan check on the routed chip (release-1.2). The
+1.1 ECO put the four ``LANE_ENABLE`` registers into chains 2 and 3, two
+each, and the 1.2 ECO put ``IRQ_ENABLE[5]`` into chain 0 and ``lock_prev``
+and ``EVENTS[5]`` into chain 1. Each of these three is a spare flip-flop
+behind a spare multiplexer that selects the scan input while ``scan_en`` is
+high, so it shifts like every other register. The unused spare flip-flops
+are on no chain, with every input tied low.
 
 A chain takes its chip flops by clock domain, first those of the other
 domain, then those of ``core_clk`` and then those of the third, so that it
@@ -311,16 +344,16 @@ macro's ``clk`` pin is the core clock, delayed by the clock tree to the
 arrival at the core's registers, and its ``lock`` output is asynchronous.
 
 The boundary figures for the macro's designers come from the routed chip
-with its extracted parasitics (release-1.1), one corner and one mode a
+with its extracted parasitics (release-1.2), one corner and one mode a
 session:
 
 =====  ======  ============================  ===========================
 Mode   Corner  Worst setup slack at a pin    Worst hold slack at a pin
 =====  ======  ============================  ===========================
-func   slow    +2.477 ns (``cfg_data[14]``)  +0.695 ns
+func   slow    +2.474 ns (``cfg_data[14]``)  +0.695 ns
 func   fast    +3.861 ns                     +0.078 ns (``cfg_we``)
 shift  slow    +3.732 ns                     +0.695 ns
-shift  fast    +4.112 ns                     +0.133 ns
+shift  fast    +4.112 ns                     +0.134 ns
 =====  ======  ============================  ===========================
 
 Every pin's slack is listed in ``reports/photon_fe_timing.rpt``, and the

@@ -866,3 +866,36 @@ own checks on the routed 1.1 chip      reset, scan shift (chains of 1,349, 1,348
 
 Not run for 1.1: the gate-level runs of the hand-made mutants, the strict
 antenna probe, and the lane RTL from a two-state random start.
+
+Release 1.2 checks
+------------------
+
+=====================================  =============================================================
+Check                                  Result in release-1.2
+=====================================  =============================================================
+whole sign-off of the lane             SIGNOFF PASS (``signoff/lane_1_1.toml``), the lane of 1.1
+whole sign-off of the 1.2 chip         SIGNOFF OPEN (``signoff/chip_1_2.toml``): every check passes,
+                                       ``[frozen]`` against the rebuilt 1.1 chip with base layers,
+                                       placement and the top metals kept; the goal of 0 cells added
+                                       is open, because sign-off counts the spare high tie that
+                                       gains its first net (``signoff/pending``)
+metal-only change                      the ECO stage's own comparison of every cell (0 changed) and
+                                       ``make chip-compare-1.2`` (no layer outside Metal1 to Metal5
+                                       and Via1 to Via4 changed)
+equivalence of the routed 1.2 chip     proved, exit 0, scan held off (``make chip-equiv``); sign-off's
+and the 1.2 RTL                        ``equiv`` against the resynthesized 1.2 RTL and ``rtl`` pass
+1.2 chip bench                         12 runs pass on the RTL and in the gate-level runs of sign-off;
+                                       lines 96.6%, branches 93.8%; drawn mutants 29 of 30 and 18
+                                       of 20; lock-loss mutants 26 of 26 (``make eco-mutants``)
+spare cells                            the 18 used spares, from ``eco/spares_used_1_2.txt``, are off
+                                       their ties and loaded, the rest tied and unloaded, and a used
+                                       spare left on its tie is refused in CI
+own checks on the routed 1.2 chip      reset, scan shift (chains of 1,350, 1,350, 1,351 and 1,351,
+                                       the three spare scan registers traced through their
+                                       multiplexers), flat timing, utilization, keep-out, IR, false
+                                       paths
+=====================================  =============================================================
+
+Not run for 1.2: the lane RTL from a two-state random start. The strict
+antenna probe ran once on the 1.2 GDS, outside the release run, and
+reported no marker.

@@ -23,6 +23,7 @@ release-1.0     both   86f1f35  make signoff, clean, PASS    +0.490      0.000  
 eco-1           both   c3a459c  1.1 ECO, make signoff, FAIL  +0.490      0.000     +0.081       0          0           125,830
 release-1.1     both   7c4394f  1.1 ECO, clean, PASS         +0.490      0.000     +0.081       0          0           125,849
 eco-2           chip   482263f  1.2 metal ECO, sign-off FAIL +0.373      0.000     +0.083       0          0           125,849
+release-1.2     both   ad55832  1.2 metal ECO, clean, OPEN   +0.373      0.000     +0.083       0          0           125,849
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill

@@ -27,6 +27,20 @@ chip_1_1,setup_slack_ns,0.48963
 chip_1_1,synth_cells,5098
 chip_1_1,timed_endpoints,7947
 chip_1_1,wire_length_um,793521
+chip_1_2,bench_throughput_mbps,316.79
+chip_1_2,cell_area_um2,125849
+chip_1_2,core_area_um2,2.39542e+06
+chip_1_2,die_area_um2,5.33488e+06
+chip_1_2,excepted_endpoints,3626
+chip_1_2,exceptions,17
+chip_1_2,hold_slack_ns,0.082501
+chip_1_2,max_delays_ns,7.5
+chip_1_2,period_ns,7.5
+chip_1_2,power_mw,169.986
+chip_1_2,setup_slack_ns,0.373325
+chip_1_2,synth_cells,5128
+chip_1_2,timed_endpoints,7959
+chip_1_2,wire_length_um,799376
 lane,bench_loop_cycles,25
 lane,cell_area_um2,125212
 lane,core_area_um2,300080

@@ -13,17 +13,17 @@ An SPI slave configures the chip and reads status and count windows.
 
 ## Targets and results
 
-Every figure below is from the release run release-1.1 (commit 7c4394f,
-`make signoff` from a clean checkout). "Sign-off" names that run's whole
-sign-off of the 1.1 level, and "own check" the project's check that the same
-run ran on the routed 1.1 chip.
+Every figure below is from the release run release-1.2 (commit ad55832,
+`make signoff` from a clean checkout, [runs/release-1.2.rst](runs/release-1.2.rst)).
+"Sign-off" names that run's whole sign-off of the level, and "own check" the
+project's check that the same run ran on the routed 1.2 chip.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 7.5 ns | chip setup +0.490 ns, hold +0.081 ns; lane setup +0.592 ns, hold +0.070 ns; both modes, every corner | sign-off of each level |
-| Flat timing across the hierarchy | no miss | setup +0.449 ns, hold +0.073 ns, both modes at slow and fast | own flat timing check |
-| Clock insertion from the pad | under 3.5 ns | 1.982 ns at slow | same |
-| Skew including the macro and the lanes | under 0.6 ns | 0.322 ns at slow, the worse mode | same; sign-off's `clock_skew_ns` 0.329 ns |
+| Core clock | 7.5 ns | chip setup +0.373 ns, hold +0.083 ns; lane setup +0.592 ns, hold +0.070 ns; both modes, every corner | sign-off of each level |
+| Flat timing across the hierarchy | no miss | setup +0.373 ns, hold +0.073 ns, both modes at slow and fast | own flat timing check |
+| Clock insertion from the pad | under 3.5 ns | 1.982 ns at slow, both modes | same |
+| Skew including the macro and the lanes | under 0.6 ns | 0.279 ns in func, 0.322 ns in shift, at slow | same; sign-off's `clock_skew_ns` 0.329 ns |
 | Loop latency, last count write to NCO load | at most 32 cycles | 25 cycles | lane sign-off |
 | Throughput at k = 4 | at least 316.0 Mb/s | 316.79 Mb/s at the pins, every lane enabled | chip sign-off |
 | Record bus against `out_clk_fwd` | 4.5 ns setup, 1.0 ns hold | setup +1.473 ns, hold +0.750 ns at slow; +0.963 and +2.164 ns at fast | chip flow's bus report |
@@ -32,71 +32,94 @@ run ran on the routed 1.1 chip.
 | Static IR drop, core, summed over both levels | 3% | 0.694% | own IR check |
 | Static IR drop, analog | 2% | `VDDA` 0.531%, `VSSA` 0.588% | same |
 | Macro keep-out | 30 um, no cells or core routing | no cell and no Metal1 to Metal5 shape of another net | own keep-out check |
-| Scan | four chains, balanced | 1,349 / 1,348 / 1,351 / 1,351 flops; shift simulation passes | own scan check |
-| ECO on the routed 1.0 layouts | no 1.0 cell moved, removed or resized | chip 185 cells added, 252 nets routed again; lane 99 and 35; none moved, removed or resized | `[frozen]` of each level's sign-off |
-| Spare cells | about 1 to 2% of each level's cells | lane 11 groups (110 cells), chip 12 groups (120 cells); every register within 160 and 250 um of a group | own spare check |
-| Equivalence of the routed 1.1 netlists | proved | lane and chip, exit 0 | equivalence proofs |
-| Power, workload | none | chip 169.95 mW (pads 109.7 mW), lane 10.40 mW | sign-off of each level |
+| Scan | four chains, balanced | 1,350 / 1,350 / 1,351 / 1,351 flops; shift simulation passes | own scan check |
+| Metal-only ECO on the routed 1.1 chip | no cell added, removed, resized or moved; only Metal1 to Metal5 and vias | 0 removed, resized, moved; added 1 by sign-off's count (open, see below), 0 by the ECO stage's; 56 nets rerouted; no change below Metal1 or on the top metals | `[frozen]` of the chip's sign-off, ECO stage, `make chip-compare-1.2` |
+| Spare cells | about 1 to 2% of each level's cells | lane 110 cells, all left; chip 120, of which 1.2 took 18; every register within 160 and 250 um of a group | own spare check |
+| Equivalence of the routed netlists | proved | lane and 1.2 chip, exit 0 | equivalence proofs |
+| Power, workload | none | chip 169.99 mW (pads 109.7 mW), lane 10.40 mW | sign-off of each level |
 | Coverage | 90% lines and branches | lane 100.0% / 99.4%, chip 96.6% / 93.8% | same, and CI |
-| Mutants | 26 of 30, 14 of 20 | lane 30 / 18, chip 29 / 18; new logic, hand-made: 17 of 19 | same, and CI; `make eco-mutants` |
-| Cells | about 30,000 | 28,578 at synthesis (lane 5,870 four times, chip 5,098) | sign-off of each level |
+| Mutants | 26 of 30, 14 of 20 | lane 30 / 18, chip 29 / 18; hand-made: lock loss 26 of 26, lane enable 17 of 19 (the two survivors proved equivalent) | same, and CI; `make eco-mutants`, `make formal-lost` |
+| Cells | about 30,000 | 28,608 at synthesis (lane 5,870 four times, chip 5,128) | sign-off of each level |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 7c4394f, made as an ECO on the routed layouts of
-release 1.0. It adds `LANE_ENABLE` (0x000A), which stops the records of a
-lane while the lane runs on, `REVISION` (0x000B, 0x0101) from one tie cell
-a bit, and groups of spare cells in the lane and the chip for a later change
-in the metal layers. Both levels are **signed off**: from a clean checkout
-of that commit with an empty `build/`, `make signoff` rebuilt release 1.0,
-applied the ECO stages and gave SIGNOFF PASS for the lane (30 checks) and
-the chip (31 checks, with the `[frozen]` comparison with the rebuilt 1.0
-layout, the outline goal and the locked limits), and every own check
-passed. The run is recorded in [runs/release-1.1.rst](runs/release-1.1.rst),
-and `signoff/pending` is empty.
+Release 1.2 is commit ad55832, made as a metal-only ECO on the routed 1.1
+chip. It adds `EVENTS[5]`, a sticky front-end lock-loss event, with
+`IRQ_ENABLE[5]` (reset 0), and reads `REVISION` as 0x0102. Every cell of
+1.1 keeps its place and master, fill included; 18 spare cells are rewired
+in Metal1 to Metal5 alone, and the three spare flip-flops among them are
+made scan registers through their groups' multiplexers. The lane is 1.1's.
 
-The RTL and testbench stay as release 1.0 froze them; release 1.1's changes
-are the patches in `eco/`, which make applies to a copy under `build/eco/`.
-The 1.0 layouts are built from the netlists committed under
-`netlists/release-1.0`, and a rebuild gives the same layouts as the
-release-1.0 run. To rebuild release 1.0 alone, run `make lane-final
-chip-final` and sign it off with `signoff/lane.toml` and `signoff/chip.toml`,
-or check out its commit from [doc/releases.rst](doc/releases.rst). The
-engineering change is described in [doc/eco.rst](doc/eco.rst).
+From a clean checkout of that commit with an empty `build/`, `make signoff`
+rebuilt releases 1.0 and 1.1 exactly, applied the 1.2 stage and gave:
+
+- lane: **SIGNOFF PASS** (30 checks);
+- chip: **SIGNOFF OPEN**, not signed off. Every check passed, `[frozen]`
+  with base layers, placement, top metals and clock tree among them, but
+  the goal of 0 cells added stands open in `signoff/pending`: sign-off
+  counts the spare high tie that drives `REVISION[1]` as added, because its
+  output had no net in 1.1. The ECO stage's own comparison of all 62,883
+  cells and the GDS comparison stand in for it;
+- every own check and both equivalence proofs: pass.
+
+The engineering changes are described in [doc/eco.rst](doc/eco.rst), and
+the list of releases, with how to sign off each, in
+[doc/releases.rst](doc/releases.rst).
+
+The RTL, testbench, model and cases in `rtl/`, `tb/`, `model/` and `tests/`
+are release 1.2's. The 1.0 layouts are built from the netlists committed
+under `netlists/release-1.0` and the 1.1 chip patch from
+`netlists/release-1.1`, so the chain 1.0, 1.1, 1.2 is rebuilt exactly from
+this commit. To rebuild and sign off release 1.0 or 1.1 as it was released,
+check out its commit (86f1f35 or 7c4394f) and run `make signoff` there.
 
 ## Status
 
 ### Closed
 - Specification, interface, design review table (DR1 to DR9, the slip
-  command, and R11.1 to R11.11 for release 1.1), reference model and cases,
-  integration notes and bond-out.
-- RTL of both levels, frozen at release 1.0, and release 1.1's patch. The
-  lane bench has 11 runs and the chip bench 12 in 1.1 (9 in 1.0), and all
-  pass in the simulator and under sign-off.
-- Release 1.0 rebuilt exactly from its committed netlists; release 1.1 as
-  ECO stages on it: the chip's patch of 75 cells, the spare groups of both
-  levels, incremental routing with no violation, and the 1.1 lane views.
-- Own checks on the routed 1.1 chip, each seen to fail on its bad input:
-  four-state reset simulation, scan shift through every chain, flat timing
-  with insertion and skew in both modes, flat utilization and outline,
-  keep-out, summed IR and current density, the proof of the false paths
-  inside one clock, and the spare cells' ties, loads and reach.
-- `make signoff`, `make handoff` (with the lane's constraints written as
-  numbers) and `make bondout`.
+  command, R11.1 to R11.11 for release 1.1, R12.1 to R12.12 for release
+  1.2), reference model and cases, integration notes and bond-out.
+- RTL of both levels with release 1.2's lock-loss event. The lane bench has
+  11 runs and the chip bench 12, and all pass in the simulator and under
+  sign-off, on the RTL and on the routed netlists.
+- Release 1.1's findings: the exchange of a dropped record between enabled
+  lanes at a full FIFO (R11.3) is tested by run `enable_exchange`; the
+  specification gives the exact bound on the demapper's service of a
+  waiting decision, from which the enable runs are placed; the
+  lost-decision mask's surviving mutants are proved equivalent on the RTL
+  (`make formal-lost`); the strict antenna probe ran on the 1.2 GDS and
+  found nothing.
+- Releases 1.0 and 1.1 rebuilt exactly from their committed netlists, and
+  release 1.2 as a metal-only stage on them, with no base-layer change.
+- Own checks on the routed 1.2 chip, each seen to fail on its bad input:
+  four-state reset simulation, scan shift through every chain (spare scan
+  registers included), flat timing with insertion and skew in both modes,
+  flat utilization and outline, keep-out, summed IR and current density,
+  the proof of the false paths inside one clock, the spare cells' ties,
+  loads and reach with the list of used spares, and the metal-only GDS
+  comparison.
+- `make signoff`, `make handoff` and `make bondout`.
 
 ### Open
-- Two hand-made mutants of the new logic survive, both in the mask of the
-  lost-decision events, because no decision is ever lost in this chip
-  (DR1); the drawn mutants over the whole chip include one of the new logic,
-  the lost-decision register without its reset, which also survives.
-  Five drawn mutants survive in all, as in 1.0, each listed with its reason
-  in the verification plan, section Mutants.
-- The exchange of a dropped record between two enabled lanes when a third
-  is disabled at a full FIFO (R11.3) is specified and not tested.
-- The specification bounds the demapper's service of a waiting decision
-  only through the round of four lanes (24 cycles), so the enable runs place
-  their writes by bounds that the verification plan derives, and the case
-  generator refuses a write for which they leave no safe edge.
+- The 1.2 chip's goal of 0 cells added (`signoff/pending`, a limit of the
+  sign-off command): the spare high tie counts as added once its output
+  gets a net. The same layout with that one pin taken off its net counts 0
+  (run eco-2).
+- After 1.2, spare groups 4, 7 and 8 have no flip-flop left, so the nearest
+  free spare flip-flop can lie farther than 250 um from a register-file
+  register; the spare check measures the reach to each group's centre,
+  whatever is left in it.
+- The front end's views time `lock` against `clk`, so sign-off's crossing
+  check does not see the lock synchronizer; the project's false-path proof
+  checks that `lock` reaches only the synchronizer's first stage.
+- The demapper's service bound of the specification (2k + 3 edges) rests on
+  an exhaustive search of a register-level model that matches the RTL on
+  random schedules; the property proofs show 19 edges with real lanes and
+  21 against the handshake contract alone.
+- Software written for 1.1 that writes ones to unlisted bits enables the
+  new interrupt; the documents tell software to mask the registers.
+- Three drawn mutants survive in the chip and two in the lane, as in 1.1,
+  each with its reason in the verification plan, section Mutants.
 - The chip's timing model leaves out the exceptions on internal pins, so it
   is pessimistic on those paths.
 - In a two-state simulation from a random start, the lanes' RTL can keep
@@ -108,23 +131,26 @@ engineering change is described in [doc/eco.rst](doc/eco.rst).
 - The bond wires for a 10 x 10 mm QFN are 3.5 to 5.0 mm long and up to
   44.5 degrees from the side's normal (Bond-out), which no limit of this
   repository judges.
-- The lane's utilization, banks included, rose from 74.7% to 75.2% with the
-  spares; the floorplan check's 75% applies to the placed lane, which is
-  unchanged.
+- The lane's utilization, banks included, is 75.2% with its spares; the
+  floorplan check's 75% applies to the placed lane, which is unchanged.
+- The main line holds the newest release's RTL, as this release asked,
+  where the requirements' ECO rule keeps the frozen RTL and carries the
+  change as a patch; rebuilding rests on the committed netlists and the
+  release commits instead.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbenches, coverage, mutants and model tests of 1.0 and of the patched 1.1 sources, the lane flow through placement and its spare groups, equivalence, early sign-off, the floorplan check, the spare check's bad cases and the own checks on the placed chip |
-| `make signoff` | rebuilds release 1.0, applies the 1.1 ECO stages, runs the whole sign-off of the 1.1 lane and then the 1.1 chip, both equivalence proofs and every own check on the routed chip, and prints each verdict; `SIGNOFF_JOBS` (default 8) sets the sign-off command's cores, and the layout steps run on 6 threads |
+| `make ci` | the test command: testbenches, coverage and mutants of both levels, model tests, the lane flow through placement and its spare groups, equivalence, early sign-off, the floorplan check, the spare and scan checks' bad cases, the own checks on the placed chip and the property proofs |
+| `make signoff` | rebuilds releases 1.0 and 1.1 from their netlists, applies the 1.2 stage, runs the whole sign-off of the lane and then the 1.2 chip, both equivalence proofs and every own check on the routed chip, and prints each verdict; `SIGNOFF_JOBS` (default 8) sets the sign-off command's cores, and the layout steps run on 6 threads |
 | `make handoff` | collects the hand-off views and the front end's boundary reports under `build/handoff/` |
 | `make bondout` | writes the bond-out table from the final layout |
 | `make cases` | regenerates the testbench cases from the reference model |
-| `make lane-place`, `make chip-place` | runs a level through placement |
-| `make lane-final`, `make chip-final` | runs a level of release 1.0 to its GDS |
-| `make eco-sources`, `make chip-final-1.1`, `make chip-compare` | applies the 1.1 patches to a copy of the sources, runs the 1.1 ECO stages to the chip's GDS, compares it with 1.0's layer by layer |
-| `make eco-mutants` | runs the 1.1 chip runs on hand-made mutants of the new logic |
+| `make lane-place`, `make chip-place` | runs a level of release 1.0 through placement |
+| `make chip-final-1.1`, `make chip-final-1.2`, `make chip-compare-1.2` | runs the ECO stages to each release's chip GDS, and compares 1.2 with 1.1 layer by layer |
+| `make eco-mutants` | runs the chip runs of the ECOs' logic on hand-made mutants of it |
+| `make formal-lost` | proves on the RTL that no decision is lost, and each proof's bad case |
 | `make checks` | the project's own checks on the routed chip |
 | `make path-report-chip`, `make path-report-lane` | the worst paths and the exceptions for the run records |
 | `make images` | the layout pictures of this page and of the documents |
@@ -141,7 +167,7 @@ integration notes for the package, board and front-end teams in
 [doc/integration.rst](doc/integration.rst) with the bond-out in
 [doc/bondout.rst](doc/bondout.rst), the verification plan in
 [doc/verification.rst](doc/verification.rst), the design review table in
-[doc/design_review.rst](doc/design_review.rst), the engineering change of
-release 1.1 in [doc/eco.rst](doc/eco.rst), the list of releases in
+[doc/design_review.rst](doc/design_review.rst), the engineering changes of
+releases 1.1 and 1.2 in [doc/eco.rst](doc/eco.rst), the list of releases in
 [doc/releases.rst](doc/releases.rst), and
 [runs/](runs/index.rst) records each run that decided something.
