@@ -94,8 +94,9 @@ left a violation or an antenna.
 Sign-off
 --------
 
-``signoff/lane_1_1.toml`` and ``signoff/chip_1_1.toml`` sign off release
-1.1 against the same limits as release 1.0. Each compares its level with
+``signoff/lane_1_1.toml`` and ``signoff/chip_1_1.toml`` (at release 1.1's
+commit) sign off release 1.1 against the same limits as release 1.0; the
+lane's configuration signs off the same lane in release 1.2. Each compares its level with
 the rebuilt 1.0 layout in ``[frozen]``, keeping placement, pins, pin order
 and outline, and the ECO's own goals allow no 1.0 cell to be moved,
 removed or resized. The lane also keeps its logic and its top metal layers,
@@ -203,3 +204,13 @@ changed.
 layers, pins, pin order, outline and the clock tree (except for the three
 flip-flops that join it), with TopMetal1, TopMetal2 and their vias frozen,
 and goals of 0 cells added, removed, resized and moved.
+
+As for 1.1, equivalence decides whether the rewiring is right: ``make
+chip-equiv`` proves the routed 1.2 chip equal to the 1.2 RTL, with scan
+held off, and sign-off's ``equiv`` and ``rtl`` compare it register by
+register with the resynthesized 1.2 RTL and with the RTL itself. The spare
+flip-flops keep their spare names, which both comparisons pair with the
+RTL's ``lock_prev``, ``events[5]`` and ``irq_enable[5]`` by function. The
+scan paths, which the RTL lacks, are checked by the scan shift simulation
+of the routed chip, whose tracer follows a spare flip-flop through its
+multiplexer and refuses one whose select is not ``scan_en``.
