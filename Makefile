@@ -17,6 +17,12 @@ CHIP_FINAL := 8_final
 CHIP_SIGNOFF := chip_1_2
 LANE_SIGNOFF := lane_1_1
 
+# The constraints that release 1.x was built and signed off with; the main line's own, for both
+# speed grades, stand beside them under constraints/chip and constraints/lane
+CONSTRAINTS := constraints/release-1
+CHIP_CONSTRAINTS := $(CONSTRAINTS)/chip
+LANE_CONSTRAINTS := $(CONSTRAINTS)/lane
+
 include tools/tools.mk
 include flow/lane.mk
 -include flow/chip.mk

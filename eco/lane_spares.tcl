@@ -10,7 +10,7 @@ set build $::env(LANE_BUILD)
 open_stage $build/6_final.odb
 read_timing {slow typ fast} [list $bank_master]
 set ::clock_tree_built 1
-read_constraints constraints/lane/func.sdc
+read_constraints $::env(LANE_CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 load_wire_rc

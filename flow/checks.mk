@@ -127,7 +127,7 @@ endif
 check-flat-timing: $(CHECK_TIMING_NETLIST) $(CHECK_LANE_NETLIST) $(CHECK_CHIP_SPEF_FILES) $(LANE_SPEF_1_1)
 	mkdir -p $(CHECK_BUILD)/timing
 	python3 scripts/flat_timing.py chip $(CHECK_TIMING_NETLIST) $(CHECK_LANE_NETLIST) --top ppmrx_chip \
-	  --sdc 'constraints/chip/{mode}.sdc' --spef '$(CHECK_CHIP_SPEF)' \
+	  --sdc '$(CHIP_CONSTRAINTS)/{mode}.sdc' --spef '$(CHECK_CHIP_SPEF)' \
 	  --block-spef '$(LANE_BUILD)/7_final_{corner}.spef' --clock core_clk --clock-pin u_fe/clk \
 	  --timer $(TIMER) --jobs 2 --out $(CHECK_BUILD)/timing 2>&1 | tee $(CHECK_BUILD)/flat_timing.log
 
@@ -177,7 +177,7 @@ check-ir-bad:
 check-exceptions:
 	mkdir -p $(CHECK_BUILD)
 	python3 scripts/check_exceptions.py $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) --rtl-root . \
-	  --sdc 'constraints/chip/{mode}.sdc' 2>&1 | tee $(CHECK_BUILD)/exceptions.log
+	  --sdc '$(CHIP_CONSTRAINTS)/{mode}.sdc' 2>&1 | tee $(CHECK_BUILD)/exceptions.log
 
 # Show that the proof refuses a lock flag that also reaches a plain register, and an unproved multicycle path
 check-exceptions-bad:
@@ -189,8 +189,8 @@ check-exceptions-bad:
 	  > $(CHECK_BUILD)/exceptions_bad.log
 	grep "ready.* not the first stage of a synchronizer" $(CHECK_BUILD)/exceptions_bad.log
 	grep FAIL $(CHECK_BUILD)/exceptions_bad.log
-	cp constraints/chip/shift.sdc $(CHECK_BUILD)/exceptions_bad/shift.sdc
-	{ cat constraints/chip/func.sdc; echo 'set_multicycle_path 2 -setup -to [get_ports {out_data[*]}]'; } \
+	cp $(CHIP_CONSTRAINTS)/shift.sdc $(CHECK_BUILD)/exceptions_bad/shift.sdc
+	{ cat $(CHIP_CONSTRAINTS)/func.sdc; echo 'set_multicycle_path 2 -setup -to [get_ports {out_data[*]}]'; } \
 	  > $(CHECK_BUILD)/exceptions_bad/func.sdc
 	! python3 scripts/check_exceptions.py $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) \
 	  --sdc '$(CHECK_BUILD)/exceptions_bad/{mode}.sdc' > $(CHECK_BUILD)/exceptions_bad_sdc.log

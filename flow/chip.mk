@@ -3,8 +3,8 @@
 CHIP_BUILD := build/chip
 CHIP_TOP := ppmrx_chip
 CHIP_LANE_VIEWS ?= build/lane/views
-CHIP_FUNC_SDC := constraints/chip/func.sdc
-CHIP_SHIFT_SDC := constraints/chip/shift.sdc
+CHIP_FUNC_SDC := $(CHIP_CONSTRAINTS)/func.sdc
+CHIP_SHIFT_SDC := $(CHIP_CONSTRAINTS)/shift.sdc
 CHIP_SDC := $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC)
 
 KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -28,7 +28,7 @@ CHIP_VIEWS := views/photon_fe/photon_fe.lef $(foreach corner,slow_1p08V_125C typ
 CHIP_LANE_ABSTRACT := $(CHIP_LANE_VIEWS)/ppmrx_lane.lef
 CHIP_FLOW := $(wildcard flow/lib/*.tcl) flow/chip/settings.tcl flow/chip/procs.tcl flow/chip/scan.tcl
 
-export CHIP_BUILD CHIP_LANE_VIEWS
+export CHIP_BUILD CHIP_LANE_VIEWS CHIP_CONSTRAINTS
 
 # The chip's layout steps run on six threads
 $(CHIP_BUILD)/%: THREADS := 6

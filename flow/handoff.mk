@@ -32,11 +32,11 @@ HANDOFF_CHIP_SDC := $(CHIP_SDC) $(call sourced,$(CHIP_SDC))
 # Its port budgets come from a helper of the sign-off install, so the written files carry them
 # as numbers and source nothing.
 HANDOFF_LANE_SDC := $(foreach mode,func shift,$(LANE_BUILD)/handoff/$(LANE_TOP)_$(mode).sdc)
-$(LANE_BUILD)/handoff/$(LANE_TOP)_%.sdc: $(LANE_BUILD)/7_final.odb $(LANE_SPEF_1_1) constraints/lane/%.sdc \
+$(LANE_BUILD)/handoff/$(LANE_TOP)_%.sdc: $(LANE_BUILD)/7_final.odb $(LANE_SPEF_1_1) $(LANE_CONSTRAINTS)/%.sdc \
     flow/write_sdc.tcl $(FLOW_LIB)
 	mkdir -p $(LANE_BUILD)/handoff
 	SIGNOFF_MODE=$* SDC_MODE=$* SDC_ODB=$< SDC_MACROS=RM_IHPSG13_1P_256x32_c2_bm_bist SDC_LIBS= \
-	  SDC_IN=constraints/lane/$*.sdc SDC_SPEF=$(LANE_BUILD)/7_final_slow_1p08V_125C.spef SDC_OUT=$@ \
+	  SDC_IN=$(LANE_CONSTRAINTS)/$*.sdc SDC_SPEF=$(LANE_BUILD)/7_final_slow_1p08V_125C.spef SDC_OUT=$@ \
 	  $(call layout,flow/write_sdc.tcl,$(LANE_BUILD)/handoff/$(LANE_TOP)_$*.sdc.log)
 
 HANDOFF_CHIP := $(CHIP_BUILD)/$(CHIP_FINAL).gds $(CHIP_BUILD)/$(CHIP_FINAL).v $(CHIP_SPEF_FINAL) $(HANDOFF_CHIP_SDC) \

@@ -4,14 +4,14 @@ LANE_BUILD := build/lane
 LANE_TOP := ppmrx_lane
 LANE_DESIGN := designs/lane.json
 LANE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))')
-LANE_FUNC_SDC := constraints/lane/func.sdc
+LANE_FUNC_SDC := $(LANE_CONSTRAINTS)/func.sdc
 LANE_SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 LANE_SETTINGS := flow/lane/settings.tcl
 
-export LANE_BUILD
+export LANE_BUILD LANE_CONSTRAINTS
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-stitch lane-place lane-image lane-views \
         lane-cts lane-grt lane-route lane-final lane-equiv-routed \

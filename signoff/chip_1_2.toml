@@ -82,11 +82,11 @@ model = ["views/photon_fe/photon_fe_model.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/chip/func.sdc"]
+sdc = ["constraints/release-1/chip/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/chip/shift.sdc"]
+sdc = ["constraints/release-1/chip/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_core.u_lane*/scan_in" = 0 }

@@ -33,11 +33,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lane/func.sdc"]
+sdc = ["constraints/release-1/lane/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lane/shift.sdc"]
+sdc = ["constraints/release-1/lane/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -20,7 +20,7 @@ set corner $::env(VIEW_CORNER)
 set name [dict get $corner_names $corner]
 open_stage $build/$stage.odb
 read_timing [list $corner] [list $fifo_master] [chip_libs [list $corner]]
-read_constraints constraints/chip/func.sdc
+read_constraints $::env(CHIP_CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/${stage}_$name.spef
 

@@ -15,7 +15,7 @@ set corner $::env(BUS_CORNER)
 open_stage $build/$stage.odb
 read_timing [list $corner] [list $fifo_master] [chip_libs [list $corner]]
 set ::clock_tree_built 1
-read_constraints constraints/chip/func.sdc
+read_constraints $::env(CHIP_CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 load_wire_rc
 

@@ -10,7 +10,7 @@ set build $::env(CHIP_BUILD)
 # Load the placed chip at both corners
 open_stage $build/5_place.odb
 read_timing {slow fast} [list $fifo_master] [chip_libs {slow fast}]
-read_constraints constraints/chip/func.sdc
+read_constraints $::env(CHIP_CONSTRAINTS)/func.sdc
 load_wire_rc
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]

@@ -15,7 +15,7 @@ read_physical [list $fifo_master] [list \
   views/photon_fe/photon_fe.lef $lane_views/$lane_master.lef]
 read_timing {slow fast} [list $fifo_master] [chip_libs {slow fast}]
 open_netlist $build/synth.v $top
-read_constraints constraints/chip/func.sdc
+read_constraints $::env(CHIP_CONSTRAINTS)/func.sdc
 load_wire_rc
 
 # Count cells before any repair

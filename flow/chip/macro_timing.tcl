@@ -13,7 +13,7 @@ set mode $::env(MACRO_MODE)
 open_stage $build/$stage.odb
 read_timing [list $corner] [list $fifo_master] [chip_libs [list $corner]]
 set ::clock_tree_built 1
-read_constraints constraints/chip/$mode.sdc
+read_constraints $::env(CHIP_CONSTRAINTS)/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/${stage}_[dict get $corner_names $corner].spef
 

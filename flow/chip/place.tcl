@@ -9,7 +9,7 @@ set build $::env(CHIP_BUILD)
 
 open_stage $build/4_stitch.odb
 read_timing {slow fast} [list $fifo_master] [chip_libs {slow fast}]
-read_constraints constraints/chip/func.sdc
+read_constraints $::env(CHIP_CONSTRAINTS)/func.sdc
 load_wire_rc
 set_routing_layers -signal $signal_layers
 

@@ -256,14 +256,14 @@ proc corner_liberty {corner} {
 # muxes put every domain on core_clk.
 proc read_chip_modes {} {
   set_mode func
-  read_constraints constraints/chip/func.sdc
+  read_constraints $::env(CHIP_CONSTRAINTS)/func.sdc
   set_propagated_clock [all_clocks]
   with_output_to_variable text {
-    read_sdc -mode shift constraints/chip/shift.sdc
+    read_sdc -mode shift $::env(CHIP_CONSTRAINTS)/shift.sdc
   }
   puts -nonewline $text
   if {[regexp -line {STA-0\d+\] .* not found|STA-0471\]} $text]} {
-    error "constraints/chip/shift.sdc names something that the design lacks"
+    error "$::env(CHIP_CONSTRAINTS)/shift.sdc names something that the design lacks"
   }
   define_scene shift_slow -mode shift -liberty [corner_liberty slow]
   define_scene shift_fast -mode shift -liberty [corner_liberty fast]

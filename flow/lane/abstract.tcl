@@ -20,7 +20,7 @@ read_timing [list $corner] [list $bank_master]
 # Constrain without the ports' driving cells
 set lane_views 1
 set ::clock_tree_built 1
-read_constraints constraints/lane/func.sdc
+read_constraints $::env(LANE_CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/${stage}_$name.spef
 

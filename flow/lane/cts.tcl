@@ -8,7 +8,7 @@ set build $::env(LANE_BUILD)
 # Load the placed lane at both corners
 open_stage $build/5_place.odb
 read_timing {slow fast} [list $bank_master]
-read_constraints constraints/lane/func.sdc
+read_constraints $::env(LANE_CONSTRAINTS)/func.sdc
 load_wire_rc
 set_routing_layers -signal $signal_layers
 
@@ -18,7 +18,7 @@ report_cts
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
-read_constraints constraints/lane/func.sdc
+read_constraints $::env(LANE_CONSTRAINTS)/func.sdc
 
 # Hold test_mode at 0 from here on
 # Sign-off holds it constant in each mode. Left free, it reaches the clock gates' test enables,

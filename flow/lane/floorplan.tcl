@@ -10,7 +10,7 @@ set build $::env(LANE_BUILD)
 read_physical [list $bank_master]
 read_timing {slow fast} [list $bank_master]
 open_netlist $build/synth.v $top
-read_constraints constraints/lane/func.sdc
+read_constraints $::env(LANE_CONSTRAINTS)/func.sdc
 load_wire_rc
 
 # Count cells before any repair

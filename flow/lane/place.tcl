@@ -8,7 +8,7 @@ set build $::env(LANE_BUILD)
 # Load the stitched lane at both corners
 open_stage $build/4_stitch.odb
 read_timing {slow fast} [list $bank_master]
-read_constraints constraints/lane/func.sdc
+read_constraints $::env(LANE_CONSTRAINTS)/func.sdc
 load_wire_rc
 set_routing_layers -signal $signal_layers
 

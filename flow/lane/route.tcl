@@ -9,7 +9,7 @@ set build $::env(LANE_BUILD)
 open_stage $build/6_2_grt.odb
 read_timing {slow fast} [list $bank_master]
 set ::clock_tree_built 1
-read_constraints constraints/lane/func.sdc
+read_constraints $::env(LANE_CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 load_wire_rc
 set_case_analysis 0 [get_ports test_mode]
