@@ -1,11 +1,27 @@
 # Chip timing, mode func
 
+# Select the speed grade
+# CORE_PERIOD is 7.5 ns for the 133.3 MHz grade and 6.666 ns for the 150 MHz grade. Every
+# bound below that follows the core clock takes it from here.
+if {![info exists ::env(CORE_PERIOD)]} {
+  error "CORE_PERIOD is not set: give 7.5 or 6.666"
+}
+set core_period $::env(CORE_PERIOD)
+
 # Select the functional mode
 # test_mode low selects the functional clocks and the synchronized resets.
 set_case_analysis 0 [get_ports test_mode]
 
+# Hold scan shift off
+# scan_en is low whenever test_mode is, since the tester raises it only to shift, so its paths
+# in this mode are those of a constant. The flow leaves it free, so that repair still sees the
+# shift paths, and sign-off's sessions hold it.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Define the core clock
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -50,7 +66,7 @@ set_output_delay -clock spi_sck -max 16.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # Time the scan ports at a quarter of the period each way
-set scan_share [expr {0.25 * 7.5}]
+set scan_share [expr {0.25 * $core_period}]
 set_input_delay -clock core_clk -max $scan_share [get_ports {scan_en scan_in[*]}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay -clock core_clk -max $scan_share [get_ports {scan_out[*]}]
@@ -64,26 +80,26 @@ set_input_delay -clock core_clk 0.0 [get_ports rst_n]
 set_input_delay -clock out_clk 0.0 [get_ports out_ready]
 # rst_n and out_ready pass synchronizers, so they are bounded to one core clock period and have
 # no hold check.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n out_ready}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n out_ready}]
 set_false_path -hold -from [get_ports {rst_n out_ready}]
 
 # Bound the front end's lock flag
 # The macro raises lock with no relation to its clock, and a synchronizer takes it in. Its
 # Liberty arc from clk only starts the path, which is bounded to one core clock period and
 # has no hold check.
-set_max_delay 7.5 -ignore_clock_latency -through [get_pins u_fe/lock]
+set_max_delay $core_period -ignore_clock_latency -through [get_pins u_fe/lock]
 set_false_path -hold -through [get_pins u_fe/lock]
 
 # Bound the asynchronous outputs
 # The host reads the status pins and the interrupt as levels at any time, so they are bounded to
 # one core clock period and have no hold check.
-set_max_delay 7.5 -ignore_clock_latency -to [get_ports {status[*] spi_irq}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {status[*] spi_irq}]
 set_false_path -hold -to [get_ports {status[*] spi_irq}]
 
 # Bound the clock crossings
 # Every crossing passes a synchronizer or carries data held until a synchronized handshake, so
 # each is bounded to one core clock period and has no hold check.
 foreach {launch capture} {core_clk out_clk out_clk core_clk core_clk spi_sck spi_sck core_clk} {
-  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }

@@ -41,14 +41,14 @@ set_output_delay -clock core_clk -min 0.0 $tester_outputs
 
 # Bound the reset
 # The tester holds rst_n high while it shifts, and every reset follows it directly. It is
-# bounded to one functional core clock period and has no hold check.
+# bounded to one core clock period of the faster grade, which serves both, and has no hold check.
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 6.666 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Bound the front end's lock flag
 # The macro raises lock with no relation to its clock, and a synchronizer takes it in. Its
-# Liberty arc from clk only starts the path, which is bounded to one functional core clock
-# period and has no hold check.
-set_max_delay 7.5 -ignore_clock_latency -through [get_pins u_fe/lock]
+# Liberty arc from clk only starts the path, which is bounded to one core clock period of the
+# faster grade and has no hold check.
+set_max_delay 6.666 -ignore_clock_latency -through [get_pins u_fe/lock]
 set_false_path -hold -through [get_pins u_fe/lock]

@@ -2,8 +2,15 @@
 
 source /opt/signoff/sdc.tcl
 
+# Select the speed grade
+# CORE_PERIOD is 7.5 ns for the 133.3 MHz grade and 6.666 ns for the 150 MHz grade.
+if {![info exists ::env(CORE_PERIOD)]} {
+  error "CORE_PERIOD is not set: give 7.5 or 6.666"
+}
+set core_period $::env(CORE_PERIOD)
+
 # Define the core clock
-create_clock -name clk -period 7.5 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -29,26 +36,35 @@ if {![info exists ::lane_views]} {
 }
 set_load 0.02 [all_outputs]
 
-# Every port is registered inside the lane, and the chip spends a full cycle on the wire
-# from its own register to the pin. The lane keeps 1.5 ns for the port buffer, the wire
-# to its register and setup, so its input and output registers sit at the pins.
+# Split each port's cycle between the chip and the lane
+# Every port is registered inside the lane, and the chip spends most of a cycle on the wire
+# from its own register to the pin. The lane keeps 1.5 ns of a data port for the port buffer,
+# the wire to its register and setup, 2.8 ns of rst_n for its buffer tree and 3.8 ns of
+# scan_en for its tree to every scan flop, at either grade. The chip gets the rest of the
+# period less the 0.2 ns setup uncertainty.
+set chip_shares {
+  7.5   {data 5.8   reset 4.5   scan_enable 3.5}
+  6.666 {data 4.966 reset 3.666 scan_enable 2.666}
+}
+if {![dict exists $chip_shares $core_period]} {
+  error "no port split for a core period of $core_period ns"
+}
+set chip_share [dict get $chip_shares $core_period]
 set outside [at_mean_arrival clk]
 
 # Budget the data inputs
 set data_inputs [get_ports {hit_* cfg_* dec_ready diag_req diag_addr* scan_in test_mode}]
-set_input_delay {*}$outside -max 5.8 $data_inputs
+set_input_delay {*}$outside -max [dict get $chip_share data] $data_inputs
 set_input_delay {*}$outside -min 0.1 $data_inputs
 
 # Budget the reset
-# The reset fans out to every flop, so the lane keeps 2.8 ns for its buffer tree.
-set_input_delay {*}$outside -max 4.5 [get_ports rst_n]
+set_input_delay {*}$outside -max [dict get $chip_share reset] [get_ports rst_n]
 set_input_delay {*}$outside -min 0.1 [get_ports rst_n]
 
 # Budget the scan enable
-# Its tree reaches every scan flop, so the lane keeps 3.8 ns for it.
-set_input_delay {*}$outside -max 3.5 [get_ports scan_en]
+set_input_delay {*}$outside -max [dict get $chip_share scan_enable] [get_ports scan_en]
 set_input_delay {*}$outside -min 0.1 [get_ports scan_en]
 
 # Budget the outputs
-set_output_delay {*}$outside -max 5.8 [all_outputs]
+set_output_delay {*}$outside -max [dict get $chip_share data] [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

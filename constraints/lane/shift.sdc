@@ -27,7 +27,8 @@ if {![info exists ::lane_views]} {
 }
 set_load 0.02 [all_outputs]
 
-# The wires outside the lane are those of mode func, so the port delays stay as there.
+# The wires outside the lane are those of mode func. The port delays are the chip's shares of
+# the 133.3 MHz grade, the larger of the two grades, so that one file serves both.
 set outside [at_mean_arrival clk]
 
 # Budget the data inputs
