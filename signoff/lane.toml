@@ -1,0 +1,41 @@
+# Lane partition sign-off, release 2.0, 133.3 MHz grade (7.5 ns clock)
+include = ["signoff/lane.limits.toml", "signoff/lane_common.toml"]
+design = "designs/lane.json"
+
+# The layout to judge. Until release 2.0 is laid out, it is that of release 1.1, which release
+# 1.2 carries.
+[vars]
+lane = "build/lane/7_final"
+lane_synth = "build/lane/synth.v"
+
+[files]
+synth = "$lane_synth"
+def = "$lane.def"
+gds = "$lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane/func.sdc"]
+vars = { CORE_PERIOD = "7.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane/shift.sdc"]
+vars = { CORE_PERIOD = "7.5" }
+
+# port budgets: the chip's share of each lane port at this grade
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 3.5]
+output_ns = [0.0, 5.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"
+
+[[timing.port]]
+name = ["hit_*", "cfg_*", "dec_ready", "diag_req", "diag_addr*", "scan_in", "test_mode"]
+input_ns = [0.1, 5.8]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.1, 4.5]
