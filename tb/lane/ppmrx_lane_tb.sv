@@ -16,7 +16,7 @@ module ppmrx_lane_tb;
   // Run settings
   string case_name = "nominal";
   string case_dir = "";
-  real period_ns = 7.5;
+  real period_ns = 0.0;
   bit backpressure = 1'b0;
   int errors = 0;
   string first_error = "";
@@ -250,7 +250,7 @@ module ppmrx_lane_tb;
 
   // Clock
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
+    wait (period_ns > 0.0);
     forever begin
       #(period_ns * 0.5ns);
       clk = ~clk;
@@ -267,6 +267,12 @@ module ppmrx_lane_tb;
   initial begin
     void'($value$plusargs("case=%s", case_name));
     backpressure = $test$plusargs("backpressure");
+
+    // The clock period has no default, because the bench serves both speed grades.
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      fail("no clock period given (+period_ns)");
+      finish_run();
+    end
     $display("lane bench: case %s%s, clock %.3f ns", case_name,
              backpressure ? " with backpressure" : "", period_ns);
     load_case();
