@@ -724,14 +724,14 @@ module ppmrx_lane_tb;
     end
   endtask
 
-  // Pulse rst_n for 2 ns, starting 1 ns from now, which must lie just after an edge so that
-  // no edge falls inside the pulse
+  // Pulse rst_n for a quarter period, starting an eighth of a period from now. The call must lie
+  // early in the high phase of clk, so that the pulse ends before the falling edge.
   task automatic reset_pulse(input string moment);
-    #(1ns);
+    #(period_ns * 0.125ns);
     rst_n = 1'b0;
-    #(1ns);
+    #(period_ns * 0.125ns);
     check_reset_values(moment);
-    #(1ns);
+    #(period_ns * 0.125ns);
     rst_n = 1'b1;
   endtask
 
@@ -762,7 +762,7 @@ module ppmrx_lane_tb;
     diag_addr = 9'h0A5;
     diag_req = 1'b1;
     @(posedge clk);
-    #(0.5ns);
+    #(period_ns * 0.0625ns);
     diag_req = 1'b0;
     reset_pulse("reset after a window read request");
     count_acknowledges(40, pulses);
@@ -780,7 +780,7 @@ module ppmrx_lane_tb;
     waited = 0;
     do begin
       @(posedge clk);
-      #(0.5ns);
+      #(period_ns * 0.0625ns);
       waited++;
     end while (diag_ack !== 1'b1 && waited < 40);
     if (diag_ack !== 1'b1) begin
