@@ -23,7 +23,7 @@ module ppmrx_lane_tb;
   bit finished = 1'b0;
 
   // Case files
-  logic [31:0] meta [2];
+  logic [31:0] meta [4];
   logic [39:0] stim [STIM_DEPTH];
   logic [63:0] decision [SYMBOL_DEPTH];
   logic [63:0] loop_word [SYMBOL_DEPTH];
@@ -95,6 +95,8 @@ module ppmrx_lane_tb;
   int next_load = 0;
   int window_done_cycle [$];
   int loop_cycles_max = 0;
+  int window_done_delay = 4;
+  int nco_load_delay = 29;
   logic [23:0] freq_now = FREQ_RESET;
   logic [23:0] freq_before = FREQ_RESET;
   int next_freeze = 0;
@@ -193,8 +195,9 @@ module ppmrx_lane_tb;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       window_word[i] = EMPTY;
     end
-    meta[0] = '0;
-    meta[1] = '0;
+    for (int i = 0; i < 4; i++) begin
+      meta[i] = '0;
+    end
     $readmemh({case_dir, "meta.hex"}, meta);
     $readmemh({case_dir, "stim.hex"}, stim);
     $readmemh({case_dir, "decisions.hex"}, decision);
@@ -246,6 +249,20 @@ module ppmrx_lane_tb;
     end
     $display("case %s: %0d samples, %0d decisions, %0d symbol ends, %0d window words",
              case_name, sample_count, decision_count, loop_count, window_count);
+
+    // Meta words 2 and 3, where a case has them, move the strobes from release 1.2's cycles
+    // s_close + 4 and + 29, so that a stage added to the lane needs new cases but no new bench.
+    if (meta[2] != 0 || meta[3] != 0) begin
+      window_done_delay = int'(meta[2]);
+      nco_load_delay = int'(meta[3]);
+    end
+    if (window_done_delay <= 0 || nco_load_delay <= window_done_delay) begin
+      fail($sformatf("case %s: loop schedule %0d and %0d out of range", case_name,
+                     window_done_delay, nco_load_delay));
+      finish_run();
+    end
+    $display("case %s: window done at s_close + %0d, NCO load at s_close + %0d",
+             case_name, window_done_delay, nco_load_delay);
   endtask
 
   // Clock
@@ -382,9 +399,10 @@ module ppmrx_lane_tb;
     bit expect_load;
     int distance;
 
-    // window done in cycle s_close + 4
-    expect_done = next_done < loop_count && cycle == s_close(next_done) + 4;
-    if (cycle <= s_close(loop_count - 1) + 4 && stat_window_done !== expect_done) begin
+    // window done strobe
+    expect_done = next_done < loop_count && cycle == s_close(next_done) + window_done_delay;
+    if (cycle <= s_close(loop_count - 1) + window_done_delay
+        && stat_window_done !== expect_done) begin
       fail($sformatf("stat_window_done is %b, expected %b (symbol %0d closes at %0d)",
                      stat_window_done, expect_done, next_done, s_close(next_done)));
     end
@@ -400,9 +418,9 @@ module ppmrx_lane_tb;
       end
     end
 
-    // NCO load in cycle s_close + 29
-    expect_load = next_load < loop_count && cycle == s_close(next_load) + 29;
-    if (cycle <= s_close(loop_count - 1) + 29 && stat_nco_load !== expect_load) begin
+    // NCO load strobe
+    expect_load = next_load < loop_count && cycle == s_close(next_load) + nco_load_delay;
+    if (cycle <= s_close(loop_count - 1) + nco_load_delay && stat_nco_load !== expect_load) begin
       fail($sformatf("stat_nco_load is %b, expected %b (symbol %0d closes at %0d)",
                      stat_nco_load, expect_load, next_load, s_close(next_load)));
     end
@@ -423,7 +441,7 @@ module ppmrx_lane_tb;
     end
 
     // The port may show the new word one cycle after stat_nco_load.
-    if (cycle <= s_close(loop_count - 1) + 59 && stat_freq !== freq_now
+    if (cycle <= s_close(loop_count - 1) + nco_load_delay + 30 && stat_freq !== freq_now
         && !(expect_load && stat_freq === freq_before)) begin
       fail($sformatf("stat_freq %h, expected %h", stat_freq, freq_now));
     end
@@ -434,7 +452,7 @@ module ppmrx_lane_tb;
     int symbol;
     symbol = -1;
     for (int n = 0; n < loop_count; n++) begin
-      if (s_close(n) + 4 > at_cycle) break;
+      if (s_close(n) + window_done_delay > at_cycle) break;
       symbol = n;
     end
     return symbol;
