@@ -32,6 +32,7 @@ include flow/bondout.mk
 include flow/handoff.mk
 include flow/release.mk
 include flow/records.mk
+include flow/grade.mk
 -include flow/spares.mk
 include flow/formal.mk
 
@@ -43,6 +44,7 @@ help:
 	@echo "checks: make ci (benches, coverage, mutants, model tests, both levels through placement, own checks)"
 	@echo "sign-off: make signoff (both levels from the sources, whole sign-off runs and every own check)"
 	@echo "hand-off: make handoff (views under build/handoff, listed in its MANIFEST), make bondout"
+	@echo "150 MHz grade: make grade-1 (the routed 1.2 layouts timed at 6.666 ns, paths sorted by class)"
 
 # Checks on every landing
 ci: ci-bench ci-model ci-lane ci-chip ci-checks ci-eco formal-lost

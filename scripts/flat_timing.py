@@ -21,7 +21,7 @@ MAX_SKEW_NS = 0.6
 LANE_MASTER = "ppmrx_lane"
 
 
-def liberty(level, corner):
+def liberty(level, corner, block_liberty=""):
     names = CORNERS[corner]
     files = [f"{PLATFORM}/lib/sg13g2_stdcell_{names['name']}.lib",
              f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_{names['sram']}.lib"]
@@ -29,6 +29,8 @@ def liberty(level, corner):
         files += [f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_{names['sram']}.lib",
                   f"{KIT}/sg13g2_io/lib/sg13g2_io_{names['io']}.lib",
                   f"views/photon_fe/photon_fe_{names['name']}.lib"]
+    if block_liberty:
+        files.append(block_liberty.format(corner=names["name"]))
     return files
 
 
@@ -37,16 +39,16 @@ def session(args, level, mode, corner, blocks):
     names = CORNERS[corner]
     top_spef = args.spef.format(corner=names["name"]) if args.spef else ""
     block_spefs = []
-    for instance in blocks:
+    for instance in blocks if args.block_spef else []:
         block_spefs += [instance, args.block_spef.format(corner=names["name"])]
     environment = dict(os.environ,
                        TIMING_TOP=args.top, TIMING_MODE=mode, TIMING_CORNER=corner, TIMING_OUT=args.out,
                        TIMING_CLOCK=args.clock, TIMING_CLOCK_PINS=" ".join(args.clock_pin),
-                       TIMING_LIBERTY=" ".join(liberty(level, corner)),
+                       TIMING_LIBERTY=" ".join(liberty(level, corner, args.block_liberty)),
                        TIMING_NETLISTS=" ".join(args.netlists), TIMING_SPEF=top_spef,
                        TIMING_BLOCK_SPEFS=" ".join(block_spefs), TIMING_SDC=args.sdc.format(mode=mode),
                        SIGNOFF_MODE=mode, SIGNOFF_CORNER=names["name"], SIGNOFF_ROLE=corner)
-    missing = [path for path in liberty(level, corner) + args.netlists + block_spefs[1::2] + [top_spef,
+    missing = [path for path in liberty(level, corner, args.block_liberty) + args.netlists + block_spefs[1::2] + [top_spef,
                args.sdc.format(mode=mode)] if path and not os.path.exists(path)]
     log_path = os.path.join(args.out, f"{mode}_{corner}.log")
     if missing:
@@ -105,6 +107,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="the constraints, with {mode} for the mode")
     parser.add_argument("--spef", default="", help="the level's parasitics, with {corner}; none if left out")
     parser.add_argument("--block-spef", default="", help="each block's parasitics, with {corner}")
+    parser.add_argument("--block-liberty", default="",
+                        help="time the blocks by this timing view, with {corner}, in place of their netlists")
     parser.add_argument("--clock", required=True, help="the clock whose insertion is measured")
     parser.add_argument("--clock-pin", action="append", default=[], help="a macro clock pin to include")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
@@ -125,10 +129,14 @@ def main():
         print(f"flat timing FAIL: no module {args.top} in {args.netlists[0]}")
         return 1
     blocks = sorted(name for name, (master, _) in modules[args.top].instances.items() if master == LANE_MASTER)
-    if blocks and not args.block_spef:
+    if blocks and not args.block_spef and not args.block_liberty:
         print("flat timing FAIL: the blocks have no parasitics")
         return 1
-    print(f"{args.top}: {len(blocks)} blocks ({', '.join(blocks) or 'none'}), "
+    if args.block_liberty and (args.block_spef or len(args.netlists) > 1):
+        print("flat timing FAIL: a block is timed by its view or by its netlist, not both")
+        return 1
+    print(f"{args.top}: {len(blocks)} blocks ({', '.join(blocks) or 'none'})"
+          f"{', timed by ' + args.block_liberty if args.block_liberty else ''}, "
           f"top parasitics {'from ' + args.spef if args.spef else 'left out'}")
 
     # Run one session for each mode and corner

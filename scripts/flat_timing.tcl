@@ -48,6 +48,30 @@ report_checks -path_delay min -group_path_count 5 -format full_clock -digits 3 >
 report_checks -path_delay max -format end -digits 3
 report_checks -path_delay min -format end -digits 3
 
+# List each endpoint under the slack given, failing ones by default, with its worst path's ends
+# and clocks
+proc clock_name {clock} {
+  if {$clock in {NULL {}}} {
+    return -
+  }
+  return [get_name $clock]
+}
+set list_slack 0
+if {[info exists ::env(TIMING_LIST_SLACK)]} {
+  set list_slack $::env(TIMING_LIST_SLACK)
+}
+foreach {check delay} {setup max hold min} {
+  set table [open $out/endpoints_${check}_${mode}_${corner}.tsv w]
+  puts $table "startpoint\tendpoint\tslack_ns\tstart_clock\tend_clock"
+  foreach path [find_timing_paths -path_delay $delay -slack_max $list_slack -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+    puts $table [join [list [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] [format %.4f [get_property $path slack]] \
+      [clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]]] \t]
+  }
+  close $table
+}
+
 # Collect the clock pins that the clock reaches
 set clock [get_clocks -quiet $clock_name]
 if {[llength $clock] == 0} {
