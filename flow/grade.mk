@@ -12,7 +12,7 @@ GRADE_INPUTS := $(GRADE_LANE_NETLIST) $(CHIP_BUILD)/$(CHIP_FINAL).gds $(LANE_BUI
 # Every endpoint is listed, so that each class of path shows its worst one, failing or not.
 GRADE_FLAT = CORE_PERIOD=$(GRADE_PERIOD) TIMING_LIST_SLACK=1000 python3 scripts/flat_timing.py
 
-.PHONY: grade-1
+.PHONY: grade-1 grade-paths-bad
 
 # Time both levels by sign-off, and the chip flat and with its lanes' views, then sort the paths
 # by class. A run that finds failing paths exits 1, which is what is expected here; any other
@@ -36,3 +36,12 @@ grade-1: $(GRADE_INPUTS)
 	  > $(GRADE_BUILD)/flat.log || test $$? -eq 1
 	python3 scripts/grade_paths.py --period $(GRADE_PERIOD) --signoff $(GRADE_BUILD) --out $(GRADE_BUILD) \
 	  lane=$(GRADE_BUILD)/lane chip=$(GRADE_BUILD)/chip flat=$(GRADE_BUILD)/flat | tee $(GRADE_BUILD)/classes.txt
+
+# Show that the sort refuses a session table with an unparsed line and missing sessions
+grade-paths-bad:
+	mkdir -p $(GRADE_BUILD)/bad
+	! python3 scripts/grade_paths.py --period $(GRADE_PERIOD) --out $(GRADE_BUILD)/bad \
+	  lane=tests/cases/grade_paths/bad > $(GRADE_BUILD)/bad.log
+	grep "endpoints_setup_func_slow.tsv:2: unparsed line" $(GRADE_BUILD)/bad.log
+	grep "grade paths FAIL" $(GRADE_BUILD)/bad.log
+	@echo "the path sort refuses the bad case, as it should"
