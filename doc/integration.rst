@@ -4,8 +4,9 @@ Bankswallow-PPMRX integration notes
 Bankswallow-PPMRX is a 2,332.80 x 2,286.90 um die in IHP SG13G2 with 66
 pads for a 72-pin QFN. It holds the photon front-end macro in the lower left
 corner, four copies of the hardened lane and the chip-level logic. These
-notes are for the teams that receive release 1.2: the package and board
-teams, the software team and the front end's designers. The floorplan, clocks and power grid
+notes are for the teams that receive release 1.2, and that plan for release
+2.0: the package and board teams, the software team and the front end's
+designers. The floorplan, clocks and power grid
 are derived in the specification, and the ports and registers are given in
 the interface specification. Figures name the run that produced them, and
 the runs are recorded in the run records.
@@ -65,6 +66,35 @@ To build release 1.0 or 1.1 again, check out its commit from the document
 Releases and run ``make signoff`` there. At the head of the repository,
 ``make chip-final-1.2`` builds the 1.1 layouts from the committed netlists
 as the first steps of every 1.2 build.
+
+Release 2.0 and the 150 MHz grade
+---------------------------------
+
+Release 2.0 is under way and is not released. It carries release 1.2's
+function with ``REVISION`` at 0x0200 on a new layout of every mask, on the
+die, pads, bond-out and package of 1.2, and is sold at two grades of the
+core clock: 133.3 MHz (7.5 ns) and 150 MHz (6.666 ns). Boards and
+packages for 1.2 take both. A board for 150 MHz must drive ``core_clk`` at
+6.666 ns; ``out_clk`` (10 ns) and ``spi_sck`` (40 ns) stay as they are.
+
+At 150 MHz a symbol lasts 213.3 ns, four lanes deliver 356.3 Mb/s at
+k = 4, and the record bus is busier. Plan your receiver by these figures,
+which the specification's section Speed grades derives:
+
+===========================================================  ==========  ==========
+Figure                                                       133.3 MHz   150 MHz
+===========================================================  ==========  ==========
+record bus load, nominal symbols (32 cycles)                 67%         75%
+record bus load at the loop filter's clamp (25 cycles)       85%         96%
+receiver stall that the 256-record FIFO covers               15.36 us    13.65 us
+===========================================================  ==========  ==========
+
+A receiver that stalls for 15 us, which 133.3 MHz takes, loses about 25
+records at 150 MHz, and ``EVENTS[4]`` reports the overflow. The front end's
+timing at 150 MHz is an assumption until its owners confirm it (section
+Front-end macro). The first timing of the 1.2 layouts at 6.666 ns (run
+grade-1) fails inside the lanes and on one register read, which the 2.0
+layout must close.
 
 Hand-off views
 --------------
@@ -292,15 +322,23 @@ All lane ports are registered inside the lane, and the chip must deliver
 each signal within the lane's port budget. The budgets count from the mean
 clock arrival at the lane's registers, with 0.2 ns of setup uncertainty.
 
-=========================================================  =================  ==============
-Ports                                                      Chip's share (ns)  Inside the lane
-=========================================================  =================  ==============
-``hit_*``, ``cfg_*``, ``dec_ready``, ``diag_req``,         5.8                1.5
+The lane keeps its share at both speed grades, and the chip's share is the
+rest of the period less the setup uncertainty. The lane's constraints
+(``constraints/lane/func.sdc``) hold both splits and take the grade from
+``CORE_PERIOD``.
+
+=========================================================  ==============  ==============  ===============
+Ports                                                      Chip, 7.5 ns    Chip, 6.666 ns  Inside the lane
+=========================================================  ==============  ==============  ===============
+``hit_*``, ``cfg_*``, ``dec_ready``, ``diag_req``,         5.8             4.966           1.5
 ``diag_addr``, ``scan_in``, ``test_mode``
-``rst_n``                                                  4.5                2.8
-``scan_en``                                                3.5                3.8
-all outputs                                                5.8                1.5
-=========================================================  =================  ==============
+``rst_n``                                                  4.5             3.666           2.8
+``scan_en``                                                3.5             2.666           3.8
+all outputs                                                5.8             4.966           1.5
+=========================================================  ==============  ==============  ===============
+
+At 6.666 ns the capture bank's paths into the lanes keep +3.565 ns within
+the chip's 4.966 ns on the routed 1.2 layout (run grade-1).
 
 Inputs must not change earlier than 0.1 ns after the mean arrival, and
 the outputs change no earlier than the mean arrival.
@@ -336,6 +374,13 @@ File under ``views/photon_fe/``        Contents
                                        rising edge on ``det`` against ``clk`` as the interface
                                        specification describes
 =====================================  ============================================================
+
+The macro's views give the same timing at both speed grades. That its
+hits are valid 3.0 ns after ``clk`` and held 0.5 ns, that it takes its
+configuration with 2.6 ns setup and 0.3 ns hold, and that its delay-locked
+TDC locks at a 6.666 ns ``clk`` are assumptions at 150 MHz. They are open
+until the macro's owners confirm them, and the 150 MHz grade must not be
+sold before.
 
 The macro needs a 30 um keep-out free of core cells and of core routing on
 Metal1 to Metal5. The floorplan places a 30.24 um ring with openings for the

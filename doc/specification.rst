@@ -519,7 +519,10 @@ In mode ``shift`` (``test_mode`` = 1) two clock muxes put the output and SPI
 domains on ``core_clk``, every internal asynchronous reset comes straight
 from ``rst_n``, and the macro's ``cfg_we`` is held low. Scan shifts through
 four chains; chain i runs from ``scan_in[i]`` through a quarter of the
-core's own flops and then through lane i to ``scan_out[i]``.
+core's own flops and then through lane i to ``scan_out[i]``. ``scan_en``
+must be held low whenever ``test_mode`` is low, since it switches every
+scan flop to its scan input, and the timing of mode ``func`` takes it as
+low.
 
 Photon front-end macro
 ----------------------
@@ -533,6 +536,56 @@ loop has locked, and falls, at any time and for any length, when the loop
 loses its lock, until it has locked again. The chip assumes no minimum low
 time and no relock time. The interface specification, section Photon front end,
 gives the ports, the cycle bounds and the timing.
+
+Speed grades
+------------
+
+Release 2.0 is one layout sold at two grades of the core clock, 133.3 MHz
+(7.5 ns) and 150 MHz (6.666 ns), on the same die, pads, bond-out and
+package. Release 1.2 is signed off at 133.3 MHz alone. The lane works in
+samples and fine bins, and every bound in this document that is given in
+edges or cycles holds at both grades: the lane's pipeline and the loop
+latency (25 cycles in release 1.2, against the limit of 32), the
+demapper's service bounds, the edges of a ``LANE_ENABLE`` write, the
+lock-loss edges f + 1 to f + 3 and the SPI access timing. The FIFO depth,
+``out_clk`` (10 ns), ``spi_sck`` (40 ns), mode ``shift`` (40 ns), the clock
+tree's limits (insertion under 3.5 ns, skew under 0.6 ns) and the IR limits
+do not change either.
+
+What the period scales is listed below. A fine bin is a quarter of a slot,
+and a symbol is 32 cycles at the nominal frequency word and 25 at the
+filter's clamp.
+
+==============================================================  ===========  ===========
+Figure                                                          133.3 MHz    150 MHz
+==============================================================  ===========  ===========
+core clock period                                               7.5 ns       6.666 ns
+slot                                                            3.75 ns      3.333 ns
+fine bin                                                        0.9375 ns    0.8333 ns
+symbol of 32 cycles                                             240 ns       213.3 ns
+throughput, four lanes at k = 4                                 316.7 Mb/s   356.3 Mb/s
+record bus load, symbol of 32 cycles                            67%          75%
+record bus load, symbol of 25 cycles                            85%          96%
+receiver stall that the FIFO covers, 64 symbols of 32 cycles    15.36 us     13.65 us
+shortest lock drop that is always seen (period + 1.0 ns)        8.5 ns       7.666 ns
+latest record after the symbol end, k = 6 (54 edges)            405 ns       360 ns
+core side of a window read over SPI (29 cycles)                 217.5 ns     193.3 ns
+==============================================================  ===========  ===========
+
+The record bus needs 160 ns for the four records of a symbol at either
+grade, so its load is 160 ns over the symbol's length. The FIFO's 256
+records are 64 symbols of four lanes, so a stall of the receiver of 13.65 us
+at 150 MHz, where 15.36 us fit at 133.3 MHz, already overflows it: a
+15 us stall drops about 25 records there. The lock-loss margin of 1.0 ns
+beyond the period (the first stage's setup and hold window, the clock
+uncertainty and margin) is the same at both grades. The SPI window read
+keeps more margin at 150 MHz, 45.5 ns against 21.3 ns of the 238.8 ns
+that the slave allows.
+
+Workload power rises with the clock and the record rate, by about 12% at
+150 MHz, and the IR drop stays well under its limits. The front end's
+timing and its delay-locked TDC's lock at 6.666 ns are assumed, as the
+integration notes say.
 
 Floorplan
 ---------
@@ -867,9 +920,11 @@ Hold uncertainty is 0.05 ns for all clocks, and on-chip variation is
 derated by 5% each way (10% on the kit's analog pad, whose tables are the
 same at all corners). The three input clocks are asynchronous. Each
 crossing between them passes a synchronizer or carries data held until a
-synchronized handshake, and is bounded to 7.5 ns without a hold check. In
-mode ``shift`` ``core_clk`` runs at 40 ns with 1.2 ns uncertainty, and two
-clock muxes put the ``out_clk`` and ``spi_sck`` domains on it.
+synchronized handshake, and is bounded to one core clock period (7.5 ns,
+or 6.666 ns at the 150 MHz grade) without a hold check. In mode ``shift``
+``core_clk`` runs at 40 ns with 1.2 ns uncertainty, two clock muxes put the
+``out_clk`` and ``spi_sck`` domains on it, and the bounds on ``rst_n`` and
+``lock`` are 6.666 ns at both grades.
 
 Core clock tree
 ~~~~~~~~~~~~~~~
@@ -1130,7 +1185,8 @@ receiver must accept three bytes after it deasserts ready.
 Four lanes give four records a symbol. At the nominal 32 cycles (240 ns) the
 output bus needs 160 ns of every 240 ns, and at the shortest symbol of 25
 cycles (187.5 ns) it still needs only 160 ns. The FIFO's 256 records cover a
-stall of the receiver of 64 nominal symbols, 15.4 us.
+stall of the receiver of 64 nominal symbols, 15.4 us. The section Speed
+grades gives both figures at 150 MHz.
 
 Cell count and list depth
 -------------------------
