@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ppmrx_model.cases import (CHIP_CASES, LANE_CASES, enable_entries, write_chip_case,
-                               write_lane_case)
+                               write_lane_case, write_release)
 from ppmrx_model.demapper import bits_per_record, pattern_index
 from ppmrx_model.enable import enable_window
 from ppmrx_model.params import CYCLE_PS, K_MAX, KI_RESET, KP_RESET, LANES, RANK_DEPTH
@@ -82,11 +82,11 @@ def placed_windows(segment):
     return windows
 
 
-def throughput(segment):
+def throughput(segment, cycle_ps):
     # Four records leave back to back after each symbol, so the last byte
     # follows the last symbol's first byte by 4 * 4 - 1 byte times.
     closes = [symbol.s_close for lane in range(LANES) for symbol in segment.decided(lane)]
-    span_ns = (max(closes) - min(closes)) * CYCLE_PS / 1000 + (4 * LANES - 1) * RECORD_BYTE_NS
+    span_ns = (max(closes) - min(closes)) * cycle_ps / 1000 + (4 * LANES - 1) * RECORD_BYTE_NS
     bits = len(closes) * bits_per_record(segment.k)
     return bits / span_ns * 1000, len(closes), span_ns
 
@@ -95,29 +95,40 @@ def main():
     parser = argparse.ArgumentParser(description="Write the lane and chip case files.")
     parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("--only", nargs="*", help="case names, as lane/NAME or chip/NAME")
+    parser.add_argument("--period-ps", type=int, default=CYCLE_PS,
+                        help="core_clk period of the chip cases")
+    parser.add_argument("--chip-root", default="chip", help="folder of the chip cases under --out")
     arguments = parser.parse_args()
+    period_ps = arguments.period_ps
+    chip_root = arguments.out / arguments.chip_root
 
-    print(f"RANK_DEPTH {RANK_DEPTH}, K_MAX {K_MAX}, reset gains kp {KP_RESET} ki {KI_RESET}")
+    print(f"RANK_DEPTH {RANK_DEPTH}, K_MAX {K_MAX}, reset gains kp {KP_RESET} ki {KI_RESET}, "
+          f"core_clk {period_ps} ps")
     wanted = set(arguments.only or [])
 
+    # The lane cases count cycles, and their streams are made at the model's own period alone.
+    if period_ps != CYCLE_PS:
+        print(f"lane cases left as they are, since they are made at {CYCLE_PS} ps only")
     for name, build in LANE_CASES.items():
-        if wanted and f"lane/{name}" not in wanted:
+        if period_ps != CYCLE_PS or (wanted and f"lane/{name}" not in wanted):
             continue
         print(f"lane case {name}", flush=True)
         case = build()
         write_lane_case(arguments.out / "lane" / name, case)
         describe_lane(case)
 
-    for name, build in CHIP_CASES.items():
-        if wanted and f"chip/{name}" not in wanted:
-            continue
+    chip_names = [name for name in CHIP_CASES if not wanted or f"chip/{name}" in wanted]
+    if chip_names:
+        write_release(chip_root, period_ps)
+        print(f"release file written to {chip_root}")
+    for name in chip_names:
         print(f"chip case {name}", flush=True)
-        segments = build()
-        write_chip_case(arguments.out / "chip" / name, name, segments)
+        segments = CHIP_CASES[name](period_ps)
+        write_chip_case(chip_root / name, name, segments)
         for index, segment in enumerate(segments):
             describe_segment(index, segment)
         if name == "workload":
-            mbps, records, span_ns = throughput(segments[0])
+            mbps, records, span_ns = throughput(segments[0], period_ps)
             print(f"  records imply throughput_mbps {mbps:.1f} "
                   f"({records} records over {span_ns:.0f} ns)")
 

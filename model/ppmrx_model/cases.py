@@ -1,5 +1,6 @@
 # Test case generation
 
+import math
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -9,7 +10,8 @@ from .demapper import pattern_index, record_word
 from .enable import DECISION_SHOWN, LANE_ENABLE_RESET, LaneEnable, enable_window, record_edges
 from .fifo import FIFO_DEPTH, RecordFifo
 from .frontend import lane_hits
-from .lane import DECISION_MARGIN, SYMBOL_MASK, Lane, pack_stim
+from .lane import DECISION_MARGIN, LOOP_LATENCY, SYMBOL_MASK, Lane, pack_stim
+from .lock import REVISION
 from .params import (BINS, CYCLE_PS, HALVES, HIT_LATENCY, K_MAX, K_RESET, KI_RESET,
                      KP_RESET, LANES, PIXELS, SLOTS, UNIT)
 from .photons import StreamPlan, lane_stream
@@ -79,7 +81,7 @@ def stream_samples(hits):
 def photon_case(name, plan, seed, config=None):
     rng = np.random.default_rng(seed)
     photons, patterns = lane_stream(rng, plan)
-    hits = lane_hits(photons, 0)
+    hits = lane_hits(photons, 0, plan.cycle_ps)
     config = config or (lambda lane: settings())
 
     def drive(lane):
@@ -462,6 +464,7 @@ class Segment:
 
 
 def build_segment(rng, plans, k=K_RESET, windows="all", configs=None, enables=None):
+    cycle_ps = plans[0].cycle_ps
     photons = []
     patterns = []
     for lane, plan in enumerate(plans):
@@ -470,11 +473,11 @@ def build_segment(rng, plans, k=K_RESET, windows="all", configs=None, enables=No
         patterns.append(sent)
     photons.sort()
 
-    last = max(time_ps for time_ps, pixel in photons) // CYCLE_PS + HIT_LATENCY
+    last = max(time_ps for time_ps, pixel in photons) // cycle_ps + HIT_LATENCY
     samples = last + TAIL_SAMPLES + DECISION_MARGIN
     lanes = []
     for lane in range(LANES):
-        hits = lane_hits(photons, lane)
+        hits = lane_hits(photons, lane, cycle_ps)
         config = configs[lane] if configs else (lambda model: settings(k=k))
         model = Lane()
         for sample in range(samples):
@@ -485,39 +488,67 @@ def build_segment(rng, plans, k=K_RESET, windows="all", configs=None, enables=No
                    enables or LaneEnable())
 
 
-def workload_case(seed):
+def workload_case(seed, cycle_ps=CYCLE_PS):
     rng = np.random.default_rng(seed)
-    plans = [nominal_plan(1000, rng, phase=0.0) for lane in range(LANES)]
+    plans = [nominal_plan(1000, rng, phase=0.0, cycle_ps=cycle_ps) for lane in range(LANES)]
     return [build_segment(rng, plans, windows="last")]
 
 
-def ppm_case(ppm, seed):
+def ppm_case(ppm, seed, cycle_ps=CYCLE_PS):
     rng = np.random.default_rng(seed)
     scale = 1.0 / (1.0 + ppm * 1e-6)
-    plans = [clean_plan(2500, scale=scale, jitter_ps=200.0) for lane in range(LANES)]
+    plans = [clean_plan(2500, scale=scale, jitter_ps=200.0, cycle_ps=cycle_ps)
+             for lane in range(LANES)]
     return [build_segment(rng, plans, windows="last")]
 
 
-def clean_segments(seed, lengths, ks=None, offsets=(0, 0, 0, 0)):
+# The bench's SPI host takes the same time for a frame at every period, so a
+# case that its frames pace keeps its duration. At another period its
+# lengths, and the steps between the symbols at which the host acts, are
+# scaled to the same time. The workload and ppm cases measure a number of
+# symbols of traffic and keep it.
+def host_symbols(symbols, cycle_ps):
+    return (symbols * CYCLE_PS + cycle_ps // 2) // cycle_ps
+
+
+def host_schedule(symbols, cycle_ps):
+    # Scale each step from the symbol before, since a host step follows the one before it
+    scaled = []
+    previous = 0
+    for symbol in symbols:
+        scaled.append((scaled[-1] if scaled else 0) + host_symbols(symbol - previous, cycle_ps))
+        previous = symbol
+    return scaled
+
+
+def clean_segments(seed, lengths, ks=None, offsets=(0, 0, 0, 0), cycle_ps=CYCLE_PS):
     rng = np.random.default_rng(seed)
     ks = ks or [K_RESET] * len(lengths)
     segments = []
     for length, k in zip(lengths, ks):
-        plans = [clean_plan(length, k=k, offset=offsets[lane]) for lane in range(LANES)]
+        plans = [clean_plan(host_symbols(length, cycle_ps), k=k, offset=offsets[lane],
+                            cycle_ps=cycle_ps)
+                 for lane in range(LANES)]
         segments.append(build_segment(rng, plans, k))
     return segments
 
 
-def gains_segments(seed):
+def gains_segments(seed, cycle_ps=CYCLE_PS):
     # A short segment at the reset gains, then a nominal one and an offset
     # clean one at kp 10 and ki 7, which LOOP_GAIN 0x070A selects.
     rng = np.random.default_rng(seed)
     gains = [lambda model: settings(kp=10, ki=7)] * LANES
-    first = build_segment(rng, [clean_plan(40) for lane in range(LANES)])
-    nominal = build_segment(rng, [nominal_plan(1600, rng, phase=0.0) for lane in range(LANES)],
-                            windows=(0, GAINS_WINDOW_SYMBOLS), configs=gains)
+    first = build_segment(rng, [clean_plan(host_symbols(40, cycle_ps), cycle_ps=cycle_ps)
+                                for lane in range(LANES)])
+    window = (0, host_symbols(GAINS_WINDOW_SYMBOLS, cycle_ps))
+    nominal = build_segment(rng, [nominal_plan(host_symbols(1600, cycle_ps), rng, phase=0.0,
+                                               cycle_ps=cycle_ps)
+                                  for lane in range(LANES)],
+                            windows=window, configs=gains)
     offsets = (0, 44, 0, 22)
-    offset = build_segment(rng, [clean_plan(1500, offset=offsets[lane]) for lane in range(LANES)],
+    offset = build_segment(rng, [clean_plan(host_symbols(1500, cycle_ps), offset=offsets[lane],
+                                            cycle_ps=cycle_ps)
+                                 for lane in range(LANES)],
                            configs=gains)
     return [first, nominal, offset]
 
@@ -526,11 +557,11 @@ def gains_segments(seed):
 ENABLE_SPACING = 24
 
 
-def enable_segment(rng, symbols, k, writes, initial=LANE_ENABLE_RESET):
+def enable_segment(rng, symbols, k, writes, initial=LANE_ENABLE_RESET, cycle_ps=CYCLE_PS):
     # The writes are (symbol, mask, exact) with the first symbol that each
     # new mask governs. An exact write is one that the bench places between
     # the records of two symbols in traffic.
-    plans = [clean_plan(symbols, k=k) for lane in range(LANES)]
+    plans = [clean_plan(symbols, k=k, cycle_ps=cycle_ps) for lane in range(LANES)]
     segment = build_segment(rng, plans, k)
     set_enable_writes(segment, writes, initial)
     return segment
@@ -565,34 +596,57 @@ def enable_entries(segment):
     return entries
 
 
-def enable_case(seed):
+def enable_case(seed, cycle_ps=CYCLE_PS):
     # Disable and enable single lanes at k = 4 until all four are disabled
     rng = np.random.default_rng(seed)
     masks = [0xD, 0xC, 0xE, 0xF, 0xB, 0x9, 0x8, 0x0]
-    writes = [(12 + ENABLE_SPACING * index, mask, True) for index, mask in enumerate(masks)]
-    return [enable_segment(rng, 200, K_RESET, writes)]
+    *starts, length = host_schedule([12 + ENABLE_SPACING * index for index in range(len(masks))]
+                                    + [200], cycle_ps)
+    writes = [(start, mask, True) for start, mask in zip(starts, masks)]
+    return [enable_segment(rng, length, K_RESET, writes, cycle_ps=cycle_ps)]
 
 
-def enable_resets_case(seed):
+def enable_resets_case(seed, cycle_ps=CYCLE_PS):
     # Segment 0 runs into the core soft reset with lane 2 disabled, segment 1
     # at K_MAX starts under a mask written in that reset and meets the output
     # soft reset, and segment 2 follows the pin reset.
     rng = np.random.default_rng(seed)
-    first = enable_segment(rng, 60, K_RESET, [(12, 0xB, True)])
-    writes = [(10, 0x7, True), (35, 0x6, True), (59, 0x7, True), (83, 0x5, True),
-              (131, 0xF, False), (165, 0xE, True)]
-    second = enable_segment(rng, 220, K_MAX, writes, initial=0x5)
-    third = enable_segment(rng, 40, K_RESET, [(7, 0xD, True)])
+    start, length = host_schedule([12, 60], cycle_ps)
+    first = enable_segment(rng, length, K_RESET, [(start, 0xB, True)], cycle_ps=cycle_ps)
+    masks = [0x7, 0x6, 0x7, 0x5, 0xF, 0xE]
+    exact = [True, True, True, True, False, True]
+    *starts, length = host_schedule([10, 35, 59, 83, 131, 165, 220], cycle_ps)
+    writes = list(zip(starts, masks, exact))
+    second = enable_segment(rng, length, K_MAX, writes, initial=0x5, cycle_ps=cycle_ps)
+    start, length = host_schedule([7, 40], cycle_ps)
+    third = enable_segment(rng, length, K_RESET, [(start, 0xD, True)], cycle_ps=cycle_ps)
     return [first, second, third]
 
 
 # Exchange of a dropped record at a full FIFO (R11.3)
 EXCHANGE_PLACES = 2
 EXCHANGE_SYMBOLS = {"full": 130, "first": 240, "closed": 264, "second": 336, "restored": 405}
+EXCHANGE_LENGTH = 460
 
-# Core edges from the bench raising out_ready to the write side seeing the
-# place that the first read frees, with margin
-READ_EDGES = 10
+
+def exchange_symbols(cycle_ps):
+    *starts, length = host_schedule(list(EXCHANGE_SYMBOLS.values()) + [EXCHANGE_LENGTH], cycle_ps)
+    return dict(zip(EXCHANGE_SYMBOLS, starts)), length
+
+
+# Edges from the bench raising out_ready to the write side seeing the place
+# that the first read frees: three out_clk edges for the ready synchronizer
+# and the read pointer's register, then three core_clk edges for the
+# pointer's synchronizer and the full flag
+OUT_CLK_PS = 10000
+READ_OUT_CLK_EDGES = 3
+READ_CORE_EDGES = 3
+READ_MARGIN_EDGES = 3
+
+
+def read_edges(cycle_ps):
+    out_edges = math.ceil(READ_OUT_CLK_EDGES * OUT_CLK_PS / cycle_ps)
+    return out_edges + READ_CORE_EDGES + READ_MARGIN_EDGES
 
 
 def record_schedule(segment):
@@ -625,15 +679,15 @@ def fifo_outcomes(segment, schedule, symbols, places, enables=None):
     return outcomes, fifo.events
 
 
-def enable_exchange_case(seed):
+def enable_exchange_case(seed, cycle_ps=CYCLE_PS):
     # Lanes X, Y and Z are the first three that the demapper serves in the
     # second window and W the fourth. With two places left in a full FIFO,
     # the records of X, Y and Z in the first window leave Z's dropped and
     # set EVENTS[4]. In the second, X is disabled, so Z's record takes the
     # place that X's would have taken and EVENTS[4] stays clear.
     rng = np.random.default_rng(seed)
-    symbols = EXCHANGE_SYMBOLS
-    segment = enable_segment(rng, 460, K_RESET, [])
+    symbols, length = exchange_symbols(cycle_ps)
+    segment = enable_segment(rng, length, K_RESET, [], cycle_ps=cycle_ps)
     schedule = record_schedule(segment)
     order = sorted(range(LANES), key=lambda lane: schedule[(lane, symbols["second"])].record)
     x, y, z, w = order
@@ -668,7 +722,7 @@ def enable_exchange_case(seed):
                      for lane in closes) + 1
     next_edge = min(record_edges(lane[symbols["second"] + 1].s_close, K_RESET)[0]
                     for lane in closes)
-    if ready_edge + READ_EDGES > next_edge:
+    if ready_edge + read_edges(cycle_ps) > next_edge:
         raise ValueError(f"out_ready at edge {ready_edge} is too late for edge {next_edge}")
 
     words = {(lane, symbol.number): record_word(lane, symbol)
@@ -684,19 +738,22 @@ def enable_exchange_case(seed):
     return [segment]
 
 
+# Each chip case takes the core_clk period in ps.
 CHIP_CASES = {
-    "workload": lambda: workload_case(21),
-    "ppm_plus": lambda: ppm_case(500, 22),
-    "ppm_minus": lambda: ppm_case(-500, 23),
-    "resets": lambda: clean_segments(24, [1300, 100, 60]),
-    "stalls": lambda: clean_segments(25, [800]),
-    "spi": lambda: clean_segments(26, [950, 100]),
-    "kchange": lambda: clean_segments(27, [260, 100, 40], [K_RESET, K_MAX, 1]),
-    "slip": lambda: clean_segments(28, [1500], offsets=(20, 5, 63, 0)),
-    "gains": lambda: gains_segments(29),
-    "enable": lambda: enable_case(31),
-    "enable_resets": lambda: enable_resets_case(32),
-    "enable_exchange": lambda: enable_exchange_case(33),
+    "workload": lambda cycle_ps: workload_case(21, cycle_ps),
+    "ppm_plus": lambda cycle_ps: ppm_case(500, 22, cycle_ps),
+    "ppm_minus": lambda cycle_ps: ppm_case(-500, 23, cycle_ps),
+    "resets": lambda cycle_ps: clean_segments(24, [1300, 100, 60], cycle_ps=cycle_ps),
+    "stalls": lambda cycle_ps: clean_segments(25, [800], cycle_ps=cycle_ps),
+    "spi": lambda cycle_ps: clean_segments(26, [950, 100], cycle_ps=cycle_ps),
+    "kchange": lambda cycle_ps: clean_segments(27, [260, 100, 40], [K_RESET, K_MAX, 1],
+                                               cycle_ps=cycle_ps),
+    "slip": lambda cycle_ps: clean_segments(28, [1500], offsets=(20, 5, 63, 0),
+                                            cycle_ps=cycle_ps),
+    "gains": lambda cycle_ps: gains_segments(29, cycle_ps),
+    "enable": lambda cycle_ps: enable_case(31, cycle_ps),
+    "enable_resets": lambda cycle_ps: enable_resets_case(32, cycle_ps),
+    "enable_exchange": lambda cycle_ps: enable_exchange_case(33, cycle_ps),
 }
 
 
@@ -727,6 +784,15 @@ def write_lane_case(directory, case):
     write_hex(directory / "freeze.hex", title,
               [(symbol.s_close << 32) | (int(symbol.frozen_next) << 16) | symbol.freeze_symbol
                for symbol in symbols], 16)
+
+
+def write_release(directory, cycle_ps):
+    # The chip bench takes its expected REVISION and loop latency, and its
+    # core_clk period, from this file in the root of its cases.
+    directory = Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    title = "expected REVISION, loop latency in cycles and core_clk period in ps"
+    write_hex(directory / "release.hex", title, [REVISION, LOOP_LATENCY, cycle_ps], 8)
 
 
 def write_chip_case(directory, name, segments):

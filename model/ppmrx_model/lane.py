@@ -10,6 +10,11 @@ LOOP_DELAY = 29
 DECISION_MARGIN = 40
 SYMBOL_MASK = 0xFFFF
 
+# stat_window_done is high in cycle s_close + 4 and stat_nco_load in cycle
+# s_close + LOOP_DELAY, and LANE_STATUS reports the cycles between them.
+WINDOW_DONE = 4
+LOOP_LATENCY = LOOP_DELAY - WINDOW_DONE
+
 
 def pack_stim(hit_flag=0, hit_fine=0, k=K_RESET, kp=KP_RESET, ki=KI_RESET,
               freeze=0, slip_req=0, slip=0):

@@ -4,8 +4,6 @@ from dataclasses import dataclass, field
 
 from .params import CYCLE_PS, HIT_LATENCY, K_RESET, PIXELS, SLOTS
 
-SLOT_PS = CYCLE_PS / 2
-
 
 @dataclass
 class StreamPlan:
@@ -20,15 +18,16 @@ class StreamPlan:
     background: float = 0.0
     pixel_by_slot: bool = False
     gaps: dict = field(default_factory=dict)
+    cycle_ps: int = CYCLE_PS
 
     @property
     def slot_ps(self):
-        return SLOT_PS * self.scale
+        return self.cycle_ps / 2 * self.scale
 
     @property
     def origin_ps(self):
         # Lane slot 0 of symbol 0 starts three cycles before edge 0.
-        return -HIT_LATENCY * CYCLE_PS + (self.offset + self.phase) * self.slot_ps
+        return -HIT_LATENCY * self.cycle_ps + (self.offset + self.phase) * self.slot_ps
 
     def symbol_starts(self):
         starts = []
@@ -40,11 +39,11 @@ class StreamPlan:
         return starts
 
 
-def photon_time(value):
+def photon_time(value, cycle_ps=CYCLE_PS):
     # Move a photon off a core_clk edge, where the bench's macro model would
     # race the clock.
     time_ps = int(round(value))
-    if time_ps % CYCLE_PS == 0:
+    if time_ps % cycle_ps == 0:
         time_ps += 1
     return time_ps
 
@@ -78,7 +77,7 @@ def lane_stream(rng, plan, lane=0):
             time_ps = origin + (start + rng.uniform(0, SLOTS)) * slot_ps
             photons.append((time_ps, int(rng.integers(PIXELS))))
 
-    placed = [(photon_time(time_ps), lane * PIXELS + pixel)
+    placed = [(photon_time(time_ps, plan.cycle_ps), lane * PIXELS + pixel)
               for time_ps, pixel in photons]
     placed = [photon for photon in placed if photon[0] >= 0]
     placed.sort()

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass
 
-from .params import CYCLE_PS, HIT_LATENCY, SLOTS
+from .params import HIT_LATENCY, SLOTS
 
 LOCK_HALVES = 0.5
 SETTLE_SYMBOLS = 100
@@ -27,7 +27,7 @@ def phase_offsets(symbols, plan):
     half_ps = plan.slot_ps / 2
     offsets = []
     for symbol in symbols:
-        time_ps = (symbol.s_close - HIT_LATENCY) * CYCLE_PS
+        time_ps = (symbol.s_close - HIT_LATENCY) * plan.cycle_ps
         offsets.append(symbol.position - (time_ps - plan.origin_ps) / half_ps)
     return offsets
 

@@ -3,8 +3,8 @@
 import numpy as np
 import pytest
 
-from ppmrx_model.cases import (CHIP_CASES, EXCHANGE_SYMBOLS, build_segment, clean_plan,
-                               enable_entries, enable_segment, record_schedule)
+from ppmrx_model.cases import (CHIP_CASES, build_segment, clean_plan, enable_entries,
+                               enable_segment, exchange_symbols, record_schedule)
 from ppmrx_model.demapper import record_word
 from ppmrx_model.enable import (DECISION_SHOWN, LANE_ENABLE_RESET, REVISION, LaneEnable,
                                 enable_window, first_governed, lost_events, ready_delay,
@@ -217,10 +217,11 @@ def test_aligned_lanes_reach_the_bound():
         assert latest == record_edges(closes.pop(), K_RESET)[1]
 
 
-def test_exchange_case():
+@pytest.mark.parametrize("cycle_ps", [7500, 6666])
+def test_exchange_case(cycle_ps):
     # The first window drops Z's record with X enabled, and the second
     # writes it with X disabled, as cases.enable_exchange_case checks.
-    segment = CHIP_CASES["enable_exchange"]()[0]
+    segment = CHIP_CASES["enable_exchange"](cycle_ps)[0]
     kinds = [kind for kind, written, value in segment.exchange]
     assert kinds == [1, 1, 1, 2, 2, 3]
     first = [(value >> 30, written) for kind, written, value in segment.exchange if kind == 1]
@@ -228,7 +229,7 @@ def test_exchange_case():
     x, y, z = [lane for lane, written in first]
     assert first == [(x, True), (y, True), (z, False)]
     assert second == [(y, True), (z, True)]
-    assert segment.enables.mask(EXCHANGE_SYMBOLS["second"]) == (1 << y) | (1 << z)
+    assert segment.enables.mask(exchange_symbols(cycle_ps)[0]["second"]) == (1 << y) | (1 << z)
 
 
 def test_full_fifo_takes_no_overflow_from_a_disabled_lane():
