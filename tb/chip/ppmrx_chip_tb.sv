@@ -10,12 +10,17 @@ module ppmrx_chip_tb;
   localparam int WINDOW_DEPTH = 1 << 18;
   localparam int SENT_DEPTH = 1 << 13;
   localparam int MAX_ERRORS = 10;
-  localparam int BUSY_LIMIT = 40;
   localparam int FIFO_DEPTH = 256;
-  localparam int LOOP_LATENCY = 25;
+  localparam int WATCHDOG_SYMBOLS = 1600;
   localparam realtime SPI_HALF = 20ns;
   localparam realtime SPI_GAP = 60ns;
   localparam longint PULSE_PS = 1000;
+
+  // 64 bits, the half period before spi_cs_n rises and the gap
+  localparam realtime FRAME_TIME = 129 * SPI_HALF + SPI_GAP;
+
+  // A busy register must answer within this many core cycles of retries, 40 frames at 7.5 ns.
+  localparam int BUSY_CYCLES = 14080;
 
   // Registers
   localparam logic [14:0] REG_ID = 15'h0000;
@@ -38,7 +43,6 @@ module ppmrx_chip_tb;
   localparam int LANE_SLIP = 4;
   localparam logic [31:0] CHIP_ID = 32'h50504D31;
   localparam logic [15:0] FE_CONFIG_RESET = 16'h00F0;
-  localparam logic [31:0] RELEASE = 32'h0000_0102;
   localparam logic [3:0] LANE_ENABLE_RESET = 4'hF;
 
   // Status byte flags
@@ -49,12 +53,16 @@ module ppmrx_chip_tb;
   string case_name = "workload";
   string case_dir = "";
   string case_root = "tests/cases/chip/";
-  real core_period_ns = 7.5;
+  real core_period_ns = 0.0;
+  real functional_period_ns = 0.0;
   real out_period_ns = 10.0;
+  logic [31:0] expected_revision = '0;
+  int expected_loop_latency = 0;
+  bit settings_read = 1'b0;
   int errors = 0;
   string first_error = "";
   bit finished = 1'b0;
-  realtime deadline = 5ms;
+  realtime deadline = 0;
 
   // Pads
   logic       core_clk = 1'b0;
@@ -173,7 +181,7 @@ module ppmrx_chip_tb;
   int word_limit = 16;
   int poll_limit = 10;
   int slot_limit = 64;
-  int busy_limit = BUSY_LIMIT;
+  int busy_limit = 0;
 
   // Record a failure
   task automatic fail(input string text);
@@ -197,7 +205,7 @@ module ppmrx_chip_tb;
   bit core_clk_held = 1'b0;
 
   initial begin
-    void'($value$plusargs("period_ns=%f", core_period_ns));
+    wait (settings_read);
     forever begin
       #(core_period_ns * 0.5ns);
       if (core_clk || !core_clk_held) begin
@@ -371,7 +379,7 @@ module ppmrx_chip_tb;
     segment_start = $realtime + core_period_ns * 0.5ns;
     start_stream($sformatf("%sphotons_%0d.hex", case_dir, number), photons, segment_start);
     deadline = segment_start
-             + (photon_stream_pkg::photon[photons - 1][43:0] * 1ps) + 400us;
+             + (photon_stream_pkg::photon[photons - 1][43:0] * 1ps) + symbol_span(WATCHDOG_SYMBOLS);
     $display("%0.1f ns: segment %0d starts at the next edge", $realtime, number);
   endtask
 
@@ -614,9 +622,11 @@ module ppmrx_chip_tb;
       spi_mosi = host_mosi_word[63 - i];
       #(SPI_HALF);
       host_miso_word[63 - i] = spi_miso;
+      // A request time from a period such as 6.666 ns can lie a fraction of the 1 ps precision
+      // before the edge that the simulator places for it, which is not late.
       if (i == 47 && host_request_time > 0) begin
-        if (host_request_time >= $realtime) begin
-          host_stretch = host_request_time - $realtime;
+        if (host_request_time > $realtime - 0.5ps) begin
+          host_stretch = host_request_time > $realtime ? host_request_time - $realtime : 0;
           #(host_stretch);
         end else begin
           host_late = 1'b1;
@@ -663,7 +673,7 @@ module ppmrx_chip_tb;
       if (!host_retry || host_flags[BUSY] !== 1'b1) break;
     end
     if (host_retry && host_flags[BUSY] === 1'b1) begin
-      fail($sformatf("%s of %h still busy after %0d attempts", kind, host_address, BUSY_LIMIT));
+      fail($sformatf("%s of %h still busy after %0d attempts", kind, host_address, busy_limit));
     end
 
     // compare the outcome
@@ -964,6 +974,10 @@ module ppmrx_chip_tb;
     #(symbols * 32 * core_period_ns * 1ns);
   endtask
 
+  function automatic realtime symbol_span(input real count);
+    return count * 32 * core_period_ns * 1ns;
+  endfunction
+
   // Common checks
 
   // Check the registers after a pin reset
@@ -986,9 +1000,9 @@ module ppmrx_chip_tb;
     expect_read(REG_STATUS, 32'h1, 32'hF, "STATUS");
     for (int l = 0; l < lane_limit; l++) begin
       read_value(lane_register(l, LANE_STATUS), data, "LANE_STATUS");
-      if (data[13:8] !== 6'(LOOP_LATENCY)) begin
+      if (data[13:8] !== 6'(expected_loop_latency)) begin
         fail($sformatf("lane %0d loop latency %0d cycles, expected %0d", l, data[13:8],
-                       LOOP_LATENCY));
+                       expected_loop_latency));
       end
       read_value(lane_register(l, LANE_FREQ), data, "LANE_FREQ");
       if (data[23:0] < 24'h600000 || data[23:0] > 24'h9FFFFF) begin
@@ -1199,6 +1213,7 @@ module ppmrx_chip_tb;
   // Run the full load at k = 4 and measure it at the pins
   task automatic run_workload();
     real throughput;
+    real minimum;
     power_up();
     wait_symbols(4);
     check_reset_registers();
@@ -1208,8 +1223,11 @@ module ppmrx_chip_tb;
     throughput = real'(records_checked) * record_bits / ((last_byte_time - first_byte_time) / 1us);
     $display("%0d records in %0.1f ns", records_checked, last_byte_time - first_byte_time);
     $display("FIGURE throughput_mbps %0.2f", throughput);
-    if (throughput < 316.0) begin
-      fail($sformatf("throughput %0.2f Mb/s", throughput));
+
+    // expect 99.8% of one record per lane and nominal symbol
+    minimum = 0.998 * LANES * record_bits / (symbol_span(1) / 1us);
+    if (throughput < minimum) begin
+      fail($sformatf("throughput %0.2f Mb/s, expected at least %0.2f", throughput, minimum));
     end
   endtask
 
@@ -1238,6 +1256,7 @@ module ppmrx_chip_tb;
       drop_ready(1ns * $urandom_range(5, 400) + 0.21ns);
     end
     expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS after short stalls");
+    check_covered_stall();
 
     // fill the FIFO
     $display("%0.1f ns: long stall to fill the FIFO", $realtime);
@@ -1253,9 +1272,7 @@ module ppmrx_chip_tb;
       fail("spi_irq low after a FIFO overflow");
     end
     wait (out_ready === 1'b1);
-
-    // The FIFO drains at the bus rate less the write rate, so wait for it to empty.
-    #(40us);
+    wait_fifo_drained("an overflow");
     allow_gaps(1'b0);
     for (int l = 0; l < LANES; l++) begin
       if (records_skipped[l] == 0) begin
@@ -1286,6 +1303,59 @@ module ppmrx_chip_tb;
     end
     wait_records();
     check_overflow_at_reset();
+  endtask
+
+  // Time that a full FIFO takes to empty at the bus rate less the write rate of one record per
+  // lane and nominal symbol
+  function automatic realtime fifo_drain_time();
+    realtime record_time;
+    record_time = 4 * out_period_ns * 1ns;
+    return FIFO_DEPTH * record_time / (1.0 - LANES * record_time / symbol_span(1));
+  endfunction
+
+  // Wait until the FIFO holds at most one symbol's records, which it must reach within the time
+  // that a full FIFO takes to empty and one frame to read the level
+  task automatic wait_fifo_drained(input string name);
+    logic [31:0] level;
+    realtime limit;
+    limit = $realtime + fifo_drain_time() + symbol_span(2) + FRAME_TIME;
+    do begin
+      read_value(REG_FIFO_LEVEL, level, "FIFO_LEVEL");
+    end while (level > LANES && $realtime < limit);
+    if (level > LANES) begin
+      fail($sformatf("FIFO_LEVEL still %0d after %s", level, name));
+    end
+  endtask
+
+  // Hold out_ready low for one symbol less than the FIFO's 256 records cover, from a drained
+  // FIFO. The records in flight when ready falls and the pointer synchronizers take up to a
+  // symbol, so the FIFO must take every record, and it must be at most two symbols short of
+  // full near the end.
+  task automatic check_covered_stall();
+    realtime stall;
+    logic [7:0] flags;
+    logic [31:0] level;
+    wait_fifo_drained("the short stalls");
+    stall = symbol_span(FIFO_DEPTH / LANES - 1);
+    $display("%0.1f ns: out_ready low for %0.1f ns, the FIFO covers %0.1f ns", $realtime,
+             stall / 1ns, symbol_span(FIFO_DEPTH / LANES) / 1ns);
+    fork
+      drop_ready(stall);
+    join_none
+
+    // A read is passed at spi_sck edge 15, here half a symbol before ready rises.
+    #(stall - symbol_span(0.5) - 31 * SPI_HALF);
+    spi_access(1'b0, REG_FIFO_LEVEL, '0, flags, level);
+    $display("%0.1f ns: FIFO_LEVEL %0d near the end of the stall", $realtime, level);
+    if (flags[2:0] !== 3'b001 || level > FIFO_DEPTH || level < FIFO_DEPTH - 2 * LANES) begin
+      fail($sformatf("FIFO_LEVEL %0d with flags %b near the end of a %0.1f ns stall", level,
+                     flags[2:0], stall / 1ns));
+    end
+
+    // every record must arrive in order once the FIFO has drained
+    wait (out_ready === 1'b1);
+    wait_fifo_drained("a stall that the FIFO covers");
+    expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS after a stall that the FIFO covers");
   endtask
 
   // Lanes' edge 0 after a restart under the core soft reset
@@ -1349,7 +1419,7 @@ module ppmrx_chip_tb;
     stop_stream();
     allow_gaps(1'b1);
     irq_allowed = 1'b1;
-    deadline = $realtime + 1ms;
+    deadline = $realtime + symbol_span(4000);
 
     // search for the first disable that comes after the refusal
     low = 2000;
@@ -1431,8 +1501,8 @@ module ppmrx_chip_tb;
     end
 
     // Move out_clk by a third of a core_clk period each time. The write side leaves reset
-    // two core_clk edges after an out_clk edge, and with out_clk fixed against core_clk one
-    // edge in four can never be its first.
+    // two core_clk edges after an out_clk edge, and with out_clk fixed against core_clk some
+    // edges can never be its first (one in four at 7.5 ns, one in three at 6.666 ns).
     out_clk_drift = core_period_ns / 3 * 1ns;
 
     // A write is passed at spi_sck edge 47.
@@ -1583,8 +1653,7 @@ module ppmrx_chip_tb;
     @(negedge core_clk);
     assert_pin_reset();
     test_mode = 1'b0;
-    core_period_ns = 7.5;
-    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_period_ns = functional_period_ns;
     #(200ns);
     in_shift = 1'b0;
     output_checks = 1'b1;
@@ -2115,9 +2184,9 @@ module ppmrx_chip_tb;
 
   // Check the registers that release 1.1 adds
   task automatic check_revision();
-    expect_read(REG_REVISION, RELEASE, '1, "REVISION");
-    write_status(REG_REVISION, 32'h0000_0202, 3'b001, "REVISION");
-    expect_read(REG_REVISION, RELEASE, '1, "REVISION after a write");
+    expect_read(REG_REVISION, expected_revision, '1, "REVISION");
+    write_status(REG_REVISION, expected_revision ^ 32'h0000_0300, 3'b001, "REVISION");
+    expect_read(REG_REVISION, expected_revision, '1, "REVISION after a write");
     expect_read(REG_ID, CHIP_ID, '1, "ID");
   endtask
 
@@ -2466,7 +2535,12 @@ module ppmrx_chip_tb;
 
     // A read is passed at spi_sck edge 15 and a write at edge 47.
     request = edge_time(LOSS_EDGE + offset - 4) + 2ns;
-    #(request - (write ? 95 : 31) * SPI_HALF - $realtime);
+    if (request - (write ? 95 : 31) * SPI_HALF < $realtime) begin
+      fail($sformatf("%s of %h at edge f + %0d of a lock loss comes too late", kind, address,
+                     offset));
+    end else begin
+      #(request - (write ? 95 : 31) * SPI_HALF - $realtime);
+    end
     spi_access(write, address, wdata, status_byte, data);
     flags = status_byte[2:0];
     $display("%0.1f ns: lock low for %0.1f ns from %0.1f ns before edge f, %s of %h at edge f + %0d",
@@ -2714,12 +2788,54 @@ module ppmrx_chip_tb;
   // Main
   bit run_started = 1'b0;
 
+  // Take the expected REVISION and loop latency and the core_clk period from the release file
+  // of the cases. Plusargs override each, but a period other than that of the cases fails.
+  task automatic read_release(output bit done);
+    logic [31:0] words [3];
+    real period_ns;
+    done = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      words[i] = '1;
+    end
+    $readmemh({case_root, "release.hex"}, words);
+    if (words[0] === '1 || words[1] === '1 || words[2] === '1 || words[2] == 0) begin
+      fail($sformatf("no release file of three words in %s", case_root));
+      finish_run();
+      return;
+    end
+    expected_revision = words[0];
+    expected_loop_latency = int'(words[1]);
+    functional_period_ns = real'(words[2]) / 1000.0;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (longint'(period_ns * 1000.0) != longint'(words[2])) begin
+        fail($sformatf("core_clk %.3f ns, but the cases in %s are made for %0d ps", period_ns,
+                       case_root, words[2]));
+        finish_run();
+        return;
+      end
+      functional_period_ns = period_ns;
+    end
+    void'($value$plusargs("revision=%h", expected_revision));
+    void'($value$plusargs("loop_latency=%d", expected_loop_latency));
+    core_period_ns = functional_period_ns;
+    done = 1'b1;
+  endtask
+
   initial begin
+    bit done;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("case_root=%s", case_root));
     case_dir = {case_root, case_name, "/"};
-    $display("chip bench: case %s, core_clk %.3f ns, out_clk %.1f ns, spi_sck %.1f ns",
-             case_name, core_period_ns, out_period_ns, 2 * SPI_HALF / 1ns);
+    read_release(done);
+    if (done) begin
+      busy_limit = int'($floor(BUSY_CYCLES * core_period_ns * 1ns / FRAME_TIME));
+      deadline = symbol_span(WATCHDOG_SYMBOLS);
+      settings_read = 1'b1;
+      $display("chip bench: case %s, core_clk %.3f ns, out_clk %.1f ns, spi_sck %.1f ns",
+               case_name, core_period_ns, out_period_ns, 2 * SPI_HALF / 1ns);
+      $display("expected REVISION %h, loop latency %0d cycles", expected_revision,
+               expected_loop_latency);
+    end
     for (int l = 0; l < LANES; l++) begin
       lane_first[l] = 0;
       lane_count[l] = 0;
