@@ -1,0 +1,30 @@
+# Chip testbench runs that must fail
+
+BENCH_BAD_OUT ?= build/bench_bad
+
+.PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad
+bench-bad: bench-revision-bad bench-latency-bad bench-period-bad
+
+# Expect release 1.1's REVISION, which no later chip reads
+bench-revision-bad:
+	mkdir -p $(BENCH_BAD_OUT)
+	$(SIM) tb/chip/files.f ppmrx_chip_tb +case=enable +revision=0101 > $(BENCH_BAD_OUT)/revision.log 2>&1 || true
+	grep -q "read of REVISION: [0-9A-Fa-f]*, expected 00000101" $(BENCH_BAD_OUT)/revision.log
+	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/revision.log
+	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/revision.log
+
+# Expect a loop latency beyond the 32-cycle bound, which no chip may show
+bench-latency-bad:
+	mkdir -p $(BENCH_BAD_OUT)
+	$(SIM) tb/chip/files.f ppmrx_chip_tb +case=workload +loop_latency=33 > $(BENCH_BAD_OUT)/latency.log 2>&1 || true
+	grep -q "loop latency [0-9]* cycles, expected 33" $(BENCH_BAD_OUT)/latency.log
+	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/latency.log
+	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/latency.log
+
+# Run the 133.3 MHz cases at the 150 MHz period
+bench-period-bad:
+	mkdir -p $(BENCH_BAD_OUT)
+	$(SIM) tb/chip/files.f ppmrx_chip_tb +case=workload +case_root=tests/cases/chip/ +period_ns=6.666 > $(BENCH_BAD_OUT)/period.log 2>&1 || true
+	grep -q "core_clk 6.666 ns, but the cases in tests/cases/chip/ are made for 7500 ps" $(BENCH_BAD_OUT)/period.log
+	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/period.log
+	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/period.log
