@@ -11,6 +11,8 @@ from pathlib import Path
 # The runs start in the project's root; the sources may be a patched copy below it.
 REPOSITORY = Path.cwd()
 SOURCES = Path(".")
+# The cases of one speed grade, whose release file gives the bench its core_clk period
+CASE_ROOT = "tests/cases/chip/"
 FILE_LIST = "tb/chip/files.f"
 TOP = "ppmrx_chip_tb"
 # The stalls run holds the exact edge check of a disable against a full FIFO.
@@ -94,7 +96,7 @@ def write_files(folder, name, path, changes):
 def run_bench(command, file_list, case, log, seconds):
     # Return pass, fail or hang, and the first error line
     try:
-        case_root = [f"+case_root={SOURCES}/tests/cases/chip/"] if SOURCES != Path(".") else []
+        case_root = [f"+case_root={SOURCES}/{CASE_ROOT}"] if SOURCES != Path(".") else [f"+case_root={CASE_ROOT}"]
         result = subprocess.run(command + [str(file_list), TOP, f"+case={case}"] + case_root, cwd=REPOSITORY,
                                 capture_output=True, text=True, timeout=seconds)
     except subprocess.TimeoutExpired as expired:
@@ -112,14 +114,16 @@ def run_bench(command, file_list, case, log, seconds):
 
 
 def main():
+    global SOURCES, CASE_ROOT
     parser = argparse.ArgumentParser(description="Run the enable runs on mutants of the new logic.")
     parser.add_argument("--out", type=Path, default=REPOSITORY / "build" / "enable_mutants")
     parser.add_argument("--only", nargs="*", help="mutant names")
     parser.add_argument("--seconds", type=int, default=300)
     parser.add_argument("--sources", type=Path, default=Path("."), help="folder that holds rtl/ and tb/")
+    parser.add_argument("--case-root", default=CASE_ROOT, help="chip cases below the sources, such as tests/cases/chip_150/")
     arguments = parser.parse_args()
-    global SOURCES
     SOURCES = arguments.sources
+    CASE_ROOT = arguments.case_root
     command = simulator()
     out = arguments.out.resolve()
 

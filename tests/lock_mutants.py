@@ -78,8 +78,10 @@ def main():
     parser.add_argument("--only", nargs="*", help="mutant names")
     parser.add_argument("--seconds", type=int, default=300)
     parser.add_argument("--sources", type=Path, default=Path("."), help="folder that holds rtl/ and tb/")
+    parser.add_argument("--case-root", default=bench.CASE_ROOT, help="chip cases below the sources, such as tests/cases/chip_150/")
     arguments = parser.parse_args()
     bench.SOURCES = arguments.sources
+    bench.CASE_ROOT = arguments.case_root
     command = bench.simulator()
     out = arguments.out.resolve()
 
