@@ -116,6 +116,27 @@ R12.12 medium   The demapper's service of a waiting decision    The specificatio
                 was bounded only by a round of four lanes, so   exact bound, 2k + 3 edges to ``dec_ready`` and 4k +  and ``enable_resets`` placed from it.
                 the enable runs rested on bounds derived in the 4 to the record, and how it is reached.
                 verification plan.
+DR10   high     At 6.666 ns a lane data port keeps 0.666 ns     The 150 MHz grade has its own split: the lane keeps  Run grade-1: the lane's sign-off timing at
+                inside if the chip keeps its 5.8 ns, so         1.5, 2.8 and 3.8 ns, the chip gets 4.966, 3.666 and  6.666 ns (dec_ready +0.723 ns, diag_data
+                dec_ready and diag_data fail by 0.11 and 0.24   2.666 ns. The lane's constraints hold both splits by +0.597 ns) and the chip's flat timing
+                ns, and the lane's share of rst_n falls to 1.97 CORE_PERIOD, and the integration notes give them.    (capture bank to the lanes +3.565 ns, reset
+                ns.                                                                                                  into the lanes +0.778 ns, +0.097 ns in
+                                                                                                                     shift).
+DR11   high     The chip bench held REVISION 0x0102 and a loop  Both benches take the revision, the loop latency and Every lane and chip run at 7.5 and at 6.666
+                latency of 25 as constants, so release 2.0      the period from their cases (the chip's release      ns on the 1.2 RTL, in CI; make bench-bad (a
+                fails its gains, enable_resets and lock checks  file, the lane's meta words) or from plusargs, and   wrong revision, loop latency and period
+                at both grades.                                 derive every time from the period. The benches are   each fail).
+                                                                then locked.
+DR12   medium   The 1.2 worst func path, scan_en to the FIFO    scan_en is held low in the sign-off's func sessions, Run grade-1: the worst func path (the
+                head's scan enable under the core_clk to        as the specification's section Test mode requires of register file's read of bit 5, -0.260 ns at
+                out_clk bound, was counted as both a scan_en    it, and the crossing bounds are measured again with  sign-off) and each class's worst path;
+                path and a crossing bound, and misjudged: its   it low.                                              crossing bounds +4.978 ns.
+                input delay is a quarter period.
+DR13   medium   At the filter's clamp the record bus is 96%     The specification's section Speed grades and the     Chip run stalls at 6.666 ns: a 63-symbol
+                loaded at 150 MHz, and the FIFO covers a stall  integration notes give both grades' bus load and     stall (13.44 us) keeps every record, the
+                of 13.65 us against 15.4 us, so a 15 us stall   covered stall. The stall always covered is 63        FIFO at 252; the 150 MHz cases.
+                drops records.                                  symbols (15.12 and 13.44 us), one less than the
+                                                                plan's figure.
 ====== ======== =============================================== ==================================================== ===========================================
 
 Rows R11.1 to R11.9 come from the review of release 1.1's change, made by a
@@ -124,7 +145,9 @@ text and the ECO plan. Rows R11.10 and R11.11 are gaps that writing the
 bench from the specification showed. Rows R12.1 to R12.11 come from the
 review of release 1.2's metal-only change by a reader who had no part in
 it, with the requirements, the specification, the interface and the ECO
-plan, and R12.12 from the reading of release 1.1.
+plan, and R12.12 from the reading of release 1.1. Rows DR10 to DR13 come
+from the review of release 2.0's plan by a reader who had no part in it,
+with the requirements, the plan and the limits of both grades.
 
 Row R11.7's fix held for release 1.1. For release 1.2 the main line was
 asked to hold the newest release's RTL, bench and model instead of a

@@ -86,10 +86,12 @@ Figure                                                       133.3 MHz   150 MHz
 ===========================================================  ==========  ==========
 record bus load, nominal symbols (32 cycles)                 67%         75%
 record bus load at the loop filter's clamp (25 cycles)       85%         96%
-receiver stall that the 256-record FIFO covers               15.36 us    13.65 us
+receiver stall that the 256-record FIFO always covers        15.12 us    13.44 us
 ===========================================================  ==========  ==========
 
-A receiver that stalls for 15 us, which 133.3 MHz takes, loses about 25
+The FIFO holds 64 symbols of records, but a stall of 64 symbols can hold
+65 symbol ends, so the stall that it always covers is 63 symbols long. A
+receiver that stalls for 15 us, which 133.3 MHz takes, loses 24 to 28
 records at 150 MHz, and ``EVENTS[4]`` reports the overflow. The front end's
 timing at 150 MHz is an assumption until its owners confirm it (section
 Front-end macro). The first timing of the 1.2 layouts at 6.666 ns (run

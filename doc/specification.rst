@@ -566,7 +566,7 @@ symbol of 32 cycles                                             240 ns       213
 throughput, four lanes at k = 4                                 316.7 Mb/s   356.3 Mb/s
 record bus load, symbol of 32 cycles                            67%          75%
 record bus load, symbol of 25 cycles                            85%          96%
-receiver stall that the FIFO covers, 64 symbols of 32 cycles    15.36 us     13.65 us
+receiver stall that the FIFO covers, 63 symbols of 32 cycles    15.12 us     13.44 us
 shortest lock drop that is always seen (period + 1.0 ns)        8.5 ns       7.666 ns
 latest record after the symbol end, k = 6 (54 edges)            405 ns       360 ns
 core side of a window read over SPI (29 cycles)                 217.5 ns     193.3 ns
@@ -574,9 +574,10 @@ core side of a window read over SPI (29 cycles)                 217.5 ns     193
 
 The record bus needs 160 ns for the four records of a symbol at either
 grade, so its load is 160 ns over the symbol's length. The FIFO's 256
-records are 64 symbols of four lanes, so a stall of the receiver of 13.65 us
-at 150 MHz, where 15.36 us fit at 133.3 MHz, already overflows it: a
-15 us stall drops about 25 records there. The lock-loss margin of 1.0 ns
+records are 64 symbols of four lanes. A stall as long as 64 symbols can
+hold 65 symbol ends, whose 260 records overflow the FIFO, so the stall that
+it always covers is 63 symbols long. A 15 us stall, which the FIFO covers
+at 133.3 MHz, drops 24 to 28 records at 150 MHz. The lock-loss margin of 1.0 ns
 beyond the period (the first stage's setup and hold window, the clock
 uncertainty and margin) is the same at both grades. The SPI window read
 keeps more margin at 150 MHz, 45.5 ns against 21.3 ns of the 238.8 ns
@@ -1184,9 +1185,10 @@ receiver must accept three bytes after it deasserts ready.
 
 Four lanes give four records a symbol. At the nominal 32 cycles (240 ns) the
 output bus needs 160 ns of every 240 ns, and at the shortest symbol of 25
-cycles (187.5 ns) it still needs only 160 ns. The FIFO's 256 records cover a
-stall of the receiver of 64 nominal symbols, 15.4 us. The section Speed
-grades gives both figures at 150 MHz.
+cycles (187.5 ns) it still needs only 160 ns. The FIFO's 256 records cover
+any stall of the receiver of up to 63 nominal symbols, 15.12 us, because a
+stall of 64 symbols can hold 65 symbol ends. The section Speed grades gives
+both figures at 150 MHz.
 
 Cell count and list depth
 -------------------------
