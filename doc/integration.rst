@@ -89,8 +89,9 @@ record bus load at the loop filter's clamp (25 cycles)       85%         96%
 receiver stall that the 256-record FIFO always covers        15.12 us    13.44 us
 ===========================================================  ==========  ==========
 
-The FIFO holds 64 symbols of records, but a stall of 64 symbols can hold
-65 symbol ends, so the stall that it always covers is 63 symbols long. A
+The FIFO holds 64 symbols of records, but the rise of ``out_ready`` and
+the places that reads free each pass a synchronizer, so the stall that it
+always covers is 63 symbols long. A
 receiver that stalls for 15 us, which 133.3 MHz takes, loses 24 to 28
 records at 150 MHz, and ``EVENTS[4]`` reports the overflow. The front end's
 timing at 150 MHz is an assumption until its owners confirm it (section

@@ -574,9 +574,11 @@ core side of a window read over SPI (29 cycles)                 217.5 ns     193
 
 The record bus needs 160 ns for the four records of a symbol at either
 grade, so its load is 160 ns over the symbol's length. The FIFO's 256
-records are 64 symbols of four lanes. A stall as long as 64 symbols can
-hold 65 symbol ends, whose 260 records overflow the FIFO, so the stall that
-it always covers is 63 symbols long. A 15 us stall, which the FIFO covers
+records are 64 symbols of four lanes. The rise of ``out_ready`` passes a
+synchronizer, and the places that reads free reach the write side through
+the read pointer's synchronizer, so a stall of a full 64 symbols can
+overflow the FIFO, and the stall that it always covers is 63 symbols
+long. A 15 us stall, which the FIFO covers
 at 133.3 MHz, drops 24 to 28 records at 150 MHz. The lock-loss margin of 1.0 ns
 beyond the period (the first stage's setup and hold window, the clock
 uncertainty and margin) is the same at both grades. The SPI window read
@@ -1186,9 +1188,10 @@ receiver must accept three bytes after it deasserts ready.
 Four lanes give four records a symbol. At the nominal 32 cycles (240 ns) the
 output bus needs 160 ns of every 240 ns, and at the shortest symbol of 25
 cycles (187.5 ns) it still needs only 160 ns. The FIFO's 256 records cover
-any stall of the receiver of up to 63 nominal symbols, 15.12 us, because a
-stall of 64 symbols can hold 65 symbol ends. The section Speed grades gives
-both figures at 150 MHz.
+any stall of the receiver of up to 63 nominal symbols, 15.12 us. A stall of
+a full 64 symbols can overflow it, because the rise of ready and the freed
+places each pass a synchronizer. The section Speed grades gives both figures
+at 150 MHz.
 
 Cell count and list depth
 -------------------------
