@@ -71,6 +71,6 @@
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "ppmrx_lane", "photon_fe", "sg13g2_IOPadAnalog"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/chip.mk", "sdc": ["constraints/chip/func.sdc"]},
-  "goal": {"figure": "bench_throughput_mbps", "claimed": null},
+  "goal": {"figure": "bench_throughput_mbps", "claimed": 356.4},
   "lineage": {"kind": "own", "documents": []}
 }
