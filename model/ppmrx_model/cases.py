@@ -10,7 +10,8 @@ from .demapper import pattern_index, record_word
 from .enable import DECISION_SHOWN, LANE_ENABLE_RESET, LaneEnable, enable_window, record_edges
 from .fifo import FIFO_DEPTH, RecordFifo
 from .frontend import lane_hits
-from .lane import DECISION_MARGIN, LOOP_LATENCY, SYMBOL_MASK, Lane, pack_stim
+from .lane import (DECISION_MARGIN, LOOP_DELAY, LOOP_LATENCY, SYMBOL_MASK, WINDOW_DONE, Lane,
+                   pack_stim)
 from .lock import REVISION
 from .params import (BINS, CYCLE_PS, HALVES, HIT_LATENCY, K_MAX, K_RESET, KI_RESET,
                      KP_RESET, LANES, PIXELS, SLOTS, UNIT)
@@ -770,7 +771,8 @@ def write_lane_case(directory, case):
     symbols = case.decided
     title = f"lane case {case.name}"
 
-    write_hex(directory / "meta.hex", title, [case.samples, len(symbols)], 8)
+    write_hex(directory / "meta.hex", title,
+              [case.samples, len(symbols), WINDOW_DONE, LOOP_DELAY], 8)
     write_hex(directory / "stim.hex", title, case.words, 10)
     write_hex(directory / "decisions.hex", title,
               [((symbol.number & SYMBOL_MASK) << 48) | (symbol.k << 40)

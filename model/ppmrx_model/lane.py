@@ -10,8 +10,9 @@ LOOP_DELAY = 29
 DECISION_MARGIN = 40
 SYMBOL_MASK = 0xFFFF
 
-# stat_window_done is high in cycle s_close + 4 and stat_nco_load in cycle
-# s_close + LOOP_DELAY, and LANE_STATUS reports the cycles between them.
+# stat_window_done is high in cycle s_close + WINDOW_DONE and stat_nco_load in
+# cycle s_close + LOOP_DELAY. LANE_STATUS reports the cycles between them, and
+# every lane case carries both cycles for the lane testbench.
 WINDOW_DONE = 4
 LOOP_LATENCY = LOOP_DELAY - WINDOW_DONE
 
