@@ -15,6 +15,7 @@ module ppmrx_lane_tb;
 
   // Run settings
   string case_name = "nominal";
+  string case_root = "tests/cases/lane/";
   string case_dir = "";
   real period_ns = 0.0;
   bit backpressure = 1'b0;
@@ -95,8 +96,8 @@ module ppmrx_lane_tb;
   int next_load = 0;
   int window_done_cycle [$];
   int loop_cycles_max = 0;
-  int window_done_delay = 4;
-  int nco_load_delay = 29;
+  int window_done_delay = 0;
+  int nco_load_delay = 0;
   logic [23:0] freq_now = FREQ_RESET;
   logic [23:0] freq_before = FREQ_RESET;
   int next_freeze = 0;
@@ -181,7 +182,7 @@ module ppmrx_lane_tb;
 
   // Load the case files
   task automatic load_case();
-    case_dir = {"tests/cases/lane/", case_name, "/"};
+    case_dir = {case_root, case_name, "/"};
     for (int i = 0; i < STIM_DEPTH; i++) begin
       stim[i] = '0;
     end
@@ -250,19 +251,22 @@ module ppmrx_lane_tb;
     $display("case %s: %0d samples, %0d decisions, %0d symbol ends, %0d window words",
              case_name, sample_count, decision_count, loop_count, window_count);
 
-    // Meta words 2 and 3, where a case has them, move the strobes from release 1.2's cycles
-    // s_close + 4 and + 29, so that a stage added to the lane needs new cases but no new bench.
-    if (meta[2] != 0 || meta[3] != 0) begin
-      window_done_delay = int'(meta[2]);
-      nco_load_delay = int'(meta[3]);
-    end
-    if (window_done_delay <= 0 || nco_load_delay <= window_done_delay) begin
+    // Take the strobe cycles after s_close from meta words 2 and 3 alone, and fail a case
+    // without them, because a default would hold the bench to one release's loop schedule.
+    window_done_delay = int'(meta[2]);
+    nco_load_delay = int'(meta[3]);
+    if (meta[2] == 0 || meta[3] == 0) begin
+      fail($sformatf("case %s: %smeta.hex has no loop schedule in words 2 and 3", case_name,
+                     case_dir));
+      finish_run();
+    end else if (window_done_delay <= 0 || nco_load_delay <= window_done_delay) begin
       fail($sformatf("case %s: loop schedule %0d and %0d out of range", case_name,
                      window_done_delay, nco_load_delay));
       finish_run();
+    end else begin
+      $display("case %s: window done at s_close + %0d, NCO load at s_close + %0d",
+               case_name, window_done_delay, nco_load_delay);
     end
-    $display("case %s: window done at s_close + %0d, NCO load at s_close + %0d",
-             case_name, window_done_delay, nco_load_delay);
   endtask
 
   // Clock
@@ -283,6 +287,7 @@ module ppmrx_lane_tb;
   // Reset, run and finish
   initial begin
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("case_root=%s", case_root));
     backpressure = $test$plusargs("backpressure");
 
     // The clock period has no default, because the bench serves both speed grades.
