@@ -18,8 +18,10 @@ did. Run it again whenever the package or the specification changes. The
 model's own tests run with ``python3 -m pytest model/tests`` (pytest from
 PyPI) in a few seconds.
 
-All times assume a ``core_clk`` period of exactly 7.5 ns. The lanes' edge m
-lies at 7500 m ps after edge 0, and a fine bin is 937.5 ps.
+The chip cases under ``tests/cases/chip/`` assume a ``core_clk`` period of
+exactly 7.5 ns: the lanes' edge m lies at 7500 m ps after edge 0, and a fine
+bin is 937.5 ps. Those under ``tests/cases/chip_150/`` assume 6.666 ns
+(section Speed grades).
 
 Photon streams
 ~~~~~~~~~~~~~~
@@ -69,8 +71,13 @@ stimulus runs on without hits for at least 104 samples after the last
 photon, so the last listed symbols are empty.
 
 ``meta.hex``
-    Two 32-bit words on separate lines: the number of samples, then the
-    number of listed symbols.
+    Four 32-bit words on separate lines: the number of samples, the number
+    of listed symbols, and the cycles after s_close in which
+    ``stat_window_done`` and ``stat_nco_load`` are high (4 and 29 in
+    release 1.2). The model writes the last two from its loop schedule, so
+    a stage added inside the loop changes the model and the cases, and the
+    testbench stays as it is. A case whose ``meta.hex`` lacks words 2 and
+    3, or gives a word 3 that is not above word 2, fails at load.
 
 ``stim.hex``
     One 40-bit word a sample, in sample order. The testbench drives the
@@ -99,7 +106,8 @@ photon, so the last listed symbols are empty.
 
 ``loop.hex``
     One 64-bit word a symbol: bits 63:32 the sample s_close of the symbol,
-    23:0 the frequency word that applies from sample s_close + 29.
+    23:0 the frequency word that applies from sample s_close plus word 3 of
+    ``meta.hex``.
 
 ``window.hex``
     One 64-bit word for each word written to a bank, in write order: bits
@@ -440,6 +448,123 @@ The nominal stream loses symbols to its photon statistics, not to the loop.
 A pulse is erased when all its photons are missed or share a pixel with an
 earlier photon of the same cycle, and a background photon in another slot
 then turns the erasure into a wrong decision.
+
+Speed grades
+------------
+
+Both testbenches serve both grades of the core clock, and they are held as
+they stand for the whole of release 2.0, so that no speed gain can come
+from a weaker bench. Sign-off appends ``+period_ns`` with the design's core
+period to every run. The 150 MHz design files (``designs/lane_150.json``
+and ``designs/chip_150.json``) give 6.666 ns, and the chip's add
+``+case_root=tests/cases/chip_150/``. CI runs every run of both benches at
+both grades.
+
+The lane cases count samples, bins and NCO words, and one set serves both
+grades. Eight of them were drawn from photon times at 7.5 ns, so at
+6.666 ns the same samples stand for 178 ps of rms jitter instead of 200 ps.
+Nothing that the lane bench checks depends on that. The chip cases are
+made for one period each. ``make cases`` writes them at 7500 ps under
+``tests/cases/chip/`` and at 6666 ps under ``tests/cases/chip_150/``
+(``make_cases.py --period-ps 6666 --chip-root chip_150``). A fine bin is
+floor(8 x offset / period) in whole picoseconds, the front-end model's own
+formula, so the 833.25 ps bins of the faster grade hold 833 or 834 ps. An
+SPI frame takes 2.64 us at both grades, so the cases that the host paces
+(``resets``, ``stalls``, ``spi``, ``kchange``, ``slip``, ``gains`` and the
+three enable cases) are stretched by 7500 / period and last as long in
+time. ``workload``, ``ppm_plus`` and ``ppm_minus`` keep their symbol counts.
+
+Each chip case root holds ``release.hex``, three words from the model: the
+expected ``REVISION`` (``model/ppmrx_model/lock.py``), the loop latency in
+cycles (``model/ppmrx_model/lane.py``) and the period in ps. Plusargs
+``+revision=`` and ``+loop_latency=`` override the first two. A run whose
+``+period_ns`` differs from the file's period by 1 ps or more fails at time
+0, and so does a missing file. ``make bench-bad`` shows each of these
+fail: the ``enable`` run expecting ``REVISION`` 0x0101, the ``workload``
+run expecting a loop latency of 33, and the 7.5 ns cases run at 6.666 ns.
+
+The values that assumed one grade or release were replaced as follows.
+
+================================================  ================================================================
+Chip bench, before                                Now
+================================================  ================================================================
+``RELEASE`` = 0x0102                              ``release.hex`` word 0, or ``+revision=``
+``LOOP_LATENCY`` = 25                             ``release.hex`` word 1, or ``+loop_latency=``
+default ``core_clk`` of 7.5 ns, and 7.5 ns        ``release.hex`` word 2, checked against ``+period_ns``
+restored after the scan shift in run ``resets``
+write of 0x0202 to the read-only ``REVISION``     the expected value XOR 0x300
+throughput at least 316.0 Mb/s                    99.8% of one record a lane every 32 cycles: 316.03 and
+                                                  355.57 Mb/s
+busy register retried 40 frames                   14,080 core cycles of frames (40 or 35 frames)
+watchdog of 5 ms and 400 us after the last        1,600 symbols
+photon
+overflow search within 1 ms                       4,000 symbols
+40 us for the FIFO to empty after an overflow     ``FIFO_LEVEL`` read until at most 4, within the drain time,
+                                                  two symbols and a frame
+none                                              run ``stalls``: a 63-symbol stall from a drained FIFO loses no
+                                                  record, sets no overflow, and ``FIFO_LEVEL`` reads 248 to 256
+                                                  half a symbol before ready rises
+lock-loss access frame started at a negative      fails instead
+delay if late
+``LANE_ENABLE`` request "late" at any picosecond  late only by 0.5 ps or more, which the 1 ps precision
+before its edge                                   gives at 6.666 ns
+================================================  ================================================================
+
+================================================  ================================================================
+Lane bench, before                                Now
+================================================  ================================================================
+default clock of 7.5 ns                           none: a run without ``+period_ns`` fails
+``rst_n`` pulse of 2 ns, 1 ns after the call      a quarter period, an eighth of a period after the call
+0.5 ns waits after an edge                        a sixteenth of a period
+strobes at s_close + 4 and s_close + 29           ``meta.hex`` words 2 and 3 from the model; a case without them
+                                                  fails
+end of the ``stat_freq`` check at s_close + 59    the NCO load cycle + 30
+lost decision placed by s_close + 4               the window-done cycle
+================================================  ================================================================
+
+The old ``rst_n`` pulse ran past the falling edge at 6.666 ns, so the count
+of acknowledges after a reset started a cycle late there. A hand-made
+mutant in which ``diag_ack`` survives the reset showed it: the old bench
+missed one of its two errors at 6.666 ns, and the new one catches both at
+both periods.
+
+====================================  ==============  ==============
+Result on the 1.2 RTL                 7.5 ns          6.666 ns
+====================================  ==============  ==============
+lane runs                             11 of 11 pass   11 of 11 pass
+lane ``FIGURE loop_cycles``           25              25
+chip runs                             12 of 12 pass   12 of 12 pass
+chip ``FIGURE throughput_mbps``       316.79          356.40
+stall covered in run ``stalls``       15.12 us        13.44 us
+lock-loss mutants caught              26 of 26        26 of 26
+lane enable mutants caught            17 of 19        17 of 19
+====================================  ==============  ==============
+
+The lane's drawn mutants stay at 30 of 30 and 18 of 20, and the lane's runs
+on the routed netlist pass at both periods. The chip's coverage, drawn
+mutants and netlist runs are judged at 7.5 ns alone.
+
+Some parts of the benches still follow release 1.2 or one grade:
+
+- ``CHIP_ID`` is fixed, as it is for every release.
+- The lock-loss run places its loss at edge 300, which works while 300
+  cycles exceed 1.9 us, down to a period of 6.35 ns. Below that the run
+  fails.
+- At 6.666 ns the half periods of ``core_clk`` and ``out_clk`` in ps share
+  no factor, so their edges now and then meet exactly, where at 7.5 ns they
+  never do. Both simulators agree on every run.
+- The lane bench still holds the cycle points of the settings and slip
+  paths (the freeze and symbol check at s_close + 8, the slip done by
+  s_close + 36, the slip pending from the request + 3) and the 24-cycle
+  window-read bound. None lies on the loop. It maps a lost decision to its
+  symbol by the window-done cycle, which holds while the decision push
+  stays ahead of the next symbol's window done, for up to 9 added stages.
+- ``tb/lane/files.f`` and ``tb/chip/files.f`` name every RTL file, so a
+  stage added as a new module needs a line there.
+- ``designs/lane.json`` and ``designs/lane_150.json`` claim a loop of 25
+  cycles, which a loop stage changes.
+- The simulator wrapper exits 0 on a failed run, since the benches print
+  their verdict. Sign-off and the project's scripts read the last line.
 
 Reset tests
 -----------

@@ -1,9 +1,9 @@
-# Chip testbench runs that must fail
+# Testbench runs that must fail
 
 BENCH_BAD_OUT ?= build/bench_bad
 
-.PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad
-bench-bad: bench-revision-bad bench-latency-bad bench-period-bad
+.PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad bench-schedule-bad
+bench-bad: bench-revision-bad bench-latency-bad bench-period-bad bench-schedule-bad
 
 # Expect release 1.1's REVISION, which no later chip reads
 bench-revision-bad:
@@ -28,3 +28,14 @@ bench-period-bad:
 	grep -q "core_clk 6.666 ns, but the cases in tests/cases/chip/ are made for 7500 ps" $(BENCH_BAD_OUT)/period.log
 	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/period.log
 	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/period.log
+
+# Run a lane case whose meta.hex lacks the loop schedule
+bench-schedule-bad:
+	rm -rf $(BENCH_BAD_OUT)/lane
+	mkdir -p $(BENCH_BAD_OUT)/lane
+	cp -r tests/cases/lane/ties $(BENCH_BAD_OUT)/lane/
+	head -n 3 tests/cases/lane/ties/meta.hex > $(BENCH_BAD_OUT)/lane/ties/meta.hex
+	$(SIM) tb/lane/files.f ppmrx_lane_tb +case=ties +case_root=$(BENCH_BAD_OUT)/lane/ +period_ns=6.666 > $(BENCH_BAD_OUT)/schedule.log 2>&1 || true
+	grep -q "meta.hex has no loop schedule in words 2 and 3" $(BENCH_BAD_OUT)/schedule.log
+	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/schedule.log
+	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/schedule.log
