@@ -16,6 +16,9 @@ fast corners:
 - the project's flat timing of the chip with the lanes' netlists and
   parasitics, which holds every path inside a lane as well.
 
+The same target in the clean build of run main-signoff-1, at 259a7f3, gave
+the same table of classes to the last digit in 83 seconds on four threads.
+
 ``scripts/grade_paths.py`` sorts every endpoint's worst path into a class,
 from the units at its ends and its clocks. ``scan_en`` is held low in mode
 ``func`` (the constraints' section on the functional mode), so the paths
