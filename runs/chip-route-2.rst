@@ -44,7 +44,7 @@ diffusion and of the black box's LEF outline.
 ==========================  ===================  ===================
 Figure                      chip-route-1         chip-route-2
 ==========================  ===================  ===================
-Overflow, last global route 0                    1 edge, free tracks
+Global-route overflow       0                    1 edge, free tracks
 Router violations           0                    0
 Setup, slow (flow)          +0.773 ns            +0.514 ns
 Hold, fast (flow)           +0.090 ns            +0.111 ns

@@ -89,7 +89,7 @@ Results
 Figure                      chip-route-2         chip-route-3
 ==========================  ===================  ===================
 Die                         2,344.32 x 2,286.90  2,332.80 x 2,286.90
-Overflow, last global route 1 edge, let through  0
+Global-route overflow       1 edge, let through  0
 Router violations           0                    0
 Setup, slow (flow)          +0.514 ns            +0.446 ns
 Hold, fast (flow)           +0.111 ns            +0.075 ns

@@ -79,7 +79,7 @@ func   slow  hold   +0.242   lane 0 ``u_writer.write_data[1]``         lane 0 ba
 func   fast  setup  +0.964   ``u_serializer.out_valid``                port ``out_valid``, against               2.360   0.015  +3.091
                                                                        ``out_clk_fwd``
 func   fast  hold   +0.072   lane 0 ``u_ranker.read_location[0]``      lane 0 bank 1 SRAM ``A_ADDR[4]``          0.425   0.001  +0.027
-shift  slow  setup  +0.965   port ``rst_n`` (bound)                    lane 2 ``u_binner.phase[17]`` ``RESET_B`` 6.137   0.083  n/a
+shift  slow  setup  +0.965   port ``rst_n`` (bound)                    lane 2 ``u_binner.phase[17]/RESET_B``     6.137   0.083  n/a
 shift  slow  hold   +0.242   lane 0 ``u_writer.write_data[1]``         lane 0 bank 0 SRAM ``A_DIN[1]``           1.047   0.001  +0.080
 shift  fast  setup  +4.112   ``u_fe/lock`` (bound)                     ``u_regfile.u_lock_sync.stage1``          3.250   0.003  n/a
 shift  fast  hold   +0.072   lane 0 ``u_ranker.read_location[0]``      lane 0 bank 1 SRAM ``A_ADDR[4]``          0.425   0.001  +0.027
@@ -101,9 +101,9 @@ to 35 ns of setup slack at the 40 ns period, and the same hold.
 Each crossing bound, worst setup slack (ns); the hold side of every bound
 is cut by its own hold false path:
 
-=========================================================  ==========  ==========
-Bound                                                      Slow        Fast
-=========================================================  ==========  ==========
+==========================================================  ==========  ==========
+Bound                                                       Slow        Fast
+==========================================================  ==========  ==========
 func, ``out_ready`` and ``rst_n`` into their synchronizers  +3.724      +5.817
 func, ``u_fe/lock`` into its synchronizer                   +3.732      +4.112
 func, to ``spi_irq`` and ``status[1:0]``                    +1.211      +4.940
@@ -113,7 +113,7 @@ func, ``core_clk`` to ``spi_sck``                           +0.501      +3.345
 func, ``spi_sck`` to ``core_clk``                           +5.813      +6.897
 shift, ``rst_n``                                            +0.965      +4.957
 shift, ``u_fe/lock``                                        +3.732      +4.112
-=========================================================  ==========  ==========
+==========================================================  ==========  ==========
 
 Excepted endpoints
 ------------------

@@ -22,8 +22,10 @@ chip-signoff-3  chip   d5596fc  whole sign-off run, FAIL     +0.490      0.000  
 release-1.0     both   86f1f35  make signoff, clean, PASS    +0.490      0.000     +0.078       0          0           123,323
 eco-1           both   c3a459c  1.1 ECO, make signoff, FAIL  +0.490      0.000     +0.081       0          0           125,830
 release-1.1     both   7c4394f  1.1 ECO, clean, PASS         +0.490      0.000     +0.081       0          0           125,849
-eco-2           chip   482263f  1.2 metal ECO, sign-off FAIL +0.373      0.000     +0.083       0          0           125,849
+eco-2           chip   482263f  1.2 ECO, sign-off FAIL       +0.373      0.000     +0.083       0          0           125,849
 release-1.2     both   ad55832  1.2 metal ECO, clean, OPEN   +0.373      0.000     +0.083       0          0           125,849
+main-signoff-1  both   63219ee  make signoff, clean, OPEN    +0.373      0.000     +0.083       0          0           125,849
+grade-1         both   63219ee  timing at 6.666 ns, FAIL     -0.260 (6)  -0.260    +0.083       0          0           125,849
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
@@ -45,3 +47,6 @@ area of the level alone, without its macros and blocks.
 4. One gcell edge a track over its adjusted capacity, with free tracks,
    which the global-route stage lets through (see chip-route-2).
 5. From the flow's final report, with the flow's extracted parasitics.
+6. The chip's sign-off timing of the 1.2 layout at 6.666 ns. The lane's
+   gave -0.181 ns (TNS -3.258 ns over 46 endpoints), and the chip flat with
+   its lanes -0.304 ns.
