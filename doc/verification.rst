@@ -540,9 +540,11 @@ lock-loss mutants caught              26 of 26        26 of 26
 lane enable mutants caught            17 of 19        17 of 19
 ====================================  ==============  ==============
 
-The lane's drawn mutants stay at 30 of 30 and 18 of 20, and the lane's runs
-on the routed netlist pass at both periods. The chip's coverage, drawn
-mutants and netlist runs are judged at 7.5 ns alone.
+The lane's drawn mutants stay at 30 of 30 and 18 of 20. The runs on the
+synthesized and routed netlists pass at both periods, 22 of 22 items at the
+lane and 24 of 24 at the chip (sign-off's ``gatesim`` of ``lane_1_1``,
+``lane_150`` and ``chip_150``). Coverage and the drawn mutants are judged at
+7.5 ns alone, in CI.
 
 Some parts of the benches still follow release 1.2 or one grade:
 

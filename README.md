@@ -73,15 +73,55 @@ under `netlists/release-1.0` and the 1.1 chip patch from
 this commit. To rebuild and sign off release 1.0 or 1.1 as it was released,
 check out its commit (86f1f35 or 7c4394f) and run `make signoff` there.
 
+## Release 2.0 (under way): the 150 MHz grade
+
+Release 2.0 will carry release 1.2's function with `REVISION` 0x0200 on a
+new layout of every mask, signed off at two grades on the same die, pads
+and package: 133.3 MHz under `signoff/chip.toml` and `signoff/lane.toml`,
+and 150 MHz (a 6.666 ns core clock) under `signoff/chip_150.toml` and
+`signoff/lane_150.toml`, each with its locked limits. Until the 2.0 layout
+exists, these configurations point at the 1.2 layouts. The RTL is still
+1.2's; the changes for speed come next. What is in place:
+
+- Both testbenches serve both grades and are held as they stand for
+  release 2.0. The chip bench takes the expected `REVISION`, the loop
+  latency and the period from its cases' release file, the lane bench its
+  loop schedule from its cases, and every time from `+period_ns`
+  (verification plan, section Speed grades). `make bench-bad` shows a wrong
+  revision, loop latency, period and a missing loop schedule fail.
+- `make cases` writes the chip cases at 6.666 ns under
+  `tests/cases/chip_150/`; the lane cases serve both grades.
+- On the 1.2 RTL every run passes at both periods: lane 11 of 11, chip 12
+  of 12, and the chip's runs on the routed netlists at 6.666 ns (24 of 24).
+  The workload run gives 356.40 Mb/s at 6.666 ns (limit 355.5), and the
+  stall run holds a 63-symbol stall, 13.44 us, the figure that the
+  specification now gives.
+- The `func` constraints of each level take the period from `CORE_PERIOD`,
+  every crossing bound is one core period, the lane's port split is written
+  for each grade, `scan_en` is held low in sign-off's `func` sessions, and
+  the shared `shift` bounds are 6.666 ns. Release 1.x keeps its own
+  constraints under `constraints/release-1/`.
+- Run grade-1 (`make grade-1`, at 63219ee and again at 259a7f3) timed the
+  routed 1.2 layouts at 6.666 ns. Worst setup at the slow corner: lane
+  -0.181 ns at sign-off (binner, loop and ranker; 46 endpoints), chip
+  -0.260 ns at sign-off (the register file's ECO read of bit 5), chip flat
+  -0.304 ns. Hold and mode `shift` pass. With `scan_en` low the crossing
+  bounds keep +4.978 ns. [runs/grade-1.rst](runs/grade-1.rst) gives each
+  class's worst path, its cause and fix, and where the plan's slack table
+  was wrong.
+- The specification's section Speed grades, the integration notes and the
+  review rows DR10 to DR13 give what scales with the period.
+
 ## Status
 
 ### Closed
 - Specification, interface, design review table (DR1 to DR9, the slip
   command, R11.1 to R11.11 for release 1.1, R12.1 to R12.12 for release
-  1.2), reference model and cases, integration notes and bond-out.
+  1.2, DR10 to DR13 for release 2.0), reference model and cases, integration
+  notes and bond-out.
 - RTL of both levels with release 1.2's lock-loss event. The lane bench has
   11 runs and the chip bench 12, and all pass in the simulator and under
-  sign-off, on the RTL and on the routed netlists.
+  sign-off, on the RTL and on the routed netlists, at 7.5 and 6.666 ns.
 - Release 1.1's findings: the exchange of a dropped record between enabled
   lanes at a full FIFO (R11.3) is tested by run `enable_exchange`; the
   specification gives the exact bound on the demapper's service of a
@@ -98,9 +138,21 @@ check out its commit (86f1f35 or 7c4394f) and run `make signoff` there.
   the proof of the false paths inside one clock, the spare cells' ties,
   loads and reach with the list of used spares, and the metal-only GDS
   comparison.
-- `make signoff`, `make handoff` and `make bondout`.
+- `make signoff`, `make handoff` and `make bondout`. At the head,
+  `make signoff` still rebuilds and signs off release 1.2 with the same
+  layout files and verdicts (run main-signoff-1).
+- Release 2.0's first part: both benches at both grades, the 150 MHz
+  cases, the constraints and sign-off configurations of both grades, and
+  the first timing at 6.666 ns (section Release 2.0).
 
 ### Open
+- Release 2.0: the lane fails at 6.666 ns in its binner, loop and ranker,
+  and the chip on one register read (run grade-1). The RTL stage in the
+  binner, the loop's multiples and the new layout come next.
+- The front end's timing and its TDC's lock at 150 MHz are assumptions
+  until its owners confirm them (integration notes).
+- The benches still hold some cycle points of release 1.2 off the loop,
+  and list every RTL file (verification plan, section Speed grades).
 - The 1.2 chip's goal of 0 cells added (`signoff/pending`, a limit of the
   sign-off command): the spare high tie counts as added once its output
   gets a net. The same layout with that one pin taken off its net counts 0
@@ -142,11 +194,13 @@ check out its commit (86f1f35 or 7c4394f) and run `make signoff` there.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbenches, coverage and mutants of both levels, model tests, the lane flow through placement and its spare groups, equivalence, early sign-off, the floorplan check, the spare and scan checks' bad cases, the own checks on the placed chip and the property proofs |
+| `make ci` | the test command: testbenches, coverage and mutants of both levels, both levels' testbenches at 6.666 ns, model tests, the lane flow through placement and its spare groups, equivalence, early sign-off, the floorplan check, the spare and scan checks' bad cases, the own checks on the placed chip and the property proofs |
 | `make signoff` | rebuilds releases 1.0 and 1.1 from their netlists, applies the 1.2 stage, runs the whole sign-off of the lane and then the 1.2 chip, both equivalence proofs and every own check on the routed chip, and prints each verdict; `SIGNOFF_JOBS` (default 8) sets the sign-off command's cores, and the layout steps run on 6 threads |
 | `make handoff` | collects the hand-off views and the front end's boundary reports under `build/handoff/` |
 | `make bondout` | writes the bond-out table from the final layout |
-| `make cases` | regenerates the testbench cases from the reference model |
+| `make cases` | regenerates the testbench cases from the reference model, the chip's at both grades |
+| `make bench-bad` | the testbench runs that must fail: a wrong revision, loop latency or period, and a lane case without its loop schedule |
+| `make grade-1` | times the routed 1.2 layouts at 6.666 ns at both levels and flat, and sorts the paths by class |
 | `make lane-place`, `make chip-place` | runs a level of release 1.0 through placement |
 | `make chip-final-1.1`, `make chip-final-1.2`, `make chip-compare-1.2` | runs the ECO stages to each release's chip GDS, and compares 1.2 with 1.1 layer by layer |
 | `make eco-mutants` | runs the chip runs of the ECOs' logic on hand-made mutants of it |
