@@ -57,31 +57,33 @@ path at 7.5 ns is then the register-file read below at +0.574 ns, against
 Worst path of each class
 ------------------------
 
-Setup in mode ``func`` at the slow corner, from the chip flat with its
-lanes, which holds every class. Where a lane path is named, all four lanes
-give the same worst path to within 2 ps.
+Setup in mode ``func`` at the slow corner, in ns, with the number of
+failing endpoints in brackets where there are any: the lane alone, the chip
+with its lanes' views (so without the paths inside a lane) and the chip
+flat with its lanes, which holds every class. Where a lane path is named,
+all four lanes give the same worst path to within 2 ps.
 
-========================  ==========  =======  ============================================================
-Class                     Slack (ns)  Failing  Worst path
-========================  ==========  =======  ============================================================
-binner                    -0.268      60       lane ``u_binner.phase[2]`` to ``bin_position[3][2]``
-loop                      -0.233      200      lane ``u_loop.freq_next[3]`` to ``freq_times3[24]``
-ranker                    -0.057      8        lane ``u_presort.out_entries[6]`` to ``u_ranker.list[88]``
-register file             -0.304      1        ``u_regfile.access_addr[5]`` to ``response_data[5]``
-demapper                  +0.033      0        ``u_demapper.look_entry[2]`` to ``term[23]``
-asynchronous bounds       +0.378      0        ``u_regfile.ready`` to the pin ``status[1]``
-SRAM reads                +0.475      0        lane ``g_bank[0].u_sram`` ``A_DOUT[29]`` to ``dout[29]``
-reset                     +0.778      0        core reset synchronizer to ``u_regfile.slip_done_q[2]``
-record path               +0.930      0        read pointer synchronizer to ``u_record_fifo.level[8]``
-configuration writes      +1.640      0        ``u_fe_config_writer.fe_cfg_data[14]`` to the macro
-scan paths                +2.244      0        ``scan_in[1]`` to ``u_regfile.slip_done_q[1]`` ``SCD``
-hit bus                   +2.532      0        macro ``hit_fine[0]`` to ``u_hit_capture.hit_fine[0]``
-count window              +2.729      0        lane ``u_binner.slot_number[0]`` to ``u_writer``
-decision queue            +3.253      0        lane ``u_decision.dec_valid`` to ``head[4]``
-lane ports                +3.565      0        ``u_hit_capture.hit_flag[15]`` to lane 3 ``u_binner.flag_q[3]``
-lane settings             +4.085      0        lane ``u_binner.settings_load`` to ``u_settings.k[1]``
-crossing bounds           +4.978      0        ``u_regfile.response_data[1]`` to ``u_spi_slave.shift_out[1]``
-========================  ==========  =======  ============================================================
+====================== ============= ============= =============  ==============================================================
+Class                  Lane          Chip          Flat           Worst path, flat
+====================== ============= ============= =============  ==============================================================
+binner                 -0.269 (15)   n/a           -0.268 (60)    lane ``u_binner.phase[2]`` to ``bin_position[3][2]``
+loop                   -0.234 (50)   n/a           -0.233 (200)   lane ``u_loop.freq_next[3]`` to ``freq_times3[24]``
+ranker                 -0.057 (2)    n/a           -0.057 (8)     lane ``u_presort.out_entries[6]`` to ``u_ranker.list[88]``
+register file          n/a           -0.304 (1)    -0.304 (1)     ``u_regfile.access_addr[5]`` to ``response_data[5]``
+demapper               n/a           +0.033        +0.033         ``u_demapper.look_entry[2]`` to ``term[23]``
+asynchronous bounds    n/a           +0.378        +0.378         ``u_regfile.ready`` to the pin ``status[1]``
+SRAM reads             +0.475        +2.648        +0.475         lane ``g_bank[0].u_sram`` ``A_DOUT[29]`` to ``dout[29]``
+reset                  +0.807        +0.778        +0.778         core reset synchronizer to ``u_regfile.slip_done_q[2]``
+record path            n/a           +0.930        +0.930         read pointer synchronizer to ``u_record_fifo.level[8]``
+configuration writes   n/a           +1.640        +1.640         ``u_fe_config_writer.fe_cfg_data[14]`` to the macro
+scan paths             +0.818        +2.244        +2.244         ``scan_in[1]`` to ``u_regfile.slip_done_q[1]`` ``SCD``
+hit bus                n/a           +2.532        +2.532         macro ``hit_fine[0]`` to ``u_hit_capture.hit_fine[0]``
+count window           +2.729        n/a           +2.729         lane ``u_binner.slot_number[0]`` to ``u_writer``
+decision queue         +3.253        n/a           +3.253         lane ``u_decision.dec_valid`` to ``head[4]``
+lane ports             +0.597        +3.348        +3.565         ``u_hit_capture.hit_flag[15]`` to lane 3 ``u_binner.flag_q[3]``
+lane settings          +4.085        n/a           +4.085         lane ``u_binner.settings_load`` to ``u_settings.k[1]``
+crossing bounds        n/a           +4.978        +4.978         ``u_regfile.response_data[1]`` to ``u_spi_slave.shift_out[1]``
+====================== ============= ============= =============  ==============================================================
 
 At the lane's own ports, with the 150 MHz split, the worst are
 ``diag_data[10]`` to its pin at +0.597 ns and ``dec_ready`` to
