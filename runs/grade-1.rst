@@ -158,6 +158,13 @@ lose 0.834 ns, as the plan says. The crossing bounds with ``scan_en`` low
 have over 4.9 ns of slack at 6.666 ns, so no crossing needs a shorter
 path.
 
+The flow's own sessions leave ``scan_en`` free, so that repair still sees
+the shift paths, and they will therefore still time ``scan_en`` to the
+FIFO head at a quarter-period input delay in mode ``func`` (about -0.25 ns
+at 6.666 ns by the plan). A 2.0 layout must either repair those paths or
+give the flow the same case analysis with the shift paths timed in a mode
+of their own.
+
 Not checked here
 ----------------
 
