@@ -186,7 +186,7 @@ check-exceptions-bad:
 	  sed '/u_core\.u_regfile\.ready\$$_DFF/,/;/ s/\.D([^)]*)/.D('"$$lock_net"')/' $(CHECK_CHIP_NETLIST) \
 	  > $(CHECK_BUILD)/exceptions_bad/chip.v
 	! python3 scripts/check_exceptions.py $(CHECK_BUILD)/exceptions_bad/chip.v $(CHECK_LANE_NETLIST) \
-	  > $(CHECK_BUILD)/exceptions_bad.log
+	  --sdc '$(CHIP_CONSTRAINTS)/{mode}.sdc' > $(CHECK_BUILD)/exceptions_bad.log
 	grep "ready.* not the first stage of a synchronizer" $(CHECK_BUILD)/exceptions_bad.log
 	grep FAIL $(CHECK_BUILD)/exceptions_bad.log
 	cp $(CHIP_CONSTRAINTS)/shift.sdc $(CHECK_BUILD)/exceptions_bad/shift.sdc

@@ -804,7 +804,7 @@ def main():
     parser = argparse.ArgumentParser(description="Prove the chip's false paths inside one clock on its netlist.")
     parser.add_argument("chip_netlist")
     parser.add_argument("lane_netlist")
-    parser.add_argument("--sdc", default="constraints/chip/{mode}.sdc", help="constraint files, with {mode}")
+    parser.add_argument("--sdc", required=True, help="constraint files, with {mode}")
     parser.add_argument("--interface", default=INTERFACE)
     parser.add_argument("--rtl-root", default=".", help="folder that holds rtl/, for a patched copy")
     args = parser.parse_args()
