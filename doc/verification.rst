@@ -850,8 +850,15 @@ Most exceptions in the chip's constraints lie between two of its three
 asynchronous clocks. Six false paths lie inside one clock, and
 ``make check-exceptions`` proves each of them on the routed chip netlist,
 with the routed lane netlist for what happens inside the lanes. Every one of
-them except the first keeps a ``set_max_delay`` bound of 7.5 ns on the same
-paths, and the check requires that bound.
+them except the first keeps a ``set_max_delay`` bound of one core period
+(6.666 ns in mode ``shift``) on the same paths, and the check requires that
+bound. The check reads release 1.x's constraints for the 1.2 chip. The main
+line's constraints take the grade from ``CORE_PERIOD``, which the check is
+given by ``--var CORE_PERIOD=6.666``; it reads their conditions on
+environment variables, with ``SIGNOFF_MODE`` set to the mode as in
+sign-off's sessions, and refuses them without a grade (``make
+check-exceptions-bad``). ``make grade-1`` proves the same six false paths
+on the 1.2 netlists under the main line's constraints at 6.666 ns.
 
 =====  ======================================  ==================================================
 Mode   False path                              Reason

@@ -179,7 +179,8 @@ check-exceptions:
 	python3 scripts/check_exceptions.py $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) --rtl-root . \
 	  --sdc '$(CHIP_CONSTRAINTS)/{mode}.sdc' 2>&1 | tee $(CHECK_BUILD)/exceptions.log
 
-# Show that the proof refuses a lock flag that also reaches a plain register, and an unproved multicycle path
+# Show that the proof refuses a lock flag that also reaches a plain register, an unproved multicycle
+# path, and the main line's constraints without a grade
 check-exceptions-bad:
 	mkdir -p $(CHECK_BUILD)/exceptions_bad
 	lock_net=$$(sed -n 's/^ *\.lock(\([^)]*\)).*/\1/p' $(CHECK_CHIP_NETLIST)); \
@@ -196,4 +197,7 @@ check-exceptions-bad:
 	  --sdc '$(CHECK_BUILD)/exceptions_bad/{mode}.sdc' > $(CHECK_BUILD)/exceptions_bad_sdc.log
 	grep "set_multicycle_path .* has no proof" $(CHECK_BUILD)/exceptions_bad_sdc.log
 	grep FAIL $(CHECK_BUILD)/exceptions_bad_sdc.log
+	! python3 scripts/check_exceptions.py $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) \
+	  --sdc 'constraints/chip/{mode}.sdc' > $(CHECK_BUILD)/exceptions_bad_period.log
+	grep "the constraints stop: .*CORE_PERIOD is not set" $(CHECK_BUILD)/exceptions_bad_period.log
 	@echo "the exception proof refuses the bad cases, as it should"

@@ -14,9 +14,9 @@ GRADE_FLAT = CORE_PERIOD=$(GRADE_PERIOD) TIMING_LIST_SLACK=1000 python3 scripts/
 
 .PHONY: grade-1 grade-paths-bad
 
-# Time both levels by sign-off, and the chip flat and with its lanes' views, then sort the paths
-# by class. A run that finds failing paths exits 1, which is what is expected here; any other
-# outcome stops the target.
+# Time both levels by sign-off, and the chip flat and with its lanes' views, prove the false paths
+# inside one clock under the grade's constraints, then sort the paths by class. A timing run that
+# finds failing paths exits 1, which is what is expected here; any other outcome stops the target.
 grade-1: $(GRADE_INPUTS)
 	mkdir -p $(GRADE_BUILD)
 	signoff run signoff/lane_150.toml --only timing --out $(GRADE_BUILD)/lane_150 -j $(THREADS) \
@@ -34,6 +34,8 @@ grade-1: $(GRADE_INPUTS)
 	  --sdc 'constraints/chip/{mode}.sdc' --spef '$(GRADE_CHIP_SPEF)' --block-spef '$(GRADE_LANE_SPEF)' \
 	  --clock core_clk --clock-pin u_fe/clk --timer $(TIMER) --jobs $(THREADS) --out $(GRADE_BUILD)/flat \
 	  > $(GRADE_BUILD)/flat.log || test $$? -eq 1
+	python3 scripts/check_exceptions.py $(GRADE_CHIP_NETLIST) $(GRADE_LANE_NETLIST) \
+	  --sdc 'constraints/chip/{mode}.sdc' --var CORE_PERIOD=$(GRADE_PERIOD) > $(GRADE_BUILD)/exceptions.log
 	python3 scripts/grade_paths.py --period $(GRADE_PERIOD) --signoff $(GRADE_BUILD) --out $(GRADE_BUILD) \
 	  lane=$(GRADE_BUILD)/lane chip=$(GRADE_BUILD)/chip flat=$(GRADE_BUILD)/flat | tee $(GRADE_BUILD)/classes.txt
 

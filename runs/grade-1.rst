@@ -165,6 +165,10 @@ at 6.666 ns by the plan). A 2.0 layout must either repair those paths or
 give the flow the same case analysis with the shift paths timed in a mode
 of their own.
 
+The project's proof of the false paths inside one clock passes on the 1.2
+netlists under the main line's constraints at 6.666 ns: the same six false
+paths, each proved.
+
 Not checked here
 ----------------
 

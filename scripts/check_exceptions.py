@@ -204,12 +204,34 @@ def port_option(words, option, where):
     return words[words.index(option) + 1]
 
 
-def run_commands(text, constraints, variables, path, first_line=1):
+def substitute_environment(command, environment, where):
+    def value(match):
+        if match.group(1) not in environment:
+            raise CheckError(f"{where}: ::env({match.group(1)}) is not set")
+        return environment[match.group(1)]
+    return re.sub(r"\$::env\((\w+)\)", value, command)
+
+
+def condition(text, environment, where):
+    """The value of an if condition on whether an environment variable is set."""
+    match = re.fullmatch(r"(!?)\[info exists ::env\((\w+)\)\]", unbrace(text).strip())
+    if not match:
+        raise CheckError(f"{where}: cannot read the condition {text}")
+    return (match.group(2) in environment) != bool(match.group(1))
+
+
+def run_commands(text, constraints, variables, path, first_line=1, environment=None):
+    environment = environment or {}
     for number, command in commands(text, first_line):
         where = f"{os.path.basename(path)} line {number}"
-        words = tcl_words(substitute(command, variables))
+        words = tcl_words(substitute(substitute_environment(command, environment, where), variables))
         head = words[0]
-        if head == "set" and len(words) == 3:
+        if head == "if" and len(words) == 3:
+            if condition(words[1], environment, where):
+                run_commands(unbrace(words[2]), constraints, variables, path, number, environment)
+        elif head == "error":
+            raise CheckError(f"{where}: the constraints stop: {' '.join(words[1:])}")
+        elif head == "set" and len(words) == 3:
             variables[words[1]] = unbrace(words[2])
         elif head == "foreach" and len(words) == 4:
             names = unbrace(words[1]).split()
@@ -218,7 +240,7 @@ def run_commands(text, constraints, variables, path, first_line=1):
                 raise CheckError(f"{where}: cannot read the foreach lists")
             for start in range(0, len(values), len(names)):
                 local = dict(variables, **dict(zip(names, values[start:start + len(names)])))
-                run_commands(unbrace(words[3]), constraints, local, path, number)
+                run_commands(unbrace(words[3]), constraints, local, path, number, environment)
         elif head in ("set_false_path", "set_multicycle_path"):
             constraints["exceptions"].append(read_exception(words, where))
         elif head == "set_max_delay":
@@ -236,12 +258,12 @@ def run_commands(text, constraints, variables, path, first_line=1):
             raise CheckError(f"{where}: cannot read the command {head}")
 
 
-def read_constraints(path):
+def read_constraints(path, environment):
     if not os.path.exists(path):
         raise CheckError(f"missing {path}")
     constraints = {"exceptions": [], "bounds": [], "clocks": {}, "launch": {}, "case": {}}
     with open(path) as stream:
-        run_commands(stream.read(), constraints, {}, path)
+        run_commands(stream.read(), constraints, {}, path, environment=environment)
     return constraints
 
 
@@ -805,6 +827,8 @@ def main():
     parser.add_argument("chip_netlist")
     parser.add_argument("lane_netlist")
     parser.add_argument("--sdc", required=True, help="constraint files, with {mode}")
+    parser.add_argument("--var", action="append", default=[], metavar="NAME=VALUE",
+                        help="an environment variable that the constraints read; SIGNOFF_MODE is the mode")
     parser.add_argument("--interface", default=INTERFACE)
     parser.add_argument("--rtl-root", default=".", help="folder that holds rtl/, for a patched copy")
     args = parser.parse_args()
@@ -814,10 +838,16 @@ def main():
     found = {}
     unproved = []
     try:
+        settings = {}
+        for item in args.var:
+            name, equals, value = item.partition("=")
+            if not equals or not re.fullmatch(r"\w+", name):
+                raise CheckError(f"cannot read --var {item}")
+            settings[name] = value
         for mode in MODES:
             path = args.sdc.format(mode=mode)
-            print(f"reading {path}")
-            constraints[mode] = read_constraints(path)
+            print(f"reading {path}" + "".join(f", {name}={value}" for name, value in settings.items()))
+            constraints[mode] = read_constraints(path, dict(settings, SIGNOFF_MODE=mode))
         expected = [(mode, read_exception(tcl_words(text), "expected"), proof) for mode, text, proof in EXPECTED]
     except (CheckError, OSError) as error:
         print(f"exceptions FAIL: cannot read the constraints: {error}")

@@ -153,10 +153,6 @@ exists, these configurations point at the 1.2 layouts. The RTL is still
   until its owners confirm them (integration notes).
 - The benches still hold some cycle points of release 1.2 off the loop,
   and list every RTL file (verification plan, section Speed grades).
-- The project's proof of the false paths inside one clock reads release
-  1.x's constraints. It cannot yet read the main line's, whose Tcl
-  conditions and variables select the grade, so it must learn them before
-  release 2.0 is signed off.
 - The 1.2 chip's goal of 0 cells added (`signoff/pending`, a limit of the
   sign-off command): the spare high tie counts as added once its output
   gets a net. The same layout with that one pin taken off its net counts 0
