@@ -52,18 +52,18 @@
     "data": ["tests/cases/chip_150"],
     "seconds": 40,
     "plusargs": [
-      "+case=workload +case_root=tests/cases/chip_150/",
-      "+case=ppm_plus +case_root=tests/cases/chip_150/",
-      "+case=ppm_minus +case_root=tests/cases/chip_150/",
-      "+case=resets +case_root=tests/cases/chip_150/",
-      "+case=stalls +case_root=tests/cases/chip_150/",
-      "+case=spi +case_root=tests/cases/chip_150/",
-      "+case=kchange +case_root=tests/cases/chip_150/",
-      "+case=slip +case_root=tests/cases/chip_150/",
-      "+case=gains +case_root=tests/cases/chip_150/",
-      "+case=enable +case_root=tests/cases/chip_150/",
-      "+case=enable_resets +case_root=tests/cases/chip_150/",
-      "+case=enable_exchange +case_root=tests/cases/chip_150/"
+      "+case=workload +case_root=tests/cases/chip_150/ +period_ns=6.666",
+      "+case=ppm_plus +case_root=tests/cases/chip_150/ +period_ns=6.666",
+      "+case=ppm_minus +case_root=tests/cases/chip_150/ +period_ns=6.666",
+      "+case=resets +case_root=tests/cases/chip_150/ +period_ns=6.666",
+      "+case=stalls +case_root=tests/cases/chip_150/ +period_ns=6.666",
+      "+case=spi +case_root=tests/cases/chip_150/ +period_ns=6.666",
+      "+case=kchange +case_root=tests/cases/chip_150/ +period_ns=6.666",
+      "+case=slip +case_root=tests/cases/chip_150/ +period_ns=6.666",
+      "+case=gains +case_root=tests/cases/chip_150/ +period_ns=6.666",
+      "+case=enable +case_root=tests/cases/chip_150/ +period_ns=6.666",
+      "+case=enable_resets +case_root=tests/cases/chip_150/ +period_ns=6.666",
+      "+case=enable_exchange +case_root=tests/cases/chip_150/ +period_ns=6.666"
     ]
   },
   "spec": "doc/specification.rst",

@@ -25,17 +25,17 @@
     "data": ["tests/cases/lane"],
     "seconds": 40,
     "plusargs": [
-      "+case=nominal",
-      "+case=slow",
-      "+case=fast",
-      "+case=ties",
-      "+case=freeze",
-      "+case=kchange",
-      "+case=slip",
-      "+case=nominal +backpressure",
-      "+case=gains",
-      "+case=freeze_odd",
-      "+case=boundary"
+      "+case=nominal +period_ns=6.666",
+      "+case=slow +period_ns=6.666",
+      "+case=fast +period_ns=6.666",
+      "+case=ties +period_ns=6.666",
+      "+case=freeze +period_ns=6.666",
+      "+case=kchange +period_ns=6.666",
+      "+case=slip +period_ns=6.666",
+      "+case=nominal +backpressure +period_ns=6.666",
+      "+case=gains +period_ns=6.666",
+      "+case=freeze_odd +period_ns=6.666",
+      "+case=boundary +period_ns=6.666"
     ]
   },
   "spec": "doc/specification.rst",
