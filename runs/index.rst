@@ -26,6 +26,7 @@ eco-2           chip   482263f  1.2 ECO, sign-off FAIL       +0.373      0.000  
 release-1.2     both   ad55832  1.2 metal ECO, clean, OPEN   +0.373      0.000     +0.083       0          0           125,849
 main-signoff-1  both   63219ee  make signoff, clean, OPEN    +0.373      0.000     +0.083       0          0           125,849
 grade-1         both   63219ee  timing at 6.666 ns, FAIL     -0.260 (6)  -0.260    +0.083       0          0           125,849
+main-signoff-2  both   c51fe3c  make signoff, both benches   +0.373      0.000     +0.083       0          0           125,849
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill

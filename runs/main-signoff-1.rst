@@ -50,4 +50,4 @@ File under ``build/``           MD5, first 12
 The chip's figures equal release-1.2's: setup +0.373 ns, hold +0.083 ns,
 316.79 Mb/s and 169.99 mW. The checkout held the lane bench's changes for
 both grades but not yet the chip bench's. Run main-signoff-2 repeats the
-sign-off runs at the head, with both benches as they are locked.
+sign-off runs at c51fe3c, with both benches as they now stand.

@@ -140,7 +140,9 @@ exists, these configurations point at the 1.2 layouts. The RTL is still
   comparison.
 - `make signoff`, `make handoff` and `make bondout`. At the head,
   `make signoff` still rebuilds and signs off release 1.2 with the same
-  layout files and verdicts (run main-signoff-1).
+  layout files and verdicts (run main-signoff-1 from a clean checkout of
+  63219ee, and main-signoff-2 at c51fe3c with both benches as they now
+  stand).
 - Release 2.0's first part: both benches at both grades, the 150 MHz
   cases, the constraints and sign-off configurations of both grades, and
   the first timing at 6.666 ns (section Release 2.0).
