@@ -585,8 +585,10 @@ uncertainty and margin) is the same at both grades. The SPI window read
 keeps more margin at 150 MHz, 45.5 ns against 21.3 ns of the 238.8 ns
 that the slave allows.
 
-Workload power rises with the clock and the record rate, by about 12% at
-150 MHz, and the IR drop stays well under its limits. The front end's
+Workload power rises with the clock and the record rate. On the 1.2 layout
+at 6.666 ns it is 184.0 mW at the chip, against 170.0 mW at 7.5 ns, and
+11.7 mW a lane, against 10.4 mW (run grade-1), and the IR drop stays well
+under its limits. The front end's
 timing and its delay-locked TDC's lock at 6.666 ns are assumed, as the
 integration notes say.
 

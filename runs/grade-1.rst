@@ -169,9 +169,35 @@ The project's proof of the false paths inside one clock passes on the 1.2
 netlists under the main line's constraints at 6.666 ns: the same six false
 paths, each proved.
 
+Whole runs
+----------
+
+After the timing, one whole run of each 150 MHz configuration was made on
+the same layouts (``signoff run signoff/lane_150.toml`` and then
+``signoff/chip_150.toml``, at 1d6a7b5, in the working checkout), to see
+that the configurations serve every check:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed
+   SIGNOFF FAIL lane_150 (not signed off): 28 passed; failed: slack, record; not applicable: frozen, rebuilt, levels, faults
+   FAIL  slack        43 of 45 items passed
+   FAIL  levels       0 of 1 items passed
+           fail ppmrx_lane: build/signoff/lane_150/report.json says FAIL
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for chip_150: run once with --record, and commit it
+   SIGNOFF FAIL chip_150 (not signed off): 28 passed; failed: slack, levels, record; not applicable: frozen, rebuilt, faults
+
+Every other check passed, the benches on both netlists, the mutants, IR,
+DRC and LVS among them. ``levels`` follows the lane's slack, and ``record``
+waits for release 2.0's first recorded sign-off, since no figures of a
+failing layout were recorded. Workload power at 6.666 ns is 184.02 mW at
+the chip, against 169.99 mW at 7.5 ns (+8.3%, the pads' share growing
+less), and 11.70 mW a lane, against 10.40 mW (+12.5%). The throughput goal
+(356.4 Mb/s) and the outline goal pass.
+
 Not checked here
 ----------------
 
-The run times only. Equivalence, routing, power and the benches on the
-netlists were not run at 6.666 ns, and the front end's own timing at
-150 MHz is assumed (the integration notes, section Front-end macro).
+The front end's own timing at 150 MHz is assumed (the integration notes,
+section Front-end macro). The layouts were not rebuilt at 6.666 ns.
