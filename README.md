@@ -150,7 +150,11 @@ exists, these configurations point at the 1.2 layouts. The RTL is still
 ### Open
 - Release 2.0: the lane fails at 6.666 ns in its binner, loop and ranker,
   and the chip on one register read (run grade-1). The RTL stage in the
-  binner, the loop's multiples and the new layout come next.
+  binner, the loop's multiples and the new layout come next. Each miss of
+  the 150 MHz configurations on the 1.2 layouts is a row of
+  `signoff/pending` with its figure: lane setup -0.181 ns, chip setup
+  -0.260 ns, the lanes' minimum period -0.273 ns, the chip's `levels`, and
+  `record` at both levels until 2.0's first recorded sign-off.
 - The front end's timing and its TDC's lock at 150 MHz are assumptions
   until its owners confirm them (integration notes).
 - The benches still hold some cycle points of release 1.2 off the loop,
