@@ -739,6 +739,18 @@ def enable_exchange_case(seed, cycle_ps=CYCLE_PS):
     return [segment]
 
 
+def first_exchange_case(seed, cycle_ps=CYCLE_PS, tries=8):
+    # The lanes' order of service depends on their drawn phases and on the loop, so a draw can
+    # serve the two windows in different orders. Take the first seed from the given one whose
+    # draw serves both in the same order.
+    for attempt in range(seed, seed + tries):
+        try:
+            return enable_exchange_case(attempt, cycle_ps)
+        except ValueError as error:
+            print(f"enable_exchange: seed {attempt} at {cycle_ps} ps does not build ({error})")
+    raise ValueError(f"enable_exchange: no seed from {seed} to {seed + tries - 1} builds at {cycle_ps} ps")
+
+
 # Each chip case takes the core_clk period in ps.
 CHIP_CASES = {
     "workload": lambda cycle_ps: workload_case(21, cycle_ps),
@@ -754,7 +766,7 @@ CHIP_CASES = {
     "gains": lambda cycle_ps: gains_segments(29, cycle_ps),
     "enable": lambda cycle_ps: enable_case(31, cycle_ps),
     "enable_resets": lambda cycle_ps: enable_resets_case(32, cycle_ps),
-    "enable_exchange": lambda cycle_ps: enable_exchange_case(33, cycle_ps),
+    "enable_exchange": lambda cycle_ps: first_exchange_case(33, cycle_ps),
 }
 
 

@@ -3,15 +3,15 @@
 from .params import LANES
 
 LANE_ENABLE_RESET = 0xF
-from .lock import REVISION  # noqa: F401, release 1.2
+from .lock import REVISION  # noqa: F401
 ALL_LANES = (1 << LANES) - 1
 
 # Demapper timing, in core_clk edges. A decision is pushed and shown at edge
-# s_close + 26, and up to three decisions of other lanes can be served ahead
+# s_close + 27, and up to three decisions of other lanes can be served ahead
 # of it. dec_ready follows 2 to 2a + 3 edges after it is shown and the record
 # k + 2 to a + k + 1 edges after dec_ready, where a is the k of the decisions
 # ahead: k itself while SYMBOL_K stays unchanged, at most K_MAX.
-DECISION_SHOWN = 26
+DECISION_SHOWN = 27
 
 # Edges from the core_clk edge before the write's request toggle to the
 # edge w that carries the write out: the toggle is first sampled at one of

@@ -6,14 +6,14 @@ from dataclasses import dataclass, field
 from .params import (BINS, FREQ_NOM, FREQ_SPAN, HALVES, K_MAX, K_RESET,
                      KI_RESET, KP_RESET, PIXELS, RANK_DEPTH, SLOTS, UNIT)
 
-LOOP_DELAY = 29
+LOOP_DELAY = 31
 DECISION_MARGIN = 40
 SYMBOL_MASK = 0xFFFF
 
 # stat_window_done is high in cycle s_close + WINDOW_DONE and stat_nco_load in
 # cycle s_close + LOOP_DELAY. LANE_STATUS reports the cycles between them, and
 # every lane case carries both cycles for the lane testbench.
-WINDOW_DONE = 4
+WINDOW_DONE = 5
 LOOP_LATENCY = LOOP_DELAY - WINDOW_DONE
 
 

@@ -1,4 +1,4 @@
-# Front-end lock loss: EVENTS[5], IRQ_ENABLE[5] and the revision of release 1.2
+# Front-end lock loss: EVENTS[5], IRQ_ENABLE[5] and the revision
 #
 # The model runs edge by edge on core_clk. At each edge it takes the level of
 # the macro's lock as the synchronizer's first stage samples it, whether rst_n
@@ -8,7 +8,7 @@
 
 from dataclasses import dataclass
 
-REVISION = 0x0102
+REVISION = 0x0200
 ADDR_EVENTS = 0x0006
 ADDR_IRQ_ENABLE = 0x0007
 EVENTS_LOCK_LOST = 5

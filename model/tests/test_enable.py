@@ -3,7 +3,7 @@
 import numpy as np
 import pytest
 
-from ppmrx_model.cases import (CHIP_CASES, build_segment, clean_plan, enable_entries,
+from ppmrx_model.cases import (CHIP_CASES, first_exchange_case, build_segment, clean_plan, enable_entries,
                                enable_segment, exchange_symbols, record_schedule)
 from ppmrx_model.demapper import record_word
 from ppmrx_model.enable import (DECISION_SHOWN, LANE_ENABLE_RESET, REVISION, LaneEnable,
@@ -29,7 +29,7 @@ def by_lane(records):
 
 def test_reset_values():
     assert LANE_ENABLE_RESET == 0xF
-    assert REVISION == 0x0102
+    assert REVISION == 0x0200
     assert LaneEnable().mask(0) == 0xF
 
 
@@ -129,13 +129,13 @@ def test_window_open_for_the_shortest_symbol(k):
 
 
 def test_bound_values():
-    # Record edges after s_close: 34 to 46 at k = 4 and 36 to 54 at k = 6,
-    # and up to 48 + k when decisions at K_MAX are ahead.
-    assert record_edges(0, 4) == (34, 46)
-    assert record_edges(0, 6) == (36, 54)
+    # Record edges after s_close: 35 to 47 at k = 4 and 37 to 55 at k = 6,
+    # and up to 49 + k when decisions at K_MAX are ahead.
+    assert record_edges(0, 4) == (35, 47)
+    assert record_edges(0, 6) == (37, 55)
     assert ready_delay(6) == (2, 15)
     assert ready_delay(1, K_MAX) == (2, 15)
-    assert record_edges(0, 4, K_MAX) == (34, 52)
+    assert record_edges(0, 4, K_MAX) == (35, 53)
     for k in range(1, K_MAX + 1):
         assert record_delay(k) == (k + 4, 4 * k + 4)
 
@@ -230,6 +230,13 @@ def test_exchange_case(cycle_ps):
     assert first == [(x, True), (y, True), (z, False)]
     assert second == [(y, True), (z, True)]
     assert segment.enables.mask(exchange_symbols(cycle_ps)[0]["second"]) == (1 << y) | (1 << z)
+
+
+def test_exchange_seed_search_refuses_a_draw_that_does_not_build():
+    # Seed 33 serves the two windows in different orders at 6666 ps, so a
+    # search limited to it must fail.
+    with pytest.raises(ValueError, match="no seed from 33 to 33 builds"):
+        first_exchange_case(33, 6666, tries=1)
 
 
 def test_full_fifo_takes_no_overflow_from_a_disabled_lane():

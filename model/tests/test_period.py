@@ -106,5 +106,5 @@ def test_release_file(tmp_path):
 
 
 def test_loop_latency_within_bound():
-    assert LOOP_LATENCY == 25
+    assert LOOP_LATENCY == 26
     assert LOOP_LATENCY <= 32

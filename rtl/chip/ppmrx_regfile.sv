@@ -384,6 +384,9 @@ module ppmrx_regfile
   end
 
   // measure window done to NCO load
+  // Symbols can be shorter than the loop, so a window done that comes while a measurement is open
+  // is let pass, and the open one ends at the next NCO load. A window done in the cycle of that
+  // load starts the next measurement.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_running <= '0;
@@ -391,16 +394,17 @@ module ppmrx_regfile
       loop_latency <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        if (window_done_q[i]) begin
-          loop_running[i] <= 1'b1;
-          loop_count[i] <= 6'd0;
-        end else if (loop_running[i]) begin
+        if (loop_running[i]) begin
           if (nco_load_q[i]) begin
             loop_latency[i] <= (loop_count[i] == 6'd63) ? 6'd63 : loop_count[i] + 6'd1;
-            loop_running[i] <= 1'b0;
+            loop_running[i] <= window_done_q[i];
+            loop_count[i] <= 6'd0;
           end else if (loop_count[i] != 6'd63) begin
             loop_count[i] <= loop_count[i] + 6'd1;
           end
+        end else if (window_done_q[i]) begin
+          loop_running[i] <= 1'b1;
+          loop_count[i] <= 6'd0;
         end
       end
     end

@@ -141,9 +141,55 @@ module ppmrx_lane_binner (
     assign offset[bin] = multiple[bin][26:24] + {2'b00, carry};
   end
 
+  // Offset stage registers
+  // The offsets of one sample meet its fine times and the bin stage's other inputs one cycle
+  // later, so every hit counts in the same half as without the stage.
+
+  logic [2:0] offset_q [1:7];
+  logic [2:0] stage_offset [8];
+  logic [3:0] offset_hit;
+  logic [11:0] offset_fine;
+  logic       offset_odd;
+  logic [1:0] offset_closed;
+  logic [6:0] offset_base;
+  logic [6:0] offset_limit;
+  logic [1:0] offset_symbol;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bin = 1; bin < 8; bin++) begin
+        offset_q[bin] <= 3'(bin / 2);
+      end
+      offset_hit <= '0;
+      offset_fine <= '0;
+      offset_odd <= 1'b0;
+      offset_closed <= '0;
+      offset_base <= '0;
+      offset_limit <= 7'd64;
+      offset_symbol <= '0;
+    end else begin
+      for (int bin = 1; bin < 8; bin++) begin
+        offset_q[bin] <= offset[bin];
+      end
+      offset_hit <= flag_q;
+      offset_fine <= fine_q;
+      offset_odd <= half[0];
+      offset_closed <= started ? closed : 2'd0;
+      offset_base <= half[7:1];
+      offset_limit <= slip_pending ? {1'b1, slip_slots} : 7'd64;
+      offset_symbol <= symbol[1:0];
+    end
+  end
+
+  // Bin 0 starts at the sample's own position, so its offset is always 0
+  assign stage_offset[0] = '0;
+  for (genvar bin = 1; bin < 8; bin++) begin : g_stage_offset
+    assign stage_offset[bin] = offset_q[bin];
+  end
+
   // Place each pixel's hit within the four slots from the current slot on
   for (genvar pixel = 0; pixel < 4; pixel++) begin : g_pixel
-    assign position[pixel] = offset[fine_q[3*pixel +: 3]] + {2'b00, half[0]};
+    assign position[pixel] = stage_offset[offset_fine[3*pixel +: 3]] + {2'b00, offset_odd};
   end
 
   // Bin stage registers
@@ -169,11 +215,11 @@ module ppmrx_lane_binner (
       for (int pixel = 0; pixel < 4; pixel++) begin
         bin_position[pixel] <= position[pixel];
       end
-      bin_hit <= flag_q;
-      bin_closed <= started ? closed : 2'd0;
-      bin_base <= half[7:1];
-      bin_limit <= slip_pending ? {1'b1, slip_slots} : 7'd64;
-      bin_symbol <= symbol[1:0];
+      bin_hit <= offset_hit;
+      bin_closed <= offset_closed;
+      bin_base <= offset_base;
+      bin_limit <= offset_limit;
+      bin_symbol <= offset_symbol;
     end
   end
 

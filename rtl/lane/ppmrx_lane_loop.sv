@@ -44,6 +44,8 @@ module ppmrx_lane_loop
   logic [6:0]  high_sum;
   logic [6:0]  low_sum_q;
   logic [6:0]  high_sum_q;
+  logic [3:0]  kp_q;
+  logic [3:0]  ki_q;
   logic        detect_clk;
 
   // Take the differences and slots of entries 0 to k-1
@@ -82,6 +84,8 @@ module ppmrx_lane_loop
     if (!rst_n) begin
       low_sum_q <= '0;
       high_sum_q <= '0;
+      kp_q <= '0;
+      ki_q <= '0;
       decision_slots <= '0;
       decision_k <= '0;
       decision_erased <= 1'b0;
@@ -89,6 +93,8 @@ module ppmrx_lane_loop
     end else begin
       low_sum_q <= low_sum;
       high_sum_q <= high_sum;
+      kp_q <= kp;
+      ki_q <= ki;
       for (int entry = 0; entry < 6; entry++) begin
         decision_slots[6*entry +: 6] <= chosen_slot[entry];
       end
@@ -121,7 +127,9 @@ module ppmrx_lane_loop
   logic        filter_clk;
 
   // Clamp the integrator to -2^21 .. 2^21-1
-  assign integral_gain = gain(error, ki);
+  // The gains are those taken with the decision, since the next symbol's settings can load before
+  // the filter runs when symbols are short.
+  assign integral_gain = gain(error, ki_q);
   assign integral_sum = {integral[21], integral} + {integral_gain[21], integral_gain};
 
   always_comb begin
@@ -145,7 +153,7 @@ module ppmrx_lane_loop
       proportional <= '0;
     end else begin
       integral <= integral_next;
-      proportional <= gain(error, kp);
+      proportional <= gain(error, kp_q);
     end
   end
 
@@ -172,7 +180,54 @@ module ppmrx_lane_loop
     end
   end
 
-  // NCO load with the bin multiples
+  // Bin multiples, a cycle ahead of the NCO load
+  // The low 13 bits of 3, 5 and 7 times the new word are summed in a cycle of their own and kept
+  // with their carries, and the high 14 bits finish at the load. freq_next holds still from the
+  // filter's second stage to the load, because decisions come at least 25 cycles apart.
+
+  logic [26:0] times3_sum;
+  logic [26:0] times5_sum;
+  logic [26:0] times7_base;
+  logic [13:0] times3_low;
+  logic [13:0] times5_low;
+  logic [13:0] times7_low;
+  logic [26:0] times3_next;
+  logic [26:0] times5_next;
+  logic [26:0] times7_next;
+  logic        multiply;
+  logic        multiply_clk;
+
+  assign times3_sum = {2'b00, freq_next, 1'b0};
+  assign times5_sum = {1'b0, freq_next, 2'b00};
+  assign times7_base = {freq_next, 3'b000};
+
+  ppmrx_clock_gate u_multiply_gate (
+    .clk(clk),
+    .enable(multiply),
+    .test_enable(test_mode),
+    .gated_clk(multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      times3_low <= '0;
+      times5_low <= '0;
+      times7_low <= {1'b1, 13'd0};
+    end else begin
+      times3_low <= {1'b0, times3_sum[12:0]} + {1'b0, freq_next[12:0]};
+      times5_low <= {1'b0, times5_sum[12:0]} + {1'b0, freq_next[12:0]};
+      times7_low <= {1'b1, times7_base[12:0]} - {1'b0, freq_next[12:0]};
+    end
+  end
+
+  // Finish the high bits with the low halves' carries
+  // The low half of 7 times the word is taken with a borrow bit set, which stays set unless the
+  // subtraction borrows.
+  assign times3_next = {times3_sum[26:13] + {3'b000, freq_next[23:13]} + 14'(times3_low[13]), times3_low[12:0]};
+  assign times5_next = {times5_sum[26:13] + {3'b000, freq_next[23:13]} + 14'(times5_low[13]), times5_low[12:0]};
+  assign times7_next = {times7_base[26:13] - {3'b000, freq_next[23:13]} - 14'(!times7_low[13]), times7_low[12:0]};
+
+  // NCO load
 
   logic load_clk;
 
@@ -191,9 +246,9 @@ module ppmrx_lane_loop
       freq_times7 <= 27'(FREQ_NOM) * 27'd7;
     end else begin
       freq <= freq_next;
-      freq_times3 <= {2'b00, freq_next, 1'b0} + {3'b000, freq_next};
-      freq_times5 <= {1'b0, freq_next, 2'b00} + {3'b000, freq_next};
-      freq_times7 <= {freq_next, 3'b000} - {3'b000, freq_next};
+      freq_times3 <= times3_next;
+      freq_times5 <= times5_next;
+      freq_times7 <= times7_next;
     end
   end
 
@@ -203,12 +258,14 @@ module ppmrx_lane_loop
       decision_valid <= 1'b0;
       filter_first <= 1'b0;
       filter_second <= 1'b0;
+      multiply <= 1'b0;
       nco_load <= 1'b0;
     end else begin
       decision_valid <= ranked;
       filter_first <= decision_valid;
       filter_second <= filter_first;
-      nco_load <= filter_second;
+      multiply <= filter_second;
+      nco_load <= multiply;
     end
   end
 

@@ -38,9 +38,10 @@ module lane_checks #(
     assume (freq <= 24'h9FFFFF);
   end
 
-  // Count the cycles since the last slot 63 close and since the last push
+  // Count the cycles since the last two slot 63 closes and since the last push
   logic       close;
   logic [5:0] since_close;
+  logic [5:0] since_previous;
   logic [5:0] since_push;
 
   assign close = binner_started && last_slot_close;
@@ -48,12 +49,19 @@ module lane_checks #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_close <= 6'd63;
+      since_previous <= 6'd63;
       since_push <= 6'd63;
     end else begin
       if (close) begin
         since_close <= '0;
-      end else if (since_close != 6'd63) begin
-        since_close <= since_close + 6'd1;
+        since_previous <= (since_close == 6'd63) ? since_close : since_close + 6'd1;
+      end else begin
+        if (since_close != 6'd63) begin
+          since_close <= since_close + 6'd1;
+        end
+        if (since_previous != 6'd63) begin
+          since_previous <= since_previous + 6'd1;
+        end
       end
       if (push) begin
         since_push <= '0;
@@ -99,7 +107,9 @@ module lane_checks #(
     assert (!lost);
   end
 
-  // Check the lane proof's results: the slot grid, the read pipeline and the push spacing
+  // Check the lane proof's results: the slot grid, the read pipeline and the push spacing.
+  // A push comes 26 cycles after its close, one cycle after the next close when symbols are
+  // 25 cycles long, so it is timed from the close before the last as well.
   logic [7:0] progress;
 
   assign progress = half[7] ? half - 8'd128 : half;
@@ -109,19 +119,19 @@ module lane_checks #(
       assert (9'(half) < limit);
       assert (10'(progress) <= 10'(since_close) * 10'd5 + 10'd4);
       assert (!(close && since_close < 6'd24));
-      assert (write_last == (since_close == 6'd2));
-      assert (reading == (since_close >= 6'd3 && since_close <= 6'd18));
-      assert (!reading || (read_word == 4'(since_close - 6'd3)));
-      assert (fetch_valid == (since_close >= 6'd4 && since_close <= 6'd19));
-      assert (!fetch_valid || (fetch_word == 4'(since_close - 6'd4)));
-      assert (data_valid == (since_close >= 6'd5 && since_close <= 6'd20));
-      assert (!data_valid || (data_word == 4'(since_close - 6'd5)));
-      assert (pair_valid == (since_close >= 6'd6 && since_close <= 6'd21));
-      assert (!pair_valid || (pair_word == 4'(since_close - 6'd6)));
-      assert (sorted_valid == (since_close >= 6'd7 && since_close <= 6'd22));
-      assert (!sorted_valid || (sorted_word == 4'(since_close - 6'd7)));
-      assert (ranked == (since_close == 6'd23));
-      assert (push == (since_close == 6'd24));
+      assert (write_last == (since_close == 6'd3));
+      assert (reading == (since_close >= 6'd4 && since_close <= 6'd19));
+      assert (!reading || (read_word == 4'(since_close - 6'd4)));
+      assert (fetch_valid == (since_close >= 6'd5 && since_close <= 6'd20));
+      assert (!fetch_valid || (fetch_word == 4'(since_close - 6'd5)));
+      assert (data_valid == (since_close >= 6'd6 && since_close <= 6'd21));
+      assert (!data_valid || (data_word == 4'(since_close - 6'd6)));
+      assert (pair_valid == (since_close >= 6'd7 && since_close <= 6'd22));
+      assert (!pair_valid || (pair_word == 4'(since_close - 6'd7)));
+      assert (sorted_valid == (since_close >= 6'd8 && since_close <= 6'd23));
+      assert (!sorted_valid || (sorted_word == 4'(since_close - 6'd8)));
+      assert (ranked == (since_close == 6'd24));
+      assert (push == (since_close == 6'd25 || since_previous == 6'd25));
       assert (!(push && since_push < 6'(GAP - 1)));
     end
   end

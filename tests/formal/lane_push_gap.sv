@@ -92,9 +92,10 @@ module lane_push_gap #(
     assume (u_lane.freq <= 24'h9FFFFF);
   end
 
-  // Count the cycles since the last slot 63 close and since the last push
+  // Count the cycles since the last two slot 63 closes and since the last push
   logic       close;
   logic [5:0] since_close;
+  logic [5:0] since_previous;
   logic [5:0] since_push;
 
   assign close = u_lane.u_binner.started && u_lane.u_binner.last_slot_close;
@@ -102,12 +103,19 @@ module lane_push_gap #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_close <= 6'd63;
+      since_previous <= 6'd63;
       since_push <= 6'd63;
     end else begin
       if (close) begin
         since_close <= '0;
-      end else if (since_close != 6'd63) begin
-        since_close <= since_close + 6'd1;
+        since_previous <= (since_close == 6'd63) ? since_close : since_close + 6'd1;
+      end else begin
+        if (since_close != 6'd63) begin
+          since_close <= since_close + 6'd1;
+        end
+        if (since_previous != 6'd63) begin
+          since_previous <= since_previous + 6'd1;
+        end
       end
       if (u_lane.decision_valid) begin
         since_push <= '0;
@@ -139,26 +147,28 @@ module lane_push_gap #(
     end
   end
 
-  // Tie the ranker's read pipeline to the cycles since the close for the induction
+  // Tie the ranker's read pipeline to the cycles since the close for the induction.
+  // A push comes 26 cycles after its close, one cycle after the next close when symbols are
+  // 25 cycles long, so it is timed from the close before the last as well.
   logic [5:0] age;
 
   assign age = since_close;
 
   always_comb begin
     if (rst_n) begin
-      assert (u_lane.write_last == (age == 6'd2));
-      assert (u_lane.u_ranker.reading == (age >= 6'd3 && age <= 6'd18));
-      assert (!u_lane.u_ranker.reading || (u_lane.u_ranker.read_word == 4'(age - 6'd3)));
-      assert (u_lane.u_ranker.fetch_valid == (age >= 6'd4 && age <= 6'd19));
-      assert (!u_lane.u_ranker.fetch_valid || (u_lane.u_ranker.fetch_word == 4'(age - 6'd4)));
-      assert (u_lane.u_ranker.data_valid == (age >= 6'd5 && age <= 6'd20));
-      assert (!u_lane.u_ranker.data_valid || (u_lane.u_ranker.data_word == 4'(age - 6'd5)));
-      assert (u_lane.u_ranker.u_presort.pair_valid == (age >= 6'd6 && age <= 6'd21));
-      assert (!u_lane.u_ranker.u_presort.pair_valid || (u_lane.u_ranker.u_presort.pair_word == 4'(age - 6'd6)));
-      assert (u_lane.u_ranker.sorted_valid == (age >= 6'd7 && age <= 6'd22));
-      assert (!u_lane.u_ranker.sorted_valid || (u_lane.u_ranker.sorted_word == 4'(age - 6'd7)));
-      assert (u_lane.ranked == (age == 6'd23));
-      assert (u_lane.decision_valid == (age == 6'd24));
+      assert (u_lane.write_last == (age == 6'd3));
+      assert (u_lane.u_ranker.reading == (age >= 6'd4 && age <= 6'd19));
+      assert (!u_lane.u_ranker.reading || (u_lane.u_ranker.read_word == 4'(age - 6'd4)));
+      assert (u_lane.u_ranker.fetch_valid == (age >= 6'd5 && age <= 6'd20));
+      assert (!u_lane.u_ranker.fetch_valid || (u_lane.u_ranker.fetch_word == 4'(age - 6'd5)));
+      assert (u_lane.u_ranker.data_valid == (age >= 6'd6 && age <= 6'd21));
+      assert (!u_lane.u_ranker.data_valid || (u_lane.u_ranker.data_word == 4'(age - 6'd6)));
+      assert (u_lane.u_ranker.u_presort.pair_valid == (age >= 6'd7 && age <= 6'd22));
+      assert (!u_lane.u_ranker.u_presort.pair_valid || (u_lane.u_ranker.u_presort.pair_word == 4'(age - 6'd7)));
+      assert (u_lane.u_ranker.sorted_valid == (age >= 6'd8 && age <= 6'd23));
+      assert (!u_lane.u_ranker.sorted_valid || (u_lane.u_ranker.sorted_word == 4'(age - 6'd8)));
+      assert (u_lane.ranked == (age == 6'd24));
+      assert (u_lane.decision_valid == (age == 6'd25 || since_previous == 6'd25));
     end
   end
 
