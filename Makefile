@@ -12,40 +12,52 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 
-# The release that make signs off: the chip's last layout stage and each level's sign-off configuration
-CHIP_FINAL := 8_final
-CHIP_SIGNOFF := chip_1_2
-LANE_SIGNOFF := lane_1_1
+# Release 2.0: one layout of each level, built at the 150 MHz grade and signed off at both grades
+# The flow's period holds against the environment and make's command line, so that no layout is
+# built at the other grade. Sign-off and the checks take their grades from their own settings.
+override export CORE_PERIOD := 6.666
 
-# The constraints that release 1.x was built and signed off with; the main line's own, for both
-# speed grades, stand beside them under constraints/chip and constraints/lane
-CONSTRAINTS := constraints/release-1
+# Note the flow's period in a file that changes only with it, so that synthesis, and each stage
+# after it, is redone when the period changes and not only when a file's date does
+FLOW_PERIOD_FILE := build/flow_period
+$(FLOW_PERIOD_FILE): FORCE
+	mkdir -p $(dir $@)
+	if [ "$$(cat $@ 2>/dev/null)" != "$(CORE_PERIOD)" ]; then echo "$(CORE_PERIOD)" > $@; fi
+.PHONY: FORCE
+FORCE:
+LANE_FINAL := 6_final
+CHIP_FINAL := 6_final
+LANE_SIGNOFF := lane
+CHIP_SIGNOFF := chip
+LANE_SIGNOFF_150 := lane_150
+CHIP_SIGNOFF_150 := chip_150
+CONSTRAINTS := constraints
 CHIP_CONSTRAINTS := $(CONSTRAINTS)/chip
 LANE_CONSTRAINTS := $(CONSTRAINTS)/lane
 
+# Release 1.2, which make signoff signs off until release 2.0 is cut
+RELEASE_1_2 := c254016
+
 include tools/tools.mk
 include flow/lane.mk
--include flow/chip.mk
--include eco/eco.mk
+include flow/chip.mk
 include flow/checks.mk
 include flow/bondout.mk
 include flow/handoff.mk
 include flow/release.mk
 include flow/records.mk
-include flow/grade.mk
--include flow/spares.mk
+include flow/spares.mk
+include flow/padring.mk
 include flow/formal.mk
 include tests/bench.mk
 
 .PHONY: help ci
 help:
-	@echo "lane: make lane-synth lane-floorplan lane-pdn lane-stitch lane-place lane-views"
-	@echo "ECO stages: make lane-spares lane-views-1.1 chip-eco-1.1 chip-final-1.1 chip-eco-1.2 chip-final-1.2 chip-compare-1.2"
-	@echo "chip: make chip-floorplan chip-pdn chip-stitch chip-place"
+	@echo "lane: make lane-synth lane-floorplan lane-pdn lane-stitch lane-place lane-cts lane-grt lane-route lane-final lane-views"
+	@echo "chip: make chip-synth chip-floorplan chip-pdn chip-stitch chip-place chip-cts chip-grt chip-route chip-eco chip-final"
 	@echo "checks: make ci (benches, coverage, mutants, model tests, both levels through placement, own checks)"
-	@echo "sign-off: make signoff (both levels from the sources, whole sign-off runs and every own check)"
+	@echo "sign-off: make signoff (release 1.2 from its commit), make signoff-2.0 (both levels of 2.0 at both grades)"
 	@echo "hand-off: make handoff (views under build/handoff, listed in its MANIFEST), make bondout"
-	@echo "150 MHz grade: make grade-1 (the routed 1.2 layouts timed at 6.666 ns, paths sorted by class)"
 
 # Checks on every landing
 ci: ci-bench ci-model ci-lane ci-chip ci-checks ci-eco formal-lost
@@ -57,38 +69,29 @@ ci-checks: ci-chip
 	  check-ir-case check-ir-bad check-exceptions-bad
 
 # Testbenches, coverage and mutants at both levels, and the testbenches at the 150 MHz grade
-# The chip's sign-off configuration names the routed lane netlist as the lane's model, so it must exist.
-ci-bench: $(LANE_BUILD)/7_final.v
+# The chip's sign-off configurations name the routed lane netlist as the lane's model, so it must exist.
+ci-bench: $(LANE_BUILD)/$(LANE_FINAL).v
 	signoff run signoff/$(LANE_SIGNOFF).toml --only lock,design,bench,coverage,mutants --out build/ci/lane -j 8
 	signoff run signoff/$(CHIP_SIGNOFF).toml --only lock,design,bench,coverage,mutants --out build/ci/chip -j 8
-	signoff run signoff/lane_150.toml --only lock,design,bench --out build/ci/lane_150 -j 8
-	signoff run signoff/chip_150.toml --only lock,design,bench --out build/ci/chip_150 -j 8
+	signoff run signoff/$(LANE_SIGNOFF_150).toml --only lock,design,bench --out build/ci/lane_150 -j 8
+	signoff run signoff/$(CHIP_SIGNOFF_150).toml --only lock,design,bench --out build/ci/chip_150 -j 8
 
 # Reference model's own tests
 ci-model:
 	python3 -m pytest -q model/tests
 
-# The spare check's bad cases, the chip bench's runs against a wrong revision, loop latency and
-# period, and the path sort's bad case
+# The spare and pad ring checks' bad cases, and the chip bench's runs against a wrong revision,
+# loop latency and period
 ci-eco:
-	$(MAKE) check-spares-bad bench-bad grade-paths-bad
+	$(MAKE) check-spares-bad check-padring-bad bench-bad
 
 # Shrink the final layout pictures for the documents
 .PHONY: images
-images: doc/images/chip_final.png doc/images/lane_final.png doc/images/chip_eco.png doc/images/chip_eco_zoom.png \
-        doc/images/chip_eco_1_2.png doc/images/chip_eco_1_2_zoom.png
-doc/images/chip_final.png: build/chip/8_final.png
+images: doc/images/chip_final.png doc/images/lane_final.png
+doc/images/chip_final.png: $(CHIP_BUILD)/$(CHIP_FINAL).png
 	magick $< -resize 800x -set comment "Generated by make images from $<" $@
-doc/images/lane_final.png: build/lane/7_final.png
+doc/images/lane_final.png: $(LANE_BUILD)/$(LANE_FINAL).png
 	magick $< -resize 500x -set comment "Generated by make images from $<" $@
-doc/images/chip_eco.png: build/chip/7_final.eco.png
-	magick $< -resize 1000x -set comment "Generated by make images from $<" $@
-doc/images/chip_eco_zoom.png: build/chip/7_final.eco_zoom.png
-	magick $< -resize 1200x -set comment "Generated by make images from $<" $@
-doc/images/chip_eco_1_2.png: build/chip/8_final.eco.png
-	magick $< -resize 1000x -set comment "Generated by make images from $<" $@
-doc/images/chip_eco_1_2_zoom.png: build/chip/8_final.eco_zoom.png
-	magick $< -resize 1200x -set comment "Generated by make images from $<" $@
 
 # Regenerate the testbench cases from the reference model, the chip's at both grades
 .PHONY: cases ci-bench ci-model ci-checks ci-eco

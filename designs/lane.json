@@ -43,6 +43,6 @@
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/lane.mk", "sdc": ["constraints/lane/func.sdc"]},
-  "goal": {"figure": "bench_max_loop_cycles", "claimed": 25},
+  "goal": {"figure": "bench_max_loop_cycles", "claimed": 26},
   "lineage": {"kind": "own", "documents": []}
 }

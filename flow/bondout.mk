@@ -7,8 +7,9 @@ BONDOUT_DEF ?= $(CHIP_BUILD)/$(CHIP_FINAL).def
 .PHONY: bondout bondout-bad
 
 # Assign the pads to the QFN pins and write the table into the documents
-# The DEF is an order-only prerequisite, so an existing layout is read as it is and never rebuilt here.
-bondout: | $(BONDOUT_DEF)
+# The DEF is no prerequisite, since make remakes even an order-only prerequisite whose own inputs
+# changed, so an existing layout is read as it is and a missing one stops the script.
+bondout:
 	mkdir -p $(BONDOUT_BUILD)
 	python3 scripts/bondout.py $(BONDOUT_DEF) --out doc/bondout.rst 2>&1 | tee $(BONDOUT_BUILD)/bondout.log
 

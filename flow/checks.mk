@@ -11,10 +11,17 @@ CHECK_CHIP_STAGE ?= $(CHIP_FINAL)
 CHECK_CHIP_DEF := $(CHIP_BUILD)/$(CHECK_CHIP_STAGE).def
 CHECK_CHIP_NETLIST := $(if $(filter 5_place $(CHIP_FINAL),$(CHECK_CHIP_STAGE)),$(CHIP_BUILD)/$(CHECK_CHIP_STAGE).v,\
                       $(CHECK_BUILD)/timing/chip_$(CHECK_CHIP_STAGE).v)
-CHECK_LANE_DEF := $(LANE_BUILD)/7_final.def
-CHECK_LANE_NETLIST := $(LANE_BUILD)/7_final.v
-CHECK_LANE_LEF := $(LANE_VIEWS_1_1)/ppmrx_lane.lef
+CHECK_LANE_DEF := $(LANE_BUILD)/$(LANE_FINAL).def
+CHECK_LANE_NETLIST := $(LANE_BUILD)/$(LANE_FINAL).v
+CHECK_LANE_LEF := $(LANE_VIEWS)/ppmrx_lane.lef
 CHECK_SIGNOFF := build/signoff
+
+# The grade of the checks that depend on it, 133 or 150
+# Its period reaches the checks' own commands alone. Set on make's command line, CORE_PERIOD would
+# reach the flow too, and a layout that a check's prerequisites rebuild would take the wrong grade.
+CHECK_GRADE ?= 150
+CHECK_SUFFIX := $(if $(filter 150,$(CHECK_GRADE)),_150,)
+CHECK_PERIOD := $(if $(filter 150,$(CHECK_GRADE)),6.666,7.5)
 
 .PHONY: checks checks-bad check-reset check-reset-bad check-scan check-scan-lane check-scan-chip \
         check-scan-bad check-utilization check-utilization-bad check-keepout check-keepout-bad \
@@ -31,7 +38,7 @@ check-reset:
 	mkdir -p $(CHECK_BUILD)/reset
 	python3 scripts/reset_sim.py --simulator '$(SIM)' --out $(CHECK_BUILD)/reset --chip-rtl --lane-rtl \
 	  --chip-design designs/chip.json \
-	  $(if $(wildcard $(CHIP_SYNTH_ECO)),--chip-netlist $(CHIP_SYNTH_ECO)) \
+	  $(if $(wildcard $(CHIP_BUILD)/synth.v),--chip-netlist $(CHIP_BUILD)/synth.v) \
 	  $(if $(wildcard $(CHECK_LANE_NETLIST)),--lane-netlist $(CHECK_LANE_NETLIST)) \
 	  2>&1 | tee $(CHECK_BUILD)/reset.log
 
@@ -124,12 +131,12 @@ CHECK_CHIP_SPEF_FILES := $(CHECK_CHIP_SPEF)
 endif
 
 # Time the chip flat with its lanes, and measure the core clock from its pad to every register
-check-flat-timing: $(CHECK_TIMING_NETLIST) $(CHECK_LANE_NETLIST) $(CHECK_CHIP_SPEF_FILES) $(LANE_SPEF_1_1)
-	mkdir -p $(CHECK_BUILD)/timing
-	python3 scripts/flat_timing.py chip $(CHECK_TIMING_NETLIST) $(CHECK_LANE_NETLIST) --top ppmrx_chip \
+check-flat-timing: $(CHECK_TIMING_NETLIST) $(CHECK_LANE_NETLIST) $(CHECK_CHIP_SPEF_FILES) $(LANE_SPEF)
+	mkdir -p $(CHECK_BUILD)/timing$(CHECK_SUFFIX)
+	CORE_PERIOD=$(CHECK_PERIOD) python3 scripts/flat_timing.py chip $(CHECK_TIMING_NETLIST) $(CHECK_LANE_NETLIST) --top ppmrx_chip \
 	  --sdc '$(CHIP_CONSTRAINTS)/{mode}.sdc' --spef '$(CHECK_CHIP_SPEF)' \
-	  --block-spef '$(LANE_BUILD)/7_final_{corner}.spef' --clock core_clk --clock-pin u_fe/clk \
-	  --timer $(TIMER) --jobs 2 --out $(CHECK_BUILD)/timing 2>&1 | tee $(CHECK_BUILD)/flat_timing.log
+	  --block-spef '$(LANE_BUILD)/$(LANE_FINAL)_{corner}.spef' --clock core_clk --clock-pin u_fe/clk \
+	  --timer $(TIMER) --jobs 2 --out $(CHECK_BUILD)/timing$(CHECK_SUFFIX) 2>&1 | tee $(CHECK_BUILD)/flat_timing$(CHECK_SUFFIX).log
 
 # Show that the timing check refuses a front-end clock far behind the registers
 check-flat-timing-bad:
@@ -150,11 +157,11 @@ check-flat-timing-bad:
 # Add the levels' drops and check the straps, from both levels' whole sign-off runs
 check-ir: $(CHECK_CHIP_DEF) $(CHECK_LANE_DEF)
 	mkdir -p $(CHECK_BUILD)
-	python3 scripts/check_ir.py --lane $(CHECK_SIGNOFF)/$(LANE_SIGNOFF) --chip $(CHECK_SIGNOFF)/$(CHIP_SIGNOFF) \
+	python3 scripts/check_ir.py --lane $(CHECK_SIGNOFF)/$(LANE_SIGNOFF)$(CHECK_SUFFIX) --chip $(CHECK_SIGNOFF)/$(CHIP_SIGNOFF)$(CHECK_SUFFIX) \
 	  --lane-def $(CHECK_LANE_DEF) --chip-def $(CHECK_CHIP_DEF) --lef $(CHECK_LANE_LEF) \
-	  2>&1 | tee $(CHECK_BUILD)/ir.log
+	  2>&1 | tee $(CHECK_BUILD)/ir$(CHECK_SUFFIX).log
 	mkdir -p $(CHIP_BUILD)/handoff
-	grep -E '^(VDDA|VSSA):' $(CHECK_BUILD)/ir.log > $(CHIP_BUILD)/handoff/photon_fe_ir.rpt
+	grep -E '^(VDDA|VSSA):' $(CHECK_BUILD)/ir$(CHECK_SUFFIX).log > $(CHIP_BUILD)/handoff/photon_fe_ir$(CHECK_SUFFIX).rpt
 
 # Run the IR check on a small hand-made case that meets every limit
 check-ir-case:
@@ -177,7 +184,7 @@ check-ir-bad:
 check-exceptions:
 	mkdir -p $(CHECK_BUILD)
 	python3 scripts/check_exceptions.py $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) --rtl-root . \
-	  --sdc '$(CHIP_CONSTRAINTS)/{mode}.sdc' 2>&1 | tee $(CHECK_BUILD)/exceptions.log
+	  --sdc '$(CHIP_CONSTRAINTS)/{mode}.sdc' --var CORE_PERIOD=$(CHECK_PERIOD) 2>&1 | tee $(CHECK_BUILD)/exceptions$(CHECK_SUFFIX).log
 
 # Show that the proof refuses a lock flag that also reaches a plain register, an unproved multicycle
 # path, and the main line's constraints without a grade
@@ -187,14 +194,14 @@ check-exceptions-bad:
 	  sed '/u_core\.u_regfile\.ready\$$_DFF/,/;/ s/\.D([^)]*)/.D('"$$lock_net"')/' $(CHECK_CHIP_NETLIST) \
 	  > $(CHECK_BUILD)/exceptions_bad/chip.v
 	! python3 scripts/check_exceptions.py $(CHECK_BUILD)/exceptions_bad/chip.v $(CHECK_LANE_NETLIST) \
-	  --sdc '$(CHIP_CONSTRAINTS)/{mode}.sdc' > $(CHECK_BUILD)/exceptions_bad.log
+	  --sdc '$(CHIP_CONSTRAINTS)/{mode}.sdc' --var CORE_PERIOD=$(CHECK_PERIOD) > $(CHECK_BUILD)/exceptions_bad.log
 	grep "ready.* not the first stage of a synchronizer" $(CHECK_BUILD)/exceptions_bad.log
 	grep FAIL $(CHECK_BUILD)/exceptions_bad.log
 	cp $(CHIP_CONSTRAINTS)/shift.sdc $(CHECK_BUILD)/exceptions_bad/shift.sdc
 	{ cat $(CHIP_CONSTRAINTS)/func.sdc; echo 'set_multicycle_path 2 -setup -to [get_ports {out_data[*]}]'; } \
 	  > $(CHECK_BUILD)/exceptions_bad/func.sdc
 	! python3 scripts/check_exceptions.py $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) \
-	  --sdc '$(CHECK_BUILD)/exceptions_bad/{mode}.sdc' > $(CHECK_BUILD)/exceptions_bad_sdc.log
+	  --sdc '$(CHECK_BUILD)/exceptions_bad/{mode}.sdc' --var CORE_PERIOD=$(CHECK_PERIOD) > $(CHECK_BUILD)/exceptions_bad_sdc.log
 	grep "set_multicycle_path .* has no proof" $(CHECK_BUILD)/exceptions_bad_sdc.log
 	grep FAIL $(CHECK_BUILD)/exceptions_bad_sdc.log
 	! python3 scripts/check_exceptions.py $(CHECK_CHIP_NETLIST) $(CHECK_LANE_NETLIST) \

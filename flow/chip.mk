@@ -26,7 +26,7 @@ CHIP_SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 CHIP_VIEWS := views/photon_fe/photon_fe.lef $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
               views/photon_fe/photon_fe_$(corner).lib) views/photon_fe/photon_fe.cdl
 CHIP_LANE_ABSTRACT := $(CHIP_LANE_VIEWS)/ppmrx_lane.lef
-CHIP_FLOW := $(wildcard flow/lib/*.tcl) flow/chip/settings.tcl flow/chip/procs.tcl flow/chip/scan.tcl
+CHIP_FLOW := $(wildcard flow/lib/*.tcl) flow/chip/settings.tcl flow/chip/procs.tcl flow/chip/scan.tcl flow/chip/spares.tcl
 
 export CHIP_BUILD CHIP_LANE_VIEWS CHIP_CONSTRAINTS
 
@@ -50,14 +50,13 @@ $(CHIP_BUILD)/views/passed: $(CHIP_VIEWS) views/photon_fe/photon_fe_stub.sv view
 chip-views-check: $(CHIP_BUILD)/views/passed
 
 # Synthesis
-$(CHIP_BUILD)/synth/synth.v: $(CHIP_SOURCES) $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(CHIP_SLOW_LIBS) $(SYNTH_SCRIPT)
+$(CHIP_BUILD)/synth/synth.v: $(CHIP_SOURCES) $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(CHIP_SLOW_LIBS) $(SYNTH_SCRIPT) $(FLOW_PERIOD_FILE)
 	mkdir -p $(CHIP_BUILD)/synth
 	$(call synthesize,$(CHIP_TOP),$(CHIP_SOURCES),$(CHIP_FUNC_SDC),$(CHIP_BUILD)/synth,$(CHIP_SLOW_LIBS),$(CHIP_BLACKBOXES),rst_n)
 chip-synth: $(CHIP_BUILD)/synth/synth.v
 
-# Lay out release 1.0's committed netlist, so that its layout is rebuilt exactly
-$(CHIP_BUILD)/synth.v: netlists/release-1.0/ppmrx_chip.v
-	mkdir -p $(CHIP_BUILD)
+# Lay out the synthesized netlist
+$(CHIP_BUILD)/synth.v: $(CHIP_BUILD)/synth/synth.v
 	cp $< $@
 
 # Floorplan, pad ring, macros, lanes, keep-out and scan swap
@@ -158,11 +157,22 @@ $(CHIP_BUILD)/%.png: $(CHIP_BUILD)/%.def flow/chip/image.tcl
 	  openroad -no_init -no_splash -exit flow/chip/image.tcl 2>&1 | tail -3
 chip-image: $(CHIP_BUILD)/5_place.png
 
-# Check the constraints on the placed chip
-chip-early: signoff/$(CHIP_SIGNOFF).toml $(CHIP_BUILD)/5_place.def
-	signoff run signoff/$(CHIP_SIGNOFF).toml --early $(CHIP_BUILD)/5_place.def --out $(CHIP_BUILD)/early
+# Check the constraints on the placed chip, at the grade that the flow works at
+chip-early: signoff/$(CHIP_SIGNOFF_150).toml $(CHIP_BUILD)/5_place.def
+	signoff run signoff/$(CHIP_SIGNOFF_150).toml --early $(CHIP_BUILD)/5_place.def --out $(CHIP_BUILD)/early
 
 ci-chip: chip-views-check chip-place chip-early
+
+# Prove the routed chip equal to the RTL, with scan held off
+CHIP_CLOCKS := core_clk out_clk spi_sck
+CHIP_EQUIV_BOXES = $(filter-out $(CHIP_PADS),$(CHIP_BLACKBOXES))
+CHIP_EQUIV_LIBS = $(filter $(KIT)/%,$(CHIP_SLOW_LIBS))
+CHIP_EQUIV_SOURCES = $(filter-out $(KIT)/%,$(CHIP_SOURCES))
+$(CHIP_BUILD)/equiv/passed: $(CHIP_BUILD)/$(CHIP_FINAL).v $(CHIP_SOURCES) $(CHIP_BUILD)/synth/synth.v $(EQUIV_SCRIPT)
+	rm -f $@
+	$(call equivalence_chip,$(CHIP_TOP),$(CHIP_BUILD)/$(CHIP_FINAL).v,$(CHIP_EQUIV_SOURCES),$(CHIP_BUILD)/equiv,$(CHIP_EQUIV_LIBS),$(CHIP_BUILD)/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES))
+	touch $@
+chip-equiv: $(CHIP_BUILD)/equiv/passed
 
 # Front-end macro boundary timing for the hand-off, one corner and one mode a session
 $(CHIP_BUILD)/handoff/photon_fe_timing.rpt: $(CHIP_BUILD)/6_final.odb flow/chip/macro_timing.tcl $(CHIP_FLOW) $(CHIP_SDC)

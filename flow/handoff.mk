@@ -8,12 +8,12 @@ CHIP_VIEW_DIR ?= $(CHIP_BUILD)/views
 # Write the chip's outline and timing views, one corner a session
 CHIP_ABSTRACT := $(CHIP_VIEW_DIR)/$(CHIP_TOP).lef
 CHIP_LIBERTY := $(foreach corner,$(CHIP_CORNERS),$(CHIP_VIEW_DIR)/$(CHIP_TOP)_$(corner).lib)
-CHIP_LANE_LIBERTY := $(foreach corner,$(CHIP_CORNERS),$(LANE_VIEWS_1_1)/$(LANE_TOP)_$(corner).lib)
+CHIP_LANE_LIBERTY := $(foreach corner,$(CHIP_CORNERS),$(LANE_VIEWS)/$(LANE_TOP)_$(corner).lib)
 $(CHIP_ABSTRACT) $(CHIP_LIBERTY) &: $(CHIP_BUILD)/$(CHIP_FINAL).odb $(CHIP_SPEF_FINAL) flow/chip/abstract.tcl $(CHIP_FLOW) \
     $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(CHIP_LANE_LIBERTY)
 	mkdir -p $(CHIP_VIEW_DIR)
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(CHIP_VIEW_DIR) VIEW_STAGE=$(CHIP_FINAL) CHIP_LANE_VIEWS=$(LANE_VIEWS_1_1) \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(CHIP_VIEW_DIR) VIEW_STAGE=$(CHIP_FINAL) CHIP_LANE_VIEWS=$(LANE_VIEWS) \
 	    $(call layout,flow/chip/abstract.tcl,$(CHIP_VIEW_DIR)/abstract_$$corner.log) || exit 1; \
 	done
 chip-abstract: $(CHIP_ABSTRACT) $(CHIP_LIBERTY)
@@ -32,19 +32,19 @@ HANDOFF_CHIP_SDC := $(CHIP_SDC) $(call sourced,$(CHIP_SDC))
 # Its port budgets come from a helper of the sign-off install, so the written files carry them
 # as numbers and source nothing.
 HANDOFF_LANE_SDC := $(foreach mode,func shift,$(LANE_BUILD)/handoff/$(LANE_TOP)_$(mode).sdc)
-$(LANE_BUILD)/handoff/$(LANE_TOP)_%.sdc: $(LANE_BUILD)/7_final.odb $(LANE_SPEF_1_1) $(LANE_CONSTRAINTS)/%.sdc \
+$(LANE_BUILD)/handoff/$(LANE_TOP)_%.sdc: $(LANE_BUILD)/$(LANE_FINAL).odb $(LANE_SPEF) $(LANE_CONSTRAINTS)/%.sdc \
     flow/write_sdc.tcl $(FLOW_LIB)
 	mkdir -p $(LANE_BUILD)/handoff
 	SIGNOFF_MODE=$* SDC_MODE=$* SDC_ODB=$< SDC_MACROS=RM_IHPSG13_1P_256x32_c2_bm_bist SDC_LIBS= \
-	  SDC_IN=$(LANE_CONSTRAINTS)/$*.sdc SDC_SPEF=$(LANE_BUILD)/7_final_slow_1p08V_125C.spef SDC_OUT=$@ \
+	  SDC_IN=$(LANE_CONSTRAINTS)/$*.sdc SDC_SPEF=$(LANE_BUILD)/$(LANE_FINAL)_slow_1p08V_125C.spef SDC_OUT=$@ \
 	  $(call layout,flow/write_sdc.tcl,$(LANE_BUILD)/handoff/$(LANE_TOP)_$*.sdc.log)
 
 HANDOFF_CHIP := $(CHIP_BUILD)/$(CHIP_FINAL).gds $(CHIP_BUILD)/$(CHIP_FINAL).v $(CHIP_SPEF_FINAL) $(HANDOFF_CHIP_SDC) \
     $(CHIP_ABSTRACT) $(CHIP_LIBERTY)
-HANDOFF_LANE := $(LANE_BUILD)/7_final.gds $(LANE_BUILD)/7_final.v $(LANE_SPEF_1_1) $(HANDOFF_LANE_SDC) \
-    $(LANE_VIEWS_1_1)/$(LANE_TOP).lef $(foreach corner,$(CHIP_CORNERS),$(LANE_VIEWS_1_1)/$(LANE_TOP)_$(corner).lib)
+HANDOFF_LANE := $(LANE_BUILD)/$(LANE_FINAL).gds $(LANE_BUILD)/$(LANE_FINAL).v $(LANE_SPEF) $(HANDOFF_LANE_SDC) \
+    $(LANE_VIEWS)/$(LANE_TOP).lef $(foreach corner,$(CHIP_CORNERS),$(LANE_VIEWS)/$(LANE_TOP)_$(corner).lib)
 HANDOFF_FRONTEND := $(CHIP_VIEWS) views/photon_fe/photon_fe_model.sv
-HANDOFF_REPORTS := $(ECO_BUILD)/chip_1_2/handoff/photon_fe_timing.rpt $(CHIP_BUILD)/handoff/photon_fe_ir.rpt
+HANDOFF_REPORTS := $(CHIP_BUILD)/handoff/photon_fe_timing.rpt $(CHIP_BUILD)/handoff/photon_fe_ir.rpt
 
 # Copy a level's layout, netlist and parasitics under its top's name
 # Arguments: build folder, top, target folder, final stage
@@ -63,8 +63,8 @@ handoff: $(HANDOFF_CHIP) $(HANDOFF_LANE) $(HANDOFF_FRONTEND) $(HANDOFF_REPORTS)
 	$(call copy_layout,$(CHIP_BUILD),$(CHIP_TOP),$(HANDOFF)/chip,$(CHIP_FINAL))
 	cp $(HANDOFF_CHIP_SDC) $(CHIP_ABSTRACT) $(CHIP_LIBERTY) $(HANDOFF)/chip/
 	@echo "handoff: lane from $(LANE_BUILD)"
-	$(call copy_layout,$(LANE_BUILD),$(LANE_TOP),$(HANDOFF)/lane,7_final)
-	cp $(HANDOFF_LANE_SDC) $(filter $(LANE_VIEWS_1_1)/%,$(HANDOFF_LANE)) $(HANDOFF)/lane/
+	$(call copy_layout,$(LANE_BUILD),$(LANE_TOP),$(HANDOFF)/lane,$(LANE_FINAL))
+	cp $(HANDOFF_LANE_SDC) $(filter $(LANE_VIEWS)/%,$(HANDOFF_LANE)) $(HANDOFF)/lane/
 	@echo "handoff: front end and its boundary reports"
 	cp $(HANDOFF_FRONTEND) $(HANDOFF)/photon_fe/
 	cp $(HANDOFF_REPORTS) $(HANDOFF)/reports/

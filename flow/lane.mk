@@ -5,16 +5,19 @@ LANE_TOP := ppmrx_lane
 LANE_DESIGN := designs/lane.json
 LANE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))')
 LANE_FUNC_SDC := $(LANE_CONSTRAINTS)/func.sdc
+LANE_SHIFT_SDC := $(LANE_CONSTRAINTS)/shift.sdc
+LANE_SDC := $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC)
 LANE_SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 LANE_SETTINGS := flow/lane/settings.tcl
+LANE_VIEWS := $(LANE_BUILD)/views
 
 export LANE_BUILD LANE_CONSTRAINTS
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-stitch lane-place lane-image lane-views \
-        lane-cts lane-grt lane-route lane-final lane-equiv-routed \
+        lane-cts lane-grt lane-route lane-eco lane-final lane-equiv-routed \
         lane-equiv lane-check lane-check-bad lane-early ci-lane
 
 lane-synth: $(LANE_BUILD)/synth/synth.v
@@ -26,18 +29,18 @@ lane-image: $(LANE_BUILD)/5_place.png
 lane-cts: $(LANE_BUILD)/6_1_cts.odb
 lane-grt: $(LANE_BUILD)/6_2_grt.odb
 lane-route: $(LANE_BUILD)/6_3_route.odb
+lane-eco: $(LANE_BUILD)/6_4_eco.odb
 lane-final: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/6_final.png
 lane-views: $(LANE_BUILD)/views/ppmrx_lane.lef
 
 # Synthesize the lane
 # Its stages guide the equivalence proofs.
-$(LANE_BUILD)/synth/synth.v: $(LANE_DESIGN) $(LANE_SOURCES) $(LANE_FUNC_SDC) $(SYNTH_SCRIPT)
+$(LANE_BUILD)/synth/synth.v: $(LANE_DESIGN) $(LANE_SOURCES) $(LANE_FUNC_SDC) $(SYNTH_SCRIPT) $(FLOW_PERIOD_FILE)
 	mkdir -p $(LANE_BUILD)/synth
 	$(call synthesize,$(LANE_TOP),$(LANE_SOURCES),$(LANE_FUNC_SDC),$(LANE_BUILD)/synth,$(LANE_SLOW_LIBS),,rst_n)
 
-# Lay out release 1.0's committed netlist, so that its layout is rebuilt exactly
-$(LANE_BUILD)/synth.v: netlists/release-1.0/ppmrx_lane.v
-	mkdir -p $(LANE_BUILD)
+# Lay out the synthesized netlist
+$(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth/synth.v
 	cp $< $@
 
 # Lay out the outline, banks and pins, and swap in scan flops
@@ -52,7 +55,7 @@ $(LANE_BUILD)/3_pdn.odb $(LANE_BUILD)/3_pdn.def &: $(LANE_BUILD)/2_floorplan.odb
 
 # Place once and stitch the scan chain
 $(LANE_BUILD)/4_stitch.odb $(LANE_BUILD)/4_stitch.def &: $(LANE_BUILD)/3_pdn.odb \
-    flow/lane/stitch.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
+    flow/lane/stitch.tcl flow/lib/spares.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
 	$(call layout,flow/lane/stitch.tcl,$(LANE_BUILD)/4_stitch.log)
 
 # Place, buffer the ports and repair
@@ -62,23 +65,28 @@ $(LANE_BUILD)/5_place.odb $(LANE_BUILD)/5_place.def $(LANE_BUILD)/5_place.v &: $
 
 # Build the clock tree and repair setup and hold
 $(LANE_BUILD)/6_1_cts.odb $(LANE_BUILD)/6_1_cts.def &: $(LANE_BUILD)/5_place.odb \
-    flow/lane/cts.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
+    flow/lane/cts.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_SDC)
 	$(call layout,flow/lane/cts.tcl,$(LANE_BUILD)/6_1_cts.log)
 
 # Route globally, protect the inputs and repair antennas
 $(LANE_BUILD)/6_2_grt.odb $(LANE_BUILD)/6_2_grt.def &: $(LANE_BUILD)/6_1_cts.odb \
-    flow/lane/grt.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
+    flow/lane/grt.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_SDC)
 	$(call layout,flow/lane/grt.tcl,$(LANE_BUILD)/6_2_grt.log)
 
 # Route in detail
 $(LANE_BUILD)/6_3_route.odb $(LANE_BUILD)/6_3_route.def &: $(LANE_BUILD)/6_2_grt.odb \
-    flow/lane/route.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
+    flow/lane/route.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_SDC)
 	$(call layout,flow/lane/route.tcl,$(LANE_BUILD)/6_3_route.log)
+
+# Mend what the routed layout leaves, on its extracted parasitics
+$(LANE_BUILD)/6_4_eco.odb $(LANE_BUILD)/6_4_eco.def &: $(LANE_BUILD)/6_3_route.odb \
+    flow/lane/eco.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_SDC)
+	$(call layout,flow/lane/eco.tcl,$(LANE_BUILD)/6_4_eco.log)
 
 # Fill, write the netlist and extract each corner
 LANE_SPEF := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(LANE_BUILD)/6_final_$(corner).spef)
 $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LANE_SPEF) &: \
-    $(LANE_BUILD)/6_3_route.odb flow/lane/finish.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_FUNC_SDC)
+    $(LANE_BUILD)/6_4_eco.odb flow/lane/finish.tcl $(LANE_SETTINGS) $(FLOW_LIB) $(LANE_SDC)
 	$(call layout,flow/lane/finish.tcl,$(LANE_BUILD)/6_final.log)
 
 # Stream the layout with the kit's cell and bank layouts
@@ -97,7 +105,7 @@ $(LANE_BUILD)/%.png: $(LANE_BUILD)/%.def flow/lib/image.tcl
 # Write the timing and outline views, one corner a session
 LANE_VIEW_CORNERS := slow typ fast
 $(LANE_BUILD)/views/ppmrx_lane.lef: $(LANE_BUILD)/6_final.odb $(LANE_SPEF) flow/lane/abstract.tcl \
-    $(FLOW_LIB) $(LANE_FUNC_SDC)
+    $(FLOW_LIB) $(LANE_SDC)
 	mkdir -p $(LANE_BUILD)/views
 	for corner in $(LANE_VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(call layout,flow/lane/abstract.tcl,$(LANE_BUILD)/views/$$corner.log) || exit 1; \
@@ -120,6 +128,7 @@ $(LANE_BUILD)/equiv_routed/passed: $(LANE_BUILD)/6_final.v $(LANE_BUILD)/synth/s
 	$(call equivalence,$(LANE_TOP),$(LANE_BUILD)/6_final.v,$(LANE_SOURCES),$(LANE_BUILD)/equiv_routed,$(LANE_SLOW_LIBS),$(LANE_BUILD)/synth/stages,clk)
 	touch $@
 lane-equiv-routed: $(LANE_BUILD)/equiv_routed/passed
+lane-equiv-final: lane-equiv-routed
 
 # Hold the placed lane to its floorplan and scan targets
 lane-check: $(LANE_BUILD)/5_place.def
@@ -132,8 +141,8 @@ lane-check-bad:
 	grep FAIL $(LANE_BUILD)/check_bad.log
 	@echo "the floorplan check refuses the bad case, as it should"
 
-# Check the constraints and taps on the placed lane
-lane-early: signoff/$(LANE_SIGNOFF).toml $(LANE_BUILD)/5_place.def
-	signoff run signoff/$(LANE_SIGNOFF).toml --early $(LANE_BUILD)/5_place.def --out $(LANE_BUILD)/early
+# Check the constraints and taps on the placed lane, at the grade that the flow works at
+lane-early: signoff/$(LANE_SIGNOFF_150).toml $(LANE_BUILD)/5_place.def
+	signoff run signoff/$(LANE_SIGNOFF_150).toml --early $(LANE_BUILD)/5_place.def --out $(LANE_BUILD)/early
 
 ci-lane: lane-place lane-equiv lane-check lane-check-bad lane-early

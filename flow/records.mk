@@ -6,8 +6,8 @@ LANE_BUILD ?= build/lane
 CHIP_BUILD ?= build/chip
 TIMER ?= sta
 
-RECORDS_CHIP_ARGS = chip $(CHIP_BUILD)/$(CHIP_FINAL).v $(LANE_BUILD)/7_final.v --top ppmrx_chip \
-  --spef '$(CHIP_BUILD)/$(CHIP_FINAL)_{corner}.spef' --block-spef '$(LANE_BUILD)/7_final_{corner}.spef' \
+RECORDS_CHIP_ARGS = chip $(CHIP_BUILD)/$(CHIP_FINAL).v $(LANE_BUILD)/$(LANE_FINAL).v --top ppmrx_chip \
+  --spef '$(CHIP_BUILD)/$(CHIP_FINAL)_{corner}.spef' --block-spef '$(LANE_BUILD)/$(LANE_FINAL)_{corner}.spef' \
   --signoff $(RECORDS_SIGNOFF)/$(CHIP_SIGNOFF) --timer $(TIMER) --jobs 4
 
 .PHONY: path-report-chip path-report-lane path-report-bad
@@ -21,8 +21,8 @@ path-report-chip:
 # Summarize the routed lane alone
 path-report-lane:
 	mkdir -p $(RECORDS_BUILD)/lane
-	python3 scripts/path_report.py lane $(LANE_BUILD)/7_final.v --top ppmrx_lane --sdc '$(LANE_CONSTRAINTS)/{mode}.sdc' \
-	  --spef '$(LANE_BUILD)/7_final_{corner}.spef' --signoff $(RECORDS_SIGNOFF)/$(LANE_SIGNOFF) --timer $(TIMER) --jobs 4 \
+	python3 scripts/path_report.py lane $(LANE_BUILD)/$(LANE_FINAL).v --top ppmrx_lane --sdc '$(LANE_CONSTRAINTS)/{mode}.sdc' \
+	  --spef '$(LANE_BUILD)/$(LANE_FINAL)_{corner}.spef' --signoff $(RECORDS_SIGNOFF)/$(LANE_SIGNOFF) --timer $(TIMER) --jobs 4 \
 	  --out $(RECORDS_BUILD)/lane 2>&1 | tee $(RECORDS_BUILD)/lane.log
 
 # Show that the report refuses a false path inside core_clk that no proof covers

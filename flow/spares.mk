@@ -12,14 +12,13 @@ SPARE_BOUND_CHIP := 250
 check-spares: check-spares-lane check-spares-chip
 
 # Check the ties, the unloaded outputs and the reach of the groups on each final level
-check-spares-lane: $(LANE_BUILD)/7_final.def
+check-spares-lane: $(LANE_BUILD)/$(LANE_FINAL).def
 	mkdir -p $(SPARE_CHECK_BUILD)
 	python3 scripts/check_spares.py $< --bound $(SPARE_BOUND_LANE) 2>&1 | tee $(SPARE_CHECK_BUILD)/lane.log
 
-# The chip's list names the spare cells that the metal change of release 1.2 took.
-check-spares-chip: $(CHIP_BUILD)/$(CHIP_FINAL).def eco/spares_used_1_2.txt
+check-spares-chip: $(CHIP_BUILD)/$(CHIP_FINAL).def
 	mkdir -p $(SPARE_CHECK_BUILD)
-	python3 scripts/check_spares.py $< --bound $(SPARE_BOUND_CHIP) --used eco/spares_used_1_2.txt \
+	python3 scripts/check_spares.py $< --bound $(SPARE_BOUND_CHIP) \
 	  2>&1 | tee $(SPARE_CHECK_BUILD)/chip.log
 
 # Show that the check refuses each bad case for its own fault, and passes the good one
@@ -27,11 +26,13 @@ SPARE_BAD_CASES := untied_input:'FAIL spare_0_nand2: input B on d' \
                    loaded_output:'FAIL spare_0_buf: output X on spare_out' \
                    far_register:'FAIL register data_reg' \
                    no_spares:'FAIL spares: no spare cells' \
-                   unreadable:'FAIL parse: line 16'
+                   unreadable:'FAIL parse: line 16' \
+                   scan_flop_off_chain:'FAIL spare_0_flop: output Q on chain loads data_gate/A, off the scan chain'
 check-spares-bad:
 	mkdir -p $(SPARE_CHECK_BUILD)
 	python3 scripts/check_spares.py $(SPARE_CASES)/good.def --bound $(SPARE_BOUND_LANE) > $(SPARE_CHECK_BUILD)/good.log
-	@echo "the spare check passes the good case"
+	python3 scripts/check_spares.py $(SPARE_CASES)/scan_flop.def --bound $(SPARE_BOUND_LANE) > $(SPARE_CHECK_BUILD)/scan_flop.log
+	@echo "the spare check passes the good cases, with a spare flop off and on a scan chain"
 	for entry in $(SPARE_BAD_CASES); do \
 	  name=$${entry%%:*}; \
 	  ! python3 scripts/check_spares.py $(SPARE_CASES)/$$name.def --bound $(SPARE_BOUND_LANE) \

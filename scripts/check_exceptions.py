@@ -77,6 +77,7 @@ CELLS = {
 BUFFERS = {"buf", "dlygate4sd1", "dlygate4sd2", "dlygate4sd3", "inv", "IOPadIn", "IOPadOut16mA"}
 CLOCK_GATES = {"slgcp": ("GCLK", "CLK")}
 REGISTERS = {"sdfrbpq": {"clock": "CLK", "data": "D", "scan_data": "SCD", "reset": "RESET_B", "output": "Q"},
+             "sdfrbp": {"clock": "CLK", "data": "D", "scan_data": "SCD", "reset": "RESET_B", "output": "Q"},
              "dfrbp": {"clock": "CLK", "data": "D", "scan_data": None, "reset": "RESET_B", "output": "Q"}}
 PASSIVE = {"antennanp", "bondpad_70x70", "IOPadAnalog"}
 

@@ -18,8 +18,13 @@ KINDS = {
     "mux2": "sg13g2_mux2_1",
     "a21o": "sg13g2_a21o_1",
     "buf": "sg13g2_buf_1",
-    "flop": "sg13g2_dfrbp_1",
+    "flop": ("sg13g2_dfrbp_1", "sg13g2_sdfrbp_1"),
 }
+# A spare scan flop stands on its level's clock, reset and scan enable and in a scan chain. Its
+# data input alone is tied, and its output may drive only the chain onwards.
+SCAN_FLOP = "sg13g2_sdfrbp_1"
+SCAN_FLOP_TIED = {"D"}
+CHAIN_CELLS = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 TIE_MASTERS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 SPARE_NAME = re.compile(r"^spare_(.+)_(" + "|".join(KINDS) + r")$")
 LIBERTY = os.path.join(layout_reader.PLATFORM, "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
@@ -229,8 +234,9 @@ def main():
             continue
         group, kind = match.groups()
         groups.setdefault(group, {})[kind] = name
-        if master != KINDS[kind]:
-            report(False, f"{name}: master {master}, not {KINDS[kind]}")
+        allowed = KINDS[kind] if isinstance(KINDS[kind], tuple) else (KINDS[kind],)
+        if master not in allowed:
+            report(False, f"{name}: master {master}, not {' or '.join(allowed)}")
     if not groups:
         print("FAIL spares: no spare cells found")
         return 1
@@ -274,6 +280,54 @@ def main():
         report(not problems, f"{name}: " + ("; ".join(problems) if problems else "used, every input off the ties, "
                                              "output loaded"))
 
+    def chain_loads(net, driver):
+        """Loads of a net that are not on the scan chain, followed through buffers and delay cells,
+        which hold repair may put on the chain."""
+        off = []
+        seen = set()
+        pending = [(net, driver)]
+        while pending:
+            current, source = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, other in nets[current]:
+                if (inst, other) == source or inst == "PIN" or other == "SCD":
+                    continue
+                load_master = components.get(inst, ("", None))[0]
+                if other == "A" and CHAIN_CELLS.match(load_master):
+                    output = net_of.get((inst, "X"))
+                    if output is not None:
+                        pending.append((output, (inst, "X")))
+                        continue
+                off.append((inst, other))
+        return off
+
+    def check_scan_flop(name, master):
+        """A spare scan flop has its data input on the tie, its other inputs off the ties, and
+        drives nothing but the chain."""
+        problems = []
+        for pin, entry in sorted(master["pins"].items()):
+            if entry["use"] in ("POWER", "GROUND"):
+                continue
+            net = net_of.get((name, pin))
+            if entry["direction"] == "INPUT":
+                if net is None:
+                    problems.append(f"input {pin} unconnected")
+                elif pin in SCAN_FLOP_TIED and not is_tie(net):
+                    problems.append(f"input {pin} on {net}, not on a tie")
+                elif pin not in SCAN_FLOP_TIED and is_tie(net):
+                    problems.append(f"input {pin} on the tie net {net}")
+            elif entry["direction"] == "OUTPUT" and net is not None:
+                for inst, other in chain_loads(net, (name, pin)):
+                    problems.append(f"output {pin} on {net} loads {terminal(inst, other)}, off the scan chain")
+        chained = any(net_of.get((name, pin)) for pin in ("SCD",))
+        if not chained:
+            problems.append("not on a scan chain")
+        report(not problems, f"{name}: " + ("; ".join(problems) if problems else
+                                             "scan flop, data input tied, clock, reset and scan enable on nets, "
+                                             "output drives the chain alone"))
+
     for name in sorted(used - set(components)):
         report(False, f"{name}: listed as used but not in the layout")
 
@@ -290,6 +344,9 @@ def main():
                 continue
             if name in used:
                 check_used(name, master)
+                continue
+            if master_name == SCAN_FLOP:
+                check_scan_flop(name, master)
                 continue
             problems = []
             inputs = []

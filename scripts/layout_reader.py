@@ -156,6 +156,9 @@ def def_statements(path):
     words = []
     with open(path) as stream:
         for line in stream:
+            # Drop comments
+            if "#" in line:
+                line = re.sub(r"(^|\s)#.*", "", line)
             for word in line.split():
                 if section is None:
                     words.append(word)

@@ -3,12 +3,12 @@ include = ["signoff/chip.limits.toml", "signoff/chip_common.toml"]
 design = "designs/chip.json"
 patience = 3
 
-# The layouts to judge. Until release 2.0 is laid out, they are those of release 1.2.
+# The layouts to judge
 [vars]
-chip = "build/chip/8_final"
-chip_synth = "build/eco/chip/synth.v"
-lane = "build/lane/7_final"
-lane_views = "build/lane/views_1.1"
+chip = "build/chip/6_final"
+chip_synth = "build/chip/synth.v"
+lane = "build/lane/6_final"
+lane_views = "build/lane/views"
 lane_report = "build/signoff/lane/report.json"
 
 [files]

@@ -105,7 +105,7 @@ reason = "request held on spi_sck and captured in the core after the synchronize
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_spi_slave.shift_out*", "u_core.u_spi_slave.shift_in*", "u_core.u_spi_slave.request_addr*"]
+from = ["u_core.u_spi_slave.shift_out*", "u_core.u_spi_slave.shift_in*"]
 to = ["u_core.u_lane*.scan_in"]
 reason = "scan chain into a lane, whose last chip flop is an SPI register where the stitch by location ends it; the lane takes scan_in only with scan_en high in mode shift, where every domain runs on core_clk"
 

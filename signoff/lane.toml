@@ -2,10 +2,9 @@
 include = ["signoff/lane.limits.toml", "signoff/lane_common.toml"]
 design = "designs/lane.json"
 
-# The layout to judge. Until release 2.0 is laid out, it is that of release 1.1, which release
-# 1.2 carries.
+# The layout to judge
 [vars]
-lane = "build/lane/7_final"
+lane = "build/lane/6_final"
 lane_synth = "build/lane/synth.v"
 
 [files]

@@ -39,3 +39,10 @@ bench-schedule-bad:
 	grep -q "meta.hex has no loop schedule in words 2 and 3" $(BENCH_BAD_OUT)/schedule.log
 	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/schedule.log
 	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/schedule.log
+
+# Run the chip runs of the lane-enable and lock-loss logic on hand-made mutants of it
+.PHONY: feature-mutants
+feature-mutants:
+	mkdir -p build/mutants
+	python3 tests/enable_mutants.py --out build/mutants/enable 2>&1 | tee build/mutants/enable.log
+	python3 tests/lock_mutants.py --out build/mutants/lock 2>&1 | tee build/mutants/lock.log

@@ -13,12 +13,9 @@ set core_period $::env(CORE_PERIOD)
 set_case_analysis 0 [get_ports test_mode]
 
 # Hold scan shift off
-# scan_en is low whenever test_mode is, since the tester raises it only to shift, so its paths
-# in this mode are those of a constant. The flow leaves it free, so that repair still sees the
-# shift paths, and sign-off's sessions hold it.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# scan_en is low whenever test_mode is, since the tester raises it only to shift, so its paths in
+# this mode are those of a constant. The shift paths are timed in mode shift.
+set_case_analysis 0 [get_ports scan_en]
 
 # Define the core clock
 create_clock -name core_clk -period $core_period [get_ports core_clk]

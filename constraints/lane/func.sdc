@@ -20,14 +20,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold the test inputs in sign-off's sessions
-# The flow leaves scan_en and test_mode free so that shift paths get hold repair.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Hold scan shift off in sign-off's functional sessions
-  set_case_analysis 0 [get_ports scan_en]
-  # Hold the clock gates' test enable off in the same sessions
-  set_case_analysis 0 [get_ports test_mode]
-}
+# Hold the test inputs
+# scan_en and test_mode are low whenever the lane runs in this mode. The shift paths are timed in
+# mode shift.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # Drive and load the ports
 # The timing views are written without a driving cell, which would count into every arc.

@@ -13,13 +13,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold the test inputs in sign-off's sessions
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Hold every scan flop on its scan input while the tester shifts
-  set_case_analysis 1 [get_ports scan_en]
-  # Hold the clock gates open while the tester shifts
-  set_case_analysis 1 [get_ports test_mode]
-}
+# Hold the test inputs
+# Every scan flop takes its scan input and the clock gates stand open while the tester shifts.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
 
 # Drive and load the ports
 if {![info exists ::lane_views]} {

@@ -97,13 +97,17 @@ if {$overflow > 0 || $edges > 0} {
   error "global route leaves $overflow tracks on $edges edges over the adjusted capacity"
 }
 
-# Repair hold once more on the routes that detailed routing starts from
+# Repair once more on the routes that detailed routing starts from
 # Routed anew, a clock net can take another way round a crowded edge than in the incremental
 # route that the first repair saw: term_lane[0] in the demapper lost 0.17 ns of hold that way.
+# Hold repair there also resizes cells on setup paths, and at 6.666 ns one such path in the
+# demapper's lookup fell 0.28 ns short, so setup is repaired again behind it.
 estimate_parasitics -global_routing
-if {[tcl::mathfunc::min [worst_slack -min -scene fast] [worst_slack -min -scene shift_fast]] < 0} {
+if {[tcl::mathfunc::min [worst_slack -min -scene fast] [worst_slack -min -scene shift_fast]] < 0
+    || [worst_slack -max -scene slow] < 0} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup
   detailed_placement
   global_route -end_incremental
   check_placement

@@ -53,13 +53,13 @@ puts "scan_en: [llength $enable_loads] loads under one tree"
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Repair slew, load and fanout, then setup
-# Load repair leaves nets alone that case analysis holds constant, and test_mode reaches the lanes
-# and the clock and reset muxes over a long net. Its case is lifted while loads are repaired, so
-# that the net meets the slew limits that sign-off holds it to.
+# Load repair leaves nets alone that case analysis holds constant, and test_mode and scan_en reach
+# the lanes, the scan flops and the clock and reset muxes over long nets. Their cases are lifted
+# while loads are repaired, so that both nets meet the slew limits that sign-off holds them to.
 estimate_parasitics -placement
-unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -skip_pin_swap
 report_stage_timing $build 5_place_repair
 

@@ -251,40 +251,13 @@ proc corner_liberty {corner} {
 }
 
 # Time both modes behind the tree
-# Mode func keeps the scenes slow and fast, so that reports by corner stay on it. Mode shift gets
-# scenes of its own, so that repair sees the scan paths that cross clock domains once the clock
-# muxes put every domain on core_clk.
+# Mode shift gets scenes of its own, so that repair sees the scan paths that cross clock domains
+# once the clock muxes put every domain on core_clk.
 proc read_chip_modes {} {
   set_mode func
   read_constraints $::env(CHIP_CONSTRAINTS)/func.sdc
   set_propagated_clock [all_clocks]
-  with_output_to_variable text {
-    read_sdc -mode shift $::env(CHIP_CONSTRAINTS)/shift.sdc
-  }
-  puts -nonewline $text
-  if {[regexp -line {STA-0\d+\] .* not found|STA-0471\]} $text]} {
-    error "$::env(CHIP_CONSTRAINTS)/shift.sdc names something that the design lacks"
-  }
-  define_scene shift_slow -mode shift -liberty [corner_liberty slow]
-  define_scene shift_fast -mode shift -liberty [corner_liberty fast]
-  set_mode shift
-  set_propagated_clock [all_clocks]
-  set_mode func
-}
-
-# Report setup and hold in mode shift
-proc report_shift_timing {folder name} {
-  set line [format "shift setup at slow: WNS %.3f, hold at fast: WNS %.3f, hold at slow: WNS %.3f" \
-    [worst_slack -max -scene shift_slow] [worst_slack -min -scene shift_fast] [worst_slack -min -scene shift_slow]]
-  set channel [open $folder/$name.timing.rpt a]
-  puts $channel $line
-  with_output_to_variable text {
-    report_checks -path_delay max -scene shift_slow -format end -group_path_count 5 -digits 3
-    report_checks -path_delay min -scene shift_fast -format end -group_path_count 5 -digits 3
-  }
-  puts -nonewline $channel $text
-  close $channel
-  puts "$name $line"
+  read_shift_mode $::env(CHIP_CONSTRAINTS)/shift.sdc [corner_liberty slow] [corner_liberty fast]
 }
 
 # Split points {item x y} into two halves across the longer side of their box

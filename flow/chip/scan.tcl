@@ -101,10 +101,12 @@ proc stitch_chains {lanes} {
     }
   }
   set chains [dict size $lanes]
-  set share [expr {int(ceil(double([llength $flops]) / $chains))}]
+  set share [expr {[llength $flops] / $chains}]
+  set extra [expr {[llength $flops] % $chains}]
 
-  # Ends of each chain
+  # Ends and even share of each chain
   set ends {}
+  set quota {}
   dict for {number lane} $lanes {
     set start_net [pad_core_net "scan_in\[$number\]"]
     foreach iterm [$start_net getITerms] {
@@ -114,6 +116,7 @@ proc stitch_chains {lanes} {
     }
     dict set ends $number [pin_centre [$lane findITerm scan_in]]
     dict set members $number {}
+    dict set quota $number [expr {$share + ([dict size $quota] < $extra ? 1 : 0)}]
   }
 
   # Share the flops out by distance, those with most to lose first
@@ -132,7 +135,7 @@ proc stitch_chains {lanes} {
   foreach entry [lsort -integer -decreasing -index 1 $ranked] {
     lassign $entry flop regret choices
     foreach number $choices {
-      if {[llength [dict get $members $number]] < $share} {
+      if {[llength [dict get $members $number]] < [dict get $quota $number]} {
         dict lappend members $number $flop
         break
       }

@@ -10,6 +10,9 @@ set build $::env(CHIP_BUILD)
 
 open_stage $build/3_pdn.odb
 
+# Add the spare groups, their flops on core_clk and its reset
+source flow/chip/spares.tcl
+
 # Place for wire length alone, to give the chains their order
 global_placement -skip_io -density $place_density
 

@@ -16,22 +16,21 @@ set_routing_layers -signal $signal_layers
 clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
 report_cts
 
-# Read the constraints again, so that the port budgets count from the tree's mean arrival
+# Read both modes again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
+set_mode func
 read_constraints $::env(LANE_CONSTRAINTS)/func.sdc
-
-# Hold test_mode at 0 from here on
-# Sign-off holds it constant in each mode. Left free, it reaches the clock gates' test enables,
-# which the tree clocks 0.6 ns ahead of the registers, and setup repair would chase paths that
-# never switch.
-set_case_analysis 0 [get_ports test_mode]
+set_propagated_clock [all_clocks]
+read_shift_mode $::env(LANE_CONSTRAINTS)/shift.sdc [corner_files slow [list $bank_master]] \
+  [corner_files fast [list $bank_master]]
 
 # Report the tree before repair
 estimate_parasitics -placement
 report_stage_timing $build 6_1_cts_tree
+report_shift_timing $build 6_1_cts_tree
 report_clock_tree
 
-# Repair setup, then hold with a margin for the banks
+# Repair setup in mode func, then hold in both modes with a margin for the banks
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
@@ -44,6 +43,7 @@ check_supplies {VDD VSS}
 # Report the repaired tree
 estimate_parasitics -placement
 report_stage_timing $build 6_1_cts
+report_shift_timing $build 6_1_cts
 report_clock_tree
 report_design_area
 

@@ -9,13 +9,13 @@ set build $::env(LANE_BUILD)
 open_stage $build/6_1_cts.odb
 read_timing {slow fast} [list $bank_master]
 set ::clock_tree_built 1
+set_mode func
 read_constraints $::env(LANE_CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
+read_shift_mode $::env(LANE_CONSTRAINTS)/shift.sdc [corner_files slow [list $bank_master]] \
+  [corner_files fast [list $bank_master]]
 load_wire_rc
 set_routing_layers -signal $signal_layers
-
-# Hold test_mode at 0, as after the tree
-set_case_analysis 0 [get_ports test_mode]
 
 # Put a diode beside each input pin
 set block [ord::get_db_block]
@@ -47,6 +47,7 @@ global_route -congestion_report_file $build/6_2_grt.congestion.rpt -verbose
 # Report timing on the global routes
 estimate_parasitics -global_routing
 report_stage_timing $build 6_2_grt_first
+report_shift_timing $build 6_2_grt_first
 
 # Repair setup and hold on the global routes and route the changes
 # Estimates from the routes cost the banks' data inputs some of the hold margin kept after the tree.
@@ -65,13 +66,15 @@ check_antennas
 # Report the global route
 estimate_parasitics -global_routing
 report_stage_timing $build 6_2_grt
+report_shift_timing $build 6_2_grt
 report_clock_tree
 report_design_area
 
 # Stop before detailed routing unless setup and hold are met
 # Extraction has read slightly worse than these estimates on this lane, so no miss is carried on.
-set setup_slack [worst_slack -max -corner slow]
-set hold_slack [worst_slack -min -corner fast]
+set setup_slack [tcl::mathfunc::min [worst_slack -max -scene slow] [worst_slack -max -scene shift_slow]]
+set hold_slack [tcl::mathfunc::min [worst_slack -min -scene fast] [worst_slack -min -scene shift_fast] \
+  [worst_slack -min -scene slow] [worst_slack -min -scene shift_slow]]
 if {$setup_slack < 0 || $hold_slack < 0} {
   error [format "global route misses timing (setup %.3f ns, hold %.3f ns)" $setup_slack $hold_slack]
 }

@@ -19,9 +19,14 @@ check_constrained
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Buffer the ports and repair slew, load and fanout
+# Load repair leaves nets alone that case analysis holds constant, and scan_en and test_mode reach
+# every scan flop and clock gate. Their cases are lifted while loads are repaired, so that both
+# nets get buffer trees that meet the slew limits that sign-off holds them to.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_stage_timing $build 5_place_repair
 
 # Legalize

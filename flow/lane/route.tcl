@@ -12,7 +12,6 @@ set ::clock_tree_built 1
 read_constraints $::env(LANE_CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 load_wire_rc
-set_case_analysis 0 [get_ports test_mode]
 
 # Route in detail
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \

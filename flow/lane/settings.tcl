@@ -45,6 +45,16 @@ set bank_strap_offset 4.00
 # Placement
 set place_density 0.65
 
+# Spare groups, in um from the lane's origin
+# Nine groups stand on a grid of three by three over the logic band, and one in the strip beside
+# each bank, so that every register lies within 160 um of a group.
+set spare_groups {
+  0 76.80 197.00   1 230.40 197.00   2 384.00 197.00
+  3 76.80 330.75   4 230.40 330.75   5 384.00 330.75
+  6 76.80 464.50   7 230.40 464.50   8 384.00 464.50
+  9 440.00 65.00   10 440.00 596.50
+}
+
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree as well, so leaf clusters stay at 8 sinks.
 # Without a skew bound the tree builder spends skew on timing and moves the port registers
@@ -67,6 +77,12 @@ set antenna_margin 30
 # Signals keep to the global route's layers, and the router may still reach cell pins on Metal1.
 set route_bottom_layer Metal2
 set route_top_layer Metal5
+
+# ECO on the routed lane
+# Extraction reads a little worse than the global routes' estimates, so the ECO keeps a smaller
+# hold margin than the repair after the tree.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set eco_hold_margin 0.05
 
 # Fill and parasitics
 # Decap cells are left out of the fill, because they break IHP's rule M1.b.

@@ -56,3 +56,12 @@ proc read_timing {corners macros {extra_libs {}}} {
 proc load_wire_rc {} {
   source $::platform_dir/setRC.tcl
 }
+
+# Liberty files of one corner for the cells and the given macros, as read_timing reads them
+proc corner_files {corner macros} {
+  set files [list $::platform_dir/lib/sg13g2_stdcell_[dict get $::corner_names $corner].lib]
+  foreach macro $macros {
+    lappend files $::sram_dir/lib/${macro}_[dict get $::sram_corner_names $corner].lib
+  }
+  return $files
+}

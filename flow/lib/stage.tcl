@@ -167,3 +167,37 @@ proc report_clock_tree {} {
     }
   }
 }
+
+# Time mode shift in scenes of its own beside mode func
+# Mode func keeps the corners' scenes slow and fast. Mode shift gets shift_slow and shift_fast
+# from the same Liberty files, so that hold repair sees the scan paths as the tester clocks them.
+# Arguments: the shift constraints, and the Liberty files of the slow and the fast corner
+proc read_shift_mode {sdc slow_files fast_files} {
+  with_output_to_variable text {
+    read_sdc -mode shift $sdc
+  }
+  puts -nonewline $text
+  if {[regexp -line {STA-0\d+\] .* not found|STA-0471\]} $text]} {
+    error "$sdc names something that the design lacks"
+  }
+  define_scene shift_slow -mode shift -liberty $slow_files
+  define_scene shift_fast -mode shift -liberty $fast_files
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+# Report setup and hold in mode shift
+proc report_shift_timing {folder name} {
+  set line [format "shift setup at slow: WNS %.3f, hold at fast: WNS %.3f, hold at slow: WNS %.3f" \
+    [worst_slack -max -scene shift_slow] [worst_slack -min -scene shift_fast] [worst_slack -min -scene shift_slow]]
+  set channel [open $folder/$name.timing.rpt a]
+  puts $channel $line
+  with_output_to_variable text {
+    report_checks -path_delay max -scene shift_slow -format end -group_path_count 5 -digits 3
+    report_checks -path_delay min -scene shift_fast -format end -group_path_count 5 -digits 3
+  }
+  puts -nonewline $channel $text
+  close $channel
+  puts "$name $line"
+}

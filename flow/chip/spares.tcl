@@ -1,6 +1,6 @@
-# Chip spare cells
+# Chip spare groups
 
-source eco/spares.tcl
+source flow/lib/spares.tcl
 
 # Find the core's origin and the record FIFO's right edge
 set spare_block [ord::get_db_block]
@@ -11,10 +11,11 @@ set spare_fifo [lindex [instances_of $fifo_master] 0]
 set spare_fifo_right [expr {[[$spare_fifo getBBox] xMax] / double($spare_units) - $spare_core_x}]
 
 # Set the points in core coordinates
-# The column takes one group above the record FIFO and one in the capture bank, and the 15 rows
+# The column takes two groups above the record FIFO and one in the capture bank, and the 15 rows
 # below the FIFO take two. The horizontal channel takes one between the FIFO and the vertical
 # channel, one between the lanes on the right and one in the right strip. The vertical channel
-# takes five, 250 um apart, with the middle one at the crossing.
+# takes five, 250 um apart, with the middle one at the crossing. The column's top group reaches the
+# interrupt and status registers, which placement puts beside their pads on the top edge.
 set spare_channel_y [expr {$lane_height + $horizontal_channel / 2}]
 set spare_channel_x [expr {$column_width + $lane_width + $vertical_channel / 2}]
 set spare_below_fifo_y [expr {$lane_height + 7.5 * $row_height}]
@@ -31,7 +32,23 @@ set spare_points [list \
   8 $spare_channel_x [expr {$spare_channel_y + 250}] \
   9 $spare_channel_x [expr {$spare_channel_y + 500}] \
   10 [expr {$column_width + 1.5 * $lane_width + $vertical_channel}] $spare_channel_y \
-  11 [expr {$core_width - $right_strip / 2}] $spare_channel_y]
+  11 [expr {$core_width - $right_strip / 2}] $spare_channel_y \
+  12 $spare_column_x 1380.0]
+
+# Take the core clock from the lanes' clock pins and the reset of most core_clk flops
+set spare_clock [[[lindex [instances_of $lane_master] 0] findITerm clk] getNet]
+set spare_resets [dict create]
+foreach inst [$spare_block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  set reset_pin [$inst findITerm RESET_B]
+  if {$clock_pin eq "NULL" || $reset_pin eq "NULL" || [$clock_pin getNet] ne $spare_clock || [$reset_pin getNet] eq "NULL"} {
+    continue
+  }
+  dict incr spare_resets [[$reset_pin getNet] getName]
+}
+set spare_reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $spare_resets] 0]
+puts "spare flops: clock [$spare_clock getName], reset $spare_reset ([dict get $spare_resets $spare_reset] core_clk flops)"
 
 # Add the groups
-add_spare_groups $spare_points $fill_cells [list $spare_core_x $spare_core_y]
+add_spare_cells $spare_points $spare_clock [$spare_block findNet $spare_reset] [pad_core_net scan_en] \
+  [list $spare_core_x $spare_core_y]

@@ -1,0 +1,111 @@
+# Lane ECO on the routed layout
+
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+source flow/lane/settings.tcl
+set build $::env(LANE_BUILD)
+
+# Load the routed lane in both modes
+open_stage $build/6_3_route.odb
+read_timing {slow fast} [list $bank_master]
+set ::clock_tree_built 1
+set_mode func
+read_constraints $::env(LANE_CONSTRAINTS)/func.sdc
+set_propagated_clock [all_clocks]
+read_shift_mode $::env(LANE_CONSTRAINTS)/shift.sdc [corner_files slow [list $bank_master]] \
+  [corner_files fast [list $bank_master]]
+load_wire_rc
+set_routing_layers -signal $signal_layers
+
+# Extract the routes and read each corner's parasitics into both modes
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/6_4_eco.nominal.spef
+set channel [open $build/6_4_eco.nominal.spef]
+set nominal [read $channel]
+close $channel
+file delete $build/6_4_eco.nominal.spef
+foreach corner {slow fast} {
+  regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT [dict get $capacitance_scale $corner] PF" text
+  set file $build/6_4_eco_$corner.spef
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+  foreach scene [list $corner shift_$corner] {
+    read_spef -corner $scene $file
+  }
+}
+report_stage_timing $build 6_4_eco_extracted
+report_shift_timing $build 6_4_eco_extracted
+
+# Find what is left to mend
+proc violators {kind} {
+  with_output_to_variable text [list report_check_types -$kind -violators]
+  set pins [regexp -all -inline -line {^(\S+)\s+[-\d.e+]+\s+[-\d.e+]+\s+-[\d.e+]+ \(VIOLATED\)$} $text]
+  lsort -unique [lmap {line pin} $pins { set pin }]
+}
+proc open_faults {} {
+  set found {}
+  foreach kind {max_slew max_capacitance max_fanout} {
+    lappend found {*}[violators $kind]
+  }
+  set slacks {}
+  foreach scene {slow fast shift_slow shift_fast} {
+    lappend slacks [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]
+  }
+  list [lsort -unique $found] [tcl::mathfunc::min {*}$slacks]
+}
+lassign [open_faults] limits worst
+puts [format "6_4_eco: %d pins over their slew, load or fanout limits, worst slack %.3f ns" [llength $limits] $worst]
+
+# Repair on the extracted routes and route the changes
+# Nets whose pins moved lose their wires, so that the router lays them again.
+if {[llength $limits] || $worst < 0} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "6_4_eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $build/6_4_eco.drc.rpt -verbose 1
+  check_placement
+  global_connect
+  check_supplies {VDD VSS}
+  estimate_parasitics -global_routing
+  lassign [open_faults] limits worst
+  puts [format "6_4_eco: %d pins left over their limits, worst slack %.3f ns on estimates" [llength $limits] $worst]
+}
+
+# Count what the router left
+detailed_route -check_only -output_drc $build/6_4_eco.check.rpt -verbose 0
+set channel [open $build/6_4_eco.check.rpt]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+set antennas [check_antennas -report_file $build/6_4_eco.antenna.rpt]
+puts "6_4_eco: $markers rule violations, $antennas antenna violations"
+
+# Save the mended lane
+save_stage $build 6_4_eco

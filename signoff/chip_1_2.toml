@@ -1,171 +1,0 @@
-# Chip sign-off, release 1.2 (metal-only ECO on the rebuilt 1.1 chip)
-include = "signoff/chip.limits.toml"
-design = "designs/chip.json"
-patience = 3
-
-[files]
-synth = "build/eco/chip/synth.v"
-def = "build/chip/8_final.def"
-gds = "build/chip/8_final.gds"
-
-# the rebuilt 1.1 chip is the start, and only Metal1 to Metal5 and their vias may change
-[frozen]
-start = "build/chip/7_final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-except = ["spare_4_flop", "spare_7_flop", "spare_8_flop"]
-reason = "the three spare flip-flops that release 1.2 takes (lock_prev, EVENTS[5], IRQ_ENABLE[5]) move their clock pins from the group's low tie to leaves of the core clock tree"
-
-# the ECO's own targets: no 1.1 cell added, moved, removed or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# pads: the kit's I/O Liberty beside the cells
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "bondpad_70x70"
-lib = { slow = "views/bondpad/bondpad_70x70_slow_1p08V_125C.lib", typical = "views/bondpad/bondpad_70x70_typ_1p20V_25C.lib", fast = "views/bondpad/bondpad_70x70_fast_1p32V_m40C.lib" }
-model = ["views/bondpad/bondpad_70x70_model.sv"]
-
-[[macro]]
-name = "sg13g2_io"
-
-# the kit's Liberty gives the analog pad's pin the function of itself, a loop of one net at a supply pad
-[[macro]]
-name = "sg13g2_IOPadAnalog"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["views/pads/sg13g2_IOPadAnalog_model.sv"]
-
-[[macro]]
-name = "ppmrx_lane"
-lef = "build/lane/views_1.1/ppmrx_lane.lef"
-gds = "build/lane/7_final.gds"
-lib = { slow = "build/lane/views_1.1/ppmrx_lane_slow_1p08V_125C.lib", typical = "build/lane/views_1.1/ppmrx_lane_typ_1p20V_25C.lib", fast = "build/lane/views_1.1/ppmrx_lane_fast_1p32V_m40C.lib" }
-model = ["build/lane/7_final.v"]
-
-[[macro]]
-name = "photon_fe"
-lef = "views/photon_fe/photon_fe.lef"
-lib = { slow = "views/photon_fe/photon_fe_slow_1p08V_125C.lib", typical = "views/photon_fe/photon_fe_typ_1p20V_25C.lib", fast = "views/photon_fe/photon_fe_fast_1p32V_m40C.lib" }
-model = ["views/photon_fe/photon_fe_model.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/release-1/chip/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/release-1/chip/shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0, "u_core.u_lane*/scan_in" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped and stitched after the floorplan; each lane's scan_in then comes from the last top-level flop of its chain, which the lane reads only with scan_en high"
-
-[[timing.analog_port]]
-name = ["det*"]
-reason = "detector inputs pass analog pads straight to the front-end macro"
-
-# the host samples these at any time; the pads drive a 10 pF board trace
-[[timing.port]]
-name = ["spi_irq", "status*"]
-modes = ["func"]
-load_ff = 10000
-
-[[timing.port]]
-name = ["spi_miso"]
-modes = ["func"]
-load_ff = 10000
-
-[[timing.port]]
-name = ["scan_*"]
-input_pct = [0.0, 25.0]
-output_pct = [0.0, 25.0]
-load_ff = 10000
-
-# crossings, by the schemes of the specification
-[[crossing]]
-scheme = "synchroniser"
-from = ["out_ready"]
-reason = "receiver ready is asynchronous to out_clk and passes a two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_record_fifo.read_gray", "u_core.u_record_fifo.write_gray", "u_core.u_regfile.ack_toggle", "u_core.u_spi_slave.request_toggle"]
-reason = "Gray-coded FIFO pointers and the SPI request and acknowledge toggles"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_core.u_spi_slave.request_*", "u_core.u_spi_slave.u_ack_sync.*"]
-modes = ["func"]
-reason = "SPI request registers and acknowledge synchronizer on the raw reset; the host keeps spi_cs_n high around a reset release, which holds the frame counter at zero, so every spi_sck edge near the release loads the reset value again"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "u_core.u_regfile.output_soft_reset", "u_core.u_reset_control.datapath_q", "u_core.u_reset_control.u_out_reset_sync.rst_sync_n"]
-modes = ["func"]
-reason = "pin and soft resets asserted asynchronously and released through a reset synchronizer of each domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_regfile.response_data", "u_core.u_regfile.response_status"]
-to = ["u_core.u_spi_slave.shift_out"]
-reason = "reply held in the core until the synchronized acknowledge toggle is seen on spi_sck"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_addr", "u_core.u_spi_slave.request_wdata"]
-to = ["u_core.u_regfile.access_write", "u_core.u_regfile.access_addr", "u_core.u_regfile.access_wdata"]
-reason = "request held on spi_sck and captured in the core after the synchronized request toggle changes"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_spi_slave.shift_out*", "u_core.u_spi_slave.shift_in*", "u_core.u_spi_slave.request_addr*"]
-to = ["u_core.u_lane*.scan_in"]
-reason = "scan chain into a lane, whose last chip flop is an SPI register where the stitch by location ends it; the lane takes scan_in only with scan_en high in mode shift, where every domain runs on core_clk"
-
-# board loads beyond the output pads' Liberty limits, which their tables still cover
-[[timing.macro_pin]]
-name = ["g_pad_*/pad", "u_pad_*/pad"]
-reason = "10 pF board load on every output pad; the pad's own table reaches it, its Liberty limit does not"
-
-# mode shift: the tester's port timing at a quarter of the 40 ns period
-[[timing.port]]
-name = ["out_ready", "spi_cs_n", "spi_mosi", "out_data*", "out_valid", "out_last", "out_clk_fwd", "spi_miso", "spi_irq", "status*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-load_ff = 10000
