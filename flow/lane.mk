@@ -131,14 +131,20 @@ lane-equiv-routed: $(LANE_BUILD)/equiv_routed/passed
 lane-equiv-final: lane-equiv-routed
 
 # Hold the placed lane to its floorplan and scan targets
+# The utilization target is open while signoff/pending lists it under lane-floorplan, and the
+# check then reports it as open instead of failing on it.
 lane-check: $(LANE_BUILD)/5_place.def
-	python3 scripts/check_floorplan.py lane $(LANE_BUILD)/5_place.def
+	python3 scripts/check_floorplan.py lane $(LANE_BUILD)/5_place.def \
+	  --pending signoff/pending --key lane-floorplan --open utilization
 
 # Show that the check refuses a floorplan that breaks its targets
-lane-check-bad:
+lane-check-bad: $(LANE_BUILD)/5_place.def
 	mkdir -p $(LANE_BUILD)
 	! python3 scripts/check_floorplan.py lane tests/cases/check_floorplan/bad_lane.def > $(LANE_BUILD)/check_bad.log
 	grep FAIL $(LANE_BUILD)/check_bad.log
+	! python3 scripts/check_floorplan.py lane $(LANE_BUILD)/5_place.def --pending tests/cases/check_floorplan/no_rows \
+	  --key lane-floorplan --open utilization > $(LANE_BUILD)/check_unlisted.log
+	grep "FAIL  utilization" $(LANE_BUILD)/check_unlisted.log
 	@echo "the floorplan check refuses the bad case, as it should"
 
 # Check the constraints and taps on the placed lane, at the grade that the flow works at

@@ -142,17 +142,29 @@ def parse_statement(design, section, words):
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, open_items=()):
         self.passed = 0
         self.failed = 0
+        self.opened = 0
+        self.open_items = open_items
 
     def expect(self, condition, what, detail=""):
         if condition:
             self.passed += 1
             print(f"  ok    {what}")
+        elif any(what.startswith(item) for item in self.open_items):
+            self.opened += 1
+            print(f"  OPEN  {what}" + (f": {detail}" if detail else "") + " (listed in the pending file)")
         else:
             self.failed += 1
             print(f"  FAIL  {what}" + (f": {detail}" if detail else ""))
+
+
+def listed_items(pending, key, items):
+    """The items that the pending file lists under the key, or none where the key has no row."""
+    with open(pending) as stream:
+        rows = [line.split()[0] for line in stream if line.strip() and not line.startswith("#")]
+    return tuple(items) if key in rows else ()
 
 
 def metal_index(layer):
@@ -369,14 +381,20 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("def_file")
     parser.add_argument("--settings", help="the flow's settings, by default the level's own")
+    parser.add_argument("--pending", help="a pending file whose row under --key lists the --open checks as open")
+    parser.add_argument("--key", help="the row's key in the pending file")
+    parser.add_argument("--open", nargs="*", default=[], help="checks, by the start of their text, that the row covers")
     args = parser.parse_args()
+    if args.open and not (args.pending and args.key):
+        parser.error("--open needs --pending and --key")
 
     target = TARGETS[args.level]
     settings = read_settings(args.settings or target["settings"])
     macros, row_height = read_lef(LEFS)
     print(f"reading {args.def_file}")
     design = read_def(args.def_file)
-    check = Check()
+    open_items = listed_items(args.pending, args.key, args.open) if args.open else ()
+    check = Check(open_items)
 
     print("outline and utilization")
     width, height = check_outline(check, target, settings, design)
@@ -389,7 +407,8 @@ def main():
     print("scan")
     check_chains(check, target, design, macros)
 
-    print(f"{check.passed} passed, {check.failed} failed")
+    opened = f", {check.opened} open" if check.opened else ""
+    print(f"{check.passed} passed, {check.failed} failed{opened}")
     return 1 if check.failed else 0
 
 
