@@ -137,6 +137,44 @@ DR13   medium   At the filter's clamp the record bus is 96%     The specificatio
                 of 13.65 us against 15.4 us, so a 15 us stall   covered stall. The stall always covered is 63        FIFO at 252; the 150 MHz cases.
                 drops records.                                  symbols (15.12 and 13.44 us), one less than the
                                                                 plan's figure.
+R20.1  medium   At the filter's clamp two symbols can close 25  kp and ki are captured with the decision at          Lane runs at both grades; no run yet
+                cycles apart. With the 2.0 stages the filter of ``ranked``, as k is, and the filter takes that copy. changes a gain at a 25-cycle symbol inside
+                symbol n takes kp and ki at edge s_close + 28,  The specification's section Timing-error detector    the clamp (open). make formal-lost proves
+                one edge after symbol n+1's settings load, so   says so.                                             the 25-cycle spacing.
+                it would use the next symbol's gains.
+R20.2  medium   ``LANE_STATUS[13:8]`` restarted at every window A window done that comes while a measurement is open Every chip run at both grades reads 26
+                done. At the clamp the next window done         is let pass, the open one ends at the next NCO load, against the release file, on nominal
+                (s_close + 30) comes before the NCO load        and a window done in that cycle starts the next      symbols; no run measures at the clamp
+                (s_close + 31), so the register would read 1.   (interface, section Register map).                   (open).
+R20.3  medium   The proofs of make formal-lost fixed the 1.2    Every age moves by one cycle, a second close counter make formal-lost in CI: 20 of 20 runs as
+                pipeline ages. On the 2.0 RTL lane_push_spacing covers a push that lands after the next close, and   expected.
+                fails, core ends undecided and two bad cases    core_queue_loses searches one step deeper.
+                fail for the wrong reason.
+R20.4  medium   The model showed each decision at s_close + 26  The model shows decisions at s_close + 27 and the    Chip runs enable, enable_resets,
+                and placed the chip cases' ``LANE_ENABLE``      cases of both grades are made again. The exchange    enable_exchange and stalls at 7.5 and 6.666
+                writes from it, so a write placed at the latest case takes the first seed from 33 that serves both   ns; the model's lane-enable tests.
+                record of symbol n-1 would govern that record.  windows in one order.
+R20.5  medium   The stages add 107 flops a lane. On the same    Open. The lane routes with no rule violation and     make lane-check fails at 76.3% (run
+                outline the placed lane's utilization, banks    meets both grades at 76.3%. Either the target is     signoff-2.0-1); the lane's sign-off routing
+                included, rises to 76.3% against the floorplan  derived again from the 2.0 route or the lane's area  and drc pass.
+                check's 75%.                                    is cut.
+R20.6  low      The plan gave the new registers a reset of 0,   The offsets reset to floor(b / 2), the strobe to 0   The four-state reset simulation; lane runs
+                but offsets 1 to 7 reset to 0, 1, 1, 2, 2, 3,   and the low halves of the multiples to those of      and chip run resets.
+                3, and the multiply strobe's reset was not      FREQ_NOM. Every new register is reset by the lane's
+                stated.                                         ``rst_n``.
+R20.7  low      The plan's schedule left out figures that move: The specification and the interface document give    Lane runs (``stat_freq`` from meta word 3);
+                ``stat_freq`` from s_close + 32, the latest     each once.                                           the model's tests of the record bounds.
+                record at k = 6 (55 edges), the mixed-k bound
+                s_close + 49 + k, word 15 at s_close + 4 and 6
+                cycles left of 32.
+R20.8  low      The sections Revision and Spare cells described Both are written for 2.0: bit 9 comes from a high    Chip runs' ``REVISION`` check; make check-
+                release 1.2's metal change, with bits on spare  tie of the RTL, and the spare groups are designed    spares on both final layouts.
+                ties and 18 spares taken.                       into the base layout with every cell free.
+R20.9  high     The multiples stage as planned registers the    The low 13 bits of each multiple are summed in the   Equivalence of the routed lane with the
+                same 27-bit sums from ``freq_next``, so the     stage's own cycle and kept with their carries, and   RTL; lane runs at both grades. A mutant of
+                adder path that it was meant to cut stays whole the high 14 bits finish at the NCO load, so each     bit 3 in the low half of 5 times the word
+                and costs a loop cycle for nothing.             cycle holds half the carry chain.                    survives the lane bench (listed).
+
 ====== ======== =============================================== ==================================================== ===========================================
 
 Rows R11.1 to R11.9 come from the review of release 1.1's change, made by a
@@ -147,7 +185,11 @@ review of release 1.2's metal-only change by a reader who had no part in
 it, with the requirements, the specification, the interface and the ECO
 plan, and R12.12 from the reading of release 1.1. Rows DR10 to DR13 come
 from the review of release 2.0's plan by a reader who had no part in it,
-with the requirements, the plan and the limits of both grades.
+with the requirements, the plan and the limits of both grades. Rows R20.1
+to R20.8 come from the review of release 2.0's pipeline change, before its
+RTL was written, by a reader who had no part in it, with the requirements,
+the specification, the interface and the planned change. Row R20.9 comes
+from a second reading of the same plan.
 
 Row R11.7's fix held for release 1.1. For release 1.2 the main line was
 asked to hold the newest release's RTL, bench and model instead of a

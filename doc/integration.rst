@@ -62,10 +62,10 @@ bit 5 after any loss of lock. A 1.1 chip reads both bits as 0 and
 ``REVISION`` as 0x0101. The specification, section Front-end lock loss,
 gives the edges, the resets and the guaranteed drop length.
 
-To build release 1.0 or 1.1 again, check out its commit from the document
-Releases and run ``make signoff`` there. At the head of the repository,
-``make chip-final-1.2`` builds the 1.1 layouts from the committed netlists
-as the first steps of every 1.2 build.
+To build release 1.0, 1.1 or 1.2 again, check out its commit from the
+document Releases and run ``make signoff`` there. At the head of the
+repository, ``make signoff`` takes release 1.2's tree from its commit into
+``build/release-1.2`` and signs it off there, until release 2.0 is cut.
 
 Release 2.0 and the 150 MHz grade
 ---------------------------------
@@ -96,8 +96,12 @@ receiver that stalls for 15 us, which 133.3 MHz takes, loses 24 to 28
 records at 150 MHz, and ``EVENTS[4]`` reports the overflow. The front end's
 timing at 150 MHz is an assumption until its owners confirm it (section
 Front-end macro). The first timing of the 1.2 layouts at 6.666 ns (run
-grade-1) fails inside the lanes and on one register read, which the 2.0
-layout must close.
+grade-1) failed inside the lanes and on one register read. Release 2.0
+adds a stage in each lane's binner and in its loop, so every decision and
+record comes one core cycle later after its symbol than in release 1.2
+(the specification, section Lane enable, gives the edges), and
+``LANE_STATUS[13:8]`` reads 26. The host's own timing of ``LANE_ENABLE``
+writes against symbol ends keeps its range.
 
 Hand-off views
 --------------

@@ -143,11 +143,11 @@ counts as well and removes the entry shown from cycle c + 3 before anyone
 has seen it. The chip's demapper waits four cycles after each pulse before
 it serves the same lane again.
 
-A decision is pushed into the two-entry queue at edge s_close + 26, and
-``dec_valid`` rises in cycle s_close + 26 when the queue was empty. The
+A decision is pushed into the two-entry queue at edge s_close + 27, and
+``dec_valid`` rises in cycle s_close + 27 when the queue was empty. The
 decision finds the queue full only when the queue holds two entries and
 none leaves at that same edge. The new decision is then dropped, and
-``stat_dec_lost`` is high in cycle s_close + 26.
+``stat_dec_lost`` is high in cycle s_close + 27.
 
 Window read
 ~~~~~~~~~~~
@@ -170,16 +170,16 @@ Status outputs
 =============================  ===============================================================
 Output                         When it changes
 =============================  ===============================================================
-``stat_window_done``           high in cycle s_close + 4
-``stat_nco_load``              high in cycle s_close + 29, the first sample with the new word
-``stat_freq``                  shows the new word from cycle s_close + 30, and 0x800000 after
+``stat_window_done``           high in cycle s_close + 5
+``stat_nco_load``              high in cycle s_close + 31, the first sample with the new word
+``stat_freq``                  shows the new word from cycle s_close + 32, and 0x800000 after
                                reset
 ``stat_symbol``                increments in cycle e + 2, where e is the sample in which the
                                symbol ends
 ``stat_frozen``,               change at edge s_close + 2 of the symbol whose freeze setting
 ``stat_freeze_symbol``         was sampled at edge s_close + 1. ``stat_freeze_symbol`` is 0
                                after reset.
-``stat_dec_lost``              high in cycle s_close + 26 of the symbol whose decision was
+``stat_dec_lost``              high in cycle s_close + 27 of the symbol whose decision was
                                dropped
 ``stat_slip_pending``          high from cycle r + 1, where edge r registered the request,
                                through the sample in which the slipped symbol ends
@@ -212,7 +212,7 @@ Address      Name                 Acc   Reset        Fields
 0x0008       ``FE_CONFIG``        RW    0x00F0       [15:0] macro configuration word
 0x0009       ``FIFO_LEVEL``       RO    0            [8:0] records in the FIFO, write side
 0x000A       ``LANE_ENABLE``      RW    0xF          [3:0] records of lane i enabled
-0x000B       ``REVISION``         RO    0x0102       [15:8] major, [7:0] minor release number
+0x000B       ``REVISION``         RO    0x0200       [15:8] major, [7:0] minor release number
 0x0010+16i   ``LANE_STATUS``      RO    -            [0] frozen, [1] slip pending,
                                                      [13:8] last loop latency in cycles
 0x0011+16i   ``LANE_SYMBOL``      RO    -            [15:0] symbol being received
@@ -236,9 +236,12 @@ follow each lane's ``stat_frozen``.
 ``LANE_STATUS[1]`` is high from the cycle after a ``LANE_SLIP`` write is
 accepted, while the request is still on its way to the lane, until the lane
 has carried out the slip. ``LANE_STATUS[13:8]`` holds the number of cycles
-from ``stat_window_done`` to ``stat_nco_load`` of the lane's last symbol,
-which is 25 in normal operation. It saturates at 63, is reset only by
-``rst_n`` and keeps its value through both soft resets.
+from ``stat_window_done`` to ``stat_nco_load`` of the lane's last measured
+symbol, which is 26 in normal operation (25 in release 1.x). Symbols can be
+shorter than the loop, so a window done that comes while a measurement is
+open is let pass, and the open measurement ends at the next NCO load. It
+saturates at 63, is reset only by ``rst_n`` and keeps its value through both
+soft resets.
 
 ``LANE_ENABLE[i]`` clear stops the records of lane i and its lost-decision
 events, while the lane and the demapper run on and the other lanes' records
@@ -247,8 +250,8 @@ registers from the edge after the one at which the write is carried out,
 including decisions already waiting; the specification, section Lane
 enable, gives the edges. The register is reset to 0xF by ``rst_n`` only,
 keeps its value through both soft resets, and can be written while either
-is set. ``REVISION`` reads 0x0101 in release 1.1 and 0x0102 in release
-1.2; ``ID`` is unchanged.
+is set. ``REVISION`` reads 0x0200 in release 2.0, 0x0101 in release 1.1 and
+0x0102 in release 1.2; ``ID`` is unchanged.
 
 ``EVENTS[5]`` is set two ``core_clk`` edges after the synchronizer's first
 stage first takes the macro's ``lock`` low, once the synchronizer has shown

@@ -14,12 +14,17 @@ Release  Commit                                    Release run   Layout
 1.2      ad5583208ee8f2040a9b18de55514bf7889d001c  release-1.2   metal-only ECO on 1.1
 =======  ========================================  ============  ============
 
-The head of the repository holds the RTL, testbench and model of the
-newest release, and ``make signoff`` there signs off that release. It
-rebuilds release 1.0's layouts from the netlists committed under
-``netlists/release-1.0``, applies release 1.1's ECO stages with the patch
-netlist committed under ``netlists/release-1.1``, and then the metal-only
-stage of release 1.2, as the document Engineering changes describes.
+The head of the repository holds the RTL, testbench, model and flow of
+release 2.0, which is under way and not released. Until it is cut, ``make
+signoff`` at the head signs off release 1.2 from commit c254016, the last
+commit that holds the 1.2 RTL and its layout chain. It takes that commit's
+tree into ``build/release-1.2`` with ``git archive`` and runs ``make
+signoff`` there, which rebuilds release 1.0's layouts from the netlists
+committed under ``netlists/release-1.0``, applies release 1.1's ECO stages
+with the patch netlist under ``netlists/release-1.1``, and then the
+metal-only stage of release 1.2, as the document Engineering changes
+describes. ``make signoff-2.0`` builds both levels of release 2.0 from the
+head's RTL and signs them off at both grades.
 
 To sign off an earlier release, check out its commit and run ``make
 signoff`` there with an empty ``build/``:

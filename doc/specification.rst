@@ -105,8 +105,8 @@ Symbol n is written to bank n[0] at location n[4:1], so the two banks hold
 the last 32 symbols. Each location has 16 words. Word w holds slots 4w to
 4w+3, slot 4w+j in byte j, with the early count in bits 7:4 of the byte
 and the late count in bits 3:0. The SRAM address of word w of location l is
-{l[3:0], w[3:0]}. Word 15 of a symbol is written in the third cycle after
-s_close (cycle s_close + 3).
+{l[3:0], w[3:0]}. Word 15 of a symbol is written in the fourth cycle after
+s_close (cycle s_close + 4).
 
 Freeze
 ------
@@ -149,20 +149,21 @@ FREQ_SPAN = 2^21, the filter computes
 The integrator resets to 0. A positive error means that the photons arrive
 late in their slots, so the slot clock slows down.
 
-The new frequency word applies from sample s_close + 29: freq_s is the old
-value for s < s_close + 29 and the new one from there on. The loop latency
+The new frequency word applies from sample s_close + 31: freq_s is the old
+value for s < s_close + 31 and the new one from there on. The loop latency
 is measured at the lane's ports from ``stat_window_done`` (high in cycle
-s_close + 4) to ``stat_nco_load`` (high in cycle s_close + 29), so it is
-25 cycles against the limit of 32.
+s_close + 5) to ``stat_nco_load`` (high in cycle s_close + 31), so it is
+26 cycles against the limit of 32. The filter uses the kp and ki that were
+sampled for the symbol whose error it takes, which travel with its decision.
 
 ==================================================  ==========================
 Event (lane cycle, relative to s_close)             Cycle
 ==================================================  ==========================
 slot 63 closes                                      0
-word 15 written (internal window done)              3
-``stat_window_done`` at the port                    4
-new frequency word loaded (internal NCO load)       28
-``stat_nco_load`` at the port, first sample with    29
+word 15 written (internal window done)              4
+``stat_window_done`` at the port                    5
+new frequency word loaded (internal NCO load)       30
+``stat_nco_load`` at the port, first sample with    31
 the new word
 ==================================================  ==========================
 
@@ -248,18 +249,18 @@ depends on the phase of the two clocks, so a host that needs a given record
 to fall on one side of the change must place w by the bounds below with
 that uncertainty included.
 
-A lane pushes each decision into its queue at edge s_close + 26 and shows
+A lane pushes each decision into its queue at edge s_close + 27 and shows
 it on ``dec_valid`` from that edge. The demapper raises ``dec_ready`` for it
 2 to 2k + 3 edges later, and registers its record k + 2 to 2k + 1 edges
 after ``dec_ready``. The record of a symbol that closed in sample s_close is
-therefore registered at an edge from s_close + 30 + k to s_close + 30 + 4k.
+therefore registered at an edge from s_close + 31 + k to s_close + 31 + 4k.
 
 ===  =============================  =============================
 k    ``dec_ready``, edge            Record, edge
 ===  =============================  =============================
-1    s_close + 28 to s_close + 31   s_close + 31 to s_close + 34
-4    s_close + 28 to s_close + 37   s_close + 34 to s_close + 46
-6    s_close + 28 to s_close + 41   s_close + 36 to s_close + 54
+1    s_close + 29 to s_close + 32   s_close + 32 to s_close + 35
+4    s_close + 29 to s_close + 38   s_close + 35 to s_close + 47
+6    s_close + 29 to s_close + 42   s_close + 37 to s_close + 55
 ===  =============================  =============================
 
 These bounds hold while every decision in the demapper has the same k. After
@@ -267,7 +268,7 @@ a write of ``SYMBOL_K`` the lanes take the new k at their own symbol ends,
 so for a while decisions of both values meet in the demapper. A decision of
 k behind three decisions at ``K_MAX`` gets ``dec_ready`` up to 2 ``K_MAX`` + 3
 = 15 edges after it is shown, and its record up to 22 + k edges after it is
-shown (s_close + 48 + k).
+shown (s_close + 49 + k).
 
 The latest edges are reached when three other lanes are served first. The
 round-robin order puts a lane last when it was the last one served, the
@@ -277,7 +278,7 @@ before it. For example, with every lane at k = 6 and lane 3 served last,
 lanes 0 and 3 showing a decision at edge P, lane 1 at P + 1 and lane 2 at
 P + 7 give lane 3 ``dec_ready`` at P + 15 and its record at P + 28. In
 normal traffic, when all four lanes close a symbol in the same sample, the
-lane served last in each round has its record at s_close + 30 + 4k.
+lane served last in each round has its record at s_close + 31 + 4k.
 
 The bounds cannot be exceeded because of the symbol length. Even with the
 frequency word at its upper clamp a sample advances by less than five half
@@ -291,7 +292,7 @@ for each full group of four decisions ahead of it. Four lookups take at
 most 4 ``K_MAX`` = 24 edges, which is less than 25, so the fourth decision
 of a run waits longest. The same argument shows that each decision has
 left the lane's queue before the lane's next decision arrives, so the queue
-never holds two decisions, every decision is shown at s_close + 26, and no
+never holds two decisions, every decision is shown at s_close + 27, and no
 decision is lost.
 
 To make a write govern the records of symbol n and not those of symbol
@@ -305,7 +306,7 @@ than 7, since symbols last at least 25 cycles.
 A loss that the lane reports with ``stat_dec_lost`` high in a cycle sets
 ``EVENTS[i]`` only if ``LANE_ENABLE[i]`` is 1 in the same cycle: the register
 file registers both at the same edge. A loss is reported when the decision is
-made (cycle s_close + 26), while the records of the up to two decisions
+made (cycle s_close + 27), while the records of the up to two decisions
 queued ahead of it are registered later, so around a change ``EVENTS[i]``
 and the lane's records can disagree: a loss just before an enable raises no
 event although later records of the lane appear, and a loss just before a
@@ -401,14 +402,14 @@ Revision
 --------
 
 ``REVISION`` reads the release, with the major number in bits 15:8 and the
-minor number in bits 7:0: 0x0101 in release 1.1 and 0x0102 in release 1.2.
-``ID`` is unchanged. Each of the 16 bits comes from a tie cell of its own
-(``u_core.u_regfile.u_revision``), kept through synthesis and placement, so
-that a change of the metal layers alone can set a later release number: such
-a change moves a bit's wire from its tie cell to a spare tie cell of the
-other value nearby, and the old tie cell stays in place with its output
-unloaded. Release 1.2 moves bit 0 to a spare low tie and bit 1 to a spare
-high tie (section Spare cells).
+minor number in bits 7:0: 0x0200 in release 2.0 (0x0101 in release 1.1 and
+0x0102 in release 1.2). ``ID`` is unchanged. Each of the 16 bits comes from a
+tie cell of its own (``u_core.u_regfile.u_revision``), set by the RTL and
+kept through synthesis and placement, so that a change of the metal layers
+alone can set a later release number: such a change moves a bit's wire from
+its tie cell to a spare tie cell of the other value nearby, and the old tie
+cell stays in place with its output unloaded. Release 2.0 is laid out from
+its RTL, so bit 9 comes from a high tie and every other bit from a low tie.
 
 Record FIFO and output bus
 --------------------------
@@ -545,7 +546,7 @@ Release 2.0 is one layout sold at two grades of the core clock, 133.3 MHz
 package. Release 1.2 is signed off at 133.3 MHz alone. The lane works in
 samples and fine bins, and every bound in this document that is given in
 edges or cycles holds at both grades: the lane's pipeline and the loop
-latency (25 cycles in release 1.2, against the limit of 32), the
+latency (26 cycles in release 2.0, 25 in release 1.2, against the limit of 32), the
 demapper's service bounds, the edges of a ``LANE_ENABLE`` write, the
 lock-loss edges f + 1 to f + 3 and the SPI access timing. The FIFO depth,
 ``out_clk`` (10 ns), ``spi_sck`` (40 ns), mode ``shift`` (40 ns), the clock
@@ -568,7 +569,7 @@ record bus load, symbol of 32 cycles                            67%          75%
 record bus load, symbol of 25 cycles                            85%          96%
 receiver stall that the FIFO covers, 63 symbols of 32 cycles    15.12 us     13.44 us
 shortest lock drop that is always seen (period + 1.0 ns)        8.5 ns       7.666 ns
-latest record after the symbol end, k = 6 (54 edges)            405 ns       360 ns
+latest record after the symbol end, k = 6 (55 edges)            412.5 ns     366.6 ns
 core side of a window read over SPI (29 cycles)                 217.5 ns     193.3 ns
 ==============================================================  ===========  ===========
 
@@ -585,12 +586,17 @@ uncertainty and margin) is the same at both grades. The SPI window read
 keeps more margin at 150 MHz, 45.5 ns against 21.3 ns of the 238.8 ns
 that the slave allows.
 
-Workload power rises with the clock and the record rate. On the 1.2 layout
-at 6.666 ns it is 184.0 mW at the chip, against 170.0 mW at 7.5 ns, and
-11.7 mW a lane, against 10.4 mW (run grade-1), and the IR drop stays well
-under its limits. The front end's
+Workload power rises with the clock and the record rate. On the 2.0 layout
+it is 186.0 mW at the chip at 6.666 ns, against 171.8 mW at 7.5 ns, and
+12.1 mW a lane, against 10.8 mW (run signoff-2.0-1), and the IR drop stays
+well under its limits (0.81% and 0.72% over both levels). The front end's
 timing and its delay-locked TDC's lock at 6.666 ns are assumed, as the
 integration notes say.
+
+Release 2.0's RTL froze at commit 8595d56, with the two stages of the loop
+budget (section Sizes and margins) and ``REVISION`` at 0x0200. A later change
+of the RTL needs a reason from a report, a review or a failing test, and the
+model, this specification and the cases follow it.
 
 Floorplan
 ---------
@@ -759,51 +765,58 @@ supply pins are the lane's TopMetal1 straps (see Power).
 Spare cells
 ~~~~~~~~~~~
 
-Both levels carry groups of spare cells from release 1.1 on, so that a
-later fix can be made in the metal layers alone. Every group holds the same
-ten cells, named ``spare_<group>_<kind>``.
+Both levels carry groups of spare cells, so that a later fix can be made in
+the metal layers alone. Release 2.0 places them in its base layout, ahead
+of the logic. Every group holds the same ten cells, named
+``spare_<group>_<kind>``.
 
-=========  ==================  ===================================================
-Kind       Cell                Use
-=========  ==================  ===================================================
-``nand2``  ``sg13g2_nand2_1``  NAND
-``nor2``   ``sg13g2_nor2_1``   NOR
-``inv0``   ``sg13g2_inv_1``    inverter
-``inv1``   ``sg13g2_inv_1``    inverter
-``mux2``   ``sg13g2_mux2_1``   multiplexer
-``a21o``   ``sg13g2_a21o_1``   AND-OR
-``buf``    ``sg13g2_buf_1``    buffer
-``flop``   ``sg13g2_dfrbp_1``  flip-flop with reset, outside the scan chains
-``tielo``  ``sg13g2_tielo``    drives every input of the group, the flip-flop's
-                               ``D``, ``CLK`` and ``RESET_B`` included, on the net
-                               ``spare_<group>_tie``
-``tiehi``  ``sg13g2_tiehi``    spare tie of the other value, output unloaded
-=========  ==================  ===================================================
+=========  ===================  ==================================================
+Kind       Cell                 Use
+=========  ===================  ==================================================
+``nand2``  ``sg13g2_nand2_1``   NAND
+``nor2``   ``sg13g2_nor2_1``    NOR
+``inv0``   ``sg13g2_inv_1``     inverter
+``inv1``   ``sg13g2_inv_1``     inverter
+``mux2``   ``sg13g2_mux2_1``    multiplexer
+``a21o``   ``sg13g2_a21o_1``    AND-OR
+``buf``    ``sg13g2_buf_1``     buffer
+``flop``   ``sg13g2_sdfrbp_1``  scan flip-flop with reset, on a leaf of the core
+                                clock tree, the level's reset and scan enable, and
+                                in a scan chain
+``tielo``  ``sg13g2_tielo``     drives every gate input of the group and the
+                                flip-flop's ``D`` on the net ``spare_<group>_tie``
+``tiehi``  ``sg13g2_tiehi``     spare tie of the other value, output unloaded
+=========  ===================  ==================================================
 
-Every output but the low tie's is left unloaded. A fix takes a spare cell
-by moving its inputs from the tie net to the nets it needs. The high tie is
-there for the revision number (section Revision): a bit that comes from a
-low tie is changed by moving its wire to a group's high tie, and a bit from
-a high tie by moving it to a group's low tie.
+Every gate output is left unloaded, and the flip-flop's ``Q`` drives only
+the next register of its chain. A fix takes a spare gate by moving its
+inputs from the tie net to the nets it needs, and a spare flip-flop by
+moving its ``D`` from the tie to its next state and its ``Q`` to its loads.
+The flip-flop already shifts in its chain and is clocked by the tree, so the
+fix keeps full scan with no multiplexer and no change of the clock tree.
+The high tie is there for the revision number (section Revision): a bit
+that comes from a low tie is changed by moving its wire to a group's high
+tie, and a bit from a high tie by moving it to a group's low tie.
 
-Each level gets about 1.5% of its release-1.0 standard cells as spares. A
-group is placed in the free sites nearest its point, where fill cells give
-way, and the 1.0 cells keep their places. The points are spread over the
-areas that hold registers, so that a spare flip-flop or gate is near any
-register that a fix may touch. Distances are Manhattan distances from the
-centre of a register, to a point here and to the centre of the group's
-bounding box in the check. The counts and distances in the table are those
-of the release-1.0 layouts.
+Each level gets about 1.5% of its standard cells as spares. The groups
+stand on two rows each around their points and are fixed there before
+placement, so placement and repair work round them. The gates and ties are
+kept from repair, while the flip-flops stay free for the clock tree. The
+points are spread over the areas that hold registers, so that a spare
+flip-flop or gate is near any register that a fix may touch. Distances are
+Manhattan distances from the centre of a register to the centre of the
+group's bounding box. The counts and distances in the table are those of the
+2.0 final layouts (run signoff-2.0-1).
 
 =============================================  ============  ============
 Item                                           Lane          Chip
 =============================================  ============  ============
-standard cells at release 1.0, without fill    7,146         7,491
-registers at release 1.0                       1,086         1,051
-spare groups                                   11            12
-spare cells                                    110 (1.5%)    120 (1.6%)
-spare cell area (um2)                          1,437         1,568
-farthest register from its nearest point (um)  141.8         221.3
+standard cells, without fill                   7,454         7,691
+registers, spare flip-flops included           1,204         1,071
+spare groups                                   11            13
+spare cells                                    110 (1.5%)    130 (1.7%)
+spare cell area (um2)                          1,617         1,911
+farthest register from its group (um)          140.1         214.8
 distance bound (um)                            160           250
 =============================================  ============  ============
 
@@ -831,7 +844,10 @@ Group  x (um)    y (um)    Area
 The chip's registers lie in the control column, in the 15 rows below the
 record FIFO, in the channels and in the right strip. The vertical channel
 gets a group every 250 um, with the middle one at the crossing, and each
-other area gets its own groups. Points are in core coordinates.
+other area gets its own groups. Group 12 reaches the interrupt and status
+registers, which placement puts beside their pads below the top edge of the
+control column (without it, ``spi_irq`` lay 563 um from group 0). Points are
+in core coordinates.
 
 =====  ========  ========  ============================================
 Group  x (um)    y (um)    Area
@@ -848,61 +864,25 @@ Group  x (um)    y (um)    Area
 9        990.72  1,261.67  vertical channel
 10     1,301.76    761.67  horizontal channel, between lanes 1 and 3
 11     1,552.32    761.67  right strip
+12       336.96  1,380.00  control column, below the top pads
 =====  ========  ========  ============================================
 
-The bounds leave 18 um in the lane and 29 um in the chip above the
-farthest register, for the way that a group spreads round its point when it
-is legalized. In the lane's ECO stage (``7_final``) the groups' centres came
-to lie at most 17.9 um from their points, and the farthest register is
-143.5 um from its group. The spares raise the lane's utilization, banks
-included, from 74.7% to 75.2%. The floorplan check's 75% applies to the
-placed lane, which the ECO leaves as it was.
+The spares raise the lane's utilization, banks included, by 0.5 points. The
+lane's flops sit in one chain of 1,204 and the chip's four chains hold
+1,472, 1,472, 1,472 and 1,471 flip-flops, the lanes' included (run
+signoff-2.0-1).
 
-
-You check both final layouts with ``make check-spares``. Each spare cell's
-inputs must be on a net that a tie cell alone drives, its outputs must be
-unloaded, and every register must lie within the level's bound of a group.
-A spare cell that a later metal change takes is named in that change's
-list, and the check then asks the opposite of it: no input left on a tie and
-an output that drives a load. ``make check-spares-bad`` shows that the check
-refuses an untied input, a loaded output, a register too far away, and a
-listed cell still on its tie.
-
-Spares used by release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 takes 18 chip spare cells from groups 4, 6, 7, 8 and 9 for the
-lock-loss event and the revision (section Front-end lock loss), and leaves
-the lane's spares untouched. Each flip-flop that it takes becomes a scan
-register in the metal: the group's multiplexer drives its ``D``, with the
-functional next state on ``A0``, the scan input on ``A1`` and a scan
-enable net on ``S``, and the flip-flop is stitched between two neighbours of
-a chip-level chain.
-
-===================  =====  =====  ==========================  =====================
-Register             Group  Chain  Clock leaf                  Reset
-===================  =====  =====  ==========================  =====================
-``lock_prev``        8      1      ``clknet_leaf_5__00722_``   register-file reset
-``EVENTS[5]``        7      1      ``clknet_leaf_43__00722_``  register-file reset
-``IRQ_ENABLE[5]``    4      0      ``clknet_leaf_76__00722_``  register-file reset
-===================  =====  =====  ==========================  =====================
-
-A used flip-flop's ``CLK`` moves from the group's tie to the core clock leaf
-that clocks the register after it on the chain, because then the shift from
-its neighbour and into the next register sees almost no skew, and its
-insertion delay is that of a register nearby. The neighbour is therefore
-chosen as the nearest core-clock register whose leaf has fewer than the
-kit's limit of eight sinks, on a chain that keeps the chains balanced.
-``RESET_B`` takes the nearest register-file reset net with room, because
-the three registers belong to the register file, which only ``rst_n``
-resets, whatever the domain of their scan neighbours. The chains grow from
-1,349, 1,348, 1,351 and 1,351 flip-flops to 1,350, 1,350, 1,351 and 1,351.
-
-After release 1.2, 102 chip spare cells are left, among them nine free
-flip-flops, nine multiplexers and seven free AND-OR gates. Groups 4, 7 and 8
-have no flip-flop left, so the nearest free spare flip-flop can be farther
-from a register-file register than the 250 um bound, which the check
-measures to a group's centre, whatever is left in it.
+You check both final layouts with ``make check-spares``. Each spare gate's
+inputs must be on a net that a tie cell alone drives and its outputs must be
+unloaded. Each spare flip-flop must have its ``D`` on a tie, its clock,
+reset and scan enable on nets that no tie drives, and its output on the
+chain alone, through any buffers that hold repair put there. Every register
+must lie within the level's bound of a group. A spare cell that a later
+metal change takes is named in that change's list, and the check then asks
+the opposite of it: no input left on a tie and an output that drives a
+load. ``make check-spares-bad`` shows that the check refuses an untied
+input, a loaded output, a register too far away, a spare flip-flop whose
+output leaves the chain, and a listed cell still on its tie.
 
 Clocks and clock tree
 ---------------------
@@ -930,6 +910,15 @@ or 6.666 ns at the 150 MHz grade) without a hold check. In mode ``shift``
 ``core_clk`` runs at 40 ns with 1.2 ns uncertainty, two clock muxes put the
 ``out_clk`` and ``spi_sck`` domains on it, and the bounds on ``rst_n`` and
 ``lock`` are 6.666 ns at both grades.
+
+Mode ``func`` is one set of constraints for the flow and for sign-off, and
+holds ``scan_en`` low in every session, the flow's included. The flow builds
+one layout of each level at 6.666 ns. Its placement stages time mode
+``func`` alone, with the cases on ``scan_en`` and ``test_mode`` lifted only
+while load repair buffers their nets. From the clock tree on, every stage
+(tree, global route, the ECO on the routed layout and the final extraction)
+times mode ``func`` at the slow and fast corners and mode ``shift`` in
+scenes of its own at the same corners, and hold is repaired in both modes.
 
 Core clock tree
 ~~~~~~~~~~~~~~~
@@ -1085,9 +1074,13 @@ The banks set the lane's width, 416.64 um plus a column of about 38 um of
 rows at the pin edge. The height is two banks of 118.78 um with their
 7.56 um halos and the logic band of 401.26 um. At routing the standard cells
 take 65% of the area free for them (125,212 of 191,876 um2), which is the
-placement's density target. Counted with the banks, the lane's utilization
-is 73.3% after placement (lane-place-1) and 74.7% after routing
-(lane-route-1), within the floorplan check's 75%.
+placement's density target. Counted with the banks, the 1.x lane's
+utilization was 73.3% after placement (lane-place-1) and 74.7% after routing
+(lane-route-1), within the floorplan check's 75%. Release 2.0's stages
+(107 flip-flops a lane) and its spare groups take the 2.0 lane to 76.3%
+after placement and 77.7% after routing (run signoff-2.0-1), over the
+check's 75%, which is open. The lane still routes with no rule violation and
+meets both grades.
 
 Utilization
 ~~~~~~~~~~~
@@ -1140,28 +1133,37 @@ its correction, measured at the lane's ports from ``stat_window_done`` to
 =====================================================  =====================
 Step                                                   Cycle
 =====================================================  =====================
-bin stage                                              0
-counts, slot 63 closes                                 1
-word packing                                           2
-word 15 written                                        3
-``stat_window_done`` at the port, read of word 0       4
-read of word w presented to the bank                   4 + w
-DOUT register holds word w                             6 + w
-pre-sort registers hold word w                         7 + w and 8 + w
-merge of word w into the list                          8 + w (23 for word 15)
-error detector                                         24 and 25
-decision pushed into the queue                         edge 26
-PI filter                                              26 and 27
-NCO load                                               28
-``stat_nco_load`` at the port, first sample with the   29
+offset stage (bin offsets of the sample)               0
+bin stage                                              1
+counts, slot 63 closes                                 2
+word packing                                           3
+word 15 written                                        4
+``stat_window_done`` at the port, read of word 0       5
+read of word w presented to the bank                   5 + w
+DOUT register holds word w                             7 + w
+pre-sort registers hold word w                         8 + w and 9 + w
+merge of word w into the list                          9 + w (24 for word 15)
+error detector                                         25 and 26
+decision pushed into the queue                         edge 27
+PI filter                                              27 and 28
+low halves of the bin multiples                        29
+NCO load, high halves of the bin multiples             30
+``stat_nco_load`` at the port, first sample with the   31
 new word
 =====================================================  =====================
 
-The loop takes 25 cycles, as the plan expected, against the limit of 32,
-so 7 cycles remain for stages that timing closure may add. The filter's clamp allows symbols
-of 25 to 43 cycles, and the pipeline accepts symbol ends over that whole
-range. The demapper takes at most 6 cycles a decision at k = 6, so a round
-of four lanes (24 cycles) fits in the shortest symbol.
+The loop takes 26 cycles against the limit of 32, so 6 cycles remain for
+stages that timing closure may add. Release 2.0 added two stages for the
+150 MHz grade. The offset stage registers the bin offsets of a sample ahead
+of the pixel select, and lies before the last count write, so it does not
+count. The bin multiples (3, 5 and 7 times the new frequency word) take a
+cycle of their own: their low 13 bits are summed in the cycle after the
+filter and kept with their carries, and the high 14 bits finish at the NCO
+load. The new word holds still over both cycles, because decisions come at
+least 25 cycles apart. The filter's clamp allows symbols of 25 to 43
+cycles, and the pipeline accepts symbol ends over that whole range. The
+demapper takes at most 6 cycles a decision at k = 6, so a round of four
+lanes (24 cycles) fits in the shortest symbol.
 
 SPI turnaround for window reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1198,8 +1200,24 @@ at 150 MHz.
 Cell count and list depth
 -------------------------
 
-The first synthesis counted the following, with ``RANK_DEPTH`` at 8. Counts
-are instances of each level's netlist.
+Release 2.0 synthesizes both levels from its RTL at 6.666 ns, so that one
+netlist of each level serves both grades. Counts are instances of each
+level's netlist, with ``RANK_DEPTH`` at 8 (run signoff-2.0-1).
+
+===================================  ========  =========  ================
+Level                                Cells     Registers  Limit
+===================================  ========  =========  ================
+lane, with its two banks             5,959     1,193      under 11,000
+chip level, lanes as blocks          5,166     1,058      under 16,000
+in all (4 x 5,959 + 5,166)           29,002    5,830      about 30,000
+===================================  ========  =========  ================
+
+The lane's 107 new registers are the offset stage (56), the low halves of
+the bin multiples and their strobe (43) and the gains carried with the
+decision (8). The chip level's instances include its six macros and 66
+pads.
+
+The first synthesis of release 1.0 counted the following.
 
 ===================================  ========  =========  ===========  ================
 Level                                Cells     Registers  Area (um2)   Run

@@ -340,8 +340,9 @@ Run                        Steps
                            then lanes 2, 1, 0 and 3 disabled; with every lane
                            disabled, ``LANE_SYMBOL`` of each lane advances by the
                            symbols elapsed, ``EVENTS`` and ``FIFO_LEVEL`` read 0,
-                           ``REVISION`` reads 0x0101, a write to it returns done
-                           and changes nothing, and the loop latency is 25
+                           ``REVISION`` reads the release file's value (0x0200), a
+                           write to it returns done and changes nothing, and the
+                           loop latency is the release file's (26)
 ``enable_resets``          lane 2 disabled in segment 0; the core soft reset keeps
                            0xB, a write of 0x5 under it governs segment 1 from
                            symbol 0 at ``K_MAX``; lane 1 enabled in the first frame
@@ -558,13 +559,15 @@ Some parts of the benches still follow release 1.2 or one grade:
 - The lane bench still holds the cycle points of the settings and slip
   paths (the freeze and symbol check at s_close + 8, the slip done by
   s_close + 36, the slip pending from the request + 3) and the 24-cycle
-  window-read bound. None lies on the loop. It maps a lost decision to its
-  symbol by the window-done cycle, which holds while the decision push
-  stays ahead of the next symbol's window done, for up to 9 added stages.
+  window-read bound. None lies on the loop, and all of them held on the 2.0
+  RTL, whose offset stage moves the window done and the decision by one
+  cycle (lane runs at 7.5 and 6.666 ns, commit 8595d56). It maps a lost
+  decision to its symbol by the window-done cycle, which holds while the
+  decision push stays ahead of the next symbol's window done.
 - ``tb/lane/files.f`` and ``tb/chip/files.f`` name every RTL file, so a
   stage added as a new module needs a line there.
-- ``designs/lane.json`` and ``designs/lane_150.json`` claim a loop of 25
-  cycles, which a loop stage changes.
+- ``designs/lane.json`` and ``designs/lane_150.json`` claim the loop of 26
+  cycles, which a further loop stage changes.
 - The simulator wrapper exits 0 on a failed run, since the benches print
   their verdict. Sign-off and the project's scripts read the last line.
 
@@ -793,8 +796,13 @@ Property proofs
 lane ever reports a lost decision, so ``dec_lost_q`` and ``EVENTS[3:0]``
 stay 0 and no mutant of the lost-decision mask can change an output. The
 proof files are in ``tests/formal``, and each proof is also run on a bad
-input that must fail. It ran in about two minutes, with 20 of 20 runs
-as expected (``build/formal/lost/results.csv``).
+input that must fail. On release 2.0's RTL it ran in about two and a half
+minutes, with 20 of 20 runs as expected (``build/formal/lost/results.csv``).
+The lane checks tie the ranker's read pipeline to the age of the last slot
+63 close, one cycle later than in release 1.2 because of the offset stage.
+A push now comes 26 cycles after its close while closes can be 25 apart,
+so the checks also keep the age of the close before the last one, and the
+push must match one of the two.
 
 ==========================  ========================================================  =========
 Run                         What it proves                                            Result

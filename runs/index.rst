@@ -27,6 +27,7 @@ release-1.2     both   ad55832  1.2 metal ECO, clean, OPEN   +0.373      0.000  
 main-signoff-1  both   63219ee  make signoff, clean, OPEN    +0.373      0.000     +0.083       0          0           125,849
 grade-1         both   63219ee  timing at 6.666 ns, FAIL     -0.260 (6)  -0.260    +0.083       0          0           125,849
 main-signoff-2  both   c51fe3c  make signoff, both benches   +0.373      0.000     +0.083       0          0           125,849
+signoff-2.0-1   both   c07ebf8  2.0 layouts, both grades     +0.351 (7)  0.000     +0.052       0          0           126,750
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
@@ -51,3 +52,7 @@ area of the level alone, without its macros and blocks.
 6. The chip's sign-off timing of the 1.2 layout at 6.666 ns. The lane's
    gave -0.181 ns (TNS -3.258 ns over 46 endpoints), and the chip flat with
    its lanes -0.304 ns.
+7. The chip's sign-off timing of the 2.0 layout at 6.666 ns, the worst of
+   the four configurations. The lane gave +0.411 ns at 6.666 ns and
+   +0.485 ns at 7.5 ns, and the chip +0.879 ns at 7.5 ns. Area is the
+   chip's standard cells from its sign-off.

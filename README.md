@@ -66,51 +66,60 @@ The engineering changes are described in [doc/eco.rst](doc/eco.rst), and
 the list of releases, with how to sign off each, in
 [doc/releases.rst](doc/releases.rst).
 
-The RTL, testbench, model and cases in `rtl/`, `tb/`, `model/` and `tests/`
-are release 1.2's. The 1.0 layouts are built from the netlists committed
-under `netlists/release-1.0` and the 1.1 chip patch from
-`netlists/release-1.1`, so the chain 1.0, 1.1, 1.2 is rebuilt exactly from
-this commit. To rebuild and sign off release 1.0 or 1.1 as it was released,
-check out its commit (86f1f35 or 7c4394f) and run `make signoff` there.
+The RTL, testbench, model and cases of release 1.2, with the netlists and
+ECO stages that rebuild its layouts, are those of commit c254016, the last
+main-line commit before release 2.0's RTL; `make signoff` at the head takes
+that tree and signs it off. To rebuild and sign off release 1.0, 1.1 or 1.2
+as it was released, check out its commit (86f1f35, 7c4394f or ad55832) and
+run `make signoff` there.
 
 ## Release 2.0 (under way): the 150 MHz grade
 
-Release 2.0 will carry release 1.2's function with `REVISION` 0x0200 on a
-new layout of every mask, signed off at two grades on the same die, pads
-and package: 133.3 MHz under `signoff/chip.toml` and `signoff/lane.toml`,
-and 150 MHz (a 6.666 ns core clock) under `signoff/chip_150.toml` and
-`signoff/lane_150.toml`, each with its locked limits. Until the 2.0 layout
-exists, these configurations point at the 1.2 layouts. The RTL is still
-1.2's; the changes for speed come next. What is in place:
+Release 2.0 carries release 1.2's function with `REVISION` 0x0200 on a new
+layout of every mask, on release 1.2's die, pad ring, bond-out and package,
+and is to be signed off at two grades: 133.3 MHz under `signoff/chip.toml`
+and `signoff/lane.toml`, and 150 MHz (a 6.666 ns core clock) under
+`signoff/chip_150.toml` and `signoff/lane_150.toml`. It is not released.
 
-- Both testbenches serve both grades and are held as they stand for
-  release 2.0. The chip bench takes the expected `REVISION`, the loop
-  latency and the period from its cases' release file, the lane bench its
-  loop schedule from its cases, and every time from `+period_ns`
-  (verification plan, section Speed grades). `make bench-bad` shows a wrong
-  revision, loop latency, period and a missing loop schedule fail.
-- `make cases` writes the chip cases at 6.666 ns under
-  `tests/cases/chip_150/`; the lane cases serve both grades.
-- On the 1.2 RTL every run passes at both periods: lane 11 of 11, chip 12
-  of 12, and the chip's runs on the routed netlists at 6.666 ns (24 of 24).
-  The workload run gives 356.40 Mb/s at 6.666 ns (limit 355.5), and the
-  stall run holds a 63-symbol stall, 13.44 us, the figure that the
-  specification now gives.
-- The `func` constraints of each level take the period from `CORE_PERIOD`,
-  every crossing bound is one core period, the lane's port split is written
-  for each grade, `scan_en` is held low in sign-off's `func` sessions, and
-  the shared `shift` bounds are 6.666 ns. Release 1.x keeps its own
-  constraints under `constraints/release-1/`.
-- Run grade-1 (`make grade-1`, at 63219ee and again at 259a7f3) timed the
-  routed 1.2 layouts at 6.666 ns. Worst setup at the slow corner: lane
-  -0.181 ns at sign-off (binner, loop and ranker; 46 endpoints), chip
-  -0.260 ns at sign-off (the register file's ECO read of bit 5), chip flat
-  -0.304 ns. Hold and mode `shift` pass. With `scan_en` low the crossing
-  bounds keep +4.978 ns. [runs/grade-1.rst](runs/grade-1.rst) gives each
-  class's worst path, its cause and fix, and where the plan's slack table
-  was wrong.
-- The specification's section Speed grades, the integration notes and the
-  review rows DR10 to DR13 give what scales with the period.
+<img src="doc/images/chip_2_0.png" alt="Routed 2.0 chip" width="400">
+
+The RTL froze at commit 8595d56. Each lane gains two stages for the faster
+grade: its binner registers the bin offsets ahead of the pixel select, and
+its loop sums the low halves of the bin multiples in a cycle of their own.
+The loop takes 26 cycles of its 32, and every decision and record comes one
+core cycle later after its symbol than in release 1.2. Both levels are
+synthesized from the RTL and laid out at 6.666 ns, with their spare cells,
+scan flip-flops on the clock tree among them, designed into the base
+layout. The figures below are from run signoff-2.0-1
+([runs/signoff-2.0-1.rst](runs/signoff-2.0-1.rst)), on the layouts of
+commit c07ebf8.
+
+| Target (specification) | Limit | 133.3 MHz | 150 MHz |
+|---|---|---|---|
+| Setup and hold, lane | no miss | +0.485 / +0.052 ns | +0.411 / +0.052 ns |
+| Setup and hold, chip | no miss | +0.879 / +0.090 ns | +0.351 / +0.090 ns |
+| Flat timing, both modes, slow and fast | no miss | +0.796 / +0.054 ns | +0.252 / +0.054 ns |
+| Clock insertion from the pad, both modes | under 3.5 ns | 2.011 ns | 2.011 ns |
+| Skew with the macro and the lanes | under 0.6 ns | 0.265 ns func, 0.272 ns shift | same |
+| Loop latency | at most 32 cycles | 26 | 26 |
+| Throughput at k = 4 | 316.0 and 355.5 Mb/s | 316.79 Mb/s | 356.4 Mb/s |
+| Utilization, flat | 52% | 53.6% | same layout |
+| Static IR drop, core, both levels | 3% | 0.717% | 0.806% |
+| Static IR drop, analog | 2% | 0.588% | 0.589% |
+| Power, workload | none | chip 171.76 mW, lane 10.79 mW | chip 186.02 mW, lane 12.14 mW |
+| Cells at synthesis | about 30,000 | 29,002 (lane 5,959 four times, chip 5,166) | same |
+| Coverage, lines and branches | 90% | lane 100.0 / 99.4%, chip 96.7 / 94.0% | benches pass |
+| Mutants | 26 of 30, 14 of 20 | lane 29 / 18, chip 29 / 18 | not run |
+| Scan | four chains, balanced | 1,472 / 1,472 / 1,472 / 1,471 flops, shift simulation passes | same |
+
+Every check of the four configurations that judges the design passed:
+timing in both modes at every corner, electrical rules, placement, routing,
+antennas, the grid, IR drop, DRC, LVS, equivalence with the RTL, the
+benches, coverage and mutants. The lane configurations end OPEN on their
+`record` rows, because `runs/signoff.csv` still holds release 1.x's
+figures, and the chip configurations on `record` and on `levels`, which
+follows the lanes' verdicts. The project's own checks all pass at both
+grades except the lane floorplan check's utilization target.
 
 ## Status
 
@@ -119,9 +128,11 @@ exists, these configurations point at the 1.2 layouts. The RTL is still
   command, R11.1 to R11.11 for release 1.1, R12.1 to R12.12 for release
   1.2, DR10 to DR13 for release 2.0), reference model and cases, integration
   notes and bond-out.
-- RTL of both levels with release 1.2's lock-loss event. The lane bench has
-  11 runs and the chip bench 12, and all pass in the simulator and under
-  sign-off, on the RTL and on the routed netlists, at 7.5 and 6.666 ns.
+- RTL of both levels with release 2.0's stages, frozen at 8595d56. The lane
+  bench has 11 runs and the chip bench 12, and all pass under sign-off on
+  the 2.0 RTL and on the routed 2.0 netlists, at 7.5 and 6.666 ns (run
+  signoff-2.0-1). Every bench point that still assumes the 1.2 pipeline
+  passed on the 2.0 RTL.
 - Release 1.1's findings: the exchange of a dropped record between enabled
   lanes at a full FIFO (R11.3) is tested by run `enable_exchange`; the
   specification gives the exact bound on the demapper's service of a
@@ -139,34 +150,49 @@ exists, these configurations point at the 1.2 layouts. The RTL is still
   loads and reach with the list of used spares, and the metal-only GDS
   comparison.
 - `make signoff`, `make handoff` and `make bondout`. At the head,
-  `make signoff` still rebuilds and signs off release 1.2 with the same
-  layout files and verdicts (run main-signoff-1 from a clean checkout of
-  63219ee, and main-signoff-2 at c51fe3c with both benches as they now
-  stand).
+  `make signoff` signs off release 1.2 from the tree of its last main-line
+  commit, c254016, which gave the same layout files and verdicts as release
+  1.2 in runs main-signoff-1 and main-signoff-2.
 - Release 2.0's first part: both benches at both grades, the 150 MHz
   cases, the constraints and sign-off configurations of both grades, and
-  the first timing at 6.666 ns (section Release 2.0).
+  the first timing at 6.666 ns (run grade-1).
+- Release 2.0's second part (run signoff-2.0-1): the review of the pipeline
+  change (rows R20.1 to R20.9), the two stages and their fixes, the model,
+  cases and property proofs that follow them, synthesis of both levels from
+  the RTL at 6.666 ns, new layouts of both levels on release 1.2's die with
+  the spare cells in the base layout, one `func` mode for flow and
+  sign-off, the lane's ECO stage, the pad ring and bond-out compared with
+  release 1.2's (`make check-padring`), and whole runs of the four
+  configurations with every own check at both grades.
 
 ### Open
-- Release 2.0: the lane fails at 6.666 ns in its binner, loop and ranker,
-  and the chip on one register read (run grade-1). The RTL stage in the
-  binner, the loop's multiples and the new layout come next. Each miss of
-  the 150 MHz configurations on the 1.2 layouts is a row of
-  `signoff/pending` with its figure: lane setup -0.181 ns, chip setup
-  -0.260 ns, the lanes' minimum period -0.273 ns, the chip's `levels`, and
-  `record` at both levels until 2.0's first recorded sign-off.
+- Release 2.0 is not signed off. Its four configurations end OPEN or FAIL
+  only on rows of `signoff/pending`: `record` at every configuration,
+  because `runs/signoff.csv` holds release 1.x's figures and no 150 MHz
+  rows, and `levels` at the chip, which follows the lanes' verdicts.
+  Release 2.0's release run records its figures.
+- The lane floorplan check's utilization target (a row of
+  `signoff/pending`): the placed 2.0 lane is at 76.3%, banks included,
+  against 75%, with 107 new registers a lane and its spare groups on 1.2's
+  outline. It routes with no rule violation and meets both grades.
+- The stages' fixes for 25-cycle symbols (rows R20.1 and R20.2) have no run
+  yet that changes a gain at such a symbol inside the clamp or measures the
+  loop latency at the clamp.
+- The hand-made mutants of the lane-enable and lock-loss logic
+  (`make feature-mutants`) were not run on the 2.0 RTL, and the mutants of
+  the 150 MHz configurations are not run.
+- The lane bench's surviving mutant of the new multiples stage (bit 3 of the
+  word in the low half of 5 times it) stays listed; the lane bench is
+  locked.
 - The front end's timing and its TDC's lock at 150 MHz are assumptions
   until its owners confirm them (integration notes).
 - The benches still hold some cycle points of release 1.2 off the loop,
-  and list every RTL file (verification plan, section Speed grades).
-- The 1.2 chip's goal of 0 cells added (`signoff/pending`, a limit of the
-  sign-off command): the spare high tie counts as added once its output
-  gets a net. The same layout with that one pin taken off its net counts 0
-  (run eco-2).
-- After 1.2, spare groups 4, 7 and 8 have no flip-flop left, so the nearest
-  free spare flip-flop can lie farther than 250 um from a register-file
-  register; the spare check measures the reach to each group's centre,
-  whatever is left in it.
+  and list every RTL file (verification plan, section Speed grades). All of
+  them passed on the 2.0 RTL.
+- Release 1.2's chip goal of 0 cells added (`signoff/pending` of its own
+  tree, a limit of the sign-off command): the spare high tie counts as added
+  once its output gets a net. Tried again on the 1.2 layout with the
+  installed command on 2026-12-23, it still counts 1.
 - The front end's views time `lock` against `clk`, so sign-off's crossing
   check does not see the lock synchronizer; the project's false-path proof
   checks that `lock` reaches only the synchronizer's first stage.
@@ -175,9 +201,10 @@ exists, these configurations point at the 1.2 layouts. The RTL is still
   random schedules; the property proofs show 19 edges with real lanes and
   21 against the handshake contract alone.
 - Software written for 1.1 that writes ones to unlisted bits enables the
-  new interrupt; the documents tell software to mask the registers.
-- Three drawn mutants survive in the chip and two in the lane, as in 1.1,
-  each with its reason in the verification plan, section Mutants.
+  lock-loss interrupt; the documents tell software to mask the registers.
+- One drawn mutant survives in each level's `all` set and two in each
+  level's control set, each with its reason in the verification plan,
+  section Mutants.
 - The chip's timing model leaves out the exceptions on internal pins, so it
   is pessimistic on those paths.
 - In a two-state simulation from a random start, the lanes' RTL can keep
@@ -189,31 +216,25 @@ exists, these configurations point at the 1.2 layouts. The RTL is still
 - The bond wires for a 10 x 10 mm QFN are 3.5 to 5.0 mm long and up to
   44.5 degrees from the side's normal (Bond-out), which no limit of this
   repository judges.
-- The lane's utilization, banks included, is 75.2% with its spares; the
-  floorplan check's 75% applies to the placed lane, which is unchanged.
-- The main line holds the newest release's RTL, as this release asked,
-  where the requirements' ECO rule keeps the frozen RTL and carries the
-  change as a patch; rebuilding rests on the committed netlists and the
-  release commits instead.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbenches, coverage and mutants of both levels, both levels' testbenches at 6.666 ns, model tests, the lane flow through placement and its spare groups, equivalence, early sign-off, the floorplan check, the spare and scan checks' bad cases, the own checks on the placed chip and the property proofs |
-| `make signoff` | rebuilds releases 1.0 and 1.1 from their netlists, applies the 1.2 stage, runs the whole sign-off of the lane and then the 1.2 chip, both equivalence proofs and every own check on the routed chip, and prints each verdict; `SIGNOFF_JOBS` (default 8) sets the sign-off command's cores, and the layout steps run on 6 threads |
+| `make ci` | the test command: testbenches, coverage and mutants of both levels, both levels' testbenches at 6.666 ns, model tests, both 2.0 levels from synthesis (the lane to its final layout, the chip through placement), equivalence, early sign-off, the floorplan check, the spare, pad ring and scan checks' bad cases, the own checks on the placed chip and the property proofs |
+| `make signoff` | signs off release 1.2 from the tree of commit c254016 in `build/release-1.2`, until release 2.0 is cut |
+| `make signoff-2.0` | builds both 2.0 levels from the RTL, runs the four sign-off configurations one at a time and every own check at both grades, and prints each verdict; `SIGNOFF_JOBS` (default 8) sets the sign-off command's cores |
 | `make handoff` | collects the hand-off views and the front end's boundary reports under `build/handoff/` |
 | `make bondout` | writes the bond-out table from the final layout |
 | `make cases` | regenerates the testbench cases from the reference model, the chip's at both grades |
 | `make bench-bad` | the testbench runs that must fail: a wrong revision, loop latency or period, and a lane case without its loop schedule |
-| `make grade-1` | times the routed 1.2 layouts at 6.666 ns at both levels and flat, and sorts the paths by class |
-| `make lane-place`, `make chip-place` | runs a level of release 1.0 through placement |
-| `make chip-final-1.1`, `make chip-final-1.2`, `make chip-compare-1.2` | runs the ECO stages to each release's chip GDS, and compares 1.2 with 1.1 layer by layer |
-| `make eco-mutants` | runs the chip runs of the ECOs' logic on hand-made mutants of it |
+| `make lane-final`, `make chip-final` | runs a level of release 2.0 from synthesis to its final layout |
+| `make check-padring` | compares the chip's pad ring and bond-out with release 1.2's |
+| `make feature-mutants` | runs the chip runs of the lane-enable and lock-loss logic on hand-made mutants of it |
 | `make formal-lost` | proves on the RTL that no decision is lost, and each proof's bad case |
-| `make checks` | the project's own checks on the routed chip |
+| `make checks` | the project's own checks on the routed chip; `CHECK_GRADE=133` or `150` sets the grade of the checks that depend on it |
 | `make path-report-chip`, `make path-report-lane` | the worst paths and the exceptions for the run records |
-| `make images` | the layout pictures of this page and of the documents |
+| `make images` | the 2.0 layout pictures of this page |
 
 The sign-off command `signoff` is a tool that the project needs; only its
 SIGNOFF PASS verdict counts as signed off. The synthesis, layout, simulation
