@@ -35,7 +35,8 @@
       "+case=nominal +backpressure",
       "+case=gains",
       "+case=freeze_odd",
-      "+case=boundary"
+      "+case=boundary",
+      "+case=clamp_gains"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,7 +35,8 @@
       "+case=nominal +backpressure +period_ns=6.666",
       "+case=gains +period_ns=6.666",
       "+case=freeze_odd +period_ns=6.666",
-      "+case=boundary +period_ns=6.666"
+      "+case=boundary +period_ns=6.666",
+      "+case=clamp_gains +period_ns=6.666"
     ]
   },
   "spec": "doc/specification.rst",

@@ -137,11 +137,11 @@ DR13   medium   At the filter's clamp the record bus is 96%     The specificatio
                 of 13.65 us against 15.4 us, so a 15 us stall   covered stall. The stall always covered is 63        FIFO at 252; the 150 MHz cases.
                 drops records.                                  symbols (15.12 and 13.44 us), one less than the
                                                                 plan's figure.
-R20.1  medium   At the filter's clamp two symbols can close 25  kp and ki are captured with the decision at          Lane runs at both grades; no run yet
-                cycles apart. With the 2.0 stages the filter of ``ranked``, as k is, and the filter takes that copy. changes a gain at a 25-cycle symbol inside
-                symbol n takes kp and ki at edge s_close + 28,  The specification's section Timing-error detector    the clamp (open). make formal-lost proves
-                one edge after symbol n+1's settings load, so   says so.                                             the 25-cycle spacing.
-                it would use the next symbol's gains.
+R20.1  medium   At the filter's clamp two symbols can close 25  kp and ki are captured with the decision at          Lane run clamp_gains at both grades: 28
+                cycles apart. With the 2.0 stages the filter of ``ranked``, as k is, and the filter takes that copy. gain changes between symbols 25 cycles
+                symbol n takes kp and ki at edge s_close + 28,  The specification's section Timing-error detector    apart inside the clamp; a lane whose filter
+                one edge after symbol n+1's settings load, so   says so.                                             takes the live gains fails it, and gains
+                it would use the next symbol's gains.                                                                and boundary pass on that lane.
 R20.2  medium   ``LANE_STATUS[13:8]`` restarted at every window A window done that comes while a measurement is open Every chip run at both grades reads 26
                 done. At the clamp the next window done         is let pass, the open one ends at the next NCO load, against the release file, on nominal
                 (s_close + 30) comes before the NCO load        and a window done in that cycle starts the next      symbols; no run measures at the clamp

@@ -123,29 +123,33 @@ photon, so the last listed symbols are empty.
 Lane cases
 ~~~~~~~~~~
 
-Every lane case except ``gains`` and ``boundary`` runs at the reset gains.
+Every lane case except ``gains``, ``boundary`` and ``clamp_gains`` runs at
+the reset gains.
 The bench adds its own backpressure run on the ``nominal`` files.
 
-==========  ==================================  =======  ===================================================
-Case        Stream                              Symbols  What it covers
-==========  ==================================  =======  ===================================================
-nominal     nominal, random phase               400      lock from a random start phase at k = 4
-slow        nominal, scale 1.001, random phase  2000     a slow slot clock, with 33-cycle symbols (DR2)
-fast        nominal, scale 0.999, random phase  2000     a fast slot clock, with three-bin slots and three
-                                                         slots closed in one sample (DR2)
-ties        hits placed in chosen halves        72       k from 1 to ``K_MAX``, twelve symbols at each k
-freeze      nominal, phase 0                    240      freeze in effect for symbols 30 to 92 and 130 to
-                                                         200
-kchange     nominal, phase 0                    180      ``cfg_k`` stepped through every value
-slip        clean, offset 37 slots, with gaps   100      slips of 37, 1, 63, 20 and 6 slots that each
-                                                         realign the stream
-gains       nominal, random phase               400      ``cfg_kp`` and ``cfg_ki`` stepped through values
-                                                         that set and clear each of their bits
-freeze_odd  nominal, phase 0                    120      freeze in effect for symbols 31 to 70
-boundary    hits placed in chosen halves        94       the frequency word at both clamps, three slots
-                                                         closed across a symbol end, and k = 6 ties at
-                                                         list entry 6
-==========  ==================================  =======  ===================================================
+===========  ==================================  =======  ===================================================
+Case         Stream                              Symbols  What it covers
+===========  ==================================  =======  ===================================================
+nominal      nominal, random phase               400      lock from a random start phase at k = 4
+slow         nominal, scale 1.001, random phase  2000     a slow slot clock, with 33-cycle symbols (DR2)
+fast         nominal, scale 0.999, random phase  2000     a fast slot clock, with three-bin slots and three
+                                                          slots closed in one sample (DR2)
+ties         hits placed in chosen halves        72       k from 1 to ``K_MAX``, twelve symbols at each k
+freeze       nominal, phase 0                    240      freeze in effect for symbols 30 to 92 and 130 to
+                                                          200
+kchange      nominal, phase 0                    180      ``cfg_k`` stepped through every value
+slip         clean, offset 37 slots, with gaps   100      slips of 37, 1, 63, 20 and 6 slots that each
+                                                          realign the stream
+gains        nominal, random phase               400      ``cfg_kp`` and ``cfg_ki`` stepped through values
+                                                          that set and clear each of their bits
+freeze_odd   nominal, phase 0                    120      freeze in effect for symbols 31 to 70
+boundary     hits placed in chosen halves        94       the frequency word at both clamps, three slots
+                                                          closed across a symbol end, and k = 6 ties at
+                                                          list entry 6
+clamp_gains  hits placed in chosen halves        256      kp and ki changed between symbols 25 cycles
+                                                          apart with the frequency word inside the upper
+                                                          clamp, 28 times (R20.1)
+===========  ==================================  =======  ===================================================
 
 In ``ties`` the generator places every hit in the half it wants, from the
 lane's own grid. The twelve symbols at each k hold ties at the k-th place,
@@ -170,6 +174,18 @@ In ``gains`` the pairs (kp, ki) are (10, 7), (9, 8), (12, 5), (6, 5),
 sampling edges and changed at a random sample, and (1, 1) and (0, 0) last
 three samples each and are never sampled. The lane locks again after
 (13, 6).
+
+``clamp_gains`` places hits as ``ties`` does. Ten symbols with early halves
+only take the integrator near its lower clamp, so the frequency word stays
+between 0x9F1F66 and 0x9FAA84, inside the upper clamp, and 76 of the next
+symbols close 25 cycles after the one before. Over 240 symbols with errors
+of 2 or 4, kp and ki change every one to four symbols. At 28 symbol ends a
+symbol closes 25 cycles after the one before, with other gains, and the
+filter would give another word with the new symbol's gains. The generator
+refuses a draw with fewer than three such ends. A copy of the lane whose
+filter takes the live gains instead of those captured with the decision
+fails this case at 6.666 ns (``stat_freq`` 0x9F7E26 against 0x9F8014),
+while ``gains`` and ``boundary`` pass on it.
 
 ``boundary`` places hits as ``ties`` does, with its own gains for each
 symbol. Ten symbols with early halves only, at kp 4 and ki 15, take the

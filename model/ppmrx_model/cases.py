@@ -11,10 +11,10 @@ from .enable import DECISION_SHOWN, LANE_ENABLE_RESET, LaneEnable, enable_window
 from .fifo import FIFO_DEPTH, RecordFifo
 from .frontend import lane_hits
 from .lane import (DECISION_MARGIN, LOOP_DELAY, LOOP_LATENCY, SYMBOL_MASK, WINDOW_DONE, Lane,
-                   pack_stim)
+                   clamp, gain, pack_stim)
 from .lock import REVISION
-from .params import (BINS, CYCLE_PS, HALVES, HIT_LATENCY, K_MAX, K_RESET, KI_RESET,
-                     KP_RESET, LANES, PIXELS, SLOTS, UNIT)
+from .params import (BINS, CYCLE_PS, FREQ_NOM, FREQ_SPAN, HALVES, HIT_LATENCY, K_MAX, K_RESET,
+                     KI_RESET, KP_RESET, LANES, PIXELS, SLOTS, UNIT)
 from .photons import StreamPlan, lane_stream
 from .service import Decision, serve
 from .tracking import measure
@@ -198,8 +198,8 @@ def lane_slip_case(seed):
 
 
 # Crafted lane case
-def spaced_slots(rng, count, spacing=3):
-    free = SLOTS - (spacing - 1) * (count - 1)
+def spaced_slots(rng, count, spacing=3, total=SLOTS):
+    free = total - (spacing - 1) * (count - 1)
     picks = sorted(int(value) for value in rng.choice(free, count, replace=False))
     return [pick + (spacing - 1) * index for index, pick in enumerate(picks)]
 
@@ -255,7 +255,7 @@ TEMPLATES = ["clean", "tie", "empty", "inside", "fewer", "full", "tie",
              "crowd", "clean", "dense", "tie", "empty"]
 
 
-def crafted_lane(designs, k_plan, gain_plan=None, observe=None):
+def crafted_lane(designs, k_plan, gain_plan=None, observe=None, samples=None):
     # Aim every pixel at the earliest half that still wants hits, and give
     # each symbol its own k and gains.
     gain_plan = gain_plan or [(KP_RESET, KI_RESET)] * len(designs)
@@ -285,7 +285,7 @@ def crafted_lane(designs, k_plan, gain_plan=None, observe=None):
         kp, ki = gain_plan[symbol]
         return pack_stim(flags, fine, **settings(k=k_plan[symbol], kp=kp, ki=ki))
 
-    samples = 32 * len(designs) + TAIL_SAMPLES + DECISION_MARGIN
+    samples = samples or 32 * len(designs) + TAIL_SAMPLES + DECISION_MARGIN
     return run_lane(samples, drive)
 
 
@@ -424,6 +424,96 @@ def boundary_case(seed):
     return case
 
 
+# Gain changes between short symbols
+FREQ_HIGH = FREQ_NOM + FREQ_SPAN - 1
+SHORTEST_SYMBOL = HALVES * UNIT // (BINS * FREQ_HIGH)
+CLAMP_GAIN_CHANGES = 3
+CLAMP_HOLD_SYMBOLS = 240
+
+
+def error_symbol(rng, error, k=K_RESET):
+    # Light k slots with a total of 4 each, split so that late minus early sums to error.
+    # Slots 0, 1, 62 and 63 stay dark, because four pixels can't fill the last slot of one
+    # symbol and the first of the next in the one sample that holds both.
+    halves = [0] * HALVES
+    steps = [0] * k
+    for step in range(abs(error) // 2):
+        steps[step % k] += 1 if error > 0 else -1
+    slots = [2 + slot for slot in spaced_slots(rng, k, spacing=4, total=SLOTS - 4)]
+    for slot, step in zip(slots, rng.permutation(steps)):
+        halves[2 * slot] = 2 - int(step)
+        halves[2 * slot + 1] = 2 + int(step)
+    return halves
+
+
+def filter_result(integ, error, kp, ki):
+    integ = clamp(integ + gain(ki, error), -FREQ_SPAN, FREQ_SPAN - 1)
+    return clamp(FREQ_NOM - integ - gain(kp, error), FREQ_NOM - FREQ_SPAN, FREQ_HIGH)
+
+
+def short_gain_changes(symbols):
+    # Return the symbols n whose next symbol closes SHORTEST_SYMBOL cycles later with other
+    # gains, whose frequency word lies inside the clamp, and whose word would differ with
+    # the gains of symbol n + 1. Only there does the settings load of symbol n + 1 come
+    # before the filter of symbol n, so only there does a filter on the live gains fail.
+    found = []
+    integ = 0
+    for symbol, following in zip(symbols, symbols[1:]):
+        own = (symbol.settings.kp, symbol.settings.ki)
+        other = (following.settings.kp, following.settings.ki)
+        if (following.s_close - symbol.s_close == SHORTEST_SYMBOL and own != other
+                and FREQ_NOM - FREQ_SPAN < symbol.freq < FREQ_HIGH
+                and filter_result(integ, symbol.error, *other) != symbol.freq):
+            found.append(symbol.number)
+        integ = symbol.integ
+    return found
+
+
+def clamp_gains_case(seed):
+    # Push the integrator to about -0x1F8000 with early halves only, then hold the frequency
+    # word there with small errors of either sign while kp and ki change every one to four
+    # symbols. Symbols there close 25 or 26 cycles apart.
+    rng = np.random.default_rng(seed)
+    gain_plan = [(4, 15)] * 7 + [(4, 14), (4, 13), (4, 12)]
+    errors = [-16] * len(gain_plan)
+    push = len(gain_plan)
+    kp, ki = 8, 4
+    while len(errors) < push + CLAMP_HOLD_SYMBOLS:
+        change = rng.choice(["kp", "ki", "both"])
+        if change != "ki":
+            kp = int(rng.choice([value for value in range(1, 14) if value != kp]))
+        if change != "kp":
+            ki = int(rng.choice([value for value in range(0, 10) if value != ki]))
+        for repeat in range(int(rng.integers(1, 5))):
+            errors.append(int(rng.choice([-4, -2, 2, 4])))
+            gain_plan.append((kp, ki))
+    designs = [error_symbol(rng, error) for error in errors]
+    k_plan = [K_RESET] * len(designs)
+
+    # Run until the last designed symbol is decided
+    samples = (32 * push + (SHORTEST_SYMBOL + 1) * CLAMP_HOLD_SYMBOLS + TAIL_SAMPLES
+               + DECISION_MARGIN)
+    lane, words = crafted_lane(designs, k_plan, gain_plan, samples=samples)
+    case = LaneCase("clamp_gains", lane, words)
+    symbols = [symbol for symbol in case.decided if symbol.number < len(designs)]
+    wrong = [symbol.number for symbol, error in zip(symbols, errors) if symbol.error != error]
+    found = short_gain_changes(case.decided)
+    if wrong or len(symbols) < len(designs):
+        raise ValueError(f"clamp_gains: {len(symbols)} of {len(designs)} symbols decided, "
+                         f"errors differ from the design at symbols {wrong[:8]}")
+    if len(found) < CLAMP_GAIN_CHANGES:
+        raise ValueError(f"clamp_gains: {len(found)} gain changes between "
+                         f"{SHORTEST_SYMBOL}-cycle symbols inside the clamp, "
+                         f"{CLAMP_GAIN_CHANGES} wanted")
+    held = symbols[push:]
+    case.notes.append(f"{len(found)} gain changes between {SHORTEST_SYMBOL}-cycle symbols "
+                      f"inside the clamp, first at symbol {found[0]}")
+    case.notes.append(f"frequency word {min(symbol.freq for symbol in held):06X} to "
+                      f"{max(symbol.freq for symbol in held):06X} over symbols "
+                      f"{held[0].number} to {held[-1].number}")
+    return case
+
+
 LANE_CASES = {
     "nominal": lambda: nominal_case(11),
     "slow": lambda: drift_case("slow", 1.001, 12),
@@ -435,6 +525,7 @@ LANE_CASES = {
     "gains": lambda: gains_case(18),
     "freeze_odd": lambda: freeze_odd_case(19),
     "boundary": lambda: boundary_case(20),
+    "clamp_gains": lambda: clamp_gains_case(30),
 }
 
 

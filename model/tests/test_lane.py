@@ -3,10 +3,13 @@
 import numpy as np
 import pytest
 
-from ppmrx_model.cases import (LANE_CASES, LaneCase, clean_plan, nominal_plan, photon_case,
+from ppmrx_model import cases
+from ppmrx_model.cases import (CLAMP_GAIN_CHANGES, FREQ_HIGH, LANE_CASES, SHORTEST_SYMBOL,
+                               LaneCase, clean_plan, filter_result, nominal_plan, photon_case,
                                settings, write_lane_case)
 from ppmrx_model.frontend import lane_hits, macro_hit
-from ppmrx_model.lane import LOOP_DELAY, LOOP_LATENCY, WINDOW_DONE, Lane, pack_stim, rank
+from ppmrx_model.lane import (LOOP_DELAY, LOOP_LATENCY, WINDOW_DONE, Lane, clamp, gain, pack_stim,
+                              rank)
 from ppmrx_model.params import (FREQ_NOM, FREQ_SPAN, HALVES, K_MAX, K_RESET,
                                 PACKAGE_FILE, RANK_DEPTH, REPOSITORY, SLOTS, read_package)
 
@@ -179,3 +182,51 @@ def test_committed_lane_cases_carry_the_loop_schedule(name):
     meta = meta_words(REPOSITORY / "tests" / "cases" / "lane" / name / "meta.hex")
     assert len(meta) == 4
     assert meta[2:] == [WINDOW_DONE, LOOP_DELAY]
+
+
+def case_words(name, file):
+    return meta_words(REPOSITORY / "tests" / "cases" / "lane" / name / file)
+
+
+def test_clamp_gains_changes_gains_between_short_symbols():
+    # Take each symbol's gains, error and word from the written files alone
+    stim = case_words("clamp_gains", "stim.hex")
+    decisions = case_words("clamp_gains", "decisions.hex")
+    loop = case_words("clamp_gains", "loop.hex")
+    window = case_words("clamp_gains", "window.hex")
+    closes = [word >> 32 for word in loop]
+    freqs = [word & 0xFFFFFF for word in loop]
+    counts = {}
+    for word in window:
+        symbol, index = word >> 48, (word >> 40) & 15
+        for byte in range(4):
+            counts[(symbol, 4 * index + byte)] = (word >> (8 * byte)) & 0xFF
+
+    # Replay the filter and count the gain changes that catch live gains
+    found = []
+    integ = 0
+    for number, decision in enumerate(decisions):
+        sample = closes[number - 1] + 1 if number else 0
+        kp, ki = (stim[sample] >> 24) & 15, (stim[sample] >> 20) & 15
+        k = (decision >> 40) & 7
+        slots = [(decision >> (6 * entry)) & 63 for entry in range(k)]
+        error = sum((counts[(number, slot)] & 15) - (counts[(number, slot)] >> 4)
+                    for slot in slots)
+        assert filter_result(integ, error, kp, ki) == freqs[number]
+        if number + 1 < len(decisions):
+            following = stim[closes[number] + 1]
+            other = (following >> 24) & 15, (following >> 20) & 15
+            if (closes[number + 1] - closes[number] == SHORTEST_SYMBOL and (kp, ki) != other
+                    and FREQ_NOM - FREQ_SPAN < freqs[number] < FREQ_HIGH
+                    and filter_result(integ, error, *other) != freqs[number]):
+                found.append(number)
+        integ = clamp(integ + gain(ki, error), -FREQ_SPAN, FREQ_SPAN - 1)
+    print(f"clamp_gains: {len(found)} gain changes between {SHORTEST_SYMBOL}-cycle symbols")
+    assert SHORTEST_SYMBOL == 25
+    assert len(found) >= CLAMP_GAIN_CHANGES
+
+
+def test_clamp_gains_refuses_a_weak_draw(monkeypatch):
+    monkeypatch.setattr(cases, "CLAMP_GAIN_CHANGES", 1000)
+    with pytest.raises(ValueError, match="gain changes between"):
+        cases.clamp_gains_case(30)
