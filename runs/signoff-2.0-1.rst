@@ -150,6 +150,7 @@ Not run or open
 - The lane bench's surviving mutant 26 (bit 3 of ``freq_next`` in the low
   half of 5 times the word) stays a listed weakness. The lane bench is
   locked, and no other test catches it.
-- No run changes a gain at a 25-cycle symbol inside the clamp (row R20.1)
-  or measures the loop latency at the clamp (row R20.2).
+- No run measured the loop latency at the clamp (row R20.2). Lane run
+  ``clamp_gains`` (row R20.1) was added after this run, at 77dcd78, and
+  passed under the lane bench at both grades, not yet on the routed netlist.
 - The front end's timing and TDC lock at 6.666 ns remain assumptions.

@@ -129,10 +129,11 @@ grades except the lane floorplan check's utilization target.
   1.2, DR10 to DR13 for release 2.0), reference model and cases, integration
   notes and bond-out.
 - RTL of both levels with release 2.0's stages, frozen at 8595d56. The lane
-  bench has 11 runs and the chip bench 12, and all pass under sign-off on
-  the 2.0 RTL and on the routed 2.0 netlists, at 7.5 and 6.666 ns (run
-  signoff-2.0-1). Every bench point that still assumes the 1.2 pipeline
-  passed on the 2.0 RTL.
+  bench has 12 runs and the chip bench 12, and all pass under sign-off on
+  the 2.0 RTL at 7.5 and 6.666 ns, and on the routed 2.0 netlists (run
+  signoff-2.0-1, where the lane bench had its first 11 runs; run
+  `clamp_gains`, added after it, passed on the RTL at both grades). Every
+  bench point that still assumes the 1.2 pipeline passed on the 2.0 RTL.
 - Release 1.1's findings: the exchange of a dropped record between enabled
   lanes at a full FIFO (R11.3) is tested by run `enable_exchange`; the
   specification gives the exact bound on the demapper's service of a
@@ -175,9 +176,9 @@ grades except the lane floorplan check's utilization target.
   `signoff/pending`): the placed 2.0 lane is at 76.3%, banks included,
   against 75%, with 107 new registers a lane and its spare groups on 1.2's
   outline. It routes with no rule violation and meets both grades.
-- The stages' fixes for 25-cycle symbols (rows R20.1 and R20.2) have no run
-  yet that changes a gain at such a symbol inside the clamp or measures the
-  loop latency at the clamp.
+- The loop-latency register's fix for 25-cycle symbols (row R20.2) has no
+  run that measures the latency at the clamp. Row R20.1's fix has lane run
+  `clamp_gains`, which fails on a lane whose filter takes the live gains.
 - The hand-made mutants of the lane-enable and lock-loss logic
   (`make feature-mutants`) were not run on the 2.0 RTL, and the mutants of
   the 150 MHz configurations are not run.
