@@ -142,10 +142,11 @@ R20.1  medium   At the filter's clamp two symbols can close 25  kp and ki are ca
                 symbol n takes kp and ki at edge s_close + 28,  The specification's section Timing-error detector    apart inside the clamp; a lane whose filter
                 one edge after symbol n+1's settings load, so   says so.                                             takes the live gains fails it, and gains
                 it would use the next symbol's gains.                                                                and boundary pass on that lane.
-R20.2  medium   ``LANE_STATUS[13:8]`` restarted at every window A window done that comes while a measurement is open Every chip run at both grades reads 26
-                done. At the clamp the next window done         is let pass, the open one ends at the next NCO load, against the release file, on nominal
-                (s_close + 30) comes before the NCO load        and a window done in that cycle starts the next      symbols; no run measures at the clamp
-                (s_close + 31), so the register would read 1.   (interface, section Register map).                   (open).
+R20.2  medium   ``LANE_STATUS[13:8]`` restarted at every window The register file keeps two measurements a lane,     The register-file check of make formal-lost
+                done. At the clamp the next window done         each NCO load ends the older one, and a core soft    (regfile_loop, to 82 cycles) with window
+                (s_close + 30) comes before the NCO load        reset drops both. The first 2.0 fix, which let a     dones 25 and 26 cycles apart; 1.2's restart
+                (s_close + 31), so the register would read 1.   window done pass while one was open, failed that     and an end of the newer measurement fail it.
+                                                                check at two 25-cycle symbols in a row (read 1).     Chip runs read 26 on nominal symbols.
 R20.3  medium   The proofs of make formal-lost fixed the 1.2    Every age moves by one cycle, a second close counter make formal-lost in CI: 20 of 20 runs as
                 pipeline ages. On the 2.0 RTL lane_push_spacing covers a push that lands after the next close, and   expected.
                 fails, core ends undecided and two bad cases    core_queue_loses searches one step deeper.

@@ -238,10 +238,11 @@ accepted, while the request is still on its way to the lane, until the lane
 has carried out the slip. ``LANE_STATUS[13:8]`` holds the number of cycles
 from ``stat_window_done`` to ``stat_nco_load`` of the lane's last measured
 symbol, which is 26 in normal operation (25 in release 1.x). Symbols can be
-shorter than the loop, so a window done that comes while a measurement is
-open is let pass, and the open measurement ends at the next NCO load. It
-saturates at 63, is reset only by ``rst_n`` and keeps its value through both
-soft resets.
+shorter than the loop, so a second window done can come before the first
+one's NCO load. The register file keeps two measurements a lane, and each
+NCO load ends the older one. A core soft reset drops the open measurements.
+The register saturates at 63, is reset only by ``rst_n`` and keeps its value
+through both soft resets.
 
 ``LANE_ENABLE[i]`` clear stops the records of lane i and its lost-decision
 events, while the lane and the demapper run on and the other lanes' records

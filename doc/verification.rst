@@ -813,12 +813,32 @@ lane ever reports a lost decision, so ``dec_lost_q`` and ``EVENTS[3:0]``
 stay 0 and no mutant of the lost-decision mask can change an output. The
 proof files are in ``tests/formal``, and each proof is also run on a bad
 input that must fail. On release 2.0's RTL it ran in about two and a half
-minutes, with 20 of 20 runs as expected (``build/formal/lost/results.csv``).
+minutes, with 24 of 24 runs as expected (``build/formal/lost/results.csv``).
 The lane checks tie the ranker's read pipeline to the age of the last slot
 63 close, one cycle later than in release 1.2 because of the offset stage.
 A push now comes 26 cycles after its close while closes can be 25 apart,
 so the checks also keep the age of the close before the last one, and the
 push must match one of the two.
+
+The same command checks the loop latency in ``LANE_STATUS[13:8]`` on the
+register file alone. Every lane takes free window dones at least 25 cycles
+apart, each ``stat_nco_load`` comes exactly 26 cycles after its
+``stat_window_done``, no other lane strobe is raised, and the core soft
+reset, which holds the lanes in reset, stays clear. The register must
+read 0 until the first NCO load has reached it and 26 from then on. The
+check is bounded at 82 cycles, which hold the reset cycle and three
+measurements of 26-cycle symbols. Release 1.2's measurement, in which every
+window done restarts the count, fails it in its first measurement
+(``regfile_loop_restart``), because a window done in the cycle of the NCO
+load drops that load. A register file whose NCO load ends the newer of two
+open measurements fails it too (``regfile_loop_newest``).
+
+The first 2.0 RTL, at 8595d56, failed this check at cycle 54. A lane with
+window dones in cycles 1, 26 and 51 read 26 and then 1, because the window
+done of cycle 26 was let pass and its NCO load in cycle 52 ended the
+measurement that cycle 51 started, so at the clamp the register did not read
+26 (review row R20.2). The register file now keeps two measurements a lane
+and ends the older one at each NCO load, and the check passes.
 
 ==========================  ========================================================  =========
 Run                         What it proves                                            Result
@@ -837,6 +857,12 @@ Run                         What it proves                                      
                             settings and resets left free: ``stat_dec_lost`` is 0
 ``regfile_lost_*``          ``lost_unmasked``, ``lost_mask_inverted`` and the drawn   proved
                             mutant without reset leave every output unchanged
+``regfile_loop``            with the lane schedule, ``LANE_STATUS[13:8]`` reads 0     no miss to
+                            before the first measurement and 26 after it, to 82       82 cycles
+                            cycles; 1.2's restart and an end of the newer
+                            measurement fail (``regfile_loop_restart``,
+                            ``regfile_loop_newest``)
+``regfile_loop_cover``      two window dones 25 cycles apart are reached              covered
 ==========================  ========================================================  =========
 
 The bound of 19 edges with real lanes is a proved upper bound and not

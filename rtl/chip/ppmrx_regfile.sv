@@ -103,9 +103,10 @@ module ppmrx_regfile
   logic [3:0]  slip_pending_q;
   logic [3:0]  frozen_q;
 
-  logic [3:0]      loop_running;
-  logic [3:0][5:0] loop_count;
-  logic [3:0][5:0] loop_latency;
+  logic [3:0][1:0]      loop_open;
+  logic [3:0]           loop_first;
+  logic [3:0][1:0][5:0] loop_count;
+  logic [3:0][5:0]      loop_latency;
 
   logic        is_chip_register;
   logic        is_lane_register;
@@ -384,27 +385,49 @@ module ppmrx_regfile
   end
 
   // measure window done to NCO load
-  // Symbols can be shorter than the loop, so a window done that comes while a measurement is open
-  // is let pass, and the open one ends at the next NCO load. A window done in the cycle of that
-  // load starts the next measurement.
+  // Symbols can be shorter than the loop, so a second window done can come before the first one's
+  // NCO load. Each lane keeps two measurements, and an NCO load ends the older one. A core soft
+  // reset holds the lanes in reset and drops every open measurement.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loop_running <= '0;
+      loop_open <= '0;
+      loop_first <= '0;
       loop_count <= '0;
       loop_latency <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        if (loop_running[i]) begin
-          if (nco_load_q[i]) begin
-            loop_latency[i] <= (loop_count[i] == 6'd63) ? 6'd63 : loop_count[i] + 6'd1;
-            loop_running[i] <= window_done_q[i];
-            loop_count[i] <= 6'd0;
-          end else if (loop_count[i] != 6'd63) begin
-            loop_count[i] <= loop_count[i] + 6'd1;
+        logic first;
+        logic closing;
+        logic other_open;
+        logic slot;
+
+        first = loop_first[i];
+        closing = nco_load_q[i] && loop_open[i][first];
+        other_open = loop_open[i][!first];
+
+        if (core_soft_reset) begin
+          loop_open[i] <= '0;
+          loop_first[i] <= 1'b0;
+        end else begin
+          for (int s = 0; s < 2; s++) begin
+            if (loop_open[i][s] && loop_count[i][s] != 6'd63) begin
+              loop_count[i][s] <= loop_count[i][s] + 6'd1;
+            end
           end
-        end else if (window_done_q[i]) begin
-          loop_running[i] <= 1'b1;
-          loop_count[i] <= 6'd0;
+          if (closing) begin
+            loop_latency[i] <= (loop_count[i][first] == 6'd63) ? 6'd63 : loop_count[i][first] + 6'd1;
+            loop_open[i][first] <= 1'b0;
+            loop_first[i] <= !first;
+          end
+          if (window_done_q[i] && !(loop_open[i][first] && other_open && !closing)) begin
+            if (closing) begin
+              slot = other_open ? first : !first;
+            end else begin
+              slot = loop_open[i][first] ? !first : first;
+            end
+            loop_open[i][slot] <= 1'b1;
+            loop_count[i][slot] <= 6'd0;
+          end
         end
       end
     end

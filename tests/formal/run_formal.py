@@ -47,6 +47,14 @@ def regfile_changes():
 # A queue that reports a loss for every push that no removal meets, so a loss is seen as soon as a push is
 QUEUE_LOSES = [("lost <= push && tail_valid && !pop;", "lost <= push && !pop;")]
 
+# Release 1.2's loop latency, in which every window done restarts the count
+# Release 1.2's loop-latency measurement, which a window done always restarts
+LOOP_RESTART = [('  logic [3:0][1:0]      loop_open;\n  logic [3:0]           loop_first;\n  logic [3:0][1:0][5:0] loop_count;\n  logic [3:0][5:0]      loop_latency;', '  logic [3:0]      loop_running;\n  logic [3:0][5:0] loop_count;\n  logic [3:0][5:0] loop_latency;'), ("  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      loop_open <= '0;\n      loop_first <= '0;\n      loop_count <= '0;\n      loop_latency <= '0;\n    end else begin\n      for (int i = 0; i < 4; i++) begin\n        logic first;\n        logic closing;\n        logic other_open;\n        logic slot;\n\n        first = loop_first[i];\n        closing = nco_load_q[i] && loop_open[i][first];\n        other_open = loop_open[i][!first];\n\n        if (core_soft_reset) begin\n          loop_open[i] <= '0;\n          loop_first[i] <= 1'b0;\n        end else begin\n          for (int s = 0; s < 2; s++) begin\n            if (loop_open[i][s] && loop_count[i][s] != 6'd63) begin\n              loop_count[i][s] <= loop_count[i][s] + 6'd1;\n            end\n          end\n          if (closing) begin\n            loop_latency[i] <= (loop_count[i][first] == 6'd63) ? 6'd63 : loop_count[i][first] + 6'd1;\n            loop_open[i][first] <= 1'b0;\n            loop_first[i] <= !first;\n          end\n          if (window_done_q[i] && !(loop_open[i][first] && other_open && !closing)) begin\n            if (closing) begin\n              slot = other_open ? first : !first;\n            end else begin\n              slot = loop_open[i][first] ? !first : first;\n            end\n            loop_open[i][slot] <= 1'b1;\n            loop_count[i][slot] <= 6'd0;\n          end\n        end\n      end\n    end\n  end\n\n", "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      loop_running <= '0;\n      loop_count <= '0;\n      loop_latency <= '0;\n    end else begin\n      for (int i = 0; i < 4; i++) begin\n        if (window_done_q[i]) begin\n          loop_running[i] <= 1'b1;\n          loop_count[i] <= 6'd0;\n        end else if (loop_running[i]) begin\n          if (nco_load_q[i]) begin\n            loop_latency[i] <= (loop_count[i] == 6'd63) ? 6'd63 : loop_count[i] + 6'd1;\n            loop_running[i] <= 1'b0;\n          end else if (loop_count[i] != 6'd63) begin\n            loop_count[i] <= loop_count[i] + 6'd1;\n          end\n        end\n      end\n    end\n  end\n\n")]
+
+# An NCO load that ends the newer of two open measurements
+LOOP_NEWEST = [("loop_latency[i] <= (loop_count[i][first] == 6'd63) ? 6'd63 : loop_count[i][first] + 6'd1;",
+                "loop_latency[i] <= (loop_count[i][!first] == 6'd63) ? 6'd63 : loop_count[i][!first] + 6'd1;")]
+
 REGFILE_MUTANTS = regfile_changes()
 
 # Each run is a name, an sby file, its task, the expected status and the source changes.
@@ -73,6 +81,10 @@ RUNS = [
     ("regfile_lost_never_reset", "regfile_lost.sby", "prove", "PASS", {REGFILE: REGFILE_MUTANTS["lost_never_reset"]}),
     ("regfile_lost_reset_deleted", "regfile_lost.sby", "prove", "FAIL",
      {REGFILE: REGFILE_MUTANTS["lost_reset_deleted"]}),
+    ("regfile_loop", "regfile_loop.sby", "prove", "PASS", {}),
+    ("regfile_loop_cover", "regfile_loop.sby", "cover", "PASS", {}),
+    ("regfile_loop_restart", "regfile_loop.sby", "prove", "FAIL", {REGFILE: LOOP_RESTART}),
+    ("regfile_loop_newest", "regfile_loop.sby", "prove", "FAIL", {REGFILE: LOOP_NEWEST}),
 ]
 
 
