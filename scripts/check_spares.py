@@ -24,7 +24,7 @@ KINDS = {
 # data input alone is tied, and its output may drive only the chain onwards.
 SCAN_FLOP = "sg13g2_sdfrbp_1"
 SCAN_FLOP_TIED = {"D"}
-CHAIN_CELLS = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
+CHAIN_CELLS = re.compile(r"^sg13g2_(buf|dlygate|inv)\w*$")
 TIE_MASTERS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 SPARE_NAME = re.compile(r"^spare_(.+)_(" + "|".join(KINDS) + r")$")
 LIBERTY = os.path.join(layout_reader.PLATFORM, "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
@@ -281,8 +281,8 @@ def main():
                                              "output loaded"))
 
     def chain_loads(net, driver):
-        """Loads of a net that are not on the scan chain, followed through buffers and delay cells,
-        which hold repair may put on the chain."""
+        """Loads of a net that are not on the scan chain, followed through buffers, inverters and
+        delay cells, which repair may put on the chain."""
         off = []
         seen = set()
         pending = [(net, driver)]
@@ -296,9 +296,10 @@ def main():
                     continue
                 load_master = components.get(inst, ("", None))[0]
                 if other == "A" and CHAIN_CELLS.match(load_master):
-                    output = net_of.get((inst, "X"))
+                    pin = "Y" if "_inv" in load_master else "X"
+                    output = net_of.get((inst, pin))
                     if output is not None:
-                        pending.append((output, (inst, "X")))
+                        pending.append((output, (inst, pin)))
                         continue
                 off.append((inst, other))
         return off

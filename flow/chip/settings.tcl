@@ -142,7 +142,11 @@ set extract_options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT
 set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}
 
 # ECO on the routed layout
+# The flow's extraction and sign-off's timing of the demapper's lookup into term differed by up to
+# 0.1 ns either way at 6.666 ns, and one layout that the ECO left at 0.000 ns missed sign-off by
+# 0.035 ns. The ECO therefore aims setup 0.15 ns clear.
 set eco_hold_margin 0.05
+set eco_setup_margin 0.15
 
 # Scan enable tree
 set enable_buffer sg13g2_buf_8

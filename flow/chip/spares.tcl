@@ -11,17 +11,19 @@ set spare_fifo [lindex [instances_of $fifo_master] 0]
 set spare_fifo_right [expr {[[$spare_fifo getBBox] xMax] / double($spare_units) - $spare_core_x}]
 
 # Set the points in core coordinates
-# The column takes two groups above the record FIFO and one in the capture bank, and the 15 rows
+# The column takes two groups above the record FIFO, the lower one midway across, and one in the
+# capture bank, and the 15 rows
 # below the FIFO take two. The horizontal channel takes one between the FIFO and the vertical
 # channel, one between the lanes on the right and one in the right strip. The vertical channel
 # takes five, 250 um apart, with the middle one at the crossing. The column's top group reaches the
-# interrupt and status registers, which placement puts beside their pads on the top edge.
+# interrupt and status registers, which placement puts beside their pads on the top edge, and two
+# more groups in the right strip reach the record bus registers beside their pads.
 set spare_channel_y [expr {$lane_height + $horizontal_channel / 2}]
 set spare_channel_x [expr {$column_width + $lane_width + $vertical_channel / 2}]
 set spare_below_fifo_y [expr {$lane_height + 7.5 * $row_height}]
 set spare_column_x [expr {0.75 * $column_width}]
 set spare_points [list \
-  0 $spare_column_x 920.0 \
+  0 [expr {0.5 * $column_width}] 920.0 \
   1 $spare_column_x 520.0 \
   2 150.0 $spare_below_fifo_y \
   3 450.0 $spare_below_fifo_y \
@@ -33,7 +35,9 @@ set spare_points [list \
   9 $spare_channel_x [expr {$spare_channel_y + 500}] \
   10 [expr {$column_width + 1.5 * $lane_width + $vertical_channel}] $spare_channel_y \
   11 [expr {$core_width - $right_strip / 2}] $spare_channel_y \
-  12 $spare_column_x 1380.0]
+  12 $spare_column_x 1380.0 \
+  13 [expr {$core_width - $right_strip / 2}] [expr {$spare_channel_y - 250}] \
+  14 [expr {$core_width - $right_strip / 2}] [expr {$spare_channel_y + 500}]]
 
 # Take the core clock from the lanes' clock pins and the reset of most core_clk flops
 set spare_clock [[[lindex [instances_of $lane_master] 0] findITerm clk] getNet]

@@ -112,6 +112,16 @@ commit c07ebf8.
 | Mutants | 26 of 30, 14 of 20 | lane 29 / 18, chip 29 / 18 | not run |
 | Scan | four chains, balanced | 1,472 / 1,472 / 1,472 / 1,471 flops, shift simulation passes | same |
 
+After that run the register file's loop-latency measurement changed (commit
+82e12ca, for a failing property check, review row R20.2), and the chip was
+laid out again with 15 spare groups and an ECO stage that aims setup
+0.15 ns clear. On that chip layout sign-off's timing at 6.666 ns gives setup
++0.159 ns and hold +0.112 ns, the spare check passes (farthest register
+227.7 um), global route leaves no overflow, the chip bench passes 12 of 12
+at both grades, and `make formal-lost` passes 24 of 24. Its whole sign-off
+runs have not been repeated; an earlier layout of the same RTL missed 6.666 ns
+at sign-off by 0.035 ns on the demapper's lookup before the ECO margin.
+
 Every check of the four configurations that judges the design passed:
 timing in both modes at every corner, electrical rules, placement, routing,
 antennas, the grid, IR drop, DRC, LVS, equivalence with the RTL, the
