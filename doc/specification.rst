@@ -594,7 +594,9 @@ timing and its delay-locked TDC's lock at 6.666 ns are assumed, as the
 integration notes say.
 
 Release 2.0's RTL froze at commit 8595d56, with the two stages of the loop
-budget (section Sizes and margins) and ``REVISION`` at 0x0200. A later change
+budget (section Sizes and margins) and ``REVISION`` at 0x0200. It changed
+once after that, at 82e12ca, where the register file's loop-latency
+measurement failed a property check (review row R20.2). A later change
 of the RTL needs a reason from a report, a review or a failing test, and the
 model, this specification and the cases follow it.
 
@@ -813,10 +815,10 @@ Item                                           Lane          Chip
 =============================================  ============  ============
 standard cells, without fill                   7,454         7,691
 registers, spare flip-flops included           1,204         1,071
-spare groups                                   11            13
-spare cells                                    110 (1.5%)    130 (1.7%)
-spare cell area (um2)                          1,617         1,911
-farthest register from its group (um)          140.1         214.8
+spare groups                                   11            15
+spare cells                                    110 (1.5%)    150 (1.9%)
+spare cell area (um2)                          1,617         2,205
+farthest register from its group (um)          140.1         227.7
 distance bound (um)                            160           250
 =============================================  ============  ============
 
@@ -846,13 +848,16 @@ record FIFO, in the channels and in the right strip. The vertical channel
 gets a group every 250 um, with the middle one at the crossing, and each
 other area gets its own groups. Group 12 reaches the interrupt and status
 registers, which placement puts beside their pads below the top edge of the
-control column (without it, ``spi_irq`` lay 563 um from group 0). Points are
+control column (without it, ``spi_irq`` lay 563 um from group 0), and
+groups 13 and 14 the record bus registers beside their pads in the right
+strip. Group 0 stands midway across the column, where the demapper's
+registers can lie at either side. Points are
 in core coordinates.
 
 =====  ========  ========  ============================================
 Group  x (um)    y (um)    Area
 =====  ========  ========  ============================================
-0        336.96    920.00  control column above the record FIFO
+0        224.64    920.00  control column above the record FIFO
 1        336.96    520.00  control column, capture bank
 2        150.00    689.85  rows below the record FIFO
 3        450.00    689.85  rows below the record FIFO
@@ -865,6 +870,8 @@ Group  x (um)    y (um)    Area
 10     1,301.76    761.67  horizontal channel, between lanes 1 and 3
 11     1,552.32    761.67  right strip
 12       336.96  1,380.00  control column, below the top pads
+13     1,552.32    511.67  right strip
+14     1,552.32  1,261.67  right strip
 =====  ========  ========  ============================================
 
 The spares raise the lane's utilization, banks included, by 0.5 points. The
