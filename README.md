@@ -118,7 +118,9 @@ laid out again with 15 spare groups and an ECO stage that aims setup
 0.15 ns clear. On that chip layout sign-off's timing at 6.666 ns gives setup
 +0.159 ns and hold +0.112 ns, the spare check passes (farthest register
 227.7 um), global route leaves no overflow, the chip bench passes 12 of 12
-at both grades, and `make formal-lost` passes 24 of 24. Its whole sign-off
+at both grades, and `make formal-lost` passes 24 of 24. The figures are from run chip-2.0-2
+([runs/chip-2.0-2.rst](runs/chip-2.0-2.rst)), at e5df372, and the picture
+above is that layout. Its whole sign-off
 runs have not been repeated; an earlier layout of the same RTL missed 6.666 ns
 at sign-off by 0.035 ns on the demapper's lookup before the ECO margin.
 
