@@ -1,69 +1,55 @@
 name,figure,value
 chip,bench_throughput_mbps,316.79
-chip,cell_area_um2,123323
+chip,cell_area_um2,132879
 chip,core_area_um2,2.39542e+06
 chip,die_area_um2,5.33488e+06
-chip,excepted_endpoints,3612
-chip,exceptions,17
-chip,hold_slack_ns,0.078049
-chip,max_delays_ns,7.5
+chip,excepted_endpoints,2894
+chip,exceptions,18
+chip,hold_slack_ns,0.112304
+chip,max_delays_ns,14.166
 chip,period_ns,7.5
-chip,power_mw,169.913
-chip,setup_slack_ns,0.489587
-chip,synth_cells,5026
-chip,timed_endpoints,7919
-chip,wire_length_um,784865
-chip_1_1,bench_throughput_mbps,316.79
-chip_1_1,cell_area_um2,125849
-chip_1_1,core_area_um2,2.39542e+06
-chip_1_1,die_area_um2,5.33488e+06
-chip_1_1,excepted_endpoints,3620
-chip_1_1,exceptions,17
-chip_1_1,hold_slack_ns,0.081419
-chip_1_1,max_delays_ns,7.5
-chip_1_1,period_ns,7.5
-chip_1_1,power_mw,169.955
-chip_1_1,setup_slack_ns,0.48963
-chip_1_1,synth_cells,5098
-chip_1_1,timed_endpoints,7947
-chip_1_1,wire_length_um,793521
-chip_1_2,bench_throughput_mbps,316.79
-chip_1_2,cell_area_um2,125849
-chip_1_2,core_area_um2,2.39542e+06
-chip_1_2,die_area_um2,5.33488e+06
-chip_1_2,excepted_endpoints,3626
-chip_1_2,exceptions,17
-chip_1_2,hold_slack_ns,0.082501
-chip_1_2,max_delays_ns,7.5
-chip_1_2,period_ns,7.5
-chip_1_2,power_mw,169.986
-chip_1_2,setup_slack_ns,0.373325
-chip_1_2,synth_cells,5128
-chip_1_2,timed_endpoints,7959
-chip_1_2,wire_length_um,799376
-lane,bench_loop_cycles,25
-lane,cell_area_um2,125212
+chip,power_mw,172.701
+chip,setup_slack_ns,0.74528
+chip,synth_cells,5378
+chip,timed_endpoints,7159
+chip,wire_length_um,898267
+chip_150,bench_throughput_mbps,356.4
+chip_150,cell_area_um2,132879
+chip_150,core_area_um2,2.39542e+06
+chip_150,die_area_um2,5.33488e+06
+chip_150,excepted_endpoints,2894
+chip_150,exceptions,18
+chip_150,hold_slack_ns,0.112304
+chip_150,max_delays_ns,6.666
+chip_150,period_ns,6.666
+chip_150,power_mw,187.063
+chip_150,setup_slack_ns,0.158886
+chip_150,synth_cells,5378
+chip_150,timed_endpoints,7159
+chip_150,wire_length_um,898267
+lane,bench_loop_cycles,26
+lane,cell_area_um2,134335
 lane,core_area_um2,300080
 lane,die_area_um2,304819
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.070035
+lane,hold_slack_ns,0.05162
 lane,period_ns,7.5
-lane,power_mw,10.3977
-lane,setup_slack_ns,0.591735
-lane,synth_cells,5870
-lane,timed_endpoints,6968
-lane,wire_length_um,335639
-lane_1_1,bench_loop_cycles,25
-lane_1_1,cell_area_um2,126649
-lane_1_1,core_area_um2,300080
-lane_1_1,die_area_um2,304819
-lane_1_1,excepted_endpoints,0
-lane_1_1,exceptions,4
-lane_1_1,hold_slack_ns,0.070214
-lane_1_1,period_ns,7.5
-lane_1_1,power_mw,10.3981
-lane_1_1,setup_slack_ns,0.591739
-lane_1_1,synth_cells,5870
-lane_1_1,timed_endpoints,6968
-lane_1_1,wire_length_um,336250
+lane,power_mw,10.7879
+lane,setup_slack_ns,0.485122
+lane,synth_cells,5957
+lane,timed_endpoints,7650
+lane,wire_length_um,351598
+lane_150,bench_loop_cycles,26
+lane_150,cell_area_um2,134335
+lane_150,core_area_um2,300080
+lane_150,die_area_um2,304819
+lane_150,excepted_endpoints,0
+lane_150,exceptions,4
+lane_150,hold_slack_ns,0.05162
+lane_150,period_ns,6.666
+lane_150,power_mw,12.1373
+lane_150,setup_slack_ns,0.411152
+lane_150,synth_cells,5957
+lane_150,timed_endpoints,7650
+lane_150,wire_length_um,351598

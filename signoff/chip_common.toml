@@ -105,9 +105,9 @@ reason = "request held on spi_sck and captured in the core after the synchronize
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_spi_slave.shift_out*", "u_core.u_spi_slave.shift_in*"]
+from = ["u_core.*"]
 to = ["u_core.u_lane*.scan_in"]
-reason = "scan chain into a lane, whose last chip flop is an SPI register where the stitch by location ends it; the lane takes scan_in only with scan_en high in mode shift, where every domain runs on core_clk"
+reason = "scan chain into a lane, whose last chip flop before it is whichever register the stitch by location puts there (on the 2.0 layout the record FIFO's head_valid on out_clk and an SPI frame address bit on spi_sck); the lane takes scan_in only with scan_en high in mode shift, where every domain runs on core_clk"
 
 # board loads beyond the output pads' Liberty limits, which their tables still cover
 [[timing.macro_pin]]
