@@ -161,7 +161,7 @@ check-ir: $(CHECK_CHIP_DEF) $(CHECK_LANE_DEF)
 	  --lane-def $(CHECK_LANE_DEF) --chip-def $(CHECK_CHIP_DEF) --lef $(CHECK_LANE_LEF) \
 	  2>&1 | tee $(CHECK_BUILD)/ir$(CHECK_SUFFIX).log
 	mkdir -p $(CHIP_BUILD)/handoff
-	grep -E '^(VDDA|VSSA):' $(CHECK_BUILD)/ir$(CHECK_SUFFIX).log > $(CHIP_BUILD)/handoff/photon_fe_ir$(CHECK_SUFFIX).rpt
+	grep -E '^(VDDA|VSSA):' $(CHECK_BUILD)/ir$(CHECK_SUFFIX).log > $(CHIP_BUILD)/handoff/photon_fe_ir_$(CHECK_GRADE).rpt
 
 # Run the IR check on a small hand-made case that meets every limit
 check-ir-case:

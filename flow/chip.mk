@@ -174,13 +174,18 @@ $(CHIP_BUILD)/equiv/passed: $(CHIP_BUILD)/$(CHIP_FINAL).v $(CHIP_SOURCES) $(CHIP
 	touch $@
 chip-equiv: $(CHIP_BUILD)/equiv/passed
 
-# Front-end macro boundary timing for the hand-off, one corner and one mode a session
-$(CHIP_BUILD)/handoff/photon_fe_timing.rpt: $(CHIP_BUILD)/6_final.odb flow/chip/macro_timing.tcl $(CHIP_FLOW) $(CHIP_SDC)
-	mkdir -p $(CHIP_BUILD)/handoff
+# Front-end macro boundary timing for the hand-off, at each grade, one corner and one mode a session
+# Each grade's period is given to the timer alone; the layout is the one built at the flow's period.
+define macro_timing_grade
+$(CHIP_BUILD)/handoff/photon_fe_timing_$(1).rpt: $(CHIP_BUILD)/6_final.odb flow/chip/macro_timing.tcl $(CHIP_FLOW) $(CHIP_SDC)
+	mkdir -p $(CHIP_BUILD)/handoff/$(1)
 	for mode in func shift; do for corner in slow fast; do \
-	  MACRO_MODE=$$mode MACRO_CORNER=$$corner \
-	    $(call layout,flow/chip/macro_timing.tcl,$(CHIP_BUILD)/handoff/photon_fe_timing_$${mode}_$$corner.log) || exit 1; \
+	  CORE_PERIOD=$(2) MACRO_MODE=$$$$mode MACRO_CORNER=$$$$corner MACRO_DIR=$(CHIP_BUILD)/handoff/$(1) MACRO_GRADE=$(3) \
+	    $$(call layout,flow/chip/macro_timing.tcl,$(CHIP_BUILD)/handoff/$(1)/photon_fe_timing_$$$${mode}_$$$$corner.log) || exit 1; \
 	done; done
-	cat $(CHIP_BUILD)/handoff/photon_fe_timing_{func,shift}_{slow,fast}.rpt > $@
-	grep -h '^worst at' $@
-chip-macro-timing: $(CHIP_BUILD)/handoff/photon_fe_timing.rpt
+	cat $(CHIP_BUILD)/handoff/$(1)/photon_fe_timing_{func,shift}_{slow,fast}.rpt > $$@
+	grep -h '^worst at' $$@
+endef
+$(eval $(call macro_timing_grade,133,7.5,133.3))
+$(eval $(call macro_timing_grade,150,6.666,150))
+chip-macro-timing: $(CHIP_BUILD)/handoff/photon_fe_timing_133.rpt $(CHIP_BUILD)/handoff/photon_fe_timing_150.rpt

@@ -19,7 +19,8 @@ write_sdc -no_timestamp -digits 4 $::env(SDC_OUT)
 set channel [open $::env(SDC_OUT)]
 set text [read $channel]
 close $channel
-regsub -line {^# generated-by:.*$} $text "# Constraints of mode $mode, written from $::env(SDC_IN) on the routed layout" text
+set grade [expr {[info exists ::env(SDC_GRADE)] ? " for the $::env(SDC_GRADE) MHz grade (core clock $::env(CORE_PERIOD) ns)" : ""}]
+regsub -line {^# generated-by:.*$} $text "# Constraints of mode $mode$grade, written from $::env(SDC_IN) on the routed layout" text
 if {[regexp -line {^\s*source\s} $text]} {
   error "$::env(SDC_OUT) still sources a file"
 }

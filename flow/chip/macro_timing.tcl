@@ -22,7 +22,8 @@ set macro [get_cells u_fe]
 set folder [expr {[info exists ::env(MACRO_DIR)] ? $::env(MACRO_DIR) : "$build/handoff"}]
 set file $folder/photon_fe_timing_${mode}_$corner.rpt
 set channel [open $file w]
-puts $channel "# u_fe ($frontend_master) pin slack, mode $mode, corner [dict get $corner_names $corner], final chip with extracted parasitics"
+set grade [expr {[info exists ::env(MACRO_GRADE)] ? " at the $::env(MACRO_GRADE) MHz grade (core clock $::env(CORE_PERIOD) ns)" : ""}]
+puts $channel "# u_fe ($frontend_master) pin slack, mode $mode, corner [dict get $corner_names $corner]$grade, final chip with extracted parasitics"
 puts $channel [format "%-20s %-9s %10s %10s" pin direction setup_ns hold_ns]
 set worst_setup 1e9
 set worst_hold 1e9
@@ -56,6 +57,6 @@ foreach entry [lsort -dictionary -index 0 $pins] {
     set worst_hold [expr {min($worst_hold, $hold)}]
   }
 }
-puts $channel [format "worst at the macro's pins, mode %s at %s: setup %.3f ns, hold %.3f ns" $mode $corner $worst_setup $worst_hold]
+puts $channel [format "worst at the macro's pins, mode %s at %s%s: setup %.3f ns, hold %.3f ns" $mode $corner $grade $worst_setup $worst_hold]
 close $channel
 puts [format "macro timing, mode %s at %s: setup %.3f ns, hold %.3f ns" $mode $corner $worst_setup $worst_hold]
