@@ -750,6 +750,14 @@ or a cycle early, and the old revision. It runs the lock-loss checks
 (case ``lock``, which run ``resets`` also ends with) and catches all 26
 (``build/eco/lock_mutants/results.csv``).
 
+On the 2.0 RTL both scripts run by ``make feature-mutants`` (results under
+``build/mutants/``). The old-revision mutant now sets ``REVISION`` to
+release 1.2's 0x0102 in place of 2.0's 0x0200 (``revision_0102``; on the
+1.2 sources it was 0x0101 for 0x0102). On the RTL of release 2.0 the lane
+enable mutants gave 17 of 19, the same two survivors as on 1.2, which
+``make formal-lost`` proves equivalent, and the lock-loss and revision
+mutants 26 of 26 (run signoff-2.0-2's session, RTL of commit 82e12ca).
+
 =======================  ==========================================  =================  ========
 Mutant                   Change                                      First failing run  Verdict
 =======================  ==========================================  =================  ========
