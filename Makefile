@@ -35,9 +35,6 @@ CONSTRAINTS := constraints
 CHIP_CONSTRAINTS := $(CONSTRAINTS)/chip
 LANE_CONSTRAINTS := $(CONSTRAINTS)/lane
 
-# Release 1.2, which make signoff signs off until release 2.0 is cut
-RELEASE_1_2 := c254016
-
 include tools/tools.mk
 include flow/lane.mk
 include flow/chip.mk
@@ -56,7 +53,7 @@ help:
 	@echo "lane: make lane-synth lane-floorplan lane-pdn lane-stitch lane-place lane-cts lane-grt lane-route lane-final lane-views"
 	@echo "chip: make chip-synth chip-floorplan chip-pdn chip-stitch chip-place chip-cts chip-grt chip-route chip-eco chip-final"
 	@echo "checks: make ci (benches, coverage, mutants, model tests, both levels through placement, own checks)"
-	@echo "sign-off: make signoff (release 1.2 from its commit), make signoff-2.0 (both levels of 2.0 at both grades)"
+	@echo "sign-off: make signoff (release 2.0: both levels built from the RTL, signed off at both grades, own checks)"
 	@echo "hand-off: make handoff (views under build/handoff, listed in its MANIFEST), make bondout"
 
 # Checks on every landing
@@ -80,10 +77,10 @@ ci-bench: $(LANE_BUILD)/$(LANE_FINAL).v
 ci-model:
 	python3 -m pytest -q model/tests
 
-# The spare and pad ring checks' bad cases, and the chip bench's runs against a wrong revision,
+# The spare, pad ring and grade constraints' bad cases, and the chip bench's runs against a wrong revision,
 # loop latency and period
 ci-eco:
-	$(MAKE) check-spares-bad check-padring-bad bench-bad
+	$(MAKE) check-spares-bad check-padring-bad bench-bad grade-sdc-bad
 
 # Shrink the final layout pictures of release 2.0 for the documents
 .PHONY: images

@@ -10,12 +10,11 @@ new ones. The specification, sections Lane enable, Revision and Spare
 cells, gives the behaviour and the floorplan, and the interface
 specification gives the register map.
 
-This document describes the ECO stages as they stand in release 1.2's tree,
-commit c254016, which ``make signoff`` at the head of the repository takes
-into ``build/release-1.2`` and signs off there. The head itself holds
-release 2.0, a new layout of every mask, and no longer holds these stages,
-their netlists or their make targets. File names and targets below are
-those of that tree.
+This document describes the ECO stages as they stand at release 1.2's
+commit, ad55832, where ``make signoff`` rebuilds and signs off release 1.2
+(document Releases). The main line holds release 2.0, a new layout of
+every mask, and no longer holds these stages, their netlists or their make
+targets. File names and targets below are those of that commit.
 
 Sources
 -------

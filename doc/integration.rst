@@ -4,8 +4,8 @@ Bankswallow-PPMRX integration notes
 Bankswallow-PPMRX is a 2,332.80 x 2,286.90 um die in IHP SG13G2 with 66
 pads for a 72-pin QFN. It holds the photon front-end macro in the lower left
 corner, four copies of the hardened lane and the chip-level logic. These
-notes are for the teams that receive release 1.2, and that plan for release
-2.0: the package and board teams, the software team and the front end's
+notes are for the teams that receive release 2.0, or that still build with
+release 1.2: the package and board teams, the software team and the front end's
 designers. The floorplan, clocks and power grid
 are derived in the specification, and the ports and registers are given in
 the interface specification. Figures name the run that produced them, and
@@ -64,13 +64,12 @@ gives the edges, the resets and the guaranteed drop length.
 
 To build release 1.0, 1.1 or 1.2 again, check out its commit from the
 document Releases and run ``make signoff`` there. At the head of the
-repository, ``make signoff`` takes release 1.2's tree from its commit into
-``build/release-1.2`` and signs it off there, until release 2.0 is cut.
+repository, ``make signoff`` builds and signs off release 2.0.
 
 Release 2.0 and the 150 MHz grade
 ---------------------------------
 
-Release 2.0 is under way and is not released. It carries release 1.2's
+Release 2.0 (document Releases, release run release-2.0) carries release 1.2's
 function with ``REVISION`` at 0x0200 on a new layout of every mask, on the
 die, pads, bond-out and package of 1.2, and is sold at two grades of the
 core clock: 133.3 MHz (7.5 ns) and 150 MHz (6.666 ns). Boards and
@@ -106,45 +105,60 @@ writes against symbol ends keeps its range.
 Hand-off views
 --------------
 
-``make handoff`` collects every view from the routed databases under
-``build/handoff/`` and lists each file with its size and SHA-256 in
-``build/handoff/MANIFEST``. It fails when an input is missing, and it never
-runs the sign-off command. The drop report comes from the whole chip
-sign-off run, so run ``make signoff`` (or the chip's sign-off run and
-``make check-ir``) first. ``make signoff`` builds both levels from the
-sources, runs both sign-off runs and every check of the project, and
-prints a summary.
+``make handoff`` collects every view of release 2.0 from the routed
+databases under ``build/handoff/`` and lists each file with its size and
+SHA-256 in ``build/handoff/MANIFEST``. It fails when an input is missing,
+and it never runs the sign-off command. The drop reports come from the
+whole sign-off runs, so run ``make signoff`` first: it builds both levels
+from the sources, runs the four sign-off runs and every check of the
+project at both grades, and prints a summary.
 
-==============================================  ==============================================  ==========================
-File under ``build/handoff/``                   Contents                                        Built by
-==============================================  ==============================================  ==========================
-``chip/ppmrx_chip.gds``                         sealed, filled layout, merged with the lane     ``make chip-final-1.2``
-                                                and the kit's cell, pad and SRAM layouts; the
-                                                front end is an empty cell
-``chip/ppmrx_chip.v``                           routed netlist, without fill cells              ``make chip-final-1.2``
-``chip/ppmrx_chip_{slow,typ,fast}*.spef``       parasitics at the three corners                 ``make chip-final-1.2``
-``chip/func.sdc``, ``chip/shift.sdc``           constraints of both modes                       the repository
-``chip/ppmrx_chip.lef``                         outline and pins of the die                     ``make chip-abstract``
-``chip/ppmrx_chip_{slow,typ,fast}*.lib``        timing model of the die's pins in mode          ``make chip-abstract``
-                                                ``func``, one corner a session
-``lane/ppmrx_lane.gds``                         routed, filled lane with its spare groups       ``make lane-final-1.1``
-``lane/ppmrx_lane.v``                           routed netlist                                  ``make lane-spares``
-``lane/ppmrx_lane_{slow,typ,fast}*.spef``       parasitics at the three corners                 ``make lane-spares``
-``lane/ppmrx_lane.lef``                         outline, pins and obstructions                  ``make lane-views-1.1``
-``lane/ppmrx_lane_{slow,typ,fast}*.lib``        timing views, one corner a session              ``make lane-views-1.1``
-``lane/ppmrx_lane_func.sdc``,                   constraints of both modes, written from the     ``make handoff``
-``lane/ppmrx_lane_shift.sdc``                   routed lane with every budget as a number
-``photon_fe/*``                                 the front end's abstract, timing views, LVS     ``make chip-views``
-                                                stub and behavioural model
-``reports/photon_fe_timing.rpt``                setup and hold slack at each macro pin, both    ``make chip-macro-timing-1.2``
-                                                modes, slow and fast
-``reports/photon_fe_ir.rpt``                    static drop at ``VDDA`` and ``VSSA``            ``make check-ir``
-==============================================  ==============================================  ==========================
+Both grades share one layout of each level, so the GDS, netlists, SPEF,
+LEF and Liberty serve both. The constraints and the boundary reports come
+once for each grade, named ``_133`` for 133.3 MHz (``core_clk`` at 7.5 ns)
+and ``_150`` for 150 MHz (6.666 ns):
 
-The lane's own constraints take their port budgets from a script of the
-sign-off command's installation. The hand-off's lane SDCs are therefore
-written by the timer from the routed lane, with the clock arrivals and
-budgets as numbers, and source nothing. The chip's timing
+==================================================  ==============================================  ===========================
+File under ``build/handoff/``                       Contents                                        Built by
+==================================================  ==============================================  ===========================
+``chip/ppmrx_chip.gds``                             sealed, filled layout, merged with the lane     ``make chip-final``
+                                                    and the kit's cell, pad and SRAM layouts; the
+                                                    front end is an empty cell
+``chip/ppmrx_chip.v``                               routed netlist, without fill cells              ``make chip-final``
+``chip/ppmrx_chip_{slow,typ,fast}*.spef``           parasitics at the three corners                 ``make chip-final``
+``chip/ppmrx_chip_func_133.sdc``,                   constraints of mode ``func`` at each grade,     ``make handoff``
+``chip/ppmrx_chip_func_150.sdc``                    with the core period as a number
+``chip/ppmrx_chip_shift_133.sdc``,                  constraints of mode ``shift``, the same at
+``chip/ppmrx_chip_shift_150.sdc``                   both grades (the tester's 40 ns shift clock)
+``chip/bondout.rst``                                pad to QFN pin table, written from the final    ``make handoff``
+                                                    layout and held equal to the Bond-out document
+``chip/ppmrx_chip.lef``                             outline and pins of the die                     ``make chip-abstract``
+``chip/ppmrx_chip_{slow,typ,fast}*.lib``            timing model of the die's pins in mode          ``make chip-abstract``
+                                                    ``func`` at 6.666 ns, one corner a session
+``lane/ppmrx_lane.gds``                             routed, filled lane with its spare groups       ``make lane-final``
+``lane/ppmrx_lane.v``                               routed netlist                                  ``make lane-final``
+``lane/ppmrx_lane_{slow,typ,fast}*.spef``           parasitics at the three corners                 ``make lane-final``
+``lane/ppmrx_lane.lef``                             outline, pins and obstructions                  ``make lane-views``
+``lane/ppmrx_lane_{slow,typ,fast}*.lib``            timing views, one corner a session              ``make lane-views``
+``lane/ppmrx_lane_{func,shift}_{133,150}.sdc``      constraints of each mode at each grade,         ``make handoff``
+                                                    written from the routed lane with every
+                                                    budget as a number
+``photon_fe/*``                                     the front end's abstract, timing views, LVS     ``make chip-views``
+                                                    stub and behavioural model
+``reports/photon_fe_timing_133.rpt``,               setup and hold slack at each macro pin, both    ``make chip-macro-timing``
+``reports/photon_fe_timing_150.rpt``                modes, slow and fast, at each grade
+``reports/photon_fe_ir_133.rpt``,                   static drop at ``VDDA`` and ``VSSA`` at each    ``make signoff``
+``reports/photon_fe_ir_150.rpt``                    grade's workload                                (``make check-ir``)
+==================================================  ==============================================  ===========================
+
+A board or tester at 133.3 MHz takes the ``_133`` constraints, and one at
+150 MHz the ``_150`` constraints; ``scripts/grade_sdc.py`` writes the
+chip's from the project's constraints, which take the grade from
+``CORE_PERIOD``. The lane's own constraints take their port budgets from a
+script of the sign-off command's installation. The hand-off's lane SDCs
+are therefore written by the timer from the routed lane, with the clock
+arrivals and budgets as numbers, and source nothing. The Liberty views of
+both levels give arcs, which do not depend on the grade. The chip's timing
 model leaves out the exceptions that name internal pins (the ``lock``
 flag, the status outputs and the clock-crossing bounds), so it is
 pessimistic on those paths.

@@ -6,38 +6,57 @@ signed them off. The repository holds no tags, so this list is where a
 release is looked up. Check a release out by its commit to rebuild it as it
 was signed off.
 
-=======  ========================================  ============  ============
+=======  ========================================  ============  ==========================================
 Release  Commit                                    Release run   Layout
-=======  ========================================  ============  ============
+=======  ========================================  ============  ==========================================
 1.0      86f1f35c2557001837a904add02ec5c54359fc1c  release-1.0   full place and route
 1.1      7c4394f468af919014a1762ea6fd2141b733f57c  release-1.1   ECO on the 1.0 layouts
 1.2      ad5583208ee8f2040a9b18de55514bf7889d001c  release-1.2   metal-only ECO on 1.1
-=======  ========================================  ============  ============
+=======  ========================================  ============  ==========================================
 
-The head of the repository holds the RTL, testbench, model and flow of
-release 2.0, which is under way and not released. Until it is cut, ``make
-signoff`` at the head signs off release 1.2 from commit c254016, the last
-commit that holds the 1.2 RTL and its layout chain. It takes that commit's
-tree into ``build/release-1.2`` with ``git archive`` and runs ``make
-signoff`` there, which rebuilds release 1.0's layouts from the netlists
-committed under ``netlists/release-1.0``, applies release 1.1's ECO stages
-with the patch netlist under ``netlists/release-1.1``, and then the
-metal-only stage of release 1.2, as the document Engineering changes
-describes. ``make signoff-2.0`` builds both levels of release 2.0 from the
-head's RTL and signs them off at both grades.
+Signing off a release
+---------------------
 
-To sign off an earlier release, check out its commit and run ``make
-signoff`` there with an empty ``build/``:
+Each release is signed off by ``make signoff`` at its own commit, from a
+clean checkout with an empty ``build/``. The command builds what the
+release's layouts need from the committed files and runs the sign-off
+configurations that the release names:
 
-=======  ==============================================  ==========================================
-Release  Sign-off configurations at its commit           What ``make signoff`` builds there
-=======  ==============================================  ==========================================
-1.0      ``signoff/lane.toml``, ``signoff/chip.toml``    both levels from the 1.0 sources
-1.1      ``signoff/lane_1_1.toml``,                      1.0 from its netlists, then the 1.1 ECO
-         ``signoff/chip_1_1.toml``                       stages on a patched copy of the sources
-1.2      ``signoff/lane_1_1.toml``,                      1.0 and 1.1 from their netlists, then the
-         ``signoff/chip_1_2.toml``                       1.2 metal-only stage
-=======  ==============================================  ==========================================
+=======  ==========  ====================================================  =================================================
+Release  Commit      Sign-off configurations at its commit                 What ``make signoff`` builds there
+=======  ==========  ====================================================  =================================================
+1.0      86f1f35     ``signoff/lane.toml``, ``signoff/chip.toml``          both levels from the 1.0 sources
+1.1      7c4394f     ``signoff/lane_1_1.toml``, ``signoff/chip_1_1.toml``  1.0 from its netlists, then the 1.1 ECO stages
+                                                                           on a patched copy of the sources
+1.2      ad55832     ``signoff/lane_1_1.toml``, ``signoff/chip_1_2.toml``  1.0 and 1.1 from their netlists, then the 1.2
+                                                                           metal-only stage
+2.0      the head    ``signoff/lane.toml``, ``signoff/chip.toml``          both levels from the RTL at 6.666 ns and their
+                     (133.3 MHz); ``signoff/lane_150.toml``,               views, then the four sign-off runs and the
+                     ``signoff/chip_150.toml`` (150 MHz)                   project's own checks at both grades
+=======  ==========  ====================================================  =================================================
+
+For example, to sign off release 1.2 again::
+
+    git clone <repository> ppmrx-1.2 && cd ppmrx-1.2
+    git checkout ad5583208ee8f2040a9b18de55514bf7889d001c
+    make signoff
 
 The lane of release 1.2 is the lane of release 1.1, so it keeps the 1.1
 configuration's name.
+
+Release 2.0 is cut on the main line. Its commit is entered in the first
+table once its release run, release-2.0, has signed it off from a clean
+checkout. The main line holds only release 2.0. Release 1.x's netlists, ECO stages,
+constraints and configurations, with the ``tool:`` row of the 1.2 chip's
+sign-off (its count of added cells), stay at their own commits and left the
+main line when release 2.0 was cut.
+
+Release 2.0's two grades
+------------------------
+
+Release 2.0 has one layout of each level, built at the 150 MHz grade's
+6.666 ns, and signs it off at both grades: at 133.3 MHz (7.5 ns) under
+``signoff/lane.toml`` and ``signoff/chip.toml``, and at 150 MHz under
+``signoff/lane_150.toml`` and ``signoff/chip_150.toml``. ``make handoff``
+then collects the views of both grades (document Integration notes,
+section Hand-off views).

@@ -5,20 +5,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/steps
 SIGNOFF_RESULTS := $(SIGNOFF_OUT)/summary.txt
-RELEASE_1_2_TREE := build/release-1.2
 
-.PHONY: signoff signoff-2.0 signoff-2.0-build signoff-2.0-steps
-
-# Sign off release 1.2 from its own tree
-# The main line carries release 2.0's RTL and flow, so release 1.2, whose layouts are rebuilt from
-# its committed netlists and ECO stages, is taken from its commit into a folder of its own and
-# built and signed off there.
-signoff:
-	rm -rf $(RELEASE_1_2_TREE)
-	mkdir -p $(RELEASE_1_2_TREE)
-	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_TREE)
-	@echo "signoff: release 1.2 from commit $(RELEASE_1_2) in $(RELEASE_1_2_TREE)"
-	env -u CORE_PERIOD $(MAKE) -C $(RELEASE_1_2_TREE) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+.PHONY: signoff signoff-build signoff-steps
 
 # Run one step, log it and note its result, without stopping the others
 # Arguments: step name, command
@@ -29,16 +17,16 @@ define signoff_step
 	  echo "signoff: $(1) $$result (log $(SIGNOFF_LOGS)/$(1).log)"
 endef
 
-# Build both levels of release 2.0 to their final layouts and views
+# Build both levels to their final layouts and views
 # A build failure stops here, since nothing after it can be judged.
-signoff-2.0-build:
+signoff-build:
 	$(MAKE) lane-final lane-views $(LANE_BUILD)/$(LANE_FINAL).v
 	$(MAKE) chip-final chip-macro-timing
 
 # Sign off each level at each grade, lane before chip, then run every own check on the routed chip
 # Each run takes its grade from its configuration, never from the flow's CORE_PERIOD.
 SIGNOFF_RUN := env -u CORE_PERIOD signoff run
-signoff-2.0-steps: signoff-2.0-build
+signoff-steps: signoff-build
 	rm -rf $(SIGNOFF_LOGS) $(SIGNOFF_RESULTS)
 	mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_step,lane-signoff,$(SIGNOFF_RUN) signoff/$(LANE_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
@@ -62,7 +50,7 @@ signoff-2.0-steps: signoff-2.0-build
 	$(call signoff_step,lane-floorplan-and-scan,$(MAKE) lane-check)
 
 # Print each configuration's verdict and each check's result, and fail on any failure
-signoff-2.0: signoff-2.0-steps
+signoff: signoff-steps
 	@echo
 	@echo "signoff summary"
 	@for run in lane lane_150 chip chip_150; do \
