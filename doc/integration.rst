@@ -409,19 +409,24 @@ macro's own nets, and ``make check-keepout`` checks it on the layout. The
 macro's ``clk`` pin is the core clock, delayed by the clock tree to the
 arrival at the core's registers, and its ``lock`` output is asynchronous.
 
-The boundary figures for the macro's designers come from the routed chip
-with its extracted parasitics (release-1.2), one corner and one mode a
-session:
+The boundary figures for the macro's designers come from the routed 2.0
+chip with its extracted parasitics, one corner and one mode a session, at
+each grade (``make chip-macro-timing``, layouts of run signoff-2.0-2). The
+hits and the configuration are timed on ``core_clk``, so only mode
+``func``'s setup follows the grade; mode ``shift`` runs the tester's 40 ns
+clock at both:
 
-=====  ======  ============================  ===========================
-Mode   Corner  Worst setup slack at a pin    Worst hold slack at a pin
-=====  ======  ============================  ===========================
-func   slow    +2.474 ns (``cfg_data[14]``)  +0.695 ns
-func   fast    +3.861 ns                     +0.078 ns (``cfg_we``)
-shift  slow    +3.732 ns                     +0.695 ns
-shift  fast    +4.112 ns                     +0.134 ns
-=====  ======  ============================  ===========================
+=====  ======  ==================================  ==================================  ============================
+Mode   Corner  Worst setup at a pin, 133.3 MHz     Worst setup at a pin, 150 MHz       Worst hold at a pin, both
+=====  ======  ==================================  ==================================  ============================
+func   slow    +2.638 ns (``cfg_data[6]``)         +1.804 ns (``cfg_data[6]``)         +0.631 ns
+func   fast    +3.834 ns                           +3.000 ns                           +0.128 ns (``cfg_data[11]``)
+shift  slow    +2.558 ns                           +2.558 ns                           +0.631 ns
+shift  fast    +3.181 ns                           +3.181 ns                           +0.128 ns
+=====  ======  ==================================  ==================================  ============================
 
-Every pin's slack is listed in ``reports/photon_fe_timing.rpt``, and the
-supply drop at the macro in ``reports/photon_fe_ir.rpt``: 0.531% on
-``VDDA`` and 0.588% on ``VSSA``, against 2%.
+Every pin's slack is listed in ``reports/photon_fe_timing_133.rpt`` and
+``reports/photon_fe_timing_150.rpt``, and the supply drop at the macro in
+``reports/photon_fe_ir_133.rpt`` and ``reports/photon_fe_ir_150.rpt``:
+0.531% on ``VDDA`` at both grades, and 0.588% (133.3 MHz) and 0.589%
+(150 MHz) on ``VSSA``, against 2% (run signoff-2.0-2).

@@ -586,10 +586,12 @@ uncertainty and margin) is the same at both grades. The SPI window read
 keeps more margin at 150 MHz, 45.5 ns against 21.3 ns of the 238.8 ns
 that the slave allows.
 
-Workload power rises with the clock and the record rate. On the 2.0 layout
-it is 186.0 mW at the chip at 6.666 ns, against 171.8 mW at 7.5 ns, and
-12.1 mW a lane, against 10.8 mW (run signoff-2.0-1), and the IR drop stays
-well under its limits (0.81% and 0.72% over both levels). The front end's
+Workload power rises with the clock and the record rate. On the final 2.0
+layouts it is 187.1 mW at the chip at 6.666 ns, against 172.7 mW at 7.5 ns,
+and 12.1 mW a lane, against 10.8 mW (run signoff-2.0-2), and the IR drop
+stays well under its limits (0.81% and 0.72% over both levels). Release
+2.0 signs off at both grades on the same layouts (run signoff-2.0-2, and
+the release run of the document Releases). The front end's
 timing and its delay-locked TDC's lock at 6.666 ns are assumed, as the
 integration notes say.
 
