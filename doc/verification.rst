@@ -848,6 +848,20 @@ measurement that cycle 51 started, so at the clamp the register did not read
 26 (review row R20.2). The register file now keeps two measurements a lane
 and ends the older one at each NCO load, and the check passes.
 
+The chip bench does not catch the first 2.0 measurement. With the register
+file of 82e12ca's parent in place of the current one, all 13 chip runs
+(the 12 of sign-off and ``lock``) passed at 7.5 ns and at 6.666 ns. A
+register file that counts by 2 failed run ``workload`` in the same setup,
+so the patched file was the one simulated. The chip cases keep the
+frequency offset within 500 ppm, so every symbol lasts 31 to 33 cycles
+(more at slips and pauses) and the frequency word never nears its clamp.
+None of the 138 reads of ``LANE_STATUS`` a grade falls after a 25-cycle
+symbol. That version also reads 63 for about 32 cycles after a gap of
+900 to 3600 cycles in the symbols (a core soft reset or a stall), and no
+read falls in that window either. Only ``regfile_loop`` and its bad case
+``regfile_loop_restart`` cover the change, and a chip run at the clamp
+would need a new case or a change of the locked bench. It stays open.
+
 ==========================  ========================================================  =========
 Run                         What it proves                                            Result
 ==========================  ========================================================  =========

@@ -102,7 +102,10 @@ base layout. The constraints of each grade are in the hand-off
   macro). The 150 MHz grade must not be sold before.
 - The loop-latency register's fix for 25-cycle symbols (row R20.2) has a
   bounded property proof (`make formal-lost`) but no bench run that
-  measures the latency at the clamp.
+  measures the latency at the clamp. The chip bench passes all 13 runs at
+  both grades with the register file from before the fix, because its
+  cases keep every symbol at 31 cycles or more (verification plan,
+  section Property proofs); the locked bench has no run at the clamp.
 - The lane bench's surviving mutant of the new multiples stage (bit 3 of the
   word in the low half of 5 times it) stays listed; the lane bench is
   locked. One drawn mutant survives in each level's `all` set and two in
