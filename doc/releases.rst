@@ -12,6 +12,7 @@ Release  Commit                                    Release run   Layout
 1.0      86f1f35c2557001837a904add02ec5c54359fc1c  release-1.0   full place and route
 1.1      7c4394f468af919014a1762ea6fd2141b733f57c  release-1.1   ECO on the 1.0 layouts
 1.2      ad5583208ee8f2040a9b18de55514bf7889d001c  release-1.2   metal-only ECO on 1.1
+2.0      f05e0eb8c7c09a9b3ef1c4906d9a3d230951da0b  release-2.0   new layout of every mask, two grades
 =======  ========================================  ============  ==========================================
 
 Signing off a release
@@ -30,7 +31,7 @@ Release  Commit      Sign-off configurations at its commit                 What 
                                                                            on a patched copy of the sources
 1.2      ad55832     ``signoff/lane_1_1.toml``, ``signoff/chip_1_2.toml``  1.0 and 1.1 from their netlists, then the 1.2
                                                                            metal-only stage
-2.0      the head    ``signoff/lane.toml``, ``signoff/chip.toml``          both levels from the RTL at 6.666 ns and their
+2.0      f05e0eb     ``signoff/lane.toml``, ``signoff/chip.toml``          both levels from the RTL at 6.666 ns and their
                      (133.3 MHz); ``signoff/lane_150.toml``,               views, then the four sign-off runs and the
                      ``signoff/chip_150.toml`` (150 MHz)                   project's own checks at both grades
 =======  ==========  ====================================================  =================================================
@@ -44,9 +45,9 @@ For example, to sign off release 1.2 again::
 The lane of release 1.2 is the lane of release 1.1, so it keeps the 1.1
 configuration's name.
 
-Release 2.0 is cut on the main line. Its commit is entered in the first
-table once its release run, release-2.0, has signed it off from a clean
-checkout. The main line holds only release 2.0. Release 1.x's netlists, ECO stages,
+Release 2.0 is cut on the main line, and its release run, release-2.0,
+signed both grades off from a clean checkout of f05e0eb. Later main-line
+commits add records and documents. The main line holds only release 2.0. Release 1.x's netlists, ECO stages,
 constraints and configurations, with the ``tool:`` row of the 1.2 chip's
 sign-off (its count of added cells), stay at their own commits and left the
 main line when release 2.0 was cut.

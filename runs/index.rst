@@ -30,6 +30,7 @@ main-signoff-2  both   c51fe3c  make signoff, both benches   +0.373      0.000  
 signoff-2.0-1   both   c07ebf8  2.0 layouts, both grades     +0.351 (7)  0.000     +0.052       0          0           126,750
 chip-2.0-2      chip   e5df372  2.0 chip again, slack only   +0.159 (8)  0.000     +0.112       0          0           not run
 signoff-2.0-2   both   e5df372  whole runs, 2 grades, PASS   +0.159 (9)  0.000     +0.052       0          0           132,879
+release-2.0     both   f05e0eb  make signoff, clean, PASS    +0.159 (9)  0.000     +0.052       0          0           132,879
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
@@ -60,6 +61,6 @@ area of the level alone, without its macros and blocks.
    chip's standard cells from its sign-off.
 8. Run chip-2.0-2, sign-off's timing of the chip alone at 6.666 ns
    (``--only slack``); no whole run was repeated on this layout.
-9. Run signoff-2.0-2, the worst setup of the four configurations
+9. Runs signoff-2.0-2 and release-2.0, the worst setup of the four configurations
    (chip_150); chip at 7.5 ns +0.745 ns, lane +0.485 and +0.411 ns. Area is
    the chip's standard cells from its sign-off.

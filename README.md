@@ -16,12 +16,12 @@ clock: 133.3 MHz (7.5 ns) and 150 MHz (6.666 ns).
 
 ## Targets and results
 
-The 2.0 figures are from run signoff-2.0-2
-([runs/signoff-2.0-2.rst](runs/signoff-2.0-2.rst)) on the layouts built by
-commit e5df372's flow, which the release commit builds again; the 1.2
-figures are from the release run release-1.2 (commit ad55832,
-[runs/release-1.2.rst](runs/release-1.2.rst)). Each row names the limit of
-the specification; the three columns are the two releases and grades.
+Release 2.0 is commit f05e0eb. Its figures are from the release run
+release-2.0 ([runs/release-2.0.rst](runs/release-2.0.rst)): `make signoff`
+and `make handoff` from a clean checkout of that commit with an empty
+`build/`. The 1.2 figures are from the release run release-1.2 (commit
+ad55832, [runs/release-1.2.rst](runs/release-1.2.rst)). Each row names the
+specification's limit.
 
 | Target (specification) | Limit | 1.2 at 133.3 MHz | 2.0 at 133.3 MHz | 2.0 at 150 MHz |
 |---|---|---|---|---|
@@ -72,9 +72,11 @@ base layout. The constraints of each grade are in the hand-off
 - Specification, interface, design review table (DR1 to DR13, R11.1 to
   R11.11, R12.1 to R12.12, R20.1 to R20.9), reference model and cases,
   integration notes and bond-out.
-- Release 2.0 signed off at both grades, SIGNOFF PASS under `signoff/lane.toml`,
+- Release 2.0, commit f05e0eb, signed off at both grades by its release
+  run release-2.0: SIGNOFF PASS under `signoff/lane.toml`,
   `signoff/chip.toml`, `signoff/lane_150.toml` and `signoff/chip_150.toml`,
-  with `runs/signoff.csv` holding the figures of all four.
+  with `runs/signoff.csv` holding the figures of all four. The closure
+  rounds are recorded in runs chip-2.0-2 and signoff-2.0-2.
 - Every own check passes at both grades on the same layouts: flat timing in
   both modes at slow and fast with insertion and skew, flat utilization,
   summed IR and current density with the analog rails, keep-out, scan shift
