@@ -99,8 +99,8 @@ chip    133.3 MHz   ``u_demapper.look_entry[0]`` to ``u_demapper.term[7]``      
 chip    150 MHz     ``u_demapper.look_entry[0]`` to ``u_demapper.term[7]``                          +0.159
 ======  ==========  ==============================================================================  ==========
 
-What failed or went unchecked
------------------------------
+What failed or went unchecked, and what ran after
+-------------------------------------------------
 
 - The lane floorplan step passes only because its utilization, 76.3%
   against the floorplan check's 75%, is listed as open in
@@ -109,8 +109,10 @@ What failed or went unchecked
   integration notes say, until the macro's owners confirm them.
 - No bench run measures the loop latency at the filter's clamp (review row
   R20.2); the property check does.
-- The strict antenna probe of the closing notes was not run on the 2.0
-  GDS.
+- The antenna rules of the kit's deck pass at sign-off. The stricter copy
+  of the deck, which also counts a driver that only a higher metal joins,
+  ran after the release run on its chip GDS (``ppmrx_chip``, lanes
+  merged): 0 markers, in 7.5 minutes.
 - The hand-made mutants (``make feature-mutants``) and ``make
   formal-lost`` are not part of ``make signoff``; they ran on the same RTL
   in the working checkout (17 of 19 and 26 of 26; 24 of 24).

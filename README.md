@@ -86,6 +86,9 @@ base layout. The constraints of each grade are in the hand-off
   CI.
 - Hand-off views of both grades: `make handoff` (integration notes,
   section Hand-off views).
+- The stricter antenna probe (the kit's antenna deck, also counting drivers
+  that only a higher metal joins) on the release 2.0 chip GDS: 0 markers
+  (run release-2.0).
 - The benches of both levels at 7.5 and 6.666 ns (12 runs each), coverage
   and drawn mutants at both grades, `make formal-lost` (24 of 24 as
   expected), and the hand-made mutants on the 2.0 RTL (`make
