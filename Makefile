@@ -46,6 +46,7 @@ include flow/records.mk
 include flow/spares.mk
 include flow/padring.mk
 include flow/formal.mk
+include flow/antenna.mk
 include tests/bench.mk
 
 .PHONY: help ci
@@ -77,10 +78,10 @@ ci-bench: $(LANE_BUILD)/$(LANE_FINAL).v
 ci-model:
 	python3 -m pytest -q model/tests
 
-# The spare, pad ring and grade constraints' bad cases, and the chip bench's runs against a wrong revision,
+# The spare, pad ring, grade constraints' and marker count's bad cases, and the chip bench's runs against a wrong revision,
 # loop latency and period
 ci-eco:
-	$(MAKE) check-spares-bad check-padring-bad bench-bad grade-sdc-bad
+	$(MAKE) check-spares-bad check-padring-bad bench-bad grade-sdc-bad antenna-strict-bad
 
 # Shrink the final layout pictures of release 2.0 for the documents
 .PHONY: images

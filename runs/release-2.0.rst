@@ -112,7 +112,8 @@ What failed or went unchecked, and what ran after
 - The antenna rules of the kit's deck pass at sign-off. The stricter copy
   of the deck, which also counts a driver that only a higher metal joins,
   ran after the release run on its chip GDS (``ppmrx_chip``, lanes
-  merged): 0 markers, in 7.5 minutes.
+  merged): 0 markers, in 7.5 minutes. ``make antenna-strict`` runs it on
+  the same GDS and gave the same (``markers PASS: 0``).
 - The hand-made mutants (``make feature-mutants``) and ``make
   formal-lost`` are not part of ``make signoff``; they ran on the same RTL
   in the working checkout (17 of 19 and 26 of 26; 24 of 24).

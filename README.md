@@ -88,7 +88,7 @@ base layout. The constraints of each grade are in the hand-off
   section Hand-off views).
 - The stricter antenna probe (the kit's antenna deck, also counting drivers
   that only a higher metal joins) on the release 2.0 chip GDS: 0 markers
-  (run release-2.0).
+  (run release-2.0, `make antenna-strict`).
 - The benches of both levels at 7.5 and 6.666 ns (12 runs each), coverage
   and drawn mutants at both grades, `make formal-lost` (24 of 24 as
   expected), and the hand-made mutants on the 2.0 RTL (`make
@@ -147,7 +147,7 @@ base layout. The constraints of each grade are in the hand-off
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbenches, coverage and mutants of both levels, both levels' testbenches at 6.666 ns, model tests, both 2.0 levels from synthesis (the lane to its final layout, the chip through placement), equivalence, early sign-off, the floorplan check, the spare, pad ring, scan and grade-constraint bad cases, the own checks on the placed chip and the property proofs |
+| `make ci` | the test command: testbenches, coverage and mutants of both levels, both levels' testbenches at 6.666 ns, model tests, both 2.0 levels from synthesis (the lane to its final layout, the chip through placement), equivalence, early sign-off, the floorplan check, the spare, pad ring, scan, grade-constraint and marker-count bad cases, the own checks on the placed chip and the property proofs |
 | `make signoff` | builds both levels of release 2.0 from the RTL, runs the four sign-off configurations one at a time and every own check at both grades, and prints each verdict; `SIGNOFF_JOBS` (default 8) sets the sign-off command's cores |
 | `make handoff` | collects the hand-off views of both grades and the front end's boundary reports under `build/handoff/`, after `make signoff` |
 | `make bondout` | writes the bond-out table from the final layout |
@@ -155,6 +155,7 @@ base layout. The constraints of each grade are in the hand-off
 | `make bench-bad` | the testbench runs that must fail: a wrong revision, loop latency or period, and a lane case without its loop schedule |
 | `make lane-final`, `make chip-final` | runs a level of release 2.0 from synthesis to its final layout |
 | `make check-padring` | compares the chip's pad ring and bond-out with release 1.2's |
+| `make antenna-strict` | runs the kit's antenna deck on the chip GDS with drivers that only a higher metal joins counted too, and fails on any marker |
 | `make feature-mutants` | runs the chip runs of the lane-enable and lock-loss logic on hand-made mutants of it |
 | `make formal-lost` | proves on the RTL that no decision is lost, and each proof's bad case |
 | `make checks` | the project's own checks on the routed chip; `CHECK_GRADE=133` or `150` sets the grade of the checks that depend on it |
