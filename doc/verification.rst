@@ -802,13 +802,23 @@ chip   ``u_regfile.dec_lost_q`` never reset, and  Equivalent, proved. No decisio
                                                   formal-lost`` proves it on the RTL by
                                                   k-induction, and each mutant equivalent
                                                   (section Property proofs).
-chip   ``diag_request_q`` of lane 3 and           A lane leaves reset at least three
-       ``diag_ack`` of lane 2 never reset         ``core_clk`` edges after the register file,
-                                                  which sends no window read in that time, so
-                                                  an edge clears both registers before the lane
-                                                  runs. In mode ``shift`` a stray read that
-                                                  follows a short reset is acknowledged to a
-                                                  register file that waits for nothing. The
+chip   ``diag_request_q`` of lane 3 and           Equivalent, proved. Without its reset the
+       ``diag_ack`` of lane 2 never reset         register takes its input at every edge. The
+                                                  lane reads both only while it runs, and the
+                                                  register file reads ``diag_ack`` only while it
+                                                  waits for a window read. The lane leaves a pin
+                                                  reset one edge after the register file, before
+                                                  which no read is sent, and the core soft reset
+                                                  one edge after the ``CONTROL`` write that
+                                                  clears it. No read is in flight when the soft
+                                                  reset is set or cleared, because the register
+                                                  file takes one access at a time and answers
+                                                  window reads busy under the soft reset. Every
+                                                  edge in reset therefore loads the reset value,
+                                                  and a lane leaves reset only at such an edge.
+                                                  ``make formal-window`` proves it for every
+                                                  lane (section Property proofs). In mode
+                                                  ``shift`` the tester holds ``rst_n`` high. The
                                                   lane bench fails on a lane with either reset
                                                   removed.
 =====  =========================================  ==============================================
@@ -828,8 +838,32 @@ A push now comes 26 cycles after its close while closes can be 25 apart,
 so the checks also keep the age of the close before the last one, and the
 push must match one of the two.
 
-The same command checks the loop latency in ``LANE_STATUS[13:8]`` on the
-register file alone. Every lane takes free window dones at least 25 cycles
+``make formal-window`` covers the lost resets of ``diag_request_q`` and
+``diag_ack``, which the chip bench cannot show. The release 2.0 draw
+leaves them as survivors in lanes 3 and 2, and the proof covers all four
+lanes. It runs the register file, the reset control and the four count
+windows, with the SPI requests, the lane strobes and the bank ports left
+free. The solver's multiclock mode is used, so ``rst_n`` can fall and rise
+between ``core_clk`` edges and the clock can stop for any time. The reset
+mux cells are modelled by assumptions, with ``test_mode`` held at 0. Beside
+each lane two registers without reset take ``diag_req`` and ``diag_return``
+at every edge, as the mutated registers do. The proof shows that each
+equals the lane's own register whenever the lane is out of reset, that
+``diag_req`` is sent only as the register file enters its wait, and that
+during the wait the core soft reset is clear and the lanes run. Since the
+lane reads the two registers only while it runs and the register file reads
+``diag_ack`` only in its wait, neither mutant changes any other register.
+A cover run reaches a difference in each register while its lane is in
+reset, and a read served after a core soft reset. A register file that
+sends window reads under the core soft reset fails the proof
+(``window_reset_read_in_soft_reset``), and so does mode ``shift`` with a
+reset pulse that meets no clock edge (``window_reset_shift_request``,
+``window_reset_shift_ack``). That pulse is outside the allowed inputs,
+because the tester holds ``rst_n`` high in mode ``shift``. The five runs
+take about 8 s (``build/formal/window/results.csv``).
+
+``make formal-lost`` also checks the loop latency in ``LANE_STATUS[13:8]``
+on the register file alone. Every lane takes free window dones at least 25 cycles
 apart, each ``stat_nco_load`` comes exactly 26 cycles after its
 ``stat_window_done``, no other lane strobe is raised, and the core soft
 reset, which holds the lanes in reset, stays clear. The register must
@@ -885,6 +919,12 @@ Run                         What it proves                                      
                             measurement fail (``regfile_loop_restart``,
                             ``regfile_loop_newest``)
 ``regfile_loop_cover``      two window dones 25 cycles apart are reached              covered
+``window_reset``            with resets between edges and stopped clocks in mode      proved
+                            ``func``, ``diag_request_q`` and ``diag_ack`` of every
+                            lane equal copies without reset while the lane runs, and
+                            the register file waits only for a running lane
+``window_reset_cover``      a difference hidden by each lane's reset, and a window    covered
+                            read after a core soft reset, are reached
 ==========================  ========================================================  =========
 
 The bound of 19 edges with real lanes is a proved upper bound and not

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Lost-decision proofs
+# Property proofs
 
 import argparse
 import importlib.util
@@ -86,6 +86,19 @@ RUNS = [
     ("regfile_loop_newest", "regfile_loop.sby", "prove", "FAIL", {REGFILE: LOOP_NEWEST}),
 ]
 
+# A register file that sends window reads to lanes held in the core soft reset
+WINDOW_IN_SOFT_RESET = [("(is_lane_register || is_window) && core_soft_reset", "is_lane_register && core_soft_reset")]
+
+WINDOW_RUNS = [
+    ("window_reset", "window_reset.sby", "prove", "PASS", {}),
+    ("window_reset_cover", "window_reset.sby", "cover", "PASS", {}),
+    ("window_reset_read_in_soft_reset", "window_reset.sby", "reach", "FAIL", {REGFILE: WINDOW_IN_SOFT_RESET}),
+    ("window_reset_shift_request", "window_reset.sby", "shift_request", "FAIL", {}),
+    ("window_reset_shift_ack", "window_reset.sby", "shift_ack", "FAIL", {}),
+]
+
+SETS = {"lost": RUNS, "window": WINDOW_RUNS}
+
 
 def changed_copy(source, changes, folder):
     # Apply each change exactly once to a copy of the source.
@@ -133,6 +146,7 @@ def run(name, sby, task, expected, substitutions, out):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--set", choices=sorted(SETS), default="lost")
     parser.add_argument("--out", default="build/formal")
     parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
@@ -140,7 +154,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     results = []
-    for name, sby, task, expected, substitutions in RUNS:
+    for name, sby, task, expected, substitutions in SETS[arguments.set]:
         if arguments.only and name not in arguments.only:
             continue
         print(f"{name}: {sby} {task}, expecting {expected}", flush=True)

@@ -158,6 +158,7 @@ base layout. The constraints of each grade are in the hand-off
 | `make antenna-strict` | runs the kit's antenna deck on the chip GDS with drivers that only a higher metal joins counted too, and fails on any marker |
 | `make feature-mutants` | runs the chip runs of the lane-enable and lock-loss logic on hand-made mutants of it |
 | `make formal-lost` | proves on the RTL that no decision is lost, and each proof's bad case |
+| `make formal-window` | proves on the RTL that a lost reset of a lane's window-read request or acknowledge register changes no output in mode `func`, and each proof's bad case |
 | `make checks` | the project's own checks on the routed chip; `CHECK_GRADE=133` or `150` sets the grade of the checks that depend on it |
 | `make path-report-chip`, `make path-report-lane` | the worst paths and the exceptions for the run records |
 | `make images` | the 2.0 layout pictures of this page |
