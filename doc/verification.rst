@@ -65,19 +65,43 @@ Lane case files
 ~~~~~~~~~~~~~~~
 
 A lane case lives in ``tests/cases/lane/NAME/``. A symbol is listed in
-``decisions.hex``, ``loop.hex``, ``window.hex`` and ``freeze.hex`` when its
-s_close lies at least 40 samples before the end of the stimulus. The
-stimulus runs on without hits for at least 104 samples after the last
-photon, so the last listed symbols are empty.
+``decisions.hex``, ``loop.hex`` and ``window.hex`` when its s_close lies at
+least 40 samples before the end of the stimulus, and ``freeze.hex`` lists
+one symbol more. The stimulus runs on without hits for at least 104
+samples after the last photon, so the last listed symbols are empty.
 
 ``meta.hex``
-    Four 32-bit words on separate lines: the number of samples, the number
-    of listed symbols, and the cycles after s_close in which
-    ``stat_window_done`` and ``stat_nco_load`` are high (4 and 29 in
-    release 1.2). The model writes the last two from its loop schedule, so
-    a stage added inside the loop changes the model and the cases, and the
-    testbench stays as it is. A case whose ``meta.hex`` lacks words 2 and
-    3, or gives a word 3 that is not above word 2, fails at load.
+    Nine 32-bit words on separate lines. Words 2 to 8 are cycles of the
+    lane's schedule, which the model writes from its own constants
+    (``model/ppmrx_model/lane.py``), so a release that adds or moves a stage
+    changes the model and the cases, and the testbench stays as it is.
+
+    ====  ============================================================  ==============
+    Word  Content                                                       Release 2.0
+    ====  ============================================================  ==============
+    0     number of samples
+    1     number of listed symbols
+    2     cycle after s_close in which ``stat_window_done`` is high     5 (4 in 1.2)
+    3     cycle after s_close in which ``stat_nco_load`` is high        31 (29 in 1.2)
+    4     edge after s_close at which the decision is pushed, and the   27
+          cycle in which ``stat_dec_lost`` is high if it is dropped
+    5     cycle after s_close from which ``stat_frozen`` and            2
+          ``stat_freeze_symbol`` show the settings sampled at edge
+          s_close + 1
+    6     cycle after a symbol's end sample from which ``stat_symbol``  2
+          counts it
+    7     cycle after the edge that registers a slip request from       1
+          which ``stat_slip_pending`` is high
+    8     cycle after the slipped symbol's end sample in which          1
+          ``stat_slip_done`` is high and ``stat_slip_pending`` is low
+    ====  ============================================================  ==============
+
+    The model derives word 4 from its loop pipeline, as the merge of word
+    15 four cycles after its read and the two detector stages, and word 3
+    from word 4 and the four cycles of the filter, the bin multiples and
+    the NCO load. A case whose ``meta.hex`` lacks a word fails at load, and
+    so does one whose word 3 is not above word 2, whose word 4 does not lie
+    between them, or whose words 5 to 8 are below 1.
 
 ``stim.hex``
     One 40-bit word a sample, in sample order. The testbench drives the
@@ -116,9 +140,13 @@ photon, so the last listed symbols are empty.
     within a symbol.
 
 ``freeze.hex``
-    One 64-bit word for each symbol end: bits 63:32 s_close, bit 16 the
-    frozen flag in effect for the next symbol, 15:0 the freeze symbol
-    reported from edge s_close + 1 on.
+    One 64-bit word for each symbol end, for the listed symbols and the
+    one after them: bits 63:32 s_close, 31:24 the samples from s_close to
+    the sample in which the symbol ends (0 unless a slip lengthens the
+    symbol), bit 16 the frozen flag in effect for the next symbol, 15:0
+    the freeze symbol reported from cycle s_close + word 5 on. The extra
+    symbol gives the last listed one the end of its status, and the
+    generator refuses a case in which it does not end within the stimulus.
 
 Lane cases
 ~~~~~~~~~~
@@ -469,13 +497,13 @@ then turns the erasure into a wrong decision.
 Speed grades
 ------------
 
-Both testbenches serve both grades of the core clock, and they are held as
-they stand for the whole of release 2.0, so that no speed gain can come
-from a weaker bench. Sign-off appends ``+period_ns`` with the design's core
-period to every run. The 150 MHz design files (``designs/lane_150.json``
-and ``designs/chip_150.json``) give 6.666 ns, and the chip's add
-``+case_root=tests/cases/chip_150/``. CI runs every run of both benches at
-both grades.
+Both testbenches serve both grades of the core clock, and a change to them
+within release 2.0 keeps every check at least as strict, so that no speed
+gain can come from a weaker bench. Sign-off appends ``+period_ns`` with the
+design's core period to every run. The 150 MHz design files
+(``designs/lane_150.json`` and ``designs/chip_150.json``) give 6.666 ns,
+and the chip's add ``+case_root=tests/cases/chip_150/``. CI runs every run
+of both benches at both grades.
 
 The lane cases count samples, bins and NCO words, and one set serves both
 grades. Eight of them were drawn from photon times at 7.5 ns, so at
@@ -499,6 +527,27 @@ cycles (``model/ppmrx_model/lane.py``) and the period in ps. Plusargs
 0, and so does a missing file. ``make bench-bad`` shows each of these
 fail: the ``enable`` run expecting ``REVISION`` 0x0101, the ``workload``
 run expecting a loop latency of 33, and the 7.5 ns cases run at 6.666 ns.
+
+For the lane bench, ``make bench-bad`` runs copies of lane cases under
+``build/`` (``BENCH_BAD_OUT``), each with one field of the case files
+missing or set wrong. Each run must end in ``BENCH FAIL`` with the first
+message given.
+
+===========================  =================================  ==================================================
+Target                       Case and change                    First message
+===========================  =================================  ==================================================
+``bench-schedule-bad``       ``ties``, ``meta.hex`` cut after   ``meta.hex has no loop schedule in words 2 and 3``
+                             word 1
+``bench-push-bad``           ``nominal`` with backpressure,     ``stat_dec_lost in a cycle without a decision push
+                             word 4 set to 28                   (s_close + 28)``
+``bench-freeze-status-bad``  ``freeze_odd``, word 5 set to 3    ``after symbol 29: stat_frozen 1 freeze symbol 30,
+                                                                expected 0 and 0``
+``bench-symbol-count-bad``   ``ties``, word 6 set to 3          ``stat_symbol 1, expected 0``
+``bench-symbol-end-bad``     ``slip``, every end in             ``no stat_slip_done after symbol 0, which ends at
+                             ``freeze.hex`` set to s_close      31``
+``bench-slip-pending-bad``   ``slip``, word 7 set to 2          ``stat_slip_pending high with no slip waiting``
+``bench-slip-done-bad``      ``slip``, word 8 set to 2          ``stat_slip_done for symbol 0, which ends at 50``
+===========================  =================================  ==================================================
 
 The values that assumed one grade or release were replaced as follows.
 
@@ -536,8 +585,38 @@ default clock of 7.5 ns                           none: a run without ``+period_
 strobes at s_close + 4 and s_close + 29           ``meta.hex`` words 2 and 3 from the model; a case without them
                                                   fails
 end of the ``stat_freq`` check at s_close + 59    the NCO load cycle + 30
-lost decision placed by s_close + 4               the window-done cycle
+lost decision placed by s_close + 4, later by     exactly the decision push, ``meta.hex`` word 4; a lost strobe in
+the window-done cycle                             any other cycle fails
+``stat_frozen``, ``stat_freeze_symbol`` and       every cycle of every listed symbol: the freeze status from
+``stat_symbol`` once a symbol, at s_close + 8     s_close + word 5 and the count from the end sample + word 6,
+(at the next s_close in a case with slips)        with the end from ``freeze.hex``
+``stat_slip_done`` after s_close and by           exactly in cycle e + word 8, where e is the end sample from
+s_close + 36                                      ``freeze.hex``
+``stat_slip_pending`` high from the request + 3   high exactly from the request + word 7 up to the done strobe and
+to s_close, low from 3 cycles after the done      low in every other cycle; a request up to the end sample is
+strobe; nothing checked after a request at a      ignored and a later one taken, as the lane does
+symbol end
+window read acknowledged within 24 cycles         from c + 5 to c + 24 after the request in cycle c, fixed in the
+                                                  bench
 ================================================  ================================================================
+
+The window read bounds are not points of the pipeline but bounds that
+software relies on. A host reads a window word within one SPI frame, and
+the specification's SPI turnaround (section SPI turnaround for window
+reads) counts the lane's read in that frame. The bench therefore keeps
+them fixed and takes them from no case. The interface specification
+(section Window read) gives the acknowledge from cycle c + 5 to c + 22, and
+the specification's section Diagnostic read gives 24 cycles. The bench
+checks c + 5 to c + 24 and prints each run's longest read.
+
+On the 2.0 RTL the longest read is 22 cycles in every lane run but
+``boundary`` and ``clamp_gains``, which hold the frequency word at the upper
+clamp. There 3 and 8 reads take 23 cycles, at both grades, one cycle beyond
+the interface's c + 22, which the SPI budget also counts. With 23 cycles
+the core side of an SPI window read would take 30 cycles (225 ns at 7.5 ns,
+200 ns at 6.666 ns) against the 238.8 ns that the slave allows. This is a
+listed miss against the interface specification. The bench keeps the
+specification's 24 cycles, so the runs pass.
 
 The old ``rst_n`` pulse ran past the falling edge at 6.666 ns, so the count
 of acknowledges after a reset started a cycle late there. A hand-made
@@ -572,14 +651,6 @@ Some parts of the benches still follow release 1.2 or one grade:
 - At 6.666 ns the half periods of ``core_clk`` and ``out_clk`` in ps share
   no factor, so their edges now and then meet exactly, where at 7.5 ns they
   never do. Both simulators agree on every run.
-- The lane bench still holds the cycle points of the settings and slip
-  paths (the freeze and symbol check at s_close + 8, the slip done by
-  s_close + 36, the slip pending from the request + 3) and the 24-cycle
-  window-read bound. None lies on the loop, and all of them held on the 2.0
-  RTL, whose offset stage moves the window done and the decision by one
-  cycle (lane runs at 7.5 and 6.666 ns, commit 8595d56). It maps a lost
-  decision to its symbol by the window-done cycle, which holds while the
-  decision push stays ahead of the next symbol's window done.
 - ``tb/lane/files.f`` and ``tb/chip/files.f`` name every RTL file, so a
   stage added as a new module needs a line there.
 - ``designs/lane.json`` and ``designs/lane_150.json`` claim the loop of 26

@@ -2,8 +2,34 @@
 
 BENCH_BAD_OUT ?= build/bench_bad
 
-.PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad bench-schedule-bad
-bench-bad: bench-revision-bad bench-latency-bad bench-period-bad bench-schedule-bad
+LANE_BAD := bench-schedule-bad bench-push-bad bench-freeze-status-bad bench-symbol-count-bad \
+  bench-symbol-end-bad bench-slip-pending-bad bench-slip-done-bad
+
+.PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad $(LANE_BAD)
+bench-bad: bench-revision-bad bench-latency-bad bench-period-bad $(LANE_BAD)
+
+comma := ,
+
+# Copy lane case $(2) into the case root $(1) with meta.hex word $(3) set to $(4)
+define lane_case_with_word
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r tests/cases/lane/$(2) $(1)/
+	awk 'NR == $(3) + 2 { $$0 = sprintf("%08X", $(4)) } { print }' \
+	  tests/cases/lane/$(2)/meta.hex > $(1)/$(2)/meta.hex
+endef
+
+# Run lane case $(2) from the case root $(1) at 7.5 ns with the plusargs $(3), into $(1).log
+define run_bad_lane
+	$(SIM) tb/lane/files.f ppmrx_lane_tb +case=$(2) +case_root=$(1)/ +period_ns=7.5 $(3) \
+	  > $(1).log 2>&1 || true
+endef
+
+# Expect the run logged in $(1) to fail, first with the message $(2)
+define expect_bench_fail
+	grep -q "^BENCH FAIL $(2)" $(1)
+	! grep -q "BENCH PASS" $(1)
+endef
 
 # Expect release 1.1's REVISION, which no later chip reads
 bench-revision-bad:
@@ -39,6 +65,46 @@ bench-schedule-bad:
 	grep -q "meta.hex has no loop schedule in words 2 and 3" $(BENCH_BAD_OUT)/schedule.log
 	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/schedule.log
 	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/schedule.log
+
+# Expect the decision push a cycle late, where no lost decision can match it
+bench-push-bad:
+	$(call lane_case_with_word,$(BENCH_BAD_OUT)/push,nominal,4,28)
+	$(call run_bad_lane,$(BENCH_BAD_OUT)/push,nominal,+backpressure)
+	$(call expect_bench_fail,$(BENCH_BAD_OUT)/push.log,stat_dec_lost in a cycle without a decision push (s_close + 28))
+
+# Expect the freeze status a cycle late
+bench-freeze-status-bad:
+	$(call lane_case_with_word,$(BENCH_BAD_OUT)/freeze_status,freeze_odd,5,3)
+	$(call run_bad_lane,$(BENCH_BAD_OUT)/freeze_status,freeze_odd)
+	$(call expect_bench_fail,$(BENCH_BAD_OUT)/freeze_status.log,after symbol 29: stat_frozen 1 freeze symbol 30$(comma) expected 0 and 0)
+
+# Expect the symbol count a cycle late
+bench-symbol-count-bad:
+	$(call lane_case_with_word,$(BENCH_BAD_OUT)/symbol_count,ties,6,3)
+	$(call run_bad_lane,$(BENCH_BAD_OUT)/symbol_count,ties)
+	$(call expect_bench_fail,$(BENCH_BAD_OUT)/symbol_count.log,stat_symbol 1$(comma) expected 0)
+
+# Run the slip case with every symbol's end set to its close in freeze.hex
+bench-symbol-end-bad:
+	rm -rf $(BENCH_BAD_OUT)/symbol_end
+	mkdir -p $(BENCH_BAD_OUT)/symbol_end
+	cp -r tests/cases/lane/slip $(BENCH_BAD_OUT)/symbol_end/
+	awk 'NR > 1 { $$0 = substr($$0, 1, 8) "00" substr($$0, 11) } { print }' \
+	  tests/cases/lane/slip/freeze.hex > $(BENCH_BAD_OUT)/symbol_end/slip/freeze.hex
+	$(call run_bad_lane,$(BENCH_BAD_OUT)/symbol_end,slip)
+	$(call expect_bench_fail,$(BENCH_BAD_OUT)/symbol_end.log,no stat_slip_done after symbol 0$(comma) which ends at 31)
+
+# Expect the slip pending flag a cycle late
+bench-slip-pending-bad:
+	$(call lane_case_with_word,$(BENCH_BAD_OUT)/slip_pending,slip,7,2)
+	$(call run_bad_lane,$(BENCH_BAD_OUT)/slip_pending,slip)
+	$(call expect_bench_fail,$(BENCH_BAD_OUT)/slip_pending.log,stat_slip_pending high with no slip waiting)
+
+# Expect the slip done strobe a cycle late
+bench-slip-done-bad:
+	$(call lane_case_with_word,$(BENCH_BAD_OUT)/slip_done,slip,8,2)
+	$(call run_bad_lane,$(BENCH_BAD_OUT)/slip_done,slip)
+	$(call expect_bench_fail,$(BENCH_BAD_OUT)/slip_done.log,stat_slip_done for symbol 0$(comma) which ends at 50)
 
 # Run the chip runs of the lane-enable and lock-loss logic on hand-made mutants of it
 .PHONY: feature-mutants

@@ -10,8 +10,9 @@ from .demapper import pattern_index, record_word
 from .enable import DECISION_SHOWN, LANE_ENABLE_RESET, LaneEnable, enable_window, record_edges
 from .fifo import FIFO_DEPTH, RecordFifo
 from .frontend import lane_hits
-from .lane import (DECISION_MARGIN, LOOP_DELAY, LOOP_LATENCY, SYMBOL_MASK, WINDOW_DONE, Lane,
-                   clamp, gain, pack_stim)
+from .lane import (DECISION_MARGIN, DECISION_PUSH, FREEZE_SHOWN, LOOP_DELAY, LOOP_LATENCY,
+                   SETTINGS_EDGE, SLIP_DONE, SLIP_PENDING, SYMBOL_MASK, SYMBOL_SHOWN,
+                   WINDOW_DONE, Lane, clamp, gain, pack_stim)
 from .lock import REVISION
 from .params import (BINS, CYCLE_PS, FREQ_NOM, FREQ_SPAN, HALVES, HIT_LATENCY, K_MAX, K_RESET,
                      KI_RESET, KP_RESET, LANES, PIXELS, SLOTS, UNIT)
@@ -868,14 +869,37 @@ def write_hex(path, title, words, digits):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def lane_meta(case):
+    # Give the lane bench the count of samples and symbols and each cycle of the schedule that it
+    # checks.
+    return [case.samples, len(case.decided), WINDOW_DONE, LOOP_DELAY, DECISION_PUSH,
+            FREEZE_SHOWN, SYMBOL_SHOWN, SLIP_PENDING, SLIP_DONE]
+
+
+def status_symbols(case):
+    # Return the decided symbols and the one after them, so that the status shown for the last
+    # decided symbol has an end. That one must have ended and taken its settings in the stimulus.
+    decided = case.decided
+    following = case.lane.symbols[len(decided):len(decided) + 1]
+    if (not following or following[0].s_end is None
+            or following[0].s_close + SETTINGS_EDGE >= case.samples):
+        raise ValueError(f"lane case {case.name}: the symbol after the last decided one "
+                         f"does not end in the stimulus")
+    symbols = decided + following
+    for symbol in symbols:
+        if not 0 <= symbol.s_end - symbol.s_close < 256:
+            raise ValueError(f"lane case {case.name}: symbol {symbol.number} ends "
+                             f"{symbol.s_end - symbol.s_close} samples after its close")
+    return symbols
+
+
 def write_lane_case(directory, case):
     directory = Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
     symbols = case.decided
     title = f"lane case {case.name}"
 
-    write_hex(directory / "meta.hex", title,
-              [case.samples, len(symbols), WINDOW_DONE, LOOP_DELAY], 8)
+    write_hex(directory / "meta.hex", title, lane_meta(case), 8)
     write_hex(directory / "stim.hex", title, case.words, 10)
     write_hex(directory / "decisions.hex", title,
               [((symbol.number & SYMBOL_MASK) << 48) | (symbol.k << 40)
@@ -887,8 +911,9 @@ def write_lane_case(directory, case):
                | ((symbol.number & 1) << 32) | data
                for symbol in symbols for word, data in enumerate(symbol.words)], 16)
     write_hex(directory / "freeze.hex", title,
-              [(symbol.s_close << 32) | (int(symbol.frozen_next) << 16) | symbol.freeze_symbol
-               for symbol in symbols], 16)
+              [(symbol.s_close << 32) | ((symbol.s_end - symbol.s_close) << 24)
+               | (int(symbol.frozen_next) << 16) | symbol.freeze_symbol
+               for symbol in status_symbols(case)], 16)
 
 
 def write_release(directory, cycle_ps):

@@ -1,5 +1,6 @@
 # Lane enable
 
+from .lane import DECISION_PUSH
 from .params import LANES
 
 LANE_ENABLE_RESET = 0xF
@@ -11,7 +12,7 @@ ALL_LANES = (1 << LANES) - 1
 # of it. dec_ready follows 2 to 2a + 3 edges after it is shown and the record
 # k + 2 to a + k + 1 edges after dec_ready, where a is the k of the decisions
 # ahead: k itself while SYMBOL_K stays unchanged, at most K_MAX.
-DECISION_SHOWN = 27
+DECISION_SHOWN = DECISION_PUSH
 
 # Edges from the core_clk edge before the write's request toggle to the
 # edge w that carries the write out: the toggle is first sampled at one of

@@ -6,15 +6,39 @@ from dataclasses import dataclass, field
 from .params import (BINS, FREQ_NOM, FREQ_SPAN, HALVES, K_MAX, K_RESET,
                      KI_RESET, KP_RESET, PIXELS, RANK_DEPTH, SLOTS, UNIT)
 
-LOOP_DELAY = 31
 DECISION_MARGIN = 40
 SYMBOL_MASK = 0xFFFF
 
-# stat_window_done is high in cycle s_close + WINDOW_DONE and stat_nco_load in
-# cycle s_close + LOOP_DELAY. LANE_STATUS reports the cycles between them, and
-# every lane case carries both cycles for the lane testbench.
+# Lane schedule in cycles after s_close. stat_window_done is high in cycle
+# s_close + WINDOW_DONE and stat_nco_load in cycle s_close + LOOP_DELAY, and
+# LANE_STATUS reports the cycles between them. Every lane case carries these
+# cycles for the lane testbench, so that a moved stage changes the cases alone.
 WINDOW_DONE = 5
+
+# Ranker reads from the window done, last merge four cycles after its read
+WORDS = 16
+MERGE_DELAY = 4
+LAST_MERGE = WINDOW_DONE + WORDS - 1 + MERGE_DELAY
+
+# Detector, then decision push at the edge after it
+DETECTOR_STAGES = 2
+DECISION_PUSH = LAST_MERGE + DETECTOR_STAGES + 1
+
+# Filter, bin multiples, NCO load and port register
+FILTER_STAGES = 2
+LOOP_DELAY = DECISION_PUSH + FILTER_STAGES + 2
 LOOP_LATENCY = LOOP_DELAY - WINDOW_DONE
+
+# Settings are sampled at edge s_close + SETTINGS_EDGE, and stat_frozen and
+# stat_freeze_symbol show the new ones one cycle later. stat_symbol counts a
+# symbol that ends in sample e from cycle e + SYMBOL_SHOWN. stat_slip_pending
+# rises in cycle r + SLIP_PENDING after a request registered at edge r, and
+# stat_slip_done is high in cycle e + SLIP_DONE of the slipped symbol.
+SETTINGS_EDGE = 1
+FREEZE_SHOWN = SETTINGS_EDGE + 1
+SYMBOL_SHOWN = 2
+SLIP_PENDING = 1
+SLIP_DONE = 1
 
 
 def pack_stim(hit_flag=0, hit_fine=0, k=K_RESET, kp=KP_RESET, ki=KI_RESET,
@@ -252,7 +276,7 @@ class Lane:
         symbol.freq = freq
         self.freq_updates.append((sample + LOOP_DELAY, freq))
 
-        self.setting_edges[sample + 1] = number + 1
+        self.setting_edges[sample + SETTINGS_EDGE] = number + 1
         self.symbols.append(symbol)
 
     def finish(self, sample, length):
@@ -261,7 +285,7 @@ class Lane:
         symbol.slip = (length - HALVES) // 2
         if symbol.slip:
             self.slip_pending = None
-            self.slip_done.append(sample + 1)
+            self.slip_done.append(sample + SLIP_DONE)
         self.base += length
         self.current = Symbol(symbol.number + 1, self.upcoming)
         self.upcoming = [0] * HALVES

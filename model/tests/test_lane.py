@@ -7,9 +7,11 @@ from ppmrx_model import cases
 from ppmrx_model.cases import (CLAMP_GAIN_CHANGES, FREQ_HIGH, LANE_CASES, SHORTEST_SYMBOL,
                                LaneCase, clean_plan, filter_result, nominal_plan, photon_case,
                                settings, write_lane_case)
+from ppmrx_model.enable import DECISION_SHOWN
 from ppmrx_model.frontend import lane_hits, macro_hit
-from ppmrx_model.lane import (LOOP_DELAY, LOOP_LATENCY, WINDOW_DONE, Lane, clamp, gain, pack_stim,
-                              rank)
+from ppmrx_model.lane import (DECISION_PUSH, FREEZE_SHOWN, LOOP_DELAY, LOOP_LATENCY, SLIP_DONE,
+                              SLIP_PENDING, SYMBOL_SHOWN, WINDOW_DONE, Lane, clamp, gain,
+                              pack_stim, rank)
 from ppmrx_model.params import (FREQ_NOM, FREQ_SPAN, HALVES, K_MAX, K_RESET,
                                 PACKAGE_FILE, RANK_DEPTH, REPOSITORY, SLOTS, read_package)
 
@@ -46,7 +48,7 @@ def test_slip_lengthens_one_symbol(slip):
     slipped = lane.symbols[1]
     assert [symbol.slip for symbol in lane.symbols[:5]] == [0, slip, 0, 0, 0]
     assert slipped.s_end - slipped.s_close == (slip + 1) // 2
-    assert lane.slip_done == [slipped.s_end + 1]
+    assert lane.slip_done == [slipped.s_end + SLIP_DONE]
     assert lane.symbols[2].s_close - slipped.s_end == 32
 
 
@@ -165,23 +167,66 @@ def meta_words(path):
     return [int(line, 16) for line in lines[1:]]
 
 
-def test_lane_meta_carries_the_loop_schedule(tmp_path):
+SCHEDULE = [WINDOW_DONE, LOOP_DELAY, DECISION_PUSH, FREEZE_SHOWN, SYMBOL_SHOWN, SLIP_PENDING,
+            SLIP_DONE]
+
+
+def test_schedule_follows_the_pipeline():
+    assert (WINDOW_DONE, DECISION_PUSH, LOOP_DELAY) == (5, 27, 31)
+    assert WINDOW_DONE < DECISION_PUSH < LOOP_DELAY
+    assert DECISION_SHOWN == DECISION_PUSH
+    assert (FREEZE_SHOWN, SYMBOL_SHOWN, SLIP_PENDING, SLIP_DONE) == (2, 2, 1, 1)
+
+
+def test_lane_meta_carries_the_schedule(tmp_path):
     samples = 32 * 6
     lane = run(samples, quiet(kp=0, ki=0))
     words = [pack_stim(**settings(kp=0, ki=0))] * samples
     case = LaneCase("short", lane, words)
     write_lane_case(tmp_path, case)
     meta = meta_words(tmp_path / "meta.hex")
-    assert meta == [samples, len(case.decided), WINDOW_DONE, LOOP_DELAY]
+    assert meta == [samples, len(case.decided)] + SCHEDULE
     assert meta[3] - meta[2] == LOOP_LATENCY
+
+    # freeze.hex lists one symbol more, with its end
+    freeze = meta_words(tmp_path / "freeze.hex")
+    assert len(freeze) == len(case.decided) + 1
+    assert [word >> 32 for word in freeze] == [symbol.s_close for symbol in lane.symbols[:5]]
+    assert all((word >> 24) & 0xFF == 0 for word in freeze)
+
+
+def test_lane_case_needs_the_next_symbol_end(tmp_path):
+    # Slip symbol 4 by 63 slots, so that it closes in the stimulus and ends after it.
+    def drive(lane):
+        request = lane.sample == 140
+        return pack_stim(**settings(kp=0, ki=0, slip_req=int(request), slip=63))
+
+    samples = 168
+    lane = run(samples, drive)
+    case = LaneCase("short", lane, [drive(lane)] * samples)
+    assert len(case.decided) == 4 and lane.symbols[4].s_end is None
+    with pytest.raises(ValueError, match="does not end in the stimulus"):
+        write_lane_case(tmp_path, case)
 
 
 @pytest.mark.parametrize("name", sorted(LANE_CASES))
-def test_committed_lane_cases_carry_the_loop_schedule(name):
+def test_committed_lane_cases_carry_the_schedule(name):
     # A case made before a change to the schedule would hold the lane bench to the old one.
     meta = meta_words(REPOSITORY / "tests" / "cases" / "lane" / name / "meta.hex")
-    assert len(meta) == 4
-    assert meta[2:] == [WINDOW_DONE, LOOP_DELAY]
+    assert len(meta) == 9
+    assert meta[2:] == SCHEDULE
+
+
+def test_slip_case_gives_each_slipped_end():
+    # The bench expects stat_slip_done in cycle end + SLIP_DONE of each slipped symbol.
+    case = LANE_CASES["slip"]()
+    freeze = meta_words(REPOSITORY / "tests" / "cases" / "lane" / "slip" / "freeze.hex")
+    ends = [(word >> 32) + ((word >> 24) & 0xFF) for word in freeze]
+    assert ends == [symbol.s_end for symbol in case.lane.symbols[:len(freeze)]]
+    slipped = [symbol for symbol in case.lane.symbols if symbol.slip]
+    assert len(slipped) == 5
+    assert case.lane.slip_done == [symbol.s_end + SLIP_DONE for symbol in slipped]
+    assert any(symbol.s_end > symbol.s_close for symbol in slipped)
 
 
 def case_words(name, file):

@@ -9,6 +9,12 @@ module ppmrx_lane_tb;
   localparam int SYMBOL_DEPTH = 1 << 13;
   localparam int WINDOW_DEPTH = 1 << 17;
   localparam logic [63:0] EMPTY = '1;
+  localparam int META_WORDS = 9;
+
+  // Keep the window read bounds fixed, since the register file's SPI budget for a window read
+  // rests on them: the interface's first acknowledge in cycle c + 5 and the specification's
+  // 24 cycles.
+  localparam int DIAG_FIRST = 5;
   localparam int DIAG_LIMIT = 24;
   localparam int MAX_ERRORS = 10;
   localparam logic [23:0] FREQ_RESET = 24'h800000;
@@ -24,7 +30,7 @@ module ppmrx_lane_tb;
   bit finished = 1'b0;
 
   // Case files
-  logic [31:0] meta [4];
+  logic [31:0] meta [META_WORDS];
   logic [39:0] stim [STIM_DEPTH];
   logic [63:0] decision [SYMBOL_DEPTH];
   logic [63:0] loop_word [SYMBOL_DEPTH];
@@ -37,7 +43,6 @@ module ppmrx_lane_tb;
   int freeze_count = 0;
   int window_count = 0;
   int window_symbols = 0;
-  bit slips_present = 1'b0;
   bit freeze_present = 1'b0;
 
   // Lane ports
@@ -98,24 +103,32 @@ module ppmrx_lane_tb;
   int loop_cycles_max = 0;
   int window_done_delay = 0;
   int nco_load_delay = 0;
+  int decision_push_delay = 0;
   logic [23:0] freq_now = FREQ_RESET;
   logic [23:0] freq_before = FREQ_RESET;
-  int next_freeze = 0;
+
+  // Status state
+  int freeze_shown_delay = 0;
+  int symbol_shown_delay = 0;
+  int frozen_entry = -1;
+  int symbols_counted = 0;
 
   // Slip state
+  int slip_pending_delay = 0;
+  int slip_done_delay = 0;
   bit slip_waiting = 1'b0;
   int slip_target = 0;
   int slip_request_cycle = -100;
-  int last_slip_done = -100;
+  int slip_done_cycle = 0;
   int slips_requested = 0;
   int slips_done = 0;
-  bit slip_unclear = 1'b0;
 
   // Window read state
   bit diag_busy = 1'b0;
   int diag_reads = 0;
   int frozen_reads = 0;
   int diag_request_cycle = 0;
+  int diag_longest = 0;
   int diag_entry = 0;
   logic [31:0] diag_last = '0;
   bit diag_seen = 1'b0;
@@ -180,6 +193,27 @@ module ppmrx_lane_tb;
     return int'(loop_word[symbol][63:32]);
   endfunction
 
+  // Close and end samples of the symbols in freeze.hex, which lists one symbol more
+  function automatic int status_close(input int entry);
+    return int'(freeze_word[entry][63:32]);
+  endfunction
+
+  function automatic int status_end(input int entry);
+    return int'(freeze_word[entry][63:32]) + int'(freeze_word[entry][31:24]);
+  endfunction
+
+  // Take one word of meta.hex, and fail a case without it
+  bit meta_missing = 1'b0;
+
+  task automatic meta_word(input int index, input string name, output int value);
+    value = int'(meta[index]);
+    if (meta[index] === '1) begin
+      fail($sformatf("case %s: %smeta.hex has no %s in word %0d", case_name, case_dir, name,
+                     index));
+      meta_missing = 1'b1;
+    end
+  endtask
+
   // Load the case files
   task automatic load_case();
     case_dir = {case_root, case_name, "/"};
@@ -196,8 +230,8 @@ module ppmrx_lane_tb;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       window_word[i] = EMPTY;
     end
-    for (int i = 0; i < 4; i++) begin
-      meta[i] = '0;
+    for (int i = 0; i < META_WORDS; i++) begin
+      meta[i] = '1;
     end
     $readmemh({case_dir, "meta.hex"}, meta);
     $readmemh({case_dir, "stim.hex"}, stim);
@@ -232,11 +266,6 @@ module ppmrx_lane_tb;
         window_symbols = symbol + 1;
       end
     end
-    for (int s = 0; s < sample_count && s < STIM_DEPTH; s++) begin
-      if (stim[s][39]) begin
-        slips_present = 1'b1;
-      end
-    end
 
     if (sample_count == 0 || sample_count > STIM_DEPTH || decision_count == 0
         || decision_count > SYMBOL_DEPTH) begin
@@ -248,6 +277,12 @@ module ppmrx_lane_tb;
       fail($sformatf("case %s: decisions.hex, loop.hex or window.hex is short", case_name));
       finish_run();
     end
+    if (freeze_count != loop_count + 1
+        || status_close(loop_count - 1) != s_close(loop_count - 1)) begin
+      fail($sformatf("case %s: freeze.hex has %0d symbols, not the %0d of loop.hex and one more",
+                     case_name, freeze_count, loop_count));
+      finish_run();
+    end
     $display("case %s: %0d samples, %0d decisions, %0d symbol ends, %0d window words",
              case_name, sample_count, decision_count, loop_count, window_count);
 
@@ -255,7 +290,7 @@ module ppmrx_lane_tb;
     // without them, because a default would hold the bench to one release's loop schedule.
     window_done_delay = int'(meta[2]);
     nco_load_delay = int'(meta[3]);
-    if (meta[2] == 0 || meta[3] == 0) begin
+    if (meta[2] === '1 || meta[3] === '1) begin
       fail($sformatf("case %s: %smeta.hex has no loop schedule in words 2 and 3", case_name,
                      case_dir));
       finish_run();
@@ -266,6 +301,33 @@ module ppmrx_lane_tb;
     end else begin
       $display("case %s: window done at s_close + %0d, NCO load at s_close + %0d",
                case_name, window_done_delay, nco_load_delay);
+    end
+
+    // Take the decision push and the status cycles from words 4 to 8 in the same way
+    meta_word(4, "decision push", decision_push_delay);
+    meta_word(5, "freeze status cycle", freeze_shown_delay);
+    meta_word(6, "symbol count cycle", symbol_shown_delay);
+    meta_word(7, "slip pending cycle", slip_pending_delay);
+    meta_word(8, "slip done cycle", slip_done_delay);
+    if (meta_missing) begin
+      finish_run();
+    end else if (decision_push_delay <= window_done_delay
+                 || decision_push_delay >= nco_load_delay) begin
+      fail($sformatf("case %s: decision push at s_close + %0d, outside the loop from %0d to %0d",
+                     case_name, decision_push_delay, window_done_delay, nco_load_delay));
+      finish_run();
+    end else if (freeze_shown_delay < 1 || symbol_shown_delay < 1 || slip_pending_delay < 1
+                 || slip_done_delay < 1) begin
+      fail($sformatf("case %s: status cycles %0d, %0d, %0d and %0d, below the output register",
+                     case_name, freeze_shown_delay, symbol_shown_delay, slip_pending_delay,
+                     slip_done_delay));
+      finish_run();
+    end else begin
+      $display("case %s: decision push at s_close + %0d, freeze status at s_close + %0d",
+               case_name, decision_push_delay, freeze_shown_delay);
+      $display("case %s: symbol count at the end + %0d, slip pending at the request + %0d, %s",
+               case_name, symbol_shown_delay, slip_pending_delay,
+               $sformatf("slip done at the end + %0d", slip_done_delay));
     end
   endtask
 
@@ -339,7 +401,7 @@ module ppmrx_lane_tb;
       check_lost();
       update_hold();
       take_decision();
-      check_freeze();
+      check_status();
       check_slip();
       serve_window_read();
     end
@@ -452,15 +514,13 @@ module ppmrx_lane_tb;
     end
   endtask
 
-  // Map a lost strobe to the symbol whose decision it dropped
+  // Map a lost strobe to the symbol whose decision is pushed in its cycle
   function automatic int symbol_deciding(input int at_cycle);
-    int symbol;
-    symbol = -1;
     for (int n = 0; n < loop_count; n++) begin
-      if (s_close(n) + window_done_delay > at_cycle) break;
-      symbol = n;
+      if (s_close(n) + decision_push_delay == at_cycle) return n;
+      if (s_close(n) + decision_push_delay > at_cycle) break;
     end
-    return symbol;
+    return -1;
   endfunction
 
   // Check lost decisions against the withheld handshake
@@ -468,7 +528,10 @@ module ppmrx_lane_tb;
     int symbol;
     if (stat_dec_lost !== 1'b1) return;
     symbol = symbol_deciding(cycle);
-    if (!backpressure || !withholding) begin
+    if (symbol < 0) begin
+      fail($sformatf("stat_dec_lost in a cycle without a decision push (s_close + %0d)",
+                     decision_push_delay));
+    end else if (!backpressure || !withholding) begin
       fail($sformatf("stat_dec_lost while decisions are taken, near symbol %0d", symbol));
     end else if (symbol < withhold_first + 2) begin
       fail($sformatf("decision of symbol %0d lost with fewer than two queued", symbol));
@@ -546,37 +609,36 @@ module ppmrx_lane_tb;
     take_allowed = cycle + 3;
   endtask
 
-  // Check the freeze status and symbol number after each symbol end
-  task automatic check_freeze();
-    int check_cycle;
+  // Check the freeze status and the symbol count in every cycle up to the last symbol listed
+  task automatic check_status();
     logic [63:0] word;
-    if (next_freeze >= freeze_count) return;
-    word = freeze_word[next_freeze];
 
-    // With slips the next symbol can start late, so check at its own end.
-    if (slips_present) begin
-      if (next_freeze + 1 >= loop_count) begin
-        next_freeze = freeze_count;
-        return;
+    // settings shown from s_close + freeze_shown_delay, count from the end + symbol_shown_delay
+    while (frozen_entry + 1 < freeze_count
+           && cycle >= status_close(frozen_entry + 1) + freeze_shown_delay) begin
+      frozen_entry++;
+    end
+    while (symbols_counted < freeze_count
+           && cycle >= status_end(symbols_counted) + symbol_shown_delay) begin
+      symbols_counted++;
+    end
+
+    if (frozen_entry >= 0 && cycle <= status_close(freeze_count - 1) + freeze_shown_delay) begin
+      word = freeze_word[frozen_entry];
+      if (stat_frozen !== word[16] || stat_freeze_symbol !== word[15:0]) begin
+        fail($sformatf("after symbol %0d: stat_frozen %b freeze symbol %0d, expected %b and %0d",
+                       frozen_entry, stat_frozen, stat_freeze_symbol, word[16], word[15:0]));
       end
-      check_cycle = s_close(next_freeze + 1);
-    end else begin
-      check_cycle = int'(word[63:32]) + 8;
     end
-    if (cycle != check_cycle) return;
-    if (stat_frozen !== word[16] || stat_freeze_symbol !== word[15:0]) begin
-      fail($sformatf("after symbol %0d: stat_frozen %b freeze symbol %0d, expected %b and %0d",
-                     next_freeze, stat_frozen, stat_freeze_symbol, word[16], word[15:0]));
+    if (cycle <= status_end(freeze_count - 1) + symbol_shown_delay
+        && stat_symbol !== 16'(symbols_counted)) begin
+      fail($sformatf("stat_symbol %0d, expected %0d", stat_symbol, symbols_counted));
     end
-    if (stat_symbol !== 16'(next_freeze + 1)) begin
-      fail($sformatf("stat_symbol %0d, expected %0d", stat_symbol, next_freeze + 1));
-    end
-    next_freeze++;
   endtask
 
   function automatic int first_close_from(input int sample);
-    for (int n = 0; n < loop_count; n++) begin
-      if (s_close(n) >= sample) return n;
+    for (int n = 0; n < freeze_count; n++) begin
+      if (status_close(n) >= sample) return n;
     end
     return -1;
   endfunction
@@ -584,50 +646,49 @@ module ppmrx_lane_tb;
   // Follow slip requests and check their strobes
   task automatic check_slip();
     logic [39:0] word;
+    bit pending;
 
-    // request registered at this edge
-    if (cycle < sample_count) begin
-      word = stim[cycle];
-      if (word[39] && word[37:32] != 0) begin
-        if (!slip_waiting) begin
-          slip_waiting = 1'b1;
-          slip_request_cycle = cycle;
-          slip_target = first_close_from(cycle + 1);
-          slips_requested++;
-        end else if (slip_target >= 0 && cycle >= s_close(slip_target)) begin
-          slip_unclear = 1'b1;
-          $display("cycle %0d: slip request at a symbol end, slip count not checked", cycle);
-        end
-      end
-    end
-
-    // done strobe after the slipped symbol ends
+    // done strobe in its cycle after the slipped symbol's end
     if (stat_slip_done === 1'b1) begin
       slips_done++;
-      if (!slip_waiting) begin
-        if (!slip_unclear) begin
-          fail("stat_slip_done without a slip request");
-        end
-      end else if (slip_target >= 0
-                   && (cycle <= s_close(slip_target) || cycle > s_close(slip_target) + 36)) begin
-        fail($sformatf("stat_slip_done for symbol %0d, which closes at %0d",
-                       slip_target, s_close(slip_target)));
+    end
+    if (slip_waiting && cycle == slip_done_cycle) begin
+      if (stat_slip_done !== 1'b1) begin
+        fail($sformatf("no stat_slip_done after symbol %0d, which ends at %0d", slip_target,
+                       status_end(slip_target)));
       end
       slip_waiting = 1'b0;
-      last_slip_done = cycle;
-    end else if (slip_waiting && slip_target >= 0 && cycle > s_close(slip_target) + 36) begin
-      fail($sformatf("no stat_slip_done after symbol %0d", slip_target));
-      slip_waiting = 1'b0;
+    end else if (stat_slip_done === 1'b1) begin
+      if (slip_waiting) begin
+        fail($sformatf("stat_slip_done for symbol %0d, which ends at %0d", slip_target,
+                       status_end(slip_target)));
+      end else begin
+        fail("stat_slip_done without a slip request");
+      end
     end
 
-    // pending flag
-    if (slip_waiting && slip_target >= 0 && cycle >= slip_request_cycle + 3
-        && cycle <= s_close(slip_target) && stat_slip_pending !== 1'b1) begin
-      fail("stat_slip_pending low while a slip waits");
+    // Take a request registered at this edge unless a slip waits. The lane ignores a request
+    // up to the slipped symbol's end, so one in the cycle of the done strobe is taken.
+    if (cycle < sample_count) begin
+      word = stim[cycle];
+      if (word[39] && word[37:32] != 0 && !slip_waiting) begin
+        slip_target = first_close_from(cycle + 1);
+        if (slip_target < 0) begin
+          fail($sformatf("slip request at %0d after the last symbol listed", cycle));
+        end else begin
+          slip_waiting = 1'b1;
+          slip_request_cycle = cycle;
+          slip_done_cycle = status_end(slip_target) + slip_done_delay;
+          slips_requested++;
+        end
+      end
     end
-    if (!slip_waiting && !slip_unclear && cycle >= slip_request_cycle + 3
-        && cycle > last_slip_done + 2 && stat_slip_pending !== 1'b0) begin
-      fail("stat_slip_pending high with no slip waiting");
+
+    // pending flag from the request until the done strobe
+    pending = slip_waiting && cycle >= slip_request_cycle + slip_pending_delay;
+    if (stat_slip_pending !== pending) begin
+      fail(pending ? "stat_slip_pending low while a slip waits"
+                   : "stat_slip_pending high with no slip waiting");
     end
   endtask
 
@@ -687,6 +748,7 @@ module ppmrx_lane_tb;
   // Read window words and compare them with the case
   task automatic serve_window_read();
     logic [63:0] word;
+    int took;
     diag_req = 1'b0;
     diag_addr = 9'($urandom_range(0, 511));
 
@@ -696,8 +758,12 @@ module ppmrx_lane_tb;
         fail("diag_ack without a request");
       end else begin
         word = window_word[diag_entry];
-        if (cycle - diag_request_cycle > DIAG_LIMIT) begin
-          fail($sformatf("window read took %0d cycles", cycle - diag_request_cycle));
+        took = cycle - diag_request_cycle;
+        if (took < DIAG_FIRST || took > DIAG_LIMIT) begin
+          fail($sformatf("window read took %0d cycles", took));
+        end
+        if (took > diag_longest) begin
+          diag_longest = took;
         end
         if (diag_data !== word[31:0]) begin
           fail($sformatf("window read of symbol %0d bank %0d address %h: %h, expected %h",
@@ -758,13 +824,17 @@ module ppmrx_lane_tb;
     rst_n = 1'b1;
   endtask
 
-  // Watch diag_ack for a number of cycles and count its pulses
-  task automatic count_acknowledges(input int cycles, output int pulses);
+  // Watch diag_ack for a number of cycles, count its pulses and note the cycle of the first
+  task automatic count_acknowledges(input int cycles, output int pulses, output int first);
     pulses = 0;
-    repeat (cycles) begin
+    first = 0;
+    for (int i = 1; i <= cycles; i++) begin
       @(negedge clk);
       if (diag_ack === 1'b1) begin
         pulses++;
+        if (first == 0) begin
+          first = i;
+        end
       end
     end
   endtask
@@ -773,6 +843,7 @@ module ppmrx_lane_tb;
   // in the cycle of its acknowledge, and again before a read in the first cycle after reset
   task automatic reset_in_flight();
     int pulses;
+    int first;
     int waited;
     closing = 1'b1;
     hit_flag = '0;
@@ -788,7 +859,7 @@ module ppmrx_lane_tb;
     #(period_ns * 0.0625ns);
     diag_req = 1'b0;
     reset_pulse("reset after a window read request");
-    count_acknowledges(40, pulses);
+    count_acknowledges(40, pulses, first);
     if (pulses != 0) begin
       fail($sformatf("%0d window read acknowledges after a reset that followed the request",
                      pulses));
@@ -810,7 +881,7 @@ module ppmrx_lane_tb;
       fail("window read not acknowledged before the reset");
     end
     reset_pulse("reset in the cycle of a window read acknowledge");
-    count_acknowledges(40, pulses);
+    count_acknowledges(40, pulses, first);
     if (pulses != 0) begin
       fail($sformatf("%0d window read acknowledges after a reset in the acknowledge cycle",
                      pulses));
@@ -824,9 +895,11 @@ module ppmrx_lane_tb;
     diag_req = 1'b1;
     @(negedge clk);
     diag_req = 1'b0;
-    count_acknowledges(DIAG_LIMIT, pulses);
+    count_acknowledges(DIAG_LIMIT, pulses, first);
     if (pulses != 1) begin
       fail($sformatf("%0d acknowledges of a window read in the first cycle after reset", pulses));
+    end else if (first + 1 < DIAG_FIRST || first + 1 > DIAG_LIMIT) begin
+      fail($sformatf("window read in the first cycle after reset took %0d cycles", first + 1));
     end
   endtask
 
@@ -851,12 +924,13 @@ module ppmrx_lane_tb;
       if (backpressure && lost_count == 0) begin
         fail("no decision was lost with dec_ready withheld");
       end
-      if (!slip_unclear && slips_done != slips_requested) begin
+      if (slips_done != slips_requested) begin
         fail($sformatf("%0d slips done, %0d requested", slips_done, slips_requested));
       end
     end
-    $display("decisions %0d, lost %0d, window reads %0d (%0d frozen), slips %0d",
-             decisions_seen, lost_count, diag_reads, frozen_reads, slips_done);
+    $display("decisions %0d, lost %0d, window reads %0d (%0d frozen, longest %0d cycles), %s",
+             decisions_seen, lost_count, diag_reads, frozen_reads, diag_longest,
+             $sformatf("slips %0d", slips_done));
     $display("FIGURE loop_cycles %0d", loop_cycles_max);
     if (errors == 0) begin
       $display("BENCH PASS");

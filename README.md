@@ -152,7 +152,7 @@ base layout. The constraints of each grade are in the hand-off
 | `make handoff` | collects the hand-off views of both grades and the front end's boundary reports under `build/handoff/`, after `make signoff` |
 | `make bondout` | writes the bond-out table from the final layout |
 | `make cases` | regenerates the testbench cases from the reference model, the chip's at both grades |
-| `make bench-bad` | the testbench runs that must fail: a wrong revision, loop latency or period, and a lane case without its loop schedule |
+| `make bench-bad` | the testbench runs that must fail: a wrong revision, loop latency or period at the chip, and lane cases with a word of their schedule or a symbol end missing or wrong |
 | `make lane-final`, `make chip-final` | runs a level of release 2.0 from synthesis to its final layout |
 | `make check-padring` | compares the chip's pad ring and bond-out with release 1.2's |
 | `make antenna-strict` | runs the kit's antenna deck on the chip GDS with drivers that only a higher metal joins counted too, and fails on any marker |
