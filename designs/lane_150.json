@@ -22,21 +22,21 @@
     "top": "ppmrx_lane_tb",
     "files": ["tb/lane/ppmrx_lane_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/lane"],
+    "data": ["tests/cases/lane_150"],
     "seconds": 40,
     "plusargs": [
-      "+case=nominal +period_ns=6.666",
-      "+case=slow +period_ns=6.666",
-      "+case=fast +period_ns=6.666",
-      "+case=ties +period_ns=6.666",
-      "+case=freeze +period_ns=6.666",
-      "+case=kchange +period_ns=6.666",
-      "+case=slip +period_ns=6.666",
-      "+case=nominal +backpressure +period_ns=6.666",
-      "+case=gains +period_ns=6.666",
-      "+case=freeze_odd +period_ns=6.666",
-      "+case=boundary +period_ns=6.666",
-      "+case=clamp_gains +period_ns=6.666"
+      "+case=nominal +case_root=tests/cases/lane_150/ +period_ns=6.666",
+      "+case=slow +case_root=tests/cases/lane_150/ +period_ns=6.666",
+      "+case=fast +case_root=tests/cases/lane_150/ +period_ns=6.666",
+      "+case=ties +case_root=tests/cases/lane_150/ +period_ns=6.666",
+      "+case=freeze +case_root=tests/cases/lane_150/ +period_ns=6.666",
+      "+case=kchange +case_root=tests/cases/lane_150/ +period_ns=6.666",
+      "+case=slip +case_root=tests/cases/lane_150/ +period_ns=6.666",
+      "+case=nominal +backpressure +case_root=tests/cases/lane_150/ +period_ns=6.666",
+      "+case=gains +case_root=tests/cases/lane_150/ +period_ns=6.666",
+      "+case=freeze_odd +case_root=tests/cases/lane_150/ +period_ns=6.666",
+      "+case=boundary +case_root=tests/cases/lane_150/ +period_ns=6.666",
+      "+case=clamp_gains +case_root=tests/cases/lane_150/ +period_ns=6.666"
     ]
   },
   "spec": "doc/specification.rst",

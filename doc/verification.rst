@@ -64,14 +64,16 @@ and the time of ``lock``, which the bench checks.
 Lane case files
 ~~~~~~~~~~~~~~~
 
-A lane case lives in ``tests/cases/lane/NAME/``. A symbol is listed in
-``decisions.hex``, ``loop.hex`` and ``window.hex`` when its s_close lies at
-least 40 samples before the end of the stimulus, and ``freeze.hex`` lists
-one symbol more. The stimulus runs on without hits for at least 104
-samples after the last photon, so the last listed symbols are empty.
+A lane case lives in ``tests/cases/lane/NAME/`` for a 7.5 ns clock and in
+``tests/cases/lane_150/NAME/`` for 6.666 ns (section Speed grades). A
+symbol is listed in ``decisions.hex``, ``loop.hex`` and ``window.hex`` when
+its s_close lies at least 40 samples before the end of the stimulus, and
+``freeze.hex`` lists one symbol more. The stimulus runs on without hits for
+at least 104 samples after the last photon, so the last listed symbols are
+empty.
 
 ``meta.hex``
-    Nine 32-bit words on separate lines. Words 2 to 8 are cycles of the
+    Ten 32-bit words on separate lines. Words 2 to 8 are cycles of the
     lane's schedule, which the model writes from its own constants
     (``model/ppmrx_model/lane.py``), so a release that adds or moves a stage
     changes the model and the cases, and the testbench stays as it is.
@@ -94,6 +96,7 @@ samples after the last photon, so the last listed symbols are empty.
           which ``stat_slip_pending`` is high
     8     cycle after the slipped symbol's end sample in which          1
           ``stat_slip_done`` is high and ``stat_slip_pending`` is low
+    9     ``core_clk`` period in ps that the case is made for           7500 or 6666
     ====  ============================================================  ==============
 
     The model derives word 4 from its loop pipeline, as the merge of word
@@ -101,7 +104,8 @@ samples after the last photon, so the last listed symbols are empty.
     from word 4 and the four cycles of the filter, the bin multiples and
     the NCO load. A case whose ``meta.hex`` lacks a word fails at load, and
     so does one whose word 3 is not above word 2, whose word 4 does not lie
-    between them, or whose words 5 to 8 are below 1.
+    between them, or whose words 5 to 8 are below 1. A run whose
+    ``+period_ns`` differs from word 9 by 1 ps or more fails at time 0.
 
 ``stim.hex``
     One 40-bit word a sample, in sample order. The testbench drives the
@@ -501,23 +505,47 @@ Both testbenches serve both grades of the core clock, and a change to them
 within release 2.0 keeps every check at least as strict, so that no speed
 gain can come from a weaker bench. Sign-off appends ``+period_ns`` with the
 design's core period to every run. The 150 MHz design files
-(``designs/lane_150.json`` and ``designs/chip_150.json``) give 6.666 ns,
-and the chip's add ``+case_root=tests/cases/chip_150/``. CI runs every run
-of both benches at both grades.
+(``designs/lane_150.json`` and ``designs/chip_150.json``) give 6.666 ns and
+add ``+case_root=tests/cases/lane_150/`` and
+``+case_root=tests/cases/chip_150/`` to their runs. CI runs every run of
+both benches at both grades.
 
-The lane cases count samples, bins and NCO words, and one set serves both
-grades. Eight of them were drawn from photon times at 7.5 ns, so at
-6.666 ns the same samples stand for 178 ps of rms jitter instead of 200 ps.
-Nothing that the lane bench checks depends on that. The chip cases are
-made for one period each. ``make cases`` writes them at 7500 ps under
-``tests/cases/chip/`` and at 6666 ps under ``tests/cases/chip_150/``
-(``make_cases.py --period-ps 6666 --chip-root chip_150``). A fine bin is
-floor(8 x offset / period) in whole picoseconds, the front-end model's own
-formula, so the 833.25 ps bins of the faster grade hold 833 or 834 ps. An
-SPI frame takes 2.64 us at both grades, so the cases that the host paces
-(``resets``, ``stalls``, ``spi``, ``kchange``, ``slip``, ``gains`` and the
-three enable cases) are stretched by 7500 / period and last as long in
-time. ``workload``, ``ppm_plus`` and ``ppm_minus`` keep their symbol counts.
+Every case is made for one period. ``make cases`` writes the lane and chip
+cases at 7500 ps under ``tests/cases/lane/`` and ``tests/cases/chip/``, and
+at 6666 ps under ``tests/cases/lane_150/`` and ``tests/cases/chip_150/``
+(``make_cases.py --period-ps 6666 --chip-root chip_150 --lane-root
+lane_150``). Without ``--lane-root`` the generator writes lane cases at
+7500 ps alone, so that a run at another period can't overwrite them. The
+eight photon-driven lane cases are drawn from photon times at the case's
+period, with a slot of half the period and the jitter in ps of the stream
+table, so the faster grade's lane sees 200 ps of rms jitter in a nominal
+stream and 150 ps in a clean one, as the slower grade's does. Release 2.0
+was signed off with one set for both grades, whose samples stood for
+178 ps instead of 200 ps at 6.666 ns. ``ties``, ``boundary`` and
+``clamp_gains`` place their hits by sample and bin, so they come out the
+same at both periods and differ only in ``meta.hex`` word 9. The generator
+gives these figures for the photon-driven cases at 6666 ps.
+
+==========  =============  ============  =========  ======  ======
+Case        Lock (symbol)  Slot offset   Phase rms  Erased  Wrong
+==========  =============  ============  =========  ======  ======
+nominal     5              0             322 ps     13.9%   2.3%
+slow        65             0             267 ps     14.5%   1.5%
+fast        0              0             263 ps     16.5%   1.8%
+freeze      0              0             242 ps     22.1%   1.3%
+kchange     0              0             249 ps     36.7%   11.1%
+slip        0              +37           245 ps     1.0%    0
+gains       254            -3            217 ps     26.7%   15.8%
+freeze_odd  0              0             255 ps     15.8%   0.8%
+==========  =============  ============  =========  ======  ======
+
+A fine bin is floor(8 x offset / period) in whole picoseconds, the
+front-end model's own formula, so the 833.25 ps bins of the faster grade
+hold 833 or 834 ps. An SPI frame takes 2.64 us at both grades, so the chip
+cases that the host paces (``resets``, ``stalls``, ``spi``, ``kchange``,
+``slip``, ``gains`` and the three enable cases) are stretched by
+7500 / period and last as long in time. ``workload``, ``ppm_plus`` and
+``ppm_minus`` keep their symbol counts.
 
 Each chip case root holds ``release.hex``, three words from the model: the
 expected ``REVISION`` (``model/ppmrx_model/lock.py``), the loop latency in
@@ -529,15 +557,17 @@ fail: the ``enable`` run expecting ``REVISION`` 0x0101, the ``workload``
 run expecting a loop latency of 33, and the 7.5 ns cases run at 6.666 ns.
 
 For the lane bench, ``make bench-bad`` runs copies of lane cases under
-``build/`` (``BENCH_BAD_OUT``), each with one field of the case files
-missing or set wrong. Each run must end in ``BENCH FAIL`` with the first
-message given.
+``build/`` (``BENCH_BAD_OUT``) at 7.5 ns, each with one field of the case
+files missing or set wrong, and the 7.5 ns cases at 6.666 ns. Each run
+must end in ``BENCH FAIL`` with the first message given.
 
 ===========================  =================================  ==================================================
 Target                       Case and change                    First message
 ===========================  =================================  ==================================================
 ``bench-schedule-bad``       ``ties``, ``meta.hex`` cut after   ``meta.hex has no loop schedule in words 2 and 3``
                              word 1
+``bench-meta-short-bad``     ``ties``, ``meta.hex`` cut after   ``meta.hex has no core_clk period in word 9``
+                             word 8
 ``bench-push-bad``           ``nominal`` with backpressure,     ``stat_dec_lost in a cycle without a decision push
                              word 4 set to 28                   (s_close + 28)``
 ``bench-freeze-status-bad``  ``freeze_odd``, word 5 set to 3    ``after symbol 29: stat_frozen 1 freeze symbol 30,
@@ -547,6 +577,8 @@ Target                       Case and change                    First message
                              ``freeze.hex`` set to s_close      31``
 ``bench-slip-pending-bad``   ``slip``, word 7 set to 2          ``stat_slip_pending high with no slip waiting``
 ``bench-slip-done-bad``      ``slip``, word 8 set to 2          ``stat_slip_done for symbol 0, which ends at 50``
+``bench-lane-period-bad``    ``nominal`` of                     ``clock 6.666 ns, but the case in
+                             ``tests/cases/lane/`` at 6.666 ns  tests/cases/lane/nominal/ is made for 7500 ps``
 ===========================  =================================  ==================================================
 
 The values that assumed one grade or release were replaced as follows.
@@ -582,6 +614,8 @@ Lane bench, before                                Now
 default clock of 7.5 ns                           none: a run without ``+period_ns`` fails
 ``rst_n`` pulse of 2 ns, 1 ns after the call      a quarter period, an eighth of a period after the call
 0.5 ns waits after an edge                        a sixteenth of a period
+one set of lane cases, drawn at 7.5 ns, for both  ``tests/cases/lane_150/`` at 6.666 ns, and ``meta.hex`` word 9
+grades                                            checked against ``+period_ns`` at time 0
 strobes at s_close + 4 and s_close + 29           ``meta.hex`` words 2 and 3 from the model; a case without them
                                                   fails
 end of the ``stat_freq`` check at s_close + 59    the NCO load cycle + 30

@@ -94,10 +94,13 @@ def throughput(segment, cycle_ps):
 def main():
     parser = argparse.ArgumentParser(description="Write the lane and chip case files.")
     parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
-    parser.add_argument("--only", nargs="*", help="case names, as lane/NAME or chip/NAME")
+    parser.add_argument("--only", nargs="*",
+                        help="case names, as lane/NAME or chip/NAME, whatever the root")
     parser.add_argument("--period-ps", type=int, default=CYCLE_PS,
-                        help="core_clk period of the chip cases")
+                        help="core_clk period of the cases")
     parser.add_argument("--chip-root", default="chip", help="folder of the chip cases under --out")
+    parser.add_argument("--lane-root",
+                        help=f"folder of the lane cases under --out (lane at {CYCLE_PS} ps)")
     arguments = parser.parse_args()
     period_ps = arguments.period_ps
     chip_root = arguments.out / arguments.chip_root
@@ -106,15 +109,18 @@ def main():
           f"core_clk {period_ps} ps")
     wanted = set(arguments.only or [])
 
-    # The lane cases count cycles, and their streams are made at the model's own period alone.
-    if period_ps != CYCLE_PS:
-        print(f"lane cases left as they are, since they are made at {CYCLE_PS} ps only")
+    # Keep the lane cases of the model's own period out of reach of another period's run
+    lane_root = arguments.lane_root
+    if lane_root is None and period_ps == CYCLE_PS:
+        lane_root = "lane"
+    if lane_root is None:
+        print(f"lane cases left as they are, since no --lane-root is given for {period_ps} ps")
     for name, build in LANE_CASES.items():
-        if period_ps != CYCLE_PS or (wanted and f"lane/{name}" not in wanted):
+        if lane_root is None or (wanted and f"lane/{name}" not in wanted):
             continue
-        print(f"lane case {name}", flush=True)
-        case = build()
-        write_lane_case(arguments.out / "lane" / name, case)
+        print(f"lane case {name} at {period_ps} ps", flush=True)
+        case = build(period_ps)
+        write_lane_case(arguments.out / lane_root / name, case, period_ps)
         describe_lane(case)
 
     chip_names = [name for name in CHIP_CASES if not wanted or f"chip/{name}" in wanted]

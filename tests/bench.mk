@@ -2,8 +2,9 @@
 
 BENCH_BAD_OUT ?= build/bench_bad
 
-LANE_BAD := bench-schedule-bad bench-push-bad bench-freeze-status-bad bench-symbol-count-bad \
-  bench-symbol-end-bad bench-slip-pending-bad bench-slip-done-bad
+LANE_BAD := bench-schedule-bad bench-meta-short-bad bench-push-bad bench-freeze-status-bad \
+  bench-symbol-count-bad bench-symbol-end-bad bench-slip-pending-bad bench-slip-done-bad \
+  bench-lane-period-bad
 
 .PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad $(LANE_BAD)
 bench-bad: bench-revision-bad bench-latency-bad bench-period-bad $(LANE_BAD)
@@ -61,10 +62,19 @@ bench-schedule-bad:
 	mkdir -p $(BENCH_BAD_OUT)/lane
 	cp -r tests/cases/lane/ties $(BENCH_BAD_OUT)/lane/
 	head -n 3 tests/cases/lane/ties/meta.hex > $(BENCH_BAD_OUT)/lane/ties/meta.hex
-	$(SIM) tb/lane/files.f ppmrx_lane_tb +case=ties +case_root=$(BENCH_BAD_OUT)/lane/ +period_ns=6.666 > $(BENCH_BAD_OUT)/schedule.log 2>&1 || true
+	$(SIM) tb/lane/files.f ppmrx_lane_tb +case=ties +case_root=$(BENCH_BAD_OUT)/lane/ +period_ns=7.5 > $(BENCH_BAD_OUT)/schedule.log 2>&1 || true
 	grep -q "meta.hex has no loop schedule in words 2 and 3" $(BENCH_BAD_OUT)/schedule.log
 	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/schedule.log
 	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/schedule.log
+
+# Run a lane case whose meta.hex ends before the period in word 9
+bench-meta-short-bad:
+	rm -rf $(BENCH_BAD_OUT)/meta_short
+	mkdir -p $(BENCH_BAD_OUT)/meta_short
+	cp -r tests/cases/lane/ties $(BENCH_BAD_OUT)/meta_short/
+	head -n 10 tests/cases/lane/ties/meta.hex > $(BENCH_BAD_OUT)/meta_short/ties/meta.hex
+	$(call run_bad_lane,$(BENCH_BAD_OUT)/meta_short,ties)
+	$(call expect_bench_fail,$(BENCH_BAD_OUT)/meta_short.log,case ties: .*meta.hex has no core_clk period in word 9)
 
 # Expect the decision push a cycle late, where no lost decision can match it
 bench-push-bad:
@@ -105,6 +115,13 @@ bench-slip-done-bad:
 	$(call lane_case_with_word,$(BENCH_BAD_OUT)/slip_done,slip,8,2)
 	$(call run_bad_lane,$(BENCH_BAD_OUT)/slip_done,slip)
 	$(call expect_bench_fail,$(BENCH_BAD_OUT)/slip_done.log,stat_slip_done for symbol 0$(comma) which ends at 50)
+
+# Run the 133.3 MHz lane cases at the 150 MHz period
+bench-lane-period-bad:
+	mkdir -p $(BENCH_BAD_OUT)
+	$(SIM) tb/lane/files.f ppmrx_lane_tb +case=nominal +period_ns=6.666 > $(BENCH_BAD_OUT)/lane_period.log 2>&1 || true
+	grep -q "^BENCH FAIL clock 6.666 ns, but the case in tests/cases/lane/nominal/ is made for 7500 ps" $(BENCH_BAD_OUT)/lane_period.log
+	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/lane_period.log
 
 # Run the chip runs of the lane-enable and lock-loss logic on hand-made mutants of it
 .PHONY: feature-mutants

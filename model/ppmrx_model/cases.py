@@ -94,21 +94,21 @@ def photon_case(name, plan, seed, config=None):
     return LaneCase(name, lane, words, plan, patterns)
 
 
-def nominal_case(seed):
+def nominal_case(seed, cycle_ps=CYCLE_PS):
     rng = np.random.default_rng(seed)
-    return photon_case("nominal", nominal_plan(400, rng), seed)
+    return photon_case("nominal", nominal_plan(400, rng, cycle_ps=cycle_ps), seed)
 
 
-def drift_case(name, scale, seed):
+def drift_case(name, scale, seed, cycle_ps=CYCLE_PS):
     rng = np.random.default_rng(seed)
-    return photon_case(name, nominal_plan(2000, rng, scale=scale), seed)
+    return photon_case(name, nominal_plan(2000, rng, scale=scale, cycle_ps=cycle_ps), seed)
 
 
-def freeze_case(seed):
+def freeze_case(seed, cycle_ps=CYCLE_PS):
     # Set freeze at a sampling edge, clear it one sample after an edge, set
     # it in the sample before an edge and clear it mid-symbol.
     rng = np.random.default_rng(seed)
-    plan = nominal_plan(240, rng, phase=0.0)
+    plan = nominal_plan(240, rng, phase=0.0, cycle_ps=cycle_ps)
     changes = [("edge", 30, 1), ("after", 92, 0), ("before", 130, 1), ("middle", 200, 0)]
     state = {"freeze": 0, "next": 0, "after": None}
 
@@ -133,12 +133,12 @@ def freeze_case(seed):
     return case
 
 
-def kchange_case(seed):
+def kchange_case(seed, cycle_ps=CYCLE_PS):
     # Hold each cfg_k value over a few sampling edges and change it at a
     # random point of a symbol. A short value lasts three samples and is
     # never sampled.
     rng = np.random.default_rng(seed)
-    plan = nominal_plan(180, rng, phase=0.0)
+    plan = nominal_plan(180, rng, phase=0.0, cycle_ps=cycle_ps)
     steps = ([0] + list(range(1, K_MAX + 1)) + [K_MAX + 1, 7]
              + [4, 0, 2, 7, 5, K_MAX + 1, 3, 1, K_MAX, 4])
     shorts = {2: 5, 5: 0, 9: 7, 13: 2}
@@ -168,13 +168,13 @@ def kchange_case(seed):
     return case
 
 
-def lane_slip_case(seed):
+def lane_slip_case(seed, cycle_ps=CYCLE_PS):
     # Start 37 slots late and insert gaps that the slip requests remove. A
     # request of 0 and one made while a slip is pending must be ignored, and
     # the last request falls in the sample that closes symbol 78, so it
     # applies to symbol 79.
     gaps = {20: 1, 40: 63, 60: 20, 80: 6}
-    plan = clean_plan(100, offset=37, gaps=gaps)
+    plan = clean_plan(100, offset=37, gaps=gaps, cycle_ps=cycle_ps)
     requests = [(0, "middle", 37), (10, "middle", 0), (19, "middle", 1), (39, "middle", 63),
                 (39, "after", 5), (59, "middle", 20), (78, "close", 6)]
     state = {"next": 0, "last": None}
@@ -301,13 +301,13 @@ def ties_case(seed):
     return case
 
 
-def gains_case(seed):
+def gains_case(seed, cycle_ps=CYCLE_PS):
     # Step the loop gains through values that set and clear every bit of
     # cfg_kp and cfg_ki, each held over several sampling edges and changed at
     # a random sample. Two short values last three samples and are never
     # sampled.
     rng = np.random.default_rng(seed)
-    plan = nominal_plan(400, rng)
+    plan = nominal_plan(400, rng, cycle_ps=cycle_ps)
     steps = [(10, 7), (9, 8), (12, 5), (6, 5), (13, 6), (10, 0), (0, 6), (10, 7)]
     shorts = {1: (1, 1), 5: (0, 0)}
     values = []
@@ -338,11 +338,11 @@ def gains_case(seed):
     return case
 
 
-def freeze_odd_case(seed):
+def freeze_odd_case(seed, cycle_ps=CYCLE_PS):
     # Set freeze in the second half of symbol 30 and clear it in that of
     # symbol 70, so the frozen symbols start at an odd number.
     rng = np.random.default_rng(seed)
-    plan = nominal_plan(120, rng, phase=0.0)
+    plan = nominal_plan(120, rng, phase=0.0, cycle_ps=cycle_ps)
     changes = [(30, 1), (70, 0)]
     state = {"freeze": 0, "next": 0}
 
@@ -515,18 +515,20 @@ def clamp_gains_case(seed):
     return case
 
 
+# Each lane case takes the core_clk period in ps. The crafted ones place hits by sample and bin,
+# so they come out the same at every period.
 LANE_CASES = {
-    "nominal": lambda: nominal_case(11),
-    "slow": lambda: drift_case("slow", 1.001, 12),
-    "fast": lambda: drift_case("fast", 0.999, 13),
-    "ties": lambda: ties_case(14),
-    "freeze": lambda: freeze_case(15),
-    "kchange": lambda: kchange_case(16),
-    "slip": lambda: lane_slip_case(17),
-    "gains": lambda: gains_case(18),
-    "freeze_odd": lambda: freeze_odd_case(19),
-    "boundary": lambda: boundary_case(20),
-    "clamp_gains": lambda: clamp_gains_case(30),
+    "nominal": lambda cycle_ps: nominal_case(11, cycle_ps),
+    "slow": lambda cycle_ps: drift_case("slow", 1.001, 12, cycle_ps),
+    "fast": lambda cycle_ps: drift_case("fast", 0.999, 13, cycle_ps),
+    "ties": lambda cycle_ps: ties_case(14),
+    "freeze": lambda cycle_ps: freeze_case(15, cycle_ps),
+    "kchange": lambda cycle_ps: kchange_case(16, cycle_ps),
+    "slip": lambda cycle_ps: lane_slip_case(17, cycle_ps),
+    "gains": lambda cycle_ps: gains_case(18, cycle_ps),
+    "freeze_odd": lambda cycle_ps: freeze_odd_case(19, cycle_ps),
+    "boundary": lambda cycle_ps: boundary_case(20),
+    "clamp_gains": lambda cycle_ps: clamp_gains_case(30),
 }
 
 
@@ -869,11 +871,11 @@ def write_hex(path, title, words, digits):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def lane_meta(case):
-    # Give the lane bench the count of samples and symbols and each cycle of the schedule that it
-    # checks.
+def lane_meta(case, cycle_ps=CYCLE_PS):
+    # Give the lane bench the count of samples and symbols, each cycle of the schedule that it
+    # checks, and the core_clk period of the case.
     return [case.samples, len(case.decided), WINDOW_DONE, LOOP_DELAY, DECISION_PUSH,
-            FREEZE_SHOWN, SYMBOL_SHOWN, SLIP_PENDING, SLIP_DONE]
+            FREEZE_SHOWN, SYMBOL_SHOWN, SLIP_PENDING, SLIP_DONE, cycle_ps]
 
 
 def status_symbols(case):
@@ -893,13 +895,13 @@ def status_symbols(case):
     return symbols
 
 
-def write_lane_case(directory, case):
+def write_lane_case(directory, case, cycle_ps=CYCLE_PS):
     directory = Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
     symbols = case.decided
     title = f"lane case {case.name}"
 
-    write_hex(directory / "meta.hex", title, lane_meta(case), 8)
+    write_hex(directory / "meta.hex", title, lane_meta(case, cycle_ps), 8)
     write_hex(directory / "stim.hex", title, case.words, 10)
     write_hex(directory / "decisions.hex", title,
               [((symbol.number & SYMBOL_MASK) << 48) | (symbol.k << 40)

@@ -12,8 +12,11 @@ from ppmrx_model.frontend import lane_hits, macro_hit
 from ppmrx_model.lane import (DECISION_PUSH, FREEZE_SHOWN, LOOP_DELAY, LOOP_LATENCY, SLIP_DONE,
                               SLIP_PENDING, SYMBOL_SHOWN, WINDOW_DONE, Lane, clamp, gain,
                               pack_stim, rank)
-from ppmrx_model.params import (FREQ_NOM, FREQ_SPAN, HALVES, K_MAX, K_RESET,
+from ppmrx_model.params import (CYCLE_PS, FREQ_NOM, FREQ_SPAN, HALVES, K_MAX, K_RESET,
                                 PACKAGE_FILE, RANK_DEPTH, REPOSITORY, SLOTS, read_package)
+
+LANE_ROOTS = [("lane", CYCLE_PS), ("lane_150", 6666)]
+CRAFTED_CASES = ["ties", "boundary", "clamp_gains"]
 
 
 def run(samples, drive):
@@ -178,14 +181,15 @@ def test_schedule_follows_the_pipeline():
     assert (FREEZE_SHOWN, SYMBOL_SHOWN, SLIP_PENDING, SLIP_DONE) == (2, 2, 1, 1)
 
 
-def test_lane_meta_carries_the_schedule(tmp_path):
+@pytest.mark.parametrize("period_ps", [CYCLE_PS, 6666])
+def test_lane_meta_carries_the_schedule_and_period(tmp_path, period_ps):
     samples = 32 * 6
     lane = run(samples, quiet(kp=0, ki=0))
     words = [pack_stim(**settings(kp=0, ki=0))] * samples
     case = LaneCase("short", lane, words)
-    write_lane_case(tmp_path, case)
+    write_lane_case(tmp_path, case, period_ps)
     meta = meta_words(tmp_path / "meta.hex")
-    assert meta == [samples, len(case.decided)] + SCHEDULE
+    assert meta == [samples, len(case.decided)] + SCHEDULE + [period_ps]
     assert meta[3] - meta[2] == LOOP_LATENCY
 
     # freeze.hex lists one symbol more, with its end
@@ -209,18 +213,31 @@ def test_lane_case_needs_the_next_symbol_end(tmp_path):
         write_lane_case(tmp_path, case)
 
 
+@pytest.mark.parametrize("root, period_ps", LANE_ROOTS)
 @pytest.mark.parametrize("name", sorted(LANE_CASES))
-def test_committed_lane_cases_carry_the_schedule(name):
+def test_committed_lane_cases_carry_the_schedule(root, period_ps, name):
     # A case made before a change to the schedule would hold the lane bench to the old one.
-    meta = meta_words(REPOSITORY / "tests" / "cases" / "lane" / name / "meta.hex")
-    assert len(meta) == 9
-    assert meta[2:] == SCHEDULE
+    meta = meta_words(REPOSITORY / "tests" / "cases" / root / name / "meta.hex")
+    assert len(meta) == 10
+    assert meta[2:] == SCHEDULE + [period_ps]
 
 
-def test_slip_case_gives_each_slipped_end():
+@pytest.mark.parametrize("name", CRAFTED_CASES)
+def test_crafted_lane_cases_equal_at_both_periods(name):
+    for file in ["meta.hex", "stim.hex", "decisions.hex", "loop.hex", "window.hex", "freeze.hex"]:
+        words = [meta_words(REPOSITORY / "tests" / "cases" / root / name / file)
+                 for root, period_ps in LANE_ROOTS]
+        if file == "meta.hex":
+            words = [meta[:-1] for meta in words]
+        assert words[0] == words[1]
+
+
+@pytest.mark.parametrize("root", [root for root, period_ps in LANE_ROOTS])
+def test_slip_case_gives_each_slipped_end(root):
     # The bench expects stat_slip_done in cycle end + SLIP_DONE of each slipped symbol.
-    case = LANE_CASES["slip"]()
-    freeze = meta_words(REPOSITORY / "tests" / "cases" / "lane" / "slip" / "freeze.hex")
+    period_ps = dict(LANE_ROOTS)[root]
+    case = LANE_CASES["slip"](period_ps)
+    freeze = meta_words(REPOSITORY / "tests" / "cases" / root / "slip" / "freeze.hex")
     ends = [(word >> 32) + ((word >> 24) & 0xFF) for word in freeze]
     assert ends == [symbol.s_end for symbol in case.lane.symbols[:len(freeze)]]
     slipped = [symbol for symbol in case.lane.symbols if symbol.slip]

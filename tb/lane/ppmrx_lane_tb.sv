@@ -9,7 +9,7 @@ module ppmrx_lane_tb;
   localparam int SYMBOL_DEPTH = 1 << 13;
   localparam int WINDOW_DEPTH = 1 << 17;
   localparam logic [63:0] EMPTY = '1;
-  localparam int META_WORDS = 9;
+  localparam int META_WORDS = 10;
 
   // Keep the window read bounds fixed, since the register file's SPI budget for a window read
   // rests on them: the interface's first acknowledge in cycle c + 5 and the specification's
@@ -331,6 +331,19 @@ module ppmrx_lane_tb;
     end
   endtask
 
+  // Fail a run whose clock is not the one that the case was made for
+  task automatic check_period();
+    int case_period_ps;
+    meta_word(9, "core_clk period", case_period_ps);
+    if (meta_missing) begin
+      finish_run();
+    end else if (longint'(period_ns * 1000.0) != longint'(case_period_ps)) begin
+      fail($sformatf("clock %.3f ns, but the case in %s is made for %0d ps", period_ns, case_dir,
+                     case_period_ps));
+      finish_run();
+    end
+  endtask
+
   // Clock
   initial begin
     wait (period_ns > 0.0);
@@ -360,6 +373,7 @@ module ppmrx_lane_tb;
     $display("lane bench: case %s%s, clock %.3f ns", case_name,
              backpressure ? " with backpressure" : "", period_ns);
     load_case();
+    check_period();
 
     // Assert the reset after time 0, so that every simulator sees its falling edge
     #(period_ns * 0.25ns);

@@ -151,8 +151,8 @@ base layout. The constraints of each grade are in the hand-off
 | `make signoff` | builds both levels of release 2.0 from the RTL, runs the four sign-off configurations one at a time and every own check at both grades, and prints each verdict; `SIGNOFF_JOBS` (default 8) sets the sign-off command's cores |
 | `make handoff` | collects the hand-off views of both grades and the front end's boundary reports under `build/handoff/`, after `make signoff` |
 | `make bondout` | writes the bond-out table from the final layout |
-| `make cases` | regenerates the testbench cases from the reference model, the chip's at both grades |
-| `make bench-bad` | the testbench runs that must fail: a wrong revision, loop latency or period at the chip, and lane cases with a word of their schedule or a symbol end missing or wrong |
+| `make cases` | regenerates the testbench cases of both levels from the reference model at both grades |
+| `make bench-bad` | the testbench runs that must fail: a wrong revision, loop latency or period at the chip, and lane cases run at the wrong period or with a word of their schedule or a symbol end missing or wrong |
 | `make lane-final`, `make chip-final` | runs a level of release 2.0 from synthesis to its final layout |
 | `make check-padring` | compares the chip's pad ring and bond-out with release 1.2's |
 | `make antenna-strict` | runs the kit's antenna deck on the chip GDS with drivers that only a higher metal joins counted too, and fails on any marker |
