@@ -643,14 +643,17 @@ them fixed and takes them from no case. The interface specification
 the specification's section Diagnostic read gives 24 cycles. The bench
 checks c + 5 to c + 24 and prints each run's longest read.
 
-On the 2.0 RTL the longest read is 22 cycles in every lane run but
-``boundary`` and ``clamp_gains``, which hold the frequency word at the upper
-clamp. There 3 and 8 reads take 23 cycles, at both grades, one cycle beyond
-the interface's c + 22, which the SPI budget also counts. With 23 cycles
-the core side of an SPI window read would take 30 cycles (225 ns at 7.5 ns,
-200 ns at 6.666 ns) against the 238.8 ns that the slave allows. This is a
-listed miss against the interface specification. The bench keeps the
-specification's 24 cycles, so the runs pass.
+On the 2.0 RTL the longest read of a lane run is 22 or 23 cycles. Reads
+of 23 cycles come in ``boundary`` and ``clamp_gains`` at both grades (3 and
+8 of them in runs through ``tools/simulate.sh``), where the frequency word
+sits at the upper clamp and the banks are written most often. They also
+come now and then in other runs, whose reads the bench times at random:
+``fast`` at 6.666 ns through ``tools/simulate.sh``, and ``slow`` at 7.5 ns
+in sign-off's runs. That is one cycle beyond the interface's c + 22, which the SPI budget also
+counts. With 23 cycles the core side of an SPI window read would take 30
+cycles (225 ns at 7.5 ns, 200 ns at 6.666 ns) against the 238.8 ns that the
+slave allows. This is a listed miss against the interface specification.
+The bench keeps the specification's 24 cycles, so the runs pass.
 
 The old ``rst_n`` pulse ran past the falling edge at 6.666 ns, so the count
 of acknowledges after a reset started a cycle late there. A hand-made
