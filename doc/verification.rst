@@ -64,20 +64,48 @@ and the time of ``lock``, which the bench checks.
 Lane case files
 ~~~~~~~~~~~~~~~
 
-A lane case lives in ``tests/cases/lane/NAME/``. A symbol is listed in
-``decisions.hex``, ``loop.hex``, ``window.hex`` and ``freeze.hex`` when its
-s_close lies at least 40 samples before the end of the stimulus. The
-stimulus runs on without hits for at least 104 samples after the last
-photon, so the last listed symbols are empty.
+A lane case lives in ``tests/cases/lane/NAME/`` for a 7.5 ns clock and in
+``tests/cases/lane_150/NAME/`` for 6.666 ns (section Speed grades). A
+symbol is listed in ``decisions.hex``, ``loop.hex`` and ``window.hex`` when
+its s_close lies at least 40 samples before the end of the stimulus, and
+``freeze.hex`` lists one symbol more. The stimulus runs on without hits for
+at least 104 samples after the last photon, so the last listed symbols are
+empty.
 
 ``meta.hex``
-    Four 32-bit words on separate lines: the number of samples, the number
-    of listed symbols, and the cycles after s_close in which
-    ``stat_window_done`` and ``stat_nco_load`` are high (4 and 29 in
-    release 1.2). The model writes the last two from its loop schedule, so
-    a stage added inside the loop changes the model and the cases, and the
-    testbench stays as it is. A case whose ``meta.hex`` lacks words 2 and
-    3, or gives a word 3 that is not above word 2, fails at load.
+    Ten 32-bit words on separate lines. Words 2 to 8 are cycles of the
+    lane's schedule, which the model writes from its own constants
+    (``model/ppmrx_model/lane.py``), so a release that adds or moves a stage
+    changes the model and the cases, and the testbench stays as it is.
+
+    ====  ============================================================  ==============
+    Word  Content                                                       Release 2.0
+    ====  ============================================================  ==============
+    0     number of samples
+    1     number of listed symbols
+    2     cycle after s_close in which ``stat_window_done`` is high     5 (4 in 1.2)
+    3     cycle after s_close in which ``stat_nco_load`` is high        31 (29 in 1.2)
+    4     edge after s_close at which the decision is pushed, and the   27
+          cycle in which ``stat_dec_lost`` is high if it is dropped
+    5     cycle after s_close from which ``stat_frozen`` and            2
+          ``stat_freeze_symbol`` show the settings sampled at edge
+          s_close + 1
+    6     cycle after a symbol's end sample from which ``stat_symbol``  2
+          counts it
+    7     cycle after the edge that registers a slip request from       1
+          which ``stat_slip_pending`` is high
+    8     cycle after the slipped symbol's end sample in which          1
+          ``stat_slip_done`` is high and ``stat_slip_pending`` is low
+    9     ``core_clk`` period in ps that the case is made for           7500 or 6666
+    ====  ============================================================  ==============
+
+    The model derives word 4 from its loop pipeline, as the merge of word
+    15 four cycles after its read and the two detector stages, and word 3
+    from word 4 and the four cycles of the filter, the bin multiples and
+    the NCO load. A case whose ``meta.hex`` lacks a word fails at load, and
+    so does one whose word 3 is not above word 2, whose word 4 does not lie
+    between them, or whose words 5 to 8 are below 1. A run whose
+    ``+period_ns`` differs from word 9 by 1 ps or more fails at time 0.
 
 ``stim.hex``
     One 40-bit word a sample, in sample order. The testbench drives the
@@ -116,9 +144,13 @@ photon, so the last listed symbols are empty.
     within a symbol.
 
 ``freeze.hex``
-    One 64-bit word for each symbol end: bits 63:32 s_close, bit 16 the
-    frozen flag in effect for the next symbol, 15:0 the freeze symbol
-    reported from edge s_close + 1 on.
+    One 64-bit word for each symbol end, for the listed symbols and the
+    one after them: bits 63:32 s_close, 31:24 the samples from s_close to
+    the sample in which the symbol ends (0 unless a slip lengthens the
+    symbol), bit 16 the frozen flag in effect for the next symbol, 15:0
+    the freeze symbol reported from cycle s_close + word 5 on. The extra
+    symbol gives the last listed one the end of its status, and the
+    generator refuses a case in which it does not end within the stimulus.
 
 Lane cases
 ~~~~~~~~~~
@@ -469,27 +501,51 @@ then turns the erasure into a wrong decision.
 Speed grades
 ------------
 
-Both testbenches serve both grades of the core clock, and they are held as
-they stand for the whole of release 2.0, so that no speed gain can come
-from a weaker bench. Sign-off appends ``+period_ns`` with the design's core
-period to every run. The 150 MHz design files (``designs/lane_150.json``
-and ``designs/chip_150.json``) give 6.666 ns, and the chip's add
-``+case_root=tests/cases/chip_150/``. CI runs every run of both benches at
-both grades.
+Both testbenches serve both grades of the core clock, and a change to them
+within release 2.0 keeps every check at least as strict, so that no speed
+gain can come from a weaker bench. Sign-off appends ``+period_ns`` with the
+design's core period to every run. The 150 MHz design files
+(``designs/lane_150.json`` and ``designs/chip_150.json``) give 6.666 ns and
+add ``+case_root=tests/cases/lane_150/`` and
+``+case_root=tests/cases/chip_150/`` to their runs. CI runs every run of
+both benches at both grades.
 
-The lane cases count samples, bins and NCO words, and one set serves both
-grades. Eight of them were drawn from photon times at 7.5 ns, so at
-6.666 ns the same samples stand for 178 ps of rms jitter instead of 200 ps.
-Nothing that the lane bench checks depends on that. The chip cases are
-made for one period each. ``make cases`` writes them at 7500 ps under
-``tests/cases/chip/`` and at 6666 ps under ``tests/cases/chip_150/``
-(``make_cases.py --period-ps 6666 --chip-root chip_150``). A fine bin is
-floor(8 x offset / period) in whole picoseconds, the front-end model's own
-formula, so the 833.25 ps bins of the faster grade hold 833 or 834 ps. An
-SPI frame takes 2.64 us at both grades, so the cases that the host paces
-(``resets``, ``stalls``, ``spi``, ``kchange``, ``slip``, ``gains`` and the
-three enable cases) are stretched by 7500 / period and last as long in
-time. ``workload``, ``ppm_plus`` and ``ppm_minus`` keep their symbol counts.
+Every case is made for one period. ``make cases`` writes the lane and chip
+cases at 7500 ps under ``tests/cases/lane/`` and ``tests/cases/chip/``, and
+at 6666 ps under ``tests/cases/lane_150/`` and ``tests/cases/chip_150/``
+(``make_cases.py --period-ps 6666 --chip-root chip_150 --lane-root
+lane_150``). Without ``--lane-root`` the generator writes lane cases at
+7500 ps alone, so that a run at another period can't overwrite them. The
+eight photon-driven lane cases are drawn from photon times at the case's
+period, with a slot of half the period and the jitter in ps of the stream
+table, so the faster grade's lane sees 200 ps of rms jitter in a nominal
+stream and 150 ps in a clean one, as the slower grade's does. Release 2.0
+was signed off with one set for both grades, whose samples stood for
+178 ps instead of 200 ps at 6.666 ns. ``ties``, ``boundary`` and
+``clamp_gains`` place their hits by sample and bin, so they come out the
+same at both periods and differ only in ``meta.hex`` word 9. The generator
+gives these figures for the photon-driven cases at 6666 ps.
+
+==========  =============  ============  =========  ======  ======
+Case        Lock (symbol)  Slot offset   Phase rms  Erased  Wrong
+==========  =============  ============  =========  ======  ======
+nominal     5              0             322 ps     13.9%   2.3%
+slow        65             0             267 ps     14.5%   1.5%
+fast        0              0             263 ps     16.5%   1.8%
+freeze      0              0             242 ps     22.1%   1.3%
+kchange     0              0             249 ps     36.7%   11.1%
+slip        0              +37           245 ps     1.0%    0
+gains       254            -3            217 ps     26.7%   15.8%
+freeze_odd  0              0             255 ps     15.8%   0.8%
+==========  =============  ============  =========  ======  ======
+
+A fine bin is floor(8 x offset / period) in whole picoseconds, the
+front-end model's own formula, so the 833.25 ps bins of the faster grade
+hold 833 or 834 ps. An SPI frame takes 2.64 us at both grades, so the chip
+cases that the host paces (``resets``, ``stalls``, ``spi``, ``kchange``,
+``slip``, ``gains`` and the three enable cases) are stretched by
+7500 / period and last as long in time. ``workload``, ``ppm_plus`` and
+``ppm_minus`` keep their symbol counts.
 
 Each chip case root holds ``release.hex``, three words from the model: the
 expected ``REVISION`` (``model/ppmrx_model/lock.py``), the loop latency in
@@ -499,6 +555,31 @@ cycles (``model/ppmrx_model/lane.py``) and the period in ps. Plusargs
 0, and so does a missing file. ``make bench-bad`` shows each of these
 fail: the ``enable`` run expecting ``REVISION`` 0x0101, the ``workload``
 run expecting a loop latency of 33, and the 7.5 ns cases run at 6.666 ns.
+
+For the lane bench, ``make bench-bad`` runs copies of lane cases under
+``build/`` (``BENCH_BAD_OUT``) at 7.5 ns, each with one field of the case
+files missing or set wrong, and the 7.5 ns cases at 6.666 ns. Each run
+must end in ``BENCH FAIL`` with the first message given.
+
+===========================  =================================  ==================================================
+Target                       Case and change                    First message
+===========================  =================================  ==================================================
+``bench-schedule-bad``       ``ties``, ``meta.hex`` cut after   ``meta.hex has no loop schedule in words 2 and 3``
+                             word 1
+``bench-meta-short-bad``     ``ties``, ``meta.hex`` cut after   ``meta.hex has no core_clk period in word 9``
+                             word 8
+``bench-push-bad``           ``nominal`` with backpressure,     ``stat_dec_lost in a cycle without a decision push
+                             word 4 set to 28                   (s_close + 28)``
+``bench-freeze-status-bad``  ``freeze_odd``, word 5 set to 3    ``after symbol 29: stat_frozen 1 freeze symbol 30,
+                                                                expected 0 and 0``
+``bench-symbol-count-bad``   ``ties``, word 6 set to 3          ``stat_symbol 1, expected 0``
+``bench-symbol-end-bad``     ``slip``, every end in             ``no stat_slip_done after symbol 0, which ends at
+                             ``freeze.hex`` set to s_close      31``
+``bench-slip-pending-bad``   ``slip``, word 7 set to 2          ``stat_slip_pending high with no slip waiting``
+``bench-slip-done-bad``      ``slip``, word 8 set to 2          ``stat_slip_done for symbol 0, which ends at 50``
+``bench-lane-period-bad``    ``nominal`` of                     ``clock 6.666 ns, but the case in
+                             ``tests/cases/lane/`` at 6.666 ns  tests/cases/lane/nominal/ is made for 7500 ps``
+===========================  =================================  ==================================================
 
 The values that assumed one grade or release were replaced as follows.
 
@@ -533,11 +614,46 @@ Lane bench, before                                Now
 default clock of 7.5 ns                           none: a run without ``+period_ns`` fails
 ``rst_n`` pulse of 2 ns, 1 ns after the call      a quarter period, an eighth of a period after the call
 0.5 ns waits after an edge                        a sixteenth of a period
+one set of lane cases, drawn at 7.5 ns, for both  ``tests/cases/lane_150/`` at 6.666 ns, and ``meta.hex`` word 9
+grades                                            checked against ``+period_ns`` at time 0
 strobes at s_close + 4 and s_close + 29           ``meta.hex`` words 2 and 3 from the model; a case without them
                                                   fails
 end of the ``stat_freq`` check at s_close + 59    the NCO load cycle + 30
-lost decision placed by s_close + 4               the window-done cycle
+lost decision placed by s_close + 4, later by     exactly the decision push, ``meta.hex`` word 4; a lost strobe in
+the window-done cycle                             any other cycle fails
+``stat_frozen``, ``stat_freeze_symbol`` and       every cycle of every listed symbol: the freeze status from
+``stat_symbol`` once a symbol, at s_close + 8     s_close + word 5 and the count from the end sample + word 6,
+(at the next s_close in a case with slips)        with the end from ``freeze.hex``
+``stat_slip_done`` after s_close and by           exactly in cycle e + word 8, where e is the end sample from
+s_close + 36                                      ``freeze.hex``
+``stat_slip_pending`` high from the request + 3   high exactly from the request + word 7 up to the done strobe and
+to s_close, low from 3 cycles after the done      low in every other cycle; a request up to the end sample is
+strobe; nothing checked after a request at a      ignored and a later one taken, as the lane does
+symbol end
+window read acknowledged within 24 cycles         from c + 5 to c + 24 after the request in cycle c, fixed in the
+                                                  bench
 ================================================  ================================================================
+
+The window read bounds are not points of the pipeline but bounds that
+software relies on. A host reads a window word within one SPI frame, and
+the specification's SPI turnaround (section SPI turnaround for window
+reads) counts the lane's read in that frame. The bench therefore keeps
+them fixed and takes them from no case. The interface specification
+(section Window read) gives the acknowledge from cycle c + 5 to c + 22, and
+the specification's section Diagnostic read gives 24 cycles. The bench
+checks c + 5 to c + 24 and prints each run's longest read.
+
+On the 2.0 RTL the longest read of a lane run is 22 or 23 cycles. Reads
+of 23 cycles come in ``boundary`` and ``clamp_gains`` at both grades (3 and
+8 of them in runs through ``tools/simulate.sh``), where the frequency word
+sits at the upper clamp and the banks are written most often. They also
+come now and then in other runs, whose reads the bench times at random:
+``fast`` at 6.666 ns through ``tools/simulate.sh``, and ``slow`` at 7.5 ns
+in sign-off's runs. That is one cycle beyond the interface's c + 22, which the SPI budget also
+counts. With 23 cycles the core side of an SPI window read would take 30
+cycles (225 ns at 7.5 ns, 200 ns at 6.666 ns) against the 238.8 ns that the
+slave allows. This is a listed miss against the interface specification.
+The bench keeps the specification's 24 cycles, so the runs pass.
 
 The old ``rst_n`` pulse ran past the falling edge at 6.666 ns, so the count
 of acknowledges after a reset started a cycle late there. A hand-made
@@ -572,14 +688,6 @@ Some parts of the benches still follow release 1.2 or one grade:
 - At 6.666 ns the half periods of ``core_clk`` and ``out_clk`` in ps share
   no factor, so their edges now and then meet exactly, where at 7.5 ns they
   never do. Both simulators agree on every run.
-- The lane bench still holds the cycle points of the settings and slip
-  paths (the freeze and symbol check at s_close + 8, the slip done by
-  s_close + 36, the slip pending from the request + 3) and the 24-cycle
-  window-read bound. None lies on the loop, and all of them held on the 2.0
-  RTL, whose offset stage moves the window done and the decision by one
-  cycle (lane runs at 7.5 and 6.666 ns, commit 8595d56). It maps a lost
-  decision to its symbol by the window-done cycle, which holds while the
-  decision push stays ahead of the next symbol's window done.
 - ``tb/lane/files.f`` and ``tb/chip/files.f`` name every RTL file, so a
   stage added as a new module needs a line there.
 - ``designs/lane.json`` and ``designs/lane_150.json`` claim the loop of 26
