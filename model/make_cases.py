@@ -60,6 +60,8 @@ def describe_segment(index, segment):
         print(f"  {note}")
     for lane in range(LANES):
         plan = segment.plans[lane]
+        if plan is None:
+            continue
         tracking = measure(segment.decided(lane), plan, segment.patterns[lane])
         describe_tracking(f"lane {lane}: ", tracking)
         if plan.offset == 0 and not plan.poisson:

@@ -11,12 +11,14 @@ from .enable import DECISION_SHOWN, LANE_ENABLE_RESET, LaneEnable, enable_window
 from .fifo import FIFO_DEPTH, RecordFifo
 from .frontend import lane_hits
 from .lane import (DECISION_MARGIN, LOOP_DELAY, LOOP_LATENCY, SYMBOL_MASK, WINDOW_DONE, Lane,
-                   clamp, gain, pack_stim)
+                   clamp, gain, pack_stim, stim_hits)
 from .lock import REVISION
 from .params import (BINS, CYCLE_PS, FREQ_NOM, FREQ_SPAN, HALVES, HIT_LATENCY, K_MAX, K_RESET,
                      KI_RESET, KP_RESET, LANES, PIXELS, SLOTS, UNIT)
 from .photons import StreamPlan, lane_stream
 from .service import Decision, serve
+from .status import (ACCESS_EDGES, FRAME_PS, READ_LEAD_PS, WRITE_LEAD_PS, access_spacing,
+                     field_read, first_read_after_release, load_edge, open_after, open_edge)
 from .tracking import measure
 
 GENERATOR = "model/make_cases.py"
@@ -542,6 +544,7 @@ class Segment:
     enables: LaneEnable = field(default_factory=LaneEnable)
     enable_writes: list = field(default_factory=list)
     exchange: list = field(default_factory=list)
+    status: list = field(default_factory=list)
     notes: list = field(default_factory=list)
 
     def decided(self, lane):
@@ -644,6 +647,216 @@ def gains_segments(seed, cycle_ps=CYCLE_PS):
                            configs=gains)
     return [first, nominal, offset]
 
+
+# Loop latency at the clamp (review row R20.2)
+CLAMP_LOOP_GAIN = (4, 15)
+CLAMP_ERROR = 16
+CLAMP_STEPS = FREQ_SPAN // gain(CLAMP_LOOP_GAIN[1], CLAMP_ERROR)
+CLAMP_LANES = (1, 2)
+CLAMP_HOLD_ERRORS = (0, -2, -4)
+CLAMP_LEAD = 12
+CLAMP_STAGGER = 60
+CLAMP_HOLD = 100
+CLAMP_REST = 30
+CLAMP_STRETCHES = 2
+CLAMP_TAIL = 20
+RESTART_SYMBOLS = 40
+MIN_SHORT_SYMBOLS = 60
+MIN_READS = 3
+
+# Kinds of the steps in status_N.hex
+BOTH_OPEN, AFTER_OVERTAKEN, BEFORE_LOAD, AFTER_LOAD, FIRST_LOAD, CORE_RESET = range(6)
+CLAMP_READ_KINDS = 4
+
+# The bench looks for the last record once a microsecond, and a record leaves
+# the FIFO within a microsecond of its edge.
+RECORD_WAIT_PS = 2000000
+
+
+def clamp_errors(rng, lead, stretches, hold, rest, length):
+    # Error of each designed symbol: symbol 0 empty, then nominal symbols, and
+    # each stretch pushes the integrator to -FREQ_SPAN, holds the frequency word
+    # at the clamp with errors of 0 or less, and brings it back to FREQ_NOM.
+    errors = [None] + [0] * (lead - 1)
+    for stretch in range(stretches):
+        errors += [-CLAMP_ERROR] * CLAMP_STEPS
+        errors += [int(rng.choice(CLAMP_HOLD_ERRORS)) for symbol in range(hold)]
+        errors += [CLAMP_ERROR] * CLAMP_STEPS
+        errors += [0] * rest
+    return errors + [0] * (length - len(errors))
+
+
+def crafted_segment(rng, errors_by_lane, run_samples, cycle_ps):
+    # Place every hit in the half that the lane's own grid gives, as the crafted
+    # lane cases do, and send it as a photon that reaches that sample and fine
+    # bin. The lanes run at LOOP_GAIN 0x0F04, which the bench writes.
+    kp, ki = CLAMP_LOOP_GAIN
+    lanes = []
+    photons = []
+    patterns = []
+    for lane_number, errors in enumerate(errors_by_lane):
+        designs = [[0] * HALVES if error is None else error_symbol(rng, error) for error in errors]
+        model, words = crafted_lane(designs, [K_RESET] * len(designs), [(kp, ki)] * len(designs),
+                                    samples=run_samples)
+
+        # photons at the centre of each fine bin
+        hits = {}
+        placed = []
+        for sample, word in enumerate(words):
+            flags, fine = stim_hits(word)
+            if not flags:
+                continue
+            hits[sample] = (flags, fine)
+            for pixel in range(PIXELS):
+                if (flags >> pixel) & 1:
+                    bin_index = (fine >> (3 * pixel)) & 7
+                    time_ps = round((sample - HIT_LATENCY) * cycle_ps
+                                    + (2 * bin_index + 1) * cycle_ps / (2 * BINS))
+                    placed.append((time_ps, lane_number * PIXELS + pixel))
+        early = min(time_ps for time_ps, pixel in placed) < 0
+        if early or lane_hits(placed, lane_number, cycle_ps) != hits:
+            raise ValueError(f"lane {lane_number}: photons do not give the crafted hits")
+
+        # check that every designed symbol has its error
+        decided = [symbol for symbol in model.symbols if symbol.number < len(designs)]
+        wrong = [symbol.number for symbol in decided
+                 if symbol.error != (errors[symbol.number] or 0)]
+        if wrong or len(decided) < len(designs):
+            raise ValueError(f"lane {lane_number}: {len(decided)} of {len(designs)} symbols closed, "
+                             f"errors differ from the design at symbols {wrong[:8]}")
+        lanes.append(model)
+        photons.extend(placed)
+        patterns.append([[slot for slot in range(SLOTS) if design[2 * slot] + design[2 * slot + 1]]
+                         for design in designs])
+    photons.sort()
+    last = max(time_ps for time_ps, pixel in photons) // cycle_ps + HIT_LATENCY
+    listed = last + TAIL_SAMPLES + DECISION_MARGIN
+    return Segment(K_RESET, [None] * LANES, photons, patterns, lanes, listed)
+
+
+def lane_closes(segment, lane):
+    return [symbol.s_close for symbol in segment.lanes[lane].symbols]
+
+
+def clamp_read_edge(kind, previous, close):
+    # Edge that registers a read of each kind at a 25-cycle symbol n, from the
+    # s_close of n - 1 and n. A read shows the field as it is after the edge
+    # before, so a read at a load's own edge still shows the older value.
+    return {BOTH_OPEN: load_edge(previous), AFTER_OVERTAKEN: load_edge(previous) + 1,
+            BEFORE_LOAD: load_edge(close), AFTER_LOAD: load_edge(close) + 1}[kind]
+
+
+def place_clamp_reads(segment, cycle_ps):
+    # Take the 25-cycle symbols whose predecessor and successor are at least 26
+    # cycles long, in time order over the clamped lanes, and give them the four
+    # kinds of read in turn, one frame apart.
+    candidates = []
+    for lane in CLAMP_LANES:
+        closes = lane_closes(segment, lane)
+        for n in range(2, len(closes) - 1):
+            if (closes[n] - closes[n - 1] == SHORTEST_SYMBOL
+                    and closes[n - 1] - closes[n - 2] > SHORTEST_SYMBOL
+                    and closes[n + 1] - closes[n] > SHORTEST_SYMBOL
+                    and closes[n] + DECISION_MARGIN <= segment.samples):
+                candidates.append((closes[n], lane, n))
+    candidates.sort()
+
+    spacing = access_spacing(READ_LEAD_PS, READ_LEAD_PS, cycle_ps) + 1
+    earliest = access_spacing(0, 0, cycle_ps)
+    reads = []
+    for close, lane, n in candidates:
+        kind = len(reads) % CLAMP_READ_KINDS
+        closes = lane_closes(segment, lane)
+        edge = clamp_read_edge(kind, closes[n - 1], close)
+        if edge < earliest:
+            continue
+        if kind == BOTH_OPEN and open_after(closes, edge - 1) != [closes[n - 1], close]:
+            raise ValueError(f"lane {lane} symbol {n}: two measurements not open at edge {edge}")
+        reads.append((kind, field_read(closes, edge, measured=True), lane, n, close, edge))
+        earliest = edge + spacing
+    return reads
+
+
+def clamp_reset(segment, after):
+    # Set the core soft reset at an edge w in the middle of a measurement of a
+    # clamped lane, so that its NCO load never comes. A register file that keeps
+    # that measurement ends it at the lane's first NCO load after the restart.
+    lane = CLAMP_LANES[0]
+    closes = lane_closes(segment, lane)
+    for n in range(1, len(closes)):
+        edge = (open_edge(closes[n]) + load_edge(closes[n])) // 2
+        if edge >= after and closes[n] - closes[n - 1] > SHORTEST_SYMBOL:
+            if open_after(closes, edge) != [closes[n]]:
+                raise ValueError(f"lane {lane}: measurement of symbol {n} not open at edge {edge}")
+            return (CORE_RESET, 0, lane, n, closes[n], edge)
+    raise ValueError(f"lane {lane}: no symbol to set the core soft reset in after edge {after}")
+
+
+def symbol_gaps(segment, lane):
+    closes = lane_closes(segment, lane)
+    return [b - a for a, b in zip(closes, closes[1:])]
+
+
+def clamp_segments(seed, cycle_ps=CYCLE_PS):
+    # Segment 3 of gains: lanes 1 and 2 reach the upper clamp twice each, with
+    # 25- and 26-cycle symbols there and 32-cycle ones between, and lanes 0 and
+    # 3 stay nominal. Loop-latency reads fall at 25-cycle symbols, and the core
+    # soft reset is set in the middle of a measurement at the end. Segment 4
+    # starts after it with a read right after the first NCO load.
+    rng = np.random.default_rng(seed)
+    lead = host_symbols(CLAMP_LEAD, cycle_ps)
+    stagger = host_symbols(CLAMP_STAGGER, cycle_ps)
+    hold = host_symbols(CLAMP_HOLD, cycle_ps)
+    rest = host_symbols(CLAMP_REST, cycle_ps)
+    length = (lead + stagger + CLAMP_STRETCHES * (2 * CLAMP_STEPS + hold + rest)
+              + host_symbols(CLAMP_TAIL, cycle_ps))
+    starts = {CLAMP_LANES[0]: lead, CLAMP_LANES[1]: lead + stagger}
+    errors = [clamp_errors(rng, starts[lane], CLAMP_STRETCHES, hold, rest, length)
+              if lane in starts else clamp_errors(rng, length, 0, 0, 0, length)
+              for lane in range(LANES)]
+    run_samples = 32 * length + math.ceil(4 * FRAME_PS / cycle_ps) + 4 * TAIL_SAMPLES
+    clamped = crafted_segment(rng, errors, run_samples, cycle_ps)
+
+    # refuse a draw with too few 25-cycle symbols or reads
+    reads = place_clamp_reads(clamped, cycle_ps)
+    kinds = [sum(read[0] == kind for read in reads) for kind in range(CLAMP_READ_KINDS)]
+    short = {lane: symbol_gaps(clamped, lane).count(SHORTEST_SYMBOL) for lane in CLAMP_LANES}
+    if min(short.values()) < MIN_SHORT_SYMBOLS or min(kinds) < MIN_READS:
+        raise ValueError(f"clamp segment: 25-cycle symbols by lane {short}, reads by kind {kinds}, "
+                         f"at least {MIN_SHORT_SYMBOLS} and {MIN_READS} wanted")
+
+    # core soft reset after the last read and the last listed record
+    after = max(reads[-1][5] + access_spacing(READ_LEAD_PS, WRITE_LEAD_PS, cycle_ps),
+                clamped.samples + math.ceil((RECORD_WAIT_PS + WRITE_LEAD_PS) / cycle_ps)
+                + ACCESS_EDGES)
+    reset = clamp_reset(clamped, after)
+    clamped.status = reads + [reset]
+
+    # restart at nominal and read right after the first NCO load that the bench can reach
+    symbols = host_symbols(RESTART_SYMBOLS, cycle_ps)
+    restart = crafted_segment(rng, [clamp_errors(rng, symbols, 0, 0, 0, symbols)] * LANES, None,
+                              cycle_ps)
+    lane = CLAMP_LANES[0]
+    closes = lane_closes(restart, lane)
+    edge = max(load_edge(closes[0]) + 1, first_read_after_release(cycle_ps))
+    restart.status = [(FIRST_LOAD, field_read(closes, edge, measured=True), lane, 1, closes[1],
+                       edge)]
+
+    pairs = {lane: sum(a == b == SHORTEST_SYMBOL for a, b in zip(symbol_gaps(clamped, lane),
+                                                                 symbol_gaps(clamped, lane)[1:]))
+             for lane in CLAMP_LANES}
+    clamped.notes = [f"lane {lane}: {short[lane]} symbols of {SHORTEST_SYMBOL} cycles, "
+                     f"{pairs[lane]} of them right after another" for lane in CLAMP_LANES]
+    clamped.notes.append("reads " + ", ".join(f"{count} of kind {kind}"
+                                              for kind, count in enumerate(kinds))
+                         + f", from edge {reads[0][5]} to {reads[-1][5]}")
+    clamped.notes.append(f"core soft reset at edge {reset[5]}, in lane {reset[2]}'s measurement "
+                         f"of symbol {reset[3]} (s_close {reset[4]})")
+    first, second = load_edge(closes[0]), load_edge(closes[1])
+    restart.notes = [f"lane {lane} read at edge {edge}, NCO loads at edges {first} and {second}, "
+                     + ("so the read falls between them" if edge <= second else
+                        "so the read falls after both")]
+    return [clamped, restart]
 
 # Lane enable segments
 ENABLE_SPACING = 24
@@ -854,7 +1067,7 @@ CHIP_CASES = {
                                                cycle_ps=cycle_ps),
     "slip": lambda cycle_ps: clean_segments(28, [1500], offsets=(20, 5, 63, 0),
                                             cycle_ps=cycle_ps),
-    "gains": lambda cycle_ps: gains_segments(29, cycle_ps),
+    "gains": lambda cycle_ps: gains_segments(29, cycle_ps) + clamp_segments(34, cycle_ps),
     "enable": lambda cycle_ps: enable_case(31, cycle_ps),
     "enable_resets": lambda cycle_ps: enable_resets_case(32, cycle_ps),
     "enable_exchange": lambda cycle_ps: first_exchange_case(33, cycle_ps),
@@ -928,6 +1141,11 @@ def write_chip_case(directory, name, segments):
 
         if segment.enable_writes:
             write_hex(directory / f"enables_{index}.hex", title, enable_entries(segment), 16)
+        if segment.status:
+            write_hex(directory / f"status_{index}.hex", title,
+                      [(kind << 60) | (int(value > 0) << 59) | (lane << 56)
+                       | ((symbol & SYMBOL_MASK) << 40) | (s_close << 20) | edge
+                       for kind, value, lane, symbol, s_close, edge in segment.status], 16)
         if segment.exchange:
             write_hex(directory / f"exchange_{index}.hex", title,
                       [(kind << 60) | (int(written) << 59) | value
