@@ -3,7 +3,9 @@
 BENCH_BAD_OUT ?= build/bench_bad
 
 .PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad bench-schedule-bad
+.PHONY: bench-loop-bad
 bench-bad: bench-revision-bad bench-latency-bad bench-period-bad bench-schedule-bad
+bench-bad: bench-loop-bad
 
 # Expect release 1.1's REVISION, which no later chip reads
 bench-revision-bad:
@@ -28,6 +30,21 @@ bench-period-bad:
 	grep -q "core_clk 6.666 ns, but the cases in tests/cases/chip/ are made for 7500 ps" $(BENCH_BAD_OUT)/period.log
 	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/period.log
 	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/period.log
+
+# Run the gains run on the register file of the first 2.0 fix (commit 8595d56), the later of
+# the two older measurements, since a run can fail it too. No lane closes two 25-cycle symbols
+# in a row, so no clamp read fails it, but it keeps a measurement open through the core soft
+# reset and ends it at the restart's first NCO load with 63. The read at edge 94 of segment 4
+# sees that at 7.5 ns only, since at 6.666 ns the read comes after the second load.
+bench-loop-bad:
+	mkdir -p $(BENCH_BAD_OUT)
+	python3 tests/old_regfile.py first-fix $(BENCH_BAD_OUT)/regfile_first_fix.sv
+	sed 's#^rtl/chip/ppmrx_regfile.sv$$#$(BENCH_BAD_OUT)/regfile_first_fix.sv#' tb/chip/files.f > $(BENCH_BAD_OUT)/files_first_fix.f
+	grep -q "^$(BENCH_BAD_OUT)/regfile_first_fix.sv$$" $(BENCH_BAD_OUT)/files_first_fix.f
+	$(SIM) $(BENCH_BAD_OUT)/files_first_fix.f ppmrx_chip_tb +case=gains > $(BENCH_BAD_OUT)/loop.log 2>&1 || true
+	grep -q "lane 1 loop latency 63 cycles at edge 94 (symbol 1, after the first NCO load of the restart), expected 26" $(BENCH_BAD_OUT)/loop.log
+	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/loop.log
+	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/loop.log
 
 # Run a lane case whose meta.hex lacks the loop schedule
 bench-schedule-bad:

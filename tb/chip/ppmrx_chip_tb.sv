@@ -22,6 +22,10 @@ module ppmrx_chip_tb;
   // A busy register must answer within this many core cycles of retries, 40 frames at 7.5 ns.
   localparam int BUSY_CYCLES = 14080;
 
+  // A request toggle that changes 2 ns after core_clk edge E is first sampled at E + 1, and
+  // the register file carries the access out at E + 4.
+  localparam int ACCESS_EDGES = 4;
+
   // Registers
   localparam logic [14:0] REG_ID = 15'h0000;
   localparam logic [14:0] REG_CONTROL = 15'h0001;
@@ -521,8 +525,9 @@ module ppmrx_chip_tb;
   logic [7:0] host_flags = '0;
   logic [31:0] host_read_data = '0;
 
-  // A write may aim its request edge (spi_sck edge 47) at a given time, which the host
-  // reaches by stretching the low phase of spi_sck before that edge.
+  // An access may aim its request edge (spi_sck edge 15 of a read, 47 of a write or of a
+  // raw frame) at a given time, which the host reaches by stretching the low phase of
+  // spi_sck before that edge.
   realtime host_request_time = 0;
   realtime host_stretch = 0;
   bit host_late = 1'b0;
@@ -616,6 +621,8 @@ module ppmrx_chip_tb;
 
   // Shift in mode 0, most significant bit first, sampling spi_miso before each rising edge
   task automatic shift_frame();
+    int request_bit;
+    request_bit = (host_raw || host_write) ? 47 : 15;
     host_miso_word = '0;
     spi_cs_n = 1'b0;
     for (int i = 0; i < host_bits; i++) begin
@@ -624,7 +631,7 @@ module ppmrx_chip_tb;
       host_miso_word[63 - i] = spi_miso;
       // A request time from a period such as 6.666 ns can lie a fraction of the 1 ps precision
       // before the edge that the simulator places for it, which is not late.
-      if (i == 47 && host_request_time > 0) begin
+      if (i == request_bit && host_request_time > 0) begin
         if (host_request_time > $realtime - 0.5ps) begin
           host_stretch = host_request_time > $realtime ? host_request_time - $realtime : 0;
           #(host_stretch);
@@ -1862,13 +1869,17 @@ module ppmrx_chip_tb;
     check_no_events();
   endtask
 
-  // Restart the lanes under the core soft reset with new loop gains
-  task automatic change_gains(input int number, input logic [31:0] gains);
+  // Restart the lanes under the core soft reset with new loop gains. After slips the records
+  // are compared with the stream and leave the expected list behind, so such a cut is not
+  // held to the list.
+  task automatic change_gains(input int number, input logic [31:0] gains, input bit check_cut);
     realtime cut;
     $display("%0.1f ns: core soft reset to set LOOP_GAIN %h", $realtime, gains);
     cut = $realtime;
     assert_core_reset();
-    check_prefix(cut);
+    if (check_cut) begin
+      check_prefix(cut);
+    end
     write_done(REG_LOOP_GAIN, gains, "LOOP_GAIN under core reset");
     expect_read(REG_LOOP_GAIN, gains, 32'h0F0F, "LOOP_GAIN");
     fork
@@ -2040,6 +2051,177 @@ module ppmrx_chip_tb;
     end
   endtask
 
+  // Loop latency at the clamp (R20.2)
+
+  // Steps of status_N.hex, each at an edge of the segment: reads of LANE_STATUS at a 25-cycle
+  // symbol n, a read after the restart from a core soft reset, and the core soft reset
+  localparam int STATUS_DEPTH = 64;
+  localparam int BOTH_OPEN = 0;
+  localparam int AFTER_OVERTAKEN = 1;
+  localparam int BEFORE_LOAD = 2;
+  localparam int AFTER_LOAD = 3;
+  localparam int FIRST_LOAD = 4;
+  localparam int CORE_RESET = 5;
+  localparam logic [31:0] CLAMP_GAINS = 32'h0F04;
+
+  logic [63:0] status_entry [STATUS_DEPTH];
+  int status_count = 0;
+
+  task automatic load_status(input int number);
+    for (int i = 0; i < STATUS_DEPTH; i++) begin
+      status_entry[i] = '1;
+    end
+    $readmemh($sformatf("%sstatus_%0d.hex", case_dir, number), status_entry);
+    status_count = 0;
+    while (status_count < STATUS_DEPTH && status_entry[status_count] !== '1) begin
+      status_count++;
+    end
+    if (status_count == 0) begin
+      fail($sformatf("case %s segment %0d has no status list", case_name, number));
+      finish_run();
+    end
+    $display("segment %0d: %0d loop-latency steps", number, status_count);
+  endtask
+
+  function automatic string status_kind(input int kind);
+    case (kind)
+      BOTH_OPEN: return "with both measurements open";
+      AFTER_OVERTAKEN: return "just after the NCO load that its window done overtook";
+      BEFORE_LOAD: return "just before its NCO load";
+      AFTER_LOAD: return "just after its NCO load";
+      FIRST_LOAD: return "after the first NCO load of the restart";
+      default: return "core soft reset";
+    endcase
+  endfunction
+
+  // Carry out an access at the given edge after origin. Its request edge, spi_sck edge 15 of
+  // a read or 47 of a write, is held back to 2 ns after edge ACCESS_EDGES before it.
+  task automatic placed_access(input bit write, input logic [14:0] address,
+                               input logic [31:0] wdata, input realtime origin,
+                               input int edge_number, input string name,
+                               output logic [2:0] flags, output logic [31:0] data);
+    realtime request;
+    realtime start;
+    logic [7:0] status_byte;
+    request = origin + (edge_number - ACCESS_EDGES) * core_period_ns * 1ns + 2ns;
+    start = request - (write ? 95 : 31) * SPI_HALF;
+    flags = '0;
+    data = '0;
+    if (start < $realtime - 0.5ps) begin
+      fail($sformatf("%s at edge %0d comes %0.1f ns too late", name, edge_number,
+                     $realtime - start));
+      return;
+    end
+    if (start > $realtime) begin
+      #(start - $realtime);
+    end
+    host_stretch = 0;
+    host_late = 1'b0;
+    host_request_time = request;
+    spi_access(write, address, wdata, status_byte, data);
+    host_request_time = 0;
+    flags = status_byte[2:0];
+    if (host_late) begin
+      fail($sformatf("%s at edge %0d missed its request edge", name, edge_number));
+    end
+  endtask
+
+  // Read LANE_STATUS at a listed edge and compare its loop latency with the model's: the
+  // release file's value once the lane has been measured, else 0
+  task automatic status_read(input logic [63:0] entry, input realtime origin);
+    logic [2:0] flags;
+    logic [31:0] data;
+    int kind;
+    int lane;
+    int symbol;
+    int edge_number;
+    int expected;
+    kind = int'(entry[63:60]);
+    lane = int'(entry[57:56]);
+    symbol = int'(entry[55:40]);
+    edge_number = int'(entry[19:0]);
+    expected = entry[59] ? expected_loop_latency : 0;
+    placed_access(1'b0, lane_register(lane, LANE_STATUS), '0, origin, edge_number,
+                  "LANE_STATUS read", flags, data);
+    if (flags !== 3'b001) begin
+      fail($sformatf("LANE_STATUS read of lane %0d at edge %0d: flags %b", lane, edge_number,
+                     flags));
+    end else if (data[13:8] !== 6'(expected)) begin
+      fail($sformatf("lane %0d loop latency %0d cycles at edge %0d (symbol %0d, %s), expected %0d",
+                     lane, data[13:8], edge_number, symbol, status_kind(kind), expected));
+    end
+    $display("%0.1f ns: lane %0d loop latency %0d cycles at edge %0d (symbol %0d, %s)", $realtime,
+             lane, data[13:8], edge_number, symbol, status_kind(kind));
+  endtask
+
+  // Set the core soft reset at the listed edge, in the middle of a lane's measurement
+  task automatic set_core_reset_at(input logic [63:0] entry);
+    logic [2:0] flags;
+    logic [31:0] data;
+    int edge_number;
+    if (entry[63:60] != CORE_RESET) begin
+      fail($sformatf("segment %0d: status list ends without a core soft reset", segment));
+      return;
+    end
+    edge_number = int'(entry[19:0]);
+    placed_access(1'b1, REG_CONTROL, 32'h1, segment_start, edge_number, "CONTROL core reset",
+                  flags, data);
+    stop_stream();
+    if (flags !== 3'b001) begin
+      fail($sformatf("CONTROL core reset at edge %0d: flags %b", edge_number, flags));
+    end
+    $display("%0.1f ns: core soft reset at edge %0d, in lane %0d's measurement of symbol %0d",
+             $realtime, edge_number, entry[57:56], entry[55:40]);
+    expect_read(REG_FIFO_LEVEL, 32'h0, 32'h1FF, "FIFO_LEVEL in core reset");
+  endtask
+
+  // Clear the core soft reset with a write frame cut after its request edge, so that the next
+  // frame can read LANE_STATUS at the edge that the next segment lists. The lanes' edge 0
+  // follows the edge that carries the write out by RELEASE_EDGES.
+  localparam int RELEASE_EDGES = 2;
+
+  task automatic release_and_read(input int number);
+    logic [63:0] words [STATUS_DEPTH];
+    realtime origin;
+    realtime first_edge;
+    int write_edge;
+    for (int i = 0; i < STATUS_DEPTH; i++) begin
+      words[i] = '1;
+    end
+    $readmemh($sformatf("%sstatus_%0d.hex", case_dir, number), words);
+    if (words[0] === '1 || words[0][63:60] != FIRST_LOAD) begin
+      fail($sformatf("case %s segment %0d lists no read after the restart", case_name, number));
+      return;
+    end
+
+    // place the release one write frame after the next edge
+    @(posedge core_clk);
+    origin = $realtime;
+    write_edge = ACCESS_EDGES + 1 + int'($ceil(95 * SPI_HALF / (core_period_ns * 1ns)));
+    first_edge = origin + (write_edge + RELEASE_EDGES) * core_period_ns * 1ns;
+    fork
+      start_when_ready(number);
+    join_none
+    host_stretch = 0;
+    host_late = 1'b0;
+    host_request_time = origin + (write_edge - ACCESS_EDGES) * core_period_ns * 1ns + 2ns;
+    spi_shift({1'b0, REG_CONTROL, 32'h0, 16'h0}, 48);
+    host_request_time = 0;
+    if (host_late) begin
+      fail("cut CONTROL write missed its request edge");
+    end
+    $display("%0.1f ns: core soft reset cleared by a frame cut after bit 47", $realtime);
+
+    // read in the next frame
+    status_read(words[0], first_edge);
+    wait (segment == number);
+    if (segment_start > first_edge + 0.5ps || segment_start < first_edge - 0.5ps) begin
+      fail($sformatf("lanes' edge 0 at %0.1f ns after the release, expected %0.1f ns",
+                     segment_start, first_edge));
+    end
+    expect_read(REG_CONTROL, 32'h0, 32'h3, "CONTROL after the cut frame");
+  endtask
+
   // Run at LOOP_GAIN 0x070A, freeze from an odd symbol, then align offset lanes at those gains
   task automatic run_gains();
     int freeze_symbol [LANES];
@@ -2048,7 +2230,7 @@ module ppmrx_chip_tb;
     check_reset_registers();
 
     // nominal streams, whose records follow every step of the loop
-    change_gains(1, 32'h070A);
+    change_gains(1, 32'h070A, 1'b1);
     wait_symbols(40);
     freeze_all_odd(freeze_symbol);
     wait_symbols(4);
@@ -2061,7 +2243,7 @@ module ppmrx_chip_tb;
     check_no_events();
 
     // clean streams with lanes 1 and 3 offset, as in the slip run
-    change_gains(2, 32'h070A);
+    change_gains(2, 32'h070A, 1'b1);
     wait_symbols(8);
     align_lanes();
     wait_symbols(80);
@@ -2072,7 +2254,25 @@ module ppmrx_chip_tb;
       end
     end
     slip_whole_symbol(1);
-    expect_read(REG_LOOP_GAIN, 32'h070A, 32'h0F0F, "LOOP_GAIN at the end");
+    expect_read(REG_LOOP_GAIN, 32'h070A, 32'h0F0F, "LOOP_GAIN at the end of segment 2");
+    check_running_status();
+    check_no_events();
+
+    // lanes 1 and 2 at the upper clamp, where symbols close 25 and 26 cycles apart
+    change_gains(3, CLAMP_GAINS, 1'b0);
+    load_status(3);
+    for (int i = 0; i < status_count; i++) begin
+      if (status_entry[i][63:60] <= AFTER_LOAD) begin
+        status_read(status_entry[i], segment_start);
+      end
+    end
+    wait_records();
+
+    // a core soft reset in the middle of a measurement, and a read after the restart
+    set_core_reset_at(status_entry[status_count - 1]);
+    release_and_read(4);
+    wait_records();
+    expect_read(REG_LOOP_GAIN, CLAMP_GAINS, 32'h0F0F, "LOOP_GAIN at the end");
     check_running_status();
     check_no_events();
   endtask
