@@ -146,7 +146,16 @@ R20.2  medium   ``LANE_STATUS[13:8]`` restarted at every window The register fil
                 done. At the clamp the next window done         each NCO load ends the older one, and a core soft    (regfile_loop, to 82 cycles) with window
                 (s_close + 30) comes before the NCO load        reset drops both. The first 2.0 fix, which let a     dones 25 and 26 cycles apart; 1.2's restart
                 (s_close + 31), so the register would read 1.   window done pass while one was open, failed that     and an end of the newer measurement fail it.
-                                                                check at two 25-cycle symbols in a row (read 1).     Chip runs read 26 on nominal symbols.
+                                                                check at two 25-cycle symbols in a row (read 1).     Chip run gains at both grades, segments 3
+                                                                                                                     and 4: 22 reads placed at 25-cycle symbols
+                                                                                                                     of two lanes at the clamp (both measurements
+                                                                                                                     open, and just before and after each NCO
+                                                                                                                     load), where 1.2's measurement reads 1 at 21;
+                                                                                                                     a core soft reset inside a measurement and a
+                                                                                                                     read after the restart's first NCO load,
+                                                                                                                     where the first fix reads 63 at 7.5 ns
+                                                                                                                     (make bench-loop-bad). No lane closes two
+                                                                                                                     25-cycle symbols in a row.
 R20.3  medium   The proofs of make formal-lost fixed the 1.2    Every age moves by one cycle, a second close counter make formal-lost in CI: 20 of 20 runs as
                 pipeline ages. On the 2.0 RTL lane_push_spacing covers a push that lands after the next close, and   expected.
                 fails, core ends undecided and two bad cases    core_queue_loses searches one step deeper.

@@ -262,12 +262,22 @@ reset. Segment N has five files.
     record. A last word with 3 in bits 63:60 holds in bits 31:0 the edge
     after which the bench raises ``out_ready``.
 
+``status_N.hex``
+    Only in segments 3 and 4 of ``gains``. One 64-bit word for each step
+    of the loop-latency run, in order (section Loop latency runs): bits
+    63:60 the kind, bit 59 set when ``LANE_STATUS[13:8]`` holds a
+    measurement by then, 57:56 the lane, 55:40 the symbol, 39:20 its
+    s_close and 19:0 the edge of the segment at which the register file
+    carries the access out.
+
 Chip cases
 ~~~~~~~~~~
 
 Every chip case except ``gains`` runs at the reset gains, and its streams
 are aligned with the lanes except in ``slip`` and in segment 2 of ``gains``. The lengths follow the bench's runs, which cut
-a segment short with their own resets where they need to.
+a segment short with their own resets where they need to. Segments 3 and 4
+of ``gains`` hold crafted photons instead of streams (section Loop latency
+runs).
 
 ===============  ==========================================  =========  =============================================
 Case             Segments (symbols per lane, k)              Stream     Purpose
@@ -290,11 +300,14 @@ spi              0: 950, 1: 100, both k = 4                  clean      SPI acce
 kchange          0: 260 at k = 4, 1: 100 at ``K_MAX``,       clean      k writes in traffic and under the core soft
                  2: 40 at k = 1                                         reset
 slip             0: 1500, k = 4                              clean      lanes 0 to 3 offset by 20, 5, 63 and 0 slots
-gains            0: 40, 1: 1600, 2: 1500, all k = 4          clean,     ``LOOP_GAIN`` 0x070A set under the core soft
-                                                             nominal,   reset for segments 1 and 2, a freeze of all
-                                                             clean      lanes from an odd symbol in segment 1, and
-                                                                        lanes 1 and 3 offset by 44 and 22 slots in
-                                                                        segment 2
+gains            0: 40, 1: 1600, 2: 1500, 3: 384, 4: 40,     clean,     ``LOOP_GAIN`` 0x070A set under the core soft
+                 all k = 4                                   nominal,   reset for segments 1 and 2, a freeze of all
+                                                             clean,     lanes from an odd symbol in segment 1, and
+                                                             crafted,   lanes 1 and 3 offset by 44 and 22 slots in
+                                                             crafted    segment 2; 0x0F04 for segments 3 and 4,
+                                                                        lanes 1 and 2 at the upper clamp in segment
+                                                                        3 with loop-latency reads, and a core soft
+                                                                        reset in a measurement before segment 4
 enable           0: 200, k = 4                               clean      eight single-lane ``LANE_ENABLE`` writes in
                                                                         traffic, down to every lane disabled, then
                                                                         ``REVISION``
@@ -402,6 +415,135 @@ may have twelve runs at most.
 Every read of ``LANE_ENABLE`` after a write must return the value written.
 ``EVENTS[3:0]`` stays clear in every run, since no lane loses a decision in
 the chip (section Mutants).
+
+Loop latency runs
+~~~~~~~~~~~~~~~~~
+
+``LANE_STATUS[13:8]`` must read the loop latency of 26 cycles at the
+filter's upper clamp too, where a lane's symbols close 25 or 26 cycles apart
+and a window done can come before the previous symbol's NCO load (review
+row R20.2). Segment 3 of the ``gains`` run reads it there, and segment 4
+reads it right after a core soft reset. Both run at ``LOOP_GAIN`` 0x0F04
+(kp 4, ki 15), which the bench writes under the core soft reset before
+segment 3.
+
+The photons of both segments are crafted from the model lane's own grid, as
+in the lane's crafted cases. The generator drives each lane model with hits
+in the halves that each symbol wants and turns a hit in sample s and fine
+bin f into a photon at (s - 3) P + (f + 0.5) P / 8 on the lane's pixel, P
+being the period. It checks that the front end's bin formula gives back
+every hit and that every designed symbol has its designed error. Lanes 0
+and 3 get symbols of error 0, so their frequency word stays at
+``FREQ_NOM`` and every symbol lasts 32 cycles. Lanes 1 and 2 start with 12
+and 72 such symbols and then reach the clamp twice. Eight symbols of error
+-16 take the integrator to -``FREQ_SPAN``, 100 symbols with errors of 0, -2
+or -4 hold the word at 0x9FFFFF, eight of +16 bring it back to
+``FREQ_NOM``, and 30 of error 0 follow. At the clamp the NCO advances five
+halves in nearly every sample, so two symbols in five close 25 cycles after
+the one before: 80 in each clamped lane at 7.5 ns and 90 at 6.666 ns. The
+lengths are host symbols, so they scale with the period.
+
+The register file registers a lane's strobes one edge after their cycle
+and acts on them at the next edge. The measurement of a symbol closed at s
+is therefore open from edge s + 7, and its NCO load sets the field at edge
+s + 33. For a 25-cycle symbol n the measurement of n opens at
+s(n-1) + 32, one edge before the NCO load of n - 1, so both measurements
+are open for exactly one cycle. At every read of the case the symbol after
+n closes 26 cycles after n, so its measurement opens at the edge of n's NCO
+load.
+
+The bench places every read as it places the enable writes. A read's
+request edge is ``spi_sck`` edge 15, and the bench puts it 2 ns after
+``core_clk`` edge E by holding ``spi_sck`` low before it. The first edge
+that samples the request toggle is then E + 1, and the register file
+registers the read data at E + 4 (the interface specification, section SPI
+access timing), from the register as it stands after edge E + 3. A read at
+edge e below is one whose data the register file registers at e, so it
+shows the field after edge e - 1. A write carried out at edge w has its edge
+47 placed 2 ns after w - 4. A read or write that the host cannot place in
+time fails the run.
+
+==========================  ====================  ============================================
+Read                        Edge                  Field as it stands
+==========================  ====================  ============================================
+both measurements open      s(n) + 8              after s(n) + 7, the one cycle with both open,
+                                                  just before the NCO load of n - 1
+after the overtaken load    s(n) + 9              just after the NCO load of n - 1
+before n's load             s(n) + 33             just before the NCO load of n
+after n's load              s(n) + 34             just after it, with n + 1's measurement open
+after the restart           94 at 7.5 ns,         after the first NCO load that follows a core
+                            107 at 6.666 ns       soft reset
+==========================  ====================  ============================================
+
+The generator takes the 25-cycle symbols whose neighbours are longer, in
+time order over lanes 1 and 2, and gives them the four kinds of read in
+turn, one frame apart: 353 edges at 7.5 ns and 398 at 6.666 ns, from the
+first frame on. It refuses a draw that gives either clamped lane fewer than
+60 symbols of 25 cycles or a kind fewer than three reads. The case holds 22
+reads at each grade, six of each of the first two kinds and five of the
+others, twelve of lane 1 and ten of lane 2, from edge 732 to 8806 at 7.5 ns
+and from 796 to 9894 at 6.666 ns. Every read must return done with bits
+13:8 equal to ``release.hex`` word 1, or 0 where bit 59 of its step is
+clear, which none of these steps is, since the field keeps its value through
+the soft resets. The bench then waits for every record of the segment.
+
+The last step of segment 3 sets the core soft reset with a write carried
+out at s + 20 of a 32-cycle symbol of lane 1, in the middle of its
+measurement (edge 12933 at 7.5 ns), so that its NCO load never comes. The
+bench clears the reset with a ``CONTROL`` write whose frame it cuts right
+after bit 47 and starts the read frame at once. The read's request edge then
+comes at least 720 ns after the write's, and the lanes' edge 0 two edges
+after the write is carried out, which the bench checks. The earliest read is
+therefore edge ceil(720 ns / P) - 2 of segment 4. A restarted lane closes
+symbols 0 and 1 at samples 31 and 63, so their NCO loads set the field at
+edges 64 and 96. At 7.5 ns the read at edge 94 falls between them. At
+6.666 ns it can come no earlier than edge 107.
+
+The run was simulated with each register file in place of the current one
+(``tests/old_regfile.py`` writes both older measurements into a copy of it),
+with the bench's stop after ten errors lifted to count every failing read.
+
+=====================================  ==========================================  ==============================
+Register file                          7.5 ns                                      6.666 ns
+=====================================  ==========================================  ==============================
+release 2.0, two measurements a lane   passes                                      passes
+first 2.0 fix (8595d56)                fails: 63 at edge 94 of segment 4           passes
+release 1.2, restart at every window   fails: 1 at 21 of the 22 clamp reads, the   fails: 1 at 21 of the 22 clamp
+done                                   first at edge 1117                          reads, the first at edge 1232
+=====================================  ==========================================  ==============================
+
+Release 1.2's measurement reads 1 from the first overtaken load of a
+stretch on. A window done in the cycle of an NCO load restarts the count
+and drops that load, and at the clamp every symbol after a 25-cycle one
+brings such a window done, so the 1 stays until the lane leaves the clamp.
+Only the first read, the one with both measurements open at lane 1's first
+25-cycle symbol, still shows 26.
+
+The first 2.0 fix reads 26 at every clamp read, because a lane never
+closes two 25-cycle symbols in a row, and only that sequence makes it end
+the wrong measurement. In ``ppmrx_lane_binner`` the NCO advances by
+``freq[23:21]`` plus a carry, at most five halves a sample while the loop
+clamps the word at 0x9FFFFF (proof ``loop_clamp``). A symbol ends when its
+half count reaches 128, and the count left over is at most four. A symbol
+of 25 samples therefore starts from a leftover of three or four and leaves
+at most one, and the next one needs 26 samples or more. A slip moves the
+end to 128 plus two halves a slot and only lengthens a symbol, a reset
+starts from half 0 at ``FREQ_NOM`` (32 cycles), freeze and k leave the NCO
+alone, and the gains move the word only within the clamp. In the model no
+case closes two 25-cycle symbols in a row: ``boundary`` and ``clamp_gains``
+hold 21 and 77 of them, segment 3 of ``gains`` 160 at 7.5 ns and 180 at
+6.666 ns, and no other case any. A one-off random drive of the model lane,
+not kept in the project, 40 runs of 30,000 samples with hits aimed at early or late halves,
+14,734 slips of 1 to 63 slots, freezes and changes of k and the gains, gave
+3,073 symbols of 25 cycles and none after another. The model's tests hold a
+lane at the clamp to it with and without slips. The first fix fails in
+another way, though. Nothing drops its open measurement at a core soft
+reset, so the measurement counts on to 63 and the restart's first NCO load
+ends it, and the field reads 63 until the second load. The read after the
+restart sees that at 7.5 ns only, and ``make bench-loop-bad`` runs it.
+
+Note that a read cannot see which measurements are open. The read with both
+open catches only a register file whose field changes in that cycle.
 
 Model decisions
 ~~~~~~~~~~~~~~~
