@@ -633,14 +633,24 @@ SPI frame takes 2.64 us at both grades, so the cases that the host paces
 three enable cases) are stretched by 7500 / period and last as long in
 time. ``workload``, ``ppm_plus`` and ``ppm_minus`` keep their symbol counts.
 
-Each chip case root holds ``release.hex``, three words from the model: the
+Each chip case root holds ``release.hex``, four words from the model: the
 expected ``REVISION`` (``model/ppmrx_model/lock.py``), the loop latency in
-cycles (``model/ppmrx_model/lane.py``) and the period in ps. Plusargs
-``+revision=`` and ``+loop_latency=`` override the first two. A run whose
-``+period_ns`` differs from the file's period by 1 ps or more fails at time
-0, and so does a missing file. ``make bench-bad`` shows each of these
-fail: the ``enable`` run expecting ``REVISION`` 0x0101, the ``workload``
-run expecting a loop latency of 33, and the 7.5 ns cases run at 6.666 ns.
+cycles (``model/ppmrx_model/lane.py``), the period in ps and the edge f of
+the lock-loss steps (``model/ppmrx_model/lock.py``). Each step counts its
+edges from the first edge after the access before it, drops lock at edge f,
+and carries out its earliest access, a write, at f + 1. That write's frame
+starts 95 half periods of ``spi_sck`` (1.9 us) before its request edge, 2 ns
+after edge f - 3, and the model takes the first f that lets it start one
+``spi_sck`` period after the origin: 262 at 7.5 ns and 294 at 6.666 ns.
+Plusargs ``+revision=``, ``+loop_latency=`` and ``+loss_edge=`` override
+the first, second and fourth words. A run whose ``+period_ns`` differs from
+the file's period by 1 ps or more fails at time 0, and so do a missing file
+or word and a loss edge before the first that leaves the write frame room
+at all (257 at 7.5 ns, 288 at 6.666 ns). ``make bench-bad`` shows each of
+these fail: the ``enable`` run expecting ``REVISION`` 0x0101, the
+``workload`` run expecting a loop latency of 33, the 7.5 ns cases run at
+6.666 ns, and the ``resets`` run with a loss edge of 256 at 7.5 ns
+(``bench-loss-bad``). A loss edge of 257 passes that run.
 
 The values that assumed one grade or release were replaced as follows.
 
@@ -665,6 +675,8 @@ none                                              run ``stalls``: a 63-symbol st
                                                   half a symbol before ready rises
 lock-loss access frame started at a negative      fails instead
 delay if late
+lock losses at edge 300 of each step, which       ``release.hex`` word 3 (262 and 294), checked at time 0
+failed below 6.35 ns
 ``LANE_ENABLE`` request "late" at any picosecond  late only by 0.5 ps or more, which the 1 ps precision
 before its edge                                   gives at 6.666 ns
 ================================================  ================================================================
@@ -708,9 +720,6 @@ lane and 24 of 24 at the chip (sign-off's ``gatesim`` of ``lane_1_1``,
 Some parts of the benches still follow release 1.2 or one grade:
 
 - ``CHIP_ID`` is fixed, as it is for every release.
-- The lock-loss run places its loss at edge 300, which works while 300
-  cycles exceed 1.9 us, down to a period of 6.35 ns. Below that the run
-  fails.
 - At 6.666 ns the half periods of ``core_clk`` and ``out_clk`` in ps share
   no factor, so their edges now and then meet exactly, where at 7.5 ns they
   never do. Both simulators agree on every run.

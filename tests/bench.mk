@@ -3,9 +3,9 @@
 BENCH_BAD_OUT ?= build/bench_bad
 
 .PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad bench-schedule-bad
-.PHONY: bench-loop-bad
+.PHONY: bench-loss-bad bench-loop-bad
 bench-bad: bench-revision-bad bench-latency-bad bench-period-bad bench-schedule-bad
-bench-bad: bench-loop-bad
+bench-bad: bench-loss-bad bench-loop-bad
 
 # Expect release 1.1's REVISION, which no later chip reads
 bench-revision-bad:
@@ -30,6 +30,16 @@ bench-period-bad:
 	grep -q "core_clk 6.666 ns, but the cases in tests/cases/chip/ are made for 7500 ps" $(BENCH_BAD_OUT)/period.log
 	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/period.log
 	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/period.log
+
+# Put the lock losses one edge before the first that leaves a write frame room at 7.5 ns
+bench-loss-bad:
+	rm -rf $(BENCH_BAD_OUT)/loss
+	mkdir -p $(BENCH_BAD_OUT)/loss
+	sed '$$ s/.*/00000100/' tests/cases/chip/release.hex > $(BENCH_BAD_OUT)/loss/release.hex
+	$(SIM) tb/chip/files.f ppmrx_chip_tb +case=resets +case_root=$(BENCH_BAD_OUT)/loss/ > $(BENCH_BAD_OUT)/loss.log 2>&1 || true
+	grep -q "lock-loss edge 256 from $(BENCH_BAD_OUT)/loss/release.hex is before edge 257" $(BENCH_BAD_OUT)/loss.log
+	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/loss.log
+	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/loss.log
 
 # Run the gains run on the register file of the first 2.0 fix (commit 8595d56), the later of
 # the two older measurements, since a run can fail it too. No lane closes two 25-cycle symbols

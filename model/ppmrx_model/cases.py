@@ -12,7 +12,7 @@ from .fifo import FIFO_DEPTH, RecordFifo
 from .frontend import lane_hits
 from .lane import (DECISION_MARGIN, LOOP_DELAY, LOOP_LATENCY, SYMBOL_MASK, WINDOW_DONE, Lane,
                    clamp, gain, pack_stim, stim_hits)
-from .lock import REVISION
+from .lock import REVISION, loss_edge
 from .params import (BINS, CYCLE_PS, FREQ_NOM, FREQ_SPAN, HALVES, HIT_LATENCY, K_MAX, K_RESET,
                      KI_RESET, KP_RESET, LANES, PIXELS, SLOTS, UNIT)
 from .photons import StreamPlan, lane_stream
@@ -1105,12 +1105,15 @@ def write_lane_case(directory, case):
 
 
 def write_release(directory, cycle_ps):
-    # The chip bench takes its expected REVISION and loop latency, and its
-    # core_clk period, from this file in the root of its cases.
+    # The chip bench takes its expected REVISION and loop latency, its core_clk
+    # period and the edge of its lock losses from this file in the root of its
+    # cases.
     directory = Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
-    title = "expected REVISION, loop latency in cycles and core_clk period in ps"
-    write_hex(directory / "release.hex", title, [REVISION, LOOP_LATENCY, cycle_ps], 8)
+    title = ("expected REVISION, loop latency in cycles, core_clk period in ps and "
+             "lock-loss edge")
+    write_hex(directory / "release.hex", title,
+              [REVISION, LOOP_LATENCY, cycle_ps, loss_edge(cycle_ps)], 8)
 
 
 def write_chip_case(directory, name, segments):

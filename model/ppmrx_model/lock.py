@@ -7,6 +7,9 @@
 # edge.
 
 from dataclasses import dataclass
+from math import ceil
+
+from .status import ACCESS_EDGES, SPI_HALF_PS, WRITE_LEAD_PS
 
 REVISION = 0x0200
 ADDR_EVENTS = 0x0006
@@ -84,3 +87,17 @@ def event_edge(locks, start=0):
         if (state.events >> EVENTS_LOCK_LOST) & 1:
             return index
     return None
+
+
+# The chip bench's lock-loss steps count edges from an origin that they take
+# at the first edge after the access before, and drop lock at edge f. The
+# earliest access of a step is a write carried out at f + 1, whose frame starts
+# 95 half periods of spi_sck before its request edge, 2 ns after edge f - 3.
+# The loss edge lets that frame start one spi_sck period after the origin.
+LOSS_FIRST_ACCESS = 1
+REQUEST_DELAY_PS = 2000
+
+
+def loss_edge(cycle_ps):
+    lead_ps = WRITE_LEAD_PS + 2 * SPI_HALF_PS - REQUEST_DELAY_PS
+    return ceil(lead_ps / cycle_ps) + ACCESS_EDGES - LOSS_FIRST_ACCESS

@@ -1,4 +1,4 @@
-# Loop latency in LANE_STATUS and clamp read tests
+# Loop latency in LANE_STATUS, clamp reads and lock-loss edge tests
 
 import numpy as np
 import pytest
@@ -7,8 +7,10 @@ from ppmrx_model.cases import (AFTER_LOAD, AFTER_OVERTAKEN, BEFORE_LOAD, BOTH_OP
                                CLAMP_READ_KINDS, CORE_RESET, FIRST_LOAD, MIN_READS,
                                MIN_SHORT_SYMBOLS, SHORTEST_SYMBOL, clamp_segments, lane_closes)
 from ppmrx_model.lane import LOOP_LATENCY, Lane, pack_stim
+from ppmrx_model.lock import loss_edge
 from ppmrx_model.params import FREQ_NOM, FREQ_SPAN, LANES
-from ppmrx_model.status import field_read, first_read_after_release, load_edge, open_after, open_edge
+from ppmrx_model.status import (ACCESS_EDGES, SPI_HALF_PS, WRITE_LEAD_PS, field_read,
+                                first_read_after_release, load_edge, open_after, open_edge)
 
 FAST_CYCLE_PS = 6666
 
@@ -71,6 +73,16 @@ def test_read_after_release_reaches_the_window_at_7_5_ns_only():
     assert load_edge(31) < 94 <= load_edge(63)
     assert first_read_after_release(FAST_CYCLE_PS) == 107
     assert first_read_after_release(FAST_CYCLE_PS) > load_edge(63)
+
+
+@pytest.mark.parametrize("cycle_ps, edge", [(7500, 262), (FAST_CYCLE_PS, 294), (6350, 309)])
+def test_loss_edge_leaves_a_write_frame_room(cycle_ps, edge):
+    assert loss_edge(cycle_ps) == edge
+
+    def room_ps(f):
+        return (f + 1 - ACCESS_EDGES) * cycle_ps + 2000 - WRITE_LEAD_PS
+
+    assert room_ps(edge) >= 2 * SPI_HALF_PS > room_ps(edge - 1)
 
 
 @pytest.fixture(scope="module", params=[7500, FAST_CYCLE_PS])

@@ -62,6 +62,7 @@ module ppmrx_chip_tb;
   real out_period_ns = 10.0;
   logic [31:0] expected_revision = '0;
   int expected_loop_latency = 0;
+  int loss_edge = 0;
   bit settings_read = 1'b0;
   int errors = 0;
   string first_error = "";
@@ -2671,8 +2672,6 @@ module ppmrx_chip_tb;
   // Edges are counted from an origin edge that a step takes when it starts.
   realtime edge_origin = 0;
 
-  localparam int LOSS_EDGE = 300;
-
   function automatic realtime edge_time(input int n);
     return edge_origin + n * core_period_ns * 1ns;
   endfunction
@@ -2729,12 +2728,12 @@ module ppmrx_chip_tb;
     end
     take_edge_origin();
     fork
-      watch_loss(LOSS_EDGE, low_edges, irq_before, irq_after);
-      drop_lock_at(edge_time(LOSS_EDGE) - ahead, length);
+      watch_loss(loss_edge, low_edges, irq_before, irq_after);
+      drop_lock_at(edge_time(loss_edge) - ahead, length);
     join_none
 
     // A read is passed at spi_sck edge 15 and a write at edge 47.
-    request = edge_time(LOSS_EDGE + offset - 4) + 2ns;
+    request = edge_time(loss_edge + offset - ACCESS_EDGES) + 2ns;
     if (request - (write ? 95 : 31) * SPI_HALF < $realtime) begin
       fail($sformatf("%s of %h at edge f + %0d of a lock loss comes too late", kind, address,
                      offset));
@@ -2988,24 +2987,32 @@ module ppmrx_chip_tb;
   // Main
   bit run_started = 1'b0;
 
-  // Take the expected REVISION and loop latency and the core_clk period from the release file
-  // of the cases. Plusargs override each, but a period other than that of the cases fails.
+  // Take the expected REVISION and loop latency, the core_clk period and the lock-loss edge
+  // from the release file of the cases. Plusargs override each, but a period other than that
+  // of the cases fails, and so does a loss edge before which a write frame can't fit.
   task automatic read_release(output bit done);
-    logic [31:0] words [3];
+    logic [31:0] words [4];
     real period_ns;
+    int first_loss_edge;
+    bit missing;
     done = 1'b0;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       words[i] = '1;
     end
     $readmemh({case_root, "release.hex"}, words);
-    if (words[0] === '1 || words[1] === '1 || words[2] === '1 || words[2] == 0) begin
-      fail($sformatf("no release file of three words in %s", case_root));
+    missing = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      missing |= words[i] === '1;
+    end
+    if (missing || words[2] == 0) begin
+      fail($sformatf("no release file of four words in %s", case_root));
       finish_run();
       return;
     end
     expected_revision = words[0];
     expected_loop_latency = int'(words[1]);
     functional_period_ns = real'(words[2]) / 1000.0;
+    loss_edge = int'(words[3]);
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       if (longint'(period_ns * 1000.0) != longint'(words[2])) begin
         fail($sformatf("core_clk %.3f ns, but the cases in %s are made for %0d ps", period_ns,
@@ -3017,7 +3024,19 @@ module ppmrx_chip_tb;
     end
     void'($value$plusargs("revision=%h", expected_revision));
     void'($value$plusargs("loop_latency=%d", expected_loop_latency));
+    void'($value$plusargs("loss_edge=%d", loss_edge));
     core_period_ns = functional_period_ns;
+
+    // The first access of a lock-loss step is a write carried out at the loss edge + 1.
+    first_loss_edge = ACCESS_EDGES - 1
+                    + int'($ceil((95 * SPI_HALF - 2ns) / (core_period_ns * 1ns)));
+    if (loss_edge < first_loss_edge) begin
+      fail($sformatf({"lock-loss edge %0d from %srelease.hex is before edge %0d, the first that ",
+                      "leaves a write frame room at %.3f ns"}, loss_edge, case_root, first_loss_edge,
+                     core_period_ns));
+      finish_run();
+      return;
+    end
     done = 1'b1;
   endtask
 
@@ -3033,8 +3052,8 @@ module ppmrx_chip_tb;
       settings_read = 1'b1;
       $display("chip bench: case %s, core_clk %.3f ns, out_clk %.1f ns, spi_sck %.1f ns",
                case_name, core_period_ns, out_period_ns, 2 * SPI_HALF / 1ns);
-      $display("expected REVISION %h, loop latency %0d cycles", expected_revision,
-               expected_loop_latency);
+      $display("expected REVISION %h, loop latency %0d cycles, lock losses at edge %0d",
+               expected_revision, expected_loop_latency, loss_edge);
     end
     for (int l = 0; l < LANES; l++) begin
       lane_first[l] = 0;
