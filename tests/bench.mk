@@ -6,8 +6,8 @@ LANE_BAD := bench-schedule-bad bench-meta-short-bad bench-push-bad bench-freeze-
   bench-symbol-count-bad bench-symbol-end-bad bench-slip-pending-bad bench-slip-done-bad \
   bench-lane-period-bad
 
-.PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad $(LANE_BAD)
-bench-bad: bench-revision-bad bench-latency-bad bench-period-bad $(LANE_BAD)
+.PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad bench-loss-bad bench-loop-bad $(LANE_BAD)
+bench-bad: bench-revision-bad bench-latency-bad bench-period-bad bench-loss-bad bench-loop-bad $(LANE_BAD)
 
 comma := ,
 
@@ -55,6 +55,31 @@ bench-period-bad:
 	grep -q "core_clk 6.666 ns, but the cases in tests/cases/chip/ are made for 7500 ps" $(BENCH_BAD_OUT)/period.log
 	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/period.log
 	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/period.log
+
+# Put the lock losses one edge before the first that leaves a write frame room at 7.5 ns
+bench-loss-bad:
+	rm -rf $(BENCH_BAD_OUT)/loss
+	mkdir -p $(BENCH_BAD_OUT)/loss
+	sed '$$ s/.*/00000100/' tests/cases/chip/release.hex > $(BENCH_BAD_OUT)/loss/release.hex
+	$(SIM) tb/chip/files.f ppmrx_chip_tb +case=resets +case_root=$(BENCH_BAD_OUT)/loss/ > $(BENCH_BAD_OUT)/loss.log 2>&1 || true
+	grep -q "lock-loss edge 256 from $(BENCH_BAD_OUT)/loss/release.hex is before edge 257" $(BENCH_BAD_OUT)/loss.log
+	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/loss.log
+	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/loss.log
+
+# Run the gains run on the register file of the first 2.0 fix (commit 8595d56), the later of
+# the two older measurements, since a run can fail it too. No lane closes two 25-cycle symbols
+# in a row, so no clamp read fails it, but it keeps a measurement open through the core soft
+# reset and ends it at the restart's first NCO load with 63. The read at edge 94 of segment 4
+# sees that at 7.5 ns only, since at 6.666 ns the read comes after the second load.
+bench-loop-bad:
+	mkdir -p $(BENCH_BAD_OUT)
+	python3 tests/old_regfile.py first-fix $(BENCH_BAD_OUT)/regfile_first_fix.sv
+	sed 's#^rtl/chip/ppmrx_regfile.sv$$#$(BENCH_BAD_OUT)/regfile_first_fix.sv#' tb/chip/files.f > $(BENCH_BAD_OUT)/files_first_fix.f
+	grep -q "^$(BENCH_BAD_OUT)/regfile_first_fix.sv$$" $(BENCH_BAD_OUT)/files_first_fix.f
+	$(SIM) $(BENCH_BAD_OUT)/files_first_fix.f ppmrx_chip_tb +case=gains > $(BENCH_BAD_OUT)/loop.log 2>&1 || true
+	grep -q "lane 1 loop latency 63 cycles at edge 94 (symbol 1, after the first NCO load of the restart), expected 26" $(BENCH_BAD_OUT)/loop.log
+	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/loop.log
+	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/loop.log
 
 # Run a lane case whose meta.hex lacks the loop schedule
 bench-schedule-bad:
