@@ -622,18 +622,20 @@ because the fine time truncates and the first photon of a pixel wins. A
 lane counts as locked from the first symbol after which its grid stays
 within one fine bin of that settled position for 100 symbols. The table
 gives the figures after lock at the reset gains (kp 11, ki 6), with the
-worst lane of a chip case.
+worst lane of a chip case, for the cases of each grade as ``make cases``
+prints them.
 
-=========  =============  =========  ==========  =====
-Case       Lock (symbol)  Phase rms  Erased      Wrong
-=========  =============  =========  ==========  =====
-nominal    5              337 ps     13.9%       2.5%
-slow       8              298 ps     14.7%       1.4%
-fast       0              295 ps     16.4%       1.8%
-workload   0              265 ps     18.1%       2.1%
-ppm_plus   13             149 ps     0           0
-ppm_minus  0              153 ps     0           0
-=========  =============  =========  ==========  =====
+=========  =============  ==============  ============  ============
+Case       Lock (symbol)  Phase rms       Erased        Wrong
+           7.5 / 6.666    7.5 / 6.666     7.5 / 6.666   7.5 / 6.666
+=========  =============  ==============  ============  ============
+nominal    5 / 5          360 / 322 ps    13.9 / 13.9%  2.5 / 2.3%
+slow       96 / 65        311 / 267 ps    14.4 / 14.5%  1.5 / 1.5%
+fast       0 / 0          303 / 263 ps    16.4 / 16.5%  1.8 / 1.8%
+workload   0 / 0          268 / 245 ps    18.1 / 18.1%  2.1 / 2.1%
+ppm_plus   13 / 17        152 / 134 ps    0 / 0         0 / 0
+ppm_minus  0 / 0          155 / 136 ps    0 / 0         0 / 0
+=========  =============  ==============  ============  ============
 
 The nominal stream loses symbols to its photon statistics, not to the loop.
 A pulse is erased when all its photons are missed or share a pixel with an
