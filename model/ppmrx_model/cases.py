@@ -1,5 +1,6 @@
 # Test case generation
 
+import copy
 import math
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -11,7 +12,7 @@ from .enable import DECISION_SHOWN, LANE_ENABLE_RESET, LaneEnable, enable_window
 from .fifo import FIFO_DEPTH, RecordFifo
 from .frontend import lane_hits
 from .lane import (DECISION_MARGIN, LOOP_DELAY, LOOP_LATENCY, SYMBOL_MASK, WINDOW_DONE, Lane,
-                   clamp, gain, pack_stim)
+                   clamp, gain, pack_stim, stim_hits)
 from .lock import REVISION
 from .params import (BINS, CYCLE_PS, FREQ_NOM, FREQ_SPAN, HALVES, HIT_LATENCY, K_MAX, K_RESET,
                      KI_RESET, KP_RESET, LANES, PIXELS, SLOTS, UNIT)
@@ -391,11 +392,123 @@ def boundary_symbol(rng, kind):
     return halves
 
 
+# Boundary case lead-in
+# At the word LEAD_FREQ the phase falls by exactly 8 a sample. At phase LEAD_PHASE fine bin 5
+# lies 3 LSB past a half boundary, and in the next sample 5 LSB short of one, so a lit bin 5 in
+# both samples holds 5 times the word to within -3 and +4 LSB.
+LEAD_PHASE = 0x800008
+LEAD_FREQ = FREQ_NOM - 1
+LEAD_BIN = 5
+LEAD_HOLD_SAMPLES = 256
+LEAD_SYMBOLS = 16
+LEAD_CHOICES = [(error, kp) for kp in range(1, 16) for error in range(-16, 17, 2)
+                if error and abs(gain(kp, error)) <= FREQ_SPAN] + [(1, 1)]
+
+
+def hold_symbol(rng):
+    # Light three slots at 2 and 2 and one at 1 and 2, for an error of +1
+    halves = error_symbol(rng, 0)
+    slot = min(slot for slot in range(SLOTS) if halves[2 * slot])
+    halves[2 * slot] = 1
+    return halves
+
+
+def lead_designs(seed):
+    # Draw each lead-in symbol's halves from its own generator, so that trying a choice
+    # changes no other symbol
+    designs = {}
+
+    def design(symbol, error):
+        if (symbol, error) not in designs:
+            rng = np.random.default_rng([seed, symbol])
+            designs[(symbol, error)] = hold_symbol(rng) if error == 1 else error_symbol(rng, error)
+        return designs[(symbol, error)]
+
+    return design
+
+
+def lead_word(lane, design, choices, placed):
+    # Place hits as crafted_lane does, with every symbol past the choices at error +1 and kp 1
+    def plan(symbol):
+        error, kp = choices[symbol] if symbol < len(choices) else (1, 1)
+        return design(symbol, error), kp
+
+    current = lane.current.number
+    flags = fine = 0
+    for pixel in range(PIXELS):
+        for bin_index, (which, half) in enumerate(lane.bin_targets()):
+            if which is None:
+                continue
+            key = (current + which, half)
+            if placed.get(key, 0) < plan(key[0])[0][half]:
+                placed[key] = placed.get(key, 0) + 1
+                flags |= 1 << pixel
+                fine |= bin_index << (3 * pixel)
+                break
+    ahead = 1 if lane.half >= HALVES // 2 or lane.closed else 0
+    return pack_stim(flags, fine, kp=plan(current + ahead)[1], ki=0)
+
+
+def lead_target(lane):
+    return lane.phase == LEAD_PHASE and lane.sample_freq() == LEAD_FREQ
+
+
+def lead_halves(lane):
+    # Return the halves of fine bin 5 in the target sample and the next, or None when a fine
+    # bin of either sample falls outside the current symbol
+    following = copy.deepcopy(lane)
+    following.step(pack_stim())
+    samples = [lane.bin_targets(), following.bin_targets()]
+    if any(which != 0 for targets in samples for which, half in targets):
+        return None
+    return [targets[LEAD_BIN][1] for targets in samples]
+
+
+def steer_lead_in(seed):
+    # Choose each symbol's error and kp in turn, at ki 0, from runs of a copy of the lane with
+    # every later symbol at error +1 and kp 1. Once the choice's own word has given way to
+    # LEAD_FREQ, the phase must reach LEAD_PHASE in the fewest samples, and the lead-in ends when
+    # that is under LEAD_HOLD_SAMPLES with both samples inside one symbol. Return the choices, the
+    # target symbol and the halves of fine bin 5.
+    design = lead_designs(seed)
+    choices = []
+    lane = Lane()
+    placed = {}
+    while len(choices) <= LEAD_SYMBOLS:
+        ahead = 1 if lane.half >= HALVES // 2 or lane.closed else 0
+        symbol = lane.current.number + ahead
+        if symbol == len(choices):
+            best = None
+            for choice in LEAD_CHOICES:
+                trial, trial_placed = copy.deepcopy((lane, placed))
+                trial_choices = choices + [choice]
+                while not (len(trial.symbols) > symbol + 1
+                           and trial.sample > trial.symbols[symbol + 1].s_close + LOOP_DELAY):
+                    trial.step(lead_word(trial, design, trial_choices, trial_placed))
+                left = ((trial.phase - LEAD_PHASE) % UNIT) // 8
+                target = None
+                if left < LEAD_HOLD_SAMPLES:
+                    for step in range(left):
+                        trial.step(lead_word(trial, design, trial_choices, trial_placed))
+                    halves = lead_halves(trial) if lead_target(trial) else None
+                    if halves is None:
+                        continue
+                    target = (trial.current.number, halves)
+                if best is None or left < best[0]:
+                    best = (left, choice, target)
+            choices.append(best[1])
+            if best[2]:
+                return choices, *best[2]
+        lane.step(lead_word(lane, design, choices, placed))
+    raise ValueError(f"boundary: phase {LEAD_PHASE:06X} not within {LEAD_HOLD_SAMPLES} samples "
+                     f"after {LEAD_SYMBOLS} lead-in symbols")
+
+
 def boundary_case(seed):
-    # Drive the frequency word to its upper clamp with early-only counts,
-    # where the NCO advances five halves in nearly every sample and three
-    # slots close in one sample across many symbol ends. Then pull it down
-    # to the lower clamp with late-only counts.
+    # Steer the NCO phase to LEAD_PHASE at the word LEAD_FREQ and light fine bin 5 there and in
+    # the next sample. Then drive the frequency word to its upper clamp with early-only counts,
+    # where the NCO advances five halves in nearly every sample and three slots close in one
+    # sample across many symbol ends, and pull it down to the lower clamp with late-only counts.
     rng = np.random.default_rng(seed)
     phases = ([("push", 4, (4, 15))] * 10 + [("edge", 4, (4, 15))] * 40
               + [(kind, 6, (4, 15)) for kind in ["tie6", "near6", "tie6_low"] * 4]
@@ -409,9 +522,25 @@ def boundary_case(seed):
             designs.append(boundary_symbol(rng, kind))
     k_plan = [k for kind, k, gains in phases]
     gain_plan = [gains for kind, k, gains in phases]
+
+    # Put the lead-in first, with a target symbol that holds only the hits of the two samples
+    choices, target, halves = steer_lead_in(seed)
+    choices += [(1, 1)] * (target - len(choices))
+    design = lead_designs(seed)
+    catch = [0] * HALVES
+    for half in halves:
+        catch[half] = PIXELS
+    lead = [design(symbol, error) for symbol, (error, kp) in enumerate(choices)]
+    designs = lead + [catch] + designs
+    k_plan = [K_RESET] * (target + 1) + k_plan
+    gain_plan = [(kp, 0) for error, kp in choices] + [(1, 0)] + gain_plan
     crossings = []
+    states = {}
 
     def observe(lane):
+        if lane.current.number == target:
+            states[lane.sample] = (lane.half * UNIT + lane.phase, lane.sample_freq(),
+                                   lane.bin_targets())
         freq = lane.sample_freq()
         whole = (lane.half * UNIT + lane.phase + BINS * freq) >> 24
         closes = whole // 2 - lane.half // 2
@@ -419,7 +548,38 @@ def boundary_case(seed):
             crossings.append(lane.current.number)
 
     lane, words = crafted_lane(designs, k_plan, gain_plan, observe)
-    case = LaneCase("boundary", lane, words)
+    reached = [sample for sample, (start, freq, targets) in states.items()
+               if start % UNIT == LEAD_PHASE and freq == LEAD_FREQ]
+    if not reached:
+        raise ValueError(f"boundary: symbol {target} does not reach phase {LEAD_PHASE:06X} "
+                         f"at word {LEAD_FREQ:06X}")
+
+    # Move the hits of both samples to fine bin 5. The drive lights bin 4 in the second, which
+    # the model places in the same half, so the model's run on the new words must not change.
+    catches = []
+    for sample in (reached[0], reached[0] + 1):
+        start, freq, targets = states[sample]
+        flags, fine = stim_hits(words[sample])
+        if flags != (1 << PIXELS) - 1:
+            raise ValueError(f"boundary: sample {sample} lights pixels {flags:X}, not all four")
+        for pixel in range(PIXELS):
+            if targets[(fine >> (3 * pixel)) & 7] != targets[LEAD_BIN]:
+                raise ValueError(f"boundary: pixel {pixel} of sample {sample} is not in the "
+                                 f"half of fine bin {LEAD_BIN}")
+        words[sample] = words[sample] >> 12 << 12 | sum(LEAD_BIN << (3 * pixel)
+                                                       for pixel in range(PIXELS))
+        catches.append((sample, start, freq))
+    moved, words = run_lane(len(words), lambda model: words[model.sample])
+    if ([(symbol.s_close, symbol.counts, symbol.freq) for symbol in moved.symbols]
+            != [(symbol.s_close, symbol.counts, symbol.freq) for symbol in lane.symbols]):
+        raise ValueError("boundary: the model runs differently with the hits in fine bin 5")
+
+    case = LaneCase("boundary", moved, words)
+    for (sample, start, freq), error in zip(catches, (-8, 8)):
+        product = start + LEAD_BIN * freq
+        case.notes.append(f"symbol {target}, sample {sample}: phase {start % UNIT:06X}, word "
+                          f"{freq:06X}, fine bin {LEAD_BIN} in half {product >> 24}, "
+                          f"{(product + error) >> 24} with 5 times the word {error:+d} LSB")
     case.notes.append(f"three slots closed across the end of {len(crossings)} symbols")
     return case
 
