@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Lost-decision proofs
+# Property proofs
 
 import argparse
 import importlib.util
@@ -56,6 +56,10 @@ LOOP_NEWEST = [("loop_latency[i] <= (loop_count[i][first] == 6'd63) ? 6'd63 : lo
 
 REGFILE_MUTANTS = regfile_changes()
 
+# A frequency word whose reset value has low bits set, so the phase would move at edge 0
+LOOP = "ppmrx_lane_loop.sv"
+LOOP_RESET_WORD = [("      freq <= FREQ_NOM;\n", "      freq <= FREQ_NOM + 24'd1;\n")]
+
 # Each run is a name, an sby file, its task, the expected status and the source changes.
 RUNS = [
     ("demapper_bound", "demapper_service.sby", "prove", "PASS", {}),
@@ -84,6 +88,10 @@ RUNS = [
     ("regfile_loop_cover", "regfile_loop.sby", "cover", "PASS", {}),
     ("regfile_loop_restart", "regfile_loop.sby", "prove", "FAIL", {REGFILE: LOOP_RESTART}),
     ("regfile_loop_newest", "regfile_loop.sby", "prove", "FAIL", {REGFILE: LOOP_NEWEST}),
+    ("binner_start", "binner_start.sby", "prove", "PASS", {}),
+    ("binner_start_reset_word", "binner_start.sby", "prove", "FAIL", {LOOP: LOOP_RESET_WORD}),
+    ("ranker_fetch", "ranker_fetch.sby", "prove", "PASS", {}),
+    ("ranker_fetch_every_cycle", "ranker_fetch.sby", "every_cycle", "FAIL", {}),
 ]
 
 
