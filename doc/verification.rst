@@ -143,9 +143,10 @@ slip         clean, offset 37 slots, with gaps   100      slips of 37, 1, 63, 20
 gains        nominal, random phase               400      ``cfg_kp`` and ``cfg_ki`` stepped through values
                                                           that set and clear each of their bits
 freeze_odd   nominal, phase 0                    120      freeze in effect for symbols 31 to 70
-boundary     hits placed in chosen halves        94       the frequency word at both clamps, three slots
-                                                          closed across a symbol end, and k = 6 ties at
-                                                          list entry 6
+boundary     hits placed in chosen halves        102      fine bin 5 lit at NCO phases 0x800008 and
+                                                          0x800000, the frequency word at both clamps,
+                                                          three slots closed across a symbol end, and
+                                                          k = 6 ties at list entry 6
 clamp_gains  hits placed in chosen halves        256      kp and ki changed between symbols 25 cycles
                                                           apart with the frequency word inside the upper
                                                           clamp, 28 times (R20.1)
@@ -188,7 +189,26 @@ fails this case at 6.666 ns (``stat_freq`` 0x9F7E26 against 0x9F8014),
 while ``gains`` and ``boundary`` pass on it.
 
 ``boundary`` places hits as ``ties`` does, with its own gains for each
-symbol. Ten symbols with early halves only, at kp 4 and ki 15, take the
+symbol. It opens with eight symbols at ki 0, so that the integrator stays 0
+and the frequency word is 0x800000 less the proportional term. The NCO
+phase moves only in steps of 8 and stays 0 at the reset word, and in
+release 2.0 no case placed a hit where a few LSB of error in 5 times the
+word (``freq_times5``) would move it into another half. The generator chooses
+the error and kp of the first four symbols by running copies of the model
+lane with each choice, and then holds the word at 0x7FFFFF (kp 1, error +1),
+where the phase falls by exactly 8 a sample. In symbol 7 the phase is
+0x800008 in sample 254 and 0x800000 in sample 255, and all four pixels
+light fine bin 5 in both samples. Bin 5 then lies 3 LSB past the start of
+half 122 and 5 LSB short of the end of half 125. If ``freq_times5`` is
+4 LSB or more too low, or 5 LSB or more too high, four hits move into a
+half of another slot, which changes both the decision and the frequency
+word. The generator refuses a draw that does not reach both samples inside one
+symbol, and prints the phase, the word and the halves that an error of
+8 LSB would give. The drive lights bin 4 in sample 255, which the model
+places in the same half as bin 5, so the generator moves those hits to
+bin 5 and checks that the model's run is unchanged.
+
+Ten symbols with early halves only, at kp 4 and ki 15, take the
 frequency word to its upper clamp. There the NCO moves five halves in nearly
 every sample, so three slots close in one sample at many symbol ends. The
 next 40 symbols light slot 1 and leave slots 0 and 61 dark, so a count
@@ -792,10 +812,13 @@ lane   ``u_binner.started`` stuck at 1 as the     Equivalent. ``started`` is low
        condition of the ``phase`` update          when ``phase`` is 0 and the frequency word
                                                   holds 0x800000, whose low 21 bits are 0, so
                                                   the new phase equals the held one.
-lane   ``u_ranker.fetch_valid`` stuck at 1        Equivalent. The list then also takes words
-                                                  between symbols, but the detector reads it
-                                                  only in the cycle after word 15 is merged,
-                                                  and word 0 of the next symbol restarts it.
+lane   ``u_ranker.fetch_valid`` stuck at 1        Equivalent in mode ``func``. The list then
+                                                  also takes words between symbols, but the
+                                                  detector reads it only in the cycle after
+                                                  word 15 is merged, and word 0 of the next
+                                                  symbol restarts it. In mode ``shift`` it
+                                                  shows at the decision ports (subsection Lane
+                                                  survivors of release 2.0).
 chip   ``u_regfile.dec_lost_q`` never reset, and  Equivalent, proved. No decision is lost in the
        by hand ``lost_unmasked`` and              chip, so the register only ever holds 0 and the
        ``lost_mask_inverted``                     mask on its input never acts. ``make
@@ -812,6 +835,98 @@ chip   ``diag_request_q`` of lane 3 and           A lane leaves reset at least t
                                                   lane bench fails on a lane with either reset
                                                   removed.
 =====  =========================================  ==============================================
+
+Lane survivors of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's run of ``signoff run signoff/lane.toml --only
+design,coverage,mutants`` left three of the lane's drawn mutants. The
+sign-off command's own proof stops at its limit on 99 and 108, so it still
+lists them. The proofs below run in ``make formal-lost``.
+
+======  ===============================================  ==========================================
+Mutant  Change                                           Outcome
+======  ===============================================  ==========================================
+26      ``u_loop.freq_next[3]`` inverted in the low      caught by ``boundary`` at both grades
+        addend of ``times5_low``, so ``freq_times5``
+        is 8 LSB off
+99      ``u_binner.started`` stuck at 1 as the           equivalent, proved (``binner_start``)
+        condition of the ``phase`` update
+108     ``u_ranker.fetch_valid`` stuck at 1              equivalent while ``test_mode`` is 0,
+                                                         proved (``ranker_fetch``), and visible
+                                                         in mode ``shift`` only
+======  ===============================================  ==========================================
+
+Mutant 26 changes only ``multiple[5]`` of the binner, the end of fine bin 5,
+and moves a hit only when the phase puts bin 5 within 8 LSB of a half
+boundary. The lead-in of ``boundary`` places such hits. With the one line
+changed in a copy of the lane RTL, ``boundary`` fails at 7.5 ns and at
+6.666 ns in symbol 7, as it does on the drawn mutant of the sign-off
+command. The unchanged RTL passes.
+
+.. code-block:: text
+
+   ERROR cycle 285: symbol 7: slots 000040fbc k 4 erased 1 seq 3, expected slots 000040fbd k 4 erased 1 seq 3
+   ERROR cycle 288: stat_freq 7ffff8, expected 800000
+
+Copies in which ``freq_times5`` is 4 LSB low or 5 LSB high also fail, and
+copies 3 LSB low or 4 LSB high pass, as the placement of the two samples
+predicts.
+
+Mutant 99 lets ``phase`` take ``end_sum[23:0]`` also at the first edge
+after reset, when ``started`` is 0. ``started`` is 0 only until that edge,
+and ``u_loop.freq`` then still holds its reset value 0x800000, because
+its register is clocked only through a clock gate of ``clk``. ``phase`` is
+0, so ``end_sum[23:0]`` is 0 + ``{freq[20:0], 3'b000}`` = 0, and the
+mutant writes the value that ``phase`` holds. ``half`` and ``symbol`` keep
+their own condition. ``binner_start`` proves, for the binner and the loop
+filter with every other input free and ``test_mode`` free, that
+``end_sum[23:0]`` equals ``phase`` whenever ``rst_n`` is high and
+``started`` is 0. A loop whose frequency word resets to 0x800001 fails it
+(``binner_start_reset_word``).
+
+Mutant 108 raises ``data_valid`` in every cycle after reset. Outside a
+symbol's 16 reads ``read_word``, ``fetch_word`` and ``data_word`` are 0, so
+the extra words are all word 0, which restarts the list, and ``ranked``
+still rises only after word 15. Between symbols the list then holds one
+word of ``read_data`` in place of the last symbol's list. The loop filter
+reads the list only through ``low_sum_q``, ``high_sum_q``,
+``decision_slots`` and ``decision_erased``, which are clocked by
+``u_detect_gate`` with ``ranked`` as its enable and ``test_mode`` as its
+test pin. ``ranker_fetch`` proves, for two rankers with the same free
+inputs and ``test_mode`` free, that the read requests, ``ranked`` and
+``ranked_symbol`` are always equal and that the lists are equal whenever
+``ranked`` is high. Compared in every cycle, the lists differ
+(``ranker_fetch_every_cycle``). Both proofs keep the gated registers by
+reading a latch model of the clock-gate cell (``clock_gate_cell.sv``).
+
+With ``test_mode`` at 1 the detector gate is open in every cycle, and a
+copy of the lane with mutant 108 shows it at its ports. After a pulse of
+``test_mode`` of two cycles between symbols, ``dec_slots`` and
+``dec_erased`` read 0x0000C2040 and 1 against 0x0005FCB9C and 0 on the
+unchanged RTL, and hold these values while ``dec_valid`` is low until the
+next decision. The interface specification makes ``test_mode`` a static
+input that selects mode ``shift``, and states nothing about the decision
+ports in that mode, so no bench check can expect a value there. The
+sign-off command sets aside a mutant that shows only through a clock
+gate's test pin, which ``[[inserted]]`` holds at 0. The mutant stays a
+listed weakness for mode ``shift``.
+
+After these changes both grades give the figures below, with the
+12 runs of the lane bench in 0.48 s (7.5 ns) and 0.69 s (6.666 ns) of
+simulation.
+
+=============  ============  ===============  ======  ========  ==========================
+Configuration  All mutants   Control mutants  Lines   Branches  Survivors
+=============  ============  ===============  ======  ========  ==========================
+``lane``       30 of 30      18 of 20         100%    99.4%     99 and 108, proved above
+``lane_150``   30 of 30      18 of 20         100%    99.4%     99 and 108, proved above
+=============  ============  ===============  ======  ========  ==========================
+
+Release 2.0 had 29 of 30 and 18 of 20 at the same coverage. In both runs
+mutants 4, 16 and 94 are proved equivalent by the sign-off command and 23
+is set aside. The branch not reached is the saturation at 15 in
+``ppmrx_lane_binner.sv`` line 252 (section Lane cases).
 
 Property proofs
 ---------------
