@@ -181,9 +181,16 @@ R20.8  low      The sections Revision and Spare cells described Both are written
                 release 1.2's metal change, with bits on spare  tie of the RTL, and the spare groups are designed    spares on both final layouts.
                 ties and 18 spares taken.                       into the base layout with every cell free.
 R20.9  high     The multiples stage as planned registers the    The low 13 bits of each multiple are summed in the   Equivalence of the routed lane with the
-                same 27-bit sums from ``freq_next``, so the     stage's own cycle and kept with their carries, and   RTL; lane runs at both grades. A mutant of
-                adder path that it was meant to cut stays whole the high 14 bits finish at the NCO load, so each     bit 3 in the low half of 5 times the word
-                and costs a loop cycle for nothing.             cycle holds half the carry chain.                    survives the lane bench (listed).
+                same 27-bit sums from ``freq_next``, so the     stage's own cycle and kept with their carries, and   RTL; lane runs at both grades. The lead-in
+                adder path that it was meant to cut stays whole the high 14 bits finish at the NCO load, so each     of lane case ``boundary`` puts fine bin 5
+                and costs a loop cycle for nothing.             cycle holds half the carry chain.                    within 8 LSB of a half boundary, which
+                                                                                                                     catches the drawn mutant of bit 3 in the
+                                                                                                                     low half of 5 times the word.
+R20.10 low      The interface gives a lane's window read        Open. Either the interface and the SPI turnaround    Lane bench: every read from c + 5 to c + 24
+                acknowledge from c + 5 to c + 22, and the SPI   budget take 23 cycles (the core side then takes 30   (the specification's bound), and each run's
+                turnaround budget counts 22. The 2.0 lane       cycles, 225 ns at 7.5 ns against 238.8 ns), or the   longest read printed. 23 cycles in
+                acknowledges some reads at c + 23 where the     lane's read gets its cycle back. Either is a         ``boundary`` and ``clamp_gains`` at both
+                banks are written most often.                   release of its own.                                  grades.
 
 ====== ======== =============================================== ==================================================== ===========================================
 
@@ -199,7 +206,9 @@ with the requirements, the plan and the limits of both grades. Rows R20.1
 to R20.8 come from the review of release 2.0's pipeline change, before its
 RTL was written, by a reader who had no part in it, with the requirements,
 the specification, the interface and the planned change. Row R20.9 comes
-from a second reading of the same plan.
+from a second reading of the same plan. Row R20.10 is a gap that the lane
+bench showed once it checked each window read's cycle against the
+interface.
 
 Row R11.7's fix held for release 1.1. For release 1.2 the main line was
 asked to hold the newest release's RTL, bench and model instead of a
