@@ -950,23 +950,30 @@ Mutants
 -------
 
 The sign-off command runs every bench run against each mutant that it draws
-from the RTL, and a mutant is caught when a run fails or hangs. The chip row
-gives the result of ``signoff run signoff/chip.toml --only
-coverage,mutants`` on the release 1.1 RTL and bench, after ``--only
-design,bench`` had passed all twelve runs in 9.7 s of simulation. The lane
-row is from the release 1.0 benches, which release 1.1 leaves unchanged. The
-bar is 26 of 30 mutants and 14 of 20 control mutants.
+from the RTL, and a mutant is caught when a run fails or hangs. The bar is
+26 of 30 mutants and 14 of 20 control mutants, and 90% of lines and of
+branches. The table gives ``signoff run CONFIG --only
+design,bench,coverage,mutants`` at each configuration on the 2.0 RTL with
+the benches as they now stand (run bench-2.0). Release 2.0's own run had
+the lane at 29 of 30, mutant 26 surviving, and the chip at the same
+figures, with 96.6% and 93.3% of the chip's lines and branches.
 
-=====  ===========  ===============  ================================
-Level  All mutants  Control mutants  Survivors
-=====  ===========  ===============  ================================
-lane   30 of 30     18 of 20         two, both equivalent
-chip   29 of 30     18 of 20         three, none visible at the pins
-=====  ===========  ===============  ================================
+=============  ===========  ===============  ======  ========  ===================================
+Configuration  All mutants  Control mutants  Lines   Branches  Survivors
+=============  ===========  ===============  ======  ========  ===================================
+``lane``       30 of 30     18 of 20         100%    99.4%     99 and 108, equivalent, proved
+``lane_150``   30 of 30     18 of 20         100%    99.4%     99 and 108, equivalent, proved
+``chip``       29 of 30     18 of 20         97.0%   94.0%     2, 98 and 108, equivalent, proved
+``chip_150``   29 of 30     18 of 20         97.5%   94.9%     2, 98 and 108, equivalent, proved
+=============  ===========  ===============  ======  ========  ===================================
 
-The same run covers 96.6% of the chip RTL's lines and 93.8% of its
-branches, against a bar of 90% for each. Every line and branch of the
-lane enable and ``REVISION`` logic is covered.
+Every survivor is proved equivalent in mode ``func`` by ``make formal-lost``
+or ``make formal-window``, which the sign-off command's own proof does not
+settle within its limit, so it still counts them. Lane mutant 108 shows in
+mode ``shift`` alone (section Lane survivors of release 2.0). The proofs
+that the sign-off command settles itself are lane mutants 4, 16 and 94 and
+chip mutants 1 and 106, and it sets aside lane mutant 23. Every line and
+branch of the lane enable and ``REVISION`` logic is covered.
 
 Normal traffic leaves some logic alone, so the benches add these steps for
 it.
@@ -1063,17 +1070,19 @@ new_registers_refused    both new registers refused                  ``enable`` 
 revision_write_refused   write to ``REVISION`` refused               ``enable``         caught
 =======================  ==========================================  =================  ========
 
-The survivors below are listed weaknesses. No bench can show them, for the
-reason given.
+The survivors below are those of the drawn mutants. No bench run shows
+them, for the reason given.
 
 =====  =========================================  ==============================================
 Level  Mutant                                     Reason
 =====  =========================================  ==============================================
-lane   ``u_binner.started`` stuck at 1 as the     Equivalent. ``started`` is low only at edge 0,
-       condition of the ``phase`` update          when ``phase`` is 0 and the frequency word
+lane   ``u_binner.started`` stuck at 1 as the     Equivalent, proved (``binner_start``).
+       condition of the ``phase`` update          ``started`` is low only at edge 0,
+                                                  when ``phase`` is 0 and the frequency word
                                                   holds 0x800000, whose low 21 bits are 0, so
                                                   the new phase equals the held one.
-lane   ``u_ranker.fetch_valid`` stuck at 1        Equivalent in mode ``func``. The list then
+lane   ``u_ranker.fetch_valid`` stuck at 1        Equivalent in mode ``func``, proved
+                                                  (``ranker_fetch``). The list then
                                                   also takes words between symbols, but the
                                                   detector reads it only in the cycle after
                                                   word 15 is merged, and word 0 of the next
@@ -1206,8 +1215,10 @@ Property proofs
 lane ever reports a lost decision, so ``dec_lost_q`` and ``EVENTS[3:0]``
 stay 0 and no mutant of the lost-decision mask can change an output. The
 proof files are in ``tests/formal``, and each proof is also run on a bad
-input that must fail. On release 2.0's RTL it ran in about two and a half
-minutes, with 24 of 24 runs as expected (``build/formal/lost/results.csv``).
+input that must fail. With the proofs of two lane survivors (section Lane
+survivors of release 2.0) it holds 28 runs, and on the 2.0 RTL all 28 gave
+the expected result in about three and a half minutes (run bench-2.0,
+``build/formal/lost/results.csv``). ``make formal-window`` gave 5 of 5.
 The lane checks tie the ranker's read pipeline to the age of the last slot
 63 close, one cycle later than in release 1.2 because of the offset stage.
 A push now comes 26 cycles after its close while closes can be 25 apart,
@@ -1258,19 +1269,15 @@ measurement that cycle 51 started, so at the clamp the register did not read
 26 (review row R20.2). The register file now keeps two measurements a lane
 and ends the older one at each NCO load, and the check passes.
 
-The chip bench does not catch the first 2.0 measurement. With the register
-file of 82e12ca's parent in place of the current one, all 13 chip runs
-(the 12 of sign-off and ``lock``) passed at 7.5 ns and at 6.666 ns. A
-register file that counts by 2 failed run ``workload`` in the same setup,
-so the patched file was the one simulated. The chip cases keep the
-frequency offset within 500 ppm, so every symbol lasts 31 to 33 cycles
-(more at slips and pauses) and the frequency word never nears its clamp.
-None of the 138 reads of ``LANE_STATUS`` a grade falls after a 25-cycle
-symbol. That version also reads 63 for about 32 cycles after a gap of
-900 to 3600 cycles in the symbols (a core soft reset or a stall), and no
-read falls in that window either. Only ``regfile_loop`` and its bad case
-``regfile_loop_restart`` cover the change, and a chip run at the clamp
-would need a new case or a change of the locked bench. It stays open.
+Before run ``gains`` read the register at the clamp, the chip bench did
+not catch the first 2.0 measurement: with the register file of 82e12ca's
+parent, all 13 chip runs (the 12 of sign-off and ``lock``) passed at both
+grades, because every symbol of those cases lasts 31 cycles or more. Two
+25-cycle symbols in a row, where the check fails that register file, can't
+come from a real lane (section Loop latency runs), so at the clamp the chip
+bench now catches release 1.2's restart. It catches the first 2.0 fix by
+the stale measurement that a core soft reset leaves open, at 7.5 ns
+(``make bench-loop-bad``).
 
 ==========================  ========================================================  =========
 Run                         What it proves                                            Result
@@ -1301,6 +1308,13 @@ Run                         What it proves                                      
                             the register file waits only for a running lane
 ``window_reset_cover``      a difference hidden by each lane's reset, and a window    covered
                             read after a core soft reset, are reached
+``binner_start``            at the first edge after reset the binner's phase update   proved
+                            writes the phase it holds; a loop whose word resets to
+                            0x800001 fails (``binner_start_reset_word``)
+``ranker_fetch``            a ranker with ``fetch_valid`` stuck at 1 gives the same   proved
+                            reads, strobes and, while ``ranked`` is high, the same
+                            list; compared in every cycle the lists differ
+                            (``ranker_fetch_every_cycle``)
 ==========================  ========================================================  =========
 
 The bound of 19 edges with real lanes is a proved upper bound and not
