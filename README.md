@@ -70,7 +70,8 @@ base layout. The constraints of each grade are in the hand-off
 
 ### Closed
 - Specification, interface, design review table (DR1 to DR13, R11.1 to
-  R11.11, R12.1 to R12.12, R20.1 to R20.9), reference model and cases,
+  R11.11, R12.1 to R12.12, R20.1 to R20.10, with R20.5 and R20.10 open
+  below), reference model and cases,
   integration notes and bond-out.
 - Release 2.0, commit f05e0eb, signed off at both grades by its release
   run release-2.0: SIGNOFF PASS under `signoff/lane.toml`,
@@ -89,9 +90,20 @@ base layout. The constraints of each grade are in the hand-off
 - The stricter antenna probe (the kit's antenna deck, also counting drivers
   that only a higher metal joins) on the release 2.0 chip GDS: 0 markers
   (run release-2.0, `make antenna-strict`).
-- The benches of both levels at 7.5 and 6.666 ns (12 runs each), coverage
-  and drawn mutants at both grades, `make formal-lost` (24 of 24 as
-  expected), and the hand-made mutants on the 2.0 RTL (`make
+- The benches of both levels at 7.5 and 6.666 ns (12 runs each), with the
+  lane cases of each grade drawn at its own period, every cycle point of
+  the lane bench and the lock-loss edge of the chip bench taken from the
+  model's case files, and a wrong value of each in `make bench-bad`.
+- Review row R20.2: chip run `gains` reads `LANE_STATUS` at 25-cycle
+  symbols of two lanes at the loop's upper clamp (both measurements open,
+  and just before and after each NCO load) and after a core soft reset. It
+  fails on release 1.2's register file at both grades and on the first 2.0
+  fix at 7.5 ns (`make bench-loop-bad`).
+- Drawn mutants at all four configurations: lane 30 of 30 and 18 of 20,
+  chip 29 of 30 and 18 of 20. The lead-in of lane case `boundary` catches
+  the multiples mutant, and every survivor is proved equivalent in mode
+  `func` by `make formal-lost` (28 of 28 runs as expected) or `make
+  formal-window` (5 of 5). The hand-made mutants on the 2.0 RTL (`make
   feature-mutants`): lane enable 17 of 19, the two survivors proved
   equivalent; lock loss and revision 26 of 26.
 - Releases 1.0, 1.1 and 1.2 at their commits, each signed off there by
@@ -105,20 +117,18 @@ base layout. The constraints of each grade are in the hand-off
 - The front end's timing and its TDC's lock at 150 MHz are assumptions
   until its owners confirm them (integration notes, section Front-end
   macro). The 150 MHz grade must not be sold before.
-- The loop-latency register's fix for 25-cycle symbols (row R20.2) has a
-  bounded property proof (`make formal-lost`) but no bench run that
-  measures the latency at the clamp. The chip bench passes all 13 runs at
-  both grades with the register file from before the fix, because its
-  cases keep every symbol at 31 cycles or more (verification plan,
-  section Property proofs); the locked bench has no run at the clamp.
-- The lane bench's surviving mutant of the new multiples stage (bit 3 of the
-  word in the low half of 5 times it) stays listed; the lane bench is
-  locked. One drawn mutant survives in each level's `all` set and two in
-  each level's control set, each with its reason in the verification plan,
-  section Mutants.
-- The benches still hold some cycle points of release 1.2 off the loop,
-  and list every RTL file (verification plan, section Speed grades). All of
-  them pass on the 2.0 RTL.
+- A lane sometimes acknowledges a window read at c + 23, one cycle beyond
+  the interface's c + 22, which the SPI turnaround budget also counts
+  (review row R20.10). The bench checks the specification's 24 cycles, and
+  the core side's 30 cycles still fit the SPI slave's 238.8 ns at 7.5 ns.
+  The interface or the RTL changes in a release of its own.
+- Lane mutant 108 (the ranker's fetch flag stuck at 1) shows at the
+  decision ports in mode `shift`, where the interface defines no value, so
+  no bench checks it (verification plan, section Lane survivors of release
+  2.0). The sign-off command still counts the proved survivors, since its
+  own proof does not settle them.
+- The benches list every RTL file and fix `CHIP_ID` (verification plan,
+  section Speed grades).
 - Release 1.2's chip goal of 0 cells added stays open at its own commit (a
   limit of the sign-off command, `tool:` in that commit's pending list):
   the spare high tie counts as added once its output gets a net.
