@@ -31,6 +31,7 @@ signoff-2.0-1   both   c07ebf8  2.0 layouts, both grades     +0.351 (7)  0.000  
 chip-2.0-2      chip   e5df372  2.0 chip again, slack only   +0.159 (8)  0.000     +0.112       0          0           not run
 signoff-2.0-2   both   e5df372  whole runs, 2 grades, PASS   +0.159 (9)  0.000     +0.052       0          0           132,879
 release-2.0     both   f05e0eb  make signoff, clean, PASS    +0.159 (9)  0.000     +0.052       0          0           132,879
+bench-2.0       both   4e81fe1  make signoff, new benches    +0.159 (9)  0.000     +0.052       0          0           132,879
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill

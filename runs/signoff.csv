@@ -22,7 +22,7 @@ chip_150,exceptions,18
 chip_150,hold_slack_ns,0.112304
 chip_150,max_delays_ns,6.666
 chip_150,period_ns,6.666
-chip_150,power_mw,187.063
+chip_150,power_mw,187.075
 chip_150,setup_slack_ns,0.158886
 chip_150,synth_cells,5378
 chip_150,timed_endpoints,7159
@@ -48,7 +48,7 @@ lane_150,excepted_endpoints,0
 lane_150,exceptions,4
 lane_150,hold_slack_ns,0.05162
 lane_150,period_ns,6.666
-lane_150,power_mw,12.1373
+lane_150,power_mw,12.1403
 lane_150,setup_slack_ns,0.411152
 lane_150,synth_cells,5957
 lane_150,timed_endpoints,7650

@@ -20,7 +20,11 @@ Release 2.0 is commit f05e0eb. Its figures are from the release run
 release-2.0 ([runs/release-2.0.rst](runs/release-2.0.rst)): `make signoff`
 and `make handoff` from a clean checkout of that commit with an empty
 `build/`. The 1.2 figures are from the release run release-1.2 (commit
-ad55832, [runs/release-1.2.rst](runs/release-1.2.rst)). Each row names the
+ad55832, [runs/release-1.2.rst](runs/release-1.2.rst)). The 2.0 coverage,
+mutant and 150 MHz power figures are from run bench-2.0
+([runs/bench-2.0.rst](runs/bench-2.0.rst)): `make signoff` from a clean
+checkout of commit 4e81fe1, which holds the benches written after release
+2.0 and builds the same layouts byte for byte. Each row names the
 specification's limit.
 
 | Target (specification) | Limit | 1.2 at 133.3 MHz | 2.0 at 133.3 MHz | 2.0 at 150 MHz |
@@ -39,10 +43,10 @@ specification's limit.
 | Utilization, flat | 52% | 52.3% | 53.9% | same layout |
 | Static IR drop, core, summed over both levels | 3% | 0.694% | 0.723% | 0.813% |
 | Static IR drop, analog, `VDDA` / `VSSA` | 2% | 0.531 / 0.588% | 0.531 / 0.588% | 0.531 / 0.589% |
-| Power, workload, chip / lane | none | 169.99 / 10.40 mW | 172.70 / 10.79 mW | 187.06 / 12.14 mW |
+| Power, workload, chip / lane | none | 169.99 / 10.40 mW | 172.70 / 10.79 mW | 187.08 / 12.14 mW |
 | Cells at synthesis | about 30,000 | 28,608 (lane 5,870, chip 5,128) | 29,206 (lane 5,957 four times, chip 5,378) | same netlists |
-| Coverage, lines / branches | 90% | lane 100.0 / 99.4%, chip 96.6 / 93.8% | lane 100.0 / 99.4%, chip 96.6 / 93.3% | same benches at 6.666 ns |
-| Mutants, all / control | 26 of 30, 14 of 20 | lane 30 / 18, chip 29 / 18 | lane 29 / 18, chip 29 / 18 | lane 29 / 18, chip 29 / 18 |
+| Coverage, lines / branches | 90% | lane 100.0 / 99.4%, chip 96.6 / 93.8% | lane 100.0 / 99.4%, chip 97.0 / 94.0% | lane 100.0 / 99.4%, chip 97.5 / 94.9% |
+| Mutants, all / control | 26 of 30, 14 of 20 | lane 30 / 18, chip 29 / 18 | lane 30 / 18, chip 29 / 18, every survivor proved equivalent | lane 30 / 18, chip 29 / 18 |
 | Scan, four balanced chains, shift simulation | balanced | 1,350 / 1,350 / 1,351 / 1,351 | 1,481 / 1,480 / 1,480 / 1,480 | same layout |
 | Macro keep-out | 30 um, no cells or core routing | pass | pass | same layout |
 | Spare cells | about 1 to 2% of each level's cells | lane 110, chip 120; within 160 and 250 um | lane 110, chip 150; within 250 um (farthest 227.7 um) | same layout |
@@ -77,7 +81,10 @@ base layout. The constraints of each grade are in the hand-off
   run release-2.0: SIGNOFF PASS under `signoff/lane.toml`,
   `signoff/chip.toml`, `signoff/lane_150.toml` and `signoff/chip_150.toml`,
   with `runs/signoff.csv` holding the figures of all four. The closure
-  rounds are recorded in runs chip-2.0-2 and signoff-2.0-2.
+  rounds are recorded in runs chip-2.0-2 and signoff-2.0-2. Run bench-2.0
+  repeated `make signoff` with the newer benches on a clean checkout of
+  4e81fe1: the same layouts byte for byte, SIGNOFF PASS under all four
+  configurations with `lock` judged, and every own check passing.
 - Every own check passes at both grades on the same layouts: flat timing in
   both modes at slow and fast with insertion and skew, flat utilization,
   summed IR and current density with the analog rails, keep-out, scan shift
