@@ -37,8 +37,15 @@ if {$::env(SYNTH_RESETS) ne ""} {
 # Read the constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Gate the clocks of enabled words, where the level asks for it
+# The gates' test enables are tied low here; the layout puts them on the scan enable.
+if {$::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+}
+
 # Map and write the netlist
-synthesize -stages $out/stages
+# High effort takes a few seconds more and gives about 0.5% less area on the lane.
+synthesize -effort high -stages $out/stages
 report_results
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt
