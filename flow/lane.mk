@@ -34,10 +34,12 @@ lane-final: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/6_final.png
 lane-views: $(LANE_BUILD)/views/ppmrx_lane.lef
 
 # Synthesize the lane
-# Its stages guide the equivalence proofs.
+# Its stages guide the equivalence proofs. Enabled words get clock gates with a test enable, which
+# the floorplan puts on scan_en.
+LANE_CLOCK_GATE := sg13g2_slgcp_1
 $(LANE_BUILD)/synth/synth.v: $(LANE_DESIGN) $(LANE_SOURCES) $(LANE_FUNC_SDC) $(SYNTH_SCRIPT) $(FLOW_PERIOD_FILE)
 	mkdir -p $(LANE_BUILD)/synth
-	$(call synthesize,$(LANE_TOP),$(LANE_SOURCES),$(LANE_FUNC_SDC),$(LANE_BUILD)/synth,$(LANE_SLOW_LIBS),,rst_n)
+	$(call synthesize,$(LANE_TOP),$(LANE_SOURCES),$(LANE_FUNC_SDC),$(LANE_BUILD)/synth,$(LANE_SLOW_LIBS),,rst_n,$(LANE_CLOCK_GATE))
 
 # Lay out the synthesized netlist
 $(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth/synth.v

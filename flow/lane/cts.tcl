@@ -13,7 +13,8 @@ load_wire_rc
 set_routing_layers -signal $signal_layers
 
 # Build the tree on clk
-clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew \
+  -sink_clustering_buffer $tree_leaf_buffer
 report_cts
 
 # Read both modes again, so that the port budgets count from the tree's mean arrival

@@ -48,25 +48,28 @@ proc open_faults {} {
   foreach kind {max_slew max_capacitance max_fanout} {
     lappend found {*}[violators $kind]
   }
-  set slacks {}
+  set setup {}
+  set hold {}
   foreach scene {slow fast shift_slow shift_fast} {
-    lappend slacks [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]
+    lappend setup [worst_slack -max -scene $scene]
+    lappend hold [worst_slack -min -scene $scene]
   }
-  list [lsort -unique $found] [tcl::mathfunc::min {*}$slacks]
+  list [lsort -unique $found] [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]
 }
-lassign [open_faults] limits worst
-puts [format "6_4_eco: %d pins over their slew, load or fanout limits, worst slack %.3f ns" [llength $limits] $worst]
+lassign [open_faults] limits setup hold
+puts [format "6_4_eco: %d pins over their slew, load or fanout limits, worst setup %.3f ns, hold %.3f ns" \
+  [llength $limits] $setup $hold]
 
 # Repair on the extracted routes and route the changes
 # Nets whose pins moved lose their wires, so that the router lays them again.
-if {[llength $limits] || $worst < 0} {
+if {[llength $limits] || $setup < $eco_setup_margin || $hold < 0} {
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [$inst getLocation]
   }
   global_route -start_incremental
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   set touched {}
@@ -95,8 +98,9 @@ if {[llength $limits] || $worst < 0} {
   global_connect
   check_supplies {VDD VSS}
   estimate_parasitics -global_routing
-  lassign [open_faults] limits worst
-  puts [format "6_4_eco: %d pins left over their limits, worst slack %.3f ns on estimates" [llength $limits] $worst]
+  lassign [open_faults] limits setup hold
+  puts [format "6_4_eco: %d pins left over their limits, worst setup %.3f ns, hold %.3f ns on estimates" \
+    [llength $limits] $setup $hold]
 }
 
 # Count what the router left

@@ -111,6 +111,7 @@ foreach name $pin_order {
 puts "[llength $pin_order] pins on $pin_layer, $tracks tracks apart"
 
 # Swap in scan flops
+open_inserted_gates $clock_gate_master [port_net scan_en]
 scan_swap scan_en
 
 # Save the floorplan

@@ -3,6 +3,8 @@
 source flow/lib/setup.tcl
 source flow/lib/stage.tcl
 source flow/lane/settings.tcl
+source flow/lib/ties.tcl
+source flow/lib/trees.tcl
 set build $::env(LANE_BUILD)
 
 # Load the stitched lane at both corners
@@ -14,6 +16,13 @@ set_routing_layers -signal $signal_layers
 
 # Refuse untimed endpoints
 check_constrained
+
+# Tie the constant bank pins in groups
+tie_macro_pins $tie_fanout
+
+# Build the reset and scan enable trees
+fanout_tree rst_n $net_tree_masters $net_tree_fanout
+fanout_tree scan_en $net_tree_masters $net_tree_fanout
 
 # Place for timing and room for routes
 global_placement -timing_driven -routability_driven -density $place_density
@@ -27,6 +36,9 @@ buffer_ports -inputs -outputs
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Downsize cells on paths with slack
+repair_timing -recover_power 100 -setup_margin $recover_margin
 report_stage_timing $build 5_place_repair
 
 # Legalize

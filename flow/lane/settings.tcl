@@ -21,6 +21,10 @@ set track_pitch_y 0.42
 set bank_halo_pins 7.56
 set bank_halo_side 3.84
 
+# Clock gates
+# Synthesis adds gates of this cell, whose test enable the floorplan joins to scan_en.
+set clock_gate_master sg13g2_slgcp_1
+
 # Pins
 set pin_layer Metal3
 set pin_edge right
@@ -45,6 +49,20 @@ set bank_strap_offset 4.00
 # Placement
 set place_density 0.65
 
+# Constant bank pins share tie cells up to Liberty's fanout limit of 8, one cell for eight pins
+# where load repair gave nearly every pin its own.
+set tie_fanout 8
+
+# The reset and the scan enable reach every flop. Trees of full groups of 8 need about 170 cells
+# each, where load repair built about 220. Inverters at the two lowest levels are the smallest
+# cells that meet the slew limits there.
+set net_tree_fanout 8
+set net_tree_masters {sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_buf_2}
+
+# Power recovery after load repair downsizes cells on paths with slack, and keeps 0.1 ns in hand
+# for the wires to come.
+set recover_margin 0.1
+
 # Spare groups, in um from the lane's origin
 # Nine groups stand on a grid of three by three over the logic band, and one in the strip beside
 # each bank, so that every register lies within 160 um of a group.
@@ -57,10 +75,14 @@ set spare_groups {
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree as well, so leaf clusters stay at 8 sinks.
+# A leaf of 8 sinks needs no more than sg13g2_buf_2 for the 150 ps clock slew at typical The tree
+# builder's own choice of sg13g2_buf_8 and buf_4 cost a fifth of the lane's
+# clock power.
 # Without a skew bound the tree builder spends skew on timing and moves the port registers
 # away from the mean arrival that the port budgets count from.
 set tree_cluster_size 8
 set tree_max_skew 0.15
+set tree_leaf_buffer sg13g2_buf_2
 
 # Repair after the tree
 # Hold into the banks is about 0.3 ns at the fast corner and lost 0.07 ns from the placement
@@ -83,6 +105,10 @@ set route_top_layer Metal5
 # hold margin than the repair after the tree.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set eco_hold_margin 0.05
+
+# Setup on the extracted routes reads up to 0.4 ns worse than the global routes' estimate after
+# power recovery, so the ECO repairs setup to 0.1 ns in hand.
+set eco_setup_margin 0.1
 
 # Fill and parasitics
 # Decap cells are left out of the fill, because they break IHP's rule M1.b.

@@ -68,6 +68,33 @@ proc scan_swap {scan_en} {
   return [llength $flops]
 }
 
+# Put the test enables of the clock gates that synthesis added on the scan enable
+# Synthesis ties them low. The source's own gates keep their test enable on test_mode. On scan_en the
+# gates are open while the chains shift and gate as in function during capture, so that the
+# netlist still equals the RTL with only scan_en held low.
+proc open_inserted_gates {gate_master enable} {
+  set opened 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_master} {
+      continue
+    }
+    set pin [$inst findITerm SCE]
+    set tied 0
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      $pin disconnect
+      $pin connect $enable
+      incr opened
+    }
+  }
+  puts "clock gates of synthesis on [$enable getName]: $opened"
+  return $opened
+}
+
 # List the scan flops in the order of one chain that snakes through bands of rows
 # Each band runs one way or the other. The ways are chosen together, by the shortest total of
 # the hops between bands, from the scan input's side to the scan output's, so that a band
