@@ -23,7 +23,7 @@ READ_EVENTS = "ADDR_EVENTS: read_value = {26'd0, events};"
 READ_IRQ = "ADDR_IRQ_ENABLE: read_value = {26'd0, irq_enable};"
 IRQ = "spi_irq <= |(events & irq_enable);"
 STATUS = "assign status = {ready, lock_sync};"
-REVISION = "localparam logic [15:0] REVISION = 16'h0200;"
+REVISION = "localparam logic [15:0] REVISION = 16'h0201;"
 LOST_LATE = ("  logic lock_lost_late;\n\n"
              "  always_ff @(posedge clk or negedge rst_n) begin\n"
              "    if (!rst_n) begin\n      lock_lost_late <= 1'b0;\n"
@@ -68,7 +68,7 @@ MUTANTS = [
     ("irq_one_edge_early", REGFILE, [
         (IRQ, "spi_irq <= |(((events & ~events_clear) | {lock_lost, fifo_overflow, dec_lost_q}) & irq_enable);")]),
     ("status_from_prev", REGFILE, [(STATUS, "assign status = {ready, lock_prev};")]),
-    ("revision_0102", PACKAGE, [(REVISION, REVISION.replace("0200", "0102"))]),
+    ("revision_0200", PACKAGE, [(REVISION, REVISION.replace("0201", "0200"))]),
 ]
 
 

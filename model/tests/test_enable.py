@@ -29,7 +29,7 @@ def by_lane(records):
 
 def test_reset_values():
     assert LANE_ENABLE_RESET == 0xF
-    assert REVISION == 0x0200
+    assert REVISION == 0x0201
     assert LaneEnable().mask(0) == 0xF
 
 

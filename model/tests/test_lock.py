@@ -11,7 +11,7 @@ def high_then(drop_at, length, total=40):
 
 
 def test_reset_values():
-    assert REVISION == 0x0200
+    assert REVISION == 0x0201
     assert IRQ_ENABLE_RESET == 0x1F
     assert not IRQ_ENABLE_RESET & BIT
     state = LockEvent().state

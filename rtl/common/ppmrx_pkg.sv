@@ -19,8 +19,8 @@ package ppmrx_pkg;
   localparam int FREQ_SPAN = 1 << 21;
 
   localparam logic [31:0] CHIP_ID = 32'h50504D31;
-  // release 1.1: major in [15:8], minor in [7:0]
-  localparam logic [15:0] REVISION = 16'h0200;
+  // major in [15:8], minor in [7:0]
+  localparam logic [15:0] REVISION = 16'h0201;
   localparam logic [3:0] LANE_ENABLE_RESET = 4'hF;
   localparam logic [15:0] FE_CONFIG_RESET = 16'h00F0;
 
