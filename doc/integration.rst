@@ -4,8 +4,8 @@ Bankswallow-PPMRX integration notes
 Bankswallow-PPMRX is a 2,332.80 x 2,286.90 um die in IHP SG13G2 with 66
 pads for a 72-pin QFN. It holds the photon front-end macro in the lower left
 corner, four copies of the hardened lane and the chip-level logic. These
-notes are for the teams that receive release 2.0, or that still build with
-release 1.2: the package and board teams, the software team and the front end's
+notes are for the teams that receive release 2.1 or 2.0, or that still
+build with release 1.2: the package and board teams, the software team and the front end's
 designers. The floorplan, clocks and power grid
 are derived in the specification, and the ports and registers are given in
 the interface specification. Figures name the run that produced them, and
@@ -62,9 +62,9 @@ bit 5 after any loss of lock. A 1.1 chip reads both bits as 0 and
 ``REVISION`` as 0x0101. The specification, section Front-end lock loss,
 gives the edges, the resets and the guaranteed drop length.
 
-To build release 1.0, 1.1 or 1.2 again, check out its commit from the
+To build release 1.0, 1.1, 1.2 or 2.0 again, check out its commit from the
 document Releases and run ``make signoff`` there. At the head of the
-repository, ``make signoff`` builds and signs off release 2.0.
+repository, ``make signoff`` builds and signs off release 2.1.
 
 Release 2.0 and the 150 MHz grade
 ---------------------------------
@@ -101,6 +101,16 @@ record comes one core cycle later after its symbol than in release 1.2
 (the specification, section Lane enable, gives the edges), and
 ``LANE_STATUS[13:8]`` reads 26. The host's own timing of ``LANE_ENABLE``
 writes against symbol ends keeps its range.
+
+Release 2.1
+-----------
+
+Release 2.1 carries release 2.0's function and both of its grades on a new
+layout, which aims at a smaller area and lower power. Its RTL differs from
+2.0's in ``REVISION`` alone, which reads 0x0201, so software written for 2.0
+runs on 2.1 as it is and tells the two apart by that register. The layout
+figures in these notes are those of release 2.0 until release 2.1's release
+run gives its own.
 
 Hand-off views
 --------------

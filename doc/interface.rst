@@ -212,7 +212,7 @@ Address      Name                 Acc   Reset        Fields
 0x0008       ``FE_CONFIG``        RW    0x00F0       [15:0] macro configuration word
 0x0009       ``FIFO_LEVEL``       RO    0            [8:0] records in the FIFO, write side
 0x000A       ``LANE_ENABLE``      RW    0xF          [3:0] records of lane i enabled
-0x000B       ``REVISION``         RO    0x0200       [15:8] major, [7:0] minor release number
+0x000B       ``REVISION``         RO    0x0201       [15:8] major, [7:0] minor release number
 0x0010+16i   ``LANE_STATUS``      RO    -            [0] frozen, [1] slip pending,
                                                      [13:8] last loop latency in cycles
 0x0011+16i   ``LANE_SYMBOL``      RO    -            [15:0] symbol being received
@@ -251,8 +251,8 @@ registers from the edge after the one at which the write is carried out,
 including decisions already waiting; the specification, section Lane
 enable, gives the edges. The register is reset to 0xF by ``rst_n`` only,
 keeps its value through both soft resets, and can be written while either
-is set. ``REVISION`` reads 0x0200 in release 2.0, 0x0101 in release 1.1 and
-0x0102 in release 1.2; ``ID`` is unchanged.
+is set. ``REVISION`` reads 0x0201 in release 2.1 (0x0101 in release 1.1,
+0x0102 in release 1.2 and 0x0200 in release 2.0), and ``ID`` is unchanged.
 
 ``EVENTS[5]`` is set two ``core_clk`` edges after the synchronizer's first
 stage first takes the macro's ``lock`` low, once the synchronizer has shown

@@ -402,14 +402,16 @@ Revision
 --------
 
 ``REVISION`` reads the release, with the major number in bits 15:8 and the
-minor number in bits 7:0: 0x0200 in release 2.0 (0x0101 in release 1.1 and
-0x0102 in release 1.2). ``ID`` is unchanged. Each of the 16 bits comes from a
-tie cell of its own (``u_core.u_regfile.u_revision``), set by the RTL and
+minor number in bits 7:0: 0x0201 in release 2.1 (0x0101 in release 1.1,
+0x0102 in release 1.2 and 0x0200 in release 2.0). ``ID`` is unchanged.
+Each of the 16 bits comes from a tie cell of its own
+(``u_core.u_regfile.u_revision``), set by the RTL and
 kept through synthesis and placement, so that a change of the metal layers
 alone can set a later release number: such a change moves a bit's wire from
 its tie cell to a spare tie cell of the other value nearby, and the old tie
-cell stays in place with its output unloaded. Release 2.0 is laid out from
-its RTL, so bit 9 comes from a high tie and every other bit from a low tie.
+cell stays in place with its output unloaded. Release 2.1 is laid out from
+its RTL, so bits 9 and 0 come from high ties and every other bit from a low
+tie (release 2.0 had bit 9 alone high).
 
 Record FIFO and output bus
 --------------------------
@@ -600,7 +602,8 @@ budget (section Sizes and margins) and ``REVISION`` at 0x0200. It changed
 once after that, at 82e12ca, where the register file's loop-latency
 measurement failed a property check (review row R20.2). A later change
 of the RTL needs a reason from a report, a review or a failing test, and the
-model, this specification and the cases follow it.
+model, this specification and the cases follow it. Release 2.1 changes
+the RTL in ``REVISION`` alone, to 0x0201 (commit d66e1a3).
 
 Floorplan
 ---------

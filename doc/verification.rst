@@ -421,7 +421,7 @@ Run                        Steps
                            then lanes 2, 1, 0 and 3 disabled; with every lane
                            disabled, ``LANE_SYMBOL`` of each lane advances by the
                            symbols elapsed, ``EVENTS`` and ``FIFO_LEVEL`` read 0,
-                           ``REVISION`` reads the release file's value (0x0200), a
+                           ``REVISION`` reads the release file's value (0x0201), a
                            write to it returns done and changes nothing, and the
                            loop latency is the release file's (26)
 ``enable_resets``          lane 2 disabled in segment 0; the core soft reset keeps
@@ -1038,13 +1038,17 @@ or a cycle early, and the old revision. It runs the lock-loss checks
 (case ``lock``, which run ``resets`` also ends with) and catches all 26
 (``build/eco/lock_mutants/results.csv``).
 
-On the 2.0 RTL both scripts run by ``make feature-mutants`` (results under
-``build/mutants/``). The old-revision mutant now sets ``REVISION`` to
-release 1.2's 0x0102 in place of 2.0's 0x0200 (``revision_0102``; on the
-1.2 sources it was 0x0101 for 0x0102). On the RTL of release 2.0 the lane
+From release 2.0 on, both scripts run by ``make feature-mutants``
+(results under ``build/mutants/``). The old-revision mutant sets
+``REVISION`` to the release before: 2.0's 0x0200 in place of 2.1's 0x0201
+(``revision_0200``). On the 2.0 RTL it set 1.2's 0x0102 for 0x0200, and on
+the 1.2 sources 0x0101 for 0x0102. On the RTL of release 2.0 the lane
 enable mutants gave 17 of 19, the same two survivors as on 1.2, which
 ``make formal-lost`` proves equivalent, and the lock-loss and revision
-mutants 26 of 26 (run signoff-2.0-2's session, RTL of commit 82e12ca).
+mutants 26 of 26 (run signoff-2.0-2's session, RTL of commit 82e12ca). The
+two scripts, run on the 7.5 ns cases and the RTL of commit d66e1a3 (release
+2.1), gave the same counts: 17 of 19 with the same two survivors, and 26
+of 26.
 
 =======================  ==========================================  =================  ========
 Mutant                   Change                                      First failing run  Verdict
@@ -1064,7 +1068,7 @@ lost_mask_inverted       event only for disabled lanes               none       
 enable_reads_freeze      ``LANE_ENABLE`` reads ``FREEZE``            ``enable``         caught
 enable_reads_3_bits      ``LANE_ENABLE`` reads bits 2:0 only         ``enable``         caught
 revision_not_decoded     ``REVISION`` reads 0                        ``enable``         caught
-revision_bit_0           ``REVISION`` reads 0x0100                   ``enable``         caught
+revision_bit_0           bit 0 of ``REVISION`` inverted (0x0200)     ``enable``         caught
 revision_refused         ``REVISION`` refused as unknown             ``enable``         caught
 new_registers_refused    both new registers refused                  ``enable``         caught
 revision_write_refused   write to ``REVISION`` refused               ``enable``         caught
