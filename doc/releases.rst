@@ -46,11 +46,18 @@ The lane of release 1.2 is the lane of release 1.1, so it keeps the 1.1
 configuration's name.
 
 Release 2.0 is cut on the main line, and its release run, release-2.0,
-signed both grades off from a clean checkout of f05e0eb. Later main-line
-commits add records and documents. The main line holds only release 2.0. Release 1.x's netlists, ECO stages,
-constraints and configurations, with the ``tool:`` row of the 1.2 chip's
-sign-off (its count of added cells), stay at their own commits and left the
-main line when release 2.0 was cut.
+signed both grades off from a clean checkout of f05e0eb. Release 1.x's
+netlists, ECO stages, constraints and configurations, with the ``tool:`` row
+of the 1.2 chip's sign-off (its count of added cells), stay at their own
+commits and left the main line when release 2.0 was cut.
+
+Release 2.1 is made on the main line, and ``make signoff`` at the head
+builds it. Its commit and release run join the tables above once that run
+signs it off. Release 2.0 therefore stays buildable at its own commit, in
+the same way as the 1.x releases::
+
+    git clone <repository> ppmrx-2.0 && cd ppmrx-2.0
+    git checkout f05e0eb && make signoff
 
 Release 2.0's two grades
 ------------------------
