@@ -154,10 +154,15 @@ Window read
 
 A ``diag_req`` pulse in cycle c starts a read of the ``diag_addr`` given in
 the same cycle. ``diag_ack`` pulses for one cycle in a cycle from c + 5 to
-c + 22, and ``diag_data`` holds the word from that cycle until the next
+c + 24, and ``diag_data`` holds the word from that cycle until the next
 acknowledge. A ``diag_req`` pulse from cycle c up to and including the
 cycle before ``diag_ack`` is ignored, and a pulse in the cycle of
 ``diag_ack`` starts the next read.
+
+Reads of 23 cycles occur while their bank is written most often, as with
+the frequency word at the loop filter's upper clamp. Your logic must
+therefore allow for the whole range, as the register file's SPI turnaround
+does (specification, section SPI turnaround for window reads).
 
 When a read and a write meet on one bank, the write and the ranker read go
 first, and the diagnostic read waits. A read of a location that is being

@@ -572,7 +572,7 @@ record bus load, symbol of 25 cycles                            85%          96%
 receiver stall that the FIFO covers, 63 symbols of 32 cycles    15.12 us     13.44 us
 shortest lock drop that is always seen (period + 1.0 ns)        8.5 ns       7.666 ns
 latest record after the symbol end, k = 6 (55 edges)            412.5 ns     366.6 ns
-core side of a window read over SPI (29 cycles)                 217.5 ns     193.3 ns
+core side of a window read over SPI (31 cycles)                 232.5 ns     206.6 ns
 ==============================================================  ===========  ===========
 
 The record bus needs 160 ns for the four records of a symbol at either
@@ -585,8 +585,8 @@ long. A 15 us stall, which the FIFO covers
 at 133.3 MHz, drops 24 to 28 records at 150 MHz. The lock-loss margin of 1.0 ns
 beyond the period (the first stage's setup and hold window, the clock
 uncertainty and margin) is the same at both grades. The SPI window read
-keeps more margin at 150 MHz, 45.5 ns against 21.3 ns of the 238.8 ns
-that the slave allows.
+keeps more margin at 150 MHz, 32.2 ns against 6.3 ns of the 238.8 ns that
+the slave allows (section SPI turnaround for window reads).
 
 Workload power rises with the clock and the record rate. On the final 2.0
 layouts it is 187.1 mW at the chip at 6.666 ns, against 172.7 mW at 7.5 ns,
@@ -1185,13 +1185,24 @@ A read leaves the SPI slave as a request toggle at the rising edge of
 that samples bit 23. The acknowledge passes a two-stage synchronizer on
 ``spi_sck``, so it must reach the first stage by the edge that samples
 bit 21. At 25 MHz that leaves six periods less the 1.2 ns setup
-uncertainty, 238.8 ns. The core side takes at most 29 core cycles
-(217.5 ns) from the request toggle to the acknowledge toggle for a window
-read, which includes the lane's longest read of 22 cycles. The margin is
-about 21 ns, less than three core cycles. The register file therefore takes
-the lane's ``diag_ack`` without a register, and any stage added on that
-path must be weighed against this margin. At the bound of 24 cycles that
-the diagnostic read section gives, the core side would take 232.5 ns.
+uncertainty, 238.8 ns, at both grades. From the request toggle to the
+acknowledge toggle the core side takes the lane's read and 7 core cycles
+more. The budget counts the lane's read at its bound of 24 cycles (section
+Diagnostic read) and not at the longest read seen, because the lane
+acknowledges some reads at c + 23. The core side then takes 31 cycles:
+
+=======================================  ===========  ===========
+Figure                                   133.3 MHz    150 MHz
+=======================================  ===========  ===========
+slave's allowance, 6 x 40 ns - 1.2 ns    238.8 ns     238.8 ns
+core side, 24 + 7 = 31 cycles            232.5 ns     206.6 ns
+margin                                   6.3 ns       32.2 ns
+=======================================  ===========  ===========
+
+At 133.3 MHz the margin is less than one core cycle, so one more register
+anywhere between the request toggle and the acknowledge toggle would break
+the budget at that grade. The register file therefore takes the lane's
+``diag_ack`` without a register.
 
 Output skid and FIFO
 ~~~~~~~~~~~~~~~~~~~~
