@@ -186,11 +186,13 @@ R20.9  high     The multiples stage as planned registers the    The low 13 bits 
                 and costs a loop cycle for nothing.             cycle holds half the carry chain.                    within 8 LSB of a half boundary, which
                                                                                                                      catches the drawn mutant of bit 3 in the
                                                                                                                      low half of 5 times the word.
-R20.10 low      The interface gives a lane's window read        Open. Either the interface and the SPI turnaround    Lane bench: every read from c + 5 to c + 24
-                acknowledge from c + 5 to c + 22, and the SPI   budget take 23 cycles (the core side then takes 30   (the specification's bound), and each run's
-                turnaround budget counts 22. The 2.0 lane       cycles, 225 ns at 7.5 ns against 238.8 ns), or the   longest read printed. 23 cycles in
-                acknowledges some reads at c + 23 where the     lane's read gets its cycle back. Either is a         ``boundary`` and ``clamp_gains`` at both
-                banks are written most often.                   release of its own.                                  grades.
+R20.10 low      The interface gave a lane's window read         Closed. The lane keeps its read path. The interface  Lane bench at both grades: every read
+                acknowledge from c + 5 to c + 22, and the SPI   gives the specification's bound, c + 5 to c + 24,    acknowledged from c + 5 to c + 24 with the
+                turnaround budget counted 22. The 2.0 lane      and the SPI turnaround counts 24 cycles: 31 core     case's word, none later, and each run's
+                acknowledges some reads at c + 23 where the     cycles, 232.5 ns at 7.5 ns and 206.6 ns at 6.666 ns  longest read printed. 23 cycles in
+                banks are written most often.                   against 238.8 ns, margins of 6.3 ns and 32.2 ns.     ``boundary`` and ``clamp_gains`` at both
+                                                                                                                     grades, and at times in ``fast`` and
+                                                                                                                     ``slow``.
 
 ====== ======== =============================================== ==================================================== ===========================================
 
