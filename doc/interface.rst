@@ -154,10 +154,15 @@ Window read
 
 A ``diag_req`` pulse in cycle c starts a read of the ``diag_addr`` given in
 the same cycle. ``diag_ack`` pulses for one cycle in a cycle from c + 5 to
-c + 22, and ``diag_data`` holds the word from that cycle until the next
+c + 24, and ``diag_data`` holds the word from that cycle until the next
 acknowledge. A ``diag_req`` pulse from cycle c up to and including the
 cycle before ``diag_ack`` is ignored, and a pulse in the cycle of
 ``diag_ack`` starts the next read.
+
+Reads of 23 cycles occur while their bank is written most often, as with
+the frequency word at the loop filter's upper clamp. Your logic must
+therefore allow for the whole range, as the register file's SPI turnaround
+does (specification, section SPI turnaround for window reads).
 
 When a read and a write meet on one bank, the write and the ranker read go
 first, and the diagnostic read waits. A read of a location that is being
@@ -212,7 +217,7 @@ Address      Name                 Acc   Reset        Fields
 0x0008       ``FE_CONFIG``        RW    0x00F0       [15:0] macro configuration word
 0x0009       ``FIFO_LEVEL``       RO    0            [8:0] records in the FIFO, write side
 0x000A       ``LANE_ENABLE``      RW    0xF          [3:0] records of lane i enabled
-0x000B       ``REVISION``         RO    0x0200       [15:8] major, [7:0] minor release number
+0x000B       ``REVISION``         RO    0x0201       [15:8] major, [7:0] minor release number
 0x0010+16i   ``LANE_STATUS``      RO    -            [0] frozen, [1] slip pending,
                                                      [13:8] last loop latency in cycles
 0x0011+16i   ``LANE_SYMBOL``      RO    -            [15:0] symbol being received
@@ -251,8 +256,8 @@ registers from the edge after the one at which the write is carried out,
 including decisions already waiting; the specification, section Lane
 enable, gives the edges. The register is reset to 0xF by ``rst_n`` only,
 keeps its value through both soft resets, and can be written while either
-is set. ``REVISION`` reads 0x0200 in release 2.0, 0x0101 in release 1.1 and
-0x0102 in release 1.2; ``ID`` is unchanged.
+is set. ``REVISION`` reads 0x0201 in release 2.1 (0x0101 in release 1.1,
+0x0102 in release 1.2 and 0x0200 in release 2.0), and ``ID`` is unchanged.
 
 ``EVENTS[5]`` is set two ``core_clk`` edges after the synchronizer's first
 stage first takes the macro's ``lock`` low, once the synchronizer has shown
