@@ -103,7 +103,7 @@ set spi_net [domain_net spi_sck]
 # of the output domain's tree, so that the forwarded clock starts where the record bus is
 # launched and the delay element alone sets the distance between them.
 clock_tree_synthesis -clk_nets [list $tap_net $out_net $spi_net] \
-  -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+  -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew -sink_clustering_buffer $tree_leaf_buffer
 report_cts
 
 # Feed the test muxes from the trunk's end
@@ -145,6 +145,9 @@ report_core_clock core_clk $build/6_1_cts_tree.clock_shift.rpt shift
 # Repair setup, then hold in both modes with a margin for the FIFO
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Downsize cells on paths with slack, now on the tree's clocks
+repair_timing -recover_power 100 -setup_margin $recover_margin
 
 # Legalize and connect the new cells
 detailed_placement

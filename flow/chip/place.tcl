@@ -5,6 +5,8 @@ source flow/lib/stage.tcl
 source flow/chip/settings.tcl
 source flow/chip/procs.tcl
 source flow/chip/scan.tcl
+source flow/lib/ties.tcl
+source flow/lib/trees.tcl
 set build $::env(CHIP_BUILD)
 
 open_stage $build/4_stitch.odb
@@ -37,16 +39,21 @@ puts "constraints cover every endpoint and digital port"
 # ideal, it would miss the record bus by that whole delay.
 set_propagated_clock [get_clocks {out_clk out_clk_fwd}]
 
-# Build the scan_en buffer tree on the first placement
+# Tie the constant macro pins in groups
+tie_macro_pins $tie_fanout
+
+# Build the trees of the scan enable, the test mode and the resets on the first placement
 # The enable reaches every scan flop and each lane. Left to load repair it became chains up to
-# 15 buffers deep, and in mode func the hold padding ahead of them left the lanes' scan_en pins
-# 0.37 ns short of setup at global route. A tree of even depth keeps the arrival spread small,
-# so that one delay at the root serves hold everywhere.
-set enable_net [pad_core_net scan_en]
-set enable_loads [lmap iterm [$enable_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-set root [buffer_tree scan_en $enable_loads $enable_buffer $enable_fanout]
-$root connect $enable_net
-puts "scan_en: [llength $enable_loads] loads under one tree"
+# 15 buffers deep, and the timed placement takes out buffer trees that are not held, so each tree
+# is kept under dont_touch. Trees of even depth keep the arrival spread small.
+set tree_nets [list [[pad_core_net scan_en] getName] [[pad_core_net test_mode] getName]]
+foreach mux $reset_muxes {
+  lappend tree_nets [[[[[ord::get_db_block] findInst $mux] findITerm X] getNet] getName]
+}
+set tree_cells {}
+foreach net $tree_nets {
+  lappend tree_cells {*}[fanout_tree $net $net_tree_masters $net_tree_fanout]
+}
 
 # Place for timing and room for routes
 # The ports meet the pads outside the core, so they get no buffers.
@@ -67,11 +74,24 @@ report_stage_timing $build 5_place_repair
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+
+# Downsize cells on paths with slack
+repair_timing -recover_power 100 -setup_margin $recover_margin
 detailed_placement
 check_placement
 check_macros
 global_connect
 check_supplies {VDD VSS VDDA VSSA}
+
+# Free the trees once placed, so that the antenna diodes at the lanes' pins can join their nets
+foreach cell $tree_cells {
+  unset_dont_touch [get_cells [$cell getName]]
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} {
+      unset_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
 
 # Report placement
 estimate_parasitics -placement

@@ -122,7 +122,27 @@ set analog_spacing 3.0
 set analog_gap 5.0
 
 # Placement
-set place_density 0.60
+# With the smaller cells of power recovery, densities of 0.60 and 0.55 left 1 to 20 tracks over
+# the adjusted capacity at global route, in the channels between the lanes.
+set place_density 0.50
+
+# Constant macro pins share tie cells up to Liberty's fanout limit of 8, where load repair gave
+# nearly every pin its own.
+set tie_fanout 8
+
+# Power recovery after setup repair, at placement and again behind the tree, downsizes cells on
+# paths with slack, and keeps 0.1 ns in hand for the wires to come.
+set recover_margin 0.1
+
+# The reset muxes' outputs each reach a domain's flops and lanes
+set reset_muxes {
+  u_core.u_reset_control.u_core_reset_mux.u_cell
+  u_core.u_reset_control.u_datapath_reset_mux.u_cell
+  u_core.u_reset_control.u_out_reset_mux.u_cell
+  u_core.u_reset_control.u_fifo_write_reset_mux.u_cell
+  u_core.u_reset_control.u_fifo_read_reset_mux.u_cell
+  u_core.u_reset_control.u_spi_frame_reset_mux.u_cell
+}
 
 # Detailed route
 # Signals keep to the global route's layers, and the router may still reach cell pins on Metal1.
@@ -148,9 +168,11 @@ set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}
 set eco_hold_margin 0.05
 set eco_setup_margin 0.15
 
-# Scan enable tree
-set enable_buffer sg13g2_buf_8
-set enable_fanout 8
+# Trees of the scan enable, the test mode and the resets
+# Full groups of 8 need a quarter fewer cells than load repair's trees. Inverters at the two lowest
+# levels are the smallest cells that meet the slew limits there.
+set net_tree_fanout 8
+set net_tree_masters {sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_buf_2}
 
 # Global route gate
 # Detailed routing starts only with setup at the slow corner no worse than this, in ns.
@@ -163,6 +185,10 @@ set trunk_buffer sg13g2_buf_16
 set trunk_spacing 300.0
 set tree_cluster_size 8
 set tree_max_skew 0.2
+
+# A leaf of 8 sinks needs no more than sg13g2_buf_2 for the 150 ps clock slew at typical. The
+# tree builder's own choice of sg13g2_buf_8 and buf_4 cost a fifth of the lane's clock power.
+set tree_leaf_buffer sg13g2_buf_2
 
 # Forwarded clock
 # The delay element's four stages as built, from the inverter to the pad. With four of the
