@@ -122,9 +122,10 @@ set analog_spacing 3.0
 set analog_gap 5.0
 
 # Placement
-# With the smaller cells of power recovery, densities of 0.60 and 0.55 left 1 to 20 tracks over
-# the adjusted capacity at global route, in the channels between the lanes.
-set place_density 0.50
+# The channels between the lanes stand at the edge of their capacity. On the 2.1 netlist, densities
+# of 0.55, 0.50 and 0.45 left 15 to 119 tracks over the adjusted capacity at global route, and 0.60
+# none.
+set place_density 0.60
 
 # Constant macro pins share tie cells up to Liberty's fanout limit of 8, where load repair gave
 # nearly every pin its own.
