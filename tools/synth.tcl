@@ -44,8 +44,14 @@ if {$::env(SYNTH_CLOCK_GATE) ne ""} {
 }
 
 # Map and write the netlist
-# High effort takes a few seconds more and gives about 0.5% less area on the lane.
-synthesize -effort high -stages $out/stages
+# High effort takes a few seconds more and gives about 0.5% less area on the lane. Where the level
+# gives a period, every clock is timed at it, for a top whose clocks reach the registers only
+# through pad cells that synthesis reads as boxes.
+set period {}
+if {$::env(SYNTH_PERIOD) ne ""} {
+  set period [list -period $::env(SYNTH_PERIOD)]
+}
+synthesize -effort high {*}$period -stages $out/stages
 report_results
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt

@@ -7,10 +7,11 @@ SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 
 # Synthesize $(1) from the sources $(2) under the constraints $(3) into the folder $(4)
-# with the Liberty files $(5), the black boxes $(6), the reset inputs $(7) and the clock gate cell $(8)
+# with the Liberty files $(5), the black boxes $(6), the reset inputs $(7), the clock gate cell $(8)
+# and the period $(9) that times every clock, where the constraints' clocks can't reach the registers
 define synthesize
 	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
-	SYNTH_LIBERTY='$(5)' SYNTH_LEF='$(TECH_LEF)' SYNTH_BLACKBOXES='$(6)' SYNTH_RESETS='$(7)' SYNTH_CLOCK_GATE='$(8)' \
+	SYNTH_LIBERTY='$(5)' SYNTH_LEF='$(TECH_LEF)' SYNTH_BLACKBOXES='$(6)' SYNTH_RESETS='$(7)' SYNTH_CLOCK_GATE='$(8)' SYNTH_PERIOD='$(9)' \
 	SYNTH_THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(4)/synth.log
 endef
 
