@@ -52,7 +52,7 @@ chip-views-check: $(CHIP_BUILD)/views/passed
 # Synthesis
 $(CHIP_BUILD)/synth/synth.v: $(CHIP_SOURCES) $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(CHIP_SLOW_LIBS) $(SYNTH_SCRIPT) $(FLOW_PERIOD_FILE)
 	mkdir -p $(CHIP_BUILD)/synth
-	$(call synthesize,$(CHIP_TOP),$(CHIP_SOURCES),$(CHIP_FUNC_SDC),$(CHIP_BUILD)/synth,$(CHIP_SLOW_LIBS),$(CHIP_BLACKBOXES),rst_n)
+	$(call synthesize,$(CHIP_TOP),$(CHIP_SOURCES),$(CHIP_FUNC_SDC),$(CHIP_BUILD)/synth,$(CHIP_SLOW_LIBS),$(CHIP_BLACKBOXES),rst_n,,$(CORE_PERIOD))
 chip-synth: $(CHIP_BUILD)/synth/synth.v
 
 # Lay out the synthesized netlist

@@ -78,13 +78,18 @@ puts [format "6_4_eco: %d pins over their slew, load or fanout limits, worst set
 
 # Repair on the extracted routes and route the changes
 # Nets whose pins moved lose their wires, so that the router lays them again.
-if {[llength $limits] || $setup_worst < $eco_setup_margin || $hold_worst < 0} {
+if {[llength $limits] || $setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin} {
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [$inst getLocation]
   }
   global_route -start_incremental
-  repair_design
+
+  # Repair loads only where a limit fails
+  # Load repair also buffers nets that it judges open to crosstalk, which no sign-off limit asks for.
+  if {[llength $limits]} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

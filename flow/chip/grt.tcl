@@ -66,7 +66,7 @@ report_shift_timing $build 6_2_grt_first
 
 # Repair setup and hold on the global routes and route the changes
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -107,7 +107,7 @@ if {[tcl::mathfunc::min [worst_slack -min -scene fast] [worst_slack -min -scene 
     || [worst_slack -max -scene slow] < 0} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin
-  repair_timing -setup
+  repair_timing -setup -setup_margin $grt_setup_margin
   detailed_placement
   global_route -end_incremental
   check_placement

@@ -55,6 +55,23 @@ foreach net $tree_nets {
   lappend tree_cells {*}[fanout_tree $net $net_tree_masters $net_tree_fanout]
 }
 
+# Keep logic out of the strip between the FIFO's SRAM and the lower lanes
+# The SRAM stands in the channel between the lane rows with its pins facing this 57 um strip, and
+# most global routes that overflowed lay in it. A soft blockage leaves the strip to the wires and
+# still takes buffers.
+set block [ord::get_db_block]
+set fifo [[$block findInst $fifo_instance] getBBox]
+set strip_bottom [[$block getCoreArea] yMin]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "ppmrx_lane" && [$box yMax] <= [$fifo yMin]} {
+    set strip_bottom [expr {max($strip_bottom, [$box yMax])}]
+  }
+}
+set blockage [odb::dbBlockage_create $block [$fifo xMin] $strip_bottom [$fifo xMax] [$fifo yMin]]
+$blockage setSoft
+puts [format "soft blockage below the FIFO: %.2f um tall" [ord::dbu_to_microns [expr {[$fifo yMin] - $strip_bottom}]]]
+
 # Place for timing and room for routes
 # The ports meet the pads outside the core, so they get no buffers.
 global_placement -timing_driven -routability_driven -density $place_density

@@ -4,6 +4,7 @@ set top ppmrx_chip
 set lane_master ppmrx_lane
 set frontend_master photon_fe
 set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set fifo_instance u_core.u_record_fifo.u_sram.u_macro
 
 # Tracks and rows
 set track_pitch_x 0.48
@@ -174,6 +175,11 @@ set eco_setup_margin 0.15
 # levels are the smallest cells that meet the slew limits there.
 set net_tree_fanout 8
 set net_tree_masters {sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_buf_2}
+
+# Setup repair on the global routes
+# The global routes' estimate read the demapper's lookup into term 0.34 ns better than extraction
+# did on this floorplan, so the repair there keeps 0.35 ns in hand.
+set grt_setup_margin 0.35
 
 # Global route gate
 # Detailed routing starts only with setup at the slow corner no worse than this, in ns.
