@@ -11,8 +11,8 @@ set spare_fifo [lindex [instances_of $fifo_master] 0]
 set spare_fifo_right [expr {[[$spare_fifo getBBox] xMax] / double($spare_units) - $spare_core_x}]
 
 # Set the points in core coordinates
-# The column takes two groups above the record FIFO, the lower one midway across, and one in the
-# capture bank, and the 15 rows
+# The column takes three groups above the record FIFO, the lowest midway across and the next at the
+# lanes' side, where placement puts the FIFO's read registers, and one in the capture bank, and the 15 rows
 # below the FIFO take two. The horizontal channel takes one between the FIFO and the vertical
 # channel, one between the lanes on the right and one in the right strip. The vertical channel
 # takes five, 250 um apart, with the middle one at the crossing. The column's top group reaches the
@@ -37,7 +37,8 @@ set spare_points [list \
   11 [expr {$core_width - $right_strip / 2}] $spare_channel_y \
   12 $spare_column_x 1380.0 \
   13 [expr {$core_width - $right_strip / 2}] [expr {$spare_channel_y - 250}] \
-  14 [expr {$core_width - $right_strip / 2}] [expr {$spare_channel_y + 500}]]
+  14 [expr {$core_width - $right_strip / 2}] [expr {$spare_channel_y + 500}] \
+  15 [expr {0.85 * $column_width}] 1060.0]
 
 # Take the core clock from the lanes' clock pins and the reset of most core_clk flops
 set spare_clock [[[lindex [instances_of $lane_master] 0] findITerm clk] getNet]
