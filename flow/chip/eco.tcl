@@ -124,13 +124,33 @@ if {[llength $limits] || $setup_worst < $eco_setup_margin || $hold_worst < $eco_
   puts [format "6_4_eco: %d pins left over their limits, worst slack %.3f ns on estimates" [llength $limits] $worst]
 }
 
-# Count what the router left
-detailed_route -check_only -output_drc $build/6_4_eco.check.rpt -verbose 0
-set channel [open $build/6_4_eco.check.rpt]
-set markers [regexp -all {violation type} [read $channel]]
-close $channel
-set antennas [check_antennas -report_file $build/6_4_eco.antenna.rpt]
-puts "6_4_eco: $markers rule violations, $antennas antenna violations"
+# Count what the router left, and route again where it left a marker or an antenna
+# The rerouted nets can cross others where the first route found no room, and long ones can break
+# antenna rules again. Up to three more rounds repair the antennas and route the rest.
+proc route_faults {build} {
+  detailed_route -check_only -output_drc $build/6_4_eco.check.rpt -verbose 0
+  set channel [open $build/6_4_eco.check.rpt]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+  set antennas [check_antennas -report_file $build/6_4_eco.antenna.rpt]
+  puts "6_4_eco: $markers rule violations, $antennas antenna violations"
+  list $markers $antennas
+}
+lassign [route_faults $build] markers antennas
+for {set round 1} {$round <= 3 && ($markers || $antennas)} {incr round} {
+  if {$antennas} {
+    repair_antennas $diode_master -ratio_margin $antenna_margin
+    check_placement
+  }
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $build/6_4_eco.drc.rpt -verbose 1
+  global_connect
+  check_supplies {VDD VSS VDDA VSSA}
+  lassign [route_faults $build] markers antennas
+}
+if {$markers || $antennas} {
+  error "the ECO leaves $markers rule violations and $antennas antenna violations"
+}
 
 # Save the mended chip
 save_stage $build 6_4_eco
