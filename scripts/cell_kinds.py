@@ -16,7 +16,7 @@ standard cell into one kind, by its master and by the name that the step which m
 
 The total is every kind but fill, as the floorplan check and sign-off count standard cells.
 Buffers are also split by the name of the step that made them (input, output, fanout, rebuffer,
-split, synthesis and so on), so that a growth can be traced to its step.
+split, synthesis, the reset and scan enable trees and so on), so that a growth can be traced to its step.
 
   cell_kinds.py BUILD_DIR [--stages synth 5_place ...] [--json FILE] [--csv FILE]
 """
@@ -67,6 +67,8 @@ def kind_of(name, master):
 def buffer_origin(name):
     """The step that made a buffer, from its name."""
     base = name.split("/")[-1].split(".")[-1]
+    if "_tree_" in base:
+        return "net trees"
     match = re.match(r"^([A-Za-z_]+?)_?\d+$", base)
     if re.match(r"^_\d+_$", base) or base.startswith("_"):
         return "synthesis"

@@ -11,9 +11,11 @@ the hardened lanes, the front-end macro and the pad cells as groups of their own
 A switching figure is the power of the net that the instance drives, so the clock tree's group
 holds the clock nets' wires and the registers' clock pins. The sum is held against the run's
 power_mw figure, and a sum more than 0.1% away, an unknown cell or a missing file fails.
-Core power is the whole figure less the pad cells.
+Core power is the whole figure less the pad cells. A hardened block has no power of its own in
+the table, and sign-off adds its own run's figure for each instance: --block CELL=REPORT does the
+same here, from that run's report.json.
 
-  power_groups.py RUN_DIR [--json FILE]
+  power_groups.py RUN_DIR [--block CELL=REPORT ...] [--json FILE]
 """
 
 import argparse
@@ -49,8 +51,15 @@ def group_of(name, cell):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("run")
+    parser.add_argument("--block", action="append", default=[])
     parser.add_argument("--json")
     args = parser.parse_args()
+    blocks = {}
+    for entry in args.block:
+        cell, _, path = entry.partition("=")
+        if not os.path.exists(path):
+            raise SystemExit(f"power_groups: missing {path}")
+        blocks[cell] = json.load(open(path))["figures"]["power_mw"]
     table = os.path.join(args.run, "power", "instances.tsv")
     report = os.path.join(args.run, "report.json")
     for path in (table, report):
@@ -66,6 +75,9 @@ def main():
             group = group_of(row["instance"], row["cell"])
             rows += 1
             if group is None:
+                continue
+            if row["cell"] in blocks:
+                groups[group][0] += blocks[row["cell"]]
                 continue
             groups[group][0] += float(row["internal_w"]) * 1e3
             groups[group][1] += float(row["switching_w"]) * 1e3
