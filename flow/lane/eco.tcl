@@ -18,22 +18,25 @@ load_wire_rc
 set_routing_layers -signal $signal_layers
 
 # Extract the routes and read each corner's parasitics into both modes
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/6_4_eco.nominal.spef
-set channel [open $build/6_4_eco.nominal.spef]
-set nominal [read $channel]
-close $channel
-file delete $build/6_4_eco.nominal.spef
-foreach corner {slow fast} {
-  regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT [dict get $capacitance_scale $corner] PF" text
-  set file $build/6_4_eco_$corner.spef
-  set channel [open $file w]
-  puts -nonewline $channel $text
+proc extract_corners {build} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $build/6_4_eco.nominal.spef
+  set channel [open $build/6_4_eco.nominal.spef]
+  set nominal [read $channel]
   close $channel
-  foreach scene [list $corner shift_$corner] {
-    read_spef -corner $scene $file
+  file delete $build/6_4_eco.nominal.spef
+  foreach corner {slow fast} {
+    regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT [dict get $::capacitance_scale $corner] PF" text
+    set file $build/6_4_eco_$corner.spef
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+    foreach scene [list $corner shift_$corner] {
+      read_spef -corner $scene $file
+    }
   }
 }
+extract_corners $build
 report_stage_timing $build 6_4_eco_extracted
 report_shift_timing $build 6_4_eco_extracted
 
@@ -108,20 +111,44 @@ if {[llength $limits] || $setup < $eco_setup_margin || $hold < $eco_hold_margin}
     [llength $limits] $setup $hold]
 }
 
-# Count what the router left, and route again where it left a marker or an antenna
-# The rerouted nets can cross others where the first route found no room, and long ones can break
-# antenna rules again. Up to three more rounds repair the antennas and route the rest.
+# Count what the router left, and mend it on the routed layout
+# The rerouted nets can cross others where the first route found no room, long ones can break
+# antenna rules again, and a detour can take a net past its load limit. Up to five more rounds
+# repair the antennas and the limits on the extracted routes, and route the changes again.
 proc route_faults {build} {
   detailed_route -check_only -output_drc $build/6_4_eco.check.rpt -verbose 0
   set channel [open $build/6_4_eco.check.rpt]
   set markers [regexp -all {violation type} [read $channel]]
   close $channel
   set antennas [check_antennas -report_file $build/6_4_eco.antenna.rpt]
-  puts "6_4_eco: $markers rule violations, $antennas antenna violations"
-  list $markers $antennas
+  extract_corners $build
+  set limits [lindex [open_faults] 0]
+  puts "6_4_eco: $markers rule violations, $antennas antenna violations, [llength $limits] pins over their limits"
+  list $markers $antennas $limits
 }
-lassign [route_faults $build] markers antennas
-for {set round 1} {$round <= 3 && ($markers || $antennas)} {incr round} {
+lassign [route_faults $build] markers antennas limits
+for {set round 1} {$round <= 5 && ($markers || $antennas || [llength $limits])} {incr round} {
+  if {[llength $limits]} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+      }
+    }
+    global_route -end_incremental
+  }
   if {$antennas} {
     repair_antennas $diode_master -ratio_margin $antenna_margin
     check_placement
@@ -130,7 +157,10 @@ for {set round 1} {$round <= 3 && ($markers || $antennas)} {incr round} {
     -output_drc $build/6_4_eco.drc.rpt -verbose 1
   global_connect
   check_supplies {VDD VSS}
-  lassign [route_faults $build] markers antennas
+  lassign [route_faults $build] markers antennas limits
+}
+if {[llength $limits]} {
+  error "the ECO leaves [llength $limits] pins over their slew, load or fanout limits"
 }
 if {$markers || $antennas} {
   error "the ECO leaves $markers rule violations and $antennas antenna violations"
