@@ -164,10 +164,10 @@ R20.4  medium   The model showed each decision at s_close + 26  The model shows 
                 and placed the chip cases' ``LANE_ENABLE``      cases of both grades are made again. The exchange    enable_exchange and stalls at 7.5 and 6.666
                 writes from it, so a write placed at the latest case takes the first seed from 33 that serves both   ns; the model's lane-enable tests.
                 record of symbol n-1 would govern that record.  windows in one order.
-R20.5  medium   The stages add 107 flops a lane. On the same    Open. The lane routes with no rule violation and     make lane-check fails at 76.3% (run
-                outline the placed lane's utilization, banks    meets both grades at 76.3%. Either the target is     signoff-2.0-1); the lane's sign-off routing
-                included, rises to 76.3% against the floorplan  derived again from the 2.0 route or the lane's area  and drc pass.
-                check's 75%.                                    is cut.
+R20.5  medium   The stages add 107 flops a lane. On the same    Closed in release 2.1. The lane's area is cut after  make lane-check fails at 76.3% (run
+                outline the placed lane's utilization, banks    synthesis (clock gates, shared ties, full reset and  signoff-2.0-1) and passes at 75.0% (run
+                included, rises to 76.3% against the floorplan  scan enable trees, power recovery), and the placed   release-2.1); the lane's sign-off routing
+                check's 75%.                                    lane is at 75.0% on the same outline.                and drc pass.
 R20.6  low      The plan gave the new registers a reset of 0,   The offsets reset to floor(b / 2), the strobe to 0   The four-state reset simulation; lane runs
                 but offsets 1 to 7 reset to 0, 1, 1, 2, 2, 3,   and the low halves of the multiples to those of      and chip run resets.
                 3, and the multiply strobe's reset was not      FREQ_NOM. Every new register is reset by the lane's

@@ -106,16 +106,22 @@ Release 2.1
 -----------
 
 Release 2.1 carries release 2.0's function and both of its grades on a new
-layout, which aims at a smaller area and lower power. Its RTL differs from
-2.0's in ``REVISION`` alone, which reads 0x0201, so software written for 2.0
-runs on 2.1 as it is and tells the two apart by that register. The layout
-figures in these notes are those of release 2.0 until release 2.1's release
-run gives its own.
+layout of smaller area and lower power, on 2.0's die, pad ring, bond-out and
+package. Its RTL differs from 2.0's in ``REVISION`` alone, which reads
+0x0201, so software written for 2.0 runs on 2.1 as it is and tells the two
+apart by that register. The lane's outline and pins are 2.0's.
+
+Synthesis gives each lane 69 more clock gates on its enabled words. Their
+test enables are on ``scan_en``, so they are open while the chains shift
+and gate as in function during capture, where the RTL's own gates, on
+``test_mode``, stay open. The workload power is in the specification,
+section Area and power of release 2.1. The figures in the sections below
+are from release 2.1's release run, release-2.1, where they name it.
 
 Hand-off views
 --------------
 
-``make handoff`` collects every view of release 2.0 from the routed
+``make handoff`` collects every view of release 2.1 from the routed
 databases under ``build/handoff/`` and lists each file with its size and
 SHA-256 in ``build/handoff/MANIFEST``. It fails when an input is missing,
 and it never runs the sign-off command. The drop reports come from the
@@ -419,9 +425,9 @@ macro's own nets, and ``make check-keepout`` checks it on the layout. The
 macro's ``clk`` pin is the core clock, delayed by the clock tree to the
 arrival at the core's registers, and its ``lock`` output is asynchronous.
 
-The boundary figures for the macro's designers come from the routed 2.0
+The boundary figures for the macro's designers come from the routed 2.1
 chip with its extracted parasitics, one corner and one mode a session, at
-each grade (``make chip-macro-timing``, layouts of run signoff-2.0-2). The
+each grade (``make chip-macro-timing``, run release-2.1). The
 hits and the configuration are timed on ``core_clk``, so only mode
 ``func``'s setup follows the grade; mode ``shift`` runs the tester's 40 ns
 clock at both:
@@ -429,14 +435,14 @@ clock at both:
 =====  ======  ==================================  ==================================  ============================
 Mode   Corner  Worst setup at a pin, 133.3 MHz     Worst setup at a pin, 150 MHz       Worst hold at a pin, both
 =====  ======  ==================================  ==================================  ============================
-func   slow    +2.638 ns (``cfg_data[6]``)         +1.804 ns (``cfg_data[6]``)         +0.631 ns
-func   fast    +3.834 ns                           +3.000 ns                           +0.128 ns (``cfg_data[11]``)
-shift  slow    +2.558 ns                           +2.558 ns                           +0.631 ns
-shift  fast    +3.181 ns                           +3.181 ns                           +0.128 ns
+func   slow    +2.269 ns (``cfg_data[13]``)        +1.435 ns (``cfg_data[13]``)        +0.570 ns (``clk``)
+func   fast    +3.832 ns                           +2.998 ns                           +0.122 ns (``cfg_data[7]``)
+shift  slow    +2.247 ns                           +2.247 ns                           +0.570 ns
+shift  fast    +3.077 ns                           +3.077 ns                           +0.122 ns
 =====  ======  ==================================  ==================================  ============================
 
 Every pin's slack is listed in ``reports/photon_fe_timing_133.rpt`` and
 ``reports/photon_fe_timing_150.rpt``, and the supply drop at the macro in
 ``reports/photon_fe_ir_133.rpt`` and ``reports/photon_fe_ir_150.rpt``:
-0.531% on ``VDDA`` at both grades, and 0.588% (133.3 MHz) and 0.589%
-(150 MHz) on ``VSSA``, against 2% (run signoff-2.0-2).
+0.530% (133.3 MHz) and 0.531% (150 MHz) on ``VDDA``, and 0.588% on ``VSSA``
+at both grades, against 2% (run release-2.1).

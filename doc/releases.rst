@@ -34,6 +34,8 @@ Release  Commit      Sign-off configurations at its commit                 What 
 2.0      f05e0eb     ``signoff/lane.toml``, ``signoff/chip.toml``          both levels from the RTL at 6.666 ns and their
                      (133.3 MHz); ``signoff/lane_150.toml``,               views, then the four sign-off runs and the
                      ``signoff/chip_150.toml`` (150 MHz)                   project's own checks at both grades
+2.1      4f5bb00     as 2.0                                                as 2.0, with the 2.1 flow (area and power
+                                                                           recovery)
 =======  ==========  ====================================================  =================================================
 
 For example, to sign off release 1.2 again::
@@ -51,10 +53,9 @@ netlists, ECO stages, constraints and configurations, with the ``tool:`` row
 of the 1.2 chip's sign-off (its count of added cells), stay at their own
 commits and left the main line when release 2.0 was cut.
 
-Release 2.1 is made on the main line, and ``make signoff`` at the head
-builds it. Its commit and release run join the tables above once that run
-signs it off. Release 2.0 therefore stays buildable at its own commit, in
-the same way as the 1.x releases::
+Release 2.1 is cut on the main line, and its release run, release-2.1,
+signed both grades off from a clean checkout of 4f5bb00. Release 2.0 stays
+buildable at its own commit, in the same way as the 1.x releases::
 
     git clone <repository> ppmrx-2.0 && cd ppmrx-2.0
     git checkout f05e0eb && make signoff

@@ -813,17 +813,17 @@ points are spread over the areas that hold registers, so that a spare
 flip-flop or gate is near any register that a fix may touch. Distances are
 Manhattan distances from the centre of a register to the centre of the
 group's bounding box. The counts and distances in the table are those of the
-2.0 final layouts (run signoff-2.0-1).
+2.1 final layouts (run release-2.1).
 
 =============================================  ============  ============
 Item                                           Lane          Chip
 =============================================  ============  ============
-standard cells, without fill                   7,454         7,691
-registers, spare flip-flops included           1,204         1,071
-spare groups                                   11            15
-spare cells                                    110 (1.5%)    150 (1.9%)
-spare cell area (um2)                          1,617         2,205
-farthest register from its group (um)          140.1         227.7
+standard cells, without fill                   6,913         7,716
+registers, spare flip-flops included           1,212         1,106
+spare groups                                   11            16
+spare cells                                    110 (1.6%)    160 (2.1%)
+spare cell area (um2)                          1,617         2,351
+farthest register from its group (um)          140.6         228.6
 distance bound (um)                            160           250
 =============================================  ============  ============
 
@@ -856,8 +856,9 @@ registers, which placement puts beside their pads below the top edge of the
 control column (without it, ``spi_irq`` lay 563 um from group 0), and
 groups 13 and 14 the record bus registers beside their pads in the right
 strip. Group 0 stands midway across the column, where the demapper's
-registers can lie at either side. Points are
-in core coordinates.
+registers can lie at either side, and group 15 at the column's side next to
+the upper left lane, where the 2.1 placement put the record FIFO's read
+pointer 255 um from group 0. Points are in core coordinates.
 
 =====  ========  ========  ============================================
 Group  x (um)    y (um)    Area
@@ -877,12 +878,13 @@ Group  x (um)    y (um)    Area
 12       336.96  1,380.00  control column, below the top pads
 13     1,552.32    511.67  right strip
 14     1,552.32  1,261.67  right strip
+15       381.89  1,060.00  control column, beside the upper left lane
 =====  ========  ========  ============================================
 
 The spares raise the lane's utilization, banks included, by 0.5 points. The
-lane's flops sit in one chain of 1,204 and the chip's four chains hold
-1,472, 1,472, 1,472 and 1,471 flip-flops, the lanes' included (run
-signoff-2.0-1).
+lane's flops sit in one chain of 1,212 and the chip's four chains hold
+1,489, 1,489, 1,488 and 1,488 flip-flops, the lanes' included (run
+release-2.1).
 
 You check both final layouts with ``make check-spares``. Each spare gate's
 inputs must be on a net that a tie cell alone drives and its outputs must be
@@ -1091,8 +1093,43 @@ utilization was 73.3% after placement (lane-place-1) and 74.7% after routing
 (lane-route-1), within the floorplan check's 75%. Release 2.0's stages
 (107 flip-flops a lane) and its spare groups take the 2.0 lane to 76.3%
 after placement and 77.7% after routing (run signoff-2.0-1), over the
-check's 75%, which is open. The lane still routes with no rule violation and
-meets both grades.
+check's 75%. Release 2.1 gives area back after synthesis (run recovery-1):
+its lane has 126,019 um2 of standard cells after placement, 75.0% with the
+banks, within the check, and 129,880 um2 (76.3%) after routing.
+
+Area and power of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 keeps release 2.0's die, function and grades, and has targets of
+its own against release 2.0's layouts (run recovery-0) and workload power
+(run bench-2.0). Core power is the chip's power less its pad cells. Every
+2.1 figure is from the release run release-2.1.
+
+=============================================  ====================  ====================  ====================
+Target                                         Limit                 Release 2.0           Release 2.1
+=============================================  ====================  ====================  ====================
+lane utilization after placement, banks in     at most 75%           76.3%                 75.0%
+lane utilization after routing, banks in       none                  77.7%                 76.3%
+lane standard cells after routing              5% below 2.0          134,335 um2           129,880 um2 (-3.3%),
+                                                                                           missed
+chip standard cells after routing              5% below 2.0          132,879 um2           128,042 um2 (-3.6%),
+                                                                                           missed
+lane power, 133.3 / 150 MHz                    5% below 2.0          10.79 / 12.14 mW      9.49 / 10.68 mW
+                                                                                           (-12.0%)
+chip core power, 133.3 / 150 MHz               5% below 2.0          63.23 / 69.83 mW      56.89 / 62.73 mW
+                                                                                           (-10.0%, -10.2%)
+chip power, 133.3 / 150 MHz                    none                  172.70 / 187.08 mW    166.36 / 179.96 mW
+flat utilization                               52%                   53.9%                 52.9%
+=============================================  ====================  ====================  ====================
+
+The lane's scan flip-flops are 76,268 um2, 58.7% of its routed cells, and
+cannot shrink, so 5% of the lane is 12% of the rest. Three layouts of the
+lane reached 129,880, 129,993 and 131,355 um2 (run recovery-1).
+The chip's scan flip-flops are 69,372 um2, 54% of its routed cells. Its
+routed area moved by up to 2,000 um2 with each change of the placement, and
+five layouts came to 125,874 to 128,042 um2; the smallest one left a
+register 255 um from its nearest spare group, against the 250 um of section
+Spare cells (run recovery-1). Both area targets are open.
 
 Utilization
 ~~~~~~~~~~~

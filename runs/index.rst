@@ -32,6 +32,10 @@ chip-2.0-2      chip   e5df372  2.0 chip again, slack only   +0.159 (8)  0.000  
 signoff-2.0-2   both   e5df372  whole runs, 2 grades, PASS   +0.159 (9)  0.000     +0.052       0          0           132,879
 release-2.0     both   f05e0eb  make signoff, clean, PASS    +0.159 (9)  0.000     +0.052       0          0           132,879
 bench-2.0       both   4e81fe1  make signoff, new benches    +0.159 (9)  0.000     +0.052       0          0           132,879
+recovery-0      both   e81f10d  2.0 counted by kind, power   +0.159 (9)  0.000     +0.052       0          0           132,879
+recovery-1      both   4f5bb00  recovery trials, route (10)  +0.369      0.000     +0.016       0          0           128,042
+release-2.1-1   both   ddcab69  make signoff, FAIL (10)      +0.449      0.000     +0.079       0          0           125,874
+release-2.1     both   4f5bb00  make signoff, PASS (11)      +0.460      0.000     +0.007       0          0           128,042
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
@@ -65,3 +69,11 @@ area of the level alone, without its macros and blocks.
 9. Runs signoff-2.0-2 and release-2.0, the worst setup of the four configurations
    (chip_150); chip at 7.5 ns +0.745 ns, lane +0.485 and +0.411 ns. Area is
    the chip's standard cells from its sign-off.
+10. The flow's extraction of the chip at 6.666 ns before the ECO stage.
+    Run release-2.1-1 failed ``make check-spares`` alone (a register
+    255.2 um from its spare group); runs at commits cde40da and bf922be
+    failed the chip's routing, antenna, lvs and electrical checks on what
+    the ECO left, and are told in runs recovery-1 and release-2.1.
+11. The worst setup of the four configurations (chip_150); chip at 7.5 ns
+    +0.938 ns, lane +0.623 and +0.518 ns. Area is the chip's standard cells
+    from its sign-off, the lane's 129,880 um2.
