@@ -144,8 +144,8 @@ lane-check-bad: $(LANE_BUILD)/5_place.def
 	mkdir -p $(LANE_BUILD)
 	! python3 scripts/check_floorplan.py lane tests/cases/check_floorplan/bad_lane.def > $(LANE_BUILD)/check_bad.log
 	grep FAIL $(LANE_BUILD)/check_bad.log
-	! python3 scripts/check_floorplan.py lane $(LANE_BUILD)/5_place.def --pending tests/cases/check_floorplan/no_rows \
-	  --key lane-floorplan --open utilization > $(LANE_BUILD)/check_unlisted.log
+	! python3 scripts/check_floorplan.py lane tests/cases/check_floorplan/crowded_lane.def \
+	  --pending tests/cases/check_floorplan/no_rows --key lane-floorplan --open utilization > $(LANE_BUILD)/check_unlisted.log
 	grep "FAIL  utilization" $(LANE_BUILD)/check_unlisted.log
 	@echo "the floorplan check refuses the bad case, as it should"
 
