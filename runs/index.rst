@@ -35,6 +35,8 @@ bench-2.0       both   4e81fe1  make signoff, new benches    +0.159 (9)  0.000  
 recovery-0      both   e81f10d  2.0 counted by kind, power   +0.159 (9)  0.000     +0.052       0          0           132,879
 recovery-1      both   4f5bb00  recovery trials, route (10)  +0.369      0.000     +0.016       0          0           128,042
 release-2.1-1   both   ddcab69  make signoff, FAIL (10)      +0.449      0.000     +0.079       0          0           125,874
+release-2.1-2   both   cde40da  chip sign-off FAIL (10)      +0.369      0.000     +0.016       0          1           127,315
+release-2.1-3   both   bf922be  chip sign-off FAIL (10)      +0.369      0.000     +0.016       0          0           127,315
 release-2.1     both   4f5bb00  make signoff, PASS (11)      +0.460      0.000     +0.007       0          0           128,042
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
@@ -71,9 +73,9 @@ area of the level alone, without its macros and blocks.
    the chip's standard cells from its sign-off.
 10. The flow's extraction of the chip at 6.666 ns before the ECO stage.
     Run release-2.1-1 failed ``make check-spares`` alone (a register
-    255.2 um from its spare group); runs at commits cde40da and bf922be
+    255.2 um from its spare group); runs release-2.1-2 and release-2.1-3
     failed the chip's routing, antenna, lvs and electrical checks on what
-    the ECO left, and are told in runs recovery-1 and release-2.1.
+    the ECO left.
 11. The worst setup of the four configurations (chip_150); chip at 7.5 ns
     +0.938 ns, lane +0.623 and +0.518 ns. Area is the chip's standard cells
     from its sign-off, the lane's 129,880 um2.

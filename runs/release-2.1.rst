@@ -12,6 +12,10 @@ renewed ``runs/signoff.csv``, since area, power and slack moved. ``signoff
 lock`` gave LOCK PASS in the release checkout after the locked files were
 copied in.
 
+.. image:: ../doc/images/chip_2_1.png
+   :width: 400
+   :alt: Routed 2.1 chip, from make images on the release build
+
 .. code-block:: text
 
    signoff summary
@@ -173,11 +177,12 @@ What failed or went unchecked
 - Two earlier clean runs of 2.1 failed and were not released. The first
   (commit ddcab69) passed all four configurations but failed ``make
   check-spares``: a record FIFO register lay 255.2 um from its nearest spare
-  group, against 250 um. The second (commit cde40da, the 16th spare group)
-  failed the chip's routing, antenna and lvs checks on a Metal5 short and an
-  antenna that the ECO stage left. A third run (commit bf922be) failed the
-  chip's electrical check on two nets over 300 fF after the ECO's detour,
-  and was stopped there. Run recovery-1 gives the fixes.
+  group, against 250 um (run release-2.1-1). The second (commit cde40da,
+  the 16th spare group) failed the chip's routing, antenna and lvs checks on
+  a Metal5 short and an antenna that the ECO stage left (run release-2.1-2).
+  A third run (commit bf922be) failed the chip's electrical check on two
+  nets over 300 fF after the ECO's detour (run release-2.1-3). Both were
+  stopped after the chip's sign-off. Run recovery-1 gives the fixes.
 - The chip's hold is +0.007 ns at the fast corner, the thinnest margin of
   the release.
 - The front end's timing and its TDC's lock at 150 MHz are still
