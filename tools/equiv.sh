@@ -51,7 +51,11 @@ blackboxes=()
 for box in $boxes; do
   blackboxes+=(--blackbox "$box")
 done
-$SYNTH ref --top "$EQUIV_TOP" "${libs[@]}" "${blackboxes[@]}" --remove-port scan_out \
+defines=()
+for define in ${EQUIV_DEFINES:-}; do
+  defines+=(-D "$define")
+done
+$SYNTH ref --top "$EQUIV_TOP" "${libs[@]}" "${blackboxes[@]}" "${defines[@]}" --remove-port scan_out \
   -o "$out/in/ref.v" --findings "$out/in/ref.findings" $EQUIV_SOURCES
 
 # Copy the netlist with its scan output made an inner wire

@@ -27,7 +27,13 @@ set blackboxes {}
 foreach box $::env(SYNTH_BLACKBOXES) {
   lappend blackboxes -blackbox $box
 }
-read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_SOURCES)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$blackboxes {*}$defines {*}$::env(SYNTH_SOURCES)
 
 # Name the resets
 if {$::env(SYNTH_RESETS) ne ""} {
