@@ -40,6 +40,45 @@ core        ``ppmrx_core``      hit capture and distribution, four lanes, demapp
 ``RANK_DEPTH`` in ``ppmrx_pkg`` sets the ranker's list depth (5 to 12). The
 usable k is 1 to ``K_MAX`` = min(6, ``RANK_DEPTH`` - 1).
 
+Products
+--------
+
+The chip is built as two products from one RTL and one hardened lane.
+Release 2.1's chip holds 256 records in its record FIFO. The deep-FIFO
+derivative, first released as release 3.0, holds 1,024 records for
+receivers that stall their input for tens of microseconds. Release 2.1's
+chip stays in the repository beside the derivative and is still built,
+signed off and handed off.
+
+==========================  =======================================  =======================================
+Item                        Release 2.1's chip                       Deep-FIFO derivative, release 3.0
+==========================  =======================================  =======================================
+sign-off levels             ``lane``, ``lane_150``, ``chip``,        ``lane``, ``lane_150``, ``chip_deep``,
+                            ``chip_150``                             ``chip_deep_150``
+record FIFO macro           ``RM_IHPSG13_2P_256x32_c2_bm_bist``      ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+macro size                  256 x 32, 702.83 x 136.97 um             1,024 x 32, 685.49 x 385.37 um
+FIFO depth                  256 records                              1,024 records
+write buffer                none                                     two records (section Write buffer)
+``ID``                      0x50504D31                               0x50504D32
+``REVISION``                0x0201                                   0x0300
+``FIFO_LEVEL``              [8:0], 0 to 256                          [10:0], 0 to 1,024
+die                         2,332.80 x 2,286.90 um                   2,332.80 x 2,536.38 um, planned
+==========================  =======================================  =======================================
+
+``ppmrx_chip`` takes the depth as its parameter ``FIFO_DEPTH``, which is
+256 by default. The derivative's levels set it to 1,024 with the Verilog
+macro ``PPMRX_FIFO_DEPTH=1024``. The depth reaches the FIFO, its write
+buffer, the SRAM wrapper ``ppmrx_sram_2p`` (which chooses the memory
+macro), the Gray pointers (9 bits, or 11 in the derivative),
+``FIFO_LEVEL`` and the identification words.
+
+The lane is the same hardened block in both products, with the same views
+and limits, and it is not built again for the derivative. The pad list and
+order, the package, the clocks, the modes, the constraints and the port
+budgets are release 2.1's at each grade, and the derivative's limits are
+release 2.1's chip limits at each grade except for the outline. Every
+section of this document holds for both products unless it names one.
+
 Lane timing reference
 ---------------------
 
@@ -233,7 +272,7 @@ FIFO entry, cannot set the overflow flag, and a decision that the lane loses
 raises no lost-decision event.
 
 The demapper registers a record, and with it the FIFO's write request, at a
-``core_clk`` edge e, and the FIFO writes it, or refuses it when full, at
+``core_clk`` edge e, and the FIFO accepts it, or refuses it when full, at
 edge e + 1 (the edge at which, in the section Resets, the demapper writes a
 record). The record of lane i is passed on if ``LANE_ENABLE[i]`` held 1 in
 the cycle before edge e, and dropped otherwise. The register file
@@ -413,14 +452,21 @@ cell stays in place with its output unloaded. Release 2.1 is laid out from
 its RTL, so bits 9 and 0 come from high ties and every other bit from a low
 tie (release 2.0 had bit 9 alone high).
 
+The deep-FIFO derivative has an ``ID`` of its own, 0x50504D32, and its
+``REVISION`` reads 0x0300, with bits 9 and 8 from high ties. Software tells
+the products apart by ``ID`` and the releases of one product by
+``REVISION``.
+
 Record FIFO and output bus
 --------------------------
 
-The FIFO holds 256 records. A record that finds it full is dropped, and the
-overflow flag is set. The serializer sends each record as four bytes, most
-significant first, one byte per ``out_clk`` cycle with ``out_valid`` high and
-``out_last`` on the fourth byte. It sends records back to back while the FIFO
-holds records and ``out_ready`` is high. ``out_ready`` passes a two-stage
+The FIFO holds 256 records in release 2.1's chip and 1,024 in the deep-FIFO
+derivative, counting the one read ahead for the serializer and, in the
+derivative, those in the write buffer. A record that finds it full is
+dropped, and the overflow flag is set. The serializer sends each record as
+four bytes, most significant first, one byte per ``out_clk`` cycle with
+``out_valid`` high and ``out_last`` on the fourth byte. It sends records
+back to back while the FIFO holds records and ``out_ready`` is high. ``out_ready`` passes a two-stage
 synchronizer, so a byte may still be launched on each of the two
 ``out_clk`` edges after the one at which it is first sampled low. Because
 ``out_ready`` is asynchronous, the receiver must accept up to three bytes
@@ -428,6 +474,41 @@ after it deasserts ready.
 
 The forwarded clock ``out_clk_fwd`` is ``out_clk`` inverted and delayed by
 about 2 ns at the slow corner. The receiver captures on its rising edge.
+
+Write buffer
+~~~~~~~~~~~~
+
+The deep-FIFO derivative has a two-record write buffer ahead of port A of
+its memory macro. The buffer lets the macro take at most one write every
+second ``core_clk`` edge, 15 ns apart at 133.3 MHz and 13.3 ns apart at
+150 MHz. An assertion in the SRAM wrapper ``ppmrx_sram_2p`` checks in
+simulation that the memory enable is never high on two consecutive edges.
+
+The buffer is needed because the 1,024 x 32 macro's datasheet calls its
+access one cycle and gives 7.48 ns from clock to data out at the slow
+corner, but no cycle time, so an access must not follow the last one
+sooner than 7.48 ns. At k = 1 all four lanes can close a symbol in the
+same sample, and the demapper then registers four records on consecutive
+edges. Written directly, they would reach the macro 6.666 ns apart at
+150 MHz, 0.8 ns inside the access, and 7.5 ns apart at 133.3 MHz, only
+0.02 ns outside it. The macro's Liberty checks only a
+0.4 ns minimum pulse width, so neither timing sign-off nor the testbench
+would flag such writes. The integration notes list the macro's write cycle
+time as a figure that its provider must confirm.
+
+The FIFO still accepts or refuses a record at edge e + 1 (section Lane
+enable). A record in the buffer counts as accepted in the full test and in
+``FIFO_LEVEL``, so the 1,024 records include the buffer's, and the
+overflow point and the edge at which a record is refused follow the
+256-record FIFO's rule. Records leave the buffer in the order in which they
+were accepted. A burst of four records needs 8 cycles of writes, and no
+lane closes two symbols less than 25 cycles apart, so a burst has been
+written before the next one can begin, and the buffer never holds more than
+two records.
+
+Release 2.1's chip has no write buffer. Its macro's access of 5.3 ns at the
+slow corner fits one core cycle at both grades, and the FIFO writes a
+record into the macro at the edge at which it accepts it.
 
 SPI slave
 ---------
@@ -489,8 +570,9 @@ Both soft resets reach the FIFO write side asynchronously. The output soft
 reset reaches it at the ``core_clk`` edge that sets ``CONTROL[1]``, and the
 core soft reset one edge after the edge that sets ``CONTROL[0]``, together
 with the lanes and the demapper. A record that the demapper writes at that
-edge is dropped with the FIFO's contents, and when it finds the FIFO full
-it does not set the overflow flag. A record refused at an earlier edge sets
+edge is dropped with the FIFO's contents (in the derivative, the write
+buffer's records included), and when it finds the FIFO full it does not set
+the overflow flag. A record refused at an earlier edge sets
 the flag, and ``EVENTS[4]`` takes it at the next edge, even when that is
 the edge of the reset. The write side leaves reset at the second
 ``core_clk`` edge after the serializer (output soft reset) or the lanes
@@ -550,10 +632,10 @@ samples and fine bins, and every bound in this document that is given in
 edges or cycles holds at both grades: the lane's pipeline and the loop
 latency (26 cycles in release 2.0, 25 in release 1.2, against the limit of 32), the
 demapper's service bounds, the edges of a ``LANE_ENABLE`` write, the
-lock-loss edges f + 1 to f + 3 and the SPI access timing. The FIFO depth,
-``out_clk`` (10 ns), ``spi_sck`` (40 ns), mode ``shift`` (40 ns), the clock
-tree's limits (insertion under 3.5 ns, skew under 0.6 ns) and the IR limits
-do not change either.
+lock-loss edges f + 1 to f + 3 and the SPI access timing. Each product's
+FIFO depth, ``out_clk`` (10 ns), ``spi_sck`` (40 ns), mode ``shift``
+(40 ns), the clock tree's limits (insertion under 3.5 ns, skew under
+0.6 ns) and the IR limits do not change either.
 
 What the period scales is listed below. A fine bin is a quarter of a slot,
 and a symbol is 32 cycles at the nominal frequency word and 25 at the
@@ -569,7 +651,10 @@ symbol of 32 cycles                                             240 ns       213
 throughput, four lanes at k = 4                                 316.7 Mb/s   356.3 Mb/s
 record bus load, symbol of 32 cycles                            67%          75%
 record bus load, symbol of 25 cycles                            85%          96%
-receiver stall that the FIFO covers, 63 symbols of 32 cycles    15.12 us     13.44 us
+receiver stall, 256 records, 63 symbols of 32 cycles            15.12 us     13.44 us
+receiver stall, 256 records, 63 symbols of 25 cycles            11.81 us     10.50 us
+receiver stall, 1,024 records, 255 symbols of 32 cycles         61.2 us      54.4 us
+receiver stall, 1,024 records, 255 symbols of 25 cycles         47.81 us     42.50 us
 shortest lock drop that is always seen (period + 1.0 ns)        8.5 ns       7.666 ns
 latest record after the symbol end, k = 6 (55 edges)            412.5 ns     366.6 ns
 core side of a window read over SPI (31 cycles)                 232.5 ns     206.6 ns
@@ -581,10 +666,14 @@ records are 64 symbols of four lanes. The rise of ``out_ready`` passes a
 synchronizer, and the places that reads free reach the write side through
 the read pointer's synchronizer, so a stall of a full 64 symbols can
 overflow the FIFO, and the stall that it always covers is 63 symbols
-long. A 15 us stall, which the FIFO covers
-at 133.3 MHz, drops 24 to 28 records at 150 MHz. The lock-loss margin of 1.0 ns
-beyond the period (the first stage's setup and hold window, the clock
-uncertainty and margin) is the same at both grades. The SPI window read
+long. The deep-FIFO derivative's 1,024 records are 256 symbols, and by the
+same rule it always covers 255. At the filter's clamp a symbol lasts no
+less than 25 cycles, about a fifth less than the nominal 32, and the stall
+that each FIFO covers shrinks in the same proportion. A 15 us stall, which
+release 2.1's FIFO covers at 133.3 MHz, drops 24 to 28 records at 150 MHz.
+The lock-loss margin of 1.0 ns beyond the period (the first stage's setup
+and hold window, the clock uncertainty and margin) is the same at both
+grades. The SPI window read
 keeps more margin at 150 MHz, 32.2 ns against 6.3 ns of the 238.8 ns that
 the slave allows (section SPI turnaround for window reads).
 
@@ -608,9 +697,11 @@ the RTL in ``REVISION`` alone, to 0x0201 (commit d66e1a3).
 Floorplan
 ---------
 
-The die is 2,332.80 x 2,286.90 um (5.335e6 um2) and the core 1,572.48 x
-1,523.34 um, with its lower left corner at (380.16, 381.78) um on the die
-(chip-route-3).
+Release 2.1's die is 2,332.80 x 2,286.90 um (5.335e6 um2) and its core
+1,572.48 x 1,523.34 um, with its lower left corner at (380.16, 381.78) um on
+the die (chip-route-3). The deep-FIFO derivative keeps the die's width, the
+pad ring's depth, the pad order and the lower half of the core, and the
+section Deep-FIFO floorplan gives what differs.
 The core edges lie on the site and row grid (0.48 um sites, 3.78 um
 rows). Coordinates below are core coordinates unless they are marked as die
 coordinates.
@@ -858,7 +949,8 @@ groups 13 and 14 the record bus registers beside their pads in the right
 strip. Group 0 stands midway across the column, where the demapper's
 registers can lie at either side, and group 15 at the column's side next to
 the upper left lane, where the 2.1 placement put the record FIFO's read
-pointer 255 um from group 0. Points are in core coordinates.
+pointer 255 um from group 0. Points are in core coordinates of release
+2.1's chip, and the section Deep-FIFO floorplan gives the derivative's rule.
 
 =====  ========  ========  ============================================
 Group  x (um)    y (um)    Area
@@ -897,6 +989,113 @@ the opposite of it: no input left on a tie and an output that drives a
 load. ``make check-spares-bad`` shows that the check refuses an untied
 input, a loaded output, a register too far away, a spare flip-flop whose
 output leaves the chain, and a listed cell still on its tie.
+
+Deep-FIFO floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline grows in height alone. The core keeps its width of
+1,572.48 um (the macro column, two lane columns, the vertical channel and
+the right strip), and the front-end macro, the capture bank and the lower
+lanes keep their places. The horizontal channel grows
+to hold the 1,024-record FIFO at its left end with its pins facing down.
+Below the FIFO it keeps the 15 rows that the nets to its pins took in
+release 2.1's chip, and above it the 6.67 um strip that is closed to
+routing.
+
+=============================================  ============  ==========
+Item                                           Height (um)   Rows
+=============================================  ============  ==========
+lower lanes                                    661.50        175
+rows below the FIFO                            56.70         15
+FIFO                                           385.37
+strip above the FIFO                           6.67
+FIFO with its rows and strip                   448.74
+lower edge of the upper lanes                  1,111.32      294
+upper lanes                                    661.50        175
+core                                           1,772.82      469
+=============================================  ============  ==========
+
+The FIFO with its rows and strip ends at 661.50 + 448.74 = 1,110.24 um,
+and the upper lanes start at the next row boundary. With the ring of
+381.78 um at the bottom and at the top, the die is 2,332.80 x 2,536.38 um
+(5.917e6 um2). The planned places follow, in core
+coordinates.
+
+==============================  ======================  ===========  ====================
+Instance                        Lower left corner (um)  Orientation  Size (um)
+==============================  ======================  ===========  ====================
+``u_fe`` (``photon_fe``)        18.72, 30.24            R0           400.00 x 320.00
+``u_core.u_lane0``              449.28, 0.00            R0           460.80 x 661.50
+``u_core.u_lane1``              1,071.36, 0.00          MY           460.80 x 661.50
+``u_core.u_lane2``              449.28, 1,111.32        MX           460.80 x 661.50
+``u_core.u_lane3``              1,071.36, 1,111.32      R180         460.80 x 661.50
+record FIFO SRAM                0.00, 718.20            R0           685.49 x 385.37
+==============================  ======================  ===========  ====================
+
+The outline is the one that the channel needs, and it meets the 52%
+utilization target within the check's band. The cells and macros come to
+1,435,637 um2, release 2.1's flat content with the larger FIFO:
+
+=============================================  =============  ============================
+Item                                           Area (um2)     Source
+=============================================  =============  ============================
+standard cells in four lanes                   519,520        4 x 129,880, release-2.1
+standard cells at the chip level               128,042        release-2.1
+eight banks                                    395,908
+front-end macro                                128,000
+record FIFO, 1,024 x 32                        264,167
+in all                                         1,435,637
+core, 1,572.48 x 1,772.82 um                   2,787,724
+=============================================  =============  ============================
+
+This puts the core at 51.5%. At exactly 52% the core would be
+2,760,841 um2, 465 rows at the same width, and the die 2,332.80 x
+2,521.26 um (5.882e6 um2), but that core is 4 rows short of the channel
+that the FIFO and the rows under its pins need. The die-area goal of
+``chip_deep`` and ``chip_deep_150`` is therefore 5.95e6 um2, the planned
+outline with room for three more rows for the channel's routes (472 rows,
+5.943e6 um2), and the utilization check keeps its band about 52%. The
+derivative has no area target of its own beyond this outline. Release
+2.1's area targets (section Area and power of release 2.1) and their open
+rows stay release 2.1's.
+
+The pad ring keeps every pad on its side and in its order (section Pad
+ring). The left and right sides are 249.48 um longer, and their pads are
+spread again between the anchored ones. The macro keeps the lower left
+corner and its keep-out, so the analog pads keep their places. The
+``core_clk`` pad is aimed at the middle of the new horizontal channel,
+which spans y = 1,043.28 to 1,493.10 um on the die. The six pads above
+``core_clk`` keep release 2.1's spacing above it unless the ``shift`` bound
+of ``rst_n`` into the lanes is measured with room, because spreading them
+over the longer side would move ``rst_n`` from about y = 1,560 to 1,724 um
+on the die, about 164 um further from the reset pins of lanes 0 and 1.
+
+Release 2.1's chip spare groups 0 (224.64, 920.00) and 15 (381.89,
+1,060.00) lie inside the derivative's FIFO, which covers x = 0 to
+685.49 um and y = 718.20 to 1,103.57 um. Group 12 at y = 1,380 um would
+leave the registers below the top pads of the taller control column about
+380 um from a group. The derivative's group points are therefore derived
+by query from the FIFO and lane outlines, with groups in the column above
+the FIFO, and its registers are held to the chip's bound of 250 um.
+
+The taller channel and the longer sides lengthen some paths. The capture
+bank's hits reach lanes 2 and 3 over about 250 um more, the reset pad may
+move away from the lanes, and the power grid and its IR drop change over
+the larger FIFO. Each of these is measured on the placed derivative, with
+both grades' timing, before its clock tree is built. The core clock's trunk
+to the upper lanes grows as well, and the flat timing check measures its
+insertion and skew on the routed derivative.
+
+=================================================  ==========================  ==============================
+Figure                                             Limit or bound              Earlier layouts
+=================================================  ==========================  ==============================
+capture bank to lanes 2 and 3, 6.666 ns            chip's share, 4.966 ns      1.40 ns, +3.565 ns (grade-1)
+``rst_n`` into the lanes, ``shift``, 6.666 ns      slack at least 0            +0.097 ns (grade-1)
+farthest register from its spare group             250 um                      228.6 um (release-2.1)
+static IR drop, core over both levels              3%                          0.716% (release-2.1, 150 MHz)
+flat utilization                                   52%, within 3 points        52.9% (release-2.1)
+die area                                           5.95e6 um2                  5.335e6 um2
+=================================================  ==========================  ==============================
 
 Clocks and clock tree
 ---------------------
@@ -1150,18 +1349,19 @@ core                                           2,395,422
 =============================================  =============  ============================
 
 This gives 51.9% flat, and the check also holds the die to the outline of
-5.335e6 um2 that the section Floorplan derives. The plan estimated
-540,000 um2 of cells and 620,000 um2 of macros, and the macros came to
-620,175 um2.
+5.335e6 um2 that the section Floorplan derives. For the deep-FIFO
+derivative the check keeps the same band and holds the die to 5.95e6 um2
+(section Deep-FIFO floorplan). The plan estimated 540,000 um2 of cells and
+620,000 um2 of macros, and the macros came to 620,175 um2.
 
 Channels
 ~~~~~~~~
 
 The vertical channel is 161.28 um (336 sites) wide and the horizontal
-channel 200.34 um (53 rows) high. The plan had 120 and 180 um, at which the
-trial route after placement ran about 6,900 tracks over the adjusted
-capacity, most of them along the vertical channel between the lanes' pin
-edges.
+channel 200.34 um (53 rows) high in release 2.1's chip. The plan had 120
+and 180 um, at which the trial route after placement ran about 6,900
+tracks over the adjusted capacity, most of them along the vertical channel
+between the lanes' pin edges.
 
 The vertical channel carries the pins of two lanes lengthwise, up to 380
 wires at the top of the lower lanes' pin band. It routes them on Metal2 and
@@ -1170,7 +1370,9 @@ chip-place-1, which hold back 65% of Metal2 and 15% of Metal4 for pin
 access and detailed routing, 120 um gives about 300 tracks and 161.28 um
 about 400. The horizontal channel holds the record FIFO (136.97 um), the
 15 rows below it that carry the clock trunk and the cells along the
-channel, and 6.67 um above it, which is closed to routing.
+channel, and 6.67 um above it, which is closed to routing. The deep-FIFO
+derivative's horizontal channel holds the same rows and strip around its
+385.37 um FIFO and is 449.82 um (119 rows) high.
 
 Loop budget
 ~~~~~~~~~~~
@@ -1251,11 +1453,39 @@ receiver must accept three bytes after it deasserts ready.
 
 Four lanes give four records a symbol. At the nominal 32 cycles (240 ns) the
 output bus needs 160 ns of every 240 ns, and at the shortest symbol of 25
-cycles (187.5 ns) it still needs only 160 ns. The FIFO's 256 records cover
-any stall of the receiver of up to 63 nominal symbols, 15.12 us. A stall of
-a full 64 symbols can overflow it, because the rise of ready and the freed
-places each pass a synchronizer. The section Speed grades gives both figures
-at 150 MHz.
+cycles (187.5 ns) it still needs only 160 ns. Release 2.1's 256 records
+cover any stall of the receiver of up to 63 nominal symbols, 15.12 us, and
+the deep-FIFO derivative's 1,024 records up to 255, 61.2 us. A stall of a
+full 64 or 256 symbols can overflow them, because the rise of ready and the
+freed places each pass a synchronizer. The section Speed grades gives the
+figures at 150 MHz and at the filter's clamp.
+
+FIFO read path
+~~~~~~~~~~~~~~
+
+Port B of the record FIFO reads on ``out_clk`` (10 ns), at most once a
+cycle, into the register that holds the record read ahead for the
+serializer. The 1,024 x 32 macro
+takes 7.41 to 7.55 ns from ``B_CLK`` to ``B_DOUT`` at the slow corner for
+the clock slews and small loads of a register beside its pins (7.48 ns in
+its datasheet), against 5.25 to 5.39 ns for release 2.1's macro. In the
+derivative this read-ahead register therefore stands at the DOUT pins, so
+that only its setup follows the access.
+
+=================================================  ==============
+Read path of the derivative, slow corner           Time (ns)
+=================================================  ==============
+``out_clk`` period                                 10.00
+setup uncertainty                                  -0.30
+access, 7.55 ns with 5% OCV                        -7.93
+setup of the read-ahead register                   about -0.3
+left for the wires and the clock skew              about 1.5
+=================================================  ==============
+
+In mode ``shift`` port B runs on ``core_clk`` at 40 ns, which leaves ample
+room. Port A only writes, on ``core_clk``, and its setup and hold times are
+those of release 2.1's macro. Its write spacing is set by the write buffer
+(section Write buffer).
 
 Cell count and list depth
 -------------------------
