@@ -4,6 +4,11 @@ Bankswallow-PPMRX interface
 This is what you see at the ports and registers of the chip and of the lane
 partition. The behaviour behind them is in the specification.
 
+Both products, release 2.1's chip and the deep-FIFO derivative (release
+3.0), have the same pads, lane ports and register map. They differ in the
+record FIFO's depth and in three registers, as the section Register map
+gives.
+
 Chip pads
 ---------
 
@@ -203,7 +208,7 @@ has its registers at 0x0010 + 16i to 0x0014 + 16i.
 ===========  ===================  ====  ===========  ==========================================
 Address      Name                 Acc   Reset        Fields
 ===========  ===================  ====  ===========  ==========================================
-0x0000       ``ID``               RO    0x50504D31   chip identification
+0x0000       ``ID``               RO    by product   chip identification
 0x0001       ``CONTROL``          RW    0            [0] core soft reset, [1] output soft reset
 0x0002       ``SYMBOL_K``         RW    4            [2:0] k
 0x0003       ``LOOP_GAIN``        RW    0x060B       [3:0] kp, [11:8] ki
@@ -215,9 +220,10 @@ Address      Name                 Acc   Reset        Fields
                                                      overflow, [5] front-end lock lost
 0x0007       ``IRQ_ENABLE``       RW    0x1F         [5:0] enables of ``EVENTS``
 0x0008       ``FE_CONFIG``        RW    0x00F0       [15:0] macro configuration word
-0x0009       ``FIFO_LEVEL``       RO    0            [8:0] records in the FIFO, write side
+0x0009       ``FIFO_LEVEL``       RO    0            [8:0], or [10:0] in the derivative, records
+                                                     in the FIFO, write side
 0x000A       ``LANE_ENABLE``      RW    0xF          [3:0] records of lane i enabled
-0x000B       ``REVISION``         RO    0x0201       [15:8] major, [7:0] minor release number
+0x000B       ``REVISION``         RO    by product   [15:8] major, [7:0] minor release number
 0x0010+16i   ``LANE_STATUS``      RO    -            [0] frozen, [1] slip pending,
                                                      [13:8] last loop latency in cycles
 0x0011+16i   ``LANE_SYMBOL``      RO    -            [15:0] symbol being received
@@ -227,6 +233,21 @@ Address      Name                 Acc   Reset        Fields
 0x1000+      ``WINDOW``           RO    -            address bits [10:9] lane, [8] bank,
                                                      [7:4] location, [3:0] word
 ===========  ===================  ====  ===========  ==========================================
+
+Three registers and the FIFO's overflow point differ by product:
+
+==================  =========================  =========================
+Register or figure  Release 2.1's chip         Deep-FIFO derivative
+==================  =========================  =========================
+``ID``              0x50504D31                 0x50504D32
+``REVISION``        0x0201                     0x0300
+``FIFO_LEVEL``      [8:0], 0 to 256            [10:0], 0 to 1,024
+overflow point      256 records                1,024 records
+==================  =========================  =========================
+
+The overflow point is the number of records that the FIFO holds when it
+refuses the next one. It counts the record read ahead for the serializer
+and, in the derivative, the records in the write buffer.
 
 ``spi_irq`` is high while any bit of ``EVENTS`` and ``IRQ_ENABLE`` are both
 set. Writing 1 to a bit of ``EVENTS`` clears it. ``WINDOW`` spans 0x1000 to
@@ -257,7 +278,9 @@ including decisions already waiting; the specification, section Lane
 enable, gives the edges. The register is reset to 0xF by ``rst_n`` only,
 keeps its value through both soft resets, and can be written while either
 is set. ``REVISION`` reads 0x0201 in release 2.1 (0x0101 in release 1.1,
-0x0102 in release 1.2 and 0x0200 in release 2.0), and ``ID`` is unchanged.
+0x0102 in release 1.2 and 0x0200 in release 2.0), and ``ID`` is unchanged
+in these releases. The deep-FIFO derivative reads 0x0300 and has its own
+``ID``, so software tells the products apart by ``ID``.
 
 ``EVENTS[5]`` is set two ``core_clk`` edges after the synchronizer's first
 stage first takes the macro's ``lock`` low, once the synchronizer has shown
@@ -273,9 +296,10 @@ during ``rst_n`` is not. The specification, section Front-end lock loss,
 gives the edges and the resets. Release 1.1 reads both bits as 0.
 
 ``FIFO_LEVEL`` counts the records written and not yet taken by the
-serializer, the one read ahead for the serializer included. It follows the
-read side about three core cycles late, because the read pointer passes a
-synchronizer.
+serializer, the one read ahead for the serializer included. In the
+derivative it also counts the records that wait in the write buffer, up to
+two, which the memory has not yet written. It follows the read side about
+three core cycles late, because the read pointer passes a synchronizer.
 
 Outcome of each access
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -379,6 +403,7 @@ A byte is transferred on each rising edge of ``out_clk_fwd`` with
 ``out_valid`` low when ``out_ready`` is low. After you deassert
 ``out_ready``, accept up to three more bytes.
 
-The record FIFO holds 256 records, counting the one that is read ahead for
-the serializer. A record that finds it full is dropped, and ``EVENTS[4]`` is
-set.
+The record FIFO holds 256 records in release 2.1's chip and 1,024 in the
+deep-FIFO derivative, counting the one that is read ahead for the serializer
+and the derivative's write buffer. A record that finds it full is dropped,
+and ``EVENTS[4]`` is set.
