@@ -1,15 +1,18 @@
 Bankswallow-PPMRX integration notes
 ===================================
 
-Bankswallow-PPMRX is a 2,332.80 x 2,286.90 um die in IHP SG13G2 with 66
-pads for a 72-pin QFN. It holds the photon front-end macro in the lower left
-corner, four copies of the hardened lane and the chip-level logic. These
-notes are for the teams that receive release 2.1 or 2.0, or that still
-build with release 1.2: the package and board teams, the software team and the front end's
-designers. The floorplan, clocks and power grid
-are derived in the specification, and the ports and registers are given in
-the interface specification. Figures name the run that produced them, and
-the runs are recorded in the run records.
+Bankswallow-PPMRX is a die in IHP SG13G2 with 66 pads for a 72-pin QFN.
+It holds the photon front-end macro in the lower left corner, four copies
+of the hardened lane and the chip-level logic. It comes as two products.
+Release 2.1's chip is 2,332.80 x 2,286.90 um with a 256-record output FIFO,
+and the deep-FIFO derivative, release 3.0, is planned at 2,332.80 x
+2,536.38 um with a 1,024-record FIFO. These notes are for the teams that
+receive release 3.0, 2.1 or 2.0, or that still build with release 1.2: the
+package and board teams, the software team and the front end's designers.
+The floorplan, clocks and power grid are derived in the specification, and
+the ports and registers are given in the interface specification. Figures
+name the run that produced them, and the runs are recorded in the run
+records.
 
 Release 1.1
 -----------
@@ -118,6 +121,61 @@ and gate as in function during capture, where the RTL's own gates, on
 section Area and power of release 2.1. The figures in the sections below
 are from release 2.1's release run, release-2.1, where they name it.
 
+Release 3.0, the deep-FIFO derivative
+-------------------------------------
+
+Release 3.0 is the first release of the deep-FIFO derivative, a second
+product beside release 2.1's chip, for receivers that stall their input
+for tens of microseconds. It carries release 2.1's function at both grades
+with a record FIFO of 1,024 records instead of 256. The lane is release
+2.1's, and the pads, package, clocks, modes and port budgets are release
+2.1's at each grade. Release 2.1's chip stays available and is still built,
+signed off and handed off.
+
+=================  ================================================================
+Change             What you see
+=================  ================================================================
+``ID``             reads 0x50504D32 (0x50504D31 on release 2.1's chip), so software
+                   tells the products apart by this register
+``REVISION``       reads 0x0300
+``FIFO_LEVEL``     [10:0], from 0 to 1,024
+record FIFO        1,024 records, counting the one read ahead for the serializer
+                   and a two-record write buffer, before a record is refused
+die                2,332.80 x 2,536.38 um on the planned outline, 249.48 um taller
+                   than release 2.1's, in the same package
+=================  ================================================================
+
+The record bus load is release 2.1's at each grade, and the deeper FIFO
+covers about four times as long a stall of the receiver. At the loop
+filter's clamp a symbol lasts 25 cycles instead of 32, so every stall
+figure is about a fifth shorter there. Plan your receiver by these figures,
+which the specification's section Speed grades derives.
+
+=====================================================  ==========  ==========
+Receiver stall that the FIFO always covers             133.3 MHz   150 MHz
+=====================================================  ==========  ==========
+release 2.1's chip, 63 symbols of 32 cycles            15.12 us    13.44 us
+release 2.1's chip, 63 symbols at the clamp            11.81 us    10.50 us
+deep-FIFO derivative, 255 symbols of 32 cycles         61.2 us     54.4 us
+deep-FIFO derivative, 255 symbols at the clamp         47.81 us    42.50 us
+=====================================================  ==========  ==========
+
+The derivative's memory macro (``RM_IHPSG13_2P_1024x32_c2_bm_bist``) has a
+datasheet that calls its access one cycle and gives 7.48 ns from clock to
+data out at the slow corner, but no cycle time, and its Liberty views check
+only a 0.4 ns minimum pulse width. The derivative writes the macro at most
+every second core edge through a two-record write buffer (specification,
+section Write buffer), so the writes come at least 15 ns apart at 133.3 MHz
+and 13.3 ns apart at 150 MHz. The design assumes that the macro's write
+cycle time at the slow corner is no longer than its 7.48 ns access. That
+figure is open until the macro's provider confirms it:
+
+==============================================  ================  ================
+Figure to be confirmed by the macro's provider  Assumed           Needed
+==============================================  ================  ================
+write cycle time of port A, slow corner         at most 7.48 ns   at most 13.3 ns
+==============================================  ================  ================
+
 Hand-off views
 --------------
 
@@ -191,16 +249,34 @@ pins counted counter-clockwise from the top. The six unconnected pins are
 chosen by the script so that the wires fan out evenly: pin 1, pin 36,
 pin 37 and pins 55, 71 and 72.
 
-For a 10 x 10 mm body at 0.5 mm pitch the wires are 3.5 to 5.0 mm long.
-The longest goes to pin 19 (``det[8]``, 4.97 mm) and the steepest to
-pin 54 (``out_clk``, 44.5 degrees from the side's normal), so check both
-against your assembly rules. A smaller lead frame shortens them, and the
-script takes its dimensions as constants.
+For a 10 x 10 mm body at 0.5 mm pitch the wires of release 2.1's chip are
+3.5 to 5.0 mm long. The longest goes to pin 19 (``det[8]``, 4.97 mm) and
+the steepest to pin 54 (``out_clk``, 44.5 degrees from the side's normal),
+so check both against your assembly rules. A smaller lead frame shortens
+them, and the script takes its dimensions as constants.
 
 The corners hold ``sg13g2_Corner`` cells, and the gaps between pads are
 filled with the kit's I/O fillers, so the pad ring's supply buses run
 unbroken around the die. The output pads drive 16 mA into the 10 pF that
 the constraints assume.
+
+The deep-FIFO derivative goes into the same 72-pin QFN with the same pads,
+each on the same side and in the same order. Its left and right sides are
+249.48 um longer, and their pads are spread again between the anchored
+ones. The analog pads keep their places beside the front-end macro. The
+six pads above ``core_clk`` on the left side keep release 2.1's spacing
+unless the ``shift`` timing of ``rst_n`` into the lanes is measured with
+room (specification, section Deep-FIFO floorplan). The bond-out is written
+again from the derivative's final layout, with every wire's length and
+angle beside release 2.1's.
+
+The die grows by 124.74 um above and below its centre, while the bottom
+and top pads stay near its edges, so the wires at the ends of those sides
+get steeper and the left and right wires get shorter. On the planned
+outline ``det[8]`` (pin 19) goes from 44.2 to about 45.2 degrees and
+becomes the steepest wire of the chip, and pins 35 and 56 go from 39.8 to
+about 40.8 degrees. Check the derivative's bond-out against your assembly
+rules, because these angles rest on the planned outline.
 
 Supplies and power grid
 -----------------------
@@ -375,7 +451,9 @@ all outputs                                                5.8             4.966
 =========================================================  ==============  ==============  ===============
 
 At 6.666 ns the capture bank's paths into the lanes keep +3.565 ns within
-the chip's 4.966 ns on the routed 1.2 layout (run grade-1).
+the chip's 4.966 ns on the routed 1.2 layout (run grade-1). In the deep-FIFO
+derivative the paths to lanes 2 and 3 are about 250 um longer and are
+measured on its own layout.
 
 Inputs must not change earlier than 0.1 ns after the mean arrival, and
 the outputs change no earlier than the mean arrival.
