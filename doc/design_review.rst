@@ -193,6 +193,51 @@ R20.10 low      The interface gave a lane's window read         Closed. The lane
                 banks are written most often.                   against 238.8 ns, margins of 6.3 ns and 32.2 ns.     ``boundary`` and ``clamp_gains`` at both
                                                                                                                      grades, and at times in ``fast`` and
                                                                                                                      ``slow``.
+DR14   high     At k = 1 the demapper can register four records In the derivative a two-record write buffer ahead of Run bench-3.0: the assertion in
+                on consecutive edges, and the FIFO would write  port A lets the macro take at most one write every   ``ppmrx_sram_2p`` that the memory enable is
+                them 6.666 ns apart at 150 MHz and 7.5 ns at    second core edge. Buffered records count as accepted never high on two consecutive edges, held
+                133.3 MHz. The 1,024 x 32 macro's access is     in the full test and in ``FIFO_LEVEL``, so the       in every derivative run, and a stall case
+                7.48 ns (7.30 to 7.71 ns in its slow Liberty)   overflow point and the refuse edge keep the          at k = 1 at 6.666 ns whose four-record
+                with no cycle time, and its Liberty checks only 256-record FIFO's rule. The integration notes list   burst meets a nearly full FIFO and
+                a 0.4 ns pulse width, so neither sign-off nor   the write cycle time for the macro's provider to     overflows at the record the model predicts.
+                the bench would flag it.                        confirm.                                             The must-fail targets
+                                                                                                                     ``bench-deep-depth-bad``,
+                                                                                                                     ``bench-chip-depth-bad`` and
+                                                                                                                     ``bench-write-cycle-bad``.
+DR15   low      1,435,637 um2 of cells and macros at 52% need a The specification derives 5.882e6 um2 and the 4 rows The derivative's utilization check and the
+                core of 465 rows at the fixed width and a die   by which that core falls short of the FIFO's         die-area goal of ``chip_deep``.
+                of 5.882e6 um2, not the 5.80e6 um2 that the     channel. The limit allows three rows more than the
+                plan gave. The locked 5.95e6 um2 is not         planned outline, and the utilization check keeps its
+                affected.                                       band about 52%.
+DR16   low      The die grows by 124.74 um below and above its  The bond-out is written again from the derivative's  Open until the derivative's final layout:
+                centre while the bottom and top pads stay near  layout with every wire's length and angle beside     its bond-out table from make bondout.
+                its edges, so ``det[8]`` (pin 19, bottom) goes  release 2.1's, and the integration notes give the
+                from 44.2 to about 45.2 degrees, the steepest   steepest wires for the package team.
+                wire, and pins 35 (bottom) and 56 (top) from
+                39.8 to 40.8 degrees. The plan named only the
+                shorter side wires.
+DR17   low      The new FIFO covers x 0 to 685.49 um and y      The derivative's group points are derived by query   The spare check on the placed derivative
+                718.20 to 1,103.57 um, which holds release      from the FIFO and lane outlines, with groups in the  (run deep-place-1) and on the routed one.
+                2.1's spare groups 0 and 15. Group 12 at y =    column above the FIFO.
+                1,380 um would leave registers below the top
+                pads about 380 um away in the taller column,
+                against 250 um.
+DR18   low      The plan quoted 2.53 ns at 150 MHz, the slack   The specification quotes the capture bank's paths to Capture bank to lanes 2 and 3 at 6.666 ns
+                from the macro to the capture bank, which the   the lanes and has them measured on the placed        in run deep-place-1, and the flat timing
+                taller channel does not lengthen. The path that derivative.                                          check at both grades.
+                grows is from the capture bank to the lanes,
+                with +3.57 ns within the chip's 4.966 ns.
+DR19   low      Spreading the six pads above ``core_clk`` over  The pads above ``core_clk`` keep release 2.1's       The ``rst_n`` bound in ``shift`` at 6.666
+                the longer left side moves ``rst_n`` from about spacing unless the bound is measured with room.      ns in run deep-place-1 and in the
+                y = 1,560 to 1,724 um, 164 um further from the                                                       derivative's flat timing check.
+                reset pins of lanes 0 and 1. Its ``shift``
+                bound into the lanes had about +0.1 ns at 6.666
+                ns (DR10). Not shown to fail.
+DR20   none     Claim: release 2.1's chip limits carry the area Did not hold. The locked chip limits hold no area    Nothing to cover. The die-area goal of
+                target that release 2.1 missed, so              target, and release 2.1's area targets stand in its  ``chip_deep`` is the derivative's only area
+                ``chip_deep`` would start with a pending row.   specification and in two rows of                     limit.
+                                                                ``signoff/pending``. The specification says that the
+                                                                derivative has no area target beyond its outline.
 
 ====== ======== =============================================== ==================================================== ===========================================
 
@@ -210,7 +255,10 @@ RTL was written, by a reader who had no part in it, with the requirements,
 the specification, the interface and the planned change. Row R20.9 comes
 from a second reading of the same plan. Row R20.10 is a gap that the lane
 bench showed once it checked each window read's cycle against the
-interface.
+interface. Rows DR14 to DR20 come from the review of release 3.0's plan,
+the deep-FIFO derivative, by a reader who had no part in it, with the
+requirements and the plan, and with release 2.1's documents and the SRAM
+views for figures. Row DR20 did not hold and is kept with its reason.
 
 Row R11.7's fix held for release 1.1. For release 1.2 the main line was
 asked to hold the newest release's RTL, bench and model instead of a
