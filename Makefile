@@ -27,10 +27,11 @@ $(FLOW_PERIOD_FILE): FORCE
 FORCE:
 LANE_FINAL := 6_final
 CHIP_FINAL := 6_final
+CHIP_PRODUCT ?= chip
 LANE_SIGNOFF := lane
-CHIP_SIGNOFF := chip
+CHIP_SIGNOFF := $(CHIP_PRODUCT)
 LANE_SIGNOFF_150 := lane_150
-CHIP_SIGNOFF_150 := chip_150
+CHIP_SIGNOFF_150 := $(CHIP_PRODUCT)_150
 CONSTRAINTS := constraints
 CHIP_CONSTRAINTS := $(CONSTRAINTS)/chip
 LANE_CONSTRAINTS := $(CONSTRAINTS)/lane
@@ -82,6 +83,14 @@ ci-model:
 # loop latency and period, and the lane bench's runs on cases with a wrong period or schedule word
 ci-eco:
 	$(MAKE) check-spares-bad check-padring-bad bench-bad grade-sdc-bad antenna-strict-bad
+
+# Deep-FIFO derivative
+# Its chip runs the same flow in build/chip_deep, in a make of its own, on the lane that both chips share:
+# make chip-deep-place runs chip-place for it, and so on.
+ifneq ($(CHIP_PRODUCT),chip_deep)
+chip-deep-%:
+	$(MAKE) CHIP_PRODUCT=chip_deep chip-$*
+endif
 
 # Shrink the final layout pictures of release 2.1 for the documents
 .PHONY: images

@@ -1,6 +1,6 @@
 # Project checks beside sign-off
 
-CHECK_BUILD := build/checks
+CHECK_BUILD := build/checks$(if $(filter chip_deep,$(CHIP_PRODUCT)),/chip_deep)
 LANE_BUILD ?= build/lane
 CHIP_BUILD ?= build/chip
 TIMER ?= sta
@@ -81,7 +81,7 @@ check-scan-bad:
 # Count both levels' cells and macros over the chip core
 check-utilization: $(CHECK_CHIP_DEF) $(CHECK_LANE_DEF)
 	mkdir -p $(CHECK_BUILD)
-	python3 scripts/check_utilization.py $(CHECK_CHIP_DEF) $(CHECK_LANE_DEF) 2>&1 | tee $(CHECK_BUILD)/utilization.log
+	python3 scripts/check_utilization.py $(CHECK_CHIP_DEF) $(CHECK_LANE_DEF) --product $(CHIP_PRODUCT) 2>&1 | tee $(CHECK_BUILD)/utilization.log
 
 # Show that the utilization check refuses an overfull core
 check-utilization-bad:
@@ -208,3 +208,13 @@ check-exceptions-bad:
 	  --sdc 'constraints/chip/{mode}.sdc' > $(CHECK_BUILD)/exceptions_bad_period.log
 	grep "the constraints stop: .*CORE_PERIOD is not set" $(CHECK_BUILD)/exceptions_bad_period.log
 	@echo "the exception proof refuses the bad cases, as it should"
+
+# Hold the placed chip to its floorplan: outline and utilization, the keep-out, the pad ring's sides and
+# order with the analog pads in place, and the reach of the spare groups
+.PHONY: check-floorplan-chip
+check-floorplan-chip: $(CHIP_BUILD)/5_place.def $(CHECK_LANE_DEF) $(CHECK_LANE_LEF)
+	$(MAKE) CHECK_CHIP_STAGE=5_place check-utilization check-keepout
+	$(MAKE) PADRING_ORDER_DEF=$(CHIP_BUILD)/5_place.def check-padring-order
+	mkdir -p $(CHECK_BUILD)
+	python3 scripts/check_spares.py $(CHIP_BUILD)/5_place.def --bound $(SPARE_BOUND_CHIP) \
+	  2>&1 | tee $(CHECK_BUILD)/spares_placed.log

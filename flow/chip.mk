@@ -1,6 +1,15 @@
 # Chip level
 
-CHIP_BUILD := build/chip
+# Product: release 2.1's chip, or the deep-FIFO derivative (CHIP_PRODUCT=chip_deep), each in its own build folder
+CHIP_PRODUCT ?= chip
+CHIP_BUILD := build/$(CHIP_PRODUCT)
+ifeq ($(CHIP_PRODUCT),chip_deep)
+CHIP_FIFO := RM_IHPSG13_2P_1024x32_c2_bm_bist
+CHIP_DEFINES := PPMRX_FIFO_DEPTH=1024
+else
+CHIP_FIFO := RM_IHPSG13_2P_256x32_c2_bm_bist
+CHIP_DEFINES :=
+endif
 CHIP_TOP := ppmrx_chip
 CHIP_LANE_VIEWS ?= build/lane/views
 CHIP_FUNC_SDC := $(CHIP_CONSTRAINTS)/func.sdc
@@ -19,20 +28,22 @@ CHIP_SOURCES = rtl/common/ppmrx_pkg.sv $(filter-out rtl/common/ppmrx_pkg.sv,$(wi
                $(wildcard rtl/chip/*.sv) $(wildcard rtl/lane/*.sv) views/photon_fe/photon_fe_stub.sv \
                $(KIT)/sg13g2_io/verilog/sg13g2_io.v
 CHIP_SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                 $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                 $(KIT)/sg13g2_sram/lib/$(CHIP_FIFO)_slow_1p08V_125C.lib \
                  views/photon_fe/photon_fe_slow_1p08V_125C.lib \
                  $(CHIP_LANE_VIEWS)/ppmrx_lane_slow_1p08V_125C.lib
 
 CHIP_VIEWS := views/photon_fe/photon_fe.lef $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
               views/photon_fe/photon_fe_$(corner).lib) views/photon_fe/photon_fe.cdl
 CHIP_LANE_ABSTRACT := $(CHIP_LANE_VIEWS)/ppmrx_lane.lef
-CHIP_FLOW := $(wildcard flow/lib/*.tcl) flow/chip/settings.tcl flow/chip/procs.tcl flow/chip/scan.tcl flow/chip/spares.tcl
+CHIP_FLOW := $(wildcard flow/lib/*.tcl) flow/chip/settings.tcl flow/chip/procs.tcl flow/chip/scan.tcl flow/chip/spares.tcl \
+             $(if $(CHIP_DEFINES),flow/chip/deep.tcl)
 
-export CHIP_BUILD CHIP_LANE_VIEWS CHIP_CONSTRAINTS
+export CHIP_PRODUCT CHIP_BUILD CHIP_LANE_VIEWS CHIP_CONSTRAINTS
 
 # The chip's layout steps run on six threads
 $(CHIP_BUILD)/%: THREADS := 6
 
+.PHONY: chip-equiv chip-equiv-place chip-early chip-macro-timing
 .PHONY: chip-views chip-views-check chip-synth chip-floorplan chip-pdn chip-stitch chip-place \
         chip-image chip-cts chip-grt chip-route chip-eco chip-final ci-chip
 
@@ -52,7 +63,7 @@ chip-views-check: $(CHIP_BUILD)/views/passed
 # Synthesis
 $(CHIP_BUILD)/synth/synth.v: $(CHIP_SOURCES) $(CHIP_FUNC_SDC) $(CHIP_VIEWS) $(CHIP_SLOW_LIBS) $(SYNTH_SCRIPT) $(FLOW_PERIOD_FILE)
 	mkdir -p $(CHIP_BUILD)/synth
-	$(call synthesize,$(CHIP_TOP),$(CHIP_SOURCES),$(CHIP_FUNC_SDC),$(CHIP_BUILD)/synth,$(CHIP_SLOW_LIBS),$(CHIP_BLACKBOXES),rst_n,,$(CORE_PERIOD))
+	$(call synthesize,$(CHIP_TOP),$(CHIP_SOURCES),$(CHIP_FUNC_SDC),$(CHIP_BUILD)/synth,$(CHIP_SLOW_LIBS),$(CHIP_BLACKBOXES),rst_n,,$(CORE_PERIOD),$(CHIP_DEFINES))
 chip-synth: $(CHIP_BUILD)/synth/synth.v
 
 # Lay out the synthesized netlist
@@ -118,10 +129,10 @@ $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v $(CH
 CHIP_LANE_GDS ?= build/lane/6_final.gds
 # KLayout finds LEF files from the DEF's folder, so every path is made absolute.
 CHIP_STREAM_LEFS := $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
-    $(PLATFORM)/lef/bondpad_70x70.lef $(SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+    $(PLATFORM)/lef/bondpad_70x70.lef $(SRAM)/lef/$(CHIP_FIFO).lef \
     views/photon_fe/photon_fe.lef $(CHIP_LANE_ABSTRACT)
 CHIP_STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds \
-    $(PLATFORM)/gds/bondpad_70x70.gds $(SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(CHIP_LANE_GDS)
+    $(PLATFORM)/gds/bondpad_70x70.gds $(SRAM)/gds/$(CHIP_FIFO).gds $(CHIP_LANE_GDS)
 $(CHIP_BUILD)/6_final.streamed.gds: $(CHIP_BUILD)/6_final.def flow/lib/stream.py $(CHIP_LANE_GDS)
 	klayout -zz -r flow/lib/stream.py -rd input_def=$< -rd output_gds=$@ -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lef_files='$(abspath $(CHIP_STREAM_LEFS))' -rd gds_files='$(abspath $(CHIP_STREAM_GDS))' -rd allow_empty=photon_fe \
@@ -170,9 +181,16 @@ CHIP_EQUIV_LIBS = $(filter $(KIT)/%,$(CHIP_SLOW_LIBS))
 CHIP_EQUIV_SOURCES = $(filter-out $(KIT)/%,$(CHIP_SOURCES))
 $(CHIP_BUILD)/equiv/passed: $(CHIP_BUILD)/$(CHIP_FINAL).v $(CHIP_SOURCES) $(CHIP_BUILD)/synth/synth.v $(EQUIV_SCRIPT)
 	rm -f $@
-	$(call equivalence_chip,$(CHIP_TOP),$(CHIP_BUILD)/$(CHIP_FINAL).v,$(CHIP_EQUIV_SOURCES),$(CHIP_BUILD)/equiv,$(CHIP_EQUIV_LIBS),$(CHIP_BUILD)/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES))
+	$(call equivalence_chip,$(CHIP_TOP),$(CHIP_BUILD)/$(CHIP_FINAL).v,$(CHIP_EQUIV_SOURCES),$(CHIP_BUILD)/equiv,$(CHIP_EQUIV_LIBS),$(CHIP_BUILD)/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES),$(CHIP_DEFINES))
 	touch $@
 chip-equiv: $(CHIP_BUILD)/equiv/passed
+
+# Prove the placed chip equal to the RTL, for a check ahead of the tree and routing
+$(CHIP_BUILD)/equiv_place/passed: $(CHIP_BUILD)/5_place.v $(CHIP_SOURCES) $(CHIP_BUILD)/synth/synth.v $(EQUIV_SCRIPT)
+	rm -f $@
+	$(call equivalence_chip,$(CHIP_TOP),$(CHIP_BUILD)/5_place.v,$(CHIP_EQUIV_SOURCES),$(CHIP_BUILD)/equiv_place,$(CHIP_EQUIV_LIBS),$(CHIP_BUILD)/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES),$(CHIP_DEFINES))
+	touch $@
+chip-equiv-place: $(CHIP_BUILD)/equiv_place/passed
 
 # Front-end macro boundary timing for the hand-off, at each grade, one corner and one mode a session
 # Each grade's period is given to the timer alone; the layout is the one built at the flow's period.

@@ -11,9 +11,11 @@ import layout_reader
 TARGET_PCT = 52.0
 BAND_PCT = 3.0
 
-# The outline that 52% gives: 1,244,499 um2 of cells and macros at RTL freeze over a core of
-# 2,393,267 um2, with the 380 um pad ring on every side
-MAX_DIE_AREA_UM2 = 5.335e6
+# The outline of each product. Release 2.1's chip: 52% of a core of 2,393,267 um2 holds its
+# 1,244,499 um2 of cells and macros at RTL freeze, with the 380 um pad ring on every side. The
+# deep-FIFO derivative: the same width, with the taller channel that its FIFO needs and up to
+# three rows more for the routes under its pins.
+MAX_DIE_AREA_UM2 = {"chip": 5.335e6, "chip_deep": 5.95e6}
 
 FRONTEND_LEF = "views/photon_fe/photon_fe.lef"
 LANE_MASTER = "ppmrx_lane"
@@ -47,7 +49,9 @@ def main():
     parser = argparse.ArgumentParser(description="Utilization of both levels over the chip core.")
     parser.add_argument("chip_def")
     parser.add_argument("lane_def")
+    parser.add_argument("--product", choices=sorted(MAX_DIE_AREA_UM2), default="chip")
     args = parser.parse_args()
+    max_die_area = MAX_DIE_AREA_UM2[args.product]
 
     try:
         library = layout_reader.read_lef(layout_reader.CELL_LEFS + [FRONTEND_LEF])
@@ -90,9 +94,9 @@ def main():
     die_width = (chip.die[2] - chip.die[0]) / chip.dbu
     die_height = (chip.die[3] - chip.die[1]) / chip.dbu
     die_area = die_width * die_height
-    outline_ok = die_area <= MAX_DIE_AREA_UM2
+    outline_ok = die_area <= max_die_area
     print(f"outline {'within' if outline_ok else 'over'} the specification's: die {die_width:.2f} x "
-          f"{die_height:.2f} um = {die_area:.0f} um2 against at most {MAX_DIE_AREA_UM2:.0f} um2")
+          f"{die_height:.2f} um = {die_area:.0f} um2 against at most {max_die_area:.0f} um2")
 
     low, high = TARGET_PCT - BAND_PCT, TARGET_PCT + BAND_PCT
     verdict = "PASS" if low <= utilization <= high and outline_ok else "FAIL"

@@ -12,6 +12,7 @@ CELL_LEFS = [
     os.path.join(PLATFORM, "lef", "bondpad_70x70.lef"),
     os.path.join(SRAM, "lef", "RM_IHPSG13_1P_256x32_c2_bm_bist.lef"),
     os.path.join(SRAM, "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
+    os.path.join(SRAM, "lef", "RM_IHPSG13_2P_1024x32_c2_bm_bist.lef"),
 ]
 
 ORIENTS_TURNED = {"E", "W", "FE", "FW"}

@@ -134,6 +134,7 @@ set placed_pads {}
 foreach {row entries} $pad_sides {
   lassign [row_span $row] stretch_start side_end
   set before ""
+  set last_anchor ""
   set members {}
   foreach entry [concat $entries [list ""]] {
     set pad [expr {$entry eq "" ? "" : [find_pad $entry]}]
@@ -144,6 +145,14 @@ foreach {row entries} $pad_sides {
     set gaps [least_gaps $before $members $pad]
     set needed [expr {$stretch_start + [llength $members] * $pad_width + [tcl::mathop::+ {*}$gaps]}]
     set stretch_end $side_end
+    # Hold the last run within its stretch after the anchor, where the settings give one
+    if {$entry eq "" && [info exists ::pad_stretch_after] && [dict exists $::pad_stretch_after $row]} {
+      lassign [dict get $::pad_stretch_after $row] anchor_entry stretch
+      if {$anchor_entry ne $last_anchor} {
+        error "$row: the pads after $anchor_entry are not the side's last run"
+      }
+      set stretch_end [expr {min($side_end, $stretch_start - $pad_width + $stretch)}]
+    }
     if {$entry ne ""} {
       lassign [dict get $anchors $entry] stretch_end kind
       if {$kind eq "movable"} {
@@ -163,6 +172,7 @@ foreach {row entries} $pad_sides {
     if {$entry ne ""} {
       lappend placed_pads $row $pad $stretch_end
       set stretch_start [expr {$stretch_end + $pad_width}]
+      set last_anchor $entry
     }
     set before $pad
     set members {}

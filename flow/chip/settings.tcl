@@ -23,8 +23,8 @@ set column_width 449.28
 set vertical_channel 161.28
 set right_strip 40.32
 set horizontal_channel 200.34
-set core_width [expr {$column_width + 2 * $lane_width + $vertical_channel + $right_strip}]
-set core_height [expr {2 * $lane_height + $horizontal_channel}]
+set fifo_rows_below 15
+set macro_halo 3.84
 
 # Pad ring
 # The seal ring and the bond pads take 140 um outside the pad cells, which are 180 um deep.
@@ -35,10 +35,21 @@ set bond_pad_size 70.0
 set pad_depth 180.0
 set pad_width 80.0
 set pad_core_gap 60.0
+
+# Deep-FIFO derivative
+if {[info exists ::env(CHIP_PRODUCT)] && $::env(CHIP_PRODUCT) eq "chip_deep"} {
+  source flow/chip/deep.tcl
+}
+
+# Size the core and the die
+set core_width [expr {$column_width + 2 * $lane_width + $vertical_channel + $right_strip}]
+set core_height [expr {2 * $lane_height + $horizontal_channel}]
 set core_origin_x [expr {ceil(($seal_ring_offset + $bond_pad_size + $pad_depth + $pad_core_gap) / $track_pitch_x) * $track_pitch_x}]
 set core_origin_y [expr {ceil(($seal_ring_offset + $bond_pad_size + $pad_depth + $pad_core_gap) / $row_height) * $row_height}]
 set die_width [expr {2 * $core_origin_x + $core_width}]
 set die_height [expr {2 * $core_origin_y + $core_height}]
+
+# Pad fill
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set pad_gap_least 10.0
 
@@ -78,8 +89,7 @@ set lane_places [list \
 # Record FIFO at the left end of the horizontal channel, its pins facing down
 # The FIFO needs 15 rows below it for the nets to its pins. With 12 rows that space overflowed on
 # 25 edges beside the pins.
-set fifo_place [list 0.0 [expr {$lane_height + 15 * $row_height}] R0]
-set macro_halo 3.84
+set fifo_place [list 0.0 [expr {$lane_height + $fifo_rows_below * $row_height}] R0]
 
 # Record bus ports, whose last cells stand in the right strip beside their pads
 set record_bus_ports {out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5] out_data[6]
