@@ -37,3 +37,27 @@ padring-case:
 	python3 scripts/compare_padring.py $(PADRING_RELEASE_DEF) $(PADRING_REFERENCE)
 	python3 scripts/padring_case.py $(PADRING_RELEASE_DEF) --pad '$(PADRING_MOVED_PAD)' --offset 0 10 \
 	  --out $(PADRING_CASE)
+
+# Compare a chip of another outline with release 1.2's ring, which release 2.1 keeps: every pad on its
+# side and in its order, the same package pins, and the analog pads, which line up with the front end,
+# in place
+PADRING_ANCHORED := u_pad_vdda0 u_pad_vssa0 u_pad_vdda1 u_pad_vssa1
+PADRING_ORDER_DEF ?= $(PADRING_DEF)
+check-padring-order:
+	mkdir -p $(PADRING_BUILD)
+	python3 scripts/compare_padring.py $(PADRING_ORDER_DEF) $(PADRING_REFERENCE) --order --anchored $(PADRING_ANCHORED) \
+	  2>&1 | tee $(PADRING_BUILD)/padring_order$(if $(filter chip_deep,$(CHIP_PRODUCT)),_deep).log
+
+# Show that the order comparison refuses a pad moved past its neighbour, and an analog pad moved
+check-padring-order-bad:
+	mkdir -p $(PADRING_BUILD)
+	python3 scripts/padring_case.py $(PADRING_CASE) --pad '$(PADRING_MOVED_PAD)' --offset 0 150 \
+	  --out $(PADRING_BUILD)/swapped_pad.def
+	! python3 scripts/compare_padring.py $(PADRING_BUILD)/swapped_pad.def $(PADRING_REFERENCE) --order \
+	  --anchored $(PADRING_ANCHORED) > $(PADRING_BUILD)/padring_order_bad.log
+	grep -F 'east side: order changed' $(PADRING_BUILD)/padring_order_bad.log
+	python3 scripts/padring_case.py $(PADRING_CASE) --pad u_pad_vssa1 --offset 10 0 --out $(PADRING_BUILD)/moved_analog.def
+	! python3 scripts/compare_padring.py $(PADRING_BUILD)/moved_analog.def $(PADRING_REFERENCE) --order \
+	  --anchored $(PADRING_ANCHORED) > $(PADRING_BUILD)/padring_order_analog_bad.log
+	grep -F 'anchored pad u_pad_vssa1:' $(PADRING_BUILD)/padring_order_analog_bad.log
+	@echo "the pad ring order check refuses a pad moved past its neighbour and a moved analog pad, as it should"

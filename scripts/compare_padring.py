@@ -158,14 +158,57 @@ def compare(reference, design):
     return differences
 
 
+def side_order(records):
+    """The pads of each side, from its lower or left end, by the die's edges."""
+    x0, y0, x1, y1 = (float(value) for value in records[("die",)])
+    sides = {"west": [], "east": [], "south": [], "north": []}
+    for key, value in records.items():
+        if key[0] != "cell" or not value[0].startswith("sg13g2_IOPad"):
+            continue
+        x, y = float(value[1]), float(value[2])
+        distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+        side = min(distances, key=distances.get)
+        sides[side].append((y if side in ("west", "east") else x, key[1]))
+    return {side: [name for _, name in sorted(pads)] for side, pads in sides.items()}
+
+
+def compare_order(reference, design, anchored):
+    """Differences in the pads' sides and order, the package pins and the anchored pads' places."""
+    differences = []
+    wanted, found = side_order(reference), side_order(design)
+    for side in wanted:
+        if wanted[side] != found[side]:
+            extra = [name for name in found[side] if name not in wanted[side]]
+            lost = [name for name in wanted[side] if name not in found[side]]
+            detail = f"{len(lost)} missing, {len(extra)} not in the reference" if lost or extra else "order changed"
+            differences.append(f"{side} side: {detail}; the reference has {' '.join(wanted[side])}, "
+                               f"here {' '.join(found[side])}")
+    pins = {key: value for key, value in reference.items() if key[0] == "pin"}
+    differences += compare(pins, {key: value for key, value in design.items() if key[0] == "pin"})
+    for name in anchored:
+        key = ("cell", name)
+        if key not in reference:
+            differences.append(f"anchored pad {name}: not in the reference")
+        elif reference[key] != design.get(key):
+            here = describe(key, design[key]) if key in design else "missing"
+            differences.append(f"anchored pad {name}: {describe(key, reference[key])} in the reference, {here} here")
+    return differences
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the pad ring and bond-out of a chip DEF with a reference.")
     parser.add_argument("chip_def")
     parser.add_argument("reference", nargs="?", help="the reference listing to compare with")
     parser.add_argument("--write-reference", metavar="FILE", help="write the listing of the DEF to FILE")
+    parser.add_argument("--order", action="store_true",
+                        help="compare only each pad's side and order, the package pins and the --anchored pads' places, "
+                             "for a die of another size")
+    parser.add_argument("--anchored", nargs="*", default=[], metavar="INSTANCE", help="pads that keep their place")
     args = parser.parse_args()
     if (args.reference is None) == (args.write_reference is None):
         parser.error("give either a reference to compare with or --write-reference FILE")
+    if args.anchored and not args.order:
+        parser.error("--anchored needs --order")
 
     # Write a reference
     if args.write_reference:
@@ -194,12 +237,18 @@ def main():
         # is reported once instead of once for every pin.
         reference = {key: value for key, value in reference.items() if key[0] != "pin"}
         differences.append(f"bond-out: {error}")
-    differences += compare(reference, design)
+    if args.order:
+        differences += compare_order(reference, design, args.anchored)
+    else:
+        differences += compare(reference, design)
 
     # Report
     kinds = {"cell": "pad ring cells", "bond": "bond pads", "pin": "package pins"}
     counts = [f"{sum(1 for key in reference if key[0] == kind)} {name}" for kind, name in kinds.items()]
-    print(f"compared the die area and {', '.join(counts)}")
+    if args.order:
+        print(f"compared the sides and order of the pads, {counts[2]} and {len(args.anchored)} anchored pads")
+    else:
+        print(f"compared the die area and {', '.join(counts)}")
     for difference in differences:
         print(f"difference: {difference}")
     if differences:
