@@ -4,7 +4,7 @@ set top ppmrx_chip
 set lane_master ppmrx_lane
 set frontend_master photon_fe
 set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
-set fifo_instance u_core.u_record_fifo.u_sram.u_macro
+set fifo_instance u_core.u_record_fifo.u_sram.g_macro.u_macro
 
 # Tracks and rows
 set track_pitch_x 0.48

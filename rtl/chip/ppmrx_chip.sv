@@ -1,6 +1,14 @@
 // PPM receiver chip
 
-module ppmrx_chip (
+// Select the deep-FIFO product with the define PPMRX_FIFO_DEPTH=1024, which every tool takes.
+`ifndef PPMRX_FIFO_DEPTH
+`define PPMRX_FIFO_DEPTH 256
+`endif
+
+module ppmrx_chip #(
+  // records in the output FIFO, 256 or 1024
+  parameter int FIFO_DEPTH = `PPMRX_FIFO_DEPTH
+) (
   inout  wire [15:0] det,
   input  wire        core_clk,
   input  wire        out_clk,
@@ -192,7 +200,7 @@ module ppmrx_chip (
     .det(det_core)
   );
 
-  ppmrx_core u_core (
+  ppmrx_core #(.FIFO_DEPTH(FIFO_DEPTH)) u_core (
     .core_clk(core_clk_core),
     .out_clk(out_clk_core),
     .rst_n(rst_n_core),

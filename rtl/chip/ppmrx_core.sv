@@ -1,6 +1,8 @@
 // PPM receiver core
 
-module ppmrx_core (
+module ppmrx_core #(
+  parameter int FIFO_DEPTH = 256
+) (
   input  logic        core_clk,
   input  logic        out_clk,
   input  logic        rst_n,
@@ -74,7 +76,7 @@ module ppmrx_core (
   logic        record_valid;
   logic [31:0] record;
   logic        fifo_overflow;
-  logic [8:0]  fifo_level;
+  logic [$clog2(FIFO_DEPTH):0] fifo_level;
   logic        fifo_pop;
   logic        head_valid;
   logic [31:0] head_data;
@@ -291,7 +293,7 @@ module ppmrx_core (
     .record(record)
   );
 
-  ppmrx_record_fifo u_record_fifo (
+  ppmrx_record_fifo #(.DEPTH(FIFO_DEPTH)) u_record_fifo (
     .write_clk(core_clk),
     .write_rst_n(fifo_write_rst_n),
     .write(record_valid),
@@ -335,7 +337,7 @@ module ppmrx_core (
     .response_data(response_data)
   );
 
-  ppmrx_regfile u_regfile (
+  ppmrx_regfile #(.FIFO_DEPTH(FIFO_DEPTH)) u_regfile (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .request_toggle(request_toggle),

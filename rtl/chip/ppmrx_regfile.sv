@@ -2,7 +2,9 @@
 
 module ppmrx_regfile
   import ppmrx_pkg::*;
-(
+#(
+  parameter int FIFO_DEPTH = 256
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             request_toggle,
@@ -35,7 +37,7 @@ module ppmrx_regfile
   input  logic [3:0][15:0] stat_symbol,
   input  logic [3:0][23:0] stat_freq,
   input  logic             fifo_overflow,
-  input  logic [8:0]       fifo_level,
+  input  logic [$clog2(FIFO_DEPTH):0] fifo_level,
   output logic [15:0]      fe_config,
   output logic             fe_config_start,
   input  logic             fe_config_busy,
@@ -44,6 +46,10 @@ module ppmrx_regfile
   output logic             spi_irq,
   output logic [1:0]       status
 );
+
+  // name the product by its FIFO depth
+  localparam logic [31:0] DEVICE_ID = (FIFO_DEPTH == 1024) ? 32'h50504D32 : CHIP_ID;
+  localparam logic [15:0] DEVICE_REVISION = (FIFO_DEPTH == 1024) ? 16'h0300 : REVISION;
 
   localparam logic [14:0] ADDR_ID = 15'h0000;
   localparam logic [14:0] ADDR_CONTROL = 15'h0001;
@@ -122,7 +128,7 @@ module ppmrx_regfile
 
   // The release number comes from one tie cell a bit, so that a change of
   // the metal layers alone can alter it.
-  ppmrx_revision #(.VALUE(REVISION)) u_revision (
+  ppmrx_revision #(.VALUE(DEVICE_REVISION)) u_revision (
     .value(revision)
   );
 
@@ -229,7 +235,7 @@ module ppmrx_regfile
       endcase
     end else begin
       case (access_addr)
-        ADDR_ID: read_value = CHIP_ID;
+        ADDR_ID: read_value = DEVICE_ID;
         ADDR_CONTROL: read_value = {30'd0, output_soft_reset, core_soft_reset};
         ADDR_SYMBOL_K: read_value = {29'd0, cfg_k};
         ADDR_LOOP_GAIN: read_value = {20'd0, cfg_ki, 4'd0, cfg_kp};
@@ -238,7 +244,7 @@ module ppmrx_regfile
         ADDR_EVENTS: read_value = {26'd0, events};
         ADDR_IRQ_ENABLE: read_value = {26'd0, irq_enable};
         ADDR_FE_CONFIG: read_value = {16'd0, fe_config};
-        ADDR_FIFO_LEVEL: read_value = {23'd0, fifo_level};
+        ADDR_FIFO_LEVEL: read_value = 32'(fifo_level);
         ADDR_LANE_ENABLE: read_value = {28'd0, lane_enable};
         ADDR_REVISION: read_value = {16'd0, revision};
         default: read_value = '0;
