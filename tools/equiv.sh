@@ -71,6 +71,42 @@ body = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", t
 open(sys.argv[2], "w").write(text[:start] + "(" + ",\n    ".join(ports) + ");" + body)
 PY
 
+# Take the pads' supply pins off the netlist copy
+# gatesyn's netlist ties them to wires of their own, which the routed netlist leaves out and the pad
+# models do not have.
+if [ -n "${EQUIV_PAD_RING:-}" ]; then
+  python3 - "$out/in/net.v" <<'PY'
+import re
+import sys
+path = sys.argv[1]
+text = open(path).read()
+taken = 0
+
+def connections(body):
+    parts, depth, start = [], 0, 0
+    for index, char in enumerate(body):
+        if char in "({":
+            depth += 1
+        elif char in ")}":
+            depth -= 1
+        elif char == "," and depth == 0:
+            parts.append(body[start:index])
+            start = index + 1
+    return parts + [body[start:]]
+
+def strip(match):
+    global taken
+    parts = connections(match.group(2))
+    kept = [part for part in parts if not re.match(r"\s*\.(iovdd|iovss|vdd|vss)\s*\(", part)]
+    taken += len(parts) - len(kept)
+    return match.group(1) + ",".join(kept) + (match.group(3) if kept else "\n  ") + ");"
+
+text = re.sub(r"(\n\s*sg13g2_IOPad\w+\s+(?:\\\S+|\w+)\s*\()(.*?)(\s*)\);", strip, text, flags=re.S)
+print(f"equivalence: supply pins of pads taken off in {path}: {taken}")
+open(path, "w").write(text)
+PY
+fi
+
 # Take the scan inputs off the black boxes
 # The layout stitches the chains through the boxes, so their scan inputs come from other flops
 # than in the RTL. Their scan outputs stay, because the netlist's scan muxes read them.
