@@ -34,7 +34,7 @@ export CHIP_BUILD CHIP_LANE_VIEWS CHIP_CONSTRAINTS
 $(CHIP_BUILD)/%: THREADS := 6
 
 .PHONY: chip-views chip-views-check chip-synth chip-floorplan chip-pdn chip-stitch chip-place \
-        chip-image chip-cts chip-grt chip-route chip-eco chip-final ci-chip
+        chip-image chip-cts chip-grt chip-route chip-eco chip-final ci-chip chip-equiv-2-1
 
 # Front-end views
 $(CHIP_VIEWS) &: views/photon_fe/make_views.tcl
@@ -173,6 +173,18 @@ $(CHIP_BUILD)/equiv/passed: $(CHIP_BUILD)/$(CHIP_FINAL).v $(CHIP_SOURCES) $(CHIP
 	$(call equivalence_chip,$(CHIP_TOP),$(CHIP_BUILD)/$(CHIP_FINAL).v,$(CHIP_EQUIV_SOURCES),$(CHIP_BUILD)/equiv,$(CHIP_EQUIV_LIBS),$(CHIP_BUILD)/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES))
 	touch $@
 chip-equiv: $(CHIP_BUILD)/equiv/passed
+
+# Prove the synthesized chip at the default FIFO depth equal to release 2.1's RTL, so that the
+# depth parameter is seen to leave release 2.1's chip as it was
+CHIP_RELEASE_2_1 := 4f5bb00
+CHIP_RELEASE_2_1_RTL := $(CHIP_BUILD)/release_2_1
+$(CHIP_BUILD)/equiv_2_1/passed: $(CHIP_BUILD)/synth/synth.v $(EQUIV_SCRIPT)
+	rm -rf $(CHIP_RELEASE_2_1_RTL) $@
+	mkdir -p $(CHIP_RELEASE_2_1_RTL)
+	git archive $(CHIP_RELEASE_2_1) rtl views | tar -x -C $(CHIP_RELEASE_2_1_RTL)
+	$(call equivalence_chip,$(CHIP_TOP),$(CHIP_BUILD)/synth/synth.v,$(addprefix $(CHIP_RELEASE_2_1_RTL)/,$(CHIP_EQUIV_SOURCES)),$(CHIP_BUILD)/equiv_2_1,$(CHIP_EQUIV_LIBS),$(CHIP_BUILD)/synth/stages,$(CHIP_CLOCKS),$(CHIP_EQUIV_BOXES))
+	touch $@
+chip-equiv-2-1: $(CHIP_BUILD)/equiv_2_1/passed
 
 # Front-end macro boundary timing for the hand-off, at each grade, one corner and one mode a session
 # Each grade's period is given to the timer alone; the layout is the one built at the flow's period.
