@@ -292,7 +292,8 @@ def main():
                 continue
             seen.add(current)
             for inst, other in nets[current]:
-                if (inst, other) == source or inst == "PIN" or other == "SCD":
+                # A hardened block's scan input carries the chain on inside the block
+                if (inst, other) == source or inst == "PIN" or other in ("SCD", "scan_in"):
                     continue
                 load_master = components.get(inst, ("", None))[0]
                 if other == "A" and CHAIN_CELLS.match(load_master):
