@@ -219,3 +219,11 @@ endef
 $(eval $(call macro_timing_grade,133,7.5,133.3))
 $(eval $(call macro_timing_grade,150,6.666,150))
 chip-macro-timing: $(CHIP_BUILD)/handoff/photon_fe_timing_133.rpt $(CHIP_BUILD)/handoff/photon_fe_timing_150.rpt
+
+# Long paths of the placed chip at both grades, with ideal clocks, and the clock pins' distance from the pad
+CHIP_PLACE_PATHS := $(foreach mode,func shift,$(foreach period,7.5 6.666,$(CHIP_BUILD)/5_place.paths_$(mode)_$(period).rpt))
+$(CHIP_BUILD)/5_place.paths_%.rpt: $(CHIP_BUILD)/5_place.odb flow/chip/place_paths.tcl $(CHIP_FLOW) $(CHIP_SDC)
+	PATHS_MODE=$(word 1,$(subst _, ,$*)) CORE_PERIOD=$(word 2,$(subst _, ,$*)) \
+	  $(call layout,flow/chip/place_paths.tcl,$(CHIP_BUILD)/5_place.paths_$*.log)
+chip-place-paths: $(CHIP_PLACE_PATHS)
+	cat $^

@@ -28,13 +28,24 @@ set horizontal_channel [expr {($fifo_rows_below + int(ceil(($fifo_height + $macr
 # Pads above the core clock keep release 2.1's spacing
 # Spreading them over the longer left side would move rst_n about 160 um further from the lower
 # lanes, whose shift-mode reset bound had only about 0.1 ns to spare at 6.666 ns in release 2.1.
-# The stretch from the core_clk pad to the row's end is therefore release 2.1's, and the rest of
-# the side above it is filled.
+# The stretch from the core_clk pad to the row's end is therefore release 2.1's, where the pads
+# below pushed core_clk up to 1,157 um, and the rest of the side above it is filled.
 set base_core_origin_y [expr {ceil(($seal_ring_offset + $bond_pad_size + $pad_depth + $pad_core_gap) / $row_height) * $row_height}]
 set base_die_height [expr {2 * $base_core_origin_y + 2 * $lane_height + 200.34}]
-set base_clock_pad [expr {round(($base_core_origin_y + $lane_height + $base_core_origin_y + $lane_height + 200.34 - $pad_width) / 2)}]
 set base_row_end [expr {$base_die_height - $seal_ring_offset - $bond_pad_size - $pad_depth}]
-set pad_stretch_after [dict create IO_WEST [list core_clk [expr {$base_row_end - $base_clock_pad}]]]
+set pad_stretch_after [dict create IO_WEST [list core_clk [expr {$base_row_end - 1157.0}]]]
+
+# The left VSSA pad keeps its place beside VDDA
+# In release 2.1 the pads up to core_clk stood packed, so VSSA took the place right after VDDA.
+# With core_clk aimed higher, the spread would move it 11 um up, where the analog pads keep their places.
+set pad_follows [dict create sg13g2_IOPadAnalog:vssa0 sg13g2_IOPadAnalog:vdda0]
 
 puts [format "deep-FIFO derivative: %s, %d rows below its pins, horizontal channel %.2f um" \
   $fifo_master $fifo_rows_below $horizontal_channel]
+
+# Trees of the scan enable, the test mode and the resets
+# Built on the first placement, the core reset's groups mixed capture-bank registers with others that
+# the timed placement took 480 um up the taller column, and inv_1 leaves drove 0.35 pF at 2.2 ns of
+# slew, 0.57 ns past the capture bank's recovery time at 6.666 ns. Built on the timed placement,
+# each group stays together.
+set net_trees_after_placement 1

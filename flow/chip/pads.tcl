@@ -101,6 +101,14 @@ set anchors [dict create \
   sg13g2_IOPadAnalog:vdda1 [list [expr {round([supply_centre VDDA bottom] - $analog_pin_offset)}] fixed] \
   sg13g2_IOPadAnalog:vssa1 [list [expr {round([supply_centre VSSA bottom] - $analog_pin_offset)}] fixed]]
 
+# Anchor pads right after another anchor, with the least gap, where the settings ask for it
+if {[info exists ::pad_follows]} {
+  dict for {entry leader} $::pad_follows {
+    lassign [dict get $anchors $leader] place kind
+    dict set anchors $entry [list [expr {$place + $pad_width + $pad_gap_least}] fixed]
+  }
+}
+
 # Ends of a row of pad sites along its side
 proc row_span {name} {
   foreach row [[ord::get_db_block] getRows] {

@@ -51,8 +51,10 @@ foreach mux $reset_muxes {
   lappend tree_nets [[[[[ord::get_db_block] findInst $mux] findITerm X] getNet] getName]
 }
 set tree_cells {}
-foreach net $tree_nets {
-  lappend tree_cells {*}[fanout_tree $net $net_tree_masters $net_tree_fanout]
+if {!$net_trees_after_placement} {
+  foreach net $tree_nets {
+    lappend tree_cells {*}[fanout_tree $net $net_tree_masters $net_tree_fanout]
+  }
 }
 
 # Keep logic out of the strip between the FIFO's SRAM and the lower lanes
@@ -75,6 +77,13 @@ puts [format "soft blockage below the FIFO: %.2f um tall" [ord::dbu_to_microns [
 # Place for timing and room for routes
 # The ports meet the pads outside the core, so they get no buffers.
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Build the trees on the timed placement, where the settings ask for it
+if {$net_trees_after_placement} {
+  foreach net $tree_nets {
+    lappend tree_cells {*}[fanout_tree $net $net_tree_masters $net_tree_fanout]
+  }
+}
 
 # Repair slew, load and fanout, then setup
 # Load repair leaves nets alone that case analysis holds constant, and test_mode and scan_en reach

@@ -36,19 +36,6 @@ set pad_depth 180.0
 set pad_width 80.0
 set pad_core_gap 60.0
 
-# Deep-FIFO derivative
-if {[info exists ::env(CHIP_PRODUCT)] && $::env(CHIP_PRODUCT) eq "chip_deep"} {
-  source flow/chip/deep.tcl
-}
-
-# Size the core and the die
-set core_width [expr {$column_width + 2 * $lane_width + $vertical_channel + $right_strip}]
-set core_height [expr {2 * $lane_height + $horizontal_channel}]
-set core_origin_x [expr {ceil(($seal_ring_offset + $bond_pad_size + $pad_depth + $pad_core_gap) / $track_pitch_x) * $track_pitch_x}]
-set core_origin_y [expr {ceil(($seal_ring_offset + $bond_pad_size + $pad_depth + $pad_core_gap) / $row_height) * $row_height}]
-set die_width [expr {2 * $core_origin_x + $core_width}]
-set die_height [expr {2 * $core_origin_y + $core_height}]
-
 # Pad fill
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set pad_gap_least 10.0
@@ -80,16 +67,6 @@ set keepout 30.24
 set frontend_width 400.0
 set frontend_x [expr {floor(($column_width - $keepout - $frontend_width) / $track_pitch_x) * $track_pitch_x}]
 set frontend_place [list $frontend_x $keepout R0]
-set lane_places [list \
-  0 [list $column_width 0.0 R0] \
-  1 [list [expr {$column_width + $lane_width + $vertical_channel}] 0.0 MY] \
-  2 [list $column_width [expr {$lane_height + $horizontal_channel}] MX] \
-  3 [list [expr {$column_width + $lane_width + $vertical_channel}] [expr {$lane_height + $horizontal_channel}] R180]]
-
-# Record FIFO at the left end of the horizontal channel, its pins facing down
-# The FIFO needs 15 rows below it for the nets to its pins. With 12 rows that space overflowed on
-# 25 edges beside the pins.
-set fifo_place [list 0.0 [expr {$lane_height + $fifo_rows_below * $row_height}] R0]
 
 # Record bus ports, whose last cells stand in the right strip beside their pads
 set record_bus_ports {out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5] out_data[6]
@@ -185,6 +162,7 @@ set eco_setup_margin 0.15
 # levels are the smallest cells that meet the slew limits there.
 set net_tree_fanout 8
 set net_tree_masters {sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_buf_2}
+set net_trees_after_placement 0
 
 # Setup repair on the global routes
 # The global routes' estimate read the demapper's lookup into term 0.34 ns better than extraction
@@ -223,3 +201,27 @@ set antenna_margin 30
 # Hold into the FIFO's SRAM is about 0.3 ns at the fast corner, so repair keeps 0.1 ns in hand.
 set hold_margin 0.1
 
+# Deep-FIFO derivative
+if {[info exists ::env(CHIP_PRODUCT)] && $::env(CHIP_PRODUCT) eq "chip_deep"} {
+  source flow/chip/deep.tcl
+}
+
+# Size the core and the die
+set core_width [expr {$column_width + 2 * $lane_width + $vertical_channel + $right_strip}]
+set core_height [expr {2 * $lane_height + $horizontal_channel}]
+set core_origin_x [expr {ceil(($seal_ring_offset + $bond_pad_size + $pad_depth + $pad_core_gap) / $track_pitch_x) * $track_pitch_x}]
+set core_origin_y [expr {ceil(($seal_ring_offset + $bond_pad_size + $pad_depth + $pad_core_gap) / $row_height) * $row_height}]
+set die_width [expr {2 * $core_origin_x + $core_width}]
+set die_height [expr {2 * $core_origin_y + $core_height}]
+
+# Place the lanes, each with its pin edge on the vertical channel
+set lane_places [list \
+  0 [list $column_width 0.0 R0] \
+  1 [list [expr {$column_width + $lane_width + $vertical_channel}] 0.0 MY] \
+  2 [list $column_width [expr {$lane_height + $horizontal_channel}] MX] \
+  3 [list [expr {$column_width + $lane_width + $vertical_channel}] [expr {$lane_height + $horizontal_channel}] R180]]
+
+# Record FIFO at the left end of the horizontal channel, its pins facing down
+# The 256-record FIFO needs 15 rows below it for the nets to its pins. With 12 rows that space
+# overflowed on 25 edges beside the pins.
+set fifo_place [list 0.0 [expr {$lane_height + $fifo_rows_below * $row_height}] R0]

@@ -14,9 +14,11 @@ set spare_fifo_right [expr {[[$spare_fifo getBBox] xMax] / double($spare_units) 
 if {$fifo_master eq "RM_IHPSG13_2P_1024x32_c2_bm_bist"} {
   # Derive the deep-FIFO derivative's points from the FIFO and lane outlines
   # Release 2.1's groups 0 and 15 fall inside the taller FIFO, and the column above it ends about
-  # 250 um higher, so the column above the FIFO takes four groups in two rows, the strip of rows
-  # below it two, and the channel right of it two. The vertical channel and the right strip take a
-  # group every 250 um over the core's height, centred on the horizontal channel.
+  # 250 um higher. The check measures across and up, so each open area takes a grid whose cells are
+  # no more than about 450 um round: two by three over the column above the FIFO, two by two between
+  # the right lanes, two in the channel right of the FIFO and two in the rows below it. The vertical
+  # channel and the right strip take a group every 250 um over the core's height, centred on the
+  # horizontal channel.
   set spare_fifo_box [$spare_fifo getBBox]
   set spare_fifo_bottom [expr {[$spare_fifo_box yMin] / double($spare_units) - $spare_core_y}]
   set spare_fifo_top [expr {[$spare_fifo_box yMax] / double($spare_units) - $spare_core_y}]
@@ -49,18 +51,26 @@ if {$fifo_master eq "RM_IHPSG13_2P_1024x32_c2_bm_bist"} {
   set spare_channel_x [expr {($spare_left_lanes_right + $spare_right_lanes_left) / 2}]
   set spare_strip_x [expr {($spare_right_lanes_right + $core_width) / 2}]
   set spare_column_top [expr {$core_height - $spare_fifo_top}]
+  set spare_channel_height [expr {$spare_upper_bottom - $spare_lower_top}]
+  set spare_right_lanes_width [expr {$spare_right_lanes_right - $spare_right_lanes_left}]
   set spare_points [list \
     0 [expr {0.75 * $column_width}] [expr {($spare_bank_bottom + $spare_lower_top) / 2}] \
     1 [expr {0.25 * $spare_fifo_right}] [expr {($spare_lower_top + $spare_fifo_bottom) / 2}] \
     2 [expr {0.75 * $spare_fifo_right}] [expr {($spare_lower_top + $spare_fifo_bottom) / 2}] \
-    3 [expr {0.25 * $column_width}] [expr {$spare_fifo_top + 0.25 * $spare_column_top}] \
-    4 [expr {0.75 * $column_width}] [expr {$spare_fifo_top + 0.25 * $spare_column_top}] \
-    5 [expr {0.25 * $column_width}] [expr {$spare_fifo_top + 0.75 * $spare_column_top}] \
-    6 [expr {0.75 * $column_width}] [expr {$spare_fifo_top + 0.75 * $spare_column_top}] \
-    7 [expr {($spare_fifo_right + $spare_left_lanes_right) / 2}] [expr {$spare_lower_top + 0.25 * ($spare_upper_bottom - $spare_lower_top)}] \
-    8 [expr {($spare_fifo_right + $spare_left_lanes_right) / 2}] [expr {$spare_lower_top + 0.75 * ($spare_upper_bottom - $spare_lower_top)}] \
-    9 [expr {($spare_right_lanes_left + $spare_right_lanes_right) / 2}] $spare_channel_y]
-  set spare_group 10
+    3 [expr {($spare_fifo_right + $spare_left_lanes_right) / 2}] [expr {$spare_lower_top + 0.25 * $spare_channel_height}] \
+    4 [expr {($spare_fifo_right + $spare_left_lanes_right) / 2}] [expr {$spare_lower_top + 0.75 * $spare_channel_height}]]
+  set spare_group 5
+  foreach fraction {0.25 0.75} {
+    foreach row {0.5 1.5 2.5} {
+      lappend spare_points $spare_group [expr {$fraction * $column_width}] [expr {$spare_fifo_top + $row * $spare_column_top / 3}]
+      incr spare_group
+    }
+    foreach height {0.25 0.75} {
+      lappend spare_points $spare_group [expr {$spare_right_lanes_left + $fraction * $spare_right_lanes_width}] \
+        [expr {$spare_lower_top + $height * $spare_channel_height}]
+      incr spare_group
+    }
+  }
   foreach x [list $spare_channel_x $spare_strip_x] {
     for {set step -4} {$step <= 4} {incr step} {
       set y [expr {$spare_channel_y + 250.0 * $step}]
