@@ -8,11 +8,12 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from ppmrx_model.cases import (CHIP_CASES, LANE_CASES, enable_entries, write_chip_case,
+from ppmrx_model.cases import (LANE_CASES, chip_cases, enable_entries, write_chip_case,
                                write_lane_case, write_release)
 from ppmrx_model.demapper import bits_per_record, pattern_index
 from ppmrx_model.enable import enable_window
 from ppmrx_model.params import CYCLE_PS, K_MAX, KI_RESET, KP_RESET, LANES, RANK_DEPTH
+from ppmrx_model.release import BASE_RELEASE, RELEASES
 from ppmrx_model.tracking import measure
 
 REPOSITORY = Path(__file__).resolve().parents[1]
@@ -103,20 +104,27 @@ def main():
     parser.add_argument("--chip-root", default="chip", help="folder of the chip cases under --out")
     parser.add_argument("--lane-root",
                         help=f"folder of the lane cases under --out (lane at {CYCLE_PS} ps)")
+    parser.add_argument("--release", choices=sorted(RELEASES), default=BASE_RELEASE.name,
+                        help="chip release, which gives the FIFO depth and identification words")
     arguments = parser.parse_args()
     period_ps = arguments.period_ps
     chip_root = arguments.out / arguments.chip_root
+    release = RELEASES[arguments.release]
 
     print(f"RANK_DEPTH {RANK_DEPTH}, K_MAX {K_MAX}, reset gains kp {KP_RESET} ki {KI_RESET}, "
           f"core_clk {period_ps} ps")
+    print(f"release {release.name}: ID {release.chip_id:08X}, REVISION {release.revision:04X}, "
+          f"{release.fifo_depth}-record FIFO, overflow after {release.overflow_point} records")
     wanted = set(arguments.only or [])
 
-    # Keep the lane cases of the model's own period out of reach of another period's run
+    # Keep the lane cases of the model's own period out of reach of another period's run. Every
+    # release has the same lane, so only release 2.1's run writes them unless told.
     lane_root = arguments.lane_root
-    if lane_root is None and period_ps == CYCLE_PS:
+    if lane_root is None and period_ps == CYCLE_PS and release == BASE_RELEASE:
         lane_root = "lane"
     if lane_root is None:
-        print(f"lane cases left as they are, since no --lane-root is given for {period_ps} ps")
+        print(f"lane cases left as they are, since no --lane-root is given for {period_ps} ps "
+              f"and release {release.name}")
     for name, build in LANE_CASES.items():
         if lane_root is None or (wanted and f"lane/{name}" not in wanted):
             continue
@@ -125,13 +133,14 @@ def main():
         write_lane_case(arguments.out / lane_root / name, case, period_ps)
         describe_lane(case)
 
-    chip_names = [name for name in CHIP_CASES if not wanted or f"chip/{name}" in wanted]
+    cases = chip_cases(release)
+    chip_names = [name for name in cases if not wanted or f"chip/{name}" in wanted]
     if chip_names:
-        write_release(chip_root, period_ps)
+        write_release(chip_root, period_ps, release)
         print(f"release file written to {chip_root}")
     for name in chip_names:
         print(f"chip case {name}", flush=True)
-        segments = CHIP_CASES[name](period_ps)
+        segments = cases[name](period_ps)
         write_chip_case(chip_root / name, name, segments)
         for index, segment in enumerate(segments):
             describe_segment(index, segment)

@@ -9,7 +9,7 @@ import numpy as np
 
 from .demapper import pattern_index, record_word
 from .enable import DECISION_SHOWN, LANE_ENABLE_RESET, LaneEnable, enable_window, record_edges
-from .fifo import FIFO_DEPTH, RecordFifo
+from .fifo import FIFO_DEPTH, RecordFifo, buffer_run
 from .frontend import lane_hits
 from .lane import (DECISION_MARGIN, DECISION_PUSH, FREEZE_SHOWN, LOOP_DELAY, LOOP_LATENCY,
                    SETTINGS_EDGE, SLIP_DONE, SLIP_PENDING, SYMBOL_MASK, SYMBOL_SHOWN,
@@ -18,6 +18,7 @@ from .lock import REVISION, loss_edge
 from .params import (BINS, CYCLE_PS, FREQ_NOM, FREQ_SPAN, HALVES, HIT_LATENCY, K_MAX, K_RESET,
                      KI_RESET, KP_RESET, LANES, PIXELS, SLOTS, UNIT)
 from .photons import StreamPlan, lane_stream
+from .release import BASE_RELEASE
 from .service import Decision, serve
 from .status import (ACCESS_EDGES, FRAME_PS, READ_LEAD_PS, WRITE_LEAD_PS, access_spacing,
                      field_read, first_read_after_release, load_edge, open_after, open_edge)
@@ -708,6 +709,7 @@ class Segment:
     enable_writes: list = field(default_factory=list)
     exchange: list = field(default_factory=list)
     status: list = field(default_factory=list)
+    overflow: object = None
     notes: list = field(default_factory=list)
 
     def decided(self, lane):
@@ -1097,8 +1099,12 @@ EXCHANGE_SYMBOLS = {"full": 130, "first": 240, "closed": 264, "second": 336, "re
 EXCHANGE_LENGTH = 460
 
 
-def exchange_symbols(cycle_ps):
-    *starts, length = host_schedule(list(EXCHANGE_SYMBOLS.values()) + [EXCHANGE_LENGTH], cycle_ps)
+def exchange_symbols(cycle_ps, depth=FIFO_DEPTH):
+    # The bench fills the FIFO before the first write, so a deeper FIFO moves
+    # every step by the symbols that its extra records take.
+    later = (depth - FIFO_DEPTH) // LANES
+    steps = [symbol + later for symbol in EXCHANGE_SYMBOLS.values()] + [EXCHANGE_LENGTH + later]
+    *starts, length = host_schedule(steps, cycle_ps)
     return dict(zip(EXCHANGE_SYMBOLS, starts)), length
 
 
@@ -1129,7 +1135,7 @@ def record_schedule(segment):
     return schedule
 
 
-def fifo_outcomes(segment, schedule, symbols, places, enables=None):
+def fifo_outcomes(segment, schedule, symbols, places, enables=None, depth=FIFO_DEPTH):
     # Run the FIFO write side, places short of full and with nothing read,
     # over the kept records of the given symbols in the order in which the
     # demapper registers them. Return (lane, symbol, written) for each, and
@@ -1138,8 +1144,8 @@ def fifo_outcomes(segment, schedule, symbols, places, enables=None):
     records = sorted((schedule[(lane, number)].record, lane, number)
                      for lane in range(LANES) for number in symbols
                      if enables.enabled(lane, number))
-    fifo = RecordFifo()
-    fifo.level = FIFO_DEPTH - places
+    fifo = RecordFifo(depth)
+    fifo.level = depth - places
     outcomes = []
     for edge, lane, number in records:
         outcomes.append((lane, number, fifo.edge(record=True) == "written"))
@@ -1147,14 +1153,14 @@ def fifo_outcomes(segment, schedule, symbols, places, enables=None):
     return outcomes, fifo.events
 
 
-def enable_exchange_case(seed, cycle_ps=CYCLE_PS):
+def enable_exchange_case(seed, cycle_ps=CYCLE_PS, depth=FIFO_DEPTH):
     # Lanes X, Y and Z are the first three that the demapper serves in the
     # second window and W the fourth. With two places left in a full FIFO,
     # the records of X, Y and Z in the first window leave Z's dropped and
     # set EVENTS[4]. In the second, X is disabled, so Z's record takes the
     # place that X's would have taken and EVENTS[4] stays clear.
     rng = np.random.default_rng(seed)
-    symbols, length = exchange_symbols(cycle_ps)
+    symbols, length = exchange_symbols(cycle_ps, depth)
     segment = enable_segment(rng, length, K_RESET, [], cycle_ps=cycle_ps)
     schedule = record_schedule(segment)
     order = sorted(range(LANES), key=lambda lane: schedule[(lane, symbols["second"])].record)
@@ -1168,17 +1174,17 @@ def enable_exchange_case(seed, cycle_ps=CYCLE_PS):
 
     first, first_events = fifo_outcomes(segment, schedule,
                                         range(symbols["first"], symbols["closed"]),
-                                        EXCHANGE_PLACES)
+                                        EXCHANGE_PLACES, depth=depth)
     dropped = [(lane, number) for lane, number, written in first if not written]
     if dropped[0] != (z, symbols["first"]) or not first_events:
         raise ValueError(f"first window drops {dropped[0]}, not lane {z}")
     second, second_events = fifo_outcomes(segment, schedule, [symbols["second"]],
-                                          EXCHANGE_PLACES)
+                                          EXCHANGE_PLACES, depth=depth)
     if not all(written for lane, number, written in second) or second_events:
         raise ValueError("second window drops a record")
     counter = LaneEnable([(0, both | (1 << x))])
     unchanged = fifo_outcomes(segment, schedule, [symbols["second"]], EXCHANGE_PLACES,
-                              counter)[0]
+                              counter, depth)[0]
     if [(lane, written) for lane, number, written in unchanged] != [(x, True), (y, True),
                                                                      (z, False)]:
         raise ValueError("lane X enabled in the second window does not drop Z")
@@ -1206,16 +1212,137 @@ def enable_exchange_case(seed, cycle_ps=CYCLE_PS):
     return [segment]
 
 
-def first_exchange_case(seed, cycle_ps=CYCLE_PS, tries=8):
+def first_exchange_case(seed, cycle_ps=CYCLE_PS, tries=8, depth=FIFO_DEPTH):
     # The lanes' order of service depends on their drawn phases and on the loop, so a draw can
     # serve the two windows in different orders. Take the first seed from the given one whose
     # draw serves both in the same order.
     for attempt in range(seed, seed + tries):
         try:
-            return enable_exchange_case(attempt, cycle_ps)
+            return enable_exchange_case(attempt, cycle_ps, depth)
         except ValueError as error:
             print(f"enable_exchange: seed {attempt} at {cycle_ps} ps does not build ({error})")
     raise ValueError(f"enable_exchange: no seed from {seed} to {seed + tries - 1} builds at {cycle_ps} ps")
+
+
+# Stalls from an empty FIFO, whose first refused record the model predicts
+STALL_TAIL = 64
+QUIET_EDGES = 4
+BURST_MASK = 0x7
+BURST_SWITCH = 15
+
+
+@dataclass
+class Overflow:
+    # The first refused record of each lane as an index into its records,
+    # the first refused record of all, a FIFO_LEVEL read placed in the quiet
+    # edges before the burst that holds it, and the records taken before it
+    first_refused: list
+    record: int
+    read_edge: int
+    level: int
+    taken: int
+
+
+def overflow_prediction(segment, depth, consecutive=False):
+    # Run a FIFO that nothing reads over the kept records in the order in
+    # which the demapper registers them. A record registered at edge e is
+    # written or refused at e + 1.
+    schedule = record_schedule(segment)
+    order = sorted((schedule[(lane, symbol.number)].record, lane, position)
+                   for lane in range(LANES)
+                   for position, symbol in enumerate(segment.kept(lane)))
+    fifo = RecordFifo(depth)
+    outcomes = [(edge, lane, position, fifo.edge(record=True))
+                for edge, lane, position in order]
+    refused = [index for index, outcome in enumerate(outcomes) if outcome[3] == "overflow"]
+    if not refused:
+        raise ValueError(f"no record of the segment finds the {depth}-record FIFO full")
+    first = refused[0]
+    first_refused = []
+    for lane in range(LANES):
+        lane_refused = [position for edge, other, position, outcome in outcomes[first:]
+                        if other == lane]
+        first_refused.append(lane_refused[0] if lane_refused else len(segment.kept(lane)))
+
+    # The burst that meets the full FIFO starts after the last gap of more
+    # than QUIET_EDGES edges between records.
+    start = first
+    while start > 0 and outcomes[start][0] - outcomes[start - 1][0] <= QUIET_EDGES:
+        start -= 1
+    if start == 0:
+        raise ValueError("no quiet edges before the burst that overflows")
+    before, after = outcomes[start - 1][0], outcomes[start][0]
+    read_edge = (before + after) // 2
+    if min(read_edge - before, after - read_edge) < QUIET_EDGES:
+        raise ValueError(f"records at edges {before} and {after} leave no quiet edge for the read")
+    if consecutive:
+        burst = [outcome[0] for outcome in outcomes[start:start + LANES]]
+        if burst != list(range(burst[0], burst[0] + LANES)):
+            raise ValueError(f"the burst that overflows comes at edges {burst}")
+
+    # A read carried out at edge n returns the level after edge n - 1, which
+    # holds the records registered up to n - 2.
+    level = sum(1 for edge, lane, position, outcome in outcomes
+                if outcome == "written" and edge <= read_edge - 2)
+    lane, position = outcomes[first][1], outcomes[first][2]
+    record = record_word(lane, segment.kept(lane)[position])
+    return Overflow(first_refused, record, read_edge, level, first)
+
+
+def buffer_peak(segment):
+    # Return the most records that the deep FIFO's write buffer holds over
+    # the segment's kept records, when every record is accepted
+    schedule = record_schedule(segment)
+    accepted = [schedule[(lane, symbol.number)].record + 1
+                for lane in range(LANES) for symbol in segment.kept(lane)]
+    return buffer_run(accepted).peak
+
+
+def predicted_stall(rng, release, k, cycle_ps, writes=(), initial=LANE_ENABLE_RESET,
+                    consecutive=False):
+    # Take enough symbols to overflow with every lane, and a tail for the
+    # records that follow the stall
+    symbols = (release.overflow_point + LANES - 1) // LANES + STALL_TAIL
+    if writes:
+        symbols += writes[-1][0]
+    segment = enable_segment(rng, symbols, k, list(writes), initial, cycle_ps)
+    overflow = overflow_prediction(segment, release.fifo_depth, consecutive)
+    segment.overflow = overflow
+    segment.notes.append(f"stall from an empty FIFO: record {overflow.taken} "
+                         f"({overflow.record:08X}) is the first refused, by lane from record "
+                         f"{overflow.first_refused}; FIFO_LEVEL {overflow.level} at edge "
+                         f"{overflow.read_edge}; write buffer holds at most {buffer_peak(segment)}")
+    return segment
+
+
+def deep_stall_segments(seed, stall_seed, release, cycle_ps=CYCLE_PS):
+    # Segment 0 is release 2.1's traffic, long enough for the stalls and
+    # drains of the deeper FIFO. Segment 1 fills it at k = 4 from every lane,
+    # and segment 2 at k = 1 with three lanes for the first symbols, so that a
+    # burst of four records on consecutive edges meets three free places.
+    extra = (release.fifo_depth - FIFO_DEPTH) // LANES
+    traffic = clean_segments(seed, [800 + 8 * extra], cycle_ps=cycle_ps)
+    rng = np.random.default_rng(stall_seed)
+    full = predicted_stall(rng, release, K_RESET, cycle_ps)
+    burst = predicted_stall(rng, release, 1, cycle_ps, [(BURST_SWITCH, LANE_ENABLE_RESET, True)],
+                            initial=BURST_MASK, consecutive=True)
+    return traffic + [full, burst]
+
+
+def chip_cases(release=BASE_RELEASE):
+    # Release 2.1's cases, with the deep FIFO's stalls and exchange where the
+    # depth differs
+    cases = dict(CHIP_CASES)
+    if release.fifo_depth != FIFO_DEPTH:
+        depth = release.fifo_depth
+        cases["stalls"] = lambda cycle_ps: deep_stall_segments(25, 35, release, cycle_ps)
+
+        # The resets run holds the FIFO half full before two resets of segment 0.
+        fill = release.fifo_depth // (2 * LANES)
+        cases["resets"] = lambda cycle_ps: clean_segments(24, [1300 + 2 * fill, 100, 60],
+                                                          cycle_ps=cycle_ps)
+        cases["enable_exchange"] = lambda cycle_ps: first_exchange_case(33, cycle_ps, depth=depth)
+    return cases
 
 
 # Each chip case takes the core_clk period in ps.
@@ -1291,16 +1418,23 @@ def write_lane_case(directory, case, cycle_ps=CYCLE_PS):
                for symbol in status_symbols(case)], 16)
 
 
-def write_release(directory, cycle_ps):
+def write_release(directory, cycle_ps, release=BASE_RELEASE):
     # The chip bench takes its expected REVISION and loop latency, its core_clk
     # period and the edge of its lock losses from this file in the root of its
-    # cases.
+    # cases. Release 2.1's file ends there, and the bench reads such a file as
+    # release 2.1's chip. A later release adds its ID, its FIFO depth and the
+    # records that a stalled FIFO takes before it refuses one.
     directory = Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
+    words = [REVISION, LOOP_LATENCY, cycle_ps, loss_edge(cycle_ps)]
     title = ("expected REVISION, loop latency in cycles, core_clk period in ps and "
              "lock-loss edge")
-    write_hex(directory / "release.hex", title,
-              [REVISION, LOOP_LATENCY, cycle_ps, loss_edge(cycle_ps)], 8)
+    if release != BASE_RELEASE:
+        words = [release.revision, LOOP_LATENCY, cycle_ps, loss_edge(cycle_ps), release.chip_id,
+                 release.fifo_depth, release.overflow_point]
+        title = (f"release {release.name}: expected REVISION, loop latency in cycles, core_clk "
+                 f"period in ps, lock-loss edge, ID, FIFO depth and overflow point in records")
+    write_hex(directory / "release.hex", title, words, 8)
 
 
 def write_chip_case(directory, name, segments):
@@ -1336,6 +1470,13 @@ def write_chip_case(directory, name, segments):
                       [(kind << 60) | (int(value > 0) << 59) | (lane << 56)
                        | ((symbol & SYMBOL_MASK) << 40) | (s_close << 20) | edge
                        for kind, value, lane, symbol, s_close, edge in segment.status], 16)
+        if segment.overflow:
+            overflow = segment.overflow
+            write_hex(directory / f"overflow_{index}.hex",
+                      f"{title}: first refused record of each lane, first refused record, "
+                      f"FIFO_LEVEL read edge and level, records taken",
+                      overflow.first_refused + [overflow.record, overflow.read_edge,
+                                                overflow.level, overflow.taken], 8)
         if segment.exchange:
             write_hex(directory / f"exchange_{index}.hex", title,
                       [(kind << 60) | (int(written) << 59) | value
