@@ -10,7 +10,6 @@ module ppmrx_chip_tb;
   localparam int WINDOW_DEPTH = 1 << 18;
   localparam int SENT_DEPTH = 1 << 13;
   localparam int MAX_ERRORS = 10;
-  localparam int FIFO_DEPTH = 256;
   localparam int WATCHDOG_SYMBOLS = 1600;
   localparam realtime SPI_HALF = 20ns;
   localparam realtime SPI_GAP = 60ns;
@@ -45,7 +44,10 @@ module ppmrx_chip_tb;
   localparam int LANE_FREEZE_SYM = 2;
   localparam int LANE_FREQ = 3;
   localparam int LANE_SLIP = 4;
-  localparam logic [31:0] CHIP_ID = 32'h50504D31;
+
+  // Release 2.1's chip, which its four-word release file describes
+  localparam logic [31:0] RELEASE_2_1_ID = 32'h50504D31;
+  localparam int RELEASE_2_1_DEPTH = 256;
   localparam logic [15:0] FE_CONFIG_RESET = 16'h00F0;
   localparam logic [3:0] LANE_ENABLE_RESET = 4'hF;
 
@@ -63,6 +65,11 @@ module ppmrx_chip_tb;
   logic [31:0] expected_revision = '0;
   int expected_loop_latency = 0;
   int loss_edge = 0;
+  logic [31:0] chip_id = RELEASE_2_1_ID;
+  int fifo_depth = RELEASE_2_1_DEPTH;
+  int overflow_point = RELEASE_2_1_DEPTH;
+  logic [31:0] level_mask = 32'h1FF;
+  bit release_2_1 = 1'b1;
   bit settings_read = 1'b0;
   int errors = 0;
   string first_error = "";
@@ -495,7 +502,7 @@ module ppmrx_chip_tb;
   task automatic assert_core_reset();
     write_done(REG_CONTROL, 32'h1, "CONTROL core reset");
     stop_stream();
-    expect_read(REG_FIFO_LEVEL, 32'h0, 32'h1FF, "FIFO_LEVEL in core reset");
+    expect_read(REG_FIFO_LEVEL, 32'h0, level_mask, "FIFO_LEVEL in core reset");
   endtask
 
   // Start the next segment at the first edge that samples status[1] high
@@ -764,8 +771,10 @@ module ppmrx_chip_tb;
   end
 
   // Check that status[0] follows the macro's lock through its synchronizer. The model
-  // moves lock_time_ps to the end of each drop that a run asks for.
-  always @(posedge core_clk) begin
+  // moves lock_time_ps to the end of each drop that a run asks for. A drop that ends on a
+  // core_clk edge lowers the drop count and moves lock_time_ps in the same time step, in
+  // either order, so the check samples half a cycle after each edge.
+  always @(negedge core_clk) begin
     if (output_checks && !in_shift) begin
       if (photon_stream_pkg::lock_time_ps < 0 && status[0] !== 1'b0) begin
         fail("status[0] high before the macro locked");
@@ -873,7 +882,7 @@ module ppmrx_chip_tb;
     found = -1;
     if (gap_allowed[lane]) begin
       for (int j = record_pointer[lane] + 1;
-           j < lane_count[lane] && j < record_pointer[lane] + 4 * FIFO_DEPTH; j++) begin
+           j < lane_count[lane] && j < record_pointer[lane] + 4 * fifo_depth; j++) begin
         if (record === expected_record(lane, j)) begin
           found = j;
           break;
@@ -881,6 +890,7 @@ module ppmrx_chip_tb;
       end
     end
     if (found >= 0) begin
+      check_refusal(lane, found);
       records_skipped[lane] += found - record_pointer[lane];
       $display("%0.1f ns: lane %0d skips %0d records", $realtime, lane,
                found - record_pointer[lane]);
@@ -990,7 +1000,7 @@ module ppmrx_chip_tb;
 
   // Check the registers after a pin reset
   task automatic check_reset_registers();
-    expect_read(REG_ID, CHIP_ID, '1, "ID");
+    expect_read(REG_ID, chip_id, '1, "ID");
     expect_read(REG_CONTROL, 32'h0, 32'h3, "CONTROL");
     expect_read(REG_SYMBOL_K, 32'h4, 32'h7, "SYMBOL_K");
     expect_read(REG_LOOP_GAIN, 32'h060B, 32'h0F0F, "LOOP_GAIN");
@@ -1252,6 +1262,7 @@ module ppmrx_chip_tb;
   // Stall the output, then long enough to overflow the FIFO
   task automatic run_stalls();
     realtime stall_end;
+    realtime long_stall;
     logic [31:0] data;
     power_up();
     wait_symbols(8);
@@ -1266,15 +1277,19 @@ module ppmrx_chip_tb;
     expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS after short stalls");
     check_covered_stall();
 
-    // fill the FIFO
+    // Fill the FIFO. A deep FIFO keeps ready low past the level read.
     $display("%0.1f ns: long stall to fill the FIFO", $realtime);
     allow_gaps(1'b1);
     irq_allowed = 1'b1;
+    long_stall = symbol_span(fifo_depth / LANES + 32);
+    if (long_stall < 40us) begin
+      long_stall = 40us;
+    end
     fork
-      drop_ready(40us);
+      drop_ready(long_stall);
     join_none
-    wait_symbols(FIFO_DEPTH / LANES + 16);
-    expect_read(REG_FIFO_LEVEL, FIFO_DEPTH, 32'h1FF, "FIFO_LEVEL when full");
+    wait_symbols(fifo_depth / LANES + 16);
+    expect_read(REG_FIFO_LEVEL, fifo_depth, level_mask, "FIFO_LEVEL when full");
     expect_read(REG_EVENTS, 32'h10, 32'h1F, "EVENTS after overflow");
     if (spi_irq !== 1'b1) begin
       fail("spi_irq low after a FIFO overflow");
@@ -1311,6 +1326,135 @@ module ppmrx_chip_tb;
     end
     wait_records();
     check_overflow_at_reset();
+
+    // stalls from an empty FIFO, at k = 4 and in bursts at k = 1
+    if (!release_2_1) begin
+      run_predicted_stall(1);
+      run_predicted_stall(2);
+    end
+  endtask
+
+  // Stalls from an empty FIFO
+
+  // Each lane's first refused record, as an index into its records of the segment, and
+  // whether the run expects it and has seen it
+  int first_refused [LANES];
+  bit refusal_expected [LANES];
+  bit refusal_seen [LANES];
+
+  // Words of overflow_N.hex
+  localparam int OVERFLOW_RECORD = LANES;
+  localparam int OVERFLOW_READ_EDGE = LANES + 1;
+  localparam int OVERFLOW_LEVEL = LANES + 2;
+  localparam int OVERFLOW_TAKEN = LANES + 3;
+  logic [31:0] overflow_word [LANES + 4];
+
+  task automatic load_overflow(input int number);
+    for (int i = 0; i < LANES + 4; i++) begin
+      overflow_word[i] = '1;
+    end
+    $readmemh($sformatf("%soverflow_%0d.hex", case_dir, number), overflow_word);
+    if (overflow_word[OVERFLOW_TAKEN] === '1) begin
+      fail($sformatf("case %s segment %0d has no overflow prediction", case_name, number));
+      finish_run();
+    end
+    if (int'(overflow_word[OVERFLOW_TAKEN]) != overflow_point) begin
+      fail($sformatf("case %s segment %0d refuses a record after %0d records, the release file after %0d",
+                     case_name, number, overflow_word[OVERFLOW_TAKEN], overflow_point));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      first_refused[l] = int'(overflow_word[l]);
+    end
+  endtask
+
+  // Check a lane's first skip against the model's first refused record
+  task automatic check_refusal(input int lane, input int found);
+    if (!refusal_expected[lane] || refusal_seen[lane]) return;
+    refusal_seen[lane] = 1'b1;
+    if (record_pointer[lane] != first_refused[lane]) begin
+      fail($sformatf("lane %0d lost records %0d to %0d of segment %0d, the model refuses from record %0d",
+                     lane, record_pointer[lane], found - 1, segment, first_refused[lane]));
+    end else begin
+      $display("%0.1f ns: lane %0d lost records %0d to %0d, as the model predicts", $realtime, lane,
+               record_pointer[lane], found - 1);
+    end
+  endtask
+
+  // Restart the lanes under the core soft reset with the segment's k and first LANE_ENABLE mask,
+  // and with out_ready low, so that nothing leaves the FIFO. Read FIFO_LEVEL in the quiet edges
+  // before the burst that meets the full FIFO, and expect every lane to lose its records from
+  // the one that the model refuses first.
+  task automatic run_predicted_stall(input int number);
+    logic [2:0] flags;
+    logic [31:0] level;
+    logic [31:0] record;
+    int lane;
+    load_overflow(number);
+    record = overflow_word[OVERFLOW_RECORD];
+    lane = int'(record[31:30]);
+    $display("%0.1f ns: stall from an empty FIFO, segment %0d at k = %0d, first refusal at lane %0d record %0d (%h)",
+             $realtime, number, k_of_segment(number), lane, first_refused[lane], record);
+
+    // restart with the bus idle and then out_ready low
+    write_done(REG_CONTROL, 32'h1, "CONTROL core reset");
+    stop_stream();
+    #(1us);
+    out_ready = 1'b0;
+    bytes_after_ready_fall = 0;
+    write_status(REG_SYMBOL_K, 32'(k_of_segment(number)), 3'b001, "SYMBOL_K under core reset");
+    write_done(REG_LANE_ENABLE, enable_mask_of(number, 0), "LANE_ENABLE under core reset");
+    write_done(REG_EVENTS, 32'h1F, "EVENTS clear");
+    expect_read(REG_FIFO_LEVEL, 32'h0, level_mask, "FIFO_LEVEL in core reset");
+    fork
+      start_when_ready(number);
+    join_none
+    write_done(REG_CONTROL, 32'h0, "CONTROL");
+    wait (segment == number);
+    load_enables(number);
+    for (int i = 1; i < enable_count; i++) begin
+      write_lane_enable(i, 1'b0);
+    end
+
+    // read the level before the refusal and after it, around the interrupt that it raises
+    irq_allowed = 1'b1;
+    placed_access(1'b0, REG_FIFO_LEVEL, '0, segment_start, int'(overflow_word[OVERFLOW_READ_EDGE]),
+                  "FIFO_LEVEL read", flags, level);
+    $display("%0.1f ns: FIFO_LEVEL %0d at edge %0d before the first refusal", $realtime,
+             level & level_mask, overflow_word[OVERFLOW_READ_EDGE]);
+    if (flags !== 3'b001 || (level & level_mask) !== overflow_word[OVERFLOW_LEVEL]) begin
+      fail($sformatf("FIFO_LEVEL %0d with flags %b at edge %0d, expected %0d", level & level_mask,
+                     flags, overflow_word[OVERFLOW_READ_EDGE], overflow_word[OVERFLOW_LEVEL]));
+    end
+    expect_read(REG_FIFO_LEVEL, 32'(overflow_point), level_mask, "FIFO_LEVEL after the first refusal");
+    expect_read(REG_EVENTS, 32'h10, 32'h1F, "EVENTS after the first refusal");
+    if (spi_irq !== 1'b1) begin
+      fail("spi_irq low after the first refusal");
+    end
+
+    // drain, and follow each lane through its lost records
+    for (int l = 0; l < LANES; l++) begin
+      refusal_expected[l] = 1'b1;
+      refusal_seen[l] = 1'b0;
+    end
+    if (expected_record(lane, first_refused[lane]) !== record) begin
+      fail($sformatf("first refused record %h is not lane %0d record %0d of segment %0d", record,
+                     lane, first_refused[lane], number));
+    end
+    allow_gaps(1'b1);
+    out_ready = 1'b1;
+    wait_records();
+    allow_gaps(1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      if (!refusal_seen[l]) begin
+        fail($sformatf("lane %0d lost no record of segment %0d, the model refuses from record %0d",
+                       l, number, first_refused[l]));
+      end
+      refusal_expected[l] = 1'b0;
+    end
+    write_done(REG_EVENTS, 32'h10, "EVENTS clear");
+    irq_allowed = 1'b0;
+    check_running_status();
+    check_no_events();
   endtask
 
   // Time that a full FIFO takes to empty at the bus rate less the write rate of one record per
@@ -1318,7 +1462,7 @@ module ppmrx_chip_tb;
   function automatic realtime fifo_drain_time();
     realtime record_time;
     record_time = 4 * out_period_ns * 1ns;
-    return FIFO_DEPTH * record_time / (1.0 - LANES * record_time / symbol_span(1));
+    return fifo_depth * record_time / (1.0 - LANES * record_time / symbol_span(1));
   endfunction
 
   // Wait until the FIFO holds at most one symbol's records, which it must reach within the time
@@ -1335,7 +1479,7 @@ module ppmrx_chip_tb;
     end
   endtask
 
-  // Hold out_ready low for one symbol less than the FIFO's 256 records cover, from a drained
+  // Hold out_ready low for one symbol less than the FIFO's records cover, from a drained
   // FIFO. The records in flight when ready falls and the pointer synchronizers take up to a
   // symbol, so the FIFO must take every record, and it must be at most two symbols short of
   // full near the end.
@@ -1344,9 +1488,9 @@ module ppmrx_chip_tb;
     logic [7:0] flags;
     logic [31:0] level;
     wait_fifo_drained("the short stalls");
-    stall = symbol_span(FIFO_DEPTH / LANES - 1);
+    stall = symbol_span(fifo_depth / LANES - 1);
     $display("%0.1f ns: out_ready low for %0.1f ns, the FIFO covers %0.1f ns", $realtime,
-             stall / 1ns, symbol_span(FIFO_DEPTH / LANES) / 1ns);
+             stall / 1ns, symbol_span(fifo_depth / LANES) / 1ns);
     fork
       drop_ready(stall);
     join_none
@@ -1355,7 +1499,7 @@ module ppmrx_chip_tb;
     #(stall - symbol_span(0.5) - 31 * SPI_HALF);
     spi_access(1'b0, REG_FIFO_LEVEL, '0, flags, level);
     $display("%0.1f ns: FIFO_LEVEL %0d near the end of the stall", $realtime, level);
-    if (flags[2:0] !== 3'b001 || level > FIFO_DEPTH || level < FIFO_DEPTH - 2 * LANES) begin
+    if (flags[2:0] !== 3'b001 || level > fifo_depth || level < fifo_depth - 2 * LANES) begin
       fail($sformatf("FIFO_LEVEL %0d with flags %b near the end of a %0.1f ns stall", level,
                      flags[2:0], stall / 1ns));
     end
@@ -1427,11 +1571,12 @@ module ppmrx_chip_tb;
     stop_stream();
     allow_gaps(1'b1);
     irq_allowed = 1'b1;
-    deadline = $realtime + symbol_span(4000);
+    deadline = $realtime + symbol_span(fifo_depth * 125 / 8);
 
-    // search for the first disable that comes after the refusal
-    low = 2000;
-    high = 2250;
+    // Search for the first disable that comes after the refusal. The restarted lanes give four
+    // records every 32 cycles, so the refusal comes about eight cycles a record after the restart.
+    low = fifo_depth / LANES * 32 - 48;
+    high = low + 250;
     disable_attempt(low, flagged);
     if (flagged) begin
       fail($sformatf("overflow counted for a disable %0d cycles after the restart", low));
@@ -1546,6 +1691,22 @@ module ppmrx_chip_tb;
     output_held = 1'b0;
   endtask
 
+  // Hold out_ready low until the FIFO holds about half its records, so that the reset that
+  // follows meets pointers beyond those of a 256-record FIFO. Ready stays low for the reset.
+  task automatic fill_before_reset(input string name);
+    logic [31:0] level;
+    out_ready = 1'b0;
+    bytes_after_ready_fall = 0;
+    wait_symbols(fifo_depth / (2 * LANES));
+    read_value(REG_FIFO_LEVEL, level, "FIFO_LEVEL");
+    $display("%0.1f ns: FIFO_LEVEL %0d before the %s", $realtime, level & level_mask, name);
+    if ((level & level_mask) < fifo_depth / 2 - 2 * LANES
+        || (level & level_mask) > fifo_depth / 2 + 4 * LANES) begin
+      fail($sformatf("FIFO_LEVEL %0d before the %s, expected about %0d", level & level_mask, name,
+                     fifo_depth / 2));
+    end
+  endtask
+
   // Reset each domain alone in mid-traffic (DR5, DR6)
   task automatic run_resets();
     logic [31:0] data;
@@ -1557,6 +1718,9 @@ module ppmrx_chip_tb;
     check_reset_registers();
 
     // reset the output side while the lanes run on
+    if (!release_2_1) begin
+      fill_before_reset("output soft reset");
+    end
     $display("%0.1f ns: output soft reset", $realtime);
     allow_gaps(1'b1);
     irq_allowed = 1'b1;
@@ -1565,7 +1729,10 @@ module ppmrx_chip_tb;
     output_held = 1'b1;
     byte_index = 0;
     expect_read(REG_STATUS, 32'h8, 32'hC, "STATUS in output reset");
-    expect_read(REG_FIFO_LEVEL, 32'h0, 32'h1FF, "FIFO_LEVEL in output reset");
+    expect_read(REG_FIFO_LEVEL, 32'h0, level_mask, "FIFO_LEVEL in output reset");
+
+    // raise ready after a fill, and release
+    out_ready = 1'b1;
     #(1us);
     output_held = 1'b0;
     write_done(REG_CONTROL, 32'h0, "CONTROL");
@@ -1597,15 +1764,21 @@ module ppmrx_chip_tb;
     // cut frames short, which must leave nothing behind
     $display("%0.1f ns: aborted SPI frames", $realtime);
     spi_shift({1'b0, REG_SYMBOL_K, 32'h5, 16'h0}, 3);
-    expect_read(REG_ID, CHIP_ID, '1, "ID after a 3-bit frame");
+    expect_read(REG_ID, chip_id, '1, "ID after a 3-bit frame");
     spi_shift({1'b0, REG_LOOP_GAIN, 32'h0305, 16'h0}, 40);
     expect_read(REG_LOOP_GAIN, 32'h060B, 32'h0F0F, "LOOP_GAIN after a cut write");
 
     // reset the core, which restarts the lanes at their edge 0
-    $display("%0.1f ns: core soft reset", $realtime);
     cut = $realtime;
+    if (!release_2_1) begin
+      fill_before_reset("core soft reset");
+    end
+    $display("%0.1f ns: core soft reset", $realtime);
     assert_core_reset();
     check_prefix(cut);
+
+    // A record that the serializer has begun completes once ready rises.
+    out_ready = 1'b1;
     expect_read(REG_STATUS, 32'h4, 32'hC, "STATUS in core reset");
     if (status[1] !== 1'b0) begin
       fail("status[1] high in the core soft reset");
@@ -1694,10 +1867,10 @@ module ppmrx_chip_tb;
     #(5ns);
     spi_access(1'b0, REG_ID, '0, flags, data);
     $display("%0.1f ns: first read after reset, status %h data %h", $realtime, flags, data);
-    if (flags[DONE] === 1'b1 && data !== CHIP_ID) begin
+    if (flags[DONE] === 1'b1 && data !== chip_id) begin
       fail($sformatf("first ID read %h", data));
     end
-    expect_read(REG_ID, CHIP_ID, '1, "ID after the first frame");
+    expect_read(REG_ID, chip_id, '1, "ID after the first frame");
     check_reset_registers();
 
     // check the outcome of odd accesses
@@ -1715,7 +1888,7 @@ module ppmrx_chip_tb;
     // Frames cut after three bits must not shift the next one (DR5).
     $display("%0.1f ns: frame aborted after three bits", $realtime);
     spi_shift({1'b1, REG_ID, 48'h0}, 3);
-    expect_read(REG_ID, CHIP_ID, '1, "ID after a 3-bit frame");
+    expect_read(REG_ID, chip_id, '1, "ID after a 3-bit frame");
     spi_shift({1'b0, REG_CONTROL, 32'h1, 16'h0}, 3);
     expect_read(REG_CONTROL, 32'h0, 32'h3, "CONTROL after a 3-bit write");
 
@@ -1740,7 +1913,7 @@ module ppmrx_chip_tb;
         release_pin_reset(1);
       end
     join
-    expect_read(REG_ID, CHIP_ID, '1, "ID after a frame cut by reset");
+    expect_read(REG_ID, chip_id, '1, "ID after a frame cut by reset");
     check_reset_registers();
     wait_records();
     check_running_status();
@@ -2173,7 +2346,7 @@ module ppmrx_chip_tb;
     end
     $display("%0.1f ns: core soft reset at edge %0d, in lane %0d's measurement of symbol %0d",
              $realtime, edge_number, entry[57:56], entry[55:40]);
-    expect_read(REG_FIFO_LEVEL, 32'h0, 32'h1FF, "FIFO_LEVEL in core reset");
+    expect_read(REG_FIFO_LEVEL, 32'h0, level_mask, "FIFO_LEVEL in core reset");
   endtask
 
   // Clear the core soft reset with a write frame cut after its request edge, so that the next
@@ -2388,7 +2561,7 @@ module ppmrx_chip_tb;
     expect_read(REG_REVISION, expected_revision, '1, "REVISION");
     write_status(REG_REVISION, expected_revision ^ 32'h0000_0300, 3'b001, "REVISION");
     expect_read(REG_REVISION, expected_revision, '1, "REVISION after a write");
-    expect_read(REG_ID, CHIP_ID, '1, "ID");
+    expect_read(REG_ID, chip_id, '1, "ID");
   endtask
 
   // Check that the lanes run with every lane disabled: no byte leaves, the symbol counts
@@ -2404,7 +2577,7 @@ module ppmrx_chip_tb;
     records_forbidden = 1'b1;
     $display("%0.1f ns: every lane disabled", $realtime);
     expect_read(REG_LANE_ENABLE, 32'h0, '1, "LANE_ENABLE");
-    expect_read(REG_FIFO_LEVEL, 32'h0, 32'h1FF, "FIFO_LEVEL with every lane disabled");
+    expect_read(REG_FIFO_LEVEL, 32'h0, level_mask, "FIFO_LEVEL with every lane disabled");
     for (int l = 0; l < lane_limit; l++) begin
       read_value(lane_register(l, LANE_SYMBOL), first[l], "LANE_SYMBOL");
       first_time[l] = $realtime;
@@ -2422,7 +2595,7 @@ module ppmrx_chip_tb;
     check_revision();
     check_running_status();
     expect_read(REG_EVENTS, 32'h0, '1, "EVENTS with every lane disabled");
-    expect_read(REG_FIFO_LEVEL, 32'h0, 32'h1FF, "FIFO_LEVEL with every lane disabled");
+    expect_read(REG_FIFO_LEVEL, 32'h0, level_mask, "FIFO_LEVEL with every lane disabled");
     if (records_total != records_before) begin
       fail($sformatf("%0d records with every lane disabled", records_total - records_before));
     end
@@ -2528,7 +2701,7 @@ module ppmrx_chip_tb;
     wait (records_started == started + places);
     out_ready = 1'b0;
     bytes_after_ready_fall = 0;
-    expect_read(REG_FIFO_LEVEL, FIFO_DEPTH - places, 32'h1FF, "FIFO_LEVEL with places freed");
+    expect_read(REG_FIFO_LEVEL, fifo_depth - places, level_mask, "FIFO_LEVEL with places freed");
   endtask
 
   // Raise out_ready for good just after the given edge of the segment
@@ -2598,8 +2771,8 @@ module ppmrx_chip_tb;
     irq_allowed = 1'b1;
     out_ready = 1'b0;
     bytes_after_ready_fall = 0;
-    wait_symbols(FIFO_DEPTH / LANES + 8);
-    expect_read(REG_FIFO_LEVEL, FIFO_DEPTH, 32'h1FF, "FIFO_LEVEL when full");
+    wait_symbols(fifo_depth / LANES + 8);
+    expect_read(REG_FIFO_LEVEL, fifo_depth, level_mask, "FIFO_LEVEL when full");
     expect_read(REG_EVENTS, 32'h10, 32'h1F, "EVENTS after overflow");
 
     // every lane disabled, which must raise no overflow with the FIFO full
@@ -2609,14 +2782,14 @@ module ppmrx_chip_tb;
     expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS with a full FIFO and every lane disabled");
     wait_symbols(16);
     expect_read(REG_EVENTS, 32'h0, 32'h1F, "EVENTS with a full FIFO and every lane disabled");
-    expect_read(REG_FIFO_LEVEL, FIFO_DEPTH, 32'h1FF, "FIFO_LEVEL with every lane disabled");
+    expect_read(REG_FIFO_LEVEL, fifo_depth, level_mask, "FIFO_LEVEL with every lane disabled");
     free_places(EXCHANGE_PLACES);
 
     // first window: X, Y and Z enabled
     irq_allowed = 1'b1;
     write_lane_enable(2, 1'b0);
     write_lane_enable(3, 1'b0);
-    expect_read(REG_FIFO_LEVEL, FIFO_DEPTH, 32'h1FF, "FIFO_LEVEL after the first window");
+    expect_read(REG_FIFO_LEVEL, fifo_depth, level_mask, "FIFO_LEVEL after the first window");
     expect_read(REG_EVENTS, 32'h10, 32'h1F, "EVENTS after the first window");
     if (spi_irq !== 1'b1) begin
       fail("spi_irq low after the first window overflowed the FIFO");
@@ -2957,7 +3130,11 @@ module ppmrx_chip_tb;
     $display("%0.1f ns: lock losses around rst_n", $realtime);
     loss_read(3, 1'b0, 1'b1, 6'h20, "before rst_n");
     check_prefix($realtime);
+    if (!release_2_1) begin
+      fill_before_reset("pin reset");
+    end
     assert_pin_reset();
+    out_ready = 1'b1;
     irq_allowed = 1'b0;
     repeat (8) @(posedge core_clk);
     #(2ns);
@@ -2990,13 +3167,16 @@ module ppmrx_chip_tb;
   // Take the expected REVISION and loop latency, the core_clk period and the lock-loss edge
   // from the release file of the cases. Plusargs override each, but a period other than that
   // of the cases fails, and so does a loss edge before which a write frame can't fit.
+  // A release after 2.1 adds its ID, FIFO depth and overflow point in words 4 to 6. Release
+  // 2.1's file has four words, and the bench then expects release 2.1's ID and 256-record
+  // FIFO and runs release 2.1's steps alone.
   task automatic read_release(output bit done);
-    logic [31:0] words [4];
+    logic [31:0] words [7];
     real period_ns;
     int first_loss_edge;
     bit missing;
     done = 1'b0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 7; i++) begin
       words[i] = '1;
     end
     $readmemh({case_root, "release.hex"}, words);
@@ -3013,6 +3193,23 @@ module ppmrx_chip_tb;
     expected_loop_latency = int'(words[1]);
     functional_period_ns = real'(words[2]) / 1000.0;
     loss_edge = int'(words[3]);
+
+    // take the FIFO words of a later release, all three or none
+    if (words[4] !== '1 || words[5] !== '1 || words[6] !== '1) begin
+      if (words[4] === '1 || words[5] === '1 || words[6] === '1 || words[5] < RELEASE_2_1_DEPTH
+          || (words[5] & (words[5] - 1)) != 0) begin
+        fail($sformatf("release file in %s has FIFO words %h %h %h, expected an ID, a depth of a power of two from %0d and an overflow point",
+                       case_root, words[4], words[5], words[6], RELEASE_2_1_DEPTH));
+        finish_run();
+        return;
+      end
+      release_2_1 = 1'b0;
+      chip_id = words[4];
+      fifo_depth = int'(words[5]);
+      overflow_point = int'(words[6]);
+      level_mask = 32'((fifo_depth << 1) - 1);
+    end
+    void'($value$plusargs("id=%h", chip_id));
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       if (longint'(period_ns * 1000.0) != longint'(words[2])) begin
         fail($sformatf("core_clk %.3f ns, but the cases in %s are made for %0d ps", period_ns,
@@ -3054,6 +3251,8 @@ module ppmrx_chip_tb;
                case_name, core_period_ns, out_period_ns, 2 * SPI_HALF / 1ns);
       $display("expected REVISION %h, loop latency %0d cycles, lock losses at edge %0d",
                expected_revision, expected_loop_latency, loss_edge);
+      $display("expected ID %h, FIFO of %0d records, first refusal after %0d records%s", chip_id,
+               fifo_depth, overflow_point, release_2_1 ? " (release 2.1's file)" : "");
     end
     for (int l = 0; l < LANES; l++) begin
       lane_first[l] = 0;
@@ -3066,6 +3265,8 @@ module ppmrx_chip_tb;
       aligned_from[l] = -1;
       before_slip[l] = -1;
       sent_count[l] = 0;
+      refusal_expected[l] = 1'b0;
+      refusal_seen[l] = 1'b0;
     end
     case (case_name)
       "workload", "ppm_plus", "ppm_minus", "stalls", "resets", "spi", "kchange", "slip",
