@@ -59,7 +59,7 @@ help:
 	@echo "hand-off: make handoff (views under build/handoff, listed in its MANIFEST), make bondout"
 
 # Checks on every landing
-ci: ci-bench ci-model ci-lane ci-chip ci-checks ci-eco formal-lost formal-window
+ci: ci-bench ci-model ci-lane ci-chip ci-checks ci-eco formal-lost formal-window ci-chip-deep
 
 # Own checks on the placed chip, and each on its bad case
 ci-checks: ci-chip
@@ -82,7 +82,7 @@ ci-model:
 # The spare, pad ring, grade constraints' and marker count's bad cases, the chip bench's runs against a wrong revision,
 # loop latency and period, and the lane bench's runs on cases with a wrong period or schedule word
 ci-eco:
-	$(MAKE) check-spares-bad check-padring-bad bench-bad grade-sdc-bad antenna-strict-bad
+	$(MAKE) check-spares-bad check-padring-bad check-padring-order-bad bench-bad grade-sdc-bad antenna-strict-bad
 
 # Deep-FIFO derivative
 # Its chip runs the same flow in build/chip_deep, in a make of its own, on the lane that both chips share:
@@ -90,6 +90,12 @@ ci-eco:
 ifneq ($(CHIP_PRODUCT),chip_deep)
 chip-deep-%:
 	$(MAKE) CHIP_PRODUCT=chip_deep chip-$*
+
+# The derivative through placement in CI: synthesis, placement, the early sign-off run, the placed
+# netlist proved equal to the RTL at depth 1,024, and the floorplan checks
+.PHONY: ci-chip-deep
+ci-chip-deep:
+	$(MAKE) CHIP_PRODUCT=chip_deep ci-chip chip-equiv-place check-floorplan-chip
 endif
 
 # Shrink the final layout pictures of release 2.1 for the documents

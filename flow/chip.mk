@@ -38,7 +38,7 @@ CHIP_LANE_ABSTRACT := $(CHIP_LANE_VIEWS)/ppmrx_lane.lef
 CHIP_FLOW := $(wildcard flow/lib/*.tcl) flow/chip/settings.tcl flow/chip/procs.tcl flow/chip/scan.tcl flow/chip/spares.tcl \
              $(if $(CHIP_DEFINES),flow/chip/deep.tcl)
 
-export CHIP_PRODUCT CHIP_BUILD CHIP_LANE_VIEWS CHIP_CONSTRAINTS
+export CHIP_PRODUCT CHIP_BUILD CHIP_LANE_VIEWS CHIP_CONSTRAINTS CHIP_FIFO
 
 # The chip's layout steps run on six threads
 $(CHIP_BUILD)/%: THREADS := 6

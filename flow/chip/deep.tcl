@@ -44,8 +44,10 @@ puts [format "deep-FIFO derivative: %s, %d rows below its pins, horizontal chann
   $fifo_master $fifo_rows_below $horizontal_channel]
 
 # Trees of the scan enable, the test mode and the resets
-# Built on the first placement, the core reset's groups mixed capture-bank registers with others that
-# the timed placement took 480 um up the taller column, and inv_1 leaves drove 0.35 pF at 2.2 ns of
-# slew, 0.57 ns past the capture bank's recovery time at 6.666 ns. Built on the timed placement,
-# each group stays together.
+# Built on the first placement and held through repair, the core reset's groups mixed capture-bank
+# registers with others that the timed placement took 480 um up the taller column, and inv_1 leaves
+# drove 0.35 pF at 2.2 ns of slew, 0.57 ns past the capture bank's recovery time at 6.666 ns. Built
+# again on the timed placement and still held, the datapath reset's leaves reached spare flops 250 um
+# apart and missed by 2.6 ns. The trees are therefore built again on the timed placement and then
+# left to load repair, which buffers the few long leaves.
 set net_trees_after_placement 1

@@ -50,11 +50,23 @@ set tree_nets [list [[pad_core_net scan_en] getName] [[pad_core_net test_mode] g
 foreach mux $reset_muxes {
   lappend tree_nets [[[[[ord::get_db_block] findInst $mux] findITerm X] getNet] getName]
 }
-set tree_cells {}
-if {!$net_trees_after_placement} {
-  foreach net $tree_nets {
-    lappend tree_cells {*}[fanout_tree $net $net_tree_masters $net_tree_fanout]
+# Lift dont_touch from the cells and nets of trees
+proc free_trees {cells} {
+  foreach cell $cells {
+    unset_dont_touch [get_cells [$cell getName]]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        unset_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
+    }
   }
+}
+
+set tree_cells {}
+set trees [dict create]
+foreach net $tree_nets {
+  dict set trees $net [fanout_tree $net $net_tree_masters $net_tree_fanout]
+  lappend tree_cells {*}[dict get $trees $net]
 }
 
 # Keep logic out of the strip between the FIFO's SRAM and the lower lanes
@@ -78,11 +90,16 @@ puts [format "soft blockage below the FIFO: %.2f um tall" [ord::dbu_to_microns [
 # The ports meet the pads outside the core, so they get no buffers.
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Build the trees on the timed placement, where the settings ask for it
+# Build the trees again on the timed placement, where the settings ask for it, and leave their
+# longest leaves to load repair
 if {$net_trees_after_placement} {
-  foreach net $tree_nets {
-    lappend tree_cells {*}[fanout_tree $net $net_tree_masters $net_tree_fanout]
+  set tree_cells {}
+  dict for {net cells} $trees {
+    if {[llength $cells]} {
+      lappend tree_cells {*}[rebuild_fanout_tree $net $cells $net_tree_masters $net_tree_fanout]
+    }
   }
+  free_trees $tree_cells
 }
 
 # Repair slew, load and fanout, then setup
@@ -110,13 +127,8 @@ global_connect
 check_supplies {VDD VSS VDDA VSSA}
 
 # Free the trees once placed, so that the antenna diodes at the lanes' pins can join their nets
-foreach cell $tree_cells {
-  unset_dont_touch [get_cells [$cell getName]]
-  foreach iterm [$cell getITerms] {
-    if {[$iterm isOutputSignal]} {
-      unset_dont_touch [get_nets [[$iterm getNet] getName]]
-    }
-  }
+if {!$net_trees_after_placement} {
+  free_trees $tree_cells
 }
 
 # Report placement

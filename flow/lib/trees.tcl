@@ -85,3 +85,50 @@ proc fanout_tree {net_name masters fanout} {
   }
   return $cells
 }
+
+# Take a tree of fanout_tree apart, putting its loads back on the net that it was built on, and
+# build it again from where the loads stand now; returns the new tree's cells.
+# A tree built on the first placement keeps its groups when the timed placement moves their loads
+# apart, so a group can end up spread over hundreds of um.
+proc rebuild_fanout_tree {net_name cells masters fanout} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "fanout tree: no net $net_name"
+  }
+  set inside [dict create]
+  foreach cell $cells {
+    dict set inside [$cell getName] 1
+  }
+  set loads {}
+  set tree_nets {}
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set output [$iterm getNet]
+      lappend tree_nets $output
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]]} {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  foreach output $tree_nets {
+    unset_dont_touch [get_nets [$output getName]]
+  }
+  foreach cell $cells {
+    unset_dont_touch [get_cells [$cell getName]]
+    odb::dbInst_destroy $cell
+  }
+  foreach output $tree_nets {
+    odb::dbNet_destroy $output
+  }
+  foreach load $loads {
+    $load connect $net
+  }
+  puts "fanout tree $net_name: [llength $cells] cells taken out, [llength $loads] loads back on the net"
+  fanout_tree $net_name $masters $fanout
+}
