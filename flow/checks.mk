@@ -37,7 +37,7 @@ checks-bad: check-reset-bad check-scan-bad check-utilization-bad check-keepout-b
 check-reset:
 	mkdir -p $(CHECK_BUILD)/reset
 	python3 scripts/reset_sim.py --simulator '$(SIM)' --out $(CHECK_BUILD)/reset --chip-rtl --lane-rtl \
-	  --chip-design designs/chip.json \
+	  --chip-design designs/$(CHIP_PRODUCT).json \
 	  $(if $(wildcard $(CHIP_BUILD)/synth.v),--chip-netlist $(CHIP_BUILD)/synth.v) \
 	  $(if $(wildcard $(CHECK_LANE_NETLIST)),--lane-netlist $(CHECK_LANE_NETLIST)) \
 	  2>&1 | tee $(CHECK_BUILD)/reset.log
@@ -108,7 +108,7 @@ check-keepout-bad:
 
 # Estimate an unrouted chip's wires, and write the netlist that they name
 CHECK_ESTIMATE_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM)/lib/$(CHIP_FIFO)_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   views/photon_fe/photon_fe_slow_1p08V_125C.lib $(LANE_BUILD)/views/ppmrx_lane_slow_1p08V_125C.lib
 $(CHECK_BUILD)/timing/chip_%.spef $(CHECK_BUILD)/timing/chip_%.v &: $(CHIP_BUILD)/%.def $(CHECK_LANE_LEF) \

@@ -19,6 +19,8 @@ CORNERS = {
 MAX_INSERTION_NS = 3.5
 MAX_SKEW_NS = 0.6
 LANE_MASTER = "ppmrx_lane"
+# The chip's record FIFO macro, which the make files give for each product
+CHIP_FIFO = os.environ.get("CHIP_FIFO", "RM_IHPSG13_2P_256x32_c2_bm_bist")
 
 
 def liberty(level, corner, block_liberty=""):
@@ -26,7 +28,7 @@ def liberty(level, corner, block_liberty=""):
     files = [f"{PLATFORM}/lib/sg13g2_stdcell_{names['name']}.lib",
              f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_{names['sram']}.lib"]
     if level == "chip":
-        files += [f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_{names['sram']}.lib",
+        files += [f"{KIT}/sg13g2_sram/lib/{CHIP_FIFO}_{names['sram']}.lib",
                   f"{KIT}/sg13g2_io/lib/sg13g2_io_{names['io']}.lib",
                   f"views/photon_fe/photon_fe_{names['name']}.lib"]
     if block_liberty:

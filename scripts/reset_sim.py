@@ -10,13 +10,15 @@ import sys
 import time
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+# The chip's record FIFO macro, which the make files give for each product
+CHIP_FIFO = os.environ.get("CHIP_FIFO", "RM_IHPSG13_2P_256x32_c2_bm_bist")
 KIT_MODELS = [
     f"{KIT}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
     f"{KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v",
     f"{KIT}/sg13g2_io/verilog/sg13g2_io.v",
     f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
     f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+    f"{KIT}/sg13g2_sram/verilog/{CHIP_FIFO}.v",
     f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
 STUB = "views/photon_fe/photon_fe_stub.sv"
@@ -33,6 +35,13 @@ DESIGNS = {"chip": "designs/chip.json", "lane": "designs/lane.json"}
 def design_files(name):
     with open(DESIGNS[name]) as stream:
         return json.load(stream)["files"]
+
+
+def design_defines(name):
+    """The macros that a design description defines for its sources, as simulator options."""
+    with open(DESIGNS[name]) as stream:
+        defines = json.load(stream).get("defines") or {}
+    return [f"+define+{key}={value}\n" for key, value in sorted(defines.items())]
 
 
 def lane_sources(lane_netlist):
@@ -70,6 +79,8 @@ def run(simulator, level, kind, netlist, lane_netlist, out, timeout):
         # The kit's SRAM models leave out their timing checks when FUNCTIONAL is set; with zero
         # delays those checks fire on every access.
         stream.write("+define+FUNCTIONAL\n")
+        if level == "chip" and kind == "rtl":
+            stream.write("".join(design_defines("chip")))
         stream.write("\n".join(files) + "\n")
         stream.write("".join(f"-v {path}\n" for path in KIT_MODELS))
     top = BENCHES[level][0]

@@ -11,13 +11,15 @@ import time
 import scan_chains
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+# The chip's record FIFO macro, which the make files give for each product
+CHIP_FIFO = os.environ.get("CHIP_FIFO", "RM_IHPSG13_2P_256x32_c2_bm_bist")
 KIT_MODELS = [
     f"{KIT}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
     f"{KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v",
     f"{KIT}/sg13g2_io/verilog/sg13g2_io.v",
     f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
     f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+    f"{KIT}/sg13g2_sram/verilog/{CHIP_FIFO}.v",
     f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
     "tests/scan/bondpad_70x70.v",
 ]
