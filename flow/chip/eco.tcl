@@ -129,8 +129,9 @@ if {[llength $limits] || $setup_worst < $eco_setup_margin || $hold_worst < $eco_
 
 # Count what the router left, and mend it on the routed layout
 # The rerouted nets can cross others where the first route found no room, long ones can break
-# antenna rules again, and a detour can take a net past its load limit. Up to five more rounds
-# repair the antennas and the limits on the extracted routes, and route the changes again.
+# antenna rules again, a detour can take a net past its load limit, and the new wires can take back
+# the hold margin. Up to five more rounds repair the antennas, the limits and hold on the extracted
+# routes, and route the changes again.
 proc route_faults {build} {
   detailed_route -check_only -output_drc $build/6_4_eco.check.rpt -verbose 0
   set channel [open $build/6_4_eco.check.rpt]
@@ -138,19 +139,26 @@ proc route_faults {build} {
   close $channel
   set antennas [check_antennas -report_file $build/6_4_eco.antenna.rpt]
   extract_corners $build
-  set limits [lindex [open_faults] 0]
-  puts "6_4_eco: $markers rule violations, $antennas antenna violations, [llength $limits] pins over their limits"
-  list $markers $antennas $limits
+  lassign [open_faults] limits setup_worst hold_worst
+  puts [format "6_4_eco: %d rule violations, %d antenna violations, %d pins over their limits, worst hold %.3f ns" \
+    $markers $antennas [llength $limits] $hold_worst]
+  list $markers $antennas $limits $hold_worst
 }
-lassign [route_faults $build] markers antennas limits
-for {set round 1} {$round <= 5 && ($markers || $antennas || [llength $limits])} {incr round} {
-  if {[llength $limits]} {
+lassign [route_faults $build] markers antennas limits hold_worst
+for {set round 1} {$round <= 5 && ($markers || $antennas || [llength $limits] || $hold_worst < $eco_hold_margin)} \
+    {incr round} {
+  if {[llength $limits] || $hold_worst < $eco_hold_margin} {
     set before [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
       dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
     global_route -start_incremental
-    repair_design
+    if {[llength $limits]} {
+      repair_design
+    }
+    if {$hold_worst < $eco_hold_margin} {
+      repair_timing -hold -hold_margin $eco_hold_margin
+    }
     detailed_placement
     foreach inst [[ord::get_db_block] getInsts] {
       set name [$inst getName]
@@ -173,7 +181,10 @@ for {set round 1} {$round <= 5 && ($markers || $antennas || [llength $limits])} 
     -output_drc $build/6_4_eco.drc.rpt -verbose 1
   global_connect
   check_supplies {VDD VSS VDDA VSSA}
-  lassign [route_faults $build] markers antennas limits
+  lassign [route_faults $build] markers antennas limits hold_worst
+}
+if {$hold_worst < $eco_hold_margin} {
+  error [format "the ECO leaves hold at %.3f ns, under its margin of %.3f ns" $hold_worst $eco_hold_margin]
 }
 if {[llength $limits]} {
   error "the ECO leaves [llength $limits] pins over their slew, load or fanout limits"
