@@ -56,14 +56,14 @@ HANDOFF_LANE := $(LANE_BUILD)/$(LANE_FINAL).gds $(LANE_BUILD)/$(LANE_FINAL).v $(
 HANDOFF_FRONTEND := $(CHIP_VIEWS) views/photon_fe/photon_fe_model.sv
 
 # Write the bond-out from the final chip and hold it to the documented one
-# The pad ring is release 1.2's, so the table in the documents must come out unchanged below its
-# first line, which names the layout that it was written from.
+# Each product's table in the documents must come out unchanged below its first line, which names
+# the layout that it was written from.
 HANDOFF_BONDOUT := $(CHIP_BUILD)/handoff/bondout.rst
-$(HANDOFF_BONDOUT): $(CHIP_BUILD)/$(CHIP_FINAL).def scripts/bondout.py doc/bondout.rst
+$(HANDOFF_BONDOUT): $(CHIP_BUILD)/$(CHIP_FINAL).def scripts/bondout.py $(BONDOUT_DOC) doc/bondout.rst
 	mkdir -p $(dir $@)
-	python3 scripts/bondout.py $< --out $@ > $@.log
-	cmp <(tail -n +2 $@) <(tail -n +2 doc/bondout.rst) || \
-	  { echo "the final chip's bond-out differs from doc/bondout.rst" >&2; rm -f $@; exit 1; }
+	python3 scripts/bondout.py $< --out $@ $(BONDOUT_OPTIONS) > $@.log
+	cmp <(tail -n +2 $@) <(tail -n +2 $(BONDOUT_DOC)) || \
+	  { echo "the final chip's bond-out differs from $(BONDOUT_DOC)" >&2; rm -f $@; exit 1; }
 HANDOFF_REPORTS := $(foreach grade,$(GRADES),$(CHIP_BUILD)/handoff/photon_fe_timing_$(grade).rpt \
     $(CHIP_BUILD)/handoff/photon_fe_ir_$(grade).rpt)
 
@@ -75,24 +75,36 @@ define copy_layout
 	for corner in $(CHIP_CORNERS); do cp $(1)/$(4)_$$corner.spef $(3)/$(2)_$$corner.spef || exit 1; done
 endef
 
-# Collect every view afresh, and list it with its size and checksum
+# Collect one chip's views and boundary reports afresh
+# Release 2.1's chip goes to chip/ and reports/, the deep-FIFO derivative's to chip_deep/ and
+# reports/chip_deep/.
+HANDOFF_CHIP_DIR := $(HANDOFF)/$(CHIP_PRODUCT)
+HANDOFF_REPORT_DIR := $(HANDOFF)/reports$(if $(filter chip_deep,$(CHIP_PRODUCT)),/chip_deep)
+.PHONY: handoff-chip
+handoff-chip: $(HANDOFF_CHIP) $(HANDOFF_REPORTS) $(HANDOFF_BONDOUT)
+	rm -rf $(HANDOFF_CHIP_DIR)
+	mkdir -p $(HANDOFF_CHIP_DIR) $(HANDOFF_REPORT_DIR)
+	@echo "handoff: $(CHIP_PRODUCT) from $(CHIP_BUILD)"
+	$(call copy_layout,$(CHIP_BUILD),$(CHIP_TOP),$(HANDOFF_CHIP_DIR),$(CHIP_FINAL))
+	cp $(HANDOFF_CHIP_SDC) $(CHIP_ABSTRACT) $(CHIP_LIBERTY) $(HANDOFF_BONDOUT) $(HANDOFF_CHIP_DIR)/
+	cp $(HANDOFF_REPORTS) $(HANDOFF_REPORT_DIR)/
+
+# Collect every view of both products afresh, and list it with its size and checksum
 # Every copy is made again, so that a collection from another build folder never stands as current.
-handoff: $(HANDOFF_CHIP) $(HANDOFF_LANE) $(HANDOFF_FRONTEND) $(HANDOFF_REPORTS) $(HANDOFF_BONDOUT)
-	rm -rf $(addprefix $(HANDOFF)/,chip lane photon_fe reports MANIFEST)
-	mkdir -p $(addprefix $(HANDOFF)/,chip lane photon_fe reports)
-	@echo "handoff: chip from $(CHIP_BUILD)"
-	$(call copy_layout,$(CHIP_BUILD),$(CHIP_TOP),$(HANDOFF)/chip,$(CHIP_FINAL))
-	cp $(HANDOFF_CHIP_SDC) $(CHIP_ABSTRACT) $(CHIP_LIBERTY) $(HANDOFF_BONDOUT) $(HANDOFF)/chip/
+handoff: $(HANDOFF_LANE) $(HANDOFF_FRONTEND)
+	rm -rf $(addprefix $(HANDOFF)/,chip chip_deep lane photon_fe reports MANIFEST)
+	$(MAKE) handoff-chip
+	$(MAKE) CHIP_PRODUCT=chip_deep handoff-chip
+	mkdir -p $(addprefix $(HANDOFF)/,lane photon_fe)
 	@echo "handoff: lane from $(LANE_BUILD)"
 	$(call copy_layout,$(LANE_BUILD),$(LANE_TOP),$(HANDOFF)/lane,$(LANE_FINAL))
 	cp $(HANDOFF_LANE_SDC) $(filter $(LANE_VIEWS)/%,$(HANDOFF_LANE)) $(HANDOFF)/lane/
-	@echo "handoff: front end and its boundary reports"
+	@echo "handoff: front end"
 	cp $(HANDOFF_FRONTEND) $(HANDOFF)/photon_fe/
-	cp $(HANDOFF_REPORTS) $(HANDOFF)/reports/
-	! grep -l '^ *source  */' $(HANDOFF)/chip/*.sdc $(HANDOFF)/lane/*.sdc
+	! grep -l '^ *source  */' $(HANDOFF)/chip/*.sdc $(HANDOFF)/chip_deep/*.sdc $(HANDOFF)/lane/*.sdc
 	empty=$$(find $(HANDOFF) -type f -empty); \
 	  if [ -n "$$empty" ]; then echo "handoff: empty files: $$empty" >&2; exit 1; fi
-	cd $(HANDOFF) && find chip lane photon_fe reports -type f | sort | while read -r file; do \
+	cd $(HANDOFF) && find chip chip_deep lane photon_fe reports -type f | sort | while read -r file; do \
 	  printf '%-44s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
 	done > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"

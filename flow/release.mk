@@ -17,13 +17,34 @@ define signoff_step
 	  echo "signoff: $(1) $$result (log $(SIGNOFF_LOGS)/$(1).log)"
 endef
 
-# Build both levels to their final layouts and views
+# Build the lane once and both chips to their final layouts and views
 # A build failure stops here, since nothing after it can be judged.
 signoff-build:
 	$(MAKE) lane-final lane-views $(LANE_BUILD)/$(LANE_FINAL).v
 	$(MAKE) chip-final chip-macro-timing
+	$(MAKE) CHIP_PRODUCT=chip_deep chip-final chip-macro-timing
 
-# Sign off each level at each grade, lane before chip, then run every own check on the routed chip
+# The deep-FIFO derivative's own checks, those of release 2.1's chip but for the pad ring, which is
+# held to release 2.1's sides and order on the taller die
+DEEP := CHIP_PRODUCT=chip_deep
+define deep_checks
+	$(call signoff_step,chip_deep-equivalence,$(MAKE) $(DEEP) chip-equiv)
+	$(call signoff_step,chip_deep-spares,$(MAKE) $(DEEP) check-spares-chip)
+	$(call signoff_step,chip_deep-reset,$(MAKE) $(DEEP) check-reset)
+	$(call signoff_step,chip_deep-scan-shift,$(MAKE) $(DEEP) check-scan-chip)
+	$(call signoff_step,chip_deep-flat-timing,$(MAKE) $(DEEP) check-flat-timing CHECK_GRADE=133)
+	$(call signoff_step,chip_deep-flat-timing-150,$(MAKE) $(DEEP) check-flat-timing CHECK_GRADE=150)
+	$(call signoff_step,chip_deep-utilization,$(MAKE) $(DEEP) check-utilization)
+	$(call signoff_step,chip_deep-keep-out,$(MAKE) $(DEEP) check-keepout)
+	$(call signoff_step,chip_deep-ir-and-current,$(MAKE) $(DEEP) check-ir CHECK_GRADE=133)
+	$(call signoff_step,chip_deep-ir-and-current-150,$(MAKE) $(DEEP) check-ir CHECK_GRADE=150)
+	$(call signoff_step,chip_deep-false-paths,$(MAKE) $(DEEP) check-exceptions CHECK_GRADE=133)
+	$(call signoff_step,chip_deep-false-paths-150,$(MAKE) $(DEEP) check-exceptions CHECK_GRADE=150)
+	$(call signoff_step,chip_deep-pad-ring,$(MAKE) $(DEEP) check-padring-order)
+endef
+
+# Sign off each level of both products at each grade, lane before the chips, then run every own check on
+# each routed chip
 # Each run takes its grade from its configuration, never from the flow's CORE_PERIOD.
 SIGNOFF_RUN := env -u CORE_PERIOD signoff run
 signoff-steps: signoff-build
@@ -33,6 +54,8 @@ signoff-steps: signoff-build
 	$(call signoff_step,lane_150-signoff,$(SIGNOFF_RUN) signoff/$(LANE_SIGNOFF_150).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,chip-signoff,$(SIGNOFF_RUN) signoff/$(CHIP_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,chip_150-signoff,$(SIGNOFF_RUN) signoff/$(CHIP_SIGNOFF_150).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,chip_deep-signoff,$(SIGNOFF_RUN) signoff/chip_deep.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,chip_deep_150-signoff,$(SIGNOFF_RUN) signoff/chip_deep_150.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,lane-equivalence,$(MAKE) lane-equiv-routed)
 	$(call signoff_step,chip-equivalence,$(MAKE) chip-equiv)
 	$(call signoff_step,spares,$(MAKE) check-spares)
@@ -48,12 +71,13 @@ signoff-steps: signoff-build
 	$(call signoff_step,false-paths-150,$(MAKE) check-exceptions CHECK_GRADE=150)
 	$(call signoff_step,pad-ring,$(MAKE) check-padring)
 	$(call signoff_step,lane-floorplan-and-scan,$(MAKE) lane-check)
+	$(deep_checks)
 
 # Print each configuration's verdict and each check's result, and fail on any failure
 signoff: signoff-steps
 	@echo
 	@echo "signoff summary"
-	@for run in lane lane_150 chip chip_150; do \
+	@for run in lane lane_150 chip chip_150 chip_deep chip_deep_150; do \
 	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run-signoff.log | tail -1); \
 	  echo "  $$run: $${verdict:-no verdict line}"; \
 	done

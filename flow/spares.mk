@@ -19,7 +19,7 @@ check-spares-lane: $(LANE_BUILD)/$(LANE_FINAL).def
 check-spares-chip: $(CHIP_BUILD)/$(CHIP_FINAL).def
 	mkdir -p $(SPARE_CHECK_BUILD)
 	python3 scripts/check_spares.py $< --bound $(SPARE_BOUND_CHIP) \
-	  2>&1 | tee $(SPARE_CHECK_BUILD)/chip.log
+	  2>&1 | tee $(SPARE_CHECK_BUILD)/$(CHIP_PRODUCT).log
 
 # Show that the check refuses each bad case for its own fault, and passes the good one
 SPARE_BAD_CASES := untied_input:'FAIL spare_0_nand2: input B on d' \
