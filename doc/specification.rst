@@ -998,28 +998,33 @@ The derivative's outline grows in height alone. The core keeps its width of
 the right strip), and the front-end macro, the capture bank and the lower
 lanes keep their places. The horizontal channel grows
 to hold the 1,024-record FIFO at its left end with its pins facing down.
-Below the FIFO it keeps the 15 rows that the nets to its pins took in
-release 2.1's chip, and above it the 6.67 um strip that is closed to
-routing.
+The plan kept the 15 rows below the FIFO that the nets to its pins took in
+release 2.1's chip, and the 6.67 um strip above it. The flow derives the
+rows from the pins instead. The 1,024-record macro has 380 signal pins
+along its 685.49 um edge, 4.7% denser than the 256-record macro's 372 along
+702.83 um, so it gets 16 rows. The macro and its 3.84 um halo take 103 rows
+above them, and the strip left above the FIFO is 3.97 um, closed to routing
+as in release 2.1. The global route behind the tree confirms the rows, with
+no edge over its adjusted capacity (run deep-place-1).
 
 =============================================  ============  ==========
 Item                                           Height (um)   Rows
 =============================================  ============  ==========
 lower lanes                                    661.50        175
-rows below the FIFO                            56.70         15
+rows below the FIFO                            60.48         16
 FIFO                                           385.37
-strip above the FIFO                           6.67
-FIFO with its rows and strip                   448.74
+strip above the FIFO                           3.97
+FIFO with its rows and strip                   449.82        119
 lower edge of the upper lanes                  1,111.32      294
 upper lanes                                    661.50        175
 core                                           1,772.82      469
 =============================================  ============  ==========
 
-The FIFO with its rows and strip ends at 661.50 + 448.74 = 1,110.24 um,
-and the upper lanes start at the next row boundary. With the ring of
-381.78 um at the bottom and at the top, the die is 2,332.80 x 2,536.38 um
-(5.917e6 um2). The planned places follow, in core
-coordinates.
+The plan's channel of 15 rows, the FIFO and a 6.67 um strip came to
+448.74 um, and the upper lanes started at the next row boundary, 1,111.32
+um. The derived channel ends on the same row. With the ring of 381.78 um
+at the bottom and at the top, the die is 2,332.80 x 2,536.38 um
+(5.917e6 um2). The places follow, in core coordinates.
 
 ==============================  ======================  ===========  ====================
 Instance                        Lower left corner (um)  Orientation  Size (um)
@@ -1029,7 +1034,7 @@ Instance                        Lower left corner (um)  Orientation  Size (um)
 ``u_core.u_lane1``              1,071.36, 0.00          MY           460.80 x 661.50
 ``u_core.u_lane2``              449.28, 1,111.32        MX           460.80 x 661.50
 ``u_core.u_lane3``              1,071.36, 1,111.32      R180         460.80 x 661.50
-record FIFO SRAM                0.00, 718.20            R0           685.49 x 385.37
+record FIFO SRAM                0.00, 721.98            R0           685.49 x 385.37
 ==============================  ======================  ===========  ====================
 
 The outline is the one that the channel needs, and it meets the 52%
@@ -1064,11 +1069,19 @@ ring). The left and right sides are 249.48 um longer, and their pads are
 spread again between the anchored ones. The macro keeps the lower left
 corner and its keep-out, so the analog pads keep their places. The
 ``core_clk`` pad is aimed at the middle of the new horizontal channel,
-which spans y = 1,043.28 to 1,493.10 um on the die. The six pads above
-``core_clk`` keep release 2.1's spacing above it unless the ``shift`` bound
-of ``rst_n`` into the lanes is measured with room, because spreading them
-over the longer side would move ``rst_n`` from about y = 1,560 to 1,724 um
-on the die, about 164 um further from the reset pins of lanes 0 and 1.
+which spans y = 1,043.28 to 1,493.10 um on the die, and its centre stands
+at 1,268 um. The floorplan step stops with an error when the pad's centre
+leaves that span. The six pads above ``core_clk`` keep release 2.1's
+stretch of 809.9 um above it, because spreading them over the longer side
+would move ``rst_n`` from about y = 1,560 to 1,724 um on the die, about
+164 um further from the reset pins of lanes 0 and 1. With the stretch kept,
+``rst_n`` moves up with ``core_clk`` by 71 um (its pad's lower edge at
+1,591 um, against 1,520 um). In release 2.1 the pads from the left VSSA
+pad up to ``core_clk`` stood packed, so VSSA took the place right after
+VDDA. In the derivative VSSA is anchored there, since the spread below the
+higher ``core_clk`` would otherwise move it 11 um up. ``make
+check-padring-order`` holds every pad to release 2.1's side and order, the
+package pins to release 2.1's, and the four analog pads to their places.
 
 Release 2.1's chip spare groups 0 (224.64, 920.00) and 15 (381.89,
 1,060.00) lie inside the derivative's FIFO, which covers x = 0 to
@@ -1076,7 +1089,13 @@ Release 2.1's chip spare groups 0 (224.64, 920.00) and 15 (381.89,
 leave the registers below the top pads of the taller control column about
 380 um from a group. The derivative's group points are therefore derived
 by query from the FIFO and lane outlines, with groups in the column above
-the FIFO, and its registers are held to the chip's bound of 250 um.
+the FIFO, and its registers are held to the chip's bound of 250 um,
+measured across and up. Each open area takes a grid whose cells are no
+more than about 450 um round: two by three groups over the column above
+the FIFO, two by two between the right lanes, two in the channel right of
+the FIFO and two in the rows below it, one in the capture bank, and one
+every 250 um up the vertical channel and the right strip, centred on the
+horizontal channel. These are 29 groups, 290 cells.
 
 The taller channel and the longer sides lengthen some paths. The capture
 bank's hits reach lanes 2 and 3 over about 250 um more, the reset pad may
@@ -1086,16 +1105,22 @@ both grades' timing, before its clock tree is built. The core clock's trunk
 to the upper lanes grows as well, and the flat timing check measures its
 insertion and skew on the routed derivative.
 
-=================================================  ==========================  ==============================
-Figure                                             Limit or bound              Earlier layouts
-=================================================  ==========================  ==============================
-capture bank to lanes 2 and 3, 6.666 ns            chip's share, 4.966 ns      1.40 ns, +3.565 ns (grade-1)
-``rst_n`` into the lanes, ``shift``, 6.666 ns      slack at least 0            +0.097 ns (grade-1)
-farthest register from its spare group             250 um                      228.6 um (release-2.1)
-static IR drop, core over both levels              3%                          0.716% (release-2.1, 150 MHz)
-flat utilization                                   52%, within 3 points        52.9% (release-2.1)
-die area                                           5.95e6 um2                  5.335e6 um2
-=================================================  ==========================  ==============================
+=================================================  ==========================  ==============================  ====================
+Figure                                             Limit or bound              Earlier layouts                 Placed, deep-place-1
+=================================================  ==========================  ==============================  ====================
+capture bank to lanes 2 and 3, 6.666 ns            chip's share, 4.966 ns      1.40 ns, +3.565 ns (grade-1)    2.918 and 3.064 ns
+``rst_n`` into the lanes, ``shift``, 6.666 ns      slack at least 0            +0.097 ns (grade-1)             +1.144 ns
+FIFO DOUT into the read-ahead, 10 ns               slack at least 0            about 1.5 ns planned            +0.689 ns
+farthest register from its spare group             250 um                      228.6 um (release-2.1)          210.9 um
+static IR drop, core over both levels              3%                          0.716% (release-2.1, 150 MHz)   not given by the flow
+flat utilization                                   52%, within 3 points        52.9% (release-2.1)             51.6%
+die area                                           5.95e6 um2                  5.335e6 um2                     5.917e6 um2
+=================================================  ==========================  ==============================  ====================
+
+The placed figures are with ideal clocks at the slow corner, and the ``rst_n``
+figure is the least of the four lanes. The read-ahead register did not stay
+at the DOUT pins, and 0.51 ns of the read path is the wire to it. The path
+has +0.952 ns after the ECO stage.
 
 Clocks and clock tree
 ---------------------
