@@ -38,6 +38,7 @@ release-2.1-1   both   ddcab69  make signoff, FAIL (10)      +0.449      0.000  
 release-2.1-2   both   cde40da  chip sign-off FAIL (10)      +0.369      0.000     +0.016       0          1           127,315
 release-2.1-3   both   bf922be  chip sign-off FAIL (10)      +0.369      0.000     +0.016       0          0           127,315
 release-2.1     both   4f5bb00  make signoff, PASS (11)      +0.460      0.000     +0.007       0          0           128,042
+deep-place-1    chip   12ec5e3  placement, trial route (12)  +0.889      0.000     not timed    1 (12)     not routed  130,381
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
@@ -79,3 +80,8 @@ area of the level alone, without its macros and blocks.
 11. The worst setup of the four configurations (chip_150); chip at 7.5 ns
     +0.938 ns, lane +0.623 and +0.518 ns. Area is the chip's standard cells
     from its sign-off, the lane's 129,880 um2.
+12. The deep-FIFO derivative's chip placed on its own outline, with ideal
+    clocks at 6.666 ns (``chip-place-paths``); hold is judged behind the
+    tree. The trial route after placement left 1 track over on one edge;
+    the global route behind the tree, which gates detailed routing, left 0.
+    Area is the chip's placed standard cells.
