@@ -6,8 +6,10 @@ LANE_BAD := bench-schedule-bad bench-meta-short-bad bench-push-bad bench-freeze-
   bench-symbol-count-bad bench-symbol-end-bad bench-slip-pending-bad bench-slip-done-bad \
   bench-lane-period-bad
 
-.PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad bench-loss-bad bench-loop-bad $(LANE_BAD)
-bench-bad: bench-revision-bad bench-latency-bad bench-period-bad bench-loss-bad bench-loop-bad $(LANE_BAD)
+DEPTH_BAD := bench-deep-depth-bad bench-chip-depth-bad bench-write-cycle-bad bench-refusal-bad
+
+.PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad bench-loss-bad bench-loop-bad $(LANE_BAD) $(DEPTH_BAD)
+bench-bad: bench-revision-bad bench-latency-bad bench-period-bad bench-loss-bad bench-loop-bad $(LANE_BAD) $(DEPTH_BAD)
 
 comma := ,
 
@@ -80,6 +82,65 @@ bench-loop-bad:
 	grep -q "lane 1 loop latency 63 cycles at edge 94 (symbol 1, after the first NCO load of the restart), expected 26" $(BENCH_BAD_OUT)/loop.log
 	grep -q "^BENCH FAIL" $(BENCH_BAD_OUT)/loop.log
 	! grep -q "BENCH PASS" $(BENCH_BAD_OUT)/loop.log
+
+# Run the deep-FIFO release's cases on release 2.1's 256-record chip. The workload run reads
+# the other ID, and the exchange run, which reads no ID, finds the FIFO full at 256 records.
+bench-deep-depth-bad:
+	mkdir -p $(BENCH_BAD_OUT)
+	$(SIM) tb/chip/files.f ppmrx_chip_tb +case=workload +case_root=tests/cases/chip_deep/ \
+	  > $(BENCH_BAD_OUT)/deep_depth_id.log 2>&1 || true
+	$(call expect_bench_fail,$(BENCH_BAD_OUT)/deep_depth_id.log,read of ID: 50504d31$(comma) expected 50504d32)
+	$(SIM) tb/chip/files.f ppmrx_chip_tb +case=enable_exchange +case_root=tests/cases/chip_deep/ \
+	  > $(BENCH_BAD_OUT)/deep_depth.log 2>&1 || true
+	$(call expect_bench_fail,$(BENCH_BAD_OUT)/deep_depth.log,read of FIFO_LEVEL when full: 00000100$(comma) expected 00000400)
+
+# Run release 2.1's cases on the 1024-record chip. The workload run reads the other ID, and the
+# exchange run finds more than 256 records in the FIFO when a 256-record FIFO would be full.
+bench-chip-depth-bad:
+	mkdir -p $(BENCH_BAD_OUT)
+	$(SIM) tb/chip/files_deep.f ppmrx_chip_tb +case=workload \
+	  > $(BENCH_BAD_OUT)/chip_depth_id.log 2>&1 || true
+	$(call expect_bench_fail,$(BENCH_BAD_OUT)/chip_depth_id.log,read of ID: 50504d32$(comma) expected 50504d31)
+	$(SIM) tb/chip/files_deep.f ppmrx_chip_tb +case=enable_exchange \
+	  > $(BENCH_BAD_OUT)/chip_depth.log 2>&1 || true
+	$(call expect_bench_fail,$(BENCH_BAD_OUT)/chip_depth.log,read of FIFO_LEVEL when full: [0-9a-f]*$(comma) expected 00000100)
+
+# Run the k = 1 bursts of the deep-FIFO stall run at 6.666 ns on a copy of the record FIFO whose
+# write buffer passes every accepted record to the macro at once. The store's assertion must
+# stop the run.
+bench-write-cycle-bad:
+	mkdir -p $(BENCH_BAD_OUT)
+	sed 's#^  *assign store = ((buffer_count .*#    assign store = accept;#' rtl/chip/ppmrx_record_fifo.sv \
+	  > $(BENCH_BAD_OUT)/record_fifo_unbuffered.sv
+	grep -q "^    assign store = accept;$$" $(BENCH_BAD_OUT)/record_fifo_unbuffered.sv
+	sed 's#^rtl/chip/ppmrx_record_fifo.sv$$#$(BENCH_BAD_OUT)/record_fifo_unbuffered.sv#' tb/chip/files.f \
+	  > $(BENCH_BAD_OUT)/files_unbuffered.f
+	grep -q "^$(BENCH_BAD_OUT)/record_fifo_unbuffered.sv$$" $(BENCH_BAD_OUT)/files_unbuffered.f
+	sed 's#^-f tb/chip/files.f$$#-f $(BENCH_BAD_OUT)/files_unbuffered.f#' tb/chip/files_deep.f \
+	  > $(BENCH_BAD_OUT)/files_deep_unbuffered.f
+	grep -q "^-f $(BENCH_BAD_OUT)/files_unbuffered.f$$" $(BENCH_BAD_OUT)/files_deep_unbuffered.f
+	! $(SIM) $(BENCH_BAD_OUT)/files_deep_unbuffered.f ppmrx_chip_tb +case=stalls \
+	  +case_root=tests/cases/chip_deep_150/ +period_ns=6.666 > $(BENCH_BAD_OUT)/write_cycle.log 2>&1
+	grep -q "record FIFO store: write enable high on two consecutive edges" $(BENCH_BAD_OUT)/write_cycle.log
+
+# Run the deep-FIFO stall run with a prediction for segment 1 that puts lane 0's first refused
+# record one later and the level before it one lower than the model does
+REFUSAL_CASE := tests/cases/chip_deep/stalls
+bench-refusal-bad:
+	rm -rf $(BENCH_BAD_OUT)/refusal
+	mkdir -p $(BENCH_BAD_OUT)/refusal
+	cp tests/cases/chip_deep/release.hex $(BENCH_BAD_OUT)/refusal/
+	cp -r $(REFUSAL_CASE) $(BENCH_BAD_OUT)/refusal/
+	{ sed -n 1p $(REFUSAL_CASE)/overflow_1.hex; \
+	  printf '%08X\n' $$((0x$$(sed -n 2p $(REFUSAL_CASE)/overflow_1.hex) + 1)); \
+	  sed -n 3,7p $(REFUSAL_CASE)/overflow_1.hex; \
+	  printf '%08X\n' $$((0x$$(sed -n 8p $(REFUSAL_CASE)/overflow_1.hex) - 1)); \
+	  sed -n 9p $(REFUSAL_CASE)/overflow_1.hex; } > $(BENCH_BAD_OUT)/refusal/stalls/overflow_1.hex
+	$(SIM) tb/chip/files_deep.f ppmrx_chip_tb +case=stalls +case_root=$(BENCH_BAD_OUT)/refusal/ \
+	  > $(BENCH_BAD_OUT)/refusal.log 2>&1 || true
+	$(call expect_bench_fail,$(BENCH_BAD_OUT)/refusal.log,FIFO_LEVEL 1024 with flags 001 at edge [0-9]*$(comma) expected 1023)
+	grep -q "lane 0 lost records 256 to [0-9]* of segment 1$(comma) the model refuses from record 257" \
+	  $(BENCH_BAD_OUT)/refusal.log
 
 # Run a lane case whose meta.hex lacks the loop schedule
 bench-schedule-bad:
