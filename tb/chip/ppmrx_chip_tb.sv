@@ -2237,6 +2237,7 @@ module ppmrx_chip_tb;
   localparam int FIRST_LOAD = 4;
   localparam int CORE_RESET = 5;
   localparam logic [31:0] CLAMP_GAINS = 32'h0F04;
+  localparam logic [31:0] ZERO_KP_GAINS = 32'h0600;
 
   logic [63:0] status_entry [STATUS_DEPTH];
   int status_count = 0;
@@ -2447,6 +2448,15 @@ module ppmrx_chip_tb;
     release_and_read(4);
     wait_records();
     expect_read(REG_LOOP_GAIN, CLAMP_GAINS, 32'h0F0F, "LOOP_GAIN at the end");
+    check_running_status();
+    check_no_events();
+
+    // A kp of 0 leaves the loop its integral path alone. Segment 0's clean streams need so
+    // little correction that the model gives them the same records at kp 0 as at the reset
+    // gains, while a proportional path that takes 0 for a gain kicks the NCO at every error.
+    change_gains(0, ZERO_KP_GAINS, 1'b0);
+    wait_records();
+    expect_read(REG_LOOP_GAIN, ZERO_KP_GAINS, 32'h0F0F, "LOOP_GAIN with kp 0");
     check_running_status();
     check_no_events();
   endtask
