@@ -38,6 +38,7 @@ release-2.1-1   both   ddcab69  make signoff, FAIL (10)      +0.449      0.000  
 release-2.1-2   both   cde40da  chip sign-off FAIL (10)      +0.369      0.000     +0.016       0          1           127,315
 release-2.1-3   both   bf922be  chip sign-off FAIL (10)      +0.369      0.000     +0.016       0          0           127,315
 release-2.1     both   4f5bb00  make signoff, PASS (11)      +0.460      0.000     +0.007       0          0           128,042
+bench-3.0       chip   8f3ecda  benches, coverage, mutants   not run     not run   not run      not run    not run     not run
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
