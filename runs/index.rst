@@ -5,10 +5,8 @@ Each run that decided something has a record of the same name beside this
 table. A run is named by its level, its last stage and a number, and its
 commit is the one whose scripts it ran.
 
-==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
-Run             Level  Commit   Stage reached                WNS (ns)    TNS (ns)  Hold (ns)    Overflow   Router DRC  Area (um2)
-==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
-lane-place-1    lane   aaef0bb  placement, trial route       +0.496      0.000     -0.130 (1)   0          not routed  121,030
+==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ===Run             Level  Commit   Stage reached                WNS (ns)    TNS (ns)  Hold (ns)    Overflow   Router DRC  Area (um2)
+==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ===lane-place-1    lane   aaef0bb  placement, trial route       +0.496      0.000     -0.130 (1)   0          not routed  121,030
 lane-route-1    lane   ebf74c2  routing, fill, GDS, views    +0.592 (2)  0.000     +0.070 (2)   0          0           125,212
 chip-place-1    chip   ba12130  placement, trial route       -0.315 (3)  -0.315    -4.601 (1)   2,844      not routed  110,833
 lane-signoff-1  lane   ebf74c2  whole sign-off run, PASS     +0.592      0.000     +0.070       0          0           125,212
@@ -39,8 +37,8 @@ release-2.1-2   both   cde40da  chip sign-off FAIL (10)      +0.369      0.000  
 release-2.1-3   both   bf922be  chip sign-off FAIL (10)      +0.369      0.000     +0.016       0          0           127,315
 release-2.1     both   4f5bb00  make signoff, PASS (11)      +0.460      0.000     +0.007       0          0           128,042
 deep-place-1    chip   12ec5e3  placement, trial route (12)  +0.889      0.000     not timed    1 (12)     not routed  130,381
-==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
-
+bench-3.0       chip   8f3ecda  benches, coverage, mutants   not run     not run   not run      not run    not run     not run
+==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ===
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
 markers, since the router's own check passed.
 
