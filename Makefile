@@ -67,13 +67,15 @@ ci-checks: ci-chip
 	  check-reset-bad check-scan-bad check-utilization-bad check-keepout-bad check-flat-timing-bad \
 	  check-ir-case check-ir-bad check-exceptions-bad
 
-# Testbenches, coverage and mutants at both levels, and the testbenches at the 150 MHz grade
+# Testbenches, coverage and mutants at both levels of both products, and the testbenches at the 150 MHz grade
 # The chip's sign-off configurations name the routed lane netlist as the lane's model, so it must exist.
 ci-bench: $(LANE_BUILD)/$(LANE_FINAL).v
 	signoff run signoff/$(LANE_SIGNOFF).toml --only lock,design,bench,coverage,mutants --out build/ci/lane -j 8
 	signoff run signoff/$(CHIP_SIGNOFF).toml --only lock,design,bench,coverage,mutants --out build/ci/chip -j 8
 	signoff run signoff/$(LANE_SIGNOFF_150).toml --only lock,design,bench --out build/ci/lane_150 -j 8
 	signoff run signoff/$(CHIP_SIGNOFF_150).toml --only lock,design,bench --out build/ci/chip_150 -j 8
+	signoff run signoff/chip_deep.toml --only lock,design,bench,coverage,mutants --out build/ci/chip_deep -j 8
+	signoff run signoff/chip_deep_150.toml --only lock,design,bench --out build/ci/chip_deep_150 -j 8
 
 # Reference model's own tests
 ci-model:

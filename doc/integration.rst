@@ -65,9 +65,11 @@ bit 5 after any loss of lock. A 1.1 chip reads both bits as 0 and
 ``REVISION`` as 0x0101. The specification, section Front-end lock loss,
 gives the edges, the resets and the guaranteed drop length.
 
-To build release 1.0, 1.1, 1.2 or 2.0 again, check out its commit from the
-document Releases and run ``make signoff`` there. At the head of the
-repository, ``make signoff`` builds and signs off release 2.1.
+To build release 1.0, 1.1, 1.2, 2.0 or 2.1 again, check out its commit from
+the document Releases and run ``make signoff`` there. At the head of the
+repository, ``make signoff`` builds the lane once and both chips, release
+2.1's and the deep-FIFO derivative's, and signs off all six
+configurations.
 
 Release 2.0 and the 150 MHz grade
 ---------------------------------
@@ -179,13 +181,19 @@ write cycle time of port A, slow corner         at most 7.48 ns   at most 13.3 n
 Hand-off views
 --------------
 
-``make handoff`` collects every view of release 2.1 from the routed
+``make handoff`` collects every view of both products from the routed
 databases under ``build/handoff/`` and lists each file with its size and
 SHA-256 in ``build/handoff/MANIFEST``. It fails when an input is missing,
 and it never runs the sign-off command. The drop reports come from the
-whole sign-off runs, so run ``make signoff`` first: it builds both levels
-from the sources, runs the four sign-off runs and every check of the
-project at both grades, and prints a summary.
+whole sign-off runs, so run ``make signoff`` first: it builds the lane and
+both chips from the sources, runs the six sign-off runs and every check of
+the project at both grades, and prints a summary.
+
+The table below names release 2.1's chip. The deep-FIFO derivative's views
+have the same names under ``chip_deep/`` (its die is ``ppmrx_chip`` too),
+its bond-out table is held equal to the document Bond-out of the deep-FIFO
+derivative, and its boundary reports stand under ``reports/chip_deep/``.
+The lane and the front end are the same for both.
 
 Both grades share one layout of each level, so the GDS, netlists, SPEF,
 LEF and Liberty serve both. The constraints and the boundary reports come
