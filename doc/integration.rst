@@ -272,19 +272,19 @@ The deep-FIFO derivative goes into the same 72-pin QFN with the same pads,
 each on the same side and in the same order. Its left and right sides are
 249.48 um longer, and their pads are spread again between the anchored
 ones. The analog pads keep their places beside the front-end macro. The
-six pads above ``core_clk`` on the left side keep release 2.1's spacing
-unless the ``shift`` timing of ``rst_n`` into the lanes is measured with
-room (specification, section Deep-FIFO floorplan). The bond-out is written
-again from the derivative's final layout, with every wire's length and
-angle beside release 2.1's.
+six pads above ``core_clk`` on the left side keep release 2.1's stretch
+above it (specification, section Deep-FIFO floorplan). The document
+Bond-out of the deep-FIFO derivative is written from the derivative's final
+layout (``make bondout-deep``), with every wire's length and angle beside
+release 2.1's, and the hand-off holds the layout to it.
 
 The die grows by 124.74 um above and below its centre, while the bottom
 and top pads stay near its edges, so the wires at the ends of those sides
-get steeper and the left and right wires get shorter. On the planned
-outline ``det[8]`` (pin 19) goes from 44.2 to about 45.2 degrees and
-becomes the steepest wire of the chip, and pins 35 and 56 go from 39.8 to
-about 40.8 degrees. Check the derivative's bond-out against your assembly
-rules, because these angles rest on the planned outline.
+get steeper. ``det[8]`` (pin 19) goes from 44.2 to 45.2 degrees and is the
+steepest wire of the chip, and pins 35 (``IOVSS``) and 56
+(``scan_out[0]``) go from 39.8 to 40.8 degrees. The longest wire is pin 54
+(``out_clk``) at 4.887 mm, against 4.965 mm in release 2.1. Check these
+angles against your assembly rules.
 
 Supplies and power grid
 -----------------------

@@ -1,6 +1,6 @@
 # Stricter antenna probe
 
-ANTENNA_BUILD := build/antenna
+ANTENNA_BUILD := build/antenna$(if $(filter chip_deep,$(CHIP_PRODUCT)),/chip_deep)
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 .PHONY: antenna-strict antenna-strict-bad

@@ -19,9 +19,14 @@ endef
 
 # Build the lane once and both chips to their final layouts and views
 # A build failure stops here, since nothing after it can be judged.
+# The two chips are built side by side, six threads each.
+.PHONY: signoff-build-chip signoff-build-chip-deep
 signoff-build:
 	$(MAKE) lane-final lane-views $(LANE_BUILD)/$(LANE_FINAL).v
+	$(MAKE) -j2 signoff-build-chip signoff-build-chip-deep
+signoff-build-chip:
 	$(MAKE) chip-final chip-macro-timing
+signoff-build-chip-deep:
 	$(MAKE) CHIP_PRODUCT=chip_deep chip-final chip-macro-timing
 
 # The deep-FIFO derivative's own checks, those of release 2.1's chip but for the pad ring, which is
