@@ -259,12 +259,13 @@ falls in the sample that closes symbol 78, so it applies to symbol 79.
 Chip case files
 ~~~~~~~~~~~~~~~
 
-A chip case lives in ``tests/cases/chip/NAME/`` and has one or more
-segments, numbered from 0. Segment 0 starts at the lanes' edge 0 after the
-pin reset, which is the fourth rising edge of ``core_clk`` after ``rst_n``
-rises. A later segment starts at the lanes' edge 0 after a reset in
-mid-traffic. After a pin reset that is again the fourth edge. After a core
-soft reset it is the first rising edge of ``core_clk`` at which
+A chip case lives in ``tests/cases/chip/NAME/``
+(``tests/cases/chip_deep/NAME/`` for the deep-FIFO derivative) and has one
+or more segments, numbered from 0. Segment 0 starts at the lanes' edge 0
+after the pin reset, which is the fourth rising edge of ``core_clk`` after
+``rst_n`` rises. A later segment starts at the lanes' edge 0 after a reset
+in mid-traffic. After a pin reset that is again the fourth edge. After a
+core soft reset it is the first rising edge of ``core_clk`` at which
 ``status[1]`` is sampled high. The photon times of a segment count from its
 own edge 0, and the bench must stop the previous segment's photons at the
 reset. Segment N has five files.
@@ -322,6 +323,17 @@ reset. Segment N has five files.
     s_close and 19:0 the edge of the segment at which the register file
     carries the access out.
 
+``overflow_N.hex``
+    Only in segments 1 and 2 of the derivative's ``stalls``. Eight 32-bit
+    words from the model, which runs a FIFO that nothing reads over the
+    segment's records in the order in which the demapper registers them.
+    Words 0 to 3 give each lane's first refused record, as an index into
+    that lane's records of the segment. Word 4 is the first refused record
+    itself, word 5 the edge of the segment at which the bench reads
+    ``FIFO_LEVEL`` in the quiet edges before the burst that overflows, word
+    6 the level that the read returns, and word 7 the records taken before
+    the first refusal, which must equal ``release.hex`` word 6.
+
 Chip cases
 ~~~~~~~~~~
 
@@ -358,8 +370,9 @@ gains            0: 40, 1: 1600, 2: 1500, 3: 384, 4: 40,     clean,     ``LOOP_G
                                                              crafted,   lanes 1 and 3 offset by 44 and 22 slots in
                                                              crafted    segment 2; 0x0F04 for segments 3 and 4,
                                                                         lanes 1 and 2 at the upper clamp in segment
-                                                                        3 with loop-latency reads, and a core soft
-                                                                        reset in a measurement before segment 4
+                                                                        3 with loop-latency reads, a core soft
+                                                                        reset in a measurement before segment 4,
+                                                                        and segment 0 again at 0x0600 (kp 0)
 enable           0: 200, k = 4                               clean      eight single-lane ``LANE_ENABLE`` writes in
                                                                         traffic, down to every lane disabled, then
                                                                         ``REVISION``
@@ -370,6 +383,10 @@ enable_exchange  0: 460, k = 4                               clean      a full F
                                                                         with two places left, met by three lanes,
                                                                         and by two with the third disabled (R11.3)
 ===============  ==========================================  =========  =============================================
+
+The derivative's cases are release 2.1's, from the same seeds, except
+``resets``, ``stalls`` and ``enable_exchange``, which are longer to fit the
+deeper FIFO (section Deep-FIFO derivative).
 
 The model's records of ``workload`` imply 316.8 Mb/s at 19 bits a record,
 taken from the first byte of the first record to the last byte of the last,
@@ -421,9 +438,10 @@ Run                        Steps
                            then lanes 2, 1, 0 and 3 disabled; with every lane
                            disabled, ``LANE_SYMBOL`` of each lane advances by the
                            symbols elapsed, ``EVENTS`` and ``FIFO_LEVEL`` read 0,
-                           ``REVISION`` reads the release file's value (0x0201), a
-                           write to it returns done and changes nothing, and the
-                           loop latency is the release file's (26)
+                           ``REVISION`` reads the release file's value (0x0201,
+                           or 0x0300 in the derivative), a write to it returns
+                           done and changes nothing, and the loop latency is the
+                           release file's (26)
 ``enable_resets``          lane 2 disabled in segment 0; the core soft reset keeps
                            0xB, a write of 0x5 under it governs segment 1 from
                            symbol 0 at ``K_MAX``; lane 1 enabled in the first frame
@@ -448,21 +466,21 @@ Run                        Steps
 ``enable_exchange`` covers the exception of the full FIFO (review row
 R11.3). X, Y, Z and W are the lanes in the order in which the demapper
 registers their records of the second window, lanes 2, 3, 0 and 1 in the
-case, and W stays disabled in both windows. The bench lets exactly two records
-out by dropping ``out_ready`` at the first byte of the second, so the
-serializer sends two more bytes of it and starts no other, and
-``FIFO_LEVEL`` must then read 254. In the first window X's and Y's records
-take the two places. In the second, with X disabled, Z's record takes the
-place that X's took. The model runs the demapper edge by edge to find this
-order, and it checks that with X enabled the second window too would drop
-Z's record. ``out_ready`` rises for good one edge after the second window's
-last record edge by the specification's bound, which leaves 18 edges before
-the first record of the next symbol can meet the FIFO. Each record of the
-two windows must have left the FIFO exactly when the model says it was
-written. ``spi_irq`` must stay low while every lane is disabled and from
-the clear before the second window to the end of the run. The run replaces
-release 1.1's ``enable_full``, whose steps it contains, because the bench
-may have twelve runs at most.
+case, and W stays disabled in both windows. The bench lets exactly two
+records out by dropping ``out_ready`` at the first byte of the second, so
+the serializer sends two more bytes of it and starts no other, and
+``FIFO_LEVEL`` must then read 254 (1,022 in the derivative). In the first
+window X's and Y's records take the two places. In the second, with X
+disabled, Z's record takes the place that X's took. The model runs the
+demapper edge by edge to find this order, and it checks that with X enabled
+the second window too would drop Z's record. ``out_ready`` rises for good
+one edge after the second window's last record edge by the specification's
+bound, which leaves 18 edges before the first record of the next symbol can
+meet the FIFO. Each record of the two windows must have left the FIFO
+exactly when the model says it was written. ``spi_irq`` must stay low while
+every lane is disabled and from the clear before the second window to the
+end of the run. The run replaces release 1.1's ``enable_full``, whose steps
+it contains, because the bench may have twelve runs at most.
 
 Every read of ``LANE_ENABLE`` after a write must return the value written.
 ``EVENTS[3:0]`` stays clear in every run, since no lane loses a decision in
@@ -711,24 +729,59 @@ cases that the host paces (``resets``, ``stalls``, ``spi``, ``kchange``,
 7500 / period and last as long in time. ``workload``, ``ppm_plus`` and
 ``ppm_minus`` keep their symbol counts.
 
-Each chip case root holds ``release.hex``, four words from the model: the
-expected ``REVISION`` (``model/ppmrx_model/lock.py``), the loop latency in
-cycles (``model/ppmrx_model/lane.py``), the period in ps and the edge f of
-the lock-loss steps (``model/ppmrx_model/lock.py``). Each step counts its
-edges from the first edge after the access before it, drops lock at edge f,
-and carries out its earliest access, a write, at f + 1. That write's frame
-starts 95 half periods of ``spi_sck`` (1.9 us) before its request edge, 2 ns
-after edge f - 3, and the model takes the first f that lets it start one
-``spi_sck`` period after the origin: 262 at 7.5 ns and 294 at 6.666 ns.
-Plusargs ``+revision=``, ``+loop_latency=`` and ``+loss_edge=`` override
-the first, second and fourth words. A run whose ``+period_ns`` differs from
-the file's period by 1 ps or more fails at time 0, and so do a missing file
-or word and a loss edge before the first that leaves the write frame room
-at all (257 at 7.5 ns, 288 at 6.666 ns). ``make bench-bad`` shows each of
-these fail: the ``enable`` run expecting ``REVISION`` 0x0101, the
+Each chip case root holds ``release.hex``, from which the bench takes the
+product and the grade that the cases are made for. The model writes four
+words for release 2.1's chip and seven for the deep-FIFO derivative, one to
+a line.
+
+====  ===============================================  ===================  ============  ==================
+Word  Content                                          Release 2.1's chip   Derivative    Plusarg
+====  ===============================================  ===================  ============  ==================
+0     expected ``REVISION``                            0x0201               0x0300        ``+revision=``
+1     loop latency in cycles                           26                   26            ``+loop_latency=``
+2     ``core_clk`` period in ps                        7500 or 6666         7500 or 6666  checked against
+                                                                                          ``+period_ns``
+3     lock-loss edge f                                 262 or 294           262 or 294    ``+loss_edge=``
+4     expected ``ID``                                  absent (0x50504D31)  0x50504D32    ``+id=``
+5     FIFO depth in records                            absent (256)         1024          none
+6     records that an empty FIFO, with nothing read,   absent (256)         1024          none
+      takes before it refuses one
+====  ===============================================  ===================  ============  ==================
+
+Release 2.1's ``REVISION`` and the lock-loss edge come from
+``model/ppmrx_model/lock.py``, the loop latency from
+``model/ppmrx_model/lane.py``, and the derivative's ``REVISION``, ``ID``
+and depth from ``model/ppmrx_model/release.py``, which finds word 6 by
+running the model's FIFO until it refuses a record. Each lock-loss step
+counts its edges from the first edge after the access before it, drops lock
+at edge f, and carries out its earliest access, a write, at f + 1. That
+write's frame starts 95 half periods of ``spi_sck`` (1.9 us) before its
+request edge, 2 ns after edge f - 3, and the model takes the first f that
+lets it start one ``spi_sck`` period after the origin: 262 at 7.5 ns and
+294 at 6.666 ns.
+
+A file that ends after word 3 is read as release 2.1's chip: ``ID``
+0x50504D31, a 256-record FIFO that refuses the 257th record of a stall,
+``FIFO_LEVEL`` in bits 8:0, and release 2.1's steps alone, so that its runs
+stay those that were signed off. With seven words the bench reads
+``FIFO_LEVEL`` in bits 10:0 at 1,024 records and adds the derivative's
+steps (section Deep-FIFO derivative). A file with only some of words 4 to
+6, or with a depth that is not a power of two from 256, fails at time 0:
+
+.. code-block:: text
+
+   ERROR 0.0 ns: release file in build/bench/seen/ has FIFO words 50504d32 ffffffff ffffffff, expected an ID, a depth of a power of two from 256 and an overflow point
+
+A run whose ``+period_ns`` differs from the file's period by 1 ps or more
+fails at time 0 as well, and so do a missing file or word and a loss edge
+before the first that leaves the write frame room at all (257 at 7.5 ns,
+288 at 6.666 ns). ``make bench-bad`` shows each of these fail, apart from
+the partial release file, which failed once outside the targets in run
+bench-3.0: the ``enable`` run expecting ``REVISION`` 0x0101, the
 ``workload`` run expecting a loop latency of 33, the 7.5 ns cases run at
 6.666 ns, and the ``resets`` run with a loss edge of 256 at 7.5 ns
-(``bench-loss-bad``). A loss edge of 257 passes that run.
+(``bench-loss-bad``). A loss edge of 257 passes that run. The derivative's
+own must-fail targets are listed in section Deep-FIFO derivative.
 
 For the lane bench, ``make bench-bad`` runs copies of lane cases under
 ``build/`` (``BENCH_BAD_OUT``) at 7.5 ns, each with one field of the case
@@ -762,6 +815,8 @@ Chip bench, before                                Now
 ================================================  ================================================================
 ``RELEASE`` = 0x0102                              ``release.hex`` word 0, or ``+revision=``
 ``LOOP_LATENCY`` = 25                             ``release.hex`` word 1, or ``+loop_latency=``
+``CHIP_ID`` = 0x50504D31 and ``FIFO_DEPTH`` =     ``release.hex`` words 4 to 6, or ``+id=`` for the ``ID``, and
+256                                               release 2.1's values from a four-word file
 default ``core_clk`` of 7.5 ns, and 7.5 ns        ``release.hex`` word 2, checked against ``+period_ns``
 restored after the scan shift in run ``resets``
 write of 0x0202 to the read-only ``REVISION``     the expected value XOR 0x300
@@ -770,12 +825,14 @@ throughput at least 316.0 Mb/s                    99.8% of one record a lane eve
 busy register retried 40 frames                   14,080 core cycles of frames (40 or 35 frames)
 watchdog of 5 ms and 400 us after the last        1,600 symbols
 photon
-overflow search within 1 ms                       4,000 symbols
+overflow search within 1 ms                       the depth x 125 / 8 symbols (4,000 at 256 records, 16,000 at
+                                                  1,024)
 40 us for the FIFO to empty after an overflow     ``FIFO_LEVEL`` read until at most 4, within the drain time,
                                                   two symbols and a frame
-none                                              run ``stalls``: a 63-symbol stall from a drained FIFO loses no
-                                                  record, sets no overflow, and ``FIFO_LEVEL`` reads 248 to 256
-                                                  half a symbol before ready rises
+none                                              run ``stalls``: a stall of 63 symbols (255 in the derivative)
+                                                  from a drained FIFO loses no record, sets no overflow, and
+                                                  ``FIFO_LEVEL`` reads 248 to 256 (1,016 to 1,024) half a
+                                                  symbol before ready rises
 lock-loss access frame started at a negative      fails instead
 delay if late
 lock losses at edge 300 of each step, which       ``release.hex`` word 3 (262 and 294), checked at time 0
@@ -858,7 +915,9 @@ lane and 24 of 24 at the chip (sign-off's ``gatesim`` of ``lane_1_1``,
 
 Some parts of the benches still follow release 1.2 or one grade:
 
-- ``CHIP_ID`` is fixed, as it is for every release.
+- A four-word ``release.hex`` still stands for release 2.1's chip, with
+  its ``ID`` and 256-record FIFO, so that release 2.1's cases need no new
+  words.
 - At 6.666 ns the half periods of ``core_clk`` and ``out_clk`` in ps share
   no factor, so their edges now and then meet exactly, where at 7.5 ns they
   never do. Both simulators agree on every run.
@@ -868,6 +927,9 @@ Some parts of the benches still follow release 1.2 or one grade:
   cycles, which a further loop stage changes.
 - The simulator wrapper exits 0 on a failed run, since the benches print
   their verdict. Sign-off and the project's scripts read the last line.
+  An assertion in the RTL is the exception. The bench does not see it and
+  still prints ``BENCH PASS``, but the simulator exits with an error and
+  sign-off fails the run (``make bench-write-cycle-bad``).
 
 Reset tests
 -----------
@@ -886,25 +948,25 @@ Reset               Resets                      Leaves running           Mid-tra
 ``rst_n``           everything but the macro:   the macro, with its      ``spi``: asserted in      ``spi`` and ``resets``: a
                     register file, SPI request  lock                     segment 0 and released    read frame starts 5 ns
                     and acknowledge registers,                           in mid-frame;             after the release.
-                    lanes, demapper, FIFO,                               ``enable_resets``         ``enable_resets``: a
-                    serializer, configuration                                                      ``LANE_ENABLE`` write frame
-                    writer                                                                         starts 5 ns after it.
-                                                                                                   ``kchange`` and ``gains``:
+                    lanes, demapper, FIFO,                               ``enable_resets``; in     ``enable_resets``: a
+                    serializer, configuration                            the derivative also       ``LANE_ENABLE`` write frame
+                    writer                                               ``resets``, with the      starts 5 ns after it.
+                                                                         FIFO half full            ``kchange`` and ``gains``:
                                                                                                    a pulse in the lanes'
                                                                                                    first cycle of segment 0
 core soft reset     lanes, demapper, both FIFO  register file, SPI,      ``resets``, ``kchange``,  ``kchange`` segments 1 and
                     sides, from one edge after  serializer (a record     ``gains``,                2 and ``gains`` segment 1:
                     the ``CONTROL`` write       begun completes),        ``enable_resets``;        a pulse in the lanes'
                                                 macro                    ``stalls`` against a      first cycle.
-                                                                         full FIFO                 ``enable_resets``: a
-                                                                                                   ``LANE_ENABLE`` write in
-                                                                                                   the frame after the release
+                                                                         full FIFO; in the         ``enable_resets``: a
+                                                                         derivative ``resets``     ``LANE_ENABLE`` write in
+                                                                         with the FIFO half full   the frame after the release
 output soft reset   serializer, both FIFO       lanes, demapper,         ``resets``,               ``resets``: 32 releases one
                     sides, from the edge of     register file, SPI,      ``enable_resets``;        ``core_clk`` cycle apart,
                     the ``CONTROL`` write       macro                    ``stalls`` against a      some of which meet a record
-                                                                         full FIFO                 write in the write side's
-                                                                                                   first cycle.
-                                                                                                   ``enable_resets``: a
+                                                                         full FIFO; in the         write in the write side's
+                                                                         derivative ``resets``     first cycle.
+                                                                         with the FIFO half full   ``enable_resets``: a
                                                                                                    ``LANE_ENABLE`` write in
                                                                                                    the frame after the release
 ``spi_cs_n`` high   SPI frame logic             request and              ``resets`` and ``spi``:   every frame samples bit 0
@@ -931,7 +993,8 @@ release every lane must deliver a record within four symbols, lose no more
 than the symbols of the reset and three more, and then go on without a gap.
 
 The ``stalls`` run ends by showing where a full FIFO's overflow meets each
-soft reset. Each attempt restarts the lanes with no photons under the core
+soft reset, and in the derivative two stalls from an empty FIFO follow
+(section Deep-FIFO derivative). Each attempt restarts the lanes with no photons under the core
 soft reset, holds ``out_ready`` low and clears ``EVENTS``, so the FIFO fills
 and the demapper registers the first refused record at the same edge e after
 the lanes' edge 0 every time. The FIFO refuses it at edge e + 1. A write is
@@ -939,7 +1002,7 @@ carried out three edges after the first ``core_clk`` edge that samples its
 request toggle, so writes whose request edges fall at the same point are
 carried out at the same edge w, whatever register they write. A search over
 the cycle of the request edge finds the first write of 0 to ``LANE_ENABLE``
-that still lets the overflow count, at cycle c (2109 on the current RTL),
+that still lets the overflow count, at cycle c (2110 in release 2.1's chip),
 since the refused record follows the old value exactly when e <= w. The
 output soft reset, which reaches the write side at w, counts it exactly when
 e + 1 < w, so written at c + 1 it must leave ``EVENTS[4]`` clear and at
@@ -954,27 +1017,41 @@ The sign-off command runs every bench run against each mutant that it draws
 from the RTL, and a mutant is caught when a run fails or hangs. The bar is
 26 of 30 mutants and 14 of 20 control mutants, and 90% of lines and of
 branches. The table gives ``signoff run CONFIG --only
-design,bench,coverage,mutants`` at each configuration on the 2.0 RTL with
-the benches as they now stand (run bench-2.0). Release 2.0's own run had
-the lane at 29 of 30, mutant 26 surviving, and the chip at the same
-figures, with 96.6% and 93.3% of the chip's lines and branches.
+design,bench,coverage,mutants`` at each configuration. The lanes and
+``chip_150`` are from run bench-2.0, on the 2.0 RTL. Both chips at 7.5 ns
+are from run bench-3.0, on commit 8f3ecda, which holds the derivative's RTL
+and the bench as it now stands. Release 2.0's own run had the lane at 29 of
+30, mutant 26 surviving, and the chip at the same figures, with 96.6% and
+93.3% of the chip's lines and branches.
 
-=============  ===========  ===============  ======  ========  ===================================
-Configuration  All mutants  Control mutants  Lines   Branches  Survivors
-=============  ===========  ===============  ======  ========  ===================================
-``lane``       30 of 30     18 of 20         100%    99.4%     99 and 108, equivalent, proved
-``lane_150``   30 of 30     18 of 20         100%    99.4%     99 and 108, equivalent, proved
-``chip``       29 of 30     18 of 20         97.0%   94.0%     2, 98 and 108, equivalent, proved
-``chip_150``   29 of 30     18 of 20         97.5%   94.9%     2, 98 and 108, equivalent, proved
-=============  ===========  ===============  ======  ========  ===================================
+=================  =========  ===========  ===============  ======  ========  ===================================
+Configuration      Run        All mutants  Control mutants  Lines   Branches  Survivors
+=================  =========  ===========  ===============  ======  ========  ===================================
+``lane``           bench-2.0  30 of 30     18 of 20         100%    99.4%     99 and 108, equivalent, proved
+``lane_150``       bench-2.0  30 of 30     18 of 20         100%    99.4%     99 and 108, equivalent, proved
+``chip``           bench-3.0  29 of 30     18 of 20         97.01%  94.05%    2, 99 and 109, equivalent, proved
+``chip_150``       bench-2.0  29 of 30     18 of 20         97.5%   94.9%     2, 98 and 108, equivalent, proved
+``chip_deep``      bench-3.0  29 of 30     18 of 20         97.05%  94.13%    2, 99 and 109, equivalent, proved
+``chip_deep_150``  not run
+=================  =========  ===========  ===============  ======  ========  ===================================
 
 Every survivor is proved equivalent in mode ``func`` by ``make formal-lost``
 or ``make formal-window``, which the sign-off command's own proof does not
 settle within its limit, so it still counts them. Lane mutant 108 shows in
-mode ``shift`` alone (section Lane survivors of release 2.0). The proofs
-that the sign-off command settles itself are lane mutants 4, 16 and 94 and
-chip mutants 1 and 106, and it sets aside lane mutant 23. Every line and
-branch of the lane enable and ``REVISION`` logic is covered.
+mode ``shift`` alone (section Lane survivors of release 2.0). In run
+bench-2.0 the proofs that the sign-off command settled itself were lane
+mutants 4, 16 and 94 and chip mutants 1 and 106, and it set aside lane
+mutant 23. Every line and branch of the lane enable and ``REVISION`` logic
+is covered.
+
+The new SRAM wrapper moved the draw of both chips. Their survivors in run
+bench-3.0 are release 2.1's three, ``dec_lost_q`` and the two lane window
+registers that are never reset, now numbered 2, 99 and 109 instead of 2, 98
+and 108. ``make formal-lost`` and ``make formal-window`` proved them again
+on the derivative's RTL at its default depth (section Property proofs). No
+line of the record FIFO or of its SRAM wrapper is left uncovered at either
+depth. Coverage and the drawn mutants at 6.666 ns were not measured for
+either product, as in CI, so the ``chip_150`` row keeps release 2.0's draw.
 
 Normal traffic leaves some logic alone, so the benches add these steps for
 it.
@@ -1230,6 +1307,12 @@ A push now comes 26 cycles after its close while closes can be 25 apart,
 so the checks also keep the age of the close before the last one, and the
 push must match one of the two.
 
+Run bench-3.0 gave 28 of 28 and 5 of 5 again on the derivative's RTL, at
+the default depth. Neither target has been run with the define
+``PPMRX_FIFO_DEPTH=1024``. The survivors that they prove lie in the
+register file's lost-decision path and in the lanes, which the depth does
+not reach.
+
 ``make formal-window`` covers the lost resets of ``diag_request_q`` and
 ``diag_ack``, which the chip bench cannot show. The release 2.0 draw
 leaves them as survivors in lanes 3 and 2, and the proof covers all four
@@ -1328,6 +1411,272 @@ the decision shown to ``dec_ready`` (15 at k = 6), comes from an exhaustive
 search of a register-level model of the four queues and the demapper,
 which matches the RTL edge for edge on random schedules. The proofs are of
 the RTL, not of the netlists.
+
+Deep-FIFO derivative
+--------------------
+
+The deep-FIFO derivative (release 3.0) is verified with the same chip bench,
+model and twelve runs as release 2.1's chip. Its levels ``chip_deep`` and
+``chip_deep_150`` build ``ppmrx_chip`` with the define
+``PPMRX_FIFO_DEPTH=1024``. ``tb/chip/files_deep.f`` adds the define and the
+model of ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` to ``tb/chip/files.f``, so to
+run a case of the derivative in the simulator you give that list and the
+case root, as ``make bench-refusal-bad`` does. ``make cases`` writes the
+cases with ``make_cases.py --release 3.0`` into ``tests/cases/chip_deep/``
+(7.5 ns) and ``tests/cases/chip_deep_150/`` (6.666 ns) and leaves release
+2.1's cases as they are. The model keeps a FIFO of any depth with the write
+buffer's timing (``model/ppmrx_model/fifo.py``) and predicts the stalls
+(``model/ppmrx_model/cases.py``). CI runs the derivative's bench, coverage
+and mutants at 7.5 ns and its bench at 6.666 ns.
+
+The design descriptions ``designs/chip_deep.json`` and
+``designs/chip_deep_150.json`` list the twelve runs, each with
+``+case_root=`` set to the grade's cases, and ``+period_ns=6.666`` at the
+faster grade. Nine of the cases are release 2.1's, drawn from the same
+seeds, and only ``release.hex`` differs. The other three are longer to fit
+the deeper FIFO. As in release 2.1, the cases that the host paces are
+stretched at 6.666 ns to last as long in time (section Speed grades), apart
+from segments 1 and 2 of ``stalls``, which keep their symbols.
+
+===================  ===================================  =======================================================
+Run                  Case, in symbols at 7.5 ns           What it covers in the derivative
+===================  ===================================  =======================================================
+``workload``         release 2.1's                        throughput at the pins, ``ID`` 0x50504D32 and
+                                                          ``REVISION`` 0x0300
+``ppm_plus``         release 2.1's                        2,500 symbols with the slot clock 500 ppm fast (DR1)
+``ppm_minus``        release 2.1's                        the same 500 ppm slow
+``resets``           segment 0 of 1,556 symbols, 256      each reset alone in mid-traffic, and the output soft,
+                     more than release 2.1's              core soft and pin resets with the FIFO half full
+``stalls``           segment 0 of 2,336 symbols,          the stall that the FIFO covers, the long stall, the
+                     segment 1 of 320 at k = 4,           overflow against each soft reset, and two stalls from
+                     segment 2 of 335 at k = 1            an empty FIFO against the model's refusal
+``spi``              release 2.1's                        SPI accesses, frozen window reads and ``core_clk``
+                                                          stopped under a write
+``kchange``          release 2.1's                        k written in traffic and under the core soft reset
+``slip``             release 2.1's                        lanes aligned through ``LANE_SLIP``
+``gains``            release 2.1's                        the loop gains, the loop-latency reads at the clamp,
+                                                          and the step at kp = 0
+``enable``           release 2.1's                        single-lane ``LANE_ENABLE`` writes in traffic and
+                                                          ``REVISION`` 0x0300
+``enable_resets``    release 2.1's                        ``LANE_ENABLE`` around each reset
+``enable_exchange``  652 symbols, every step 192          a full FIFO of 1,024 records with every lane disabled,
+                     symbols later than in release 2.1    and the exchange with two places left (R11.3)
+===================  ===================================  =======================================================
+
+Every run reads ``FIFO_LEVEL`` in bits 10:0 and expects the derivative's
+identification words wherever release 2.1's runs read them.
+
+Stall run
+~~~~~~~~~
+
+The stall run keeps release 2.1's steps with their bounds taken from the
+depth, and then adds two stalls from an empty FIFO. The table gives the
+figures of the sign-off runs (run bench-3.0).
+
+=================================================  ====================================  ====================  ====================
+Step                                               Bound in the bench                    ``chip_deep``         ``chip_deep_150``
+=================================================  ====================================  ====================  ====================
+``out_ready`` low for 255 symbols from a drained   no record lost, no overflow,          1020                  1020
+FIFO (61.2 us at 7.5 ns, 54.4 us at 6.666 ns),     ``FIFO_LEVEL`` 1,016 to 1,024
+level half a symbol before ready rises
+``out_ready`` low for 288 symbols (69.1 us and     ``FIFO_LEVEL`` 1024 and ``EVENTS``    32 or 33              32 or 33
+61.4 us), records lost by each lane                0x10 after 272 symbols, every lane
+                                                   loses records
+first disable that counts a full FIFO's overflow   within 8,144 to 8,394 cycles          cycle 8254            cycle 8254
+k = 4 stall, ``FIFO_LEVEL`` at edge 8248 and the   as ``overflow_1.hex`` predicts        1024, lane 1          1024, lane 1
+first refused record                                                                     record 256            record 256
+k = 1 stall, ``FIFO_LEVEL`` at edge 8336 and the   as ``overflow_2.hex`` predicts        1021, lane 1          1021, lane 1
+first refused record                                                                     record 259            record 259
+``FIFO_LEVEL`` and ``EVENTS`` after each first     1024 and 0x10, ``spi_irq`` high       1024, 0x10            1024, 0x10
+refusal
+=================================================  ====================================  ====================  ====================
+
+The long stall lasts 32 symbols beyond the FIFO's records and at least
+40 us. Release 2.1's 96 symbols fall short of 40 us, so its stall stays at
+40 us. The level near the end of the covered stall depends on the short
+random stalls before it and can differ by a record or two in another
+simulator.
+
+The overflow search of the reset step (section Reset tests) looks from
+(depth / 4) x 32 - 48 cycles after the restart to 250 cycles later, 8,144
+to 8,394 cycles in the derivative and 2,000 to 2,250 in release 2.1's chip,
+and its watchdog allows the depth x 125 / 8 symbols. It finds cycle 8254 at
+both grades, release 2.1's 2110 plus 8 cycles for each of the 768 added
+records. The buffered records therefore count as accepted, as the
+specification requires in section Write buffer.
+
+Each stall from an empty FIFO restarts the lanes under the core soft
+reset, with the segment's k and first ``LANE_ENABLE`` mask written under
+the reset and ``out_ready`` held low, so that nothing leaves the FIFO. The
+bench reads ``FIFO_LEVEL`` 0 in the reset and clears ``EVENTS``. It places a
+read of ``FIFO_LEVEL`` at the edge in word 5 of ``overflow_N.hex``, as it
+places the loop-latency reads (section Loop latency runs), and expects done
+with the level in word 6. After the refusal it expects ``FIFO_LEVEL`` 1024,
+``EVENTS`` 0x10 and ``spi_irq`` high. Word 4 must be the model's record at
+the index that its lane's word gives. Once ready rises, every lane must
+lose its records from that index on, and then deliver the rest in order.
+
+===========================================  ============================  ============================
+Word of ``overflow_N.hex``                   Segment 1, k = 4              Segment 2, k = 1
+===========================================  ============================  ============================
+0 to 3, first refused record of each lane    256, 256, 256, 256            260, 259, 260, 245
+4, first refused record                      0x40070F6F, lane 1 record     0x58000021, lane 1 record
+                                             256                           259
+5, edge of the level read                    8248                          8336
+6, ``FIFO_LEVEL`` at that read               1024                          1021
+7, records taken before the first refusal    1024                          1024
+===========================================  ============================  ============================
+
+In segment 1 all four lanes run at k = 4. The FIFO holds 1,024 records at
+edge 8248, and the next record in the demapper's order, record 1024 (lane
+1's record 256), is refused first. The edges are the same at both grades,
+since the model counts them in cycles.
+
+Segment 2 drives the burst of review row DR14. Lane 3 is disabled for
+symbols 0 to 14 and enabled from symbol 15 by a write in traffic, so its
+records start at symbol 15 and its index 245 is symbol 260. When the four
+lanes close symbol 259 in the same sample, the FIFO holds 1,021 records.
+The demapper registers the four records on consecutive edges, and the model
+refuses a draw in which they do not come so. Three are taken, two of them
+waiting in the write buffer at once, and the fourth, lane 1's record 259, is
+refused, after which ``FIFO_LEVEL`` reads 1024. In ``chip_deep_150`` the
+four records come 6.666 ns apart, closer than the macro's 7.48 ns access.
+The lines below are from ``chip_deep``.
+
+.. code-block:: text
+
+   1867613.2 ns: FIFO_LEVEL 1021 at edge 8336 before the first refusal
+   1913911.4 ns: lane 2 lost records 260 to 288, as the model predicts
+   1913991.4 ns: lane 3 lost records 245 to 274, as the model predicts
+   1914031.4 ns: lane 0 lost records 260 to 289, as the model predicts
+   1914071.4 ns: lane 1 lost records 259 to 277, as the model predicts
+
+Write spacing of the 1,024-record macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the 1,024 x 32 macro the SRAM wrapper ``ppmrx_sram_2p`` asserts that
+the write enable is never high on two consecutive ``core_clk`` edges, with
+the message ``record FIFO store: write enable high on two consecutive
+edges``. The assertion held in every run of ``chip_deep`` and
+``chip_deep_150`` in run bench-3.0. ``make bench-write-cycle-bad`` runs the
+stall run of ``chip_deep_150`` at 6.666 ns on a copy of the record FIFO
+whose write buffer passes every accepted record to the macro at once
+(``store = accept``). The assertion first fails in the k = 1 bursts of
+segment 2, and the target expects its message and a failing exit of the
+simulator. The bench does not see the assertion, so that run still ends in
+``BENCH PASS``.
+
+Resets with the FIFO half full
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the derivative's ``resets`` run the bench holds ``out_ready`` low for
+128 symbols (the depth / 8) before the output soft reset, the core soft
+reset and the pin reset of the lock-loss checks, so that each reset meets
+read and write pointers beyond those of a 256-record FIFO. ``FIFO_LEVEL``
+must read 504 to 528 before each reset. Ready stays low until the reset is
+asserted and rises under it. Under the core soft reset a record that the
+serializer had begun completes once ready rises. A four-word release file
+skips the three fills, and segment 0 is 256 symbols longer in the
+derivative to make room for them.
+
+==================  ==========  ==========
+Level before        7.5 ns      6.666 ns
+==================  ==========  ==========
+output soft reset   524         526
+core soft reset     524         525
+pin reset           523         524
+==================  ==========  ==========
+
+Changes to release 2.1's runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes of the bench for the derivative also reach the runs of release
+2.1's chip. Apart from these, a four-word release file gives release 2.1's
+steps alone.
+
+The ``gains`` run ends with segment 0 again at ``LOOP_GAIN`` 0x0600 (kp 0,
+ki 6), set under the core soft reset. At kp 0 the loop keeps its integral
+path alone, and the model gives segment 0's clean streams the same records
+as at the reset gains. The step is needed because the new SRAM wrapper also
+moved the sign-off command's draw of mutants for release 2.1's chip.
+Mutant 21 fell on the wrapper's ``A_WEN`` pin and was set aside as an idle
+RAM pin. Its replacement, mutant 31, holds lane 3's ``kp_q[2]`` at 1 in the
+loop's test for a zero gain, which shows only at kp = 0. No chip run set kp
+to 0, so it survived and left release 2.1's chip at 28 of 30 on commit
+c1cc3b1. A copy of the loop with this mutant fails the new step at both
+grades, and sign-off now catches mutant 31.
+
+The check that ``status[0]`` follows the macro's lock samples on the
+falling edge of ``core_clk``. A lock drop that ends on a rising edge lowers
+the model's drop count and moves its lock time in the same time step, in
+either order, so a check on the rising edge raced them. It failed the
+derivative's reset run once with ``status[0] low after the macro locked``
+at 678291.2 ns.
+
+Runs that must fail
+~~~~~~~~~~~~~~~~~~~
+
+``make bench-bad`` also holds four targets of the FIFO depth. Each run of
+``bench-deep-depth-bad`` and ``bench-chip-depth-bad``, and the run of
+``bench-refusal-bad``, must end in ``BENCH FAIL`` with the first message
+given.
+
+=========================  ========================================  ==========================================================
+Target                     Runs and change                           Expected failure
+=========================  ========================================  ==========================================================
+``bench-deep-depth-bad``   the derivative's ``workload`` and         ``read of ID: 50504d31, expected 50504d32``, and
+                           ``enable_exchange`` cases on release      ``read of FIFO_LEVEL when full: 00000100, expected
+                           2.1's 256-record chip                     00000400``
+``bench-chip-depth-bad``   release 2.1's ``workload`` and            ``read of ID: 50504d32, expected 50504d31``, and
+                           ``enable_exchange`` cases on the          ``read of FIFO_LEVEL when full: N, expected 00000100``
+                           1,024-record chip                         (N was 0000012c in run bench-3.0)
+``bench-write-cycle-bad``  the derivative's ``stalls`` at 6.666 ns   ``record FIFO store: write enable high on two consecutive
+                           with the write buffer bypassed            edges`` and a failing exit
+``bench-refusal-bad``      the derivative's ``stalls`` at 7.5 ns     ``FIFO_LEVEL 1024 with flags 001 at edge 8248, expected
+                           with segment 1's prediction changed:      1023``, then ``lane 0 lost records 256 to 286 of
+                           lane 0's first refused record one later   segment 1, the model refuses from record 257``
+                           and the level one lower
+=========================  ========================================  ==========================================================
+
+Results
+~~~~~~~
+
+Run bench-3.0 ran the four chip configurations with ``--only
+lock,design,bench``, and with coverage and mutants at 7.5 ns, on commit
+8f3ecda. Every check named passed, and so did the model's 170 tests,
+``make bench-bad`` and both property targets. Coverage and the drawn
+mutants are in section Mutants.
+
+=================  ==========  ===========  ===============
+Configuration      Bench runs  Throughput   Simulation time
+=================  ==========  ===========  ===============
+``chip_deep``      12 of 12    316.79 Mb/s  19.4 s
+``chip_deep_150``  12 of 12    356.40 Mb/s  23.8 s
+``chip``           12 of 12    316.79 Mb/s  16.7 s
+``chip_150``       12 of 12    356.40 Mb/s  19.8 s
+=================  ==========  ===========  ===============
+
+The simulation time is the sign-off command's ``rtl_simulation_s``, all
+twelve runs together, against the design descriptions' bound of 40 s. It
+moves by a few seconds with the load of the machine. The stall run takes
+the longest, 4.7 s at 7.5 ns and 6.0 s at 6.666 ns, for 2.0 ms of
+simulated time.
+
+These were not run or not shown:
+
+- Coverage and the drawn mutants at 6.666 ns, for either product, as in CI.
+- ``make formal-lost`` and ``make formal-window`` with the depth of 1,024.
+  They ran at the default depth (section Property proofs).
+- The check of ``FIFO_LEVEL`` before each reset of the derivative's reset
+  run has not been seen to fail on its own. On the 256-record chip that run
+  fails first at the ``ID`` read, and then at ``spi_irq raised`` when the
+  256 records overflow.
+- The partial release file has no must-fail target.
+- Sign-off's gate-level runs and later checks of the derivative were not
+  part of run bench-3.0.
+- The bench sees the write buffer only as the RTL and its assertion show
+  it. The macro's model has no write cycle time, so no run can show a
+  record corrupted by writes closer than the 7.48 ns access.
 
 Random starts
 -------------
