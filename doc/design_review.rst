@@ -193,17 +193,24 @@ R20.10 low      The interface gave a lane's window read         Closed. The lane
                 banks are written most often.                   against 238.8 ns, margins of 6.3 ns and 32.2 ns.     ``boundary`` and ``clamp_gains`` at both
                                                                                                                      grades, and at times in ``fast`` and
                                                                                                                      ``slow``.
-DR14   high     At k = 1 the demapper can register four records In the derivative a two-record write buffer ahead of Run bench-3.0: the assertion in
-                on consecutive edges, and the FIFO would write  port A lets the macro take at most one write every   ``ppmrx_sram_2p`` that the memory enable is
-                them 6.666 ns apart at 150 MHz and 7.5 ns at    second core edge. Buffered records count as accepted never high on two consecutive edges, held
-                133.3 MHz. The 1,024 x 32 macro's access is     in the full test and in ``FIFO_LEVEL``, so the       in every derivative run, and a stall case
-                7.48 ns (7.30 to 7.71 ns in its slow Liberty)   overflow point and the refuse edge keep the          at k = 1 at 6.666 ns whose four-record
-                with no cycle time, and its Liberty checks only 256-record FIFO's rule. The integration notes list   burst meets a nearly full FIFO and
-                a 0.4 ns pulse width, so neither sign-off nor   the write cycle time for the macro's provider to     overflows at the record the model predicts.
-                the bench would flag it.                        confirm.                                             The must-fail targets
-                                                                                                                     ``bench-deep-depth-bad``,
-                                                                                                                     ``bench-chip-depth-bad`` and
-                                                                                                                     ``bench-write-cycle-bad``.
+DR14   high     At k = 1 the demapper can register four records In the derivative a two-record write buffer ahead of Chip run ``stalls`` of ``chip_deep_150``,
+                on consecutive edges, and the FIFO would write  port A lets the macro take at most one write every   segment 2 (k = 1): the four records of
+                them 6.666 ns apart at 150 MHz and 7.5 ns at    second core edge. Buffered records count as accepted symbol 259 come on consecutive edges with
+                133.3 MHz. The 1,024 x 32 macro's access is     in the full test and in ``FIFO_LEVEL``, so the       1,021 held, three are taken and lane 1's
+                7.48 ns (7.30 to 7.71 ns in its slow Liberty)   overflow point and the refuse edge keep the          record 259 is refused, as the model
+                with no cycle time, and its Liberty checks only 256-record FIFO's rule. The integration notes list   predicts (``FIFO_LEVEL`` 1021 before, 1024
+                a 0.4 ns pulse width, so neither sign-off nor   the write cycle time for the macro's provider to     after). The assertion in ``ppmrx_sram_2p``
+                the bench would flag it.                        confirm.                                             that the write enable is never high on two
+                                                                                                                     consecutive edges, held in every run of
+                                                                                                                     ``chip_deep`` and ``chip_deep_150`` (run
+                                                                                                                     bench-3.0), and
+                                                                                                                     ``make bench-write-cycle-bad``, in which it
+                                                                                                                     fails with the buffer bypassed. Segment 1
+                                                                                                                     (k = 4): ``FIFO_LEVEL`` 1024 at edge 8248
+                                                                                                                     and record 1024 refused first, at the
+                                                                                                                     model's overflow point, and
+                                                                                                                     ``make bench-refusal-bad``, in which a
+                                                                                                                     wrong prediction fails that check.
 DR15   low      1,435,637 um2 of cells and macros at 52% need a The specification derives 5.882e6 um2 and the 4 rows The derivative's utilization check and the
                 core of 465 rows at the fixed width and a die   by which that core falls short of the FIFO's         die-area goal of ``chip_deep``.
                 of 5.882e6 um2, not the 5.80e6 um2 that the     channel. The limit allows three rows more than the
