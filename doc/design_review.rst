@@ -216,10 +216,10 @@ DR15   low      1,435,637 um2 of cells and macros at 52% need a The specificatio
                 of 5.882e6 um2, not the 5.80e6 um2 that the     channel. The limit allows three rows more than the
                 plan gave. The locked 5.95e6 um2 is not         planned outline, and the utilization check keeps its
                 affected.                                       band about 52%.
-DR16   low      The die grows by 124.74 um below and above its  The bond-out is written again from the derivative's  Open until the derivative's final layout:
-                centre while the bottom and top pads stay near  layout with every wire's length and angle beside     its bond-out table from make bondout.
-                its edges, so ``det[8]`` (pin 19, bottom) goes  release 2.1's, and the integration notes give the
-                from 44.2 to about 45.2 degrees, the steepest   steepest wires for the package team.
+DR16   low      The die grows by 124.74 um below and above its  The bond-out is written again from the derivative's  Document Bond-out of the deep-FIFO
+                centre while the bottom and top pads stay near  layout with every wire's length and angle beside     derivative (make bondout-deep), held to
+                its edges, so ``det[8]`` (pin 19, bottom) goes  release 2.1's, and the integration notes give the    the final layout by make handoff: 45.2,
+                from 44.2 to about 45.2 degrees, the steepest   steepest wires for the package team.                 40.8 and 40.8 degrees.
                 wire, and pins 35 (bottom) and 56 (top) from
                 39.8 to 40.8 degrees. The plan named only the
                 shorter side wires.
