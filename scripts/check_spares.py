@@ -25,6 +25,7 @@ KINDS = {
 SCAN_FLOP = "sg13g2_sdfrbp_1"
 SCAN_FLOP_TIED = {"D"}
 CHAIN_CELLS = re.compile(r"^sg13g2_(buf|dlygate|inv)\w*$")
+DIODE_MASTERS = ("sg13g2_antennanp",)
 TIE_MASTERS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 SPARE_NAME = re.compile(r"^spare_(.+)_(" + "|".join(KINDS) + r")$")
 LIBERTY = os.path.join(layout_reader.PLATFORM, "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
@@ -292,10 +293,13 @@ def main():
                 continue
             seen.add(current)
             for inst, other in nets[current]:
-                # A hardened block's scan input carries the chain on inside the block
+                # A hardened block's scan input carries the chain on inside the block, and an antenna
+                # diode beside it is no load
                 if (inst, other) == source or inst == "PIN" or other in ("SCD", "scan_in"):
                     continue
                 load_master = components.get(inst, ("", None))[0]
+                if load_master in DIODE_MASTERS:
+                    continue
                 if other == "A" and CHAIN_CELLS.match(load_master):
                     pin = "Y" if "_inv" in load_master else "X"
                     output = net_of.get((inst, pin))
