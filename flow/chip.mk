@@ -227,3 +227,11 @@ $(CHIP_BUILD)/5_place.paths_%.rpt: $(CHIP_BUILD)/5_place.odb flow/chip/place_pat
 	  $(call layout,flow/chip/place_paths.tcl,$(CHIP_BUILD)/5_place.paths_$*.log)
 chip-place-paths: $(CHIP_PLACE_PATHS)
 	cat $^
+
+# The same paths on the final chip, with its trees and extracted parasitics
+CHIP_FINAL_PATHS := $(foreach mode,func shift,$(foreach period,7.5 6.666,$(CHIP_BUILD)/$(CHIP_FINAL).paths_$(mode)_$(period).rpt))
+$(CHIP_BUILD)/$(CHIP_FINAL).paths_%.rpt: $(CHIP_BUILD)/$(CHIP_FINAL).odb flow/chip/place_paths.tcl $(CHIP_FLOW) $(CHIP_SDC)
+	PATHS_STAGE=$(CHIP_FINAL) PATHS_MODE=$(word 1,$(subst _, ,$*)) CORE_PERIOD=$(word 2,$(subst _, ,$*)) \
+	  $(call layout,flow/chip/place_paths.tcl,$(CHIP_BUILD)/$(CHIP_FINAL).paths_$*.log)
+chip-final-paths: $(CHIP_FINAL_PATHS)
+	cat $^

@@ -1,4 +1,4 @@
-# Placed chip's long paths at one grade and mode
+# Chip's long paths at one grade and mode, placed or final
 
 source flow/lib/setup.tcl
 source flow/lib/stage.tcl
@@ -8,20 +8,30 @@ set build $::env(CHIP_BUILD)
 set mode $::env(PATHS_MODE)
 set period $::env(CORE_PERIOD)
 
-# Load the placed chip at the slow corner with ideal clocks
-open_stage $build/5_place.odb
+# Load the chip at the slow corner, placed with ideal clocks, or final with its trees and extracted parasitics
+set stage [expr {[info exists ::env(PATHS_STAGE)] ? $::env(PATHS_STAGE) : "5_place"}]
+open_stage $build/$stage.odb
 read_timing {slow} [list $fifo_master] [chip_libs {slow}]
-read_constraints $::env(CHIP_CONSTRAINTS)/$mode.sdc
-load_wire_rc
-estimate_parasitics -placement
+if {$stage eq "5_place"} {
+  read_constraints $::env(CHIP_CONSTRAINTS)/$mode.sdc
+  load_wire_rc
+  estimate_parasitics -placement
+  set kind "placed chip, ideal clocks, placement parasitics"
+} else {
+  set ::clock_tree_built 1
+  read_constraints $::env(CHIP_CONSTRAINTS)/$mode.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $build/${stage}_[dict get $corner_names slow].spef
+  set kind "$stage chip, propagated clocks, extracted parasitics"
+}
 
-set file $build/5_place.paths_${mode}_$period.rpt
+set file $build/$stage.paths_${mode}_$period.rpt
 set channel [open $file w]
 proc note {line} {
   puts $line
   puts $::channel $line
 }
-note "# placed chip, mode $mode, core_clk $period ns, slow corner, ideal clocks, placement parasitics"
+note "# $kind, mode $mode, core_clk $period ns, slow corner"
 
 # Give the worst path through some pins, as slack, arrival and required time
 proc worst_through {label options} {
@@ -60,7 +70,7 @@ if {$mode eq "func"} {
 }
 
 # Report the record bus with the output clocks propagated, as placement times them
-if {$mode eq "func"} {
+if {$mode eq "func" && $stage eq "5_place"} {
   set_propagated_clock [get_clocks {out_clk out_clk_fwd}]
   worst_through "record bus, clocks propagated" [list -to [get_ports {out_data* out_valid out_last}]]
 }
