@@ -34,3 +34,17 @@ path-report-bad:
 	grep -A1 "extra_false_path.sdc:5 " $(RECORDS_BUILD)/bad/path_report.txt | grep "NOT COVERED"
 	grep "path report FAIL" $(RECORDS_BUILD)/bad.log
 	@echo "the path report refuses the bad case, as it should"
+
+# Compare release 2.1's chip as built here with release 2.1's own final DEF, given on the command line
+# (RELEASE_2_1_DEF=.../6_final.def). The record FIFO's macro now stands in a generate block of its
+# wrapper, so its instance and its tie cells carry the block's name, and the DEF lists them in
+# another order. The comparison names them back and sorts both files' lines.
+.PHONY: compare-2-1-layout
+compare-2-1-layout: build/chip/$(CHIP_FINAL).def
+	test -n "$(RELEASE_2_1_DEF)" || { echo "compare FAIL: give RELEASE_2_1_DEF, release 2.1's chip DEF"; exit 1; }
+	mkdir -p $(RECORDS_BUILD)
+	sed 's/u_sram\.g_macro\.u_macro/u_sram.u_macro/g; s/u_sram_g_macro_u_macro/u_sram_u_macro/g' $< \
+	  | sort > $(RECORDS_BUILD)/chip_2_1_renamed.sorted
+	sort $(RELEASE_2_1_DEF) > $(RECORDS_BUILD)/chip_2_1_release.sorted
+	cmp $(RECORDS_BUILD)/chip_2_1_renamed.sorted $(RECORDS_BUILD)/chip_2_1_release.sorted
+	@echo "compare PASS: release 2.1's chip is release 2.1's layout, but for the FIFO macro's and its ties' names and the line order"
