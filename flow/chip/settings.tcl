@@ -153,8 +153,11 @@ set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}
 # ECO on the routed layout
 # The flow's extraction and sign-off's timing of the demapper's lookup into term differed by up to
 # 0.1 ns either way at 6.666 ns, and one layout that the ECO left at 0.000 ns missed sign-off by
-# 0.035 ns. The ECO therefore aims setup 0.15 ns clear.
-set eco_hold_margin 0.05
+# 0.035 ns. The ECO therefore aims setup 0.15 ns clear. At a hold margin of 0.05 ns, sign-off read
+# +0.007 ns at the FIFO's write address where the flow read +0.068 ns, and +0.040 ns at the front
+# end's configuration pins in the deep-FIFO derivative. With 0.12 ns sign-off read +0.140 and
+# +0.118 ns on the same routes, setup unchanged.
+set eco_hold_margin 0.12
 set eco_setup_margin 0.15
 
 # Trees of the scan enable, the test mode and the resets
