@@ -13,6 +13,8 @@ Release  Commit                                    Release run   Layout
 1.1      7c4394f468af919014a1762ea6fd2141b733f57c  release-1.1   ECO on the 1.0 layouts
 1.2      ad5583208ee8f2040a9b18de55514bf7889d001c  release-1.2   metal-only ECO on 1.1
 2.0      f05e0eb8c7c09a9b3ef1c4906d9a3d230951da0b  release-2.0   new layout of every mask, two grades
+2.1      4f5bb009eab28b068dcc77f2db9f33ef6ea85b06  release-2.1   area and power recovery on 2.0's die
+3.0      3e7db5542c14bfcd158f92b84a45e8550c842f53  release-3.0   the deep-FIFO derivative beside 2.1's chip
 =======  ========================================  ============  ==========================================
 
 Signing off a release
@@ -36,6 +38,9 @@ Release  Commit      Sign-off configurations at its commit                 What 
                      ``signoff/chip_150.toml`` (150 MHz)                   project's own checks at both grades
 2.1      4f5bb00     as 2.0                                                as 2.0, with the 2.1 flow (area and power
                                                                            recovery)
+3.0      3e7db55     as 2.1, and ``signoff/chip_deep.toml`` (133.3 MHz),   the lane once and both chips, then the six
+                     ``signoff/chip_deep_150.toml`` (150 MHz)              sign-off runs and every own check of both
+                                                                           chips at both grades
 =======  ==========  ====================================================  =================================================
 
 For example, to sign off release 1.2 again::
@@ -59,6 +64,15 @@ buildable at its own commit, in the same way as the 1.x releases::
 
     git clone <repository> ppmrx-2.0 && cd ppmrx-2.0
     git checkout f05e0eb && make signoff
+
+Release 3.0 is cut on the main line, and its release run, release-3.0,
+signed both products off at both grades from a clean checkout of 3e7db55.
+It holds two products: the deep-FIFO derivative, new in 3.0, and release
+2.1's chip, built again by the 3.0 flow. Release 2.1 as it was taped out
+stays buildable at its own commit::
+
+    git clone <repository> ppmrx-2.1 && cd ppmrx-2.1
+    git checkout 4f5bb00 && make signoff
 
 Release 2.0's two grades
 ------------------------

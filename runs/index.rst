@@ -38,6 +38,7 @@ release-2.1-3   both   bf922be  chip sign-off FAIL (10)      +0.369      0.000  
 release-2.1     both   4f5bb00  make signoff, PASS (11)      +0.460      0.000     +0.007       0          0           128,042
 deep-place-1    chip   12ec5e3  placement, trial route (12)  +0.889      0.000     not timed    1 (12)     not routed  130,381
 bench-3.0       chip   8f3ecda  benches, coverage, mutants   not run     not run   not run      not run    not run     not run
+release-3.0-1   both   0c10090  make signoff, PASS (13)      +0.460      0.000     +0.007       0          0           137,495
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ===
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
 markers, since the router's own check passed.
@@ -83,3 +84,8 @@ area of the level alone, without its macros and blocks.
     tree. The trial route after placement left 1 track over on one edge;
     the global route behind the tree, which gates detailed routing, left 0.
     Area is the chip's placed standard cells.
+13. Both products, all six configurations. Setup and hold are the worst of
+    them (release 2.1's chip at 150 MHz), area is the deep-FIFO
+    derivative's standard cells. Not released: hold at sign-off kept less
+    than the ECO's margin (+0.007 ns on release 2.1's chip, +0.040 ns on
+    the derivative).
