@@ -39,6 +39,7 @@ release-2.1     both   4f5bb00  make signoff, PASS (11)      +0.460      0.000  
 deep-place-1    chip   12ec5e3  placement, trial route (12)  +0.889      0.000     not timed    1 (12)     not routed  130,381
 bench-3.0       chip   8f3ecda  benches, coverage, mutants   not run     not run   not run      not run    not run     not run
 release-3.0-1   both   0c10090  make signoff, PASS (13)      +0.460      0.000     +0.007       0          0           137,495
+release-3.0     both   3e7db55  make signoff, PASS (14)      +0.460      0.000     +0.047       0          0           138,716
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ===
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
 markers, since the router's own check passed.
@@ -89,3 +90,7 @@ area of the level alone, without its macros and blocks.
     derivative's standard cells. Not released: hold at sign-off kept less
     than the ECO's margin (+0.007 ns on release 2.1's chip, +0.040 ns on
     the derivative).
+14. Released. Setup and hold are the worst of the six configurations
+    (release 2.1's chip at 150 MHz, and the lane); the chips' own hold is
+    +0.140 ns (release 2.1's chip) and +0.118 ns (the derivative). Area is
+    the derivative's standard cells.

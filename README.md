@@ -9,133 +9,137 @@ decision to a shared demapper. The demapper writes one 32-bit record a
 symbol through a two-port FIFO to a source-synchronous byte bus. An SPI
 slave configures the chip and reads status and count windows.
 
-Release 2.1 is release 2.0's function on a smaller and cooler layout of
-every mask, sold at two grades of the core clock: 133.3 MHz (7.5 ns) and
-150 MHz (6.666 ns).
+The chip comes as two products that share the hardened lane. Release
+2.1's chip holds 256 records in its output FIFO. The deep-FIFO derivative,
+release 3.0, holds 1,024 records on a taller die, for receivers that stall
+their input for up to 61.2 us, with a write buffer ahead of the larger
+macro. Both are sold at two grades of the core clock: 133.3 MHz (7.5 ns)
+and 150 MHz (6.666 ns).
 
-<img src="doc/images/chip_2_1.png" alt="Routed 2.1 chip" width="400">
+<img src="doc/images/chip_deep_3_0.png" alt="Routed deep-FIFO chip, release 3.0" width="400">
 
 ## Targets and results
 
-Release 2.1 is commit 4f5bb00. Its figures are from the release run
-release-2.1 ([runs/release-2.1.rst](runs/release-2.1.rst)): `make signoff`
+Release 3.0 is commit 3e7db55. Its figures are from the release run
+release-3.0 ([runs/release-3.0.rst](runs/release-3.0.rst)): `make signoff`
 and `make handoff` from a clean checkout of that commit with an empty
-`build/`. The 2.0 figures are from the release run release-2.0 (commit
-f05e0eb, [runs/release-2.0.rst](runs/release-2.0.rst)), and its coverage,
-mutant and 150 MHz power figures from run bench-2.0 (commit 4e81fe1,
-[runs/bench-2.0.rst](runs/bench-2.0.rst)). Each row names the
-specification's limit; the release's own area and power targets are in the
-specification, section Area and power of release 2.1.
+`build/`, which built the lane once and both chips and signed all six
+configurations off. The columns of release 2.1's chip are that chip as the
+same run rebuilt it. Release 2.1 itself stays at commit 4f5bb00 with its
+release run release-2.1 ([runs/release-2.1.rst](runs/release-2.1.rst)).
+Each row names the specification's limit.
 
-| Target (specification) | Limit | 2.0 at 133.3 MHz | 2.0 at 150 MHz | 2.1 at 133.3 MHz | 2.1 at 150 MHz |
+| Target (specification) | Limit | 2.1 chip, 133.3 MHz | 2.1 chip, 150 MHz | 3.0 deep-FIFO, 133.3 MHz | 3.0 deep-FIFO, 150 MHz |
 |---|---|---|---|---|---|
-| Sign-off verdicts | SIGNOFF PASS | lane PASS, chip PASS | lane PASS, chip PASS | lane PASS, chip PASS | lane PASS, chip PASS |
-| Setup / hold, lane, both modes, every corner | no miss | +0.485 / +0.052 ns | +0.411 / +0.052 ns | +0.623 / +0.047 ns | +0.518 / +0.047 ns |
-| Setup / hold, chip, both modes, every corner | no miss | +0.745 / +0.112 ns | +0.159 / +0.112 ns | +0.938 / +0.007 ns | +0.460 / +0.007 ns |
-| Flat timing across the hierarchy, both modes, slow and fast | no miss | +0.750 / +0.054 ns | +0.149 / +0.054 ns | +0.941 / +0.052 ns | +0.368 / +0.052 ns |
-| Clock insertion from the pad | under 3.5 ns | 1.895 ns | 1.895 ns | 2.194 ns | 2.194 ns |
-| Skew including the macro and the lanes, func / shift, at slow | under 0.6 ns | 0.215 / 0.396 ns | 0.215 / 0.396 ns | 0.266 / 0.392 ns | 0.266 / 0.392 ns |
+| Sign-off verdicts | SIGNOFF PASS | lane PASS, chip PASS | lane PASS, chip PASS | lane PASS, chip_deep PASS | lane PASS, chip_deep PASS |
+| Setup / hold, lane, both modes, every corner | no miss | +0.623 / +0.047 ns | +0.518 / +0.047 ns | +0.623 / +0.047 ns | +0.518 / +0.047 ns |
+| Setup / hold, chip, both modes, every corner | no miss | +0.938 / +0.140 ns | +0.460 / +0.140 ns | +0.919 / +0.118 ns | +0.597 / +0.118 ns |
+| Flat timing across the hierarchy, both modes, slow and fast | no miss | +0.941 / +0.052 ns | +0.368 / +0.052 ns | +0.942 / +0.052 ns | +0.431 / +0.052 ns |
+| Clock insertion from the pad | under 3.5 ns | 2.194 ns | 2.194 ns | 2.222 ns | 2.222 ns |
+| Skew including the macro and the lanes, func / shift, at slow | under 0.6 ns | 0.266 / 0.392 ns | 0.266 / 0.392 ns | 0.273 / 0.395 ns | 0.273 / 0.395 ns |
 | Loop latency, last count write to NCO load | at most 32 cycles | 26 | 26 | 26 | 26 |
 | Throughput at k = 4, every lane enabled | 316.0 and 355.5 Mb/s | 316.79 Mb/s | 356.4 Mb/s | 316.79 Mb/s | 356.4 Mb/s |
-| Record bus against `out_clk_fwd` (4.5 ns, 1.0 ns hold, 10 pF), setup / hold, slow and fast | no miss | +1.087 / +0.524 ns, +0.751 / +2.092 ns | same bus clock | +1.431 / +0.728 ns, +0.942 / +2.165 ns | same bus clock |
-| Front-end pins (hits 3.0 ns valid, 0.5 ns held; configuration 2.6 / 0.3 ns), func, setup / hold | no miss | +2.638 / +0.128 ns | +1.804 / +0.128 ns | +2.269 / +0.122 ns | +1.435 / +0.122 ns |
-| Outline | at most 5.335e6 um2 | 2,332.80 x 2,286.90 um | same die | same die | same die |
-| Utilization, flat | 52% | 53.9% | same layout | 52.9% | same layout |
-| Utilization of the placed lane, banks included | 75% | 76.3% | same layout | 75.0% | same layout |
-| Static IR drop, core, summed over both levels | 3% | 0.723% | 0.813% | 0.637% | 0.716% |
-| Static IR drop, analog, `VDDA` / `VSSA` | 2% | 0.531 / 0.588% | 0.531 / 0.589% | 0.530 / 0.588% | 0.531 / 0.588% |
-| Power, workload, chip / lane | none | 172.70 / 10.79 mW | 187.08 / 12.14 mW | 166.36 / 9.49 mW | 179.96 / 10.68 mW |
-| Power, chip core (less the pad cells) | 5% below 2.0 (release 2.1) | 63.23 mW | 69.83 mW | 56.89 mW (-10.0%) | 62.73 mW (-10.2%) |
-| Standard cells after routing, lane / chip | 5% below 2.0 (release 2.1) | 134,335 / 132,879 um2 | same layout | 129,880 / 128,042 um2 (-3.3 / -3.6%, missed) | same layout |
-| Cells at synthesis | about 30,000 | 29,206 (lane 5,957 four times, chip 5,378) | same netlists | 27,664 (lane 5,632 four times, chip 5,136) | same netlists |
-| Coverage, lines / branches | 90% | lane 100.0 / 99.4%, chip 97.0 / 94.0% | lane 100.0 / 99.4%, chip 97.5 / 94.9% | lane 100.0 / 99.4%, chip 97.0 / 94.0% | lane 100.0 / 99.4%, chip 97.5 / 94.9% |
-| Mutants, all / control | 26 of 30, 14 of 20 | lane 30 / 18, chip 29 / 18 | lane 30 / 18, chip 29 / 18 | lane 30 / 18, chip 29 / 18 | lane 30 / 18, chip 29 / 18 |
-| Scan, four balanced chains, shift simulation | balanced | 1,481 / 1,480 / 1,480 / 1,480 | same layout | 1,489 / 1,489 / 1,488 / 1,488 | same layout |
+| Record FIFO | 256 / 1,024 records | 256 | 256 | 1,024, overflow at 1,024 (run bench-3.0) | 1,024, overflow at 1,024 |
+| FIFO DOUT into the read-ahead register, 10 ns | no miss | +2.276 ns | +2.276 ns | +0.952 ns (plan about 1.5 ns) | +0.952 ns |
+| Outline | 5.335e6 / 5.95e6 um2 | 2,332.80 x 2,286.90 um | same die | 2,332.80 x 2,536.38 um (5.917e6 um2) | same die |
+| Utilization, flat | 52% | 52.9% | same layout | 51.9% | same layout |
+| Static IR drop, core, summed over both levels | 3% | 0.637% | 0.716% | 0.632% | 0.711% |
+| Static IR drop, analog rails, worst | 2% | 0.588% | 0.588% | 0.588% | 0.589% |
+| Power, workload, chip / lane | none | 166.27 / 9.49 mW | 179.86 / 10.68 mW | 167.27 / 9.49 mW | 180.99 / 10.68 mW |
+| Power, chip core (less the pad cells) | none for 3.0 | 56.85 mW | 62.68 mW | 57.85 mW | 63.81 mW |
+| Standard cells after routing, lane / chip | none for 3.0 | 129,880 / 127,596 um2 | same layout | 129,880 / 138,716 um2 | same layout |
+| Cells at synthesis | about 30,000 | 27,664 (lane 5,632 four times, chip 5,136) | same netlists | 28,137 (lane 5,632 four times, chip 5,609) | same netlists |
+| Coverage, lines / branches | 90% | lane 100.0 / 99.4%, chip 97.0 / 94.1% | lane 100.0 / 99.4%, chip 97.5 / 94.9% | chip_deep 97.0 / 94.1% | chip_deep 97.6 / 95.1% |
+| Mutants, all / control | 26 of 30, 14 of 20 | lane 30 / 18, chip 29 / 18 | lane 30 / 18, chip 29 / 18 | chip_deep 29 / 18 | chip_deep 29 / 18 |
+| Scan, four balanced chains, shift simulation | balanced | 1,489 / 1,489 / 1,488 / 1,488 | same layout | 1,517 / 1,517 / 1,517 / 1,516 | same layout |
 | Macro keep-out | 30 um, no cells or core routing | pass | same layout | pass | same layout |
-| Spare cells | about 1 to 2% of each level's cells | lane 110, chip 150; within 160 and 250 um | same layout | lane 110, chip 160; within 160 and 250 um (farthest 140.6 and 228.6 um) | same layout |
-| Equivalence of the routed netlists with the RTL | proved | both levels | same netlists | both levels | same netlists |
+| Spare cells | within 250 um of every register | 160, farthest 228.6 um | same layout | 290, farthest 210.9 um | same layout |
+| Equivalence of the routed netlists with the RTL | proved | lane and chip | same netlists | chip_deep at depth 1,024 | same netlists |
 
-The worst functional paths of 2.1 (slow corner, mode `func`):
+The derivative's longer trips, measured on its final layout at 6.666 ns
+with its trees and extracted parasitics (`make chip-final-paths` on the release build):
 
-| Level | 133.3 MHz | 150 MHz |
-|---|---|---|
-| lane | `dec_ready` into `u_decision.take_q`, +0.720 ns | `u_loop.integral[2]` to `u_loop.freq_next[1]`, +0.518 ns |
-| chip | `u_demapper.look_entry[1]` to `u_demapper.term[9]`, +1.294 ns; worst of all corners the record bus at fast, +0.938 ns | `u_demapper.look_entry[1]` to `u_demapper.term[9]`, +0.460 ns |
+| Path (slow corner) | Bound | 2.1 chip | 3.0 deep-FIFO |
+|---|---|---|---|
+| Capture bank into lanes 2 and 3, 6.666 ns | slack at least 0 (chip's share 4.966 ns) | +3.642, +3.599 ns | +3.685, +3.724 ns |
+| `rst_n` into the lanes, mode `shift`, least of four | slack at least 0 | +2.529 ns | +2.590 ns |
+| Core clock pad to the upper lanes' clock pins, across and up | none | 1,244 and 1,406 um | 1,423 and 1,585 um |
+| Bond wires, steepest | none | 44.5 degrees | 45.2 degrees (`det[8]`) |
 
-Release 2.1 keeps release 2.0's function, with `REVISION` 0x0201 as its
-only RTL change, on 2.0's die, pad ring, bond-out, package, lane outline
-and pins. Synthesis gates the clocks of the lanes' enabled words and times
-the chip at the flow's period; the layout shares tie cells at the macros'
-constant pins, builds the reset and scan enable trees in full groups,
-downsizes cells on paths with slack, puts sg13g2_buf_2 at the clock trees'
-leaves, keeps placement out of the strip under the record FIFO's pins, and
-mends its own ECO reroutes (runs recovery-0 and recovery-1). Release 2.0
-stays buildable at f05e0eb (doc/releases.rst).
+Release 3.0 adds the deep-FIFO derivative: one depth parameter on
+`ppmrx_chip` (256 by default, 1,024 with `PPMRX_FIFO_DEPTH=1024`) reaches
+the FIFO, its two-record write buffer, the SRAM wrapper, the Gray pointers,
+`FIFO_LEVEL` and the identification words. The derivative's channel takes
+16 rows under the FIFO's pins, derived from their density, and its outline
+grows in height only (run deep-place-1). The chip flow builds the reset
+and scan-enable trees of the derivative again on the timed placement, and
+the ECO stage of both chips keeps 0.12 ns of hold and checks it after every
+reroute (runs release-3.0-1 and release-3.0). Release 2.1's chip keeps its
+function, and its layout up to the ECO stage: at the release 3.0 commit it
+is placed and routed as in release 2.1 (but for the FIFO macro's and its
+ties' names), and the ECO stage then adds hold buffers and routes 77 nets
+again.
 
 ## Status
 
 ### Closed
-- Specification, interface, design review table (DR1 to DR13, R11.1 to
-  R11.11, R12.1 to R12.12, R20.1 to R20.10, all closed), reference model and
-  cases, integration notes and bond-out.
-- Release 2.1, commit 4f5bb00, signed off at both grades by its release
-  run release-2.1: SIGNOFF PASS under `signoff/lane.toml`,
-  `signoff/chip.toml`, `signoff/lane_150.toml` and `signoff/chip_150.toml`,
-  with `runs/signoff.csv` renewed from it, and every own check passing.
-  The baseline, trials and causes of its area and power recovery are in
-  runs recovery-0 and recovery-1.
-- Release 2.1's power targets: workload power 12.0% below 2.0's in the lane
-  at both grades, and the chip's core 10.0% and 10.2% below.
-- The lane floorplan check's utilization (review row R20.5): the placed 2.1
-  lane is at 75.0% with its banks, on 2.0's outline and pins.
-- The window-read bound (review row R20.10): the interface and the SPI
-  turnaround now give the specification's 24 cycles, which the lane bench
-  checks (c + 5 to c + 24), with 6.3 ns of turnaround margin at 7.5 ns and
-  32.2 ns at 6.666 ns.
-- The demapper's lookup into `term` meets 6.666 ns after routing before the
-  ECO stage (+0.369 ns, against -0.284 ns in 2.0).
-- Release 2.0, commit f05e0eb, signed off at both grades by its release run
-  release-2.0, and repeated with the newer benches by run bench-2.0.
-- Every own check passes at both grades on the 2.1 layouts: flat timing in
-  both modes at slow and fast with insertion and skew, flat utilization,
-  summed IR and current density with the analog rails, keep-out, scan shift
+- Release 3.0, commit 3e7db55, signed off by its release run release-3.0:
+  SIGNOFF PASS under `signoff/lane.toml`, `signoff/lane_150.toml`,
+  `signoff/chip.toml`, `signoff/chip_150.toml`, `signoff/chip_deep.toml`
+  and `signoff/chip_deep_150.toml`, every own check of both chips at both
+  grades passing, `runs/signoff.csv` renewed from it, and the hand-off
+  views of both products.
+- The deep-FIFO derivative: specification, interface, integration notes and
+  design review rows DR14 to DR20; the depth parameter, the write buffer
+  and the write-spacing assertion in the RTL; the model, the cases of both
+  grades and one chip bench for both products, with the derivative's
+  stall, burst, reset and workload runs and four must-fail cases (run
+  bench-3.0); its floorplan and placement on the taller outline (run
+  deep-place-1); its bond-out beside release 2.1's (document Bond-out of
+  the deep-FIFO derivative).
+- Release 2.1's chip at the head equals release 2.1's RTL by the
+  equivalence check (`make chip-equiv-2-1`). In run release-3.0-1 it came
+  out as release 2.1's layout, but for the names of the FIFO macro and its
+  ties (`make compare-2-1-layout`).
+- Hold at the fast corner after the ECO's last reroute: +0.140 ns on
+  release 2.1's chip and +0.118 ns on the derivative at sign-off, against
+  +0.007 ns in release 2.1.
+- Release 2.1's power targets, the lane floorplan check's utilization
+  (R20.5) and the window-read bound (R20.10), as release 2.1 closed them.
+- Every own check passes at both grades on both chips: flat timing in both
+  modes at slow and fast with insertion and skew, flat utilization, summed
+  IR and current density with the analog rails, keep-out, scan shift
   through the four chains, the four-state reset simulation, the spares, the
-  false-path proofs, the pad ring against release 1.2's, and equivalence of
-  both routed levels with the RTL. Each is seen to fail on its bad input in
-  CI.
-- Hand-off views of both grades: `make handoff` (integration notes,
-  section Hand-off views).
-- The stricter antenna probe (the kit's antenna deck, also counting drivers
-  that only a higher metal joins) on the release 2.1 chip GDS: 0 markers
-  (run release-2.1, `make antenna-strict`).
-- The benches of both levels at 7.5 and 6.666 ns (12 runs each), with the
-  lane cases of each grade drawn at its own period, every cycle point of
-  the lane bench and the lock-loss edge of the chip bench taken from the
-  model's case files, and a wrong value of each in `make bench-bad`.
-- Review row R20.2: chip run `gains` reads `LANE_STATUS` at 25-cycle
-  symbols of two lanes at the loop's upper clamp (both measurements open,
-  and just before and after each NCO load) and after a core soft reset. It
-  fails on release 1.2's register file at both grades and on the first 2.0
-  fix at 7.5 ns (`make bench-loop-bad`).
-- Drawn mutants at all four configurations: lane 30 of 30 and 18 of 20,
-  chip 29 of 30 and 18 of 20. The lead-in of lane case `boundary` catches
-  the multiples mutant, and every survivor is proved equivalent in mode
-  `func` by `make formal-lost` (28 of 28 runs as expected) or `make
-  formal-window` (5 of 5). The hand-made mutants on the 2.1 RTL (`make
-  feature-mutants`): lane enable 17 of 19, the two survivors proved
-  equivalent; lock loss and revision 26 of 26.
-- Releases 1.0, 1.1 and 1.2 at their commits, each signed off there by
-  `make signoff` (doc/releases.rst).
+  false-path proofs, the pad ring (release 2.1's chip against release
+  1.2's, the derivative by side, order, package pins and analog pads), and
+  equivalence of the routed levels with the RTL. Each is seen to fail on
+  its bad input in CI.
+- The stricter antenna probe on both chips' GDS: 0 markers on each (run
+  release-3.0, `make antenna-strict`).
+- Drawn mutants at all configurations that run them: lane 30 of 30 and 18
+  of 20, both chips 29 of 30 and 18 of 20, each chip's survivors proved
+  equivalent by `make formal-lost` and `make formal-window` at the default
+  depth.
+- Releases 1.0 to 2.1 at their commits, each signed off there by `make
+  signoff` (doc/releases.rst).
 
 ### Open
 - Release 2.1's area targets (two rows of `signoff/pending`): the routed
-  lane's standard cells are 3.3% and the chip's 3.6% below release 2.0's,
-  against 5%. The lane's scan flip-flops are 58.7% of its cells, and the
-  chip's routed area moved by up to 2,000 um2 with each change of its
-  placement (run recovery-1).
-- The chip's hold margin is +0.007 ns, at the record FIFO's write address at
-  the fast corner; the ECO's later reroutes took most of its 0.05 ns margin
-  back.
+  lane's standard cells are 3.3% below release 2.0's, and release 2.1's
+  chip's 3.6% in release 2.1 and 4.0% at release 3.0, against 5%. The
+  lane's scan flip-flops are 58.7% of its cells, and the chip's routed
+  area moved by up to 2,000 um2 with each change of its placement (run
+  recovery-1).
+- The flow's own extraction reads hold at the fast corner up to 0.061 ns
+  above sign-off's (run release-3.0-1), so the ECO's hold margin of
+  0.12 ns stands in for the gap; the flow does not read sign-off's
+  parasitics.
+- The write buffer allows for the 1,024-record macro's datasheet access,
+  which gives no write cycle time; the macro's provider is to confirm it
+  (integration notes).
+- The proofs of the survivors ran at the default depth only, and the bench's
+  bounds check on `FIFO_LEVEL` before each reset was never seen failing on
+  its own (verification plan, section Deep-FIFO derivative).
 - The front end's timing and its TDC's lock at 150 MHz are assumptions
   until its owners confirm them (integration notes, section Front-end
   macro). The 150 MHz grade must not be sold before.
@@ -144,8 +148,8 @@ stays buildable at f05e0eb (doc/releases.rst).
   no bench checks it (verification plan, section Lane survivors of release
   2.0). The sign-off command still counts the proved survivors, since its
   own proof does not settle them.
-- The benches list every RTL file and fix `CHIP_ID` (verification plan,
-  section Speed grades).
+- The benches list every RTL file (verification plan, section Speed
+  grades).
 - Release 1.2's chip goal of 0 cells added stays open at its own commit (a
   limit of the sign-off command, `tool:` in that commit's pending list):
   the spare high tie counts as added once its output gets a net.
@@ -163,32 +167,38 @@ stays buildable at f05e0eb (doc/releases.rst).
 - In a two-state simulation from a random start, the lanes' RTL can keep
   random values in registers behind closed clock gates (verification plan,
   section Random starts).
-- The die is 2,333 x 2,287 um against the plan's 2,000 um, because the pad
-  ring is 380 um deep a side where the plan assumed about 230 um. It meets
-  the outline that 52% utilization gives.
+- Release 2.1's die is 2,333 x 2,287 um and the derivative's 2,333 x
+  2,536 um, against the plan's 2,000 um, because the pad ring is 380 um
+  deep a side where the plan assumed about 230 um. Each meets its outline
+  goal.
 - The bond wires for a 10 x 10 mm QFN are 3.5 to 5.0 mm long and up to
-  44.5 degrees from the side's normal (Bond-out), which no limit of this
-  repository judges.
+  44.5 degrees (release 2.1) and 45.2 degrees (the derivative's `det[8]`)
+  from the side's normal, which no limit of this repository judges.
+- The trial route after the derivative's placement left 1 track over on
+  one edge at the channel crossing (run deep-place-1); the global route
+  behind the tree, which gates routing, left none.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbenches, coverage and mutants of both levels, both levels' testbenches at 6.666 ns, model tests, both 2.1 levels from synthesis (the lane to its final layout, the chip through placement), equivalence, early sign-off, the floorplan check, the spare, pad ring, scan, grade-constraint and marker-count bad cases, the own checks on the placed chip and the property proofs |
-| `make signoff` | builds both levels of release 2.1 from the RTL, runs the four sign-off configurations one at a time and every own check at both grades, and prints each verdict; `SIGNOFF_JOBS` (default 8) sets the sign-off command's cores |
-| `make handoff` | collects the hand-off views of both grades and the front end's boundary reports under `build/handoff/`, after `make signoff` |
-| `make bondout` | writes the bond-out table from the final layout |
-| `make cases` | regenerates the testbench cases of both levels from the reference model at both grades |
-| `make bench-bad` | the testbench runs that must fail: a wrong revision, loop latency or period at the chip, and lane cases run at the wrong period or with a word of their schedule or a symbol end missing or wrong |
-| `make lane-final`, `make chip-final` | runs a level of release 2.1 from synthesis to its final layout |
-| `make check-padring` | compares the chip's pad ring and bond-out with release 1.2's |
-| `make antenna-strict` | runs the kit's antenna deck on the chip GDS with drivers that only a higher metal joins counted too, and fails on any marker |
+| `make ci` | the test command: testbenches, coverage and mutants of the lane and both chips, the testbenches at 6.666 ns, model tests, the lane from synthesis to its final layout, both chips through placement with the early sign-off run, the deep-FIFO derivative's placed netlist proved equal to the RTL at depth 1,024 and its floorplan checks, the spare, pad ring, scan, grade-constraint and marker-count bad cases, the own checks on the placed chip and the property proofs |
+| `make signoff` | builds the lane once and both chips from the RTL, runs the six sign-off configurations one at a time and every own check of both chips at both grades, and prints each verdict; `SIGNOFF_JOBS` (default 8) sets the sign-off command's cores |
+| `make handoff` | collects the hand-off views of both products at both grades and the front end's boundary reports under `build/handoff/`, after `make signoff` |
+| `make bondout`, `make bondout-deep` | write each product's bond-out table from its final layout |
+| `make cases` | regenerates the testbench cases of the lane and both chips from the reference model at both grades |
+| `make bench-bad` | the testbench runs that must fail: a wrong revision, loop latency or period at the chip, each product's cases on the other chip, a FIFO that writes on consecutive edges, a wrong refusal prediction, and lane cases run at the wrong period or with a word of their schedule or a symbol end missing or wrong |
+| `make lane-final`, `make chip-final`, `make chip-deep-final` | runs the lane or a chip from synthesis to its final layout; `make chip-deep-X` runs `chip-X` for the deep-FIFO derivative in `build/chip_deep` |
+| `make chip-place-paths`, `make chip-final-paths` | the chip's long paths (FIFO read, capture bank into each lane, `rst_n` into each lane in mode `shift`) at both grades, placed or final |
+| `make check-padring`, `make check-padring-order` | compare the chip's pad ring with release 1.2's, whole or by each pad's side and order, the package pins and the analog pads |
+| `make chip-equiv-2-1`, `make compare-2-1-layout` | prove release 2.1's chip at the head equal to release 2.1's RTL, and compare its final DEF with release 2.1's (`RELEASE_2_1_DEF=`) |
+| `make antenna-strict` | runs the kit's antenna deck on a chip's GDS (`CHIP_PRODUCT=chip_deep` for the derivative) with drivers that only a higher metal joins counted too, and fails on any marker |
 | `make feature-mutants` | runs the chip runs of the lane-enable and lock-loss logic on hand-made mutants of it |
 | `make formal-lost` | proves on the RTL that no decision is lost, and each proof's bad case |
 | `make formal-window` | proves on the RTL that a lost reset of a lane's window-read request or acknowledge register changes no output in mode `func`, and each proof's bad case |
-| `make checks` | the project's own checks on the routed chip; `CHECK_GRADE=133` or `150` sets the grade of the checks that depend on it |
+| `make checks` | the project's own checks on the routed chip; `CHECK_GRADE=133` or `150` sets the grade of the checks that depend on it, and `CHIP_PRODUCT=chip_deep` the product |
 | `make path-report-chip`, `make path-report-lane` | the worst paths and the exceptions for the run records |
-| `make images` | the 2.1 layout pictures of this page |
+| `make images` | the layout pictures of this page and the records |
 
 The sign-off command `signoff` is a tool that the project needs; only its
 SIGNOFF PASS verdict counts as signed off. The synthesis, layout, simulation
@@ -199,8 +209,9 @@ packages the checks use and runs `make ci`.
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
 integration notes for the package, board and front-end teams in
-[doc/integration.rst](doc/integration.rst) with the bond-out in
-[doc/bondout.rst](doc/bondout.rst), the verification plan in
+[doc/integration.rst](doc/integration.rst) with the bond-outs in
+[doc/bondout.rst](doc/bondout.rst) and
+[doc/bondout_deep.rst](doc/bondout_deep.rst), the verification plan in
 [doc/verification.rst](doc/verification.rst), the design review table in
 [doc/design_review.rst](doc/design_review.rst), the engineering changes of
 releases 1.1 and 1.2 in [doc/eco.rst](doc/eco.rst), the list of releases in
