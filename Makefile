@@ -59,7 +59,7 @@ help:
 	@echo "hand-off: make handoff (views under build/handoff, listed in its MANIFEST), make bondout"
 
 # Checks on every landing
-ci: ci-bench ci-model ci-lane ci-chip ci-checks ci-eco formal-lost formal-window ci-chip-deep
+ci: ci-bench bench-resets ci-model ci-lane ci-chip ci-checks ci-eco formal-lost formal-window ci-chip-deep
 
 # Own checks on the placed chip, and each on its bad case
 ci-checks: ci-chip

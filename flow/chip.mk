@@ -45,7 +45,7 @@ $(CHIP_BUILD)/%: THREADS := 6
 
 .PHONY: chip-equiv chip-equiv-place chip-early chip-macro-timing
 .PHONY: chip-views chip-views-check chip-synth chip-floorplan chip-pdn chip-stitch chip-place \
-        chip-image chip-cts chip-grt chip-route chip-eco chip-final ci-chip chip-equiv-2-1
+        chip-image chip-cts chip-grt chip-route chip-eco chip-final ci-chip chip-equiv-2-1 chip-crossings-place
 
 # Front-end views
 $(CHIP_VIEWS) &: views/photon_fe/make_views.tcl
@@ -172,7 +172,11 @@ chip-image: $(CHIP_BUILD)/5_place.png
 chip-early: signoff/$(CHIP_SIGNOFF_150).toml $(CHIP_BUILD)/5_place.def
 	signoff run signoff/$(CHIP_SIGNOFF_150).toml --early $(CHIP_BUILD)/5_place.def --out $(CHIP_BUILD)/early
 
-ci-chip: chip-views-check chip-place chip-early
+# Check the clock-domain crossings of the placed chip, which holds the scan chains already
+chip-crossings-place: signoff/$(CHIP_SIGNOFF).toml $(CHIP_BUILD)/5_place.def
+	signoff run signoff/$(CHIP_SIGNOFF).toml --only crossings -D chip=$(CHIP_BUILD)/5_place --out $(CHIP_BUILD)/crossings_place
+
+ci-chip: chip-views-check chip-place chip-early chip-crossings-place
 
 # Prove the routed chip equal to the RTL, with scan held off
 CHIP_CLOCKS := core_clk out_clk spi_sck

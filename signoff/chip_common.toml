@@ -86,10 +86,24 @@ modes = ["func"]
 reason = "SPI request registers and acknowledge synchronizer on the raw reset; the host keeps spi_cs_n high around a reset release, which holds the frame counter at zero, so every spi_sck edge near the release loads the reset value again"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reset_control.datapath_q"]
+to = ["u_core.u_reset_control.u_datapath_out_sync.*"]
+reason = "core soft reset into out_clk, where its synchronized copy clears the FIFO read side just after an out_clk edge"
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_regfile.output_soft_reset", "u_core.u_reset_control.datapath_q", "u_core.u_reset_control.u_out_reset_sync.rst_sync_n"]
+from = ["rst_n"]
+to = ["u_core.u_reset_control.u_core_reset_sync.*", "u_core.u_reset_control.u_out_reset_sync.*"]
 modes = ["func"]
-reason = "pin and soft resets asserted asynchronously and released through a reset synchronizer of each domain"
+reason = "pin reset asserted asynchronously on every register and released through the reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_regfile.output_soft_reset", "u_core.u_reset_control.u_out_reset_sync.rst_sync_n"]
+to = ["u_core.u_reset_control.u_out_reset_sync.*", "u_core.u_reset_control.u_fifo_write_reset_sync.*"]
+modes = ["func"]
+reason = "output soft reset, set by a core_clk register, asserted asynchronously on the serializer and both FIFO sides with their pointer synchronizers, and released through the reset synchronizer of each domain"
 
 [[crossing]]
 scheme = "qualified"

@@ -7,9 +7,10 @@ LANE_BAD := bench-schedule-bad bench-meta-short-bad bench-push-bad bench-freeze-
   bench-lane-period-bad
 
 DEPTH_BAD := bench-deep-depth-bad bench-chip-depth-bad bench-write-cycle-bad bench-refusal-bad
+RESET_BAD := bench-read-reset-bad
 
-.PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad bench-loss-bad bench-loop-bad $(LANE_BAD) $(DEPTH_BAD)
-bench-bad: bench-revision-bad bench-latency-bad bench-period-bad bench-loss-bad bench-loop-bad $(LANE_BAD) $(DEPTH_BAD)
+.PHONY: bench-bad bench-revision-bad bench-latency-bad bench-period-bad bench-loss-bad bench-loop-bad $(LANE_BAD) $(DEPTH_BAD) $(RESET_BAD)
+bench-bad: bench-revision-bad bench-latency-bad bench-period-bad bench-loss-bad bench-loop-bad $(LANE_BAD) $(DEPTH_BAD) $(RESET_BAD)
 
 comma := ,
 
@@ -122,6 +123,41 @@ bench-write-cycle-bad:
 	! $(SIM) $(BENCH_BAD_OUT)/files_deep_unbuffered.f ppmrx_chip_tb +case=stalls \
 	  +case_root=tests/cases/chip_deep_150/ +period_ns=6.666 > $(BENCH_BAD_OUT)/write_cycle.log 2>&1
 	grep -q "record FIFO store: write enable high on two consecutive edges" $(BENCH_BAD_OUT)/write_cycle.log
+
+# Runs with resets under the reset checks
+# The checks bind into the reset control's RTL, so they run here rather than under sign-off,
+# which also simulates the netlists.
+BENCH_RESET_OUT ?= build/bench_resets
+RESET_CASES := resets kchange gains enable_resets stalls
+RESET_CONFIGS := chip chip_150 chip_deep chip_deep_150
+RESET_RUNS := $(foreach config,$(RESET_CONFIGS),$(foreach case,$(RESET_CASES),$(BENCH_RESET_OUT)/$(config)/$(case).log))
+
+bench_files = $(if $(findstring deep,$(1)),tb/chip/files_deep.f,tb/chip/files.f)
+bench_period = $(if $(findstring 150,$(1)),6.666,7.5)
+
+.PHONY: bench-resets
+bench-resets:
+	$(MAKE) -j4 $(RESET_RUNS)
+	@echo "bench-resets: $(words $(RESET_RUNS)) runs passed"
+
+$(BENCH_RESET_OUT)/%.log: FORCE
+	mkdir -p $(@D)
+	$(SIM) $(call bench_files,$(*D)) ppmrx_chip_tb +case=$(*F) +case_root=tests/cases/$(notdir $(*D))/ \
+	  +period_ns=$(call bench_period,$(notdir $(*D))) > $@ 2>&1 || { tail -n 20 $@; exit 1; }
+	grep -q "^BENCH PASS" $@
+
+# Run the reset run on a copy of the reset control whose core soft reset clears the FIFO read
+# side straight from core_clk. The reset checks must stop the run.
+bench-read-reset-bad:
+	mkdir -p $(BENCH_BAD_OUT)
+	sed 's#^    .rst_n(fifo_read_source_n),#    .rst_n(fifo_source_n),#' rtl/chip/ppmrx_reset_control.sv \
+	  > $(BENCH_BAD_OUT)/reset_control_async.sv
+	! grep -q "fifo_read_source_n)," $(BENCH_BAD_OUT)/reset_control_async.sv
+	sed 's#^rtl/chip/ppmrx_reset_control.sv$$#$(BENCH_BAD_OUT)/reset_control_async.sv#' tb/chip/files.f \
+	  > $(BENCH_BAD_OUT)/files_async_reset.f
+	grep -q "^$(BENCH_BAD_OUT)/reset_control_async.sv$$" $(BENCH_BAD_OUT)/files_async_reset.f
+	! $(SIM) $(BENCH_BAD_OUT)/files_async_reset.f ppmrx_chip_tb +case=resets > $(BENCH_BAD_OUT)/read_reset.log 2>&1
+	grep -q "FIFO read side: core soft reset asserted [0-9.]* ns after the last out_clk edge" $(BENCH_BAD_OUT)/read_reset.log
 
 # Run the deep-FIFO stall run with a prediction for segment 1 that puts lane 0's first refused
 # record one later and the level before it one lower than the model does

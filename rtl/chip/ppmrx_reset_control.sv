@@ -21,6 +21,8 @@ module ppmrx_reset_control (
   logic out_source_n;
   logic out_sync_n;
   logic fifo_source_n;
+  logic datapath_out_n;
+  logic fifo_read_source_n;
   logic fifo_write_sync_n;
   logic fifo_read_sync_n;
   logic spi_frame_n;
@@ -75,7 +77,7 @@ module ppmrx_reset_control (
     .clk_out(out_rst_n)
   );
 
-  // reset both FIFO sides from either domain
+  // reset the FIFO write side from either domain
   assign fifo_source_n = datapath_rst_n && out_rst_n;
 
   ppmrx_reset_sync u_fifo_write_reset_sync (
@@ -91,9 +93,20 @@ module ppmrx_reset_control (
     .clk_out(fifo_write_rst_n)
   );
 
+  // Bring the core soft reset to the read side at an out_clk edge. Cleared at
+  // any phase, the read-ahead record would reach the serializer torn.
+  ppmrx_sync u_datapath_out_sync (
+    .clk(out_clk),
+    .rst_n(out_rst_n),
+    .d(datapath_rst_n),
+    .q(datapath_out_n)
+  );
+
+  assign fifo_read_source_n = datapath_out_n && out_rst_n;
+
   ppmrx_reset_sync u_fifo_read_reset_sync (
     .clk(out_clk),
-    .rst_n(fifo_source_n),
+    .rst_n(fifo_read_source_n),
     .rst_sync_n(fifo_read_sync_n)
   );
 

@@ -44,4 +44,5 @@ rtl/chip/ppmrx_core.sv
 tb/chip/photon_stream_pkg.sv
 views/photon_fe/photon_fe_model.sv
 rtl/chip/ppmrx_chip.sv
+tb/chip/ppmrx_reset_checks.sv
 tb/chip/ppmrx_chip_tb.sv
