@@ -90,14 +90,18 @@ Figure                                                       133.3 MHz   150 MHz
 ===========================================================  ==========  ==========
 record bus load, nominal symbols (32 cycles)                 67%         75%
 record bus load at the loop filter's clamp (25 cycles)       85%         96%
-receiver stall that the 256-record FIFO always covers        15.12 us    13.44 us
+receiver stall that a drained 256-record FIFO always covers  15.12 us    13.44 us
+drain time after that stall, nominal symbols                 31 us       41 us
 ===========================================================  ==========  ==========
 
 The FIFO holds 64 symbols of records, but the rise of ``out_ready`` and
 the places that reads free each pass a synchronizer, so the stall that it
-always covers is 63 symbols long. A
-receiver that stalls for 15 us, which 133.3 MHz takes, loses 24 to 28
-records at 150 MHz, and ``EVENTS[4]`` reports the overflow. The front end's
+always covers is 63 symbols long when it begins with the FIFO drained. A
+second stall before the FIFO has drained can overflow it. The drain takes
+longer at the clamp, where the bus has only 15% (133.3 MHz) and 4%
+(150 MHz) to spare. A receiver that stalls for 15 us from a drained FIFO,
+which 133.3 MHz takes, loses 24 to 28 records at 150 MHz, and
+``EVENTS[4]`` reports the overflow. The front end's
 timing at 150 MHz is an assumption until its owners confirm it (section
 Front-end macro). The first timing of the 1.2 layouts at 6.666 ns (run
 grade-1) failed inside the lanes and on one register read. Release 2.0
@@ -154,13 +158,18 @@ figure is about a fifth shorter there. Plan your receiver by these figures,
 which the specification's section Speed grades derives.
 
 =====================================================  ==========  ==========
-Receiver stall that the FIFO always covers             133.3 MHz   150 MHz
+Receiver stall that a drained FIFO always covers       133.3 MHz   150 MHz
 =====================================================  ==========  ==========
 release 2.1's chip, 63 symbols of 32 cycles            15.12 us    13.44 us
 release 2.1's chip, 63 symbols at the clamp            11.81 us    10.50 us
 deep-FIFO derivative, 255 symbols of 32 cycles         61.2 us     54.4 us
 deep-FIFO derivative, 255 symbols at the clamp         47.81 us    42.50 us
 =====================================================  ==========  ==========
+
+After a full covered stall of nominal symbols the FIFO takes about 31 us
+to drain at 133.3 MHz and 41 us at 150 MHz on release 2.1's chip, and four
+times as long on the derivative. It takes longer at the clamp, where the
+bus has only 15% and 4% to spare.
 
 The derivative's memory macro (``RM_IHPSG13_2P_1024x32_c2_bm_bist``) has a
 datasheet that calls its access one cycle and gives 7.48 ns from clock to

@@ -655,6 +655,8 @@ receiver stall, 256 records, 63 symbols of 32 cycles            15.12 us     13.
 receiver stall, 256 records, 63 symbols of 25 cycles            11.81 us     10.50 us
 receiver stall, 1,024 records, 255 symbols of 32 cycles         61.2 us      54.4 us
 receiver stall, 1,024 records, 255 symbols of 25 cycles         47.81 us     42.50 us
+drain after a covered stall, 256 records, 32-cycle symbols      31 us        41 us
+drain after a covered stall, 1,024 records, 32-cycle symbols    123 us       164 us
 shortest lock drop that is always seen (period + 1.0 ns)        8.5 ns       7.666 ns
 latest record after the symbol end, k = 6 (55 edges)            412.5 ns     366.6 ns
 core side of a window read over SPI (31 cycles)                 232.5 ns     206.6 ns
@@ -667,10 +669,21 @@ synchronizer, and the places that reads free reach the write side through
 the read pointer's synchronizer, so a stall of a full 64 symbols can
 overflow the FIFO, and the stall that it always covers is 63 symbols
 long. The deep-FIFO derivative's 1,024 records are 256 symbols, and by the
-same rule it always covers 255. At the filter's clamp a symbol lasts no
+same rule it always covers 255. Both figures hold for a stall that begins
+with the FIFO drained. At the filter's clamp a symbol lasts no
 less than 25 cycles, about a fifth less than the nominal 32, and the stall
-that each FIFO covers shrinks in the same proportion. A 15 us stall, which
-release 2.1's FIFO covers at 133.3 MHz, drops 24 to 28 records at 150 MHz.
+that each FIFO covers shrinks in the same proportion. A 15 us stall from a
+drained FIFO, which release 2.1's chip covers at 133.3 MHz, drops 24 to 28
+records at 150 MHz.
+
+After a full covered stall the FIFO holds about 252 records. It drains at
+the bus's 25 records a microsecond less the record rate, which is 16.7
+records a microsecond at 133.3 MHz and 18.75 at 150 MHz with nominal
+symbols. It is therefore drained again only after about 31 us or 41 us, and
+the derivative after four times as long. A second stall in that time can
+overflow the FIFO. At the clamp the bus has only 15% (133.3 MHz) and 4%
+(150 MHz) to spare, and the drain takes longer still.
+
 The lock-loss margin of 1.0 ns beyond the period (the first stage's setup
 and hold window, the clock uncertainty and margin) is the same at both
 grades. The SPI window read
@@ -1479,11 +1492,14 @@ receiver must accept three bytes after it deasserts ready.
 Four lanes give four records a symbol. At the nominal 32 cycles (240 ns) the
 output bus needs 160 ns of every 240 ns, and at the shortest symbol of 25
 cycles (187.5 ns) it still needs only 160 ns. Release 2.1's 256 records
-cover any stall of the receiver of up to 63 nominal symbols, 15.12 us, and
-the deep-FIFO derivative's 1,024 records up to 255, 61.2 us. A stall of a
-full 64 or 256 symbols can overflow them, because the rise of ready and the
-freed places each pass a synchronizer. The section Speed grades gives the
-figures at 150 MHz and at the filter's clamp.
+cover any stall of the receiver that begins with the FIFO drained, up to 63
+nominal symbols (15.12 us), and the deep-FIFO derivative's 1,024 records
+such a stall of up to 255 (61.2 us). A stall of a full 64 or 256 symbols
+can overflow them, because the rise of ready and the freed places each pass
+a synchronizer. After a full covered stall the FIFO takes about 31 us to
+drain at 133.3 MHz with nominal symbols, and four times as long in the
+derivative, so a second stall within that time can overflow it. The section
+Speed grades gives the figures at 150 MHz and at the filter's clamp.
 
 FIFO read path
 ~~~~~~~~~~~~~~
