@@ -302,12 +302,10 @@ k    ``dec_ready``, edge            Record, edge
 6    s_close + 29 to s_close + 42   s_close + 37 to s_close + 55
 ===  =============================  =============================
 
-These bounds hold while every decision in the demapper has the same k. After
-a write of ``SYMBOL_K`` the lanes take the new k at their own symbol ends,
-so for a while decisions of both values meet in the demapper. A decision of
-k behind three decisions at ``K_MAX`` gets ``dec_ready`` up to 2 ``K_MAX`` + 3
-= 15 edges after it is shown, and its record up to 22 + k edges after it is
-shown (s_close + 49 + k).
+A ``SYMBOL_K`` write is carried out only while the core soft reset is set
+(interface specification, section Outcome of each access), so every lane
+takes the new k at its edge 0 and every decision in the demapper has the
+same k, as these bounds require.
 
 The latest edges are reached when three other lanes are served first. The
 round-robin order puts a lane last when it was the last one served, the
