@@ -15,7 +15,8 @@ Chip pads
 ==================  =====  ====================  ====================================================
 Pad                 Dir    Clock                 Function
 ==================  =====  ====================  ====================================================
-``det[15:0]``       in     none                  detector inputs, analog pads straight to the macro
+``det[15:0]``       in     none                  detector inputs, analog pads straight to the macro,
+                                                 pixel p of lane i on ``det[4i + p]``
 ``core_clk``        in     ``core_clk``          133.3 MHz core clock
 ``out_clk``         in     ``out_clk``           100 MHz output clock
 ``rst_n``           in     async                 chip reset, active low
@@ -251,8 +252,10 @@ and, in the derivative, the records in the write buffer.
 
 ``spi_irq`` is high while any bit of ``EVENTS`` and ``IRQ_ENABLE`` are both
 set. Writing 1 to a bit of ``EVENTS`` clears it. ``WINDOW`` spans 0x1000 to
-0x17FF. A write to a read-only register, ``WINDOW`` included, returns done
-and changes nothing. A read of ``LANE_SLIP`` returns done with data 0.
+0x17FF. No reset clears the count windows, so after a reset a location
+holds no defined symbol's counts until its symbol has been written. A write
+to a read-only register, ``WINDOW`` included, returns done and changes
+nothing. A read of ``LANE_SLIP`` returns done with data 0.
 
 ``STATUS[1]`` is high from a write of ``FE_CONFIG`` until the macro has
 taken the word, and from the release of ``rst_n`` until the reset
@@ -300,6 +303,9 @@ serializer, the one read ahead for the serializer included. In the
 derivative it also counts the records that wait in the write buffer, up to
 two, which the memory has not yet written. It follows the read side about
 three core cycles late, because the read pointer passes a synchronizer.
+The serializer takes a record from the FIFO at the ``out_clk`` edge that
+launches its first byte, so no record is held outside the FIFO's count
+before it begins.
 
 Outcome of each access
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -347,6 +353,17 @@ file takes the access at edge r + 2 and carries it out at edge r + 3: a
 write changes its register there, and a read registers its data there. A
 window read asks the lane at edge r + 3 and answers when the lane has
 served it (specification, section Diagnostic read).
+
+A read of ``LANE_SYMBOL``, ``LANE_FREEZE_SYM`` or ``LANE_FREQ`` registers
+at edge r + 3 the lane's ``stat_symbol``, ``stat_freeze_symbol`` or
+``stat_freq`` of cycle r + 2. ``LANE_STATUS[1:0]`` and ``STATUS[7:4]``
+return the lane's ``stat_frozen`` and ``stat_slip_pending`` of cycle r + 1,
+because the register file registers those two first. ``LANE_STATUS[1]`` is
+also high from the accepted ``LANE_SLIP`` write on (section Register map).
+
+The register file drives the lanes' ``cfg_*`` inputs straight from its
+registers. A write of ``LOOP_GAIN``, ``FREEZE`` or ``LANE_SLIP`` carried out
+at edge w is therefore registered by the running lanes at edge w + 1.
 
 The slave passes one access at a time. A frame whose request finds the
 previous request not yet acknowledged is not passed to the core and returns
@@ -402,6 +419,11 @@ A byte is transferred on each rising edge of ``out_clk_fwd`` with
 ``out_valid`` high. A record's bytes may be separated by cycles with
 ``out_valid`` low when ``out_ready`` is low. After you deassert
 ``out_ready``, accept up to three more bytes.
+
+When the FIFO is empty, the first byte of a record is launched at the
+fifth or sixth rising edge of ``out_clk`` after the ``core_clk`` edge at
+which the FIFO accepts the record, provided that ``out_ready`` is high for
+the last three ``out_clk`` cycles before that launch.
 
 The record FIFO holds 256 records in release 2.1's chip and 1,024 in the
 deep-FIFO derivative, counting the one that is read ahead for the serializer

@@ -559,10 +559,12 @@ output soft reset   serializer, FIFO read side, and the FIFO write pointer
 
 Each soft reset leaves the other clock domains running. The output soft
 reset stops the bus while the lanes and the demapper go on deciding, and
-their records are dropped until the FIFO write side leaves reset. The core
-soft reset stops the lanes while the serializer, the register file and the
-SPI slave go on. The macro is never reset, so no reset of the chip makes its
-lock fall, and its configuration word through the soft resets.
+their records are dropped until the FIFO write side leaves reset. The
+serializer leaves the output soft reset at the second or third rising edge
+of ``out_clk`` after the ``core_clk`` edge that clears ``CONTROL[1]``. The
+core soft reset stops the lanes while the serializer, the register file
+and the SPI slave go on. The macro is never reset, so no reset of the chip
+makes its lock fall, and its configuration word through the soft resets.
 
 Both soft resets reach the FIFO write side asynchronously. The output soft
 reset reaches it at the ``core_clk`` edge that sets ``CONTROL[1]``, and the
