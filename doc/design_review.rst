@@ -173,9 +173,9 @@ R20.6  low      The plan gave the new registers a reset of 0,   The offsets rese
                 3, and the multiply strobe's reset was not      FREQ_NOM. Every new register is reset by the lane's
                 stated.                                         ``rst_n``.
 R20.7  low      The plan's schedule left out figures that move: The specification and the interface document give    Lane runs (``stat_freq`` from meta word 3);
-                ``stat_freq`` from s_close + 32, the latest     each once.                                           the model's tests of the record bounds.
-                record at k = 6 (55 edges), the mixed-k bound
-                s_close + 49 + k, word 15 at s_close + 4 and 6
+                ``stat_freq`` from s_close + 32, the latest     each once. k changes only under the core soft reset, the model's tests of the record bounds.
+                record at k = 6 (55 edges), the mixed-k bound   so every decision in the demapper has the same k and
+                s_close + 49 + k, word 15 at s_close + 4 and 6  no mixed-k bound applies.
                 cycles left of 32.
 R20.8  low      The sections Revision and Spare cells described Both are written for 2.0: bit 9 comes from a high    Chip runs' ``REVISION`` check; make check-
                 release 1.2's metal change, with bits on spare  tie of the RTL, and the spare groups are designed    spares on both final layouts.

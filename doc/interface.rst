@@ -387,8 +387,8 @@ Event                             Effect on records
 ================================  ==============================================================
 core soft reset set               The lanes and the demapper stop and lose their decisions. The
                                   FIFO drops every record, the one read ahead for the
-                                  serializer included. A record that the serializer has begun
-                                  to send completes.
+                                  serializer included. A record that the serializer has taken
+                                  before the reset reaches the FIFO's read side is sent whole.
 output soft reset set             The serializer stops at once, without waiting for
                                   ``out_clk``, so a record can end between bytes and the last
                                   byte can be cut short. The FIFO drops every record.

@@ -550,10 +550,10 @@ Reset               Effect
 ==================  ============================================================
 ``rst_n`` (pin)     everything; released through one synchronizer each for
                     ``core_clk`` and ``out_clk``
-core soft reset     lanes, demapper, FIFO write side, and the FIFO read pointer
-                    through a synchronizer
-output soft reset   serializer, FIFO read side, and the FIFO write pointer
-                    through a synchronizer
+core soft reset     lanes, demapper and FIFO write side, and the FIFO read side
+                    through a synchronizer on ``out_clk``
+output soft reset   serializer, FIFO read side, and the FIFO write side, which
+                    leaves reset through a synchronizer on ``core_clk``
 ``spi_cs_n`` high   SPI frame logic
 ==================  ============================================================
 
@@ -575,9 +575,19 @@ buffer's records included), and when it finds the FIFO full it does not set
 the overflow flag. A record refused at an earlier edge sets
 the flag, and ``EVENTS[4]`` takes it at the next edge, even when that is
 the edge of the reset. The write side leaves reset at the second
-``core_clk`` edge after the serializer (output soft reset) or the lanes
-(core soft reset) have left reset, and takes a record from its first
-cycle on.
+``core_clk`` edge after the lanes have left the core soft reset, and at the
+second or third after the serializer has left the output soft reset, and
+takes a record from its first cycle on.
+
+The core soft reset reaches the FIFO read side through a two-stage
+synchronizer on ``out_clk``, just after the second or third rising edge of
+``out_clk`` after the ``core_clk`` edge at which it reaches the write side.
+A record that the serializer takes from the FIFO at that edge or earlier is
+sent whole, and the record read ahead after it is dropped. The output soft
+reset and ``rst_n`` reach the read side and the serializer at once. After
+the core soft reset the read side leaves reset at the fourth or fifth
+rising edge of ``out_clk`` after the lanes, and records written before
+then wait in the FIFO.
 
 The register file is reset only by ``rst_n``, so settings and sticky
 flags survive the soft resets. A port whose logic is in reset accepts

@@ -954,10 +954,11 @@ Reset               Resets                      Leaves running           Mid-tra
                                                                          FIFO half full            ``kchange`` and ``gains``:
                                                                                                    a pulse in the lanes'
                                                                                                    first cycle of segment 0
-core soft reset     lanes, demapper, both FIFO  register file, SPI,      ``resets``, ``kchange``,  ``kchange`` segments 1 and
-                    sides, from one edge after  serializer (a record     ``gains``,                2 and ``gains`` segment 1:
-                    the ``CONTROL`` write       begun completes),        ``enable_resets``;        a pulse in the lanes'
-                                                macro                    ``stalls`` against a      first cycle.
+core soft reset     lanes, demapper, FIFO       register file, SPI,      ``resets``, ``kchange``,  ``kchange`` segments 1 and
+                    write side from one edge    serializer (a record     ``gains``,                2 and ``gains`` segment 1:
+                    after the ``CONTROL``       taken completes),        ``enable_resets``;        a pulse in the lanes'
+                    write, FIFO read side at    macro                    ``stalls`` against a      first cycle.
+                    an ``out_clk`` edge
                                                                          full FIFO; in the         ``enable_resets``: a
                                                                          derivative ``resets``     ``LANE_ENABLE`` write in
                                                                          with the FIFO half full   the frame after the release
@@ -982,6 +983,22 @@ lane ``rst_n``      the whole lane but its      the count-window SRAM    lane be
 
 In the chip the lanes' ``rst_n`` is the core soft reset, so the chip runs
 of that row apply to the lanes as well.
+
+The serializer has no reset of its own from the core soft reset, so the
+FIFO read side must take that reset in step with ``out_clk``. In the
+project's own runs of the chip bench a checker is bound into the reset
+control. It stops the run with ``FIFO read side: core soft reset asserted
+T ns after the last out_clk edge`` when the read side's reset falls while
+``rst_n`` and the output soft reset are clear, at any time but that of an
+``out_clk`` edge. ``make bench-resets`` runs ``resets``, ``kchange``,
+``gains``, ``enable_resets`` and ``stalls`` under it for both products at
+both grades. The checker is not part of the sign-off runs, which simulate
+the netlists too. ``make bench-read-reset-bad`` runs ``resets`` on a copy
+of the reset control that clears the read side straight from the core soft
+reset, and must fail with that message. The clock-domain crossing check
+covers the same fault in the netlist: its reset entries name only the pin
+reset and the output soft reset, so a path from ``datapath_q`` into the
+read side's reset synchronizer is reported unlisted.
 
 The ``resets`` run releases its 32 output soft resets with the write's
 request edge at cycles 0 to 31 of a lane symbol, and moves ``out_clk`` by a

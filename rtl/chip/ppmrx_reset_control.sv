@@ -94,7 +94,9 @@ module ppmrx_reset_control (
   );
 
   // Bring the core soft reset to the read side at an out_clk edge. Cleared at
-  // any phase, the read-ahead record would reach the serializer torn.
+  // any phase, the read-ahead record would reach the serializer torn. The write
+  // side clears a few gates after datapath_q, so the read side is in reset before
+  // the write pointer's jump can leave its synchronizer.
   ppmrx_sync u_datapath_out_sync (
     .clk(out_clk),
     .rst_n(out_rst_n),
