@@ -34,8 +34,8 @@ proc note {line} {
 note "# $kind, mode $mode, core_clk $period ns, slow corner"
 
 # Give the worst path through some pins, as slack, arrival and required time
-proc worst_through {label options} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$options]
+proc worst_through {label options {delay max}} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$options]
   if {![llength $paths]} {
     error "$label: no timed path"
   }
@@ -67,6 +67,17 @@ if {$mode eq "func"} {
   foreach {number lane} $lanes {
     worst_through "rst_n into lane $number" [list -from [get_ports rst_n] -to [get_pins $lane/rst_n]]
   }
+}
+
+# Time the core soft reset from its out_clk synchronizer through the FIFO read side's clears
+# into the serializer, at both edges. The timer leaves clear-to-output arcs out by default.
+if {$mode eq "func"} {
+  set sta_preset_clear_arcs_enabled 1
+  set options [list -from [get_cells u_core.u_reset_control.u_datapath_out_sync.q*] \
+    -to [get_pins u_core.u_serializer.*/D]]
+  worst_through "core soft reset into the serializer" $options
+  worst_through "the same, hold" $options min
+  set sta_preset_clear_arcs_enabled 0
 }
 
 # Report the record bus with the output clocks propagated, as placement times them
