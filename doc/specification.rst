@@ -1167,7 +1167,10 @@ derated by 5% each way (10% on the kit's analog pad, whose tables are the
 same at all corners). The three input clocks are asynchronous. Each
 crossing between them passes a synchronizer or carries data held until a
 synchronized handshake, and is bounded to one core clock period (7.5 ns,
-or 6.666 ns at the 150 MHz grade) without a hold check. In mode ``shift``
+or 6.666 ns at the 150 MHz grade) without a hold check. The core soft reset
+reaches ``out_clk`` through a two-stage synchronizer, and ``rst_n`` and the
+output soft reset are asserted asynchronously and released through a
+synchronizer of each domain (section Resets). In mode ``shift``
 ``core_clk`` runs at 40 ns with 1.2 ns uncertainty, two clock muxes put the
 ``out_clk`` and ``spi_sck`` domains on it, and the bounds on ``rst_n`` and
 ``lock`` are 6.666 ns at both grades.
