@@ -22,6 +22,7 @@ module ppmrx_reset_control (
   logic out_sync_n;
   logic fifo_source_n;
   logic datapath_out_n;
+  logic datapath_out_reset_n;
   logic fifo_read_source_n;
   logic fifo_write_sync_n;
   logic fifo_read_sync_n;
@@ -100,11 +101,18 @@ module ppmrx_reset_control (
   ppmrx_sync u_datapath_out_sync (
     .clk(out_clk),
     .rst_n(out_rst_n),
-    .d(datapath_rst_n),
+    .d(datapath_q),
     .q(datapath_out_n)
   );
 
-  assign fifo_read_source_n = datapath_out_n && out_rst_n;
+  ppmrx_clock_mux u_datapath_out_mux (
+    .clk_func(datapath_out_n),
+    .clk_test(rst_n),
+    .select_test(test_mode),
+    .clk_out(datapath_out_reset_n)
+  );
+
+  assign fifo_read_source_n = datapath_out_reset_n && out_rst_n;
 
   ppmrx_reset_sync u_fifo_read_reset_sync (
     .clk(out_clk),
