@@ -1196,7 +1196,12 @@ of at most 8 sinks, which is the fanout limit of the cells' Liberty, and is
 built to a skew target of 0.2 ns. It balances the lanes' clock pins by the
 tree delay that the lane's Liberty gives, and it delays the macro's ``clk``
 pin to the arrival at the registers. The ``out_clk`` and ``spi_sck`` trees
-hang behind their clock muxes.
+hang behind their clock muxes, whose test inputs take the trunk's end. The
+tree builder balances each of these trees alone, so in mode ``shift`` a
+short one can put its registers well ahead of the core's. The flow
+therefore puts ``sg13g2_buf_1`` buffers ahead of a mux's test input until
+its domain's earliest register is less than 0.12 ns ahead of the core's
+earliest register at the slow corner.
 
 The lane has a separate tree on ``clk`` with clusters of 8 sinks and a skew
 target of 0.15 ns. It has 183 buffers in five levels over 1,088 sinks
@@ -1413,6 +1418,12 @@ channel 200.34 um (53 rows) high in release 2.1's chip. The plan had 120
 and 180 um, at which the trial route after placement ran about 6,900
 tracks over the adjusted capacity, most of them along the vertical channel
 between the lanes' pin edges.
+
+Detailed routing starts from a global route with no edge over its adjusted
+capacity, but for one track on an edge that the router reports with free
+tracks. Release 2.1's chip needs that one track at the FIFO's upper left
+corner, outside the core, where wires between the demapper's cells above
+and below the macro pass.
 
 The vertical channel carries the pins of two lanes lengthwise, up to 380
 wires at the top of the lower lanes' pin band. It routes them on Metal2 and

@@ -111,6 +111,7 @@ report_cts
 # their own trees came on top of its whole delay, and their registers arrived about 0.7 ns after
 # the core's at slow. From the trunk's end the two trees take the place of the core tree's.
 set root [[[ord::get_db_block] findInst [get_name [lindex $trunk_cells end]]] findITerm X]
+set test_pins {}
 foreach port {out_clk spi_sck} {
   set mux [domain_mux $port]
   foreach pin [$mux getITerms] {
@@ -118,6 +119,7 @@ foreach port {out_clk spi_sck} {
     if {[$pin isInputSignal] && $net ne "NULL" && $net ne [pad_core_net $port] && [[$pin getMTerm] getName] ne "S"} {
       $pin disconnect
       $pin connect [$root getNet]
+      dict set test_pins $port [list [$mux getName] [[$pin getMTerm] getName]]
       puts "test mux [$mux getName]: [[$pin getMTerm] getName] moved from [$net getName] to [[$root getNet] getName]"
     }
   }
@@ -141,6 +143,50 @@ report_stage_timing $build 6_1_cts_tree
 report_shift_timing $build 6_1_cts_tree
 report_core_clock core_clk $build/6_1_cts_tree.clock.rpt
 report_core_clock core_clk $build/6_1_cts_tree.clock_shift.rpt shift
+
+# Delay a test mux's input where its domain's registers arrive ahead of the core's in mode shift
+# The tree builder balances each domain's tree alone, so a short tree behind a mux can put its
+# registers well ahead of the core's (0.39 ns for the derivative's SPI domain at slow), and
+# widen the skew of mode shift past its limit. Each buffer ahead of the mux is measured.
+proc earliest_arrival {pins scene} {
+  set low ""
+  foreach pin $pins {
+    lassign [clock_arrival [get_pins $pin] core_clk $scene] early late
+    set middle [expr {($early + $late) / 2}]
+    set low [expr {$low eq "" ? $middle : min($low, $middle)}]
+  }
+  return $low
+}
+set core_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] ni [list $lane_master $frontend_master] && ![get_property $cell is_memory]} {
+    lappend core_pins [get_full_name $pin]
+  }
+}
+dict for {port place} $test_pins {
+  set domain_pins [lmap pin [all_registers -clock $port -clock_pins] { get_full_name $pin }]
+  lassign $place mux_name mux_pin
+  set mux_box [[[ord::get_db_block] findInst $mux_name] getBBox]
+  set mux_spot [list [ord::dbu_to_microns [$mux_box xMin]] [ord::dbu_to_microns [$mux_box yMin]]]
+  set_mode shift
+  for {set count 0} {$count < $shift_delay_buffers} {incr count} {
+    set gap [expr {[earliest_arrival $core_pins shift_slow] - [earliest_arrival $domain_pins shift_slow]}]
+    if {$gap < $shift_gap_limit} {
+      break
+    }
+    set_mode func
+    insert_buffer -buffer_cell $shift_delay_buffer -load_pins [get_pins $mux_name/$mux_pin] \
+      -location $mux_spot -buffer_name ${port}_shift_delay_$count -net_name ${port}_shift_delay_$count
+    estimate_parasitics -placement
+    set_mode shift
+  }
+  set gap [expr {[earliest_arrival $core_pins shift_slow] - [earliest_arrival $domain_pins shift_slow]}]
+  set_mode func
+  puts [format "test mux %s: %d delay buffers, its registers %.3f ns ahead of the core's in mode shift at slow" \
+    $mux_name $count $gap]
+}
+report_core_clock core_clk $build/6_1_cts_delay.clock_shift.rpt shift
 
 # Repair setup, then hold in both modes with a margin for the FIFO
 repair_timing -setup

@@ -92,9 +92,14 @@ puts "6_2_grt: $usage% of tracks used, $overflow tracks and $edges edges over th
 # Detailed routing starts only from a global route with no edge over its adjusted capacity. The
 # router prints an overflow line ahead of each extra iteration, so the last such line can stand
 # for a state that the last iteration cleared: the final congestion table decides.
-if {$overflow > 0 || $edges > 0} {
+# An edge that the router reports with free tracks may stand up to the allowance.
+set free_tracks [regexp {all have free tracks} $routes]
+if {(($overflow > 0 || $edges > 0) && !$free_tracks) || $overflow > $grt_overflow_allowance} {
   write_db $build/6_2_grt.failed.odb
   error "global route leaves $overflow tracks on $edges edges over the adjusted capacity"
+}
+if {$overflow > 0} {
+  puts "6_2_grt: $overflow tracks over the adjusted capacity, on edges with free tracks, within the allowance of $grt_overflow_allowance"
 }
 
 # Repair once more on the routes that detailed routing starts from

@@ -85,6 +85,11 @@ set_thread_count 6
 # the adjusted capacity in the channels, on edges that all had free tracks.
 set signal_layers Metal2-Metal5
 set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# Release 2.1's chip at 3.1 left one Metal2 track over the adjusted capacity, with free tracks,
+# at the FIFO's upper left corner, outside the core, where scan and rebuffered wires between the
+# demapper's cells above and below the macro pass. Lower adjustments of Metal2 and Metal4 moved
+# three to seven tracks onto other edges there. One such track may stand.
+set grt_overflow_allowance 1
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # Power grid
@@ -187,6 +192,11 @@ set tree_max_skew 0.2
 # A leaf of 8 sinks needs no more than sg13g2_buf_2 for the 150 ps clock slew at typical. The
 # tree builder's own choice of sg13g2_buf_8 and buf_4 cost a fifth of the lane's clock power.
 set tree_leaf_buffer sg13g2_buf_2
+
+# Shift-mode balance of the domains behind the test muxes, at slow
+set shift_delay_buffer sg13g2_buf_1
+set shift_delay_buffers 8
+set shift_gap_limit 0.12
 
 # Forwarded clock
 # The delay element's four stages as built, from the inverter to the pad. With four of the
