@@ -157,15 +157,26 @@ proc earliest_arrival {pins scene} {
   }
   return $low
 }
+set muxed_pins {}
+dict for {port place} $test_pins {
+  dict set muxed_pins $port [lmap pin [all_registers -clock $port -clock_pins] { get_full_name $pin }]
+}
+set muxed_names [dict create]
+foreach name [concat {*}[dict values $muxed_pins]] {
+  dict set muxed_names $name 1
+}
 set core_pins {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell ref_name] ni [list $lane_master $frontend_master] && ![get_property $cell is_memory]} {
-    lappend core_pins [get_full_name $pin]
+  set name [get_full_name $pin]
+  if {[get_property $cell ref_name] ni [list $lane_master $frontend_master] && ![get_property $cell is_memory]
+      && ![dict exists $muxed_names $name]} {
+    lappend core_pins $name
   }
 }
+puts "shift balance: [llength $core_pins] core registers, [join [lmap {port pins} $muxed_pins { format "%d on %s" [llength $pins] $port }] {, }]"
 dict for {port place} $test_pins {
-  set domain_pins [lmap pin [all_registers -clock $port -clock_pins] { get_full_name $pin }]
+  set domain_pins [dict get $muxed_pins $port]
   lassign $place mux_name mux_pin
   set mux_box [[[ord::get_db_block] findInst $mux_name] getBBox]
   set mux_spot [list [ord::dbu_to_microns [$mux_box xMin]] [ord::dbu_to_microns [$mux_box yMin]]]
