@@ -15,6 +15,7 @@ Release  Commit                                    Release run   Layout
 2.0      f05e0eb8c7c09a9b3ef1c4906d9a3d230951da0b  release-2.0   new layout of every mask, two grades
 2.1      4f5bb009eab28b068dcc77f2db9f33ef6ea85b06  release-2.1   area and power recovery on 2.0's die
 3.0      3e7db5542c14bfcd158f92b84a45e8550c842f53  release-3.0   the deep-FIFO derivative beside 2.1's chip
+3.1      5bc3c144375c118c9ab1265529422c5472bf9dc3  release-3.1   both products again, core soft reset fix
 =======  ========================================  ============  ==========================================
 
 Signing off a release
@@ -41,6 +42,7 @@ Release  Commit      Sign-off configurations at its commit                 What 
 3.0      3e7db55     as 2.1, and ``signoff/chip_deep.toml`` (133.3 MHz),   the lane once and both chips, then the six
                      ``signoff/chip_deep_150.toml`` (150 MHz)              sign-off runs and every own check of both
                                                                            chips at both grades
+3.1      5bc3c14     as 3.0                                                as 3.0
 =======  ==========  ====================================================  =================================================
 
 For example, to sign off release 1.2 again::
@@ -64,6 +66,18 @@ buildable at its own commit, in the same way as the 1.x releases::
 
     git clone <repository> ppmrx-2.0 && cd ppmrx-2.0
     git checkout f05e0eb && make signoff
+
+Release 3.1 is cut on the main line, and its release run, release-3.1,
+signed both products off at both grades from a clean checkout of 5bc3c14.
+It lays both products out again with the core soft reset brought to the
+FIFO read side through a synchronizer on ``out_clk``. Release 3.0's records
+that compare release 2.1's chip with release 2.1 (``make chip-equiv-2-1``
+and ``make compare-2-1-layout``) hold at commit 4c432d5, where the chip
+still has release 2.1's function; from release 3.1 on it differs from it
+under the core soft reset, so they stand outside the build and CI::
+
+    git clone <repository> ppmrx-3.0 && cd ppmrx-3.0
+    git checkout 4c432d5 && make chip-equiv-2-1
 
 Release 3.0 is cut on the main line, and its release run, release-3.0,
 signed both products off at both grades from a clean checkout of 3e7db55.

@@ -40,6 +40,8 @@ deep-place-1    chip   12ec5e3  placement, trial route (12)  +0.889      0.000  
 bench-3.0       chip   8f3ecda  benches, coverage, mutants   not run     not run   not run      not run    not run     not run
 release-3.0-1   both   0c10090  make signoff, PASS (13)      +0.460      0.000     +0.007       0          0           137,495
 release-3.0     both   3e7db55  make signoff, PASS (14)      +0.460      0.000     +0.047       0          0           138,716
+release-3.1-1   both   b3baef9  make signoff, FAIL (15)      +0.469      0.000     +0.047       0          0           138,295
+release-3.1     both   5bc3c14  make signoff, PASS (16)      +0.393      0.000     +0.047       1 (16)     0           139,090
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ===
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
 markers, since the router's own check passed.
@@ -93,4 +95,13 @@ area of the level alone, without its macros and blocks.
 14. Released. Setup and hold are the worst of the six configurations
     (release 2.1's chip at 150 MHz, and the lane); the chips' own hold is
     +0.140 ns (release 2.1's chip) and +0.118 ns (the derivative). Area is
+    the derivative's standard cells.
+15. Both products, all six configurations passed; three own checks failed
+    on both chips (false paths and scan shift) and on the derivative (skew in
+    mode ``shift``). Setup is release 2.1's chip at 150 MHz, hold the lane's,
+    area the derivative's standard cells.
+16. Released. Setup is the derivative at 150 MHz, hold the lane's; the
+    chips' own hold is +0.150 ns (release 2.1's chip) and +0.152 ns (the
+    derivative). Overflow is release 2.1's chip's one track on an edge with
+    free tracks, which the flow allows; the derivative had none. Area is
     the derivative's standard cells.
