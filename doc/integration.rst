@@ -395,6 +395,9 @@ each for ``core_clk`` and ``out_clk``. ``spi_sck`` has no reset
 synchronizer, because the frame logic is held in reset while ``spi_cs_n``
 is high. The two soft resets in ``CONTROL`` reset the core datapath and the
 output domain alone, and the register file keeps its settings through them.
+Keep ``out_clk`` running while ``CONTROL[0]`` is set, for at least three of
+its rising edges, because the core soft reset reaches the FIFO read side
+through a synchronizer on ``out_clk``.
 What each reset clears and leaves running is given in the specification,
 section Resets, and its effect on records in the interface specification.
 

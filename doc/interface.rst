@@ -303,6 +303,7 @@ serializer, the one read ahead for the serializer included. In the
 derivative it also counts the records that wait in the write buffer, up to
 two, which the memory has not yet written. It follows the read side about
 three core cycles late, because the read pointer passes a synchronizer.
+A read registered at edge w counts the records accepted up to edge w - 2.
 The serializer takes a record from the FIFO at the ``out_clk`` edge that
 launches its first byte, so no record is held outside the FIFO's count
 before it begins.
@@ -423,7 +424,9 @@ A byte is transferred on each rising edge of ``out_clk_fwd`` with
 When the FIFO is empty, the first byte of a record is launched at the
 fifth or sixth rising edge of ``out_clk`` after the ``core_clk`` edge at
 which the FIFO accepts the record, provided that ``out_ready`` is high for
-the last three ``out_clk`` cycles before that launch.
+the last three ``out_clk`` cycles before that launch. A record accepted
+while the read side is in reset is launched at the fifth rising edge of
+``out_clk`` after the read side leaves it.
 
 The record FIFO holds 256 records in release 2.1's chip and 1,024 in the
 deep-FIFO derivative, counting the one that is read ahead for the serializer

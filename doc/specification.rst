@@ -587,7 +587,9 @@ sent whole, and the record read ahead after it is dropped. The output soft
 reset and ``rst_n`` reach the read side and the serializer at once. After
 the core soft reset the read side leaves reset at the fourth or fifth
 rising edge of ``out_clk`` after the lanes, and records written before
-then wait in the FIFO.
+then wait in the FIFO. After the output soft reset the read side leaves
+reset at the fourth rising edge of ``out_clk`` after the serializer, and
+records written before then wait in the FIFO.
 
 The register file is reset only by ``rst_n``, so settings and sticky
 flags survive the soft resets. A port whose logic is in reset accepts

@@ -159,6 +159,13 @@ release-3.0).
   outside the core, on an edge with free tracks, which the flow allows;
   lower adjustments moved three to seven tracks elsewhere (run
   release-3.1).
+- The core soft reset reaches the FIFO read side only through a
+  synchronizer on `out_clk`. With `out_clk` stopped while `CONTROL[0]` is
+  set, the read side is not reset, and records from before the reset come
+  out later while the FIFO's two sides disagree on its contents (release
+  3.0 dropped them). The integration notes, section Resets and power-up,
+  require `out_clk` to run for at least three rising edges while
+  `CONTROL[0]` is set; no bench of this repository runs the stopped case.
 - `REVISION` reads as in release 3.0 (0x0201 and 0x0300), so software
   cannot tell a 3.1 part from a 3.0 part; the two differ only under the
   core soft reset.
