@@ -74,7 +74,7 @@ FIFO read side through a synchronizer on ``out_clk``. Release 3.0's records
 that compare release 2.1's chip with release 2.1 (``make chip-equiv-2-1``
 and ``make compare-2-1-layout``) hold at commit 4c432d5, where the chip
 still has release 2.1's function; from release 3.1 on it differs from it
-under the core soft reset, so they stand outside the build and CI::
+under the soft resets, so they stand outside the build and CI::
 
     git clone <repository> ppmrx-3.0 && cd ppmrx-3.0
     git checkout 4c432d5 && make chip-equiv-2-1

@@ -123,7 +123,7 @@ release-3.0).
   for the names of the FIFO macro and its ties. Both targets (`make
   chip-equiv-2-1`, `make compare-2-1-layout`) run at commit 4c432d5 and
   stand outside the build and CI, since from release 3.1 on the chip
-  differs from release 2.1 under the core soft reset.
+  differs from release 2.1 under the soft resets.
 - Hold at the fast corner after the ECO's last reroute: +0.150 ns on
   release 2.1's chip and +0.152 ns on the derivative at sign-off, against
   +0.007 ns in release 2.1.
@@ -168,7 +168,8 @@ release-3.0).
   `CONTROL[0]` is set; no bench of this repository runs the stopped case.
 - `REVISION` reads as in release 3.0 (0x0201 and 0x0300), so software
   cannot tell a 3.1 part from a 3.0 part; the two differ only under the
-  core soft reset.
+  soft resets (after the output soft reset, 3.1's read side leaves reset
+  two `out_clk` cycles later).
 - The sign-off command does not time clear-to-output arcs, so the way from
   the core soft reset's synchronizer through the read side's clears to the
   serializer rests on `make chip-final-paths` (+2.132 ns least) and the
