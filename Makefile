@@ -61,11 +61,12 @@ help:
 # Checks on every landing
 ci: ci-bench bench-resets ci-model ci-lane ci-chip ci-checks ci-eco formal-lost formal-window ci-chip-deep
 
-# Own checks on the placed chip, and each on its bad case
+# Own checks on the placed chip and on the Liberty that its early sign-off run read, and each on its bad case
 ci-checks: ci-chip
 	$(MAKE) CHECK_CHIP_STAGE=5_place check-reset check-scan check-utilization check-keepout check-exceptions \
 	  check-reset-bad check-scan-bad check-utilization-bad check-keepout-bad check-flat-timing-bad \
 	  check-ir-case check-ir-bad check-exceptions-bad
+	$(MAKE) CHECK_LIBERTY_RUNS=$(CHIP_BUILD)/early check-liberty check-liberty-bad
 
 # Testbenches, coverage and mutants at both levels of both products, and the testbenches at the 150 MHz grade
 # The chip's sign-off configurations name the routed lane netlist as the lane's model, so it must exist.
@@ -94,13 +95,14 @@ chip-deep-%:
 	$(MAKE) CHIP_PRODUCT=chip_deep chip-$*
 
 # The derivative through placement in CI: synthesis, placement, the early sign-off run, the placed
-# netlist proved equal to the RTL at depth 1,024, and the floorplan checks
+# netlist proved equal to the RTL at depth 1,024, the floorplan checks, and the Liberty that the early run read
 .PHONY: ci-chip-deep bondout-deep
 bondout-deep:
 	$(MAKE) CHIP_PRODUCT=chip_deep bondout
 
 ci-chip-deep:
 	$(MAKE) CHIP_PRODUCT=chip_deep ci-chip chip-equiv-place check-floorplan-chip
+	$(MAKE) CHIP_PRODUCT=chip_deep CHECK_LIBERTY_RUNS=build/chip_deep/early check-liberty
 endif
 
 # Shrink the layout pictures for the documents: both products' final ones and the lane's

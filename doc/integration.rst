@@ -310,7 +310,9 @@ Net                     Pads  Sides                   Feeds
 The core supply is 1.2 V nominal, and the timing corners take it at 1.08 V
 (slow, 125 C), 1.20 V (typical, 25 C) and 1.32 V (fast, -40 C). The I/O
 supply is 3.3 V nominal, and the kit's pad Liberty takes it at 3.0, 3.3 and
-3.6 V at the same corners. The macro draws 8 mA from ``VDDA``, and its views
+3.6 V at the same corners. The pads are timed with the kit's pad Liberty
+at those core voltages; its pad Liberty at a 1.5 V core supply is not
+read. The macro draws 8 mA from ``VDDA``, and its views
 take ``VDDA`` at the core voltage of each corner. The chip joins ``VDDA``
 and ``VSSA`` to ``VDD`` and ``VSS`` nowhere, so the board must supply them.
 

@@ -1826,6 +1826,26 @@ hold, to ``status[*]`` and     ``u_lock_sync.q``, ``ready`` and ``spi_irq`` of t
 hold, from ``rst_n``, shift    1,051 reset pins of the chip and 1,086 in each lane
 =============================  ================================================================
 
+Liberty at each corner
+----------------------
+
+The kit's Liberty folder holds two pad libraries for each corner that
+define the same pads: one at the core supply of the corner (1.08, 1.20 and
+1.32 V) and one at a 1.5 V core supply (1.35, 1.50 and 1.65 V). The chip
+is timed with the first alone, in the flow and at sign-off, and the
+chips' sign-off configurations name it under the analog pad's entry, so
+that each corner reads it once.
+
+``make check-liberty`` reads, from each of the six whole sign-off runs,
+the list of Liberty files that the timer script of each mode and corner
+reads, and fails where a cell is defined in two of them, where a file is
+read twice, or where a script or its list is missing. ``make signoff`` runs
+it as step ``liberty-once``, after the six runs; CI runs it on the early
+sign-off run of each placed chip. ``make check-liberty-bad`` shows that it
+fails on a list with both pad libraries of the slow corner, on a list that
+reads one pad library twice, on a timer script without its list, and on a
+run folder without timer scripts.
+
 RTL freeze
 ----------
 

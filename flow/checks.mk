@@ -26,11 +26,11 @@ CHECK_PERIOD := $(if $(filter 150,$(CHECK_GRADE)),6.666,7.5)
 .PHONY: checks checks-bad check-reset check-reset-bad check-scan check-scan-lane check-scan-chip \
         check-scan-bad check-utilization check-utilization-bad check-keepout check-keepout-bad \
         check-flat-timing check-flat-timing-bad check-ir check-ir-case check-ir-bad check-exceptions \
-        check-exceptions-bad
+        check-exceptions-bad check-liberty check-liberty-bad
 
 checks: check-reset check-scan check-utilization check-keepout check-flat-timing check-ir check-exceptions
 checks-bad: check-reset-bad check-scan-bad check-utilization-bad check-keepout-bad check-flat-timing-bad \
-            check-ir-case check-ir-bad check-exceptions-bad
+            check-ir-case check-ir-bad check-exceptions-bad check-liberty-bad
 
 # Reset from an unknown state, on the RTL and the netlists that exist
 # The chip netlist is the synthesized one; its lanes are the routed lane where it exists, else the RTL.
@@ -218,3 +218,26 @@ check-floorplan-chip: $(CHIP_BUILD)/5_place.def $(CHECK_LANE_DEF) $(CHECK_LANE_L
 	mkdir -p $(CHECK_BUILD)
 	python3 scripts/check_spares.py $(CHIP_BUILD)/5_place.def --bound $(SPARE_BOUND_CHIP) \
 	  2>&1 | tee $(CHECK_BUILD)/spares_placed.log
+
+# Each cell defined once in the Liberty that a sign-off run's timer read at each corner
+# By default the check reads the six whole runs of the sign-off; CHECK_LIBERTY_RUNS=$(CHIP_BUILD)/early
+# reads the placed chip's early run. It never starts a run, and fails where a run's timer scripts are missing.
+CHECK_LIBERTY_RUNS ?= $(addprefix $(CHECK_SIGNOFF)/,lane lane_150 chip chip_150 chip_deep chip_deep_150)
+check-liberty:
+	mkdir -p $(CHECK_BUILD)
+	python3 scripts/check_liberty.py $(CHECK_LIBERTY_RUNS) 2>&1 | tee $(CHECK_BUILD)/liberty.log
+
+# Show that the check refuses the kit's two pad libraries of one corner, one file read twice, a timer script
+# without its list of Liberty files, and a run without timer scripts
+check-liberty-bad:
+	mkdir -p $(CHECK_BUILD)
+	! python3 scripts/check_liberty.py tests/cases/check_liberty/shadowed > $(CHECK_BUILD)/liberty_bad_shadowed.log
+	grep "sg13g2_IOPadIn is defined in sg13g2_io_slow_1p08V_3p0V_125C.lib, sg13g2_io_slow_1p35V_3p0V_125C.lib" \
+	  $(CHECK_BUILD)/liberty_bad_shadowed.log
+	! python3 scripts/check_liberty.py tests/cases/check_liberty/twice > $(CHECK_BUILD)/liberty_bad_twice.log
+	grep "sg13g2_io_slow_1p08V_3p0V_125C.lib is read 2 times" $(CHECK_BUILD)/liberty_bad_twice.log
+	! python3 scripts/check_liberty.py tests/cases/check_liberty/unread > $(CHECK_BUILD)/liberty_bad_unread.log
+	grep "0 lines set ::so::libs" $(CHECK_BUILD)/liberty_bad_unread.log
+	! python3 scripts/check_liberty.py tests/cases/check_liberty/missing > $(CHECK_BUILD)/liberty_bad_missing.log
+	grep "no timer script" $(CHECK_BUILD)/liberty_bad_missing.log
+	@echo "the Liberty check refuses the bad cases, as it should"

@@ -61,6 +61,7 @@ signoff-steps: signoff-build
 	$(call signoff_step,chip_150-signoff,$(SIGNOFF_RUN) signoff/$(CHIP_SIGNOFF_150).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,chip_deep-signoff,$(SIGNOFF_RUN) signoff/chip_deep.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,chip_deep_150-signoff,$(SIGNOFF_RUN) signoff/chip_deep_150.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,liberty-once,$(MAKE) check-liberty)
 	$(call signoff_step,lane-equivalence,$(MAKE) lane-equiv-routed)
 	$(call signoff_step,chip-equivalence,$(MAKE) chip-equiv)
 	$(call signoff_step,spares,$(MAKE) check-spares)

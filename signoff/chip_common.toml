@@ -1,18 +1,5 @@
 # Chip sign-off settings that both speed grades share
 
-# pads: the kit's I/O Liberty beside the cells
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -24,10 +11,17 @@ name = "bondpad_70x70"
 lib = { slow = "views/bondpad/bondpad_70x70_slow_1p08V_125C.lib", typical = "views/bondpad/bondpad_70x70_typ_1p20V_25C.lib", fast = "views/bondpad/bondpad_70x70_fast_1p32V_m40C.lib" }
 model = ["views/bondpad/bondpad_70x70_model.sv"]
 
+# The kit's pads
+# Each corner reads the kit's pad Liberty once, at the core supply of that corner (1.08, 1.20 and 1.32 V),
+# by the analog pad's entry below. The kit's Liberty folder also holds pad Liberty at a 1.5 V core supply
+# (1.35, 1.50 and 1.65 V), which defines the same cells; a lookup by the library's name would read it too,
+# so the library's entry names no Liberty of its own.
 [[macro]]
 name = "sg13g2_io"
+lib = {}
 
-# the kit's Liberty gives the analog pad's pin the function of itself, a loop of one net at a supply pad
+# the kit's Liberty gives the analog pad's pin the function of itself, a loop of one net at a supply pad;
+# its lib names the kit's pad Liberty of the core supply, which holds every pad of the ring
 [[macro]]
 name = "sg13g2_IOPadAnalog"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"

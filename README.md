@@ -137,6 +137,16 @@ release-3.0).
   1.2's, the derivative by side, order, package pins and analog pads), and
   equivalence of the routed levels with the RTL. Each is seen to fail on
   its bad input in CI.
+- Each corner of the four chip sign-off configurations reads the kit's pad
+  Liberty once, at the core supply of the corner (1.08, 1.20 and 1.32 V),
+  and not the kit's pad Liberty at a 1.5 V core supply, which defines the
+  same pads. `make check-liberty` fails where a corner's timer reads a
+  cell from two Liberty files or one file twice; CI runs it on both
+  chips' early sign-off runs, and its bad cases fail in CI (verification
+  plan, section Liberty at each corner). A timing-only sign-off run of
+  release 2.1's chip at 133.3 MHz, on a rebuild equal to release 3.1's
+  layout, gave the same 41 figures with the pad Liberty read once as with
+  both, setup +0.843 ns and hold +0.150 ns among them (run liberty-0).
 - The stricter antenna probe on both chips' GDS: 0 markers on each (run
   release-3.1, `make antenna-strict`).
 - Drawn mutants at all configurations that run them: lane 30 of 30 and 18
@@ -147,6 +157,9 @@ release-3.0).
   signoff` (doc/releases.rst).
 
 ### Open
+- The six whole sign-off runs with each corner's pad Liberty read once have
+  not run yet: release 3.1's figures above come from run release-3.1, whose
+  chip runs read both of the kit's pad libraries at each corner.
 - Release 2.1's area targets (two rows of `signoff/pending`): the routed
   lane's standard cells are 3.3% below release 2.0's, and release 2.1's
   chip's 3.6% in release 2.1, 4.0% at release 3.0 and 0.6% at release 3.1
@@ -232,7 +245,7 @@ release-3.0).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbenches, coverage and mutants of the lane and both chips, the testbenches at 6.666 ns, model tests, the lane from synthesis to its final layout, both chips through placement with the early sign-off run and the crossing check, the chip runs with soft resets under the reset checks, the deep-FIFO derivative's placed netlist proved equal to the RTL at depth 1,024 and its floorplan checks, the spare, pad ring, scan, grade-constraint and marker-count bad cases, the own checks on the placed chip and the property proofs |
+| `make ci` | the test command: testbenches, coverage and mutants of the lane and both chips, the testbenches at 6.666 ns, model tests, the lane from synthesis to its final layout, both chips through placement with the early sign-off run and the crossing check, the chip runs with soft resets under the reset checks, the deep-FIFO derivative's placed netlist proved equal to the RTL at depth 1,024 and its floorplan checks, the spare, pad ring, scan, grade-constraint and marker-count bad cases, the own checks on the placed chip, the Liberty check on both chips' early sign-off runs with its bad cases, and the property proofs |
 | `make signoff` | builds the lane once and both chips from the RTL, runs the six sign-off configurations one at a time and every own check of both chips at both grades, and prints each verdict; `SIGNOFF_JOBS` (default 8) sets the sign-off command's cores |
 | `make handoff` | collects the hand-off views of both products at both grades and the front end's boundary reports under `build/handoff/`, after `make signoff` |
 | `make bondout`, `make bondout-deep` | write each product's bond-out table from its final layout |
@@ -248,6 +261,7 @@ release-3.0).
 | `make feature-mutants` | runs the chip runs of the lane-enable and lock-loss logic on hand-made mutants of it |
 | `make formal-lost` | proves on the RTL that no decision is lost, and each proof's bad case |
 | `make formal-window` | proves on the RTL that a lost reset of a lane's window-read request or acknowledge register changes no output in mode `func`, and each proof's bad case |
+| `make check-liberty` | reads the Liberty files that each whole sign-off run's timer read at each mode and corner, and fails where a cell is defined twice or a file is read twice; `CHECK_LIBERTY_RUNS=` names other run folders |
 | `make checks` | the project's own checks on the routed chip; `CHECK_GRADE=133` or `150` sets the grade of the checks that depend on it, and `CHIP_PRODUCT=chip_deep` the product |
 | `make path-report-chip`, `make path-report-lane` | the worst paths and the exceptions for the run records |
 | `make images` | the layout pictures of this page and the records |
