@@ -5,8 +5,10 @@ Each run that decided something has a record of the same name beside this
 table. A run is named by its level, its last stage and a number, and its
 commit is the one whose scripts it ran.
 
-==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ===Run             Level  Commit   Stage reached                WNS (ns)    TNS (ns)  Hold (ns)    Overflow   Router DRC  Area (um2)
-==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ===lane-place-1    lane   aaef0bb  placement, trial route       +0.496      0.000     -0.130 (1)   0          not routed  121,030
+==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
+Run             Level  Commit   Stage reached                WNS (ns)    TNS (ns)  Hold (ns)    Overflow   Router DRC  Area (um2)
+==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
+lane-place-1    lane   aaef0bb  placement, trial route       +0.496      0.000     -0.130 (1)   0          not routed  121,030
 lane-route-1    lane   ebf74c2  routing, fill, GDS, views    +0.592 (2)  0.000     +0.070 (2)   0          0           125,212
 chip-place-1    chip   ba12130  placement, trial route       -0.315 (3)  -0.315    -4.601 (1)   2,844      not routed  110,833
 lane-signoff-1  lane   ebf74c2  whole sign-off run, PASS     +0.592      0.000     +0.070       0          0           125,212
@@ -42,7 +44,8 @@ release-3.0-1   both   0c10090  make signoff, PASS (13)      +0.460      0.000  
 release-3.0     both   3e7db55  make signoff, PASS (14)      +0.460      0.000     +0.047       0          0           138,716
 release-3.1-1   both   b3baef9  make signoff, FAIL (15)      +0.469      0.000     +0.047       0          0           138,295
 release-3.1     both   5bc3c14  make signoff, PASS (16)      +0.393      0.000     +0.047       1 (16)     0           139,090
-==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ===
+==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
+
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
 markers, since the router's own check passed.
 
