@@ -70,7 +70,9 @@ ci-checks: ci-chip
 
 # Testbenches, coverage and mutants at both levels of both products, and the testbenches at the 150 MHz grade
 # The chip's sign-off configurations name the routed lane netlist as the lane's model, so it must exist.
-ci-bench: $(LANE_BUILD)/$(LANE_FINAL).v
+# The chip's runs take the pads' cell models from the typical corner's Liberty, which the analog pad's
+# entry brings and which is read only when every macro's Liberty, the lane's timing view among them, exists.
+ci-bench: $(LANE_BUILD)/$(LANE_FINAL).v $(LANE_VIEWS)/ppmrx_lane.lef
 	signoff run signoff/$(LANE_SIGNOFF).toml --only lock,design,bench,coverage,mutants --out build/ci/lane -j 8
 	signoff run signoff/$(CHIP_SIGNOFF).toml --only lock,design,bench,coverage,mutants --out build/ci/chip -j 8
 	signoff run signoff/$(LANE_SIGNOFF_150).toml --only lock,design,bench --out build/ci/lane_150 -j 8
