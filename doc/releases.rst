@@ -79,6 +79,12 @@ under the soft resets, so they stand outside the build and CI::
     git clone <repository> ppmrx-3.0 && cd ppmrx-3.0
     git checkout 4c432d5 && make chip-equiv-2-1
 
+Release 3.1's chip runs in release-3.1 read the kit's pad Liberty at a
+1.5 V core supply beside that of each corner's core supply. From commit
+abfabc6 on, each corner reads only the latter, once; run liberty-1, at
+that commit, rebuilt release 3.1's layouts unchanged and signed both
+products off again at both grades with the same sign-off figures.
+
 Release 3.0 is cut on the main line, and its release run, release-3.0,
 signed both products off at both grades from a clean checkout of 3e7db55.
 It holds two products: the deep-FIFO derivative, new in 3.0, and release

@@ -45,6 +45,7 @@ release-3.0     both   3e7db55  make signoff, PASS (14)      +0.460      0.000  
 release-3.1-1   both   b3baef9  make signoff, FAIL (15)      +0.469      0.000     +0.047       0          0           138,295
 release-3.1     both   5bc3c14  make signoff, PASS (16)      +0.393      0.000     +0.047       1 (16)     0           139,090
 liberty-0       chip   abfabc6  timing only, PARTIAL (17)    +0.843      0.000     +0.150       not run    not run     not run
+liberty-1       both   abfabc6  make signoff, PASS (18)      +0.393      0.000     +0.047       1 (16)     0           139,090
 ==============  =====  =======  ===========================  ==========  ========  ===========  =========  ==========  ==========
 
 The chip's router DRC column of chip-signoff-1 counts the deck's fill
@@ -113,3 +114,6 @@ area of the level alone, without its macros and blocks.
     to release 3.1's layout, once with the configuration of commit 63634b5
     and once with that of abfabc6, which reads the kit's pad Liberty once
     at each corner; the figures are equal.
+18. Both products, all six configurations, on a clean checkout with each
+    corner's pad Liberty read once: release 3.1's layouts, rebuilt equal,
+    with release 3.1's figures.

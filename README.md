@@ -25,7 +25,11 @@ Release 3.1 is commit 5bc3c14. Its figures are from the release run
 release-3.1 ([runs/release-3.1.rst](runs/release-3.1.rst)): `make signoff`
 and `make handoff` from a clean checkout of that commit with an empty
 `build/`, which built the lane once and both chips and signed all six
-configurations off. Release 3.0 stays at commit 3e7db55 with its release
+configurations off. Run liberty-1 ([runs/liberty-1.rst](runs/liberty-1.rst)),
+`make signoff` from a clean checkout of commit abfabc6, which reads the
+kit's pad Liberty once at each corner, rebuilt the same layouts, signed
+all six off again with the same sign-off figures and passed every own
+check. Release 3.0 stays at commit 3e7db55 with its release
 run release-3.0, and release 2.1 at commit 4f5bb00 with release-2.1.
 Each row names the specification's limit.
 
@@ -90,7 +94,8 @@ release-3.0).
 ## Status
 
 ### Closed
-- Release 3.1, commit 5bc3c14, signed off by its release run release-3.1:
+- Release 3.1, commit 5bc3c14, signed off by its release run release-3.1,
+  and its layouts again by run liberty-1 at commit abfabc6:
   SIGNOFF PASS under `signoff/lane.toml`, `signoff/lane_150.toml`,
   `signoff/chip.toml`, `signoff/chip_150.toml`, `signoff/chip_deep.toml`
   and `signoff/chip_deep_150.toml`, every own check of both chips at both
@@ -137,16 +142,19 @@ release-3.0).
   1.2's, the derivative by side, order, package pins and analog pads), and
   equivalence of the routed levels with the RTL. Each is seen to fail on
   its bad input in CI.
-- Each corner of the four chip sign-off configurations reads the kit's pad
-  Liberty once, at the core supply of the corner (1.08, 1.20 and 1.32 V),
-  and not the kit's pad Liberty at a 1.5 V core supply, which defines the
-  same pads. `make check-liberty` fails where a corner's timer reads a
+- Each corner of the four chip sign-off configurations (`chip`, `chip_150`,
+  `chip_deep`, `chip_deep_150`) reads the kit's pad Liberty once, at the
+  core supply of the corner (1.08, 1.20 and 1.32 V), and not the kit's pad
+  Liberty at a 1.5 V core supply, which defines the same pads; the items
+  `corners:shadowed/slow_1p08V_125C`, `typ_1p20V_25C` and
+  `fast_1p32V_m40C` of each have no cell defined twice. In run liberty-1
+  all six configurations gave SIGNOFF PASS with it, and `make
+  check-liberty` (step `liberty-once`) found each of 36 timer scripts'
+  cells defined once. The check fails where a corner's timer reads a
   cell from two Liberty files or one file twice; CI runs it on both
   chips' early sign-off runs, and its bad cases fail in CI (verification
-  plan, section Liberty at each corner). A timing-only sign-off run of
-  release 2.1's chip at 133.3 MHz, on a rebuild equal to release 3.1's
-  layout, gave the same 41 figures with the pad Liberty read once as with
-  both, setup +0.843 ns and hold +0.150 ns among them (run liberty-0).
+  plan, section Liberty at each corner). Run liberty-0 timed release
+  2.1's chip at 133.3 MHz with both configurations: the same 41 figures.
 - The stricter antenna probe on both chips' GDS: 0 markers on each (run
   release-3.1, `make antenna-strict`).
 - Drawn mutants at all configurations that run them: lane 30 of 30 and 18
@@ -157,9 +165,6 @@ release-3.0).
   signoff` (doc/releases.rst).
 
 ### Open
-- The six whole sign-off runs with each corner's pad Liberty read once have
-  not run yet: release 3.1's figures above come from run release-3.1, whose
-  chip runs read both of the kit's pad libraries at each corner.
 - Release 2.1's area targets (two rows of `signoff/pending`): the routed
   lane's standard cells are 3.3% below release 2.0's, and release 2.1's
   chip's 3.6% in release 2.1, 4.0% at release 3.0 and 0.6% at release 3.1
