@@ -9,6 +9,10 @@ Liberty read once. A clean checkout of commit abfabc6, with an empty
 were copied in. Commit f82f55d, after it, changes only the order of CI's
 steps.
 
+.. image:: ../doc/images/chip_deep_3_1.png
+   :width: 400
+   :alt: Routed deep-FIFO chip of release 3.1, which this run rebuilt unchanged
+
 .. code-block:: text
 
    signoff summary
